@@ -20,9 +20,14 @@ mkdir -p "$out"
 # read from our own model only for its port list, so it stays a blackbox too.
 cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
 
+# Every unit has its own copy of each domain reset. The copies have equal
+# inputs, so they are kept as modules of their own, or they would be merged
+# into one register that drives the whole domain. Wide LUTs are left out
+# because they gave more logic cells and tie LUT pairs to one slice.
 yosys -q -l "$out/$top.log" -p "
-  read_slang -v $cells --blackboxed-module BB sim/ecp5/BB.v $sources --top $top
-  synth_ecp5 -top $top -json $out/$top.json
+  read_slang --keep-hierarchy -v $cells --blackboxed-module BB sim/ecp5/BB.v $sources --top $top
+  setattr -mod -set keep_hierarchy 1 reset_sync*
+  synth_ecp5 -top $top -nowidelut -json $out/$top.json
   tee -q -o $out/${top}_stat.txt stat
   write_verilog -noattr $out/${top}_netlist.v
 "

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Runs every CI check in turn and compares the failures with the known-miss list.
+"""Runs every CI check and compares the failures with the known-miss list.
 
-A check passes when its make target exits 0. A check that fails is accepted
-only when every failing test it names is listed in tests/known_misses.tsv; a
-check that fails without naming its failing tests, or names one not listed,
-fails the run. A listed miss that now passes also fails the run, so the list
-stays true.
+The checks run in two lanes side by side: the FPGA flow (synthesis, place and
+route, timing, packing), which is long and mostly single-threaded, and all the
+others in turn. A check passes when its make target exits 0. A check that fails
+is accepted only when every failing test it names is listed in
+tests/known_misses.tsv; a check that fails without naming its failing tests, or
+names one not listed, fails the run. A listed miss that now passes is reported
+as FIXED, so that the list can be trimmed.
 """
 import argparse
 import csv
@@ -13,6 +15,7 @@ import os
 import re
 import subprocess
 import sys
+import threading
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -34,11 +37,14 @@ CHECKS = [
     ("latency buffer", "tb-buffer"),
     ("top level", "tb-top-short"),
     ("SRAM model corners", "tb-top-sram"),
+    ("planted bugs", "plant-bugs"),
+]
+
+FLOW_CHECKS = [
     ("synthesis", "synth"),
     ("place and route", "pnr"),
     ("timing", "timing-check"),
     ("bitstream", "pack"),
-    ("planted bugs", "plant-bugs"),
 ]
 
 # a failed test of a testbench, a missed clock or hold of the timing check
@@ -67,12 +73,12 @@ def main():
     misses = known_misses(args.misses)
     os.makedirs(args.logs, exist_ok=True)
     jobs = str(os.cpu_count() or 4)
-    passed = failed = 0
+    tally = {"passed": 0, "failed": 0}
     accepted = []
     fixed = []
-    for name, target in CHECKS:
-        if args.only and target not in args.only:
-            continue
+    lock = threading.Lock()
+
+    def run_check(name, target):
         log_path = os.path.join(args.logs, target + ".log")
         start = time.time()
         with open(log_path, "w") as log:
@@ -82,31 +88,45 @@ def main():
         seconds = time.time() - start
         listed = misses.get(target, {})
         failing = sorted(set(FAIL_LINE.findall(output)))
-        if result.returncode == 0:
-            if listed:
-                print(f"FIXED   {name} ({target}): passes now, so tests/known_misses.tsv must drop "
-                      f"{', '.join(listed)}, {seconds:.0f} s")
-                fixed.append(target)
-                passed += 1
-            else:
-                print(f"ok      {name} ({target}), {seconds:.0f} s")
-                passed += 1
-            continue
-        # a whole check may be listed as a miss with the test name "*"
-        if "*" in listed:
-            accepted.append(f"{target}: {listed['*']}")
-            print(f"miss    {name} ({target}): known miss of the whole check, {seconds:.0f} s")
-            continue
-        unknown = [test for test in failing if test not in listed]
-        if failing and not unknown:
-            for test in failing:
-                accepted.append(f"{target} {test}: {listed[test]}")
-            print(f"miss    {name} ({target}): known misses {', '.join(failing)}, {seconds:.0f} s")
-            continue
-        print(f"FAILED  {name} ({target}), {seconds:.0f} s, log {os.path.relpath(log_path, ROOT)}")
-        for line in output.splitlines()[-25:]:
-            print(f"        {line}")
-        failed += 1
+        with lock:
+            if result.returncode == 0:
+                tally["passed"] += 1
+                if listed:
+                    fixed.append(target)
+                    print(f"FIXED   {name} ({target}): passes now, so tests/known_misses.tsv must drop "
+                          f"{', '.join(listed)}, {seconds:.0f} s", flush=True)
+                else:
+                    print(f"ok      {name} ({target}), {seconds:.0f} s", flush=True)
+                return
+            # a whole check may be listed as a miss with the test name "*"
+            if "*" in listed:
+                accepted.append(f"{target}: {listed['*']}")
+                print(f"miss    {name} ({target}): known miss of the whole check, {seconds:.0f} s", flush=True)
+                return
+            unknown = [test for test in failing if test not in listed]
+            if failing and not unknown:
+                for test in failing:
+                    accepted.append(f"{target} {test}: {listed[test]}")
+                print(f"miss    {name} ({target}): known misses {', '.join(failing)}, {seconds:.0f} s", flush=True)
+                return
+            print(f"FAILED  {name} ({target}), {seconds:.0f} s, log {os.path.relpath(log_path, ROOT)}")
+            for line in output.splitlines()[-25:]:
+                print(f"        {line}")
+            sys.stdout.flush()
+            tally["failed"] += 1
+
+    def run_lane(checks):
+        for name, target in checks:
+            if args.only and target not in args.only:
+                continue
+            run_check(name, target)
+
+    lanes = [threading.Thread(target=run_lane, args=(checks,)) for checks in (FLOW_CHECKS, CHECKS)]
+    for lane in lanes:
+        lane.start()
+    for lane in lanes:
+        lane.join()
+    passed, failed = tally["passed"], tally["failed"]
 
     if accepted:
         print(f"{len(accepted)} known misses, listed in the README, not counted as passed:")

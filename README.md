@@ -14,10 +14,11 @@ nextpnr-ecp5 and ecppack, and checked against a bit-exact C++ model.
     make test
 
 This is what CI runs (`.ci/run` installs the packages first). It runs every
-check below in turn through `scripts/run_checks.py`, compares the failures with
-the known-miss list `tests/known_misses.tsv`, and ends with one line such as
-`18 passed, 0 failed`. A check that fails without being listed, or a listed
-miss that passes, fails the run.
+check below through `scripts/run_checks.py`, the FPGA flow beside the
+simulations, compares the failures with the known-miss list
+`tests/known_misses.tsv`, and ends with one line such as `18 passed, 0
+failed`. A check that fails without being listed fails the run, and a listed
+miss that passes is reported as FIXED so that the list is trimmed.
 
 | Check | Make target |
 |---|---|
