@@ -208,9 +208,10 @@ taps (50 ps), which is small beside the 62 taps to the sampling point. The
 scan ends at CFLAG or at tap 124, whichever comes first, so a DELAYF that does
 not raise CFLAG as assumed cannot hold the search.
 
-The scan takes 32 steps of at most 58 cycles. Setting the taps and a last
-check of all four lanes add at most 315 cycles, so a quiet link is searched in
-2,171 cycles (27.1 us), and a passing burst adds its own length. The testbench
+The results of a step are noted one lane per cycle while the taps move to the
+next step, so the scan takes 32 steps of at most 58 cycles. Setting the taps
+and a last check of all four lanes add at most 319 cycles, so a quiet link is
+searched in 2,175 cycles (27.2 us), and a passing burst adds its own length. The testbench
 measured 27.4 us from the release of ``cfg_rst`` on a quiet link and 38 to
 41 us under bursts of 64 hits in every slot.
 
@@ -636,28 +637,27 @@ Clock crossings
      - ``link_clk`` to ``group_clk``
      - sampled when the toggle is seen
      - skew under 20 ns
-   * - event counts, 9 x 4 bits
+   * - event counts, 9 x 6 bits
      - ``link_clk`` to ``group_clk``
-     - Gray code, two flops
+     - Johnson code, two flops
      - skew under 10 ns
 
 The SOB slot is written together with its toggle and holds still for at least
 ``SOB_SPACING`` (eight) ``link_clk`` cycles (100 ns), while it is sampled 20
-to 30 ns after the toggle. Each event count is a 4-bit Gray counter that moves
-at most once per ``link_clk`` cycle. The nine totals circulate past one adder
-in ``group_clk``, so each count is read every nine cycles (90 ns), in which it
-moves by at most eight, half its range.
+to 30 ns after the toggle. Each event count is a 6-bit Johnson counter of twelve
+states that moves at most once per ``link_clk`` cycle and changes one bit per
+step. The nine totals circulate past one adder in ``group_clk``, so each count
+is read every nine cycles (90 ns), in which it moves by at most eight, short
+of its wrap at twelve. A Johnson counter needs no adder on the link side, which
+saves about 100 LUT4 over nine binary counters with Gray outputs.
 
 Results
 -------
 
-Out-of-context place and route of ``link_core`` (Yosys ``synth_ecp5``,
-``nextpnr-ecp5 --85k --package CABGA554 --out-of-context --placer static
---freq 107``), against the 107 MHz target for an 80 MHz clock. ``group_clk``
-also passes its own target of 133 MHz. The table gives seed 1. Seeds 2 to 4
-gave 146.6 to 152.9 MHz on grade 8 and 127.6 to 133.2 MHz on grade 7 for
-``link_clk``. On every seed the critical path of ``link_clk`` starts in the
-bit-position search of the aligner, so the spread between seeds is placement.
+Out-of-context place and route of ``link_core`` (Yosys ``synth_ecp5
+-nowidelut``, ``nextpnr-ecp5 --85k --package CABGA554 --out-of-context
+--placer static --freq 107 --seed 1``), against the 107 MHz target for an
+80 MHz clock and 133 MHz for ``group_clk``. Other seeds were not run.
 
 .. list-table::
    :header-rows: 1
@@ -666,11 +666,17 @@ bit-position search of the aligner, so the spread between seeds is placement.
      - ``link_clk`` Fmax
      - ``group_clk`` Fmax
    * - 8
-     - 139.9 MHz
-     - 175.4 MHz
+     - 142.4 MHz
+     - 143.6 MHz
    * - 7
-     - 126.3 MHz
-     - 139.5 MHz
+     - 119.7 MHz
+     - 123.0 MHz
+
+On grade 7 ``group_clk`` stays below 133 MHz. Its path runs from the ring
+position through the count multiplexer, the Johnson decoder and the step
+subtraction. Decoding one cycle earlier gave 155.1 MHz on grade 7 and
+185.7 MHz on grade 8 for 14 more LUT4, which is the fix when grade 7 is
+closed.
 
 .. list-table::
    :header-rows: 1
@@ -678,22 +684,37 @@ bit-position search of the aligner, so the spread between seeds is placement.
    * - Resource
      - Per link
    * - LUT4, logic
-     - 1,664
-   * - LUT4, carry
-     - 372
+     - 1,090
+   * - CCU2C
+     - 104
+   * - LUT4 equivalents (LUT4 + 2 x CCU2C)
+     - 1,298
    * - flip-flops
-     - 1,613
-   * - EBR
+     - 1,535
+   * - EBR, LUT RAM
      - 0
    * - DELAYF, IDDRX2F
      - 4 each
    * - ECLKSYNCB, CLKDIVF
      - 1 each
 
-The largest parts are the word extraction from the lane histories (about 270
-LUT4), the lane check of a SOB (about 280), the two CRC terms (about 130) and
-the eye search bookkeeping. With the lane check left out the receiver takes
-1,372 LUT4. The counters share one adder, and most of their flip-flops hold
-the ring and the output copies. The logic figures move by up to 70 LUT4 with
-small changes elsewhere in the receiver, because the mapping is redone as a
-whole.
+The largest parts are the word extraction from the lane histories (about 195
+LUT4) and the lane check of a SOB (about 145). The rest is kept small in
+these ways.
+
+* The scan results of the four lanes rotate past one update stage, which also
+  computes the target tap, so there is one adder for all lanes.
+* The SOB, EOB and idle codes of lane 3 are compared once on the newest bits
+  and carried along with the history as flags.
+* The lane offsets follow from the word boundary and the lane skews, so only
+  the skews move at a lane check. A lane check that passes hands on the
+  expected slot itself.
+* The CRC takes half a word per cycle, since words come every second cycle,
+  and one comparator serves both order checks.
+* One incrementer moves the expected slot, and a good header takes the slot
+  of its SOB directly.
+* Counters that are cleared before they are read have no reset, so their
+  clear uses the flip-flop's own reset input.
+
+The logic figures move by up to 30 LUT4 with small changes elsewhere in the
+receiver, because the mapping is redone as a whole.

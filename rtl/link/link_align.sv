@@ -65,12 +65,10 @@ module link_align import rich_pkg::*, link_pkg::*; (
   logic [3:0]      stable;
   logic [3:0][2:0] position;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      seen_mask <= '0;
-      seen_none <= '0;
-      seen_gap  <= '0;
-    end else if (observe_clear) begin
+  // Cleared at the start of every observation, also during a link reset,
+  // so the observation needs no reset of its own.
+  always_ff @(posedge clk)
+    if (observe_clear) begin
       seen_mask <= '0;
       seen_none <= '0;
       seen_gap  <= '0;
@@ -81,21 +79,24 @@ module link_align import rich_pkg::*, link_pkg::*; (
         if (idle_seen[lane] == 8'h00 && seen_none[lane]) seen_gap[lane] <= 1'b1;
       end
 
+  // Position of the idle byte, valid when it was seen at one position only.
+  // The mask is split in halves to keep the one-hot test in a few LUTs.
+  function automatic logic one_of_four(input logic [3:0] bits);
+    return bits == 4'b0001 || bits == 4'b0010 || bits == 4'b0100 || bits == 4'b1000;
+  endfunction
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_position
     logic [7:0] mask;
-    logic [2:0] found_at;
+    logic       one_position;
 
-    assign mask = seen_mask[lane];
-
-    always_comb begin
-      found_at = '0;
-      for (int p = 0; p < 8; p++)
-        if (mask[p]) found_at = 3'(p);
-    end
+    assign mask         = seen_mask[lane];
+    assign one_position = one_of_four(mask[3:0]) && mask[7:4] == '0
+                       || one_of_four(mask[7:4]) && mask[3:0] == '0;
 
     // one position only, seen in every frame
-    assign stable[lane]   = mask != 8'h00 && (mask & (mask - 1'b1)) == 8'h00 && !seen_gap[lane];
-    assign position[lane] = found_at;
+    assign stable[lane]   = one_position && !seen_gap[lane];
+    assign position[lane] = {|mask[7:4], mask[2] | mask[3] | mask[6] | mask[7],
+                             mask[1] | mask[3] | mask[5] | mask[7]};
   end
 
   // eye search and lock sequence
@@ -105,29 +106,42 @@ module link_align import rich_pkg::*, link_pkg::*; (
 
   state_t          state;
   logic            eye_known, lock_done, relock, relock_moves;
-  logic [12:0]     quick_time;
+  // QUICK_LIMIT is a power of two, so its top bit marks the limit
+  localparam int QUICK_TOP = $clog2(QUICK_LIMIT);
+  logic [QUICK_TOP:0] quick_time;
   logic            locking, recheck;
   logic [7:0]      timer;
   logic [3:0]      retry;
   logic [6:0]      tap;
-  logic [3:0]      run_valid, edge_found, setting;
-  logic [3:0][2:0] run_position;
-  logic [3:0][6:0] first_good, last_good, edge_tap, target;
+  logic [3:0]      setting;
 
-  // Word boundary. In a word cycle lane 3 ends word_back bits before the
-  // newest bit, 12 to 15, and skew is each lane's position relative to lane
-  // 3, -4 to 3. Lane offsets are stored less 9, the smallest one in use.
+  // Scan results, one entry per lane. The entries rotate past a single
+  // update stage, one lane per cycle, and are back in lane order after four
+  // cycles. The target tap is kept up to date as the scan goes.
+  typedef struct packed {
+    logic       run_valid;
+    logic       edge_found;
+    logic [2:0] run_position;
+    logic [4:0] last_good;
+    logic [6:0] target;
+  } scan_t;
+
+  scan_t [3:0] scan;
+  scan_t       scan_next;
+  logic        lane_update;
+
+  // Word boundary. In a word cycle lane 3 ends 12 + word_back bits before
+  // the newest bit, and skew is each lane's position relative to lane 3,
+  // -4 to 3.
   logic            word_phase, word_cycle;
-  logic [3:0]      word_back;
+  logic [1:0]      word_back;
   logic [3:0][2:0] skew;
   logic [3:0][3:0] lane_offset;
 
   // SOB search
   logic            moved, found, found_moved, hold_back, blocked;
-  logic [3:0]      moved_back;
-  logic [11:8]     sob_seen, candidate;
-  logic [4:1]      sob_later;
-  logic [7:0]      current_top, coming_top;
+  logic [1:0]      moved_back;
+  logic [11:8]     candidate;
 
   // lane check
   logic [2:0]      at_place, one_later, one_earlier;
@@ -135,17 +149,38 @@ module link_align import rich_pkg::*, link_pkg::*; (
 
   assign word_cycle = phase == word_phase;
 
-  // A change of bit position is the edge we trust. Without one, a lane that
-  // started unstable has its edge near the bottom of the range. The tap is
-  // set half a bit time from the edge, on whichever side stays in range.
-  logic [3:0][6:0] center;
+  // A change of bit position is the edge we trust, and the edge lies halfway
+  // between the last tap at the old position and the first at the new one.
+  // Until then a lane's edge is taken in the middle of the unstable taps
+  // below its first stable one, and a lane stable from tap 0 goes to the
+  // center. The tap is set half a bit time from the edge, on whichever side
+  // stays in range. Scan taps are multiples of EYE_STEP.
+  logic       head_stable, head_moved;
+  logic [2:0] head_position;
+  logic [5:0] edge_half, target_half;
+  logic [6:0] head_target;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_edge
-    logic [6:0] edge_at;
+  assign lane_update   = (state == STEP || state == CENTER) && timer[7:2] == '0;
+  assign head_stable   = stable[timer[1:0]];
+  assign head_position = position[timer[1:0]];
+  assign head_moved    = scan[0].run_valid && head_position != scan[0].run_position;
 
-    assign edge_at      = edge_found[lane] ? edge_tap[lane] : (first_good[lane] - 1'b1) >> 1;
-    assign center[lane] = !edge_found[lane] && first_good[lane] == '0 ? 7'(TAP_CENTER)
-                        : edge_at + (edge_at[6] ? 7'(128 - HALF_UI_TAPS) : 7'(HALF_UI_TAPS));
+  // Halved edge tap. Scan taps are 4b, so the edge between the taps 4a and
+  // 4b is 2(a + b), and the one below a first stable tap 4b is 2b - 1.
+  assign edge_half   = 6'(tap[6:2]) + (scan[0].run_valid ? 6'(scan[0].last_good) : 6'h3F);
+  assign target_half = edge_half + (edge_half[5] ? 6'(64 - HALF_UI_TAPS / 2) : 6'(HALF_UI_TAPS / 2));
+  assign head_target = !scan[0].run_valid && tap == '0 ? 7'(TAP_CENTER) : {target_half, !scan[0].run_valid};
+
+  always_comb begin
+    scan_next = scan[0];
+    if (head_stable && !scan[0].edge_found) begin
+      scan_next.run_valid = 1'b1;
+      if (!scan[0].run_valid) scan_next.run_position = head_position;
+      if (!head_moved)        scan_next.last_good    = tap[6:2];
+      if (head_moved)         scan_next.edge_found   = 1'b1;
+      scan_next.target = head_target;
+      if (scan[0].run_valid && !head_moved) scan_next.target = scan[0].target;
+    end
   end
 
   // A passing burst makes every lane unstable, while an eye edge upsets only
@@ -160,43 +195,25 @@ module link_align import rich_pkg::*, link_pkg::*; (
       state         <= START;
       reused        <= 1'b0;
       locking       <= 1'b0;
-      timer         <= '0;
-      retry         <= '0;
-      tap           <= '0;
       observe_clear <= 1'b1;
       delay_move    <= '0;
-      run_valid     <= '0;
-      edge_found    <= '0;
-      setting       <= '0;
-      run_position  <= '0;
-      first_good    <= '0;
-      last_good     <= '0;
-      edge_tap      <= '0;
-      target        <= '0;
       found         <= 1'b0;
       found_moved   <= 1'b0;
     end else begin
       observe_clear <= 1'b0;
       delay_move    <= '0;
       found         <= 1'b0;
-      timer         <= timer + 1'b1;
 
       case (state)
         START: begin
-          timer  <= '0;
           reused <= eye_known;
           if (eye_known) state <= LOCKED;
           else           state <= LOAD;
         end
 
         LOAD: begin
-          locking    <= 1'b0;
-          tap        <= '0;
-          retry      <= '0;
-          run_valid  <= '0;
-          edge_found <= '0;
+          locking <= 1'b0;
           if (timer == 8'd7) begin
-            timer <= '0;
             state <= SETTLE;
           end
         end
@@ -204,98 +221,68 @@ module link_align import rich_pkg::*, link_pkg::*; (
         SETTLE:
           if (timer == 8'(EYE_SETTLE - 1)) begin
             observe_clear <= 1'b1;
-            timer         <= '0;
             state         <= OBSERVE;
           end
 
         OBSERVE:
           if (timer == 8'(EYE_OBSERVE)) begin
-            timer <= '0;
             state <= EVALUATE;
           end
 
         EVALUATE: begin
-          timer <= '0;
           if (recheck) begin
-            retry         <= retry + 1'b1;
             observe_clear <= 1'b1;
             state         <= OBSERVE;
           end else if (locking) begin
             if (&stable) state <= LOCKED;
             else         state <= LOAD;
           end else begin
-            retry <= '0;
-            for (int lane = 0; lane < 4; lane++)
-              if (stable[lane]) begin
-                if (!run_valid[lane]) begin
-                  run_valid[lane]    <= 1'b1;
-                  run_position[lane] <= position[lane];
-                  first_good[lane]   <= tap;
-                  last_good[lane]    <= tap;
-                end else if (!edge_found[lane]) begin
-                  if (position[lane] == run_position[lane])
-                    last_good[lane] <= tap;
-                  else begin
-                    edge_found[lane] <= 1'b1;
-                    edge_tap[lane]   <= 7'((8'(last_good[lane]) + 8'(tap)) >> 1);
-                  end
-                end
-              end
             if (|delay_flag || tap >= 7'(128 - EYE_STEP)) state <= CENTER;
             else                                          state <= STEP;
           end
         end
 
-        // one MOVE pulse every second cycle
+        // lanes updated in the first four cycles, one MOVE pulse every second cycle
         STEP: begin
           delay_move <= {4{!timer[0]}};
           if (timer == 8'(2 * EYE_STEP - 1)) begin
-            tap   <= tap + 7'(EYE_STEP);
-            timer <= '0;
             state <= SETTLE;
           end
         end
 
-        CENTER: begin
-          target <= center;
-          timer  <= '0;
-          if (&run_valid) state <= SET_LOAD;
-          else            state <= LOAD;
-        end
+        // the last scan tap, lanes updated as in STEP
+        CENTER:
+          if (timer == 8'd4) begin
+            if (scan[0].run_valid && scan[1].run_valid && scan[2].run_valid && scan[3].run_valid)
+              state <= SET_LOAD;
+            else
+              state <= LOAD;
+          end
 
-        SET_LOAD: begin
-          setting <= '1;
-          tap     <= '0;
+        SET_LOAD:
           if (timer == 8'd7) state <= SET_MOVE;
-        end
 
         SET_MOVE: begin
           for (int lane = 0; lane < 4; lane++)
-            if (tap == target[lane]) setting[lane] <= 1'b0;
-            else                     delay_move[lane] <= setting[lane];
+            if (tap != scan[lane].target) delay_move[lane] <= setting[lane];
           state <= SET_GAP;
         end
 
-        SET_GAP: begin
-          tap <= tap + 1'b1;
+        SET_GAP:
           if (tap == 7'd127 || setting == '0) begin
             locking <= 1'b1;
-            retry   <= '0;
-            timer   <= '0;
             state   <= SETTLE;
           end else
             state <= SET_MOVE;
-        end
 
         // While the parser hunts, idle is watched as in the eye search, so a
         // lane or word boundary that moved is put right by clean idle.
         LOCKED: begin
           if (moved) begin
             found       <= 1'b1;
-            found_moved <= word_cycle || moved_back != word_back - 4'd4;
+            found_moved <= word_cycle || moved_back != word_back;
           end
           if (!check_idle || moved || timer == 8'(EYE_OBSERVE)) begin
-            timer         <= '0;
             observe_clear <= 1'b1;
           end
         end
@@ -303,6 +290,67 @@ module link_align import rich_pkg::*, link_pkg::*; (
         default: state <= LOAD;
       endcase
     end
+
+  // Sequence timer. It starts again in every state that uses it, and a
+  // link reset holds the sequence in START, so it needs no reset.
+  logic timer_clear;
+
+  always_comb
+    case (state)
+      START, EVALUATE: timer_clear = 1'b1;
+      LOAD:            timer_clear = timer == 8'd7;
+      SETTLE:          timer_clear = timer == 8'(EYE_SETTLE - 1);
+      OBSERVE:         timer_clear = timer == 8'(EYE_OBSERVE);
+      STEP:            timer_clear = timer == 8'(2 * EYE_STEP - 1);
+      CENTER:          timer_clear = timer == 8'd4;
+      SET_GAP:         timer_clear = tap == 7'd127 || setting == '0;
+      LOCKED:          timer_clear = !check_idle || moved || timer == 8'(EYE_OBSERVE);
+      default:         timer_clear = 1'b0;
+    endcase
+
+  always_ff @(posedge clk)
+    if (timer_clear) timer <= '0;
+    else             timer <= timer + 1'b1;
+
+  // Tap, retries, scan results and lanes still to set. Each is set before
+  // it is read, so they need no reset.
+  always_ff @(posedge clk) begin
+    if (lane_update) scan <= {scan_next, scan[3:1]};
+
+    case (state)
+      LOAD: begin
+        tap   <= '0;
+        retry <= '0;
+        for (int lane = 0; lane < 4; lane++) begin
+          scan[lane].run_valid  <= 1'b0;
+          scan[lane].edge_found <= 1'b0;
+        end
+      end
+
+      EVALUATE:
+        if (recheck)       retry <= retry + 1'b1;
+        else if (!locking) retry <= '0;
+
+      STEP:
+        if (timer == 8'(2 * EYE_STEP - 1)) tap <= tap + 7'(EYE_STEP);
+
+      SET_LOAD: begin
+        setting <= '1;
+        tap     <= '0;
+      end
+
+      SET_MOVE:
+        for (int lane = 0; lane < 4; lane++)
+          if (tap == scan[lane].target) setting[lane] <= 1'b0;
+
+      SET_GAP: begin
+        tap <= tap + 1'b1;
+        if (tap == 7'd127 || setting == '0) retry <= '0;
+      end
+
+      default: ;
+    endcase
+  end
 
   // lock at the end of the eye search, relock on idle while hunting
   logic [3:0][2:0] new_skew;
@@ -314,63 +362,69 @@ module link_align import rich_pkg::*, link_pkg::*; (
   assign lock_done    = state == EVALUATE && locking && &stable;
   assign relock       = state == LOCKED && check_idle && timer == 8'(EYE_OBSERVE) && &stable;
   assign relock_moves = relock && !moved && {~position[3][2], ~position[3][1:0], new_skew}
-                                         != {word_phase, word_back[1:0], skew};
+                                         != {word_phase, word_back, skew};
 
   // Eye state. Only the configuration reset clears it, and it simply holds
   // while link_clk is stopped. The DELAYF keep their taps as long as LOADN
   // stays high, so a link reset leaves LOADN alone.
   always_ff @(posedge clk or posedge eye_rst)
     if (eye_rst) begin
-      eye_known      <= 1'b0;
-      quick_time     <= '0;
-      delay_loadn    <= 1'b0;
-      phase          <= 1'b0;
-      word_phase     <= 1'b0;
-      word_back      <= 4'd12;
-      skew           <= '0;
-      lane_offset    <= '0;
+      eye_known   <= 1'b0;
+      delay_loadn <= 1'b0;
+      phase       <= 1'b0;
+      word_phase  <= 1'b0;
+      word_back   <= '0;
+      skew        <= '0;
     end else begin
       phase       <= ~phase;
       delay_loadn <= !((state == LOAD || state == SET_LOAD) && timer != 8'd7);
 
-      if (lock_done) begin
-        eye_known  <= 1'b1;
-        quick_time <= '0;
-      end
+      if (lock_done) eye_known <= 1'b1;
 
       // the SOB becomes the next word, four bits further back
       if (moved) begin
         word_phase <= ~phase;
-        word_back  <= moved_back + 4'd4;
-        for (int lane = 0; lane < 4; lane++)
-          lane_offset[lane] <= moved_back - 4'd5 - 4'(signed'(skew[lane]));
+        word_back  <= moved_back;
       end else if (lock_done || relock) begin
         word_phase <= ~position[3][2];
-        word_back  <= {2'b11, ~position[3][1:0]};
-        for (int lane = 0; lane < 4; lane++) begin
-          skew[lane]        <= new_skew[lane];
-          lane_offset[lane] <= 4'({2'b11, ~position[3][1:0]} - 4'd9) - 4'(signed'(new_skew[lane]));
-        end
-      end else if (lane_fix)
+        word_back  <= ~position[3][1:0];
+        skew       <= new_skew;
+      end else
         for (int lane = 0; lane < 3; lane++)
-          if (one_later[lane] && !at_place[lane]) begin
-            skew[lane]        <= skew[lane] + 1'b1;
-            lane_offset[lane] <= lane_offset[lane] - 1'b1;
-          end else if (one_earlier[lane] && !at_place[lane]) begin
-            skew[lane]        <= skew[lane] - 1'b1;
-            lane_offset[lane] <= lane_offset[lane] + 1'b1;
-          end
+          if (lane_fix && !at_place[lane]) skew[lane] <= skew[lane] + (one_later[lane] ? 3'd1 : 3'd7);
 
-      // Quick rejoins that commit nothing for QUICK_LIMIT cycles of a running
-      // clock drop the eye, and the next link reset searches it again. Time
-      // is counted rather than attempts, because noise on the link can take
-      // it down several times within a slot.
-      if (reused && committed)
-        quick_time <= '0;
-      else if (reused && quick_time != 13'(QUICK_LIMIT))
-        quick_time <= quick_time + 1'b1;
-      else if (reused)
-        eye_known <= 1'b0;
+      if (reused && !committed && quick_time[QUICK_TOP]) eye_known <= 1'b0;
+    end
+
+  // Quick rejoins that commit nothing for QUICK_LIMIT cycles of a running
+  // clock drop the eye, and the next link reset searches it again. Time is
+  // counted rather than attempts, because noise on the link can take it
+  // down several times within a slot. The time is cleared when the eye is
+  // found, before it can be used, so it needs no reset.
+  always_ff @(posedge clk)
+    if (lock_done || reused && committed) quick_time <= '0;
+    else if (reused && !quick_time[QUICK_TOP])   quick_time <= quick_time + 1'b1;
+
+  // Code flags of lane 3. A byte that ends p bits back now ends p + 4 bits
+  // back in the next cycle, so the codes are compared once, on the newest
+  // bits, and then carried along with the history.
+  logic [4:0]      sob_new;
+  logic [3:0]      eob_new;
+  logic [3:1][3:0] sob_old, eob_old;
+
+  always_comb
+    for (int back = 0; back < 5; back++) begin
+      sob_new[back] = history[3][back +: 8] == SOB_CODE;
+      if (back < 4) eob_new[back] = history[3][back + 1 +: 7] == EOB_CODE[7:1];
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sob_old <= '0;
+      eob_old <= '0;
+    end else begin
+      sob_old <= {sob_old[2:1], sob_new[3:0]};
+      eob_old <= {eob_old[2:1], eob_new};
     end
 
   // SOB search on lane 3, over bytes that ended 8 to 11 bits ago. An
@@ -378,28 +432,21 @@ module link_align import rich_pkg::*, link_pkg::*; (
   // false SOB code one bit after the EOB. Before a real SOB it is the code
   // seven bits later that counts, and while an EOB of the current phase
   // passes the search range we take nothing.
-  assign current_top = history[3][5'(word_back) +: 8];
-  assign coming_top  = history[3][5'(word_back - 4'd4) +: 8];
-  assign blocked     = found || (word_cycle ? current_top == EOB_CODE || current_top == EOB_OVF_CODE
-                                            : coming_top == EOB_CODE || coming_top == EOB_OVF_CODE);
+  assign blocked = found || (word_cycle ? eob_old[3][word_back] : eob_old[2][word_back]);
 
   always_comb begin
-    for (int back = 8; back < 12; back++) begin
-      sob_seen[back]      = history[3][back +: 8] == SOB_CODE;
-      sob_later[back - 7] = history[3][back - 7 +: 8] == SOB_CODE;
-    end
-    candidate = sob_seen & ~sob_later;
+    candidate = sob_old[2] & ~sob_new[4:1];
 
     moved      = 1'b0;
-    moved_back = 4'd8;
+    moved_back = 2'd0;
     hold_back  = 1'b0;
     if (search && state == LOCKED) begin
-      hold_back = word_cycle && current_top == SOB_CODE;
+      hold_back = word_cycle && sob_old[3][word_back];
       if (!blocked)
         for (int back = 11; back >= 8; back--)
           if (candidate[back]) begin
             moved      = 1'b1;
-            moved_back = 4'(back);
+            moved_back = 2'(back - 8);
           end
     end
   end
@@ -417,10 +464,13 @@ module link_align import rich_pkg::*, link_pkg::*; (
     return back[0] ? by2[10:1] : by2[9:0];
   endfunction
 
+  // The offset of lane 3 is 3 to 6 and the others keep their skew to it, so
+  // every offset lies in 0 to 10.
   logic [3:0][9:0] next_bits;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_byte
-    assign next_bits[lane] = lane_bits(history[lane][HISTORY-1:8], lane_offset[lane]);
+    assign lane_offset[lane] = 4'd3 + 4'(word_back) - 4'(signed'(skew[lane]));
+    assign next_bits[lane]   = lane_bits(history[lane][HISTORY-1:8], lane_offset[lane]);
   end
 
   // The lane bits are registered once before the check, to keep the shifter
@@ -442,9 +492,9 @@ module link_align import rich_pkg::*, link_pkg::*; (
   // Lane check of a SOB while the parser hunts. A lane that slipped by one
   // bit shows its byte of the expected slot one bit off. When all three lanes
   // agree with the slot we move those lanes, and the SOB is handed on as it
-  // should have been read. Right after a move the next slice was cut with the
-  // old offsets, so it is not checked.
-  logic [31:0] plain_word, fixed_word;
+  // should have been read, which is the expected slot itself. Right after a
+  // move the next slice was cut with the old offsets, so it is not checked.
+  logic [31:0] plain_word;
 
   assign plain_word[31:24] = slice[3][8:1];
   assign sob_next          = plain_word[31:24] == SOB_CODE;
@@ -457,16 +507,10 @@ module link_align import rich_pkg::*, link_pkg::*; (
     assign at_place[lane]    = slice[lane][8:1] == expected[8*lane +: 8];
     assign one_later[lane]   = slice[lane][7:0] == expected[8*lane +: 8] && skew[lane] != 3'b011;
     assign one_earlier[lane] = slice[lane][9:2] == expected[8*lane +: 8] && skew[lane] != 3'b100;
-
-    assign fixed_word[8*lane +: 8] = !lane_fix || at_place[lane] ? slice[lane][8:1]
-                                   : one_later[lane]              ? slice[lane][7:0]
-                                   :                                slice[lane][9:2];
   end
 
   assign lane_fix = slice_valid && !lanes_moved && sob_next && check_slot
                  && &(at_place | one_later | one_earlier) && !(&at_place);
-
-  assign fixed_word[31:24] = plain_word[31:24];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -479,7 +523,12 @@ module link_align import rich_pkg::*, link_pkg::*; (
       word_valid  <= slice_valid;
       realigned   <= slice_realigned;
       lanes_moved <= lane_fix || relock_moves;
-      word        <= fixed_word;
-      kind        <= decode_word(plain_word);
+
+      // A word holds until the next one, because the parser reads its lower
+      // half in the cycle after it arrives.
+      if (slice_valid) begin
+        word <= lane_fix ? {plain_word[31:24], expected} : plain_word;
+        kind <= decode_word(plain_word);
+      end
     end
 endmodule

@@ -64,15 +64,15 @@ module link_core import rich_pkg::*, link_pkg::*; (
   // the group domain, so counts and toggles never jump at a link reset.
   logic                       clock_toggle, sob_toggle;
   logic [23:0]                sob_hold;
-  logic [NUM_EVENTS-1:0][3:0] event_count, event_gray;
+  logic [NUM_EVENTS-1:0][5:0] event_code;
 
   // SOB reports leave at least SOB_SPACING cycles apart, so that the slot
   // holds still while group_clk samples it. A SOB that comes sooner, which
   // only a framing error makes possible, waits and replaces any report still
-  // waiting.
-  logic        sob_waiting, sob_send;
-  logic [23:0] sob_next;
-  logic [2:0]  sob_gap;
+  // waiting. The parser keeps the slot of its last SOB through a link reset,
+  // so a waiting report takes it from there.
+  logic       sob_waiting, sob_send;
+  logic [2:0] sob_gap;
 
   assign sob_send = (sob_event || sob_waiting) && sob_gap == 3'(SOB_SPACING - 1);
 
@@ -82,37 +82,31 @@ module link_core import rich_pkg::*, link_pkg::*; (
       sob_toggle   <= 1'b0;
       sob_hold     <= '0;
       sob_waiting  <= 1'b0;
-      sob_next     <= '0;
       sob_gap      <= 3'(SOB_SPACING - 1);
       down_hold    <= '0;
-      event_count  <= '0;
-      event_gray   <= '0;
+      event_code   <= '0;
     end else begin
       clock_toggle <= ~clock_toggle;
 
       if (sob_send) begin
         sob_toggle  <= ~sob_toggle;
-        sob_hold    <= sob_event ? parsed_slot : sob_next;
+        sob_hold    <= parsed_slot;
         sob_waiting <= 1'b0;
         sob_gap     <= '0;
       end else begin
-        if (sob_event) begin
-          sob_waiting <= 1'b1;
-          sob_next    <= parsed_slot;
-        end
+        if (sob_event) sob_waiting <= 1'b1;
         if (sob_gap != 3'(SOB_SPACING - 1)) sob_gap <= sob_gap + 1'b1;
       end
 
       if (down)                   down_hold <= 2'd3;
       else if (down_hold != 2'd0) down_hold <= down_hold - 1'b1;
-      for (int e = 0; e < NUM_EVENTS; e++) begin
-        event_count[e] <= event_count[e] + 4'(events[e]);
-        event_gray[e]  <= (event_count[e] + 4'(events[e])) ^ ((event_count[e] + 4'(events[e])) >> 1);
-      end
+      // twelve-state Johnson counters, one bit changes per event
+      for (int e = 0; e < NUM_EVENTS; e++)
+        if (events[e]) event_code[e] <= {event_code[e][4:0], ~event_code[e][5]};
     end
 
   // group_clk side
   link_status status (
     .group_clk, .group_rst, .clock_loss_limit, .clock_toggle, .joined, .sob_toggle,
-    .sob_hold, .event_gray, .clock_lost, .link_up, .sob_valid, .sob_slot, .counters);
+    .sob_hold, .event_code, .clock_lost, .link_up, .sob_valid, .sob_slot, .counters);
 endmodule

@@ -42,12 +42,13 @@ module link_parser import rich_pkg::*, link_pkg::*; (
   state_t      state;
   logic        trial;
   logic [15:0] crc;
+  logic        crc_low;
   logic [8:0]  received;
   logic [7:0]  kept;
   logic        damage;
   logic [23:0] burst_slot;
-  logic        in_sequence;
-  logic        pending_valid, last_valid;
+  logic        slot_fix;
+  logic        pending_valid, last_valid, order_late;
   logic [31:0] pending;
   logic [15:0] last_time;
   logic        start_request, start_next, push_request, end_request, end_next, cancel_request;
@@ -59,11 +60,8 @@ module link_parser import rich_pkg::*, link_pkg::*; (
   logic [11:0] lock_timer;
   logic [1:0]  idle_run;
 
-  // The slot after the expected one is for a SOB that follows a bad burst
-  // at once. Both are kept in registers to shorten the SOB path.
-  logic [23:0] expected_after;
-  logic [15:0] crc_next;
   logic        good_end;
+  logic        open_burst, close_good, close_bad, take_hit, framing_error, lose_framing;
   logic [7:0]  top;
   logic        is_idle, is_sob, is_eob, is_hit;
 
@@ -73,18 +71,22 @@ module link_parser import rich_pkg::*, link_pkg::*; (
   assign is_eob  = kind.eob;
   assign is_hit  = kind.hit;
 
-  // The CRC is linear, so the step from the initial value is a constant
-  // added to the data term, and the SOB shares the data term with the hits.
-  localparam logic [15:0] CRC_FROM_INIT = crc16_word(CRC_INIT, 32'h0);
-  logic [15:0] crc_data;
+  // The CRC takes the upper half of a word in the cycle the word arrives
+  // and the lower half in the next. Only a SOB can follow a word at once,
+  // and it starts the CRC again.
+  logic [15:0] crc_next;
 
-  assign crc_data = crc16_word(16'h0000, word);
-  assign crc_next = crc16_word(crc, 32'h0) ^ crc_data;
+  assign crc_next = crc16_half(open_burst ? CRC_INIT : crc, word_valid ? word[31:16] : word[15:0]);
   assign good_end = word[15:0] == crc && {1'b0, word[23:16]} == received;
 
-  // what this word does
-  logic open_burst, close_good, close_bad, take_hit, framing_error, lose_framing;
+  // One comparator serves the order check. A hit is compared with the hit
+  // held back, and a hit that is lower is compared with the last hit
+  // written in the next cycle.
+  logic word_lower;
 
+  assign word_lower = word[15:0] < (order_late ? last_time : pending[15:0]);
+
+  // what this word does
   always_comb begin
     open_burst    = 1'b0;
     close_good    = 1'b0;
@@ -120,33 +122,36 @@ module link_parser import rich_pkg::*, link_pkg::*; (
 
   // A bad burst leaves a header only when the link already committed a slot
   // and its alignment is trusted. The header then takes the expected slot.
-  logic bad_header, opened, sob_in_sequence;
+  logic bad_header, opened;
 
   assign bad_header = close_bad && has_slot && !trial;
 
-  // The slot of a SOB is compared a cycle after it opened the burst, off the
-  // word path. By then a SOB that closed a burst with a header has moved
-  // the expected slot on, so one compare serves both cases.
-  assign sob_in_sequence = opened && has_slot && burst_slot == expected;
+  // The expected slot moves on at a bad header at once, because a SOB right
+  // after it is checked against it, and after a good burst one cycle later.
+  // A good header takes the slot of its own SOB, which holds until the next
+  // SOB, and that comes after the header.
+  logic [23:0] slot_step;
+
+  assign slot_step = (slot_fix ? burst_slot : expected) + 24'd1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state          <= WAIT;
       trial          <= 1'b0;
       crc            <= CRC_INIT;
-      received       <= '0;
+      crc_low        <= 1'b0;
       kept           <= '0;
       damage         <= 1'b0;
       burst_slot     <= '0;
       expected       <= 24'd1;
-      expected_after <= 24'd2;
-      in_sequence    <= 1'b0;
+      slot_fix       <= 1'b0;
       opened         <= 1'b0;
       has_slot       <= 1'b0;
       joined         <= 1'b0;
       pending_valid  <= 1'b0;
       pending        <= '0;
       last_valid     <= 1'b0;
+      order_late     <= 1'b0;
       last_time      <= '0;
       start_request  <= 1'b0;
       start_next     <= 1'b0;
@@ -160,10 +165,8 @@ module link_parser import rich_pkg::*, link_pkg::*; (
       fresh          <= 1'b1;
       frame_errors   <= '0;
       frame_timer    <= '0;
-      lock_timer     <= '0;
       idle_run       <= '0;
       sob_event      <= 1'b0;
-      sob_slot       <= '0;
       events         <= '0;
       down           <= 1'b0;
     end else begin
@@ -177,14 +180,12 @@ module link_parser import rich_pkg::*, link_pkg::*; (
       sob_event      <= 1'b0;
       events         <= '0;
       opened         <= open_burst;
-
-      if (opened) in_sequence <= sob_in_sequence;
+      crc_low        <= 1'b0;
+      order_late     <= 1'b0;
+      slot_fix       <= 1'b0;
       down           <= 1'b0;
 
-      if (opened) begin
-        sob_event <= 1'b1;
-        sob_slot  <= burst_slot;
-      end
+      if (opened) sob_event <= 1'b1;
 
       // hit pushed last cycle
       if (push_request) begin
@@ -204,9 +205,6 @@ module link_parser import rich_pkg::*, link_pkg::*; (
         events[EV_FRAMING] <= 1'b1;
       end
 
-      // time without a trusted burst
-      if (state == HUNT || trial) lock_timer <= lock_timer + 1'b1;
-      else                        lock_timer <= '0;
 
       // With the eye kept through the reset, the word is found by the SOB
       // search and stays on trial until a good CRC.
@@ -233,14 +231,24 @@ module link_parser import rich_pkg::*, link_pkg::*; (
       if (lanes_moved)
         events[EV_REALIGN] <= 1'b1;
 
+      // lower half of the word taken last cycle
+      if (crc_low) crc <= crc_next;
+
+      // the slot after a good burst, a cycle late and off the EOB path
+      if (slot_fix || bad_header) expected <= slot_step;
+
+      // a hit lower than the one held back replaces it unless it is also
+      // lower than the last hit written
+      if (order_late && !(last_valid && word_lower)) pending <= word;
+
       // hit, held back one word for the order check
       if (take_hit) begin
-        received <= received + 1'b1;
         crc      <= crc_next;
+        crc_low  <= 1'b1;
         if (!pending_valid) begin
           pending       <= word;
           pending_valid <= 1'b1;
-        end else if (word[15:0] >= pending[15:0]) begin
+        end else if (!word_lower) begin
           push_request <= 1'b1;
           q_word       <= pending;
           last_time    <= pending[15:0];
@@ -249,8 +257,7 @@ module link_parser import rich_pkg::*, link_pkg::*; (
         end else begin
           damage                <= 1'b1;
           events[EV_ORDER_DROP] <= 1'b1;
-          if (!(last_valid && word[15:0] < last_time))
-            pending <= word;
+          order_late            <= 1'b1;
         end
       end
 
@@ -260,10 +267,8 @@ module link_parser import rich_pkg::*, link_pkg::*; (
         pending_valid         <= 1'b0;
         end_next              <= 1'b1;
         header_bad            <= 1'b0;
-        header_slot           <= burst_slot;
         has_slot              <= 1'b1;
-        expected              <= burst_slot + 24'd1;
-        expected_after        <= burst_slot + 24'd2;
+        slot_fix              <= 1'b1;
         trial                 <= 1'b0;
         frame_errors          <= '0;
         events[EV_GOOD_BURST] <= 1'b1;
@@ -271,7 +276,7 @@ module link_parser import rich_pkg::*, link_pkg::*; (
           damage              <= 1'b1;
           events[EV_OVERFLOW] <= 1'b1;
         end
-        if (has_slot && !in_sequence)
+        if (has_slot && burst_slot != expected)
           events[EV_SLOT_RESTART] <= 1'b1;
         state <= IDLE;
       end
@@ -284,8 +289,6 @@ module link_parser import rich_pkg::*, link_pkg::*; (
           end_request    <= 1'b1;
           header_bad     <= 1'b1;
           header_slot    <= expected;
-          expected       <= expected_after;
-          expected_after <= expected_after + 24'd1;
         end else
           cancel_request <= 1'b1;
         state <= HUNT;
@@ -293,8 +296,8 @@ module link_parser import rich_pkg::*, link_pkg::*; (
 
       // SOB, possibly at a new bit phase
       if (open_burst) begin
-        crc           <= CRC_FROM_INIT ^ crc_data;
-        received      <= '0;
+        crc           <= crc_next;
+        crc_low       <= 1'b1;
         kept          <= '0;
         damage        <= 1'b0;
         pending_valid <= 1'b0;
@@ -316,6 +319,18 @@ module link_parser import rich_pkg::*, link_pkg::*; (
       end
     end
 
+  // Counts and the last SOB slot need no reset. Both counts are cleared
+  // before they are read, and the slot outlives a link reset on purpose.
+  always_ff @(posedge clk) begin
+    if (state == HUNT || trial) lock_timer <= lock_timer + 1'b1;
+    else                        lock_timer <= '0;
+
+    if (open_burst)    received <= '0;
+    else if (take_hit) received <= received + 1'b1;
+
+    if (opened) sob_slot <= burst_slot;
+  end
+
   assign search     = state == BURST || state == HUNT;
   assign check_idle = state == HUNT;
   assign check_slot = state == HUNT && has_slot;
@@ -323,7 +338,8 @@ module link_parser import rich_pkg::*, link_pkg::*; (
   assign q_push   = push_request && !q_full;
   assign q_end    = end_request;
   assign q_keep   = end_request && !header_bad;
-  assign q_header = {1'b1, header_bad | damage, 2'b00, header_bad ? 8'd0 : kept, header_slot};
+  assign q_header = {1'b1, header_bad | damage, 2'b00, header_bad ? 8'd0 : kept,
+                     header_bad ? header_slot : burst_slot};
 
   // the queue rolls back the open burst in the first cycle after any reset
   assign q_cancel = cancel_request || (fresh && !rst);

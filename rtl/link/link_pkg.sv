@@ -68,15 +68,13 @@ package link_pkg;
   // is searched again, eight slots
   localparam int QUICK_LIMIT = 4096;
 
-  // CRC-16/CCITT over one word, most significant bit first
-  function automatic logic [15:0] crc16_word(input logic [15:0] crc, input logic [31:0] data);
+  // CRC-16/CCITT over half a word, most significant bit first. With as
+  // many data bits as CRC bits, the data can be added to the CRC first.
+  function automatic logic [15:0] crc16_half(input logic [15:0] crc, input logic [15:0] data);
     logic [15:0] value;
-    logic        feedback;
-    value = crc;
-    for (int i = 31; i >= 0; i--) begin
-      feedback = value[15] ^ data[i];
-      value    = {value[14:0], 1'b0} ^ (feedback ? CRC_POLY : 16'h0000);
-    end
+    value = crc ^ data;
+    for (int i = 0; i < 16; i++)
+      value = {value[14:0], 1'b0} ^ (value[15] ? CRC_POLY : 16'h0000);
     return value;
   endfunction
 

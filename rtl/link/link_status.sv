@@ -7,7 +7,7 @@ module link_status import link_pkg::*; (
   input  logic                       joined,
   input  logic                       sob_toggle,
   input  logic [23:0]                sob_hold,
-  input  logic [NUM_EVENTS-1:0][3:0] event_gray,
+  input  logic [NUM_EVENTS-1:0][5:0] event_code,
   output logic                       clock_lost,
   output logic                       link_up,
   output logic                       sob_valid,
@@ -15,13 +15,13 @@ module link_status import link_pkg::*; (
   output link_counters_t             counters
 );
   logic                       toggle_seen, toggle_last, joined_seen, sob_seen, sob_last;
-  logic [NUM_EVENTS-1:0][3:0] gray_seen;
+  logic [NUM_EVENTS-1:0][5:0] code_seen;
 
   sync_bit clock_sync  (.clk(group_clk), .rst(group_rst), .d(clock_toggle), .q(toggle_seen));
   sync_bit joined_sync (.clk(group_clk), .rst(group_rst), .d(joined),      .q(joined_seen));
   sync_bit sob_sync    (.clk(group_clk), .rst(group_rst), .d(sob_toggle),   .q(sob_seen));
-  sync_bit #(.WIDTH(4 * NUM_EVENTS)) event_sync (
-    .clk(group_clk), .rst(group_rst), .d(event_gray), .q(gray_seen));
+  sync_bit #(.WIDTH(6 * NUM_EVENTS)) event_sync (
+    .clk(group_clk), .rst(group_rst), .d(event_code), .q(code_seen));
 
   // clock loss: link_clk toggles a flop, so a quiet input means no clock
   logic [15:0] quiet;
@@ -58,25 +58,38 @@ module link_status import link_pkg::*; (
       if (sob_seen != sob_last) sob_slot <= sob_hold;
     end
 
-  // Event counts arrive as 4-bit Gray counters. The totals circulate in a
-  // ring past a single adder, so each one is brought up to date and copied to
-  // its output once every NUM_EVENTS cycles. A link_clk counter gains at most
-  // eight in that time, well short of its wrap at 16.
+  // Event counts arrive as twelve-state Johnson counters. The totals
+  // circulate in a ring past a single adder, so each one is brought up to
+  // date and copied to its output once every NUM_EVENTS cycles. A link_clk
+  // counter gains at most eight in that time, short of its wrap at 12.
   logic [NUM_EVENTS-1:1][3:0]  last_ring;
   logic [NUM_EVENTS-1:0][31:0] ring, total;
-  logic [3:0]                  at, next_at, gray_next, now_next, now_head, step_head;
+  logic [3:0]                  at, next_at, now_next, now_head, step_head;
+  logic [4:0]                  step_next;
+  logic [5:0]                  code_next;
   logic [31:0]                 updated;
   logic                        down_pending, down_now;
 
+  // Value of a Johnson count. The first six states fill with ones from bit
+  // 0 and the last six with zeros, so the value is a thermometer length.
+  function automatic logic [3:0] johnson_value(input logic [5:0] code);
+    logic [4:0] fill;
+    logic [2:0] length;
+    fill   = code[5] ? ~code[4:0] : code[4:0];
+    length = {fill[3], fill[1] & !fill[3], fill[0] & !fill[1] | fill[2] & !fill[3] | fill[4]};
+    return code[5] ? 4'(length) + 4'd6 : 4'(length);
+  endfunction
+
   // The step of the next total is prepared a cycle ahead, off the adder path.
   always_comb begin
-    gray_next = '0;
+    code_next = '0;
     for (int e = 0; e < NUM_EVENTS; e++)
-      if (next_at == 4'(e)) gray_next = gray_seen[e];
+      if (next_at == 4'(e)) code_next = code_seen[e];
   end
 
-  assign next_at  = at == 4'(NUM_EVENTS - 1) ? '0 : at + 1'b1;
-  assign now_next = {gray_next[3], ^gray_next[3:2], ^gray_next[3:1], ^gray_next};
+  assign next_at   = at == 4'(NUM_EVENTS - 1) ? '0 : at + 1'b1;
+  assign now_next  = johnson_value(code_next);
+  assign step_next = 5'(now_next) - 5'(last_ring[1]);
   assign down_now = at == 4'(EV_LINK_DOWN) && down_pending;
   assign updated  = ring[0] + 32'(5'(step_head) + 5'(down_now));
 
@@ -94,7 +107,7 @@ module link_status import link_pkg::*; (
       last_ring <= {now_head, last_ring[NUM_EVENTS-1:2]};
       at        <= next_at;
       now_head  <= now_next;
-      step_head <= now_next - last_ring[1];
+      step_head <= step_next[4] ? 4'(step_next + 5'd12) : step_next[3:0];
       for (int e = 0; e < NUM_EVENTS; e++)
         if (at == 4'(e)) total[e] <= updated;
       if (clock_lost && !lost_last) down_pending <= 1'b1;
