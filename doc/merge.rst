@@ -127,6 +127,9 @@ away after an outage of every link.
    * - not live
      - queue empty, ``link_up`` low
      - left out
+   * - not live, left out of ``s``
+     - on trial, latest SOB is for ``s``, no verdict of ``s`` yet
+     - decided again (see below)
 
 The hit compare is pipelined. The merger keeps a registered winner, and in
 the cycle that sends it, it already chooses the next one from the heads that
@@ -292,7 +295,22 @@ decides a link that is not live at any time: with the merger caught up and
 waiting on a slot, a link back from an outage was left out at once, before
 its SOB came, and was then refused at every following slot. A link that is
 up but not live is now waited for like a live one (decision table above).
-``merge_rejoin_caught_up.txt`` covers it.
+
+That still left the case where the link was decided while it was down. A
+board back from an outage sends its first burst on trial, and that burst
+usually ends after the bursts of the other links, so the merge slot was
+released without it and the link rejoined one slot late. Now a SOB from a link
+that is up but not live puts the link on trial until it is taken back or
+``link_up`` falls. While the merge slot is still open and its lateness timer
+still runs, a link on trial whose latest SOB is for the merge slot and that was
+left out of it is decided again, and no slot is released in that cycle. The
+link is then waited for by the rules above, so it joins at its header, or is
+left out on a late verdict or when ``link_up`` falls. A trial burst that fails
+its CRC commits nothing, and the slot then waits for the next header of the
+link, about one slot period. ``merge_rejoin_caught_up.txt`` covers the rule.
+In ``merge_no_rewind.txt`` the SOB of the returning link now comes after the
+lateness timer of the open slot has run out, because a SOB inside the timer
+would rightly let the link rejoin that slot.
 
 Decisions
 ~~~~~~~~~
@@ -422,9 +440,87 @@ cycles on both outputs, with the same counters.
      - 3,975
 
 Every run also uses 68 distributed RAM blocks and 20 EBR (16 for the queues,
-4 for the channel map). ``link_clk`` now meets 107 MHz on both grades, but
-``group_clk`` still misses 140 MHz on grade 8 and 120 MHz on grade 7. The
-remaining paths start at the merger state and run through the decision logic
-(``set_slot`` and the release of the slot) and through the look-ahead winner,
-where the pop of the sending link selects the prefetch entries that feed the
-next compare.
+4 for the channel map).
+
+Area
+~~~~
+
+The unit was then made smaller, again without changing a cycle at its ports.
+Counts are from ``synth_ecp5 -nowidelut`` of ``merge_unit`` alone, and a LUT4
+equivalent is one LUT4, or half a CCU2C or TRELLIS_DPR16X4.
+
+* The prefetch buffers hold their words in a ring of four in distributed RAM
+  instead of a shift register of 36-bit words with an address per entry. Only
+  the 16-bit times stay in a shift register, because the look-ahead compare
+  cannot wait for a RAM read. The entries are consecutive, so the queue
+  address of the head is one counter (``consume_ptr``), which is also the
+  released space.
+* The time compares are 16 bits wide, with the lower link winning a tie, and
+  each pair of heads shares one compare.
+* Compares that only ask whether a slot is the merge slot or newer use the
+  sign of the difference, and the next merge slot after a jump is chosen by
+  the sign of the difference of two candidates.
+* Each queue keeps its commit file in distributed RAM and serves the start and
+  the push of a burst with one incrementer.
+
+.. list-table:: Resources of ``merge_unit``, ``synth_ecp5 -nowidelut``
+   :header-rows: 1
+
+   * - Version
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - LUT4 equivalents
+     - FF
+     - EBR
+   * - before
+     - 4,613
+     - 1,024
+     - 68
+     - 6,797
+     - 3,975
+     - 20
+   * - after, with the trial rule
+     - 3,706
+     - 976
+     - 116
+     - 5,890
+     - 3,219
+     - 20
+
+The target of 5,000 LUT4 equivalents is not met. The remaining logic is
+mostly 24-bit slot compares and incrementers in the tracker and the decisions,
+the 18 time compares of the look-ahead winner, nine 32-bit counters and the
+pointer logic of the queues.
+
+.. list-table:: ``group_clk`` Fmax in MHz, ``-nowidelut``, constrained to 140 MHz
+   :header-rows: 1
+
+   * - Version
+     - Grade 8, seed 1
+     - Grade 8, seed 2
+     - Grade 7, seed 1
+   * - before
+     - 128.6
+     - not run
+     - not run
+   * - after, with the trial rule
+     - 124.7
+     - 128.4
+     - 110.4
+
+``group_clk`` misses 133 MHz on grade 8 before and after. The worst path runs
+from the SOB number through the sequence compare, the timer start and the
+choice of the starting link into ``start_slot_q``, and on other seeds through
+the decision logic into the counter events. Moving the sequence compare a
+cycle ahead on the SOB number at the port is exact, because the expected
+numbers move only two cycles after a SOB of the same link, but it gave 120.4
+MHz on grade 8 seed 1 and was not kept.
+
+The side-by-side testbench (``tb/merge/compare.sh``) runs a merge unit of an
+earlier revision, taken from git, and the present one on the same random
+traffic and requires the same words in the same cycles on both streams, the
+same ``q_full`` on every ``link_clk`` edge and the same counters and timebase
+in every cycle. With ``STRIP_TRIAL=1`` it forces the trial rule off, so the
+present unit can be held against a revision from before the rule. ``PLANT=1``
+spoils one word, which the comparison must report.

@@ -240,6 +240,16 @@ moves to the oldest of those headers. A break in a live link's header sequence
 does not end its liveness, but a live link left out of 64 slots in a row, with
 nothing queued and no SOB for the slot, is no longer live.
 
+A link that is up but not live is on trial from its first SOB until it is
+taken back or ``link_up`` falls. When such a link was left out of the merge
+slot ``s`` while it was down, its latest SOB is for ``s``, ``s`` is not yet
+released and the lateness timer of ``s`` has not run out, the merger takes the
+decision back and decides the link again as a link that is not live. It is then
+waited for until its header for ``s`` commits, or until the verdict of ``s``
+says it was late or ``link_up`` falls. No slot is released in the cycle in
+which a decision is taken back. A trial burst that never commits holds ``s``
+until the next header of the link commits, which leaves the link out of ``s``.
+
 These rules were settled by model checking the protocol before the merger was
 written. The models and what they leave out are described in ``merge.rst``.
 

@@ -60,13 +60,15 @@ module link_queue import rich_pkg::*; #(
   end
 
   // write side
-  logic [PTR-1:0] write_ptr, header_ptr, local_commit, published, free_ptr;
+  logic [PTR-1:0] write_ptr, first_hit, local_commit, published, free_ptr;
+  logic [PTR-1:0] start_ptr, step_ptr;
+  logic [ADDR_BITS-1:0] header_addr;
   logic           open, lost;
   logic [7:0]     count;
   logic [PTR-1:0] pending [2];
   logic [1:0]     pending_valid;
   logic [3:0]     commit_count;
-  logic [PTR-1:0] commit_file [4];
+  logic [PTR-1:0] commit_file [4];     // distributed RAM, read in group_clk
   logic [PTR-1:0] used, committed_used;
   logic           full, committed_full;
 
@@ -77,6 +79,10 @@ module link_queue import rich_pkg::*; #(
   assign full           = used[PTR-1];
   assign committed_full = committed_used[PTR-1];
   assign q_full         = queue_rst || full;
+
+  // one incrementer serves the start and the push
+  assign start_ptr = start_q && open ? local_commit : write_ptr;
+  assign step_ptr  = start_ptr + 1'b1;
 
   logic do_start, do_push, do_end, do_keep, do_cancel;
 
@@ -92,14 +98,15 @@ module link_queue import rich_pkg::*; #(
     if (do_push)
       mem[write_ptr[ADDR_BITS-1:0]] <= {4'b0000, word_q};
     else if (do_end)
-      mem[header_ptr[ADDR_BITS-1:0]] <= {1'b1, header_q[34], 2'b00, count, header_q[23:0]};
+      mem[header_addr] <= {1'b1, header_q[34], 2'b00, count, header_q[23:0]};
     else if (do_keep)
-      mem[header_ptr[ADDR_BITS-1:0]] <= {1'b1, 1'b1, 2'b00, 8'd0, header_q[23:0]};
+      mem[header_addr] <= {1'b1, 1'b1, 2'b00, 8'd0, header_q[23:0]};
 
   always_ff @(posedge link_clk or posedge queue_rst)
     if (queue_rst) begin
       write_ptr     <= '0;
-      header_ptr    <= '0;
+      header_addr   <= '0;
+      first_hit     <= PTR'(1);
       local_commit  <= '0;
       published     <= '0;
       open          <= 1'b0;
@@ -109,7 +116,6 @@ module link_queue import rich_pkg::*; #(
       pending[1]    <= '0;
       pending_valid <= '0;
       commit_count  <= '0;
-      for (int i = 0; i < 4; i++) commit_file[i] <= '0;
     end else if (link_down) begin
       // link reset: open burst and unpublished commits roll back
       write_ptr     <= published;
@@ -120,26 +126,21 @@ module link_queue import rich_pkg::*; #(
     end else begin
       if (do_start) begin
         // a start inside an open burst drops that burst
-        open  <= 1'b1;
-        count <= '0;
-        if (open) begin
-          lost       <= committed_full;
-          header_ptr <= local_commit;
-          write_ptr  <= local_commit + {{(PTR-1){1'b0}}, !committed_full};
-        end else begin
-          lost       <= full;
-          header_ptr <= write_ptr;
-          write_ptr  <= write_ptr + {{(PTR-1){1'b0}}, !full};
-        end
+        open       <= 1'b1;
+        count      <= '0;
+        lost       <= open ? committed_full : full;
+        header_addr <= start_ptr[ADDR_BITS-1:0];
+        first_hit  <= step_ptr;
+        write_ptr  <= (open ? committed_full : full) ? start_ptr : step_ptr;
       end else if (do_push) begin
-        write_ptr <= write_ptr + 1'b1;
+        write_ptr <= step_ptr;
         count     <= count + 1'b1;
       end else if (do_end) begin
         local_commit <= write_ptr;
         open         <= 1'b0;
       end else if (do_keep) begin
-        write_ptr    <= header_ptr + 1'b1;
-        local_commit <= header_ptr + 1'b1;
+        write_ptr    <= first_hit;
+        local_commit <= first_hit;
         open         <= 1'b0;
       end else if (do_cancel) begin
         write_ptr <= local_commit;
@@ -148,16 +149,20 @@ module link_queue import rich_pkg::*; #(
       end
 
       // publish two cycles later
-      pending[0]       <= do_keep ? header_ptr + 1'b1 : write_ptr;
+      pending[0]       <= do_keep ? first_hit : write_ptr;
       pending_valid[0] <= do_end || do_keep;
       pending[1]       <= pending[0];
       pending_valid[1] <= pending_valid[0];
       if (pending_valid[1]) begin
-        published                        <= pending[1];
-        commit_file[commit_count[1:0]]   <= pending[1];
-        commit_count                     <= commit_count + 1'b1;
+        published    <= pending[1];
+        commit_count <= commit_count + 1'b1;
       end
     end
+
+  // The file has no reset. An entry is read only after its commit number has
+  // been seen, and that number counts in the cycle the entry is written.
+  always_ff @(posedge link_clk)
+    if (!link_down && pending_valid[1]) commit_file[commit_count[1:0]] <= pending[1];
 
   // commit number into group_clk
   logic [3:0] commit_gray, commit_gray_seen, commit_now, commit_seen;

@@ -55,19 +55,26 @@ module merger import rich_pkg::*; import merge_pkg::*; (
     return d != 0 && !d[23];
   endfunction
 
+  // a is b or newer, which needs the sign of the difference only
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic not_older(input logic [23:0] a, input logic [23:0] b);
+    logic [23:0] d;
+    d = a - b;
+    return !d[23];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // ---------------------------------------------------------------------
   // queue readers
 
   logic [3:0]                     pop, flush, drop;
   logic [3:0][PTR-1:0]            target;
-  logic [3:0][PTR-1:0]            fetch_ptr, pending_ptr;
+  logic [3:0][PTR-1:0]            fetch_ptr, consume_ptr;
   logic [3:0]                     pending;
-  logic [3:0][DEPTH-1:0][35:0]    pf_data, pf_data_next;
-  logic [3:0][DEPTH-1:0][PTR-1:0] pf_ptr, pf_ptr_next;
   logic [3:0][2:0]                pf_count;
   logic [3:0]                     queue_empty;
-  logic [35:0]                    head_word [4];
-  logic [PTR-1:0]                 head_ptr  [4];
+  logic [3:0][35:0]               head_word;
+  logic [3:0][15:0]               head_time, next_time;
 
   for (genvar i = 0; i < 4; i++) begin : reader
     logic [2:0]     count_next;
@@ -78,9 +85,6 @@ module merger import rich_pkg::*; import merge_pkg::*; (
     logic [PTR-1:0] commit_late;
 
     assign count_next = pf_count[i] - {2'b00, pop[i]} + {2'b00, pending[i]};
-
-    assign head_word[i] = pf_data[i][0];
-    assign head_ptr[i]  = pf_ptr[i][0];
 
     // The queue hands over its commit pointer a cycle before the decisions
     // may see it (commit_late), so the fetch is decided a cycle ahead and
@@ -119,48 +123,59 @@ module merger import rich_pkg::*; import merge_pkg::*; (
 
     assign queue_empty[i] = pf_count[i] == 0 && !pending[i] && caught_up;
 
-    assign release_ptr[i] = pf_count[i] != 0 ? pf_ptr[i][0] : pending[i] ? pending_ptr[i] : fetch_ptr[i];
+    // The buffer holds consecutive entries, so the queue address of its head
+    // is a counter of its own and is also the released space.
+    assign release_ptr[i] = consume_ptr[i];
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
         fetch_ptr[i]   <= '0;
         fetch_plus     <= PTR'(1);
+        consume_ptr[i] <= '0;
         pending[i]     <= 1'b0;
-        pending_ptr[i] <= '0;
         pf_count[i]    <= '0;
       end else if (flush[i]) begin
-        fetch_ptr[i] <= target[i];
-        fetch_plus   <= target[i] + 1'b1;
-        pending[i]   <= 1'b0;
-        pf_count[i]  <= '0;
+        fetch_ptr[i]   <= target[i];
+        fetch_plus     <= target[i] + 1'b1;
+        consume_ptr[i] <= target[i];
+        pending[i]     <= 1'b0;
+        pf_count[i]    <= '0;
       end else begin
-        pending[i]     <= read_enable[i];
-        pending_ptr[i] <= fetch_ptr[i];
+        pending[i] <= read_enable[i];
         if (read_enable[i]) begin
           fetch_ptr[i] <= fetch_plus;
           fetch_plus   <= fetch_plus + 1'b1;
         end
-        pf_count[i]    <= count_next;
+        if (pop[i]) consume_ptr[i] <= consume_ptr[i] + 1'b1;
+        pf_count[i] <= count_next;
       end
 
-    always_comb begin
-      pf_data_next[i] = pf_data[i];
-      pf_ptr_next[i]  = pf_ptr[i];
-      if (pop[i])
-        for (int k = 0; k < DEPTH - 1; k++) begin
-          pf_data_next[i][k] = pf_data[i][k+1];
-          pf_ptr_next[i][k]  = pf_ptr[i][k+1];
-        end
-      if (pending[i] && !flush[i]) begin
-        pf_data_next[i][2'(pf_count[i] - {2'b00, pop[i]})] = read_data[i];
-        pf_ptr_next[i][2'(pf_count[i] - {2'b00, pop[i]})]  = pending_ptr[i];
-      end
-    end
+    // Prefetch buffer. The words sit in a ring of four in distributed RAM.
+    // Their times are also kept in a shift register, because the look-ahead
+    // compare of the first two cannot wait for a RAM read.
+    logic [33:0]      buffer [4];
+    logic [1:0]       first, fill;
+    logic [2:0]       insert;
+    logic [3:0][15:0] times;
 
-    always_ff @(posedge clk) begin
-      pf_data[i] <= pf_data_next[i];
-      pf_ptr[i]  <= pf_ptr_next[i];
-    end
+    assign fill   = first + pf_count[i][1:0];
+    assign insert = pf_count[i] - {2'b00, pop[i]};
+
+    always_ff @(posedge clk)
+      if (pending[i] && !flush[i]) buffer[fill] <= {read_data[i][35:34], read_data[i][31:0]};
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst)         first <= 2'd0;
+      else if (pop[i]) first <= first + 1'b1;
+
+    always_ff @(posedge clk)
+      for (int k = 0; k < DEPTH; k++)
+        if (pending[i] && !flush[i] && insert == 3'(k)) times[k] <= read_data[i][15:0];
+        else if (pop[i] && k < DEPTH - 1)                times[k] <= times[k+1];
+
+    assign head_word[i] = {buffer[first][33:32], 2'b00, buffer[first][31:0]};
+    assign head_time[i] = times[0];
+    assign next_time[i] = times[1];
   end
 
   // ---------------------------------------------------------------------
@@ -293,10 +308,14 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   // ---------------------------------------------------------------------
   // per-link facts about the merge slot, registered
 
-  logic [3:0]       head_ok, head_same, head_newer, head_header;
+  logic [3:0]       head_ok, head_same, head_newer, head_header, head_at_slot;
+
+  always_comb
+    for (int i = 0; i < 4; i++) head_at_slot[i] = head_word[i][23:0] == slot;
+
   logic [3:0][7:0]  head_count;
   logic             verdict_valid, past;
-  logic [3:0]       verdict_late, own_sob;
+  logic [3:0]       verdict_late, own_sob, trial, trial_here;
   logic [23:0]      verdict_stamp;
   logic [3:0][4:0]  settle, settle_next;
   logic [3:0]       settled;
@@ -317,6 +336,8 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       verdict_stamp <= '0;
       past          <= 1'b0;
       own_sob       <= '0;
+      trial         <= '0;
+      trial_here    <= '0;
       settle        <= '0;
       settled       <= '0;
       quiet         <= '0;
@@ -324,18 +345,20 @@ module merger import rich_pkg::*; import merge_pkg::*; (
     end else begin
       for (int i = 0; i < 4; i++) begin
         head_ok[i]     <= pf_count[i] != 0 && !pop[i] && !flush[i];
-        head_same[i]   <= head_word[i][23:0] == slot;
-        head_newer[i]  <= newer(head_word[i][23:0], slot);
+        head_same[i]   <= head_at_slot[i];
+        head_newer[i]  <= !head_at_slot[i] && not_older(head_word[i][23:0], slot);
         head_header[i] <= head_word[i][35];
         head_count[i]  <= head_word[i][31:24];
-        own_sob[i]     <= sob_seen[i] && (sob_last[i] == slot || newer(sob_last[i], slot));
+        own_sob[i]     <= sob_seen[i] && not_older(sob_last[i], slot);
+        trial[i]       <= link_up[i] && !live[i] && (trial[i] || sob_q[i]);
+        trial_here[i]  <= sob_last[i] == slot;
         settle[i]      <= settle_next[i];
         settled[i]     <= settle_next[i] == 5'(DOWN_SETTLE);
       end
       verdict_valid <= ring_valid[slot[RING_BITS-1:0]] && ring_tag[slot[RING_BITS-1:0]] == slot[23:RING_BITS];
       verdict_late  <= ring_late[slot[RING_BITS-1:0]];
       verdict_stamp <= ring_stamp[slot[RING_BITS-1:0]];
-      past          <= final_valid && (final_slot == slot || newer(final_slot, slot));
+      past          <= final_valid && not_older(final_slot, slot);
       for (int i = 0; i < 4; i++) begin
         quiet[i]         <= quiet_next[i];
         quiet_reached[i] <= {1'b0, quiet_next[i]} >= quiet_limit;
@@ -403,6 +426,17 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   assign set_slot = |set_slot_request;
   assign set_link = set_slot_request[0] ? 2'd0 : set_slot_request[1] ? 2'd1 : set_slot_request[2] ? 2'd2 : 2'd3;
 
+  // A link that was left out while it was down, and whose rejoin trial has
+  // since sent a SOB for the merge slot, is decided again while the slot is
+  // open and its lateness timer still runs. The burst usually ends after the
+  // other links' bursts, so without this it would rejoin one slot late.
+  logic [3:0] reopen;
+
+  always_comb
+    for (int i = 0; i < 4; i++)
+      reopen[i] = state == DECIDE && slot_known && !slot_moved && !live[i] && decision[i] == OUT &&
+                  trial[i] && trial_here[i] && !verdict_valid;
+
   // a hit where a header was due: skip it
   logic [3:0] stray;
 
@@ -429,15 +463,14 @@ module merger import rich_pkg::*; import merge_pkg::*; (
 
   // pairwise order of the heads, and of each next hit against the other heads
   logic [15:0]      head_less, next_less;    // [4 * i + j]: i before j
-  logic [3:0][17:0] head_key, next_key;
 
   always_comb
     for (int i = 0; i < 4; i++) begin
-      head_key[i] = {pf_data[i][0][15:0], 2'(i)};
-      next_key[i] = {pf_data[i][1][15:0], 2'(i)};
       for (int j = 0; j < 4; j++) begin
-        head_less[4*i+j] = head_key[i] < head_key[j];
-        next_less[4*i+j] = next_key[i] < head_key[j];
+        // the lower link wins a tie
+        if (j > i) head_less[4*i+j] = head_time[i] <= head_time[j];
+        else       head_less[4*i+j] = !(head_time[j] <= head_time[i]);
+        next_less[4*i+j] = j > i ? next_time[i] <= head_time[j] : next_time[i] < head_time[j];
       end
     end
 
@@ -476,9 +509,9 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   // next merge slot: straight to the oldest newer header when every live
   // link shows one, else one on
 
-  logic [3:0][23:0] distance, jump_slot;
+  logic [3:0][23:0] jump_slot;
   logic [3:0]       jump_link;
-  logic [23:0]      distance_low, distance_high, slot_low, slot_high;
+  logic [23:0]      slot_low, slot_high;
   logic             jump;
 
   // ---------------------------------------------------------------------
@@ -545,9 +578,9 @@ module merger import rich_pkg::*; import merge_pkg::*; (
     hit_out.channel  = {head_word[winner][24], head_word[winner][23:16]};
     hit_out.flags    = head_word[winner][30:28];
     hit_out.slot     = slot;
-    hit_out.tdc_time = head_word[winner][15:0];
+    hit_out.tdc_time = head_time[winner];
     hit_out.damage   = damage;
-    hit_order_error  = last_valid && head_word[winner][15:0] < last_time;
+    hit_order_error  = last_valid && head_time[winner] < last_time;
   end
 
   // a dropped burst is skipped one cycle after the decision
@@ -558,7 +591,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
     end else
       for (int i = 0; i < 4; i++) begin
         drop[i]   <= action[i] == DROP_LATE || action[i] == DROP_OLD || stray[i];
-        target[i] <= head_ptr[i] + 1'b1 + (stray[i] ? PTR'(0) : PTR'(head_count[i]));
+        target[i] <= consume_ptr[i] + 1'b1 + (stray[i] ? PTR'(0) : PTR'(head_count[i]));
       end
 
   assign flush = drop;
@@ -587,13 +620,10 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       idle         <= '0;
       last_time    <= '0;
       last_valid   <= 1'b0;
-      distance     <= '0;
       jump_slot    <= '0;
       slot_low     <= '0;
       slot_high    <= '0;
       jump_link    <= '0;
-      distance_low <= '0;
-      distance_high<= '0;
       jump         <= 1'b0;
       out_valid    <= 1'b0;
       out_mark     <= 1'b0;
@@ -612,7 +642,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
               REJOIN_TAKE: begin live[i] <= 1'b1; idle[i] <= '0; decision[i] <= TAKE; end
               REJOIN_OUT:  begin live[i] <= 1'b1; idle[i] <= '0; decision[i] <= OUT;  end
               GO_DOWN:     begin live[i] <= 1'b0; decision[i] <= OUT; end
-              default: ;
+              default: if (reopen[i]) decision[i] <= UNDECIDED;
             endcase
           end
 
@@ -627,7 +657,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
             slot_known <= 1'b0;
             decision   <= {4{UNDECIDED}};
           end else if (slot_known && decision[0] != UNDECIDED && decision[1] != UNDECIDED &&
-                       decision[2] != UNDECIDED && decision[3] != UNDECIDED) begin
+                       decision[2] != UNDECIDED && decision[3] != UNDECIDED && reopen == 4'b0000) begin
             state <= MARK;
             for (int i = 0; i < 4; i++) begin
               damage[i]    <= decision[i] != TAKE || head_word[i][34];
@@ -689,7 +719,6 @@ module merger import rich_pkg::*; import merge_pkg::*; (
               idle[i] <= idle[i] == 8'(IDLE_LIMIT) ? idle[i] : idle[i] + 1'b1;
             else
               idle[i] <= '0;
-            distance[i]  <= head_word[i][23:0] - slot;
             jump_slot[i] <= head_word[i][23:0];
             jump_link[i] <= live[i] && head_ok[i] && head_header[i] && head_newer[i];
           end
@@ -700,21 +729,17 @@ module merger import rich_pkg::*; import merge_pkg::*; (
           state <= NEXT_MIN;
         end
 
+        // Every candidate is newer than the merge slot by less than 2^23, so
+        // the sign of the difference of two candidates orders them.
         NEXT_MIN: begin
-          if (jump_link[1] && (!jump_link[0] || distance[1] < distance[0])) begin
-            distance_low <= distance[1];
-            slot_low     <= jump_slot[1];
-          end else begin
-            distance_low <= distance[0];
-            slot_low     <= jump_slot[0];
-          end
-          if (jump_link[3] && (!jump_link[2] || distance[3] < distance[2])) begin
-            distance_high <= distance[3];
-            slot_high     <= jump_slot[3];
-          end else begin
-            distance_high <= distance[2];
-            slot_high     <= jump_slot[2];
-          end
+          if (jump_link[1] && (!jump_link[0] || !not_older(jump_slot[1], jump_slot[0])))
+            slot_low <= jump_slot[1];
+          else
+            slot_low <= jump_slot[0];
+          if (jump_link[3] && (!jump_link[2] || !not_older(jump_slot[3], jump_slot[2])))
+            slot_high <= jump_slot[3];
+          else
+            slot_high <= jump_slot[2];
           jump_link[0]  <= jump_link[0] | jump_link[1];
           jump_link[1]  <= jump_link[2] | jump_link[3];
           state         <= NEXT_SET;
@@ -722,7 +747,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
 
         NEXT_SET: begin
           if (jump)
-            slot <= jump_link[1] && (!jump_link[0] || distance_high < distance_low) ? slot_high : slot_low;
+            slot <= jump_link[1] && (!jump_link[0] || !not_older(slot_high, slot_low)) ? slot_high : slot_low;
           else
             slot <= slot + 1'b1;
           for (int i = 0; i < 4; i++) begin
