@@ -242,9 +242,15 @@ The rows below are the faults that were shown.
        byte on that lane is 0x00 or 0xFF, so such a link stays down for the
        rest of a full-rate episode.
      - minor
-     - Open. Check the next word as well, or keep the expected slot through a
-       link reset.
-     - link bench (to be extended)
+     - Fixed. When the burst after a lane check that moved nothing fails too,
+       the next checks move lane 1 or lane 2 by one bit where its slot byte
+       also matched, one candidate at a time, and put it back when that burst
+       fails. Lane 0 needs no guess, as its byte changes every slot. A slip
+       now costs at most five bursts, and the expected slot need not outlive a
+       link reset, because such a link is not taken down.
+     - link bench ``lane_slip_zero_byte`` (9 bursts lost before the fix, 2
+       after), ``lane_slip_middle``, ``lane_slip_earlier``,
+       ``lane_slip_ones``
    * - C10
      - The capacity count assumes the candidate queue is always ready. Its one
        write port is busy about 47% of the time at the candidate rate, which

@@ -407,7 +407,7 @@ Lane check and relock
 ~~~~~~~~~~~~~~~~~~~~~
 
 One lane can also slip by one bit against the others, which the SOB search on
-lane 3 cannot see. Two measures in HUNT put such a lane right.
+lane 3 cannot see. Three measures in HUNT put such a lane right.
 
 * Relock on idle. The idle watch of the eye search keeps running while the
   parser hunts. When all four lanes have shown the idle byte at one position
@@ -420,16 +420,67 @@ lane 3 cannot see. Two measures in HUNT put such a lane right.
   one only one bit off, those lanes move by one bit, the SOB is passed on as
   it matched, and ``realignments`` counts once. The word right after a move
   is not checked, because its bits were taken with the old offsets.
+* Guess on a doubtful byte. A slot byte of ``0x00`` or ``0xFF`` reads the
+  same one bit off whenever the bit next to it has the same value, so a
+  slipped lane can match at its own place. When the burst after a lane check
+  that moved nothing fails as well, the next check moves lane 1 or lane 2 by
+  one bit where its byte also matched, and passes the SOB on as the expected
+  slot. If that burst fails too, the check after it puts the lane back and
+  tries the next candidate. The four candidates take turns in the order lane
+  2 later, lane 1 later, lane 2 earlier, lane 1 earlier, one per check, and a
+  candidate that does not match at that SOB waits for the next round. A good
+  EOB or four idle words end the guessing, and every guess and every return
+  counts in ``realignments``.
 
-Neither measure moves a lane out of the range of lane deskew (four bits
-earlier to three bits later than lane 3), and neither changes the trust in the
-alignment, because the bytes had to agree with a known value in every lane.
+None of these measures moves a lane out of the range of lane deskew (four
+bits earlier to three bits later than lane 3), and none changes the trust in
+the alignment. The first two need the bytes to agree with a known value in
+every lane, and a guess stays only when its burst passes the CRC.
 
 Example, one lane slipping in back-to-back full bursts: lane 0 gains one bit
 at hit 100 of slot 0x1A2. The hits read from then on have wrong low time
 bytes, and the EOB ends the burst as bad, with a damaged header for 0x1A2. In
 HUNT the SOB of 0x1A3 shows ``0xA3`` in lane 0 one bit late. Lane 0 moves back
 by one bit, the SOB is taken as 0x1A3, and that burst is committed.
+
+Guesses are needed mainly for lane 2 in back-to-back full bursts. The top
+byte of the slot is ``0x00`` for 65,536 slots, and the EOB before every SOB
+carries the count ``0xFE``, whose last bit is zero, so a lane 2 that gained
+one bit always matches at its old place. Lane 0 needs no guess, because its
+byte changes with every slot and the next SOB settles it. A single bad CRC
+still costs one burst, since a guess is only made after two failed bursts in
+a row.
+
+Example, from the testbench: lane 2 gains one bit at hit 100 of slot 0x14
+in back-to-back full bursts. The burst of 0x14 fails. The SOB of 0x15
+matches in every lane at its place, so nothing moves and that burst fails
+too. At the SOB of 0x16 lane 2 is moved one bit later, and the burst is
+committed. Without the guess that link would lose every burst until the
+next idle.
+
+A slip of lane 1 or 2 therefore costs at most five bursts, the slipped one
+included, when the right candidate is the last of the four. The testbench
+measured the following over seeds 1 to 8, each with one lane slipping at hit
+100 of the fifth of twelve full bursts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slip
+     - Bytes of lanes 1 and 2
+     - Bursts lost
+   * - lane 2 gains one bit
+     - ``0x00``
+     - 2
+   * - lane 2 loses one bit
+     - ``0x00``
+     - 1 to 4
+   * - lane 1 gains one bit
+     - ``0x00``
+     - 1 to 3
+   * - lane 1 gains one bit
+     - ``0xFF``
+     - 1 to 3
 
 A slip between bursts gives a framing error in IDLE and a link reset. The
 relock then puts the lane right on the idle that follows, and the link rejoins
@@ -648,16 +699,20 @@ to 30 ns after the toggle. Each event count is a 6-bit Johnson counter of twelve
 states that moves at most once per ``link_clk`` cycle and changes one bit per
 step. The nine totals circulate past one adder in ``group_clk``, so each count
 is read every nine cycles (90 ns), in which it moves by at most eight, short
-of its wrap at twelve. A Johnson counter needs no adder on the link side, which
+of its wrap at twelve. The count is taken into a register one cycle before it
+is decoded, which keeps the multiplexer and the step subtraction in separate
+cycles. This delays every read by one cycle but leaves nine cycles between
+two reads of a count. A Johnson counter needs no adder on the link side, which
 saves about 100 LUT4 over nine binary counters with Gray outputs.
 
 Results
 -------
 
-Out-of-context place and route of ``link_core`` (Yosys ``synth_ecp5
--nowidelut``, ``nextpnr-ecp5 --85k --package CABGA554 --out-of-context
---placer static --freq 107 --seed 1``), against the 107 MHz target for an
-80 MHz clock and 133 MHz for ``group_clk``. Other seeds were not run.
+Out-of-context place and route of ``link_core`` with ``flow/ooc.sh`` (Yosys
+``synth_ecp5 -nowidelut``, ``nextpnr-ecp5 --85k --package CABGA554
+--out-of-context --placer static --freq 107 --seed 1``), against the 107 MHz
+target for an 80 MHz clock and 133 MHz for ``group_clk``. Other seeds were
+not run.
 
 .. list-table::
    :header-rows: 1
@@ -666,17 +721,20 @@ Out-of-context place and route of ``link_core`` (Yosys ``synth_ecp5
      - ``link_clk`` Fmax
      - ``group_clk`` Fmax
    * - 8
-     - 142.4 MHz
-     - 143.6 MHz
+     - 124.5 MHz
+     - 185.0 MHz
    * - 7
-     - 119.7 MHz
-     - 123.0 MHz
+     - 113.9 MHz
+     - 167.1 MHz
 
-On grade 7 ``group_clk`` stays below 133 MHz. Its path runs from the ring
-position through the count multiplexer, the Johnson decoder and the step
-subtraction. Decoding one cycle earlier gave 155.1 MHz on grade 7 and
-185.7 MHz on grade 8 for 14 more LUT4, which is the fix when grade 7 is
-closed.
+The ``group_clk`` path used to run from the ring position through the count
+multiplexer, the Johnson decoder and the step subtraction, which gave only
+123.0 MHz on grade 7. The count is now picked into a register a cycle ahead
+and the ring position is one-hot, so the path is the decoder and the
+subtraction. The ``link_clk`` path runs from the lane bits of a SOB through
+the lane check and the guess to the lane skews and the word register.
+Without the guess the same runs gave 142.4 MHz on grade 8 and 119.7 MHz on
+grade 7.
 
 .. list-table::
    :header-rows: 1
@@ -684,13 +742,13 @@ closed.
    * - Resource
      - Per link
    * - LUT4, logic
-     - 1,090
+     - 1,132
    * - CCU2C
-     - 104
+     - 107
    * - LUT4 equivalents (LUT4 + 2 x CCU2C)
-     - 1,298
+     - 1,346
    * - flip-flops
-     - 1,535
+     - 1,554
    * - EBR, LUT RAM
      - 0
    * - DELAYF, IDDRX2F
@@ -699,8 +757,8 @@ closed.
      - 1 each
 
 The largest parts are the word extraction from the lane histories (about 195
-LUT4) and the lane check of a SOB (about 145). The rest is kept small in
-these ways.
+LUT4) and the lane check of a SOB with its guesses (about 190). The guesses
+cost about 40 LUT4. The rest is kept small in these ways.
 
 * The scan results of the four lanes rotate past one update stage, which also
   computes the target tap, so there is one adder for all lanes.

@@ -145,7 +145,8 @@ module link_align import rich_pkg::*, link_pkg::*; (
 
   // lane check
   logic [2:0]      at_place, one_later, one_earlier;
-  logic            sob_next, lane_fix;
+  logic            sob_next, lane_check, lane_fix;
+  logic [2:0][2:0] lane_step;
 
   assign word_cycle = phase == word_phase;
 
@@ -389,9 +390,9 @@ module link_align import rich_pkg::*, link_pkg::*; (
         word_phase <= ~position[3][2];
         word_back  <= ~position[3][1:0];
         skew       <= new_skew;
-      end else
+      end else if (lane_fix)
         for (int lane = 0; lane < 3; lane++)
-          if (lane_fix && !at_place[lane]) skew[lane] <= skew[lane] + (one_later[lane] ? 3'd1 : 3'd7);
+          skew[lane] <= skew[lane] + lane_step[lane];
 
       if (reused && !committed && quick_time[QUICK_TOP]) eye_known <= 1'b0;
     end
@@ -509,8 +510,79 @@ module link_align import rich_pkg::*, link_pkg::*; (
     assign one_earlier[lane] = slice[lane][9:2] == expected[8*lane +: 8] && skew[lane] != 3'b100;
   end
 
-  assign lane_fix = slice_valid && !lanes_moved && sob_next && check_slot
-                 && &(at_place | one_later | one_earlier) && !(&at_place);
+  // A slot byte of 0x00 or 0xFF looks the same one bit off when the
+  // neighbouring bit agrees, and then a slipped lane matches at its place.
+  // A full burst ends with the count 0xFE, so a lane 2 that slipped later
+  // on a 0x00 byte always does. When the burst after a check that moved
+  // nothing fails, the next check moves lane 1 or 2 by one bit where its
+  // byte also matched, and the check after that puts it back and tries
+  // another. Only the CRC of the burst can tell a good guess. Lane 0 needs
+  // no guess, because its byte changes with every slot.
+  logic       doubt, guess_on, guess_lane, guess_later, guess_ok, definite, guess_step;
+  logic [2:0] guessed, base_place, base_later, base_earlier, step_up, step_down;
+  logic [3:0] guess_open, guess_turn;
+
+  assign lane_check = slice_valid && !lanes_moved && sob_next && check_slot;
+  assign guessed    = {guess_on && guess_lane, guess_on && !guess_lane, 1'b0};
+
+  // A guessed lane is put back at the next check whatever it shows.
+  assign base_place   = at_place | guessed;
+  assign base_later   = one_later & ~guessed;
+  assign base_earlier = one_earlier & ~guessed;
+
+  // Candidates take turns, one at every check that finds no lane off, in
+  // the order lane 2 later, lane 1 later, lane 2 earlier, lane 1 earlier. A
+  // candidate that does not match at that SOB waits for the next round. Two
+  // turns in a row never name the same lane, so the lane being put back is
+  // never guessed the other way round at once, which would need two bits
+  // outside the slice.
+  assign guess_open = {one_later[2], one_later[1], one_earlier[2], one_earlier[1]};
+  assign guess_ok   = (guess_turn & guess_open) != '0;
+  assign definite   = &(base_place | base_later | base_earlier) && !(&base_place);
+  assign guess_step = &base_place && doubt;
+  assign lane_fix   = lane_check && (definite || guess_step && (guess_ok || guess_on));
+
+  // one bit up or down per lane, the return of a guess included
+  for (genvar lane = 0; lane < 3; lane++) begin : g_step
+    logic pick_later, pick_earlier;
+
+    if (lane == 0) begin : g_fixed
+      assign pick_later   = 1'b0;
+      assign pick_earlier = 1'b0;
+    end else begin : g_guess
+      assign pick_later   = guess_turn[lane + 1] && one_later[lane];
+      assign pick_earlier = guess_turn[lane - 1] && one_earlier[lane];
+    end
+
+    assign step_up[lane]   = guessed[lane] ? !guess_later
+                           : definite ? !base_place[lane] && base_later[lane] : pick_later;
+    assign step_down[lane] = guessed[lane] ? guess_later
+                           : definite ? !base_place[lane] && !base_later[lane] : pick_earlier;
+    assign lane_step[lane] = step_up[lane] ? 3'd1 : step_down[lane] ? 3'd7 : 3'd0;
+  end
+
+  // Guess state lives from the first check to the next burst that ends well
+  // or idle that confirms the alignment, both of which end the search.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      doubt       <= 1'b0;
+      guess_on    <= 1'b0;
+      guess_later <= 1'b0;
+      guess_lane  <= 1'b0;
+      guess_turn  <= 4'b1000;
+    end else if (!search || lock_done || relock) begin
+      doubt      <= 1'b0;
+      guess_on   <= 1'b0;
+      guess_turn <= 4'b1000;
+    end else if (lane_check) begin
+      doubt <= 1'b1;
+      if (lane_fix) guess_on <= !definite && guess_ok;
+      if (guess_step && !definite) begin
+        guess_turn  <= {guess_turn[0], guess_turn[3:1]};
+        guess_later <= guess_turn[3] || guess_turn[2];
+        guess_lane  <= guess_turn[3] || guess_turn[1];
+      end
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -64,9 +64,10 @@ module link_status import link_pkg::*; (
   // counter gains at most eight in that time, short of its wrap at 12.
   logic [NUM_EVENTS-1:1][3:0]  last_ring;
   logic [NUM_EVENTS-1:0][31:0] ring, total;
-  logic [3:0]                  at, next_at, now_next, now_head, step_head;
+  logic [NUM_EVENTS-1:0]       at;
+  logic [3:0]                  now_next, now_head, step_head;
   logic [4:0]                  step_next;
-  logic [5:0]                  code_next;
+  logic [5:0]                  code_pick;
   logic [31:0]                 updated;
   logic                        down_pending, down_now;
 
@@ -80,17 +81,25 @@ module link_status import link_pkg::*; (
     return code[5] ? 4'(length) + 4'd6 : 4'(length);
   endfunction
 
-  // The step of the next total is prepared a cycle ahead, off the adder path.
+  // The ring position is one-hot. The count for the next total is picked
+  // two positions ahead and decoded one cycle ahead, so the multiplexer and
+  // the subtraction sit in different cycles. This adds a cycle to the
+  // crossing but leaves each count read every NUM_EVENTS cycles.
+  logic [NUM_EVENTS-1:0] pick_at;
+  logic [5:0]            code_next;
+
+  assign pick_at = {at[NUM_EVENTS-3:0], at[NUM_EVENTS-1:NUM_EVENTS-2]};
+
   always_comb begin
     code_next = '0;
     for (int e = 0; e < NUM_EVENTS; e++)
-      if (next_at == 4'(e)) code_next = code_seen[e];
+      code_next |= pick_at[e] ? code_seen[e] : 6'b0;
   end
 
-  assign next_at   = at == 4'(NUM_EVENTS - 1) ? '0 : at + 1'b1;
-  assign now_next  = johnson_value(code_next);
+  assign now_next = johnson_value(code_pick);
+
   assign step_next = 5'(now_next) - 5'(last_ring[1]);
-  assign down_now = at == 4'(EV_LINK_DOWN) && down_pending;
+  assign down_now = at[EV_LINK_DOWN] && down_pending;
   assign updated  = ring[0] + 32'(5'(step_head) + 5'(down_now));
 
   always_ff @(posedge group_clk or posedge group_rst)
@@ -98,18 +107,20 @@ module link_status import link_pkg::*; (
       last_ring    <= '0;
       ring         <= '0;
       total        <= '0;
-      at           <= '0;
+      at           <= NUM_EVENTS'(1);
+      code_pick    <= '0;
       now_head     <= '0;
       step_head    <= '0;
       down_pending <= 1'b0;
     end else begin
       ring      <= {updated, ring[NUM_EVENTS-1:1]};
       last_ring <= {now_head, last_ring[NUM_EVENTS-1:2]};
-      at        <= next_at;
+      at        <= {at[NUM_EVENTS-2:0], at[NUM_EVENTS-1]};
+      code_pick <= code_next;
       now_head  <= now_next;
       step_head <= step_next[4] ? 4'(step_next + 5'd12) : step_next[3:0];
       for (int e = 0; e < NUM_EVENTS; e++)
-        if (at == 4'(e)) total[e] <= updated;
+        if (at[e]) total[e] <= updated;
       if (clock_lost && !lost_last) down_pending <= 1'b1;
       else if (down_now)            down_pending <= 1'b0;
     end

@@ -289,17 +289,23 @@ class LinkBench {
   bool in_reset_ = false;
 };
 
-// Every lane gains one bit from word `index` on, as when the sender's serializer slips.
-std::vector<uint32_t> slip_all_lanes(const std::vector<uint32_t>& words, size_t index) {
+// Every lane, or only `only`, gains one bit from word `index` on, as when
+// the sender's serializer slips, or loses one bit with `earlier`.
+std::vector<uint32_t> slip_lanes(const std::vector<uint32_t>& words, size_t index, int only = -1,
+                                 bool earlier = false) {
   std::vector<uint32_t> out = words;
   uint32_t previous = index > 0 ? words[index - 1] : tb::kLinkIdleWord;
   for (size_t i = index; i < words.size(); i++) {
     uint32_t original = words[i];
+    uint32_t next = i + 1 < words.size() ? words[i + 1] : tb::kLinkIdleWord;
     uint32_t slipped = 0;
     for (int lane = 0; lane < 4; lane++) {
       uint32_t byte = (original >> (8 * lane)) & 0xFF;
       uint32_t carry = (previous >> (8 * lane)) & 1;
-      slipped |= ((carry << 7) | (byte >> 1)) << (8 * lane);
+      uint32_t borrow = (next >> (8 * lane + 7)) & 1;
+      if (only >= 0 && lane != only) slipped |= byte << (8 * lane);
+      else if (earlier) slipped |= (((byte << 1) | borrow) & 0xFF) << (8 * lane);
+      else slipped |= ((carry << 7) | (byte >> 1)) << (8 * lane);
     }
     out[i] = slipped;
     previous = original;
@@ -325,7 +331,9 @@ struct Case {
   rich::GeneratorConfig generator;
   std::vector<rich::Injection> injections;
   std::vector<rich::Injection> model_injections;   // when the model needs another stream than the pins
-  int slip_slot = -1, slip_hit = 0;                 // slot index from the start, all lanes slip
+  int slip_slot = -1, slip_hit = 0;                 // slot index from the start
+  int slip_lane = -1;                               // the lane that slips, -1 for all
+  bool slip_earlier = false;                        // the lane loses a bit instead
   std::vector<int> counters;                        // fields compared with the model
   std::vector<std::pair<int, uint32_t>> exact;      // fields with a fixed expected value
   uint64_t tail_ps = 12 * kUs;
@@ -389,7 +397,7 @@ void start_run(Run& run, const Case& c, const tb::Options& options, tb::Checker&
   words.resize(words.size() + c.tail_ps / rich::kWordPs + 200, tb::kLinkIdleWord);
   if (c.slip_slot >= 0) {
     size_t b = burst_index(run.drive.links[0], slot_of(c.generator, uint32_t(c.slip_slot)));
-    words = slip_all_lanes(words, run.drive.links[0].bursts[b].sob_index + 1 + size_t(c.slip_hit));
+    words = slip_lanes(words, run.drive.links[0].bursts[b].sob_index + 1 + size_t(c.slip_hit), c.slip_lane, c.slip_earlier);
   }
   run.setup = random_setup(options.seed);
   run.bench = std::make_unique<LinkBench>(run.setup, options.seed, checker);
@@ -771,6 +779,69 @@ tb::Register slip("slip_full_rate", "short", [](const tb::Options& options, tb::
   checker.check(run.bench->counters[kBadCrc] + run.bench->counters[kFramingErrors] >= 1,
                 "the slipped burst counted neither as bad CRC nor as a framing error");
   return finish(c, run, options, checker);
+});
+
+// One lane slips in back-to-back full bursts while the slot byte on that lane
+// is 0x00. Bursts up to slot 0x0000FF carry 0x00 on lanes 1 and 2, and the
+// full burst before every SOB ends with the count 0xFE, so lane 2 shows the
+// expected byte at its old place as well as one bit later. The link must not
+// go down and must commit again within four bursts of the slip, or five when
+// the lane loses a bit and every wrong guess comes first.
+void lane_slip_case(const tb::Options& options, tb::Checker& checker, int lane, uint32_t start_slot,
+                    bool earlier = false) {
+  Case c;
+  c.generator = full_rate(options.seed, 12);
+  c.generator.start_slot = start_slot;
+  c.slip_slot = 4;
+  c.slip_hit = 100;
+  c.slip_lane = lane;
+  c.slip_earlier = earlier;
+  size_t most = earlier ? 5 : 4;
+  Run run;
+  start_run(run, c, options, checker);
+
+  // bursts lost from the slip on, each with a damaged header and no hits
+  std::vector<uint32_t> lost;
+  for (const auto& commit : run.bench->commits) {
+    uint32_t k = (commit.slot() - start_slot) & 0xFFFFFF;
+    if (k >= 4 && commit.count() == 0 && commit.damage()) lost.push_back(k);
+  }
+  checker.check(!lost.empty() && lost.front() == 4, "the slipped burst of slot index 4 was not lost");
+  for (size_t i = 1; i < lost.size(); i++)
+    checker.check(lost[i] == lost[i - 1] + 1, "slot index %u lost after slot index %u was committed", lost[i],
+                  lost[i - 1]);
+  checker.check(lost.size() <= most, "%zu bursts lost after a one-lane slip, at most %zu allowed", lost.size(),
+                most);
+  std::printf("  lane %d slipped %s, %zu bursts lost\n", lane, earlier ? "earlier" : "later", lost.size());
+
+  for (uint32_t k : lost) c.model_injections.push_back(inject(rich::Injection::kBadCrc, slot_of(c.generator, k)));
+  run.model_stream = rich::make_scenario(c.generator, rich::EncoderConfig{}, c.model_injections).links[0];
+  c.counters = {kGoodBursts, kOverflowBursts, kQueueFullDrops};
+  c.exact = {{kLinkDownEvents, 0}, {kSlotRestarts, 0}};
+  finish(c, run, options, checker);
+}
+
+tb::Register lane_slip_zero("lane_slip_zero_byte", "short", [](const tb::Options& options, tb::Checker& checker) {
+  lane_slip_case(options, checker, 2, 0x000010);
+  return true;
+});
+
+// Lane 1 with 0x00 on lanes 1 and 2, so a wrong guess on lane 2 may come first
+tb::Register lane_slip_middle("lane_slip_middle", "short", [](const tb::Options& options, tb::Checker& checker) {
+  lane_slip_case(options, checker, 1, 0x000010);
+  return true;
+});
+
+// Lane 2 losing a bit, so the guesses for later come first
+tb::Register lane_slip_earlier("lane_slip_earlier", "short", [](const tb::Options& options, tb::Checker& checker) {
+  lane_slip_case(options, checker, 2, 0x000010, true);
+  return true;
+});
+
+// Lane 1 with 0xFF on lanes 1 and 2, ambiguous when the bit before the SOB is a one
+tb::Register lane_slip_ones("lane_slip_ones", "short", [](const tb::Options& options, tb::Checker& checker) {
+  lane_slip_case(options, checker, 1, 0xFFFF10);
+  return true;
 });
 
 tb::Register clock_stop("clock_stop", "short", [](const tb::Options& options, tb::Checker& checker) {
