@@ -394,8 +394,10 @@ are by every token. Nothing else is reset. The pipeline data, the context
 fields, the hit memory and the LUT RAM of bands, residual terms, reference
 points and pass flags keep whatever they held, which after a reset in
 mid-traffic is what the cut record left there and after configuration is
-undefined. None of it affects a result, because each value is written before
-the record that reads it can get there:
+undefined. The operand slots of the solve need no reset either, since they
+load zero in every cycle in which their step is not active, and the steps are
+reset. None of it affects a result, because each value is written before the
+record that reads it can get there:
 
 .. list-table::
    :header-rows: 1
@@ -427,6 +429,12 @@ the record that reads it can get there:
    * - radius, kept count, stop and short flags
      - the solve, the round's token
      - a stop result or a denied candidate
+   * - candidate header and last tags in the hit memory
+     - the header and hits of a whole event
+     - a candidate turn of the same record
+   * - context fields of the result word
+     - every token
+     - the result of that token, or of the solve it started
 
 A load or anchor pass still reads the residual terms of its context, which an
 earlier record left there or nothing ever wrote. They feed only the residual
@@ -464,15 +472,19 @@ sources or sign-flipped inside the chain at no cost. We use this in three places
   plain operand;
 - the moment sums and the residual sum add their term only for a hit in the band,
   which keeps the band test off a fan-out of 200 resets;
-- the residual term ``|d| - threshold`` is formed as ``(d xor sign) - threshold``,
-  and the missing ``sign`` goes in as the carry of the residual sum. The
-  threshold is stored inverted.
+- the residual sum runs negated. Each kept hit adds ``threshold - |d|``, formed
+  in one chain as ``threshold + ~(d xor sign) + !sign``, and the candidate test
+  is the sign of the sum. The outlier count runs negated too, so neither test
+  needs a compare against zero.
 
 The band limits are kept in units of 64, because ``64 z`` has six zero bits. The
 lower limit ``low`` becomes ``low >> 6`` and a flag for its low six bits, and a
 hit passes when ``{z, 0} >= {low >> 6, flag}`` and ``z <= high >> 6``, which is
 exactly ``low <= 64 z <= high``. For example ``low = 4,100`` is kept as 64 with the
-flag set, and ``z = 64`` fails (4,096 < 4,100) while ``z = 65`` passes.
+flag set, and ``z = 64`` fails (4,096 < 4,100) while ``z = 65`` passes. A limit
+of 2^24 or more is not saturated. It keeps a flag that becomes the top bit of its
+compare, so no hit reaches such a lower limit and every hit stays under such an
+upper one, exactly as with the saturated value.
 
 Each context's band limits and residual terms sit in LUT RAM, written only by the
 solve in its band step and read in the band stage. The seed band of a sub-event is
@@ -485,29 +497,91 @@ pass.
 The reference points sit in LUT RAM as well, two per context: the current one and
 the anchor hit. The anchor pass only flips the context's ``ref_select`` bit. A load
 writes the first hit, the anchor hit or the seed center at stage 1, and the solve
-writes its center in step 13. When both fall in one cycle the center waits, at
+writes its center in step 14. When both fall in one cycle the center waits, at
 most two cycles, which is well before the next turn of that context needs it. The
 first hit of a whole event is its own reference, so its offset is forced to zero
 instead of waiting for the write.
 
 The turn control keeps the hit count of the turn's context in ``turn_count`` and
 tracks ``issue_index < turn_count`` and ``issue_index == turn_count - 1`` in two
-flags, so no compare sits in the loop from one turn's end to the next turn's
-context.
+flags, and the end of ``TURN_MIN - 1`` cycles in a third, so no compare sits in
+the loop from one turn's end to the next turn's context.
 
-The solve (``fit_solve``) is a fixed schedule of 23 steps that shares seven
-multipliers between its steps. Every multiplier runs from operand registers
-loaded in the step before, so no multiplexer sits in front of a multiplier. Two
-1024-entry tables (reciprocal and square root) and the two hit halves take three
+Every token loads the result fields that come from its context (event number,
+ring fields, hits and seed overflow). A final fit gives its result in step 20 of
+the solve that the last token started, and tokens come at least ``TURN_MIN``
+cycles apart, so these fields still belong to it. Center and radius come either
+from the token or from the solve, each in registers that hold zero otherwise,
+and the result queue takes their OR.
+
+The hit memory holds the hits of each context with their last tag, and the
+header of a whole event at a spare address. A candidate turn reads the header
+until the arbiter answers, so the candidate record leaves the memory output
+without a multiplexer in front of ``cand_data``.
+
+The solve (``fit_solve``) is a fixed schedule of 23 steps that shares ten
+multipliers between its steps. Every value that a multiplier takes in a step is
+registered in its own slot, which the synchronous reset of its flip-flops clears
+in every other step. The operand of a multiplier is then the OR of its slots
+(one LUT4 per bit for up to four slots) instead of a wide multiplexer, and two
+multipliers that take the same values in the same steps share that OR. The
+slots are loaded in these steps, and the products follow two steps later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Products
+   * - every idle cycle
+     - ``Su*recip_n``, ``Sv*recip_n``
+   * - 1
+     - ``mu*Su``, ``mu*Sv``, ``mv*Sv`` and ``mu*Sz``, ``mv*Sz`` in two halves each
+   * - 4
+     - ``a*c``, ``b*b``
+   * - 6
+     - ``a*e``, ``b*d``, ``d*c``, ``e*b`` and ``K*recip_n`` in two halves
+   * - 9 and 10
+     - ``sx*r``, then ``sy*r`` on the same multiplier
+   * - 12 and 13
+     - ``fx*fx``, then ``fy*fy`` on the same multiplier
+   * - 18
+     - ``root * 2^pair``
+   * - 20
+     - ``inner^2``, ``outer^2``, ``residual_limit * R``
+
+We take ``shift_a`` straight from the three subtractions of the centered
+moments. That gains the step which lets one shifter serve ``Cuz`` in step 5,
+``Cvz`` in step 6, ``num_x`` in step 9 and ``num_y`` in step 10. In its free
+step 8 the same shifter finds the table index of ``det``. Its input carries ten
+zero bits below the value for this, so ``det`` shifted right by the position of
+its leading one leaves the index in the low ten bits, and the other shifts add
+ten to their amount. Products that share a multiplier in successive steps also
+share the adder behind it: ``det`` and ``num_y`` come from the same two
+multipliers, ``sx*r`` and ``sy*r`` share the rounding and clamp of the center
+offset, and one adder forms ``fx^2 + round(K * recip_n, 11)`` before it adds
+``fy^2``. The radius comes from a multiplier as well, because
+``R = ((root * 2^pair >> 14) + 1) >> 1`` for every pair, so no shifter follows
+the square-root table. Hand-built carry cells pick ``band`` or ``first_band``
+inside ``R - w`` and ``R + w``, and fold the rounding of the centroid into
+``ox - round(mu, 5)``.
+
+Values with a limit of all ones (``rsq``, its 24-bit copy and the threshold) are
+saturated through the synchronous set of their flip-flops, and values clamped at
+zero (``K`` and ``R - w``) are cleared the same way. The threshold saturates in
+the product register of ``residual_limit * R``. That multiplier runs nothing
+else and takes its operands straight from two slots, so its product is zero in
+every other step and the set needs no step term.
+
+Two 1024-entry tables (reciprocal and square root) and the hit memory take three
 block RAMs. The square-root table uses only entries 256 to 1023, so its second
 port reads ``recip_n`` from entries 1 to 64.
 
 Every variable shift of the solve is a log shifter (``fit_shift``) whose stages
 are mapped by hand to one LUT4 per bit (``fit_mux``), because abc9 otherwise
 collapses each shifter into a wide multiplexer per output bit at two to three
-times the logic. The shifters are kept as narrow as the value ranges allow.
-``Cuz`` and ``num_x`` share one register and one shifter, ``Cuz`` in steps 4 and
-5 and ``num_x`` in steps 8 and 9, and so do ``Cvz`` and ``num_y``.
+times the logic. The first stage of the shared shifter (``fit_merge``) also
+forms the OR of its two sources. The shifters are kept as narrow as the value
+ranges allow.
 
 .. list-table::
    :header-rows: 1
@@ -521,8 +595,8 @@ times the logic. The shifters are kept as narrow as the value ranges allow.
    * - ``shift_d``
      - 0 to 15
      - ``|Suz|`` and ``|mu * Sz| / 256`` each stay below 2^31, so ``|Cuz|`` stays below 2^32
-   * - table index of ``det``
-     - 1 to 35
+   * - table index of ``det`` (on the shared shifter)
+     - 0 to 34, the position of its leading one
      - ``det`` is at most 2^34 when positive
    * - ``num_x``, ``num_y``
      - 0 to 38
@@ -543,10 +617,10 @@ after the last sums of a turn are final:
 
    * - Step
      - Result
-   * - 9
+   * - 8
      - singular flag
-   * - 13
-     - center, written as the context's next reference (up to step 15)
+   * - 14
+     - center, written as the context's next reference (up to step 16)
    * - 16
      - context ready for its next turn
    * - 20
@@ -563,38 +637,69 @@ and the model's ``kFitTurnMin`` must follow.
 Size and timing
 ~~~~~~~~~~~~~~~
 
-One engine synthesized alone (``synth_ecp5``) and placed and routed out of
-context with ``nextpnr-ecp5 --85k --package CABGA554 --out-of-context --placer
-static --freq 100`` on seeds 1 and 2 gives the following. The LUT4 equivalent
-counts a carry cell as two LUT4 and a LUT RAM cell as one.
+One engine is synthesized alone and placed and routed out of context at
+100 MHz, a third above ``fit_clk``::
+
+   yosys -p "read_slang -v <yosys datdir>/ecp5/cells_bb.v --blackboxed-module BB
+             sim/ecp5/BB.v rtl/rich_pkg.sv rtl/fit/*.sv --top fit_engine;
+             synth_ecp5 -nowidelut -top fit_engine -json fit_engine.json; stat"
+   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json fit_engine.json
+             --out-of-context --freq 100 --placer static --seed 1
+
+The LUT4 equivalent counts a LUT4 as one and a carry cell or a LUT RAM cell as
+two. The first column is the earlier version of the engine, measured the same
+way.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Before
+     - Now
    * - LUT4
-     - 2,953
+     - 2,745
+     - 1,732
    * - Carry cells (CCU2C)
      - 617
+     - 563
    * - LUT RAM (TRELLIS_DPR16X4)
      - 70
+     - 74
    * - LUT4 equivalent
-     - 4,257
+     - 4,119
+     - 3,006
    * - Flip-flops
-     - 2,660
+     - 2,661
+     - 2,882
    * - Block RAM (DP16KD)
+     - 3
      - 3
    * - Multipliers (MULT18X18D)
      - 12 (five in the pass unit, seven in the solve)
+     - 15 (five in the pass unit, ten in the solve)
    * - Fmax, speed grade 8, seeds 1 and 2
-     - 122.4 and 131.2 MHz
+     - 96.3 and 101.8 MHz
+     - 115.0 and 117.1 MHz
    * - Fmax, speed grade 7, seeds 1 and 2
-     - 106.5 and 113.1 MHz
+     - 88.0 and 85.3 MHz
+     - 104.2 and 100.2 MHz
 
-There is no iterative divider, so no feedback loop closes through the solve. The
-worst paths left on grade 7 run from the block RAM output of ``recip_n``, which
-has no output register, into the operand registers of the solve. The logic is
-still about 25% above the 3,400 LUT4 planned for an engine. The largest part left
-is the solve's operand multiplexers and log shifters (about 950 LUT4), then the
-result queue input and the writes into the context LUT RAM.
+An engine is now below the 3,400 LUT4 planned for it. The solve alone went from
+2,513 to 1,570 LUT4 equivalents. The operand slots saved about 320 of that and
+the shared shifter for ``Cuz``, ``Cvz``, ``det`` and both numerators about 300.
+The shared adders, the radius on a multiplier and the saturations on flip-flop
+sets gave most of the rest. Outside the solve, the result word, the candidate
+header in the hit memory and the negated residual and outlier sums saved about
+170.
+
+Before these changes the worst path ran from ``det`` through the loop form of
+its priority encoder into the numerator shift, which missed 100 MHz on grade 8.
+The encoder is now a tree. On grade 8 the worst paths run from ``det`` through
+that tree and the shift sum into the singular flag, from the shared shifter into
+the address of the reciprocal table, or through the load control. On grade 7 they
+run through the turn and candidate control (ten to sixteen LUT levels, some of
+them in carry cells), and seed 2 closes with 0.2 MHz to spare. Seed 3 gives
+116.0 MHz on grade 8 and 100.4 MHz on grade 7. Seed 4 was not run, and hold was
+not analysed out of context.
+
+There is no iterative divider, so no feedback loop closes through the solve.

@@ -60,7 +60,8 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic [6:0] turn_count;
   logic       issue_open, issue_final;
   turn_kind_t turn_kind;
-  logic [7:0] turn_timer;
+  logic [$clog2(TURN_MIN)-1:0] turn_timer;
+  logic       turn_started, turn_long;
   logic       turn_done;
   logic       turn_from_sub;
   logic [6:0] issue_index;
@@ -84,29 +85,34 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic         solve_final;
   logic         solve_candidate;
   logic         solve_emit_pending;
-  ring_result_t solve_result;
   logic         stream_load;
   logic         turn_granted;
   logic [SOLVE_STEPS-1:0] solve_step;
   logic signed [15:0] solve_center_x, solve_center_y;
   logic [17:0]        solve_low, solve_high;
-  logic               solve_low_odd;
+  logic               solve_low_odd, solve_low_over, solve_high_over;
   logic [23:0]        solve_rsq, solve_threshold;
 
   // result queue
   ring_result_t queue [8];
   logic [3:0]   queue_count;
   logic [2:0]   queue_read, queue_write;
-  logic         emit, emit_q;
-  ring_result_t emit_result, emit_result_q;
+  logic         emit, emit_q, emit_circle, solve_emit;
+  ring_result_t result_word;
+  logic [15:0]  emit_event;
+  logic [1:0]   emit_ring_index, emit_ring_count;
+  logic [6:0]   emit_hits;
+  logic         emit_overflow, emit_failed;
 
   // hit memory
-  logic [31:0] hit_ram [128];
+  // Each context keeps its hits at 0 to 63 with their last tag, and the
+  // header of a whole event at 128, from where a candidate record streams.
+  logic [32:0] hit_ram [256];
   logic        ram_write;
-  logic [6:0]  ram_write_address;
-  logic [31:0] ram_write_data;
-  logic [6:0]  ram_read_address;
-  logic [31:0] ram_data;
+  logic [7:0]  ram_write_address;
+  logic [32:0] ram_write_data;
+  logic [7:0]  ram_read_address;
+  logic [32:0] ram_data;
 
   always_ff @(posedge clk) begin
     if (ram_write) hit_ram[ram_write_address] <= ram_write_data;
@@ -168,7 +174,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   assign round_turn = turn_active && (turn_kind == TURN_ROUND || turn_kind == TURN_ANCHOR);
   assign issue      = round_turn && issue_open;
 
-  assign answer_now    = turn_active && turn_kind == TURN_CAND && !streaming && turn_timer >= 8'd1 &&
+  assign answer_now    = turn_active && turn_kind == TURN_CAND && !streaming && turn_started &&
                          (answer_grant || answer_deny || cand_grant || cand_deny) && cand_request;
   assign deny_continue = answer_now && !(answer_grant || cand_grant) &&
                          !(ctx_stop[turn_ctx] || ctx_short[turn_ctx] || ctx_solve_failed[turn_ctx]);
@@ -187,7 +193,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     if (turn_active && turn_kind == TURN_CAND) work_done_now = stream_end || deny_end;
   end
 
-  assign turn_last = turn_active && (turn_done || work_done_now) && turn_timer >= 8'(TURN_MIN - 1);
+  assign turn_last = turn_active && (turn_done || work_done_now) && turn_long;
   assign choose    = !turn_active || turn_last;
 
   assign ctx_busy_count = 3'(state[0] != CTX_IDLE) + 3'(state[1] != CTX_IDLE);
@@ -248,14 +254,18 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     if (deny_continue) slot_token_kind = TOKEN_ROUND;
   end
 
-  assign ram_read_address = streaming ? {turn_ctx, 6'(stream_count + 7'(stream_load))} :
-                            answer_now ? {turn_ctx, 6'd0} : {turn_ctx, issue_index[5:0]};
+  // A candidate turn reads the header until the answer comes, so that a grant
+  // finds it at the memory output.
+  assign ram_read_address = streaming  ? {1'b0, turn_ctx, 6'(stream_count + 7'(stream_load))} :
+                            answer_now ? {1'b0, turn_ctx, 6'd0} :
+                                         {turn_kind == TURN_CAND, turn_ctx, issue_index[5:0]};
 
   // stage 1 registers
   logic        p1_valid, p1_hit, p1_reach, p1_seed_band, p1_first, p1_load, p1_token, p1_ctx;
   token_kind_t p1_token_kind;
   logic [5:0]  p1_index;
   logic [31:0] p1_word;
+  logic        p1_last;
   logic        p1_seed_center;
   logic        p1_anchor;
   logic        p1_anchor_turn;
@@ -282,6 +292,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     p1_token_kind <= slot_token_kind;
     p1_index      <= slot_index;
     p1_word       <= word[31:0];
+    p1_last       <= word[34];
     p1_anchor     <= word_is_hit && load_hits == 8'd1;
     p1_anchor_turn <= turn_kind == TURN_ANCHOR;
   end
@@ -339,9 +350,9 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   assign seed_inner     = seed_less_band[16] ? 17'd0 : seed_less_band;
   assign seed_outer  = 17'(seed_radius) + 17'(cfg.band);
 
-  assign ram_write         = p1_valid && p1_hit && p1_load;
-  assign ram_write_address = {p1_ctx, p1_index};
-  assign ram_write_data    = p1_word;
+  assign ram_write         = p1_valid && p1_load && (p1_hit || p1_reach);
+  assign ram_write_address = {p1_reach, p1_ctx, p1_index};
+  assign ram_write_data    = {p1_last, p1_word[31:23], p1_reach ? 7'd0 : p1_word[22:16], p1_word[15:0]};
 
   logic        p2_reach_use, p2_seed_use;
   logic        p2_valid, p2_hit, p2_reach, p2_seed_band, p2_first, p2_token, p2_ctx;
@@ -520,48 +531,58 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // Band limits are kept in units of 64, which is exact because 64 z has six
   // zero bits. A lower limit with any of its low six bits set rounds up, done
   // by its odd bit as the lowest bit of the compare.
-  logic [84:0] circle_ram [2];
+  logic [86:0] circle_ram [2];
   logic [17:0] circle_low, circle_high;
-  logic        circle_low_odd;
-  logic [23:0] circle_rsq, circle_threshold_inverted;
+  logic        circle_low_odd, circle_low_over, circle_high_over;
+  logic [23:0] circle_rsq, circle_threshold;
 
   always_ff @(posedge clk) begin
     if (solve_step[STEP_BAND])
-      circle_ram[solve_ctx] <= {solve_low, solve_low_odd, solve_high, solve_rsq, ~solve_threshold};
+      circle_ram[solve_ctx] <= {solve_low_over, solve_low, solve_low_odd, solve_high_over, solve_high, solve_rsq,
+                                solve_threshold};
   end
 
-  assign {circle_low, circle_low_odd, circle_high, circle_rsq, circle_threshold_inverted} = circle_ram[p5_ctx];
+  assign {circle_low_over, circle_low, circle_low_odd, circle_high_over, circle_high, circle_rsq,
+          circle_threshold} = circle_ram[p5_ctx];
 
   // seed band and load window
+  // A limit of 2^24 or more keeps a flag on top of its compare instead of
+  // being saturated, which gives the same result: no hit reaches such a lower
+  // limit and every hit is under such an upper one.
   logic [17:0] seed_low, seed_high;
-  logic        seed_low_odd;
+  logic        seed_low_odd, seed_low_over, seed_high_over;
   logic [15:0] reach_square;
 
   always_ff @(posedge clk) begin
     if (p5_valid && p5_reach) reach_square <= p5_square_inner[15:0];
     if (p5_valid && p5_seed_band) begin
-      seed_low     <= p5_square_inner[35:24] != '0 ? '1 : p5_square_inner[23:6];
-      seed_low_odd <= p5_square_inner[35:24] != '0 || p5_square_inner[5:0] != '0;
-      seed_high    <= p5_square_outer[35:24] != '0 ? '1 : p5_square_outer[23:6];
+      seed_low       <= p5_square_inner[23:6];
+      seed_low_odd   <= p5_square_inner[5:0] != '0;
+      seed_low_over  <= p5_square_inner[35:24] != '0;
+      seed_high      <= p5_square_outer[23:6];
+      seed_high_over <= p5_square_outer[35:24] != '0;
     end
   end
 
   logic [17:0] band_low, band_high;
-  logic        band_low_odd;
-  assign band_low     = p5_seed_use ? seed_low : circle_low;
-  assign band_low_odd = p5_seed_use ? seed_low_odd : circle_low_odd;
-  assign band_high    = p5_seed_use ? seed_high : circle_high;
+  logic        band_low_odd, band_low_over, band_high_over;
+  assign band_low       = p5_seed_use ? seed_low : circle_low;
+  assign band_low_odd   = p5_seed_use ? seed_low_odd : circle_low_odd;
+  assign band_low_over  = p5_seed_use ? seed_low_over : circle_low_over;
+  assign band_high      = p5_seed_use ? seed_high : circle_high;
+  assign band_high_over = p5_seed_use ? seed_high_over : circle_high_over;
 
   assign scaled     = {p5_z, 6'd0};
   assign in_band    = !p5_saturated && (p5_reach_use ? p5_z <= {1'b0, reach_square} :
-                                        {1'b0, p5_z, 1'b0} >= {band_low, band_low_odd} && {1'b0, p5_z} <= band_high);
+                                        {2'b0, p5_z, 1'b0} >= {band_low_over, band_low, band_low_odd} &&
+                                        {2'b0, p5_z} <= {band_high_over, band_high});
   assign difference = 26'(scaled) - 26'(circle_rsq);
 
-  // |d| - threshold is taken as (d xor sign) - threshold here, and the sign is
-  // added back as the carry into the residual sum.
-  fit_carry #(.WIDTH(26), .INIT(16'hA55A)) residual_add (
-    .a({2'b11, circle_threshold_inverted}), .b('0), .c(difference), .d(difference[25]),
-    .carry_in(1'b1), .sum(residual_term));
+  // The residual sum runs negated, threshold - |d|, taken in one adder as
+  // threshold + ~(d xor sign) + !sign. The candidate test is then its sign.
+  fit_carry #(.WIDTH(26), .INIT(16'h5AA5)) residual_add (
+    .a(26'(circle_threshold)), .b('0), .c(difference), .d(difference[25]),
+    .carry_in(!difference[25]), .sum(residual_term));
 
   logic        p6_valid, p6_first, p6_token, p6_ctx, p6_in_band, p6_kept;
   token_kind_t p6_token_kind;
@@ -572,7 +593,6 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic [16:0] p6_z;
   logic signed [31:0] p6_uz, p6_vz;
   logic signed [25:0] p6_residual;
-  logic               p6_negative;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -591,7 +611,6 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     p6_index      <= p5_index;
     p6_in_band     <= in_band;
     p6_residual   <= residual_term;
-    p6_negative   <= difference[25];
   end
 
   always_ff @(posedge clk) begin
@@ -623,10 +642,10 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
 
   assign kept_before = kept_ram[{p6_ctx, p6_index}];
 
-  // per-hit terms of the outlier count
+  // per-hit terms of the outlier count, negated so that its test is the sign
   logic signed [15:0] outlier_kept, outlier_failed;
-  assign outlier_kept   = -16'(cfg.outlier_limit);
-  assign outlier_failed = 16'sd64 - 16'(cfg.outlier_limit);
+  assign outlier_kept   = 16'(cfg.outlier_limit);
+  assign outlier_failed = 16'(cfg.outlier_limit) - 16'sd64;
 
   assign sum_n_next  = !p6_valid ? sum_n : p6_first ? 7'(p6_in_band) : sum_n + 7'(p6_in_band);
   // The terms of a hit outside the band are gated inside the carry cells.
@@ -666,10 +685,6 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     end
   end
 
-  function automatic logic positive(input logic signed [31:0] value);
-    return !value[31] && value != '0;
-  endfunction
-
   // The candidate and stop tests are taken from the next values, to keep them
   // off the token's path into the result queue. Their sums are cleared with
   // the moment sums, and the flags move only on a hit, so they still hold the
@@ -681,7 +696,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
 
   fit_carry #(.WIDTH(32)) add_residual (
     .a(sum_residual), .b(32'(p6_residual)), .c({32{p6_kept}}), .d(1'b0),
-    .carry_in(p6_kept && p6_negative), .sum(residual_next));
+    .carry_in(1'b0), .sum(residual_next));
   fit_carry #(.WIDTH(16), .INIT(16'h665A)) add_outliers (
     .a(sum_outliers), .b(outlier_kept), .c(outlier_failed), .d(p6_in_band), .carry_in(1'b0), .sum(outliers_next));
   assign changed_next = sum_changed + 7'(p6_in_band != kept_before);
@@ -700,8 +715,8 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
       end
     end
     if (p6_valid) begin
-      residual_positive <= positive(residual_next);
-      outliers_positive <= positive(32'(outliers_next));
+      residual_positive <= residual_next[31];
+      outliers_positive <= outliers_next[15];
       changed_none      <= changed_next == '0;
     end
   end
@@ -724,7 +739,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // solve
 
   logic               solve_start;
-  logic [15:0]        solve_band;
+  logic               solve_first_band;
   logic               solve_fail;
   logic [15:0]        solve_radius;
 
@@ -743,7 +758,9 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     .sum_vz         (sum_vz_next),
     .ref_x          (ref_token[31:16]),
     .ref_y          (ref_token[15:0]),
-    .band           (solve_band),
+    .band           (cfg.band),
+    .first_band     (cfg.first_band),
+    .use_first_band (solve_first_band),
     .residual_limit (cfg.residual_limit),
     .step           (solve_step),
     .fail           (solve_fail),
@@ -752,7 +769,9 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     .radius         (solve_radius),
     .band_low       (solve_low),
     .band_low_odd   (solve_low_odd),
+    .band_low_over  (solve_low_over),
     .band_high      (solve_high),
+    .band_high_over (solve_high_over),
     .radius_square  (solve_rsq),
     .threshold      (solve_threshold)
   );
@@ -777,39 +796,40 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
                            {sum_n, 1'b0} < {1'b0, ctx_count[p7_ctx]} && ctx_count[p7_ctx] >= 7'd3;
 
   always_comb begin
-    solve_start = 1'b0;
-    solve_band  = cfg.band;
-    emit        = 1'b0;
-    emit_result = '0;
-    emit_result.event_number = ctx_event[p7_ctx];
-    emit_result.ring_index   = ctx_sub[p7_ctx] ? ctx_ring_index[p7_ctx] : 2'd0;
-    emit_result.ring_count   = ctx_sub[p7_ctx] ? ctx_ring_count[p7_ctx] : 2'd1;
-    emit_result.hits         = sum_n;
-    emit_result.seed_overflow = ctx_overflow[p7_ctx];
+    solve_start      = 1'b0;
+    solve_first_band = 1'b0;
+    emit             = 1'b0;
+    emit_circle      = 1'b0;
+    emit_failed      = 1'b0;
+    emit_event      = ctx_event[p7_ctx];
+    emit_ring_index = ctx_sub[p7_ctx] ? ctx_ring_index[p7_ctx] : 2'd0;
+    emit_ring_count = ctx_sub[p7_ctx] ? ctx_ring_count[p7_ctx] : 2'd1;
+    emit_hits       = sum_n;
+    emit_overflow   = ctx_overflow[p7_ctx];
     if (p7_token) begin
       case (p7_token_kind)
         TOKEN_LOAD: begin
           if (token_malformed) begin
             emit = 1'b1;
-            emit_result.fit_failed = 1'b1;
-            emit_result.hits = '0;
+            emit_failed = 1'b1;
+            emit_hits = '0;
           end else if (!token_anchor) begin
             if (token_short) begin
               emit = 1'b1;
-              emit_result.fit_failed = 1'b1;
+              emit_failed = 1'b1;
             end else begin
               solve_start = 1'b1;
-              solve_band  = token_whole ? cfg.first_band : cfg.band;
+              solve_first_band = token_whole;
             end
           end
         end
         TOKEN_ANCHOR: begin
           if (token_short) begin
             emit = 1'b1;
-            emit_result.fit_failed = 1'b1;
+            emit_failed = 1'b1;
           end else begin
             solve_start = 1'b1;
-            solve_band  = cfg.first_band;
+            solve_first_band = 1'b1;
           end
         end
         TOKEN_ROUND: begin
@@ -817,39 +837,30 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
           else if (!token_candidate) begin
             emit = 1'b1;
             if (token_stop) begin
-              emit_result.center_x = ref_token[31:16];
-              emit_result.center_y = ref_token[15:0];
-              emit_result.radius   = ctx_radius[p7_ctx];
+              emit_circle = 1'b1;
             end else begin
-              emit_result.fit_failed = 1'b1;
+              emit_failed = 1'b1;
             end
           end
         end
         default: begin
           emit = 1'b1;
-          emit_result.hits = ctx_kept_count[p7_ctx];
+          emit_hits = ctx_kept_count[p7_ctx];
           if (ctx_stop[p7_ctx]) begin
-            emit_result.center_x = ref_token[31:16];
-            emit_result.center_y = ref_token[15:0];
-            emit_result.radius   = ctx_radius[p7_ctx];
+            emit_circle = 1'b1;
           end else begin
-            emit_result.fit_failed = 1'b1;
+            emit_failed = 1'b1;
           end
         end
       endcase
     end
-    if (solve_step[STEP_RADIUS] && solve_emit_pending) begin
+    if (solve_emit) begin
       emit = 1'b1;
-      emit_result = solve_result;
-      if (solve_fail) begin
-        emit_result.fit_failed = 1'b1;
-      end else begin
-        emit_result.center_x = solve_center_x;
-        emit_result.center_y = solve_center_y;
-        emit_result.radius   = solve_radius;
-      end
+      emit_failed = solve_fail;
     end
   end
+
+  assign solve_emit = solve_step[STEP_RADIUS] && solve_emit_pending;
 
   // ---------------------------------------------------------------------------
   // control
@@ -869,6 +880,8 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
       issue_final        <= 1'b0;
       turn_kind          <= TURN_LOAD;
       turn_timer         <= '0;
+      turn_started       <= 1'b0;
+      turn_long          <= 1'b0;
       turn_done          <= 1'b0;
       turn_from_sub      <= 1'b0;
       turn_granted       <= 1'b0;
@@ -897,7 +910,11 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
 
       // turn progress
       if (turn_active) begin
-        turn_timer <= turn_timer == 8'hFF ? turn_timer : turn_timer + 8'd1;
+        // turn_long marks TURN_MIN - 1 cycles, kept as a flag to keep the
+        // compare out of the path from one turn's end to the next turn
+        if (!turn_long) turn_timer <= turn_timer + 1'b1;
+        turn_started <= 1'b1;
+        turn_long    <= turn_long || turn_timer == $bits(turn_timer)'(TURN_MIN - 2);
         if (work_done_now) turn_done <= 1'b1;
         // issue_open and issue_final track issue_index < turn_count and
         // issue_index == turn_count - 1 without a compare in the turn loop
@@ -980,6 +997,8 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
         issue_final      <= ctx_count[next_ctx] == 7'd1;
         last_ctx         <= next_ctx;
         turn_timer       <= '0;
+        turn_started     <= 1'b0;
+        turn_long        <= 1'b0;
         turn_done        <= 1'b0;
         turn_granted     <= 1'b0;
         issue_index      <= '0;
@@ -1072,9 +1091,9 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     end
 
     if (answer_now && (answer_grant || cand_grant))
-      cand_data <= {TAG_HEADER, 2'd0, 2'd0, turn_count, 7'd0, ctx_event[turn_ctx]};
+      cand_data <= {TAG_HEADER, 2'd0, ram_data[31:0]};
     if (stream_load)
-      cand_data <= {(stream_count == turn_count - 7'd1) ? TAG_LAST : TAG_HIT, 2'b00, ram_data};
+      cand_data <= {1'b0, ram_data[32], 2'b00, ram_data[31:0]};
 
     if (word_is_header) ref_select[turn_ctx] <= 1'b0;
     if (p7_token && p7_token_kind == TOKEN_LOAD && token_anchor) ref_select[p7_ctx] <= 1'b1;
@@ -1085,20 +1104,54 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
       ctx_stop[p7_ctx]       <= token_stop;
       ctx_short[p7_ctx]      <= !token_stop && token_short;
     end
-    if (solve_start) begin
-      solve_result               <= '0;
-      solve_result.event_number  <= emit_result.event_number;
-      solve_result.ring_index    <= emit_result.ring_index;
-      solve_result.ring_count    <= emit_result.ring_count;
-      solve_result.hits          <= emit_result.hits;
-      solve_result.seed_overflow <= emit_result.seed_overflow;
-    end
     if (word_is_header) ctx_solve_failed[turn_ctx] <= 1'b0;
     if (solve_step[STEP_READY]) ctx_solve_failed[solve_ctx] <= solve_fail;
     if (solve_step[STEP_RADIUS]) ctx_radius[solve_ctx] <= solve_radius;
 
-    emit_result_q <= emit_result;
-    if (emit_q) queue[queue_write] <= emit_result_q;
+    if (emit_q) queue[queue_write] <= result_word;
+  end
+
+  // result word
+  // Every token loads the fields that come from its context. A solve result
+  // leaves in step 20 of the solve that the last token started, because
+  // tokens come at least TURN_MIN cycles apart, so those fields still hold.
+  // Center and radius come from the token or from the solve, each in
+  // registers that hold zero otherwise, and the queue takes their OR.
+  logic [15:0] result_event;
+  logic [1:0]  result_ring_index, result_ring_count;
+  logic [6:0]  result_hits;
+  logic        result_overflow, result_failed;
+  logic [15:0] token_center_x, token_center_y, token_radius;
+  logic [15:0] fit_center_x, fit_center_y, fit_radius;
+
+  always_ff @(posedge clk) begin
+    if (p7_token) begin
+      result_event      <= emit_event;
+      result_ring_index <= emit_ring_index;
+      result_ring_count <= emit_ring_count;
+      result_hits       <= emit_hits;
+      result_overflow   <= emit_overflow;
+    end
+    result_failed  <= emit_failed;
+    token_center_x <= emit_circle ? ref_token[31:16] : '0;
+    token_center_y <= emit_circle ? ref_token[15:0] : '0;
+    token_radius   <= emit_circle ? ctx_radius[p7_ctx] : '0;
+    fit_center_x   <= solve_emit && !solve_fail ? solve_center_x : '0;
+    fit_center_y   <= solve_emit && !solve_fail ? solve_center_y : '0;
+    fit_radius     <= solve_emit && !solve_fail ? solve_radius : '0;
+  end
+
+  always_comb begin
+    result_word               = '0;
+    result_word.event_number  = result_event;
+    result_word.ring_index    = result_ring_index;
+    result_word.ring_count    = result_ring_count;
+    result_word.center_x      = token_center_x | fit_center_x;
+    result_word.center_y      = token_center_y | fit_center_y;
+    result_word.radius        = token_radius | fit_radius;
+    result_word.hits          = result_hits;
+    result_word.seed_overflow = result_overflow;
+    result_word.fit_failed    = result_failed;
   end
 
 

@@ -18,7 +18,7 @@ package fit_pkg;
   // Solve steps at which results appear. A context's next turn starts at the
   // earliest TURN_MIN cycles after its last one ended, and its first hit needs
   // the band five cycles after issue, so TURN_MIN follows the band step.
-  localparam int STEP_CENTER = 13;
+  localparam int STEP_CENTER = 14;
   localparam int STEP_RADIUS = 20;
   localparam int STEP_BAND   = 22;
   localparam int SOLVE_STEPS = 23;

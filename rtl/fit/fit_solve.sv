@@ -1,5 +1,5 @@
 // Solve of one fit, from moment sums to center, radius and band.
-// The solve is a fixed 23-step schedule that shares seven multipliers between
+// The solve is a fixed 23-step schedule that shares ten multipliers between
 // its steps, so a new solve may start only after the last one has finished.
 // The centered moments are scaled to 18-bit mantissas, the 2x2 system is solved
 // with one table reciprocal, and the radius comes from a square-root table.
@@ -20,6 +20,8 @@ module fit_solve import fit_pkg::*; (
   input  logic signed [15:0]     ref_x,
   input  logic signed [15:0]     ref_y,
   input  logic [15:0]            band,
+  input  logic [15:0]            first_band,
+  input  logic                   use_first_band,
   input  logic [11:0]            residual_limit,
   output logic [SOLVE_STEPS-1:0] step,
   output logic                   fail,
@@ -28,12 +30,12 @@ module fit_solve import fit_pkg::*; (
   output logic [15:0]            radius,
   output logic [17:0]            band_low,
   output logic                   band_low_odd,
+  output logic                   band_low_over,
   output logic [17:0]            band_high,
+  output logic                   band_high_over,
   output logic [23:0]            radius_square,
   output logic [23:0]            threshold
 );
-
-  localparam logic [23:0] LIMIT_24 = 24'hFF_FFFF;
 
   function automatic logic [6:0] bit_length(input logic [63:0] value);
     logic [6:0] length;
@@ -41,6 +43,42 @@ module fit_solve import fit_pkg::*; (
     for (int i = 0; i < 64; i++)
       if (value[i]) length = 7'(i + 1);
     return length;
+  endfunction
+
+  // Position of the leading one as a tree of two-way decisions, which stays
+  // shallow where the loop above would become a chain
+  function automatic logic [5:0] top_bit(input logic [34:0] value);
+    logic [63:0]      level0;
+    logic [31:0]      any1;
+    logic [31:0][0:0] at1;
+    logic [15:0]      any2;
+    logic [15:0][1:0] at2;
+    logic [7:0]       any3;
+    logic [7:0][2:0]  at3;
+    logic [3:0]       any4;
+    logic [3:0][3:0]  at4;
+    logic             any5;
+    logic [1:0][4:0]  at5;
+    level0 = 64'(value);
+    for (int i = 0; i < 32; i++) begin
+      any1[i] = level0[2*i+1] | level0[2*i];
+      at1[i]  = level0[2*i+1];
+    end
+    for (int i = 0; i < 16; i++) begin
+      any2[i] = any1[2*i+1] | any1[2*i];
+      at2[i]  = any1[2*i+1] ? {1'b1, at1[2*i+1]} : {1'b0, at1[2*i]};
+    end
+    for (int i = 0; i < 8; i++) begin
+      any3[i] = any2[2*i+1] | any2[2*i];
+      at3[i]  = any2[2*i+1] ? {1'b1, at2[2*i+1]} : {1'b0, at2[2*i]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      any4[i] = any3[2*i+1] | any3[2*i];
+      at4[i]  = any3[2*i+1] ? {1'b1, at3[2*i+1]} : {1'b0, at3[2*i]};
+    end
+    any5 = any4[3] | any4[2];
+    for (int i = 0; i < 2; i++) at5[i] = any4[2*i+1] ? {1'b1, at4[2*i+1]} : {1'b0, at4[2*i]};
+    return any5 ? {1'b1, at5[1]} : {1'b0, at5[0]};
   endfunction
 
   // tables
@@ -78,7 +116,7 @@ module fit_solve import fit_pkg::*; (
   logic [22:0]        sz_q;
   logic signed [31:0] suz_q, svz_q;
   logic signed [15:0] ref_x_q, ref_y_q;
-  logic [15:0]        band_q;
+  logic               first_band_q;
   logic [11:0]        residual_q;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -116,10 +154,10 @@ module fit_solve import fit_pkg::*; (
       svz_q      <= sum_vz;
     end
     if (start) begin
-      ref_x_q    <= ref_x;
-      ref_y_q    <= ref_y;
-      band_q     <= band;
-      residual_q <= residual_limit;
+      ref_x_q      <= ref_x;
+      ref_y_q      <= ref_y;
+      first_band_q <= use_first_band;
+      residual_q   <= residual_limit;
     end
   end
 
@@ -133,74 +171,121 @@ module fit_solve import fit_pkg::*; (
     if (start) count_recip_q <= count_recip;
   end
 
-  // Shared multipliers. Each operand pair is registered in the step before its
-  // multiply, so that the multiplier runs straight from flip-flops.
-  logic signed [17:0] op_a [7];
-  logic signed [17:0] op_b [7];
-  logic signed [17:0] op_a_q [7];
-  logic signed [17:0] op_b_q [7];
-  logic signed [35:0] product [7];
+  // Shared multipliers. Every operand value of a step is registered in its own
+  // slot, which holds zero outside the step that uses it, so the operand of a
+  // multiplier is the OR of its slots and never a wide multiplexer. Operands
+  // that two multipliers share go through one OR. The slots clear through the
+  // synchronous reset of their flip-flops, so they cost no logic.
+  //   step 1:  mu*Su  mu*Sv  mu*Szl  mu*Szh  mv*Sv  mv*Szl  mv*Szh
+  //   step 4:  a*c    b*b    (det on the multipliers of a*e and b*d)
+  //   step 6:  a*e    b*d    d*c     e*b
+  //   step 6:  Kl*rn  Kh*rn
+  //   step 9:  sx*r
+  //   step 10: sy*r
+  //   step 12: fx*fx
+  //   step 13: fy*fy
+  //   step 18: root*2^pair
+  //   step 20: in*in  out*out  rl*R
+  // The sums times 1/n run on every idle cycle, so that the late start
+  // signal stays out of the operand path.
+  localparam int MULTS = 10;
 
-  logic signed [17:0] mean_u, mean_v, mean_u_next, mean_v_next;
-  logic signed [17:0] a, b, c, d, e;
-  logic signed [17:0] scaled_x, scaled_y;
+  logic signed [17:0] mult_a [MULTS];
+  logic signed [17:0] mult_b [MULTS];
+  logic signed [35:0] product [MULTS];
+
+  logic signed [17:0] mean_u_next, mean_v_next;
+  logic signed [17:4] mean_u, mean_v;
+  logic signed [17:0] a, b, c, wide_shifted;
+  logic signed [17:0] scaled;
   logic signed [17:0] from_mean_x, from_mean_y;
-  logic [16:0]        inner, outer;
+  logic [16:0]        outer, radius_less_band;
   logic [23:0]        spread;
-  logic [15:0]        radius_q;
   logic [16:0]        recip_q;
 
-  always_comb begin
-    // The first products are formed on every idle cycle, so that the late
-    // start signal stays out of the operand path.
-    for (int i = 0; i < 7; i++) begin
-      op_a[i] = '0;
-      op_b[i] = '0;
-    end
-    op_a[0] = 18'(su_q);  op_b[0] = {1'b0, count_recip};
-    op_a[1] = 18'(sv_q);  op_b[1] = {1'b0, count_recip};
-    if (step[1]) begin
-      op_a[0] = mean_u_next;  op_b[0] = 18'(su_q);
-      op_a[1] = mean_u_next;  op_b[1] = 18'(sv_q);
-      op_a[2] = mean_v_next;  op_b[2] = 18'(sv_q);
-      op_a[3] = mean_u_next;  op_b[3] = {1'b0, sz_q[16:0]};
-      op_a[4] = mean_u_next;  op_b[4] = {12'd0, sz_q[22:17]};
-      op_a[5] = mean_v_next;  op_b[5] = {1'b0, sz_q[16:0]};
-      op_a[6] = mean_v_next;  op_b[6] = {12'd0, sz_q[22:17]};
-    end
-    if (step[5]) begin
-      op_a[0] = a;  op_b[0] = c;
-      op_a[1] = b;  op_b[1] = b;
-      op_a[2] = d;  op_b[2] = c;
-      op_a[3] = e;  op_b[3] = b;
-      op_a[4] = a;  op_b[4] = e;
-      op_a[5] = b;  op_b[5] = d;
-    end
-    if (step[6]) begin
-      op_a[0] = {1'b0, spread[16:0]};  op_b[0] = {1'b0, count_recip_q};
-      op_a[1] = {11'd0, spread[23:17]}; op_b[1] = {1'b0, count_recip_q};
-    end
-    if (step[10]) begin
-      op_a[0] = scaled_x;  op_b[0] = {1'b0, recip_q};
-      op_a[1] = scaled_y;  op_b[1] = {1'b0, recip_q};
-    end
-    if (step[13]) begin
-      op_a[0] = from_mean_x;  op_b[0] = from_mean_x;
-      op_a[1] = from_mean_y;  op_b[1] = from_mean_y;
-    end
-    if (step[20]) begin
-      op_a[0] = {1'b0, inner};      op_b[0] = {1'b0, inner};
-      op_a[1] = {1'b0, outer};      op_b[1] = {1'b0, outer};
-      op_a[2] = {6'd0, residual_q}; op_b[2] = {2'b0, radius_q};
-    end
-  end
+  logic signed [17:0] slot_su_idle, slot_sv_idle, slot_su, slot_sv, slot_mu, slot_mv;
+  logic signed [17:0] slot_a, slot_b, slot_c, slot_d, slot_e, slot_b_first, slot_c_first;
+  logic signed [17:0] slot_sx, slot_sy, slot_fx, slot_fy;
+  logic [16:0]        slot_szl, slot_spread_low, slot_recip, slot_inner, slot_outer;
+  logic [15:0]        slot_radius, slot_power;
+  logic [16:0]        slot_root;
+  logic [11:0]        slot_residual;
+  logic [6:0]         slot_spread_high;
+  logic [5:0]         slot_szh;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 7; i++) begin
-      op_a_q[i]  <= op_a[i];
-      op_b_q[i]  <= op_b[i];
-      product[i] <= op_a_q[i] * op_b_q[i];
-    end
+    slot_su_idle <= step[6] ? '0 : 18'(su_q);
+    slot_sv_idle <= step[6] ? '0 : 18'(sv_q);
+    slot_su      <= step[1] ? 18'(su_q) : '0;
+    slot_sv      <= step[1] ? 18'(sv_q) : '0;
+    slot_szl     <= step[1] ? sz_q[16:0] : '0;
+    slot_szh     <= step[1] ? sz_q[22:17] : '0;
+    slot_mu      <= step[1] ? mean_u_next : '0;
+    slot_mv      <= step[1] ? mean_v_next : '0;
+    slot_a       <= step[4] || step[6] ? a : '0;
+    slot_b       <= step[4] || step[6] ? b : '0;
+    slot_c       <= step[4] || step[6] ? c : '0;
+    slot_b_first <= step[4] ? b : '0;
+    slot_c_first <= step[4] ? c : '0;
+    if (step[5]) slot_d <= wide_shifted;
+    else if (!step[6]) slot_d <= '0;
+    slot_e       <= step[6] ? wide_shifted : '0;
+    slot_spread_low  <= step[6] ? spread[16:0] : '0;
+    slot_spread_high <= step[6] ? spread[23:17] : '0;
+    slot_sx      <= step[9] ? scaled : '0;
+    slot_sy      <= step[10] ? scaled : '0;
+    if (step[9]) slot_recip <= recip_q;
+    else if (!step[10]) slot_recip <= '0;
+    slot_fx      <= step[12] ? from_mean_x : '0;
+    slot_fy      <= step[13] ? from_mean_y : '0;
+    slot_inner   <= step[20] && !radius_less_band[16] ? radius_less_band : '0;
+    slot_outer   <= step[20] ? outer : '0;
+    slot_radius  <= step[20] ? radius : '0;
+    slot_residual <= step[20] ? residual_q : '0;
+  end
+
+  // operands that two multipliers share
+  logic signed [17:0] operand_2_3, operand_4_5, operand_4_7;
+
+  assign operand_2_3 = slot_mu | slot_a | slot_fx | slot_fy;
+  assign operand_4_5 = slot_mu | slot_b | 18'(slot_inner);
+  assign operand_4_7 = 18'(slot_szl) | slot_b | 18'(slot_outer);
+
+  assign mult_a[0] = slot_su_idle | 18'(slot_spread_low);
+  assign mult_b[0] = {1'b0, count_recip_q};
+  assign mult_a[1] = slot_sv_idle | 18'(slot_spread_high);
+  assign mult_b[1] = {1'b0, count_recip_q};
+  assign mult_a[2] = operand_2_3;
+  assign mult_b[2] = slot_su | slot_fx | slot_fy;
+  assign mult_a[3] = operand_2_3;
+  assign mult_b[3] = slot_sv | slot_e | slot_c_first;
+  assign mult_a[4] = operand_4_5;
+  assign mult_b[4] = operand_4_7;
+  assign mult_a[5] = operand_4_5;
+  assign mult_b[5] = 18'(slot_szh) | slot_d | 18'(slot_inner) | slot_b_first;
+  assign mult_a[6] = slot_mv | slot_d | slot_sx | slot_sy;
+  assign mult_b[6] = slot_sv | slot_c | 18'(slot_recip);
+  assign mult_a[7] = slot_mv | slot_e | 18'(slot_outer);
+  assign mult_b[7] = operand_4_7;
+  assign mult_a[8] = slot_mv | 18'(slot_root);
+  assign mult_b[8] = 18'(slot_szh) | 18'(slot_power);
+  assign mult_a[9] = 18'(slot_residual);
+  assign mult_b[9] = 18'(slot_radius);
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] product_threshold;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign product_threshold = mult_a[9] * mult_b[9];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < MULTS; i++) product[i] <= mult_a[i] * mult_b[i];
+
+    // The threshold min(rl * R, 2^24 - 1) saturates in the product register
+    // itself, through the synchronous set of its flip-flops. Its multiplier
+    // runs only rl * R and its operands come straight from their slots, so
+    // the product is zero in every other step and the set needs no step term.
+    if (product_threshold[27:24] != '0) product[9][23:0] <= '1;
   end
 
   // centroid
@@ -211,8 +296,8 @@ module fit_solve import fit_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (step[1]) begin
-      mean_u <= mean_u_next;
-      mean_v <= mean_v_next;
+      mean_u <= mean_u_next[17:4];
+      mean_v <= mean_v_next[17:4];
     end
   end
 
@@ -228,30 +313,11 @@ module fit_solve import fit_pkg::*; (
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic signed [24:0] cuu, cuv, cvv;
+  logic signed [24:0] cuu_next, cuv_next, cvv_next;
 
-  always_ff @(posedge clk) begin
-    if (step[3]) begin
-      cuu <= 25'(centered(35'(suu_q), 36'(product[0][32:7])));
-      cuv <= 25'(centered(35'(suv_q), 36'(product[1][32:7])));
-      cvv <= 25'(centered(35'(svv_q), 36'(product[2][32:7])));
-    end
-  end
-
-  // Cuz and num_x take turns in one register and one shifter, Cuz in steps
-  // 4 and 5 and num_x in steps 8 and 9, and likewise Cvz and num_y.
-  logic signed [36:0] wide_x, wide_y;
-  logic [5:0]         wide_shift;
-
-  always_ff @(posedge clk) begin
-    if (step[3]) begin
-      wide_x <= 37'($signed(centered(35'(suz_q), {product[4][25:0] + 26'($signed(product[3][35:17])), product[3][16:7]})));
-      wide_y <= 37'($signed(centered(35'(svz_q), {product[6][25:0] + 26'($signed(product[5][35:17])), product[5][16:7]})));
-    end
-    if (step[7]) begin
-      wide_x <= 37'(product[2]) - 37'(product[3]);
-      wide_y <= 37'(product[4]) - 37'(product[5]);
-    end
-  end
+  assign cuu_next = 25'(centered(35'(suu_q), 36'(product[2][32:7])));
+  assign cuv_next = 25'(centered(35'(suv_q), 36'(product[3][32:7])));
+  assign cvv_next = 25'(centered(35'(svv_q), 36'(product[6][32:7])));
 
   // 18-bit mantissas
   function automatic logic [39:0] magnitude(input logic signed [39:0] value);
@@ -259,93 +325,138 @@ module fit_solve import fit_pkg::*; (
   endfunction
 
   // |cuu|, |cuv| and |cvv| stay below 2^23 and |cuz|, |cvz| below 2^32, so
-  // the shifts fit three and four bits.
+  // the shifts fit three and four bits. shift_a is taken straight from the
+  // subtractions, which gains the step that lets one shifter serve Cuz, Cvz
+  // and both numerators in turn.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [39:0] size_a, size_d;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]  shift_a;
   logic signed [24:0] spread_sum;
 
-  assign spread_sum = cuu + cvv;
-  assign size_a = magnitude(40'(cuu)) | magnitude(40'(cuv)) | magnitude(40'(cvv));
-  assign size_d = magnitude(40'(wide_x)) | magnitude(40'(wide_y));
+  assign size_a = magnitude(40'(cuu_next)) | magnitude(40'(cuv_next)) | magnitude(40'(cvv_next));
 
   always_ff @(posedge clk) begin
-    if (step[4]) begin
-      shift_a    <= 3'(bit_length(64'(size_a[23:17])));
-      spread  <= spread_sum[24] ? 24'd0 : spread_sum[23:0];
+    if (step[3]) begin
+      cuu     <= cuu_next;
+      cuv     <= cuv_next;
+      cvv     <= cvv_next;
+      shift_a <= 3'(bit_length(64'(size_a[23:17])));
     end
+  end
+
+  assign spread_sum = cuu + cvv;
+
+  always_ff @(posedge clk) begin
+    if (step[4] && spread_sum[24]) spread <= '0;
+    else if (step[4])              spread <= spread_sum[23:0];
   end
 
   fit_shift #(.IN_WIDTH(25), .OUT_WIDTH(18), .AMOUNT_BITS(3), .SIGNED(1'b1)) shift_cuu (.value(cuu), .amount(shift_a), .shifted(a));
   fit_shift #(.IN_WIDTH(25), .OUT_WIDTH(18), .AMOUNT_BITS(3), .SIGNED(1'b1)) shift_cuv (.value(cuv), .amount(shift_a), .shifted(b));
   fit_shift #(.IN_WIDTH(25), .OUT_WIDTH(18), .AMOUNT_BITS(3), .SIGNED(1'b1)) shift_cvv (.value(cvv), .amount(shift_a), .shifted(c));
-  fit_shift #(.IN_WIDTH(37), .OUT_WIDTH(18), .AMOUNT_BITS(6), .SIGNED(1'b1)) shift_wide_x (
-    .value(wide_x), .amount(wide_shift), .shifted(d));
-  fit_shift #(.IN_WIDTH(37), .OUT_WIDTH(18), .AMOUNT_BITS(6), .SIGNED(1'b1)) shift_wide_y (
-    .value(wide_y), .amount(wide_shift), .shifted(e));
+
+  // det and num_y come from the same two multipliers in steps 6 and 8
+  logic signed [36:0] difference_y;
+
+  assign difference_y = 37'(product[3]) - 37'(product[5]);
+
+  // One shifter takes Cuz in step 5, Cvz in step 6, det in step 8, num_x in
+  // step 9 and num_y in step 10. Its input is the OR of wide_x, which is
+  // cleared after its turns, and wide_late, a copy of wide_y that is only
+  // loaded for its turns. Ten zero bits sit below the value, so that det
+  // shifted by the position of its leading one gives the table index, and the
+  // other shifts add ten to their amount.
+  logic signed [36:0] wide_x, wide_y, wide_late;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [36:0] wide_in;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0]         wide_shift;
+
+  always_ff @(posedge clk) begin
+    if (step[3]) begin
+      wide_x <= 37'($signed(centered(35'(suz_q), {product[5][25:0] + 26'($signed(product[4][35:17])), product[4][16:7]})));
+      wide_y <= 37'($signed(centered(35'(svz_q), {product[8][25:0] + 26'($signed(product[7][35:17])), product[7][16:7]})));
+    end
+    if (step[5] || step[9]) wide_x <= '0;
+    if (step[8])            wide_x <= 37'(product[6]) - 37'(product[7]);
+    if (step[6] || step[8]) wide_y <= difference_y;
+    wide_late <= step[5] || step[7] || step[9] ? wide_y : '0;
+  end
+
+  assign wide_in = wide_x | wide_late;
+  assign size_d  = magnitude(40'(wide_x)) | magnitude(40'(wide_y));
+
+  // The first stage takes the OR inside its LUTs, so the merge costs no logic
+  // where the stage only shifts in the sign.
+  logic [46:0] wide_first;
+  logic        wide_sign;
+
+  assign wide_sign = wide_x[36] | wide_late[36];
+
+  for (genvar i = 0; i < 47; i++) begin : g_wide_first
+    if (i < 10) begin : g_low
+      assign wide_first[i] = wide_shift[5] && wide_in[i+22];
+    end else if (i + 32 < 47) begin : g_shift
+      assign wide_first[i] = wide_shift[5] ? wide_in[i+22] : wide_in[i-10];
+    end else begin : g_fill
+      fit_merge merge (.first(wide_x[i-10]), .second(wide_late[i-10]), .select(wide_shift[5]), .fill(wide_sign),
+                       .out(wide_first[i]));
+    end
+  end
+
+  fit_shift #(.IN_WIDTH(47), .OUT_WIDTH(18), .AMOUNT_BITS(5), .SIGNED(1'b1)) shift_wide (
+    .value(wide_first), .amount(wide_shift[4:0]), .shifted(wide_shifted));
 
   // 2x2 solve
-  logic signed [36:0] det;
-  logic [5:0]         det_length, length_q;
+  logic [5:0]         det_top;
   logic [30:0]        spread_term;
   logic               fail_det, fail_shift;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [7:0]  shift_sum;
+  logic signed [7:0]  shift_sum, shift_part;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // shift = bitlen(det) - 18 + shift_a - shift_d + 14
-  assign det_length = 6'(bit_length(64'(det[34:0])));
-  assign shift_sum  = 8'(det_length) + 8'(shift_a) - 8'(wide_shift) - 8'sd4;
+  // shift = bitlen(det) - 18 + shift_a - shift_d + 14, with bitlen(det) as
+  // the position of its leading one plus one, and ten more on the shifter.
+  // wide_y holds det in steps 7 and 8.
+  assign det_top   = top_bit(wide_y[34:0]);
+  assign shift_sum = 8'(det_top) + shift_part;
 
-  // shift_d for Cuz and Cvz, then shift for the numerators
+  // shift_d for Cuz and Cvz, the leading one of det, then shift for the numerators
   always_ff @(posedge clk) begin
-    if (step[4]) wide_shift <= 6'(bit_length(64'(size_d[31:17])));
+    if (step[4]) wide_shift <= 6'(bit_length(64'(size_d[31:17])) + 7'd10);
+    if (step[5]) shift_part <= 8'(shift_a) - 8'(wide_shift) + 8'sd17;
+    if (step[7]) wide_shift <= det_top;
     if (step[8]) wide_shift <= 6'(shift_sum);
   end
 
+  // A negative shift is an amount below ten here.
   always_ff @(posedge clk) begin
-    if (step[7]) begin
-      det   <= 37'(product[0]) - 37'(product[1]);
-    end
+    if (step[7]) fail_det <= wide_y[36] || wide_y == '0;
     if (step[8]) begin
-      fail_det    <= det[36] || det == '0;
-      length_q    <= det_length;
-      fail_shift  <= shift_sum[7];
+      fail_shift  <= shift_sum[7] || (shift_sum[6:4] == '0 && !(shift_sum[3] && (shift_sum[2] || shift_sum[1])));
       spread_term <= {product[1][24:0], 6'd0} + 31'(product[0][35:11]) + 31'(product[0][10]);
     end
   end
 
   // reciprocal of the determinant, indexed by the ten bits below its leading one
-  logic [9:0] recip_index;
-
-  fit_shift #(.IN_WIDTH(46), .OUT_WIDTH(10), .AMOUNT_BITS(6)) shift_det (
-    .value({det[34:0], 11'd0}), .amount(length_q), .shifted(recip_index));
+  always_ff @(posedge clk) begin
+    if (step[8]) recip_q <= recip_rom[wide_shifted[9:0]];
+  end
 
   // numerators, with the clamp decided from the bits above the kept window
-  logic signed [17:0] shifted_x, shifted_y;
-  logic [36:17]       above;
-  logic               over_x, over_y, negative_x, negative_y;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [46:17] above;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic         over;
 
   // A shift of a constant, not a compare per bit, to keep this off the carry chains
-  assign above = 20'hF_FFFF << wide_shift;
-
-  always_ff @(posedge clk) begin
-    if (step[9]) begin
-      recip_q   <= recip_rom[recip_index];
-      shifted_x <= d;
-      shifted_y <= e;
-      over_x    <= |((wide_x[36:17] ^ {20{wide_x[36]}}) & above);
-      over_y    <= |((wide_y[36:17] ^ {20{wide_y[36]}}) & above);
-      negative_x <= wide_x[36];
-      negative_y <= wide_y[36];
-    end
-  end
+  assign above = 30'h3FFF_FFFF << wide_shift;
+  assign over  = |((wide_in[36:17] ^ {20{wide_sign}}) & above[46:27]);
 
   assign fail = fail_det | fail_shift;
 
-  assign scaled_x = over_x ? (negative_x ? -18'sd131072 : 18'sd131071) : shifted_x;
-  assign scaled_y = over_y ? (negative_y ? -18'sd131072 : 18'sd131071) : shifted_y;
+  assign scaled = over ? (wide_sign ? -18'sd131072 : 18'sd131071) : wide_shifted;
 
   // center
   function automatic logic signed [15:0] clamp_16(input logic signed [17:0] value);
@@ -354,35 +465,44 @@ module fit_solve import fit_pkg::*; (
   endfunction
 
   logic signed [15:0] offset_x, offset_y;
-  logic signed [17:0] mean_x64, mean_y64;
-  logic signed [15:0] center_x_q, center_y_q;
+  logic signed [15:0] offset;
+
+  // sx*r and sy*r leave one multiplier in steps 11 and 12 and share the rounding
+  assign offset = clamp_16(product[6][35:18] + 18'(product[6][17]));
+
 
   always_ff @(posedge clk) begin
-    if (step[12]) begin
-      offset_x <= clamp_16(product[0][35:18] + 18'(product[0][17]));
-      offset_y <= clamp_16(product[1][35:18] + 18'(product[1][17]));
-      mean_x64 <= (mean_u + 18'sd16) >>> 5;
-      mean_y64 <= (mean_v + 18'sd16) >>> 5;
-    end
-    if (step[13]) begin
-      center_x_q <= center_x;
-      center_y_q <= center_y;
+    if (step[11]) offset_x <= offset;
+    if (step[12]) offset_y <= offset;
+    if (step[STEP_CENTER-1]) begin
+      center_x <= clamp_16(18'(ref_x_q) + 18'(offset_x));
+      center_y <= clamp_16(18'(ref_y_q) + 18'(offset_y));
     end
   end
 
-  assign from_mean_x = 18'(offset_x) - mean_x64;
-  assign from_mean_y = 18'(offset_y) - mean_y64;
-
-  assign center_x = step[13] ? clamp_16(18'(ref_x_q) + 18'(offset_x)) : center_x_q;
-  assign center_y = step[13] ? clamp_16(18'(ref_y_q) + 18'(offset_y)) : center_y_q;
+  // offset - round(mean, 5) as offset + ~(mean >> 5) + !mean[4], one adder each
+  fit_carry #(.WIDTH(18), .INIT(16'h9999)) from_mean_u (
+    .a(18'(offset_x)), .b(18'($signed(mean_u[17:5]))), .c('0), .d(1'b0), .carry_in(!mean_u[4]), .sum(from_mean_x));
+  fit_carry #(.WIDTH(18), .INIT(16'h9999)) from_mean_v (
+    .a(18'(offset_y)), .b(18'($signed(mean_v[17:5]))), .c('0), .d(1'b0), .carry_in(!mean_v[4]), .sum(from_mean_y));
 
   // radius squared
+  // fx^2 and fy^2 leave one multiplier in steps 14 and 15, so one adder takes
+  // fx^2 + spread_term first and then adds fy^2.
   logic [30:0] rsq;
-  logic [33:0] rsq_sum;
-  assign rsq_sum = 34'(product[0][31:0]) + 34'(product[1][31:0]) + 34'(spread_term);
+  logic [23:0] rsq_limited;
+  logic [33:0] rsq_sum, rsq_partial;
+
+  fit_carry #(.WIDTH(34), .INIT(16'h665A)) add_rsq (
+    .a(34'(product[2][31:0])), .b(34'(spread_term)), .c(rsq_partial), .d(step[14]), .carry_in(1'b0), .sum(rsq_sum));
 
   always_ff @(posedge clk) begin
-    if (step[15]) rsq <= rsq_sum[33:31] != 3'd0 ? 31'h7FFF_FFFF : rsq_sum[30:0];
+    if (step[14]) rsq_partial <= rsq_sum;
+    // rsq and its 24-bit copy saturate through the set of their flip-flops
+    if (step[15] && rsq_sum[33:31] != '0) rsq <= '1;
+    else if (step[15])                   rsq <= rsq_sum[30:0];
+    if (step[15] && rsq_sum[33:24] != '0) rsq_limited <= '1;
+    else if (step[15])                   rsq_limited <= rsq_sum[23:0];
   end
 
   // square root by table on an even-normalized mantissa
@@ -390,15 +510,9 @@ module fit_solve import fit_pkg::*; (
   // the pair number picks both the index and the final shift.
   logic [15:0] pairs;
   logic [3:0]  pair, pair_q;
+  logic        rsq_zero_q;
   logic [9:0]  root_index;
-  logic [16:0] root_q, root_r;
-  logic        rsq_zero_q, rsq_zero_r, rsq_zero_s;
-  logic [3:0]  root_shift;
-  logic        root_exact;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [16:0] root_shifted;
-  logic [17:0] root_rounded;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [16:0] root_q;
 
   always_comb begin
     for (int i = 0; i < 16; i++) pairs[i] = |{rsq[2*i+1 < 31 ? 2*i+1 : 30], rsq[2*i]};
@@ -413,41 +527,40 @@ module fit_solve import fit_pkg::*; (
       pair_q     <= pair;
       rsq_zero_q <= rsq == 0;
     end
-    if (step[17]) begin
-      root_q     <= sqrt_rom[root_index];
-      rsq_zero_r <= rsq_zero_q;
-    end
-    if (step[18]) begin
-      root_r     <= root_q;
-      root_exact <= pair_q == 4'd15;
-      root_shift <= 4'd14 - pair_q;
-      rsq_zero_s <= rsq_zero_r;
-    end
+    if (step[17]) root_q <= sqrt_rom[root_index];
   end
 
-  // round(root, s) taken as ((root >> (s - 1)) + 1) >> 1, which keeps the
-  // variable shift ahead of the carry chain
-  fit_shift #(.IN_WIDTH(17), .OUT_WIDTH(17), .AMOUNT_BITS(4)) shift_root (
-    .value(root_r), .amount(root_shift), .shifted(root_shifted));
-  assign root_rounded = (18'(root_shifted) + 18'd1) >> 1;
-
+  // R = round(root, 15 - pair) is taken as ((root * 2^pair >> 14) + 1) >> 1
+  // from one multiplier, which also holds for pair 15 where R is the root
+  // itself. A zero rsq clears the root slot, so R is 0.
   always_ff @(posedge clk) begin
-    if (step[19]) radius_q <= rsq_zero_s ? 16'd0 : root_exact ? root_r[15:0] : root_rounded[15:0];
+    slot_root  <= step[18] && !rsq_zero_q ? root_q : '0;
+    slot_power <= step[18] ? 16'(1) << pair_q : '0;
   end
 
-  logic [16:0] radius_less_band;
-  assign radius_less_band = 17'(radius_q) - 17'(band_q);
-  assign inner  = radius_less_band[16] ? 17'd0 : radius_less_band;
-  assign outer = 17'(radius_q) + 17'(band_q);
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [19:0] rounded;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign radius = radius_q;
+  assign rounded = 20'(product[8][32:14]) + 20'd1;
+  assign radius  = rounded[16:1];
+
+  // R - w and R + w pick w inside their carry cells (settings are static)
+  fit_carry #(.WIDTH(17), .INIT(16'h99A5)) less_band (
+    .a(17'(radius)), .b(17'(first_band)), .c(17'(band)), .d(first_band_q), .carry_in(1'b1), .sum(radius_less_band));
+  fit_carry #(.WIDTH(17), .INIT(16'h665A)) plus_band (
+    .a(17'(radius)), .b(17'(first_band)), .c(17'(band)), .d(first_band_q), .carry_in(1'b0), .sum(outer));
 
   // band
   // band limits in units of 64, the lower one rounded up by its odd bit
-  assign band_low      = product[0][35:24] != '0 ? '1 : product[0][23:6];
-  assign band_low_odd  = product[0][35:24] != '0 || product[0][5:0] != '0;
-  assign band_high     = product[1][35:24] != '0 ? '1 : product[1][23:6];
-  assign threshold     = product[2][35:24] != '0 ? LIMIT_24 : product[2][23:0];
-  assign radius_square = rsq[30:24] != '0 ? LIMIT_24 : rsq[23:0];
+  // The limits leave with a flag for values of 2^24 and above, which the band
+  // test takes as the top bit of its compare.
+  assign band_low       = product[5][23:6];
+  assign band_low_odd   = product[5][5:0] != '0;
+  assign band_low_over  = product[5][35:24] != '0;
+  assign band_high      = product[7][23:6];
+  assign band_high_over = product[7][35:24] != '0;
+  assign threshold      = product[9][23:0];
+  assign radius_square  = rsq_limited;
 
 endmodule
