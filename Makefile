@@ -21,6 +21,7 @@ include model/model.mk
 include tb/tb.mk
 include tb/link/link.mk
 include tb/group/group.mk
+include tb/seed/seed.mk
 include tb/builder/builder.mk
 include tb/buffer/buffer.mk
 include flow/flow.mk

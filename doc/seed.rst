@@ -377,138 +377,244 @@ Implementation
    * - Block
      - Contents
    * - ``seed_array``
-     - reservations, record stream and hit packing, candidate order, credits, two units, eight sub-event queues, no-ring results
+     - reservations, record stream and hit packing, candidate order, credits, reciprocal table, two units, eight sub-event queues, no-ring results
    * - ``seed_core``
      - the search of one unit
    * - ``seed_emit``
      - the sub-event writer of one unit
    * - ``seed_ram``
-     - one hit store, full (512 x 32) or pairs (256 x 36)
+     - one hit store, full (512 x 32) or pairs (256 x 36), with a write enable for each half
    * - ``seed_queue``
      - one sub-event queue
+
+The array counts its free places rather than naming one at the grant. A
+record gets a physical slot when it starts to stream in, the lowest one not in
+use, so the grant only compares the rank of each request with the count. The
+hit count of a record is counted off the stream, which carries the same number
+as ``cand_hits``. Each hit is written straight into its half of a pair word
+with the half enables of the block RAM, and the lower half of an odd last word
+keeps whatever it held, because no lane reads it.
 
 Each unit has four lanes, and each lane squares two differences on a pair of
 MULT18X18D. The lanes compare the squared distance with four limits, which
 hold ``chord2_min``, ``chord2_max`` and ``chord2_split`` during the scan and
 the band and absorb limits during the pass. A squared distance of 65536 or more
 is kept as a flag above the low 16 bits, because no limit is that large, and
-each compare is the borrow of one subtraction.
+each compare is the borrow of one subtraction. The compares are made on the
+sum before it is registered, and the neighbour flags are registered with them,
+so a list write has only the bank selection in front of it. The limits must
+then be valid a cycle earlier, which they are: the band limits are loaded in
+the second cycle of the pass and the first sum is formed in the fourth.
 
-A unit has sixteen multipliers. While the pairs are walked, lanes 0 to 2
+A unit has sixteen multipliers. While the pairs are walked, lanes 0, 2 and 3
 compute ``a2``, ``b2`` and ``c2``, two multipliers give the cross products of
 ``det``, four the numerators and two the squared offsets. The numerator
-multipliers also give the products with ``V`` and the band limits.
-The quotients are found one bit a stage, six stages, and the first stage also
-checks the offset range. Both orders of each difference are computed at once,
-so the magnitudes need no separate negation stage.
+multipliers also give the products with ``V`` and the band limits. ``V`` comes
+from a block RAM table that both units share, one port each. A unit reads it
+with the votes of its strongest leader in the cycle before the selection, so
+the slow block RAM output has a cycle of its own. The quotients are found one
+bit a stage, six stages, and the first stage also checks the offset range.
+Both orders of each difference are computed at once, so the magnitudes need
+no separate negation stage.
 
 The near and far lists are LUT RAMs of four banks each, so that the four lanes
 can append in one cycle, and they keep the first 32 entries, which is as far
-as 31 pairs can reach. The walker reads entry ``t`` and entry ``t + 1`` from
-different banks, which covers the case of a single list.
+as 31 pairs can reach. The k-th flagged lane of a cycle goes to bank
+``count + k``, so every bank takes the lane of one flag, picked by the four
+flags alone. The walker reads entry ``t`` and entry ``t + 1`` from different
+banks, which covers the case of a single list.
 
 The leaders' windows and votes are registers, and their sums are in a LUT
-RAM that is added to one stage after the match. The match of a circle is
-compared one stage early, against the leaders as they were before the
-previous circle. If the previous circle started a leader, that leader is
-matched against the previous circle's own window instead, so the result is
-the same as a match made one circle at a time. For example, circles 5 and 6
-of an anchor both lie near a point where no leader is yet. Circle 6 is compared
-while circle 5 starts the second leader, so the compare of circle 6 with that
-leader uses the window of circle 5, and circle 6 joins it as it would one at a
-time.
+RAM that is added to one stage after the match. A circle is matched against
+the leaders in the same cycle in which it updates them.
 
-The per-hit state (label, absorbed, 8-bit score) is in LUT RAM, one memory per
-lane holding two copies, so the pass reads one copy and writes the other, and
-an accepted ring only flips the copy. The labels are also written into a LUT
-RAM of three banks for the writer. At the hand-over the writer takes the bank
-of the final labels and the core goes on with the other two, so the next
+The per-hit state has two copies, so the pass reads one copy and writes the
+other, and an accepted ring only flips the copy. Labels and scores of the four
+lanes are in one block RAM of 40 bits per unit (two DP16KD), and the absorbed
+flags in a LUT RAM, because the flags take part in the neighbour flags and a
+block RAM output is too slow for that path. The labels are also written into a
+LUT RAM of three banks for the writer. At the hand-over the writer takes the
+bank of the final labels and the core goes on with the other two, so the next
 search can start at once. The writer walks the label words four hits at a
 time and reads the claimed hits from its full copy of the record. The core
 hands over the squared seed radius, ``(pr + 512) >> 10``, and the writer takes
-the bit-by-bit square root, one bit a cycle, for the first ring from the
-hand-over on and for each later ring while the hits of the ring before are
-written.
+its square root one bit a cycle from the top pair of bits down, ten cycles,
+for the first ring from the hand-over on and for each later ring while the
+hits of the ring before are written.
+
+No block RAM of the array is ever read at the word that is written in the same
+cycle: a queue fetch would need an empty RAM, and the search, the writer and
+the record stream always work in different slots or copies. The RAMs are
+therefore marked ``no_rw_check``, and synthesis builds no collision logic for
+them. Without the mark it put a multiplexer and a register on every output
+bit, about 560 LUT4 equivalents in all.
+
+The units reset synchronously from their own copy of ``rst``, which leaves
+reset one cycle after the array. Their counters can then be cleared through the
+flip-flops' reset input, which saved about 160 LUT4 per unit. The array's own
+registers and every port keep the asynchronous reset, so the behaviour at the
+ports in and after a reset is unchanged, and no unit can be started in its
+extra cycle of reset because a record takes longer than that to stream in.
 
 Resources and timing
 --------------------
 
-The array was synthesized alone with ``read_slang`` of ``rich_pkg.sv`` and the
-files of this block, top ``seed_array``, and ``synth_ecp5``, and then placed
-and routed out of context with
-``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 100``
-and again with ``--speed 7``. LUT4 equivalents are LUT4 plus twice CCU2C plus
-the LUT RAM cells (TRELLIS_DPR16X4).
+The array was synthesized alone and then placed and routed out of context
+with ``flow/ooc.sh``, which runs ``synth_ecp5 -nowidelut`` after
+``read_slang`` and then
+``nextpnr-ecp5 --85k --package CABGA554 --out-of-context --placer static --freq 100``:
+
+.. code-block:: text
+
+   SPEED=8 SEED=1 OUT=build/ooc/seed8 flow/ooc.sh seed_array 100 \
+     rtl/rich_pkg.sv rtl/seed/seed_pkg.sv rtl/seed/seed_ram.sv rtl/seed/seed_queue.sv \
+     rtl/seed/seed_emit.sv rtl/seed/seed_core.sv rtl/seed/seed_array.sv
+
+and again with ``SPEED=7``. LUT4 equivalents are LUT4 plus twice CCU2C plus
+twice TRELLIS_DPR16X4. The earlier RTL was run through the same commands for
+the first column. All Fmax figures are placement seed 1.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Eight lanes
-     - Four lanes
+     - Earlier RTL
+     - Now
      - Target
    * - LUT4 (synthesis)
-     - 15,163
-     - 6,094
+     - 5,784
+     - 4,168
      -
    * - CCU2C (synthesis)
-     - 4,174
-     - 1,890
+     - 1,889
+     - 1,775
      -
    * - TRELLIS_DPR16X4
-     - 80
      - 120
+     - 82
      -
    * - LUT4 equivalents
-     - 23,591
-     - 9,994
-     - about 9,000
+     - 9,802
+     - 7,882
+     - 6,500
    * - flip-flops
-     - 9,691
      - 5,959
+     - 4,985
      -
    * - DP16KD
-     - 18
      - 14
-     - 14
+     - 19
+     -
    * - MULT18X18D
      - 32
      - 32
-     - 32
+     -
    * - Fmax, grade 8
-     - 65.5 MHz
-     - 104.4 MHz
+     - 94.6 MHz
+     - 103.8 MHz
      - 100 MHz
    * - Fmax, grade 7
-     - 59.1 MHz
-     - 92.3 MHz
-     - 90 MHz
+     - 81.7 MHz
+     - 95.5 MHz
+     -
 
-Both clock targets are met, and the area target is missed by about 1,000 LUT4
-equivalents. Synthesized alone, a search core takes about 3,450 (1,785 LUT4,
-804 CCU2C and 60 LUT RAM cells), a writer about 450, a sub-event queue about
-100, and the reservations, record stream, credits and counters about 1,350.
-nextpnr counts 10,594 LUT4 in all, because it takes six LUT4 for every LUT RAM
-cell.
+The clock target on grade 8 is met. The area target is missed by about
+1,380 LUT4 equivalents. The earlier figures of this table (9,994 LUT4
+equivalents, 104.4 MHz and 92.3 MHz) came from ``synth_ecp5`` without
+``-nowidelut`` and counted the LUT RAM cells once.
 
-Most of a core is in the lanes (two differences, a sum, four compares and the
-score, about 160 each), the six divider stages of two quotients (about 480),
-the selection at the inputs of the shared multipliers (about 250) and the
-pass bookkeeping. A further saving of that size needs fewer lanes or a cheaper
-circle through three hits. Three lanes would cost about 14 cycles per
-candidate and put the load above 70%.
+Synthesized alone, a search core now takes about 3,050 LUT4 equivalents
+(1,434 LUT4, 771 CCU2C and 38 LUT RAM cells), a writer about
+350, a sub-event queue about 45, and the reservations, record stream,
+credits, table and counters about 720. The savings came from these changes:
 
-On grade 8 the worst path runs from a writer through the write bus to the
-output register of a sub-event queue, 9.6 ns with 70% routing. On grade 7 it
-runs from a lane's squared distance through the compares and the bank
-selection to the write enable of a neighbour list, 10.8 ns. Placement moves
-these figures by about 3 MHz from run to run: the same logic placed once before
-gave 108.7 MHz and 95.5 MHz.
+.. list-table::
+   :header-rows: 1
 
-The RTL was compared with ``seed_search`` in a Verilator testbench on about
-54,000 candidates, with slow sub-event readers, with traffic that overflows the
-candidate queue and with seven sets of settings, among them a single neighbour
-list, a tolerance of 0 and of 255, ``keep_hits`` of 0 and a band outside the
-absorb band. Every sub-event, every no-ring result, the counters and the search
-cycles of every candidate agreed. That testbench is not yet part of the
-repository.
+   * - Change
+     - LUT4 equivalents saved
+   * - counted places, slot picked at the stream start, one-hot writer
+     - about 400
+   * - credit compare on 7 bits, 9-bit queue pointers
+     - about 30
+   * - no collision logic on the block RAMs
+     - about 560
+   * - synchronous reset of the units
+     - about 310
+   * - leaders matched without the look-ahead compare
+     - about 90
+   * - walk moved to lanes 0, 2 and 3, lane valid from the last step only
+     - about 170
+   * - hits written into their half of a pair word
+     - about 40
+   * - per-hit labels and scores in block RAM, reciprocal table in block RAM
+     - about 260
+   * - square root two bits of the radius a cycle
+     - about 130
+   * - compares, neighbour flags and list states registered, for timing
+     - about 70 more
+
+What is left is mostly arithmetic that every hit or pair needs in its own
+cycle. Per core that is the four lanes (two differences, a sum and four
+compares each, about 580), the six divider stages of two quotients (about
+460), the leaders (about 380), the numerators and the determinant (about 220),
+the selection at the inputs of the shared multipliers and the rounding of the
+mean circle (about 260) and the pass bookkeeping (about 250). Giving the mean
+circle and the band limits their own multipliers would save about 100 per core
+for seven more MULT18X18D per core. A saving of the full 1,380 needs fewer
+lanes or a cheaper circle through three hits, and three lanes would put the
+load above 70%.
+
+The paths that limited the clock before (the neighbour compares through the
+bank selection into the list write enables, and the list counts through the
+walk decision into a pair RAM address) are now cut by registers. On grade 8
+the worst path runs from the request registers through the grant ranking
+into the candidate counter, 9.6 ns. On grade 7 it runs from the writer's full
+copy of the record, a block RAM output of 5 ns, through the write bus into a
+sub-event queue, 10.5 ns. Placement moves these figures by several MHz from
+run to run: seed 2 gave 113.1 MHz on grade 8.
+
+Testbench
+---------
+
+The array has its own Verilator testbench (``tb/seed/seed.mk``, targets
+``tb-seed`` and ``tb-seed-planted``). Eight engine models reserve places,
+stream candidate records with random gaps in ``cand_valid`` and, unless the test
+is about overflow, ask again later for a record that was denied. The records
+are candidates of the model's generator, chosen by the whole-event fit as on
+the board, or records made up by the testbench with rings off the pixel grid,
+coordinates at the clamp and 64 hits. Every granted record is searched by
+``seed_search``, and the testbench compares every sub-event word, every no-ring
+result and the three counters with the model. It also checks that the
+sub-events of one candidate arrive in one queue, in ring order and without
+another candidate's words between them. The search cycles of every candidate,
+from the cycle of the unit's start strobe to its first cycle of ``done``, must
+equal the model's count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Stimulus
+   * - ``traffic``
+     - 1,500 generated candidates, readers always ready
+   * - ``slow_readers``
+     - 400 candidates, sub-event readers ready a quarter of the time, gaps in the records
+   * - ``overflow``
+     - all engines asking without pause, slow readers, denied records dropped
+   * - ``reset``
+     - ``rst`` in mid-traffic twice, ports checked quiet during it, a request in the first cycle after it
+   * - ``edge_records``
+     - 600 made-up records
+   * - ``settings``
+     - eight sets of settings on the same records: a single list of either kind, 31 pairs, tolerances of 0 and 255, ``keep_hits`` of 0, a band outside the absorb band, one anchor and one pair, no anchor, open limits
+
+.. code-block:: text
+
+   make -f tb/seed/seed.mk tb-seed tb-seed-planted
+   build/tb_unit/seed/Vseed_array --seed 3 overflow
+
+``tb-seed-planted`` spoils one expected hit word and then one expected cycle
+count, and passes only when the testbench reports each of them and fails.
+With seed 1 every test passes on 4,852 granted candidates, and every search
+took the model's cycle count. Seeds 2 and 3 pass as well.

@@ -32,6 +32,8 @@ CHECKS = [
     ("link receiver, planted mismatch", "tb-link-planted"),
     ("grouper", "tb-group"),
     ("grouper, planted mismatch", "tb-group-planted"),
+    ("seed array", "tb-seed"),
+    ("seed array, planted mismatch", "tb-seed-planted"),
     ("builder", "tb-builder"),
     ("builder, planted mismatch", "tb-builder-planted"),
     ("latency buffer", "tb-buffer"),

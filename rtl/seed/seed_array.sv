@@ -31,110 +31,68 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
   output logic [31:0]          no_ring_count
 );
 
-  localparam logic [1:0] FREE     = 2'd0;
-  localparam logic [1:0] RESERVED = 2'd1;
-  localparam logic [1:0] WAITING  = 2'd2;
-  localparam logic [1:0] BUSY     = 2'd3;
+  // places are counted, and a physical slot is only picked when the record
+  // starts to stream in
+  logic [3:0]       free_places;
+  logic [SLOTS-1:0] slot_used;
+  logic [2:0]       open_slot;
 
-  logic [SLOTS-1:0][1:0]  slot_state;
-  logic [SLOTS-1:0][6:0]  slot_hits;
-  logic [SLOTS-1:0][15:0] slot_event;
+  always_comb begin
+    open_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--)
+      if (!slot_used[s]) open_slot = 3'(s);
+  end
 
   // reservations, lower engine first
-  logic [7:0] answered, grant_now, deny_now;
-  logic [7:0][2:0] grant_slot;
+  logic [7:0] answered, pending, grant_now, deny_now;
   logic [7:0] engine_reserved;
-  logic [7:0][2:0] engine_slot;
-  logic [7:0][6:0] engine_hits;
-
-  // The k-th requesting engine gets the k-th free place, so requests in one
-  // cycle are served in engine order without a chain through the engines.
-  logic [7:0]       pending;
-  logic [SLOTS-1:0] open_slots;
-  logic [SLOTS-1:0][2:0] free_slot;
-  logic [3:0]       free_total;
+  logic [3:0] grant_total;
 
   assign pending = cand_request & ~answered;
 
+  // requests of one cycle are granted in engine order while places last
   always_comb begin
-    free_slot = '0;
-    free_total = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      open_slots[s] = slot_state[s] == FREE;
-      if (open_slots[s]) begin
-        free_slot[free_total[2:0]] = 3'(s);
-        free_total = free_total + 4'd1;
-      end
-    end
-
+    logic [3:0] rank;
+    rank = '0;
     grant_now = '0;
     deny_now = '0;
-    grant_slot = '0;
     for (int e = 0; e < 8; e++) begin
-      logic [3:0] rank;
-      rank = '0;
-      for (int k = 0; k < e; k++) rank = rank + 4'(pending[k]);
       if (pending[e]) begin
-        if (rank < free_total) begin
-          grant_now[e] = 1'b1;
-          grant_slot[e] = free_slot[rank[2:0]];
-        end else
-          deny_now[e] = 1'b1;
+        if (rank < free_places) grant_now[e] = 1'b1;
+        else deny_now[e] = 1'b1;
       end
+      rank = rank + 4'(pending[e]);
     end
+    grant_total = 4'($countones(grant_now));
   end
 
-  // the r-th free place is granted when there is an r-th request
-  logic [SLOTS-1:0] slot_granted;
-  logic [3:0]       pending_total;
-
-  always_comb begin
-    logic [3:0] below;
-    pending_total = 4'($countones(pending));
-    below = '0;
-    for (int k = 0; k < SLOTS; k++) begin
-      slot_granted[k] = open_slots[k] && below < pending_total;
-      below = below + 4'(open_slots[k]);
-    end
-  end
-
-  // record stream, one engine at a time
+  // record stream, one engine at a time, the writer held one-hot
   logic       writing;
-  logic [2:0] writer;
   logic [5:0] hit_index;
-  logic [7:0] stream_ready;
-  logic [2:0] next_writer;
-  logic       next_found;
+  logic [7:0] stream_ready, next_writer;
+  logic [2:0] stream_slot;
 
-  always_comb begin
-    next_writer = '0;
-    next_found = 1'b0;
-    for (int e = 7; e >= 0; e--)
-      if (cand_valid[e] && engine_reserved[e]) begin
-        next_writer = 3'(e);
-        next_found = 1'b1;
-      end
-  end
-
-  always_comb begin
-    stream_ready = '0;
-    if (writing) stream_ready[writer] = 1'b1;
-  end
+  assign next_writer = (cand_valid & engine_reserved) & (~(cand_valid & engine_reserved) + 8'd1);
   assign cand_ready = stream_ready;
 
   logic [35:0] stream_word;
   logic        stream_accept, stream_hit, stream_last, stream_header;
-  logic [2:0]  stream_slot;
 
-  assign stream_word = cand_data[writer];
-  assign stream_accept = writing && cand_valid[writer];
+  always_comb begin
+    stream_word = '0;
+    for (int e = 0; e < 8; e++)
+      if (stream_ready[e]) stream_word = stream_word | cand_data[e];
+  end
+
+  assign stream_accept = (cand_valid & stream_ready) != '0;
   assign stream_header = stream_word[35:34] == TAG_HEADER;
   assign stream_hit = stream_word[35:34] == TAG_HIT || stream_word[35:34] == TAG_LAST;
   assign stream_last = stream_word[35:34] == TAG_LAST;
-  assign stream_slot = engine_slot[writer];
 
-  logic unused_header_bits;
-  assign unused_header_bits = ^stream_word[33:32];
+  // The hit count is counted off the stream, which carries the same count as
+  // cand_hits, so cand_hits is not needed.
+  logic unused_stream_bits;
+  assign unused_stream_bits = ^{stream_word[33:32], cand_hits};
 
   // hit pairs in P/8, clamped to nine bits
   function automatic logic [17:0] grid_hit(input logic [31:0] word);
@@ -147,16 +105,13 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
     return {gx, gy};
   endfunction
 
-  logic [17:0] pair_first;
-  logic        pair_write;
-  logic [35:0] pair_word;
+  // Each hit goes straight into its half of the pair word. The lower half of
+  // an odd last word keeps whatever it held, which no lane ever uses.
+  logic [17:0] pair_hit;
+  logic [1:0]  pair_write;
 
-  assign pair_write = stream_accept && stream_hit && (hit_index[0] || stream_last);
-  assign pair_word = hit_index[0] ? {pair_first, grid_hit(stream_word[31:0])} : {grid_hit(stream_word[31:0]), 18'd0};
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) pair_first <= '0;
-    else if (stream_accept && stream_hit && !hit_index[0]) pair_first <= grid_hit(stream_word[31:0]);
+  assign pair_hit = grid_hit(stream_word[31:0]);
+  assign pair_write = {2{stream_accept && stream_hit}} & {!hit_index[0], hit_index[0]};
 
   // waiting candidates in arrival order
   logic [SLOTS-1:0][2:0] order;
@@ -192,14 +147,14 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
   logic [2:0]      queue_pointer;
 
   logic [6:0] head_hits;
+  logic [15:0] head_event;
   logic [2:0] head_slot;
   logic [2:0] credit_queue;
   logic       credit_found;
-  logic [9:0] credit_need;
+  logic [6:0] credit_need;
 
   assign head_slot = order[0];
-  assign head_hits = slot_hits[head_slot];
-  assign credit_need = 10'(head_hits) + 10'd9;
+  assign credit_need = head_hits + 7'd9;
 
   // The credit takes two registered steps, the room of every queue and then
   // the queue after the pointer, to keep the queue levels off the start path.
@@ -208,16 +163,17 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
   // meanwhile, since nobody writes a queue that nobody holds.
   logic [7:0]  queue_room;
   logic        room_valid;
-  logic [15:0] room_twice;
-  logic [2:0]  room_first;
+  // first queue with room at or after the pointer, else the first one
+  logic [7:0] room_after;
 
   always_comb begin
-    room_twice = {queue_room, queue_room} >> queue_pointer;
-    room_first = '0;
+    for (int k = 0; k < 8; k++) room_after[k] = queue_room[k] && 3'(k) >= queue_pointer;
+    credit_queue = '0;
     for (int k = 7; k >= 0; k--)
-      if (room_twice[k]) room_first = 3'(k);
+      if (queue_room[k]) credit_queue = 3'(k);
+    for (int k = 7; k >= 0; k--)
+      if (room_after[k]) credit_queue = 3'(k);
     credit_found = room_valid && queue_room != '0;
-    credit_queue = queue_pointer + room_first;
   end
 
   logic       credit_ready;
@@ -230,12 +186,11 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
       credit_ready <= 1'b0;
       credit_held <= '0;
     end else begin
+      // the need is below 128, so only the low bits of a level are compared
       for (int q = 0; q < 8; q++) begin
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic [10:0] spare;
-        /* verilator lint_on UNUSEDSIGNAL */
-        spare = {1'b0, queue_free[q]} - {1'b0, credit_need};
-        queue_room[q] <= !queue_held[q] && !spare[10];
+        logic [9:0] level;
+        level = queue_free[q];
+        queue_room[q] <= !queue_held[q] && (level[9:7] != '0 || level[6:0] >= credit_need);
       end
       room_valid <= order_count != 4'd0 && !order_pop;
       credit_ready <= credit_found && !order_pop;
@@ -252,32 +207,54 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
     if (take_ready) core_start[take_unit] = 1'b1;
   end
 
+  // The search units reset synchronously from their own copy, which leaves
+  // reset one cycle after the array, so that the clears of their counters can
+  // use the flip-flops' reset input.
+  logic unit_rst;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) unit_rst <= 1'b1;
+    else unit_rst <= 1'b0;
+
+  // 65536 div v for the mean circles of both units, one block RAM port each
+  (* rom_style = "block" *) logic [16:0] reciprocal_rom [32];
+  logic [1:0][4:0]  core_votes;
+  logic [1:0][16:0] core_reciprocal, rom_data;
+
+  initial
+    for (int v = 0; v < 32; v++) reciprocal_rom[v] = v == 0 ? '0 : 17'(65536 / v);
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 2; u++) rom_data[u] <= reciprocal_rom[core_votes[u]];
+    core_reciprocal <= rom_data;
+  end
+
   for (genvar u = 0; u < 2; u++) begin : g_unit
     for (genvar k = 0; k < 2; k++) begin : g_pairs
       seed_ram #(.WIDTH(36), .ADDRESS_BITS(8)) pairs (
         .clk, .write_enable(pair_write),
-        .write_address({stream_slot, hit_index[5:1]}), .write_data(pair_word),
+        .write_address({stream_slot, hit_index[5:1]}), .write_data({pair_hit, pair_hit}),
         .read_enable(1'b1), .read_address({core_slot[u], core_pair_address[u][k]}), .read_data(core_pair_data[u][k]));
     end
 
     seed_ram full (
-      .clk, .write_enable(stream_accept && stream_hit),
+      .clk, .write_enable({2{stream_accept && stream_hit}}),
       .write_address({stream_slot, hit_index}), .write_data(stream_word[31:0]),
       .read_enable(emit_read[u]), .read_address(emit_address[u]), .read_data(emit_data[u]));
 
     seed_core core (
-      .clk, .rst, .cfg,
+      .clk, .rst(unit_rst), .cfg,
       .start(core_start[u]), .hit_count(head_hits), .idle(core_idle[u]),
       .pair_address(core_pair_address[u]), .pair_data(core_pair_data[u]),
       .done(core_done[u]), .taken(core_taken[u]),
       .ring_count(core_rings[u]), .seed_x(core_x[u]), .seed_y(core_y[u]),
       .seed_radius2(core_radius2[u]), .ring_hits(core_hits[u]), .ring_kept(core_kept[u]),
+      .vote_count(core_votes[u]), .reciprocal(core_reciprocal[u]),
       .label_group(label_group[u]), .label_word(label_word[u]));
 
     assign core_taken[u] = core_done[u] && emit_idle[u];
 
     seed_emit emit (
-      .clk, .rst,
+      .clk, .rst(unit_rst),
       .load(core_taken[u]), .idle(emit_idle[u]),
       .event_number(core_event[u]), .slot(core_slot[u]), .queue(core_queue[u]),
       .ring_count(core_rings[u]), .seed_x(core_x[u]), .seed_y(core_y[u]),
@@ -297,7 +274,7 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
       end else if (core_start[u]) begin
         core_slot[u] <= head_slot;
         core_queue[u] <= credit_held;
-        core_event[u] <= slot_event[head_slot];
+        core_event[u] <= head_event;
       end
   end
 
@@ -343,19 +320,28 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
       result_valid <= 1'b0;
 
   // bookkeeping
+  logic [15:0] event_memory [SLOTS];
+  logic [6:0]  hits_memory [SLOTS];
+
+  always_ff @(posedge clk) begin
+    if (stream_accept && stream_header) event_memory[stream_slot] <= stream_word[15:0];
+    if (stream_accept && stream_last) hits_memory[stream_slot] <= 7'(hit_index) + 7'd1;
+  end
+
+  assign head_event = event_memory[head_slot];
+  assign head_hits = hits_memory[head_slot];
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      slot_state <= '0;
-      slot_hits <= '0;
-      slot_event <= '0;
+      free_places <= 4'(SLOTS);
+      slot_used <= '0;
       answered <= '0;
       cand_grant <= '0;
       cand_deny <= '0;
       engine_reserved <= '0;
-      engine_slot <= '0;
-      engine_hits <= '0;
       writing <= 1'b0;
-      writer <= '0;
+      stream_ready <= '0;
+      stream_slot <= '0;
       hit_index <= '0;
       order <= '0;
       order_count <= '0;
@@ -368,33 +354,26 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
       answered <= (answered | grant_now | deny_now) & cand_request;
       cand_grant <= grant_now;
       cand_deny <= deny_now;
-      for (int e = 0; e < 8; e++)
-        if (grant_now[e]) begin
-          engine_reserved[e] <= 1'b1;
-          engine_slot[e] <= grant_slot[e];
-          engine_hits[e] <= cand_hits[e];
-        end
-      for (int k = 0; k < SLOTS; k++)
-        if (slot_granted[k]) slot_state[k] <= RESERVED;
+      engine_reserved <= engine_reserved | grant_now;
+      free_places <= free_places - grant_total + 4'(emit_release[0]) + 4'(emit_release[1]);
 
       if (!writing) begin
-        writing <= next_found;
-        writer <= next_writer;
+        writing <= next_writer != '0;
+        stream_ready <= next_writer;
+        stream_slot <= open_slot;
+        if (next_writer != '0) slot_used[open_slot] <= 1'b1;
         hit_index <= '0;
       end else if (stream_accept) begin
-        if (stream_header) slot_event[stream_slot] <= stream_word[15:0];
         if (stream_hit) hit_index <= hit_index + 6'd1;
         if (stream_last) begin
-          slot_hits[stream_slot] <= engine_hits[writer];
           writing <= 1'b0;
-          engine_reserved[writer] <= 1'b0;
-          slot_state[stream_slot] <= WAITING;
+          stream_ready <= '0;
+          engine_reserved <= (engine_reserved | grant_now) & ~stream_ready;
         end
       end
 
       if (order_pop) begin
         for (int s = 0; s < SLOTS - 1; s++) order[s] <= order[s+1];
-        slot_state[head_slot] <= BUSY;
         queue_held[credit_held] <= 1'b1;
         queue_pointer <= credit_held + 3'd1;
       end
@@ -403,7 +382,7 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
 
       for (int u = 0; u < 2; u++)
         if (emit_release[u]) begin
-          slot_state[emit_release_slot[u]] <= FREE;
+          slot_used[emit_release_slot[u]] <= 1'b0;
           queue_held[emit_release_queue[u]] <= 1'b0;
         end
 

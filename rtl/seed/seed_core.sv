@@ -28,6 +28,10 @@ module seed_core import seed_pkg::*; (
   output logic [2:0][6:0]   ring_hits,
   output logic [2:0]        ring_kept,
 
+  // 65536 div votes from the shared table, two cycles after the votes
+  output logic [4:0]        vote_count,
+  input  logic [16:0]       reciprocal,
+
   // final labels for the writer, four hits a word
   input  logic [3:0]        label_group,
   output logic [7:0]        label_word
@@ -52,7 +56,8 @@ module seed_core import seed_pkg::*; (
   endfunction
 
   state_t state;
-  logic [6:0] count, free_count;
+  logic [6:0] free_count;
+  logic [1:0] tail;  // hits in the last group of four, 0 for four
   logic [4:0] steps;
   logic [3:0] step;
   logic [3:0] wait_count;
@@ -80,7 +85,8 @@ module seed_core import seed_pkg::*; (
   localparam logic [1:0] MODE_PASS = 2'd1;
   localparam logic [1:0] MODE_WALK = 2'd2;
 
-  logic       lane_issue, walk_issue;
+  logic       lane_issue, walk_issue, last_step;
+  assign last_step = 5'(step) + 5'd1 == steps;
   logic [1:0] issue_mode;
   assign lane_issue = state == SCAN || state == PASS;
   assign issue_mode = walk_issue ? MODE_WALK : state == PASS ? MODE_PASS : MODE_SCAN;
@@ -129,7 +135,7 @@ module seed_core import seed_pkg::*; (
   logic signed [10:0] lane_dx [4], lane_dy [4];
   logic [16:0]        lane_distance2 [4];  // bit 16 set for 65536 and above, the rest then unused
 
-  always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk)
     if (rst) begin
       s1_valid <= '0;
       s1_mode <= '0;
@@ -139,7 +145,7 @@ module seed_core import seed_pkg::*; (
       w1_half_p <= 1'b0;
       w1_half_q <= 1'b0;
     end else begin
-      for (int j = 0; j < 4; j++) s1_valid[j] <= lane_issue && 7'({step, 2'(j)}) < count;
+      for (int j = 0; j < 4; j++) s1_valid[j] <= lane_issue && (!last_step || tail == 2'd0 || 2'(j) < tail);
       s1_mode <= issue_mode;
       s1_step <= step;
       s1_any <= lane_issue || walk_issue;
@@ -148,11 +154,16 @@ module seed_core import seed_pkg::*; (
       w1_half_q <= walk_q[0];
     end
 
+  // In a walk lane 0 takes the first neighbour, lane 2 the second and lane 3
+  // the second from the first, which keeps the walk off lanes 1 and 3's hit
+  // selection except for one half select.
+  logic  s1_walk;
   grid_t hit_p, hit_q;
-  assign hit_p = pick(pair_data[0], w1_half_p);
-  assign hit_q = pick(pair_data[1], w1_half_q);
+  assign s1_walk = s1_mode == MODE_WALK;
+  assign hit_p = pick(pair_data[0], s1_walk && w1_half_p);
+  assign hit_q = pick(pair_data[1], s1_walk && w1_half_q);
 
-  always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk)
     if (rst) begin
       s2_valid <= '0;
       s2_mode <= '0;
@@ -169,16 +180,20 @@ module seed_core import seed_pkg::*; (
       for (int j = 0; j < 4; j++) begin
         grid_t hit;
         logic signed [9:0] center_x, center_y;
-        hit = pick(pair_data[j / 2], j[0]);
         center_x = s1_mode == MODE_PASS ? ring_x : 10'(origin_x);
         center_y = s1_mode == MODE_PASS ? ring_y : 10'(origin_y);
-        if (s1_mode == MODE_WALK) begin
-          hit = j == 0 ? hit_p : hit_q;
-          if (j == 2) begin
-            center_x = 10'(hit_p.x);
-            center_y = 10'(hit_p.y);
+        case (j)
+          0: hit = hit_p;
+          1: hit = pair_data[0][17:0];
+          2: hit = hit_q;
+          default: begin
+            hit = s1_walk ? hit_q : pair_data[1][17:0];
+            if (s1_walk) begin
+              center_x = 10'(hit_p.x);
+              center_y = 10'(hit_p.y);
+            end
           end
-        end
+        endcase
         s2_valid[j] <= s1_mode == MODE_WALK ? w1_valid : s1_valid[j] && (s1_mode == MODE_PASS || {s1_step, 2'(j)} != anchor);
         lane_dx[j] <= 11'(hit.x) - 11'(center_x);
         lane_dy[j] <= 11'(hit.y) - 11'(center_y);
@@ -187,7 +202,32 @@ module seed_core import seed_pkg::*; (
 
   // Squares are below 2^20, so only bits 19:16 can push a sum past 16 bits. No
   // limit is above 65535, so bit 16 alone decides every compare of such a sum.
-  always_ff @(posedge clk or posedge rst)
+  // The compares are made on the sum before it is registered, which keeps them
+  // off the list write path, so the limits must be set a cycle earlier.
+  logic [16:0] sum_distance2 [4];
+  logic [3:0]  at_low, at_high, at_split, at_top;
+  logic [3:0]  above_low, below_high, above_split, below_top;
+
+  always_comb
+    for (int j = 0; j < 4; j++) begin
+      logic [16:0] sum;
+      // only the borrow of each difference is used
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [17:0] to_low, to_high, to_split, to_top;
+      /* verilator lint_on UNUSEDSIGNAL */
+      sum = 17'(product[2 * j][15:0]) + 17'(product[2 * j + 1][15:0]);
+      sum_distance2[j] = {product[2 * j][19:16] != '0 || product[2 * j + 1][19:16] != '0 || sum[16], sum[15:0]};
+      to_low = 18'(sum_distance2[j]) - 18'(limit[0]);
+      to_high = 18'(limit[1]) - 18'(sum_distance2[j]);
+      to_split = 18'(sum_distance2[j]) - 18'(limit[2]);
+      to_top = 18'(limit[3]) - 18'(sum_distance2[j]);
+      at_low[j] = !to_low[17];
+      at_high[j] = !to_high[17];
+      at_split[j] = !to_split[17];
+      at_top[j] = !to_top[17];
+    end
+
+  always_ff @(posedge clk)
     if (rst) begin
       s3_valid <= '0;
       s3_mode <= '0;
@@ -197,6 +237,10 @@ module seed_core import seed_pkg::*; (
       s4_mode <= '0;
       s4_step <= '0;
       s4_any <= 1'b0;
+      above_low <= '0;
+      below_high <= '0;
+      above_split <= '0;
+      below_top <= '0;
       for (int j = 0; j < 4; j++) lane_distance2[j] <= '0;
     end else begin
       s3_valid <= s2_valid;
@@ -207,28 +251,11 @@ module seed_core import seed_pkg::*; (
       s4_mode <= s3_mode;
       s4_step <= s3_step;
       s4_any <= s3_any;
-      for (int j = 0; j < 4; j++) begin
-        logic [16:0] sum;
-        sum = 17'(product[2 * j][15:0]) + 17'(product[2 * j + 1][15:0]);
-        lane_distance2[j] <= {product[2 * j][19:16] != '0 || product[2 * j + 1][19:16] != '0 || sum[16], sum[15:0]};
-      end
-    end
-
-  logic [3:0] above_low, below_high, above_split, below_top;
-  always_comb
-    for (int j = 0; j < 4; j++) begin
-      // only the borrow of each difference is used
-      /* verilator lint_off UNUSEDSIGNAL */
-      logic [17:0] to_low, to_high, to_split, to_top;
-      /* verilator lint_on UNUSEDSIGNAL */
-      to_low = 18'(lane_distance2[j]) - 18'(limit[0]);
-      to_high = 18'(limit[1]) - 18'(lane_distance2[j]);
-      to_split = 18'(lane_distance2[j]) - 18'(limit[2]);
-      to_top = 18'(limit[3]) - 18'(lane_distance2[j]);
-      above_low[j] = !to_low[17];
-      below_high[j] = !to_high[17];
-      above_split[j] = !to_split[17];
-      below_top[j] = !to_top[17];
+      above_low <= at_low;
+      below_high <= at_high;
+      above_split <= at_split;
+      below_top <= at_top;
+      for (int j = 0; j < 4; j++) lane_distance2[j] <= sum_distance2[j];
     end
 
   // ---------------------------------------------------------------------------
@@ -242,23 +269,44 @@ module seed_core import seed_pkg::*; (
   } hit_state_t;
 
   hit_state_t state_read [4];
-  logic [3:0] read_absorbed;
+  logic [3:0] read_absorbed, absorbed_now;
   hit_state_t state_write_data [4];
   logic       state_write;
   logic [3:0] state_write_step;
 
-  for (genvar j = 0; j < 4; j++) begin : g_state
-    hit_state_t memory [32];
+  // Labels and scores of the four lanes are in one block RAM, and the
+  // absorbed flags in LUT RAM, because the flags take part in the list writes
+  // and the block RAM output is slow. The pass writes the other copy from the
+  // one read, so neither RAM needs read-during-write logic.
+  // label and score of lane j at 10 j
+  (* no_rw_check, ram_style = "block" *) logic [39:0] claim_memory [32];
+  (* no_rw_check *) logic [3:0] absorbed_memory [32];
+  logic [39:0] claim_write_data, claim_read;
+  logic [3:0]  absorbed_write_data;
 
-    always_ff @(posedge clk)
-      if (state_write) memory[{!copy, state_write_step}] <= state_write_data[j];
+  always_ff @(posedge clk) begin
+    if (state_write) begin
+      claim_memory[{!copy, state_write_step}] <= claim_write_data;
+      absorbed_memory[{!copy, state_write_step}] <= absorbed_write_data;
+    end
 
-    // read one stage early to keep the RAM off the list write path
-    hit_state_t word;
-    always_ff @(posedge clk) word <= memory[{copy, s3_step}];
-    assign state_read[j] = word;
-    assign read_absorbed[j] = word.absorbed;
+    // read one stage early to keep the RAMs off the list write path
+    claim_read <= claim_memory[{copy, s3_step}];
+    read_absorbed <= absorbed_now;
   end
+
+  assign absorbed_now = absorbed_memory[{copy, s3_step}];
+
+  always_comb
+    for (int j = 0; j < 4; j++) begin
+      logic [9:0] claim;
+      hit_state_t next;
+      claim = claim_read[10 * j +: 10];
+      state_read[j] = {claim[9:8], read_absorbed[j], claim[7:0]};
+      next = state_write_data[j];
+      claim_write_data[10 * j +: 10] = {next.label, next.score};
+      absorbed_write_data[j] = next.absorbed;
+    end
 
   // labels for the writer, three banks of four hits a word
   logic [7:0] label_memory [64];
@@ -276,32 +324,47 @@ module seed_core import seed_pkg::*; (
   logic [3:0] near_flag, far_flag;
   logic       scan_clear;
 
-  always_comb
-    for (int j = 0; j < 4; j++) begin
-      logic neighbour;
-      neighbour = s4_mode == MODE_SCAN && s4_valid[j] && !(rings != 2'd0 && read_absorbed[j]) &&
-                  above_low[j] && below_high[j];
-      near_flag[j] = neighbour && !above_split[j];
-      far_flag[j] = neighbour && above_split[j];
-    end
+  // neighbour flags, registered with the compares
+  always_ff @(posedge clk)
+    if (rst) begin
+      near_flag <= '0;
+      far_flag <= '0;
+    end else
+      for (int j = 0; j < 4; j++) begin
+        logic neighbour;
+        neighbour = s3_mode == MODE_SCAN && s3_valid[j] && !(rings != 2'd0 && absorbed_now[j]) &&
+                    at_low[j] && at_high[j];
+        near_flag[j] <= neighbour && !at_split[j];
+        far_flag[j] <= neighbour && at_split[j];
+      end
 
   logic [3:0][2:0] near_read_address, far_read_address;
   logic [3:0][5:0] near_entry, far_entry;
 
-  // every flagged lane goes to bank count + its rank among the flagged lanes
-  logic [3:0][1:0] near_bank, far_bank;
-  always_comb
+  // The k-th flagged lane goes to bank count + k, so bank b takes flagged
+  // lane b - count when there is one. Both the count of flags and the lane of
+  // the k-th flag depend on the four flags alone, which keeps the compares
+  // close to the list write enables.
+  logic [3:0]      near_more, far_more;
+  logic [3:0][1:0] near_nth, far_nth;
+
+  always_comb begin
+    logic [2:0] near_seen, far_seen;
+    near_seen = '0;
+    far_seen = '0;
+    near_nth = '0;
+    far_nth = '0;
     for (int j = 0; j < 4; j++) begin
-      logic [1:0] near_rank, far_rank;
-      near_rank = '0;
-      far_rank = '0;
-      for (int i = 0; i < j; i++) begin
-        near_rank = near_rank + 2'(near_flag[i]);
-        far_rank = far_rank + 2'(far_flag[i]);
-      end
-      near_bank[j] = near_count[1:0] + near_rank;
-      far_bank[j] = far_count[1:0] + far_rank;
+      if (near_flag[j]) near_nth[near_seen[1:0]] = 2'(j);
+      if (far_flag[j]) far_nth[far_seen[1:0]] = 2'(j);
+      near_seen = near_seen + 3'(near_flag[j]);
+      far_seen = far_seen + 3'(far_flag[j]);
     end
+    for (int k = 0; k < 4; k++) begin
+      near_more[k] = near_seen > 3'(k);
+      far_more[k] = far_seen > 3'(k);
+    end
+  end
 
   for (genvar b = 0; b < 4; b++) begin : g_list
     logic [5:0] near_memory [8], far_memory [8];
@@ -310,27 +373,14 @@ module seed_core import seed_pkg::*; (
     logic [2:0] near_address, far_address;
     logic       near_write, far_write;
 
-    always_comb begin
-      near_hit = 1'b0;
-      far_hit = 1'b0;
-      near_lane = '0;
-      far_lane = '0;
-      for (int j = 0; j < 4; j++) begin
-        if (near_flag[j] && near_bank[j] == 2'(b)) begin
-          near_hit = 1'b1;
-          near_lane = near_lane | 2'(j);
-        end
-        if (far_flag[j] && far_bank[j] == 2'(b)) begin
-          far_hit = 1'b1;
-          far_lane = far_lane | 2'(j);
-        end
-      end
-    end
-
     // entries past 31 are never read, and a wrap moves one row on
     logic [1:0] near_rank, far_rank;
     assign near_rank = 2'(b) - near_count[1:0];
     assign far_rank = 2'(b) - far_count[1:0];
+    assign near_hit = near_more[near_rank];
+    assign far_hit = far_more[far_rank];
+    assign near_lane = near_nth[near_rank];
+    assign far_lane = far_nth[far_rank];
     assign near_carry = 3'(near_count[1:0]) + 3'(near_rank) > 3'd3;
     assign far_carry = 3'(far_count[1:0]) + 3'(far_rank) > 3'd3;
     assign near_address = near_count[4:2] + 3'(near_carry);
@@ -347,16 +397,35 @@ module seed_core import seed_pkg::*; (
     assign far_entry[b] = far_memory[far_read_address[b]];
   end
 
-  always_ff @(posedge clk or posedge rst)
+  // Whether a list is empty or holds one entry at most is registered with
+  // the count, to keep the count compares off the walk decision.
+  logic near_none, far_none, near_few, far_few;
+
+  always_ff @(posedge clk)
     if (rst) begin
       near_count <= '0;
       far_count <= '0;
+      near_none <= 1'b1;
+      far_none <= 1'b1;
+      near_few <= 1'b1;
+      far_few <= 1'b1;
     end else if (scan_clear) begin
       near_count <= '0;
       far_count <= '0;
+      near_none <= 1'b1;
+      far_none <= 1'b1;
+      near_few <= 1'b1;
+      far_few <= 1'b1;
     end else begin
-      near_count <= near_count + 7'(ones(near_flag));
-      far_count <= far_count + 7'(ones(far_flag));
+      logic [6:0] near_next, far_next;
+      near_next = near_count + 7'(ones(near_flag));
+      far_next = far_count + 7'(ones(far_flag));
+      near_count <= near_next;
+      far_count <= far_next;
+      near_none <= near_next == '0;
+      far_none <= far_next == '0;
+      near_few <= near_next <= 7'd1;
+      far_few <= far_next <= 7'd1;
     end
 
   // ---------------------------------------------------------------------------
@@ -368,13 +437,13 @@ module seed_core import seed_pkg::*; (
   logic       both_lists, single_near, no_pair;
   logic [4:0] pairs_now;
 
-  assign both_lists = near_count != '0 && far_count != '0;
-  assign single_near = far_count == '0;
+  assign both_lists = !near_none && !far_none;
+  assign single_near = far_none;
 
   always_comb begin
     logic [6:0] longer, wanted;
     longer = near_count > far_count ? near_count : far_count;
-    wanted = both_lists ? longer : near_count + far_count == '0 ? 7'd0 : near_count + far_count - 7'd1;
+    wanted = both_lists ? longer : near_none && far_none ? 7'd0 : near_count + far_count - 7'd1;
     pairs_now = wanted > 7'(cfg.max_triplets) ? cfg.max_triplets : 5'(wanted);
   end
 
@@ -396,11 +465,10 @@ module seed_core import seed_pkg::*; (
 
   // The count of pairs is too slow for the decision, so the decision only
   // asks whether there is a pair at all and the count is kept for the walk.
-  assign no_pair = cfg.max_triplets == '0 || (near_count == '0 && far_count <= 7'd1) ||
-                   (far_count == '0 && near_count <= 7'd1);
+  assign no_pair = cfg.max_triplets == '0 || (near_none && far_few) || (far_none && near_few);
   assign walk_issue = (state == LOAD && !no_pair) || (state == WALK && issued != pairs);
 
-  always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk)
     if (rst) begin
       near_index <= '0;
       far_index <= '0;
@@ -427,7 +495,7 @@ module seed_core import seed_pkg::*; (
   logic        w4_det_negative, w4_det_zero;
   logic        w4_c2_short;
 
-  always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk)
     if (rst) begin
       w2_ax <= '0;
       w2_ay <= '0;
@@ -445,8 +513,8 @@ module seed_core import seed_pkg::*; (
     end else begin
       w2_ax <= lane_dx[0];
       w2_ay <= lane_dy[0];
-      w2_bx <= lane_dx[1];
-      w2_by <= lane_dy[1];
+      w2_bx <= lane_dx[2];
+      w2_by <= lane_dy[2];
 
       w3_valid <= s2_mode == MODE_WALK && s2_valid[0];
       w3_ax <= w2_ax;
@@ -467,8 +535,8 @@ module seed_core import seed_pkg::*; (
       end
     end
 
-  // lanes 0 to 2 now hold a2, b2 and c2
-  assign w4_c2_short = !above_low[2];
+  // lanes 0, 2 and 3 now hold a2, b2 and c2
+  assign w4_c2_short = !above_low[3];
 
   // numerators
   logic        w5_valid;
@@ -477,7 +545,7 @@ module seed_core import seed_pkg::*; (
 
   assign w4_keep = w4_valid && !w4_det_zero && !w4_c2_short;
 
-  always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk)
     if (rst) begin
       w5_valid <= 1'b0;
       w5_divisor <= '0;
@@ -492,7 +560,7 @@ module seed_core import seed_pkg::*; (
   logic [24:0] w6_num_x, w6_num_y;
   logic [17:0] w6_divisor;
 
-  always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk)
     if (rst) begin
       w6_valid <= 1'b0;
       w6_negative_x <= 1'b0;
@@ -565,7 +633,7 @@ module seed_core import seed_pkg::*; (
       if (bit_y) rem_y = 25'(trial_y) << BIT | (in_rem_y & 25'((1 << BIT) - 1));
     end
 
-    always_ff @(posedge clk or posedge rst)
+    always_ff @(posedge clk)
       if (rst) begin
         div_valid[g+1] <= 1'b0;
         div_negative_x[g+1] <= 1'b0;
@@ -595,13 +663,11 @@ module seed_core import seed_pkg::*; (
   logic [4:0]         leader_votes [LEADERS];
   logic               leader_clear;
 
-  // center, squared offsets, radius check and the compares with the leaders
+  // center, squared offsets, radius check and the leader window
   logic        w13_valid, circle_valid;
   logic signed [9:0] w13_center_x, w13_center_y, circle_x, circle_y;
   logic [11:0] circle_radius2;
   logic signed [10:0] circle_x_low, circle_x_high, circle_y_low, circle_y_high;
-  logic [LEADERS-1:0] circle_inside;
-  logic        circle_near_previous;
 
   function automatic logic in_window(input logic signed [9:0] x, input logic signed [9:0] y,
                                      input logic signed [10:0] x_low, input logic signed [10:0] x_high,
@@ -616,7 +682,7 @@ module seed_core import seed_pkg::*; (
     return !above_x[11] && !below_x[11] && !above_y[11] && !below_y[11];
   endfunction
 
-  always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk)
     if (rst) begin
       w13_valid <= 1'b0;
       w13_center_x <= '0;
@@ -629,8 +695,6 @@ module seed_core import seed_pkg::*; (
       circle_x_high <= '0;
       circle_y_low <= '0;
       circle_y_high <= '0;
-      circle_inside <= '0;
-      circle_near_previous <= 1'b0;
     end else begin
       logic [12:0] radius2;
       logic signed [10:0] tolerance;
@@ -654,15 +718,9 @@ module seed_core import seed_pkg::*; (
       circle_x_high <= 11'(w13_center_x) + tolerance;
       circle_y_low <= 11'(w13_center_y) - tolerance;
       circle_y_high <= 11'(w13_center_y) + tolerance;
-      for (int m = 0; m < LEADERS; m++)
-        circle_inside[m] <= in_window(w13_center_x, w13_center_y, leader_x_low[m], leader_x_high[m],
-                                   leader_y_low[m], leader_y_high[m]);
-      circle_near_previous <= in_window(w13_center_x, w13_center_y, circle_x_low, circle_x_high,
-                                     circle_y_low, circle_y_high);
     end
 
-  // The compares above miss the leader that the previous circle has just
-  // started, so that one is matched against the previous circle instead.
+  // match against the leaders as they are now
   logic [LEADERS-1:0] leader_match, leader_single;
   logic [LEADER_BITS-1:0] leader_pick, add_pick, best;
   logic       leader_found, leader_new;
@@ -670,8 +728,8 @@ module seed_core import seed_pkg::*; (
 
   always_comb begin
     for (int m = 0; m < LEADERS; m++) begin
-      leader_match[m] = leader_used[m] &&
-                        (add_valid && add_new && add_pick == LEADER_BITS'(m) ? circle_near_previous : circle_inside[m]);
+      leader_match[m] = leader_used[m] && in_window(circle_x, circle_y, leader_x_low[m], leader_x_high[m],
+                                                     leader_y_low[m], leader_y_high[m]);
       leader_single[m] = leader_used[m] && leader_votes[m] == 5'd1;
     end
 
@@ -698,7 +756,7 @@ module seed_core import seed_pkg::*; (
       end
   end
 
-  always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk)
     if (rst) begin
       leader_used <= '0;
       for (int m = 0; m < LEADERS; m++) begin
@@ -733,7 +791,13 @@ module seed_core import seed_pkg::*; (
   sums_t      sums_read;
   logic signed [9:0] add_x, add_y;
   logic [11:0] add_radius2;
-  logic [4:0] best_votes;
+  logic       few_votes;
+
+  // The table is read with the votes of the strongest leader in the cycle
+  // before the selection, so the block RAM output has a cycle of its own
+  // before the mean circle.
+  assign vote_count = leader_used[best] ? leader_votes[best] : 5'd0;
+
   logic       select_next;
 
   // The pick register addresses the sums for the selection as well, so the
@@ -761,7 +825,7 @@ module seed_core import seed_pkg::*; (
       end
   end
 
-  always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk)
     if (rst) begin
       add_valid <= 1'b0;
       add_new <= 1'b0;
@@ -769,7 +833,7 @@ module seed_core import seed_pkg::*; (
       add_x <= '0;
       add_y <= '0;
       add_radius2 <= '0;
-      best_votes <= '0;
+      few_votes <= 1'b1;
     end else begin
       add_valid <= circle_valid && leader_found;
       add_new <= leader_new;
@@ -777,19 +841,12 @@ module seed_core import seed_pkg::*; (
       add_x <= circle_x;
       add_y <= circle_y;
       add_radius2 <= circle_radius2;
-      best_votes <= leader_used[best] ? leader_votes[best] : 5'd0;
+      few_votes <= vote_count == 5'd0 || vote_count < cfg.min_votes;
     end
 
   // ---------------------------------------------------------------------------
   // mean circle and band limits
 
-  logic [16:0] reciprocal_table [32];
-  always_comb begin
-    reciprocal_table[0] = '0;
-    for (int v = 1; v < 32; v++) reciprocal_table[v] = 17'(65536 / v);
-  end
-
-  logic [16:0] reciprocal;
   logic signed [14:0] mean_sum_x, mean_sum_y;
   logic [16:0] mean_sum_radius2;
   logic signed [15:0] ring_seed_x, ring_seed_y;
@@ -804,9 +861,9 @@ module seed_core import seed_pkg::*; (
       mult_b[2 * j + 1] = 18'(lane_dy[j]);
     end
     mult_a[14] = 18'(lane_dx[0]);
-    mult_b[14] = 18'(lane_dy[1]);
+    mult_b[14] = 18'(lane_dy[2]);
     mult_a[15] = 18'(lane_dy[0]);
-    mult_b[15] = 18'(lane_dx[1]);
+    mult_b[15] = 18'(lane_dx[2]);
     for (int m = 8; m < 14; m++) begin
       mult_a[m] = '0;
       mult_b[m] = '0;
@@ -831,9 +888,9 @@ module seed_core import seed_pkg::*; (
       mult_a[8] = 18'(w3_by);
       mult_b[8] = 18'($signed({1'b0, lane_distance2[0][15:0]}));
       mult_a[9] = 18'(w3_ay);
-      mult_b[9] = 18'($signed({1'b0, lane_distance2[1][15:0]}));
+      mult_b[9] = 18'($signed({1'b0, lane_distance2[2][15:0]}));
       mult_a[10] = 18'(w3_ax);
-      mult_b[10] = 18'($signed({1'b0, lane_distance2[1][15:0]}));
+      mult_b[10] = 18'($signed({1'b0, lane_distance2[2][15:0]}));
       mult_a[11] = 18'(w3_bx);
       mult_b[11] = 18'($signed({1'b0, lane_distance2[0][15:0]}));
     end
@@ -843,12 +900,11 @@ module seed_core import seed_pkg::*; (
     mult_b[13] = 18'(div_q_y[6]);
   end
 
-  always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk)
     if (rst) begin
       mean_sum_x <= '0;
       mean_sum_y <= '0;
       mean_sum_radius2 <= '0;
-      reciprocal <= '0;
       ring_x <= '0;
       ring_y <= '0;
       ring_radius2 <= '0;
@@ -862,7 +918,6 @@ module seed_core import seed_pkg::*; (
         mean_sum_x <= sums_read.x;
         mean_sum_y <= sums_read.y;
         mean_sum_radius2 <= sums_read.radius2;
-        reciprocal <= reciprocal_table[best_votes];
       end
       if (state == SETUP2) begin
         logic signed [11:0] round_x, round_y;
@@ -895,7 +950,7 @@ module seed_core import seed_pkg::*; (
   logic [SCORE_BITS-1:0] p5_score [4];
   hit_state_t p5_old [4];
 
-  always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk)
     if (rst) begin
       p5_valid <= '0;
       p5_in_band <= '0;
@@ -954,7 +1009,7 @@ module seed_core import seed_pkg::*; (
   logic [2:0][5:0] next_anchors;
   logic [1:0] next_found;
 
-  always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk)
     if (rst) begin
       own_total <= '0;
       claim_total <= '0;
@@ -1008,7 +1063,7 @@ module seed_core import seed_pkg::*; (
     case (state)
       CHECK, DECIDE: decide_now = 1'b1;
       LOAD: decide_now = no_pair;
-      SELECT: decide_now = best_votes == 5'd0 || best_votes < cfg.min_votes;
+      SELECT: decide_now = few_votes;
       default: decide_now = 1'b0;
     endcase
 
@@ -1022,10 +1077,10 @@ module seed_core import seed_pkg::*; (
   logic [2:0][18:0] found_radius2;
   logic [2:0][6:0]  ring_total;
 
-  always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk)
     if (rst) begin
       state <= IDLE;
-      count <= '0;
+      tail <= '0;
       steps <= '0;
       step <= '0;
       wait_count <= '0;
@@ -1090,7 +1145,7 @@ module seed_core import seed_pkg::*; (
         case (state)
           IDLE:
             if (start) begin
-              count <= hit_count > 7'd64 ? 7'd64 : hit_count;
+              tail <= hit_count > 7'd64 ? 2'd0 : hit_count[1:0];
               steps <= hit_count > 7'd64 ? 5'd16 : 5'((hit_count + 7'd3) >> 2);
               rings <= '0;
               attempt <= '0;
@@ -1102,7 +1157,7 @@ module seed_core import seed_pkg::*; (
 
           SCAN: begin
             step <= step + 4'd1;
-            if (5'(step) + 5'd1 == steps) begin
+            if (last_step) begin
               wait_count <= 4'd3;
               state <= SCAN_WAIT;
             end
@@ -1147,7 +1202,7 @@ module seed_core import seed_pkg::*; (
 
           PASS: begin
             step <= step + 4'd1;
-            if (5'(step) + 5'd1 == steps) begin
+            if (last_step) begin
               wait_count <= 4'd4;
               state <= PASS_WAIT;
             end

@@ -62,7 +62,11 @@ module seed_emit import rich_pkg::*; (
   logic [6:0] sent;
   logic       pending, pending_last;
   logic       more, fetch_hit, advance;
-  logic [19:0] root, root_rest, root_one;
+  logic [19:0] root_value;
+  logic [10:0] root_rest;
+  logic [9:0]  root;
+  logic [3:0]  root_left;
+  logic        root_ready;
 
   assign label_group = group;
 
@@ -99,8 +103,8 @@ module seed_emit import rich_pkg::*; (
         write_data = {TAG_SEED, 2'b00, held_x[ring], held_y[ring]};
       end
       SEED1: begin
-        write_enable = root_one == '0;
-        write_data = {TAG_SEED, 2'b00, 16'd0, 6'd0, root[9:0]};
+        write_enable = root_ready;
+        write_data = {TAG_SEED, 2'b00, 16'd0, 6'd0, root};
       end
       HITS:
         if (pending) begin
@@ -118,7 +122,7 @@ module seed_emit import rich_pkg::*; (
     result.event_number = held_event;
   end
 
-  always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk)
     if (rst) begin
       state <= IDLE;
       held_event <= '0;
@@ -165,7 +169,7 @@ module seed_emit import rich_pkg::*; (
 
         SEED0: if (write_ready) state <= SEED1;
 
-        SEED1: if (write_ready && root_one == '0) begin
+        SEED1: if (write_ready && root_ready) begin
           group <= '0;
           mask <= '0;
           sent <= '0;
@@ -212,30 +216,40 @@ module seed_emit import rich_pkg::*; (
       endcase
     end
 
-  // Seed radius, bit by bit, for the first ring from the hand-over on and for
-  // every later ring while the hits of the ring before are written.
-  always_ff @(posedge clk or posedge rst)
+  // Seed radius, one bit a cycle from the top pair of bits of the squared
+  // radius down, for the first ring from the hand-over on and for every later
+  // ring while the hits of the ring before are written.
+  always_ff @(posedge clk)
     if (rst) begin
-      root <= '0;
+      root_value <= '0;
       root_rest <= '0;
-      root_one <= '0;
-    end else if (state == IDLE && load) begin
       root <= '0;
-      root_rest <= 20'(seed_radius2[first_ring]);
-      root_one <= 20'd1 << 18;
-    end else if (state == SEED1 && write_ready && root_one == '0) begin
+      root_left <= '0;
+      root_ready <= 1'b1;
+    end else if ((state == IDLE && load) || (state == SEED1 && write_ready && root_ready)) begin
+      root_value <= 20'(state == IDLE ? seed_radius2[first_ring] : held_radius2[next_ring]);
+      root_rest <= '0;
       root <= '0;
-      root_rest <= 20'(held_radius2[next_ring]);
-      root_one <= 20'd1 << 18;
-    end else if (root_one != '0) begin
-      logic [20:0] trial;
-      trial = {1'b0, root_rest} - {1'b0, root | root_one};
-      if (!trial[20]) begin
-        root_rest <= trial[19:0];
-        root <= (root >> 1) + root_one;
-      end else
-        root <= root >> 1;
-      root_one <= root_one >> 2;
+      root_left <= 4'd10;
+      root_ready <= 1'b0;
+    end else if (root_left != '0) begin
+      logic [12:0] brought;
+      // a kept difference is at most twice the root, so 11 bits
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [13:0] trial;
+      /* verilator lint_on UNUSEDSIGNAL */
+      brought = {root_rest, root_value[19:18]};
+      trial = {1'b0, brought} - {2'b00, root, 2'b01};
+      if (!trial[13]) begin
+        root_rest <= trial[10:0];
+        root <= {root[8:0], 1'b1};
+      end else begin
+        root_rest <= brought[10:0];
+        root <= {root[8:0], 1'b0};
+      end
+      root_value <= root_value << 2;
+      root_left <= root_left - 4'd1;
+      root_ready <= root_left == 4'd1;
     end
 
   assign idle = state == IDLE;
