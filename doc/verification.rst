@@ -449,6 +449,283 @@ slots are exactly 2^23 apart is no longer judged (``merge_outage``), and both
 SRAM benches share one model with the latency buffer's assumed figures
 (``readout``).
 
+Protocol model check
+--------------------
+
+The merge protocol is checked in Murphi with two models in ``model/murphi``.
+The message model (``merge_messages.m``) has two links with their boards,
+receivers, queues and commit crossing, the lateness tracker and the merger,
+whose decisions are atomic and may fall anywhere between the link events.
+The pipeline model (``merge_pipeline.m``) follows ``merger.sv`` cycle by
+cycle for two links. ``make model`` builds every run with rumur from the
+distribution package, compiles its C with ``-O2 -mcx16``, runs it on four
+threads (``THREADS``) and fails on a violation, on a log without "No error
+found", or when a run takes longer than 300 s (``LIMIT``). The runs are sed
+variants of the two files, and every field that a state does not use is left
+undefined. Each run prints one line, for example::
+
+   merge_messages: 34566763 states, 122111859 rules fired, 121 s (121 s wall)
+
+Runs
+~~~~
+
+The figures are from ``make model`` on an empty ``build/murphi`` on the
+shared 15-core build machine, four threads a run, with other jobs running
+beside it (load average between 7 and 15). The whole target took 16 min 15 s.
+A negative run stops at the first violation that any thread finds, so its
+state count changes from run to run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 12 12 6 6
+
+   * - Run
+     - Settings and checks
+     - States
+     - Rules fired
+     - Time (s)
+     - Result
+   * - ``merge_messages``
+     - one fault of any kind, lag 1, hits. Order, merge slot never back, no
+       good burst of a live link dropped, taken bursts sent whole
+     - 34,566,763
+     - 122,111,859
+     - 121
+     - pass
+   * - ``merge_messages_live``
+     - liveness, no hits, slot circle of 10, lag 2 (4 while blocked)
+     - 16,665,463
+     - 55,187,611
+     - 173
+     - pass
+   * - ``merge_messages_rejoin``
+     - corrected rejoin hold and the rejoin check, one fault
+     - 29,854,459
+     - 106,881,517
+     - 115
+     - pass
+   * - ``merge_messages_rejoin_loss``
+     - as above with two link losses and no hits
+     - 12,601,588
+     - 46,838,671
+     - 48
+     - pass
+   * - ``merge_messages_rejoin_loss_nohold``
+     - as above without the trial mark
+     - 12,638,224
+     - 46,969,746
+     - 53
+     - pass
+   * - ``merge_messages_rejoin_live``
+     - liveness with the corrected rejoin hold
+     - 17,306,304
+     - 57,799,153
+     - 174
+     - pass
+   * - ``merge_pipeline``
+     - two bursts a link, no link loss
+     - 2,691,807
+     - 66,830,999
+     - 205
+     - pass
+   * - ``merge_pipeline_down``
+     - link loss, one burst a link
+     - 134,802
+     - 3,336,818
+     - 10
+     - pass
+   * - ``merge_messages_nosettle``
+     - settle fix taken out
+     - 1,255,343
+     - 3,942,999
+     - 4
+     - violation, as it must
+   * - ``merge_messages_rejoin_stated``
+     - rejoin hold as first stated, rejoin check
+     - 4,229
+     - 10,677
+     - 0
+     - violation, as it must
+   * - ``merge_messages_rejoin_loss_nosettle``, ``_notimer``, ``_nooldest``
+     - two link losses, one corrected rule taken out
+     - 901,338, 8,316 and 449,508
+     - up to 2,904,102
+     - 3 at most
+     - violation, as it must
+
+The negative runs must end with "committed hit of a live link dropped". The
+first takes the settle fix out of the merger, the second is the rejoin hold as
+it was first stated (below), which also shows that the rejoin check catches a
+lost trial burst, and the last three show that each of the corrections below
+is needed.
+
+The runs that changed, against the earlier record on 15 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - messages, safety
+     - 34.6 M states, 98 s, pass
+     - 34.6 M states, 121 s, pass
+   * - messages, liveness
+     - 16.3 M states, 185 s, violation
+     - 16.7 M states, 173 s, pass
+   * - pipeline, two bursts
+     - over 3.75 M states, not seen to finish in 300 s
+     - 2.69 M states, 205 s, pass (second burst cut to one hit)
+
+The uncut two-burst pipeline run passed with 3,751,161 states in 262 s on four
+threads, too close to the limit to keep.
+
+The liveness counterexample
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The earlier liveness run ended in a state from which no slot was released. In
+its trace a link that is up, and waited for like a live one, lost its burst
+for the merge slot because its queue held two bursts already, and a burst
+whose header finds no room is lost whole. The tracker had seen the link's SOB
+in time, so the verdict says "on time" and the merger waits for a header that
+will not come. In the board that wait ends one slot period later, when the
+link's next header commits, is newer than the merge slot and leaves the link
+out. The run let no new slot period begin while the merger was ``MAXLAG``
+slots behind, and the merger was exactly that far behind, so the next header
+never came. We read the trace of a run with a lag bound of two, and the run
+with three had ended the same way.
+
+The cause was the model, not the protocol. The time rule now lets a new slot
+period begin while the merger is blocked (every undecided link waits), up to
+``WAITLAG`` slots behind. With three allowed, the run stopped one step later
+on a link that lost two bursts in a row (a full queue, then a loss in
+mid-burst), which needs a lag of four. The liveness runs therefore use a slot
+circle of ten numbers, a lag of two while the merger can work and four while
+it waits, and they pass.
+
+The trace does say something about the board. A burst lost to a full queue
+holds the merge for up to one slot period, because the merger cannot tell it
+from a burst still on its way. A queue fills only when the merger is more than
+about eight full slots behind, which is beyond the rated load (the 64 us
+episode leaves about 1,150 entries a queue).
+
+The two-fault run showed one more artifact. The tracker's last expired timer
+slot aged round the circle of eight numbers and came back as a future slot,
+which made a link that was still sending look silent. A timer or verdict slot
+is now forgotten when it reaches the far side of the circle, as the verdict
+ring already did.
+
+Rejoin hold
+~~~~~~~~~~~
+
+Review finding C4 is a rejoining board whose burst ends last and finds its
+slot decided before its header commits. The fix chosen for the merger is
+that a trial SOB (the first SOB after a realignment) marks the link as
+rejoining and holds the decision of the link for that slot until the trial
+ends or the lateness timer runs out. In the model the mark is set when the
+tracker takes the trial SOB, a decision already taken for the merge slot is
+withdrawn, and the trial end reaches ``group_clk`` on the SOB status path, in
+any order against the commit crossing. The rejoin check asks that a good
+trial burst is merged, and not dropped as old or late, when the tracker took
+its SOB before the slot's timer ran out and while its slot was the merge slot
+or newer. Renumbering boards are left out of this check, because at start-up
+or after an outage of every link the first header may then set the merge slot
+past the trial.
+
+The rule as stated has three holes. The first two appear with one fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Counterexample
+     - Cause
+   * - At start-up link 0 commits its trial burst for slot 0 and loses its
+       link right after the EOB. ``link_up`` low and the trial end reach
+       ``group_clk`` before the commit. Link 1's header sets the merge slot
+       to 0, the merger leaves link 0 out because it is down, releases slot 0
+       with link 1 alone and drops link 0's header as old at slot 1. With two
+       faults the same happens after the slot's timer has run out.
+     - A link that is not live is left out as soon as ``link_up`` is low,
+       without the settle time that a live link gets, and the hold ends with
+       the trial and not with its header.
+   * - Link 1 is down when slot 0 becomes the merge slot and is left out at
+       once. It comes back, and its SOB for slot 0 is in time but reaches the
+       tracker after link 0's burst has committed. Slot 0 is released before
+       the trial SOB, so there is nothing left to hold, and link 1 joins one
+       slot late.
+     - A link that is down is decided before the slot's lateness timer has
+       run out, so an on-time SOB can come too late for the hold.
+   * - Both links are lost in turn, so none is live, while an on-time trial
+       header of link 0 is still queued. Link 1 comes back, its newer header
+       sets the merge slot, and link 0's header is dropped as old.
+     - Any queued header may set the merge slot, and the merger takes the
+       lowest link number. In the merger this needs two headers that become
+       visible within the same few cycles.
+
+The corrected rule is:
+
+* A link that is not live counts as down only after ``link_up`` has been low
+  for the settle time (16 cycles), as a live link does.
+* A link that is down, live or not, is left out of the merge slot only once
+  the slot's lateness timer has run out or the link is silent. A live link
+  that goes down leaves the live set at once, and its decision for the slot
+  follows the same rule.
+* When no link is live, the oldest of the queued headers sets the merge slot.
+
+The trial mark may stay, but the model does not need it. With all three rules
+the two-loss rejoin run passes with and without the mark, while taking out any
+one of the three rules brings back a dropped trial burst. The liveness run was
+made with the mark and the three rules. The cost is that a slot with a link
+down is released only when its timer runs out, at most the lateness limit
+after its first SOB, which the slot release figure of the latency budget
+already assumes.
+
+``tests/cases/merge_murphi_rejoin_last.txt`` is the second counterexample on
+the board. Link 3 is down while slot 1202 becomes the merge slot, the other
+links send empty bursts, and link 3's SOB for 1202 comes 500 ns later, inside
+the lateness limit, with a burst of 40 hits. The merger with the trial reopen
+passes ``merge_rejoin_caught_up`` but releases 1202 with damage ``1000`` and
+none of link 3's hits, as the model predicts. The first counterexample needs
+a framing error just after an EOB, because a stopped clock takes ``link_up``
+down only after 1 us, and the case format cannot express that (``lost`` only
+cuts a burst). The third needs two commits within a few cycles. Neither has a
+case file yet.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every run leaves out more than two links, queues deeper than two bursts (the
+message model) or four entries (the pipeline model), the channel map, and the
+exact lengths of the crossing paths, which are free in the message model.
+Beyond that, each run leaves out the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Leaves out
+   * - ``merge_messages``
+     - more than one fault in a run, more than one hit a burst (time order is
+       checked in the pipeline model), a lag of more than one slot, and the
+       rejoin check, which the present rules fail
+   * - ``merge_messages_live``, ``merge_messages_rejoin_live``
+     - hits, damaged SOB numbers, bad CRC and renumbering, a lag of more than
+       two slots, or four while the merger waits
+   * - ``merge_messages_rejoin``
+     - renumbering and more than one fault
+   * - ``merge_messages_rejoin_loss`` and its variants
+     - hits, every fault but link loss, and more than two faults
+   * - ``merge_pipeline``
+     - link loss and the settle rule, the tracker, more than two bursts a
+       link, and a second burst with two hits
+   * - ``merge_pipeline_down``
+     - the tracker and a second burst on a link
+
+The pipeline model has no rejoin hold yet, so the corrected rule is checked at
+message level only.
+
 What is not covered yet
 -----------------------
 

@@ -6,9 +6,11 @@ const
   NS       : 8;     -- slot numbers wrap here
   HALF     : 4;     -- a is newer than b when (a - b) mod NS is 1 to HALF - 1
   MAXH     : 1;     -- hits per burst
+  HITS     : true;  -- boards send hits at all
   QB       : 2;     -- bursts a queue holds
   MAXFAULT : 1;     -- faults per run
   MAXLAG   : 1;     -- real slot runs at most this far ahead of the merge slot
+  WAITLAG  : 1;     -- and this far while the merger waits on a link
 
   -- Protocol fixes found by this model. Setting one to false brings back the
   -- counterexample that is listed for it in the merge document.
@@ -23,10 +25,23 @@ const
 
   CHECK_LIVE   : false;  -- the liveness runs keep only link loss, silence and skips
 
+  -- Rejoin hold (review finding C4). A trial SOB, the first after a
+  -- realignment, marks the link as rejoining and holds its decision for that
+  -- slot until the trial ends or the lateness timer runs out. The other three
+  -- rules close the holes that the model found in the hold alone.
+  REJOIN_HOLD    : false;
+  REJOIN_SETTLE  : false;  -- a link that is not live is down only once its commits have crossed
+  REJOIN_TIMER   : false;  -- a down link is left out only after the slot's timer or when silent
+  REJOIN_OLDEST  : false;  -- with no link live, the oldest queued header sets the merge slot
+  CHECK_REJOIN   : false;  -- an on-time trial burst for a slot not yet released is merged
+
   -- fault kinds a run may draw from
-  FAULT_LOSS   : true;
-  FAULT_SILENT : true;
-  FAULT_SKIP   : true;
+  FAULT_LOSS     : true;
+  FAULT_SILENT   : true;
+  FAULT_SKIP     : true;
+  FAULT_RENUMBER : true;
+  FAULT_SOB      : true;   -- damaged SOB number
+  FAULT_CRC      : true;   -- bad CRC at the EOB
 
 type
   link_t  : 0..NL-1;
@@ -70,6 +85,8 @@ var
   rsob    : array [link_t] of slot_t;
   ropen   : array [link_t] of burst_t;
   sobpend : array [link_t] of boolean;
+  rtrial  : array [link_t] of boolean;   -- open burst is a trial
+  tendpend: array [link_t] of boolean;   -- trial end on its way to group_clk
 
   -- queues, committed part only; qv bursts have crossed into group_clk
   q       : array [link_t] of array [0..QB-1] of burst_t;
@@ -91,6 +108,8 @@ var
   tslot   : slot_t;
   texp    : boolean;
   arr     : array [link_t] of boolean;
+  rj      : array [link_t] of boolean;   -- rejoining, with the trial's slot
+  rjs     : array [link_t] of slot_t;
   fv      : boolean;
   fslot   : slot_t;
   vv      : array [slot_t] of boolean;
@@ -145,6 +164,9 @@ begin
   fslot := tslot;
   texp := true;
   undefine arr;
+  for j: link_t do
+    if rj[j] & rjs[j] = tslot then rj[j] := false; undefine rjs[j]; end;
+  end;
 end;
 
 -- queue
@@ -177,6 +199,7 @@ begin
   undefine ropen[i];
   undefine rsob[i];
   bcrc[i] := false;
+  if rtrial[i] then tendpend[i] := true; rtrial[i] := false; end;
 end;
 
 -- no SOB from the link for two slot periods, and a timer for the merge slot
@@ -195,10 +218,16 @@ begin
 
   if !live[i] then
     if qv[i] > 0 then
-      if !sk then return A_SETSLOT; end;
+      if !sk then
+        if REJOIN_OLDEST & exists j: link_t do qv[j] > 0 & newer(h.slot, q[j][0].slot) end then
+          return A_WAIT;
+        end;
+        return A_SETSLOT;
+      end;
       if (FIX_REJOIN & h.slot = s) | newer(h.slot, s) then return A_REJOIN; end;
       return A_DROP_OLD;
     end;
+    if REJOIN_HOLD & sk & rj[i] & rjs[i] = s then return A_WAIT; end;
     -- an up link that is not live yet is waited for as a live one would be
     if FIX_JOINWAIT & sk & upv[i] then
       if vv[s] & vlate[s][i] then return A_OUT; end;
@@ -210,7 +239,9 @@ begin
       end;
       return A_WAIT;
     end;
-    if sk then return A_OUT; end;
+    if sk & (!REJOIN_SETTLE | qn[i] = qv[i]) & (!REJOIN_TIMER | vv[s] | silent(i)) then
+      return A_OUT;
+    end;
     return A_WAIT;
   end;
 
@@ -299,12 +330,13 @@ end;
 ruleset i: link_t do
 
   rule "SOB"
-    !frozen[i] & !bin[i] & !bsent[i] & !sobpend[i]
+    !frozen[i] & !bin[i] & !bsent[i] & !sobpend[i] & !tendpend[i]
   ==>
   begin
     bin[i] := true; bsent[i] := true; bn[i] := 0;
     if rx[i] = RX_IDLE then
       rx[i] := RX_BURST;
+      rtrial[i] := (REJOIN_HOLD | CHECK_REJOIN) & !rhas[i];
       rsob[i] := bslot(i);
       ropen[i].slot := bslot(i);
       ropen[i].dmg := false; ropen[i].n := 0; ropen[i].must := false;
@@ -316,7 +348,7 @@ ruleset i: link_t do
 
   ruleset b: 0..2 do
     rule "SOB with a damaged slot number"
-      !CHECK_LIVE & !frozen[i] & !bin[i] & !bsent[i] & !sobpend[i] & faults < MAXFAULT
+      !CHECK_LIVE & FAULT_SOB & !frozen[i] & !bin[i] & !bsent[i] & !sobpend[i] & !tendpend[i] & faults < MAXFAULT
     ==>
     var x: slot_t;
     begin
@@ -326,6 +358,7 @@ ruleset i: link_t do
       bin[i] := true; bsent[i] := true; bn[i] := 0;
       if rx[i] = RX_IDLE then
         rx[i] := RX_BURST;
+        rtrial[i] := (REJOIN_HOLD | CHECK_REJOIN) & !rhas[i];
         rsob[i] := x;
         bcrc[i] := true;
         ropen[i].slot := x;
@@ -338,7 +371,7 @@ ruleset i: link_t do
 
   ruleset t: tm_t do
     rule "hit"
-      !CHECK_LIVE & !frozen[i] & bin[i] & bn[i] < MAXH & (bn[i] = 0 | t >= blast[i]) & !sobpend[i]
+      HITS & !CHECK_LIVE & !frozen[i] & bin[i] & bn[i] < MAXH & (bn[i] = 0 | t >= blast[i]) & !sobpend[i]
     ==>
     begin
       bn[i] := bn[i] + 1; blast[i] := t;
@@ -351,7 +384,7 @@ ruleset i: link_t do
 
   ruleset bad: boolean do
     rule "EOB"
-      !frozen[i] & bin[i] & !sobpend[i] & (!bad | (!CHECK_LIVE & faults < MAXFAULT))
+      !frozen[i] & bin[i] & !sobpend[i] & (!bad | (!CHECK_LIVE & FAULT_CRC & faults < MAXFAULT))
     ==>
     var b: burst_t; good: boolean; expect: slot_t;
     begin
@@ -363,7 +396,7 @@ ruleset i: link_t do
         b := ropen[i];
         if good then
           -- a good SOB with another number restarts the sequence
-          b.must := rhas[i] & rsob[i] = expect & live[i];
+          b.must := (rhas[i] & rsob[i] = expect & live[i]) | (rtrial[i] & ropen[i].must);
           commit(i, b);
           rhas[i] := true; rlast[i] := b.slot;
         elsif rhas[i] then
@@ -396,7 +429,7 @@ ruleset i: link_t do
   end;
 
   rule "board restarts its slot count"
-    !CHECK_LIVE & !frozen[i] & !bin[i] & faults < MAXFAULT
+    !CHECK_LIVE & FAULT_RENUMBER & !frozen[i] & !bin[i] & faults < MAXFAULT
   ==>
   begin
     faults := faults + 1;
@@ -428,6 +461,15 @@ ruleset i: link_t do
     if !upv[i] then tev[i] := false; undefine te[i]; undefine tr[i]; end;
   end;
 
+  -- the trial end takes the SOB status path, behind the SOB itself
+  rule "trial end crosses"
+    tendpend[i] & !sobpend[i]
+  ==>
+  begin
+    tendpend[i] := false;
+    rj[i] := false; undefine rjs[i];
+  end;
+
   -- tracker sees the SOB
   -- link_up and the SOB report leave the receiver in group_clk together
   rule "tracker takes SOB"
@@ -441,6 +483,14 @@ ruleset i: link_t do
     -- a timer for this slot or a newer one has run out: the burst is late
     if rx[i] = RX_BURST & fv then
       if fslot = x | newer(fslot, x) then ropen[i].late := true; end;
+    end;
+    -- trial SOB: the slot is owed to the link unless it is released already
+    if rtrial[i] then
+      if CHECK_REJOIN then ropen[i].must := !sk | x = s | newer(x, s); end;
+      if REJOIN_HOLD & upv[i] then
+        rj[i] := true; rjs[i] := x;
+        if sk & x = s & phase = DECIDE & !live[i] & dec[i] = OUT then dec[i] := UNDEC; end;
+      end;
     end;
     inseq := upv[i] & tev[i] & (x = te[i] | x = tr[i]);
     if upv[i] then
@@ -476,11 +526,19 @@ begin
   return (x + NS - 1) % NS;
 end;
 
+-- The merger waits for a header that only a new slot period can bring, so a
+-- blocked merger must not stop time at the lag bound.
+function blocked(): boolean;
+begin
+  return phase = DECIDE & sk & exists i: link_t do dec[i] = UNDEC end &
+         forall i: link_t do dec[i] != UNDEC | action(i) = A_WAIT end;
+end;
+
 rule "slot time passes"
-  forall i: link_t do qv[i] = qn[i] & !sobpend[i] & !bin[i] end &
+  forall i: link_t do qv[i] = qn[i] & !sobpend[i] & !tendpend[i] & !bin[i] end &
   (faults < MAXFAULT | forall i: link_t do bsent[i] | frozen[i] end) &
   (FAULT_SKIP | forall i: link_t do bsent[i] | frozen[i] | rx[i] = RX_DOWN end) &
-  (sk -> dist(1, s) <= MAXLAG) &
+  (sk -> (dist(1, s) <= MAXLAG | (dist(1, s) <= WAITLAG & blocked()))) &
   (!sk -> forall i: link_t do qv[i] = 0 end)
 ==>
 var ov: array [slot_t] of boolean; ol: array [slot_t] of array [link_t] of boolean;
@@ -498,6 +556,7 @@ begin
     end;
     if tev[i] then te[i] := back(te[i]); tr[i] := back(tr[i]); end;
     if slv[i] then sl[i] := back(sl[i]); end;
+    if rj[i] then rjs[i] := back(rjs[i]); end;
   end;
   if tv then tslot := back(tslot); end;
   if fv then fslot := back(fslot); end;
@@ -507,8 +566,14 @@ begin
     vv[back(x)] := ov[x];
     if ov[x] then vlate[back(x)] := ol[x]; else undefine vlate[back(x)]; end;
   end;
-  -- The number of the new real slot is reused, and a verdict that has aged
-  -- to the far side of the number circle is forgotten, as the ring does.
+  -- The number of the new real slot is reused, and a verdict or timer that
+  -- has aged to the far side of the number circle is forgotten, or it would
+  -- come back as a future slot.
+  if tv & tslot = HALF then
+    if !texp then finalize(); end;
+    tv := false; undefine tslot; texp := false;
+  end;
+  if fv & fslot = HALF then fv := false; undefine fslot; end;
   vv[0] := false;
   undefine vlate[0];
   vv[HALF] := false;
@@ -546,7 +611,8 @@ ruleset i: link_t do
       if !FIX_SEQUENCE then nh[i] := q[i][0].slot; end;
       restart_decide();
     case A_GODOWN:
-      live[i] := false; dec[i] := OUT;
+      live[i] := false;
+      if !REJOIN_TIMER then dec[i] := OUT; end;
       if !exists j: link_t do live[j] end then sk := false; lov := false; restart_decide(); end;
     end;
   end;
@@ -604,6 +670,7 @@ begin
     boff[i] := 0; bsent[i] := false; bin[i] := false; undefine bn[i]; undefine blast[i];
     bcrc[i] := false; frozen[i] := false;
     rx[i] := RX_IDLE; rhas[i] := false; undefine rlast[i];
+    rtrial[i] := false; tendpend[i] := false; rj[i] := false; undefine rjs[i];
     clear_open(i); sobpend[i] := false;
     undefine q[i]; qn[i] := 0; qv[i] := 0; gap[i] := false;
     upv[i] := true;

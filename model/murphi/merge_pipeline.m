@@ -13,6 +13,7 @@ const
   LC       : 2;     -- worst cycles from a commit to its pointer in group_clk
   SETTLE   : 3;     -- cycles link_up must be low before a link is down
   MAXBURST : 2;     -- bursts a link commits in one run
+  LASTH    : 2;     -- hits in the last of them
   LINK_DOWN : true;  -- the environment may take a link down
 
 type
@@ -379,7 +380,7 @@ ruleset a: 0..9; i: link_t; stall: boolean do
     if a < 8 & up[i] & cwait[i] = 0 & bursts[i] < MAXBURST then
       if a % 4 = 0 then n := 0; elsif a % 4 = 3 then n := 2; else n := 1; end;
       free := QD - used(i);
-      if free >= n + 1 then
+      if free >= n + 1 & (bursts[i] + 1 < MAXBURST | n <= LASTH) then
         b.hdr := true; b.n := n; undefine b.t;
         if a / 4 = 0 then b.slot := s; else b.slot := (s + 1) % NS; end;
         mem[i][wr[i] % QD] := b;
