@@ -360,7 +360,7 @@ module config_regs
   (* ram_style = "block" *) logic [31:0] shadow [128];
   logic [63:0] written;
   logic        written_q, shadow_we;
-  logic [31:0] shadow_q, word_value, write_mask;
+  logic [31:0] shadow_q, word_value, write_mask, masked_data;
 
   initial
     for (int i = 0; i < 64; i++) shadow[64 + i] = reset_word(i);
@@ -371,8 +371,11 @@ module config_regs
       if (word_q == 6'(i)) write_mask = word_mask(i);
   end
 
+  always_ff @(posedge sys_clk)
+    if (state == RUN && step == 3'd1) masked_data <= wdata & write_mask;
+
   always_ff @(posedge sys_clk) begin
-    if (shadow_we) shadow[{1'b0, word_q}] <= wdata & write_mask;
+    if (shadow_we) shadow[{1'b0, word_q}] <= masked_data;
     shadow_q <= shadow[{!written_q, word_q}];
     written_q  <= written[word_q];
     word_value <= kind_q == KIND_WORD ? shadow_q : '0;

@@ -1,10 +1,9 @@
 // Histogram in block RAM, filled in its own clock and read from sys_clk
 //
 // Every feed sample increments one bin by read, add and write, one sample per
-// cycle. The write lands three cycles after the read, so the three writes in
-// flight are compared with each sample before the add and the newest match
-// is used instead of the memory value. A
-// mirror memory takes the same writes and gives sys_clk its own read port.
+// cycle. The write lands three cycles after the read, so each sample adds the
+// number of the three samples ahead of it that hit its bin as well. A mirror
+// memory takes the same writes and gives sys_clk its own read port.
 // A clear walks all bins with zero and drops the samples that come meanwhile.
 module histogram #(
   parameter int BIN_BITS = 11
@@ -49,9 +48,9 @@ module histogram #(
 
   // increment pipeline
   logic                read_valid, old_valid, write_valid, history_valid;
-  logic [BIN_BITS-1:0] read_bin_q, old_bin, write_bin, history_bin [2];
-  logic [31:0]         read_count, old_count, write_count, history_count [2], base;
-  logic                forward_write, forward_first, forward_second;
+  logic [BIN_BITS-1:0] read_bin_q, old_bin, write_bin, history_bin;
+  logic [31:0]         read_count, old_count, write_count;
+  logic [2:0]          increment;
 
   // the block RAM output is registered once more before the adder
   always_ff @(posedge feed_clk) begin
@@ -59,19 +58,12 @@ module histogram #(
     old_count  <= read_count;
   end
 
-  // The bin compares are made one stage early, against the samples that will
-  // sit in the write and history stages when this one reaches the adder.
-  always_ff @(posedge feed_clk) begin
-    forward_write  <= old_valid && !clearing && read_bin_q == old_bin;
-    forward_first  <= write_valid && !clearing && read_bin_q == write_bin;
-    forward_second <= history_valid && !clearing && read_bin_q == history_bin[0];
-  end
-
-  always_comb
-    if (forward_write)       base = write_count;
-    else if (forward_first)  base = history_count[0];
-    else if (forward_second) base = history_count[1];
-    else                     base = old_count;
+  // The memory word of a sample misses the increments of the three samples
+  // before it, whose writes land too late. We count those that hit the same
+  // bin and add the count, one stage early so that the adder sees a register.
+  always_ff @(posedge feed_clk)
+    increment <= 3'd1 + 3'(old_valid && read_bin_q == old_bin) + 3'(write_valid && read_bin_q == write_bin)
+               + 3'(history_valid && read_bin_q == history_bin);
 
   always_ff @(posedge feed_clk or posedge feed_rst)
     if (feed_rst) begin
@@ -102,14 +94,11 @@ module histogram #(
     end
 
   always_ff @(posedge feed_clk) begin
-    read_bin_q       <= feed_bin;
-    old_bin          <= read_bin_q;
-    write_bin        <= old_bin;
-    write_count      <= clear_start || clearing ? '0 : base + 1'b1;
-    history_bin[0]   <= write_bin;
-    history_count[0] <= write_count;
-    history_bin[1]   <= history_bin[0];
-    history_count[1] <= history_count[0];
+    read_bin_q  <= feed_bin;
+    old_bin     <= read_bin_q;
+    write_bin   <= old_bin;
+    write_count <= clear_start || clearing ? '0 : old_count + 32'(increment);
+    history_bin <= write_bin;
   end
 
   // both memories take the same writes

@@ -89,26 +89,14 @@ package host_pkg;
   localparam int FIT_WORDS   = 7;
   localparam int SYS_WORDS   = 26;
 
+  // sys_clk words 0 to 11 come from other units, 12 to 25 are counted here
+  localparam int SYS_EXTERNAL = 12;
+  localparam int SYS_EVENTS   = SYS_WORDS - SYS_EXTERNAL;
+
   // histograms, word offsets inside BLOCK_HIST
   localparam logic [31:0] HIST_OCCUPANCY = 32'h0002_0000;  // 2,048 bins
   localparam logic [31:0] HIST_HITS      = 32'h0002_4000;  // 64 bins
   localparam logic [31:0] HIST_RADIUS    = 32'h0002_5000;  // 256 bins
   localparam logic [31:0] HIST_LATENCY   = 32'h0002_6000;  // 512 bins
-
-  // receive counters of one port, sys_clk
-  typedef struct packed {
-    logic [31:0] good_frames;
-    logic [31:0] bad_frames;       // FCS, runt, RX_ER
-    logic [31:0] dropped_frames;   // too long or buffer full
-    logic [31:0] arp_replies;
-    logic [31:0] clock_losses;
-  } rx_counters_t;
-
-  typedef struct packed {
-    logic [31:0] requests;
-    logic [31:0] malformed;
-    logic [31:0] datagrams;        // readout datagrams sent
-    logic [31:0] records;          // readout records sent
-  } port_b_counters_t;
 
 endpackage

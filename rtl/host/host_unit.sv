@@ -234,36 +234,23 @@ module host_unit
     always_ff @(posedge sys_clk90) eth_b_txc <= !eth_b_txc;
   end
 
-  // host side counters, sys_clk
-  rx_counters_t     rx_a_counts, rx_b_counts;
-  port_b_counters_t port_b_counts;
-  logic             a_lost_seen, b_lost_seen;
+  // host side events, counted in sys_clk in the order of their snapshot words
+  logic a_lost_seen, b_lost_seen;
 
   always_ff @(posedge sys_clk or posedge sys_rst)
     if (sys_rst) begin
-      rx_a_counts   <= '0;
-      rx_b_counts   <= '0;
-      port_b_counts <= '0;
-      a_lost_seen   <= 1'b1;
-      b_lost_seen   <= 1'b1;
+      a_lost_seen <= 1'b1;
+      b_lost_seen <= 1'b1;
     end else begin
       a_lost_seen <= a_lost;
       b_lost_seen <= b_lost;
-      rx_a_counts.clock_losses   <= rx_a_counts.clock_losses + 32'(a_lost && !a_lost_seen);
-      rx_b_counts.clock_losses   <= rx_b_counts.clock_losses + 32'(b_lost && !b_lost_seen);
-      rx_a_counts.good_frames    <= rx_a_counts.good_frames + 32'(a_good);
-      rx_a_counts.bad_frames     <= rx_a_counts.bad_frames + 32'(a_bad);
-      rx_a_counts.dropped_frames <= rx_a_counts.dropped_frames + 32'(a_dropped);
-      rx_a_counts.arp_replies    <= rx_a_counts.arp_replies + 32'(a_arp_sent);
-      rx_b_counts.good_frames    <= rx_b_counts.good_frames + 32'(b_good);
-      rx_b_counts.bad_frames     <= rx_b_counts.bad_frames + 32'(b_bad);
-      rx_b_counts.dropped_frames <= rx_b_counts.dropped_frames + 32'(b_dropped);
-      rx_b_counts.arp_replies    <= rx_b_counts.arp_replies + 32'(b_arp_sent);
-      port_b_counts.requests     <= port_b_counts.requests + 32'(request_seen);
-      port_b_counts.malformed    <= port_b_counts.malformed + 32'(malformed_seen);
-      port_b_counts.datagrams    <= port_b_counts.datagrams + 32'(datagram_sent);
-      port_b_counts.records      <= port_b_counts.records + 32'(record_packed);
     end
+
+  logic [SYS_EVENTS-1:0] sys_events;
+
+  assign sys_events = {record_packed, datagram_sent, malformed_seen, request_seen,
+                       b_lost && !b_lost_seen, b_arp_sent, b_dropped, b_bad, b_good,
+                       a_lost && !a_lost_seen, a_arp_sent, a_dropped, a_bad, a_good};
 
   // snapshot words, in the order of each counter struct
   if ($bits(link_pkg::link_counters_t) != 9 * 32 || $bits(merge_pkg::merge_counters_t) != 9 * 32
@@ -274,7 +261,7 @@ module host_unit
 
   logic [GROUP_WORDS-1:0][31:0] group_words;
   logic [FIT_WORDS-1:0][31:0]   fit_words;
-  logic [SYS_WORDS-1:0][31:0]   sys_words;
+  logic [SYS_EXTERNAL-1:0][31:0] sys_words;
 
   for (genvar i = 0; i < 4; i++) begin : link_words
     for (genvar k = 0; k < 9; k++) begin : word
@@ -308,15 +295,6 @@ module host_unit
   assign sys_words[10] = port_a_late;
   assign sys_words[11] = 32'(port_a_worst_age);
 
-  for (genvar k = 0; k < 5; k++) begin : receive_words
-    assign sys_words[12 + k] = rx_a_counts[(4 - k) * 32 +: 32];
-    assign sys_words[17 + k] = rx_b_counts[(4 - k) * 32 +: 32];
-  end
-
-  for (genvar k = 0; k < 4; k++) begin : port_b_words
-    assign sys_words[22 + k] = port_b_counts[(3 - k) * 32 +: 32];
-  end
-
   counter_snapshot #(.WORDS(GROUP_WORDS)) group_snapshot (
     .domain_clk(group_clk), .counters(group_words),
     .sys_clk, .sys_rst, .domain_in_reset(group_in_reset), .request(snapshot_request),
@@ -329,11 +307,12 @@ module host_unit
     .busy(snapshot_busy[1]), .failed(snapshot_failed[1]),
     .read_enable(counter_enable[1]), .read_index(counter_index[2:0]), .read_data(counter_data[1]));
 
-  counter_snapshot #(.WORDS(SYS_WORDS)) sys_snapshot (
-    .domain_clk(sys_clk), .counters(sys_words),
-    .sys_clk, .sys_rst, .domain_in_reset(1'b0), .request(snapshot_request),
-    .busy(snapshot_busy[2]), .failed(snapshot_failed[2]),
+  sys_counters #(.EXTERNAL(SYS_EXTERNAL), .EVENTS(SYS_EVENTS)) sys_snapshot (
+    .clk(sys_clk), .rst(sys_rst), .events(sys_events), .words(sys_words),
+    .request(snapshot_request), .busy(snapshot_busy[2]),
     .read_enable(counter_enable[2]), .read_index(counter_index[4:0]), .read_data(counter_data[2]));
+
+  assign snapshot_failed[2] = 1'b0;
 
   // histogram feeds, registered in their own clocks
   logic        occupancy_take, hits_take, radius_take, latency_take;

@@ -42,7 +42,7 @@ module readout_packer
   logic        fill_buffer, send_buffer;
   logic [1:0]  busy, ready;
   logic [1:0][10:0] lengths;
-  logic [10:0] used;
+  logic [10:0] used, room_left;
   logic [7:0]  records;
   logic        continued, continues;
   logic [15:0] sequence_number;
@@ -55,7 +55,7 @@ module readout_packer
   logic [7:0]  write_byte;
   logic        take, room;
 
-  assign room          = used != LIMIT;
+  assign room          = room_left != '0;
   assign take          = readout_valid && readout_ready;
   assign readout_ready = (state == COLLECT && !due) || (state == STREAM && room);
   assign desc_valid    = ready[send_buffer];
@@ -78,6 +78,7 @@ module readout_packer
       busy            <= '0;
       ready           <= '0;
       used            <= 11'(READOUT_HEAD);
+      room_left       <= LIMIT - 11'(READOUT_HEAD);
       records         <= '0;
       continued       <= 1'b0;
       continues       <= 1'b0;
@@ -123,7 +124,7 @@ module readout_packer
 
         PLACE:
           if (!busy[fill_buffer]) begin
-            if (length_needed <= LIMIT - used) begin
+            if (length_needed <= room_left) begin
               state <= HEAD;
               step  <= '0;
             end else if (records != 0 || continued) begin
@@ -142,6 +143,7 @@ module readout_packer
           write_byte   <= header[63:56];
           header       <= header << 8;
           used         <= used + 1'b1;
+          room_left    <= room_left - 1'b1;
           step         <= step + 1'b1;
           if (step == 3'd0) begin
             records       <= records + 1'b1;
@@ -160,6 +162,7 @@ module readout_packer
             write_offset <= used;
             write_byte   <= readout_data;
             used         <= used + 1'b1;
+            room_left    <= room_left - 1'b1;
             if (readout_last) state <= COLLECT;
           end
 
@@ -180,6 +183,7 @@ module readout_packer
             lengths[fill_buffer] <= used;
             fill_buffer     <= !fill_buffer;
             used            <= 11'(READOUT_HEAD);
+            room_left       <= LIMIT - 11'(READOUT_HEAD);
             records         <= '0;
             continued       <= continues;
             continues       <= 1'b0;

@@ -75,7 +75,7 @@ module udp_rx
   logic [7:0] byte_q, expected_q, checked_q;
 
   always_ff @(posedge clk) begin
-    header_take <= take && state == HEADER;
+    header_take <= frame_valid && state == HEADER;
     first_byte  <= index == 6'd0;
     byte_q      <= frame_data;
     expected_q  <= expected;
@@ -87,9 +87,9 @@ module udp_rx
 
   assign match = header_ok && length_ok;
 
-  // header fields
+  // header fields, taken without the payload side's ready, which HEADER ignores
   always_ff @(posedge clk)
-    if (take && state == HEADER)
+    if (frame_valid && state == HEADER)
       case (index)
         6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11:     sender_mac <= {sender_mac[39:0], frame_data};
         6'd26, 6'd27, 6'd28, 6'd29:               sender_ip  <= {sender_ip[23:0], frame_data};
@@ -111,7 +111,7 @@ module udp_rx
     end else
       case (state)
         HEADER:
-          if (take) begin
+          if (frame_valid) begin
             index <= index + 1'b1;
             if (frame_last)              index <= '0;
             else if (index == 6'd41)     state <= DECIDE;
