@@ -194,7 +194,10 @@ The readout handles one accept at a time:
 1. It works out the window and the bin ``s`` of the window start.
 2. It waits until the index holds ``s``. An accept is too old when ``s`` is
    older than the oldest valid bin or more than 4,093 bins behind the newest,
-   and then gets a header-only record with the too-old status.
+   and then gets a header-only record with the too-old status. The entry is
+   not taken in a cycle in which a restart writes the index, because that
+   write can land on the entry being read. The accept then waits a cycle and
+   is judged against the new oldest bin.
 3. It reads the index entry and reads the SRAM forward from there, up to eight
    reads in flight, and never past the writer's committed address.
 4. Markers set the current slot. Hits before the window are skipped, hits in
@@ -386,7 +389,7 @@ words cover that too. The testbench measures the peak (see `Verification`_).
      - EBR
    * - write FIFO
      - 4,096 x 36
-     - 8
+     - 9
    * - time index
      - 4,096 x 19
      - 5
@@ -397,7 +400,10 @@ words cover that too. The testbench measures the peak (see `Verification`_).
      - 16 x 45
      - none, LUT RAM
 
-The 15 EBR are three over the estimate of 12 for this unit. The index could
+The write FIFO and the index are built from block RAMs of 4,096 x 4, one per
+four bits of the word, so no multiplexer follows their slow outputs (see
+`Implementation`_). The FIFO takes one EBR more than eight of 512 x 36 would.
+The 16 EBR are four over the estimate of 12 for this unit. The index could
 move to 2,048 bins of 800 ns to save two of them.
 
 Interface timing
@@ -518,45 +524,111 @@ writes.
 Implementation
 --------------
 
-The unit alone was synthesized with ``IO_CELLS = 0`` and placed and routed out
-of context with ``nextpnr-ecp5 --85k --package CABGA554 --out-of-context
---placer static --seed 1``, with ``sys_clk`` at 167 MHz, ``group_clk`` at
-133 MHz and ``exp_clk`` at 53 MHz (a third above each clock).
+The unit alone is synthesized with ``IO_CELLS = 0`` and ``synth_ecp5
+-nowidelut``, then placed and routed out of context with ``nextpnr-ecp5 --85k
+--package CABGA554 --speed <grade> --out-of-context --placer static --seed
+<seed>``. A pre-pack script sets ``sys_clk`` to 167 MHz, ``group_clk`` to
+133 MHz and ``exp_clk`` to 53 MHz (a third above each clock). The table gives
+the Fmax of seeds 1, 2 and 3. The first row of each grade is the design
+before the changes below, on seed 1.
 
 .. list-table::
    :header-rows: 1
 
    * - Grade
+     - Run
      - ``sys_clk``
      - ``group_clk``
      - ``exp_clk``
    * - 8
-     - 150.7 MHz, fails 167
-     - 158.8 MHz
-     - 170.0 MHz
+     - before, seed 1
+     - 161.9 MHz
+     - 170.7 MHz
+     - 184.1 MHz
+   * - 8
+     - seeds 1, 2, 3
+     - 187.6, 184.5, 180.4 MHz
+     - 181.5, 190.6, 180.9 MHz
+     - 176.7, 203.3, 212.3 MHz
    * - 7
-     - 132.7 MHz, fails 167
-     - 130.9 MHz, fails 133
-     - 141.2 MHz
+     - before, seed 1
+     - 140.1 MHz
+     - 145.7 MHz
+     - 159.6 MHz
+   * - 7
+     - seeds 1, 2, 3
+     - 159.4, 155.2, 164.7 MHz, fails 167
+     - 167.9, 153.1, 164.4 MHz
+     - 156.4, 166.4, 150.5 MHz
 
-Both clocks run well above their real frequency, but not a third above it.
-On grade 8 the slowest ``sys_clk`` paths are inside the shared crossing
-blocks. The read side of ``dc_fifo`` decodes the synchronized Gray pointer
-and compares it in the same cycle that enables the EBR read, and
-``gray_sync`` decodes its count in one cycle as well. With a balanced Gray
-decode in the FIFO, the unit reaches 157.6 MHz and the FIFO's read enable is
-still the slowest path.
+On grade 8 every clock now meets its target on all three seeds. On grade 7
+``sys_clk`` still misses 167 MHz by 1% to 7%, although it is at least 24%
+above its real 125 MHz, and the other two clocks meet theirs.
+
+The slow paths had three causes. First, several block RAM outputs fed a LUT
+before their register. The write FIFO and the time index were spread over
+block RAMs by address, with a multiplexer behind the outputs, so both are now
+built from 4,096 x 4 slices (one EBR more for the FIFO). Synthesis also added
+read-during-write logic to the record buffer and the index, and a hold
+register with a multiplexer for the index read enable. The index is now read
+in every cycle, and both RAMs carry ``no_rw_check``. This is safe because a
+record is sent only after its commit, and the readout never takes an index
+entry in a cycle in which a restart writes the index (see `Readout`_). The
+entry is registered once more before the read address takes it, which adds
+one state (``LOAD``) to each accept.
+
+Second, synthesis shares wide XORs and compares into chains of LUTs. The Gray
+decodes of ``dc_fifo`` and ``gray_sync`` were seven LUTs deep, and the slot
+compare of the intake six. Both are now built from kept pieces (the shared
+``gray_decode`` and twelve two-bit compares), and the bin of a time is
+encoded from its thermometer code in two LUT levels.
+
+Third, some enables waited on a subtraction or on a wide decision. They now
+come from registers that are worked out a cycle ahead with the same result:
+
+* the word-present flags of ``dc_fifo`` and of the record buffer;
+* the writer's restart and forward decisions and its fill-busy flag, with the
+  step past the index span read from the sign of a second subtraction;
+* the readout's accept ready, timeout flag and hit count limit, and the
+  window test of each returned word, made as it enters the second stage;
+* the index reach test, made as the sign of the distance to the bin 4,094
+  after the window start. That bin is worked out before the check, in one
+  more state (``SETTLE``) per accept.
+
+The readout also starts a read only when at most six were in flight a cycle
+earlier, so its read request needs no look at the current grant. Up to eight
+reads are still in flight. None of these changes alters a record. ``make
+tb-buffer`` (seeds 1 to 3 at the three corners, and the two runs that must
+fail) passes with the same check counts and merger stalls as before, and
+write FIFO peaks within two words of the earlier ones. The runs with seeds
+10 to 40 were not repeated.
+
+The slowest ``sys_clk`` paths left on grade 7 are the window test of a
+returned word (a 16-bit time compare, then three LUT levels) and the peak
+compare of the FIFO level counter, about 6.3 ns each, of which more than
+half is routing. The block RAM outputs are close to the limit as well. Without its output register a
+block RAM takes 5.05 ns from clock to data on grade 7, which leaves less than
+1 ns for the route to the next flip-flop at 167 MHz. Synthesis does not infer
+the output register, so using it would mean instantiating the RAMs by hand.
 
 .. list-table::
    :header-rows: 1
 
    * - Resource
-     - Used
-   * - LUT4, carry included
-     - 2,726
+     - Before
+     - Now
+   * - LUT4
+     - 1,221
+     - 1,237
+   * - CCU2C
+     - 545
+     - 575
    * - flip-flops
-     - 2,318
+     - 2,357
+     - 2,225
    * - EBR
      - 15
+     - 16
    * - LUT RAM (DPR16X4)
+     - 12
      - 12

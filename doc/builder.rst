@@ -216,22 +216,49 @@ The 512 entries take 7 EBR. Note that they cannot fit in 6, because
 ring state squeezed into 4 bits. The primitive FIFO is 16 records of 216 bits
 in LUT RAM, and takes 54 TRELLIS_DPR16X4.
 
-Out of context on the LFE5U-85F, with ``fit_clk`` constrained to 100 MHz and
-``sys_clk`` to 167 MHz, the unit closes timing on speed grades 8 and 7.
+The unit alone is synthesized with ``synth_ecp5 -nowidelut`` and placed and
+routed out of context with ``nextpnr-ecp5 --85k --package CABGA554 --speed
+<grade> --out-of-context --placer static --seed <seed>``, with ``fit_clk`` at
+100 MHz and ``sys_clk`` at 167 MHz, a third above each clock. The first row of
+each grade is the design before the changes below.
 
 .. list-table::
    :header-rows: 1
 
    * - Speed grade
+     - Run
      - ``fit_clk`` Fmax
      - ``sys_clk`` Fmax
    * - 8
-     - 138.6 MHz
-     - 238.8 MHz
+     - before, seed 1
+     - 126.2 MHz
+     - 236.2 MHz
+   * - 8
+     - seeds 1, 2, 3
+     - 121.8, 129.9, 124.4 MHz
+     - 227.8, 279.8, 238.8 MHz
    * - 7
-     - 118.4 MHz
-     - 225.5 MHz
+     - before, seed 1
+     - 109.0 MHz
+     - 218.7 MHz
+   * - 7
+     - seeds 1, 2, 3
+     - 116.5, 114.7, 107.3 MHz
+     - 221.4, 227.1, 232.9 MHz
 
-Synthesis gives 1,032 LUT4, 169 carry cells, 54 TRELLIS_DPR16X4, 1,142
-flip-flops and 7 EBR, which nextpnr packs into 1,770 logic cells. About half
-of the LUT4 are the ten-way multiplexer of the arbiter.
+Before the changes, seeds 2 and 3 on grade 8 gave 117.8 and 124.5 MHz for
+``fit_clk``, and seed 3 of an intermediate version gave 96.5 MHz on grade 7,
+below the target. That path ran from the
+head entry through the age subtraction, the compare with the limit, the skip
+decision and the occupancy update, three carry chains in series. The limit
+is now subtracted from the timebase copy in a register beside it, so the
+deadline test reads two signs (an age below 2^23 reaches a limit below 2^16
+exactly when the age less the limit has bit 23 clear). A new limit therefore
+reaches the test one cycle later. The occupancy steps up and down are worked
+out ahead, and the late head decision only picks one. The full flag of the
+primitive FIFO is now the usual pointer test and needs no subtraction. The
+slowest ``fit_clk`` path is now the round-robin pick of the arbiter.
+
+Synthesis gives 1,030 LUT4, 183 carry cells, 54 TRELLIS_DPR16X4, 1,167
+flip-flops and 7 EBR. About half of the LUT4 are the ten-way multiplexer of
+the arbiter.

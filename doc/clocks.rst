@@ -161,7 +161,7 @@ its mechanism.
      - The word is loaded with its toggle and stays still until it is acknowledged. The destination takes it at least two edges after the toggle first lands, so one period leaves a whole period for the toggle itself.
    * - FIFO storage in LUT RAM (``dc_fifo`` of 16 entries)
      - two destination periods
-     - The write pointer moves in the same edge as the write. The read side needs two synchronizer edges and the decoded pointer register before it can fetch, which is three destination edges, so two periods leave one to spare.
+     - The write pointer moves in the same edge as the write. The read side needs two synchronizer edges, the decoded pointer register and the word-present flag before it can fetch, which is four destination edges, so two periods leave two to spare.
    * - Reset into another clock (``reset_sync`` with a foreign ``rst_in``)
      - one destination period
      - Assertion is asynchronous and release is re-timed by the chain. The bound keeps the assertion within one destination cycle, so that a port whose other side enters reset stops taking transfers in the next cycle.
@@ -585,6 +585,49 @@ to time.
      - not needed
      - 
      - none
+
+Dual-clock FIFO timing
+----------------------
+
+The read side of ``dc_fifo`` decodes the synchronized write pointer into a
+register and compares that register with its own read pointer in the next
+cycle. The result is registered as well (the word-present flag), so the block
+RAM or LUT RAM read enable depends only on that flag, the two output stage
+flags and ``rd_ready``. Because the write pointer only moves ahead, a flag
+taken from a pointer one cycle old can only hide a word, never show one that
+is not yet written. The write side keeps its decoded read pointer register,
+and its full flag is the usual pointer test (top bits differ, the others
+equal) without a subtraction.
+
+A word written at write edge ``w`` enables the read after the fourth read
+edge that follows (two synchronizer edges, the decode register and the
+flag), one edge later than without the flag. It reaches ``rd_valid`` two read
+edges after the fetch.
+
+The cost in depth is one read period in the pointer round trip. A FIFO that
+is written in every write cycle and read in every read cycle frees a place
+after about six read periods and four write periods (fetch, read pointer,
+its two synchronizer edges and decode register, plus the phase of each
+clock), so it needs about ``(6 Tr + 4 Tw) / Tw`` places to run without a
+stall. For the metadata FIFO (``group_clk`` to ``fit_clk``) that is 12 of its
+16 places. The primitive, accept and write FIFOs are written far below one
+word per cycle (one primitive in three ``fit_clk`` cycles, one accept in
+1.35 us, at most 100 Mhits/s into 4,096 places), so the extra period costs
+them nothing.
+
+Every Gray decode (``gray_decode``, used by ``dc_fifo`` and ``gray_sync``) is
+built in steps of four bits with kept intermediate nets. Left alone,
+synthesis shares the XORs of a decode into one chain through every bit (seven
+LUT levels for 13 bits), which was the slowest ``sys_clk`` path of the
+latency buffer. A 24-bit decode is now three LUT levels deep and costs about
+twice the LUTs of the chain. The latency of ``gray_sync`` is unchanged.
+
+A ``dc_fifo`` deeper than one block RAM (the 4,096-word write FIFO of the
+latency buffer) keeps its words in slices of four bits, each a 4,096 x 4
+block RAM. Synthesis would otherwise place whole words in 512-word block RAMs
+and select between eight of them after their outputs, which costs one LUT
+level behind the slow block RAM output. The slices take 9 block RAMs instead
+of 8.
 
 The SOB slot, the commit file and the snapshots are not synchronized bit by
 bit. Each is written together with a toggle or a Gray number and is then left

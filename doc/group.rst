@@ -217,30 +217,55 @@ the builder are counted missing there.
 Timing and size
 ---------------
 
-Out of context on the LFE5U-85F, with ``group_clk`` constrained to 133 MHz and
-``fit_clk`` to 100 MHz, the unit closes timing on speed grades 8 and 7.
+The unit alone is synthesized with ``synth_ecp5 -nowidelut`` and placed and
+routed out of context with ``nextpnr-ecp5 --85k --package CABGA554 --speed
+<grade> --out-of-context --placer static --seed <seed>``, with ``group_clk``
+at 133 MHz and ``fit_clk`` at 100 MHz, a third above each clock. The first
+row of each grade is the design before the changes below.
 
 .. list-table::
    :header-rows: 1
 
    * - Speed grade
+     - Run
      - ``group_clk`` Fmax
      - ``fit_clk`` Fmax
    * - 8
-     - 156.5 MHz
-     - 164.2 MHz
+     - before, seed 1
+     - 145.9 MHz
+     - 182.3 MHz
+   * - 8
+     - seeds 1, 2, 3
+     - 173.9, 159.2, 161.7 MHz
+     - 190.9, 186.1, 171.3 MHz
    * - 7
-     - 140.6 MHz
-     - 149.2 MHz
+     - before, seed 1
+     - 130.1 MHz, fails 133
+     - 154.5 MHz
+   * - 7
+     - seeds 1, 2, 3
+     - 147.9, 141.8, 139.1 MHz
+     - 160.5, 155.8, 160.8 MHz
 
-Synthesis gives 1,769 LUT4, 334 carry cells, 22 TRELLIS_DPR16X4 (the metadata
-FIFO), 2,331 flip-flops and 8 EBR, which nextpnr packs into 2,795 logic cells.
-Most of the logic sits in the eight queues. Each needs a 36-bit multiplexer
-between the hit and the header write, because a header and a hit of the next
-event are written in the same cycle into different queues.
+Synthesis gives 1,744 LUT4, 376 carry cells, 22 TRELLIS_DPR16X4 (the
+metadata FIFO), 2,378 flip-flops and 8 EBR. Most of the logic sits in the
+eight queues. Each needs a 36-bit multiplexer between the hit and the header
+write, because a header and a hit of the next event are written in the same
+cycle into different queues.
 
-The window test is made one cycle ahead, against the time left in the window
-after the current decision, so the decision starts from a register. Together
-with the rule that a hit is taken on a registered condition, this raised the
-speed grade 7 figure of ``group_clk`` from 113 MHz in the first version to the
-value above.
+The window test is made one cycle ahead, against the room left in the window
+after the current decision (the time left plus one), so the decision starts
+from a register. On grade 7 the test itself was the slowest path, with a
+subtraction and a compare in series behind the skid buffer multiplexer. It is
+now made for each outcome of the current cycle with one carry chain each,
+and the outcome only picks the result. When the current hit joins, the next
+one fits if the room exceeds the sum of both deltas, which is the sign of
+``room + ~next + ~current + 1``, added in carry-save form. The delta of the
+next hit is kept in a register of its own, loaded by the skid buffer rules,
+and a simulation assertion checks that it always equals the next hit's.
+
+One more path was cut. The room flags of the queues (free space of at least
+72 words) are worked out beside the first merge of the ranking tree and
+carried along, so no compare follows the last merge. A new window setting now applies one cycle later, and the metadata FIFO shows a
+word one ``fit_clk`` cycle later (Clock and reset plan, section Dual-clock
+FIFO timing). No other decision moves by a cycle.

@@ -58,11 +58,19 @@ package buffer_pkg;
   localparam int STATUS_TRUNCATED = 2;
 
   // bin within a slot, time / 4000 for times 0 to 63,999
+  // The comparisons give a thermometer code, and bit j of the bin is set
+  // where the code steps from one to zero in some odd multiple of 2^j. That
+  // keeps the encoder two LUT levels deep instead of a priority chain.
   function automatic logic [3:0] bin_of_time(input logic [15:0] tdc_time);
-    logic [3:0] bin;
-    bin = '0;
-    for (int k = 1; k < 16; k++)
-      if (tdc_time >= 16'(k * BIN_TICKS)) bin = 4'(k);
+    logic [16:0] above;
+    logic [3:0]  bin;
+    above = '0;
+    for (int k = 1; k < 16; k++) above[k] = tdc_time >= 16'(k * BIN_TICKS);
+    for (int j = 0; j < 4; j++) begin
+      bin[j] = 1'b0;
+      for (int m = 1; (m << j) < 16; m += 2)
+        bin[j] = bin[j] | (above[m << j] && !above[(m + 1) << j]);
+    end
     return bin;
   endfunction
 

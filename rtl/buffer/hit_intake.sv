@@ -45,6 +45,16 @@ module hit_intake
   logic        unused_full;
   logic [FIFO_ADDR_BITS:0] fifo_free;
 
+  // The slot compare is built from kept two-bit pieces, so that synthesis
+  // makes it a tree rather than one chain through all 24 bits.
+  (* keep *) logic [11:0] slot_pair_same;
+  logic                   new_slot;
+
+  for (genvar k = 0; k < 12; k++) begin : slot_pair
+    assign slot_pair_same[k] = hit.slot[2*k +: 2] == last_slot[2*k +: 2];
+  end
+
+  assign new_slot  = !have_slot || !(&slot_pair_same);
   assign hit_ready = room && !pending_valid;
   assign mark_take = slot_mark && hit_ready;
   assign hit_take  = hit_valid && hit_ready && !slot_mark;
@@ -78,14 +88,14 @@ module hit_intake
       end else if (hit_take) begin
         fifo_write <= 1'b1;
         have_slot  <= 1'b1;
-        if (!have_slot || hit.slot != last_slot) pending_valid <= 1'b1;
+        if (new_slot) pending_valid <= 1'b1;
       end
     end
 
   always_ff @(posedge group_clk) begin
     if (pending_valid)
       fifo_data <= pending_word;
-    else if (mark_take || (hit_take && (!have_slot || hit.slot != last_slot)))
+    else if (mark_take || (hit_take && new_slot))
       fifo_data <= marker_word;
     else
       fifo_data <= hit_word;

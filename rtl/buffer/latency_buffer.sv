@@ -42,10 +42,10 @@ module latency_buffer import rich_pkg::*, buffer_pkg::*; #(
   logic                      write_request, write_grant;
   logic [SRAM_ADDR_BITS-1:0] write_addr;
   logic [35:0]               write_data;
-  logic                      index_write, index_read;
+  logic                      index_write;
   logic [INDEX_BITS-1:0]     index_write_bin, index_read_bin;
   logic [SRAM_ADDR_BITS-1:0] index_write_addr, index_read_addr;
-  logic                      index_started;
+  logic                      index_started, index_restart;
   logic [BIN_BITS-1:0]       filled_bin, oldest_bin;
   logic [SRAM_ADDR_BITS-1:0] commit_addr;
   logic                      hit_written, marker_written;
@@ -55,13 +55,13 @@ module latency_buffer import rich_pkg::*, buffer_pkg::*; #(
     .word_valid, .word, .word_ready,
     .write_request, .write_addr, .write_data, .write_grant,
     .index_write, .index_bin(index_write_bin), .index_addr(index_write_addr),
-    .index_started, .filled_bin, .oldest_bin, .commit_addr,
+    .index_started, .index_restart, .filled_bin, .oldest_bin, .commit_addr,
     .hit_written, .marker_written);
 
   time_index index (
     .clk(sys_clk),
     .write(index_write), .write_bin(index_write_bin), .write_addr(index_write_addr),
-    .read(index_read), .read_bin(index_read_bin), .read_addr(index_read_addr));
+    .read_bin(index_read_bin), .read_addr(index_read_addr));
 
   // SRAM
   logic                      read_request, read_grant, return_valid;
@@ -91,8 +91,8 @@ module latency_buffer import rich_pkg::*, buffer_pkg::*; #(
   readout reader (
     .clk(sys_clk), .rst(sys_rst), .cfg,
     .accept_valid, .accept, .accept_ready,
-    .index_started, .filled_bin, .oldest_bin, .commit_addr,
-    .index_read, .index_read_bin, .index_read_addr,
+    .index_started, .index_restart, .filled_bin, .oldest_bin, .commit_addr,
+    .index_read_bin, .index_read_addr,
     .read_request, .read_addr, .read_grant, .return_valid, .return_data,
     .readout_valid, .readout_ready, .readout_data, .readout_first, .readout_last,
     .too_old_seen, .timeout_seen, .truncated_seen);

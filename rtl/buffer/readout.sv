@@ -21,12 +21,12 @@ module readout
 
   // writer state
   input  logic                      index_started,
+  input  logic                      index_restart,
   input  logic [BIN_BITS-1:0]       filled_bin,
   input  logic [BIN_BITS-1:0]       oldest_bin,
   input  logic [SRAM_ADDR_BITS-1:0] commit_addr,
 
   // time index read port
-  output logic                      index_read,
   output logic [INDEX_BITS-1:0]     index_read_bin,
   input  logic [SRAM_ADDR_BITS-1:0] index_read_addr,
 
@@ -47,24 +47,21 @@ module readout
   output logic                      timeout_seen,
   output logic                      truncated_seen
 );
-  typedef enum logic [2:0] {IDLE, WINDOW, FIND_BIN, PRIME, CHECK, LOOKUP, STREAM, HEADER} state_t;
+  typedef enum logic [3:0] {IDLE, WINDOW, FIND_BIN, PRIME, SETTLE, CHECK, LOOKUP, LOAD, STREAM, HEADER} state_t;
   state_t state;
 
-  // The coverage flags are one cycle old when the entry is read, so we keep
-  // two bins clear of the one that the writer may be overwriting.
-  localparam logic [BIN_BITS-1:0] INDEX_REACH = BIN_BITS'((1 << INDEX_BITS) - 3);
   localparam logic [16:0]         SLOT_LENGTH = 17'(SLOT_TICKS);
 
   // record buffer pointers
-  logic [RECORD_BITS:0] record_base, record_commit, send_ptr;
-  logic                 record_room;
+  logic [RECORD_BITS:0] record_base, record_commit, send_ptr, send_next;
 
-  // The room flag is registered, and cleared in the cycle after a header
-  // because record_base moves then.
+  // The ready is a register, because it enables the accept FIFO's output
+  // stage. It is high in IDLE with room for a whole record, and it stays low
+  // in the cycle after a header because record_base moves then.
   always_ff @(posedge clk or posedge rst)
-    if (rst) record_room <= 1'b0;
-    else     record_room <= state != HEADER
-                            && (record_base - send_ptr) <= (RECORD_BITS + 1)'(RECORD_HITS_MAX + 1);
+    if (rst) accept_ready <= 1'b0;
+    else     accept_ready <= state == IDLE && !(accept_valid && accept_ready)
+                             && (record_base - send_ptr) <= (RECORD_BITS + 1)'(RECORD_HITS_MAX + 1);
 
   // accept and window
   accept_t     event_accept;
@@ -73,32 +70,41 @@ module readout
   logic [15:0] start_time, end_time;
   logic [16:0] end_sum;
   logic [BIN_BITS-1:0] start_bin, ahead, behind;
+  logic                window_one_slot;
   logic [READ_TIMEOUT_BITS-1:0] timer;
   logic        timed_out;
 
   assign lead         = cfg.window_before >= 16'(SLOT_TICKS) ? 16'(SLOT_TICKS - 1) : cfg.window_before;
   assign trail        = cfg.window_after  >= 16'(SLOT_TICKS) ? 16'(SLOT_TICKS - 1) : cfg.window_after;
   assign end_sum      = {1'b0, event_accept.tdc_time} + {1'b0, trail};
-  assign accept_ready = state == IDLE && record_room;
   assign ahead        = filled_bin - start_bin;
   assign behind       = start_bin - oldest_bin;
-  assign timed_out    = &timer;
 
   // index coverage of the window start, from registered distances
-  logic [BIN_BITS-1:0] ahead_seen, behind_seen;
-  logic                started_seen, index_reached, index_too_old;
+  // The flags are one cycle old when the entry is read, so we keep two bins
+  // clear of the one that the writer may be overwriting, and an entry is
+  // used up to 4,093 bins behind the newest. The reach is tested against the
+  // bin 4,094 after the window start, worked out in PRIME, so the test is the
+  // sign of one subtraction (it only counts while the start bin is reached).
+  logic [BIN_BITS-1:0] reach_bin, beyond;
+  logic ahead_sign, beyond_reach, behind_sign;
+  logic started_seen, index_reached, index_too_old;
+
+  assign beyond = filled_bin - reach_bin;
 
   always_ff @(posedge clk) begin
-    ahead_seen   <= ahead;
-    behind_seen  <= behind;
+    if (state == PRIME) reach_bin <= start_bin + BIN_BITS'((1 << INDEX_BITS) - 2);
+    ahead_sign   <= ahead[BIN_BITS-1];
+    beyond_reach <= !beyond[BIN_BITS-1];
+    behind_sign  <= behind[BIN_BITS-1];
     started_seen <= index_started;
   end
 
-  assign index_reached = started_seen && !ahead_seen[BIN_BITS-1];
-  assign index_too_old = ahead_seen > INDEX_REACH || behind_seen[BIN_BITS-1];
+  assign index_reached = started_seen && !ahead_sign;
+  assign index_too_old = beyond_reach || behind_sign;
 
   // read stream state
-  logic [SRAM_ADDR_BITS-1:0] issue_addr;
+  logic [SRAM_ADDR_BITS-1:0] issue_addr, issue_next;
   logic [3:0]                inflight;
   logic                      stopped;
   logic [7:0]                hit_count;
@@ -106,17 +112,28 @@ module readout
   logic                      return_pipe_busy;
   logic                      words_ready;
 
-  assign read_request = state == STREAM && !stopped && words_ready && inflight != 4'(MAX_INFLIGHT);
+  // The read permission is registered and keeps one read spare, because it
+  // cannot see a grant in its own cycle. The request still looks at stopped
+  // itself, so a stopped stream issues no reads.
+  logic read_allowed;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) read_allowed <= 1'b0;
+    else     read_allowed <= state == STREAM && !stopped && inflight < 4'(MAX_INFLIGHT - 1);
+
+  assign read_request = read_allowed && words_ready && !stopped;
   assign read_addr    = issue_addr;
 
-  assign index_read     = state == CHECK;
   assign index_read_bin = start_bin[INDEX_BITS-1:0];
 
   // returned words, first stage: slot and time comparisons
   logic        first_valid;
   logic [35:0] first_word;
   logic        first_marker;
+  // only the signs of the slot distances are used
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [23:0] slot_from_start, slot_from_end;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk or posedge rst)
     if (rst) first_valid <= 1'b0;
@@ -132,7 +149,35 @@ module readout
   logic        second_valid, second_marker;
   logic [35:0] second_word;
   logic        marker_before_start, marker_at_start, marker_at_end, marker_past_end;
-  logic        time_before_start, time_past_end;
+  logic        second_hit, second_past;
+
+  // slot state that a word entering the second stage will see
+  logic        slot_before_start, slot_at_start, slot_at_end, slot_past_end;
+  logic        before_next, at_start_next, at_end_next, past_end_next;
+  logic        first_before, first_past;
+
+  always_comb
+    if (state == LOAD) begin
+      before_next   = 1'b0;
+      at_start_next = 1'b1;
+      at_end_next   = window_one_slot;
+      past_end_next = 1'b0;
+    end else if (second_valid && second_marker) begin
+      before_next   = marker_before_start;
+      at_start_next = marker_at_start;
+      at_end_next   = marker_at_end;
+      past_end_next = marker_past_end;
+    end else begin
+      before_next   = slot_before_start;
+      at_start_next = slot_at_start;
+      at_end_next   = slot_at_end;
+      past_end_next = slot_past_end;
+    end
+
+  // The window test of a hit is made as it enters the second stage, so that
+  // the second stage decides from registers alone.
+  assign first_before = before_next || (at_start_next && first_word[15:0] < start_time);
+  assign first_past   = past_end_next || (at_end_next && first_word[15:0] > end_time);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) second_valid <= 1'b0;
@@ -142,11 +187,11 @@ module readout
     second_word         <= first_word;
     second_marker       <= first_marker;
     marker_before_start <= slot_from_start[23];
-    marker_at_start     <= slot_from_start == 0;
-    marker_at_end       <= slot_from_end == 0;
-    marker_past_end     <= !slot_from_end[23] && slot_from_end != 0;
-    time_before_start   <= first_word[15:0] < start_time;
-    time_past_end       <= first_word[15:0] > end_time;
+    marker_at_start     <= first_word[23:0] == start_slot;
+    marker_at_end       <= first_word[23:0] == end_slot;
+    marker_past_end     <= !slot_from_end[23] && first_word[23:0] != end_slot;
+    second_hit          <= first_valid && !first_marker && !first_before && !first_past;
+    second_past         <= first_past;
   end
 
   assign return_pipe_busy = first_valid || second_valid;
@@ -157,18 +202,24 @@ module readout
 
   // second stage: the current slot's place against the window, and the hits
   logic [23:0] current_slot;
-  logic        slot_before_start, slot_at_start, slot_at_end, slot_past_end;
-  logic        hit_before, hit_past, hit_keep;
+  logic        hit_keep, hits_full;
   logic        entry_write;
   logic [RECORD_BITS-1:0] entry_ptr;
   logic [63:0] entry;
 
-  assign hit_before = slot_before_start || (slot_at_start && time_before_start);
-  assign hit_past   = slot_past_end || (slot_at_end && time_past_end);
-  assign hit_keep   = state == STREAM && second_valid && !second_marker && !stopped
-                      && !hit_before && !hit_past;
+  assign hit_keep = state == STREAM && second_hit && !stopped;
+
+  // The timeout flag is a register that follows &timer, set one count early.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      timed_out <= 1'b0;
+    else if (state == IDLE)
+      timed_out <= timed_out && !(accept_valid && accept_ready);
+    else if (!timed_out)
+      timed_out <= &timer[READ_TIMEOUT_BITS-1:1] && !timer[0];
 
   // main sequence
+  // A stopped stream issues no reads, so its exit needs no look at the grant.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state         <= IDLE;
@@ -177,6 +228,7 @@ module readout
       stopped       <= 1'b0;
       inflight      <= '0;
       hit_count     <= '0;
+      hits_full     <= 1'b0;
       status        <= '0;
       timer         <= '0;
     end else begin
@@ -188,24 +240,33 @@ module readout
       case (state)
         IDLE:
           if (accept_valid && accept_ready) begin
-            state     <= WINDOW;
-            timer     <= '0;
-            stopped   <= 1'b0;
-            hit_count <= '0;
-            status    <= '0;
+            state <= WINDOW;
+            timer <= '0;
           end
 
-        WINDOW:   state <= FIND_BIN;
+        // the record state is cleared here rather than with the accept,
+        // which keeps the accept handshake off its enables
+        WINDOW: begin
+          state     <= FIND_BIN;
+          stopped   <= 1'b0;
+          hit_count <= '0;
+          hits_full <= 1'b0;
+          status    <= '0;
+        end
+
         FIND_BIN: state <= PRIME;
-        PRIME:    state <= CHECK;
+        PRIME:    state <= SETTLE;
+        SETTLE:   state <= CHECK;
 
         // wait until the index reaches the window start
+        // The entry is not taken in a cycle in which a restart writes the
+        // index, because that write may hit the entry being read.
         CHECK:
           if (index_reached) begin
             if (index_too_old) begin
               status[STATUS_TOO_OLD] <= 1'b1;
               state                  <= HEADER;
-            end else begin
+            end else if (!index_restart) begin
               state <= LOOKUP;
             end
           end else if (timed_out) begin
@@ -213,19 +274,24 @@ module readout
             state                  <= HEADER;
           end
 
-        LOOKUP: state <= STREAM;
+        LOOKUP: state <= LOAD;
+        LOAD:   state <= STREAM;
 
         STREAM: begin
           if (!stopped && timed_out) begin
             stopped                <= 1'b1;
             status[STATUS_TIMEOUT] <= 1'b1;
           end
-          if (second_valid && (second_marker ? marker_past_end : hit_past)) stopped <= 1'b1;
+          if (second_valid && (second_marker ? marker_past_end : second_past)) stopped <= 1'b1;
           if (hit_keep) begin
-            if (hit_count == 8'(RECORD_HITS_MAX)) status[STATUS_TRUNCATED] <= 1'b1;
-            else                                  hit_count <= hit_count + 1'b1;
+            if (hits_full) begin
+              status[STATUS_TRUNCATED] <= 1'b1;
+            end else begin
+              hit_count <= hit_count + 1'b1;
+              hits_full <= hit_count == 8'(RECORD_HITS_MAX - 1);
+            end
           end
-          if (stopped && inflight == 0 && !read_grant && !return_pipe_busy) state <= HEADER;
+          if (stopped && inflight == 0 && !return_pipe_busy) state <= HEADER;
         end
 
         HEADER: begin
@@ -259,40 +325,51 @@ module readout
       end
     end
 
-    if (state == FIND_BIN) start_bin <= {start_slot, bin_of_time(start_time)};
-  end
-
-  // read addresses and the slot being read
-  always_ff @(posedge clk) begin
-    if (state == LOOKUP) issue_addr <= index_read_addr;
-    else if (read_grant) issue_addr <= issue_addr + 1'b1;
-
-    // Both comparisons are made before the grant is known, against a commit
-    // address one cycle old, which can only hold reads back. The index RAM
-    // output is slow, so the first comparison waits one cycle for it.
-    if (state == LOOKUP)  words_ready <= 1'b0;
-    else if (read_grant)  words_ready <= issue_addr + 1'b1 != commit_addr;
-    else                  words_ready <= issue_addr != commit_addr;
-
-    if (state == LOOKUP) begin
-      current_slot      <= start_slot;
-      slot_before_start <= 1'b0;
-      slot_at_start     <= 1'b1;
-      slot_at_end       <= start_slot == end_slot;
-      slot_past_end     <= 1'b0;
-    end else if (second_valid && second_marker) begin
-      current_slot      <= second_word[23:0];
-      slot_before_start <= marker_before_start;
-      slot_at_start     <= marker_at_start;
-      slot_at_end       <= marker_at_end;
-      slot_past_end     <= marker_past_end;
+    if (state == FIND_BIN) begin
+      start_bin       <= {start_slot, bin_of_time(start_time)};
+      window_one_slot <= start_slot == end_slot;
     end
   end
 
-  // record buffer
-  logic [63:0] records [1 << RECORD_BITS];
+  // The index RAM output has no register of its own and is slow, so it is
+  // registered in LOOKUP before the read address takes it in LOAD.
+  logic [SRAM_ADDR_BITS-1:0] index_entry;
 
-  assign entry_write = (hit_keep && hit_count != 8'(RECORD_HITS_MAX)) || state == HEADER;
+  always_ff @(posedge clk)
+    index_entry <= index_read_addr;
+
+  // read addresses and the slot being read
+  always_ff @(posedge clk) begin
+    if (state == LOAD) begin
+      issue_addr <= index_entry;
+      issue_next <= index_entry + 1'b1;
+    end else if (read_grant) begin
+      issue_addr <= issue_next;
+      issue_next <= issue_next + 1'b1;
+    end
+
+    // Both comparisons are made before the grant is known, against a commit
+    // address one cycle old, which can only hold reads back.
+    if (state == LOAD)    words_ready <= 1'b0;
+    else if (read_grant)  words_ready <= issue_next != commit_addr;
+    else                  words_ready <= issue_addr != commit_addr;
+
+    if (state == LOAD)                       current_slot <= start_slot;
+    else if (second_valid && second_marker) current_slot <= second_word[23:0];
+
+    slot_before_start <= before_next;
+    slot_at_start     <= at_start_next;
+    slot_at_end       <= at_end_next;
+    slot_past_end     <= past_end_next;
+  end
+
+  // record buffer
+  // Entries are sent only after their record is committed, and a record is
+  // started only with room for 256 entries, so no entry is read and written
+  // at once and the RAM is built without read-during-write logic.
+  (* no_rw_check *) logic [63:0] records [1 << RECORD_BITS];
+
+  assign entry_write = (hit_keep && !hits_full) || state == HEADER;
   assign entry_ptr   = state == HEADER ? record_base[RECORD_BITS-1:0]
                                        : RECORD_BITS'(record_base[RECORD_BITS-1:0] + 1'b1 + hit_count);
   assign entry       = state == HEADER
@@ -308,7 +385,7 @@ module readout
   assign truncated_seen = state == HEADER && status[STATUS_TRUNCATED];
 
   // byte stream: the RAM output and one more entry wait while another is sent
-  logic        ram_valid, ram_take, fetched_valid, fetch, load;
+  logic        ram_valid, ram_take, fetched_valid, fetch, load, record_waiting;
   logic [63:0] ram_entry, fetched;
   logic        sending, in_record, send_header, send_last_entry;
   logic [63:0] send_entry;
@@ -319,7 +396,14 @@ module readout
   assign last_byte = bytes_left == 3'd1;
   assign load      = fetched_valid && (!sending || (last_byte && readout_ready));
   assign ram_take  = ram_valid && (!fetched_valid || load);
-  assign fetch     = send_ptr != record_commit && (!ram_valid || ram_take);
+  assign fetch     = record_waiting && (!ram_valid || ram_take);
+
+  // The entry flag compares with the commit pointer of the previous cycle,
+  // which keeps the pointer compare off the RAM enable. The commit pointer
+  // only moves ahead, so a stale copy can only delay a record by a cycle.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) record_waiting <= 1'b0;
+    else     record_waiting <= fetch ? send_next != record_commit : send_ptr != record_commit;
 
   // The EBR output has no register of its own and is slow, so it goes
   // straight into a register before any logic looks at it.
@@ -331,6 +415,7 @@ module readout
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       send_ptr        <= '0;
+      send_next       <= (RECORD_BITS + 1)'(1);
       ram_valid       <= 1'b0;
       fetched_valid   <= 1'b0;
       sending         <= 1'b0;
@@ -340,7 +425,10 @@ module readout
       bytes_left      <= '0;
       hits_left       <= '0;
     end else begin
-      if (fetch)         send_ptr <= send_ptr + 1'b1;
+      if (fetch) begin
+        send_ptr  <= send_next;
+        send_next <= send_next + 1'b1;
+      end
       if (fetch)         ram_valid <= 1'b1;
       else if (ram_take) ram_valid <= 1'b0;
       if (ram_take)      fetched_valid <= 1'b1;

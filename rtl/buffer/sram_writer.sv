@@ -29,6 +29,7 @@ module sram_writer
 
   // state seen by the readout
   output logic                      index_started,
+  output logic                      index_restart,
   output logic [BIN_BITS-1:0]       filled_bin,
   output logic [BIN_BITS-1:0]       oldest_bin,
   output logic [SRAM_ADDR_BITS-1:0] commit_addr,
@@ -110,11 +111,13 @@ module sram_writer
 
   // stage 2: step from the newest bin in the index
   logic [35:0]         stage2_word;
-  logic [BIN_BITS-1:0] newest_bin, bin_step;
-  logic [BIN_BITS-1:0] stage2_bin, stage2_step, stage2_next, newest_next;
-  logic                stage2_indexed, stage2_fresh, stage2_same, stage2_adjacent;
+  logic [BIN_BITS-1:0] newest_bin, bin_step, far_step;
+  logic [BIN_BITS-1:0] stage2_bin, stage2_next, newest_next, newest_span;
+  logic [INDEX_BITS:0] stage2_step;
+  logic                stage2_adjacent, stage2_restart, stage2_forward;
 
   assign bin_step = stage1_bin - newest_bin;
+  assign far_step = stage1_bin - newest_span;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -127,50 +130,54 @@ module sram_writer
 
   // Only the sign of the step decides whether newest_bin moves, since moving
   // it to an equal bin changes nothing. That keeps the loop through
-  // newest_bin to one carry chain, and the rest is decided a stage later.
+  // newest_bin to one carry chain. A step of at least the index span is seen
+  // in the sign of a second subtraction from newest_bin plus the span.
   always_ff @(posedge clk)
     if (advance && stage1_valid) begin
       stage2_word    <= stage1_word;
       stage2_bin     <= stage1_bin;
-      stage2_step    <= bin_step;
+      stage2_step    <= bin_step[INDEX_BITS:0];
       stage2_next    <= newest_next;
-      stage2_indexed  <= stage1_indexed;
-      stage2_fresh    <= !index_started;
-      stage2_same     <= stage1_bin == newest_bin;
       stage2_adjacent <= stage1_bin == newest_next;
+      stage2_restart  <= stage1_indexed && (!index_started || (!far_step[BIN_BITS-1] && !bin_step[BIN_BITS-1]));
+      stage2_forward  <= stage1_indexed && !bin_step[BIN_BITS-1] && stage1_bin != newest_bin;
       if (stage1_indexed && (!bin_step[BIN_BITS-1] || !index_started)) begin
         newest_bin  <= stage1_bin;
         newest_next <= stage1_bin + 1'b1;
+        newest_span <= stage1_bin + BIN_BITS'(1 << INDEX_BITS);
       end
     end
 
   // A step forward of less than the index span fills the bins in between, a
   // larger one (or the first word) starts the index again, and a step back
-  // leaves the index alone.
-  logic                step_back, step_far, restart, forward, fill_short;
+  // leaves the index alone. Both decisions are registered with stage 2, so
+  // the stage 3 enables start from flip-flops.
+  logic                restart, forward, fill_short;
   logic [INDEX_BITS:0] fill_count;
 
-  assign step_back  = stage2_step[BIN_BITS-1];
-  assign step_far   = |stage2_step[BIN_BITS-2:INDEX_BITS];
-  assign restart    = stage2_indexed && (stage2_fresh || (step_far && !step_back));
-  assign forward    = stage2_indexed && !step_back && !stage2_same;
-  assign fill_count = restart ? (INDEX_BITS + 1)'(1) : forward ? stage2_step[INDEX_BITS:0] : '0;
+  assign restart    = stage2_restart;
+  assign forward    = stage2_forward;
+  assign fill_count = restart ? (INDEX_BITS + 1)'(1) : forward ? stage2_step : '0;
   assign fill_short = restart || !forward || stage2_adjacent;
 
   // stage 3: index entries, then the SRAM write
   logic [INDEX_BITS:0]       fill_left;
   logic [BIN_BITS-1:0]       fill_bin;
   logic [SRAM_ADDR_BITS-1:0] next_addr;
+  logic                      fill_restart, fill_busy;
 
+  // fill_busy is fill_left != 0, kept as a register for the wide enables
   assign write_addr    = next_addr;
-  assign index_write   = stage3_valid && fill_left != 0;
+  assign index_write   = stage3_valid && fill_busy;
   assign index_bin     = fill_bin[INDEX_BITS-1:0];
   assign index_addr    = next_addr;
+  assign index_restart = index_write && fill_restart;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       stage3_valid <= 1'b0;
       fill_left    <= '0;
+      fill_busy    <= 1'b0;
       fill_bin     <= '0;
       write_ready  <= 1'b0;
       next_addr    <= '0;
@@ -179,6 +186,7 @@ module sram_writer
     end else begin
       if (index_write) begin
         fill_left   <= fill_left - 1'b1;
+        fill_busy   <= fill_left != 1;
         fill_bin    <= fill_bin + 1'b1;
         filled_bin  <= fill_bin;
         write_ready <= fill_left <= 2;
@@ -186,6 +194,7 @@ module sram_writer
       if (advance) begin
         stage3_valid <= stage2_valid;
         fill_left    <= stage2_valid ? fill_count : '0;
+        fill_busy    <= stage2_valid && (restart || forward);
         fill_bin     <= restart ? stage2_bin : stage2_next;
         write_ready  <= stage2_valid && fill_short;
         if (stage2_valid && restart) oldest_bin <= stage2_bin;
@@ -194,7 +203,10 @@ module sram_writer
     end
 
   always_ff @(posedge clk)
-    if (advance) write_data <= stage2_word;
+    if (advance) begin
+      write_data   <= stage2_word;
+      fill_restart <= restart;
+    end
 
   // The readout may read an address three cycles after its write was granted,
   // when the write data has reached the SRAM pins.

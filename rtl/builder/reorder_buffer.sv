@@ -39,11 +39,14 @@ module reorder_buffer
     else     running <= 1'b1;
 
   // settings and time
-  logic [23:0] limit, now;
+  // The timebase less the limit is kept beside the timebase itself, so that
+  // the deadline test needs no second subtraction behind the age.
+  logic [23:0] limit, now, now_less_limit;
 
   always_ff @(posedge clk) begin
-    limit <= (cfg.budget > cfg.packing_delay) ? 24'(cfg.budget - cfg.packing_delay) : 24'd0;
-    now   <= timebase;
+    limit          <= (cfg.budget > cfg.packing_delay) ? 24'(cfg.budget - cfg.packing_delay) : 24'd0;
+    now            <= timebase;
+    now_less_limit <= timebase - limit;
   end
 
   // head and tail
@@ -158,7 +161,9 @@ module reorder_buffer
 
   // head decision
   logic [2:0]  ring_mask;
-  logic [23:0] age;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [23:0] age, age_past_limit;   // only the signs are used
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        complete, expired, release_head, skip_head, poll_done;
 
   always_comb begin
@@ -170,9 +175,12 @@ module reorder_buffer
     endcase
     complete = state.no_ring || (state.received != 3'b000 && state.received == ring_mask);
 
-    // a stamp newer than the local timebase copy reads as a young event
-    age     = now - stage2_entry.stamp;
-    expired = flushing || (!age[23] && age >= limit);
+    // A stamp newer than the local timebase copy reads as a young event. An
+    // age of at most 2^23 - 1 is at least the limit (below 2^16) exactly when
+    // the age less the limit has bit 23 clear.
+    age            = now - stage2_entry.stamp;
+    age_past_limit = now_less_limit - stage2_entry.stamp;
+    expired        = flushing || (!age[23] && !age_past_limit[23]);
   end
 
   logic [1:0] held_results;
@@ -231,7 +239,9 @@ module reorder_buffer
       counters      <= '0;
     end else begin
       if (release_head || skip_head) head <= head + 1'b1;
-      occupancy <= occupancy + (ENTRY_BITS + 1)'(meta_take) - (ENTRY_BITS + 1)'(release_head || skip_head);
+      // both steps are worked out ahead, and the late head decision only picks
+      if (meta_take && !(release_head || skip_head))      occupancy <= occupancy + 1'b1;
+      else if (!meta_take && (release_head || skip_head)) occupancy <= occupancy - 1'b1;
 
       if (meta_take) begin
         tail <= meta.event_number + 1'b1;

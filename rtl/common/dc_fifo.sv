@@ -36,23 +36,14 @@ module dc_fifo #(
     return b ^ (b >> 1);
   endfunction
 
-  function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] g);
-    logic [ADDR_BITS:0] b;
-    b[ADDR_BITS] = g[ADDR_BITS];
-    for (int i = ADDR_BITS - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
-    return b;
-  endfunction
-
-  logic [WIDTH-1:0] mem [DEPTH];
-
   // write side
   logic [ADDR_BITS:0] wr_ptr, wr_gray, rd_gray_in_wr, rd_ptr_in_wr;
 
-  assign wr_full = wr_side_rst || (wr_ptr - rd_ptr_in_wr) == DEPTH[ADDR_BITS:0] || (wr_ptr - rd_ptr_in_wr) > DEPTH[ADDR_BITS:0];
+  // The writer never passes a full FIFO, so full is the usual pointer test
+  // (top bits differ, the others equal) and needs no subtraction.
+  assign wr_full = wr_side_rst || (wr_ptr[ADDR_BITS] != rd_ptr_in_wr[ADDR_BITS]
+                                   && wr_ptr[ADDR_BITS-1:0] == rd_ptr_in_wr[ADDR_BITS-1:0]);
   assign wr_free = wr_side_rst ? '0 : DEPTH[ADDR_BITS:0] - (wr_ptr - rd_ptr_in_wr);
-
-  always_ff @(posedge wr_clk)
-    if (wr_en && !wr_full) mem[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
 
   always_ff @(posedge wr_clk or posedge wr_side_rst)
     if (wr_side_rst) begin
@@ -72,24 +63,64 @@ module dc_fifo #(
     .clk(wr_clk), .rst(wr_side_rst), .d(rd_gray), .q(rd_gray_in_wr));
 
   // decoded pointers are registered to keep the Gray decode off the full and empty paths
+  logic [ADDR_BITS:0] rd_decoded, wr_decoded;
+
+  gray_decode #(.WIDTH(ADDR_BITS + 1)) rd_decode (.gray(rd_gray_in_wr), .binary(rd_decoded));
+  gray_decode #(.WIDTH(ADDR_BITS + 1)) wr_decode (.gray(wr_gray_in_rd), .binary(wr_decoded));
+
   always_ff @(posedge wr_clk or posedge wr_side_rst)
     if (wr_side_rst) rd_ptr_in_wr <= '0;
-    else             rd_ptr_in_wr <= from_gray(rd_gray_in_wr);
+    else             rd_ptr_in_wr <= rd_decoded;
 
   always_ff @(posedge rd_clk or posedge rd_side_rst)
     if (rd_side_rst) wr_ptr_in_rd <= '0;
-    else             wr_ptr_in_rd <= from_gray(wr_gray_in_rd);
+    else             wr_ptr_in_rd <= wr_decoded;
 
   // memory read stage and output register
   logic             mem_valid, out_valid;
   logic [WIDTH-1:0] mem_q, out_q;
   logic             fetch, mem_take;
+  logic             readable;
 
   assign mem_take = mem_valid && (!out_valid || rd_ready);
-  assign fetch    = (rd_ptr != wr_ptr_in_rd) && (!mem_valid || mem_take);
+  assign fetch    = readable && (!mem_valid || mem_take);
 
-  always_ff @(posedge rd_clk)
-    if (fetch) mem_q <= mem[rd_ptr[ADDR_BITS-1:0]];
+  // The word-present flag is compared against the decoded pointer of the
+  // previous cycle, so the pointer compare stays off the read enable. The
+  // write pointer only moves ahead, so a stale copy can only hide a word.
+  always_ff @(posedge rd_clk or posedge rd_side_rst)
+    if (rd_side_rst) readable <= 1'b0;
+    else             readable <= fetch ? (rd_ptr + 1'b1 != wr_ptr_in_rd) : (rd_ptr != wr_ptr_in_rd);
+
+  // storage
+  // A FIFO deeper than one block RAM is kept in slices of four bits. Whole
+  // words would be spread over several block RAMs by address and need a
+  // multiplexer after their slow outputs, while a slice of 4,096 x 4 fills
+  // exactly one block RAM.
+  if (ADDR_BITS > 9) begin : slices
+    for (genvar s = 0; s < (WIDTH + 3) / 4; s++) begin : slice
+      localparam int BITS = (4 * s + 4 <= WIDTH) ? 4 : WIDTH - 4 * s;
+
+      logic [BITS-1:0] mem [DEPTH];
+      logic [BITS-1:0] q;
+
+      always_ff @(posedge wr_clk)
+        if (wr_en && !wr_full) mem[wr_ptr[ADDR_BITS-1:0]] <= wr_data[4 * s +: BITS];
+
+      always_ff @(posedge rd_clk)
+        if (fetch) q <= mem[rd_ptr[ADDR_BITS-1:0]];
+
+      assign mem_q[4 * s +: BITS] = q;
+    end
+  end else begin : words
+    logic [WIDTH-1:0] mem [DEPTH];
+
+    always_ff @(posedge wr_clk)
+      if (wr_en && !wr_full) mem[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
+
+    always_ff @(posedge rd_clk)
+      if (fetch) mem_q <= mem[rd_ptr[ADDR_BITS-1:0]];
+  end
 
   always_ff @(posedge rd_clk or posedge rd_side_rst)
     if (rd_side_rst) begin

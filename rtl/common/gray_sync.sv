@@ -20,9 +20,11 @@ module gray_sync #(
 
   sync_bit #(.WIDTH(WIDTH)) gray_to_dst (.clk(dst_clk), .rst(dst_rst), .d(src_gray), .q(dst_gray));
 
+  logic [WIDTH-1:0] decoded;
+
+  gray_decode #(.WIDTH(WIDTH)) decode (.gray(dst_gray), .binary(decoded));
+
   always_ff @(posedge dst_clk or posedge dst_rst)
     if (dst_rst) dst_count <= '0;
-    else
-      for (int i = WIDTH - 1; i >= 0; i--)
-        dst_count[i] <= ^(dst_gray >> i);
+    else         dst_count <= decoded;
 endmodule

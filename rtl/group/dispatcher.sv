@@ -36,9 +36,12 @@ module dispatcher
 );
   typedef logic [QUEUE_ADDR_BITS:0] free_t;
 
+  // room is free >= EVENT_ROOM, worked out beside the first merge so that no
+  // compare follows the last one
   typedef struct packed {
     logic [2:0] engine;
     free_t      free;
+    logic       room;
   } candidate_t;
 
   typedef struct packed {
@@ -56,6 +59,14 @@ module dispatcher
       ranked.best   = low.best;
       ranked.second = (high.best.free > low.second.free) ? high.best : low.second;
     end
+    return ranked;
+  endfunction
+
+  // a leaf's runner-up is empty, so only its best needs the flag
+  function automatic ranking_t with_room(input ranking_t leaf_ranking);
+    ranking_t ranked;
+    ranked           = leaf_ranking;
+    ranked.best.room = leaf_ranking.best.free >= free_t'(EVENT_ROOM);
     return ranked;
   endfunction
 
@@ -99,11 +110,11 @@ module dispatcher
 
   for (genvar e = 0; e < 8; e++) begin : leaves
     always_ff @(posedge group_clk)
-      leaf[e] <= {3'(e), free[e], 3'(e), free_t'(0)};
+      leaf[e] <= {3'(e), free[e], 1'b0, 3'(e), free_t'(0), 1'b0};
   end
 
   for (genvar p = 0; p < 4; p++) begin : pairs
-    always_ff @(posedge group_clk) pair[p] <= merge(leaf[2*p], leaf[2*p+1]);
+    always_ff @(posedge group_clk) pair[p] <= merge(with_room(leaf[2*p]), with_room(leaf[2*p+1]));
   end
 
   for (genvar q = 0; q < 2; q++) begin : quads
@@ -112,8 +123,8 @@ module dispatcher
 
   always_ff @(posedge group_clk) begin
     best_engine   <= final_ranking.best.engine;
-    best_room     <= final_ranking.best.free >= free_t'(EVENT_ROOM);
+    best_room     <= final_ranking.best.room;
     second_engine <= final_ranking.second.engine;
-    second_room   <= final_ranking.second.free >= free_t'(EVENT_ROOM);
+    second_room   <= final_ranking.second.room;
   end
 endmodule

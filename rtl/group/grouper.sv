@@ -125,6 +125,22 @@ module grouper
       spare <= arrival;
   end
 
+  // A copy of next_hit.delta, loaded with the same rules as the skid buffer,
+  // keeps the buffer multiplexer out of the window test.
+  logic [16:0] next_delta;
+
+  always_ff @(posedge clk)
+    if (!current_valid || take) next_delta <= accept ? incoming.delta : arrival.delta;
+    else if (arrival_moves)     next_delta <= arrival.delta;
+    else if (!spare_valid)      next_delta <= accept ? incoming.delta : arrival.delta;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (running && (spare_valid || arrival_valid))
+      assert (next_delta == next_hit.delta)
+        else $error("grouper: next_delta differs from the next hit");
+`endif
+
   always_ff @(posedge clk)
     if (accept) begin
       previous_slot      <= hit.slot;
@@ -137,7 +153,7 @@ module grouper
   logic [2:0]  event_engine;
   logic [23:0] event_slot;
   logic [15:0] event_time;
-  logic [16:0] event_left;
+  logic [16:0] event_room;
   logic [23:0] event_stamp;
   logic [3:0]  event_damage;
   logic        event_truncated;
@@ -181,22 +197,44 @@ module grouper
 
   // The window test of the next hit is made one cycle ahead, against the
   // time left in the window after this cycle's decision, so that the decision
-  // itself starts from a register.
-  logic [16:0] left_next;
-  logic        open_next;
+  // itself starts from a register. The room is the time left plus one. The
+  // test is made for each outcome with one carry chain each, and the outcome
+  // only picks the result. When the current hit joins, the next one fits if
+  // its delta plus the current delta is below the room, which is the sign of
+  // room + ~next + ~current + 1, added in carry-save form.
+  logic [16:0] room_next, window_room;
+  logic        open_next, fits_open, fits_join, fits_hold;
+  logic [18:0] join_a, join_b, join_c, join_sum, join_carry;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [18:0] join_test;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk)
+    window_room <= {1'b0, cfg.window} + 17'd1;
 
   always_comb begin
-    if (open_event)                 left_next = {1'b0, cfg.window};
-    else if (join_event || drop_hit) left_next = event_left - current.delta;
-    else                            left_next = event_left;
+    if (open_event)                  room_next = window_room;
+    else if (join_event || drop_hit) room_next = event_room - current.delta;
+    else                             room_next = event_room;
     open_next = open_event || (event_open && !idle_close);
+
+    join_a     = {2'b00, event_room};
+    join_b     = ~{2'b00, next_delta};
+    join_c     = ~{2'b00, current.delta};
+    join_sum   = join_a ^ join_b ^ join_c;
+    join_carry = {(join_a[17:0] & join_b[17:0]) | (join_a[17:0] & join_c[17:0]) | (join_b[17:0] & join_c[17:0]), 1'b1};
+    join_test  = join_sum + join_carry;
+
+    fits_open = next_delta < window_room;
+    fits_join = !join_test[18];
+    fits_hold = next_delta < event_room;
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       in_window <= 1'b0;
     else if (!current_valid || take)
-      in_window <= open_next && next_hit.delta <= left_next;
+      in_window <= open_next && (open_event ? fits_open : (join_event || drop_hit) ? fits_join : fits_hold);
 
   // A flush of the queues drops the open event whole. Its remaining hits are
   // still taken from the stream and thrown away, so that its tail does not
@@ -220,7 +258,7 @@ module grouper
       event_engine    <= chosen_engine;
       event_slot      <= current.slot;
       event_time      <= current.tdc_time;
-      event_left      <= left_next;
+      event_room      <= room_next;
       event_stamp     <= current.stamp;
       event_damage    <= current.damage;
       event_truncated <= 1'b0;
@@ -228,13 +266,13 @@ module grouper
       event_full      <= 1'b0;
       held_hit        <= {current.x, current.y};
     end else if (join_event) begin
-      event_left      <= left_next;
+      event_room      <= room_next;
       event_damage    <= event_damage | current.damage;
       event_hits      <= event_hits + 7'd1;
       event_full      <= event_hits == 7'(MAX_HITS - 1);
       held_hit        <= {current.x, current.y};
     end else if (drop_hit) begin
-      event_left      <= left_next;
+      event_room      <= room_next;
       event_truncated <= 1'b1;
     end
 

@@ -25,7 +25,9 @@ module latency_monitor (
   output logic        age_ready,
   output logic [23:0] age
 );
-  logic [23:0] stamps [256];
+  // The packer writes the stamps of one buffer while we scan the other, so
+  // the RAM is built without read-during-write logic.
+  (* no_rw_check *) logic [23:0] stamps [256];
   logic [23:0] now;
   logic        scan_buffer;
   logic [6:0]  scan_index, scan_left;

@@ -37,8 +37,18 @@ module prim_packer
   // input register
   primitive_t hold;
   logic       hold_valid;
-  logic [4:0] hold_bytes;
+  logic [4:0] hold_bytes, hold_bytes_next, prim_bytes;
   logic       take, close;
+
+  always_comb
+    case (prim.ring_count)
+      2'd0:    prim_bytes = 5'd6;
+      2'd1:    prim_bytes = 5'd12;
+      2'd2:    prim_bytes = 5'd18;
+      default: prim_bytes = 5'd24;
+    endcase
+
+  assign hold_bytes_next = (prim_valid && prim_ready) ? prim_bytes : hold_bytes;
 
   assign prim_ready = !hold_valid;
 
@@ -47,16 +57,10 @@ module prim_packer
     else if (prim_valid && prim_ready)  hold_valid <= 1'b1;
     else if (take)                      hold_valid <= 1'b0;
 
-  always_ff @(posedge clk)
-    if (prim_valid && prim_ready) begin
-      hold <= prim;
-      case (prim.ring_count)
-        2'd0:    hold_bytes <= 5'd6;
-        2'd1:    hold_bytes <= 5'd12;
-        2'd2:    hold_bytes <= 5'd18;
-        default: hold_bytes <= 5'd24;
-      endcase
-    end
+  always_ff @(posedge clk) begin
+    if (prim_valid && prim_ready) hold <= prim;
+    hold_bytes <= hold_bytes_next;
+  end
 
   // fill state
   logic         fill_buffer;
@@ -71,7 +75,6 @@ module prim_packer
   logic [191:0] shift;
   logic         fits, timed_out;
 
-  assign fits      = {4'b0, hold_bytes} <= room;
   assign take      = !writing && hold_valid && !busy[fill_buffer] && fits && !timed_out;
   assign close     = !writing && count != 0 && !desc_valid && (timed_out || (hold_valid && !fits));
 
@@ -82,6 +85,7 @@ module prim_packer
       used        <= '0;
       room        <= 9'(PRIM_SPACE);
       timed_out   <= 1'b0;
+      fits        <= 1'b1;
       count       <= '0;
       datagram_number    <= '0;
       wait_cycles <= '0;
@@ -91,6 +95,12 @@ module prim_packer
     end else begin
       // registered, so a flush starts one cycle after the limit
       timed_out <= count != 0 && wait_cycles >= flush_cycles;
+
+      // The fit of the held primitive is worked out for the room of the next
+      // cycle, so that take and close start from registers. A closed buffer
+      // has room for any primitive.
+      fits <= close || (writing ? {4'b0, hold_bytes_next} < room : {4'b0, hold_bytes_next} <= room);
+
       if (count == 0)                 wait_cycles <= '0;
       else if (wait_cycles != '1)     wait_cycles <= wait_cycles + 1'b1;
 
@@ -152,7 +162,10 @@ module prim_packer
   // payload buffers
   // The read data is registered twice so that the block RAM output never feeds
   // logic directly, which the transmitter allows for by reading two bytes ahead.
-  logic [7:0] payload [1024];
+  // The transmitter reads only the buffer that is not being filled (an ARP
+  // reply may read ahead into it, but drops those bytes), so the RAM is
+  // built without read-during-write logic.
+  (* no_rw_check *) logic [7:0] payload [1024];
   logic [7:0] read_stage;
 
   always_ff @(posedge clk)

@@ -42,12 +42,12 @@ module udp_tx
   state_t      state;
   logic [9:0]  step;
   logic        buffer;
-  logic [8:0]  payload_bytes;
   logic [8:0]  payload_index;
   logic [6:0]  count;
   logic [15:0] datagram_number;
   logic [15:0] ip_length, udp_length;
   logic [5:0]  pad_bytes;
+  logic [9:0]  payload_last, pad_last;
 
   // ARP replies
   logic arp_owed, arp_sending;
@@ -104,8 +104,8 @@ module udp_tx
     case (state)
       PREAMBLE: last_step = step == 10'd7;
       HEADER:   last_step = step == 10'(HEADER_BYTES - 1);
-      PAYLOAD:  last_step = step == {1'b0, payload_bytes} - 10'd1;
-      PAD:      last_step = step == {4'b0, pad_bytes} - 10'd1;
+      PAYLOAD:  last_step = step == payload_last;
+      PAD:      last_step = step == pad_last;
       FCS:      last_step = step == 10'd3;
       GAP:      last_step = step == 10'(GAP_BYTES - 1);
       default:  last_step = 1'b0;
@@ -160,27 +160,44 @@ module udp_tx
     end
 
   // frame fields, latched with the descriptor
+  // The last steps of the payload and the padding are kept ready, so that
+  // the step compare needs no subtraction. The padding is only entered when
+  // it is not empty, so its last step is taken from the short-frame case.
+  logic [5:0] desc_pad;
+
+  assign desc_pad = desc_bytes >= 9'(MIN_FRAME - HEADER_BYTES) ? 6'd0
+                  : 6'(MIN_FRAME - HEADER_BYTES) - 6'(desc_bytes);
+
   always_ff @(posedge clk)
     if (desc_take) begin
       buffer        <= desc_buffer;
-      payload_bytes <= desc_bytes;
+      payload_last  <= {1'b0, desc_bytes} - 10'd1;
       count         <= desc_count;
       datagram_number      <= desc_sequence;
       ip_length     <= 16'd28 + 16'(DATAGRAM_HEAD) + {7'h0, desc_bytes};
       udp_length    <= 16'd8 + 16'(DATAGRAM_HEAD) + {7'h0, desc_bytes};
-      pad_bytes     <= 10'(HEADER_BYTES) + {1'b0, desc_bytes} >= 10'(MIN_FRAME) ? 6'd0
-                     : 6'(MIN_FRAME - HEADER_BYTES) - 6'(desc_bytes);
+      pad_bytes     <= desc_pad;
+      pad_last      <= 10'(MIN_FRAME - HEADER_BYTES - 1) - {1'b0, desc_bytes};
     end else if (arp_take) begin
       pad_bytes     <= 6'(MIN_FRAME - HEADER_BYTES);
+      pad_last      <= 10'(MIN_FRAME - HEADER_BYTES - 1);
     end
 
   // An ARP reply is 42 bytes, so its image is taken at once and sent as a
-  // 46-byte header whose last four bytes start the padding.
+  // 46-byte header whose last four bytes start the padding. The image is
+  // loaded in every idle cycle, which includes the cycle of arp_take and
+  // keeps the wide load enable to registers. The datagram image replaces it
+  // at preamble step 6, flagged from step 5 for the same reason.
+  logic image_due;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) image_due <= 1'b0;
+    else     image_due <= state == PREAMBLE && step == 10'd5 && !arp_sending;
+
   always_ff @(posedge clk)
-    if (arp_take)                                 header <= {arp_frame, 32'h0};
-    else if (state == PREAMBLE && step == 10'd6 && !arp_sending)
-                                                  header <= header_image;
-    else if (state == HEADER)                     header <= header << 8;
+    if (state == IDLE)        header <= {arp_frame, 32'h0};
+    else if (image_due)       header <= header_image;
+    else if (state == HEADER) header <= header << 8;
 
   // FCS over everything after the SFD, updated from the byte already sent
   always_ff @(posedge clk)

@@ -1,0 +1,40 @@
+// Gray code to binary in radix-4 steps, a few LUT levels deep
+//
+// Bit i of the binary value is the XOR of the Gray bits from i up. Step l
+// extends, for every bit, the XOR up to the end of its block of 4^(l+1) bits,
+// with at most four inputs per bit. The steps are kept as separate nets,
+// because synthesis would otherwise share the XORs into one chain through
+// every bit.
+module gray_decode #(
+  parameter int WIDTH = 8
+) (
+  input  logic [WIDTH-1:0] gray,
+  output logic [WIDTH-1:0] binary
+);
+  localparam int STEPS = (WIDTH <= 4) ? 1 : (WIDTH <= 16) ? 2 : (WIDTH <= 64) ? 3 : 4;
+
+  // bit i and the first bit of each later sub-block of 4^l bits in its block
+  function automatic logic [WIDTH-1:0] terms(input int l, input int i);
+    int sub, block_end;
+    logic [WIDTH-1:0] mask;
+    sub       = 4 ** l;
+    block_end = (i / (4 * sub) + 1) * (4 * sub);
+    mask      = '0;
+    mask[i]   = 1'b1;
+    for (int j = (i / sub + 1) * sub; j < block_end && j < WIDTH; j += sub) mask[j] = 1'b1;
+    return mask;
+  endfunction
+
+  (* keep *) logic [STEPS:0][WIDTH-1:0] level;
+
+  assign level[0] = gray;
+
+  for (genvar l = 0; l < STEPS; l++) begin : step
+    for (genvar i = 0; i < WIDTH; i++) begin : bits
+      localparam logic [WIDTH-1:0] TERMS = terms(l, i);
+      assign level[l+1][i] = ^(level[l] & TERMS);
+    end
+  end
+
+  assign binary = level[STEPS];
+endmodule
