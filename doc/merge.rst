@@ -134,9 +134,14 @@ away after an outage of every link.
 The hit compare is pipelined. The merger keeps a registered winner, and in
 the cycle that sends it, it already chooses the next one from the heads that
 will remain, with the second prefetched hit of the sending link in place of
-its head. Each queue has a four-entry prefetch buffer behind the EBR, so the
+its head. The four candidate times are chosen first, so six compares serve
+every case. Each queue has a four-entry prefetch buffer behind the EBR, so the
 pop of one link every cycle never waits for a read. A bubble appears only
-when a prefetch buffer holds fewer than two hits.
+when a prefetch buffer holds fewer than two hits. The merger gives the queue
+the address of the next cycle's read (the next value of its fetch pointer),
+and the EBR output goes through a register of its own, so a word arrives in
+the same cycle as with a plain read while the slow EBR clock-to-output drives
+no logic.
 
 Lateness
 --------
@@ -487,11 +492,17 @@ equivalent is one LUT4, or half a CCU2C or TRELLIS_DPR16X4.
      - 5,890
      - 3,219
      - 20
+   * - timing round (below)
+     - 3,729
+     - 928
+     - 116
+     - 5,817
+     - 3,387
+     - 20
 
 The target of 5,000 LUT4 equivalents is not met. The remaining logic is
 mostly 24-bit slot compares and incrementers in the tracker and the decisions,
-the 18 time compares of the look-ahead winner, nine 32-bit counters and the
-pointer logic of the queues.
+nine 32-bit counters and the pointer logic of the queues.
 
 .. list-table:: ``group_clk`` Fmax in MHz, ``-nowidelut``, constrained to 140 MHz
    :header-rows: 1
@@ -500,22 +511,87 @@ pointer logic of the queues.
      - Grade 8, seed 1
      - Grade 8, seed 2
      - Grade 7, seed 1
+     - Grade 7, seed 2
    * - before
      - 128.6
+     - not run
      - not run
      - not run
    * - after, with the trial rule
      - 124.7
      - 128.4
      - 110.4
+     - not run
+   * - timing round (below)
+     - 146.5
+     - 142.1
+     - 126.1
+     - 124.2
 
-``group_clk`` misses 133 MHz on grade 8 before and after. The worst path runs
-from the SOB number through the sequence compare, the timer start and the
-choice of the starting link into ``start_slot_q``, and on other seeds through
-the decision logic into the counter events. Moving the sequence compare a
-cycle ahead on the SOB number at the port is exact, because the expected
-numbers move only two cycles after a SOB of the same link, but it gave 120.4
-MHz on grade 8 seed 1 and was not kept.
+Timing round
+~~~~~~~~~~~~
+
+With the trial rule in, ``group_clk`` missed 133 MHz on grade 8. The worst
+path ran from the SOB number through the sequence compare, the timer start and
+the choice of the starting link into ``start_slot_q``, and on other seeds
+through the decision logic into the counter events. Once those were cut, the
+paths that remained were the queue reads (on grade 7 the EBR clock-to-output
+alone took 5.05 ns of the 7.5 ns), the pops and the look-ahead winner. The
+changes below keep every output word in the same cycle as before.
+
+* The sequence compare and the test whether a SOB is newer than the timer
+  slot are made on the SOB number at the port. The timer slot can move in
+  that cycle, so the SOB is compared with the running and with the starting
+  slot, and a registered ``restarted`` picks one. The expected numbers move
+  two cycles after a SOB of the same link, and SOBs of one link are at least
+  five cycles apart.
+* A start can only find a running timer of its own slot when that timer was
+  started a cycle earlier, so the test is ``restarted`` and a compare of each
+  SOB number with the previous ``start_slot_q``, made a cycle ahead.
+* Every decision outcome is a flag of its own, the late verdict and the
+  silent test are single registers, and ``decide_ok`` holds "in DECIDE and the
+  slot did not just move". Without a merge slot no link is live and every
+  decision is open, so the request to set the slot is a four-input term.
+* The pops come from one-hot registers (``winner_link``, ``mark_take``), so a
+  pop is one gate after the output stall. ``winner_valid`` is only ever set
+  in STREAM, which takes the state out of ``send``.
+* The merger gives each queue the next value of its fetch pointer as the read
+  address, and the queue registers the EBR output. The word arrives in the
+  same cycle as before.
+* The look-ahead winner chooses the four candidate times first (the second
+  hit for the link that sends) and compares them in six pairs instead of the
+  eighteen compares of every case. The order is total, so the winner is the
+  OR of the one-hot result and needs no priority encoder.
+* The output word is loaded with every send and only ``out_valid`` waits for
+  the order test. The slot mark values (``damage``, ``remaining``,
+  ``slot_stamp``) are loaded in every DECIDE cycle, so their enables do not
+  wait for the release decision.
+* Zero tests and the ``newer`` test take the difference that the sign test
+  needs anyway (``sob_last - slot`` for ``own_sob`` and ``trial_here``).
+
+Two attempts were not kept. Registering the eighteen pairwise compares on the
+next values of the times gave 133.7 and 133.4 MHz on grade 8 and 281 more
+LUT4, because the next-value multiplexers sit in front of the compares.
+Taking the head slot equality from the difference ``head - slot`` made the
+path from the prefetch RAM read through the carry chain the worst one (125.2
+MHz on grade 8 seed 1).
+
+Each figure comes from ``synth_ecp5 -nowidelut`` of ``merge_unit`` alone and
+``nextpnr-ecp5 --85k --package CABGA554 --speed 8`` (or ``7``)
+``--out-of-context --placer static --seed 1`` (or ``2``), with the clocks
+given in a pre-pack script (``group_clk`` 140 MHz, ``link_clk`` 107 MHz,
+``sys_clk`` 166 MHz). Grade 8 meets 140 MHz on both seeds. Grade 7 reaches
+126.1 and 124.2 MHz and misses 133 MHz. The worst path on grade 8 (both seeds)
+and on grade 7 seed 2 is the look-ahead winner, from ``winner_link`` or the
+time registers through the candidate multiplexer, one compare and the beat
+terms into ``winner_link``. On grade 7 seed 1 it is the request to set the
+merge slot into the enables of ``slot`` and the decisions. Seeds 3 and 4 and
+the whole-design placement were not run.
+
+The side-by-side testbench held the unit against the revision before this
+round in all 18 runs with the same words, marks, counters and ``q_full`` in
+every cycle, and still reports the planted word. The top-level short tests
+pass 28 of 28.
 
 The side-by-side testbench (``tb/merge/compare.sh``) runs a merge unit of an
 earlier revision, taken from git, and the present one on the same random

@@ -25,7 +25,6 @@ module link_queue import rich_pkg::*; #(
   input  logic                 group_clk,
   input  logic                 group_rst,
   output logic [ADDR_BITS:0]   commit_ptr,
-  input  logic                 read_enable,
   input  logic [ADDR_BITS-1:0] read_address,
   output logic [35:0]          read_data,
   input  logic [ADDR_BITS:0]   release_ptr
@@ -191,9 +190,14 @@ module link_queue import rich_pkg::*; #(
       commit_ptr  <= commit_file[2'(commit_now - 1'b1)];
     end
 
-  // read port
-  always_ff @(posedge group_clk)
-    if (read_enable) read_data <= mem[read_address];
+  // The reader presents each address a cycle early, so the block RAM output
+  // goes straight into a register and its slow clock-to-output meets no logic.
+  logic [35:0] read_word;
+
+  always_ff @(posedge group_clk) begin
+    read_word <= mem[read_address];
+    read_data <= read_word;
+  end
 
   // Released space goes back to link_clk one entry per cycle, because the
   // merger's pointer jumps over dropped bursts and a Gray code must not.

@@ -44,7 +44,6 @@ module merge_unit import rich_pkg::*; (
 
   // queues
   logic [3:0][PTR-1:0]             commit_ptr, release_ptr;
-  logic [3:0]                      read_enable;
   logic [3:0][QUEUE_ADDR_BITS-1:0] read_address;
   logic [3:0][35:0]                read_data;
 
@@ -54,7 +53,7 @@ module merge_unit import rich_pkg::*; (
       .q_start(q_start[i]), .q_push(q_push[i]), .q_end(q_end[i]), .q_keep(q_keep[i]),
       .q_cancel(q_cancel[i]), .q_word(q_word[i]), .q_header(q_header[i]), .q_full(q_full[i]),
       .group_clk(group_clk), .group_rst(group_rst),
-      .commit_ptr(commit_ptr[i]), .read_enable(read_enable[i]), .read_address(read_address[i]),
+      .commit_ptr(commit_ptr[i]), .read_address(read_address[i]),
       .read_data(read_data[i]), .release_ptr(release_ptr[i]));
   end
 
@@ -68,7 +67,7 @@ module merge_unit import rich_pkg::*; (
   merger merger (
     .clk(group_clk), .rst(group_rst), .late_limit(cfg.late_limit), .timebase(timebase),
     .link_up(link_up), .sob_valid(sob_valid), .sob_slot(sob_slot),
-    .commit_ptr(commit_ptr), .read_enable(read_enable), .read_address(read_address),
+    .commit_ptr(commit_ptr), .read_address(read_address),
     .read_data(read_data), .release_ptr(release_ptr),
     .out_valid(merged_valid), .out_mark(merged_mark), .out_hit(merged), .out_stamp(merged_stamp),
     .out_stall(stall), .counters(counters));

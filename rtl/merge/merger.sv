@@ -22,7 +22,6 @@ module merger import rich_pkg::*; import merge_pkg::*; (
 
   // link queues
   input  logic [3:0][QUEUE_ADDR_BITS:0]   commit_ptr,
-  output logic [3:0]                      read_enable,
   output logic [3:0][QUEUE_ADDR_BITS-1:0] read_address,
   input  logic [3:0][35:0]                read_data,
   output logic [3:0][QUEUE_ADDR_BITS:0]   release_ptr,
@@ -49,14 +48,15 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic [3:0]        live;
   decision_t [3:0]   decision;
 
+  // Slot order needs the sign of the difference, and newer and same also
+  // its test for zero
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic newer(input logic [23:0] a, input logic [23:0] b);
     logic [23:0] d;
     d = a - b;
     return d != 0 && !d[23];
   endfunction
 
-  // a is b or newer, which needs the sign of the difference only
-  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic not_older(input logic [23:0] a, input logic [23:0] b);
     logic [23:0] d;
     d = a - b;
@@ -67,7 +67,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   // ---------------------------------------------------------------------
   // queue readers
 
-  logic [3:0]                     pop, flush, drop;
+  logic [3:0]                     pop, flush, drop, read_enable;
   logic [3:0][PTR-1:0]            target;
   logic [3:0][PTR-1:0]            fetch_ptr, consume_ptr;
   logic [3:0]                     pending;
@@ -80,7 +80,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
     logic [2:0]     count_next;
     logic           fetch_ready, fetch_on_pop, caught_up;
     logic [2:0]     occupancy;
-    logic [PTR-1:0] fetch_plus;
+    logic [PTR-1:0] fetch_plus, fetch_next;
     logic           more_same, more_plus, more_target, room;
     logic [PTR-1:0] commit_late;
 
@@ -89,8 +89,13 @@ module merger import rich_pkg::*; import merge_pkg::*; (
     // The queue hands over its commit pointer a cycle before the decisions
     // may see it (commit_late), so the fetch is decided a cycle ahead and
     // registered. Only a full buffer waits for the pop of the same cycle.
+    // The queue is given the address of the next cycle's read, the next
+    // fetch_ptr, and returns the word with the same latency as a plain read
+    // but from a register behind the block RAM.
     assign read_enable[i]  = !flush[i] && (fetch_ready || fetch_on_pop && pop[i]);
-    assign read_address[i] = fetch_ptr[i][QUEUE_ADDR_BITS-1:0];
+    assign fetch_next      = fetch_on_pop && !flush[i] && pop[i] ? fetch_plus :
+                             flush[i] ? target[i] : fetch_ready ? fetch_plus : fetch_ptr[i];
+    assign read_address[i] = fetch_next[QUEUE_ADDR_BITS-1:0];
 
     assign more_same   = fetch_ptr[i] != commit_ptr[i];
     assign more_plus   = fetch_plus != commit_ptr[i];
@@ -135,17 +140,15 @@ module merger import rich_pkg::*; import merge_pkg::*; (
         pending[i]     <= 1'b0;
         pf_count[i]    <= '0;
       end else if (flush[i]) begin
-        fetch_ptr[i]   <= target[i];
+        fetch_ptr[i]   <= fetch_next;
         fetch_plus     <= target[i] + 1'b1;
         consume_ptr[i] <= target[i];
         pending[i]     <= 1'b0;
         pf_count[i]    <= '0;
       end else begin
         pending[i] <= read_enable[i];
-        if (read_enable[i]) begin
-          fetch_ptr[i] <= fetch_plus;
-          fetch_plus   <= fetch_plus + 1'b1;
-        end
+        fetch_ptr[i] <= fetch_next;
+        if (read_enable[i]) fetch_plus <= fetch_plus + 1'b1;
         if (pop[i]) consume_ptr[i] <= consume_ptr[i] + 1'b1;
         pf_count[i] <= count_next;
       end
@@ -183,7 +186,8 @@ module merger import rich_pkg::*; import merge_pkg::*; (
 
   logic [3:0]        seq_valid, sob_seen;
   logic [3:0][23:0]  seq_expect, seq_restart, sob_last;
-  logic [3:0]        sob_in;
+  logic [3:0]        sob_in, match_expect, match_restart, fresh_kept, fresh_started;
+  logic              restarted;
   logic [3:0][23:0]  sob_in_slot;
   logic              timer_valid, timer_expired;
   logic [23:0]       timer_slot;
@@ -198,11 +202,14 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic [3:0]                      ring_late  [RING];
   logic [23:0]                     ring_stamp [RING];
 
-  // The SOB compares take one cycle and their results are used in the next,
-  // which is safe because SOBs of one link are at least five cycles apart. A
-  // start whose slot was started by another link a cycle earlier becomes an
-  // arrival.
-  logic [3:0]        in_sequence, starts, sequence_q, starts_q, sob_q;
+  // The SOB compares take one cycle and their results are used in the next.
+  // The sequence and timer compares are made on the SOB number at the port, a
+  // cycle early. The expected numbers move two cycles after a SOB and SOBs of
+  // one link are at least five cycles apart, so the sequence compare is exact.
+  // The timer slot can move in that cycle, so the SOB is compared with both
+  // the running and the starting slot, and restarted picks one. A start whose
+  // slot was started by another link a cycle earlier becomes an arrival.
+  logic [3:0]        in_sequence, starts, sequence_q, starts_q, sob_q, repeat_q;
   logic [3:0][23:0]  sob_slot_q;
   logic [1:0]        starter;
   logic [23:0]       start_slot_q;
@@ -210,18 +217,29 @@ module merger import rich_pkg::*; import merge_pkg::*; (
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      sob_in      <= '0;
-      sob_in_slot <= '0;
+      sob_in        <= '0;
+      sob_in_slot   <= '0;
+      match_expect  <= '0;
+      match_restart <= '0;
+      fresh_kept    <= '0;
+      fresh_started <= '0;
+      restarted     <= 1'b0;
     end else begin
       sob_in      <= sob_valid & link_up;
       sob_in_slot <= sob_slot;
+      for (int i = 0; i < 4; i++) begin
+        match_expect[i]  <= sob_slot[i] == seq_expect[i];
+        match_restart[i] <= sob_slot[i] == seq_restart[i];
+        fresh_kept[i]    <= newer(sob_slot[i], timer_slot);
+        fresh_started[i] <= newer(sob_slot[i], start_slot_q);
+      end
+      restarted <= start;
     end
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      in_sequence[i] = sob_in[i] && seq_valid[i] &&
-                       (sob_in_slot[i] == seq_expect[i] || sob_in_slot[i] == seq_restart[i]);
-      starts[i]      = in_sequence[i] && (!timer_valid || newer(sob_in_slot[i], timer_slot));
+      in_sequence[i] = sob_in[i] && seq_valid[i] && (match_expect[i] || match_restart[i]);
+      starts[i]      = in_sequence[i] && (!timer_valid || (restarted ? fresh_started[i] : fresh_kept[i]));
     end
     starter = starts[0] ? 2'd0 : starts[1] ? 2'd1 : starts[2] ? 2'd2 : 2'd3;
   end
@@ -230,18 +248,26 @@ module merger import rich_pkg::*; import merge_pkg::*; (
     if (rst) begin
       sequence_q   <= '0;
       starts_q     <= '0;
+      repeat_q     <= '0;
       sob_q        <= '0;
       sob_slot_q   <= '0;
       start_slot_q <= '0;
     end else begin
       sequence_q   <= in_sequence;
       starts_q     <= starts;
+      for (int i = 0; i < 4; i++) repeat_q[i] <= sob_in_slot[i] == start_slot_q;
       sob_q        <= sob_in;
       sob_slot_q   <= sob_in_slot;
       start_slot_q <= sob_in_slot[starter];
     end
 
-  assign start  = starts_q != 0 && !(timer_valid && timer_slot == start_slot_q);
+  // A start can only meet a running timer of its own slot when that timer
+  // was started a cycle earlier, so the test is restarted and the starter's
+  // number against the previous start_slot_q, compared a cycle ahead.
+  logic first_repeat;
+
+  assign first_repeat = starts_q[0] ? repeat_q[0] : starts_q[1] ? repeat_q[1] : starts_q[2] ? repeat_q[2] : repeat_q[3];
+  assign start        = starts_q != 0 && !(restarted && first_repeat);
   assign finish = timer_valid && !timer_expired && (start || timer >= late_limit);
 
   always_ff @(posedge clk or posedge rst)
@@ -308,60 +334,64 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   // ---------------------------------------------------------------------
   // per-link facts about the merge slot, registered
 
-  logic [3:0]       head_ok, head_same, head_newer, head_header, head_at_slot;
+  logic [3:0]       head_header, head_hit, head_same, head_newer, head_older, head_at_slot;
+  logic [3:0][23:0] sob_distance;
 
   always_comb
-    for (int i = 0; i < 4; i++) head_at_slot[i] = head_word[i][23:0] == slot;
+    for (int i = 0; i < 4; i++) begin
+      head_at_slot[i] = head_word[i][23:0] == slot;
+      sob_distance[i] = sob_last[i] - slot;
+    end
 
   logic [3:0][7:0]  head_count;
-  logic             verdict_valid, past;
+  logic             verdict_valid;
   logic [3:0]       verdict_late, own_sob, trial, trial_here;
   logic [23:0]      verdict_stamp;
   logic [3:0][4:0]  settle, settle_next;
   logic [3:0]       settled;
   logic [3:0][15:0] quiet, quiet_next;
-  logic [3:0]       silent, quiet_reached;
+  logic [3:0]       silent;
   logic [16:0]      quiet_limit;
-  logic             slot_moved;
+  logic             decide_ok;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      head_ok       <= '0;
+      head_header   <= '0;
+      head_hit      <= '0;
       head_same     <= '0;
       head_newer    <= '0;
-      head_header   <= '0;
+      head_older    <= '0;
       head_count    <= '0;
       verdict_valid <= 1'b0;
       verdict_late  <= '0;
       verdict_stamp <= '0;
-      past          <= 1'b0;
+      silent        <= '0;
       own_sob       <= '0;
       trial         <= '0;
       trial_here    <= '0;
       settle        <= '0;
       settled       <= '0;
       quiet         <= '0;
-      quiet_reached <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        head_ok[i]     <= pf_count[i] != 0 && !pop[i] && !flush[i];
+        head_header[i] <= pf_count[i] != 0 && !pop[i] && !flush[i] && head_word[i][35];
+        head_hit[i]    <= pf_count[i] != 0 && !pop[i] && !flush[i] && !head_word[i][35];
         head_same[i]   <= head_at_slot[i];
         head_newer[i]  <= !head_at_slot[i] && not_older(head_word[i][23:0], slot);
-        head_header[i] <= head_word[i][35];
+        head_older[i]  <= !not_older(head_word[i][23:0], slot);
         head_count[i]  <= head_word[i][31:24];
-        own_sob[i]     <= sob_seen[i] && not_older(sob_last[i], slot);
+        own_sob[i]     <= sob_seen[i] && !sob_distance[i][23];
         trial[i]       <= link_up[i] && !live[i] && (trial[i] || sob_q[i]);
-        trial_here[i]  <= sob_last[i] == slot;
+        trial_here[i]  <= sob_distance[i] == 0;
         settle[i]      <= settle_next[i];
         settled[i]     <= settle_next[i] == 5'(DOWN_SETTLE);
       end
       verdict_valid <= ring_valid[slot[RING_BITS-1:0]] && ring_tag[slot[RING_BITS-1:0]] == slot[23:RING_BITS];
       verdict_late  <= ring_late[slot[RING_BITS-1:0]];
       verdict_stamp <= ring_stamp[slot[RING_BITS-1:0]];
-      past          <= final_valid && not_older(final_slot, slot);
       for (int i = 0; i < 4; i++) begin
-        quiet[i]         <= quiet_next[i];
-        quiet_reached[i] <= {1'b0, quiet_next[i]} >= quiet_limit;
+        quiet[i]  <= quiet_next[i];
+        silent[i] <= {1'b0, quiet_next[i]} >= quiet_limit && final_valid && not_older(final_slot, slot);
       end
     end
 
@@ -376,48 +406,39 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   // SOB, once a timer for the merge slot or a newer one has run out.
   assign quiet_limit = 17'(2 * SLOT_CYCLES) + {1'b0, late_limit};
 
-  assign silent = quiet_reached & {4{past}};
-
   // ---------------------------------------------------------------------
   // decisions
+  //
+  // Every outcome is a flag of its own, so the counters, the pointer jump and
+  // the decision registers each see only the terms they need.
 
-  typedef enum logic [2:0] { WAIT, DO_TAKE, DO_OUT, DROP_LATE, DROP_OLD, REJOIN_TAKE, REJOIN_OUT, GO_DOWN } action_t;
+  logic [3:0] open_link, late, waiting, empty_out;
+  logic [3:0] set_slot_request, do_take, do_out, rejoin_take, rejoin_out, go_down, drop_late, drop_old;
+  logic       all_down;
 
-  action_t [3:0] action;
-  logic    [3:0] set_slot_request;
+  assign all_down = slot_known && live == 4'b0000;
 
   always_comb
     for (int i = 0; i < 4; i++) begin
-      action[i]           = WAIT;
-      set_slot_request[i] = 1'b0;
-      if (state == DECIDE && decision[i] == UNDECIDED && !drop[i] && !slot_moved) begin
-        if (!live[i]) begin
-          if (slot_known && live == 4'b0000) begin
-            // every link is down: wait for the merge slot to be set again
-          end else if (head_ok[i] && head_header[i]) begin
-            if (!slot_known)        set_slot_request[i] = 1'b1;
-            else if (head_same[i])  action[i] = REJOIN_TAKE;
-            else if (head_newer[i]) action[i] = REJOIN_OUT;
-            else                    action[i] = DROP_OLD;
-          end else if (queue_empty[i] && slot_known) begin
-            // an up link that is not live yet is waited for as a live one would be
-            if (!link_up[i])                               action[i] = DO_OUT;
-            else if (verdict_valid && verdict_late[i])     action[i] = DO_OUT;
-            else if (verdict_valid)                        action[i] = WAIT;
-            else if (silent[i])                            action[i] = DO_OUT;
-          end
-        end else if (head_ok[i] && head_header[i]) begin
-          if (verdict_valid && verdict_late[i] && !head_newer[i]) action[i] = DROP_LATE;
-          else if (head_same[i])                                  action[i] = DO_TAKE;
-          else if (head_newer[i])                                 action[i] = DO_OUT;
-          else                                                    action[i] = DROP_LATE;
-        end else if (queue_empty[i]) begin
-          if (settled[i])                                action[i] = GO_DOWN;
-          else if (verdict_valid && verdict_late[i])     action[i] = DO_OUT;
-          else if (verdict_valid)                        action[i] = WAIT;
-          else if (silent[i])                            action[i] = DO_OUT;
-        end
-      end
+      open_link[i] = decide_ok && decision[i] == UNDECIDED && !drop[i];
+
+      // queue empty: left out on a late verdict, or when silent without one;
+      // an up link that is not live yet is waited for as a live one would be
+      late[i]      = verdict_valid && verdict_late[i];
+      waiting[i]   = late[i] || !verdict_valid && silent[i];
+      empty_out[i] = open_link[i] && !head_header[i] && queue_empty[i] &&
+                     (live[i] ? !settled[i] && waiting[i] : slot_known && !all_down && (!link_up[i] || waiting[i]));
+
+      // Without a merge slot no link is live and every decision is open.
+      set_slot_request[i] = !slot_known && decide_ok && !drop[i] && head_header[i];
+      rejoin_take[i] = open_link[i] && !live[i] && !all_down && head_header[i] && slot_known && head_same[i];
+      rejoin_out[i]  = open_link[i] && !live[i] && !all_down && head_header[i] && slot_known && head_newer[i];
+      drop_old[i]    = open_link[i] && !live[i] && !all_down && head_header[i] && slot_known && head_older[i];
+
+      do_take[i]   = open_link[i] && live[i] && head_header[i] && head_same[i] && !late[i];
+      do_out[i]    = open_link[i] && live[i] && head_header[i] && head_newer[i] || empty_out[i];
+      drop_late[i] = open_link[i] && live[i] && head_header[i] && !head_newer[i] && (late[i] || head_older[i]);
+      go_down[i]   = open_link[i] && live[i] && !head_header[i] && queue_empty[i] && settled[i];
     end
 
   logic       set_slot;
@@ -434,15 +455,21 @@ module merger import rich_pkg::*; import merge_pkg::*; (
 
   always_comb
     for (int i = 0; i < 4; i++)
-      reopen[i] = state == DECIDE && slot_known && !slot_moved && !live[i] && decision[i] == OUT &&
+      reopen[i] = decide_ok && slot_known && !live[i] && decision[i] == OUT &&
                   trial[i] && trial_here[i] && !verdict_valid;
+
+  // slot mark due
+  logic go_mark;
+
+  assign go_mark = !all_down && slot_known && decision[0] != UNDECIDED && decision[1] != UNDECIDED &&
+                   decision[2] != UNDECIDED && decision[3] != UNDECIDED && reopen == 4'b0000;
 
   // a hit where a header was due: skip it
   logic [3:0] stray;
 
   always_comb
     for (int i = 0; i < 4; i++)
-      stray[i] = state == DECIDE && decision[i] == UNDECIDED && !drop[i] && !slot_moved && head_ok[i] && !head_header[i];
+      stray[i] = open_link[i] && head_hit[i];
 
   // ---------------------------------------------------------------------
   // look-ahead winner
@@ -452,58 +479,61 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic [3:0]       taking;
   logic [3:0]       head_need, head_have, next_need, next_have;
 
+  // remaining_some and remaining_more are only set for taking links
   always_comb
     for (int i = 0; i < 4; i++) begin
       taking[i]    = decision[i] == TAKE;
-      head_need[i] = taking[i] && remaining_some[i];
+      head_need[i] = remaining_some[i];
       head_have[i] = pf_count[i] != 0;
-      next_need[i] = taking[i] && remaining_more[i];
+      next_need[i] = remaining_more[i];
       next_have[i] = pf_count[i] > 3'd1;
     end
 
-  // pairwise order of the heads, and of each next hit against the other heads
-  logic [15:0]      head_less, next_less;    // [4 * i + j]: i before j
-
-  always_comb
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        // the lower link wins a tie
-        if (j > i) head_less[4*i+j] = head_time[i] <= head_time[j];
-        else       head_less[4*i+j] = !(head_time[j] <= head_time[i]);
-        next_less[4*i+j] = j > i ? next_time[i] <= head_time[j] : next_time[i] < head_time[j];
-      end
-    end
-
-  // candidate winner once link w has given its head; w = 4 means nobody has
-  logic [3:0]      pick [5];
-  logic [4:0]      pick_ready, pick_done;
-
-  always_comb
-    for (int w = 0; w < 5; w++) begin
-      logic [3:0] need, have, beats;
-      for (int j = 0; j < 4; j++) begin
-        need[j] = (j == w) ? next_need[j] : head_need[j];
-        have[j] = (j == w) ? next_have[j] : head_have[j];
-      end
-      for (int j = 0; j < 4; j++) begin
-        beats[j] = need[j];
-        for (int k = 0; k < 4; k++)
-          if (k != j && need[k]) begin
-            if (j == w)      beats[j] = beats[j] && next_less[4*j+k];
-            else if (k == w) beats[j] = beats[j] && !next_less[4*k+j];
-            else             beats[j] = beats[j] && head_less[4*j+k];
-          end
-      end
-      pick[w]       = beats;
-      pick_done[w]  = need == 4'b0000;
-      pick_ready[w] = (need & ~have) == 4'b0000 && !pick_done[w];
-    end
-
+  // winner_valid is only set in STREAM. The pops are taken from registers
+  // that hold the winner and the taking links of a slot mark one-hot, so the
+  // queue addresses that depend on them stay short.
   logic       winner_valid;
   logic [1:0] winner;
+  logic [3:0] winner_link, mark_take;
   logic       send;
 
-  assign send = state == STREAM && winner_valid && !out_stall;
+  // The next winner is chosen from the heads that remain after this cycle's
+  // pop. The link that sends (winner_link) is represented by its second hit,
+  // so six compares of the candidates serve every case. The order is total,
+  // so at most one link beats the others and the winner is encoded without
+  // priority.
+  logic [3:0][15:0] candidate;
+  logic [3:0]       need, have, beats;
+  logic [15:0]      ahead;                    // [4 * i + j]: i before j
+  logic [1:0]       pick;
+  logic [3:0]       pick_link;
+  logic             pick_ready, pick_done;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      candidate[i] = winner_link[i] ? next_time[i] : head_time[i];
+      need[i]      = winner_link[i] ? next_need[i] : head_need[i];
+      have[i]      = winner_link[i] ? next_have[i] : head_have[i];
+    end
+
+    // the lower link wins a tie
+    for (int i = 0; i < 4; i++)
+      for (int j = 0; j < 4; j++)
+        ahead[4*i+j] = i < j ? candidate[i] <= candidate[j] : !(candidate[j] <= candidate[i]);
+
+    for (int j = 0; j < 4; j++) begin
+      beats[j] = need[j];
+      for (int k = 0; k < 4; k++)
+        if (k != j && need[k]) beats[j] = beats[j] && ahead[4*j+k];
+    end
+
+    pick       = {beats[2] | beats[3], beats[1] | beats[3]};
+    pick_link  = beats;
+    pick_done  = need == 4'b0000;
+    pick_ready = (need & ~have) == 4'b0000 && !pick_done;
+  end
+
+  assign send = winner_valid && !out_stall;
 
   // ---------------------------------------------------------------------
   // next merge slot: straight to the oldest newer header when every live
@@ -553,8 +583,8 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       queue_count  <= '0;
       for (int i = 0; i < 4; i++) damage_count[i] <= '0;
     end else begin
-      late_event   <= |{action[3] == DROP_LATE, action[2] == DROP_LATE, action[1] == DROP_LATE, action[0] == DROP_LATE};
-      old_event    <= |{action[3] == DROP_OLD, action[2] == DROP_OLD, action[1] == DROP_OLD, action[0] == DROP_OLD};
+      late_event   <= |drop_late;
+      old_event    <= |drop_old;
       queue_event  <= |stray;
       order_event  <= send && hit_order_error;
       slot_event   <= state == MARK && !out_stall;
@@ -568,9 +598,11 @@ module merger import rich_pkg::*; import merge_pkg::*; (
         if (damage_event[i]) damage_count[i] <= damage_count[i] + 1'b1;
     end
 
+  // The decisions are open in DECIDE except in the cycle after the merge slot
+  // was set or moved, when the head facts still belong to the old slot.
   always_ff @(posedge clk or posedge rst)
-    if (rst) slot_moved <= 1'b1;
-    else     slot_moved <= (state == NEXT_SET) || set_slot;
+    if (rst) decide_ok <= 1'b0;
+    else     decide_ok <= state == DECIDE && !set_slot && !go_mark;
 
   always_comb begin
     hit_out          = '0;
@@ -590,18 +622,13 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       target <= '0;
     end else
       for (int i = 0; i < 4; i++) begin
-        drop[i]   <= action[i] == DROP_LATE || action[i] == DROP_OLD || stray[i];
+        drop[i]   <= drop_late[i] || drop_old[i] || stray[i];
         target[i] <= consume_ptr[i] + 1'b1 + (stray[i] ? PTR'(0) : PTR'(head_count[i]));
       end
 
   assign flush = drop;
 
-  always_comb begin
-    pop = '0;
-    for (int i = 0; i < 4; i++)
-      if (state == MARK && !out_stall && taking[i]) pop[i] = 1'b1;
-    if (send) pop[winner] = 1'b1;
-  end
+  assign pop = out_stall ? 4'b0000 : mark_take | winner_link;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -615,6 +642,8 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       remaining_more <= '0;
       winner_valid <= 1'b0;
       winner       <= '0;
+      winner_link  <= '0;
+      mark_take    <= '0;
       damage       <= '0;
       slot_stamp   <= '0;
       idle         <= '0;
@@ -636,14 +665,11 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       case (state)
         DECIDE: begin
           for (int i = 0; i < 4; i++) begin
-            case (action[i])
-              DO_TAKE:     decision[i] <= TAKE;
-              DO_OUT:      decision[i] <= OUT;
-              REJOIN_TAKE: begin live[i] <= 1'b1; idle[i] <= '0; decision[i] <= TAKE; end
-              REJOIN_OUT:  begin live[i] <= 1'b1; idle[i] <= '0; decision[i] <= OUT;  end
-              GO_DOWN:     begin live[i] <= 1'b0; decision[i] <= OUT; end
-              default: if (reopen[i]) decision[i] <= UNDECIDED;
-            endcase
+            if (do_take[i] || rejoin_take[i])                       decision[i] <= TAKE;
+            else if (do_out[i] || rejoin_out[i] || go_down[i])      decision[i] <= OUT;
+            else if (reopen[i])                                     decision[i] <= UNDECIDED;
+            if (rejoin_take[i] || rejoin_out[i]) begin live[i] <= 1'b1; idle[i] <= '0; end
+            if (go_down[i])                      live[i] <= 1'b0;
           end
 
           if (set_slot) begin
@@ -652,21 +678,24 @@ module merger import rich_pkg::*; import merge_pkg::*; (
             live[set_link] <= 1'b1;
             idle[set_link] <= '0;
             decision   <= {4{UNDECIDED}};
-          end else if (slot_known && live == 4'b0000) begin
+          end else if (all_down) begin
             // every link is down: the next header sets the merge slot
             slot_known <= 1'b0;
             decision   <= {4{UNDECIDED}};
-          end else if (slot_known && decision[0] != UNDECIDED && decision[1] != UNDECIDED &&
-                       decision[2] != UNDECIDED && decision[3] != UNDECIDED && reopen == 4'b0000) begin
-            state <= MARK;
-            for (int i = 0; i < 4; i++) begin
-              damage[i]    <= decision[i] != TAKE || head_word[i][34];
-              remaining[i] <= decision[i] == TAKE ? head_word[i][31:24] : 8'd0;
-              remaining_some[i] <= decision[i] == TAKE && head_word[i][31:24] != 8'd0;
-              remaining_more[i] <= decision[i] == TAKE && head_word[i][31:24] > 8'd1;
-            end
-            slot_stamp <= verdict_valid ? verdict_stamp : timebase[23:0];
+          end else if (go_mark) begin
+            state     <= MARK;
+            mark_take <= taking;
           end
+
+          // Loaded in every DECIDE cycle and used from MARK on, so only the
+          // values of the last cycle count and the load needs no go_mark.
+          for (int i = 0; i < 4; i++) begin
+            damage[i]    <= decision[i] != TAKE || head_word[i][34];
+            remaining[i] <= decision[i] == TAKE ? head_word[i][31:24] : 8'd0;
+            remaining_some[i] <= decision[i] == TAKE && head_word[i][31:24] != 8'd0;
+            remaining_more[i] <= decision[i] == TAKE && head_word[i][31:24] > 8'd1;
+          end
+          slot_stamp <= verdict_valid ? verdict_stamp : timebase[23:0];
         end
 
         MARK: if (!out_stall) begin
@@ -677,6 +706,8 @@ module merger import rich_pkg::*; import merge_pkg::*; (
           out_hit.damage  <= damage;
           out_stamp       <= slot_stamp;
           winner_valid <= 1'b0;
+          winner_link  <= '0;
+          mark_take    <= '0;
           last_valid   <= 1'b0;
           state        <= STREAM;
         end
@@ -687,27 +718,33 @@ module merger import rich_pkg::*; import merge_pkg::*; (
               remaining[winner] <= remaining[winner] - 1'b1;
               remaining_some[winner] <= remaining_more[winner];
               remaining_more[winner] <= remaining[winner] > 8'd2;
+              // the word is only seen with out_valid, so it need not wait for the order test
+              out_valid <= !hit_order_error;
+              out_hit   <= hit_out;
+              out_stamp <= slot_stamp;
               if (!hit_order_error) begin
-                out_valid  <= 1'b1;
-                out_hit    <= hit_out;
-                out_stamp  <= slot_stamp;
                 last_time  <= hit_out.tdc_time;
                 last_valid <= 1'b1;
               end
-              if (pick_done[{1'b0, winner}]) begin
+              if (pick_done) begin
                 winner_valid <= 1'b0;
+                winner_link  <= '0;
                 state        <= NEXT;
-              end else if (pick_ready[{1'b0, winner}]) begin
+              end else if (pick_ready) begin
                 winner_valid <= 1'b1;
-                winner       <= pick[{1'b0, winner}][1] ? 2'd1 : pick[{1'b0, winner}][2] ? 2'd2 : pick[{1'b0, winner}][3] ? 2'd3 : 2'd0;
-              end else
+                winner       <= pick;
+                winner_link  <= pick_link;
+              end else begin
                 winner_valid <= 1'b0;
+                winner_link  <= '0;
+              end
             end
-          end else if (pick_done[4])
+          end else if (pick_done)
             state <= NEXT;
-          else if (pick_ready[4]) begin
+          else if (pick_ready) begin
             winner_valid <= 1'b1;
-            winner       <= pick[4][1] ? 2'd1 : pick[4][2] ? 2'd2 : pick[4][3] ? 2'd3 : 2'd0;
+            winner       <= pick;
+            winner_link  <= pick_link;
           end
         end
 
@@ -720,12 +757,9 @@ module merger import rich_pkg::*; import merge_pkg::*; (
             else
               idle[i] <= '0;
             jump_slot[i] <= head_word[i][23:0];
-            jump_link[i] <= live[i] && head_ok[i] && head_header[i] && head_newer[i];
+            jump_link[i] <= live[i] && head_header[i] && head_newer[i];
           end
-          jump  <= (live & ~{head_ok[3] && head_header[3] && head_newer[3],
-                             head_ok[2] && head_header[2] && head_newer[2],
-                             head_ok[1] && head_header[1] && head_newer[1],
-                             head_ok[0] && head_header[0] && head_newer[0]}) == 4'b0000 && live != 0;
+          jump  <= (live & ~(head_header & head_newer)) == 4'b0000 && live != 0;
           state <= NEXT_MIN;
         end
 

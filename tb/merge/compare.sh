@@ -32,7 +32,7 @@ fi
 p=$out/present
 verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module compare_tb \
   --Mdir "$out/obj" -j 4 -o compare_tb \
-  rtl/rich_pkg.sv rtl/merge/merge_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/gray_sync.sv \
+  rtl/rich_pkg.sv rtl/merge/merge_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/gray_decode.sv rtl/common/gray_sync.sv \
   "$out/reference/old_merge.sv" $p/timebase.sv $p/channel_map.sv $p/stream_fifo.sv $p/link_queue.sv \
   $p/merger.sv $p/merge_unit.sv tb/merge/compare_tb.sv > "$out/build.log" 2>&1 || {
   tail -20 "$out/build.log"; echo "compare: build failed"; exit 1; }
