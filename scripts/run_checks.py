@@ -38,6 +38,8 @@ CHECKS = [
     ("builder, planted mismatch", "tb-builder-planted"),
     ("latency buffer", "tb-buffer"),
     ("top level", "tb-top-short"),
+    ("top level, planted mismatches", "tb-top-planted"),
+    ("register bus, planted mismatch", "tb-top-host-planted"),
     ("SRAM model corners", "tb-top-sram"),
     ("planted bugs", "plant-bugs"),
 ]

@@ -26,7 +26,7 @@ endif
 
 TB_PKGS := rtl/rich_pkg.sv $(sort $(wildcard rtl/*/*_pkg.sv))
 
-.PHONY: tb-selftest tb-fit tb-fit-planted tb-top-short tb-top-planted tb-top-sram tb-top-long tb-coverage
+.PHONY: tb-selftest tb-fit tb-fit-planted tb-top-short tb-top-planted tb-top-host-planted tb-top-sram tb-top-long tb-coverage
 
 # the testbench pieces on their own, each also fed bad input
 
@@ -108,6 +108,11 @@ tb-top-short: $(TOP_BIN)
 tb-top-planted: $(TOP_BIN)
 	$(TOP_BIN) --seed $(TB_SEED) nominal +plant > $(TB_BUILD)/top/planted.log; \
 	  status=$$?; grep -m1 "primitive 0 differs" $(TB_BUILD)/top/planted.log && test $$status -ne 0
+
+# the register bus test with one expected read value spoiled, which must fail
+tb-top-host-planted: $(TOP_BIN)
+	$(TOP_BIN) --seed $(TB_SEED) host_registers +plant_host > $(TB_BUILD)/top/host_planted.log; \
+	  status=$$?; grep -m1 "read .* gives .*, expected" $(TB_BUILD)/top/host_planted.log && test $$status -ne 0
 
 # the readout test at the fast and slow SRAM corners, and on a board a whole
 # clock slower than budgeted, where it must fail

@@ -14,6 +14,7 @@
 #include "ethernet.h"
 #include "link_driver.h"
 #include "primitives.h"
+#include "register_bus.h"
 #include "rich_model.h"
 #include "top_pins.h"
 #include "zbt_sram.h"
@@ -91,6 +92,7 @@ class Board {
   DriftingClock& osc_clock() { return osc_clock_; }
   RgmiiMonitor port_a, port_b;
   RgmiiDriver receive[2];   // what the PHYs hand to ports A and B
+  std::vector<MdioPhy*> mdio_phys;   // PHYs on the MDIO pins, none by default
   uint64_t now() const { return now_; }
 
   // Loads the model's word streams. Clock gaps become transmitter pauses, and
@@ -142,6 +144,7 @@ class Board {
         if (link_running_[i]) next = std::min(next, links_[i]->next_event());
       if (dut_->eventsPending()) next = std::min<uint64_t>(next, dut_->nextTimeSlot());
       next = std::min(next, sram.next_change_ps(now_));
+      for (auto* phy : mdio_phys) next = std::min(next, phy->next_change_ps());
       if (next < now_) next = now_;
       now_ = next;
       context_->time(now_);
@@ -180,7 +183,10 @@ class Board {
         pins::set_link(*dut_, i, links_[i]->clock(), links_[i]->lanes());
       }
       pins::set_sram_dq(*dut_, sram.resolve(now_, pins::sram_pins(*dut_)));
+      for (auto* phy : mdio_phys) phy->advance(now_);
+      if (!mdio_phys.empty()) dut_->mdio = mdio_level();
       dut_->eval();
+      if (!mdio_phys.empty()) mdio_edge();
       sram_clock_edge();
       sram.fpga_enable(now_, dut_->sram_dq__en);
 #if VM_TRACE
@@ -214,6 +220,23 @@ class Board {
   }
 
  private:
+  // MDIO is open drain with a pull-up, so a PHY driving low wins over one that is released
+  bool mdio_level() const {
+    if (dut_->mdio__en) return dut_->mdio__out;
+    bool level = true;
+    for (auto* phy : mdio_phys) level = level && phy->level(false, true);
+    return level;
+  }
+
+  void mdio_edge() {
+    bool level = mdio_level();
+    for (auto* phy : mdio_phys) phy->sample(now_, dut_->mdc, dut_->mdio__en, dut_->mdio__out, level);
+    if (level != bool(dut_->mdio)) {
+      dut_->mdio = level;
+      dut_->eval();
+    }
+  }
+
   void sram_clock_edge() {
     bool level = pins::sram_clock(*dut_);
     bool rising = level && !sram_clock_level_;

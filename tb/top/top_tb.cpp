@@ -13,6 +13,7 @@
 #include "board.h"
 #include "Vrich_top___024root.h"
 #include "harness.h"
+#include "host.h"
 #include "readout.h"
 #include "rich_model.h"
 
@@ -122,6 +123,15 @@ struct Spec {
   rich::LinkStreams links;
   std::function<void(Board&, const std::vector<MergedSlot>&, Checker&)> merge_check;
   std::function<void(Board&, uint64_t)> watch;   // called at every step of the run
+
+  // register requests on port B, and checks once the model output is known
+  std::shared_ptr<tb::Host> host;
+  uint64_t step_ps = 5 * kUs;
+  uint32_t quiet_slots = 0;   // empty slots ahead of the lead-in, while the host works
+  std::function<void(Spec&, const rich::Scenario&)> prepare;   // once the link words are known
+  std::function<void(Board&, const rich::Scenario&, const rich::ModelOutput&, const std::vector<tb::ReceivedPrimitive>&,
+                     Checker&)>
+      final_check;
 };
 
 uint64_t ticks(const rich::EventTime& t, uint32_t start_slot) {
@@ -235,18 +245,18 @@ void print_latency_table(const std::vector<std::pair<uint64_t, std::string>>& ro
 
 // The generated run moved back by the lead-in slots, which stay empty
 rich::Scenario lead_in_scenario(const rich::GeneratorConfig& generator, const rich::EncoderConfig& encoder,
-                                const std::vector<rich::Injection>& injections) {
+                                const std::vector<rich::Injection>& injections, uint32_t lead_slots = kLeadSlots) {
   rich::Scenario scenario;
   scenario.run = rich::generate_run(generator);
   rich::Run& run = scenario.run;
-  const uint64_t shift = uint64_t(kLeadSlots) * rich::kSlotTicks;
-  run.config.start_slot = (generator.start_slot - kLeadSlots) & 0xFFFFFF;
+  const uint64_t shift = uint64_t(lead_slots) * rich::kSlotTicks;
+  run.config.start_slot = (generator.start_slot - lead_slots) & 0xFFFFFF;
   for (auto& hit : run.hits) hit.tick += shift;
   for (auto& event : run.events) {
     event.first_tick += shift;
     event.time_ns += double(shift) / 10.0;
   }
-  run.slot_count += kLeadSlots;
+  run.slot_count += lead_slots;
   run.end_tick += shift;
   scenario.links = rich::encode_links(run, encoder, injections);
   return scenario;
@@ -259,8 +269,9 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
   spec.generator.seed = options.seed * 1000003 + name_hash % 1000;
   rich::Scenario scenario;
   if (spec.own_links) scenario.links = spec.links;
-  else scenario = lead_in_scenario(spec.generator, spec.encoder, spec.injections);
+  else scenario = lead_in_scenario(spec.generator, spec.encoder, spec.injections, kLeadSlots + spec.quiet_slots);
   const uint32_t start_slot = spec.generator.start_slot;
+  if (spec.prepare) spec.prepare(spec, scenario);
 
   for (auto& arg : options.plusargs)
     if (arg.rfind("+sram_corner=", 0) == 0 && !tb::ZbtTiming::corner(arg.substr(13), spec.board.sram_timing)) {
@@ -315,6 +326,11 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
   std::sort(spec.actions.begin(), spec.actions.end(),
             [](const TimedAction& a, const TimedAction& b) { return a.time_ps < b.time_ps; });
   size_t next_action = 0;
+  if (spec.host)
+    for (auto& arg : options.plusargs) {
+      spec.host->log |= arg == "+host_log";
+      spec.host->plant |= arg == "+plant_host";
+    }
   std::printf("  %u events, %u slots, %.1f us of link traffic\n", unsigned(scenario.run.events.size()),
               scenario.run.slot_count, double(last_word_ps) / double(kUs));
 
@@ -324,7 +340,7 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
   int bad_frames = 0, sequence_errors = 0;
   bool have_sequence = false;
   uint16_t expected_sequence = 0;
-  uint64_t step = 5 * kUs;
+  uint64_t step = spec.step_ps;
   bool show_leds = false;
   for (auto& arg : options.plusargs)
     if (arg == "+leds") show_leds = true;
@@ -339,14 +355,18 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
     expected_count = rich::expected_output(scenario, spec.model, spec.timing).primitives.size();
   uint64_t complete_ps = 0;
 
-  for (uint64_t t = step; t <= end_ps; t += step) {
-    if (complete_ps && t > complete_ps + 20 * kUs && t > links_end_ps) break;
+  // the host's requests may outlast the traffic, up to 2 ms more
+  const uint64_t host_end_ps = end_ps + 2000 * kUs;
+  for (uint64_t t = step; t <= end_ps || (spec.host && !spec.host->done() && t <= host_end_ps); t += step) {
+    bool host_busy = spec.host && !spec.host->done();
+    if (complete_ps && t > complete_ps + 20 * kUs && t > links_end_ps && !host_busy) break;
     while (next_action < spec.actions.size() && spec.actions[next_action].time_ps <= t) {
       board.run_until(spec.actions[next_action].time_ps);
       spec.actions[next_action].act(board);
       next_action++;
     }
     board.run_until(t);
+    if (spec.host) spec.host->poll(board, t, checker);
     if (spec.watch) spec.watch(board, t);
     if (show_leds && board.dut().led != last_led) {
       last_led = board.dut().led;
@@ -413,6 +433,7 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
   rich::ModelOutput expected =
       spec.own_links ? output_from_merged(merged, spec.model) : rich::expected_output(scenario, spec.model, spec.timing);
   if (spec.merge_check) spec.merge_check(board, merged, checker);
+  if (spec.host) spec.host->finish(checker);
   for (auto& arg : options.plusargs)
     if (arg == "+plant" && !expected.primitives.empty()) {
       // spoil one expected primitive, which the comparison must then report
@@ -638,6 +659,7 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
       print_latency_table(rows);
     }
   }
+  if (spec.final_check) spec.final_check(board, scenario, expected, received, checker);
   return true;
 }
 
@@ -812,6 +834,770 @@ tb::Register overflow_test("candidate_overflow", "short", [](const Options& o, C
   spec.generator.burst_first_slot = 1;
   spec.generator.burst_slots = 1;
   spec.overflow_from_wire = true;
+  return run_spec(o, c, spec);
+});
+
+// Register bus tests. Everything they expect comes from the register map of
+// the interface document, so the reset values and widths are typed in here.
+
+struct Setting {
+  uint32_t address;
+  int bits;
+  uint32_t reset;
+};
+
+constexpr Setting kSettings[] = {
+    {0x00C, 32, 0},          {0x010, 2, 0},
+    {0x100, 16, 0x0200},     {0x104, 32, 0x00524943}, {0x108, 32, 0xC0A80A02}, {0x10C, 16, 0xFFFF},
+    {0x110, 32, 0xFFFFFFFF}, {0x114, 32, 0xC0A80A01}, {0x118, 32, 0x13881388}, {0x11C, 8, 64},
+    {0x120, 16, 375},        {0x124, 24, 10000},
+    {0x200, 16, 0x0200},     {0x204, 32, 0x00524944}, {0x208, 32, 0xC0A80B02}, {0x20C, 16, 5001},
+    {0x210, 16, 0xFFFF},     {0x214, 32, 0xFFFFFFFF}, {0x218, 32, 0xC0A80B01}, {0x21C, 32, 0x138A138A},
+    {0x220, 8, 64},          {0x224, 16, 1250},
+    {0x300, 16, 100},        {0x304, 16, 100},
+    {0x400, 16, 15},         {0x404, 7, 4},           {0x408, 16, 200},        {0x40C, 16, 100},
+    {0x500, 16, 64},         {0x504, 16, 128},        {0x508, 8, 96},          {0x50C, 8, 16},
+    {0x510, 12, 80},         {0x514, 2, 2},           {0x520, 16, 10000},      {0x524, 16, 760},
+    {0x540, 5, 12},          {0x544, 16, 576},        {0x548, 16, 1936},       {0x54C, 16, 10816},
+    {0x550, 12, 256},        {0x554, 12, 4095},       {0x558, 8, 8},           {0x55C, 5, 2},
+    {0x560, 10, 164},        {0x564, 10, 369},        {0x568, 10, 144},        {0x56C, 10, 400},
+    {0x570, 7, 7},           {0x574, 7, 6},           {0x578, 2, 3},
+};
+
+// Port B's own addresses, the register port and the TTL of its responses
+// change the answer to the request itself, so these are set back within
+// the request that changes them.
+bool answers_through(uint32_t address) { return (address >= 0x200 && address <= 0x20C) || address == 0x220; }
+
+uint32_t width_mask(int bits) { return bits >= 32 ? 0xFFFFFFFFu : (1u << bits) - 1; }
+
+constexpr uint32_t kId = 0x000, kVersion = 0x004, kStatus = 0x008, kScratch = 0x00C, kPhyControl = 0x010,
+                   kSnapshot = 0x014, kHistClear = 0x018, kMdioCommand = 0x020, kMdioStatus = 0x024;
+constexpr uint32_t kChannelMap = 0x8000;
+
+uint32_t counter_address(int domain, int word) { return 0x10000 + 0x100 * uint32_t(domain) + 4 * uint32_t(word); }
+constexpr int kGroupWords = 49, kFitWords = 7, kSysWords = 26;
+
+uint32_t default_map_word(uint32_t channel) {
+  int32_t x = 64 * int32_t(channel % 64) - 2016, y = 64 * int32_t(channel / 64) - 992;
+  return uint32_t(uint16_t(x)) << 16 | uint16_t(y);
+}
+
+// A quiet run with a few events at its end. The registers are exercised
+// during the link lead-in, when the domains are out of reset and no traffic
+// is on its way, and are back at their reset values before the first burst.
+Spec host_spec(const char* name, uint32_t events) {
+  Spec spec = nominal(name, events);
+  spec.host = std::make_shared<tb::Host>();
+  spec.step_ps = kUs / 4;
+  return spec;
+}
+
+constexpr uint64_t kHostStartPs = 12 * kUs;
+
+tb::Register host_registers_test("host_registers", "short", [](const Options& o, Checker& c) {
+  Spec spec = host_spec("host_registers", scaled(o, 12));
+  tb::Host& host = *spec.host;
+  host.silence_ps = 15 * kUs;
+
+  // reset values
+  auto& first = host.add("reset values", kHostStartPs);
+  first.read_value(kId, 0x52494348).read_value(kVersion, 0x00010000).read_value(kStatus, 0);
+  first.read_value(kSnapshot, 0).read_value(kHistClear, 0).read_value(kMdioCommand, 0).read_value(kMdioStatus, 0);
+  for (auto& s : kSettings) first.read_value(s.address, s.reset);
+  first.check = [](Board& b, const tb::RegisterReply&, Checker& checker) {
+    checker.check(b.dut().phy_rst_n == 3, "phy_rst_n is %u with PHY_CONTROL at its reset value", b.dut().phy_rst_n);
+  };
+
+  // two patterns, each bit above a setting's width ignored
+  const uint32_t patterns[2] = {0xFFFFFFFF, 0xA5C3965A};
+  for (int p = 0; p < 2; p++) {
+    auto& r = host.add(p == 0 ? "all ones" : "pattern");
+    for (auto& s : kSettings) {
+      uint32_t value = patterns[p] ^ (p ? s.address * 0x01010101u : 0);
+      r.write(s.address, value).read_value(s.address, value & width_mask(s.bits));
+      if (answers_through(s.address)) r.write(s.address, s.reset).read_value(s.address, s.reset);
+    }
+    uint32_t phy = (patterns[p] ^ (p ? kPhyControl * 0x01010101u : 0)) & 3;
+    r.check = [phy](Board& b, const tb::RegisterReply&, Checker& checker) {
+      // a set bit holds its PHY in reset, so the pin goes low
+      checker.check(b.dut().phy_rst_n == (~phy & 3), "phy_rst_n is %u with PHY_CONTROL %u", b.dut().phy_rst_n, phy);
+    };
+  }
+
+  // The channel map is written with its default words while the links are
+  // still quiet, because a hit that meets a map write may get undefined
+  // coordinates. Every setting is back at its reset value before the first
+  // burst, and the rest of the test touches nothing the traffic depends on.
+  auto& restore = host.add("reset values written");
+  for (auto& s : kSettings) restore.write(s.address, s.reset).read_value(s.address, s.reset);
+  restore.write(kChannelMap + 4 * 5, default_map_word(5)).write(kChannelMap + 4 * 2047, default_map_word(2047));
+  spec.quiet_slots = 6;
+  const uint64_t data_ps = kDataPs + spec.quiet_slots * rich::kSlotPs;
+  restore.check = [data_ps](Board& b, const tb::RegisterReply&, Checker& checker) {
+    checker.check(b.now() < data_ps, "settings back at their reset values only at %.1f us, after the first hits",
+                  double(b.now()) / double(kUs));
+  };
+
+  // read-only registers, holes in the map, the channel map and bad op codes
+  auto& rules = host.add("access rules");
+  rules.write(kId, 0x12345678, tb::kStatusReadOnly).write(kVersion, 0, tb::kStatusReadOnly);
+  rules.write(kStatus, 0xFFFFFFFF, tb::kStatusReadOnly).write(kMdioStatus, 0x80001234, tb::kStatusReadOnly);
+  rules.read_value(kId, 0x52494348).read_value(kVersion, 0x00010000).read_value(kStatus, 0).read_value(kMdioStatus, 0);
+  rules.write(counter_address(0, 0), 7, tb::kStatusReadOnly).write(counter_address(1, 0), 7, tb::kStatusReadOnly);
+  rules.write(counter_address(2, 0), 7, tb::kStatusReadOnly);
+  rules.write(0x20000, 7, tb::kStatusReadOnly).write(0x26000, 7, tb::kStatusReadOnly);
+  rules.read(kChannelMap, tb::kStatusReadOnly).read(kChannelMap + 4 * 2047, tb::kStatusReadOnly);
+  for (uint32_t hole : {0x01Cu, 0x028u, 0x0FCu, 0x128u, 0x228u, 0x308u, 0x410u, 0x518u, 0x51Cu, 0x528u, 0x53Cu,
+                        0x57Cu, 0x600u, 0x7FFCu, 0xA000u, 0x100C4u, 0x1011Cu, 0x10168u, 0x10300u, 0x22000u, 0x24100u,
+                        0x25400u, 0x26800u, 0x30000u, 0xFFFFFFFCu}) {
+    rules.read(hole, tb::kStatusNoRegister).write(hole, 0x5A5A5A5A, tb::kStatusNoRegister);
+  }
+  rules.write(kScratch, 0x11111111).write(kScratch, 0x22222222).read_value(kScratch, 0x22222222);
+  for (uint8_t op : {0x00, 0x03, 0x81, 0xFF}) rules.access(op, kScratch, 0x33333333, tb::kStatusBadOp);
+  rules.access(0x03, kChannelMap + 8, 0, tb::kStatusBadOp);
+  rules.read_value(kScratch, 0x22222222);
+
+  // malformed requests run nothing
+  auto& too_many = host.add("count 161");
+  for (int k = 0; k < 161; k++) too_many.write(kScratch, 0x44444444);
+  too_many.malformed = true;
+  auto& too_short = host.add("short payload");
+  too_short.write(kScratch, 0x55555555).write(kScratch, 0x66666666);
+  too_short.raw = tb::register_payload(0, too_short.accesses);
+  too_short.raw.resize(4 + 9 + 8);
+  too_short.malformed = true;
+  auto& none = host.add("no access");
+  none.raw = tb::register_payload(0, {});
+  auto& trailing = host.add("bytes after the last access");
+  trailing.read_value(kScratch, 0x22222222);
+  trailing.raw = tb::register_payload(0, trailing.accesses);
+  trailing.raw.insert(trailing.raw.end(), {0x02, 0x00, 0x00, 0x00, 0x0C, 0x77, 0x77, 0x77, 0x77, 0x02, 0x00});
+  auto& other_port = host.add("another UDP port");
+  other_port.write(kScratch, 0x88888888);
+  other_port.addressing.destination_port = 5003;
+  other_port.answer = tb::HostRequest::kSilent;
+  other_port.at_ps = 0;
+  auto& broadcast = host.add("broadcast");
+  broadcast.write(kScratch, 0x99999999);
+  for (auto& byte : broadcast.addressing.destination_mac) byte = 0xFF;
+  broadcast.answer = tb::HostRequest::kSilent;
+  auto& after = host.add("nothing run");
+  after.read_value(kScratch, 0x22222222);
+
+  // a second request before the first is answered waits in the receive buffer
+  auto& queued_first = host.add("queued first");
+  for (int k = 0; k < 80; k++) queued_first.write(kScratch, uint32_t(k)).read_value(kScratch, uint32_t(k));
+  auto& queued_second = host.add("queued second");
+  queued_second.overlap = true;
+  queued_second.read_value(kScratch, 79).write(kScratch, 0);
+
+  // the register port moves with its setting
+  auto& move = host.add("register port 5003");
+  move.write(0x20C, 5003).read_value(0x20C, 5003);
+  move.other_source_port = 5003;
+  auto& old_port = host.add("old register port");
+  old_port.read(kScratch);
+  old_port.answer = tb::HostRequest::kSilent;
+  auto& new_port = host.add("new register port");
+  new_port.read_value(0x20C, 5003).write(0x20C, 5001);
+  new_port.addressing.destination_port = 5003;
+  new_port.other_source_port = 5001;
+  auto& back = host.add("register port back");
+  back.read_value(0x20C, 5001);
+  for (auto& s : kSettings) back.read_value(s.address, s.reset);
+  back.check = [](Board& b, const tb::RegisterReply&, Checker&) {
+    std::printf("  register requests done at %.1f us\n", double(b.now()) / double(kUs));
+  };
+  return run_spec(o, c, spec);
+});
+
+
+// Reads every counter word and SNAPSHOT itself
+void read_counters(tb::HostRequest& r, uint32_t snapshots) {
+  for (int k = 0; k < kGroupWords; k++) r.read(counter_address(0, k));
+  for (int k = 0; k < kFitWords; k++) r.read(counter_address(1, k));
+  for (int k = 0; k < kSysWords; k++) r.read(counter_address(2, k));
+  r.read_value(kSnapshot, snapshots);
+}
+
+struct CounterWords {
+  uint32_t group[kGroupWords] = {}, fit[kFitWords] = {}, sys[kSysWords] = {};
+  bool valid = false;
+};
+
+CounterWords counter_words(const tb::HostRequest* r) {
+  CounterWords w;
+  if (!r || !r->replied || r->reply.results.size() < size_t(kGroupWords + kFitWords + kSysWords)) return w;
+  for (int k = 0; k < kGroupWords; k++) w.group[k] = r->reply.results[size_t(k)].data;
+  for (int k = 0; k < kFitWords; k++) w.fit[k] = r->reply.results[size_t(kGroupWords + k)].data;
+  for (int k = 0; k < kSysWords; k++) w.sys[k] = r->reply.results[size_t(kGroupWords + kFitWords + k)].data;
+  w.valid = true;
+  return w;
+}
+
+struct Histogram {
+  const char* name;
+  uint32_t base;
+  int bins;
+};
+constexpr Histogram kHistograms[] = {
+    {"channel occupancy", 0x20000, 2048}, {"hits per event", 0x24000, 64}, {"ring radius", 0x25000, 256},
+    {"primitive latency", 0x26000, 512}};
+
+const char* const kLinkCounterNames[9] = {"good bursts",     "bad CRC",        "order drops",
+                                          "overflow bursts", "queue-full drops", "framing errors",
+                                          "link-down events", "realignments",   "slot restarts"};
+const char* const kMergerCounterNames[9] = {"slots released", "late bursts",  "old headers",
+                                            "order errors",   "queue errors", "damaged slots of link 3",
+                                            "damaged slots of link 2", "damaged slots of link 1",
+                                            "damaged slots of link 0"};
+
+// A full read of the histograms takes 18 requests, about 0.7 ms, so the
+// occupancy is read at every eighth channel, a different one in each row of
+// eight, and the latency in full only where the primitives of a short run can
+// fall. The hits per event and the ring radius are read in full.
+std::vector<uint32_t> histogram_bins() {
+  std::vector<uint32_t> bins;
+  for (uint32_t k = 0; k < 256; k++) bins.push_back(0x20000 + 4 * (8 * k + k % 8));
+  for (uint32_t k = 0; k < 64; k++) bins.push_back(0x24000 + 4 * k);
+  for (uint32_t k = 0; k < 256; k++) bins.push_back(0x25000 + 4 * k);
+  for (uint32_t k = 0; k < 512; k += k < 128 ? 1 : 8) bins.push_back(0x26000 + 4 * k);
+  return bins;
+}
+
+// Nominal traffic with accepts and ARP requests, a snapshot just before the
+// first data burst and one after the run, every counter checked against what
+// the testbench sent and saw, and every histogram bin against the model.
+tb::Register host_counters_test("host_counters", "short", [](const Options& o, Checker& c) {
+  Spec spec = host_spec("host_counters", scaled(o, 60));
+  spec.accepts = {{10, 3, false}, {25, 17, false}, {40, 2, true}};
+  spec.arp.push_back({kDataPs + 2 * rich::kSlotPs, 0, kBoardIp[0]});
+  spec.arp.push_back({kDataPs + 5 * rich::kSlotPs, 1, kBoardIp[1]});
+  auto first_snapshot_ps = std::make_shared<uint64_t>(0);
+  auto second_snapshot_ps = std::make_shared<uint64_t>(0);
+
+  spec.prepare = [first_snapshot_ps, second_snapshot_ps](Spec& s, const rich::Scenario& scenario) {
+    tb::Host& host = *s.host;
+    // the first data burst on the pins, and the end of the link traffic
+    uint64_t first_data = UINT64_MAX, last_word = 0;
+    for (auto& stream : scenario.links) {
+      for (auto& burst : stream.bursts)
+        if (burst.slot == s.generator.start_slot) first_data = std::min(first_data, kLeadPs + burst.sob_ps);
+      if (!stream.words.empty()) last_word = std::max(last_word, kLeadPs + stream.words.back().start_ps);
+    }
+    *first_snapshot_ps = first_data - 2 * kUs;
+    auto& snap = host.add("first snapshot", first_data - 3 * kUs);
+    snap.write(kSnapshot, 0);
+    snap.check = [first_snapshot_ps, first_data](Board& b, const tb::RegisterReply& reply, Checker& checker) {
+      *first_snapshot_ps = reply.start_ps;
+      checker.check(reply.start_ps < first_data, "first snapshot answered at %.3f us, after the first data burst",
+                    double(reply.start_ps) / double(kUs));
+      (void)b;
+    };
+    read_counters(host.add("first counters"), 1);
+
+    auto& late_snap = host.add("second snapshot", last_word + 50 * kUs);
+    late_snap.write(kSnapshot, 0xFFFFFFFF);
+    late_snap.check = [second_snapshot_ps](Board&, const tb::RegisterReply& reply, Checker&) {
+      *second_snapshot_ps = reply.start_ps;
+    };
+    read_counters(host.add("second counters"), 2);
+
+    // histogram bins, two requests in flight
+    std::vector<uint32_t> bins = histogram_bins();
+    for (size_t at = 0; at < bins.size(); at += tb::kMaxAccesses) {
+      auto& r = host.add("histograms " + std::to_string(at));
+      r.overlap = true;
+      for (size_t k = at; k < std::min(bins.size(), at + tb::kMaxAccesses); k++) r.read(bins[k]);
+    }
+
+    // clearing, with the clears still running on the second access
+    auto& clear = host.add("clear");
+    clear.write(kHistClear, 0xF).read_value(kHistClear, 0xF).write(kHistClear, 0x1, tb::kStatusBusy);
+    clear.write(kHistClear, 0x8, tb::kStatusBusy);
+    auto& cleared = host.add("cleared");
+    cleared.gap_ps = 30 * kUs;
+    cleared.read_value(kHistClear, 0);
+    for (auto& h : kHistograms)
+      for (int k = 0; k < h.bins; k += h.bins / 32) cleared.read_value(h.base + 4 * uint32_t(k), 0);
+  };
+
+  auto host_pointer = spec.host;
+  const uint32_t start_slot = spec.generator.start_slot;
+  spec.final_check = [host_pointer, start_slot, first_snapshot_ps, second_snapshot_ps](
+                         Board& b, const rich::Scenario& scenario, const rich::ModelOutput& expected,
+                         const std::vector<tb::ReceivedPrimitive>& received, Checker& checker) {
+    tb::Host& host = *host_pointer;
+    CounterWords before = counter_words(host.find("first counters"));
+    CounterWords after = counter_words(host.find("second counters"));
+    if (!checker.check(before.valid && after.valid, "counter reads missing")) return;
+    const uint64_t t1 = *first_snapshot_ps, t2 = *second_snapshot_ps;
+
+    // links: the data bursts since the first snapshot, and no fault at all
+    for (int link = 0; link < 4; link++) {
+      uint32_t bursts = 0;
+      for (auto& burst : scenario.links[size_t(link)].bursts)
+        if (kLeadPs + burst.sob_ps > t1) bursts++;
+      for (int k = 0; k < 9; k++) {
+        uint32_t delta = after.group[9 * link + k] - before.group[9 * link + k];
+        uint32_t want = k == 0 ? bursts : 0;
+        checker.check(delta == want, "link %d %s: %u since the first snapshot, expected %u", link,
+                      kLinkCounterNames[k], delta, want);
+      }
+      std::printf("  link %d at the first snapshot:", link);
+      for (int k = 0; k < 9; k++) std::printf(" %u", before.group[9 * link + k]);
+      std::printf("\n");
+    }
+
+    // merger: every data slot released once, none damaged
+    std::vector<MergedSlot> merged = merged_slots(b.sram);
+    uint32_t data_slots = 0, damaged[4] = {};
+    for (auto& m : merged) {
+      if (((m.slot - start_slot) & 0xFFFFFF) >= 0x800000) continue;
+      data_slots++;
+      for (int link = 0; link < 4; link++) damaged[link] += (m.damage >> link) & 1;
+    }
+    for (int k = 0; k < 9; k++) {
+      uint32_t delta = after.group[36 + k] - before.group[36 + k];
+      uint32_t want = k == 0 ? data_slots : k >= 5 ? damaged[8 - k] : 0;
+      checker.check(delta == want, "merger %s: %u since the first snapshot, expected %u", kMergerCounterNames[k], delta,
+                    want);
+    }
+
+    // grouper and fit counters since reset, from the model
+    const rich::GroupCounters& model = expected.counters;
+    uint32_t no_ring = 0;
+    for (auto& event : expected.events)
+      if (event.candidate && !event.seed_overflow && !event.results.empty() && event.results[0].ring_count == 0)
+        no_ring++;
+    const uint32_t group_want[4] = {uint32_t(expected.events.size()), model.noise_groups, model.truncated_events,
+                                    model.truncated_hits};
+    const char* group_names[4] = {"events", "noise groups", "truncated events", "dropped hits"};
+    for (int k = 0; k < 4; k++)
+      checker.check(after.group[45 + k] == group_want[k], "grouper %s: %u, model %u", group_names[k],
+                    after.group[45 + k], group_want[k]);
+    const uint32_t fit_want[7] = {uint32_t(expected.primitives.size()), model.missing, model.dropped_results, 0,
+                                  model.seed_overflows, model.candidates, no_ring};
+    const char* fit_names[7] = {"primitives", "missing", "dropped results", "reorder overflows",
+                                "candidate overflows", "candidates", "no-ring results"};
+    for (int k = 0; k < 7; k++)
+      checker.check(after.fit[k] == fit_want[k], "fit counter %s: %u, model %u", fit_names[k], after.fit[k],
+                    fit_want[k]);
+
+    // latency buffer, as the SRAM model saw it, and the accepts sent
+    uint32_t hit_writes = 0, marker_writes = 0;
+    for (auto& w : b.sram.writes) {
+      unsigned tag = unsigned(w.word >> 34) & 3;
+      hit_writes += tag == 0;
+      marker_writes += tag == 2;
+    }
+    const uint32_t buffer_want[8] = {hit_writes, marker_writes, 2, 1, 0, 0, 0, 0};
+    const char* buffer_names[8] = {"hits written", "markers written", "accepts", "accept CRC errors",
+                                   "accepts lost", "too old", "timeouts", "truncated"};
+    for (int k = 0; k < 8; k++)
+      checker.check(after.sys[k] == buffer_want[k], "latency buffer %s: %u, expected %u", buffer_names[k],
+                    after.sys[k], buffer_want[k]);
+    checker.check(after.sys[8] > 0 && after.sys[8] < 4096, "write FIFO peak %u outside 1 to 4,095", after.sys[8]);
+
+    // port A: primitives, and the age of each from the first SOB of its slot
+    // on the pins to its frame, which bounds the board's own age from above
+    std::vector<uint64_t> ages;
+    for (auto& r : received) {
+      uint64_t first_sob = UINT64_MAX;
+      for (int link = 0; link < 4; link++)
+        for (auto& burst : scenario.links[size_t(link)].bursts)
+          if (burst.slot == r.primitive.time.slot) {
+            uint64_t t = b.word_time(link, burst.sob_index);
+            if (t) first_sob = std::min(first_sob, t);
+          }
+      if (first_sob != UINT64_MAX && r.frame_start_ps > first_sob) ages.push_back((r.frame_start_ps - first_sob) / 10000);
+    }
+    std::sort(ages.begin(), ages.end());
+    checker.check(after.sys[9] == received.size(), "port A primitives sent %u, received %zu", after.sys[9],
+                  received.size());
+    checker.check(after.sys[10] == 0, "port A primitives late %u", after.sys[10]);
+    uint64_t worst = ages.empty() ? 0 : ages.back();
+    checker.check(after.sys[11] <= worst + 64 && after.sys[11] > 0, "port A worst age %u ticks, pins show %" PRIu64,
+                  after.sys[11], worst);
+    std::printf("  worst age %u ticks on the board, %" PRIu64 " from the first SOB on the pins\n", after.sys[11], worst);
+
+    // receive sides: one ARP request each, every register request up to the second snapshot
+    uint32_t requests = 0, readout_frames = 0;
+    for (auto& r : host.requests)
+      if (r.sent && r.sent_ps <= t2) requests++;
+    for (auto& frame : b.port_b.frames) {
+      tb::UdpDatagram d = tb::parse_frame(frame);
+      if (d.ok && d.ethertype == 0x0800 && d.source_port == 5002 && frame.start_ps < t2) readout_frames++;
+    }
+    const uint32_t port_want[10] = {1, 0, 0, 1, 0, 1 + requests, 0, 0, 1, 0};
+    const char* port_names[5] = {"good frames", "bad frames", "dropped frames", "ARP replies", "clock losses"};
+    for (int k = 0; k < 10; k++)
+      checker.check(after.sys[12 + k] == port_want[k], "port %c receive %s: %u, expected %u", k < 5 ? 'A' : 'B',
+                    port_names[k % 5], after.sys[12 + k], port_want[k]);
+    const uint32_t b_want[4] = {requests, 0, readout_frames, 2};
+    const char* b_names[4] = {"register requests", "malformed requests", "readout datagrams", "readout records"};
+    for (int k = 0; k < 4; k++)
+      checker.check(after.sys[22 + k] == b_want[k], "port B %s: %u, expected %u", b_names[k], after.sys[22 + k],
+                    b_want[k]);
+
+    // histograms against the model's merged hits, events and rings
+    std::vector<uint32_t> want[4] = {std::vector<uint32_t>(2048), std::vector<uint32_t>(64),
+                                     std::vector<uint32_t>(256), std::vector<uint32_t>(512)};
+    for (auto& hit : expected.merge.hits) want[0][hit.global_channel()]++;
+    for (auto& event : expected.events)
+      if (!event.record.hits.empty()) want[1][std::min<size_t>(63, event.record.hits.size() - 1)]++;
+    for (auto& p : expected.primitives)
+      for (auto& ring : p.rings) want[2][std::min(255, ring.radius / 4)]++;
+    std::map<uint32_t, uint32_t> read_bins;
+    for (auto& r : host.requests)
+      if (r.label.rfind("histograms ", 0) == 0 && r.replied)
+        for (size_t k = 0; k < r.reply.results.size() && k < r.accesses.size(); k++)
+          read_bins[r.accesses[k].address] = r.reply.results[k].data;
+    checker.check(read_bins.size() == histogram_bins().size(), "%zu histogram bins read of %zu", read_bins.size(),
+                  histogram_bins().size());
+    for (int h = 0; h < 4; h++) {
+      std::vector<uint32_t> got;
+      std::vector<size_t> index;
+      for (auto& [address, value] : read_bins)
+        if (address >= kHistograms[h].base && address < kHistograms[h].base + 4 * uint32_t(kHistograms[h].bins)) {
+          got.push_back(value);
+          index.push_back((address - kHistograms[h].base) / 4);
+        }
+      if (h < 3) {
+        int wrong = 0;
+        for (size_t k = 0; k < got.size(); k++)
+          if (got[k] != want[h][index[k]] && ++wrong <= 5)
+            checker.fail("%s bin %zu holds %u, model %u", kHistograms[h].name, index[k], got[k], want[h][index[k]]);
+        checker.check(wrong == 0, "%s: %d bins differ from the model", kHistograms[h].name, wrong);
+        continue;
+      }
+      // one sample per primitive, none above the pins' age by more than a bin
+      std::vector<uint64_t> samples;
+      for (size_t k = 0; k < got.size(); k++)
+        for (uint32_t n = 0; n < got[k] && samples.size() < 100000; n++) samples.push_back(index[k]);
+      checker.check(samples.size() == received.size(), "primitive latency: %zu samples, %zu primitives",
+                    samples.size(), received.size());
+      for (size_t k = 0; k < samples.size() && k < ages.size(); k++)
+        checker.check(samples[k] <= std::min<uint64_t>(511, ages[k] / 64 + 1),
+                      "primitive latency: sample %zu in bin %" PRIu64 ", pins give bin %" PRIu64, k, samples[k],
+                      ages[k] / 64);
+      if (!samples.empty())
+        checker.check(samples.back() == std::min<uint64_t>(511, after.sys[11] / 64),
+                      "primitive latency: highest bin %" PRIu64 ", worst age %u gives %u", samples.back(),
+                      after.sys[11], std::min(511u, after.sys[11] / 64));
+    }
+  };
+  return run_spec(o, c, spec);
+});
+
+
+constexpr uint8_t kGroupBit = 1, kFitBit = 2, kExpBit = 4;
+
+// The accesses of requests that run across a domain's reset end, in order:
+// STATUS reads bracket every access to a group_clk or fit_clk register. An
+// access must be handled as out of reset once STATUS showed its domain out
+// of reset before it, and as in reset while STATUS still shows the reset
+// after it. Each STATUS bit may fall once and never rise again.
+void check_reset_end(const std::vector<std::pair<tb::RegisterAccess, tb::AccessResult>>& accesses,
+                     uint32_t group_value, uint32_t fit_value, Checker& checker) {
+  auto domain_of = [](uint32_t address) -> uint8_t {
+    if ((address >= 0x400 && address < 0x500) || (address >= 0x10000 && address < 0x10100)) return kGroupBit;
+    if ((address >= 0x500 && address < 0x600) || (address >= 0x10100 && address < 0x10200)) return kFitBit;
+    return 0;
+  };
+  std::vector<int> status_reads;
+  for (size_t k = 0; k < accesses.size(); k++)
+    if (accesses[k].first.address == kStatus) status_reads.push_back(int(k));
+  uint8_t seen_out = 0, seen_in = 0;
+  for (size_t i = 0; i < status_reads.size(); i++) {
+    uint32_t value = accesses[size_t(status_reads[i])].second.data;
+    for (uint8_t bit : {kGroupBit, kFitBit, kExpBit}) {
+      if (value & bit) {
+        checker.check(!(seen_out & bit), "STATUS bit %u set again at access %d after it had cleared", unsigned(bit),
+                      status_reads[i]);
+        seen_in |= bit;
+      } else {
+        seen_out |= bit;
+      }
+    }
+  }
+  for (uint8_t bit : {kGroupBit, kFitBit})
+    checker.check((seen_in & bit) && (seen_out & bit), "the accesses do not span the reset end of STATUS bit %u",
+                  unsigned(bit));
+
+  int boundary[3] = {0, 0, 0};
+  for (size_t k = 0; k < accesses.size(); k++) {
+    uint8_t domain = domain_of(accesses[k].first.address);
+    if (!domain) continue;
+    const tb::AccessResult& result = accesses[k].second;
+    int before = -1, after = -1;
+    for (int s : status_reads) {
+      if (s < int(k)) before = s;
+      if (s > int(k) && after < 0) after = s;
+    }
+    bool out_before = before >= 0 && !(accesses[size_t(before)].second.data & domain);
+    bool in_after = after >= 0 && (accesses[size_t(after)].second.data & domain);
+    if (out_before)
+      checker.check(result.status == tb::kStatusDone, "access %zu to %05x has status %02x after STATUS showed its domain out of reset",
+                    k, accesses[k].first.address, result.status);
+    if (in_after)
+      checker.check(result.status == tb::kStatusInReset, "access %zu to %05x has status %02x while STATUS shows its domain in reset",
+                    k, accesses[k].first.address, result.status);
+    if (!out_before && !in_after) boundary[domain]++;
+    if (accesses[k].first.address == 0x400 || accesses[k].first.address == 0x500)
+      checker.check(result.data == (domain == kGroupBit ? group_value : fit_value), "access %zu to %05x returns %08x",
+                    k, accesses[k].first.address, result.data);
+  }
+  std::printf("  %zu accesses across the reset end, %d group and %d fit accesses between the STATUS reads that "
+              "show it\n",
+              accesses.size(), boundary[kGroupBit], boundary[kFitBit]);
+}
+
+// The experiment clock stops for 16 us in mid-traffic, which holds exp_clk,
+// group_clk and fit_clk in reset until the PLL locks again. A grouping window
+// and a fit band are written while the domains are in reset, and requests run
+// back to back until all three have left it. The slots after the reset must
+// match the model with the new settings, which shows that the values written
+// in reset reached the domains.
+tb::Register host_reset_group_test("host_reset_group", "short", [](const Options& o, Checker& c) {
+  Spec spec = host_spec("host_reset_group", scaled(o, 150));
+  const uint32_t window = 40, band = 52;
+  spec.model.window = window;
+  spec.model.fit.band = band;
+  spec.excused_first = 0;
+  spec.excused_last = 7;
+  const uint64_t stop = kDataPs + 3 * rich::kSlotPs + 2 * kUs;
+  spec.actions.push_back({stop, [](Board& b) { b.stop_exp_clock(); }});
+  spec.actions.push_back({stop + 16 * kUs, [](Board& b) { b.start_exp_clock(); }});
+  tb::Host& host = *spec.host;
+
+  auto& before = host.add("before", stop - 20 * kUs);
+  before.read_value(kStatus, 0).read_value(0x400, 15).read_value(0x500, 64);
+
+  auto& in_reset = host.add("in reset", stop + kUs / 2);
+  in_reset.read_value(kStatus, kGroupBit | kFitBit | kExpBit);
+  in_reset.write(0x400, window, tb::kStatusInReset).read_value(0x400, window, tb::kStatusInReset);
+  in_reset.write(0x500, band, tb::kStatusInReset).read_value(0x500, band, tb::kStatusInReset);
+  in_reset.read_value(0x408, 200, tb::kStatusInReset).read_value(0x504, 128, tb::kStatusInReset);
+  in_reset.read(counter_address(0, 45), tb::kStatusInReset).read(counter_address(1, 0), tb::kStatusInReset);
+  in_reset.read(counter_address(2, 0)).write(kSnapshot, 0, tb::kStatusInReset);
+  in_reset.write(kHistClear, 0x1, tb::kStatusInReset).write(kHistClear, 0x4, tb::kStatusInReset);
+  in_reset.read_value(kHistClear, 0);
+  in_reset.read(0x20000 + 4 * 100).read(0x24000 + 4 * 20).read(0x25000 + 4 * 60);
+  in_reset.write(kChannelMap + 4 * 7, default_map_word(7));
+  in_reset.write(kScratch, 0xC0FFEE).read_value(kScratch, 0xC0FFEE);
+
+  // back to back across the reset end, about 120 ns an access
+  for (int n = 0; n < 3; n++) {
+    auto& r = host.add("stream " + std::to_string(n));
+    r.overlap = true;
+    while (r.accesses.size() + 8 <= tb::kMaxAccesses) {
+      r.read(kStatus).any();
+      r.write(0x400, window).any().read(0x400).any();
+      r.write(0x500, band).any().read(0x500).any();
+      r.read(counter_address(0, 45)).any().read(counter_address(1, 0)).any();
+      r.read(0x408).any();
+    }
+  }
+
+  auto& after = host.add("after");
+  after.read_value(kStatus, 0).read_value(0x400, window).read_value(0x500, band);
+  after.write(kHistClear, 0x5).write(kSnapshot, 0).read(counter_address(0, 45)).read(counter_address(1, 0));
+  after.check = [](Board&, const tb::RegisterReply& reply, Checker&) {
+    std::printf("  SNAPSHOT read after the reset: %08x\n", reply.count > 0 ? reply.results.back().data : 0);
+  };
+  after.read(kSnapshot);
+
+  auto host_pointer = spec.host;
+  spec.final_check = [host_pointer, window, band](Board&, const rich::Scenario&, const rich::ModelOutput&,
+                                                  const std::vector<tb::ReceivedPrimitive>&, Checker& checker) {
+    std::vector<std::pair<tb::RegisterAccess, tb::AccessResult>> accesses;
+    for (int n = 0; n < 3; n++) {
+      const tb::HostRequest* r = host_pointer->find("stream " + std::to_string(n));
+      if (!r || !r->replied) continue;
+      for (size_t k = 0; k < r->reply.results.size() && k < r->accesses.size(); k++)
+        accesses.push_back({r->accesses[k], r->reply.results[k]});
+    }
+    check_reset_end(accesses, window, band, checker);
+  };
+
+  // the new settings must change the primitives of the checked slots, or
+  // the comparison would not show that they arrived
+  spec.prepare = [](Spec& s, const rich::Scenario& scenario) {
+    rich::ModelConfig defaults;
+    rich::ModelOutput with = rich::expected_output(scenario, s.model, s.timing);
+    rich::ModelOutput without = rich::expected_output(scenario, defaults, s.timing);
+    std::map<uint64_t, const rich::Primitive*> old_by_time;
+    for (auto& p : without.primitives) old_by_time[ticks(p.time, s.generator.start_slot)] = &p;
+    int changed = 0, checked = 0;
+    for (auto& p : with.primitives) {
+      uint64_t key = ticks(p.time, s.generator.start_slot);
+      if (int64_t(key / rich::kSlotTicks) <= s.excused_last) continue;
+      checked++;
+      auto it = old_by_time.find(key);
+      changed += it == old_by_time.end() || !tb::same(p, *it->second);
+    }
+    std::printf("  %d primitives after the reset, %d of them changed by the settings written in reset\n", checked,
+                changed);
+    if (changed == 0) s.minimum_primitives = INT32_MAX;
+  };
+  return run_spec(o, c, spec);
+});
+
+
+// The oscillator stops for 3 us once the traffic has drained, which resets
+// sys_clk and with it the register bus and every setting. A request that
+// arrives while sys_clk is in reset must be lost, and from the first answered
+// request on every one is answered with the reset values. Then each PHY
+// receive clock stops for 2 us, and port B takes requests again once its
+// clock runs. The reset of sys_clk in mid-traffic is the reset_sys test.
+tb::Register host_reset_sys_test("host_reset_sys", "short", [](const Options& o, Checker& c) {
+  Spec spec = host_spec("host_reset_sys", scaled(o, 40));
+  spec.host->silence_ps = 20 * kUs;
+  constexpr int kProbes = 14, kStatusReads = 60;
+
+  spec.prepare = [](Spec& s, const rich::Scenario& scenario) {
+    uint64_t last_word = 0;
+    for (auto& stream : scenario.links)
+      if (!stream.words.empty()) last_word = std::max(last_word, kLeadPs + stream.words.back().start_ps);
+    const uint64_t stop = last_word + 40 * kUs;
+    s.actions.push_back({stop, [](Board& b) { b.stop_osc(); }});
+    s.actions.push_back({stop + 3 * kUs, [](Board& b) { b.start_osc(); }});
+    tb::Host& host = *s.host;
+
+    auto& before = host.add("before", stop - 20 * kUs);
+    before.write(kScratch, 0x5CA7C4).write(0x300, 77).read_value(kScratch, 0x5CA7C4).read_value(0x300, 77);
+
+    auto& lost = host.add("in reset", stop + kUs);
+    lost.write(kScratch, 0xBAD).write(0x304, 55);
+    lost.answer = tb::HostRequest::kSilent;
+    lost.independent = true;
+
+    // probes back to back on the wire from the oscillator restart on; those
+    // that reach the board well after the reset end must be answered
+    for (int k = 0; k < kProbes; k++) {
+      auto& p = host.add("probe " + std::to_string(k), stop + 3 * kUs);
+      p.independent = true;
+      p.answer = k < 8 ? tb::HostRequest::kMaybe : tb::HostRequest::kAnswered;
+      p.read_value(kStatus, 0).read_value(kScratch, 0).read_value(0x300, 100).read_value(0x304, 100);
+    }
+
+    // port A receive clock lost, seen in STATUS, then port B's own
+    const uint64_t rx_stop = stop + 40 * kUs;
+    s.actions.push_back({rx_stop, [](Board& b) { b.stop_rx_clock(0); }});
+    s.actions.push_back({rx_stop + 2 * kUs, [](Board& b) { b.start_rx_clock(0); }});
+    s.actions.push_back({rx_stop + 20 * kUs, [](Board& b) { b.stop_rx_clock(1); }});
+    s.actions.push_back({rx_stop + 22 * kUs, [](Board& b) { b.start_rx_clock(1); }});
+    // the request is in the buffer before the clock stops and its reads span the stop
+    auto& a_lost = host.add("port A clock lost", rx_stop - 6 * kUs);
+    for (int k = 0; k < kStatusReads; k++) a_lost.read(kStatus);
+    a_lost.check = [](Board&, const tb::RegisterReply& reply, Checker& checker) {
+      int flagged = 0;
+      for (auto& r : reply.results) flagged += (r.data & 0x08) != 0;
+      std::printf("  STATUS shows port A's receive clock lost in %d of %u reads\n", flagged, unsigned(reply.count));
+      checker.check(flagged > 0, "STATUS never shows port A's receive clock lost");
+    };
+    auto& b_first = host.add("port B first", rx_stop + 21 * kUs);
+    b_first.independent = true;
+    b_first.answer = tb::HostRequest::kMaybe;
+    b_first.read(kStatus);
+    auto& b_next = host.add("port B next", rx_stop + 24 * kUs);
+    b_next.independent = true;
+    b_next.read_value(kStatus, 0);
+    auto& counters = host.add("counters", rx_stop + 30 * kUs);
+    counters.write(kSnapshot, 0).read_value(counter_address(2, 16), 1).read_value(counter_address(2, 21), 1);
+  };
+
+  auto host_pointer = spec.host;
+  spec.final_check = [host_pointer](Board&, const rich::Scenario&, const rich::ModelOutput&,
+                                    const std::vector<tb::ReceivedPrimitive>&, Checker& checker) {
+    int first = -1;
+    for (int k = 0; k < kProbes; k++) {
+      const tb::HostRequest* p = host_pointer->find("probe " + std::to_string(k));
+      if (!checker.check(p, "probe %d missing", k)) return;
+      if (p->replied && first < 0) first = k;
+      if (first >= 0) checker.check(p->replied, "probe %d lost after probe %d was answered", k, first);
+    }
+    const tb::HostRequest* b_first = host_pointer->find("port B first");
+    std::printf("  first probe answered after the sys_clk reset: %d of %d; first request after port B's clock came "
+                "back %s\n",
+                first, kProbes, b_first && b_first->replied ? "answered" : "lost");
+  };
+  return run_spec(o, c, spec);
+});
+
+// Two clause 22 PHYs on the MDIO pins. A write and two reads through
+// MDIO_COMMAND and MDIO_STATUS, a command refused while a frame runs, and
+// the frames and MDC as the PHYs see them.
+tb::Register host_mdio_test("host_mdio", "short", [](const Options& o, Checker& c) {
+  Spec spec = host_spec("host_mdio", scaled(o, 8));
+  auto phy_a = std::make_shared<tb::MdioPhy>(1);
+  auto phy_b = std::make_shared<tb::MdioPhy>(2);
+  spec.quiet_slots = 4;
+  tb::Host& host = *spec.host;
+  auto command = [](bool read, uint32_t phy, uint32_t reg, uint32_t data) {
+    return (read ? 0x80000000u : 0u) | (phy & 0x1F) << 21 | (reg & 0x1F) << 16 | (data & 0xFFFF);
+  };
+  const uint32_t write_a = command(false, 1, 4, 0x1DE1), read_b = command(true, 2, 3, 0), read_a = command(true, 1, 4, 0);
+  const uint64_t frame_ps = 40 * kUs;   // 64 bit times of 512 ns and a margin
+
+  auto& start = host.add("write", kHostStartPs);
+  start.read_value(kMdioStatus, 0).write(kMdioCommand, write_a).read(kMdioStatus);
+  start.write(kMdioCommand, read_b, tb::kStatusBusy).read_value(kMdioCommand, write_a);
+  start.check = [](Board&, const tb::RegisterReply& reply, Checker& checker) {
+    if (reply.count >= 3)
+      checker.check(reply.results[2].data >> 31, "MDIO_STATUS %08x not busy right after the command", reply.results[2].data);
+  };
+  auto& written = host.add("write done");
+  written.gap_ps = frame_ps;
+  written.read_value(kMdioStatus, 0).write(kMdioCommand, read_b).read(kMdioStatus);
+  written.check = [](Board&, const tb::RegisterReply& reply, Checker& checker) {
+    if (reply.count >= 3)
+      checker.check(reply.results[2].data >> 31, "MDIO_STATUS %08x not busy right after the command", reply.results[2].data);
+  };
+  auto& read_done = host.add("read B done");
+  read_done.gap_ps = frame_ps;
+  read_done.read_value(kMdioStatus, 0x1000 + 0x0101 * 3).write(kMdioCommand, read_a);
+  auto& read_a_done = host.add("read A done");
+  read_a_done.gap_ps = frame_ps;
+  read_a_done.read_value(kMdioStatus, 0x1DE1);
+
+  spec.prepare = [phy_a, phy_b](Spec&, const rich::Scenario&) {};
+  spec.watch = [phy_a, phy_b](Board& b, uint64_t) {
+    if (b.mdio_phys.empty()) b.mdio_phys = {phy_a.get(), phy_b.get()};
+  };
+  spec.final_check = [phy_a, phy_b, write_a](Board& b, const rich::Scenario&, const rich::ModelOutput&,
+                                             const std::vector<tb::ReceivedPrimitive>&, Checker& checker) {
+    b.mdio_phys.clear();
+    const tb::MdioPhy& bus = *phy_a;
+    if (!checker.check(bus.frames.size() == 3, "%zu MDIO frames seen, 3 commands given", bus.frames.size())) return;
+    const struct {
+      bool read;
+      uint8_t phy, reg;
+    } want[3] = {{false, 1, 4}, {true, 2, 3}, {true, 1, 4}};
+    for (int k = 0; k < 3; k++) {
+      const tb::MdioPhy::Frame& f = bus.frames[size_t(k)];
+      checker.check(f.well_formed, "MDIO frame %d: %s", k, f.error.c_str());
+      checker.check(f.read == want[k].read && f.phy == want[k].phy && f.reg == want[k].reg,
+                    "MDIO frame %d: %s of PHY %u register %u", k, f.read ? "read" : "write", f.phy, f.reg);
+      std::printf("  MDIO frame %d: %s PHY %u register %u data %04x, %.2f us\n", k, f.read ? "read" : "write", f.phy,
+                  f.reg, f.data, double(f.end_ps - f.start_ps) / double(kUs));
+    }
+    checker.check(bus.frames[0].data == (write_a & 0xFFFF), "MDIO write carried %04x", bus.frames[0].data);
+    checker.check(phy_a->registers[4] == 0x1DE1, "PHY A register 4 holds %04x", phy_a->registers[4]);
+    checker.check(phy_b->registers[4] == 0x1000 + 0x0101 * 4, "PHY B register 4 changed to %04x", phy_b->registers[4]);
+    checker.check(bus.mdc_rising == 3 * 64, "%" PRIu64 " MDC rising edges for 3 frames of 64 bit times",
+                  bus.mdc_rising);
+    checker.check(bus.mdc_min_period_ps >= 511000 && bus.mdc_max_period_ps <= 513000,
+                  "MDC period %.1f to %.1f ns, sys_clk / 64 is 512 ns", double(bus.mdc_min_period_ps) / 1000.0,
+                  double(bus.mdc_max_period_ps) / 1000.0);
+    checker.check(bus.worst_setup_ps >= 10000 && bus.worst_hold_ps >= 10000,
+                  "MDIO driven %.1f ns before and %.1f ns after a rising MDC edge, clause 22 needs 10 ns",
+                  bus.worst_setup_ps / 1000.0, bus.worst_hold_ps / 1000.0);
+    checker.check(bus.contention == 0 && phy_b->contention == 0, "MDIO driven from both sides at %" PRIu64 " edges",
+                  bus.contention + phy_b->contention);
+  };
   return run_spec(o, c, spec);
 });
 
