@@ -60,7 +60,27 @@ Both RGMII ports run at 1000 Mb/s only. On transmit we place the clock edge
 2 ns into each data half, so the PHY must add no transmit delay. On receive we
 sample on both edges of the PHY's receive clock with no delay of our own, so
 the PHY must add its internal receive clock delay (RGMII-ID). Both are
-assumptions about the PHY and are set through MDIO where the part allows it.
+assumptions about the PHY, and the PHYs must take them from their strap pins.
+The host reaches MDIO only through port B, and every ``sys_clk`` reset also
+resets both PHYs, so a delay set through MDIO could not be set again.
+
+``phy_rst_n`` is low while ``sys_clk`` is in reset and while ``PHY_CONTROL``
+holds that PHY. Each LED pin is high while its condition holds, and all four
+are low while ``sys_clk`` is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LED
+     - High while
+   * - ``led[0]``
+     - ``sys_clk`` is out of reset
+   * - ``led[1]``
+     - the experiment clock PLL is locked
+   * - ``led[2]``
+     - all four links are up
+   * - ``led[3]``
+     - a primitive has been counted late since the ``sys_clk`` reset
 
 Ethernet
 --------
@@ -78,6 +98,11 @@ parsed in ``sys_clk``, one byte per cycle. A port whose receive clock stops for
 reset alone. The frame in progress is then lost without being counted, the
 frames already checked are kept, and the other port does not notice.
 
+The receiver leaves that reset within 0.1 us of the first edge of the
+returning clock. A frame that starts later is received normally. A frame that
+starts earlier may be received, lost without being counted or counted as bad,
+depending on how much of its preamble the receiver sees.
+
 ARP
 ~~~
 
@@ -88,7 +113,9 @@ MAC and IP address from the registers. Neither port ever sends a request. One
 reply waits at a time per port, so a request that arrives while the previous
 reply is still waiting is not answered. Port A sends its reply between two
 primitive datagrams, with at most one datagram ahead of it, which delays that
-datagram by 0.7 us. Port B sends a waiting ARP reply before anything else.
+datagram by 0.7 us. Port B sends a waiting ARP reply before anything else, but
+it reads its receive buffer in arrival order, so a request can first wait for
+the register requests ahead of it (section Request timing).
 
 Addresses
 ~~~~~~~~~
@@ -120,6 +147,9 @@ Addresses
 
 Every transmitted datagram is IPv4 without options, with the don't-fragment
 flag set and a UDP checksum of zero. Frames shorter than 60 bytes are padded.
+The IPv4 identification is the datagram sequence number on port A. On port B
+it counts every register response and readout datagram from zero after the
+``sys_clk`` reset.
 
 Port A primitive datagrams
 --------------------------
@@ -132,16 +162,38 @@ fit or when its oldest primitive has waited the flush time (``0x120``).
 Incoming frames on port A other than ARP requests are counted as good frames
 and dropped.
 
+Every primitive sent is aged when the preamble of its datagram starts in the
+transmitter. Its age, taken modulo 2^24, is the board timebase at that moment
+(``group_clk`` cycles, 10 ns) less the event's arrival stamp. The arrival stamp
+is the timebase at which the merger saw the first SOB of the opening hit's
+slot. The age is therefore never more than the time from that SOB on the link
+pins to the first preamble nibble on port A's pins (to within one tick), and
+it is shorter by the latencies of the link receiver and the transmitter, a
+fraction of a microsecond. A primitive whose age exceeds the latency budget
+(``0x124``) is counted late, and every age goes into the worst age and the
+latency histogram.
+
+The timebase restarts from zero with the ``group_clk`` reset. A primitive
+stamped before that reset and aged after it has begun has no valid age, so it
+is counted as sent but is neither counted late nor entered into the worst age
+or the latency histogram.
+
 Register bus
 ------------
 
 A request is one UDP datagram to port B's IP address and register port. We
 answer every request that passes the receive checks with exactly one response
 datagram, sent back to the request's source MAC, IP address and UDP port from
-the register port. The host must wait for the response before it sends the
-next request; a request that arrives while the receive buffer is full is
-dropped. We keep no history, so a repeated request is executed again. Other
-IPv4 traffic to port B (other ports, fragments, broadcasts) is dropped.
+the register port. The response leaves after the last access of its request
+has run, so it carries port B's own MAC and IP address, register port and TTL
+as they are after the request. A request that moves the register port is
+therefore answered from the new port. The host must wait for the response
+before it sends the next request; a request that arrives while the receive
+buffer is full is dropped. We keep no history, so a repeated request is
+executed again. Other IPv4 traffic to port B (other ports, fragments, headers
+with options, broadcasts) is dropped. The IPv4 header checksum, the IPv4 total
+length and the UDP checksum are not checked, and the payload length is taken
+from the UDP length.
 
 .. list-table:: Request payload
    :header-rows: 1
@@ -153,7 +205,7 @@ IPv4 traffic to port B (other ports, fragments, broadcasts) is dropped.
    * - 2
      - access count N, 0 to 160
    * - 3
-     - zero
+     - zero, ignored
    * - 4 + 9k
      - access k: op code (0x01 read, 0x02 write)
    * - 5 + 9k to 8 + 9k
@@ -177,13 +229,16 @@ IPv4 traffic to port B (other ports, fragments, broadcasts) is dropped.
    * - 5 + 9k to 8 + 9k
      - access k: address
    * - 9 + 9k to 12 + 9k
-     - access k: read data, or the write data as received
+     - access k: read data, zero after a read with status 0x02 or 0x03, or the
+       data field as received for a write or an unknown op code
 
 Accesses run one after the other in datagram order, and each one has finished,
 with its effect in ``sys_clk``, before the next one starts. A request with a
 count above 160, or whose UDP payload is shorter than 4 + 9N bytes, runs no
 access and gets a response with count 0 and the malformed flag. Bytes after
-the last access are ignored.
+the last access are ignored. A frame that ends before the length in its UDP
+header runs the accesses that arrived whole, and its response carries their
+count and the malformed flag.
 
 .. list-table:: Access status
    :header-rows: 1
@@ -205,11 +260,56 @@ the last access are ignored.
    * - 0x05
      - busy: MDIO command while a frame runs, or histogram clear while one runs
 
+An address that is not a multiple of four, or that lies above ``0x3FFFF``,
+gets status 0x02. Where several statuses apply, the access gets the first of
+0x04, 0x02, 0x03, 0x01 and 0x05, so a write to a counter of a domain in reset
+gets 0x03. An access with status 0x02, 0x03 or 0x04 changes nothing, and one
+with 0x05 changes nothing apart from the other bits of a ``HIST_CLEAR`` write
+(section Histograms).
+
 An access takes six ``sys_clk`` cycles in the register file whatever its
 status, so an access to a domain in reset never waits for that domain. The
 domain state used is the one seen in the cycle after the access is taken. The
 only slower access is a snapshot request, which waits for the domains that take
-it, about 0.1 us with every domain running.
+it, about 0.1 us with every domain running. A domain whose clock has stopped
+but which is not yet in reset holds the snapshot until it enters reset.
+
+Request timing
+~~~~~~~~~~~~~~
+
+A request is read from the receive buffer once it has arrived whole and the
+response to the request before it has been sent. Its 42 bytes of Ethernet,
+IPv4 and UDP header and the 4-byte request header are read at one byte per
+cycle. Each access then takes 25 cycles
+(9 bytes in, 7 cycles in the register file and 9 bytes of answer), a
+``SNAPSHOT`` write about 12 more, and the response header 5. A request of N
+accesses therefore runs for about 53 + 25 N cycles. Its response takes
+70 + 9 N byte times on the wire, counting preamble, headers, FCS and gap, and
+it may first wait for one readout datagram that is already on the wire, which
+takes at most 1,466 byte times (11.7 us). A request of 160 accesses is on the
+wire for 12.0 us, runs for 32.4 us and is answered in 12.1 us, so its response
+starts about 44 us after the request's first byte.
+
+Port B reads its receive buffer in arrival order, so an ARP request is read
+only when every register request ahead of it has run, and 60 cycles later its
+reply is ready. The reply starts at the latest after the runs of all requests
+ahead, the responses of all but the last of them with one readout datagram in
+front of each, one more frame on the wire, and 0.5 us for the ARP request
+itself. Two cases give the figures.
+
+* With a host that waits for every response, at most one request of 160
+  accesses is ahead, and the reply starts within 32.4 + 12.1 + 0.5 = 45 us of
+  the end of the ARP request, plus 0.1 us for each ``SNAPSHOT`` write in that
+  request.
+* The receive buffer holds at most 4,035 bytes ahead of a 60-byte ARP
+  request, for example two requests of 160 accesses (1,486 bytes each) and one
+  of 113. Their runs take 3 x 53 + 433 x 25 cycles (87.9 us), the first two
+  responses 24.2 us and the third 8.7 us, so the reply starts within 121 us
+  without readout traffic. A readout datagram in front of each of the first
+  two responses and of the reply raises this to 148 us.
+
+The rule covers every other mix too. Small requests cost less per buffered
+byte, but each of them may add a readout datagram.
 
 Readout datagrams
 -----------------
@@ -275,7 +375,8 @@ Control and status
      - 0x1F
      - R
      - bit 0 ``group_clk`` in reset, 1 ``fit_clk`` in reset, 2 ``exp_clk`` in
-       reset, 3 port A receive clock lost, 4 port B receive clock lost
+       reset, 3 port A receive clock lost, 4 port B receive clock lost, each
+       the present state
    * - 0x00C
      - SCRATCH
      - 32
@@ -293,9 +394,9 @@ Control and status
      - 32
      - 0
      - RW
-     - a write takes a counter snapshot in every domain. Read: bits 31:29 the
-       last snapshot failed in ``sys_clk``, ``fit_clk``, ``group_clk``; bits
-       15:0 the number of snapshots taken
+     - a write takes a counter snapshot in every domain. Read: bit 30 the last
+       snapshot left ``fit_clk`` out, bit 29 ``group_clk``, bit 31 always 0;
+       bits 15:0 the number of ``SNAPSHOT`` writes, failed ones included
    * - 0x018
      - HIST_CLEAR
      - 4
@@ -317,6 +418,12 @@ Control and status
      - 0
      - R
      - bit 31 busy, bits 15:0 data of the last read
+
+A receive clock is flagged lost from 64 ``sys_clk`` cycles after its last
+edge until the edges return. A loss shorter than the time between two
+``STATUS`` reads is therefore seen only in its counter (``sys_clk`` words 16
+and 21). A receive clock that is missing when ``sys_clk`` leaves reset counts
+as one loss 64 cycles later.
 
 Settings
 ~~~~~~~~
@@ -551,10 +658,19 @@ clock, and the write completes when every such domain has answered that its
 copy is taken. The copy then stays unchanged until the next snapshot, and a
 counter read selects its word from it. The
 three copies are therefore taken within a few cycles of each other but not in
-the same instant. A domain in reset is left out and keeps its previous copy,
-and the write then returns status 0x01. Reading a counter of a domain in
-reset also returns status 0x01 with the old copy. The counters are kept by
-their units and cleared by their own domain's reset.
+the same instant. Each copy holds every event counted before the cycle in
+which its domain takes it, so the request that carries the ``SNAPSHOT`` write
+is already counted in port B's good frames and register requests. A domain in
+reset is left out and keeps its previous copy, its bit in ``SNAPSHOT`` is set,
+and the write returns status 0x01. Reading a counter of a domain in reset also
+returns status 0x01 with the old copy. Every counter word is read only, and a
+write gets status 0x03 in every domain state. The counters are kept by their
+units and cleared by their own domain's reset.
+
+The copies themselves have no reset. Until the first snapshot after
+configuration their words are not defined. A ``sys_clk`` reset clears words
+12 to 25 of ``sys_clk``, and every other word keeps the copy from before the
+reset until the next snapshot. The ``SNAPSHOT`` count reads zero until then.
 
 Counter ``k`` of a domain is at ``0x10000 + 0x100 d + 4k``, with ``d`` = 0 for
 ``group_clk``, 1 for ``fit_clk`` and 2 for ``sys_clk``.
@@ -597,16 +713,30 @@ Counter ``k`` of a domain is at ``0x10000 + 0x100 d + 4k``, with ``d`` = 0 for
      - port B: register requests, malformed requests, readout datagrams,
        readout records
 
-The accept CRC errors and accepts lost are counted in ``exp_clk`` and cleared
-by its reset. Words 3 to 7 are 16 bits wide and word 8 is 13 bits wide.
+Words 3 to 7 are 16 bits wide and word 8 is 13 bits wide. A good accept frame
+is counted in the accepts when the readout takes it from the accept queue. A
+frame with a bad CRC or a time above 63,999 counts only as an accept CRC error,
+and a good frame that finds the queue full only as an accept lost. These two
+are counted in ``exp_clk`` and cleared by its reset, but they are copied with
+the ``sys_clk`` words. They are therefore read with status 0 whatever the
+state of ``exp_clk``, and a snapshot taken while ``exp_clk`` is in reset
+copies them as zero.
+
+A link that sends its forwarded clock and idle from before ``group_clk``
+leaves reset comes up without counting framing errors, link-down events,
+realignments or slot restarts. A link without a clock at that time counts one
+link-down event once the clock-loss limit (``0x40C``) has run out, and what its
+later bring-up adds to the other three is not defined. The host therefore
+takes a snapshot when every link is up and counts from there.
 
 Histograms
 ~~~~~~~~~~
 
 Each histogram is a table of 32-bit bins in block RAM, filled in its own domain
 at up to one sample per cycle and read from ``sys_clk`` through a second copy,
-so a read never disturbs the filling and works in every domain state. Bins
-wrap at 2^32. A read returns the bin as it was at most a few cycles earlier.
+so a read never disturbs the filling and completes with status 0 in every
+domain state. Bins wrap at 2^32. A read returns the bin as it was at most a few
+cycles earlier. Every bin is read only, and a write gets status 0x03.
 
 .. list-table::
    :header-rows: 1
@@ -637,16 +767,36 @@ wrap at 2^32. A read returns the bin as it was at most a few cycles earlier.
      - age / 64 in 10 ns ticks (640 ns per bin), 511 for 327 us and more
      - sys
 
+The samples are taken as follows.
+
+* The channel occupancy takes every hit that the grouper receives from the
+  merger, noise hits and hits beyond the 64-hit cap included.
+* The hits per event take every group that becomes an event, so noise groups
+  are left out, and a truncated event counts as 64 hits.
+* The ring radius takes every ring result that the primitive builder receives,
+  including those it drops later. A failed fit and a seed search that found no
+  ring both carry radius 0 and fall into bin 0.
+* The primitive latency takes the age of every primitive that port A sends, as
+  defined in section Port A primitive datagrams.
+
 A clear writes zero into every bin, one bin per cycle of the histogram's
-domain, and the samples that arrive meanwhile are not counted. A clear of a
-histogram whose domain is in reset is refused with status 0x01. A domain reset
-does not clear its histograms.
+domain, and the samples that arrive meanwhile are not counted. A ``HIST_CLEAR``
+write starts a clear for every bit that is set, unless that histogram's domain
+is in reset or a clear of it still runs. If any set bit is refused, the access
+gets status 0x01 when a domain is in reset and 0x05 otherwise, and the clears
+of the other bits start all the same. A domain reset does not clear its
+histograms. A reset that comes while a clear runs stops the clear, which
+leaves the histogram partly cleared and ``HIST_CLEAR`` showing it finished.
 
 MDIO
 ~~~~
 
 ``mdc`` runs at ``sys_clk`` / 64, 1.95 MHz, and only while a frame is sent.
-Both PHYs share the bus and are told apart by their PHY address. A frame takes
+Both PHYs share the bus and are told apart by their PHY address. We assume
+that the strap pins set address 1 for PHY A and 2 for PHY B, while
+``MDIO_COMMAND`` takes any address. A read that no PHY answers returns 0xFFFF
+through the pull-up of the bus. A command refused as busy leaves
+``MDIO_COMMAND`` unchanged. A frame takes
 64 bit times, 33 us, during which ``MDIO_STATUS`` shows busy. In a read, MDIO
 is released from the turnaround on and sampled about 24 ns before each rising
 edge of ``mdc``, because the PHY may change it right after that edge.
@@ -664,6 +814,17 @@ as soon as the clock runs, before the domain's logic leaves reset. A domain
 held in reset before the experiment clock starts therefore starts with the
 written settings and never with the defaults.
 
+A ``sys_clk`` reset sets every register and both domain copies back to their
+reset values, and it holds both PHYs in reset while it lasts. It empties both
+receive buffers, so the frames in them, the request being run and every frame
+that arrives before the reset ends are lost without being counted. The host
+gets no response and sends the request again once the PHYs are up. The
+primitives and readout records waiting to be sent are lost too, and both
+datagram sequence numbers start again from zero. The host can tell that the
+reset happened from the ``SNAPSHOT`` count, which reads zero. The channel map
+has no reset. It holds the default grid after configuration and keeps every
+written word through all domain resets.
+
 Where requests meet
 -------------------
 
@@ -679,7 +840,7 @@ Where requests meet
    * - write to a setting while its domain is in reset
      - status 0x01 at once, value kept and delivered as above
    * - access in the first cycle after a domain reset ends
-     - handled as out of reset, status 0 (tested cycle by cycle)
+     - handled as out of reset, status 0
    * - domain reset while a snapshot is being carried
      - the snapshot of that domain fails, ``SNAPSHOT`` bit set, status 0x01,
        its counter words are then undefined until the next good snapshot
@@ -704,3 +865,28 @@ Where requests meet
      - at most one datagram goes first, then the reply
    * - a second register request before the first is answered
      - it waits in the receive buffer; if the buffer is full it is dropped
+   * - a request that changes port B's own addresses, register port or TTL
+     - the response carries the new values and leaves from the new register
+       port
+   * - a register request or ARP request while ``sys_clk`` is in reset
+     - lost without being counted, no answer
+   * - a frame that starts within 0.1 us of the return of its port's receive
+       clock
+     - the outcome is free. It is received, lost without being counted or
+       counted as bad
+   * - ARP request behind register requests on port B
+     - answered after them, within the bound of section Request timing
+   * - ``SNAPSHOT`` write while a domain is in reset
+     - that domain keeps its old copy and its bit in ``SNAPSHOT`` is set, the
+       access returns 0x01, and the snapshot count goes up
+   * - ``HIST_CLEAR`` write with some of its histograms in reset or busy
+     - those are refused with status 0x01 or 0x05, the others are cleared
+   * - domain reset while its histogram is cleared
+     - the clear stops and leaves the histogram partly cleared
+   * - read of the accept counters (``sys_clk`` words 3 and 4) while
+       ``exp_clk`` is in reset
+     - status 0, the copy of the last snapshot, zero if it was taken in the
+       reset
+   * - primitive stamped before a ``group_clk`` reset and aged after it began
+     - counted as sent, neither late nor in the worst age or the latency
+       histogram

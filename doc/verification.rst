@@ -152,7 +152,11 @@ Time advances from pin event to pin event in picoseconds.
      - 25 MHz, -35 ppm
    * - ``eth_a_rxc``, ``eth_b_rxc``, ``eth_a_rxd``, ``eth_b_rxd``
      - 125 MHz, +45 and -60 ppm, data a quarter period after each edge as
-       from a PHY that delays its clock, idle apart from the ARP requests
+       from a PHY that delays its clock, idle apart from the ARP requests and
+       the host's register requests on port B
+   * - ``mdio``
+     - two clause 22 PHY models at addresses 1 and 2 in ``host_mdio``,
+       otherwise undriven
    * - ``accept_p``
      - low, apart from the accept frames of the readout test, one bit per
        experiment clock, changing on its falling edge
@@ -324,6 +328,44 @@ Tests
      - a full-rate slot of two- and three-ring events
      - overflowed events leave as flagged single rings, everything else matches
      - finding 2
+   * - ``host_registers``
+     - register requests during the link lead-in: reset values, every setting
+       written with all ones and with a pattern, refused accesses, unknown op
+       codes, malformed and ignored requests, a request queued behind another,
+       the register port moved and back
+     - every response field, status and read value, bits above a setting's
+       width read as zero, ``phy_rst_n`` follows ``PHY_CONTROL``
+     - register bus
+   * - ``host_counters``
+     - 60 events with three accepts (one with a bad CRC) and an ARP request on
+       each port, a snapshot before the first data burst and one after the
+       traffic, then the histograms read and cleared
+     - every counter word against what the testbench sent and saw and the
+       model's counts, histogram bins against the model, latency samples
+       against the ages on the pins, bins zero after the clear
+     - counters, snapshots, histograms
+   * - ``host_reset_group``
+     - the experiment clock stops for 16 us in mid-traffic, settings and
+       clears are written in the reset, requests run back to back across its
+       end
+     - status 0x01 while ``STATUS`` shows the domain in reset and 0 once it
+       shows it out, the slots after the reset match the model with the
+       settings written in the reset
+     - finding 3, reset of ``group_clk`` and ``fit_clk``
+   * - ``host_reset_sys``
+     - the oscillator stops for 3 us after the traffic, requests during and
+       after the reset, then each PHY receive clock stops for 2 us
+     - no response to a request in the reset, every request answered once
+       one is, reset values after it, ``STATUS`` shows the receive clock
+       loss, one loss counted on each port
+     - reset of ``sys_clk``, ``rx_clk_a`` and ``rx_clk_b``
+   * - ``host_mdio``
+     - a write and two reads through ``MDIO_COMMAND`` to two PHYs, and a
+       command while a frame runs
+     - three well-formed frames to the right PHY and register, the read data
+       in ``MDIO_STATUS``, status 0x05 for the refused command, ``mdc`` period
+       512 ns, 10 ns setup and hold, no contention
+     - MDIO
    * - ``merge_*``
      - one per file in ``tests/cases``, faults as listed in the file
      - as for the fault kinds above
@@ -337,8 +379,10 @@ Tests
      - no slip, loss or late marking over many slots
      - finding 9
 
-The readout datagrams begin with a 4-byte header whose layout is not fixed
-yet, so the readout test skips it and reads whole records after it.
+The readout test skips the 4-byte header of each readout datagram and reads
+whole records after it. The interface document defines that header (section
+Readout datagrams), but its sequence number, record count and continuation
+bits are not checked yet.
 
 In ``reset_group_fit`` and ``reset_sys`` the slots that the reset cut are
 excused from the comparison, because the model does not know where in a slot
@@ -366,7 +410,7 @@ marker with its damage mask, the hits of the listed links in (time, link)
 order, the SRAM write of the marker before the given time, slot markers in
 increasing slot order, and the merge counters read from ``rich_top`` at the
 end, less their values 1 us before case time 0. Only the reset lateness limit
-of 200 cycles can be used, because the testbench does not write registers.
+of 200 cycles can be used, because the case tests write no registers.
 The primitives are compared with the model's grouping and fits run on the
 merged stream that the SRAM shows. A file that cannot be read fails its test.
 
@@ -729,14 +773,21 @@ message level only.
 What is not covered yet
 -----------------------
 
-The following checks do not exist yet, because the logic behind them is not in
-the design:
+The following checks do not exist yet:
 
-* register bus accesses over port B, including an access during each domain
-  reset and in the first cycle after it (finding 3),
-* configuring the board with the experiment clock off (finding 3),
+* an access in exactly the first ``sys_clk`` cycle in which a ``group_clk``
+  or ``fit_clk`` reset is seen to end (``host_reset_group`` runs one access
+  about every 15 cycles across it),
+* these rules of the interface document: the response to a request that moves
+  the register port leaves from the new port (``host_registers`` accepts
+  either), the ARP bound behind register requests, a ``SNAPSHOT`` write and a
+  ``HIST_CLEAR`` write with a domain in reset, ages across a ``group_clk``
+  reset, and the ring radius samples of no-ring and dropped results
+  (``host_counters`` expects the primitives' rings, which agree only when
+  there are none),
 * accepts older than the time index and the readout time-out,
-* the RGMII receive paths beyond ARP,
+* bad, short and long frames and a full receive buffer on either RGMII
+  receive path,
 * the four-state Icarus run after reset and the netlist smoke test.
 
 The specification gives no limit for the lane-to-lane skew. The testbench
