@@ -205,17 +205,29 @@ The rows below are the faults that were shown.
        its header commits, so it rejoins one slot late, in about one rejoin of
        four and for every link but the first at start-up.
      - major
-     - Open. A trial SOB should mark the link as rejoining and hold the
-       verdict until the trial ends or the lateness timer runs out.
-     - merge test with the rejoining board ending last (to be written)
+     - Fixed. A link that is not live counts as down only after the 16-cycle
+       settle time, a down link is left out only once the lateness timer of
+       the slot has ended or the link is silent, and with no link live the
+       oldest queued header sets the merge slot. This is the corrected rule of
+       the Murphi rejoin model (verification document, section Protocol model
+       check). The trial reopen stays for a link that was left out as silent.
+     - tb-top-short ``merge_rejoin_caught_up`` and
+       ``merge_murphi_rejoin_last`` (both pass), Murphi runs
+       ``merge_messages_rejoin*``
    * - C5
      - A board that restarts its slot numbering five slots ahead starts timers
        for future slots, ends the current timer early and makes the healthy
        links late in every slot while it stays offset.
      - major
-     - Open. Timers should start only for a SOB within one slot of the merge
-       slot, and never end another slot's timer.
-     - merge test with an offset board (to be written)
+     - Fixed in the merger. The lateness timers form a chain. A SOB starts a
+       timer only when none runs and its slot follows the slot of the
+       previous timer, or when no timer has started for a slot period plus
+       the lateness limit. A reference to the merge slot was not taken,
+       because the merge slot lags several slots behind the SOBs at the rated
+       load, and with no timer starting, a slot with a link down would never
+       be released. The Murphi models do not cover the chain.
+     - tb-top-short ``merge_offset_board`` (fails without the chain),
+       model-test ``offset board``
    * - C6
      - Events in flight when the group or fit domain is reset are not counted
        anywhere, although the requirements ask for every missing primitive to

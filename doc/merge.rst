@@ -84,9 +84,21 @@ so a renumbering of every board costs a few cycles and not one pass per slot.
 
 A link is *live* while the merger takes its bursts. A link that is not live
 is taken back at the first header that is not older than the merge slot,
-while that slot is still undecided. When no link is live, the first header
-of any link sets the merge slot, so the slot is never more than 2^23 slots
-away after an outage of every link.
+while that slot is still undecided for it. A link that is down, live or not,
+is left out only once the lateness timer of the slot has ended or the link is
+silent. A board that comes back and sends its SOB within the lateness limit
+therefore always finds its link undecided, and a slot with a link down waits
+for its timer, at most the lateness limit after its first SOB.
+
+When no link is live, the oldest queued header sets the merge slot. The first
+header that the merger sees is loaded into ``slot`` as a candidate
+(``slot_candidate``), so the registered head compares tell whether another
+header is older. An older one replaces it, and the candidate becomes the merge
+slot once every queue is empty or shows a header. For example, after every
+link was down, link 1 may commit a header for slot 500 a few cycles before
+link 0 shows its queued header for 499. The merge slot becomes 499, link 0
+takes part in it and link 1 is left out. The slot is thus never more than 2^23
+slots away after an outage of every link.
 
 .. list-table:: Decision for link ``i`` and merge slot ``s``, first row that applies
    :header-rows: 1
@@ -107,15 +119,18 @@ away after an outage of every link.
      - head header is older than ``s``
      - drop the burst (late), decide again
    * - live
-     - queue empty, ``link_up`` low for 16 cycles
-     - left out, link no longer live
-   * - live or up
+     - queue empty, down
+     - no longer live, decide again
+   * - any
      - queue empty, verdict of ``s`` says late
      - left out
-   * - live or up
+   * - any
      - queue empty, link silent
      - left out
-   * - live or up
+   * - not live
+     - queue empty, down, lateness timer of ``s`` has ended
+     - left out
+   * - any
      - queue empty otherwise
      - wait
    * - not live
@@ -124,12 +139,13 @@ away after an outage of every link.
    * - not live
      - head header is older than ``s``
      - drop the burst (old header), decide again
-   * - not live
-     - queue empty, ``link_up`` low
-     - left out
    * - not live, left out of ``s``
      - on trial, latest SOB is for ``s``, no verdict of ``s`` yet
      - decided again (see below)
+
+A link is *down* once ``link_up`` has been low for 16 cycles (``DOWN_SETTLE``),
+longer than any commit takes to cross. Until then a link that has lost
+``link_up`` is waited for.
 
 The hit compare is pipelined. The merger keeps a registered winner, and in
 the cycle that sends it, it already chooses the next one from the heads that
@@ -152,8 +168,23 @@ the slot before ``late_limit`` cycles have passed. A SOB is in sequence when
 its number follows the link's previous in-sequence SOB, or its previous SOB
 of any number. One bad slot number therefore starts no timer and costs only
 that burst. The verdict (late mask and arrival stamp) of each slot is kept in
-a ring of 32 slots with the slot number as tag. A new timer ends the previous
-one early, so ``late_limit`` should stay below a slot period.
+a ring of 32 slots with the slot number as tag.
+
+The timers form a chain. A SOB starts a timer only when no timer runs and its
+slot is the one after the previous timer's slot (``timer_next``). When no
+timer has started for a slot period plus ``late_limit`` (``stale``), any
+in-sequence SOB starts one, which picks the chain up again after a skipped
+slot, an outage or a renumbering of every board. A board that restarts its
+numbering ahead of the others therefore starts no timer while the others keep
+the chain going. For example, with board 3 five slots ahead, its SOB for slot
+1507 arrives with the others' SOBs for 1502. It starts nothing, the timer of
+1502 runs its full length, and no healthy link is found late. The bursts of
+board 3 are left out while their headers are newer than the merge slot. A
+merger that keeps up reaches their numbers before the timers of those slots
+start and takes them. A merger that lags finds the verdict, which marks board
+3 late because its latest SOB is for a later slot, and drops them as late. A
+timer is never ended early, so ``late_limit`` must stay below a slot period,
+or the next slot would find the timer still running and get none.
 
 A link is *silent* when it has sent no SOB for two slot periods plus
 ``late_limit``, and a timer for the merge slot or a newer one has run out.
@@ -166,85 +197,10 @@ that had no timer gets the timebase at its release.
 Protocol model
 --------------
 
-The protocol was checked in Murphi before the merger was written, with two
-models in ``model/murphi``. ``make -C model/murphi`` builds and runs them with
-rumur and fails on a violation or when a model runs past five minutes.
-
-The message model has two links with their boards, receivers (with the
-receiver rules of the specification), queues, commit crossing with any
-delay, the tracker and the merger with its decisions taken atomically. Slot
-numbers are kept relative to the current slot on a circle of eight. The
-faults are a damaged SOB number, a bad CRC, a link lost mid-burst and back,
-a board that renumbers, a board that falls silent and a skipped slot, one
-per run. It checks that the output is in (slot, time, link) order, that the
-merge slot never moves back, that no good, on-time, in-sequence burst of a
-live link is dropped and that every taken burst is sent whole. A second
-configuration with hits and renumbering left out checks that a slot is
-always released again.
-
-The pipeline model follows ``merger.sv`` cycle by cycle for two links and
-slot numbers on a circle of three: the
-commit crossing with its latency, the queue EBR with one cycle of read
-latency, the prefetch buffers, the registered header compares, the pointer
-jump of a drop, the down settle counter, the look-ahead winner and the
-output stall. It leaves out the tracker, so it checks order, loss and
-duplication in the stream and the settle rule.
-
-The runs are cut down to finish within five minutes on 15 threads. The
-liveness run treats the links as a scalarset, which is sound there because it
-has no hits and so no tie order between links. The pipeline model is split in
-two runs. One takes links down but lets each link commit one burst, and the
-other lets each link commit two bursts but never takes a link down. Entries
-outside a queue are undefined, and the pointers of each link are turned back
-so that the oldest entry sits at zero.
-
-.. list-table:: Results
-   :header-rows: 1
-
-   * - Run
-     - States
-     - Time
-     - Leaves out
-     - Result
-   * - messages, safety
-     - 34.6 M
-     - 98 s
-     - more than one fault in a run
-     - no violation
-   * - messages, liveness
-     - 16.3 M
-     - 185 s
-     - hits, damaged SOB numbers, bad CRC and renumbering
-     - violation, see below
-   * - pipeline, link loss
-     - 0.13 M
-     - 5 s
-     - a second burst on a link
-     - no violation
-   * - pipeline, two bursts
-     - over 3.75 M
-     - over 143 s, not seen to finish
-     - link loss and the settle rule
-     - not known to finish within the limit, counted as failed
-   * - messages with the settle fix taken out
-     - 2.0 M
-     - 8 s, measured before the latest cut
-     -
-     - violation found, as it must be
-
-The liveness run finds a state from which no slot is released. A link that
-is up but not live lost its burst for the merge slot because its queue held
-two bursts already, and the merger waits for it as for a live link. The
-merger is then three slots behind, so the model lets no more slot time pass,
-and the next header of the link, which would end the wait, never comes. We
-take this for an artifact of the lag bound, because in the board the next
-header arrives one slot period later. The run still fails, and a run with a
-lag bound of two finds the same case in 123 s.
-
-The models leave out: more than two links, more than one fault in a run,
-more than one hit per burst in the message model (time order is checked in
-the pipeline model), queues deeper than two bursts, the channel map, and the
-exact lengths of the crossing paths, which are free in the message model.
+The merge protocol was model-checked in Murphi before the merger was written.
+The verification document (section Protocol model check) describes the two
+models, their runs, what they leave out and the counterexamples of the rejoin
+rule. The timer chain of the tracker is not in the models.
 
 What the models found
 ---------------------
@@ -304,18 +260,18 @@ up but not live is now waited for like a live one (decision table above).
 That still left the case where the link was decided while it was down. A
 board back from an outage sends its first burst on trial, and that burst
 usually ends after the bursts of the other links, so the merge slot was
-released without it and the link rejoined one slot late. Now a SOB from a link
-that is up but not live puts the link on trial until it is taken back or
-``link_up`` falls. While the merge slot is still open and its lateness timer
-still runs, a link on trial whose latest SOB is for the merge slot and that was
-left out of it is decided again, and no slot is released in that cycle. The
-link is then waited for by the rules above, so it joins at its header, or is
-left out on a late verdict or when ``link_up`` falls. A trial burst that fails
-its CRC commits nothing, and the slot then waits for the next header of the
-link, about one slot period. ``merge_rejoin_caught_up.txt`` covers the rule.
-In ``merge_no_rewind.txt`` the SOB of the returning link now comes after the
-lateness timer of the open slot has run out, because a SOB inside the timer
-would rightly let the link rejoin that slot.
+released without it and the link rejoined one slot late. A first fix decided
+such a link again when its trial SOB came while the slot was open, and the
+rejoin model found three cases that this misses. The merger now follows the
+corrected rule. A link that is not live is down only after the settle time, a
+down link is left out only once the timer of the slot has ended or the link is
+silent, and with no link live the oldest queued header sets the merge slot.
+The trial reopen stays for a link that was left out because it was silent.
+``merge_murphi_rejoin_last.txt`` covers the second case, and
+``merge_rejoin_caught_up.txt`` the rejoin of a board whose SOB comes soon
+after the others. In ``merge_no_rewind.txt`` the SOB of the returning link
+comes after the lateness timer of the open slot has run out, because a SOB
+inside the timer would rightly let the link rejoin that slot.
 
 Decisions
 ~~~~~~~~~
@@ -329,9 +285,10 @@ specification (section Merge and Receiver rules):
 * ``link_up`` must be high before the receiver reports the first SOB after
   realignment, and the SOB report must reach ``group_clk`` faster than the
   lateness limit and faster than the shortest burst.
-* A board whose slot numbers run ahead of the others starts the timers of
-  future slots, and the others are then late for those slots. The late
-  counters show it, and the models do not cover a fix.
+* A board whose slot numbers run ahead of the others started the timers of
+  future slots, and the others were then late for those slots. The timer
+  chain above fixes this in the merger (``merge_offset_board.txt``), and the
+  models do not cover the chain.
 
 Counters
 --------
@@ -344,9 +301,9 @@ Counters
    * - ``slots``
      - slots released (slot marks)
    * - ``late_bursts``
-     - bursts of live links dropped as late
+     - bursts of live links dropped as late, one for each link
    * - ``old_headers``
-     - bursts refused at a rejoin
+     - bursts refused at a rejoin, one for each link
    * - ``order_errors``
      - hits older than the previous hit of their slot, dropped
    * - ``queue_errors``
@@ -354,7 +311,11 @@ Counters
    * - ``damage_slots[i]``
      - released slots with damage bit ``i`` set
 
-All counters are 32 bits and wrap.
+All counters are 32 bits and wrap. Several links can drop a burst in the same
+decision cycle, and every dropped burst is counted. The per-link drops of
+``late_bursts`` and ``old_headers`` are therefore added up in a register
+stage of their own, so these two counters move two cycles after the decision,
+a cycle later than the others.
 
 Merge test cases
 ----------------
@@ -499,6 +460,13 @@ equivalent is one LUT4, or half a CCU2C or TRELLIS_DPR16X4.
      - 5,817
      - 3,387
      - 20
+   * - rule round (below)
+     - 3,657
+     - 857
+     - 116
+     - 5,603
+     - 3,435
+     - 20
 
 The target of 5,000 LUT4 equivalents is not met. The remaining logic is
 mostly 24-bit slot compares and incrementers in the tracker and the decisions,
@@ -527,6 +495,11 @@ nine 32-bit counters and the pointer logic of the queues.
      - 142.1
      - 126.1
      - 124.2
+   * - rule round (below)
+     - 155.4
+     - 146.6
+     - 133.2
+     - 126.9
 
 Timing round
 ~~~~~~~~~~~~
@@ -544,7 +517,11 @@ changes below keep every output word in the same cycle as before.
   that cycle, so the SOB is compared with the running and with the starting
   slot, and a registered ``restarted`` picks one. The expected numbers move
   two cycles after a SOB of the same link, and SOBs of one link are at least
-  five cycles apart.
+  five cycles apart, because the link receiver spaces its SOB reports at
+  least 100 ns (nine ``group_clk`` cycles) apart. A simulation assertion in
+  the merger stops the simulation when two SOBs of one link come closer, and
+  ``tb/merge/sob_spacing.sh`` shows that it passes SOBs five cycles apart and
+  stops at four.
 * A start can only find a running timer of its own slot when that timer was
   started a cycle earlier, so the test is ``restarted`` and a compare of each
   SOB number with the previous ``start_slot_q``, made a cycle ahead.
@@ -592,6 +569,34 @@ The side-by-side testbench held the unit against the revision before this
 round in all 18 runs with the same words, marks, counters and ``q_full`` in
 every cycle, and still reports the planted word. The top-level short tests
 pass 28 of 28.
+
+Rule round
+~~~~~~~~~~
+
+The corrected rejoin rule, the per-link drop counters and the timer chain of
+the tracker changed the decisions and the tracker. The first version with the
+corrected rule reached 130.7 MHz on grade 8 seed 1, because the test that
+every queue shows a header went through the queue-empty logic and the slot
+request into the decision enables. That test is now a register
+(``every_shown``), and the search for a merge slot without a live link is
+split from the release path on ``slot_known``, so ``go_mark`` and the state
+no longer wait for it. The timer chain needs one equality compare per link
+against ``timer_next`` instead of two sign compares per link and the restart
+logic, which saved about 200 LUT4 equivalents. The per-link drop sums cost two
+3-bit registers and take the enables off the two counters.
+
+The figures come from the same commands as the timing round. Grade 8 meets
+140 MHz on both seeds. The worst paths are the queue read address (a pop or a
+dropped burst through ``fetch_next`` into the EBR address) on grade 8 and the
+look-ahead winner on grade 7 seed 1. Grade 7 still misses 133 MHz on seed 2.
+Seeds 3 and 4 and the whole-design placement were not run.
+
+The new rules change the output on rejoins, outages and renumbering boards,
+so the side-by-side testbench, which needs the same words in the same cycles
+as an earlier revision, was not used for this round. Against the revision
+before it, it reports differences within the first few slots of every seed,
+as it must. The top-level short tests checked the round instead and pass 37
+of 37, with ``merge_murphi_rejoin_last`` and the three new merge cases.
 
 The side-by-side testbench (``tb/merge/compare.sh``) runs a merge unit of an
 earlier revision, taken from git, and the present one on the same random

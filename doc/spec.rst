@@ -219,12 +219,23 @@ Merge
 The merger works slot by slot in ``group_clk`` (100 MHz). For the merge slot
 ``s`` every link is in one of three states: it has its header for ``s`` at
 the head of its queue (it takes part), it is known to have no data for ``s``
-(left out), or neither (the merger waits). A link is left out of ``s`` when
-``link_up`` has been low for 16 ``group_clk`` cycles and no header for ``s`` is
-in its queue, when it was late for ``s``, when its head header is newer than
-``s``, or when it has sent no SOB for two slot periods plus the lateness limit
-once a timer for ``s`` or a newer slot has run out. A header older than ``s`` is
-dropped with its burst and counted as late.
+(left out), or neither (the merger waits). A link with a newer header at the
+head of its queue is left out. A header older than ``s`` is dropped with its
+burst and counted, as late for a live link and as an old header for a link
+that is not live. Every dropped burst is counted, also when several links drop
+one in the same cycle.
+
+A link with nothing queued is left out of ``s`` when the lateness verdict of
+``s`` says it was late, or when it is silent, which means that it has sent no
+SOB for two slot periods plus the lateness limit and that a timer for ``s`` or
+a newer slot has run out. A link that is down is also left out once the
+lateness timer of ``s`` has ended, whatever its verdict. A link counts as down
+once ``link_up`` has been low for 16 ``group_clk`` cycles, whether it is live
+or not, which is longer than any commit takes to cross. A live link that goes
+down is no longer live, and its decision for ``s`` follows the same rule.
+A board that comes back and sends its SOB for ``s`` in time therefore always
+finds its link undecided. The cost is that a slot with a link down is released
+only when its timer ends, at most the lateness limit after its first SOB.
 
 Once no link is waiting, the merger delivers the hits of slot ``s`` from the
 links that take part, at most one hit per cycle, always the one with the
@@ -232,26 +243,39 @@ lowest time, the lower link number first on equal times. Then ``s`` is
 incremented. The damage mask of slot ``s`` has bit ``i`` set when link ``i``
 was left out of ``s`` or its header had the damage bit.
 
-When no link is live, including after reset, the first header that a live link
-commits sets the merge slot to its own slot. A long outage of every link
-therefore never leaves the merge slot more than 2^23 slots behind. When no link
-takes part in ``s`` and every live link shows a newer header, the merge slot
-moves to the oldest of those headers. A break in a live link's header sequence
-does not end its liveness, but a live link left out of 64 slots in a row, with
-nothing queued and no SOB for the slot, is no longer live.
+When no link is live, including after reset, the oldest queued header sets
+the merge slot. The first header that the merger sees is a candidate, an older
+header replaces it, and the candidate becomes the merge slot once every queue
+is empty or shows a header. Every link whose header is for that slot is then
+live. A long outage of every link therefore never leaves the merge slot more
+than 2^23 slots behind. When no link takes part in ``s`` and every live link
+shows a newer header, the merge slot moves to the oldest of those headers. A
+break in a live link's header sequence does not end its liveness, but a live
+link left out of 64 slots in a row, with nothing queued and no SOB for the
+slot, is no longer live.
 
-A link that is up but not live is on trial from its first SOB until it is
-taken back or ``link_up`` falls. When such a link was left out of the merge
-slot ``s`` while it was down, its latest SOB is for ``s``, ``s`` is not yet
-released and the lateness timer of ``s`` has not run out, the merger takes the
-decision back and decides the link again as a link that is not live. It is then
-waited for until its header for ``s`` commits, or until the verdict of ``s``
-says it was late or ``link_up`` falls. No slot is released in the cycle in
-which a decision is taken back. A trial burst that never commits holds ``s``
-until the next header of the link commits, which leaves the link out of ``s``.
+A link that is not live is taken back at its first header that is not older
+than ``s`` while ``s`` is undecided for it. An up link that is not live is
+waited for like a live one. It is on trial from its first SOB until it is
+taken back or ``link_up`` falls. When such a link was left out of ``s``
+because it was silent, its latest SOB is for ``s``, ``s`` is not yet released
+and the lateness timer of ``s`` still runs, the merger takes the decision back
+and decides the link again. No slot is released in the cycle in which a
+decision is taken back. A trial burst that never commits holds ``s`` until
+the next header of the link commits, which leaves the link out of ``s``.
 
-These rules were settled by model checking the protocol before the merger was
-written. The models and what they leave out are described in ``merge.rst``.
+These rules were settled by model checking the protocol. The models, what
+they found and what they leave out are described in the verification
+document (section Protocol model check). The timer chain below is not in the
+models.
+
+The lateness timers form a chain. A SOB starts the timer of its slot only when
+no timer runs and the slot follows the slot of the previous timer, or when no
+timer has started for a slot period plus the lateness limit. A timer is never
+ended early, so the lateness limit must stay below a slot period. A board that
+numbers ahead of the others therefore starts no timer and makes no other link
+late. Its bursts are taken when the merge slot reaches their numbers before the
+timers of those slots have run out, and are dropped as late after that.
 
 Merged hit
 ~~~~~~~~~~

@@ -287,16 +287,33 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
   std::set<std::pair<int, uint32_t>> forced_late;
   for (const auto& late : timing.late) forced_late.insert({late.link, late.slot});
 
-  // earliest in-sequence SOB of each slot starts the lateness timer
+  // An in-sequence SOB starts the lateness timer of its slot when no timer
+  // runs and its slot follows the previous timer's slot, or when no timer
+  // has started for a slot period and the lateness limit.
   std::unordered_map<uint32_t, uint64_t> timer_start, first_sob;
+  std::vector<std::pair<uint64_t, uint32_t>> timer_sobs;
   for (const auto& link : links)
     for (const auto& burst : link.bursts) {
       auto [it, fresh] = first_sob.insert({burst.slot, burst.sob_ps});
       if (!fresh) it->second = std::min(it->second, burst.sob_ps);
-      if (!burst.in_sequence || burst.rejoin) continue;
-      auto [timer, created] = timer_start.insert({burst.slot, burst.sob_ps});
-      if (!created) timer->second = std::min(timer->second, burst.sob_ps);
+      if (burst.in_sequence && !burst.rejoin) timer_sobs.push_back({burst.sob_ps, burst.slot});
     }
+  std::stable_sort(timer_sobs.begin(), timer_sobs.end(),
+                   [](const auto& a, const auto& b) { return a.first < b.first; });
+  {
+    bool started = false;
+    uint64_t last_ps = 0;
+    uint32_t last_slot = 0;
+    for (const auto& [sob_ps, slot] : timer_sobs) {
+      bool running = started && sob_ps < last_ps + late_ps;
+      bool chained = !started || slot == ((last_slot + 1) & 0xFFFFFF) || sob_ps >= last_ps + kSlotPs + late_ps;
+      if (running || !chained) continue;
+      timer_start.insert({slot, sob_ps});
+      started = true;
+      last_ps = sob_ps;
+      last_slot = slot;
+    }
+  }
   auto is_late = [&](int link, const CommittedBurst& burst) {
     if (forced_late.count({link, burst.slot})) return true;
     if (!timing.predict_late) return false;

@@ -292,6 +292,33 @@ void late_board() {
   check(damage_of(output, start + 5) == 0, "on time again");
 }
 
+void offset_board() {
+  // board 3 restarts five slots ahead after the first slot and then sends
+  // its SOBs first, in sequence with itself from its second burst on
+  const uint32_t start = 0x600;
+  const uint32_t offset = plant(5u, 0u);
+  std::array<ReceiverOutput, kNumLinks> links;
+  for (int link = 0; link < kNumLinks; link++)
+    for (uint32_t k = 0; k < 8; k++) {
+      CommittedBurst burst;
+      burst.slot = start + k + (link == 3 ? offset : 0);
+      burst.in_sequence = link != 3 || k > 0;
+      burst.sob_ps = k * kSlotPs + (link != 3 ? 20000 : k == 0 ? 40000 : 0);
+      burst.commit_ps = burst.sob_ps + 100000;
+      burst.hits = {hit_word(uint16_t(link), 100, 0)};
+      links[size_t(link)].bursts.push_back(burst);
+    }
+  MergeOutput merge = merge_slots(links, ModelConfig{}, TimingInputs{});
+  auto damage = [&](uint32_t slot) {
+    for (const auto& record : merge.slots)
+      if (record.slot == slot) return record.damage;
+    return uint8_t(0xFF);
+  };
+  check(damage(start + 1) == 0x8 && damage(start + 4) == 0x8, "board 3 left out while ahead");
+  check(damage(start + 6) == 0 && damage(start + 7) == 0, "healthy links on time while board 3 is ahead");
+  check(links[0].counters.late_bursts == 0 && links[3].counters.late_bursts == 0, "no burst late");
+}
+
 void framing_and_clock_loss() {
   const uint32_t start = 0x500;
   std::vector<Injection> injections(2);
@@ -427,6 +454,7 @@ int main(int argc, char** argv) {
       {"sob flip costs one burst", sob_flip_costs_one_burst},
       {"sender overflow", sender_overflow},
       {"late board", late_board},
+      {"offset board", offset_board},
       {"framing and clock loss", framing_and_clock_loss},
       {"rejoin after long outage", rejoin_after_long_outage},
       {"datagram packing", datagram_packing},

@@ -37,6 +37,7 @@ CHECKS = [
     ("builder", "tb-builder"),
     ("builder, planted mismatch", "tb-builder-planted"),
     ("latency buffer", "tb-buffer"),
+    ("merger SOB spacing assertion", "tb-merge-sob-spacing"),
     ("top level", "tb-top-short"),
     ("top level, planted mismatches", "tb-top-planted"),
     ("register bus, planted mismatch", "tb-top-host-planted"),

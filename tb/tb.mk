@@ -26,7 +26,7 @@ endif
 
 TB_PKGS := rtl/rich_pkg.sv $(sort $(wildcard rtl/*/*_pkg.sv))
 
-.PHONY: tb-selftest tb-fit tb-fit-planted tb-top-short tb-top-planted tb-top-host-planted tb-top-sram tb-top-long tb-coverage
+.PHONY: tb-selftest tb-fit tb-fit-planted tb-top-short tb-top-planted tb-top-host-planted tb-merge-sob-spacing tb-top-sram tb-top-long tb-coverage
 
 # the testbench pieces on their own, each also fed bad input
 
@@ -108,6 +108,10 @@ tb-top-short: $(TOP_BIN)
 tb-top-planted: $(TOP_BIN)
 	$(TOP_BIN) --seed $(TB_SEED) nominal +plant > $(TB_BUILD)/top/planted.log; \
 	  status=$$?; grep -m1 "primitive 0 differs" $(TB_BUILD)/top/planted.log && test $$status -ne 0
+
+# the merger's SOB spacing assertion, which must pass at five cycles and fire at four
+tb-merge-sob-spacing:
+	BUILD=$(BUILD) sh tb/merge/sob_spacing.sh
 
 # the register bus test with one expected read value spoiled, which must fail
 tb-top-host-planted: $(TOP_BIN)

@@ -48,15 +48,8 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic [3:0]        live;
   decision_t [3:0]   decision;
 
-  // Slot order needs the sign of the difference, and newer and same also
-  // its test for zero
+  // Slot order needs only the sign of the difference
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic newer(input logic [23:0] a, input logic [23:0] b);
-    logic [23:0] d;
-    d = a - b;
-    return d != 0 && !d[23];
-  endfunction
-
   function automatic logic not_older(input logic [23:0] a, input logic [23:0] b);
     logic [23:0] d;
     d = a - b;
@@ -186,12 +179,12 @@ module merger import rich_pkg::*; import merge_pkg::*; (
 
   logic [3:0]        seq_valid, sob_seen;
   logic [3:0][23:0]  seq_expect, seq_restart, sob_last;
-  logic [3:0]        sob_in, match_expect, match_restart, fresh_kept, fresh_started;
-  logic              restarted;
+  logic [3:0]        sob_in, match_expect, match_restart, match_next;
   logic [3:0][23:0]  sob_in_slot;
-  logic              timer_valid, timer_expired;
-  logic [23:0]       timer_slot;
+  logic              timer_valid, timer_expired, timer_done, stale;
+  logic [23:0]       timer_slot, timer_next;
   logic [15:0]       timer;
+  logic [16:0]       stale_limit;
   logic [3:0]        arrived;
   logic [23:0]       timer_stamp;
   logic              final_valid;
@@ -202,14 +195,18 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic [3:0]                      ring_late  [RING];
   logic [23:0]                     ring_stamp [RING];
 
+  // A timer starts only for the slot after the previous timer's slot, or for
+  // any slot once no timer has started for a slot period and the lateness
+  // limit, and never while another timer runs. A board that numbers ahead
+  // then starts no timers while the others keep the chain going.
+  //
   // The SOB compares take one cycle and their results are used in the next.
   // The sequence and timer compares are made on the SOB number at the port, a
   // cycle early. The expected numbers move two cycles after a SOB and SOBs of
   // one link are at least five cycles apart, so the sequence compare is exact.
-  // The timer slot can move in that cycle, so the SOB is compared with both
-  // the running and the starting slot, and restarted picks one. A start whose
-  // slot was started by another link a cycle earlier becomes an arrival.
-  logic [3:0]        in_sequence, starts, sequence_q, starts_q, sob_q, repeat_q;
+  // timer_next can move in that cycle only through a start, and the timer
+  // then runs and refuses the next start anyway.
+  logic [3:0]        in_sequence, starts, sequence_q, starts_q, sob_q;
   logic [3:0][23:0]  sob_slot_q;
   logic [1:0]        starter;
   logic [23:0]       start_slot_q;
@@ -221,25 +218,37 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       sob_in_slot   <= '0;
       match_expect  <= '0;
       match_restart <= '0;
-      fresh_kept    <= '0;
-      fresh_started <= '0;
-      restarted     <= 1'b0;
+      match_next    <= '0;
     end else begin
       sob_in      <= sob_valid & link_up;
       sob_in_slot <= sob_slot;
       for (int i = 0; i < 4; i++) begin
         match_expect[i]  <= sob_slot[i] == seq_expect[i];
         match_restart[i] <= sob_slot[i] == seq_restart[i];
-        fresh_kept[i]    <= newer(sob_slot[i], timer_slot);
-        fresh_started[i] <= newer(sob_slot[i], start_slot_q);
+        match_next[i]    <= sob_slot[i] == timer_next;
       end
-      restarted <= start;
     end
+
+`ifndef SYNTHESIS
+  // The compares above are made on the port before the expected numbers of
+  // the link's previous SOB have moved, which needs SOBs five cycles apart.
+  logic [3:0][2:0] sob_spacing;
+
+  always @(posedge clk or posedge rst)
+    if (rst)
+      sob_spacing <= '1;
+    else
+      for (int i = 0; i < 4; i++) begin
+        if (sob_valid[i] && link_up[i] && sob_spacing[i] < 3'd5)
+          $error("merger: SOBs of link %0d only %0d cycles apart, at least 5 needed", i, sob_spacing[i]);
+        sob_spacing[i] <= sob_valid[i] && link_up[i] ? 3'd1 : sob_spacing[i] == 3'd7 ? 3'd7 : sob_spacing[i] + 3'd1;
+      end
+`endif
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       in_sequence[i] = sob_in[i] && seq_valid[i] && (match_expect[i] || match_restart[i]);
-      starts[i]      = in_sequence[i] && (!timer_valid || (restarted ? fresh_started[i] : fresh_kept[i]));
+      starts[i]      = in_sequence[i] && (!timer_valid || match_next[i] || stale);
     end
     starter = starts[0] ? 2'd0 : starts[1] ? 2'd1 : starts[2] ? 2'd2 : 2'd3;
   end
@@ -248,27 +257,20 @@ module merger import rich_pkg::*; import merge_pkg::*; (
     if (rst) begin
       sequence_q   <= '0;
       starts_q     <= '0;
-      repeat_q     <= '0;
       sob_q        <= '0;
       sob_slot_q   <= '0;
       start_slot_q <= '0;
     end else begin
       sequence_q   <= in_sequence;
       starts_q     <= starts;
-      for (int i = 0; i < 4; i++) repeat_q[i] <= sob_in_slot[i] == start_slot_q;
       sob_q        <= sob_in;
       sob_slot_q   <= sob_in_slot;
       start_slot_q <= sob_in_slot[starter];
     end
 
-  // A start can only meet a running timer of its own slot when that timer
-  // was started a cycle earlier, so the test is restarted and the starter's
-  // number against the previous start_slot_q, compared a cycle ahead.
-  logic first_repeat;
-
-  assign first_repeat = starts_q[0] ? repeat_q[0] : starts_q[1] ? repeat_q[1] : starts_q[2] ? repeat_q[2] : repeat_q[3];
-  assign start        = starts_q != 0 && !(restarted && first_repeat);
-  assign finish = timer_valid && !timer_expired && (start || timer >= late_limit);
+  // a timer that runs out in this cycle makes room for a start
+  assign finish = timer_valid && !timer_expired && timer_done;
+  assign start  = starts_q != 0 && (!timer_valid || timer_expired || timer_done);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -280,7 +282,11 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       timer_valid   <= 1'b0;
       timer_expired <= 1'b0;
       timer_slot    <= '0;
+      timer_next    <= '0;
       timer         <= '0;
+      timer_done    <= 1'b0;
+      stale         <= 1'b0;
+      stale_limit   <= '0;
       arrived       <= '0;
       timer_stamp   <= '0;
       final_valid   <= 1'b0;
@@ -299,6 +305,12 @@ module merger import rich_pkg::*; import merge_pkg::*; (
           sob_last[i]    <= sob_slot_q[i];
         end
 
+      // The limits are compared on the next value of the timer. It keeps
+      // counting after it has run out, to tell when the chain has broken.
+      timer_done  <= !start && {1'b0, timer} + 17'd1 >= {1'b0, late_limit};
+      stale_limit <= {1'b0, late_limit} + 17'(SLOT_CYCLES);
+      stale       <= {1'b0, timer} >= stale_limit;
+
       // verdict of the finished slot
       if (finish) begin
         ring_valid[timer_slot[RING_BITS-1:0]] <= 1'b1;
@@ -311,6 +323,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
         timer_valid   <= 1'b1;
         timer_expired <= 1'b0;
         timer_slot    <= start_slot_q;
+        timer_next    <= start_slot_q + 1'b1;
         timer         <= '0;
         timer_stamp   <= timebase[23:0];
         ring_valid[start_slot_q[RING_BITS-1:0]] <= 1'b0;
@@ -318,7 +331,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
           arrived[i] <= (sob_q[i] && sob_slot_q[i] == start_slot_q) ||
                         (sob_seen[i] && sob_last[i] == start_slot_q);
       end else begin
-        if (timer_valid && !timer_expired) timer <= timer + 1'b1;
+        if (timer_valid && timer != 16'hFFFF) timer <= timer + 1'b1;
         for (int i = 0; i < 4; i++)
           if (sob_q[i] && timer_valid && !timer_expired && sob_slot_q[i] == timer_slot) arrived[i] <= 1'b1;
       end
@@ -414,9 +427,15 @@ module merger import rich_pkg::*; import merge_pkg::*; (
 
   logic [3:0] open_link, late, waiting, empty_out;
   logic [3:0] set_slot_request, do_take, do_out, rejoin_take, rejoin_out, go_down, drop_late, drop_old;
-  logic       all_down;
+  logic [3:0] timed_out, head_shown;
+  logic       all_down, slot_candidate;
 
   assign all_down = slot_known && live == 4'b0000;
+
+  // A down link is left out only once the lateness timer of the slot has run
+  // out or the link is silent, so that a SOB that comes back in time finds
+  // the link still undecided.
+  assign timed_out = verdict_valid ? 4'b1111 : silent;
 
   always_comb
     for (int i = 0; i < 4; i++) begin
@@ -427,10 +446,12 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       late[i]      = verdict_valid && verdict_late[i];
       waiting[i]   = late[i] || !verdict_valid && silent[i];
       empty_out[i] = open_link[i] && !head_header[i] && queue_empty[i] &&
-                     (live[i] ? !settled[i] && waiting[i] : slot_known && !all_down && (!link_up[i] || waiting[i]));
+                     (live[i] ? !settled[i] && waiting[i] :
+                      slot_known && !all_down && (settled[i] ? timed_out[i] : link_up[i] && waiting[i]));
 
       // Without a merge slot no link is live and every decision is open.
-      set_slot_request[i] = !slot_known && decide_ok && !drop[i] && head_header[i];
+      set_slot_request[i] = !slot_known && decide_ok && !drop[i] && head_header[i] && (!slot_candidate || head_older[i]);
+      head_shown[i]       = head_header[i] || queue_empty[i] && !drop[i];
       rejoin_take[i] = open_link[i] && !live[i] && !all_down && head_header[i] && slot_known && head_same[i];
       rejoin_out[i]  = open_link[i] && !live[i] && !all_down && head_header[i] && slot_known && head_newer[i];
       drop_old[i]    = open_link[i] && !live[i] && !all_down && head_header[i] && slot_known && head_older[i];
@@ -441,16 +462,26 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       go_down[i]   = open_link[i] && live[i] && !head_header[i] && queue_empty[i] && settled[i];
     end
 
-  logic       set_slot;
+  // The first header seen without a merge slot is only a candidate, and an
+  // older header replaces it. The candidate is taken once every queue shows
+  // a header or is empty, because a header that lost a race of a few cycles
+  // would otherwise be dropped as old. every_shown is a cycle old, which
+  // looks like a commit that crossed a cycle later.
+  logic       set_slot, confirm_slot, every_shown;
   logic [1:0] set_link;
 
-  assign set_slot = |set_slot_request;
-  assign set_link = set_slot_request[0] ? 2'd0 : set_slot_request[1] ? 2'd1 : set_slot_request[2] ? 2'd2 : 2'd3;
+  assign set_slot     = |set_slot_request;
+  assign set_link     = set_slot_request[0] ? 2'd0 : set_slot_request[1] ? 2'd1 : set_slot_request[2] ? 2'd2 : 2'd3;
+  assign confirm_slot = !slot_known && slot_candidate && decide_ok && every_shown && (head_header & head_older) == 4'b0000;
 
-  // A link that was left out while it was down, and whose rejoin trial has
-  // since sent a SOB for the merge slot, is decided again while the slot is
-  // open and its lateness timer still runs. The burst usually ends after the
-  // other links' bursts, so without this it would rejoin one slot late.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) every_shown <= 1'b0;
+    else     every_shown <= decide_ok && head_shown == 4'b1111;
+
+  // A link that was left out because it was silent, and whose rejoin trial
+  // has since sent a SOB for the merge slot, is decided again while the slot
+  // is open and its lateness timer still runs. The burst usually ends after
+  // the other links' bursts, so without this it would rejoin one slot late.
   logic [3:0] reopen;
 
   always_comb
@@ -568,13 +599,24 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic             hit_order_error;
   merged_hit_t      hit_out;
 
-  // counter events are registered first and counted a cycle later
-  logic       late_event, old_event, order_event, queue_event, slot_event;
-  logic [3:0] damage_event;
+  // Counter events are registered first and counted a cycle later. Several
+  // links can drop a burst in one cycle, so the drops are summed in a stage
+  // of their own and those two counters move a cycle after the others.
+  logic       order_event, queue_event, slot_event;
+  logic [3:0] damage_event, late_event, old_event;
+  logic [2:0] late_sum, old_sum;
+
+  function automatic logic [2:0] ones(input logic [3:0] v);
+    return 3'(v[0]) + 3'(v[1]) + 3'(v[2]) + 3'(v[3]);
+  endfunction
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      {late_event, old_event, order_event, queue_event, slot_event} <= '0;
+      {order_event, queue_event, slot_event} <= '0;
+      late_event   <= '0;
+      old_event    <= '0;
+      late_sum     <= '0;
+      old_sum      <= '0;
       damage_event <= '0;
       slot_count   <= '0;
       late_count   <= '0;
@@ -583,14 +625,16 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       queue_count  <= '0;
       for (int i = 0; i < 4; i++) damage_count[i] <= '0;
     end else begin
-      late_event   <= |drop_late;
-      old_event    <= |drop_old;
+      late_event   <= drop_late;
+      old_event    <= drop_old;
+      late_sum     <= ones(late_event);
+      old_sum      <= ones(old_event);
       queue_event  <= |stray;
       order_event  <= send && hit_order_error;
       slot_event   <= state == MARK && !out_stall;
       damage_event <= state == MARK && !out_stall ? damage : 4'b0000;
-      if (late_event)  late_count  <= late_count + 1'b1;
-      if (old_event)   old_count   <= old_count + 1'b1;
+      late_count <= late_count + 32'(late_sum);
+      old_count  <= old_count + 32'(old_sum);
       if (queue_event) queue_count <= queue_count + 1'b1;
       if (order_event) order_count <= order_count + 1'b1;
       if (slot_event)  slot_count  <= slot_count + 1'b1;
@@ -602,7 +646,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   // was set or moved, when the head facts still belong to the old slot.
   always_ff @(posedge clk or posedge rst)
     if (rst) decide_ok <= 1'b0;
-    else     decide_ok <= state == DECIDE && !set_slot && !go_mark;
+    else     decide_ok <= state == DECIDE && (slot_known ? !go_mark : !set_slot && !confirm_slot);
 
   always_comb begin
     hit_out          = '0;
@@ -635,6 +679,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       state        <= DECIDE;
       slot         <= '0;
       slot_known   <= 1'b0;
+      slot_candidate <= 1'b0;
       live         <= '0;
       decision     <= {4{UNDECIDED}};
       remaining    <= '0;
@@ -665,23 +710,33 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       case (state)
         DECIDE: begin
           for (int i = 0; i < 4; i++) begin
-            if (do_take[i] || rejoin_take[i])                       decision[i] <= TAKE;
-            else if (do_out[i] || rejoin_out[i] || go_down[i])      decision[i] <= OUT;
-            else if (reopen[i])                                     decision[i] <= UNDECIDED;
+            if (do_take[i] || rejoin_take[i])                                   decision[i] <= TAKE;
+            else if (do_out[i] || rejoin_out[i] || go_down[i] && timed_out[i]) decision[i] <= OUT;
+            else if (reopen[i])                                                 decision[i] <= UNDECIDED;
             if (rejoin_take[i] || rejoin_out[i]) begin live[i] <= 1'b1; idle[i] <= '0; end
             if (go_down[i])                      live[i] <= 1'b0;
           end
 
-          if (set_slot) begin
-            slot       <= head_word[set_link][23:0];
-            slot_known <= 1'b1;
-            live[set_link] <= 1'b1;
-            idle[set_link] <= '0;
-            decision   <= {4{UNDECIDED}};
+          // Split on slot_known, so the release path does not wait for the
+          // search of a merge slot
+          if (!slot_known) begin
+            if (set_slot) begin
+              slot           <= head_word[set_link][23:0];
+              slot_candidate <= 1'b1;
+              decision       <= {4{UNDECIDED}};
+            end else if (confirm_slot) begin
+              slot_known <= 1'b1;
+              for (int i = 0; i < 4; i++)
+                if (head_header[i] && head_same[i]) begin
+                  live[i] <= 1'b1;
+                  idle[i] <= '0;
+                end
+            end
           end else if (all_down) begin
-            // every link is down: the next header sets the merge slot
-            slot_known <= 1'b0;
-            decision   <= {4{UNDECIDED}};
+            // every link is down: the next headers set the merge slot
+            slot_known     <= 1'b0;
+            slot_candidate <= 1'b0;
+            decision       <= {4{UNDECIDED}};
           end else if (go_mark) begin
             state     <= MARK;
             mark_take <= taking;

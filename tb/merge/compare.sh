@@ -25,8 +25,8 @@ git show "$revision:rtl/merge/merge_pkg.sv" | cmp -s - rtl/merge/merge_pkg.sv ||
 
 cp rtl/merge/*.sv "$out/present/"
 if [ "${STRIP_TRIAL:-0}" = 1 ]; then
-  sed -i "s/^      reopen\[i\] = state == DECIDE/      reopen[i] = 1'b0 \&\& state == DECIDE/" "$out/present/merger.sv"
-  grep -q "reopen\[i\] = 1'b0 && state" "$out/present/merger.sv" || { echo "compare: reopen line not found"; exit 1; }
+  sed -i "s/^      reopen\[i\] = decide_ok/      reopen[i] = 1'b0 \&\& decide_ok/" "$out/present/merger.sv"
+  grep -q "reopen\[i\] = 1'b0 && decide_ok" "$out/present/merger.sv" || { echo "compare: reopen line not found"; exit 1; }
 fi
 
 p=$out/present
