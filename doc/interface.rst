@@ -689,7 +689,8 @@ Counter ``k`` of a domain is at ``0x10000 + 0x100 d + 4k``, with ``d`` = 0 for
    * - ``group_clk``
      - 36 to 44
      - merger: slots released, late bursts, old headers, order errors, queue
-       errors, damaged slots of link 3, 2, 1, 0
+       errors, damaged slots of link 3, 2, 1, 0 (late bursts and old headers
+       count each link's dropped burst, one cycle after the others)
    * - ``group_clk``
      - 45 to 48
      - grouper: events, noise groups, truncated events, dropped hits

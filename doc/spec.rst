@@ -169,7 +169,8 @@ Rejoin
 
 Lateness
   The merger starts a 2 us (programmable) timer at the first SOB of a slot from
-  any link that is live and in sequence. A live link whose SOB for that slot
+  any link that is live and in sequence, following the timer chain of the merge
+  rules below. A live link whose SOB for that slot
   has not arrived when the timer expires is left out of the slot. Its late
   burst is dropped by the merger and counted, and the events of the slot carry
   the link's damage flag. A rejoining link's SOB starts no timer but counts as

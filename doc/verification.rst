@@ -728,9 +728,10 @@ already assumes.
 ``tests/cases/merge_murphi_rejoin_last.txt`` is the second counterexample on
 the board. Link 3 is down while slot 1202 becomes the merge slot, the other
 links send empty bursts, and link 3's SOB for 1202 comes 500 ns later, inside
-the lateness limit, with a burst of 40 hits. The merger with the trial reopen
-passes ``merge_rejoin_caught_up`` but releases 1202 with damage ``1000`` and
-none of link 3's hits, as the model predicts. The first counterexample needs
+the lateness limit, with a burst of 40 hits. The merger with only the trial reopen
+passed ``merge_rejoin_caught_up`` but released 1202 with damage ``1000`` and
+none of link 3's hits, as the model predicts. With the corrected rule the case
+passes. The first counterexample needs
 a framing error just after an EOB, because a stopped clock takes ``link_up``
 down only after 1 us, and the case format cannot express that (``lost`` only
 cuts a burst). The third needs two commits within a few cycles. Neither has a
@@ -768,7 +769,10 @@ Beyond that, each run leaves out the following.
      - the tracker and a second burst on a link
 
 The pipeline model has no rejoin hold yet, so the corrected rule is checked at
-message level only.
+message level only. Neither model has the timer chain that the merger took
+for review finding C5 (a timer starts only when none runs and its slot
+follows the previous timer's slot), so that chain is checked by the
+top-level cases and the C++ model test alone.
 
 What is not covered yet
 -----------------------
