@@ -507,6 +507,36 @@ tracks ``issue_index < turn_count`` and ``issue_index == turn_count - 1`` in two
 flags, and the end of ``TURN_MIN - 1`` cycles in a third, so no compare sits in
 the loop from one turn's end to the next turn's context.
 
+That loop, from the event that ends a turn to the registers of the next one, is
+the longest control path of the engine, and on speed grade 7 it needs a few more
+measures. The kind of the running turn is held one-hot (``load_turn``,
+``round_turn``, ``cand_turn``), and ``turn_closing`` marks a turn past its
+``TURN_MIN - 1`` cycles. The next context is picked from the two context states
+alone, and the end of the turn only enables the start. This gives the same
+choice as picking after the end, because ``last_ctx`` is the turn's own context
+while a turn runs, and that context can only follow itself with a round or a
+candidate turn. A load ends on the word of the source picked at its header,
+without the source multiplexer in front.
+
+A candidate turn waits for its answer under ``answer_open``, which is set in
+its second cycle and cleared by the answer. Whether a deny goes on with a round
+is registered in ``turn_continue``. Neither can change while the turn runs,
+since the stop, short and failed flags of a context are only written by its
+own round token, its solve and its next header. The count tests of a token
+(``n < 3`` and the anchor test ``2 n_kept < n``) are registered one cycle
+early from the next moment count, which the token finds unchanged.
+
+The results still owed by the queue and by ``emit_q`` are counted in one
+register, ``owed``, so the room test for a new load adds only the busy
+contexts and a pending solve result, and the queue is valid when ``owed`` is
+above ``emit_q``. A candidate turn issues no hits, so its ``issue_index``,
+still zero at the answer, counts the streamed words.
+
+The clamp of the local coordinates is decided on the offset itself, beside the
+rounding adder: ``(delta + 4) >> 3`` is above 255 exactly when ``delta >=
+2044`` and below -255 exactly when ``delta <= -2045``, so the adder only forms
+the ten bits that are kept.
+
 Every token loads the result fields that come from its context (event number,
 ring fields, hits and seed overflow). A final fit gives its result in step 20 of
 the solve that the last token started, and tokens come at least ``TURN_MIN``
@@ -638,68 +668,86 @@ Size and timing
 ~~~~~~~~~~~~~~~
 
 One engine is synthesized alone and placed and routed out of context at
-100 MHz, a third above ``fit_clk``::
+100 MHz, a third above ``fit_clk``. ``flow/ooc.sh`` runs ``synth_ecp5
+-nowidelut`` after ``read_slang`` and then ``nextpnr-ecp5 --85k --package
+CABGA554 --out-of-context --placer static --freq 100``:
 
-   yosys -p "read_slang -v <yosys datdir>/ecp5/cells_bb.v --blackboxed-module BB
-             sim/ecp5/BB.v rtl/rich_pkg.sv rtl/fit/*.sv --top fit_engine;
-             synth_ecp5 -nowidelut -top fit_engine -json fit_engine.json; stat"
-   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json fit_engine.json
-             --out-of-context --freq 100 --placer static --seed 1
+.. code-block:: text
 
-The LUT4 equivalent counts a LUT4 as one and a carry cell or a LUT RAM cell as
-two. The first column is the earlier version of the engine, measured the same
-way.
+   SPEED=7 SEED=1 OUT=build/ooc/fit7 flow/ooc.sh fit_engine 100 \
+     rtl/rich_pkg.sv rtl/fit/fit_pkg.sv rtl/fit/fit_carry.sv rtl/fit/fit_mux.sv \
+     rtl/fit/fit_merge.sv rtl/fit/fit_shift.sv rtl/fit/fit_solve.sv rtl/fit/fit_engine.sv
+
+and again with ``SPEED=8`` and other seeds. The LUT4 equivalent counts a LUT4
+as one and a carry cell or a LUT RAM cell as two. The first column is the first
+version of the engine, the second the engine before the grade 7 work, run
+through the same commands. The block RAMs (3) and multipliers (15, five in the
+pass unit and ten in the solve) are the same in the last two.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Before
+     - First version
+     - Before grade 7 work
      - Now
    * - LUT4
      - 2,745
-     - 1,732
+     - 1,737
+     - 1,750
    * - Carry cells (CCU2C)
      - 617
      - 563
+     - 555
    * - LUT RAM (TRELLIS_DPR16X4)
      - 70
      - 74
+     - 74
    * - LUT4 equivalent
      - 4,119
-     - 3,006
+     - 3,011
+     - 3,008
    * - Flip-flops
      - 2,661
      - 2,882
-   * - Block RAM (DP16KD)
-     - 3
-     - 3
-   * - Multipliers (MULT18X18D)
-     - 12 (five in the pass unit, seven in the solve)
-     - 15 (five in the pass unit, ten in the solve)
+     - 2,884
    * - Fmax, speed grade 8, seeds 1 and 2
      - 96.3 and 101.8 MHz
      - 115.0 and 117.1 MHz
-   * - Fmax, speed grade 7, seeds 1 and 2
-     - 88.0 and 85.3 MHz
-     - 104.2 and 100.2 MHz
+     - 128.4 and 130.0 MHz
+   * - Fmax, speed grade 7, seeds 1, 2 and 3
+     - 88.0 and 85.3 MHz (seeds 1 and 2)
+     - 104.3, 99.3 and 102.3 MHz
+     - 111.7, 113.3 and 109.8 MHz
 
-An engine is now below the 3,400 LUT4 planned for it. The solve alone went from
-2,513 to 1,570 LUT4 equivalents. The operand slots saved about 320 of that and
-the shared shifter for ``Cuz``, ``Cvz``, ``det`` and both numerators about 300.
-The shared adders, the radius on a multiplier and the saturations on flip-flop
-sets gave most of the rest. Outside the solve, the result word, the candidate
-header in the hit memory and the negated residual and outlier sums saved about
-170.
+The solve alone went from 2,513 to 1,570 LUT4 equivalents in the area work. The
+operand slots saved about 320 of that and the shared shifter for ``Cuz``,
+``Cvz``, ``det`` and both numerators about 300. The shared adders, the radius
+on a multiplier and the saturations on flip-flop sets gave most of the rest.
+Outside the solve, the result word, the candidate header in the hit memory and
+the negated residual and outlier sums saved about 170.
 
-Before these changes the worst path ran from ``det`` through the loop form of
-its priority encoder into the numerator shift, which missed 100 MHz on grade 8.
-The encoder is now a tree. On grade 8 the worst paths run from ``det`` through
-that tree and the shift sum into the singular flag, from the shared shifter into
-the address of the reciprocal table, or through the load control. On grade 7 they
-run through the turn and candidate control (ten to sixteen LUT levels, some of
-them in carry cells), and seed 2 closes with 0.2 MHz to spare. Seed 3 gives
-116.0 MHz on grade 8 and 100.4 MHz on grade 7. Seed 4 was not run, and hold was
-not analysed out of context.
+Before the grade 7 work the worst paths on grade 7 ran through the turn and
+candidate control, ten to sixteen LUT levels from ``cand_grant`` or
+``turn_long`` through the end of the turn and the choice of the next context
+into the turn registers, and seed 2 missed 100 MHz. On seed 1 the worst path
+ran from ``det`` through its leading-one tree and the shift sum into the
+singular flag. The changes in `Implementation`_ (one-hot turn kind, the next
+context from the states alone, ``answer_open``, ``turn_continue``, the owed
+count and the registered count tests) took the control below the solve. The
+shift sum now takes the leading one of ``det`` from the shifter amount, which
+was loaded with it in step 7, and the fill of the shared shifter has its own
+register instead of the OR of two signs in front of every upper bit. The
+clamp of the local coordinates moved beside its adder. None of this changes a
+cycle: the fit testbench reports the same cycle counts for every phase as
+before.
+
+On grade 7 the worst paths now run through the shared shifter of the solve,
+either into the address of the reciprocal table in step 8 (seed 1, 8.95 ns) or
+from ``wide_sign`` into the numerator slots (seed 2), and from the band limits
+in LUT RAM into the band test (seed 3). Seed 4 was not run, and hold was not
+analysed out of context. The LUT4 equivalent moves by about ten between
+rewrites of the same logic, so the three fewer than before are within that
+spread.
 
 There is no iterative divider, so no feedback loop closes through the solve.

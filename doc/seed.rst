@@ -390,8 +390,11 @@ Implementation
 The array counts its free places rather than naming one at the grant. A
 record gets a physical slot when it starts to stream in, the lowest one not in
 use, so the grant only compares the rank of each request with the count. The
-hit count of a record is counted off the stream, which carries the same number
-as ``cand_hits``. Each hit is written straight into its half of a pair word
+count itself falls by the smaller of the number of new requests and the free
+places, which gives the number of grants without waiting for the ranking. The
+reservation counters count the registered answers, so they follow the
+engines' view of a grant or deny by one cycle. The hit count of a record is
+counted off the stream, which carries the same number as ``cand_hits``. Each hit is written straight into its half of a pair word
 with the half enables of the block RAM, and the lower half of an odd last word
 keeps whatever it held, because no lane reads it.
 
@@ -442,6 +445,14 @@ its square root one bit a cycle from the top pair of bits down, ten cycles,
 for the first ring from the hand-over on and for each later ring while the
 hits of the ring before are written.
 
+The write bus is registered in front of the eight queues, because a hit word
+comes straight from the block RAM output of a writer's full copy (5 ns on
+grade 7). A word therefore reaches its queue one cycle later. The writer
+releases its queue in the cycle after the last word, and the release takes
+effect a cycle later, when that word is already counted in the queue's level,
+so a credit never sees a queue with a word still on the bus. The search cycles
+do not change, and the sub-events only leave a cycle later.
+
 No block RAM of the array is ever read at the word that is written in the same
 cycle: a queue fetch would need an empty RAM, and the search, the writer and
 the record stream always work in different slots or copies. The RAMs are
@@ -470,56 +481,67 @@ with ``flow/ooc.sh``, which runs ``synth_ecp5 -nowidelut`` after
      rtl/rich_pkg.sv rtl/seed/seed_pkg.sv rtl/seed/seed_ram.sv rtl/seed/seed_queue.sv \
      rtl/seed/seed_emit.sv rtl/seed/seed_core.sv rtl/seed/seed_array.sv
 
-and again with ``SPEED=7``. LUT4 equivalents are LUT4 plus twice CCU2C plus
-twice TRELLIS_DPR16X4. The earlier RTL was run through the same commands for
-the first column. All Fmax figures are placement seed 1.
+and again with ``SPEED=7`` and other seeds. LUT4 equivalents are LUT4 plus
+twice CCU2C plus twice TRELLIS_DPR16X4. The earlier RTL was run through the
+same commands for the first column, and the second column is the array before
+the grade 7 work.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Earlier RTL
+     - Before grade 7 work
      - Now
      - Target
    * - LUT4 (synthesis)
      - 5,784
      - 4,168
+     - 4,180
      -
    * - CCU2C (synthesis)
      - 1,889
      - 1,775
+     - 1,765
      -
    * - TRELLIS_DPR16X4
      - 120
+     - 82
      - 82
      -
    * - LUT4 equivalents
      - 9,802
      - 7,882
+     - 7,874
      - 6,500
    * - flip-flops
      - 5,959
      - 4,985
+     - 5,029
      -
    * - DP16KD
      - 14
+     - 19
      - 19
      -
    * - MULT18X18D
      - 32
      - 32
+     - 32
      -
-   * - Fmax, grade 8
-     - 94.6 MHz
-     - 103.8 MHz
+   * - Fmax, grade 8, seeds 1 and 2
+     - 94.6 MHz (seed 1)
+     - 103.8 and 113.1 MHz
+     - 117.7 and 113.8 MHz
      - 100 MHz
-   * - Fmax, grade 7
-     - 81.7 MHz
-     - 95.5 MHz
-     -
+   * - Fmax, grade 7, seeds 1 and 2
+     - 81.7 MHz (seed 1)
+     - 95.5 MHz (seed 1)
+     - 100.5 and 101.1 MHz
+     - 100 MHz
 
-The clock target on grade 8 is met. The area target is missed by about
-1,380 LUT4 equivalents. The earlier figures of this table (9,994 LUT4
+The clock target is met on grades 8 and 7. The area target is missed by about
+1,370 LUT4 equivalents. The earlier figures of this table (9,994 LUT4
 equivalents, 104.4 MHz and 92.3 MHz) came from ``synth_ecp5`` without
 ``-nowidelut`` and counted the LUT RAM cells once.
 
@@ -567,12 +589,25 @@ load above 70%.
 
 The paths that limited the clock before (the neighbour compares through the
 bank selection into the list write enables, and the list counts through the
-walk decision into a pair RAM address) are now cut by registers. On grade 8
-the worst path runs from the request registers through the grant ranking
-into the candidate counter, 9.6 ns. On grade 7 it runs from the writer's full
-copy of the record, a block RAM output of 5 ns, through the write bus into a
-sub-event queue, 10.5 ns. Placement moves these figures by several MHz from
-run to run: seed 2 gave 113.1 MHz on grade 8.
+walk decision into a pair RAM address) are now cut by registers. Before the
+grade 7 work the worst path on grade 8 ran from the request registers through
+the grant ranking into the candidate counter and the place count (9.6 ns), and
+on grade 7 from the writer's full copy of the record, a block RAM output of
+5 ns, through the write bus into a sub-event queue (10.5 ns). The write bus
+register, the grant count without the ranking, the counters on the registered
+answers and a plain OR for the presence of a writer (the lowest-engine pick
+runs on a carry chain) took these off.
+
+On grade 7 the worst paths now start at a block RAM output of the pair store
+(4.9 ns) and run through the hit selection into the lane differences (seed 1,
+9.95 ns), or run from a neighbour list index through the list LUT RAM and the
+walk's pair address (seed 2). On grade 8 the list walk into the pair address
+is the worst path on seed 1 (8.5 ns). A further step would register the pair
+store outputs, which costs a cycle in the lane pipeline and so changes the
+search cycles, or split the walk address. Placement moves these figures by a
+few MHz from run to run, and the LUT4 equivalents move by about 20 between
+rewrites of the same logic, so the 8 fewer than before are within that
+spread.
 
 Testbench
 ---------

@@ -56,6 +56,8 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
 
   // turn registers
   logic       turn_active;
+  logic       load_turn, round_turn, cand_turn;
+  logic       turn_closing;
   logic       turn_ctx;
   logic [6:0] turn_count;
   logic       issue_open, issue_final;
@@ -77,8 +79,9 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
 
   // candidate turn state
   logic       answer_grant, answer_deny;
+  logic       answer_open;
+  logic       turn_continue;
   logic       streaming;
-  logic [6:0] stream_count;
 
   // solve bookkeeping
   logic         solve_ctx;
@@ -95,7 +98,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
 
   // result queue
   ring_result_t queue [8];
-  logic [3:0]   queue_count;
+  logic [3:0]   owed;
   logic [2:0]   queue_read, queue_write;
   logic         emit, emit_q, emit_circle, solve_emit;
   ring_result_t result_word;
@@ -125,11 +128,9 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic [35:0] word;
   logic        word_valid;
   logic [1:0]  word_tag;
-  logic        load_turn;
   logic        load_end_at_header;
   logic        consume;
 
-  assign load_turn  = turn_active && turn_kind == TURN_LOAD;
   // the source is picked at the header, and the sub-event queue goes first
   logic from_sub;
   assign from_sub   = load_header_seen ? turn_from_sub : sub_valid;
@@ -144,11 +145,10 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   assign in_ready  = consume && !from_sub;
   assign sub_ready = consume && from_sub;
 
-  logic word_is_header, word_is_seed, word_is_hit, word_is_last;
+  logic word_is_header, word_is_seed, word_is_hit;
   assign word_is_header = consume && !load_header_seen && word_tag == TAG_HEADER;
   assign word_is_seed   = consume && load_header_seen && word_tag == TAG_SEED;
   assign word_is_hit    = consume && load_header_seen && !word[35];
-  assign word_is_last   = word_is_hit && word_tag == TAG_LAST;
 
   logic header_sub;
   assign header_sub = word[31:30] != 2'd0;
@@ -156,29 +156,31 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // ---------------------------------------------------------------------------
   // turn scheduling
 
-  logic       round_turn;
   logic       issue;
   logic       stream_done;
   logic       deny_continue, deny_end;
   logic       answer_now;
   logic       work_done_now;
   logic       turn_last;
-  logic       choose;
+  logic       start;
   logic       ready [2];
   logic       next_ctx;
-  logic       next_valid;
-  logic [2:0] ctx_busy_count;
+  logic       next_open;
+  logic       active_next;
+  turn_kind_t kind_next;
+  logic       long_next;
   logic       load_available;
-  logic [3:0] committed;
+  logic       load_room;
+  logic [1:0] ctx_busy_count;
 
-  assign round_turn = turn_active && (turn_kind == TURN_ROUND || turn_kind == TURN_ANCHOR);
-  assign issue      = round_turn && issue_open;
+  assign issue = round_turn && issue_open;
 
-  assign answer_now    = turn_active && turn_kind == TURN_CAND && !streaming && turn_started &&
-                         (answer_grant || answer_deny || cand_grant || cand_deny) && cand_request;
-  assign deny_continue = answer_now && !(answer_grant || cand_grant) &&
-                         !(ctx_stop[turn_ctx] || ctx_short[turn_ctx] || ctx_solve_failed[turn_ctx]);
-  assign deny_end      = answer_now && !(answer_grant || cand_grant) && !deny_continue;
+  // answer_open stands for a candidate turn past its first cycle with the
+  // request still up, and turn_continue for the turn's context having a round
+  // to go on with, both registered to keep them off the turn's end.
+  assign answer_now    = answer_open && (answer_grant || answer_deny || cand_grant || cand_deny);
+  assign deny_continue = answer_now && !(answer_grant || cand_grant) && turn_continue;
+  assign deny_end      = answer_now && !(answer_grant || cand_grant) && !turn_continue;
 
   assign stream_done = streaming && cand_valid && cand_ready && cand_data[35:34] == TAG_LAST;
 
@@ -186,39 +188,61 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic stream_end;
   assign stream_end = turn_granted && !streaming && !cand_valid;
 
-  always_comb begin
-    work_done_now = 1'b0;
-    if (load_turn) work_done_now = word_is_last || load_end_at_header;
-    if (round_turn) work_done_now = issue && issue_final;
-    if (turn_active && turn_kind == TURN_CAND) work_done_now = stream_end || deny_end;
-  end
+  // a load ends on a last hit or at the next header, from the source picked
+  logic load_done, in_end, sub_end;
+  assign in_end    = in_valid && (in_data[35] ^ in_data[34]);
+  assign sub_end   = sub_valid && (sub_data[35] ^ sub_data[34]);
+  assign load_done = load_turn && !turn_done && load_header_seen && (turn_from_sub ? sub_end : in_end);
 
-  assign turn_last = turn_active && (turn_done || work_done_now) && turn_long;
-  assign choose    = !turn_active || turn_last;
+  assign work_done_now = load_done || (issue && issue_final) || (cand_turn && (stream_end || deny_end));
 
-  assign ctx_busy_count = 3'(state[0] != CTX_IDLE) + 3'(state[1] != CTX_IDLE);
-  assign committed      = queue_count + 4'(emit_q) + 4'(ctx_busy_count) + 4'(solve_emit_pending);
-  assign load_available = (sub_valid || in_valid) && committed < 4'd8;
+  // turn_closing is turn_active with turn_long
+  assign turn_last = turn_closing && (turn_done || work_done_now);
 
+  // Results owed are those in the queue, emit_q, the busy contexts and a
+  // pending solve result. owed counts the first two in one register, and the
+  // queue holds a result when owed is above emit_q.
+  assign ctx_busy_count = 2'(state[0] != CTX_IDLE) + 2'(state[1] != CTX_IDLE);
+
+  assign load_room = owed + 4'(ctx_busy_count) + 4'(solve_emit_pending) < 4'd8;
+
+  assign load_available = (sub_valid || in_valid) && load_room;
+
+  // The next context is picked from the context states alone, and the end of
+  // the turn only enables the start. This works because last_ctx is the
+  // turn's own context while a turn runs, and that context can only follow
+  // itself with a round or a candidate turn.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      ready[c] = 1'b0;
-      if (!(turn_active && turn_ctx == 1'(c) && !turn_last)) begin
-        case (state[c])
-          CTX_IDLE:   ready[c] = load_available && !(turn_last && turn_ctx == 1'(c));
-          CTX_ROUND,
-          CTX_ANCHOR: ready[c] = 1'b1;
-          CTX_CAND:   ready[c] = !ctx_solve_wait[c];
-          default:    ready[c] = 1'b0;
-        endcase
-      end
+      case (state[c])
+        CTX_IDLE:   ready[c] = load_available;
+        CTX_ROUND,
+        CTX_ANCHOR: ready[c] = 1'b1;
+        CTX_CAND:   ready[c] = !ctx_solve_wait[c];
+        default:    ready[c] = 1'b0;
+      endcase
     end
-    if (ready[!last_ctx]) begin
-      next_valid = 1'b1;
-      next_ctx   = !last_ctx;
-    end else begin
-      next_valid = ready[last_ctx];
-      next_ctx   = last_ctx;
+    next_ctx  = ready[!last_ctx] ? !last_ctx : last_ctx;
+    next_open = ready[!last_ctx] || (ready[last_ctx] && state[last_ctx] != CTX_IDLE);
+    start     = turn_active ? turn_last && next_open : ready[0] || ready[1];
+  end
+
+  // turn registers after this cycle
+  always_comb begin
+    active_next = turn_active;
+    kind_next   = turn_kind;
+    long_next   = turn_active ? turn_long || turn_timer == $bits(turn_timer)'(TURN_MIN - 2) : turn_long;
+    if (deny_continue) kind_next = TURN_ROUND;
+    if (load_abandon || turn_last) active_next = 1'b0;
+    if (start) begin
+      active_next = 1'b1;
+      long_next   = 1'b0;
+      case (state[next_ctx])
+        CTX_IDLE:   kind_next = TURN_LOAD;
+        CTX_ANCHOR: kind_next = TURN_ANCHOR;
+        CTX_CAND:   kind_next = TURN_CAND;
+        default:    kind_next = TURN_ROUND;
+      endcase
     end
   end
 
@@ -255,8 +279,9 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   end
 
   // A candidate turn reads the header until the answer comes, so that a grant
-  // finds it at the memory output.
-  assign ram_read_address = streaming  ? {1'b0, turn_ctx, 6'(stream_count + 7'(stream_load))} :
+  // finds it at the memory output. A candidate turn issues no hits, so its
+  // issue_index, still zero at the answer, counts the words streamed.
+  assign ram_read_address = streaming  ? {1'b0, turn_ctx, 6'(issue_index + 7'(stream_load))} :
                             answer_now ? {1'b0, turn_ctx, 6'd0} :
                                          {turn_kind == TURN_CAND, turn_ctx, issue_index[5:0]};
 
@@ -358,7 +383,10 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic        p2_valid, p2_hit, p2_reach, p2_seed_band, p2_first, p2_token, p2_ctx;
   token_kind_t p2_token_kind;
   logic [5:0]  p2_index;
+  // the low two bits of an offset only feed the rounding carry
+  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [16:0] p2_delta_x, p2_delta_y;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [16:0] p2_inner, p2_outer;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -388,20 +416,23 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   end
 
   // stage 2: local coordinates in P/8, with the saturation flag on top
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [10:0] to_local(input logic signed [16:0] delta);
-    logic [13:0] q;
-    q = delta[16:3] + 14'(delta[2]);
-    if (!q[13] && q[12:8] != '0) return {1'b1, 10'sd255};
-    if (q[13] && !(q[12:8] == '1 && q[7:0] != '0)) return {1'b1, -10'sd255};
-    return {1'b0, q[9:0]};
+  // The clamp is decided on the offset itself, beside the rounding adder:
+  // (delta + 4) >> 3 is above 255 from 2044 on and below -255 from -2045 down.
+  function automatic logic [10:0] to_local(input logic [16:2] delta);
+    logic [9:0] q;
+    logic       above, below;
+    q     = delta[12:3] + 10'(delta[2]);
+    above = !delta[16] && (delta[15:11] != '0 || delta[10:2] == '1);
+    below = delta[16] && (delta[15:11] != '1 || delta[10:2] == '0);
+    if (above) return {1'b1, 10'sd255};
+    if (below) return {1'b1, -10'sd255};
+    return {1'b0, q};
   endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
   logic signed [9:0] local_u, local_v;
   logic              saturated_u, saturated_v;
-  assign {saturated_u, local_u} = to_local(p2_delta_x);
-  assign {saturated_v, local_v} = to_local(p2_delta_y);
+  assign {saturated_u, local_u} = to_local(p2_delta_x[16:2]);
+  assign {saturated_v, local_v} = to_local(p2_delta_y[16:2]);
 
   logic        p3_reach_use, p3_seed_use;
   logic        p3_valid, p3_hit, p3_reach, p3_seed_band, p3_first, p3_token, p3_ctx, p3_saturated;
@@ -782,6 +813,15 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic       token_whole;
   logic       token_candidate, token_stop, token_short;
   logic       token_anchor;
+  logic       token_few_kept;
+
+  // Both count tests are taken a cycle early from the next sum, which the
+  // token finds unchanged. The context's hit count cannot change meanwhile,
+  // because its next header comes after the token's decision.
+  always_ff @(posedge clk) begin
+    token_short    <= sum_n_next < 7'd3;
+    token_few_kept <= {sum_n_next, 1'b0} < {1'b0, ctx_count[p6_ctx]} && ctx_count[p6_ctx] >= 7'd3;
+  end
   logic       token_malformed;
 
 
@@ -791,9 +831,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   assign token_candidate = p7_token_kind == TOKEN_ROUND && token_whole && token_round == decision_round &&
                            (residual_positive || outliers_positive);
   assign token_stop      = changed_none && !(token_whole && token_round < decision_round);
-  assign token_short     = sum_n < 7'd3;
-  assign token_anchor    = p7_token_kind == TOKEN_LOAD && token_whole && !token_malformed &&
-                           {sum_n, 1'b0} < {1'b0, ctx_count[p7_ctx]} && ctx_count[p7_ctx] >= 7'd3;
+  assign token_anchor    = p7_token_kind == TOKEN_LOAD && token_whole && !token_malformed && token_few_kept;
 
   always_comb begin
     solve_start      = 1'b0;
@@ -874,6 +912,11 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
         ctx_round[c]      <= '0;
       end
       turn_active        <= 1'b0;
+      load_turn          <= 1'b0;
+      round_turn         <= 1'b0;
+      cand_turn          <= 1'b0;
+      turn_closing       <= 1'b0;
+      answer_open        <= 1'b0;
       turn_ctx           <= 1'b0;
       turn_count         <= '0;
       issue_open         <= 1'b0;
@@ -895,18 +938,27 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
       answer_grant       <= 1'b0;
       answer_deny        <= 1'b0;
       streaming          <= 1'b0;
-      stream_count       <= '0;
       cand_request       <= 1'b0;
       cand_valid         <= 1'b0;
       solve_emit_pending <= 1'b0;
       solve_ctx          <= 1'b0;
       solve_final        <= 1'b0;
       solve_candidate    <= 1'b0;
-      queue_count        <= '0;
+      owed               <= '0;
       emit_q             <= 1'b0;
       queue_read         <= '0;
       queue_write        <= '0;
     end else begin
+
+      // turn kind, one flag each
+      turn_active  <= active_next;
+      turn_kind    <= kind_next;
+      load_turn    <= active_next && kind_next == TURN_LOAD;
+      round_turn   <= active_next && (kind_next == TURN_ROUND || kind_next == TURN_ANCHOR);
+      cand_turn    <= active_next && kind_next == TURN_CAND;
+      turn_long    <= long_next;
+      turn_closing <= active_next && long_next;
+      answer_open  <= cand_turn && !turn_started ? 1'b1 : answer_open && !answer_now;
 
       // turn progress
       if (turn_active) begin
@@ -914,12 +966,11 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
         // compare out of the path from one turn's end to the next turn
         if (!turn_long) turn_timer <= turn_timer + 1'b1;
         turn_started <= 1'b1;
-        turn_long    <= turn_long || turn_timer == $bits(turn_timer)'(TURN_MIN - 2);
         if (work_done_now) turn_done <= 1'b1;
         // issue_open and issue_final track issue_index < turn_count and
         // issue_index == turn_count - 1 without a compare in the turn loop
+        if (issue || stream_load) issue_index <= issue_index + 7'd1;
         if (issue) begin
-          issue_index   <= issue_index + 7'd1;
           issue_open    <= !issue_final;
           issue_final   <= issue_index + 7'd2 == turn_count;
           first_pending <= 1'b0;
@@ -945,7 +996,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
       end
 
       // candidate turn
-      if (turn_active && turn_kind == TURN_CAND && !streaming) begin
+      if (cand_turn && !streaming) begin
         if (cand_grant) answer_grant <= 1'b1;
         if (cand_deny) answer_deny <= 1'b1;
       end
@@ -956,12 +1007,10 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
         if (answer_grant || cand_grant) begin
           streaming    <= 1'b1;
           turn_granted <= 1'b1;
-          stream_count <= '0;
           cand_valid   <= 1'b1;
         end else begin
           ctx_overflow[turn_ctx] <= 1'b1;
           if (deny_continue) begin
-            turn_kind     <= TURN_ROUND;
             issue_index   <= '0;
             issue_open    <= turn_count != '0;
             issue_final   <= turn_count == 7'd1;
@@ -972,8 +1021,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
       end
       if (streaming) begin
         if (stream_load) begin
-          cand_valid   <= 1'b1;
-          stream_count <= stream_count + 7'd1;
+          cand_valid <= 1'b1;
         end else if (cand_ready) begin
           cand_valid <= 1'b0;
         end
@@ -981,16 +1029,9 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
       end
 
       // next turn
-      if (load_abandon) begin
-        turn_active     <= 1'b0;
-        state[turn_ctx] <= CTX_IDLE;
-      end
-      if (turn_last) begin
-        turn_active <= 1'b0;
-        if (turn_granted) state[turn_ctx] <= CTX_IDLE;
-      end
-      if (choose && next_valid) begin
-        turn_active      <= 1'b1;
+      if (load_abandon) state[turn_ctx] <= CTX_IDLE;
+      if (turn_last && turn_granted) state[turn_ctx] <= CTX_IDLE;
+      if (start) begin
         turn_ctx         <= next_ctx;
         turn_count       <= ctx_count[next_ctx];
         issue_open       <= ctx_count[next_ctx] != '0;
@@ -998,7 +1039,6 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
         last_ctx         <= next_ctx;
         turn_timer       <= '0;
         turn_started     <= 1'b0;
-        turn_long        <= 1'b0;
         turn_done        <= 1'b0;
         turn_granted     <= 1'b0;
         issue_index      <= '0;
@@ -1008,15 +1048,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
         load_seeds       <= '0;
         load_hits        <= '0;
         load_bad         <= 1'b0;
-        case (state[next_ctx])
-          CTX_IDLE: turn_kind <= TURN_LOAD;
-          CTX_ANCHOR: turn_kind <= TURN_ANCHOR;
-          CTX_CAND: begin
-            turn_kind    <= TURN_CAND;
-            cand_request <= 1'b1;
-          end
-          default: turn_kind <= TURN_ROUND;
-        endcase
+        if (state[next_ctx] == CTX_CAND) cand_request <= 1'b1;
       end
 
       // token decisions
@@ -1065,7 +1097,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
       emit_q <= emit;
       if (emit_q) queue_write <= queue_write + 3'd1;
       if (result_valid && result_ready) queue_read <= queue_read + 3'd1;
-      queue_count <= queue_count + 4'(emit_q) - 4'(result_valid && result_ready);
+      owed <= owed + 4'(emit) - 4'(result_valid && result_ready);
     end
   end
 
@@ -1104,6 +1136,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
       ctx_stop[p7_ctx]       <= token_stop;
       ctx_short[p7_ctx]      <= !token_stop && token_short;
     end
+    turn_continue <= !(ctx_stop[turn_ctx] || ctx_short[turn_ctx] || ctx_solve_failed[turn_ctx]);
     if (word_is_header) ctx_solve_failed[turn_ctx] <= 1'b0;
     if (solve_step[STEP_READY]) ctx_solve_failed[solve_ctx] <= solve_fail;
     if (solve_step[STEP_RADIUS]) ctx_radius[solve_ctx] <= solve_radius;
@@ -1156,14 +1189,14 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
 
 
   // candidate stream
-  assign stream_load = streaming && (!cand_valid || cand_ready) && stream_count < turn_count &&
+  assign stream_load = streaming && (!cand_valid || cand_ready) && issue_index < turn_count &&
                        !(cand_valid && cand_data[35:34] == TAG_LAST);
   assign cand_hits = turn_count;
 
   // outputs
   assign result       = queue[queue_read];
-  assign result_valid = queue_count != 4'd0;
+  assign result_valid = owed[3:1] != '0 || (owed[0] && !emit_q);
   assign busy         = turn_active || state[0] != CTX_IDLE || state[1] != CTX_IDLE ||
-                        queue_count != 4'd0 || emit_q || solve_emit_pending || cand_valid;
+                        owed != '0 || solve_emit_pending || cand_valid;
 
 endmodule

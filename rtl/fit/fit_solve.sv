@@ -373,13 +373,30 @@ module fit_solve import fit_pkg::*; (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [5:0]         wide_shift;
 
+  logic signed [36:0] wide_x_first, wide_x_det;
+  logic               wide_sign, wide_x_sign;
+
+  assign wide_x_first = 37'($signed(centered(35'(suz_q), {product[5][25:0] + 26'($signed(product[4][35:17])), product[4][16:7]})));
+  assign wide_x_det   = 37'(product[6]) - 37'(product[7]);
+
+  // The fill of the shifter, wide_x[36] | wide_late[36], has its own register,
+  // because it reaches every upper bit of the first stage.
+  always_comb begin
+    wide_x_sign = wide_x[36];
+    if (step[3])            wide_x_sign = wide_x_first[36];
+    if (step[5] || step[9]) wide_x_sign = 1'b0;
+    if (step[8])            wide_x_sign = wide_x_det[36];
+  end
+
+  always_ff @(posedge clk) wide_sign <= wide_x_sign || ((step[5] || step[7] || step[9]) && wide_y[36]);
+
   always_ff @(posedge clk) begin
     if (step[3]) begin
-      wide_x <= 37'($signed(centered(35'(suz_q), {product[5][25:0] + 26'($signed(product[4][35:17])), product[4][16:7]})));
+      wide_x <= wide_x_first;
       wide_y <= 37'($signed(centered(35'(svz_q), {product[8][25:0] + 26'($signed(product[7][35:17])), product[7][16:7]})));
     end
     if (step[5] || step[9]) wide_x <= '0;
-    if (step[8])            wide_x <= 37'(product[6]) - 37'(product[7]);
+    if (step[8])            wide_x <= wide_x_det;
     if (step[6] || step[8]) wide_y <= difference_y;
     wide_late <= step[5] || step[7] || step[9] ? wide_y : '0;
   end
@@ -390,9 +407,6 @@ module fit_solve import fit_pkg::*; (
   // The first stage takes the OR inside its LUTs, so the merge costs no logic
   // where the stage only shifts in the sign.
   logic [46:0] wide_first;
-  logic        wide_sign;
-
-  assign wide_sign = wide_x[36] | wide_late[36];
 
   for (genvar i = 0; i < 47; i++) begin : g_wide_first
     if (i < 10) begin : g_low
@@ -418,9 +432,10 @@ module fit_solve import fit_pkg::*; (
 
   // shift = bitlen(det) - 18 + shift_a - shift_d + 14, with bitlen(det) as
   // the position of its leading one plus one, and ten more on the shifter.
-  // wide_y holds det in steps 7 and 8.
+  // wide_y holds det in steps 7 and 8, and in step 8 the shifter amount
+  // already holds its leading one, which keeps the encoder off the shift sum.
   assign det_top   = top_bit(wide_y[34:0]);
-  assign shift_sum = 8'(det_top) + shift_part;
+  assign shift_sum = 8'(wide_shift) + shift_part;
 
   // shift_d for Cuz and Cvz, the leading one of det, then shift for the numerators
   always_ff @(posedge clk) begin

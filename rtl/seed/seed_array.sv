@@ -51,6 +51,8 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
   assign pending = cand_request & ~answered;
 
   // requests of one cycle are granted in engine order while places last
+  logic [3:0] pending_total;
+
   always_comb begin
     logic [3:0] rank;
     rank = '0;
@@ -63,16 +65,23 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
       end
       rank = rank + 4'(pending[e]);
     end
-    grant_total = 4'($countones(grant_now));
   end
+
+  // the place count takes the number of grants without the ranking
+  assign pending_total = 4'($countones(pending));
+  assign grant_total = free_places > pending_total ? pending_total : free_places;
 
   // record stream, one engine at a time, the writer held one-hot
   logic       writing;
   logic [5:0] hit_index;
   logic [7:0] stream_ready, next_writer;
+  logic       writer_found;
   logic [2:0] stream_slot;
 
-  assign next_writer = (cand_valid & engine_reserved) & (~(cand_valid & engine_reserved) + 8'd1);
+  // the lowest reserved engine with a word, and whether there is one at all
+  // without waiting for the carry chain
+  assign next_writer  = (cand_valid & engine_reserved) & (~(cand_valid & engine_reserved) + 8'd1);
+  assign writer_found = (cand_valid & engine_reserved) != '0;
   assign cand_ready = stream_ready;
 
   logic [35:0] stream_word;
@@ -283,6 +292,8 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
   logic        bus_turn, bus_write;
   logic [2:0]  bus_queue;
   logic [35:0] bus_data;
+  logic [7:0]  queue_write;
+  logic [35:0] queue_data;
 
   assign emit_ready[0] = emit_write[0] && (!emit_write[1] || !bus_turn);
   assign emit_ready[1] = emit_write[1] && (!emit_write[0] || bus_turn);
@@ -294,9 +305,18 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
     if (rst) bus_turn <= 1'b0;
     else if (emit_write == 2'b11) bus_turn <= !bus_turn;
 
+  // The bus is registered in front of the queues, because the writers' words
+  // come straight from block RAM outputs. A queue's release takes effect only
+  // after its last word is counted in its level, so no credit misses a word.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) queue_write <= '0;
+    else for (int q = 0; q < 8; q++) queue_write[q] <= bus_write && bus_queue == 3'(q);
+
+  always_ff @(posedge clk) queue_data <= bus_data;
+
   for (genvar q = 0; q < 8; q++) begin : g_queue
     seed_queue queue (
-      .clk, .rst, .write_enable(bus_write && bus_queue == 3'(q)), .write_data(bus_data), .free(queue_free[q]),
+      .clk, .rst, .write_enable(queue_write[q]), .write_data(queue_data), .free(queue_free[q]),
       .read_data(sub_data[q]), .read_valid(sub_valid[q]), .read_ready(sub_ready[q]));
   end
 
@@ -351,17 +371,18 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
       candidate_count <= '0;
       no_ring_count <= '0;
     end else begin
-      answered <= (answered | grant_now | deny_now) & cand_request;
+      // every pending request is granted or denied in its first cycle
+      answered <= cand_request;
       cand_grant <= grant_now;
       cand_deny <= deny_now;
       engine_reserved <= engine_reserved | grant_now;
       free_places <= free_places - grant_total + 4'(emit_release[0]) + 4'(emit_release[1]);
 
       if (!writing) begin
-        writing <= next_writer != '0;
+        writing <= writer_found;
         stream_ready <= next_writer;
         stream_slot <= open_slot;
-        if (next_writer != '0) slot_used[open_slot] <= 1'b1;
+        if (writer_found) slot_used[open_slot] <= 1'b1;
         hit_index <= '0;
       end else if (stream_accept) begin
         if (stream_hit) hit_index <= hit_index + 6'd1;
@@ -386,8 +407,9 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
           queue_held[emit_release_queue[u]] <= 1'b0;
         end
 
-      overflow_count <= overflow_count + 32'($countones(deny_now));
-      candidate_count <= candidate_count + 32'($countones(grant_now));
+      // counted from the registered answers, a cycle after the engines see them
+      overflow_count <= overflow_count + 32'($countones(cand_deny));
+      candidate_count <= candidate_count + 32'($countones(cand_grant));
       if (emit_taken != '0) no_ring_count <= no_ring_count + 32'd1;
     end
 
