@@ -55,6 +55,11 @@ Ports
      - out
      - ``fit_clk``
      - ``builder_counters_t``, see `Counters`_
+   * - ``taken_total``, ``finished_total``
+     - out
+     - ``fit_clk``
+     - 24-bit totals of metadata words taken and of events released or
+       skipped, cleared only at configuration
 
 ``builder_config_t`` and ``builder_counters_t`` are defined in
 ``builder_pkg``. The primitive output is called ``primitive_data`` because
@@ -175,6 +180,14 @@ Counters
 
 Every counter is 32 bits wide, wraps, and is cleared by ``fit_rst`` only.
 
+The two totals on ``taken_total`` and ``finished_total`` count the same
+events as a metadata take and as ``primitives`` plus ``missing``, but no reset
+clears them, so they change by at most one a cycle and can be carried to
+``sys_clk`` in Gray code. The host unit takes the difference while
+``fit_clk`` is in reset, when it is exactly the number of events the builder
+held, and reports it with the events lost in resets (interface document,
+section Counters).
+
 Resets
 ------
 
@@ -185,9 +198,10 @@ Resets
      - What the unit does
    * - ``fit_rst``
      - Clears the buffer, the counters and the arbiter, and flushes the
-       primitive FIFO. The events held are lost without being counted. The
-       first metadata word after the reset sets the new head, and results
-       for earlier events are dropped as unknown.
+       primitive FIFO. The events held are lost, and they are counted in
+       ``sys_clk`` from the totals. The first metadata word after the reset
+       sets the new head, and results for earlier events are dropped as
+       unknown.
    * - ``sys_rst``
      - Flushes the primitive FIFO, whose primitives are lost. While it lasts
        the builder sees the FIFO full, so complete events wait at the head
@@ -262,3 +276,6 @@ slowest ``fit_clk`` path is now the round-robin pick of the arbiter.
 Synthesis gives 1,030 LUT4, 183 carry cells, 54 TRELLIS_DPR16X4, 1,167
 flip-flops and 7 EBR. About half of the LUT4 are the ten-way multiplexer of
 the arbiter.
+
+With the two totals added, seed 1 on grade 8 gives 126.1 MHz for ``fit_clk``
+and 234.5 MHz for ``sys_clk``.

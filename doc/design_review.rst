@@ -233,22 +233,31 @@ The rows below are the faults that were shown.
        anywhere, although the requirements ask for every missing primitive to
        be counted.
      - major
-     - Open. Running totals of dispatched and finished events in sys_clk give
-       the count of events lost in a reset.
-     - top-level reset tests (to be extended)
+     - Fixed. Dispatched, taken and finished events are counted from
+       configuration on in their own clocks and carried into ``sys_clk`` in
+       Gray code. While a domain is in reset no event moves, so the
+       differences taken then are exactly the events that reset destroyed.
+       They are reported as ``sys_clk`` counter word 26, with the two totals
+       in words 27 and 28.
+     - tb-top-short ``reset_lost_events`` (fails without the fix, 10 of 65
+       dispatched events counted lost after it)
    * - C7
      - A sys_clk reset from a brief local PLL unlock restores every default
        setting while event processing continues, with no status bit.
      - major
-     - Open. Settings should be reset only by configuration, with a sticky
-       status bit.
-     - register bus test across a sys_clk reset (to be written)
+     - Fixed. Settings, ``SCRATCH`` and the domain copies are reset only at
+       configuration, and the sticky ``SYS_RESET`` register (0x01C) is set by
+       every later ``sys_clk`` reset until the host clears it.
+     - tb-top-short ``host_sys_reset_settings`` (fails without the fix) and
+       ``host_reset_sys``
    * - C8
      - Register status 1 means three different outcomes (write delivered
        later, histogram clear refused, snapshot skipped).
      - minor
-     - Open. A separate status code for a refused access.
-     - host bench
+     - Fixed. Status 0x06 marks an access that was refused in a domain in
+       reset (histogram clear, snapshot), and 0x01 keeps only its meaning of
+       done or kept for later.
+     - tb-top-short ``host_reset_group`` (fails on the old codes)
    * - C9
      - The receiver's lane check cannot correct a one-bit slip when the slot
        byte on that lane is 0x00 or 0xFF, so such a link stays down for the

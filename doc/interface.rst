@@ -176,7 +176,14 @@ latency histogram.
 The timebase restarts from zero with the ``group_clk`` reset. A primitive
 stamped before that reset and aged after it has begun has no valid age, so it
 is counted as sent but is neither counted late nor entered into the worst age
-or the latency histogram.
+or the latency histogram. The ``group_clk`` reset always comes with a
+``fit_clk`` reset, which empties the builder, so such primitives are those
+that already wait in port A's datagram buffers. Port A sees the restart in its
+own copy of the timebase, as a step of more than three ticks or as the
+timebase staying at zero for four ``sys_clk`` cycles. A restart from the last
+three ticks before the wrap is seen only by the second rule, so a datagram
+that starts within 24 ns of such a restart ages its primitives normally, and
+the age is then correct to within those three ticks.
 
 Register bus
 ------------
@@ -259,13 +266,19 @@ count and the malformed flag.
      - unknown op code, nothing done
    * - 0x05
      - busy: MDIO command while a frame runs, or histogram clear while one runs
+   * - 0x06
+     - refused in a domain in reset: a ``SNAPSHOT`` write that left a domain
+       out, or a ``HIST_CLEAR`` write with a bit of a domain in reset. The
+       domains out of reset did their part.
 
 An address that is not a multiple of four, or that lies above ``0x3FFFF``,
 gets status 0x02. Where several statuses apply, the access gets the first of
-0x04, 0x02, 0x03, 0x01 and 0x05, so a write to a counter of a domain in reset
-gets 0x03. An access with status 0x02, 0x03 or 0x04 changes nothing, and one
-with 0x05 changes nothing apart from the other bits of a ``HIST_CLEAR`` write
-(section Histograms).
+0x04, 0x02, 0x03, 0x01, 0x06 and 0x05, so a write to a counter of a domain in
+reset gets 0x03. An access with status 0x02, 0x03 or 0x04 changes nothing, and
+one with 0x05 or 0x06 changes nothing apart from the other bits of a
+``HIST_CLEAR`` write (section Histograms) or the snapshot of the other domains
+(section Counters). Status 0x01 therefore always means that the access is
+done or kept, and 0x06 that part of it was not done.
 
 An access takes six ``sys_clk`` cycles in the register file whatever its
 status, so an access to a domain in reset never waits for that domain. The
@@ -366,7 +379,7 @@ Control and status
    * - 0x004
      - VERSION
      - 32
-     - 0x00010000
+     - 0x00010001
      - R
      - register map version
    * - 0x008
@@ -405,6 +418,13 @@ Control and status
      - a write clears the histograms whose bits are set (bit 0 occupancy,
        1 hits per event, 2 ring radius, 3 latency); read gives the clears
        still running
+   * - 0x01C
+     - SYS_RESET
+     - 1
+     - 0
+     - RW
+     - bit 0 is set by every ``sys_clk`` reset after configuration and stays
+       set until a write with bit 0 set clears it
    * - 0x020
      - MDIO_COMMAND
      - 27
@@ -662,7 +682,7 @@ the same instant. Each copy holds every event counted before the cycle in
 which its domain takes it, so the request that carries the ``SNAPSHOT`` write
 is already counted in port B's good frames and register requests. A domain in
 reset is left out and keeps its previous copy, its bit in ``SNAPSHOT`` is set,
-and the write returns status 0x01. Reading a counter of a domain in reset also
+and the write returns status 0x06. Reading a counter of a domain in reset
 returns status 0x01 with the old copy. Every counter word is read only, and a
 write gets status 0x03 in every domain state. The counters are kept by their
 units and cleared by their own domain's reset.
@@ -713,8 +733,14 @@ Counter ``k`` of a domain is at ``0x10000 + 0x100 d + 4k``, with ``d`` = 0 for
      - 22 to 25
      - port B: register requests, malformed requests, readout datagrams,
        readout records
+   * - ``sys_clk``
+     - 26 to 28
+     - events lost in ``group_clk`` and ``fit_clk`` resets, events dispatched
+       to the fit engines, events finished by the builder (sent on or counted
+       missing), each since configuration
 
-Words 3 to 7 are 16 bits wide and word 8 is 13 bits wide. A good accept frame
+Words 3 to 7 are 16 bits wide, word 8 is 13 bits wide and words 26 to 28 are
+24 bits wide. A good accept frame
 is counted in the accepts when the readout takes it from the accept queue. A
 frame with a bad CRC or a time above 63,999 counts only as an accept CRC error,
 and a good frame that finds the queue full only as an accept lost. These two
@@ -729,6 +755,23 @@ realignments or slot restarts. A link without a clock at that time counts one
 link-down event once the clock-loss limit (``0x40C``) has run out, and what its
 later bring-up adds to the other three is not defined. The host therefore
 takes a snapshot when every link is up and counts from there.
+
+Every event that the grouper dispatches ends in exactly one of three ways: as
+a primitive, as an event counted missing by the builder, or as an event lost
+in a reset. The dispatched and finished events (``sys_clk`` words 27 and 28)
+are counted in their own domains from configuration on and are cleared by no
+domain reset, ``sys_clk`` included. While ``group_clk`` or ``fit_clk`` is in
+reset no event moves, so the events dispatched but not yet taken by the
+builder are exactly those whose metadata the reset flushed, and while
+``fit_clk`` is in reset the events taken but not finished are exactly those
+the builder held. Word 26 is the sum of the two, each as set in the last
+reset that touched it. Once the events in flight have drained, word 27 less
+word 28 equals word 26 (modulo 2^24). For example, an experiment clock stop
+in a run of 90 events gave 65 dispatched, 55 finished and 10 lost in the
+testbench. The three words are copied in the cycle of the ``SNAPSHOT`` write,
+from copies that lag their domains by a few cycles. A domain reset that
+starts and ends while ``sys_clk`` is in reset is not seen, and its losses
+are then missing from word 26.
 
 Histograms
 ~~~~~~~~~~
@@ -784,7 +827,7 @@ A clear writes zero into every bin, one bin per cycle of the histogram's
 domain, and the samples that arrive meanwhile are not counted. A ``HIST_CLEAR``
 write starts a clear for every bit that is set, unless that histogram's domain
 is in reset or a clear of it still runs. If any set bit is refused, the access
-gets status 0x01 when a domain is in reset and 0x05 otherwise, and the clears
+gets status 0x06 when a domain is in reset and 0x05 otherwise, and the clears
 of the other bits start all the same. A domain reset does not clear its
 histograms. A reset that comes while a clear runs stops the clear, which
 leaves the histogram partly cleared and ``HIST_CLEAR`` showing it finished.
@@ -808,23 +851,26 @@ Domain resets and settings
 The only copy of every setting is the register in ``sys_clk``. Each of
 ``group_clk`` and ``fit_clk`` holds a copy of all its settings, loaded through
 a handshake synchronizer whenever one of them is written, and loaded again
-whenever its domain leaves reset. These copies are cleared only by the
-``sys_clk`` reset, so a reset of their own domain keeps them, and a value
-written while the domain was in reset or its clock was stopped reaches the copy
-as soon as the clock runs, before the domain's logic leaves reset. A domain
-held in reset before the experiment clock starts therefore starts with the
-written settings and never with the defaults.
+whenever its domain leaves reset. The settings, ``SCRATCH`` and both domain
+copies are set to their reset values only at configuration, so a reset of
+any domain keeps them, and a value written while the domain was in reset or
+its clock was stopped reaches the copy as soon as the clock runs, before the
+domain's logic leaves reset. A domain held in reset before the experiment
+clock starts therefore starts with the written settings and never with the
+defaults.
 
-A ``sys_clk`` reset sets every register and both domain copies back to their
-reset values, and it holds both PHYs in reset while it lasts. It empties both
-receive buffers, so the frames in them, the request being run and every frame
-that arrives before the reset ends are lost without being counted. The host
-gets no response and sends the request again once the PHYs are up. The
-primitives and readout records waiting to be sent are lost too, and both
-datagram sequence numbers start again from zero. The host can tell that the
-reset happened from the ``SNAPSHOT`` count, which reads zero. The channel map
-has no reset. It holds the default grid after configuration and keeps every
-written word through all domain resets.
+A ``sys_clk`` reset, for example from a brief loss of lock of the local PLL,
+keeps every setting, so event processing goes on with the settings the host
+wrote. It sets ``SYS_RESET``, clears the other control registers
+(``PHY_CONTROL``, ``SNAPSHOT``, ``MDIO_COMMAND``) and holds both PHYs in
+reset while it lasts. It empties both receive buffers, so the frames in them,
+the request being run and every frame that arrives before the reset ends are
+lost without being counted. The host gets no response and sends the request
+again once the PHYs are up, and it learns of the reset from ``SYS_RESET``,
+which it then clears. The primitives and readout records waiting to be sent
+are lost too, and both datagram sequence numbers start again from zero. The
+channel map has no reset. It holds the default grid after configuration and
+keeps every written word through all domain resets.
 
 Where requests meet
 -------------------
@@ -843,7 +889,7 @@ Where requests meet
    * - access in the first cycle after a domain reset ends
      - handled as out of reset, status 0
    * - domain reset while a snapshot is being carried
-     - the snapshot of that domain fails, ``SNAPSHOT`` bit set, status 0x01,
+     - the snapshot of that domain fails, ``SNAPSHOT`` bit set, status 0x06,
        its counter words are then undefined until the next good snapshot
    * - read of a counter while it counts
      - returns the snapshot, never a live value
@@ -871,6 +917,8 @@ Where requests meet
        port
    * - a register request or ARP request while ``sys_clk`` is in reset
      - lost without being counted, no answer
+   * - ``SYS_RESET`` write and the start of a ``sys_clk`` reset
+     - the flag ends set, because the reset sets it in each of its cycles
    * - a frame that starts within 0.1 us of the return of its port's receive
        clock
      - the outcome is free. It is received, lost without being counted or
@@ -879,9 +927,9 @@ Where requests meet
      - answered after them, within the bound of section Request timing
    * - ``SNAPSHOT`` write while a domain is in reset
      - that domain keeps its old copy and its bit in ``SNAPSHOT`` is set, the
-       access returns 0x01, and the snapshot count goes up
+       access returns 0x06, and the snapshot count goes up
    * - ``HIST_CLEAR`` write with some of its histograms in reset or busy
-     - those are refused with status 0x01 or 0x05, the others are cleared
+     - those are refused with status 0x06 or 0x05, the others are cleared
    * - domain reset while its histogram is cleared
      - the clear stops and leaves the histogram partly cleared
    * - read of the accept counters (``sys_clk`` words 3 and 4) while

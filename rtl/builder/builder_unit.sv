@@ -18,7 +18,9 @@ module builder_unit
   output primitive_t           primitive_data,
   output logic                 primitive_valid,
   input  logic                 primitive_ready,
-  output builder_counters_t    counters
+  output builder_counters_t    counters,
+  output logic [23:0]          taken_total,
+  output logic [23:0]          finished_total
 );
   ring_result_t result;
   logic         result_valid_any, result_taken;
@@ -35,7 +37,7 @@ module builder_unit
   );
 
   primitive_t built;
-  logic       built_valid, output_full;
+  logic       built_valid, output_full, finished;
 
   reorder_buffer reorder (
     .clk             (fit_clk),
@@ -51,8 +53,24 @@ module builder_unit
     .primitive_data  (built),
     .primitive_valid (built_valid),
     .primitive_full  (output_full),
+    .finished        (finished),
     .counters        (counters)
   );
+
+  // Running totals of events taken and of events released or skipped. They
+  // are cleared only at configuration, so that sys_clk can count the events
+  // that a reset of this domain destroys.
+  /* verilator lint_off PROCASSINIT */
+  logic [23:0] taken = '0, done = '0;
+
+  always_ff @(posedge fit_clk) begin
+    if (meta_valid && meta_ready) taken <= taken + 1'b1;
+    if (finished)                 done  <= done + 1'b1;
+  end
+  /* verilator lint_on PROCASSINIT */
+
+  assign taken_total    = taken;
+  assign finished_total = done;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [OUTPUT_ADDR_BITS:0] output_free, output_count;

@@ -28,6 +28,7 @@ module reorder_buffer
   output logic              primitive_valid,
   input  logic              primitive_full,
 
+  output logic              finished,
   output builder_counters_t counters
 );
   typedef logic [ENTRY_BITS-1:0] index_t;
@@ -203,6 +204,7 @@ module reorder_buffer
   end
 
   assign primitive_valid = release_head;
+  assign finished        = release_head || skip_head;
 
   // metadata
   logic   meta_number_ok, meta_room, meta_take, overflow_seen;

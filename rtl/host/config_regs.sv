@@ -7,7 +7,9 @@
 // The group_clk and fit_clk settings go to their domain through one bus_sync
 // each, whenever one of them is written and again whenever the domain leaves
 // reset. An access to a domain in reset completes at the normal time with the
-// in-reset status, and a write is then kept here and sent later.
+// in-reset status, and a write is then kept here and sent later. Settings and
+// their domain copies are reset only at configuration, and a sticky flag
+// tells the host that sys_clk was reset since.
 module config_regs
   import rich_pkg::*;
   import host_pkg::*;
@@ -72,6 +74,27 @@ module config_regs
   localparam fit_pkg::fit_config_t         F  = fit_pkg::FIT_CONFIG_DEFAULT;
   localparam builder_pkg::builder_config_t BU = builder_pkg::BUILDER_CONFIG_DEFAULT;
   localparam seed_pkg::seed_config_t       S  = seed_pkg::SEED_CONFIG_DEFAULT;
+
+  // configuration reset
+  // The flags rely on their configuration-time value. A later sys_clk reset
+  // is held for its settle count with the clock running, so the sticky flag
+  // is always set in it.
+  logic running, cfg_rst, reset_flag_clear;
+  /* verilator lint_off PROCASSINIT */
+  logic configured = 1'b0, sys_reset_seen = 1'b0;
+
+  always_ff @(posedge sys_clk or posedge sys_rst)
+    if (sys_rst) running <= 1'b0;
+    else         running <= 1'b1;
+
+  always_ff @(posedge sys_clk) begin
+    if (running) configured <= 1'b1;
+    if (!running && configured) sys_reset_seen <= 1'b1;
+    else if (reset_flag_clear)  sys_reset_seen <= 1'b0;
+  end
+  /* verilator lint_on PROCASSINIT */
+
+  assign cfg_rst = !configured;
 
   // setting words, and SCRATCH, which lives in the shadow only
   localparam int WORDS       = 49;
@@ -336,6 +359,7 @@ module config_regs
       REG_PHY_CONTROL[5:2]:  control_value = 32'(phy_reset);
       REG_SNAPSHOT[5:2]:     control_value = {snapshot_failed, 13'd0, snapshots};
       REG_HIST_CLEAR[5:2]:   control_value = 32'(clear_busy);
+      REG_SYS_RESET[5:2]:    control_value = 32'(sys_reset_seen);
       REG_MDIO_COMMAND[5:2]: control_value = {mdio_command[26], 5'd0, mdio_command[25:0]};
       REG_MDIO_STATUS[5:2]:  begin control_value = {mdio_busy, 15'd0, mdio_read_data}; control_writable = 1'b0; end
       default:               begin control_known = 1'b0; control_writable = 1'b0; end
@@ -402,8 +426,8 @@ module config_regs
       addr               <= '0;
       wdata              <= '0;
       write              <= 1'b0;
-      written            <= '0;
       word_we            <= 1'b0;
+      reset_flag_clear   <= 1'b0;
       phy_reset          <= '0;
       snapshots          <= '0;
       map_we             <= 1'b0;
@@ -421,6 +445,7 @@ module config_regs
       access_done        <= 1'b0;
       map_we             <= 1'b0;
       word_we            <= 1'b0;
+      reset_flag_clear   <= 1'b0;
       snapshot_request   <= 1'b0;
       clear_request      <= '0;
       mdio_command_valid <= 1'b0;
@@ -432,7 +457,6 @@ module config_regs
       fit_dirty   <= (fit_dirty && !fit_load) || (fit_reset_seen && !fit_in_reset);
 
       if (word_we) begin
-        written[word_q] <= 1'b1;
         if (word_domain_q == 2'd2)      fit_dirty   <= 1'b1;
         else if (word_domain_q == 2'd1) group_dirty <= 1'b1;
       end
@@ -468,9 +492,10 @@ module config_regs
                     end
                     REG_HIST_CLEAR[5:2]: begin
                       clear_request <= wdata[3:0] & ~hist_in_reset & ~clear_busy;
-                      if ((wdata[3:0] & hist_in_reset) != '0)   access_status <= STATUS_IN_RESET;
+                      if ((wdata[3:0] & hist_in_reset) != '0)   access_status <= STATUS_REFUSED;
                       else if ((wdata[3:0] & clear_busy) != '0) access_status <= STATUS_BUSY;
                     end
+                    REG_SYS_RESET[5:2]: reset_flag_clear <= wdata[0];
                     default:
                       if (mdio_busy) access_status <= STATUS_BUSY;
                       else begin
@@ -506,7 +531,7 @@ module config_regs
           step <= step == 3'd7 ? step : step + 1'b1;
           if (step == 3'd7 && snapshot_busy == '0) begin
             snapshots     <= snapshots + 1'b1;
-            access_status <= snapshot_failed != '0 ? STATUS_IN_RESET : STATUS_OK;
+            access_status <= snapshot_failed != '0 ? STATUS_REFUSED : STATUS_OK;
             access_rdata  <= wdata;
             access_done   <= 1'b1;
             state         <= FINISH;
@@ -520,9 +545,13 @@ module config_regs
     end
 
   // setting registers take the masked word a cycle after the shadow
+  always_ff @(posedge sys_clk or posedge cfg_rst)
+    if (cfg_rst)      written         <= '0;
+    else if (word_we) written[word_q] <= 1'b1;
+
   for (genvar i = 0; i < WORDS; i++) begin : setting
-    always_ff @(posedge sys_clk or posedge sys_rst)
-      if (sys_rst)                       words[i] <= reset_word(i);
+    always_ff @(posedge sys_clk or posedge cfg_rst)
+      if (cfg_rst)                         words[i] <= reset_word(i);
       else if (word_we && word_q == 6'(i)) words[i] <= wdata & word_mask(i);
   end
 
@@ -532,12 +561,15 @@ module config_regs
   assign group_load = group_dirty && !group_busy;
   assign fit_load   = fit_dirty && !fit_busy;
 
-  reset_sync group_copy_reset (.clk(group_clk), .rst_in(sys_rst), .rst_out(group_copy_rst));
-  reset_sync fit_copy_reset (.clk(fit_clk), .rst_in(sys_rst), .rst_out(fit_copy_rst));
+  // Both sides of the links are reset only at configuration. A source side
+  // reset by sys_clk would flip its toggle and load the defaults into the
+  // domain copy.
+  reset_sync group_copy_reset (.clk(group_clk), .rst_in(cfg_rst), .rst_out(group_copy_rst));
+  reset_sync fit_copy_reset (.clk(fit_clk), .rst_in(cfg_rst), .rst_out(fit_copy_rst));
 
   /* verilator lint_off PINCONNECTEMPTY */
   bus_sync #(.WIDTH($bits(group_config_t)), .RESET_VALUE(GROUP_CONFIG_DEFAULT)) group_link (
-    .src_clk(sys_clk), .src_rst(sys_rst), .src_load(group_load), .src_data(group_fields),
+    .src_clk(sys_clk), .src_rst(cfg_rst), .src_load(group_load), .src_data(group_fields),
     .src_busy(group_busy),
     .dst_clk(group_clk), .dst_rst(group_copy_rst), .dst_update(), .dst_data(group_cfg));
 
@@ -545,7 +577,7 @@ module config_regs
                           + $bits(seed_pkg::seed_config_t);
 
   bus_sync #(.WIDTH(FIT_BITS), .RESET_VALUE({F, BU, S})) fit_link (
-    .src_clk(sys_clk), .src_rst(sys_rst), .src_load(fit_load),
+    .src_clk(sys_clk), .src_rst(cfg_rst), .src_load(fit_load),
     .src_data({fit_fields, builder_fields, seed_fields}), .src_busy(fit_busy),
     .dst_clk(fit_clk), .dst_rst(fit_copy_rst), .dst_update(),
     .dst_data({fit_cfg, builder_cfg, seed_cfg}));

@@ -57,6 +57,7 @@ package host_pkg;
   localparam logic [7:0] STATUS_DENIED   = 8'h03;
   localparam logic [7:0] STATUS_BAD_OP   = 8'h04;
   localparam logic [7:0] STATUS_BUSY     = 8'h05;
+  localparam logic [7:0] STATUS_REFUSED  = 8'h06;
 
   localparam logic [7:0] FLAG_MALFORMED  = 8'h01;
 
@@ -68,11 +69,12 @@ package host_pkg;
   localparam logic [31:0] REG_PHY_CONTROL   = 32'h0000_0010;
   localparam logic [31:0] REG_SNAPSHOT      = 32'h0000_0014;
   localparam logic [31:0] REG_HIST_CLEAR    = 32'h0000_0018;
+  localparam logic [31:0] REG_SYS_RESET     = 32'h0000_001C;
   localparam logic [31:0] REG_MDIO_COMMAND  = 32'h0000_0020;
   localparam logic [31:0] REG_MDIO_STATUS   = 32'h0000_0024;
 
   localparam logic [31:0] ID_VALUE      = 32'h5249_4348;   // "RICH"
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
 
   localparam logic [31:0] BLOCK_PORT_A  = 32'h0000_0100;
   localparam logic [31:0] BLOCK_PORT_B  = 32'h0000_0200;
@@ -87,11 +89,13 @@ package host_pkg;
   // group_clk first, then fit_clk, then sys_clk
   localparam int GROUP_WORDS = 49;
   localparam int FIT_WORDS   = 7;
-  localparam int SYS_WORDS   = 26;
+  localparam int SYS_WORDS   = 29;
 
-  // sys_clk words 0 to 11 come from other units, 12 to 25 are counted here
+  // sys_clk words 0 to 11 come from other units, 12 to 25 are counted here,
+  // and 26 to 28 are the event totals across domain resets
   localparam int SYS_EXTERNAL = 12;
-  localparam int SYS_EVENTS   = SYS_WORDS - SYS_EXTERNAL;
+  localparam int SYS_EVENTS   = 14;
+  localparam int SYS_TOTALS   = SYS_EXTERNAL + SYS_EVENTS;
 
   // histograms, word offsets inside BLOCK_HIST
   localparam logic [31:0] HIST_OCCUPANCY = 32'h0002_0000;  // 2,048 bins

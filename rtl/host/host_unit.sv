@@ -71,6 +71,8 @@ module host_unit
   output builder_pkg::builder_config_t  builder_cfg,
   output seed_pkg::seed_config_t        seed_cfg,
   input  builder_pkg::builder_counters_t builder_counters,
+  input  logic [23:0]                   builder_taken,
+  input  logic [23:0]                   builder_finished,
   input  logic [31:0]                   seed_overflows,
   input  logic [31:0]                   seed_candidates,
   input  logic [31:0]                   seed_no_rings,
@@ -307,10 +309,80 @@ module host_unit
     .busy(snapshot_busy[1]), .failed(snapshot_failed[1]),
     .read_enable(counter_enable[1]), .read_index(counter_index[2:0]), .read_data(counter_data[1]));
 
+  logic [31:0] sys_read, totals_read;
+
   sys_counters #(.EXTERNAL(SYS_EXTERNAL), .EVENTS(SYS_EVENTS)) sys_snapshot (
     .clk(sys_clk), .rst(sys_rst), .events(sys_events), .words(sys_words),
     .request(snapshot_request), .busy(snapshot_busy[2]),
-    .read_enable(counter_enable[2]), .read_index(counter_index[4:0]), .read_data(counter_data[2]));
+    .read_enable(counter_enable[2] && counter_index < 6'(SYS_TOTALS)),
+    .read_index(counter_index[4:0]), .read_data(sys_read));
+
+  assign counter_data[2] = sys_read | totals_read;
+
+  // events lost in domain resets
+  //
+  // Dispatched, taken and finished events are counted in their own clocks
+  // from configuration on and carried here in Gray code. While group_clk or
+  // fit_clk is in reset no event moves, so the events dispatched but not taken
+  // are exactly those whose metadata the reset flushed. While fit_clk is in
+  // reset the events taken but not finished are exactly those the builder
+  // lost. Both differences are held from the last reset that set them.
+  // These registers rely on their configuration-time value.
+  /* verilator lint_off PROCASSINIT */
+  logic [23:0] dispatched = '0;
+
+  always_ff @(posedge group_clk)
+    if (event_valid) dispatched <= dispatched + 1'b1;
+
+  logic [23:0] dispatched_sys, taken_sys, finished_sys;
+
+  gray_sync #(.WIDTH(24)) dispatched_to_sys (
+    .src_clk(group_clk), .src_rst(1'b0), .src_count(dispatched),
+    .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_count(dispatched_sys));
+
+  gray_sync #(.WIDTH(24)) taken_to_sys (
+    .src_clk(fit_clk), .src_rst(1'b0), .src_count(builder_taken),
+    .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_count(taken_sys));
+
+  gray_sync #(.WIDTH(24)) finished_to_sys (
+    .src_clk(fit_clk), .src_rst(1'b0), .src_count(builder_finished),
+    .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_count(finished_sys));
+
+  // the copies read zero for a few cycles after the sys_clk reset
+  logic [2:0] totals_settle;
+
+  always_ff @(posedge sys_clk or posedge sys_rst)
+    if (sys_rst)              totals_settle <= '0;
+    else if (!totals_settle[2]) totals_settle <= totals_settle + 1'b1;
+
+  // kept through the sys_clk reset, like the settings
+  logic [23:0] lost_unread = '0, lost_unfinished = '0;
+
+  always_ff @(posedge sys_clk)
+    if (totals_settle[2]) begin
+      if (group_in_reset || fit_in_reset) lost_unread     <= dispatched_sys - taken_sys;
+      if (fit_in_reset)                   lost_unfinished <= taken_sys - finished_sys;
+    end
+  /* verilator lint_on PROCASSINIT */
+
+  // snapshot words 26 to 28, read with the timing of the other sys_clk words
+  logic [2:0][23:0] totals_held;
+  logic [2:0]       totals_select;
+  logic [23:0]      totals_picked;
+
+  always_ff @(posedge sys_clk)
+    if (snapshot_request) totals_held <= {finished_sys, dispatched_sys, 24'(lost_unread + lost_unfinished)};
+
+  always_ff @(posedge sys_clk)
+    for (int k = 0; k < 3; k++)
+      totals_select[k] <= counter_enable[2] && counter_index == 6'(SYS_TOTALS + k);
+
+  always_comb begin
+    totals_picked = '0;
+    for (int k = 0; k < 3; k++) totals_picked |= totals_held[k] & {24{totals_select[k]}};
+  end
+
+  always_ff @(posedge sys_clk) totals_read <= 32'(totals_picked);
 
   assign snapshot_failed[2] = 1'b0;
 

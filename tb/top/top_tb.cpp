@@ -6,6 +6,7 @@
 #include <cstdio>
 #include <functional>
 #include <map>
+#include <set>
 #include <memory>
 #include <string>
 #include <vector>
@@ -872,7 +873,10 @@ bool answers_through(uint32_t address) { return (address >= 0x200 && address <= 
 uint32_t width_mask(int bits) { return bits >= 32 ? 0xFFFFFFFFu : (1u << bits) - 1; }
 
 constexpr uint32_t kId = 0x000, kVersion = 0x004, kStatus = 0x008, kScratch = 0x00C, kPhyControl = 0x010,
-                   kSnapshot = 0x014, kHistClear = 0x018, kMdioCommand = 0x020, kMdioStatus = 0x024;
+                   kSnapshot = 0x014, kHistClear = 0x018, kSysReset = 0x01C, kMdioCommand = 0x020,
+                   kMdioStatus = 0x024;
+constexpr uint32_t kVersionValue = 0x00010001;
+constexpr uint8_t kStatusRefused = 0x06;   // a domain in reset, nothing done there
 constexpr uint32_t kChannelMap = 0x8000;
 
 uint32_t counter_address(int domain, int word) { return 0x10000 + 0x100 * uint32_t(domain) + 4 * uint32_t(word); }
@@ -902,7 +906,7 @@ tb::Register host_registers_test("host_registers", "short", [](const Options& o,
 
   // reset values
   auto& first = host.add("reset values", kHostStartPs);
-  first.read_value(kId, 0x52494348).read_value(kVersion, 0x00010000).read_value(kStatus, 0);
+  first.read_value(kId, 0x52494348).read_value(kVersion, kVersionValue).read_value(kStatus, 0);
   first.read_value(kSnapshot, 0).read_value(kHistClear, 0).read_value(kMdioCommand, 0).read_value(kMdioStatus, 0);
   for (auto& s : kSettings) first.read_value(s.address, s.reset);
   first.check = [](Board& b, const tb::RegisterReply&, Checker& checker) {
@@ -943,12 +947,12 @@ tb::Register host_registers_test("host_registers", "short", [](const Options& o,
   auto& rules = host.add("access rules");
   rules.write(kId, 0x12345678, tb::kStatusReadOnly).write(kVersion, 0, tb::kStatusReadOnly);
   rules.write(kStatus, 0xFFFFFFFF, tb::kStatusReadOnly).write(kMdioStatus, 0x80001234, tb::kStatusReadOnly);
-  rules.read_value(kId, 0x52494348).read_value(kVersion, 0x00010000).read_value(kStatus, 0).read_value(kMdioStatus, 0);
+  rules.read_value(kId, 0x52494348).read_value(kVersion, kVersionValue).read_value(kStatus, 0).read_value(kMdioStatus, 0);
   rules.write(counter_address(0, 0), 7, tb::kStatusReadOnly).write(counter_address(1, 0), 7, tb::kStatusReadOnly);
   rules.write(counter_address(2, 0), 7, tb::kStatusReadOnly);
   rules.write(0x20000, 7, tb::kStatusReadOnly).write(0x26000, 7, tb::kStatusReadOnly);
   rules.read(kChannelMap, tb::kStatusReadOnly).read(kChannelMap + 4 * 2047, tb::kStatusReadOnly);
-  for (uint32_t hole : {0x01Cu, 0x028u, 0x0FCu, 0x128u, 0x228u, 0x308u, 0x410u, 0x518u, 0x51Cu, 0x528u, 0x53Cu,
+  for (uint32_t hole : {0x028u, 0x0FCu, 0x128u, 0x228u, 0x308u, 0x410u, 0x518u, 0x51Cu, 0x528u, 0x53Cu,
                         0x57Cu, 0x600u, 0x7FFCu, 0xA000u, 0x100C4u, 0x1011Cu, 0x10168u, 0x10300u, 0x22000u, 0x24100u,
                         0x25400u, 0x26800u, 0x30000u, 0xFFFFFFFCu}) {
     rules.read(hole, tb::kStatusNoRegister).write(hole, 0x5A5A5A5A, tb::kStatusNoRegister);
@@ -1381,8 +1385,8 @@ tb::Register host_reset_group_test("host_reset_group", "short", [](const Options
   in_reset.write(0x500, band, tb::kStatusInReset).read_value(0x500, band, tb::kStatusInReset);
   in_reset.read_value(0x408, 200, tb::kStatusInReset).read_value(0x504, 128, tb::kStatusInReset);
   in_reset.read(counter_address(0, 45), tb::kStatusInReset).read(counter_address(1, 0), tb::kStatusInReset);
-  in_reset.read(counter_address(2, 0)).write(kSnapshot, 0, tb::kStatusInReset);
-  in_reset.write(kHistClear, 0x1, tb::kStatusInReset).write(kHistClear, 0x4, tb::kStatusInReset);
+  in_reset.read(counter_address(2, 0)).write(kSnapshot, 0, kStatusRefused);
+  in_reset.write(kHistClear, 0x1, kStatusRefused).write(kHistClear, 0x4, kStatusRefused);
   in_reset.read_value(kHistClear, 0);
   in_reset.read(0x20000 + 4 * 100).read(0x24000 + 4 * 20).read(0x25000 + 4 * 60);
   in_reset.write(kChannelMap + 4 * 7, default_map_word(7));
@@ -1446,10 +1450,104 @@ tb::Register host_reset_group_test("host_reset_group", "short", [](const Options
 });
 
 
+// The experiment clock stops for 5 us in mid-traffic, as in reset_group_fit,
+// and once the traffic has drained a request takes a snapshot and reads the
+// words that the check names.
+Spec exp_reset_counts(const char* name, const Options& o, std::vector<uint32_t> words) {
+  Spec spec = host_spec(name, scaled(o, 90));
+  uint64_t stop = kDataPs + 3 * rich::kSlotPs + 2 * kUs;
+  spec.actions.push_back({stop, [](Board& b) { b.stop_exp_clock(); }});
+  spec.actions.push_back({stop + 5 * kUs, [](Board& b) { b.start_exp_clock(); }});
+  spec.excused_first = 0;
+  spec.excused_last = 5;
+  spec.prepare = [words](Spec& s, const rich::Scenario& scenario) {
+    uint64_t last_word = 0;
+    for (auto& stream : scenario.links)
+      if (!stream.words.empty()) last_word = std::max(last_word, kLeadPs + stream.words.back().start_ps);
+    auto& counts = s.host->add("counts", last_word + 110 * kUs);
+    counts.write(kSnapshot, 0);
+    for (uint32_t address : words) counts.read(address);
+  };
+  return spec;
+}
+
+// data of the k-th read of the counts request, after its SNAPSHOT write
+bool count_read(tb::Host& host, size_t k, uint32_t& value, Checker& checker) {
+  const tb::HostRequest* r = host.find("counts");
+  if (!checker.check(r && r->replied && r->reply.results.size() > k + 1, "the counts request was not answered"))
+    return false;
+  value = r->reply.results[k + 1].data;
+  return true;
+}
+
+// Every event dispatched to the fit engines must end as a primitive, as an
+// event skipped at the builder's deadline, or in the count of events lost in
+// a reset. The events that the reset caught are lost, and no more of them
+// than the model's primitives that never reached port A.
+tb::Register reset_lost_events_test("reset_lost_events", "short", [](const Options& o, Checker& c) {
+  Spec spec = exp_reset_counts("reset_lost_events", o,
+                               {counter_address(2, 26), counter_address(2, 27), counter_address(2, 28),
+                                counter_address(2, 9), counter_address(1, 1)});
+  auto host_pointer = spec.host;
+  spec.final_check = [host_pointer](Board&, const rich::Scenario&, const rich::ModelOutput& expected,
+                                    const std::vector<tb::ReceivedPrimitive>& received, Checker& checker) {
+    uint32_t lost = 0, dispatched = 0, finished = 0, sent = 0, missing = 0;
+    if (!count_read(*host_pointer, 0, lost, checker) || !count_read(*host_pointer, 1, dispatched, checker) ||
+        !count_read(*host_pointer, 2, finished, checker) || !count_read(*host_pointer, 3, sent, checker) ||
+        !count_read(*host_pointer, 4, missing, checker))
+      return;
+    std::set<uint64_t> on_wire;
+    for (auto& r : received) on_wire.insert(ticks(r.primitive.time, 0));
+    uint32_t never_sent = 0;
+    for (auto& p : expected.primitives) never_sent += on_wire.count(ticks(p.time, 0)) == 0;
+    std::printf("  events dispatched %u, finished %u, lost in resets %u; %u sent, %u missing since the fit_clk "
+                "reset, %u model primitives never sent\n",
+                dispatched, finished, lost, sent, missing, never_sent);
+    checker.check(lost > 0, "no event counted lost after a reset in mid-traffic");
+    checker.check(((dispatched - finished) & 0xFFFFFF) == lost,
+                  "%u events dispatched and %u finished, but %u counted lost", dispatched, finished, lost);
+    checker.check(sent == received.size(), "port A counted %u primitives sent, the wire shows %zu", sent,
+                  received.size());
+    checker.check(finished == sent + missing, "%u events finished, but %u sent and %u skipped", finished, sent,
+                  missing);
+    checker.check(lost <= never_sent, "%u events counted lost, but only %u model primitives were never sent", lost,
+                  never_sent);
+  };
+  return run_spec(o, c, spec);
+});
+
+// Primitives wait in port A's packer when the experiment clock stops, so their
+// datagram starts after the timebase has restarted with the group_clk reset.
+// They are counted as sent without an age, so no primitive is late, the worst
+// age stays within the budget, the last latency bin stays empty and led[3]
+// stays dark.
+tb::Register reset_ages_test("reset_ages", "short", [](const Options& o, Checker& c) {
+  Spec spec = exp_reset_counts("reset_ages", o,
+                               {counter_address(2, 9), counter_address(2, 10), counter_address(2, 11),
+                                0x26000 + 4 * 511});
+  auto host_pointer = spec.host;
+  spec.final_check = [host_pointer](Board& board, const rich::Scenario&, const rich::ModelOutput&,
+                                    const std::vector<tb::ReceivedPrimitive>& received, Checker& checker) {
+    uint32_t sent = 0, late = 0, worst = 0, last_bin = 0;
+    if (!count_read(*host_pointer, 0, sent, checker) || !count_read(*host_pointer, 1, late, checker) ||
+        !count_read(*host_pointer, 2, worst, checker) || !count_read(*host_pointer, 3, last_bin, checker))
+      return;
+    std::printf("  %u sent, %u late, worst age %u ticks, %u in the last latency bin\n", sent, late, worst, last_bin);
+    checker.check(sent == received.size(), "port A counted %u primitives sent, the wire shows %zu", sent,
+                  received.size());
+    checker.check(late == 0, "%u primitives counted late across the group_clk reset", late);
+    checker.check(worst <= 10000, "worst age %u ticks across the group_clk reset", worst);
+    checker.check(last_bin == 0, "%u ages in the last latency bin", last_bin);
+    checker.check((board.dut().led & 0x8) == 0, "led[3] lit after the group_clk reset");
+  };
+  return run_spec(o, c, spec);
+});
+
 // The oscillator stops for 3 us once the traffic has drained, which resets
-// sys_clk and with it the register bus and every setting. A request that
+// sys_clk and with it the register bus, but no setting. A request that
 // arrives while sys_clk is in reset must be lost, and from the first answered
-// request on every one is answered with the reset values. Then each PHY
+// request on every one is answered with the values written before the reset
+// and the sys_clk reset flag set. Then each PHY
 // receive clock stops for 2 us, and port B takes requests again once its
 // clock runs. The reset of sys_clk in mid-traffic is the reset_sys test.
 tb::Register host_reset_sys_test("host_reset_sys", "short", [](const Options& o, Checker& c) {
@@ -1480,7 +1578,8 @@ tb::Register host_reset_sys_test("host_reset_sys", "short", [](const Options& o,
       auto& p = host.add("probe " + std::to_string(k), stop + 3 * kUs);
       p.independent = true;
       p.answer = k < 8 ? tb::HostRequest::kMaybe : tb::HostRequest::kAnswered;
-      p.read_value(kStatus, 0).read_value(kScratch, 0).read_value(0x300, 100).read_value(0x304, 100);
+      p.read_value(kStatus, 0).read_value(kScratch, 0x5CA7C4).read_value(0x300, 77).read_value(0x304, 100);
+      p.read_value(kSysReset, 1);
     }
 
     // port A receive clock lost, seen in STATUS, then port B's own
@@ -1523,6 +1622,53 @@ tb::Register host_reset_sys_test("host_reset_sys", "short", [](const Options& o,
     std::printf("  first probe answered after the sys_clk reset: %d of %d; first request after port B's clock came "
                 "back %s\n",
                 first, kProbes, b_first && b_first->replied ? "answered" : "lost");
+  };
+  return run_spec(o, c, spec);
+});
+
+// A grouping window, a fit band, port A's latency budget and SCRATCH are
+// written during the link lead-in, and then the oscillator stops for 3 us,
+// which resets sys_clk. Every value must read back as written, the sys_clk
+// reset flag must be set until a write clears it, and every primitive of the
+// run must match the model with the written settings, so the domain copies
+// kept them too.
+tb::Register host_sys_reset_settings_test("host_sys_reset_settings", "short", [](const Options& o, Checker& c) {
+  Spec spec = host_spec("host_sys_reset_settings", scaled(o, 40));
+  const uint32_t window = 40, band = 52, budget = 9000;
+  spec.model.window = window;
+  spec.model.fit.band = band;
+  const uint64_t stop = 30 * kUs;
+  spec.actions.push_back({stop, [](Board& b) { b.stop_osc(); }});
+  spec.actions.push_back({stop + 3 * kUs, [](Board& b) { b.start_osc(); }});
+  tb::Host& host = *spec.host;
+
+  auto& before = host.add("before", kHostStartPs);
+  before.read_value(kSysReset, 0);
+  before.write(0x400, window).write(0x500, band).write(0x124, budget).write(kScratch, 0x5E77);
+  before.read_value(0x400, window).read_value(0x500, band);
+
+  auto& after = host.add("after", stop + 40 * kUs);
+  after.independent = true;
+  after.read_value(kStatus, 0).read_value(kSysReset, 1);
+  after.read_value(0x400, window).read_value(0x500, band).read_value(0x124, budget).read_value(kScratch, 0x5E77);
+  after.write(kSysReset, 0).read_value(kSysReset, 1).write(kSysReset, 1).read_value(kSysReset, 0);
+
+  // the written settings must change the primitives, or the comparison
+  // would not show that the domain copies kept them
+  spec.prepare = [](Spec& s, const rich::Scenario& scenario) {
+    rich::ModelConfig defaults;
+    rich::ModelOutput with = rich::expected_output(scenario, s.model, s.timing);
+    rich::ModelOutput without = rich::expected_output(scenario, defaults, s.timing);
+    std::map<uint64_t, const rich::Primitive*> old_by_time;
+    for (auto& p : without.primitives) old_by_time[ticks(p.time, s.generator.start_slot)] = &p;
+    int changed = 0;
+    for (auto& p : with.primitives) {
+      auto it = old_by_time.find(ticks(p.time, s.generator.start_slot));
+      changed += it == old_by_time.end() || !tb::same(p, *it->second);
+    }
+    std::printf("  %zu primitives, %d of them changed by the settings written before the sys_clk reset\n",
+                with.primitives.size(), changed);
+    if (changed == 0) s.minimum_primitives = INT32_MAX;
   };
   return run_spec(o, c, spec);
 });
