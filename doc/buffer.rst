@@ -528,88 +528,93 @@ The unit alone is synthesized with ``IO_CELLS = 0`` and ``synth_ecp5
 -nowidelut``, then placed and routed out of context with ``nextpnr-ecp5 --85k
 --package CABGA554 --speed <grade> --out-of-context --placer static --seed
 <seed>``. A pre-pack script sets ``sys_clk`` to 167 MHz, ``group_clk`` to
-133 MHz and ``exp_clk`` to 53 MHz (a third above each clock). The table gives
-the Fmax of seeds 1, 2 and 3. The first row of each grade is the design
-before the changes below, on seed 1.
+133 MHz and ``exp_clk`` to 53 MHz (a third above each clock). Synthesis reads
+the sources as ``flow/synth.sh`` does. The table gives the Fmax of each seed,
+for the design before the changes below and for the current one.
 
 .. list-table::
    :header-rows: 1
 
    * - Grade
-     - Run
+     - Design
+     - Seeds
      - ``sys_clk``
      - ``group_clk``
      - ``exp_clk``
    * - 8
-     - before, seed 1
-     - 161.9 MHz
-     - 170.7 MHz
-     - 184.1 MHz
-   * - 8
-     - seeds 1, 2, 3
-     - 187.6, 184.5, 180.4 MHz
-     - 181.5, 190.6, 180.9 MHz
-     - 176.7, 203.3, 212.3 MHz
+     - current
+     - 1, 2, 3
+     - 188.7, 194.1, 191.2 MHz
+     - 198.6, 186.5, 182.0 MHz
+     - 150.7, 167.8, 190.7 MHz
    * - 7
-     - before, seed 1
-     - 140.1 MHz
-     - 145.7 MHz
-     - 159.6 MHz
+     - before
+     - 1, 2, 3
+     - 163.9, 162.2, 152.8 MHz, fails 167
+     - 146.9, 139.1, 140.8 MHz
+     - 177.4, 169.2, 158.1 MHz
    * - 7
-     - seeds 1, 2, 3
-     - 159.4, 155.2, 164.7 MHz, fails 167
-     - 167.9, 153.1, 164.4 MHz
-     - 156.4, 166.4, 150.5 MHz
+     - current
+     - 1, 2, 3
+     - 160.1, 165.0, 162.4 MHz, fails 167
+     - 162.1, 167.0, 155.5 MHz
+     - 157.2, 156.1, 155.1 MHz
 
-On grade 8 every clock now meets its target on all three seeds. On grade 7
-``sys_clk`` still misses 167 MHz by 1% to 7%, although it is at least 24%
-above its real 125 MHz, and the other two clocks meet theirs.
+The design before the changes met every target on grade 8 and was not run
+again there. On grade 8 every clock meets its target. On grade 7 ``sys_clk`` still misses
+167 MHz by 1% to 4%, although it is at least 28% above its real 125 MHz, and
+the other two clocks meet theirs.
 
-The slow paths had three causes. First, several block RAM outputs fed a LUT
-before their register. The write FIFO and the time index were spread over
-block RAMs by address, with a multiplexer behind the outputs, so both are now
-built from 4,096 x 4 slices (one EBR more for the FIFO). Synthesis also added
-read-during-write logic to the record buffer and the index, and a hold
-register with a multiplexer for the index read enable. The index is now read
-in every cycle, and both RAMs carry ``no_rw_check``. This is safe because a
-record is sent only after its commit, and the readout never takes an index
-entry in a cycle in which a restart writes the index (see `Readout`_). The
-entry is registered once more before the read address takes it, which adds
-one state (``LOAD``) to each accept.
+Every slowest ``sys_clk`` path on grade 7 is now a block RAM output going
+straight into a register. Without its output register a block RAM takes
+5.05 ns from clock to data on grade 7, which leaves less than 1 ns for the
+route at 167 MHz, and the routes take 1.0 to 1.2 ns. Two of the three seeds
+stop at the slices of the write FIFO inside ``dc_fifo`` and one at the record
+buffer. Both read stages already have the shape of a block RAM with its
+output register (a read enabled by ``fetch`` and a second register enabled by
+``mem_take`` or ``ram_take``), so the output register can take the place of
+the fabric register without a change of behaviour. Synthesis does not infer
+it, and the RAMs would have to be instantiated by hand as ``DP16KD`` with
+``REGMODE_B = "OUTREG"``, as the port A payload buffer is.
 
-Second, synthesis shares wide XORs and compares into chains of LUTs. The Gray
-decodes of ``dc_fifo`` and ``gray_sync`` were seven LUTs deep, and the slot
-compare of the intake six. Both are now built from kept pieces (the shared
-``gray_decode`` and twelve two-bit compares), and the bin of a time is
-encoded from its thermometer code in two LUT levels.
+The logic paths were cut in several places, with the same records, counts
+and order of SRAM accesses as before:
 
-Third, some enables waited on a subtraction or on a wide decision. They now
-come from registers that are worked out a cycle ahead with the same result:
+* The time compares of the bin of a word are made as it enters the writer's
+  skid buffer, and their thermometer code waits beside the word, so stage 1
+  only encodes it (``time_above`` and ``bin_of_above`` in ``buffer_pkg``).
+* The writer's common advance enable is worked out from the registers behind
+  the write grant (the controller's starved flag is a port of its own,
+  ``write_held``), one LUT deep instead of three.
+* The time compares of a returned word are made as it enters the first
+  stage of the readout, and the commit compares of the read stream are built
+  from kept two-bit pieces.
+* The window arithmetic is spread over IDLE and WINDOW. The clamped window
+  limits are registered, so a new setting applies one cycle later.
+* The room test of the record buffer is registered before the accept ready,
+  which therefore waits for a second IDLE cycle after a header.
+* The peak compare of the FIFO level is registered before ``fifo_peak`` takes
+  the level, so the peak follows one cycle later. While a raise is pending,
+  its level stands in for the peak in the compare, which keeps the result the
+  running maximum.
 
-* the word-present flags of ``dc_fifo`` and of the record buffer;
-* the writer's restart and forward decisions and its fill-busy flag, with the
-  step past the index span read from the sign of a second subtraction;
-* the readout's accept ready, timeout flag and hit count limit, and the
-  window test of each returned word, made as it enters the second stage;
-* the index reach test, made as the sign of the distance to the bin 4,094
-  after the window start. That bin is worked out before the check, in one
-  more state (``SETTLE``) per accept.
+Earlier rounds had already removed three other causes. The write FIFO and
+the time index are built from 4,096 x 4 slices, so no multiplexer follows a
+block RAM output, and the index and record buffer carry ``no_rw_check``
+(safe, because a record is sent only after its commit and the readout never
+takes an index entry in a cycle in which a restart writes the index). The
+Gray decodes and the slot compare of the intake are built from kept pieces.
+Several enables come from registers worked out a cycle ahead: the
+word-present flags, the writer's restart and forward decisions, the
+readout's timeout flag and hit limit, and the index reach test, made as the
+sign of the distance to the bin 4,094 after the window start (one more state,
+``SETTLE``, per accept).
 
-The readout also starts a read only when at most six were in flight a cycle
-earlier, so its read request needs no look at the current grant. Up to eight
-reads are still in flight. None of these changes alters a record. ``make
-tb-buffer`` (seeds 1 to 3 at the three corners, and the two runs that must
-fail) passes with the same check counts and merger stalls as before, and
-write FIFO peaks within two words of the earlier ones. The runs with seeds
-10 to 40 were not repeated.
-
-The slowest ``sys_clk`` paths left on grade 7 are the window test of a
-returned word (a 16-bit time compare, then three LUT levels) and the peak
-compare of the FIFO level counter, about 6.3 ns each, of which more than
-half is routing. The block RAM outputs are close to the limit as well. Without its output register a
-block RAM takes 5.05 ns from clock to data on grade 7, which leaves less than
-1 ns for the route to the next flip-flop at 167 MHz. Synthesis does not infer
-the output register, so using it would mean instantiating the RAMs by hand.
+``make tb-buffer`` (seeds 1 to 3 at the three corners, and the two runs that
+must fail) passes with the same check counts as before the changes (17,901,
+15,005, 7,698 and 17,632) and the same write FIFO peaks. The SRAM read counts
+move by up to two reads, because an accept now starts a cycle later. The runs
+with seeds 10 to 40 were not repeated.
 
 .. list-table::
    :header-rows: 1
@@ -618,16 +623,19 @@ the output register, so using it would mean instantiating the RAMs by hand.
      - Before
      - Now
    * - LUT4
-     - 1,221
-     - 1,237
+     - 1,266
+     - 1,213
    * - CCU2C
-     - 545
-     - 575
+     - 570
+     - 573
+   * - LUT4 equivalents (LUT4, two per CCU2C and DPR16X4)
+     - 2,430
+     - 2,383
    * - flip-flops
-     - 2,357
      - 2,225
+     - 2,339
    * - EBR
-     - 15
+     - 16
      - 16
    * - LUT RAM (DPR16X4)
      - 12

@@ -14,7 +14,7 @@ SYNTH_JSON := $(SYNTH_DIR)/rich_top.json
 
 synth:
 	$(STAGE) synth --dir $(SYNTH_DIR) --tool yosys --timeout 7200 \
-	  --input rtl --input sim/ecp5/BB.v --input flow/synth.sh \
+	  --input rtl --input sim/ecp5/BB.v --input sim/ecp5/DP16KD.v --input flow/synth.sh \
 	  --expect rich_top.json --expect rich_top_netlist.v \
 	  -- flow/synth.sh $(SYNTH_DIR)
 

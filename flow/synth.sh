@@ -16,8 +16,9 @@ else
 fi
 mkdir -p "$out"
 
-# The ECP5 primitives come from the yosys cell library as blackboxes. BB is
-# read from our own model only for its port list, so it stays a blackbox too.
+# The ECP5 primitives come from the yosys cell library as blackboxes. BB and
+# DP16KD, which the library lacks, are read from our own models only for
+# their port lists, so they stay blackboxes too.
 cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
 
 # Every unit has its own copy of each domain reset. The copies have equal
@@ -25,7 +26,7 @@ cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
 # into one register that drives the whole domain. Wide LUTs are left out
 # because they gave more logic cells and tie LUT pairs to one slice.
 yosys -q -l "$out/$top.log" -p "
-  read_slang --keep-hierarchy -v $cells --blackboxed-module BB sim/ecp5/BB.v $sources --top $top
+  read_slang --keep-hierarchy -v $cells --blackboxed-module BB sim/ecp5/BB.v --blackboxed-module DP16KD sim/ecp5/DP16KD.v $sources --top $top
   setattr -mod -set keep_hierarchy 1 reset_sync*
   synth_ecp5 -top $top -nowidelut -json $out/$top.json
   tee -q -o $out/${top}_stat.txt stat

@@ -60,18 +60,28 @@ package buffer_pkg;
   // bin within a slot, time / 4000 for times 0 to 63,999
   // The comparisons give a thermometer code, and bit j of the bin is set
   // where the code steps from one to zero in some odd multiple of 2^j. That
-  // keeps the encoder two LUT levels deep instead of a priority chain.
-  function automatic logic [3:0] bin_of_time(input logic [15:0] tdc_time);
+  // keeps the encoder two LUT levels deep instead of a priority chain. The
+  // two halves are separate so that the code can be registered in between.
+  function automatic logic [15:1] time_above(input logic [15:0] tdc_time);
+    logic [15:1] above;
+    for (int k = 1; k < 16; k++) above[k] = tdc_time >= 16'(k * BIN_TICKS);
+    return above;
+  endfunction
+
+  function automatic logic [3:0] bin_of_above(input logic [15:1] code);
     logic [16:0] above;
     logic [3:0]  bin;
-    above = '0;
-    for (int k = 1; k < 16; k++) above[k] = tdc_time >= 16'(k * BIN_TICKS);
+    above = {1'b0, code, 1'b0};
     for (int j = 0; j < 4; j++) begin
       bin[j] = 1'b0;
       for (int m = 1; (m << j) < 16; m += 2)
         bin[j] = bin[j] | (above[m << j] && !above[(m + 1) << j]);
     end
     return bin;
+  endfunction
+
+  function automatic logic [3:0] bin_of_time(input logic [15:0] tdc_time);
+    return bin_of_above(time_above(tdc_time));
   endfunction
 
 endpackage

@@ -39,7 +39,7 @@ module latency_buffer import rich_pkg::*, buffer_pkg::*; #(
     .sys_clk, .sys_rst, .word_valid, .word, .word_ready, .fill_level(fifo_level));
 
   // writer and time index
-  logic                      write_request, write_grant;
+  logic                      write_request, write_grant, write_held;
   logic [SRAM_ADDR_BITS-1:0] write_addr;
   logic [35:0]               write_data;
   logic                      index_write;
@@ -53,7 +53,7 @@ module latency_buffer import rich_pkg::*, buffer_pkg::*; #(
   sram_writer writer (
     .clk(sys_clk), .rst(sys_rst),
     .word_valid, .word, .word_ready,
-    .write_request, .write_addr, .write_data, .write_grant,
+    .write_request, .write_addr, .write_data, .write_grant, .write_held,
     .index_write, .index_bin(index_write_bin), .index_addr(index_write_addr),
     .index_started, .index_restart, .filled_bin, .oldest_bin, .commit_addr,
     .hit_written, .marker_written);
@@ -70,7 +70,7 @@ module latency_buffer import rich_pkg::*, buffer_pkg::*; #(
 
   zbt_controller #(.IO_CELLS(IO_CELLS), .TURN_GAP(TURN_GAP)) controller (
     .clk(sys_clk), .rst(sys_rst),
-    .write_request, .write_addr, .write_data, .write_grant,
+    .write_request, .write_addr, .write_data, .write_grant, .write_held,
     .read_request, .read_addr, .read_grant, .return_valid, .return_data,
     .sram_clk, .sram_addr, .sram_dq_out, .sram_dq_oe, .sram_dq_in,
     .sram_ce_n, .sram_we_n, .sram_oe_n, .sram_adv_ld, .sram_cke_n, .sram_bw_n);
@@ -105,10 +105,27 @@ module latency_buffer import rich_pkg::*, buffer_pkg::*; #(
     if (sys_rst) level_seen <= '0;
     else         level_seen <= fifo_level;
 
+  // peak of the FIFO level
+  // The compare is registered before the peak takes the level, so the peak
+  // follows one cycle later. A raise still pending stands in for the peak in
+  // the compare, which keeps the result the running maximum.
+  logic [FIFO_ADDR_BITS:0] fifo_peak, level_held;
+  logic                    peak_raise;
+
+  always_ff @(posedge sys_clk or posedge sys_rst)
+    if (sys_rst) begin
+      fifo_peak  <= '0;
+      level_held <= '0;
+      peak_raise <= 1'b0;
+    end else begin
+      level_held <= level_seen;
+      peak_raise <= peak_raise ? level_seen > level_held : level_seen > fifo_peak;
+      if (peak_raise) fifo_peak <= level_held;
+    end
+
   // counters
   logic [31:0] hits_written, markers_written, accepts;
   logic [15:0] too_old, timeouts, truncated;
-  logic [FIFO_ADDR_BITS:0] fifo_peak;
 
   always_ff @(posedge sys_clk or posedge sys_rst)
     if (sys_rst) begin
@@ -118,7 +135,6 @@ module latency_buffer import rich_pkg::*, buffer_pkg::*; #(
       too_old         <= '0;
       timeouts        <= '0;
       truncated       <= '0;
-      fifo_peak       <= '0;
     end else begin
       if (hit_written)                  hits_written    <= hits_written + 1'b1;
       if (marker_written)               markers_written <= markers_written + 1'b1;
@@ -126,7 +142,6 @@ module latency_buffer import rich_pkg::*, buffer_pkg::*; #(
       if (too_old_seen)                 too_old         <= too_old + 1'b1;
       if (timeout_seen)                 timeouts        <= timeouts + 1'b1;
       if (truncated_seen)               truncated       <= truncated + 1'b1;
-      if (level_seen > fifo_peak)       fifo_peak       <= level_seen;
     end
 
   assign counters = {hits_written, markers_written, accepts, crc_errors, accepts_lost,

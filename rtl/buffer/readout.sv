@@ -56,27 +56,34 @@ module readout
   logic [RECORD_BITS:0] record_base, record_commit, send_ptr, send_next;
 
   // The ready is a register, because it enables the accept FIFO's output
-  // stage. It is high in IDLE with room for a whole record, and it stays low
-  // in the cycle after a header because record_base moves then.
+  // stage. It is high in IDLE with room for a whole record. The room flag is
+  // one cycle old, so the ready waits for a second IDLE cycle after a header,
+  // when the flag has seen the new record_base. A stale send_ptr can only
+  // hide room.
+  logic record_room, idle_seen;
+
   always_ff @(posedge clk or posedge rst)
-    if (rst) accept_ready <= 1'b0;
-    else     accept_ready <= state == IDLE && !(accept_valid && accept_ready)
-                             && (record_base - send_ptr) <= (RECORD_BITS + 1)'(RECORD_HITS_MAX + 1);
+    if (rst) begin
+      record_room  <= 1'b0;
+      idle_seen    <= 1'b0;
+      accept_ready <= 1'b0;
+    end else begin
+      record_room  <= (record_base - send_ptr) <= (RECORD_BITS + 1)'(RECORD_HITS_MAX + 1);
+      idle_seen    <= state == IDLE;
+      accept_ready <= state == IDLE && idle_seen && record_room && !(accept_valid && accept_ready);
+    end
 
   // accept and window
   accept_t     event_accept;
   logic [15:0] lead, trail;
   logic [23:0] start_slot, end_slot;
   logic [15:0] start_time, end_time;
-  logic [16:0] end_sum;
+  logic [16:0] end_sum, start_difference;
   logic [BIN_BITS-1:0] start_bin, ahead, behind;
   logic                window_one_slot;
   logic [READ_TIMEOUT_BITS-1:0] timer;
   logic        timed_out;
 
-  assign lead         = cfg.window_before >= 16'(SLOT_TICKS) ? 16'(SLOT_TICKS - 1) : cfg.window_before;
-  assign trail        = cfg.window_after  >= 16'(SLOT_TICKS) ? 16'(SLOT_TICKS - 1) : cfg.window_after;
-  assign end_sum      = {1'b0, event_accept.tdc_time} + {1'b0, trail};
   assign ahead        = filled_bin - start_bin;
   assign behind       = start_bin - oldest_bin;
 
@@ -139,8 +146,15 @@ module readout
     if (rst) first_valid <= 1'b0;
     else     first_valid <= return_valid;
 
-  always_ff @(posedge clk)
-    first_word <= return_data;
+  // The time compares of a word are made as it enters the first stage. The
+  // window limits are set in WINDOW and stay still while words return.
+  logic first_early, first_late;
+
+  always_ff @(posedge clk) begin
+    first_word  <= return_data;
+    first_early <= return_data[15:0] < start_time;
+    first_late  <= return_data[15:0] > end_time;
+  end
 
   assign first_marker    = first_word[35:34] == WORD_MARKER;
   assign slot_from_start = first_word[23:0] - start_slot;
@@ -176,8 +190,8 @@ module readout
 
   // The window test of a hit is made as it enters the second stage, so that
   // the second stage decides from registers alone.
-  assign first_before = before_next || (at_start_next && first_word[15:0] < start_time);
-  assign first_past   = past_end_next || (at_end_next && first_word[15:0] > end_time);
+  assign first_before = before_next || (at_start_next && first_early);
+  assign first_past   = past_end_next || (at_end_next && first_late);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) second_valid <= 1'b0;
@@ -305,16 +319,26 @@ module readout
     end
 
   // window and index arithmetic
+  // The clamped limits are registered, so a new setting applies one cycle
+  // later. The sum and difference with the accept time are taken in IDLE
+  // together with the accept, and WINDOW only wraps them into a slot.
   always_ff @(posedge clk) begin
-    if (state == IDLE) event_accept <= accept;
+    lead  <= cfg.window_before >= 16'(SLOT_TICKS) ? 16'(SLOT_TICKS - 1) : cfg.window_before;
+    trail <= cfg.window_after  >= 16'(SLOT_TICKS) ? 16'(SLOT_TICKS - 1) : cfg.window_after;
+
+    if (state == IDLE) begin
+      event_accept     <= accept;
+      start_difference <= {1'b0, accept.tdc_time} - {1'b0, lead};
+      end_sum          <= {1'b0, accept.tdc_time} + {1'b0, trail};
+    end
 
     if (state == WINDOW) begin
-      if (event_accept.tdc_time >= lead) begin
+      if (!start_difference[16]) begin
         start_slot <= event_accept.slot;
-        start_time <= event_accept.tdc_time - lead;
+        start_time <= start_difference[15:0];
       end else begin
         start_slot <= event_accept.slot - 1'b1;
-        start_time <= 16'(SLOT_TICKS) + event_accept.tdc_time - lead;
+        start_time <= start_difference[15:0] + 16'(SLOT_TICKS);
       end
       if (end_sum >= SLOT_LENGTH) begin
         end_slot <= event_accept.slot + 1'b1;
@@ -338,6 +362,22 @@ module readout
   always_ff @(posedge clk)
     index_entry <= index_read_addr;
 
+  // The commit compares are built from kept two-bit pieces, so that
+  // synthesis makes each a tree rather than one chain through all the bits.
+  localparam int ADDR_PAIRS = (SRAM_ADDR_BITS + 1) / 2;
+
+  (* keep *) logic [ADDR_PAIRS-1:0] next_pair_same, issue_pair_same;
+  logic next_at_commit, issue_at_commit;
+
+  for (genvar k = 0; k < ADDR_PAIRS; k++) begin : commit_pair
+    localparam int BITS = (2 * k + 2 <= SRAM_ADDR_BITS) ? 2 : 1;
+    assign next_pair_same[k]  = issue_next[2 * k +: BITS] == commit_addr[2 * k +: BITS];
+    assign issue_pair_same[k] = issue_addr[2 * k +: BITS] == commit_addr[2 * k +: BITS];
+  end
+
+  assign next_at_commit  = &next_pair_same;
+  assign issue_at_commit = &issue_pair_same;
+
   // read addresses and the slot being read
   always_ff @(posedge clk) begin
     if (state == LOAD) begin
@@ -351,8 +391,8 @@ module readout
     // Both comparisons are made before the grant is known, against a commit
     // address one cycle old, which can only hold reads back.
     if (state == LOAD)    words_ready <= 1'b0;
-    else if (read_grant)  words_ready <= issue_next != commit_addr;
-    else                  words_ready <= issue_addr != commit_addr;
+    else if (read_grant)  words_ready <= !next_at_commit;
+    else                  words_ready <= !issue_at_commit;
 
     if (state == LOAD)                       current_slot <= start_slot;
     else if (second_valid && second_marker) current_slot <= second_word[23:0];

@@ -21,6 +21,7 @@ module sram_writer
   output logic [SRAM_ADDR_BITS-1:0] write_addr,
   output logic [35:0]               write_data,
   input  logic                      write_grant,
+  input  logic                      write_held,
 
   // time index write port
   output logic                      index_write,
@@ -39,23 +40,30 @@ module sram_writer
 );
   // The three stages move together, so the only path from the grant is the
   // common advance enable. The skid buffer in front keeps the grant out of the
-  // write FIFO's read logic.
+  // write FIFO's read logic. The advance is the grant worked out again from
+  // the registers behind it (write_held is the controller's starved flag), so
+  // it is one LUT deep instead of following the grant through the controller.
   logic stage1_valid, stage2_valid, stage3_valid;
   logic stage3_done, advance;
   logic write_ready;
 
   assign write_request = stage3_valid && write_ready;
   assign stage3_done   = write_request && write_grant;
-  assign advance       = !stage3_valid || stage3_done;
+  assign advance       = !stage3_valid || (write_ready && !write_held);
 
   // skid buffer
+  // The time compares of the bin are made as a word enters, and their
+  // thermometer code waits beside it, so stage 1 only encodes it.
   logic [1:0]       skid_count;
   logic [1:0][35:0] skid;
+  logic [1:0][15:1] skid_above;
+  logic [15:1]      word_above;
   logic             skid_push, skid_pop;
 
   assign word_ready = skid_count != 2'd2;
   assign skid_push  = word_valid && word_ready;
   assign skid_pop   = advance && skid_count != 2'd0;
+  assign word_above = time_above(word[15:0]);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) skid_count <= '0;
@@ -63,13 +71,23 @@ module sram_writer
 
   always_ff @(posedge clk)
     case ({skid_push, skid_pop})
-      2'b10: skid[skid_count[0]] <= word;
-      2'b01: skid[0] <= skid[1];
+      2'b10: begin
+        skid[skid_count[0]]       <= word;
+        skid_above[skid_count[0]] <= word_above;
+      end
+      2'b01: begin
+        skid[0]       <= skid[1];
+        skid_above[0] <= skid_above[1];
+      end
       2'b11: begin
-        if (skid_count == 2'd1) skid[0] <= word;
-        else begin
-          skid[0] <= skid[1];
-          skid[1] <= word;
+        if (skid_count == 2'd1) begin
+          skid[0]       <= word;
+          skid_above[0] <= word_above;
+        end else begin
+          skid[0]       <= skid[1];
+          skid[1]       <= word;
+          skid_above[0] <= skid_above[1];
+          skid_above[1] <= word_above;
         end
       end
       default: ;
@@ -104,7 +122,7 @@ module sram_writer
         stage1_bin     <= {head[23:0], 4'd0};
         stage1_indexed <= 1'b1;
       end else begin
-        stage1_bin     <= {current_slot, bin_of_time(head[15:0])};
+        stage1_bin     <= {current_slot, bin_of_above(skid_above[0])};
         stage1_indexed <= slot_known;
       end
     end

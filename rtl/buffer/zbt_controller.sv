@@ -20,6 +20,7 @@ module zbt_controller
   input  logic [SRAM_ADDR_BITS-1:0] write_addr,
   input  logic [35:0]               write_data,
   output logic                      write_grant,
+  output logic                      write_held,
 
   input  logic                      read_request,
   input  logic [SRAM_ADDR_BITS-1:0] read_addr,
@@ -49,6 +50,7 @@ module zbt_controller
   // removes that overlap for one cycle per turn. The write grant looks only at
   // registers, because it enables every stage of the writer.
   assign write_grant = write_request && !starved;
+  assign write_held  = starved;
   assign read_grant  = read_request && !write_grant && !(TURN_GAP && last_write);
 
   always_ff @(posedge clk or posedge rst)

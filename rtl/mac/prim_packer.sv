@@ -160,19 +160,65 @@ module prim_packer
     end
 
   // payload buffers
-  // The read data is registered twice so that the block RAM output never feeds
-  // logic directly, which the transmitter allows for by reading two bytes ahead.
+  // The block RAM is instantiated by hand for its output register, because
+  // synthesis does not infer it and the bare output takes 5 ns on grade 7.
+  // That register is the second read stage, so the data arrives two cycles
+  // after the address, as the transmitter expects (it reads two bytes ahead).
   // The transmitter reads only the buffer that is not being filled (an ARP
-  // reply may read ahead into it, but drops those bytes), so the RAM is
-  // built without read-during-write logic.
-  (* no_rw_check *) logic [7:0] payload [1024];
-  logic [7:0] read_stage;
+  // reply may read ahead into it, but drops those bytes), so port A of the
+  // RAM only writes and port B only reads, with no read-during-write case.
+  logic [13:0] write_address, read_address;
+  logic [17:0] write_word;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] read_word, write_side;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk)
-    if (writing) payload[{fill_buffer, used}] <= shift[191:184];
+  assign write_address = {1'b0, fill_buffer, used, 3'b000};
+  assign read_address  = {1'b0, rd_addr, 3'b000};
+  assign write_word    = {10'd0, shift[191:184]};
+  assign rd_data       = read_word[7:0];
 
-  always_ff @(posedge clk) begin
-    read_stage <= payload[rd_addr];
-    rd_data    <= read_stage;
-  end
+  DP16KD #(
+    .DATA_WIDTH_A(9), .DATA_WIDTH_B(9),
+    .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
+    .RESETMODE("SYNC"), .GSR("DISABLED"),
+    .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL")
+  ) payload (
+    .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .RSTA(1'b0), .WEA(writing),
+    .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+    .ADA13(write_address[13]), .ADA12(write_address[12]), .ADA11(write_address[11]),
+    .ADA10(write_address[10]), .ADA9(write_address[9]), .ADA8(write_address[8]),
+    .ADA7(write_address[7]), .ADA6(write_address[6]), .ADA5(write_address[5]),
+    .ADA4(write_address[4]), .ADA3(write_address[3]), .ADA2(write_address[2]),
+    .ADA1(write_address[1]), .ADA0(write_address[0]),
+    .DIA17(write_word[17]), .DIA16(write_word[16]), .DIA15(write_word[15]),
+    .DIA14(write_word[14]), .DIA13(write_word[13]), .DIA12(write_word[12]),
+    .DIA11(write_word[11]), .DIA10(write_word[10]), .DIA9(write_word[9]),
+    .DIA8(write_word[8]), .DIA7(write_word[7]), .DIA6(write_word[6]),
+    .DIA5(write_word[5]), .DIA4(write_word[4]), .DIA3(write_word[3]),
+    .DIA2(write_word[2]), .DIA1(write_word[1]), .DIA0(write_word[0]),
+    .DOA17(write_side[17]), .DOA16(write_side[16]), .DOA15(write_side[15]),
+    .DOA14(write_side[14]), .DOA13(write_side[13]), .DOA12(write_side[12]),
+    .DOA11(write_side[11]), .DOA10(write_side[10]), .DOA9(write_side[9]),
+    .DOA8(write_side[8]), .DOA7(write_side[7]), .DOA6(write_side[6]),
+    .DOA5(write_side[5]), .DOA4(write_side[4]), .DOA3(write_side[3]),
+    .DOA2(write_side[2]), .DOA1(write_side[1]), .DOA0(write_side[0]),
+
+    .CLKB(clk), .CEB(1'b1), .OCEB(1'b1), .RSTB(1'b0), .WEB(1'b0),
+    .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+    .ADB13(read_address[13]), .ADB12(read_address[12]), .ADB11(read_address[11]),
+    .ADB10(read_address[10]), .ADB9(read_address[9]), .ADB8(read_address[8]),
+    .ADB7(read_address[7]), .ADB6(read_address[6]), .ADB5(read_address[5]),
+    .ADB4(read_address[4]), .ADB3(read_address[3]), .ADB2(read_address[2]),
+    .ADB1(read_address[1]), .ADB0(read_address[0]),
+    .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0),
+    .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0),
+    .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
+    .DOB17(read_word[17]), .DOB16(read_word[16]), .DOB15(read_word[15]),
+    .DOB14(read_word[14]), .DOB13(read_word[13]), .DOB12(read_word[12]),
+    .DOB11(read_word[11]), .DOB10(read_word[10]), .DOB9(read_word[9]),
+    .DOB8(read_word[8]), .DOB7(read_word[7]), .DOB6(read_word[6]),
+    .DOB5(read_word[5]), .DOB4(read_word[4]), .DOB3(read_word[3]),
+    .DOB2(read_word[2]), .DOB1(read_word[1]), .DOB0(read_word[0])
+  );
 endmodule
