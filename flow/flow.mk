@@ -31,8 +31,9 @@ pnr_stage = $(STAGE) pnr_speed$(1)_seed$(2) --dir $(call pnr_dir,$(1),$(2)) --to
 # pnr_stage above, which stops on a missed clock.
 CI_PNR_DIR  := $(FLOW_BUILD)/ci/speed$(SPEED)_seed$(SEED)
 
-# CI has 180 minutes in all, so its place and route stops after 90.
-CI_PNR_TIMEOUT ?= 5400
+# The whole design does not route yet (runs/pnr_routing.md), so CI stops its
+# place and route after 40 minutes to keep the run near its time aim.
+CI_PNR_TIMEOUT ?= 2400
 CI_PACK_DIR := $(FLOW_BUILD)/ci/pack_speed$(SPEED)_seed$(SEED)
 
 pnr: synth
