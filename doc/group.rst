@@ -211,8 +211,10 @@ reader sees the queues empty.
        own. Records and metadata in the queues are lost. New events wait for
        room and then continue the event number sequence.
 
-Events lost in a reset are not counted here. Those whose metadata had reached
-the builder are counted missing there.
+Events lost in a reset are not counted here. The host side counts every event
+that the dispatcher sends, in group_clk and without reset, and takes the
+difference to the events that the builder finished as the count of events
+lost (sys_clk counter word 26).
 
 Timing and size
 ---------------

@@ -524,11 +524,12 @@ reset. The link queues are the exception described above.
    * - ``group_clk``
      - configuration, PLL lock lost
      - clears the merger, grouper and dispatcher, flushes the link queues and
-       the engine input queues. Events in flight are counted missing.
+       the engine input queues. Events in flight are counted as lost (sys_clk
+       counter word 26).
    * - ``fit_clk``
      - configuration, PLL lock lost
      - clears the engines, seed units and reorder buffer. Events in flight
-       are counted missing.
+       are counted as lost (sys_clk counter word 26).
    * - ``sys_clk``
      - configuration, local PLL lock lost
      - clears the register bus, the MAC transmitters and the SRAM controller.

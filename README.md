@@ -58,126 +58,147 @@ stage is redone when the content of its inputs changes.
 
 ## Status
 
-The figures below come from the runs named with them. Place and route and the
-quality run were made on the commits given; later commits up to the one that
-carries this README changed the fit engine (a per-context flag), the SRAM
-controller reset and the flow, and were not placed and routed again.
+Figures name the run and commit that made them. The RTL, tests and documents
+of this README are those of the commit that carries it; the tests below were
+run on commit 12fbb1f or later with the same RTL.
 
 What is met:
 
 - The main path runs end to end at full width in the top-level testbench on
   the real pins (LVDS bit streams with drifting clocks, RGMII decode), with
-  every primitive matching the model bit for bit. 27 of 28 short tests pass
-  (run of the working tree at the commit that carries this README), including
-  the tests of review findings 5, 6, 7 and 9 and every Murphi counterexample
-  case but one.
-- Ring-count matching 98.67% against 98% (`make quality`, runs/quality.md).
-- Fit capacity 5.53 M events/s with eight engines against 5 M/s, and seed load
-  60% against 70% at the first seed design; 66.1% with the current four-lane
-  seed search (`make capacity`).
-- Every unit testbench passes (fit 4,185 checks per power-up pattern, link 14
-  tests, grouper, builder, latency buffer at four SRAM corners), and each
-  catches its planted mismatch. The three drawn planted bugs are caught.
-- Pin plan and IO_TYPE of every port checked against the Trellis database;
-  the synthesized netlist passes its smoke test (9 checks, ARP reply on port
-  A) and the Icarus four-state run (240 checks) on a netlist synthesized
-  before the seed rework and host timing changes; not repeated since.
-- Line coverage of the RTL 90.9% (4,340 of 4,774 lines) against 90%
-  (`make tb-coverage` on a clean clone of commit 86c2430, over the fit and
-  short top-level benches; the register bus logic is covered least, 21.6%).
-- The 64 us full-rate episode passes with every primitive bit-exact and a
-  worst latency of 60.8 us against 100 us (runs/episode.md).
-- The merge protocol's message model finds no violation in its safety run
-  (34.6 M states, 98 s), and the cycle-level model with link loss none in
-  0.13 M states.
+  every primitive matching the model bit for bit. All 40 short tests pass
+  (`make tb-top-short`, commit 12fbb1f), including the tests of review
+  findings 5, 6, 7 and 9, every Murphi counterexample, each domain reset in
+  mid-traffic, and five register bus tests that check the register map,
+  every counter word, the histograms, MDIO and register accesses across
+  each reset.
+- Every unit testbench passes and catches its planted mismatch (fit 4,185
+  records per power-up pattern, link 18 tests, seed array 6 tests against
+  the model including search cycle counts, grouper, builder, latency buffer
+  at four SRAM corners). The three drawn planted bugs are caught.
+- `make model`: the eight Murphi runs pass, each within five minutes, and the
+  five negative runs find their violation (16 min 15 s in all on 4 threads a
+  run, doc/verification.rst).
+- Ring-count matching 98.67% against 98% (`make quality`, runs/quality.md;
+  the fit and seed models have not changed since that run).
+- Fit capacity 5.53 M events/s with eight engines against 5 M/s, seed load
+  66.1% against 70% (`make capacity`).
+- Line coverage of the RTL 96.3% (4,656 of 4,836 lines) against 90%
+  (`make tb-coverage`, run when the register bus tests were added in commit
+  80dafc0, on the RTL of that time; register_bus.sv 93.7%). Not repeated on
+  later commits.
+- Every unit meets a third above its clock out of context on grade 8 except
+  the host side (table below).
+- The 64 us full-rate episode passes with a worst latency of 60.8 us
+  against 100 us (runs/episode.md, on an earlier commit; not repeated since
+  the merger changes).
+- Pin plan and IO_TYPE of every port checked against the Trellis database.
 
-Resources of the whole design (synthesis of commit b3f8033, `synth_ecp5`):
+Resources of the whole design (commit 12fbb1f, `flow/synth.sh`, and the
+nextpnr packer):
 
-| Unit | LUT4 equivalents (LUT4 + 2 x carry + LUT RAM) | EBR | MULT18X18D | Plan estimate (LUT) |
-|---|---|---|---|---|
-| link receivers (4) | about 8,100 | 0 | 0 | 3,600 |
-| merger (queues, map, merger) | 7,778 | 20 | 0 | 5,000 with the grouper |
-| grouper and dispatcher | about 2,440 | 8 | 0 | |
-| fit engines (8) | 8 x 4,257 = 34,056 | 24 | 96 | 27,200 |
-| seed array (2 units, queues) | 9,994 | 14 | 32 | 6,000 |
-| builder | about 1,370 | 7 | 0 | 1,800 |
-| latency buffer and SRAM controller | 2,726 | 15 | 0 | 2,500 |
-| port A transmit | 1,440 | 2 | 0 | 4,800 for both MACs |
-| host side (receive, ARP, port B, registers, histograms) | 5,724 | 21 | 0 | 3,000 |
-| whole design, nextpnr count before packing | 75,485 of 83,640 (90%) | 111 of 208 | 128 of 156 | 53,900 |
+| Unit | LUT4 equivalents (LUT4 + 2 x CCU2C + 2 x LUT RAM), each unit alone | Plan estimate (LUT) |
+|---|---|---|
+| link receivers (4) | 4 x 1,346 | 3,600 |
+| merger unit (queues, map, merger) | 5,603 | 5,000 with the grouper |
+| grouper and dispatcher | about 2,500 | |
+| fit engines (8) | 8 x 3,008 | 27,200 |
+| seed array (2 units, queues) | 7,874 | 6,000 |
+| builder | about 1,400 | 1,800 |
+| latency buffer and SRAM controller | 2,383 | 2,500 |
+| port A transmit | 1,669 | 4,800 for both MACs |
+| host side | about 6,200 | 3,000 |
+| whole design, synthesis | 57,505 (LUT4 36,947, CCU2C 9,393, LUT RAM 886), 53,300 FF | 53,900 |
+| whole design, nextpnr | 61,049 LUT4s (72%), 65,939 logic cells (78%), 117 of 208 EBR, 152 of 156 multipliers | |
 
-Place and route: the whole design (commit b3f8033) fills 90% of the LUTs
-(75,485 of 83,640 before packing, 111 EBR, 128 multipliers) and has not been
-routed. Four seeds on grade 8 with router1 were still routing after an hour,
-with about 340,000 of 355,000 arcs left, and two runs with router2 were
-started later (runs/pnr_first_full.md). An earlier integration build without
-the seed array and host side (83% of the LUTs) routed in 27 minutes and
-reached fit_clk 67.0, group_clk 74.7 and sys_clk 115.7 MHz against 75, 100
-and 125; the critical paths found there were fixed before the whole-design
-run. No figure of the whole design on the device exists yet, so no clock is
-shown to meet its constraint, and hold, the crossing report and the bitstream
-are still to come. The placement alone is drawn in runs/placement_b3f8033.png.
+Out of context (each unit alone, `flow/ooc.sh`, static placer), against a
+third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
+167 MHz):
 
-Out of context, each unit meets its own clock with at least a third of margin
-on grade 8 except the host side (sys_clk 155.2 MHz against 167), the merger
-(group_clk 130.6 MHz against 133) and the latency buffer (sys_clk 150.7 MHz
-against 167, measured before the dual-clock FIFO fix and not since); the
-figures and commands are in the unit documents.
+| Unit | Grade 8 | Grade 7 | Commit |
+|---|---|---|---|
+| fit engine | 128.4, 130.0 (seeds 1, 2) | 111.7, 113.3, 109.8 | d31e5b2 |
+| seed array | 117.7, 113.8 | 100.5, 101.1 | d31e5b2 |
+| link receiver | link_clk 124.5, group_clk 185.0 | 113.9, 167.1 | 93e478e |
+| merger unit | 155.4, 146.6 | 133.2, 126.9 (misses) | 8574789 |
+| grouper | 173.9, 159.2, 161.7 | 147.9, 141.8, 139.1 | 056f965 |
+| builder | fit_clk 126.1 | fit_clk 116.5, 114.7, 107.3 | 7c0a731, 056f965 |
+| latency buffer | sys_clk 188.7, 194.1, 191.2 | 160.1, 165.0, 162.4 (misses) | 12fbb1f |
+| port A | 193.2, 197.2 | 167.9, 168.9, 166.75 | 12fbb1f |
+| host side | sys_clk 154.4 (misses) | not run since the last change | 7c0a731 |
 
+Place and route: the whole design fills 78% of the logic cells and has not
+routed (runs/pnr_routing.md). Router1 leaves about half of its 303,506 arcs
+and router2 about 47,000 overused wires after an hour, because the static
+placer packs the design into the middle rows of the die. No clock of the
+whole design is shown to meet its constraint, and hold, the routed crossing
+report and the bitstream are still to come. The placement alone is drawn in
+runs/placement_12fbb1f.png.
 
 ## Known issues
 
 Missed targets:
 
-- No routed figures of the whole design (see Status). Place and route,
-  timing and packing are listed as known misses of the CI run.
+- The whole design does not route (runs/pnr_routing.md), so no clock, hold
+  figure, routed crossing bound or bitstream exists. CI lists pnr,
+  timing-check and pack as known misses and stops place and route after 40
+  minutes. Post-placement estimates of commit 1d0595a: fit_clk 52.0,
+  group_clk 90.7, sys_clk 76.4 MHz against 75, 100 and 125.
 - Center error: 27.6 to 30.1 P/64 RMS over all rings against P/5 = 12.8, and
   13.07 for one-ring events (runs/quality.md). Multi-ring rings get hits of
   their neighbour from the seed search; single rings sit just above the bar.
 - Two events inside one grouping window cost 0.41% of events against their
   0.3% share; the 2% ring-count allowance as a whole is kept.
-- Every unit is above the plan's LUT estimate (table above), and the design
-  fills 90% of the device, which is what limits its clock rates. The
+- Out-of-context margins missed: host side sys_clk 154.4 MHz on grade 8
+  against 167 (limited in the port B receiver; the 172.6 MHz given in the
+  message of commit 1d0595a could not be reproduced with the same command);
+  on grade 7 the merger (126.9 on seed 2), the latency buffer's sys_clk
+  (block RAM outputs without their output register) and port A on seed 3.
+- Units above the plan's estimate: seed array, host side, merger. The
   estimates are not targets, but the margin they assumed is not there.
-- Out-of-context margins missed: host sys_clk 155.2 MHz (grade 8) against
-  167, merger group_clk 130.6 MHz (grade 8) and 115 MHz (grade 7) against 133,
-  latency buffer sys_clk 150.7 MHz against 167, seed array 92.3 MHz on grade
-  7 against 100.
-- Synthesis merges the per-unit reset copies of the top, because their inputs
-  are equal, so each domain reset still fans out from one register.
+- 152 of 156 multipliers are used, which leaves no room in any multiplier
+  row.
 
-Failing tests, kept and listed in tests/known_misses.tsv:
+Failing tests: none outside the flow checks above.
 
-- `tb-top-short merge_rejoin_caught_up`: the merger decides a slot without a
-  link whose clock is still stopped and does not decide again when it rejoins
-  (design review C4).
+Weaknesses found and not fixed:
+
+- The Murphi models do not have the merger's timer chain (review finding C5),
+  and the pipeline model has no rejoin hold; both are checked by top-level
+  cases and the C++ model test only.
+- The C++ model's merge sets the merge slot from the first committed header,
+  the merger from the oldest header seen; they differ only when two headers
+  commit within a few cycles.
+- sys_counters in the host side assumes at most one event every four cycles
+  per counter; no assertion checks it.
+- A group or fit reset that begins and ends inside a sys_clk reset is not seen
+  by the lost-event count (counter word 26).
+- Accept counters read in the first cycles of an exp_clk reset may be copied
+  wrong (the Gray crossing's asynchronous reset changes several bits).
+- A histogram clear cut short by a domain reset leaves partly cleared bins.
+- Register accesses are about 15 sys_clk cycles apart from the pins, so no
+  test places an access in exactly the first cycle after a reset ends.
+- The readout test skips the 4-byte datagram header of the interface
+  document.
+- The simulation and netlist models of DP16KD are two files.
 
 Open from the design review of the changes (doc/design_review.rst): C3 (the
 latency table still carries the plan's rows, while the episode run measures
-a worst case of 60.8 us), C4, C5 (an
-offset board makes the healthy links late), C6 (events lost in a group or fit
-reset are not counted), C7 (a sys_clk reset restores default settings), C8
-(one status code for three outcomes), C9 (lane check blind to slot bytes 0x00
-and 0xFF), C10 (capacity count ignores the shared candidate write port).
+a worst case of 60.8 us) and C10 (the capacity count ignores the shared
+candidate write port, about 8% margin instead of 11%).
 
 Not built or not run:
 
-- `make model` fails: the Murphi liveness run now ends in 185 s but reports a
-  state in which the merger waits for a rejoining link whose burst was lost to
-  a full queue while the model's lag bound stops slot time (taken for an
-  artifact of the bound, still counted as a failure), and the two-burst
-  pipeline run was not seen to finish within five minutes (doc/merge.rst).
-- `tb-top-long` was run on testbench seed 1 only. Its `full_rate_long` (283 us of full-rate bursts, four times the
-  required 64 us) fails: from its eleventh slot the board marks links 0 and 3
-  damaged where the model does not (runs/episode.md). The 64 us episode
-  passes with a worst latency of 60.8 us.
-- No unit testbench of the merge unit (`tb-merge`); the merger is covered by
-  the top-level tests and its case files.
-- Crossing report of the routed full design: not run, for want of a routed
-  design. doc/clocks.rst lists 66 crossings, and all 1,566 crossing endpoints
-  of the synthesized netlist land on a row, but no routed delay has been
-  checked against its bound.
-- Grade 7 (the second release) has not been started.
+- `tb-top-long` was last run on an earlier commit, on testbench seed 1 only.
+  Its `full_rate_long` (283 us of full-rate bursts, four times the required
+  64 us) failed there: from its eleventh slot the board marked links 0 and 3
+  damaged where the model does not (runs/episode.md).
+- No unit testbench of the merge unit in CI; tb/merge/compare.sh compares the
+  unit with an earlier revision and was used for the changes that kept its
+  cycles.
+- Netlist smoke test and four-state run: last run on an older netlist, not
+  repeated on this one.
+- Grade 7 of the whole design, and the grade 7 figure of the host side.
 - Assumed figures: DELAYF tap step and IDDRX2F bit order (doc/link.rst), SRAM
   and PHY timing (doc/buffer.rst, doc/interface.rst), the accept frame format.
 - A failed fit leaves as a ring of radius 0, because the primitive has no
