@@ -73,15 +73,16 @@ tried on 1d0595a. The static placer honours regions (checked on port A alone).
 
 1. Each engine in a box around 15 consecutive multipliers of one multiplier
    row, multipliers included: the strict legaliser had not finished after
-   about 27 minutes and the run was stopped. The same boxes with the
-   multipliers left free were stopped after 5 minutes in the legaliser, once
+   about 22 minutes and the run was stopped. The same boxes with the
+   multipliers left free were stopped after 4 minutes in the legaliser, once
    the band run below had passed that stage.
 2. Engines 0 to 2, 3 to 5 and 6 to 7 in three full-width bands around the
    three multiplier rows, multipliers free: legalised and routed with router2
    (table above), no better than no floorplan.
 3. Buffer, host and port A near their pins at the top, engines in four
    quadrant boxes, seed array, builder, merger and grouper in the middle and
-   bottom: the strict legaliser had not finished after 40 minutes.
+   bottom: stopped after about 7 minutes in the strict legaliser, so this
+   one is not decided.
 
 None of these scripts is committed, because none helped.
 
