@@ -35,7 +35,8 @@ module four_state_tb;
   int unsigned limit_us = 200;
   int passed = 0, failed = 0;
 
-  bit reported [string];
+  // names already reported, a queue because Icarus 13 lacks string-keyed arrays
+  string reported [$];
 
   task automatic check(string name, logic [63:0] value, int width);
     string bits = "";
@@ -49,8 +50,10 @@ module four_state_tb;
       return;
     end
     failed++;
-    if (!reported.exists(name)) $display("FAIL: %s is %s at %0.1f us, after reset", name, bits, $realtime / 1us);
-    reported[name] = 1;
+    foreach (reported[i])
+      if (reported[i] == name) return;
+    $display("FAIL: %s is %s at %0.1f us, after reset", name, bits, $realtime / 1us);
+    reported.push_back(name);
   endtask
 
   initial begin

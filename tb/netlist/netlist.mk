@@ -9,7 +9,7 @@ NETLIST       ?= $(SYNTH_DIR)/rich_top_netlist.v
 # TRELLIS_IO by synthesis and is not needed.
 NETLIST_CELLS   = $(shell yosys-config --datdir)/ecp5
 NETLIST_LIBRARY = -DNO_INCLUDES $(NETLIST_CELLS)/common_sim.vh $(NETLIST_CELLS)/ccu2c_sim.vh
-NETLIST_MODELS := tb/netlist/DP16KD.v tb/netlist/MULT18X18D.v $(filter-out sim/ecp5/BB.v sim/ecp5/DP16KD.v,$(sort $(wildcard sim/ecp5/*.v)))
+NETLIST_MODELS := tb/netlist/MULT18X18D.v $(filter-out sim/ecp5/BB.v,$(sort $(wildcard sim/ecp5/*.v)))
 
 .PHONY: tb-netlist-smoke tb-netlist-four-state tb-netlist-planted
 

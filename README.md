@@ -93,6 +93,8 @@ What is met:
   against 100 us (runs/episode.md, on an earlier commit; not repeated since
   the merger changes).
 - Pin plan and IO_TYPE of every port checked against the Trellis database.
+- The synthesized netlist of 12fbb1f passes its smoke test (9 checks) and the
+  Icarus four-state run (240 checks, no unknown control output after reset).
 
 Resources of the whole design (commit 12fbb1f, `flow/synth.sh`, and the
 nextpnr packer):
@@ -129,8 +131,9 @@ third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
 
 Place and route: the whole design fills 78% of the logic cells and has not
 routed (runs/pnr_routing.md). Router1 leaves about half of its 303,506 arcs
-and router2 about 47,000 overused wires after an hour, because the static
-placer packs the design into the middle rows of the die. No clock of the
+and router2 about 47,000 overused wires after an hour, with the overuse in
+the middle rows of the die, where the engines, the seed array and the host
+side meet. No clock of the
 whole design is shown to meet its constraint, and hold, the routed crossing
 report and the bitstream are still to come. The placement alone is drawn in
 runs/placement_12fbb1f.png.
@@ -180,7 +183,6 @@ Weaknesses found and not fixed:
   test places an access in exactly the first cycle after a reset ends.
 - The readout test skips the 4-byte datagram header of the interface
   document.
-- The simulation and netlist models of DP16KD are two files.
 
 Open from the design review of the changes (doc/design_review.rst): C3 (the
 latency table still carries the plan's rows, while the episode run measures
@@ -196,8 +198,6 @@ Not built or not run:
 - No unit testbench of the merge unit in CI; tb/merge/compare.sh compares the
   unit with an earlier revision and was used for the changes that kept its
   cycles.
-- Netlist smoke test and four-state run: last run on an older netlist, not
-  repeated on this one.
 - Grade 7 of the whole design, and the grade 7 figure of the host side.
 - Assumed figures: DELAYF tap step and IDDRX2F bit order (doc/link.rst), SRAM
   and PHY timing (doc/buffer.rst, doc/interface.rst), the accept frame format.

@@ -50,11 +50,5 @@ is not in effect.
 
 ## Placement picture
 
-`runs/placement_b3f8033.png` is the placement of the whole design of commit
-b3f8033 (grade 8, static placer, seed 1, `--no-route`), drawn by
-`scripts/placement_png.py` from the placed JSON: fit engines purple across the
-middle, seed array mint on the left, merger brown at the bottom with the link
-queues, host side magenta at the top and right, latency buffer yellow near the
-SRAM pins at the top right, grouper cyan and builder blue between the merger
-and the engines. The engines' spread across most of the die is where the long
-nets of the earlier run came from. The design was placed only, not routed.
+The placement picture of b3f8033 was replaced by the one of commit 12fbb1f
+(runs/pnr_routing.md).

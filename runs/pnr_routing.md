@@ -54,9 +54,10 @@ where the overuse sits. Rows 30 to 66 of the 95 carry almost all of it, with
 two hot spots at columns 30 to 50 and 80 to 120, while the top 30 rows and the
 bottom 28 are nearly idle although they hold a third of the multipliers and
 two of the four block RAM rows. By net, the seed array carries 14.4% of the
-overuse, engine 6 13.8%, the host side 11.3% and engine 5 10.6%. So the
-static placer packs the design into the middle of the die, and the overuse
-is local, not a lack of wire overall.
+overuse, engine 6 13.8%, the host side 11.3% and engine 5 10.6%. The cells
+themselves cover the whole die (placement picture below), so the overuse is
+local, where the engines, the seed array and the host side meet, and not a
+lack of wire overall.
 
 Post-placement estimates (seed 1) show the same crowding:
 
@@ -101,4 +102,12 @@ next, in order:
   design and was stopped.
 
 The placement picture of 12fbb1f (static placer, seed 1, not routed) is
-placement_12fbb1f.png.
+placement_12fbb1f.png. Engines are magenta (left and middle), the seed array
+lime (upper right), the latency buffer yellow (top), the host side brown
+(top left and right edge), the links red, the merger orange and the grouper
+lavender (bottom), the builder blue. Its post-placement estimates are fit_clk
+48.9, group_clk 76.1 and sys_clk 75.4 MHz.
+
+The netlist of 12fbb1f passes the smoke test (9 checks) and the four-state
+run (240 checks); the four-state testbench needed a change first, because
+Icarus 13 does not take its string-keyed array.
