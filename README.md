@@ -204,7 +204,8 @@ Not built or not run:
 - A failed fit leaves as a ring of radius 0, because the primitive has no
   fit-failed flag.
 - Yosys's ECP5 library has no MULT18X18D model and an empty DP16KD; the
-  netlist runs use the project's own models of both (tb/netlist).
+  netlist runs use the project's own models (tb/netlist/MULT18X18D.v,
+  sim/ecp5/DP16KD.v).
 - Sim-only assertions in the grouper's commit FIFO and port A fire before the
   first reset when flip-flops power up at random; the top testbench starts
   from zeros.
