@@ -27,8 +27,10 @@ miss that passes is reported as FIXED so that the list is trimmed.
 | pin plan against the Trellis database, and a bad pin file it must reject | `pin-check` |
 | testbench pieces, each fed a bad input | `tb-selftest` |
 | fit engine against the model, and a planted mismatch | `tb-fit`, `tb-fit-planted` |
-| link receiver, grouper, builder, latency buffer unit benches | `tb-link`, `tb-group`, `tb-builder`, `tb-buffer` and their `-planted` targets |
-| top level on the real pins, short tests | `tb-top-short` |
+| link receiver, grouper, seed array, builder, latency buffer unit benches | `tb-link`, `tb-group`, `tb-seed`, `tb-builder`, `tb-buffer` and their `-planted` targets |
+| the merger's SOB spacing assertion, passing at five cycles and firing at four | `tb-merge-sob-spacing` |
+| top level on the real pins, short tests, and planted mismatches it must catch | `tb-top-short`, `tb-top-planted`, `tb-top-host-planted` |
+| SRAM model at its corners | `tb-top-sram` |
 | synthesis, place and route, timing, bitstream of the whole design | `synth`, `pnr`, `timing-check`, `pack` |
 | planted bugs in copies of the design and constraints | `plant-bugs` |
 
