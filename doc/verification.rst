@@ -731,11 +731,45 @@ links send empty bursts, and link 3's SOB for 1202 comes 500 ns later, inside
 the lateness limit, with a burst of 40 hits. The merger with only the trial reopen
 passed ``merge_rejoin_caught_up`` but released 1202 with damage ``1000`` and
 none of link 3's hits, as the model predicts. With the corrected rule the case
-passes. The first counterexample needs
-a framing error just after an EOB, because a stopped clock takes ``link_up``
-down only after 1 us, and the case format cannot express that (``lost`` only
-cuts a burst). The third needs two commits within a few cycles. Neither has a
-case file yet.
+passes.
+
+The first counterexample needs a framing error just after an EOB, because a
+stopped clock takes ``link_up`` down only after 1 us, and the third needs two
+commits within a few cycles. The case format cannot express either, so they
+are tests of their own in the short group of the top-level testbench,
+``merge_murphi_trial_loss`` and ``merge_murphi_header_race``. Each writes its
+case in the usual text, changes the link words where the format falls short,
+and steps the board 1 ns at a time around the commits. A test fails when the
+race that it needs did not happen, so a change in the receiver's latency
+cannot turn it into a test of nothing.
+
+In ``merge_murphi_trial_loss`` link 0 is lost for 6 us and rejoins with a trial
+burst of 120 hits for slot 1202. Its SOB is on time, but its EOB comes after
+the slot's timer has run out, and a framing word in the idle word after the
+EOB takes the link down. The merger sees ``link_up`` low 40 ns before the
+commit. In ``merge_murphi_header_race`` links 0 and 1 are both lost, so none is
+live. Link 1 comes back with a full trial burst for slot 802 and link 0 with
+its first burst for 803, and both EOBs fall in the same word. Link 0's newer
+header crosses 30 ns ahead of link 1's. Both tests expect the on-time burst in
+its slot with its hits in order, and no old header or late burst counted.
+
+Each test was run once against a merger with one corrected rule taken out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Rule taken out
+     - Result
+   * - ``merge_murphi_trial_loss``
+     - settle time of a link that is not live (``link_up`` low counts as down at once)
+     - slot 1202 released with damage ``0001`` and 6 of its 126 hits, one old
+       header counted
+   * - ``merge_murphi_header_race``
+     - oldest-header choice (an older header no longer replaces the candidate)
+     - slot 802 never released, one old header counted
+
+Each test passes against the other variant.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -4,10 +4,12 @@
 #include <algorithm>
 #include <cinttypes>
 #include <cstdio>
+#include <fstream>
 #include <functional>
 #include <map>
 #include <set>
 #include <memory>
+#include <sstream>
 #include <string>
 #include <vector>
 
@@ -1805,13 +1807,11 @@ struct MergeCase {
 // of 20 ns, so the same hit of every link falls into one event.
 uint16_t case_hit_time(uint32_t k) { return uint16_t(200 + 200 * (k / 4) + k % 4); }
 
-bool parse_merge_case(const std::string& path, MergeCase& out, std::string& error) {
-  FILE* file = std::fopen(path.c_str(), "r");
-  if (!file) {
-    error = "cannot open " + path;
-    return false;
-  }
-  char line[512];
+// A case comes from a file or, for the cases that need more than the format
+// gives, from the text of a test below, named by the test.
+bool parse_merge_text(const std::string& path, const std::string& source, MergeCase& out, std::string& error) {
+  std::istringstream lines(source);
+  std::string line;
   int number = 0;
   bool ok = true;
   auto number_of = [](const std::string& text, int64_t& value) {
@@ -1819,10 +1819,9 @@ bool parse_merge_case(const std::string& path, MergeCase& out, std::string& erro
     value = std::strtoll(text.c_str(), &end, 10);
     return !text.empty() && *end == 0;
   };
-  while (ok && std::fgets(line, sizeof line, file)) {
+  while (ok && std::getline(lines, line)) {
     number++;
-    std::string text(line);
-    text = text.substr(0, text.find('#'));
+    std::string text = line.substr(0, line.find('#'));
     std::vector<std::string> w;
     size_t at = 0;
     while (true) {
@@ -1921,12 +1920,22 @@ bool parse_merge_case(const std::string& path, MergeCase& out, std::string& erro
       bad("cannot read the line");
     }
   }
-  std::fclose(file);
   if (ok && out.expects.empty()) {
     error = path + ": nothing expected";
     ok = false;
   }
   return ok;
+}
+
+bool parse_merge_case(const std::string& path, MergeCase& out, std::string& error) {
+  std::ifstream file(path);
+  if (!file) {
+    error = "cannot open " + path;
+    return false;
+  }
+  std::stringstream source;
+  source << file.rdbuf();
+  return parse_merge_text(path, source.str(), out, error);
 }
 
 // Word stream of one link: two empty lead-in bursts ahead of the link's
@@ -2024,6 +2033,75 @@ uint32_t merge_counter(Board& board, const std::string& name) {
   return 0;
 }
 
+// Pin time of a case time
+uint64_t case_pin_ps(int64_t ns) { return uint64_t(int64_t(kLeadPs + kCaseOriginPs) + ns * 1000); }
+
+// Runs a parsed case. adjust may change the link words, add actions and
+// checks before the run, and returns false when it cannot.
+bool run_merge_case(const Options& o, Checker& c, std::shared_ptr<MergeCase> merge_case,
+                    const std::function<bool(Spec&, Checker&)>& adjust = nullptr) {
+  Spec spec = nominal("merge_case", 8);
+  spec.name = "merge_case";
+  spec.own_links = true;
+  for (int i = 0; i < 4; i++) spec.links[size_t(i)] = case_stream(merge_case->events[i]);
+  spec.links_up_at_end = false;
+  spec.minimum_primitives = 0;
+  spec.generator.start_slot = 0;
+  auto pin = case_pin_ps;
+
+  // counters at case time -1 us, after every lead-in burst is settled
+  auto base = std::make_shared<std::map<std::string, uint32_t>>();
+  spec.actions.push_back({pin(-1000), [merge_case, base](Board& b) {
+                            for (auto& e : merge_case->expects)
+                              if (e.kind == CaseExpect::kCounter) (*base)[e.counter] = merge_counter(b, e.counter);
+                          }});
+
+  spec.merge_check = [merge_case, base, pin](Board& b, const std::vector<MergedSlot>& merged, Checker& checker) {
+    for (auto& e : merge_case->expects) {
+      const MergedSlot* found = nullptr;
+      for (auto& m : merged)
+        if (m.slot == e.slot) found = &m;
+      if (e.kind == CaseExpect::kSlot) {
+        if (!checker.check(found, "line %d: slot %u never released", e.line, e.slot)) continue;
+        checker.check(found->damage == e.damage, "line %d: slot %u released with damage %x, expected %x", e.line,
+                      e.slot, found->damage, e.damage);
+        std::vector<std::pair<uint32_t, tb::ReadoutHit>> want;
+        for (int link : e.from)
+          for (auto& event : merge_case->events[link])
+            if (event.kind == CaseEvent::kBurst && event.burst.slot == e.slot)
+              for (uint32_t k = 0; k < event.burst.hits; k++) {
+                tb::ReadoutHit hit;
+                hit.link = uint8_t(link);
+                hit.channel = uint16_t(k);
+                hit.slot = e.slot;
+                hit.time = case_hit_time(k);
+                want.push_back({uint32_t(hit.time) << 2 | uint32_t(link), hit});
+              }
+        std::stable_sort(want.begin(), want.end(),
+                         [](const auto& x, const auto& y) { return x.first < y.first; });
+        std::vector<tb::ReadoutHit> hits;
+        for (auto& w : want) hits.push_back(w.second);
+        checker.check(found->hits == hits, "line %d: slot %u holds %zu hits, expected %zu or in another order",
+                      e.line, e.slot, found->hits.size(), hits.size());
+      } else if (e.kind == CaseExpect::kReleased) {
+        if (!checker.check(found, "line %d: slot %u never released", e.line, e.slot)) continue;
+        checker.check(found->time_ps < pin(e.before_ns), "line %d: slot %u released at case time %.3f us", e.line,
+                      e.slot, (double(found->time_ps) - double(pin(0))) / double(kUs));
+      } else if (e.kind == CaseExpect::kCounter) {
+        uint32_t value = merge_counter(b, e.counter) - (*base)[e.counter];
+        checker.check(value == e.value, "line %d: counter %s counted %u, expected %u", e.line, e.counter.c_str(),
+                      value, e.value);
+      } else {
+        for (size_t i = 1; i < merged.size(); i++)
+          checker.check(rich::slot_newer(merged[i].slot, merged[i - 1].slot), "line %d: slot %u released after %u",
+                        e.line, merged[i].slot, merged[i - 1].slot);
+      }
+    }
+  };
+  if (adjust && !adjust(spec, c)) return false;
+  return run_spec(o, c, spec);
+}
+
 void register_merge_cases(const std::string& folder) {
   std::vector<std::string> names;
   if (DIR* directory = opendir(folder.c_str())) {
@@ -2038,75 +2116,176 @@ void register_merge_cases(const std::string& folder) {
   for (auto& name : names) {
     std::string path = folder + "/" + name;
     std::string test = name.substr(0, name.size() - 4);
-    tb::registry().push_back({test, "short", [path, test](const Options& o, Checker& c) {
+    tb::registry().push_back({test, "short", [path](const Options& o, Checker& c) {
       auto merge_case = std::make_shared<MergeCase>();
       std::string error;
       if (!parse_merge_case(path, *merge_case, error)) {
         c.fail("%s", error.c_str());
         return false;
       }
-      Spec spec = nominal("merge_case", 8);
-      spec.name = "merge_case";
-      spec.own_links = true;
-      for (int i = 0; i < 4; i++) spec.links[size_t(i)] = case_stream(merge_case->events[i]);
-      spec.links_up_at_end = false;
-      spec.minimum_primitives = 0;
-      spec.generator.start_slot = 0;
-      auto pin = [](int64_t ns) { return uint64_t(int64_t(kLeadPs + kCaseOriginPs) + ns * 1000); };
-
-      // counters at case time -1 us, after every lead-in burst is settled
-      auto base = std::make_shared<std::map<std::string, uint32_t>>();
-      spec.actions.push_back({pin(-1000), [merge_case, base](Board& b) {
-                                for (auto& e : merge_case->expects)
-                                  if (e.kind == CaseExpect::kCounter) (*base)[e.counter] = merge_counter(b, e.counter);
-                              }});
-
-      spec.merge_check = [merge_case, base, pin](Board& b, const std::vector<MergedSlot>& merged, Checker& checker) {
-        for (auto& e : merge_case->expects) {
-          const MergedSlot* found = nullptr;
-          for (auto& m : merged)
-            if (m.slot == e.slot) found = &m;
-          if (e.kind == CaseExpect::kSlot) {
-            if (!checker.check(found, "line %d: slot %u never released", e.line, e.slot)) continue;
-            checker.check(found->damage == e.damage, "line %d: slot %u released with damage %x, expected %x", e.line,
-                          e.slot, found->damage, e.damage);
-            std::vector<std::pair<uint32_t, tb::ReadoutHit>> want;
-            for (int link : e.from)
-              for (auto& event : merge_case->events[link])
-                if (event.kind == CaseEvent::kBurst && event.burst.slot == e.slot)
-                  for (uint32_t k = 0; k < event.burst.hits; k++) {
-                    tb::ReadoutHit hit;
-                    hit.link = uint8_t(link);
-                    hit.channel = uint16_t(k);
-                    hit.slot = e.slot;
-                    hit.time = case_hit_time(k);
-                    want.push_back({uint32_t(hit.time) << 2 | uint32_t(link), hit});
-                  }
-            std::stable_sort(want.begin(), want.end(),
-                             [](const auto& x, const auto& y) { return x.first < y.first; });
-            std::vector<tb::ReadoutHit> hits;
-            for (auto& w : want) hits.push_back(w.second);
-            checker.check(found->hits == hits, "line %d: slot %u holds %zu hits, expected %zu or in another order",
-                          e.line, e.slot, found->hits.size(), hits.size());
-          } else if (e.kind == CaseExpect::kReleased) {
-            if (!checker.check(found, "line %d: slot %u never released", e.line, e.slot)) continue;
-            checker.check(found->time_ps < pin(e.before_ns), "line %d: slot %u released at case time %.3f us", e.line,
-                          e.slot, (double(found->time_ps) - double(pin(0))) / double(kUs));
-          } else if (e.kind == CaseExpect::kCounter) {
-            uint32_t value = merge_counter(b, e.counter) - (*base)[e.counter];
-            checker.check(value == e.value, "line %d: counter %s counted %u, expected %u", e.line, e.counter.c_str(),
-                          value, e.value);
-          } else {
-            for (size_t i = 1; i < merged.size(); i++)
-              checker.check(rich::slot_newer(merged[i].slot, merged[i - 1].slot), "line %d: slot %u released after %u",
-                            e.line, merged[i].slot, merged[i - 1].slot);
-          }
-        }
-      };
-      return run_spec(o, c, spec);
+      return run_merge_case(o, c, merge_case);
     }});
   }
 }
+
+// Cases from the protocol model that the case format cannot write: a link
+// lost just after its trial EOB, and two headers that cross within a few
+// group_clk cycles while no link is live. Each run steps the board 1 ns at a
+// time around the commits and fails when the race it is meant to reach did
+// not happen.
+
+constexpr uint32_t kFramingWord = 0x80000000u;   // bit 31 set, no code
+constexpr int kCommitBits = 12;   // queue pointer with its wrap bit
+
+// When link_up fell and the commit pointer first moved on each link, as the
+// merger sees them, within a window of pin time
+struct CommitProbe {
+  uint64_t down_ps[4] = {0, 0, 0, 0};
+  uint64_t commit_ps[4] = {0, 0, 0, 0};
+};
+
+TimedAction probe_commits(std::shared_ptr<CommitProbe> probe, uint64_t from_ps, uint64_t to_ps) {
+  return {from_ps, [probe, to_ps](Board& b) {
+            auto& root = *b.dut().rootp;
+            uint64_t commits = root.rich_top__DOT__merging__DOT__commit_ptr;
+            uint8_t up = root.rich_top__DOT__link_up;
+            for (uint64_t t = b.now() + 1000; t <= to_ps; t += 1000) {
+              b.run_until(t);
+              uint64_t commits_now = root.rich_top__DOT__merging__DOT__commit_ptr;
+              uint8_t up_now = root.rich_top__DOT__link_up;
+              for (int i = 0; i < 4; i++) {
+                uint64_t mask = (uint64_t(1) << kCommitBits) - 1;
+                if (!probe->commit_ps[i] && ((commits ^ commits_now) >> (kCommitBits * i) & mask)) probe->commit_ps[i] = t;
+                if (!probe->down_ps[i] && (up >> i & 1) && !(up_now >> i & 1)) probe->down_ps[i] = t;
+              }
+              commits = commits_now;
+              up = up_now;
+            }
+          }};
+}
+
+double probe_ns(uint64_t ps) { return (double(ps) - double(case_pin_ps(0))) / 1000.0; }
+
+bool run_model_case(const Options& o, Checker& c, const char* name, const char* text,
+                    const std::function<bool(Spec&, Checker&)>& adjust) {
+  auto merge_case = std::make_shared<MergeCase>();
+  std::string error;
+  if (!parse_merge_text(name, text, *merge_case, error)) {
+    c.fail("%s", error.c_str());
+    return false;
+  }
+  return run_merge_case(o, c, merge_case, adjust);
+}
+
+// Link 0 rejoins with a long trial burst for 1202 whose SOB is on time but
+// whose EOB comes after the slot's timer has run out. A framing error right
+// after the EOB takes the link down, and link_up falls in group_clk before the
+// commit arrives. The merger must hold the link undecided for the settle time
+// and take the burst.
+const char* kTrialLossCase = R"(
+late_limit 200
+at 0     link 0 burst 1200 hits 2
+at 0     link 1 burst 1200 hits 2
+at 0     link 2 burst 1200 hits 2
+at 0     link 3 burst 1200 hits 2
+at 3000  link 0 down
+at 6400  link 1 burst 1201 hits 2
+at 6400  link 2 burst 1201 hits 2
+at 6400  link 3 burst 1201 hits 2
+at 9000  link 0 up
+at 12800 link 0 burst 1202 hits 120
+at 12800 link 1 burst 1202 hits 2
+at 12800 link 2 burst 1202 hits 2
+at 12800 link 3 burst 1202 hits 2
+at 19200 link 1 burst 1203 hits 2
+at 19200 link 2 burst 1203 hits 2
+at 19200 link 3 burst 1203 hits 2
+at 25600 link 1 burst 1204 hits 2
+at 25600 link 2 burst 1204 hits 2
+at 25600 link 3 burst 1204 hits 2
+expect slot 1200 damage 0000 from 0 1 2 3
+expect slot 1201 damage 0001 from 1 2 3
+expect slot 1202 damage 0000 from 0 1 2 3
+expect slot 1203 damage 0001 from 1 2 3
+expect counter old_headers 0
+expect counter late_bursts 0
+expect order never goes back in slot
+)";
+
+tb::Register trial_loss_test("merge_murphi_trial_loss", "short", [](const Options& o, Checker& c) {
+  return run_model_case(o, c, "merge_murphi_trial_loss", kTrialLossCase, [](Spec& spec, Checker& checker) {
+    // framing word in the idle word after link 0's EOB of 1202
+    rich::LinkStream& stream = spec.links[0];
+    uint64_t eob_ps = 0;
+    for (auto& burst : stream.bursts)
+      if (burst.slot == 1202) eob_ps = burst.sob_ps + uint64_t(burst.hits_sent + 1) * rich::kWordPs;
+    bool placed = false;
+    for (auto& word : stream.words)
+      if (eob_ps && word.start_ps == eob_ps + rich::kWordPs && word.word == rich::kIdleWord) {
+        word.word = kFramingWord;
+        placed = true;
+      }
+    if (!checker.check(placed, "no idle word after link 0's EOB of slot 1202")) return false;
+
+    int64_t eob_ns = int64_t(eob_ps / 1000) - int64_t(kCaseOriginPs / 1000);
+    auto probe = std::make_shared<CommitProbe>();
+    spec.actions.push_back(probe_commits(probe, case_pin_ps(eob_ns - 200), case_pin_ps(eob_ns + 600)));
+    auto expects = spec.merge_check;
+    spec.merge_check = [expects, probe](Board& b, const std::vector<MergedSlot>& merged, Checker& c) {
+      expects(b, merged, c);
+      std::printf("  link 0: link_up low at %.0f ns, commit seen at %.0f ns (case time)\n", probe_ns(probe->down_ps[0]),
+                  probe_ns(probe->commit_ps[0]));
+      if (!c.check(probe->down_ps[0] && probe->commit_ps[0], "link 0's loss or commit not seen after its EOB")) return;
+      c.check(probe->down_ps[0] < probe->commit_ps[0], "link_up of link 0 fell after its commit, the race is not reached");
+    };
+    return true;
+  });
+});
+
+// Both links are lost, so none is live. Link 1 comes back first with a full
+// trial burst for 802, and link 0 later with its first burst for 803, timed
+// so that both EOBs fall in the same word. The older header must set the merge
+// slot although the newer one is seen a few cycles earlier.
+const char* kHeaderRaceCase = R"(
+late_limit 200
+at 0     link 0 burst 800 hits 2
+at 0     link 1 burst 800 hits 2
+at 3000  link 0 down
+at 3000  link 1 down
+at 8000  link 1 up
+at 14000 link 0 up
+at 12900 link 1 burst 802 hits 254
+at 19200 link 0 burst 803 hits 2
+at 19300 link 1 burst 803 hits 2
+at 25600 link 0 burst 804 hits 2
+at 25700 link 1 burst 804 hits 2
+expect slot 800 damage 1100 from 0 1
+expect slot 802 damage 1101 from 1
+expect slot 803 damage 1100 from 0 1
+expect slot 804 damage 1100 from 0 1
+expect counter old_headers 0
+expect counter late_bursts 0
+expect order never goes back in slot
+)";
+
+tb::Register header_race_test("merge_murphi_header_race", "short", [](const Options& o, Checker& c) {
+  return run_model_case(o, c, "merge_murphi_header_race", kHeaderRaceCase, [](Spec& spec, Checker&) {
+    auto probe = std::make_shared<CommitProbe>();
+    spec.actions.push_back(probe_commits(probe, case_pin_ps(19100), case_pin_ps(19700)));
+    auto expects = spec.merge_check;
+    spec.merge_check = [expects, probe](Board& b, const std::vector<MergedSlot>& merged, Checker& c) {
+      expects(b, merged, c);
+      std::printf("  commits seen: link 0 (803) at %.0f ns, link 1 (802) at %.0f ns (case time)\n",
+                  probe_ns(probe->commit_ps[0]), probe_ns(probe->commit_ps[1]));
+      if (!c.check(probe->commit_ps[0] && probe->commit_ps[1], "a commit of links 0 and 1 not seen")) return;
+      c.check(probe->commit_ps[0] <= probe->commit_ps[1], "link 1's older header crossed first, the race is not reached");
+      c.check(probe->commit_ps[1] - std::min(probe->commit_ps[0], probe->commit_ps[1]) <= 50000,
+              "commits %.0f ns apart, more than five group_clk cycles",
+              (double(probe->commit_ps[1]) - double(probe->commit_ps[0])) / 1000.0);
+    };
+    return true;
+  });
+});
 
 }  // namespace
 

@@ -68,8 +68,8 @@ What is met:
 
 - The main path runs end to end at full width in the top-level testbench on
   the real pins (LVDS bit streams with drifting clocks, RGMII decode), with
-  every primitive matching the model bit for bit. All 40 short tests pass
-  (`make tb-top-short`, commit 12fbb1f), including the tests of review
+  every primitive matching the model bit for bit. All 42 short tests pass
+  (`make tb-top-short`, commit 12fbb1f and the two tests added after it), including the tests of review
   findings 5, 6, 7 and 9, every Murphi counterexample, each domain reset in
   mid-traffic, and five register bus tests that check the register map,
   every counter word, the histograms, MDIO and register accesses across
