@@ -82,8 +82,8 @@ tried on 1d0595a. The static placer honours regions (checked on port A alone).
    (table above), no better than no floorplan.
 3. Buffer, host and port A near their pins at the top, engines in four
    quadrant boxes, seed array, builder, merger and grouper in the middle and
-   bottom: stopped after about 7 minutes in the strict legaliser, so this
-   one is not decided.
+   bottom: stopped after about 7 minutes in the strict legaliser. Run again
+   on 12fbb1f, it was still in the strict legaliser after 40 minutes.
 
 None of these scripts is committed, because none helped.
 
