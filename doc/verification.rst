@@ -41,7 +41,8 @@ including makefile already defines it.
      - outside CI
    * - ``tb-fit-planted``, ``tb-top-planted``
      - one expected result or primitive spoiled, which the testbench must
-       report as a mismatch
+       report as a mismatch, and at the top a queue drop and a missing event
+       planted where the overload readings must refuse them
      - CI
    * - ``tb-top-sram``
      - the readout test at the fast and slow SRAM corners, and on a board a
@@ -375,9 +376,11 @@ Tests
      - every primitive under 100 us, worst latency and its split
      - findings 1 and 4
    * - ``full_rate_long`` (long)
-     - 20 slots at the full link rate
-     - no slip, loss or late marking over many slots
-     - finding 9
+     - 20 slots at the full link rate, twice the episode that the link
+       queues are sized for
+     - no slip or late marking; hits lost only where a link queue is full and
+       events skipped only at the builder's age limit, both given to the model
+     - finding 9, queue capacity
 
 The readout test skips the 4-byte header of each readout datagram and reads
 whole records after it. The interface document defines that header (section
@@ -389,6 +392,22 @@ excused from the comparison, because the model does not know where in a slot
 the reset fell. Every primitive outside them must match, and every primitive
 must still be well formed and in order. After the ``sys_clk`` reset the
 datagram sequence may start again from zero once.
+
+In ``full_rate_long`` the link queues overflow, and which hits meet a full
+queue and which events reach the builder's age limit depends on the cycles of
+the merger and the engines. The testbench therefore reads both off the wire
+and gives them to the model as timing inputs, as it does for rejoins and
+candidate overflows. A hit of a damaged burst that is absent from the merged
+stream in the SRAM is a queue drop, and a burst of which nothing arrived was
+lost at its SOB. Each drop must fall where the link's queue would hold at
+least 1,920 entries (2,048 less 128) even with a merger that starts every slot
+at its last commit and takes one hit every 10 ns, counted 250 ns after the
+pins. An event of the model with no primitive on port A is missing, and the
+next primitive must have left at least 92.4 us (the reset budget less the
+packing delay) after the first SOB of the event's slot, less 0.1 us for link
+clock drift. Everything else is compared with the model as in every other
+test. ``tb-top-planted`` runs ``stalls`` with one hit taken out of the merged
+stream and one primitive hidden, and both readings must refuse them.
 
 Merge counterexample files
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -448,50 +467,35 @@ README's status, testbench seed 1, unless a run names another commit.
      - the spoiled radius and an engine with one reset removed are reported,
        as they must be
    * - ``make tb-top-short``
-     - 27 passed, 1 failed (``merge_rejoin_caught_up``, below). About 6
-       minutes of simulation in one process, plus the build.
+     - 42 passed, 0 failed
    * - ``make tb-top-sram``
      - ``readout`` passes at the fast and slow corners, and the broken board
        fails with 7.1 ns of overlap at every read-to-write turn and wrong
        readout records, as it must
    * - ``make tb-top-planted``
-     - the spoiled primitive is reported, as it must be
+     - the spoiled primitive is reported, and the planted queue drop and
+       missing event are refused, as they must be
    * - ``make tb-top-long``
-     - ``episode`` passes (569 primitives bit-exact, worst latency 60.8 us,
-       runs/episode.md); ``full_rate_long`` fails, below (clean clone of
-       commit 86c2430)
+     - both pass. ``episode``: 569 primitives bit-exact, worst latency
+       60.8 us. ``full_rate_long``: 1,048 primitives bit-exact after 357 queue
+       drops and 3 missing events, worst latency 94.9 us (runs/episode.md)
    * - ``make tb-coverage``
      - 90.9% of the lines of ``rtl/`` (4,340 of 4,774), clean clone of commit
        86c2430; the register bus is covered least (21.6%)
 
-The worst latency in the short group is 33.9 us (``candidate_overflow``),
-and 13.8 us in ``nominal``. Two tests fail, with the record that shows each.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Test
-     - Failure and cause
-   * - ``merge_rejoin_caught_up``
-     - Slot 602 is released with damage ``1000``: link 3 is left out of the
-       slot at case time 6,850 ns while its clock is still stopped (it returns
-       at 9,000 ns), and the merger does not decide the slot again when the
-       link comes back. No receiver rule can fix it; the merger would have to
-       hold the verdict for a link that is down, which is review finding C4.
-   * - ``full_rate_long``
-     - 283 us of full-rate bursts, four times the 64 us the board must
-       absorb. From slot 1192980 on the primitives carry damage mask ``f``
-       where the model gives ``6``, so the board marks links 0 and 3 damaged
-       in slots where the model does not. The cause has not been found.
+The worst latency in the short group is 49.0 us (``merge_offset_board``),
+33.2 us in ``candidate_overflow`` and 14.0 us in ``nominal``. No test fails.
 
 Earlier failures and their fixes: the receiver now raises ``link_up`` when
 its SOB search starts and reports every SOB it takes (``clock_loss``,
 ``silent_board``, ``merge_rejoin_undecided``), the ``merge_no_rewind`` case
 file now has links 2 and 3 send their bursts, the order of primitives whose
-slots are exactly 2^23 apart is no longer judged (``merge_outage``), and both
+slots are exactly 2^23 apart is no longer judged (``merge_outage``), both
 SRAM benches share one model with the latency buffer's assumed figures
-(``readout``).
+(``readout``), and ``merge_rejoin_caught_up`` passes since the merger follows
+the corrected rejoin rule. ``full_rate_long`` failed because its queues
+overflowed, as the specification asks, while the model was told of no queue
+drop and no missing event. The testbench now reads both off the wire.
 
 Protocol model check
 --------------------

@@ -105,9 +105,16 @@ $(TOP_BIN): $(TOP_RTL) $(TOP_TB) $(MODEL_LIB)
 tb-top-short: $(TOP_BIN)
 	$(TOP_BIN) --seed $(TB_SEED) --cases tests/cases --group short $(TB_TOP_ARGS)
 
+# one spoiled primitive, then a hit and a primitive hidden from the readings
+# of queue drops and missing events, where no queue was full and no age limit
+# was reached
 tb-top-planted: $(TOP_BIN)
 	$(TOP_BIN) --seed $(TB_SEED) nominal +plant > $(TB_BUILD)/top/planted.log; \
 	  status=$$?; grep -m1 "primitive 0 differs" $(TB_BUILD)/top/planted.log && test $$status -ne 0
+	$(TOP_BIN) --seed $(TB_SEED) stalls +queue_full_from_wire +missing_from_wire +plant_queue_drop +plant_missing \
+	  > $(TB_BUILD)/top/overload_planted.log; \
+	  status=$$?; grep -m1 "missing from the merged stream, while its queue held" $(TB_BUILD)/top/overload_planted.log && \
+	  grep -m1 "never sent, but the next primitive left" $(TB_BUILD)/top/overload_planted.log && test $$status -ne 0
 
 # the merger's SOB spacing assertion, which must pass at five cycles and fire at four
 tb-merge-sob-spacing:

@@ -2,6 +2,7 @@
 #include <dirent.h>
 
 #include <algorithm>
+#include <array>
 #include <cinttypes>
 #include <cstdio>
 #include <fstream>
@@ -112,6 +113,8 @@ struct Spec {
   // model because a domain reset cut them
   int64_t excused_first = -1, excused_last = -1;
   bool overflow_from_wire = false;
+  bool queue_full_from_wire = false;
+  bool missing_from_wire = false;
   bool report_latency = false;
   bool links_up_at_end = true;
   bool check_sram_count = true;   // every merged hit reaches the SRAM
@@ -242,6 +245,173 @@ void observe_rejoins(const rich::Scenario& scenario, const rich::ModelOutput& fi
   }
 }
 
+// A hit that finds its link queue full is dropped and damages its slot, and a
+// burst that finds no room for its header is lost whole. Which hits meet a
+// full queue depends on the merger's cycles, so the testbench reads the
+// missing hits of each damaged burst off the merged stream and hands them to
+// the model. A drop is taken only where the queue must have been full: with a
+// merger that starts every slot at its last commit, frees its headers at once
+// and takes one hit every 10 ns, the link's queue would still hold at least
+// 2,048 entries less kQueueSlack, checked at the hit, or at the SOB of a burst
+// lost whole. The merger also frees what it takes in the kQueueWritePs between
+// the pins and the queue write.
+constexpr int kQueueEntries = 2048;
+constexpr int kQueueSlack = 128;
+constexpr uint64_t kQueueWritePs = 250000;
+constexpr uint64_t kMergeHitPs = 10000;
+
+void observe_queue_drops(const rich::Scenario& scenario, const rich::ModelOutput& first,
+                         const std::vector<MergedSlot>& merged, uint32_t start_slot, rich::TimingInputs& timing,
+                         Checker& checker) {
+  std::map<uint32_t, const MergedSlot*> by_slot;
+  for (auto& m : merged) by_slot[m.slot] = &m;
+  std::map<uint32_t, uint64_t> release;
+  std::map<uint32_t, uint8_t> taking;
+  for (auto& record : first.merge.slots) {
+    release[record.slot] = record.release_ps;
+    taking[record.slot] = record.taking_part;
+  }
+
+  // what each link wrote into its queue, and what it dropped
+  struct Drop {
+    int link;
+    uint32_t slot;
+    std::vector<uint16_t> positions;
+    uint64_t pin_ps;
+    bool whole;
+  };
+  std::vector<Drop> drops;
+  std::array<std::vector<uint64_t>, 4> writes, frees;
+  for (int link = 0; link < 4; link++) {
+    const rich::LinkStream& stream = scenario.links[size_t(link)];
+    for (auto& burst : first.links[size_t(link)].bursts) {
+      const rich::BurstRecord* sent = nullptr;
+      for (auto& record : stream.bursts)
+        if (record.sob_ps == burst.sob_ps) sent = &record;
+      if (!sent || !((taking[burst.slot] >> link) & 1)) continue;
+      const unsigned slot = unsigned((burst.slot - start_slot) & 0xFFFFFF);
+
+      // the burst's written hits among the words sent, and the ones the board merged
+      std::vector<uint16_t> positions;
+      for (size_t k = 0, p = 0; k < burst.hits.size() && p < sent->hits_sent; p++)
+        if (stream.words[sent->sob_index + 1 + p].word == burst.hits[k]) {
+          positions.push_back(uint16_t(p));
+          k++;
+        }
+      if (!checker.check(positions.size() == burst.hits.size(), "link %d slot %u: written hits not found on the wire",
+                         link, slot))
+        continue;
+      std::vector<const tb::ReadoutHit*> taken;
+      auto it = by_slot.find(burst.slot);
+      bool damaged = it != by_slot.end() && ((it->second->damage >> link) & 1);
+      if (it != by_slot.end())
+        for (auto& hit : it->second->hits)
+          if (hit.link == link) taken.push_back(&hit);
+
+      if (damaged && taken.empty() && !burst.hits.empty()) {
+        drops.push_back({link, burst.slot, positions, burst.sob_ps, true});
+        continue;
+      }
+      writes[size_t(link)].push_back(burst.sob_ps);
+      size_t next = 0;
+      for (size_t k = 0; k < burst.hits.size(); k++) {
+        uint32_t word = burst.hits[k];
+        uint64_t pin_ps = stream.words[sent->sob_index + 1 + positions[k]].start_ps;
+        bool same = next < taken.size() && taken[next]->channel == ((word >> 16) & 0x1FF) &&
+                    taken[next]->time == (word & 0xFFFF) && taken[next]->flags == ((word >> 28) & 7);
+        if (same || !damaged) {
+          next += same;
+          writes[size_t(link)].push_back(pin_ps);
+        } else {
+          drops.push_back({link, burst.slot, {positions[k]}, pin_ps, false});
+        }
+      }
+      checker.check(!damaged || next == taken.size(), "link %d slot %u: %zu merged hits are not in its burst", link,
+                    slot, taken.size() - next);
+    }
+  }
+
+  // the fastest merger on the board's merged stream
+  uint64_t at = 0;
+  for (auto& m : merged) {
+    auto it = release.find(m.slot);
+    if (it == release.end()) continue;
+    at = std::max(at, it->second);
+    for (int link = 0; link < 4; link++) frees[size_t(link)].push_back(at);
+    for (auto& hit : m.hits) {
+      frees[hit.link].push_back(at);
+      at += kMergeHitPs;
+    }
+  }
+  for (auto& list : writes) std::sort(list.begin(), list.end());
+  for (auto& list : frees) std::sort(list.begin(), list.end());
+  auto held = [&](int link, uint64_t pin_ps) {
+    auto upto = [](const std::vector<uint64_t>& list, uint64_t t) {
+      return int(std::upper_bound(list.begin(), list.end(), t) - list.begin());
+    };
+    return upto(writes[size_t(link)], pin_ps) - upto(frees[size_t(link)], pin_ps + kQueueWritePs);
+  };
+
+  int least = INT32_MAX, hits[4] = {}, whole[4] = {};
+  for (auto& drop : drops) {
+    int queued = held(drop.link, drop.pin_ps);
+    unsigned slot = unsigned((drop.slot - start_slot) & 0xFFFFFF);
+    if (drop.whole)
+      checker.check(queued >= kQueueEntries - kQueueSlack,
+                    "link %d slot %u lost from the merged stream, while its queue held at most %d entries at the SOB",
+                    drop.link, slot, queued);
+    else
+      checker.check(queued >= kQueueEntries - kQueueSlack,
+                    "link %d slot %u hit %u missing from the merged stream, while its queue held at most %d entries",
+                    drop.link, slot, unsigned(drop.positions[0]), queued);
+    least = std::min(least, queued);
+    hits[drop.link] += int(drop.positions.size());
+    if (drop.whole) whole[drop.link] += int(drop.positions.size());
+    for (uint16_t position : drop.positions) timing.queue_full.push_back({drop.link, drop.slot, position});
+  }
+  for (int link = 0; link < 4; link++)
+    if (hits[link])
+      std::printf("  link %d: %d hits dropped on a full queue, %d of them with a burst lost whole\n", link, hits[link],
+                  whole[link]);
+  if (!drops.empty()) std::printf("  least queue fill at a drop, fastest merger: %d entries\n", least);
+}
+
+// An event still unfinished when its age reaches the builder's limit is
+// skipped and counted missing. The model's events that never left port A are
+// named missing, and each must have reached that limit: the next primitive in
+// event order leaves no earlier than the limit after the first SOB of the
+// event's slot on the pins, less kMissingSlackPs of link clock drift.
+constexpr uint64_t kMissingLimitPs = (10000 - 760) * 10000ull;   // reset budget less packing delay
+constexpr uint64_t kMissingSlackPs = 100000;
+
+void observe_missing(const rich::ModelOutput& first, const std::vector<tb::ReceivedPrimitive>& received,
+                     uint32_t start_slot, rich::TimingInputs& timing, Checker& checker) {
+  std::map<uint64_t, const tb::ReceivedPrimitive*> wire;
+  for (auto& r : received) wire[ticks(r.primitive.time, start_slot)] = &r;
+  std::map<uint32_t, uint64_t> first_sob;
+  for (auto& record : first.merge.slots) first_sob[record.slot] = record.first_sob_ps;
+
+  int count = 0;
+  uint64_t least_age = UINT64_MAX;
+  for (auto& event : first.events) {
+    uint64_t key = ticks(event.meta.time, start_slot);
+    if (event.missing || wire.count(key)) continue;
+    auto next = wire.upper_bound(key);
+    uint64_t sob_ps = kLeadPs + first_sob[event.meta.time.slot];
+    uint64_t age = next == wire.end() || next->second->frame_start_ps < sob_ps ? 0 : next->second->frame_start_ps - sob_ps;
+    checker.check(age + kMissingSlackPs >= kMissingLimitPs,
+                  "event %u at slot %u time %u never sent, but the next primitive left %.2f us after its slot's SOB",
+                  event.index, unsigned((event.meta.time.slot - start_slot) & 0xFFFFFF), unsigned(event.meta.time.time),
+                  double(age) / double(kUs));
+    least_age = std::min(least_age, age);
+    timing.missing.push_back(event.index);
+    count++;
+  }
+  if (count)
+    std::printf("  %d events skipped as missing, the next primitive at least %.2f us after the slot's SOB\n", count,
+                double(least_age) / double(kUs));
+}
+
 void print_latency_table(const std::vector<std::pair<uint64_t, std::string>>& rows) {
   for (auto& row : rows) std::printf("  %-44s %8.2f us\n", row.second.c_str(), double(row.first) / double(kUs));
 }
@@ -353,8 +523,10 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
   // stops 20 us after the last expected primitive instead of draining in full.
   for (auto& arg : options.plusargs)
     if (arg == "+overflow_from_wire") spec.overflow_from_wire = true;
+    else if (arg == "+queue_full_from_wire") spec.queue_full_from_wire = true;
+    else if (arg == "+missing_from_wire") spec.missing_from_wire = true;
   size_t expected_count = SIZE_MAX;
-  if (!spec.overflow_from_wire && !spec.own_links)
+  if (!spec.overflow_from_wire && !spec.queue_full_from_wire && !spec.missing_from_wire && !spec.own_links)
     expected_count = rich::expected_output(scenario, spec.model, spec.timing).primitives.size();
   uint64_t complete_ps = 0;
 
@@ -422,6 +594,30 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
   if (spec.excused_first < 0 && !spec.own_links) {
     rich::ModelOutput first = rich::expected_output(scenario, spec.model, spec.timing);
     observe_rejoins(scenario, first, merged, start_slot, spec.timing, checker);
+  }
+  if (spec.queue_full_from_wire) {
+    // +plant_queue_drop takes the first hit of link 0 out of the merged stream
+    // and damages its slot, a drop that the queue's fill must refuse
+    std::vector<MergedSlot> seen = merged;
+    for (auto& arg : options.plusargs)
+      if (arg == "+plant_queue_drop")
+        for (auto& m : seen) {
+          auto hit = std::find_if(m.hits.begin(), m.hits.end(), [](const tb::ReadoutHit& h) { return h.link == 0; });
+          if (hit == m.hits.end()) continue;
+          m.hits.erase(hit);
+          m.damage |= 1;
+          break;
+        }
+    rich::ModelOutput first = rich::expected_output(scenario, spec.model, spec.timing);
+    observe_queue_drops(scenario, first, seen, start_slot, spec.timing, checker);
+  }
+  if (spec.missing_from_wire) {
+    // +plant_missing hides the first primitive, which left long before any age limit
+    std::vector<tb::ReceivedPrimitive> seen = received;
+    for (auto& arg : options.plusargs)
+      if (arg == "+plant_missing" && !seen.empty()) seen.erase(seen.begin());
+    rich::ModelOutput first = rich::expected_output(scenario, spec.model, spec.timing);
+    observe_missing(first, seen, start_slot, spec.timing, checker);
   }
   for (auto& arg : options.plusargs)
     if (arg == "+sram")
@@ -1759,11 +1955,16 @@ tb::Register episode_test("episode", "long", [](const Options& o, Checker& c) {
   return run_spec(o, c, spec);
 });
 
+// Twenty full-rate slots, twice the episode that the link queues are sized
+// for. The queues fill up in the last of them and drop hits, and the events of
+// that slot reach the builder's age limit, where some are skipped as missing.
 tb::Register full_rate_long_test("full_rate_long", "long", [](const Options& o, Checker& c) {
   Spec spec = nominal("full_rate_long", scaled(o, 1050));
   spec.generator.burst_first_slot = 1;
   spec.generator.burst_slots = 20;
   spec.report_latency = true;
+  spec.queue_full_from_wire = true;
+  spec.missing_from_wire = true;
   return run_spec(o, c, spec);
 });
 

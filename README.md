@@ -92,8 +92,7 @@ What is met:
 - Every unit meets a third above its clock out of context on grade 8 except
   the host side (table below).
 - The 64 us full-rate episode passes with a worst latency of 60.8 us
-  against 100 us (runs/episode.md, on an earlier commit; not repeated since
-  the merger changes).
+  against 100 us (runs/episode.md, repeated on ae3fdb7).
 - Pin plan and IO_TYPE of every port checked against the Trellis database.
 - The synthesized netlist of 12fbb1f passes its smoke test (9 checks) and the
   Icarus four-state run (240 checks, no unknown control output after reset).
@@ -193,10 +192,11 @@ candidate write port, about 8% margin instead of 11%).
 
 Not built or not run:
 
-- `tb-top-long` was last run on an earlier commit, on testbench seed 1 only.
-  Its `full_rate_long` (283 us of full-rate bursts, four times the required
-  64 us) failed there: from its eleventh slot the board marked links 0 and 3
-  damaged where the model does not (runs/episode.md).
+- `tb-top-long` runs on testbench seed 1 only. Both tests pass. In
+  `full_rate_long` (20 full-rate slots, twice the 64 us that the queues are
+  sized for) the link queues overflow as specified, and the testbench reads
+  the dropped hits and the events skipped at the age limit off the wire
+  (runs/episode.md). It does not read the queue-full and missing counters.
 - No unit testbench of the merge unit in CI; tb/merge/compare.sh compares the
   unit with an earlier revision and was used for the changes that kept its
   cycles.
