@@ -144,6 +144,25 @@ arrival time with the bound. An endpoint that matches no row fails the check,
 and so does a row that matches no endpoint. The bound of each row follows from
 its mechanism.
 
+The report names one launch clock per net, that of its first endpoint. An
+endpoint that is reached from several clocks (a reset chain whose input is the
+OR of two domain resets, for example) is listed once for each of them, but
+always under that one name. For such an endpoint the script follows the logic
+behind the driver in the routed netlist back to its registers, and checks each
+clock it finds with the worst of the listed arrivals.
+
+nextpnr has no timing arc from the write clock of a LUT RAM to its read output,
+so a word written in one clock and read into a register of another is missing
+from the report. The same netlist walk finds these reads. The script times them
+as the read-side arrival plus the write clock to output delay of the slowest
+grade (0.93 ns, ``SDPRAME`` ``WCK`` to ``F`` in the Trellis timing database).
+The read-side arrival already contains every delay after the RAM output, so the
+sum is an upper bound. The capture register of such a crossing is the read
+register (``mem_q`` of ``dc_fifo``, ``commit_ptr`` of ``link_queue``).
+
+The lock output of a PLL is not timed by nextpnr either. The lock status row
+therefore fails as not timed until the lock path can be bounded another way.
+
 .. list-table::
    :header-rows: 1
 
@@ -198,7 +217,7 @@ to time.
    * - ``link_clk[i]``
      - ``group_clk``
      - link queue commit file
-     - four-entry register file, read after the commit number
+     - four-entry LUT RAM file, read after the commit number
      - 10 ns
      - held word
    * - ``link_clk[i]``
@@ -459,6 +478,12 @@ to time.
      - ``counter_snapshot`` ``group_snapshot``
      - 8 ns
      - held word
+   * - ``group_clk``
+     - ``sys_clk``
+     - dispatched event count
+     - ``gray_sync`` ``dispatched_to_sys``
+     - 8 ns
+     - Gray code
    * - ``fit_clk``
      - ``sys_clk``
      - settings acknowledge, snapshot answer, clear done, in reset
@@ -471,6 +496,12 @@ to time.
      - ``counter_snapshot`` ``fit_snapshot``
      - 8 ns
      - held word
+   * - ``fit_clk``
+     - ``sys_clk``
+     - taken and finished event counts
+     - ``gray_sync`` ``taken_to_sys`` and ``finished_to_sys``
+     - 8 ns
+     - Gray code
    * - ``exp_clk``
      - ``sys_clk``
      - exp domain in reset

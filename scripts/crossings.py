@@ -12,6 +12,14 @@ from pathlib import Path
 ASYNC = "<async>"
 REGISTERS = {"TRELLIS_FF", "DP16KD", "TRELLIS_RAMW", "IOLOGIC", "SIOLOGIC", "MULT18X18D"}
 
+# nextpnr has no arc from the write clock of a LUT RAM to its read output, so a
+# word written in one clock and read into a register of another is never timed.
+# We time it from the read-side arrival plus the write clock to output delay
+# (SDPRAME WCK to F of the Trellis timing database, 0.93 ns on grade 6, the
+# slowest grade). The read-side arrival already holds every delay behind F.
+RAM_WRITE_TO_OUTPUT = 0.93
+RAM_WRITE_PORTS = {"WCK", "WRE", "WD", "WAD0", "WAD1", "WAD2", "WAD3"}
+
 
 class ParseError(Exception):
     pass
@@ -82,7 +90,12 @@ def clock_of(event, clocks):
     match = re.fullmatch(r"(posedge|negedge) (.+)", event)
     if not match:
         raise ParseError(f"unknown clock event '{event}'")
-    net = match.group(2).replace("$glbnet$", "")
+    return clock_named(match.group(2).replace("$glbnet$", ""), clocks)
+
+
+def clock_named(net, clocks):
+    if net == ASYNC:
+        return ASYNC
     for name, pattern, _ in clocks:
         if pattern.fullmatch(net):
             return name
@@ -101,7 +114,8 @@ def read_report(report):
             for sink in net["endpoints"]:
                 delay = sink["delay"]
                 delay = max(delay) if isinstance(delay, list) else float(delay)
-                endpoints.append({"net": net["net"], "driver": net["driver"], "launch": launch,
+                endpoints.append({"net": net["net"], "driver": net["driver"], "driver_port": net.get("port"),
+                                  "launch": launch,
                                   "capture": sink["event"], "cell": sink["cell"], "port": sink["port"],
                                   "delay": float(delay)})
         except (KeyError, TypeError, ValueError) as error:
@@ -113,13 +127,71 @@ def read_routed(routed):
     modules = routed.get("modules") if isinstance(routed, dict) else None
     if not modules:
         raise ParseError("the routed design has no modules")
-    cells = {}
+    cells, net_names = {}, {}
     for module in modules.values():
         for name, cell in module.get("cells", {}).items():
             cells[name] = cell
+        for name, net in module.get("netnames", {}).items():
+            for bit in net.get("bits", []):
+                net_names.setdefault(bit, name)
     if not cells:
         raise ParseError("the routed design has no cells")
-    return cells
+    return cells, net_names
+
+
+class LaunchCones:
+    """Clock nets whose registers reach a cell output through logic, each marked when it
+    arrives through the storage of a LUT RAM."""
+
+    def __init__(self, cells, net_names):
+        self.cells, self.net_names, self.memo = cells, net_names, {}
+        self.drivers = {}
+        for name, cell in cells.items():
+            for port, bits in cell.get("connections", {}).items():
+                if cell.get("port_directions", {}).get(port) == "output":
+                    for bit in bits:
+                        self.drivers.setdefault(bit, (name, port))
+
+    def clock_net(self, cell, port):
+        bits = cell.get("connections", {}).get(port) or [None]
+        return self.net_names.get(bits[0], f"net {bits[0]}").replace("$glbnet$", "")
+
+    def of(self, name, port):
+        key = (name, port)
+        if key in self.memo:
+            return self.memo[key]
+        self.memo[key] = frozenset()
+        cell = self.cells.get(name, {})
+        kind = cell.get("type")
+        parameters = cell.get("parameters", {})
+        found = set()
+        clock_ports = [clock for clock, bits in cell.get("connections", {}).items()
+                       if re.fullmatch(r"CLK\d?", clock) and bits and isinstance(bits[0], int)]
+        if kind == "DP16KD":
+            # a 36-bit read port drives every DO output from CLKB
+            width = parameters.get("DATA_WIDTH_B", 18)
+            width = int(width, 2) if isinstance(width, str) and set(width) <= {"0", "1"} else int(width)
+            read_clock = "CLKA" if port.startswith("DOA") and width != 36 else "CLKB"
+            found.add((self.clock_net(cell, read_clock), False))
+        elif kind in REGISTERS - {"TRELLIS_RAMW"} and clock_ports:
+            found |= {(self.clock_net(cell, clock), False) for clock in clock_ports}
+        elif kind in ("TRELLIS_COMB", "TRELLIS_RAMW", "MULT18X18D"):
+            lut_ram = parameters.get("MODE") == "DPRAM"
+            if lut_ram:
+                found.add((self.clock_net(cell, "WCK"), True))
+            for input_port, bits in cell.get("connections", {}).items():
+                if cell.get("port_directions", {}).get(input_port) != "input":
+                    continue
+                if lut_ram and input_port in RAM_WRITE_PORTS:
+                    continue
+                for bit in bits:
+                    if bit in self.drivers:
+                        found |= {(net, lut_ram or through_ram)
+                                  for net, through_ram in self.of(*self.drivers[bit])}
+        elif kind is not None:
+            found.add((ASYNC, False))
+        self.memo[key] = frozenset(found)
+        return self.memo[key]
 
 
 def source_registers(cells, driver, limit=6):
@@ -148,10 +220,37 @@ def source_registers(cells, driver, limit=6):
     return found
 
 
+def launches_of(entries, cones, clocks):
+    """(launch clock, worst arrival) of one endpoint, from all its report entries.
+
+    The report gives each net the launch clock of its first entry only. An
+    endpoint listed more than once is reached from several clocks, which we take
+    from the logic behind the driver, each with the worst of the arrivals."""
+    first = entries[0]
+    worst = max(point["delay"] for point in entries)
+    launches = {clock_of(first["launch"], clocks): worst}
+    if first["driver"] not in cones.cells:
+        return launches
+    cone = cones.of(first["driver"], first["driver_port"])
+    if len(entries) > 1:
+        found = {clock_named(net, clocks) for net, through_ram in cone if not through_ram}
+        if len(found | set(launches)) < 2:
+            raise ParseError(f"{first['cell']}.{first['port']} has {len(entries)} arrivals, "
+                             f"but the logic behind {first['driver']} reaches one clock")
+        launches.update({clock: worst for clock in found})
+    for net, through_ram in cone:
+        if through_ram and clock_named(net, clocks) not in launches:
+            launches[clock_named(net, clocks)] = worst + RAM_WRITE_TO_OUTPUT
+    return launches
+
+
 def check(report, routed, bounds_path, doc_path, out=print):
     clocks, rows = read_bounds(bounds_path)
-    cells = read_routed(routed)
-    endpoints = read_report(report)
+    cells, net_names = read_routed(routed)
+    cones = LaunchCones(cells, net_names)
+    entries = {}
+    for point in read_report(report):
+        entries.setdefault((point["net"], point["cell"], point["port"], point["capture"]), []).append(point)
 
     problems = []
     if doc_path:
@@ -163,30 +262,34 @@ def check(report, routed, bounds_path, doc_path, out=print):
                                 f"bound {bound} is not in the clock and reset plan")
 
     clock_names = {name for name, _, _ in clocks}
-    unlisted, asynchronous = [], 0
-    for point in endpoints:
-        launch, capture = clock_of(point["launch"], clocks), clock_of(point["capture"], clocks)
-        if launch == capture:
-            continue
-        if point["cell"] not in cells:
-            raise ParseError(f"endpoint {point['cell']} is not a cell of the routed design")
-        point["from"], point["to"] = launch, capture
+    unlisted, asynchronous, crossing_count = [], 0, 0
+    for group in entries.values():
+        capture = clock_of(group[0]["capture"], clocks)
+        for launch, delay in launches_of(group, cones, clocks).items():
+            if launch == capture:
+                continue
+            if group[0]["cell"] not in cells:
+                raise ParseError(f"endpoint {group[0]['cell']} is not a cell of the routed design")
+            point = dict(group[0], delay=delay)
+            point["from"], point["to"] = launch, capture
+            crossing_count += 1
 
-        # launched by a PLL lock, a pin or another unclocked cell
-        if launch == ASYNC or capture == ASYNC:
-            matches = [row for row in rows if row["from"] not in clock_names and row["capture"].search(point["cell"])
-                       and (row["bound"] == "async" or row["to"] == capture)]
-            if matches:
-                matches[0]["endpoints"].append(point)
+            # launched by a PLL lock, a pin or another unclocked cell
+            if launch == ASYNC or capture == ASYNC:
+                matches = [row for row in rows if row["from"] not in clock_names
+                           and row["capture"].search(point["cell"])
+                           and (row["bound"] == "async" or row["to"] == capture)]
+                if matches:
+                    matches[0]["endpoints"].append(point)
+                else:
+                    asynchronous += 1
+                continue
+            matches = [row for row in rows if row["from"] == launch and row["to"] == capture
+                       and row["capture"].search(point["cell"])]
+            if not matches:
+                unlisted.append(point)
             else:
-                asynchronous += 1
-            continue
-        matches = [row for row in rows if row["from"] == launch and row["to"] == capture
-                   and row["capture"].search(point["cell"])]
-        if not matches:
-            unlisted.append(point)
-        else:
-            matches[0]["endpoints"].append(point)
+                matches[0]["endpoints"].append(point)
 
     # one line per listed crossing
     out(f"{'from':14s} {'to':14s} {'signal':44s} {'bits':>5s} {'worst ns':>9s} {'bound ns':>9s}  result")
@@ -196,8 +299,12 @@ def check(report, routed, bounds_path, doc_path, out=print):
         if row["bound"] == "async":
             result = "async, not bounded"
         elif worst is None:
-            result = "FAIL, not found in the routed design"
-            problems.append(f"{row['where']}: no endpoint matches, so its bound is unchecked")
+            present = [name for name in cells if row["capture"].search(name)
+                       and cells[name].get("type") in REGISTERS]
+            result = "FAIL, not timed" if present else "FAIL, not found in the routed design"
+            problems.append(f"{row['where']}: no timed endpoint matches, so its bound is unchecked"
+                            + (f" ({len(present)} matching registers, e.g. {min(present)}, have no timed path "
+                               f"from the source clock)" if present else ""))
         elif worst > float(row["bound"]):
             worst_point = max(row["endpoints"], key=lambda point: point["delay"])
             result = "FAIL, over bound"
@@ -222,13 +329,48 @@ def check(report, routed, bounds_path, doc_path, out=print):
         origin = sources[0] if sources else worst["driver"]
         problems.append(f"unlisted crossing {source} -> {sink} into {register} ({len(points)} bits, "
                         f"worst {worst['delay']:.2f} ns from {origin})")
-    out(f"\n{len(endpoints)} timed endpoints, {sum(len(row['endpoints']) for row in rows)} on listed crossings, "
+    out(f"\n{len(entries)} timed endpoints, {crossing_count} crossing arrivals, "
+        f"{sum(len(row['endpoints']) for row in rows)} on listed crossings, "
         f"{len(unlisted)} on unlisted crossings, {asynchronous} launched from pins or unclocked cells")
     for text in problems:
         out(f"FAIL: {text}")
     failed = len(rows) - passed + (1 if unlisted else 0) + (1 if doc_path and any("plan" in p for p in problems) else 0)
     out(f"{passed} passed, {failed} failed")
     return 0 if not problems else 1
+
+
+def hidden_launch_cases():
+    """Crossings that the report labels with the capture clock: a LUT fed from two clocks,
+    a LUT RAM written in another clock, and a double arrival with one clock behind it."""
+    def register(clock_bit, q_bit, d_bit=None):
+        connections = {"CLK": [clock_bit], "Q": [q_bit]}
+        if d_bit is not None:
+            connections["DI"] = [d_bit]
+        return {"type": "TRELLIS_FF", "port_directions": {"CLK": "input", "DI": "input", "Q": "output"},
+                "connections": connections}
+
+    def routed(logic):
+        cells = {"fit_source": register(2, 20), "sys_source": register(3, 21),
+                 "fit_capture": register(2, 23, 22), "logic": logic}
+        return {"modules": {"rich_top": {"cells": cells, "netnames": {
+            "$glbnet$fit_clk": {"bits": [2]}, "$glbnet$sys_clk": {"bits": [3]}}}}}
+
+    def report(arrivals):
+        endpoint = {"cell": "fit_capture", "port": "DI", "event": "posedge $glbnet$fit_clk", "delay": [1.0, 2.0]}
+        return {"detailed_net_timings": [{"net": "joined", "driver": "logic", "port": "F",
+                                          "event": "posedge $glbnet$fit_clk",
+                                          "endpoints": [dict(endpoint) for _ in range(arrivals)]}]}
+
+    both = {"type": "TRELLIS_COMB", "parameters": {"MODE": "LOGIC"},
+            "port_directions": {"A": "input", "B": "input", "F": "output"},
+            "connections": {"A": [20], "B": [21], "F": [22]}}
+    ram = {"type": "TRELLIS_COMB", "parameters": {"MODE": "DPRAM"},
+           "port_directions": {"A": "input", "WCK": "input", "WD": "input", "F": "output"},
+           "connections": {"A": [20], "WCK": [3], "WD": [21], "F": [22]}}
+    single = dict(both, connections={"A": [20], "F": [22]})
+    return [("second launch clock of a net fails", report(2), routed(both), "unlisted crossing sys_clk -> fit_clk"),
+            ("LUT RAM write clock fails", report(1), routed(ram), "unlisted crossing sys_clk -> fit_clk"),
+            ("unresolved double arrival fails", report(2), routed(single), "reaches one clock")]
 
 
 def self_test(path):
@@ -262,6 +404,7 @@ def self_test(path):
                                                                                     "event": "posedge fit_clk",
                                                                                     "delay": [1, 1]}]}]},
                   case["routed"], 1, "has no name")]
+        cases += [(name, report, routed, 1, text) for name, report, routed, text in hidden_launch_cases()]
         for name, report, routed, code, text in cases:
             got, output = verdict(report, routed)
             results.append((name, got == code and text in output))
