@@ -22,7 +22,7 @@ synth:
 
 pnr_dir = $(FLOW_BUILD)/pnr/speed$(1)_seed$(2)
 pnr_stage = $(STAGE) pnr_speed$(1)_seed$(2) --dir $(call pnr_dir,$(1),$(2)) --tool nextpnr-ecp5 --timeout 10800 \
-  --input $(SYNTH_JSON) --input constraints/rich.lpf --input flow/pnr.sh \
+  --input $(SYNTH_JSON) --input constraints/rich.lpf --input flow/pnr.sh --input flow/floorplan.py \
   --expect rich_top.config --expect rich_top.report.json --expect rich_top.routed.json \
   -- flow/pnr.sh $(SYNTH_JSON) $(call pnr_dir,$(1),$(2)) $(1) $(2)
 
@@ -38,7 +38,7 @@ CI_PACK_DIR := $(FLOW_BUILD)/ci/pack_speed$(SPEED)_seed$(SEED)
 
 pnr: synth
 	$(STAGE) ci_pnr_speed$(SPEED)_seed$(SEED) --dir $(CI_PNR_DIR) --tool nextpnr-ecp5 --timeout $(CI_PNR_TIMEOUT) \
-	  --input $(SYNTH_JSON) --input constraints/rich.lpf --input flow/pnr.sh \
+	  --input $(SYNTH_JSON) --input constraints/rich.lpf --input flow/pnr.sh --input flow/floorplan.py \
 	  --expect rich_top.config --expect rich_top.report.json --expect rich_top.routed.json \
 	  -- flow/pnr.sh $(SYNTH_JSON) $(CI_PNR_DIR) $(SPEED) $(SEED) allow-timing-fail
 

@@ -26,7 +26,7 @@ awk '$2 ~ /:$/ && $3 ~ /\/$/ && $3 + 0 > $4 + 0 { print "pnr: " $2, $3 + 0, "use
 nextpnr-ecp5 $timing_option --85k --package CABGA554 --speed "$speed" \
   --json "$json" \
   --lpf constraints/rich.lpf \
-  --placer static --seed "$seed" \
+  --pre-place flow/floorplan.py --placer static --seed "$seed" \
   --textcfg "$out/rich_top.config" \
   --report "$out/rich_top.report.json" --detailed-timing-report \
   --write "$out/rich_top.routed.json" \

@@ -130,24 +130,28 @@ third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
 | port A | 193.2, 197.2 | 167.9, 168.9, 166.75 | 12fbb1f |
 | host side | sys_clk 154.4 (misses) | not run since the last change | 7c0a731 |
 
-Place and route: the whole design fills 78% of the logic cells and has not
-routed (runs/pnr_routing.md). Router1 leaves about half of its 303,506 arcs
-and router2 about 47,000 overused wires after an hour, with the overuse in
-the middle rows of the die, where the engines, the seed array and the host
-side meet. No clock of the
-whole design is shown to meet its constraint, and hold, the routed crossing
-report and the bitstream are still to come. The placement alone is drawn in
-runs/placement_12fbb1f.png.
+Place and route: the whole design of 12fbb1f routes on grade 8 with the
+multiplier floorplan of flow/floorplan.py (runs/pnr_routing.md). On seed 2
+router1 finished in 74 minutes, with fit_clk 76.03, group_clk 106.43, every
+link_clk 105.7 or more, both receive clocks and exp_clk met, and sys_clk at
+114.53 MHz against 125. There is no hold violation, every crossing arrival
+falls on a listed crossing, and the bitstream packs. The sys_clk path (the
+host's write-mask selection) has been shortened since. The routed placement
+is drawn in runs/placement_12fbb1f.png.
 
 ## Known issues
 
 Missed targets:
 
-- The whole design does not route (runs/pnr_routing.md), so no clock, hold
-  figure, routed crossing bound or bitstream exists. CI lists pnr,
-  timing-check and pack as known misses and stops place and route after 40
-  minutes. Post-placement estimates of commit 1d0595a: fit_clk 52.0,
-  group_clk 90.7, sys_clk 76.4 MHz against 75, 100 and 125.
+- sys_clk of the whole design: 114.53 MHz against 125 on 12fbb1f seed 2,
+  the only clock missed (runs/pnr_routing.md). The critical path, the
+  host's write-mask selection, has been shortened; the run that shows the
+  effect is not recorded yet. Only seed 2 of four has finished routing, so
+  the sign-off rule of the committed seed and one other is not shown.
+- The exp_pll lock status for the LED has no timed path in nextpnr, so its
+  8 ns crossing bound is unchecked (scripts/crossings.py fails that row).
+- A full place and route takes about 90 minutes, so CI stops it after 40
+  minutes and lists pnr, timing-check and pack as known misses.
 - Center error: 27.6 to 30.1 P/64 RMS over all rings against P/5 = 12.8, and
   13.07 for one-ring events (runs/quality.md). Multi-ring rings get hits of
   their neighbour from the seed search; single rings sit just above the bar.

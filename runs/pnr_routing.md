@@ -1,10 +1,83 @@
-# Whole design: area cut and routing attempts
+# Whole design: area cut, multiplier floorplan and the first complete route
 
-The whole design of commit b3f8033 filled 96% of the logic cells and did not
-route. We cut every large unit, kept each one bit-exact (and cycle-exact where
-its bench compares cycles), and placed the whole design again. It now fills
-78% of the logic cells, but it still does not route, so there are no routed
-clock figures, no hold figures, no routed crossing report and no bitstream.
+The whole design of commit 12fbb1f routes on grade 8 once each fit engine and
+one seed unit is fixed to a run of consecutive multipliers of one row
+(flow/floorplan.py). Without that floorplan it did not route in an hour with
+either router. Seed 2 finished in 74 minutes of router1 with every clock met
+except sys_clk, and with no hold violation.
+
+## The multiplier floorplan
+
+The LFE5U-85F has its 156 multipliers in three rows of 52 (y = 10, 34 and 58),
+and the design uses 152. The static placer scattered each engine's 15
+multipliers over all three rows, so each engine was stretched across the die
+with its multipliers. In the placement of 12fbb1f, six of the eight engines had
+multipliers in all three rows. We counted the nets that cross each row
+boundary of the placed design: up to 6,485 at row 57, against about 84
+vertical wires per column that cross a boundary (V01, V02 and V06), so the
+middle of the die needed about two thirds of all its vertical wire.
+
+flow/floorplan.py gives engines 5 and 6 and seed unit 1 the top row, engines
+1 to 3 the middle row and engines 4, 7 and 0 the bottom row, 15 (16 for the
+seed unit) consecutive multipliers each. The logic is not constrained, and the
+other seed unit takes the 20 multipliers left at the right end of the rows.
+Engines then sit in bands about 12 rows high around their row.
+
+| Placement of 12fbb1f, seed 1 | Before | With the floorplan |
+|---|---|---|
+| HPWL after strict legalisation | 942,711 | 734,075 |
+| wire length after refinement | 831,799 | 633,302 |
+| most nets across one row boundary | 6,485 | 5,311 |
+| vertical spread of an engine (standard deviation, rows) | 7 to 15 | 6 to 8.5 |
+
+## Routed result, commit 12fbb1f, seed 2
+
+Grade 8, `--placer static`, router1, with `--timing-allow-fail` so that the
+run reports sys_clk instead of stopping. Placement took 15 minutes and
+routing 4,433 s.
+
+```
+Info: Routing 305758 arcs.
+Info:     794702 |   266207     516658 |  200   489 |         0|       2.92    4433.12|
+Info: Routing complete.
+Info: Router1 time 4433.12s
+Info: Max frequency for clock                 '$glbnet$fit_clk': 76.03 MHz (PASS at 75.00 MHz)
+Warning: Max frequency for clock                 '$glbnet$sys_clk': 114.53 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock               '$glbnet$group_clk': 106.43 MHz (PASS at 100.00 MHz)
+```
+
+| Clock | Achieved MHz | Required MHz | Result |
+|---|---|---|---|
+| fit_clk | 76.03 | 75 | met |
+| group_clk | 106.43 | 100 | met |
+| sys_clk | 114.53 | 125 | missed |
+| link_clk 0 to 3 | 105.66, 119.62, 116.86, 121.36 | 80 | met |
+| exp_clk | 136.46 | 40 | met |
+| eth_a_rxc, eth_b_rxc | 144.53, 131.23 | 125 | met |
+
+Hold violations: 0. Utilisation: 61,049 of 83,640 LUT4s (72%), 65,939
+logic cells (78%), 53,300 flip-flops (63%), 117 of 208 block RAMs, 152 of 156
+multipliers, 2 of 4 PLLs, 120 I/O.
+
+The sys_clk path runs in the host's configuration registers from the
+registered word index through the write-mask selection into `masked_data`:
+eight LUT levels, 2.0 ns of logic and 6.7 ns of routing. The mask was chosen
+by a chain of 49 compares. It is now a table lookup on the word index, a few
+LUTs deep (next section).
+
+The crossing report (scripts/crossings.py on this run) lists 1,791 crossing
+arrivals, all on listed crossings. 58 rows pass and one fails: the exp_pll
+lock status for the LED has no timed path in nextpnr, so its 8 ns bound is
+unchecked. The tightest margin is the group counter snapshot, 7.19 ns against
+8 ns.
+
+Seeds 1, 3 and 4 of 12fbb1f with the same floorplan were still routing when
+seed 2 finished (about 37,000, 59,000 and 144,000 arcs left at that time). The
+HeAP placer with the floorplan (four threads) placed the design in about 12
+minutes, but router1 was slower on its placement (171,000 arcs left after
+31 minutes) and the run was stopped. Router2 on the static placement of seed 1
+went from 18,500 overused wires at iteration 9 to 27,500 at iteration 16 and
+was stopped.
 
 ## Area
 
@@ -29,7 +102,7 @@ Unit by unit (LUT4 + 2 CCU2C + 2 DPR16X4, each unit synthesized alone with
 | merger unit | 6,797 | 5,603 | prefetch words in LUT RAM, six compares for the winner |
 | host side | 6,909 | 6,156 | sys_clk counters in LUT RAM with one adder |
 
-## Routing
+## Routing without the floorplan
 
 Every run below is grade 8, `--placer static`, with `--timing-allow-fail` so
 that it would route a design that misses a clock.
@@ -67,7 +140,7 @@ Post-placement estimates (seed 1) show the same crowding:
 | 1d0595a | 52.0 | 90.7 | 76.4 | 100.5 to 129.7 | 200.8, 153.3 |
 | 1d0595a, engines in bands | 55.7 | 62.3 | 67.9 | 90.5 to 124.5 | 223.1, 203.6 |
 
-## Floorplans tried
+## Region floorplans tried before
 
 Three pre-placement scripts (nextpnr `--pre-place`, region constraints) were
 tried on 1d0595a. The static placer honours regions (checked on port A alone).
@@ -87,26 +160,13 @@ tried on 1d0595a. The static placer honours regions (checked on port A alone).
 
 None of these scripts is committed, because none helped.
 
-## What is open
+## Placement picture
 
-The whole design must route before any clock can be judged. What we would try
-next, in order:
-
-- a floorplan that the legaliser accepts: fewer, larger regions, only for the
-  units that the heatmap names (seed array, host, engines), so that the top and
-  bottom of the die take their share;
-- fewer multipliers (152 of 156 are used; the fit engine went from 12 to 15 to
-  save LUTs, and returning to 12 leaves room in every multiplier row);
-- the HeAP placer with a lower density limit (`--placer-heap-beta`), which
-  did not finish its first analytic iteration in 20 to 30 minutes on this
-  design and was stopped.
-
-The placement picture of 12fbb1f (static placer, seed 1, not routed) is
-placement_12fbb1f.png. Engines are magenta (left and middle), the seed array
-lime (upper right), the latency buffer yellow (top), the host side brown
-(top left and right edge), the links red, the merger orange and the grouper
-lavender (bottom), the builder blue. Its post-placement estimates are fit_clk
-48.9, group_clk 76.1 and sys_clk 75.4 MHz.
+placement_12fbb1f.png is the routed placement of 12fbb1f, seed 2, with the
+floorplan. Engines are magenta, in bands around the three multiplier rows on
+the left and middle. The seed array is lime (upper right), the latency buffer
+yellow (top), the host side brown (middle right), the links red and the merger
+orange (bottom), the grouper lavender and the builder blue.
 
 The netlist of 12fbb1f passes the smoke test (9 checks) and the four-state
 run (240 checks); the four-state testbench needed a change first, because
