@@ -389,11 +389,8 @@ module config_regs
   initial
     for (int i = 0; i < 64; i++) shadow[64 + i] = reset_word(i);
 
-  always_comb begin
-    write_mask = 32'hFFFF_FFFF;
-    for (int i = 0; i < WORDS; i++)
-      if (word_q == 6'(i)) write_mask = word_mask(i);
-  end
+  // A table lookup, not a chain of compares, to keep the mask a few LUTs deep
+  assign write_mask = word_mask(int'(word_q));
 
   always_ff @(posedge sys_clk)
     if (state == RUN && step == 3'd1) masked_data <= wdata & write_mask;
