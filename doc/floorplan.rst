@@ -1,0 +1,55 @@
+Floorplan
+=========
+
+The LFE5U-85F is a grid of 126 by 95 tiles. Its 156 multipliers sit in three
+rows of 52 (tile rows 10, 34 and 58, columns 4 to 119) and its 208 block RAMs
+in four rows (22, 46, 70 and 82). The design uses 152 multipliers, 120 in the
+eight fit engines (15 each) and 32 in the two seed units, so every multiplier
+row is nearly full.
+
+The pins fix the rest of the picture (doc/pins.rst). The SRAM is on the top
+edge, port A on the right, port B on the left, links 0 and 1 on the right and
+links 2 and 3 on the left (below the middle), and MDIO and the LEDs at the
+bottom.
+
+Multipliers
+-----------
+
+A fit engine is built around its multipliers, so where they go decides where
+the engine goes. Left to the placer, an engine's 15 multipliers were spread
+over all three rows and the engine was stretched across the die with them.
+The middle of the die then needed about two thirds of its vertical wire and
+the design did not route (runs/pnr_routing.md).
+
+``flow/floorplan.py`` runs before placement and fixes each engine, and seed
+unit 1, to a run of consecutive multipliers of one row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Left to right (columns)
+     - Left free
+   * - 10
+     - engine 5 (4 to 35), engine 6 (36 to 70), seed unit 1 (73 to 106)
+     - 6
+   * - 34
+     - engine 1 (4 to 35), engine 2 (36 to 70), engine 3 (73 to 105)
+     - 7
+   * - 58
+     - engine 4 (4 to 35), engine 7 (36 to 70), engine 0 (73 to 105)
+     - 7
+
+Seed unit 0 takes the 20 multipliers left at the right end of the rows, 16 of
+them. No logic is constrained. The engines settle in bands about 12 rows high
+around their row. The seed units and the latency buffer end up at the upper
+right, the host side at the middle right, the grouper below the middle and the
+links and the merger at the bottom.
+
+A row holds three engines at most (45 of 52 multipliers), so one seed unit
+has to be split between rows. With 12 multipliers an engine, four engines
+would fit a row and the seed units would get a row of their own.
+
+Regions for whole units were tried as well (runs/pnr_routing.md). The strict
+legaliser of the static placer did not finish with them, and bands without
+fixed multipliers routed no better than no floorplan.

@@ -53,7 +53,7 @@ stage is redone when the content of its inputs changes.
 | doc/spec.rst | formats, rules, clocks, resets, derived rates and sizes |
 | doc/interface.rst | ports, UDP formats, register bus and register map |
 | doc/design_review.rst | review findings and the tests that cover them |
-| doc/pins.rst, doc/clocks.rst | pin and bank plan, clock and reset plan with every crossing |
+| doc/pins.rst, doc/clocks.rst, doc/floorplan.rst | pin and bank plan, clock and reset plan with every crossing, floorplan |
 | doc/link.rst, merge.rst, group.rst, fit.rst, seed.rst, builder.rst, buffer.rst | unit designs |
 | doc/model.rst, doc/verification.rst | model and testbenches |
 | runs/ | run records with the tools' figures |
