@@ -28,24 +28,19 @@ module frame_fifo #(
     return b ^ (b >> 1);
   endfunction
 
-  function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] g);
-    logic [ADDR_BITS:0] b;
-    b[ADDR_BITS] = g[ADDR_BITS];
-    for (int i = ADDR_BITS - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
-    return b;
-  endfunction
-
   logic [8:0] mem [DEPTH];
 
   // write side
   logic [ADDR_BITS:0] wr_ptr, commit_ptr, shown_ptr, shown_gray;
-  logic [ADDR_BITS:0] rd_gray_in_wr, rd_ptr_in_wr;
+  logic [ADDR_BITS:0] rd_gray_in_wr, rd_ptr_in_wr, rd_decoded;
+
+  gray_decode #(.WIDTH(ADDR_BITS + 1)) rd_decode (.gray(rd_gray_in_wr), .binary(rd_decoded));
 
   // Both decoded pointers are registered once more. A late read pointer only
   // makes the buffer look fuller, and a late shown pointer emptier.
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) rd_ptr_in_wr <= '0;
-    else        rd_ptr_in_wr <= from_gray(rd_gray_in_wr);
+    else        rd_ptr_in_wr <= rd_decoded;
 
   // Full is registered one entry early, which is safe with one push per cycle.
   always_ff @(posedge wr_clk or posedge wr_rst)
@@ -74,7 +69,9 @@ module frame_fifo #(
     end
 
   // read side
-  logic [ADDR_BITS:0] rd_ptr, rd_gray, shown_gray_in_rd, shown_in_rd;
+  logic [ADDR_BITS:0] rd_ptr, rd_gray, shown_gray_in_rd, shown_in_rd, shown_decoded;
+
+  gray_decode #(.WIDTH(ADDR_BITS + 1)) shown_decode (.gray(shown_gray_in_rd), .binary(shown_decoded));
 
   sync_bit #(.WIDTH(ADDR_BITS + 1)) shown_sync (
     .clk(rd_clk), .rst(rd_rst), .d(shown_gray), .q(shown_gray_in_rd));
@@ -83,7 +80,7 @@ module frame_fifo #(
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) shown_in_rd <= '0;
-    else        shown_in_rd <= from_gray(shown_gray_in_rd);
+    else        shown_in_rd <= shown_decoded;
 
   // memory stage and output register
   logic       mem_valid, out_valid, fetch, mem_take;
