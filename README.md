@@ -135,19 +135,22 @@ multiplier floorplan of flow/floorplan.py (runs/pnr_routing.md). On seed 2
 router1 finished in 74 minutes, with fit_clk 76.03, group_clk 106.43, every
 link_clk 105.7 or more, both receive clocks and exp_clk met, and sys_clk at
 114.53 MHz against 125. There is no hold violation, every crossing arrival
-falls on a listed crossing, and the bitstream packs. The sys_clk path (the
-host's write-mask selection) has been shortened since. The routed placement
+falls on a listed crossing, and the bitstream packs. Seeds 1 and 3 routed in
+about two hours and missed more clocks. The critical paths of all three
+seeds have been shortened since. The routed placement
 is drawn in runs/placement_12fbb1f.png.
 
 ## Known issues
 
 Missed targets:
 
-- sys_clk of the whole design: 114.53 MHz against 125 on 12fbb1f seed 2,
-  the only clock missed (runs/pnr_routing.md). The critical path, the
-  host's write-mask selection, has been shortened; the run that shows the
-  effect is not recorded yet. Only seed 2 of four has finished routing, so
-  the sign-off rule of the committed seed and one other is not shown.
+- No routed run of the whole design meets every clock yet. On 12fbb1f, seed
+  2 misses only sys_clk (114.53 against 125 MHz), seeds 1 and 3 also miss
+  group_clk (94.4, 93.3) and eth_a_rxc (117.8, 115.1), and seed 1 fit_clk
+  (73.3); seed 4 was stopped (runs/pnr_routing.md). The critical paths of
+  all three have been shortened since (host write mask, seed queue read,
+  merger hit queue, frame buffer Gray decode, port A placement); the runs
+  that show the effect are not recorded yet.
 - The exp_pll lock status for the LED has no timed path in nextpnr, so its
   8 ns crossing bound is unchecked (scripts/crossings.py fails that row).
 - A full place and route takes about 90 minutes, so CI stops it after 40

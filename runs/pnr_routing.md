@@ -71,10 +71,28 @@ lock status for the LED has no timed path in nextpnr, so its 8 ns bound is
 unchecked. The tightest margin is the group counter snapshot, 7.19 ns against
 8 ns.
 
-Seeds 1, 3 and 4 of 12fbb1f with the same floorplan were still routing when
-seed 2 finished (about 37,000, 59,000 and 144,000 arcs left at that time). The
-HeAP placer with the floorplan (four threads) placed the design in about 12
-minutes, but router1 was slower on its placement (171,000 arcs left after
+All four seeds of 12fbb1f with the same floorplan (seed 4 was stopped with
+110,000 arcs left after 51 minutes of routing, when the machine was needed
+for the next design):
+
+| Seed | Router1 | fit_clk | group_clk | sys_clk | eth_a_rxc | eth_b_rxc | link_clk (lowest) | Hold violations |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 7,453 s | 73.27 | 94.44 | 97.07 | 117.81 | 136.59 | 111.17 | 0 |
+| 2 | 4,433 s | 76.03 | 106.43 | 114.53 | 144.53 | 131.23 | 105.66 | 0 |
+| 3 | 7,743 s | 75.79 | 93.34 | 117.72 | 115.05 | 166.36 | 113.19 | 0 |
+| 4 | stopped | | | | | | | |
+
+Seeds 1 and 3 show three more causes. fit_clk on seed 1 is the same seed
+queue read as on seed 2. group_clk starts at the merger's hit queue, whose
+LUT RAM read fed the grouper's gap arithmetic directly (10.6 and 10.7 ns,
+8.4 ns of it routing). eth_a_rxc is the frame buffer of the port A receiver,
+where the read pointer was decoded from Gray code in a chain of eleven XORs.
+On seed 1 sys_clk ran from the primitive FIFO of the builder through port A,
+whose cells the placer had spread over 90 columns (9.4 ns of routing on a
+10.3 ns path).
+
+The HeAP placer with the floorplan (four threads) placed the design in about
+12 minutes, but router1 was slower on its placement (171,000 arcs left after
 31 minutes) and the run was stopped. Router2 on the static placement of seed 1
 went from 18,500 overused wires at iteration 9 to 27,500 at iteration 16 and
 was stopped.
