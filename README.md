@@ -130,30 +130,37 @@ third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
 | port A | 193.2, 197.2 | 167.9, 168.9, 166.75 | 12fbb1f |
 | host side | sys_clk 154.4 (misses) | not run since the last change | 7c0a731 |
 
-Place and route: the whole design of 12fbb1f routes on grade 8 with the
-multiplier floorplan of flow/floorplan.py (runs/pnr_routing.md). On seed 2
-router1 finished in 74 minutes, with fit_clk 76.03, group_clk 106.43, every
-link_clk 105.7 or more, both receive clocks and exp_clk met, and sys_clk at
-114.53 MHz against 125. There is no hold violation, every crossing arrival
-falls on a listed crossing, and the bitstream packs. Seeds 1 and 3 routed in
-about two hours and missed more clocks. The critical paths of all three
-seeds have been shortened since. The routed placement
-is drawn in runs/placement_12fbb1f.png.
+Place and route: the whole design routes on grade 8 with the multiplier
+floorplan of flow/floorplan.py (runs/pnr_routing.md), in 74 to 130 minutes
+of router1. On commit 8e21be9, seed 2, every clock is met except sys_clk:
+fit_clk 84.16, group_clk 104.69, link_clk 107.97 or more, exp_clk 120.76,
+eth_a_rxc 145.94 and eth_b_rxc 170.13 MHz, and sys_clk 102.48 against 125.
+There is no hold violation, every crossing arrival falls on a listed
+crossing, and the bitstream of 12fbb1f seed 2 packs. The routed placement of
+12fbb1f seed 2 is drawn in runs/placement_12fbb1f.png.
 
 ## Known issues
 
 Missed targets:
 
-- No routed run of the whole design meets every clock yet. On 12fbb1f, seed
-  2 misses only sys_clk (114.53 against 125 MHz), seeds 1 and 3 also miss
-  group_clk (94.4, 93.3) and eth_a_rxc (117.8, 115.1), and seed 1 fit_clk
-  (73.3); seed 4 was stopped (runs/pnr_routing.md). The critical paths of
-  all three have been shortened since (host write mask, seed queue read,
-  merger hit queue, frame buffer Gray decode, port A placement); the runs
-  that show the effect are not recorded yet.
+- sys_clk of the whole design is missed on every routed run: 102.48 MHz
+  against 125 on 8e21be9 seed 2, and 97.1 to 117.7 on the three routed seeds
+  of 12fbb1f (runs/pnr_routing.md). On 8e21be9 the path is in the host's
+  register block: synthesis turned the write-mask table into a ROM and moved
+  the word index register behind it, so the address decode, its range
+  compares and the table now sit in one cycle (ten LUT levels). Only one
+  seed of 8e21be9 has routed, so the sign-off rule of the committed seed and
+  one other is not shown for any clock.
+- On 12fbb1f seeds 1 and 3 also missed group_clk (94.4, 93.3) and eth_a_rxc
+  (117.8, 115.1), and seed 1 fit_clk (73.3). Their paths (merger hit queue
+  read, frame buffer Gray decode) were shortened in 4011039, which has not
+  been placed and routed to the end: its two runs (with port A, the read
+  side of the primitive FIFO and the port A receiver held in a region next
+  to the port A pins) still had more than 100,000 arcs to route when this
+  state was recorded.
 - The exp_pll lock status for the LED has no timed path in nextpnr, so its
   8 ns crossing bound is unchecked (scripts/crossings.py fails that row).
-- A full place and route takes about 90 minutes, so CI stops it after 40
+- A full place and route takes 90 to 140 minutes, so CI stops it after 40
   minutes and lists pnr, timing-check and pack as known misses.
 - Center error: 27.6 to 30.1 P/64 RMS over all rings against P/5 = 12.8, and
   13.07 for one-ring events (runs/quality.md). Multi-ring rings get hits of

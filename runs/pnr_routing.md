@@ -97,6 +97,31 @@ The HeAP placer with the floorplan (four threads) placed the design in about
 went from 18,500 overused wires at iteration 9 to 27,500 at iteration 16 and
 was stopped.
 
+## Commit 8e21be9: host write mask and seed queue read
+
+The write mask of the host is a table lookup since 12fbb1f, and the seed queue
+has a fabric register after its block RAM read (8e21be9, same floorplan). Seed
+2 routed in 6,706 s of router1, on a machine shared with six other runs:
+
+| Clock | 12fbb1f seed 2 | 8e21be9 seed 2 | Required |
+|---|---|---|---|
+| fit_clk | 76.03 | 84.16 | 75 |
+| group_clk | 106.43 | 104.69 | 100 |
+| sys_clk | 114.53 | 102.48 | 125 |
+| eth_a_rxc | 144.53 | 145.94 | 125 |
+| eth_b_rxc | 131.23 | 170.13 | 125 |
+| exp_clk | 136.46 | 120.76 | 40 |
+| link_clk (lowest) | 105.66 | 107.97 | 80 |
+
+Hold violations: 0, and the crossing report is the same as on 12fbb1f (58
+rows pass, the PLL lock row is not timed). fit_clk gained 8 MHz. sys_clk is
+now set by another path into the write mask of the host registers. Synthesis
+moved the word index register behind the mask table (the table became a ROM
+whose address register was taken into the read port), so the path runs from
+the address through the word decode, its range compares and the table into
+the mask register, 9.76 ns with ten LUT levels and 7.0 ns of routing, all
+within the host's register block.
+
 ## Area
 
 Whole design, synthesized with `flow/synth.sh` (synth_ecp5 -nowidelut, reset
