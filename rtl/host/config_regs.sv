@@ -389,8 +389,15 @@ module config_regs
   initial
     for (int i = 0; i < 64; i++) shadow[64 + i] = reset_word(i);
 
-  // A table lookup, not a chain of compares, to keep the mask a few LUTs deep
-  assign write_mask = word_mask(int'(word_q));
+  // An AND of one term per word, at most one of which is not all ones, so
+  // that every mask bit is a small function of word_q. Written as a case,
+  // the table became a ROM, and synthesis moved word_q behind it into the
+  // address decode.
+  always_comb begin
+    write_mask = '1;
+    for (int i = 0; i < WORDS; i++)
+      write_mask &= word_q == 6'(i) ? word_mask(i) : '1;
+  end
 
   always_ff @(posedge sys_clk)
     if (state == RUN && step == 3'd1) masked_data <= wdata & write_mask;
