@@ -128,7 +128,7 @@ third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
 | builder | fit_clk 126.1 | fit_clk 116.5, 114.7, 107.3 | 7c0a731, 056f965 |
 | latency buffer | sys_clk 188.7, 194.1, 191.2 | 160.1, 165.0, 162.4 (misses) | 12fbb1f |
 | port A | 193.2, 197.2 | 167.9, 168.9, 166.75 | 12fbb1f |
-| host side | sys_clk 154.4 (misses) | not run since the last change | 7c0a731 |
+| host side (`flow/ooc_host.sh`) | sys_clk 160.3, 171.9 (seeds 1, 2; seed 1 misses) | not run since the last change | 38588b4 |
 
 Place and route: the whole design routes on grade 8 with the multiplier
 floorplan of flow/floorplan.py (runs/pnr_routing.md), in 74 to 130 minutes
@@ -145,12 +145,14 @@ Missed targets:
 
 - sys_clk of the whole design is missed on every routed run: 102.48 MHz
   against 125 on 8e21be9 seed 2, and 97.1 to 117.7 on the three routed seeds
-  of 12fbb1f (runs/pnr_routing.md). On 8e21be9 the path is in the host's
-  register block: synthesis turned the write-mask table into a ROM and moved
-  the word index register behind it, so the address decode, its range
-  compares and the table now sit in one cycle (ten LUT levels). Only one
-  seed of 8e21be9 has routed, so the sign-off rule of the committed seed and
-  one other is not shown for any clock.
+  of 12fbb1f (runs/pnr_routing.md). On 8e21be9 the path was in the host's
+  register block: synthesis had turned the write-mask table into a ROM and
+  moved the word index register behind it (ten LUT levels in one cycle).
+  The mask is now an AND of one term per word, and the host side alone
+  reaches 160.3 and 171.9 MHz out of context (from 108.1 with the table),
+  but the whole design has not been routed with it. Only one seed of
+  8e21be9 has routed, so the sign-off rule of the committed seed and one
+  other is not shown for any clock.
 - On 12fbb1f seeds 1 and 3 also missed group_clk (94.4, 93.3) and eth_a_rxc
   (117.8, 115.1), and seed 1 fit_clk (73.3). Their paths (merger hit queue
   read, frame buffer Gray decode) were shortened in 4011039, which has not
@@ -167,9 +169,8 @@ Missed targets:
   their neighbour from the seed search; single rings sit just above the bar.
 - Two events inside one grouping window cost 0.41% of events against their
   0.3% share; the 2% ring-count allowance as a whole is kept.
-- Out-of-context margins missed: host side sys_clk 154.4 MHz on grade 8
-  against 167 (limited in the port B receiver; the 172.6 MHz given in the
-  message of commit 1d0595a could not be reproduced with the same command);
+- Out-of-context margins missed: host side sys_clk 160.3 MHz on grade 8
+  seed 1 against 167 (171.9 on seed 2);
   on grade 7 the merger (126.9 on seed 2), the latency buffer's sys_clk
   (block RAM outputs without their output register) and port A on seed 3.
 - Units above the plan's estimate: seed array, host side, merger. The

@@ -122,6 +122,23 @@ the address through the word decode, its range compares and the table into
 the mask register, 9.76 ns with ten LUT levels and 7.0 ns of routing, all
 within the host's register block.
 
+## Not finished
+
+Commit 4011039 (merger hit queue head in a register, frame buffer Gray
+decode) was placed and routed on seeds 1 to 3 with a port A region added to
+the floorplan (port A, the read side of the primitive FIFO and the port A
+receiver in columns 92 to 124, rows 1 to 40, next to the port A pins). The
+region legalised, but after about 78 minutes of routing seeds 1 and 3 still
+had 91,547 and 105,072 arcs left, and seed 2 had stalled near the start and
+was stopped. The same region on 8e21be9, seed 1, had 43,653 arcs left after
+115 minutes. These runs shared the machine with up to ten others, so their
+times are not comparable with the table above. The region is not committed.
+
+The host write mask of 38588b4 (an AND of one term per word) takes the
+host side alone from 108.1 to 160.3 and 171.9 MHz out of context (seeds 1
+and 2 of `flow/ooc_host.sh`). It has not been placed and routed in the
+whole design.
+
 ## Area
 
 Whole design, synthesized with `flow/synth.sh` (synth_ecp5 -nowidelut, reset
