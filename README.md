@@ -158,7 +158,7 @@ Missed targets:
   read, frame buffer Gray decode) were shortened in 4011039, which has not
   been placed and routed to the end: its two runs (with port A, the read
   side of the primitive FIFO and the port A receiver held in a region next
-  to the port A pins) still had more than 100,000 arcs to route when this
+  to the port A pins) still had 90,000 to 105,000 arcs to route when this
   state was recorded.
 - The exp_pll lock status for the LED has no timed path in nextpnr, so its
   8 ns crossing bound is unchecked (scripts/crossings.py fails that row).
