@@ -113,7 +113,13 @@ has a fabric register after its block RAM read (8e21be9, same floorplan). Seed
 | exp_clk | 136.46 | 120.76 | 40 |
 | link_clk (lowest) | 105.66 | 107.97 | 80 |
 
-Hold violations: 0, and the crossing report is the same as on 12fbb1f (58
+Seed 3 of 8e21be9 routed in 9,278 s: fit_clk 85.90, group_clk 99.61,
+sys_clk 89.25, eth_a_rxc 117.63, eth_b_rxc 147.78, exp_clk 123.75 and
+link_clk 100.70 or more, with no hold violation. So fit_clk is met on both
+seeds, while group_clk, sys_clk and eth_a_rxc miss on seed 3; the latter two
+have fixes (38588b4, 4011039) that have not been routed.
+
+Hold violations on seed 2: 0, and the crossing report is the same as on 12fbb1f (58
 rows pass, the PLL lock row is not timed). fit_clk gained 8 MHz. sys_clk is
 now set by another path into the write mask of the host registers. Synthesis
 moved the word index register behind the mask table (the table became a ROM
