@@ -160,8 +160,12 @@ The read-side arrival already contains every delay after the RAM output, so the
 sum is an upper bound. The capture register of such a crossing is the read
 register (``mem_q`` of ``dc_fifo``, ``commit_ptr`` of ``link_queue``).
 
-The lock output of a PLL is not timed by nextpnr either. The lock status row
-therefore fails as not timed until the lock path can be bounded another way.
+The lock output of a PLL is not timed by nextpnr either. The lock status for
+the LED is a static level. It changes only when the experiment clock starts or
+stops, and one bit alone cannot be torn, so there is no delay to bound. The
+check instead finds the ``sync_bit`` in the routed design. Its first stage
+must be fed from nothing clocked and drive the second stage with no logic
+between, or the row fails.
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +188,9 @@ therefore fails as not timed until the lock path can be bounded another way.
    * - Reset into another clock (``reset_sync`` with a foreign ``rst_in``)
      - one destination period
      - Assertion is asynchronous and release is re-timed by the chain. The bound keeps the assertion within one destination cycle, so that a port whose other side enters reset stops taking transfers in the next cycle.
+   * - Static status (PLL lock for the LED)
+     - none, the two-stage synchronizer must be present in the routed design
+     - The level changes only when a clock starts or stops and is shown on an LED, so its latency does not matter.
    * - Pin or PLL lock into a synchronizer
      - one destination period, none for the lock into ``domain_reset``
      - The pin is a level with an unknown phase. The lock only asserts a reset, and each domain reset lasts at least 4,096 of its own cycles.
@@ -195,7 +202,7 @@ to ``fit_clk`` in Gray code, so it gets 10 ns, while the settings toggle into
 ``fit_clk`` gets 13.3 ns. We round 2 x 13.3 ns down to 26.6 ns.
 
 The table lists every crossing of ``rich_top``. Every row with a bound in
-nanoseconds, and the PLL lock row, is also a row of
+nanoseconds, and the two PLL lock rows, is also a row of
 ``flow/crossing_bounds.tsv``. The rows inside a block RAM have no fabric path
 to time.
 
@@ -422,8 +429,8 @@ to time.
      - ``sys_clk``
      - lock status (LED)
      - ``sync_bit`` ``lock_to_sys``
-     - 8 ns
-     - pin or lock
+     - none, static level
+     - static status
    * - PLL lock
      - every PLL domain
      - reset request

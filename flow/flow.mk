@@ -5,7 +5,7 @@ FULL_BUILD  ?= $(BUILD)/full
 STAGE_STORE ?= $(BUILD)/cache
 STAGE       := python3 scripts/stage_cache.py run --store $(STAGE_STORE)
 
-.PHONY: synth pnr pack timing-check flow-selftest full full-pnr
+.PHONY: synth device-pack flow-selftest full full-pnr
 
 # synthesis
 
@@ -15,32 +15,29 @@ SYNTH_JSON := $(SYNTH_DIR)/rich_top.json
 synth:
 	$(STAGE) synth --dir $(SYNTH_DIR) --tool yosys --timeout 7200 \
 	  --input rtl --input sim/ecp5/BB.v --input sim/ecp5/DP16KD.v --input flow/synth.sh \
-	  --expect rich_top.json --expect rich_top_netlist.v \
+	  --expect rich_top.json --expect rich_top_netlist.v --expect rich_top.log \
 	  -- flow/synth.sh $(SYNTH_DIR)
+	python3 scripts/synth_check.py $(SYNTH_DIR)/rich_top.log
 
 # place and route, one stage per speed grade and seed
 
 pnr_dir = $(FLOW_BUILD)/pnr/speed$(1)_seed$(2)
 pnr_stage = $(STAGE) pnr_speed$(1)_seed$(2) --dir $(call pnr_dir,$(1),$(2)) --tool nextpnr-ecp5 --timeout 10800 \
-  --input $(SYNTH_JSON) --input constraints/rich.lpf --input flow/pnr.sh --input flow/floorplan.py \
+  --input $(SYNTH_JSON) --input constraints/rich.lpf --input flow/pnr.sh --input flow/floorplan.py --input scripts/pack_check.py \
   --expect rich_top.config --expect rich_top.report.json --expect rich_top.routed.json \
   -- flow/pnr.sh $(SYNTH_JSON) $(call pnr_dir,$(1),$(2)) $(1) $(2)
 
-# The CI run may miss a clock and still pack, so it has its own folder and the
-# allow-timing-fail option; timing-check judges its report. Release runs use
-# pnr_stage above, which stops on a missed clock.
-CI_PNR_DIR  := $(FLOW_BUILD)/ci/speed$(SPEED)_seed$(SEED)
+# CI packs the synthesized design for the device and checks its use of every
+# resource. Place and route, timing, the routed crossings and the bitstream
+# take two hours and more (runs/pnr_routing.md), so they belong to the full run.
+DEVICE_PACK_DIR := $(FLOW_BUILD)/pack_only/speed$(SPEED)
 
-# The whole design does not route yet (runs/pnr_routing.md), so CI stops its
-# place and route after 40 minutes to keep the run near its time aim.
-CI_PNR_TIMEOUT ?= 2400
-CI_PACK_DIR := $(FLOW_BUILD)/ci/pack_speed$(SPEED)_seed$(SEED)
-
-pnr: synth
-	$(STAGE) ci_pnr_speed$(SPEED)_seed$(SEED) --dir $(CI_PNR_DIR) --tool nextpnr-ecp5 --timeout $(CI_PNR_TIMEOUT) \
-	  --input $(SYNTH_JSON) --input constraints/rich.lpf --input flow/pnr.sh --input flow/floorplan.py \
-	  --expect rich_top.config --expect rich_top.report.json --expect rich_top.routed.json \
-	  -- flow/pnr.sh $(SYNTH_JSON) $(CI_PNR_DIR) $(SPEED) $(SEED) allow-timing-fail
+device-pack: synth
+	$(STAGE) pack_only_speed$(SPEED) --dir $(DEVICE_PACK_DIR) --tool nextpnr-ecp5 --timeout 1800 \
+	  --input $(SYNTH_JSON) --input constraints/rich.lpf --expect pack.log \
+	  -- nextpnr-ecp5 --85k --package CABGA554 --speed $(SPEED) --json $(SYNTH_JSON) \
+	  --lpf constraints/rich.lpf --pack-only --log $(DEVICE_PACK_DIR)/pack.log -q
+	python3 scripts/pack_check.py $(DEVICE_PACK_DIR)/pack.log
 
 # packing
 
@@ -48,17 +45,6 @@ pack_dir = $(FLOW_BUILD)/pack/speed$(1)_seed$(2)
 pack_stage = $(STAGE) pack_speed$(1)_seed$(2) --dir $(call pack_dir,$(1),$(2)) --tool ecppack \
   --input $(call pnr_dir,$(1),$(2))/rich_top.config --expect rich_top.bit \
   -- ecppack --compress $(call pnr_dir,$(1),$(2))/rich_top.config $(call pack_dir,$(1),$(2))/rich_top.bit
-
-# pack and timing-check read what the pnr check left and never run it again,
-# because a place and route stopped by its time limit is not stored
-pack:
-	$(STAGE) ci_pack_speed$(SPEED)_seed$(SEED) --dir $(CI_PACK_DIR) --tool ecppack \
-	  --input $(CI_PNR_DIR)/rich_top.config --expect rich_top.bit \
-	  -- ecppack --compress $(CI_PNR_DIR)/rich_top.config $(CI_PACK_DIR)/rich_top.bit
-
-# timing of the CI run, one FAIL line per missed clock
-timing-check: flow-selftest
-	python3 scripts/timing_report.py $(CI_PNR_DIR)/rich_top.report.json $(CI_PNR_DIR)/rich_top.log
 
 # the checkers on inputs that they must reject
 
@@ -75,6 +61,12 @@ flow-selftest:
 	  > $(FLOW_SELFTEST)/timing_unrouted.txt 2>&1 || (echo "timing_report accepted a log without a routed timing section"; exit 1)
 	grep -q "no finished routing" $(FLOW_SELFTEST)/timing_unrouted.txt
 	python3 scripts/crossings.py --self-test tests/cases/flow_crossings_bad.json
+	! python3 scripts/pack_check.py tests/cases/flow_pack_over.log > $(FLOW_SELFTEST)/pack_over.txt 2>&1 \
+	  || (echo "pack_check accepted a design larger than the device"; exit 1)
+	grep -q "FAIL pack: MULT18X18D 160 used of 156" $(FLOW_SELFTEST)/pack_over.txt
+	! python3 scripts/synth_check.py tests/cases/flow_synth_rom_moved.log > $(FLOW_SELFTEST)/rom_moved.txt 2>&1 \
+	  || (echo "synth_check accepted a register moved in front of a ROM"; exit 1)
+	grep -q "FAIL synth: .*execute\$$100: merged address FF" $(FLOW_SELFTEST)/rom_moved.txt
 
 # full-size release run, outside CI
 

@@ -10,8 +10,8 @@ speed=${3:-8}
 seed=${4:-1}
 mkdir -p "$out"
 
-# CI passes allow-timing-fail so that a run that misses a clock still routes
-# and packs, and timing-check then judges it. Release runs never pass it.
+# A diagnostic run passes allow-timing-fail so that a run that misses a clock
+# still writes its report and routed design. Release runs never pass it.
 timing_option=""
 [ "${5:-}" = "allow-timing-fail" ] && timing_option="--timing-allow-fail"
 
@@ -20,8 +20,7 @@ timing_option=""
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" \
   --json "$json" --lpf constraints/rich.lpf \
   --pack-only --log "$out/pack.log" -q
-awk '$2 ~ /:$/ && $3 ~ /\/$/ && $3 + 0 > $4 + 0 { print "pnr: " $2, $3 + 0, "used of", $4; over = 1 }
-     END { exit over }' "$out/pack.log"
+python3 scripts/pack_check.py "$out/pack.log"
 
 nextpnr-ecp5 $timing_option --85k --package CABGA554 --speed "$speed" \
   --json "$json" \

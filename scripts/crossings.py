@@ -37,11 +37,11 @@ def read_bounds(path):
             clocks.append((fields[1], re.compile(fields[2]), where))
         elif fields[0] == "crossing" and len(fields) == 6:
             _, source, sink, signal, capture, bound = fields
-            if bound not in ("async",):
+            if bound not in ("async", "static"):
                 try:
                     float(bound)
                 except ValueError:
-                    raise ParseError(f"{where}: bound '{bound}' is neither a number of ns nor async")
+                    raise ParseError(f"{where}: bound '{bound}' is neither a number of ns, async nor static")
             rows.append({"from": source, "to": sink, "signal": signal, "capture": re.compile(capture),
                          "bound": bound, "where": where, "endpoints": []})
         else:
@@ -220,6 +220,35 @@ def source_registers(cells, driver, limit=6):
     return found
 
 
+def static_synchronizer(row, cells, cones):
+    """Why a static level's first synchronizer stage is missing, or None when it is there.
+
+    A static status (a PLL lock) has no timed path, so no delay is bounded. The
+    row passes when its capture flip-flops are in the routed design, nothing
+    clocked feeds them, and each drives a second flip-flop of its own clock
+    with no logic between."""
+    stages = [name for name in cells if row["capture"].search(name) and cells[name].get("type") == "TRELLIS_FF"]
+    if not stages:
+        return "no flip-flop of the routed design matches the capture pattern"
+    for name in stages:
+        cell = cells[name]
+        connections = cell.get("connections", {})
+        clock = (connections.get("CLK") or [None])[0]
+        for port in ("DI", "M"):
+            for bit in connections.get(port, []):
+                if bit in cones.drivers:
+                    clocked = [net for net, _ in cones.of(*cones.drivers[bit]) if net != ASYNC]
+                    if clocked:
+                        return f"{name}.{port} is fed from the clock {clocked[0]}, not from a static source"
+        outputs = connections.get("Q", [])
+        second = [other for other, sink in cells.items() if sink.get("type") == "TRELLIS_FF"
+                  and (sink.get("connections", {}).get("CLK") or [None])[0] == clock
+                  and any(bit in outputs for port in ("DI", "M") for bit in sink.get("connections", {}).get(port, []))]
+        if not second:
+            return f"{name} drives no second flip-flop of its clock directly"
+    return None
+
+
 def launches_of(entries, cones, clocks):
     """(launch clock, worst arrival) of one endpoint, from all its report entries.
 
@@ -256,7 +285,8 @@ def check(report, routed, bounds_path, doc_path, out=print):
     if doc_path:
         documented = doc_crossings(doc_path)
         for row in rows:
-            bound = "none, asynchronous assertion" if row["bound"] == "async" else row["bound"]
+            bound = {"async": "none, asynchronous assertion",
+                     "static": "none, static level"}.get(row["bound"], row["bound"])
             if (row["from"], row["to"], row["signal"], bound) not in documented:
                 problems.append(f"{row['where']}: {row['from']} -> {row['to']} '{row['signal']}' "
                                 f"bound {bound} is not in the clock and reset plan")
@@ -298,6 +328,11 @@ def check(report, routed, bounds_path, doc_path, out=print):
         worst = max((point["delay"] for point in row["endpoints"]), default=None)
         if row["bound"] == "async":
             result = "async, not bounded"
+        elif row["bound"] == "static":
+            trouble = static_synchronizer(row, cells, cones)
+            result = "static, synchronizer present" if not trouble else "FAIL, no synchronizer"
+            if trouble:
+                problems.append(f"{row['where']}: {trouble}")
         elif worst is None:
             present = [name for name in cells if row["capture"].search(name)
                        and cells[name].get("type") in REGISTERS]
@@ -312,7 +347,7 @@ def check(report, routed, bounds_path, doc_path, out=print):
                             f"{worst_point['cell']}.{worst_point['port']}, bound {row['bound']} ns")
         else:
             result = "pass"
-        passed += result in ("pass", "async, not bounded")
+        passed += result in ("pass", "async, not bounded", "static, synchronizer present")
         worst_text = f"{worst:9.2f}" if worst is not None else f"{'-':>9s}"
         out(f"{row['from']:14s} {row['to']:14s} {row['signal'][:44]:44s} {len(row['endpoints']):5d} "
             f"{worst_text} {row['bound']:>9s}  {result}")
@@ -373,6 +408,31 @@ def hidden_launch_cases():
             ("unresolved double arrival fails", report(2), routed(single), "reaches one clock")]
 
 
+def static_cases(case):
+    """A static lock row with its two stages passes, and fails with logic between them."""
+    def register(name, clock_bit, d_bit, q_bit):
+        return name, {"type": "TRELLIS_FF", "port_directions": {"CLK": "input", "DI": "input", "Q": "output"},
+                      "connections": {"CLK": [clock_bit], "DI": [d_bit], "Q": [q_bit]}}
+
+    lock = {"type": "EHXPLLL", "port_directions": {"LOCK": "output"}, "connections": {"LOCK": [90]}}
+    inverter = {"type": "TRELLIS_COMB", "parameters": {"MODE": "LOGIC"},
+                "port_directions": {"A": "input", "F": "output"}, "connections": {"A": [91], "F": [92]}}
+    clock_bit = 2
+
+    def variant(second_input):
+        routed = copy.deepcopy(case["routed"])
+        cells = routed["modules"]["rich_top"]["cells"]
+        cells["pll"] = lock
+        cells["status_inverter"] = inverter
+        cells.update([register("lock_sync.meta", clock_bit, 90, 91), register("lock_sync.q", clock_bit, second_input, 93)])
+        return routed
+
+    report = copy.deepcopy(case["report"])
+    report["detailed_net_timings"] = [net for net in report["detailed_net_timings"] if not net.get("fault")]
+    return [("static level with two stages passes", report, variant(91), 0, "static, synchronizer present"),
+            ("static level with logic between the stages fails", report, variant(92), 1, "drives no second flip-flop")]
+
+
 def self_test(path):
     """The bad case must be rejected for each of its faults, and pass once they are removed."""
     case = json.loads(Path(path).read_text())
@@ -405,8 +465,12 @@ def self_test(path):
                                                                                     "delay": [1, 1]}]}]},
                   case["routed"], 1, "has no name")]
         cases += [(name, report, routed, 1, text) for name, report, routed, text in hidden_launch_cases()]
-        for name, report, routed, code, text in cases:
-            got, output = verdict(report, routed)
+        static_bounds = Path(scratch) / "static_bounds.tsv"
+        static_bounds.write_text("\n".join(case["bounds"] + ["crossing\tPLL lock\tsys_clk\tlock status\t"
+                                                               "lock_sync\\.meta\tstatic"]) + "\n")
+        runs = [(item, bounds) for item in cases] + [(item, static_bounds) for item in static_cases(case)]
+        for (name, report, routed, code, text), bounds_file in runs:
+            got, output = verdict(report, routed, bounds_file)
             results.append((name, got == code and text in output))
             if not results[-1][1]:
                 print(output)

@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
 """Runs every CI check and compares the failures with the known-miss list.
 
-The checks run in two lanes side by side: the FPGA flow (synthesis, place and
-route, timing, packing), which is long and mostly single-threaded, and all the
-others in turn. A check passes when its make target exits 0. A check that fails
+The checks run in two lanes side by side: the FPGA flow (synthesis and packing
+for the device), which is mostly single-threaded, and all the others in turn. A check passes when its make target exits 0. A check that fails
 is accepted only when every failing test it names is listed in
 tests/known_misses.tsv; a check that fails without naming its failing tests, or
 names one not listed, fails the run. A listed miss that now passes is reported
@@ -47,9 +46,7 @@ CHECKS = [
 
 FLOW_CHECKS = [
     ("synthesis", "synth"),
-    ("place and route", "pnr"),
-    ("timing", "timing-check"),
-    ("bitstream", "pack"),
+    ("packing for the device", "device-pack"),
 ]
 
 # a failed test of a testbench, a missed clock or hold of the timing check

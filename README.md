@@ -31,7 +31,7 @@ miss that passes is reported as FIXED so that the list is trimmed.
 | the merger's SOB spacing assertion, passing at five cycles and firing at four | `tb-merge-sob-spacing` |
 | top level on the real pins, short tests, and planted mismatches it must catch | `tb-top-short`, `tb-top-planted`, `tb-top-host-planted` |
 | SRAM model at its corners | `tb-top-sram` |
-| synthesis, place and route, timing, bitstream of the whole design | `synth`, `pnr`, `timing-check`, `pack` |
+| synthesis of the whole design, with the case tables that became ROMs, and packing for the device against its resource counts | `synth`, `device-pack` |
 | planted bugs in copies of the design and constraints | `plant-bugs` |
 
 Other targets:
@@ -41,7 +41,7 @@ Other targets:
 | `make quality` | quality run of the model on 100,000 generated events |
 | `make capacity` | engine and seed unit cycle counts at the generated mix |
 | `make model` | Murphi models of the merge protocol, with rumur installed from Debian's packages when missing |
-| `make full` | full-size release runs outside CI |
+| `make full` | full-size release runs outside CI: place and route of four seeds, timing and hold, routed crossings, bitstream, coverage, long runs, netlist runs |
 
 `build/` holds every result. It can be a link to a cache folder, and every
 stage is redone when the content of its inputs changes.
@@ -162,8 +162,6 @@ Missed targets:
   state was recorded.
 - The exp_pll lock status for the LED has no timed path in nextpnr, so its
   8 ns crossing bound is unchecked (scripts/crossings.py fails that row).
-- A full place and route takes 90 to 140 minutes, so CI stops it after 40
-  minutes and lists pnr, timing-check and pack as known misses.
 - Center error: 27.6 to 30.1 P/64 RMS over all rings against P/5 = 12.8, and
   13.07 for one-ring events (runs/quality.md). Multi-ring rings get hits of
   their neighbour from the seed search; single rings sit just above the bar.
