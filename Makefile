@@ -11,7 +11,7 @@ RTL_PKGS  := rtl/rich_pkg.sv $(sort $(wildcard rtl/*/*_pkg.sv))
 RTL_SRCS  := $(RTL_PKGS) $(filter-out $(RTL_PKGS),$(sort $(wildcard rtl/*/*.sv)))
 SIM_PRIMS := $(sort $(wildcard sim/ecp5/*.v))
 
-.PHONY: test lint pin-check plant-bugs model clean
+.PHONY: test lint pin-check io-budget plant-bugs model clean
 
 # CI: every check in turn, against the known-miss list
 test:
@@ -21,6 +21,7 @@ include model/model.mk
 include tb/tb.mk
 include tb/link/link.mk
 include tb/group/group.mk
+include tb/merge/merge.mk
 include tb/seed/seed.mk
 include tb/builder/builder.mk
 include tb/buffer/buffer.mk
@@ -37,6 +38,11 @@ pin-check:
 	python3 scripts/pin_check.py constraints/rich.lpf --source rtl/top/rich_top.sv
 	python3 scripts/pin_check.py tests/cases/pin_check_bad.lpf --source rtl/top/rich_top.sv \
 	  --expect bank,duplicate,eclk,frequency,io_type,lvds,no_pin,parse,pll,unknown,unplaced,vccio
+
+# external interface timing budgets, after a bad data file that must be rejected
+io-budget:
+	python3 scripts/io_budget.py tests/cases/io_budget_bad.tsv --expect missing,negative,parse,source,unknown
+	python3 scripts/io_budget.py flow/io_budget.tsv
 
 plant-bugs:
 	python3 scripts/plant_bugs.py run

@@ -70,7 +70,8 @@ Decide
 Mark
   When every link is decided, a slot mark goes to the latency buffer with
   the slot number and its damage mask. Bit ``i`` of the mask is set when
-  link ``i`` was left out or its header had the damage bit.
+  link ``i`` was left out or its header had the damage bit. A slot in which
+  no link takes part is marked too, with every bit set.
 
 Stream
   The hits of the taking links follow at one per cycle, lowest time first
@@ -99,6 +100,16 @@ link was down, link 1 may commit a header for slot 500 a few cycles before
 link 0 shows its queued header for 499. The merge slot becomes 499, link 0
 takes part in it and link 1 is left out. The slot is thus never more than 2^23
 slots away after an outage of every link.
+
+The candidate is confirmed a few cycles after the first header shows, so only
+headers that cross within that time take part in the choice. In the unit
+testbench a commit seen by the merger up to 40 ns after the first one still
+replaced the candidate, and one seen 50 ns or more after it never did. A link
+that has never sent a burst is not live either, so at start-up the first
+headers of all links compete in the same way. The C++ model follows the same
+rule with a window of 40 ns on the commit times (specification, section
+Merge). In ``merge_first_header.txt`` the older header commits 600 ns after
+the newer one and is dropped as an old header.
 
 .. list-table:: Decision for link ``i`` and merge slot ``s``, first row that applies
    :header-rows: 1
@@ -251,6 +262,11 @@ below, and a directed case of the unit testbench.
      - The silent rule comes before the verdict.
      - ``merge_silent.txt``
 
+The two counterexamples that the case format cannot write, a link lost just
+after its trial EOB and two headers that cross within a few cycles, are the
+``trial_loss`` and ``header_race`` tests of the unit testbench below, besides
+their top-level tests.
+
 The unit testbench found one more, which the message model missed because it
 decides a link that is not live at any time: with the merger caught up and
 waiting on a slot, a link back from an outage was left out at once, before
@@ -349,6 +365,115 @@ comments.
      - the counter has counted N at the end
    * - ``expect order never goes back in slot``
      - slot marks appear in increasing slot order
+
+Unit testbench
+--------------
+
+``tb/merge/merge_tb.cpp`` runs ``merge_unit`` alone in Verilator against the
+C++ model. The link receivers are replaced by their strobes. For every burst
+that the model's receiver (``receive_link``) commits, the testbench raises
+``q_start`` 40 ns after the SOB word, pushes each kept hit 25 ns apart and
+ends the burst 40 ns after the model's commit time with the model's header
+(``q_keep`` low for a bad burst). A burst that the receiver sees but does not
+commit only opens the queue. Each SOB is reported on ``sob_valid`` 100 ns
+after it starts, with the number on the wire. ``link_up`` falls 1 us after a
+clock stops (100 ns after any other loss), rises 300 ns before the rejoin SOB,
+and ``link_rst`` pulses in between. Like the real receiver, the testbench
+never pushes while ``q_full`` is high and then sets the damage bit of the
+burst. The four link clocks run at 80 MHz with offsets of -60 to +95 ppm and
+a slow wander, ``group_clk`` at 100 MHz and ``sys_clk`` at 125 MHz.
+
+The model's merge (``merge_slots``) then gives the expected stream, and every
+test checks the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Check
+   * - latency buffer stream
+     - every mark and hit in order and in every field, against the model
+   * - grouper stream
+     - the same hits, the coordinates of the default map, one arrival stamp
+       per slot that lies between the first SOB report of the slot and its
+       mark
+   * - counters
+     - slots and damage counts against the marks sent, late and old headers
+       against the bursts that the model drops, order errors against the
+       model, no queue errors
+   * - case files
+     - the expectations of the case, as in the top-level testbench
+
+Two differences are allowed because the model has no timing. The merger marks
+a slot that no link takes part in, while the model skips it, so marks with
+every damage bit set and no hits are left out on both sides. In a case file
+the merger may stop at a slot boundary short of the model, because it waits
+for links that send nothing more, while the model merges all that is queued.
+The slots held at the end are printed, and every slot that the case expects
+must still come out. One counter is also not exact. A bad burst whose SOB
+number was damaged is dropped as late by the model, while a merger that is
+caught up takes its header before the verdict, which gives the same mark.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Stimulus
+   * - ``traffic``
+     - 400 generated events at 2 MHz, 30% random back pressure
+   * - ``queue_full``
+     - twelve full-rate slots, both outputs held for 70 us so that every
+       queue fills. The hits refused at ``q_full`` and the bursts lost for
+       want of room for their header are given to the model.
+   * - ``full_rate``
+     - two full-rate slots across the wrap of the slot number
+   * - ``faults``
+     - a board 3 us late for two slots, a bad CRC, a stray hit, a damaged SOB
+       number and a clock loss of 4 us with its rejoin
+   * - ``group_reset``
+     - a ``group_clk`` reset of 1 us in mid-traffic. The words before it must
+       start the model's stream of the bursts committed by then, the words
+       after it must be the model's stream of the bursts that start after it.
+       No transfer may be offered during the reset or in the first cycle
+       after it, and ``q_full`` must be high from 50 ns into it.
+   * - ``header_race``
+     - links 0 and 1 lost, so no link is live. Link 1 comes back with a full
+       burst for 802, link 0 with a short one for 803 whose commit lands 150
+       ns before to 25 ns after link 1's. The older header must win up to
+       25 ns, the first one from 75 ns on, and the model must agree in every
+       word.
+   * - ``trial_loss``
+     - link 0 rejoins with a trial burst for 1202 whose EOB comes after the
+       slot's timer, and ``link_up`` falls about 110 ns before the merger sees
+       the commit. The burst must be taken.
+   * - one test per ``tests/cases/merge_*.txt``
+     - the case, against the model and its own expectations
+   * - ``header_race_sweep`` (long group)
+     - the race of ``header_race`` at commit offsets of -150 to +150 ns in
+       steps of 25 ns and five phases of link 0's clock, printed as a table
+
+``make tb-merge`` runs the short group and ``make tb-merge-planted`` the
+planted faults. The first spoils one expected word of ``traffic``. The second
+runs ``header_race`` with ``+first_header``, which takes the window out of
+the model so that the first committed header sets the merge slot. The third
+builds the unit with two faults of its own, a merger in which an older header
+no longer replaces the candidate and link queues whose ``q_full`` ignores the
+``group_clk`` reset, and runs ``header_race`` and ``group_reset`` on it. Each
+of the four must be reported.
+
+On the working state after commit 7b6eb19, ``tb-merge`` passes all 23 tests
+on testbench seeds 1 to 8, in 1.5 to 2.8 s a seed, and
+``tb-merge-planted`` catches all four faults. In ``header_race_sweep`` the
+merger took the older header in every run whose commits it saw up to 40 ns
+apart and the first one in every run with 50 ns or more, and the model agreed
+in all 65 runs. The grouper and stamp checks, the counter checks, the case
+expectations and the queue-drop count have no planted run of their own.
+
+The testbench does not cover channel map writes, a ``sys_clk`` reset, a link
+reset while a commit crosses, or the exact cycle in which a lateness timer
+ends, where the model and the merger may differ by a cycle. Its receiver
+delays are fixed, so it does not check the receiver's own timing against the
+merger's rules, which the top-level testbench does.
 
 Timing and size
 ---------------

@@ -129,16 +129,22 @@ link receiver RTL should agree with them:
   (``rejoin_delay_ns``) after the clock returns or the slip, unless the
   testbench names the rejoin slot.
 
-The merger starts at the first committed header and walks the slots in order.
-A link takes part in a slot when its queue head is that slot's header and it
-is not late, and every other link sets its bit in the slot's damage mask.
-Headers older than the merge slot are dropped and counted. When every link is
-down at the same moment, the next committed header sets the merge slot again,
-which is what lets a run rejoin after an outage of more than 2^23 slots.
+The merger starts at the oldest of the headers that commit within 40 ns
+(``slot_race_ns``) of the first one and walks the slots in order. A link takes
+part in a slot when its queue head is that slot's header and it is not late,
+and every other link sets its bit in the slot's damage mask. Headers older
+than the merge slot are dropped and counted. When every link is down at the
+same moment, the merge slot is chosen again in the same way, which is what
+lets a run rejoin after an outage of more than 2^23 slots. A link counts as
+down until its first burst, so a link that never sends does not keep the
+others live. The model skips a slot that no link has, while the merger sends
+an empty slot mark for it, so a testbench leaves out the marks that carry
+every damage bit and no hits on both sides.
 
 The lateness timer starts at the earliest SOB of a slot from a link that is in
 sequence and not rejoining, and a burst whose SOB starts more than 2 us later
-is late.
+is late. A bad burst whose SOB number was damaged is late whenever its slot
+had a timer, because the tracker never sees its number arrive.
 
 Grouping, fits and primitives
 -----------------------------

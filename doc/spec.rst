@@ -119,7 +119,11 @@ checked bursts. The queue entry formats are given under `Link queues`_.
 Slot sequence
   A link that is up expects slot ``last + 1``, where ``last`` is the slot of
   its previous committed burst. The expected slot, not the received number, is
-  used for the lateness rule and for a bad burst. A burst whose SOB carries
+  used for a bad burst. The lateness tracker sees only the received number,
+  so a bad burst whose SOB number was damaged never arrives for its expected
+  slot. It is dropped as late when the merger decides the slot after the
+  slot's timer has run out, and taken with its damage bit when the merger
+  decides earlier, which gives the same damage mask. A burst whose SOB carries
   another number is handled as follows: with a bad CRC it is a bad burst of the
   expected slot, and with a good CRC the link restarts its sequence at that
   number, as at a rejoin. One bit error in a SOB therefore costs exactly one
@@ -244,12 +248,26 @@ lowest time, the lower link number first on equal times. Then ``s`` is
 incremented. The damage mask of slot ``s`` has bit ``i`` set when link ``i``
 was left out of ``s`` or its header had the damage bit.
 
-When no link is live, including after reset, the oldest queued header sets
-the merge slot. The first header that the merger sees is a candidate, an older
-header replaces it, and the candidate becomes the merge slot once every queue
-is empty or shows a header. Every link whose header is for that slot is then
-live. A long outage of every link therefore never leaves the merge slot more
-than 2^23 slots behind. When no link takes part in ``s`` and every live link
+When no link is live, including after reset and while no link has sent a
+burst yet, the oldest queued header sets the merge slot. The first header that
+the merger sees is a candidate, an older header replaces it, and the candidate
+becomes the merge slot once every queue is empty or shows a header. Every link
+whose header is for that slot is then live. A long outage of every link
+therefore never leaves the merge slot more than 2^23 slots behind.
+
+"Queued" has a time limit, because the candidate is confirmed a few
+``group_clk`` cycles after the first header is seen. A header whose commit
+the merger sees up to 40 ns after the first one takes part in the choice, and
+one seen 50 ns or more after it does not. Such a late header is then treated
+like any header of a link that is not live: dropped as an old header when it
+is older than the merge slot, taken back later when it is newer. At the queue
+write strobes, commits 25 ns apart have always competed in the unit
+testbench and commits 50 ns or more apart never have. In between, the outcome
+depends on the phases of the clocks. The C++ model takes the oldest header
+among the commits within 40 ns (``slot_race_ns``) of the first commit, and a
+test that must be exact keeps its commits out of the band from 25 to 50 ns.
+This is the rule of the protocol model, where the oldest header queued at the
+moment of the choice sets the merge slot. When no link takes part in ``s`` and every live link
 shows a newer header, the merge slot moves to the oldest of those headers. A
 break in a live link's header sequence does not end its liveness, but a live
 link left out of 64 slots in a row, with nothing queued and no SOB for the

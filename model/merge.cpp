@@ -241,14 +241,20 @@ ReceiverOutput receive_link(const LinkStream& stream, int link, const ModelConfi
     } else {
       out.counters.bad_bursts++;
       if (!has_last) continue;
+      burst.bad = true;
       burst.slot = expected;
-      burst.in_sequence = true;
+      burst.in_sequence = open.received_slot == expected;
       burst.damage = true;
     }
+    burst.received_slot = open.received_slot;
     has_last = true;
     last_slot = burst.slot;
     rejoining = false;
-    out.bursts.push_back(std::move(burst));
+
+    // the receiver goes on as if the burst had committed
+    bool lost = false;
+    for (const auto& given : timing.lost_bursts) lost |= given.link == link && given.slot == burst.slot;
+    if (!lost) out.bursts.push_back(std::move(burst));
   }
   return out;
 }
@@ -257,16 +263,32 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
                         const TimingInputs& timing) {
   MergeOutput out;
   const uint64_t late_ps = uint64_t(config.late_limit_ns * 1000.0);
+  const uint64_t race_ps = uint64_t(config.slot_race_ns * 1000.0);
 
-  // times at which every link is down start a new epoch
+  // Times at which every link is down start a new epoch. A link counts as
+  // down until its first burst, and for good when it sends none, because the
+  // merger has never taken it.
   std::vector<std::pair<uint64_t, uint64_t>> all_down;
   {
     std::vector<std::pair<uint64_t, int>> edges;
-    for (const auto& link : links)
-      for (const auto& outage : link.outages) {
-        edges.push_back({outage.start_ps, +1});
-        edges.push_back({outage.rejoin_ps, -1});
+    for (const auto& link : links) {
+      std::vector<std::pair<uint64_t, uint64_t>> windows;
+      windows.push_back({0, link.bursts.empty() ? kNever : link.bursts.front().sob_ps});
+      for (const auto& outage : link.outages) windows.push_back({outage.start_ps, outage.rejoin_ps});
+      std::sort(windows.begin(), windows.end());
+      std::vector<std::pair<uint64_t, uint64_t>> merged;
+      for (const auto& window : windows) {
+        if (!merged.empty() && window.first <= merged.back().second)
+          merged.back().second = std::max(merged.back().second, window.second);
+        else
+          merged.push_back(window);
       }
+      for (const auto& window : merged) {
+        if (window.second <= window.first) continue;
+        edges.push_back({window.first, +1});
+        edges.push_back({window.second, -1});
+      }
+    }
     std::sort(edges.begin(), edges.end(),
               [](const auto& a, const auto& b) { return a.first != b.first ? a.first < b.first : a.second < b.second; });
     int down = 0;
@@ -318,7 +340,9 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
     if (forced_late.count({link, burst.slot})) return true;
     if (!timing.predict_late) return false;
     auto timer = timer_start.find(burst.slot);
-    return timer != timer_start.end() && burst.sob_ps > timer->second + late_ps;
+    if (timer == timer_start.end()) return false;
+    // a damaged SOB number never arrives for the slot of the bad burst
+    return (burst.bad && burst.received_slot != burst.slot) || burst.sob_ps > timer->second + late_ps;
   };
 
   int epochs = 1;
@@ -339,9 +363,13 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
       }
     if (!first) continue;
 
-    // the order check restarts with the merge slot
+    // With no link live, the oldest header that reaches the merger before it
+    // confirms its first candidate sets the merge slot.
     released_any = false;
     uint32_t slot = first->slot;
+    for (const auto& queue : queues)
+      if (!queue.empty() && queue.front()->commit_ps <= first->commit_ps + race_ps && slot_newer(slot, queue.front()->slot))
+        slot = queue.front()->slot;
     while (true) {
       bool any = false;
       for (auto& queue : queues) any |= !queue.empty();

@@ -16,6 +16,7 @@ struct ModelConfig {
   uint8_t min_hits = 4;
   double late_limit_ns = 2000.0;
   double rejoin_delay_ns = 1000.0; // realignment time assumed when no rejoin slot is given
+  double slot_race_ns = 40.0;      // commits this close to the first one of an epoch compete for the merge slot
   std::vector<Hit> channel_map;    // 2,048 entries, empty for the default map
   uint32_t stamp_offset = 0;       // timebase value at word time zero, 10 ns units
   FitConfig fit{};
@@ -44,6 +45,7 @@ struct TimingInputs {
   bool predict_late = true;                // lateness from the SOB times
   std::vector<LinkSlot> late;              // left out as late, in addition
   std::vector<QueueDrop> queue_full;
+  std::vector<LinkSlot> lost_bursts;       // no room for the header, lost whole
   std::vector<LinkSlot> rejoins;           // first slot of each outage's rejoin, per link in outage order
   bool predict_overflow = false;           // candidate queue from a timing estimate
   std::vector<uint32_t> candidate_overflow;  // event indices since reset
@@ -54,7 +56,9 @@ struct TimingInputs {
 
 struct CommittedBurst {
   uint32_t slot = 0;
+  uint32_t received_slot = 0;  // SOB number on the wire, which the lateness tracker sees
   bool damage = false;
+  bool bad = false;          // header alone, the hits rolled back
   bool rejoin = false;       // first burst after reset or an outage
   bool in_sequence = false;
   uint64_t sob_ps = 0;

@@ -319,6 +319,41 @@ void offset_board() {
   check(links[0].counters.late_bursts == 0 && links[3].counters.late_bursts == 0, "no burst late");
 }
 
+void merge_slot_race() {
+  // Links 0 and 1 are lost, links 2 and 3 never send, so no link is live.
+  // Link 0 comes back with 803, link 1 with 802 a little later.
+  auto merge_with = [](uint64_t apart_ps, uint32_t& first_slot, uint32_t& late) {
+    std::array<ReceiverOutput, kNumLinks> links;
+    for (int link = 0; link < 2; link++) {
+      CommittedBurst before;
+      before.slot = 800;
+      before.sob_ps = 100000;
+      before.commit_ps = 300000;
+      before.hits = {hit_word(1, 100, 0)};
+      links[size_t(link)].bursts.push_back(before);
+      Outage outage;
+      outage.start_ps = 3000000;
+      outage.rejoin_ps = link == 0 ? 19000000 : 13000000;
+      outage.rejoined = true;
+      links[size_t(link)].outages.push_back(outage);
+      CommittedBurst after = before;
+      after.slot = link == 0 ? 803 : 802;
+      after.rejoin = true;
+      after.sob_ps = outage.rejoin_ps;
+      after.commit_ps = 19300000 + (link == 1 ? apart_ps : 0);
+      links[size_t(link)].bursts.push_back(after);
+    }
+    MergeOutput merge = merge_slots(links, ModelConfig{}, TimingInputs{});
+    first_slot = merge.slots.size() > 1 ? merge.slots[1].slot : 0;
+    late = links[0].counters.late_bursts + links[1].counters.late_bursts;
+  };
+  uint32_t slot = 0, late = 0;
+  merge_with(plant<uint64_t>(20000, 100000), slot, late);
+  check(slot == 802 && late == 0, "older header within the race window sets the merge slot");
+  merge_with(100000, slot, late);
+  check(slot == 803 && late == 1, "first header sets the merge slot beyond the window");
+}
+
 void framing_and_clock_loss() {
   const uint32_t start = 0x500;
   std::vector<Injection> injections(2);
@@ -455,6 +490,7 @@ int main(int argc, char** argv) {
       {"sender overflow", sender_overflow},
       {"late board", late_board},
       {"offset board", offset_board},
+      {"merge slot race", merge_slot_race},
       {"framing and clock loss", framing_and_clock_loss},
       {"rejoin after long outage", rejoin_after_long_outage},
       {"datagram packing", datagram_packing},
