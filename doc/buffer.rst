@@ -126,7 +126,7 @@ cycle in which the arbiter grants the access.
      -
      - SRAM drives the data after edge ``n + 1``
    * - 4
-     - data and ``sram_dq_oe`` on the pins, taken at edge ``n + 2``
+     - data on the pins and their tristate registers on, taken at edge ``n + 2``
      - input register samples at the end of the cycle
    * - 6
      -
@@ -136,17 +136,60 @@ cycle in which the arbiter grants the access.
 ``D1 = 1``, so the SRAM samples every output of ours in the middle of its 8 ns
 window. Addresses, controls and write data leave through ODDRX1F cells with
 equal inputs, which act as output registers in the I/O tile, and read data
-enters through IDDRX1F cells of which only ``Q0`` is used. ``sram_dq_oe`` is a
-fabric register, because the top has one enable for all 36 BB cells.
+enters through IDDRX1F cells of which only ``Q0`` is used. Each DQ pin has its
+own tristate register (``sram_dq_t``, high for off), and nextpnr places it in
+the pin's I/O tile, so our drivers turn on and off with the clock to pad of
+the data rather than through the fabric. The module ``tristate_register``
+carries the ``syn_useioff`` attribute, and ``flow/synth.sh`` keeps it as a
+level of its own, because synthesis would otherwise merge the 36 equal
+registers into one that cannot be packed. The registers power up off.
 
 Writes have priority. A read that has waited seven cycles blocks the next
-write, so reads get at least one slot in nine during a full-rate episode. A
-read never follows a write directly (``TURN_GAP``, on by default): our write
-data drivers stay on for half a clock after the SRAM has taken the data, and a
-read in the next cycle would let the SRAM drive against them (see `Interface
-timing`_). A write may follow a read with no gap. The readout reads an
-address only three cycles after its write was granted, so it never depends on
-the SRAM forwarding a pending write.
+write. A deselect separates every turn of the bus in either direction, and
+both are on by default:
+
+* A read never follows a write directly (``WRITE_READ_GAP``). Our write data
+  drivers stay on for half a clock after the SRAM has taken the data, and a
+  read in the next cycle would let the SRAM drive against them.
+* A write never follows a read directly (``READ_WRITE_GAP``). The SRAM lets go
+  of the bus up to tKQHZ after the edge that ends the read data, which is up
+  to 1.4 ns after our drivers would come on for a write in the next cycle.
+
+The margins are worked out in the document External interface timing (section
+SRAM). A write held back for the turn after a read also keeps the next read
+out of that cycle, which stays idle. Otherwise a stream of reads would hold
+the write for ever. The turn cycle after a read does not count towards the
+seven cycles of a waiting read, so a turn does not cost a write slot as well.
+The readout reads an address only three cycles after its write was granted,
+so it never depends on the SRAM forwarding a pending write.
+
+The slot pattern changed with the read-to-write gap in these ways, and in no
+others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Without the read-to-write gap
+     - Now
+   * - writes only, or reads only
+     - one access every cycle
+     - same
+   * - one read among writes
+     - write, deselect, read, write
+     - write, deselect, read, deselect, write
+   * - writes at full rate with a read always waiting
+     - 7 writes, deselect, read (9 cycles, writes 97.2 M/s, reads 13.9 M/s)
+     - 7 writes, deselect, read, deselect (10 cycles, writes 87.5 M/s, reads 12.5 M/s)
+   * - a write waiting behind a read
+     - in the next cycle
+     - one cycle later, and the longest wait of a write is three cycles
+   * - a read waiting behind writes
+     - at most 8 cycles
+     - at most 9 cycles (the extra one is the turn after an earlier read)
+
+The controller takes no request while it is in reset, and it grants a request
+that waits as its reset ends in the first cycle after the reset.
 
 Accept frames
 -------------
@@ -219,7 +262,7 @@ default window an accept costs about 12 reads (the bin start is on average
 200 ns before the window, plus the first word past the window and the
 dropped reads in flight), which is 1.2 M reads/s at 100 kHz. A window of
 several microseconds during a full-rate episode gets only the guaranteed one
-slot in nine and then falls behind the accepts.
+slot in ten and then falls behind the accepts.
 
 Readout records
 ---------------
@@ -291,7 +334,7 @@ Ports
    * - ``sram_*``
      - ``sys_clk``
      - out, ``sram_dq_in`` in
-     - SRAM pins, ``sram_dq_oe`` high drives the BB cells
+     - SRAM pins, ``sram_dq_t[i]`` high turns the BB cell of DQ pin ``i`` off
    * - ``readout_valid``, ``readout_ready``, ``readout_data``, ``readout_first``, ``readout_last``
      - ``sys_clk``
      - out, in, out, out, out
@@ -303,8 +346,9 @@ Ports
 
 Two parameters exist for special builds. ``IO_CELLS = 0`` replaces the I/O
 cells by fabric registers of equal latency, which is only for out-of-context
-place and route, where no pads exist. ``TURN_GAP = 0`` lets a read follow a
-write directly.
+place and route, where no pads exist. ``WRITE_READ_GAP = 0`` lets a read
+follow a write directly, and ``READ_WRITE_GAP = 0`` a write follow a read.
+Both exist only for the testbench runs that must fail.
 
 Counters
 --------
@@ -369,17 +413,53 @@ Resets
        reset because the FIFO's write side is flushed too.
 
 A write whose data cycle falls into a ``sys_clk`` reset is left undriven on
-the bus. It hits an address that the writer reuses after the reset.
+the bus. It hits an address that the writer reuses after the reset. The
+controller grants nothing while ``sys_clk`` is in reset, even to a request
+that is up, and grants a write that waits as the reset ends in the first
+cycle after it.
 
 Rates and sizes
 ---------------
 
-The merger delivers at most 100 Mhits/s. With no dead cycles the controller
-can write 125 M words/s, so during the 64 us episode the writes take 100 M of
-the 125 M slots, the readout keeps at least one slot in nine, and each turn
-from a write to a read costs one more. The write FIFO therefore stays short.
-The plan sized it at 1,683 words for 87.5 M usable slots/s, and the 4,096
-words cover that too. The testbench measures the peak (see `Verification`_).
+The SRAM offers 125 M slots/s, and the plan counts 70% of them, 87.5 M/s, as
+usable. A read among writes costs three slots (deselect, read, deselect),
+while runs of writes or of reads cost one slot per word. At the nominal rates
+the writes need 40 M hits/s and 0.16 M markers/s. The readout reads 2 M
+words/s at the rate of the specification and about 4 M/s by the plan's count
+of 40 words per accept. Even if every read stood alone between writes, the
+slots needed would be:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Writes
+     - Reads x 3
+     - Slots
+     - Share of 125 M/s
+   * - nominal, 2 M reads/s
+     - 40.16 M/s
+     - 6 M/s
+     - 46.2 M/s
+     - 37%
+   * - nominal, 4 M reads/s
+     - 40.16 M/s
+     - 12 M/s
+     - 52.2 M/s
+     - 42%
+   * - full-rate episode, 4 M reads/s
+     - 100 M/s
+     - 12 M/s
+     - 112 M/s
+     - 90%
+
+The nominal load stays well inside the 87.5 M usable slots. In the episode
+the writes and isolated reads still fit in the 125 M slots, so the write FIFO
+only holds what arrives in bursts. A readout that wants the bus in every
+cycle (a wide window during the episode) leaves the writes 7 slots in 10,
+87.5 M/s, and the FIFO then grows by at most 12.5 M words/s. Over the 102 us
+of the episode that is 1,275 words, against 4,096 (the plan's count for
+87.5 M/s was 1,683). The testbench measures the peak (see `Verification`_).
 
 .. list-table::
    :header-rows: 1
@@ -409,120 +489,101 @@ move to 2,048 bins of 800 ns to save two of them.
 Interface timing
 ----------------
 
-No datasheet of the board's SRAM is at hand, so the SRAM figures below are
-typical ones for 133 MHz and 166 MHz ZBT parts, and the FPGA and board figures
-are estimates. Every figure in this table is assumed.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - FPGA clock to pad, I/O register, LVCMOS25 fast slew
-     - 3.0 to 4.5 ns
-   * - FPGA clock to pad of ``sram_dq_oe`` through the fabric
-     - 3.0 to 6.0 ns
-   * - FPGA input register setup and hold, to the internal clock
-     - 0.3 ns and 0.6 ns
-   * - output skew between SRAM pins, banks 0 and 1
-     - 0.5 ns
-   * - board trace, each way
-     - 0.3 to 0.6 ns
-   * - trace mismatch between ``sram_clk`` and any other SRAM signal
-     - 0.2 ns
-   * - SRAM input setup and hold (tS, tH)
-     - 1.5 ns and 0.5 ns
-   * - SRAM clock to data (tKQ), 166 MHz part and 133 MHz part
-     - 3.5 ns and 4.2 ns
-   * - SRAM data hold after clock (tKQX)
-     - 1.5 ns
-   * - SRAM clock to low and high impedance (tKQLZ, tKQHZ)
-     - 1.0 ns and 3.5 ns
-
-Outputs of ours reach the SRAM with the clock edge half a period (4 ns) after
-they change, less the skew and trace mismatch.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Path
-     - Slack
-   * - address, control and write data, setup at the SRAM
-     - 4.0 - 0.5 - 0.2 - 1.5 = 1.8 ns
-   * - address, control and write data, hold at the SRAM
-     - 4.0 - 0.5 - 0.2 - 0.5 = 2.8 ns
-   * - read data, setup at the FPGA, slow corner, 166 MHz part
-     - 12 - 5.1 - 3.5 - 0.6 - 0.3 = 2.5 ns
-   * - read data, setup at the FPGA, slow corner, 133 MHz part
-     - 12 - 5.1 - 4.2 - 0.6 - 0.3 = 1.8 ns
-   * - read data, hold at the FPGA, fast corner
-     - 3.3 + 1.5 + 0.3 - 4.0 - 0.6 = 0.5 ns
-
-For read data we count from the edge on which the read address leaves its I/O
-register. The SRAM clock edge comes 4 ns later plus the clock path ``Tc``
-(clock to pad and trace, 3.3 ns fast and 5.1 ns slow), the data leaves the
-SRAM tKQ after the next edge and comes back over the trace ``Tb``, and we
-sample 24 ns (three cycles) after the launch. The setup slack is then
-``12 - Tc - tKQ - Tb - tSU``. The next word (or high impedance) starts tKQX
-after the edge after that, so the hold slack is ``Tc + tKQX + Tb - 4 - tH``.
-The hold side is the weak one. An input delay on the DQ pins would move the
-window if the board shows it is needed.
-
-At a turn from a read to a write the SRAM lets go of the bus tKQHZ after the
-edge that follows the read data, which is 23.5 ns + ``Tc`` after the read
-launch, and our drivers come on at 24 ns plus the enable delay. They can
-overlap by up to 0.7 ns at one corner when tKQHZ is at its limit. At a turn
-from a write to a read without a gap, our drivers would stay on until 24 ns
-plus the enable delay after the write launch, while the SRAM would come on at
-21 ns + ``Tc`` + tKQLZ. That is an overlap of 2 to 4 ns, so ``TURN_GAP`` puts
-a deselect cycle between them, which moves the SRAM's turn-on 8 ns later.
+The timing of the SRAM pins, with its assumed figures, is worked out in the
+document External interface timing (section SRAM), which also covers both bus
+turns. Every path there has positive slack at the fast and the slow corner.
+The weakest is the read data hold at the FPGA, 0.1 ns at the fast corner.
+Before the read-to-write gap, a write right after a read turned our drivers
+on up to 1.4 ns before the SRAM let go of the bus.
 
 Verification
 ------------
 
-The testbench (``tb/buffer``) runs ``latency_buffer`` in Verilator with the
-three clocks at slightly detuned frequencies and a C++ model of the SRAM
-(``zbt_sram.h``). The model takes commands at the rising edge of the
-``sram_clk`` pin, takes write data two edges later, and drives read data only
-within its valid window after the next edge, shifted by the assumed clock and
-trace delays. Outside that window it drives a pattern that no SRAM word of
-ours can equal, so a capture on the wrong edge fails. It also reports write
-data that is not driven, data driven outside a write cycle and any read that
-directly follows a write. The top-level testbench can use the same model.
+Two testbenches in ``tb/buffer`` share a C++ model of the SRAM
+(``zbt_sram.h``), which the top-level testbench uses too. The model takes
+commands at the rising edge of the ``sram_clk`` pin, takes write data two
+edges later, and drives read data only within its valid window after the next
+edge, shifted by the clock and trace delays of its corner. Outside that window
+it drives a pattern that no SRAM word of ours can equal, so a capture on the
+wrong edge fails. It reports write data that is not driven, or not driven for
+tS before and tH after the SRAM's edge, data driven outside a write cycle, a
+read that directly follows a write, and every overlap of the SRAM's drive
+window (from tKQLZ after the edge that starts a read's data to tKQHZ after
+the edge that ends it) with ours (from the tristate registers' clock to pad).
+A drive counts until one trace delay after it ends. The corners are those of
+the document External interface timing: typical, fast, slow, and the mixed
+``early_enable`` and ``late_enable``.
 
-The run drives about 60,000 hits with slot markers (some left out on
-purpose, some slots empty), a 110 us episode at one hit per ``group_clk``
-cycle, accepts at 100 kHz of which 3% are corrupted and 5% are older than the
-index, a reset of each domain alone in mid-traffic with a transfer attempted
-in the first cycle after it, windows of 10 ns, 300 ns and 3 us with a
-stalling readout port, a slot number wrapping past 2^24, time running five
-times faster than the index span, and an accept past the last hit that must
-time out. Every record is checked hit by hit against the hits that the bench
-handed over. Records whose window holds hits near a reset of the write path
-only need to hold a subsequence of them.
+The latency buffer testbench runs ``latency_buffer`` with the three clocks at
+slightly detuned frequencies. It drives about 60,000 hits with slot markers
+(some left out on purpose, some slots empty), a 110 us episode at one hit per
+``group_clk`` cycle, accepts at 100 kHz of which 3% are corrupted and 5% are
+older than the index, a reset of each domain alone in mid-traffic with a
+transfer attempted in the first cycle after it, windows of 10 ns, 300 ns and
+3 us with a stalling readout port, a slot number wrapping past 2^24, time
+running five times faster than the index span, and an accept past the last
+hit that must time out. Every record is checked hit by hit against the hits
+that the bench handed over. Records whose window holds hits near a reset of
+the write path only need to hold a subsequence of them. A record for a window
+of 10 ns must leave within 30 us of its accept frame, also during the
+full-rate episode, which is how the bench catches a readout that is starved
+by the writes.
+
+The controller testbench (``zbt_tb.cpp``) runs ``zbt_controller`` alone, with
+random reads and writes over 64 addresses at several loads, so every kind of
+turn occurs, and a phase with a write and a read requested in every cycle. It
+checks every returned word against the last write granted before its read,
+the read latency of six cycles, that no read follows a write and no write a
+read in the next cycle, that a cycle stays idle only for a turn, and that a
+write waits at most 3 and a read at most 9 cycles. Seven times (at power-up
+and in six resets in mid-traffic) a write is requested in the last cycle of a
+reset. It must be granted in the first cycle after the reset and is read back
+at once. No grant may come during a reset, reads in flight at a reset return
+nothing, and a write granted in the cycle before a reset may or may not reach
+the SRAM.
+
+``make tb-buffer`` runs both benches at the five corners (seeds 1 to 5) and the
+latency buffer once with ``WRITE_READ_GAP = 0``, where reads right after
+writes and their contention are allowed, to show that the rest still works.
+``make tb-buffer-planted`` runs four cases that must fail, each with its own
+report: a board a whole clock slower than budgeted (``--corner broken``),
+``WRITE_READ_GAP = 0`` without the allowance, the controller with
+``READ_WRITE_GAP = 0`` at the ``early_enable`` corner, and a bench that
+requests the write one cycle after the reset has ended
+(``--plant-late-request``).
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-   * - ``make -f tb/buffer/buffer.mk tb-buffer``, seeds 1 to 3 at the typical, fast and slow corners
-     - pass, write FIFO peak 36 to 80 words, no stall of the merger apart from missing markers
-   * - seeds 10 to 40, typical corner
-     - pass
-   * - a board a whole clock slower than budgeted (``--corner broken``)
-     - fails, as it must
-   * - ``TURN_GAP = 0``
-     - the model reports reads after writes, and the check fails, as it must
+   * - latency buffer, seeds 1 to 5 at the typical, fast, slow, ``early_enable`` and ``late_enable`` corners
+     - pass (17,677, 14,882, 7,543, 12,180 and 12,094 checks), write FIFO peak 214 to 848 words, merger stalled 2 or 3 cycles, all for missing markers
+   * - controller, seeds 1 to 5 at the same corners
+     - pass (79,088 to 79,121 checks), longest wait of a write 3 cycles and of a read 9
+   * - latency buffer with ``WRITE_READ_GAP = 0``, reads after writes allowed
+     - pass, 17,724 checks
+   * - seeds 10 to 40, both benches, all five corners
+     - pass, 155 runs of each bench (latency buffer 6,577 to 26,987 checks, controller 78,993 to 79,140)
+   * - the four planted cases
+     - each fails with its report
+   * - the controller before the read-to-write gap (latency buffer testbench, seed 1, the model with the figures above)
+     - overlaps of 0.1 ns (fast), 0.5 ns (typical), 0.7 ns (slow) and 1.2 ns (``early_enable``, seed 4) at read-to-write turns, reported and failed. ``late_enable`` passed.
 
-A record for a window of 10 ns must leave within 30 us of its accept frame,
-also during the full-rate episode, which is how the bench catches a readout
-that is starved by the writes. The testbench does not model the SRAM's
-forwarding of pending writes (our reads never need it), bursts, or byte
-writes.
+Before the read-to-write gap the write FIFO peaked at 36 to 80 words in the
+same runs. The higher peaks now come from the windows of 3 us in the full-rate
+episode, where the readout wants the bus in every cycle and the writes get
+7 slots in 10 (see `Rates and sizes`_). The testbenches do not model the
+SRAM's forwarding of pending writes (our reads never need it), bursts, or
+byte writes.
 
 Implementation
 --------------
+
+The figures of this section were made before the read-to-write gap and the
+tristate registers were added, and have not been repeated since. The gap adds
+two registers and two terms to the arbiter, and out of context the tristate
+control is a fabric register as before.
 
 The unit alone is synthesized with ``IO_CELLS = 0`` and ``synth_ecp5
 -nowidelut``, then placed and routed out of context with ``nextpnr-ecp5 --85k

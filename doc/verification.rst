@@ -183,11 +183,12 @@ carry data.
 
 The SRAM model sees its clock edge one clock path (clock to pad and trace)
 after the ``sram_clk`` pin changes in the simulation, and our drivers switch
-one ``sram_dq_oe`` clock to pad after the enable register. The part drives
+one clock to pad after their tristate registers (``sram_dq_t``). The part drives
 the bus from tKQLZ after the edge that follows a read until tKQHZ after the
 next edge without read data, and the read word reaches our input register
-only inside its valid window less the input setup and hold. Each pair of
-overlapping drives is counted once and printed with its times. The SRAM model
+only inside its valid window less the input setup and hold. A drive counts
+until one trace delay after it ends, and each pair of overlapping drives is
+counted once and printed with its times. The SRAM model
 takes no command before it has seen one deselect. In the
 hardware the pins float high until configuration ends and every register then
 starts from its reset value, while the simulation starts its registers at

@@ -5,7 +5,7 @@ FULL_BUILD  ?= $(BUILD)/full
 STAGE_STORE ?= $(BUILD)/cache
 STAGE       := python3 scripts/stage_cache.py run --store $(STAGE_STORE)
 
-.PHONY: synth device-pack flow-selftest full full-pnr
+.PHONY: synth device-pack flow-selftest full full-pnr full-sim
 
 # synthesis
 
@@ -81,6 +81,15 @@ full-pnr:
 full-pnr-%:
 	-$(call pnr_stage,$(SPEED),$*)
 
+# the simulations of the full run, side by side with place and route
+full-sim:
+	$(STAGE) full_coverage --dir $(FULL_BUILD)/coverage --tool verilator --tool g++ --tool python3 \
+	  $(addprefix --input ,$(SIM_TREE)) --timeout 14400 -- $(MAKE) tb-coverage || true
+	$(STAGE) full_tb_top_long --dir $(FULL_BUILD)/tb_top_long --tool verilator --tool g++ \
+	  $(addprefix --input ,$(SIM_TREE)) --timeout 14400 -- $(MAKE) tb-top-long || true
+	$(call netlist_stage,smoke,tb-netlist-smoke) || true
+	$(call netlist_stage,four_state,tb-netlist-four-state) || true
+
 full: flow-selftest
 	rm -f $(FULL_BUILD)/summary.md
 	$(MAKE) synth || true
@@ -89,7 +98,7 @@ full: flow-selftest
 	  python3 scripts/pin_check.py constraints/rich.lpf --json $(SYNTH_JSON) && \
 	  python3 scripts/pin_check.py tests/cases/pin_check_bad.lpf --json $(SYNTH_JSON) \
 	    --expect bank,duplicate,eclk,frequency,io_type,lvds,no_pin,parse,pll,unknown,unplaced,vccio' || true
-	$(MAKE) full-pnr
+	$(MAKE) -j2 full-pnr full-sim
 	$(foreach seed,$(SEEDS),$(call full_step,timing_seed$(seed)) --input scripts/timing_report.py \
 	  --input $(call pnr_dir,$(SPEED),$(seed))/rich_top.report.json \
 	  --input $(call pnr_dir,$(SPEED),$(seed))/rich_top.log -- python3 scripts/timing_report.py --markdown \
@@ -104,12 +113,6 @@ full: flow-selftest
 	  --input $(call pnr_dir,$(SPEED),$(FULL_SEED))/rich_top.routed.json --expect rich_top.png \
 	  -- python3 scripts/placement_png.py $(call pnr_dir,$(SPEED),$(FULL_SEED))/rich_top.routed.json \
 	  $(FULL_DIR)/placement/rich_top.png || true
-	$(STAGE) full_coverage --dir $(FULL_BUILD)/coverage --tool verilator --tool g++ --tool python3 \
-	  $(addprefix --input ,$(SIM_TREE)) --timeout 14400 -- $(MAKE) tb-coverage || true
-	$(STAGE) full_tb_top_long --dir $(FULL_BUILD)/tb_top_long --tool verilator --tool g++ \
-	  $(addprefix --input ,$(SIM_TREE)) --timeout 14400 -- $(MAKE) tb-top-long || true
-	$(call netlist_stage,smoke,tb-netlist-smoke) || true
-	$(call netlist_stage,four_state,tb-netlist-four-state) || true
 	$(call pack_stage,$(SPEED),$(FULL_SEED)) || true
 	python3 scripts/stage_cache.py summary --title "Full-size run, speed grade $(SPEED)" \
 	  --out $(FULL_BUILD)/summary.md --committed-seed $(FULL_SEED) \

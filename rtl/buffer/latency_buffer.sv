@@ -1,7 +1,8 @@
 // Latency buffer: hit intake, SRAM writer and time index, ZBT controller, accept readout
 module latency_buffer import rich_pkg::*, buffer_pkg::*; #(
-  parameter bit IO_CELLS = 1'b1,
-  parameter bit TURN_GAP = 1'b1
+  parameter bit IO_CELLS       = 1'b1,
+  parameter bit WRITE_READ_GAP = 1'b1,
+  parameter bit READ_WRITE_GAP = 1'b1
 ) (
   input  logic              group_clk,
   input  logic              group_rst,
@@ -18,7 +19,7 @@ module latency_buffer import rich_pkg::*, buffer_pkg::*; #(
   output logic              sram_clk,
   output logic [18:0]       sram_addr,
   output logic [35:0]       sram_dq_out,
-  output logic              sram_dq_oe,
+  output logic [35:0]       sram_dq_t,
   input  logic [35:0]       sram_dq_in,
   output logic              sram_ce_n, sram_we_n, sram_oe_n, sram_adv_ld, sram_cke_n,
   output logic [3:0]        sram_bw_n,
@@ -68,11 +69,11 @@ module latency_buffer import rich_pkg::*, buffer_pkg::*; #(
   logic [SRAM_ADDR_BITS-1:0] read_addr;
   logic [35:0]               return_data;
 
-  zbt_controller #(.IO_CELLS(IO_CELLS), .TURN_GAP(TURN_GAP)) controller (
+  zbt_controller #(.IO_CELLS(IO_CELLS), .WRITE_READ_GAP(WRITE_READ_GAP), .READ_WRITE_GAP(READ_WRITE_GAP)) controller (
     .clk(sys_clk), .rst(sys_rst),
     .write_request, .write_addr, .write_data, .write_grant, .write_held,
     .read_request, .read_addr, .read_grant, .return_valid, .return_data,
-    .sram_clk, .sram_addr, .sram_dq_out, .sram_dq_oe, .sram_dq_in,
+    .sram_clk, .sram_addr, .sram_dq_out, .sram_dq_t, .sram_dq_in,
     .sram_ce_n, .sram_we_n, .sram_oe_n, .sram_adv_ld, .sram_cke_n, .sram_bw_n);
 
   // accepts

@@ -41,8 +41,9 @@ module sram_writer
   // The three stages move together, so the only path from the grant is the
   // common advance enable. The skid buffer in front keeps the grant out of the
   // write FIFO's read logic. The advance is the grant worked out again from
-  // the registers behind it (write_held is the controller's starved flag), so
-  // it is one LUT deep instead of following the grant through the controller.
+  // the registers behind it (write_held is the controller's starved flag or
+  // its hold for a read-to-write turn), so it is one LUT deep instead of
+  // following the grant through the controller.
   logic stage1_valid, stage2_valid, stage3_valid;
   logic stage3_done, advance;
   logic write_ready;

@@ -3,15 +3,17 @@
 // Every cycle carries one read, one write or a deselect, because a ZBT part
 // takes the write data two clocks after the address, in the same bus cycle in
 // which a read would return its data. Writes win, but a read that has waited
-// READ_STARVE cycles takes the next slot. The SRAM clock is sys_clk inverted,
+// READ_STARVE cycles takes the next slot, and a deselect separates every turn
+// of the bus between a read and a write. The SRAM clock is sys_clk inverted,
 // so the SRAM samples every output in the middle of its 8 ns data eye, and
 // read data comes back READ_CAPTURE_CYCLES after the read address leaves its
 // I/O register.
 module zbt_controller
   import buffer_pkg::*;
 #(
-  parameter bit IO_CELLS = 1'b1,
-  parameter bit TURN_GAP = 1'b1
+  parameter bit IO_CELLS       = 1'b1,
+  parameter bit WRITE_READ_GAP = 1'b1,
+  parameter bit READ_WRITE_GAP = 1'b1
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -31,7 +33,7 @@ module zbt_controller
   output logic                      sram_clk,
   output logic [18:0]               sram_addr,
   output logic [35:0]               sram_dq_out,
-  output logic                      sram_dq_oe,
+  output logic [35:0]               sram_dq_t,
   input  logic [35:0]               sram_dq_in,
   output logic                      sram_ce_n,
   output logic                      sram_we_n,
@@ -42,23 +44,36 @@ module zbt_controller
 );
   // arbiter
   logic [2:0] starve;
-  logic       starved, last_write;
+  logic       starved, last_write, last_read, write_wanted, turn_held;
 
-  // Our write data drivers stay on for half a clock after the SRAM has taken
-  // the data, while the SRAM turns its own on 1 ns after the clock when a
-  // read follows. With TURN_GAP a read never directly follows a write, which
-  // removes that overlap for one cycle per turn. The write grant looks only at
-  // registers, because it enables every stage of the writer.
-  assign write_grant = write_request && !starved;
-  assign write_held  = starved;
-  assign read_grant  = read_request && !write_grant && !(TURN_GAP && last_write);
+  // Both bus turns need a deselect in between. Our write data drivers stay on
+  // for half a clock after the SRAM has taken the data, while the SRAM turns
+  // its own on 1 ns after the clock when a read follows (WRITE_READ_GAP). The
+  // SRAM lets go of the bus up to tKQHZ after the edge that ends a read's
+  // data, later than our drivers come on for a write issued in the next cycle
+  // (READ_WRITE_GAP). A write held for the turn also keeps reads out of that
+  // cycle, or a stream of reads would hold it forever. The write grant looks
+  // only at registers, because it enables every stage of the writer, and at
+  // the reset, so that no request is taken while the controller is in reset.
+  assign write_wanted = write_request && !starved && !rst;
+  assign turn_held    = READ_WRITE_GAP && last_read;
+  assign write_grant  = write_wanted && !turn_held;
+  assign write_held   = starved || turn_held;
+  assign read_grant   = read_request && !write_wanted && !(WRITE_READ_GAP && last_write) && !rst;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) last_write <= 1'b0;
-    else     last_write <= write_grant;
+    if (rst) begin
+      last_write <= 1'b0;
+      last_read  <= 1'b0;
+    end else begin
+      last_write <= write_grant;
+      last_read  <= read_grant;
+    end
 
-  // Once set, starved holds until the read is granted, which takes a second
-  // cycle when the turn gap follows the last write.
+  // A waiting read does not count the turn cycle after a read, so that the
+  // turn does not take a write slot as well. Once set, starved holds until
+  // the read is granted, which takes a second cycle when the turn gap follows
+  // the last write.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       starve  <= '0;
@@ -66,7 +81,7 @@ module zbt_controller
     end else if (read_grant || !read_request) begin
       starve  <= '0;
       starved <= 1'b0;
-    end else begin
+    end else if (!turn_held) begin
       if (!starved) starve <= starve + 1'b1;
       if (starve == 3'(READ_STARVE - 1)) starved <= 1'b1;
     end
@@ -104,11 +119,11 @@ module zbt_controller
     data_delay   <= {data_delay[1:0], write_data};
   end
 
-  // Write data reaches the pins two cycles after its address. The enable is a
-  // fabric register (the top has one enable for all 36 BB cells), loaded on
-  // the same edge as the data I/O registers.
-  always_ff @(posedge clk)
-    sram_dq_oe <= write_delay[1];
+  // Write data reaches the pins two cycles after its address, and the
+  // tristate control (high for off) is loaded on the same edge as the data.
+  logic dq_off_next;
+
+  assign dq_off_next = !write_delay[1];
 
   // read return, aligned with the input registers
   localparam int RETURN_STAGES = 3 + READ_CAPTURE_CYCLES;
@@ -140,6 +155,7 @@ module zbt_controller
 
     for (genvar i = 0; i < 36; i++) begin : dq_pin
       ODDRX1F data_out (.SCLK(clk), .RST(1'b0), .D0(data_delay[2][i]), .D1(data_delay[2][i]), .Q(sram_dq_out[i]));
+      tristate_register data_off (.clk, .off_next(dq_off_next), .off(sram_dq_t[i]));
       IDDRX1F data_in (.SCLK(clk), .RST(1'b0), .D(sram_dq_in[i]), .Q0(return_data[i]), .Q1(fall_sample[i]));
     end
 
@@ -158,6 +174,7 @@ module zbt_controller
       sram_we_n   <= command_we_n;
       sram_addr   <= command_addr;
       sram_dq_out <= data_delay[2];
+      sram_dq_t   <= {36{dq_off_next}};
       capture     <= sram_dq_in;
       return_data <= capture;
     end

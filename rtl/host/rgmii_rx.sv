@@ -65,11 +65,29 @@ module rgmii_rx
   logic [3:0] data_rise, data_fall;
   logic       ctl_rise, ctl_fall;
 
+  // The receive clock reaches the input cells through the primary clock
+  // network, up to about 1 ns after the data, which would eat the hold side
+  // of the PHY's window. A fixed delay of 26 taps (about 0.65 ns) on every
+  // data and control pin moves the sampling point back to the middle.
   if (IO_CELLS) begin : ddr_cells
-    for (genvar i = 0; i < 4; i++) begin : data_pin
-      IDDRX1F data_ddr (.D(rxd[i]), .SCLK(rx_clk), .RST(1'b0), .Q0(data_rise[i]), .Q1(data_fall[i]));
+    localparam int RX_DELAY_TAPS = 26;
+    logic [4:0] pins, pin_delayed;
+
+    assign pins = {rx_ctl, rxd};
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    for (genvar i = 0; i < 5; i++) begin : pin_delay
+      DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) delay (
+        .A(pins[i]), .LOADN(1'b1), .MOVE(1'b0), .DIRECTION(1'b0),
+        .Z(pin_delayed[i]), .CFLAG()
+      );
     end
-    IDDRX1F control_ddr (.D(rx_ctl), .SCLK(rx_clk), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    for (genvar i = 0; i < 4; i++) begin : data_pin
+      IDDRX1F data_ddr (.D(pin_delayed[i]), .SCLK(rx_clk), .RST(1'b0), .Q0(data_rise[i]), .Q1(data_fall[i]));
+    end
+    IDDRX1F control_ddr (.D(pin_delayed[4]), .SCLK(rx_clk), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
 
   // Fabric registers of the same latency, only for place and route without pads.
   end else begin : ddr_fabric

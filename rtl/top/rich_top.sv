@@ -249,8 +249,7 @@ module rich_top
   );
 
   // latency buffer and readout
-  logic [35:0] sram_dq_out, sram_dq_in;
-  logic        sram_dq_oe;
+  logic [35:0] sram_dq_out, sram_dq_in, sram_dq_t;
   logic        readout_valid, readout_ready, readout_first, readout_last;
   logic [7:0]  readout_data;
   buffer_pkg::buffer_counters_t buffer_counters;
@@ -265,7 +264,7 @@ module rich_top
     .accept_in(accept_p),
     .sys_clk, .sys_rst(buffer_sys_rst),
     .cfg(readout_window),
-    .sram_clk, .sram_addr, .sram_dq_out, .sram_dq_oe, .sram_dq_in,
+    .sram_clk, .sram_addr, .sram_dq_out, .sram_dq_t, .sram_dq_in,
     .sram_ce_n, .sram_we_n, .sram_oe_n, .sram_adv_ld, .sram_cke_n, .sram_bw_n,
     .readout_valid, .readout_ready, .readout_data, .readout_first, .readout_last,
     .counters(buffer_counters)
@@ -340,7 +339,7 @@ module rich_top
 
   // tristate pins go through BB cells, because the front end has no 'z
   for (genvar i = 0; i < 36; i++) begin : sram_dq_pin
-    BB buffer (.I(sram_dq_out[i]), .T(!sram_dq_oe), .O(sram_dq_in[i]), .B(sram_dq[i]));
+    BB buffer (.I(sram_dq_out[i]), .T(sram_dq_t[i]), .O(sram_dq_in[i]), .B(sram_dq[i]));
   end
 
   BB mdio_pin (.I(mdio_out), .T(!mdio_oe), .O(mdio_in), .B(mdio));

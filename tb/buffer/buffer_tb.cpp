@@ -145,7 +145,7 @@ class Bench {
         dut_->readout_ready = readout_stall == 0.0 || uniform() >= readout_stall;
       }
       dut_->eval();
-      sram_.fpga_enable(now_, dut_->sram_dq_oe ? tb::ZbtSram::kMask36 : 0);
+      sram_.fpga_enable(now_, ~dut_->sram_dq_t & tb::ZbtSram::kMask36);
 #if VM_TRACE
       if (trace_ && now_ >= trace_from_ && now_ <= trace_to_) trace_->dump(now_);
 #endif
@@ -222,14 +222,17 @@ class Bench {
     for (uint64_t t : sram_.undriven_write_times)
       check(near_reset(t, 2, 0, 100'000), "write data not driven at " + std::to_string(t / 1000) + " ns");
     check(sram_.protocol_errors == 0, "SRAM protocol error");
-    check(sram_.write_read_turns == 0 || !turn_gap_expected,
+    check(sram_.write_read_turns == 0 || allow_write_read,
           "reads directly after writes: " + std::to_string(sram_.write_read_turns));
     for (const auto& c : sram_.contentions)
       std::printf("DQ driven from both sides for %llu ps at a %s turn, SRAM %.3f to %.3f us, FPGA %.3f to %.3f us\n",
                   (unsigned long long)c.overlap_ps, c.read_to_write ? "read-to-write" : "write-to-read",
                   c.sram_on_ps * 1e-6, c.sram_off_ps * 1e-6, c.fpga_on_ps * 1e-6, c.fpga_off_ps * 1e-6);
-    check(sram_.contention == 0 || !turn_gap_expected,
-          "DQ driven from both sides: " + std::to_string(sram_.contention));
+    check(sram_.read_write_contention == 0,
+          "DQ driven from both sides at read-to-write turns: " + std::to_string(sram_.read_write_contention));
+    check(sram_.contention == sram_.read_write_contention || allow_write_read,
+          "DQ driven from both sides at write-to-read turns: " +
+              std::to_string(sram_.contention - sram_.read_write_contention));
     check(sram_.unwritten_reads == 0, "read of an unwritten SRAM word");
 
     uint64_t crc_since = 0;
@@ -247,9 +250,9 @@ class Bench {
     std::printf("counters: accepts %u, CRC errors %u, lost %u, too old %u, timeouts %u, truncated %u\n",
                 counter_bits(93, 32), counter_bits(77, 16), counter_bits(61, 16), counter_bits(45, 16),
                 counter_bits(29, 16), counter_bits(13, 16));
-    std::printf("SRAM reads %llu, writes %llu; write FIFO peak %u; hit stall cycles %llu\n",
+    std::printf("SRAM reads %llu, writes %llu; write FIFO peak %u; hit stall cycles %llu; late write drives %llu\n",
                 (unsigned long long)sram_.reads, (unsigned long long)sram_.writes.size(), counter_bits(0, 13),
-                (unsigned long long)stall_cycles_);
+                (unsigned long long)stall_cycles_, (unsigned long long)sram_.late_write_drives);
     std::printf("%s: %llu checks, %llu failures\n", failures_ ? "FAIL" : "PASS",
                 (unsigned long long)checks_, (unsigned long long)failures_);
     return failures_ ? 1 : 0;
@@ -265,7 +268,7 @@ class Bench {
   }
 
   bool verbose = false;
-  bool turn_gap_expected = true;
+  bool allow_write_read = false;
 
   // SRAM contents against every hit taken so far, before any mid-run reset
   void compare_sram() {
@@ -314,7 +317,7 @@ class Bench {
     p.bw_n = dut_->sram_bw_n;
     p.address = dut_->sram_addr;
     p.dq_out = dut_->sram_dq_out;
-    p.dq_enable = dut_->sram_dq_oe ? tb::ZbtSram::kMask36 : 0;
+    p.dq_enable = ~dut_->sram_dq_t & tb::ZbtSram::kMask36;
     return p;
   }
 
@@ -674,7 +677,7 @@ int main(int argc, char** argv) {
   uint64_t seed = 1;
   std::string corner = "typical";
   bool verbose = false;
-  bool no_turn_gap = false;
+  bool allow_write_read = false;
   uint64_t trace_from = 0, trace_to = 0;
   for (int i = 1; i < argc; i++) {
     std::string arg = argv[i];
@@ -685,7 +688,7 @@ int main(int argc, char** argv) {
       trace_from = std::strtoull(argv[++i], nullptr, 0);
       trace_to = std::strtoull(argv[++i], nullptr, 0);
     }
-    else if (arg == "--no-turn-gap") no_turn_gap = true;
+    else if (arg == "--allow-write-read") allow_write_read = true;
   }
 
   tb::ZbtTiming timing;
@@ -696,7 +699,7 @@ int main(int argc, char** argv) {
 
   Bench bench(seed, timing);
   bench.verbose = verbose;
-  bench.turn_gap_expected = !no_turn_gap;
+  bench.allow_write_read = allow_write_read;
 #if VM_TRACE
   if (trace_to > trace_from) bench.trace(trace_from * 1000000, trace_to * 1000000);
 #else

@@ -180,8 +180,9 @@ bool rgmii(const Options&, Checker& checker) {
 
 // A write and a read of the same address through the pipeline, then the
 // faults that the part must report: a command before the first deselect,
-// floating write data, a read right after a write, ADV_LD high, and our
-// drivers coming on before the part has let go of the bus.
+// floating write data, write data driven too late for tS, a read right after
+// a write, ADV_LD high, and our drivers coming on before the part has let go
+// of the bus.
 bool sram(const Options&, Checker& checker) {
   tb::ZbtTiming timing;
   tb::ZbtSram part(timing);
@@ -198,10 +199,23 @@ bool sram(const Options&, Checker& checker) {
   part.rising_edge(t += 8000, idle);
   checker.check(part.writes.empty() && part.commands_before_wake == 1, "a command before the first deselect was taken");
 
+  // our enable half a clock before the edge that takes the data, as the
+  // tristate registers load it
   part.rising_edge(t += 8000, write);
   part.rising_edge(t += 8000, idle);
+  part.fpga_enable(t + 4000, tb::ZbtSram::kMask36);
   part.rising_edge(t += 8000, data);
-  checker.check(part.writes.size() == 1 && part.writes[0].word == 0xABCDE1234ull, "write not taken two edges later");
+  part.fpga_enable(t + 4000, 0);
+  checker.check(part.writes.size() == 1 && part.writes[0].word == 0xABCDE1234ull && part.undriven_writes == 0,
+                "write not taken two edges later");
+
+  // the same with the enable 3 ns later, too late for tS at the SRAM
+  part.rising_edge(t += 8000, write);
+  part.rising_edge(t += 8000, idle);
+  part.fpga_enable(t + 7000, tb::ZbtSram::kMask36);
+  part.rising_edge(t += 8000, data);
+  part.fpga_enable(t + 4000, 0);
+  checker.check(part.late_write_drives == 1 && part.undriven_writes == 1, "write data driven too late went unseen");
 
   // read data window at the FPGA, setup and hold included
   part.rising_edge(t += 8000, read);
@@ -217,24 +231,27 @@ bool sram(const Options&, Checker& checker) {
                 "read data not held until tKQX after the next edge");
   checker.check(part.dq(hold_edge + 4000) == 0xABCDE1234ull, "read data not there at our sampling edge");
 
-  // A read-to-write turn as the controller makes it, our enable half a clock
-  // after the edge that ends the read data, and then one a nanosecond early.
-  part.fpga_enable(hold_edge + 4000, tb::ZbtSram::kMask36);
-  part.fpga_enable(hold_edge + 12000, 0);
+  // A read-to-write turn as the controller makes it, with a deselect in
+  // between, so that our enable comes on a clock and a half after the edge
+  // that ends the read data. Then the same turn without the deselect.
+  part.fpga_enable(hold_edge + 12000, tb::ZbtSram::kMask36);
+  part.fpga_enable(hold_edge + 20000, 0);
   checker.check(part.contention == 0, "a read-to-write turn within the budget counted as contention");
+  t += 16000;
   part.rising_edge(t += 8000, read);
   part.rising_edge(t += 8000, idle);
   uint64_t end_edge = t += 8000;
   part.rising_edge(end_edge, idle);
-  part.fpga_enable(end_edge + 3000, tb::ZbtSram::kMask36);
-  part.fpga_enable(end_edge + 11000, 0);
-  checker.check(part.contention == 1 && part.contentions.size() == 1 && part.contentions[0].read_to_write,
+  part.fpga_enable(end_edge + 4000, tb::ZbtSram::kMask36);
+  part.fpga_enable(end_edge + 12000, 0);
+  checker.check(part.contention == 1 && part.read_write_contention == 1 && part.contentions.size() == 1 &&
+                    part.contentions[0].read_to_write,
                 "our drivers on while the SRAM still drives went unseen");
 
   part.rising_edge(t += 8000, write);
   part.rising_edge(t += 8000, read);
   part.rising_edge(t += 8000, idle);
-  checker.check(part.undriven_writes == 1, "a write with floating data went unseen");
+  checker.check(part.undriven_writes == 2, "a write with floating data went unseen");
   checker.check(part.write_read_turns == 1, "a read right after a write went unseen");
 
   tb::ZbtPins burst = read;

@@ -7,23 +7,29 @@
 
 namespace tb {
 
-// Delays in picoseconds, all of them the assumed figures of the latency
-// buffer's interface timing budget. clock_path is the FPGA clock to pad of
-// sram_clk plus its trace and moves every SRAM output, data_path is the trace
-// back to the FPGA, enable_path is the clock to pad of sram_dq_oe.
+// Delays in picoseconds, all of them assumed figures of the SRAM interface
+// budget. clock_path is the FPGA clock to pad of sram_clk plus its trace and
+// moves every SRAM edge, data_path is the DQ trace, enable_path is the clock
+// to pad of the DQ tristate registers (sram_dq_t).
 struct ZbtTiming {
   uint64_t clock_path_ps = 4100;
   uint64_t data_path_ps = 500;
-  uint64_t enable_path_ps = 4500;
+  uint64_t enable_path_ps = 3600;
   uint64_t clock_to_data_ps = 3500;   // tKQ, 166 MHz part
   uint64_t data_hold_ps = 1500;       // tKQX
-  uint64_t low_z_ps = 1000;           // tKQLZ
-  uint64_t high_z_ps = 3500;          // tKQHZ
-  uint64_t input_setup_ps = 300;
+  uint64_t low_z_ps = 1000;           // tKQLZ, minimum
+  uint64_t high_z_ps = 3500;          // tKQHZ, maximum
+  uint64_t input_setup_ps = 300;      // FPGA input register
   uint64_t input_hold_ps = 600;
+  uint64_t sram_setup_ps = 1500;      // tS
+  uint64_t sram_hold_ps = 500;        // tH
 
-  // typical, fast, slow (133 MHz part), and broken: a board a whole clock
-  // slower than budgeted, which a testbench must reject
+  // Die-wide corners (typical, fast, slow with the 133 MHz part) and the two
+  // mixed ones, in which the tristate registers are 0.5 ns off the clock
+  // output in the direction that hurts a turn: early_enable for a read
+  // followed by a write, late_enable for a write followed by a read. Broken
+  // is a board a whole clock slower than budgeted, which a testbench must
+  // reject.
   static bool corner(const std::string& name, ZbtTiming& timing) {
     timing = ZbtTiming();
     if (name == "fast") {
@@ -33,8 +39,17 @@ struct ZbtTiming {
     } else if (name == "slow") {
       timing.clock_path_ps = 5100;
       timing.data_path_ps = 600;
-      timing.enable_path_ps = 6000;
+      timing.enable_path_ps = 4500;
       timing.clock_to_data_ps = 4200;
+    } else if (name == "early_enable") {
+      timing.clock_path_ps = 5100;
+      timing.data_path_ps = 600;
+      timing.enable_path_ps = 4000;
+      timing.clock_to_data_ps = 4200;
+    } else if (name == "late_enable") {
+      timing.clock_path_ps = 3300;
+      timing.data_path_ps = 600;
+      timing.enable_path_ps = 3500;
     } else if (name == "broken") {
       timing.clock_path_ps = 12100;
     } else if (name != "typical") {
@@ -99,6 +114,9 @@ class ZbtSram {
         undriven_writes++;
         undriven_write_times.push_back(time_ps);
       } else {
+        // Our drivers must be on at the SRAM pins tS before its edge.
+        if (!fpga_driving_ || fpga_on_ps_ + timing_.data_path_ps + timing_.sram_setup_ps > edge) late_write_drive(time_ps);
+        last_write_edge_ps_ = edge;
         uint64_t& cell = data_[pending_[1].address];
         cell = ((cell & ~needed) | (pins.dq_out & needed)) & kMask36;
         written_[pending_[1].address] = true;
@@ -183,12 +201,14 @@ class ZbtSram {
   uint64_t unwritten_reads = 0;
   uint64_t undriven_writes = 0;   // write cycles where the FPGA left enabled bytes floating
   std::vector<uint64_t> undriven_write_times;
+  uint64_t late_write_drives = 0;   // of those, driven too late or too short for tS and tH
   uint64_t stray_drives = 0;      // FPGA driving at an edge without write data
   uint64_t first_stray_ps = 0;
   uint64_t write_read_turns = 0;  // read right after a write
   uint64_t protocol_errors = 0;   // CKE_N, ADV_LD or OE_N not held low
   uint64_t commands_before_wake = 0;
   uint64_t contention = 0;
+  uint64_t read_write_contention = 0;   // of those, the SRAM driving first
   std::vector<Contention> contentions;   // the first few
 
  private:
@@ -208,6 +228,14 @@ class ZbtSram {
     uint64_t on_ps, off_ps;
   };
 
+  // Data that is not driven for tS and tH around the edge is as good as
+  // floating, so it counts as an undriven write too.
+  void late_write_drive(uint64_t time_ps) {
+    late_write_drives++;
+    undriven_writes++;
+    undriven_write_times.push_back(time_ps);
+  }
+
   // Each pair of drives is compared once, when the later of the two ends.
   void close_sram_drive(uint64_t off_ps) {
     Drive drive{sram_on_ps_, off_ps};
@@ -215,14 +243,21 @@ class ZbtSram {
     keep(sram_drives_, drive);
   }
   void close_fpga_drive(uint64_t off_ps) {
+    if (last_write_edge_ps_ && off_ps + timing_.data_path_ps < last_write_edge_ps_ + timing_.sram_hold_ps)
+      late_write_drive(off_ps);
+    last_write_edge_ps_ = 0;
     Drive drive{fpga_on_ps_, off_ps};
     for (const auto& other : sram_drives_) overlap(other, drive);
     keep(fpga_drives_, drive);
   }
+  // A driver's last level stays on the line for one trace delay after it lets
+  // go, so the other side must not come on at its own pin before then.
   void overlap(const Drive& sram, const Drive& fpga) {
-    uint64_t from = std::max(sram.on_ps, fpga.on_ps), to = std::min(sram.off_ps, fpga.off_ps);
+    uint64_t line = timing_.data_path_ps;
+    uint64_t from = std::max(sram.on_ps, fpga.on_ps), to = std::min(sram.off_ps + line, fpga.off_ps + line);
     if (from >= to) return;
     contention++;
+    if (sram.on_ps < fpga.on_ps) read_write_contention++;
     if (contentions.size() < kKeptContentions)
       contentions.push_back({sram.on_ps, sram.off_ps, fpga.on_ps, fpga.off_ps, to - from, sram.on_ps < fpga.on_ps});
   }
@@ -240,6 +275,7 @@ class ZbtSram {
   bool awake_ = false;
   bool sram_driving_ = false, fpga_driving_ = false;
   uint64_t sram_on_ps_ = 0, fpga_on_ps_ = 0;
+  uint64_t last_write_edge_ps_ = 0;
   std::vector<Drive> sram_drives_, fpga_drives_;
 };
 
