@@ -198,8 +198,13 @@ The rows below are the faults that were shown.
        in flight and the round-2 decision the multi-ring path is nearer
        29 us than 11.8 us, which leaves about 10 us of the 27 us margin.
      - major
-     - Table to be recomputed from the measured episode run.
-     - ``tb-top-long`` episode run with its latency breakdown
+     - Open. Table recomputed from the turn rules and the search cycle count
+       (specification, Latency). The one-ring path is bounded at 71.1 us, 28.9
+       us of margin. The multi-ring path is bounded at 67.2 us, which takes
+       the total to 129.1 us, 29.1 us over the 100 us bound, or 114.7 us with
+       the largest records of the model. Kept as a known issue.
+     - ``tb-top-long`` episode run, worst event 61.09 us on 39be10a, and
+       ``make latency``, which fails while the bound is above 100 us
    * - C4
      - A rejoining board whose burst ends last finds its slot decided before
        its header commits, so it rejoins one slot late, in about one rejoin of

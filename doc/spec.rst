@@ -600,27 +600,158 @@ Latency
 ~~~~~~~
 
 The latency bound is 100 us from the arrival of a hit to its primitive on the
-wire. The worst case is the last event of the 64 us episode.
+wire. The worst case is an event at the end of the 64 us episode, because it
+sees the whole merge backlog. The builder releases events in event-number
+order, so an event may also wait for an earlier one, but that one arrived
+first. The slowest path of a single event therefore bounds every event.
+
+The slot release and the merge backlog come from the link queue sizing above.
+Both count from the slot's first SOB, which comes before the event's first hit,
+so together they overstate the wait by up to one burst. The merger also loses 9
+cycles at every slot change (run record Full-rate episode in the top-level
+testbench), which adds 0.9 us over the ten slots to the 44 us of the backlog.
+Grouping and dispatch keep their 1 us, and packing its 7.6 us (the 3 us flush
+time and one 512-byte datagram of 578 bytes on the wire ahead).
+
+The fit rows are counted in ``fit_clk`` cycles (13.3 ns) from the turn rules of
+the fit engine and the cycle count of the seed search, for records of 64 hits.
+No turn on the pass unit is longer than 68 cycles, a granted candidate turn of
+64 hits. The engine alternates the turns of its two contexts, so we count one
+turn of the other context before each of ours.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Worst case
+     - Derivation
+     - Cycles
+   * - fit of a whole event
+     - load 65, anchor pass and three rounds of 64, five turns of 68 of the
+       other context, 30 to the result at the builder
+     - 691
+   * - first fit of a candidate
+     - load 65, anchor pass and two rounds of 64, candidate turn 68, five
+       turns of the other context
+     - 665
+   * - candidate queue
+     - three searches of 651 and three cycles to take each record
+     - 1,962
+   * - seed search
+     - 2 + 9 x (2 x 16 + 12 + 28) + 1
+     - 651
+   * - sub-event writer
+     - square root 10, write bus 1, three rings of 3 + 16 cycles, 64 hits
+     - 132
+   * - ring fits
+     - ten turns of 68 until a context is free, 309 of ring turns, nine turns
+       of 68 of the other context, 30 to the result
+     - 1,631
+
+The candidate queue frees a place only when the writer of its record is done,
+so at most seven records are ahead of ours. In the worst case two of them have
+just started their search and five wait, so ours starts after three searches on
+one unit. The longest search has three rings with three anchors each, and every
+anchor reaches its pass with 16 hit groups and 12 pairs. Sub-events are served
+first, but only when a context starts its next load. Both contexts may have
+just started whole events, so the first is free after at most ten turns. The
+rings then share 64 hits, and the most turn cycles come from rings of 52, 6 and
+6 hits (159 + 75 + 75), because a turn lasts at least 25 cycles. We count the
+writer in full before the first ring fit, although the first load follows it.
+
+The model counts the same cycles on every event of generator seed 1 (``make
+latency``, 99,922 events and 16,071 candidates). Its largest records are a
+whole-event fit of 191 cycles, a candidate fit of 325, a search of 410
+(53 hits), a writer of 98 and ring fits of 225 for one candidate. The second
+column puts these into the same worst arrangement of queue and contexts. The
+third column is the worst event of the ``tb-top-long`` episode run on commit
+39be10a, a one-ring event. Its first two rows and its fit cycles come from the
+model's timeline of that event. The rest of the 61.09 us measured on the pins
+(grouping, queue and context waits, reorder and packing) is the difference and
+is not split further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Bound
+     - Model's largest records
+     - Episode, worst event
    * - slot release (burst and lateness limit)
      - 8.4 us
-   * - merge backlog, 4,400 hits at 100 Mhits/s
-     - 44 us
+     - 8.4 us
+     - 4.16 us
+   * - merge backlog, 4,400 hits at 100 Mhits/s and ten slot changes
+     - 44.9 us
+     - 44.9 us
+     - 43.28 us
    * - grouping and dispatch
-     - 1 us
-   * - fit of a 64-hit event, three iterations
-     - 4.3 us
-   * - multi-ring path: candidate queue, seed search, sub-event queue, ring fits
+     - 1.0 us
+     - 1.0 us
+     -
+   * - fit of a whole event
+     - 9.2 us
      - 7.5 us
-   * - packing: 3 us flush and one 512-byte datagram ahead
+     - 1.00 us of cycles
+   * - multi-ring path: first fit
+     - 8.9 us
+     - 8.9 us
+     -
+   * - multi-ring path: candidate queue
+     - 26.2 us
+     - 16.5 us
+     -
+   * - multi-ring path: seed search
+     - 8.7 us
+     - 5.5 us
+     -
+   * - multi-ring path: sub-event writer
+     - 1.8 us
+     - 1.3 us
+     -
+   * - multi-ring path: ring fits
+     - 21.7 us
+     - 20.6 us
+     -
+   * - packing
      - 7.6 us
-   * - total
-     - 72.8 us
+     - 7.6 us
+     -
+   * - rest, not split
+     -
+     -
+     - 12.65 us
+   * - total, one-ring path
+     - 71.1 us
+     - 69.4 us
+     - 61.09 us
+   * - total, multi-ring path
+     - 129.1 us
+     - 114.7 us
+     -
+
+The first column is a bound. The second puts the largest records that the model
+saw into the same arrangement, so it is neither a bound nor a measurement, and
+only the third column is measured. The one-ring path alone meets the 100 us
+bound with 28.9 us to spare. The multi-ring path does not. Its bound of 67.2 us
+(5,041 cycles) takes the total to 129.1 us, and with the model's largest
+records the total is still 114.7 us. Because every event released behind a slow
+candidate waits for it, 129.1 us is the bound for all events, and the 100 us
+bound is not shown. This is a known issue. Most of it is the candidate queue
+and the wait of the rings for a free context. A candidate that takes that long
+reaches the builder's age limit at 92.4 us and is counted missing, so it is
+never lost without a count. On commit 86c2430 the worst event of the episode
+was a two-ring event of 60.81 us, with 3.67 us of fit and 1.41 us of search
+cycles. On 39be10a every multi-ring event of the episode stays below the 61.09
+us of its worst event.
+
+The bound leaves out five waits that no rule of the design limits:
+``cand_ready`` held low while other engines stream their records (up to seven
+records of 65 words), an engine input queue holding more than the record in
+the other context, sub-events of an earlier candidate still in the same
+sub-event queue, a late ``result_ready`` and a unit waiting for a sub-event
+queue credit. The fit capacity margin (5.53 M events/s in the capacity count
+against 5 M/s) keeps the input queues short on average, but only the episode
+run measures them.
 
 The reorder buffer must hold every event issued while its head waits for the
 missing-event deadline. An event that reaches the builder at 9.4 us and is

@@ -39,10 +39,15 @@ including makefile already defines it.
    * - ``tb-top-long``
      - the 64 us full-rate episode and the long full-rate run
      - outside CI
+   * - ``tb-top-sustained``
+     - 15 ms at the stated event and accept rates, until the SRAM has wrapped
+       (log in ``build/tb/top/sustained.log``)
+     - release
    * - ``tb-fit-planted``, ``tb-top-planted``
      - one expected result or primitive spoiled, which the testbench must
-       report as a mismatch, and at the top a queue drop and a missing event
-       planted where the overload readings must refuse them
+       report as a mismatch. At the top also a queue drop and a missing event
+       planted where the overload readings and the board's counters must
+       refuse them, and three readout datagram header fields spoiled
      - CI
    * - ``tb-top-sram``
      - the readout test at the fast and slow SRAM corners, and on a board a
@@ -147,6 +152,8 @@ Time advances from pin event to pin event in picoseconds.
        within 100 ppm. The lanes of links 0 to 2 are skewed against the clock
        by up to 300 ps, and those of link 3 are spread over 2.7 ns, inside
        the one bit of lane-to-lane skew that the receiver is designed for.
+       In ``sustained`` each link's bursts are locked to their slots (see
+       Sustained rate).
    * - ``exp_clk_p``
      - 40 MHz, +20 ppm
    * - ``osc_25m``
@@ -194,7 +201,9 @@ hardware the pins float high until configuration ends and every register then
 starts from its reset value, while the simulation starts its registers at
 random and shows one write command in the first cycle of ``sram_clk``. A run ends 130 us after the last
 link word, or 20 us after the last expected primitive has arrived when the
-model's output does not depend on what the wire shows.
+model's output does not depend on what the wire shows. A test with accepts
+also waits until every good accept has its record on port B, or 1.1 ms after
+the last accept (the readout's own time-out is 1.05 ms).
 
 Checks on every test
 ~~~~~~~~~~~~~~~~~~~~
@@ -207,6 +216,31 @@ must lie at least 1.0 ns before and 0.8 ns after a TXC edge, and frames must
 be at least 12 byte times apart.
 
 Frames on port B are put through the same frame and pin timing checks.
+In a test with accepts, every readout datagram is then checked against the
+interface document (section Readout datagrams). It must come from and go to
+port 5002 and carry at most 1,400 bytes of payload. Its header is checked
+field by field:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Check
+   * - sequence number
+     - 0 in the first readout datagram, then one more in each
+   * - record count
+     - the records that start in this datagram
+   * - flag bit 0
+     - set exactly when the previous datagram ended inside a record
+   * - flag bit 1
+     - set exactly when this datagram ends inside a record
+   * - flag bits 7:2
+     - zero
+
+A cut record must be longer than 1,396 bytes and start right after the
+header, because a shorter one is never cut. Its parts are joined before the
+record is decoded, a datagram without a record byte is refused, and no record
+may be left unfinished when the run ends.
 
 The datagram header must carry consecutive sequence numbers, its primitive
 count must match the primitives in the payload, and the payload may not
@@ -326,6 +360,12 @@ Tests
        the model's merged hits within 10 ns either side in merge order, status
        clear, and no record for the bad frame
      - latency buffer, accept decoder, readout
+   * - ``readout_wide``
+     - readout windows of 4 us either side written over the register bus,
+       three accepts in mid-traffic
+     - records of 255 hits with the truncated status, each cut across two
+       datagrams, against the model's and the generated hits
+     - readout datagram continuation
    * - ``candidate_overflow``
      - a full-rate slot of two- and three-ring events
      - overflowed events leave as flagged single rings, everything else matches
@@ -381,12 +421,20 @@ Tests
        queues are sized for
      - no slip or late marking; hits lost only where a link queue is full and
        events skipped only at the builder's age limit, both given to the model
+       and compared with the queue-full and missing counters
      - finding 9, queue capacity
+   * - ``sustained`` (release)
+     - 30,000 events at 2 MHz at the generator's mix, 100 kHz of accepts, and
+       one accept for the last hit before the SRAM address wraps
+     - every readout also against the generated hits, the counters of every
+       fault, drop, late and missing event at zero, SRAM slot use
+     - rates of the requirements, SRAM and index wrap
 
-The readout test skips the 4-byte header of each readout datagram and reads
-whole records after it. The interface document defines that header (section
-Readout datagrams), but its sequence number, record count and continuation
-bits are not checked yet.
+In ``readout``, ``readout_wide``, ``host_counters`` and ``sustained`` every
+record is compared with the generator's own hits in the window as well as
+with the model's merged hits.
+The generator stores its hits in (time, global channel) order, which is the
+merge order, because the global channel has the link number on top.
 
 In ``reset_group_fit`` and ``reset_sys`` the slots that the reset cut are
 excused from the comparison, because the model does not know where in a slot
@@ -409,6 +457,90 @@ packing delay) after the first SOB of the event's slot, less 0.1 us for link
 clock drift. Everything else is compared with the model as in every other
 test. ``tb-top-planted`` runs ``stalls`` with one hit taken out of the merged
 stream and one primitive hidden, and both readings must refuse them.
+
+After the drain the test takes a snapshot and reads the queue-full drops of
+each link and the builder's missing count over the register bus. The missing
+count must equal the events skipped on the wire. The queue-full count of a
+link must equal its hits that the wire shows dropped in part of a burst,
+plus, for a burst lost whole because its header found no room, between none
+and all of its hits. The receiver counts a hit only when it meets a full queue
+(link receiver document, section Counters), and hits of such a burst that
+arrive after room came back are lost without being counted, which the pins
+cannot tell apart. ``tb-top-planted`` runs the planted ``stalls`` with the same
+reads, and both counters must disagree with the planted wire.
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+``sustained`` holds the board at the rates of the requirements long enough
+for the latency buffer to wrap. It sends 30,000 events at 2 MHz from the
+generator with its default mix (13% two-ring and 2% three-ring events, a
+Poisson mean of 22.5 photons a ring and of one in-time noise hit an event,
+and 1 kHz of dark noise a channel), which is 15 ms of link traffic in 2,349
+slots. The few events above 64 hits are cut by the grouper and counted, as
+the specification asks. Two spans matter:
+
+* The time index holds 4,096 bins of 400 ns, 1.638 ms (latency buffer
+  document, section Time index). From about 1.7 ms into the run every accept
+  finds an index entry that has been written over at least once.
+* The SRAM holds 524,288 words. The run writes about 42.2 M words/s (42.1 M
+  hits and 0.16 M slot markers), so the write address wraps about 12.4 ms
+  after the first data slot, and the last 2.5 ms of traffic are written over
+  the oldest words.
+
+Accepts come at 100 kHz as a Poisson stream, at least 1.5 us apart because a
+frame takes 1.35 us. Each names an event whose slot the model released at
+least 5 us earlier. Four in five take an event of the last 20 us and the rest
+one up to 1 ms old, so that the readout jumps back across the index and,
+after the wrap, reads words written before it. The testbench also watches the
+SRAM writes and, at the first wrap of the write address, sends an accept for
+the last hit written before it, whose read crosses address 0.
+
+Over 15 ms the clock offsets of the links (+90 and -90 ppm apart) would move
+the bursts of two boards 2.7 us apart, beyond the 2 us lateness limit. A TDC
+board starts each burst a fixed delay after its slot closes, so its idle
+stretches take up that offset. The test therefore adds or leaves out idle
+words ahead of every SOB, keeping it within half a word of its model time,
+and prints the widest spread of one slot's SOBs on the pins. The first full
+run had no such lock, and from 11 ms on link 1 was left out of every slot as
+late (runs/sustained.md).
+
+Beyond the common checks (every primitive against the model, every
+latency, the SRAM write count and bus), every readout record is compared
+with the model's merged hits and with the generated hits in its window. A
+snapshot is taken before the first data burst and another 110 us after the
+last link word, and the counters are read over the register bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counters
+     - Expected
+   * - every link fault, drop and restart, and the merger's late bursts, old
+       headers, order and queue errors and damaged slots
+     - no change between the snapshots
+   * - grouper events, noise groups, truncated events, dropped hits
+     - the model's
+   * - builder primitives, missing, dropped results, reorder overflows
+     - the model's primitives, then zero
+   * - seed search candidates and candidate overflows
+     - the model's
+   * - hits and markers written
+     - the SRAM model's writes
+   * - accepts, CRC errors, lost, too old, timeouts, truncated
+     - the accepts sent, then zero
+   * - write FIFO peak
+     - 1 to 4,095, printed
+   * - port A primitives sent and late
+     - the primitives received, and zero
+   * - readout datagrams and records
+     - those on the wire before the snapshot, and one per accept
+   * - events lost in resets, dispatched and finished
+     - zero, then the model's events twice
+
+The SRAM model's writes and reads are sampled at every 5 us step, and the
+test prints their share of the 125 MHz cycles over the data and in the worst
+100 us. The run must see the write address wrap and the accept across it.
 
 Merge counterexample files
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -458,7 +590,7 @@ README's status, testbench seed 1, unless a run names another commit.
    * - Command
      - Outcome
    * - ``make tb-selftest``
-     - 7 passed, 0 failed, and the coverage script refuses its four bad inputs
+     - 8 passed, 0 failed, and the coverage script refuses its four bad inputs
    * - ``make tb-fit``
      - 4,185 checks passed, 0 failed, in each of three power-up patterns (all
        ones and two random seeds). A paced stream takes between 7 and 79
@@ -468,18 +600,26 @@ README's status, testbench seed 1, unless a run names another commit.
      - the spoiled radius and an engine with one reset removed are reported,
        as they must be
    * - ``make tb-top-short``
-     - 42 passed, 0 failed
+     - 43 passed, 0 failed (RTL of commit 7b6eb19)
    * - ``make tb-top-sram``
      - ``readout`` passes at the fast and slow corners, and the broken board
        fails with 7.1 ns of overlap at every read-to-write turn and wrong
        readout records, as it must
    * - ``make tb-top-planted``
-     - the spoiled primitive is reported, and the planted queue drop and
-       missing event are refused, as they must be
+     - the spoiled primitive is reported, the planted queue drop and missing
+       event are refused by the bounds and by the counters, and the three
+       spoiled readout header fields are reported, as they must be
    * - ``make tb-top-long``
      - both pass. ``episode``: 569 primitives bit-exact, worst latency
        60.8 us. ``full_rate_long``: 1,048 primitives bit-exact after 357 queue
-       drops and 3 missing events, worst latency 94.9 us (runs/episode.md)
+       drops and 3 missing events, worst latency 94.9 us (runs/episode.md).
+       On 7b6eb19 both pass again (``episode`` worst latency 61.1 us), and the
+       counters of ``full_rate_long`` read 75, 65, 68 and 66 queue-full drops
+       and 3 missing events, inside the bounds from the wire
+   * - ``make tb-top-sustained``
+     - passes with seeds 1 and 2 on 7b6eb19, 29,987 and 29,968 primitives
+       bit-exact, 1,474 and 1,438 readouts, worst latency 26.0 us, SRAM
+       36.7% busy, about 17 minutes each (runs/sustained.md)
    * - ``make tb-coverage``
      - 90.9% of the lines of ``rtl/`` (4,340 of 4,774), clean clone of commit
        86c2430; the register bus is covered least (21.6%)

@@ -87,6 +87,8 @@ full-sim:
 	  $(addprefix --input ,$(SIM_TREE)) --timeout 14400 -- $(MAKE) tb-coverage || true
 	$(STAGE) full_tb_top_long --dir $(FULL_BUILD)/tb_top_long --tool verilator --tool g++ \
 	  $(addprefix --input ,$(SIM_TREE)) --timeout 14400 -- $(MAKE) tb-top-long || true
+	$(STAGE) full_tb_top_sustained --dir $(FULL_BUILD)/tb_top_sustained --tool verilator --tool g++ \
+	  $(addprefix --input ,$(SIM_TREE)) --timeout 14400 -- $(MAKE) tb-top-sustained || true
 	$(call netlist_stage,smoke,tb-netlist-smoke) || true
 	$(call netlist_stage,four_state,tb-netlist-four-state) || true
 
@@ -121,6 +123,7 @@ full: flow-selftest
 	  --step "crossings, seed $(FULL_SEED)=$(FULL_DIR)/crossings" \
 	  --step "placement picture=$(FULL_DIR)/placement" \
 	  --step "line coverage=$(FULL_BUILD)/coverage" --step "long testbench runs=$(FULL_BUILD)/tb_top_long" \
+	  --step "sustained-rate run=$(FULL_BUILD)/tb_top_sustained" \
 	  --step "netlist smoke test=$(FULL_BUILD)/netlist_smoke" \
 	  --step "four-state run=$(FULL_BUILD)/netlist_four_state" \
 	  --step "bitstream=$(call pack_dir,$(SPEED),$(FULL_SEED))" \

@@ -26,7 +26,7 @@ endif
 
 TB_PKGS := rtl/rich_pkg.sv $(sort $(wildcard rtl/*/*_pkg.sv))
 
-.PHONY: tb-selftest tb-fit tb-fit-planted tb-top-short tb-top-planted tb-top-host-planted tb-merge-sob-spacing tb-top-sram tb-top-long tb-coverage
+.PHONY: tb-selftest tb-fit tb-fit-planted tb-top-short tb-top-planted tb-top-host-planted tb-merge-sob-spacing tb-top-sram tb-top-long tb-top-sustained tb-coverage
 
 # the testbench pieces on their own, each also fed bad input
 
@@ -105,16 +105,25 @@ $(TOP_BIN): $(TOP_RTL) $(TOP_TB) $(MODEL_LIB)
 tb-top-short: $(TOP_BIN)
 	$(TOP_BIN) --seed $(TB_SEED) --cases tests/cases --group short $(TB_TOP_ARGS)
 
-# one spoiled primitive, then a hit and a primitive hidden from the readings
-# of queue drops and missing events, where no queue was full and no age limit
-# was reached
+# one spoiled primitive; a hit and a primitive hidden from the readings of
+# queue drops and missing events, where no queue was full and no age limit
+# was reached, which the bounds and the board's counters must both refuse;
+# and three spoiled readout datagram header fields
 tb-top-planted: $(TOP_BIN)
 	$(TOP_BIN) --seed $(TB_SEED) nominal +plant > $(TB_BUILD)/top/planted.log; \
 	  status=$$?; grep -m1 "primitive 0 differs" $(TB_BUILD)/top/planted.log && test $$status -ne 0
-	$(TOP_BIN) --seed $(TB_SEED) stalls +queue_full_from_wire +missing_from_wire +plant_queue_drop +plant_missing \
-	  > $(TB_BUILD)/top/overload_planted.log; \
+	$(TOP_BIN) --seed $(TB_SEED) stalls +queue_full_from_wire +missing_from_wire +read_overload_counters \
+	  +plant_queue_drop +plant_missing > $(TB_BUILD)/top/overload_planted.log; \
 	  status=$$?; grep -m1 "missing from the merged stream, while its queue held" $(TB_BUILD)/top/overload_planted.log && \
-	  grep -m1 "never sent, but the next primitive left" $(TB_BUILD)/top/overload_planted.log && test $$status -ne 0
+	  grep -m1 "never sent, but the next primitive left" $(TB_BUILD)/top/overload_planted.log && \
+	  grep -m1 "link 0 queue-full drops counter reads 0, the wire shows 1 to 1" $(TB_BUILD)/top/overload_planted.log && \
+	  grep -m1 "missing counter reads 0, the wire shows 1 events skipped" $(TB_BUILD)/top/overload_planted.log && \
+	  test $$status -ne 0
+	$(TOP_BIN) --seed $(TB_SEED) readout +plant_readout_header > $(TB_BUILD)/top/readout_planted.log; \
+	  status=$$?; grep -m1 "readout datagram 0 .*: first sequence 1, expected 0" $(TB_BUILD)/top/readout_planted.log && \
+	  grep -m1 "readout datagram 0 .*: record count" $(TB_BUILD)/top/readout_planted.log && \
+	  grep -m1 "readout datagram 1 .*: continuation flag without a record cut" $(TB_BUILD)/top/readout_planted.log && \
+	  test $$status -ne 0
 
 # the merger's SOB spacing assertion, which must pass at five cycles and fire at four
 tb-merge-sob-spacing:
@@ -135,6 +144,11 @@ tb-top-sram: $(TOP_BIN)
 
 tb-top-long: $(TOP_BIN)
 	$(TOP_BIN) --seed $(TB_SEED) --cases tests/cases --group long $(TB_TOP_ARGS)
+
+# 2 MHz of events and 100 kHz of accepts until the SRAM has wrapped, 15 ms
+# of board time and about 18 minutes on one core, outside CI
+tb-top-sustained: $(TOP_BIN)
+	set -o pipefail; $(TOP_BIN) --seed $(TB_SEED) sustained $(TB_TOP_ARGS) | tee $(TB_BUILD)/top/sustained.log
 
 # line coverage of rtl/, from instrumented builds in their own folder
 TB_COVERAGE_BUILD := $(TB_BUILD)/coverage

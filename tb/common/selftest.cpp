@@ -346,7 +346,77 @@ bool readout(const Options&, Checker& checker) {
   return true;
 }
 
+// Readout datagrams: two whole records, a 255-hit record cut over two
+// datagrams, then each header rule broken on its own.
+std::vector<uint8_t> readout_record(uint8_t hits) {
+  std::vector<uint8_t> r = {0x00, 0x01, 0x23, 0x9C, 0x40, 0x03, 0x00, hits};
+  for (unsigned k = 0; k < hits; k++) {
+    const uint8_t hit[7] = {0x81, uint8_t(k), 0x00, 0x01, 0x23, 0x9C, 0x36};
+    r.insert(r.end(), hit, hit + 7);
+  }
+  return r;
+}
+
+std::vector<uint8_t> readout_datagram(uint16_t sequence, uint8_t records, uint8_t flags, const std::vector<uint8_t>& body) {
+  std::vector<uint8_t> p = {uint8_t(sequence >> 8), uint8_t(sequence), records, flags};
+  p.insert(p.end(), body.begin(), body.end());
+  return p;
+}
+
+bool readout_datagrams(const Options&, Checker& checker) {
+  std::vector<uint8_t> two = readout_record(1), small = readout_record(20), large = readout_record(255);
+  two.insert(two.end(), small.begin(), small.end());
+  const std::vector<uint8_t> head(large.begin(), large.begin() + 1396), tail(large.begin() + 1396, large.end());
+  std::vector<std::vector<uint8_t>> good = {readout_datagram(0, 2, 0, two), readout_datagram(1, 1, 2, head),
+                                            readout_datagram(2, 0, 1, tail)};
+  {
+    tb::ReadoutStream stream;
+    std::vector<tb::ReadoutRecord> records;
+    std::string errors;
+    for (auto& d : good) errors += stream.add(d, 0, records);
+    checker.check(errors.empty() && records.size() == 3 && !stream.open(), "good readout datagrams refused: %s",
+                  errors.c_str());
+    checker.check(records.size() == 3 && records[2].hits.size() == 255 && records[2].hits[254].channel == 0x1FE,
+                  "the cut record was joined wrongly");
+  }
+
+  struct Bad {
+    const char* rule;
+    const char* message;   // empty for a record left open
+    std::vector<std::vector<uint8_t>> datagrams;
+  };
+  std::vector<uint8_t> oversized = two;
+  while (oversized.size() <= 1396) oversized.insert(oversized.end(), small.begin(), small.end());
+  const std::vector<uint8_t> small_head(small.begin(), small.begin() + 50), small_tail(small.begin() + 50, small.end());
+  std::vector<uint8_t> late_cut = two;
+  late_cut.insert(late_cut.end(), large.begin(), large.begin() + 1000);
+  const std::vector<Bad> bad = {
+      {"first sequence not zero", "first sequence 1", {readout_datagram(1, 2, 0, two)}},
+      {"sequence gap", "sequence 2, expected 1", {good[0], readout_datagram(2, 2, 0, two)}},
+      {"record count", "record count 3", {readout_datagram(0, 3, 0, two)}},
+      {"flag bits 7:2", "bits 7:2 set", {readout_datagram(0, 2, 0x10, two)}},
+      {"continuation without a cut", "continuation flag without", {readout_datagram(0, 2, 1, two)}},
+      {"cut without its flag", "without the last-record-goes-on flag", {readout_datagram(0, 1, 0, head)}},
+      {"missing continuation flag", "no continuation flag", {good[0], good[1], readout_datagram(2, 0, 0, tail)}},
+      {"a short record cut", "but it fits a datagram", {readout_datagram(0, 1, 2, small_head), readout_datagram(1, 0, 1, small_tail)}},
+      {"a cut record after another record", "not at the start of the datagram", {readout_datagram(0, 3, 2, late_cut)}},
+      {"payload above 1,400 bytes", "above 1,400", {readout_datagram(0, uint8_t(oversized.size() / small.size() + 1), 0, oversized)}},
+      {"datagram without a record byte", "without a record byte", {readout_datagram(0, 0, 0, {})}},
+      {"a record left unfinished", "", {good[0], good[1]}},
+  };
+  for (auto& b : bad) {
+    tb::ReadoutStream stream;
+    std::vector<tb::ReadoutRecord> records;
+    std::string errors;
+    for (auto& d : b.datagrams) errors += stream.add(d, 0, records);
+    bool seen = *b.message ? errors.find(b.message) != std::string::npos : errors.empty() && stream.open();
+    checker.check(seen, "readout datagrams with %s went unseen: %s", b.rule, errors.c_str());
+  }
+  return true;
+}
+
 tb::Register sram_registration("sram", "short", sram);
+tb::Register readout_datagram_registration("readout_datagrams", "short", readout_datagrams);
 tb::Register readout_registration("readout", "short", readout);
 tb::Register rgmii_driver_registration("rgmii_driver", "short", rgmii_driver);
 tb::Register link_registration("link_words", "short", link_words);

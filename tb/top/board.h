@@ -37,6 +37,11 @@ struct BoardConfig {
   double link_wander_period_us[4] = {37.0, 53.0, 29.0, 71.0};
   double lane_skew_ps[4][4] = {{0, 150, -200, 300}, {-250, 0, 100, 200}, {300, -300, 0, 0}, {0, 900, 1800, 2700}};
   double link_start_ps = 0.0;   // pin time of model word time zero
+  // Each board starts its bursts a fixed delay after the slot closes, so over
+  // a long run its idle stretches take up its clock offset. When set, idle
+  // words are added or left out ahead of every SOB to keep it within half a
+  // word of its model time. The short runs are left free-running.
+  bool slot_locked = false;
   ZbtTiming sram_timing;
 };
 
@@ -55,6 +60,8 @@ class Board {
       links_[i] = std::make_unique<LinkDriver>(config.link_ppm[i], config.link_wander_ppm[i],
                                                config.link_wander_period_us[i], config.lane_skew_ps[i],
                                                config.link_start_ps);
+    slot_locked_ = config.slot_locked;
+    for (int i = 0; i < 4; i++) link_ppm_[i] = config.link_ppm[i];
     pins::idle_inputs(*dut_);
   }
 
@@ -100,8 +107,6 @@ class Board {
   void load(const rich::LinkStreams& streams, uint64_t lead_ps) {
     for (int i = 0; i < 4; i++) {
       const rich::LinkStream& stream = streams[size_t(i)];
-      std::vector<uint32_t> words;
-      for (const auto& w : stream.words) words.push_back(w.word);
 
       // the link's own phase before it starts, then idle while the board comes up
       uint64_t base = lead_ps / rich::kWordPs;
@@ -109,15 +114,54 @@ class Board {
         links_[i]->pause_before(0, stream.words.front().start_ps);
       for (uint64_t k = 0; k < base; k++) links_[i]->send(kLinkIdleWord);
 
-      // a jump in the word times is a clock gap, sent as a pause
-      for (size_t k = 1; k < stream.words.size(); k++) {
-        uint64_t expected = stream.words[k - 1].start_ps + rich::kWordPs;
-        if (stream.words[k].start_ps > expected) links_[i]->pause_before(base + k, stream.words[k].start_ps - expected);
+      // Stream words in order, with a jump in the word times sent as a pause.
+      // Idle words wait until the next other word shows how many of them to
+      // send, when the bursts are slot locked.
+      std::vector<uint32_t> words;
+      std::vector<uint64_t>& driver_index = driver_index_[i];
+      driver_index.assign(stream.words.size(), kDropped);
+      const double word_ps = double(rich::kWordPs) / (1.0 + link_ppm_[i] * 1e-6);
+      const double first_ps = stream.words.empty() ? 0.0 : double(stream.words.front().start_ps);
+      double paused_ps = 0.0;
+      std::vector<size_t> idle;
+      auto flush_idle = [&](size_t count) {
+        for (size_t n = 0; n < count; n++) {
+          if (n < idle.size()) driver_index[idle[n]] = base + words.size();
+          words.push_back(kLinkIdleWord);
+        }
+        idle.clear();
+      };
+      for (size_t k = 0; k < stream.words.size(); k++) {
+        if (k > 0) {
+          uint64_t expected = stream.words[k - 1].start_ps + rich::kWordPs;
+          if (stream.words[k].start_ps > expected) {
+            flush_idle(idle.size());
+            links_[i]->pause_before(base + words.size(), stream.words[k].start_ps - expected);
+            paused_ps += double(stream.words[k].start_ps - expected);
+          }
+        }
+        uint32_t word = stream.words[k].word;
+        if (word == kLinkIdleWord) {
+          idle.push_back(k);
+          continue;
+        }
+        size_t count = idle.size();
+        if (slot_locked_ && (word >> 24) == rich::kSobCode) {
+          double due = double(lead_ps + stream.words[k].start_ps);
+          double at = first_ps + paused_ps + double(base + words.size() + count) * word_ps;
+          long shift = std::lround((due - at) / word_ps);
+          count = size_t(std::max<long>(0, long(count) + shift));
+        }
+        flush_idle(count);
+        driver_index[k] = base + words.size();
+        words.push_back(word);
       }
-      stream_base_[i] = base;
+      flush_idle(idle.size());
+
       links_[i]->send(words);
       if (!stream.slips.empty() && !words.empty()) links_[i]->set_fill(words.back());
       word_time_[i].assign(words.size(), 0);
+      stream_base_[i] = base;
       links_[i]->on_word = [this, i](uint64_t time_ps, uint32_t, uint64_t index) {
         if (index >= stream_base_[i] && index - stream_base_[i] < word_time_[i].size())
           word_time_[i][index - stream_base_[i]] = time_ps;
@@ -125,9 +169,11 @@ class Board {
     }
   }
 
-  // Pin time of stream word `index` of a link, 0 when not yet sent.
+  // Pin time of stream word `index` of a link, 0 when not yet sent or left out.
   uint64_t word_time(int link, size_t index) const {
-    return index < word_time_[link].size() ? word_time_[link][index] : 0;
+    if (index >= driver_index_[link].size() || driver_index_[link][index] == kDropped) return 0;
+    uint64_t sent = driver_index_[link][index] - stream_base_[link];
+    return sent < word_time_[link].size() ? word_time_[link][sent] : 0;
   }
 
   // Advances to the given time, applying every pin change on the way.
@@ -254,8 +300,12 @@ class Board {
   RgmiiDriver::Pins rx_data_[2];
   bool rx_data_pending_[2] = {false, false};
   uint64_t rx_data_ps_[2] = {0, 0};
+  static constexpr uint64_t kDropped = ~uint64_t(0);
   uint64_t stream_base_[4] = {0, 0, 0, 0};
-  std::vector<uint64_t> word_time_[4];
+  std::vector<uint64_t> word_time_[4];       // by word sent after the lead-in
+  std::vector<uint64_t> driver_index_[4];    // word sent of every stream word
+  bool slot_locked_ = false;
+  double link_ppm_[4] = {};
   uint64_t now_ = 0;
   bool sram_clock_level_ = false;
 #if VM_TRACE

@@ -10,6 +10,7 @@
 #include <map>
 #include <set>
 #include <memory>
+#include <random>
 #include <sstream>
 #include <string>
 #include <vector>
@@ -32,6 +33,9 @@ constexpr uint64_t kUs = 1000000;              // ps
 constexpr uint64_t kLeadPs = 110 * kUs;        // idle while the board leaves reset and the links search their eyes
 constexpr uint64_t kLatencyLimitPs = 100 * kUs;
 constexpr uint64_t kDrainPs = 130 * kUs;       // after the last burst
+// A run with accepts goes on until every good accept has its record on port
+// B, or for 1.1 ms after the last accept, past the readout's own time-out.
+constexpr uint64_t kReadoutLimitPs = 1100 * kUs;
 
 // Every board sends two empty bursts ahead of the run's first slot. A link
 // comes up at its first good burst, so the merger leaves out of the first
@@ -58,11 +62,19 @@ struct ArpAsk {
 };
 
 // An accept for the event time of model event `event`, or for an empty
-// stretch of time when event is negative, sent 5 us after that slot's release.
+// stretch of time when event is negative, sent 5 us after that slot's release
+// or at pin time at_ps when that is given.
 struct AcceptAsk {
   int event = 0;
   uint8_t type = 0;
   bool spoil_crc = false;
+  uint64_t at_ps = 0;
+};
+
+// An accept that a test picks while the run goes, sent at once
+struct RunAccept {
+  rich::EventTime time;
+  uint8_t type = 0;
 };
 
 constexpr uint16_t kReadoutPort = 5002;      // reset value of the readout destination port
@@ -115,6 +127,7 @@ struct Spec {
   bool overflow_from_wire = false;
   bool queue_full_from_wire = false;
   bool missing_from_wire = false;
+  bool read_overload_counters = false;   // queue-full and missing counters against what the wire showed
   bool report_latency = false;
   bool links_up_at_end = true;
   bool check_sram_count = true;   // every merged hit reaches the SRAM
@@ -129,6 +142,9 @@ struct Spec {
   rich::LinkStreams links;
   std::function<void(Board&, const std::vector<MergedSlot>&, Checker&)> merge_check;
   std::function<void(Board&, uint64_t)> watch;   // called at every step of the run
+  std::function<bool(Board&, uint64_t, RunAccept&)> run_accept;   // called at every step, true sends one
+  bool readout_against_generated = false;   // readouts also against the generator's hits, fault-free runs only
+  int window_before = kWindowBefore, window_after = kWindowAfter;   // as the test sets them
 
   // register requests on port B, and checks once the model output is known
   std::shared_ptr<tb::Host> host;
@@ -245,6 +261,12 @@ void observe_rejoins(const rich::Scenario& scenario, const rich::ModelOutput& fi
   }
 }
 
+// Queue drops and missing events as the wire shows them
+struct WireOverload {
+  int hits[4] = {}, whole[4] = {};   // hits dropped on a full queue, and those of bursts lost whole
+  int missing = 0;
+};
+
 // A hit that finds its link queue full is dropped and damages its slot, and a
 // burst that finds no room for its header is lost whole. Which hits meet a
 // full queue depends on the merger's cycles, so the testbench reads the
@@ -262,7 +284,7 @@ constexpr uint64_t kMergeHitPs = 10000;
 
 void observe_queue_drops(const rich::Scenario& scenario, const rich::ModelOutput& first,
                          const std::vector<MergedSlot>& merged, uint32_t start_slot, rich::TimingInputs& timing,
-                         Checker& checker) {
+                         WireOverload& seen, Checker& checker) {
   std::map<uint32_t, const MergedSlot*> by_slot;
   for (auto& m : merged) by_slot[m.slot] = &m;
   std::map<uint32_t, uint64_t> release;
@@ -369,10 +391,13 @@ void observe_queue_drops(const rich::Scenario& scenario, const rich::ModelOutput
     if (drop.whole) whole[drop.link] += int(drop.positions.size());
     for (uint16_t position : drop.positions) timing.queue_full.push_back({drop.link, drop.slot, position});
   }
-  for (int link = 0; link < 4; link++)
+  for (int link = 0; link < 4; link++) {
+    seen.hits[link] = hits[link];
+    seen.whole[link] = whole[link];
     if (hits[link])
       std::printf("  link %d: %d hits dropped on a full queue, %d of them with a burst lost whole\n", link, hits[link],
                   whole[link]);
+  }
   if (!drops.empty()) std::printf("  least queue fill at a drop, fastest merger: %d entries\n", least);
 }
 
@@ -385,7 +410,7 @@ constexpr uint64_t kMissingLimitPs = (10000 - 760) * 10000ull;   // reset budget
 constexpr uint64_t kMissingSlackPs = 100000;
 
 void observe_missing(const rich::ModelOutput& first, const std::vector<tb::ReceivedPrimitive>& received,
-                     uint32_t start_slot, rich::TimingInputs& timing, Checker& checker) {
+                     uint32_t start_slot, rich::TimingInputs& timing, WireOverload& seen, Checker& checker) {
   std::map<uint64_t, const tb::ReceivedPrimitive*> wire;
   for (auto& r : received) wire[ticks(r.primitive.time, start_slot)] = &r;
   std::map<uint32_t, uint64_t> first_sob;
@@ -407,6 +432,7 @@ void observe_missing(const rich::ModelOutput& first, const std::vector<tb::Recei
     timing.missing.push_back(event.index);
     count++;
   }
+  seen.missing = count;
   if (count)
     std::printf("  %d events skipped as missing, the next primitive at least %.2f us after the slot's SOB\n", count,
                 double(least_age) / double(kUs));
@@ -473,6 +499,9 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
     bool spoiled;
   };
   std::vector<AcceptSent> accepts_sent;
+  uint64_t last_accept_ps = 0;
+  size_t port_b_seen = 0, records_started = 0;
+  bool record_open = false;
   if (!spec.accepts.empty()) {
     rich::ModelOutput plan = rich::expected_output(scenario, spec.model, spec.timing);
     for (auto& ask : spec.accepts) {
@@ -483,10 +512,19 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
       uint64_t release = 0;
       for (auto& slot : plan.merge.slots)
         if (slot.slot == time.slot) release = slot.release_ps;
-      uint64_t at = kLeadPs + release + 5 * kUs;
+      uint64_t at = ask.at_ps ? ask.at_ps : kLeadPs + release + 5 * kUs;
       auto bits = tb::accept_frame(time.slot, time.time, ask.type, ask.spoil_crc);
+      uint64_t next_release = 0;
+      for (auto& slot : plan.merge.slots)
+        if (slot.slot == ((time.slot + 1) & 0xFFFFFF)) next_release = slot.release_ps;
+      for (auto& arg : options.plusargs)
+        if (arg == "+readout_log")
+          std::printf("  %.3f us: accept for %06x:%u, its slot released at %.3f us, the next at %.3f us\n",
+                      double(at) / double(kUs), time.slot, unsigned(time.time), double(kLeadPs + release) / double(kUs),
+                      double(kLeadPs + next_release) / double(kUs));
       spec.actions.push_back({at, [bits](Board& b) { b.send_accept(bits); }});
       accepts_sent.push_back({time, ask.type, ask.spoil_crc});
+      last_accept_ps = std::max(last_accept_ps, at);
     }
   }
 
@@ -525,6 +563,16 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
     if (arg == "+overflow_from_wire") spec.overflow_from_wire = true;
     else if (arg == "+queue_full_from_wire") spec.queue_full_from_wire = true;
     else if (arg == "+missing_from_wire") spec.missing_from_wire = true;
+    else if (arg == "+read_overload_counters") spec.read_overload_counters = true;
+
+  // queue-full, primitive and missing counters, read once every event has left
+  if (spec.read_overload_counters) {
+    if (!spec.host) spec.host = std::make_shared<tb::Host>();
+    spec.host->add("overload snapshot", kLeadPs + last_word_ps + 120 * kUs).write(0x014, 0);
+    auto& counters = spec.host->add("overload counters");
+    for (int link = 0; link < 4; link++) counters.read(0x10000 + 4 * uint32_t(9 * link + 4));
+    counters.read(0x10100).read(0x10104).read(0x10108);
+  }
   size_t expected_count = SIZE_MAX;
   if (!spec.overflow_from_wire && !spec.queue_full_from_wire && !spec.missing_from_wire && !spec.own_links)
     expected_count = rich::expected_output(scenario, spec.model, spec.timing).primitives.size();
@@ -534,7 +582,17 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
   const uint64_t host_end_ps = end_ps + 2000 * kUs;
   for (uint64_t t = step; t <= end_ps || (spec.host && !spec.host->done() && t <= host_end_ps); t += step) {
     bool host_busy = spec.host && !spec.host->done();
-    if (complete_ps && t > complete_ps + 20 * kUs && t > links_end_ps && !host_busy) break;
+    for (; port_b_seen < board.port_b.frames.size(); port_b_seen++) {
+      tb::UdpDatagram datagram = tb::parse_frame(board.port_b.frames[port_b_seen]);
+      if (!datagram.ok || datagram.destination_port != kReadoutPort || datagram.payload.size() < 4) continue;
+      records_started += datagram.payload[2];
+      record_open = datagram.payload[3] & 2;
+    }
+    size_t good_accepts = 0;
+    for (auto& sent : accepts_sent) good_accepts += !sent.spoiled;
+    bool readouts_done = t > last_accept_ps && ((records_started >= good_accepts && !record_open) ||
+                                                t > last_accept_ps + kReadoutLimitPs);
+    if (complete_ps && t > complete_ps + 20 * kUs && t > links_end_ps && readouts_done && !host_busy) break;
     while (next_action < spec.actions.size() && spec.actions[next_action].time_ps <= t) {
       board.run_until(spec.actions[next_action].time_ps);
       spec.actions[next_action].act(board);
@@ -543,6 +601,12 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
     board.run_until(t);
     if (spec.host) spec.host->poll(board, t, checker);
     if (spec.watch) spec.watch(board, t);
+    RunAccept run_accept;
+    if (spec.run_accept && spec.run_accept(board, t, run_accept)) {
+      board.send_accept(tb::accept_frame(run_accept.time.slot, run_accept.time.time, run_accept.type));
+      accepts_sent.push_back({run_accept.time, run_accept.type, false});
+      last_accept_ps = t;
+    }
     if (show_leds && board.dut().led != last_led) {
       last_led = board.dut().led;
       std::printf("  %.1f us: LEDs %x\n", double(t) / double(kUs), last_led);
@@ -591,6 +655,7 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
       if (overflowed.count(ticks(event.meta.time, start_slot))) spec.timing.candidate_overflow.push_back(event.index);
   }
   std::vector<MergedSlot> merged = merged_slots(board.sram);
+  WireOverload wire;
   if (spec.excused_first < 0 && !spec.own_links) {
     rich::ModelOutput first = rich::expected_output(scenario, spec.model, spec.timing);
     observe_rejoins(scenario, first, merged, start_slot, spec.timing, checker);
@@ -609,7 +674,7 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
           break;
         }
     rich::ModelOutput first = rich::expected_output(scenario, spec.model, spec.timing);
-    observe_queue_drops(scenario, first, seen, start_slot, spec.timing, checker);
+    observe_queue_drops(scenario, first, seen, start_slot, spec.timing, wire, checker);
   }
   if (spec.missing_from_wire) {
     // +plant_missing hides the first primitive, which left long before any age limit
@@ -617,7 +682,29 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
     for (auto& arg : options.plusargs)
       if (arg == "+plant_missing" && !seen.empty()) seen.erase(seen.begin());
     rich::ModelOutput first = rich::expected_output(scenario, spec.model, spec.timing);
-    observe_missing(first, seen, start_slot, spec.timing, checker);
+    observe_missing(first, seen, start_slot, spec.timing, wire, checker);
+  }
+  // The board counts every hit that met a full queue, while a burst lost whole
+  // at its header may have had some of its hits pushed after room came back,
+  // so for such a burst the wire gives only an upper bound.
+  if (spec.read_overload_counters) {
+    const tb::HostRequest* counters = spec.host->find("overload counters");
+    if (checker.check(counters && counters->replied && counters->reply.results.size() == 7,
+                      "queue-full and missing counters not read")) {
+      const auto& words = counters->reply.results;
+      for (int link = 0; link < 4; link++) {
+        uint32_t count = words[size_t(link)].data;
+        uint32_t least = uint32_t(wire.hits[link] - wire.whole[link]), most = uint32_t(wire.hits[link]);
+        checker.check(count >= least && count <= most,
+                      "link %d queue-full drops counter reads %u, the wire shows %u to %u hits dropped", link, count,
+                      least, most);
+      }
+      checker.check(words[5].data == uint32_t(wire.missing), "missing counter reads %u, the wire shows %d events skipped",
+                    words[5].data, wire.missing);
+      std::printf("  counters: queue-full drops %u %u %u %u, primitives %u, missing %u, dropped results %u\n",
+                  words[0].data, words[1].data, words[2].data, words[3].data, words[4].data, words[5].data,
+                  words[6].data);
+    }
   }
   for (auto& arg : options.plusargs)
     if (arg == "+sram")
@@ -739,42 +826,103 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
     checker.check(error.empty(), "port %c ARP reply: %s", 'A' + ask.port, error.c_str());
   }
 
-  // readout records on port B against the model's merged hits in each window
+  // readout datagrams on port B, header first, then every record against the
+  // model's merged hits in its window and, in a run without faults, against
+  // the generated hits
   if (!accepts_sent.empty()) {
+    // +plant_readout_header spoils the sequence and the record count of the
+    // first readout datagram and the flags of the second
+    bool plant_header = false, show_datagrams = false;
+    for (auto& arg : options.plusargs) {
+      plant_header |= arg == "+plant_readout_header";
+      show_datagrams |= arg == "+readout_log";
+    }
     std::vector<tb::ReadoutRecord> records;
+    tb::ReadoutStream stream;
     for (auto& frame : board.port_b.frames) {
       tb::UdpDatagram datagram = tb::parse_frame(frame);
       if (!datagram.ok || datagram.ethertype != 0x0800 || datagram.destination_port != kReadoutPort) continue;
-      if (datagram.payload.size() < 4) {
-        checker.fail("readout datagram shorter than its header");
-        continue;
+      checker.check(datagram.source_port == kReadoutPort, "readout datagram at %.3f us from port %u",
+                    double(frame.start_ps) / double(kUs), unsigned(datagram.source_port));
+      std::vector<uint8_t> payload = datagram.payload;
+      if (show_datagrams && payload.size() >= 4)
+        std::printf("  %.3f us: readout datagram %u, %u records, flags %x, %zu bytes\n",
+                    double(frame.start_ps) / double(kUs), unsigned(payload[0] << 8 | payload[1]), payload[2],
+                    payload[3], payload.size());
+      if (plant_header && payload.size() >= 4) {
+        if (stream.datagrams == 0) payload[1] ^= 1, payload[2]++;
+        if (stream.datagrams == 1) payload[3] |= 1;
       }
-      std::string error =
-          tb::decode_records(datagram.payload.data() + 4, datagram.payload.size() - 4, frame.start_ps, records);
-      checker.check(error.empty(), "readout datagram at %.3f us: %s", double(frame.start_ps) / double(kUs),
-                    error.c_str());
+      std::string error = stream.add(payload, frame.start_ps, records);
+      size_t line = 0;
+      while (!error.empty() && line != std::string::npos) {
+        size_t end = error.find('\n', line);
+        checker.fail("readout datagram %" PRIu64 " at %.3f us: %s", stream.datagrams - 1,
+                     double(frame.start_ps) / double(kUs), error.substr(line, end - line).c_str());
+        line = end == std::string::npos ? end : end + 1;
+      }
+      if (error.empty()) checker.pass();
     }
+    checker.check(!stream.open(), "the last readout datagram leaves a record unfinished");
+
+    // hits in time order, to find each window by bisection
+    std::vector<uint64_t> merged_ticks;
+    for (auto& hit : expected.merge.hits) merged_ticks.push_back(ticks(hit.time, start_slot));
+    const bool merged_sorted = std::is_sorted(merged_ticks.begin(), merged_ticks.end());
+    const rich::Run& run = scenario.run;
+    const uint64_t run_offset = uint64_t((start_slot - run.config.start_slot) & 0xFFFFFF) * rich::kSlotTicks;
+    int generated_checked = 0;
     for (auto& sent : accepts_sent) {
       std::vector<tb::ReadoutHit> want;
-      for (auto& hit : expected.merge.hits) {
+      const uint64_t centre = ticks(sent.time, start_slot);
+      const uint64_t low = centre >= uint64_t(spec.window_before) ? centre - spec.window_before : 0;
+      size_t first = 0, last = expected.merge.hits.size();
+      if (merged_sorted) {
+        first = size_t(std::lower_bound(merged_ticks.begin(), merged_ticks.end(), low) - merged_ticks.begin());
+        last = size_t(std::upper_bound(merged_ticks.begin(), merged_ticks.end(), centre + spec.window_after) -
+                      merged_ticks.begin());
+      }
+      for (size_t k = first; k < last; k++) {
+        const rich::MergedHit& hit = expected.merge.hits[k];
         int64_t offset = rich::time_difference(hit.time, sent.time);
-        if (offset >= -kWindowBefore && offset <= kWindowAfter)
+        if (offset >= -spec.window_before && offset <= spec.window_after)
           want.push_back({hit.link, hit.flags, hit.channel, hit.time.slot, hit.time.time});
       }
+
+      // the generator's hits in the window, in (time, link, channel) order as the merger takes them
+      std::vector<tb::ReadoutHit> generated;
+      if (spec.readout_against_generated) {
+        auto by_tick = [](const rich::GeneratedHit& hit, uint64_t tick) { return hit.tick < tick; };
+        auto it = std::lower_bound(run.hits.begin(), run.hits.end(), low + run_offset, by_tick);
+        for (; it != run.hits.end() && it->tick <= centre + spec.window_after + run_offset; ++it) {
+          rich::EventTime time = rich::tick_time(it->tick, run.config.start_slot);
+          generated.push_back({uint8_t(it->channel >> 9), it->flags, uint16_t(it->channel & 0x1FF), time.slot, time.time});
+        }
+      }
+
       int found = 0;
       for (auto& record : records) {
         if (record.slot != sent.time.slot || record.time != sent.time.time || record.type != sent.type) continue;
         found++;
         uint8_t status = want.size() > 255 ? 4 : 0;
         if (want.size() > 255) want.resize(255);
+        if (generated.size() > 255) generated.resize(255);
         checker.check(record.status == status, "readout of %06x:%u has status %u", sent.time.slot, sent.time.time,
                       record.status);
         checker.check(record.hits == want, "readout of %06x:%u holds %zu hits, the model's window %zu or differs",
                       sent.time.slot, sent.time.time, record.hits.size(), want.size());
+        if (spec.readout_against_generated) {
+          generated_checked++;
+          checker.check(record.hits == generated, "readout of %06x:%u holds %zu hits, the generator's window %zu or differs",
+                        sent.time.slot, sent.time.time, record.hits.size(), generated.size());
+        }
       }
       checker.check(found == (sent.spoiled ? 0 : 1), "%d readout records for the accept at %06x:%u%s", found,
                     sent.time.slot, sent.time.time, sent.spoiled ? " with a bad CRC" : "");
     }
+    std::printf("  readout: %zu accepts, %zu records in %" PRIu64 " datagrams, %" PRIu64 " records cut, %d against the "
+                "generated hits\n",
+                accepts_sent.size(), records.size(), stream.datagrams, stream.cut_records, generated_checked);
   }
 
   // latency buffer writes, seen by the SRAM model
@@ -1022,7 +1170,33 @@ tb::Register arp_test("arp", "short", [](const Options& o, Checker& c) {
 // Accepts for three events, for an empty stretch of time and one with a bad CRC.
 tb::Register readout_test("readout", "short", [](const Options& o, Checker& c) {
   Spec spec = nominal("readout", scaled(o, 60));
+  spec.readout_against_generated = true;
   spec.accepts = {{10, 3, false}, {25, 17, false}, {-30, 1, false}, {40, 2, true}, {45, 31, false}};
+  return run_spec(o, c, spec);
+});
+
+// Readout windows of 4 us either side, written over the register bus during
+// the lead-in, hold about 320 hits at 2 MHz. Each record keeps 255 of them
+// with the truncated status and, at 1,793 bytes, is cut across two datagrams.
+tb::Register readout_wide_test("readout_wide", "short", [](const Options& o, Checker& c) {
+  Spec spec = nominal("readout_wide", scaled(o, 60));
+  spec.readout_against_generated = true;
+  spec.window_before = spec.window_after = 40000;
+  spec.accepts = {{10, 5, false}, {30, 6, false}, {50, 7, false}};
+  spec.host = std::make_shared<tb::Host>();
+  spec.step_ps = kUs / 4;
+  spec.host->add("windows", 12 * kUs).write(0x300, 40000).write(0x304, 40000).read_value(0x300, 40000).read_value(
+      0x304, 40000);
+  spec.final_check = [](Board& b, const rich::Scenario&, const rich::ModelOutput&,
+                        const std::vector<tb::ReceivedPrimitive>&, Checker& checker) {
+    int continued = 0;
+    for (auto& frame : b.port_b.frames) {
+      tb::UdpDatagram datagram = tb::parse_frame(frame);
+      if (datagram.ok && datagram.destination_port == kReadoutPort && datagram.payload.size() >= 4)
+        continued += datagram.payload[3] & 1;
+    }
+    checker.check(continued == 3, "%d readout datagrams carry the rest of a cut record, expected 3", continued);
+  };
   return run_spec(o, c, spec);
 });
 
@@ -1273,6 +1447,7 @@ std::vector<uint32_t> histogram_bins() {
 // the testbench sent and saw, and every histogram bin against the model.
 tb::Register host_counters_test("host_counters", "short", [](const Options& o, Checker& c) {
   Spec spec = host_spec("host_counters", scaled(o, 60));
+  spec.readout_against_generated = true;
   spec.accepts = {{10, 3, false}, {25, 17, false}, {40, 2, true}};
   spec.arp.push_back({kDataPs + 2 * rich::kSlotPs, 0, kBoardIp[0]});
   spec.arp.push_back({kDataPs + 5 * rich::kSlotPs, 1, kBoardIp[1]});
@@ -1965,6 +2140,250 @@ tb::Register full_rate_long_test("full_rate_long", "long", [](const Options& o, 
   spec.report_latency = true;
   spec.queue_full_from_wire = true;
   spec.missing_from_wire = true;
+  spec.read_overload_counters = true;
+  return run_spec(o, c, spec);
+});
+
+// Sustained rate: 2 MHz of events at the generator's mix, with 100 kHz of
+// accepts, until the SRAM write address has wrapped. The traffic runs past
+// the time index's span of 4,096 bins of 400 ns (1.638 ms) after 1.6 ms, and
+// past the 524,288 SRAM words after about 12.8 ms at the 41 M words/s that
+// this mix writes. A readout is asked for the last hit before the wrap, so
+// one record is read across it.
+constexpr uint32_t kSustainedEvents = 30000;   // 15 ms at 2 MHz
+constexpr uint64_t kAcceptMeanPs = 10 * kUs;   // 100 kHz
+constexpr uint64_t kAcceptSpacingPs = 1500000; // a 54-bit frame takes 1.35 us
+constexpr uint64_t kRecentAcceptPs = 20 * kUs;
+constexpr uint64_t kOldestAcceptPs = 1000 * kUs;
+constexpr uint8_t kWrapAcceptType = 31;
+
+struct SramUse {
+  std::vector<std::array<uint64_t, 3>> samples;   // pin time, writes, reads
+  size_t scanned = 0;
+  uint32_t last_address = 0, marker_slot = 0;
+  bool have_hit = false, wrap_asked = false;
+  rich::EventTime last_hit;
+  uint64_t wrap_ps = 0;
+  int wraps = 0;
+  rich::EventTime wrap_accept;
+};
+
+tb::Register sustained_test("sustained", "sustained", [](const Options& o, Checker& c) {
+  Spec spec = nominal("sustained", scaled(o, kSustainedEvents));
+  spec.board.slot_locked = true;
+  spec.readout_against_generated = true;
+  spec.report_latency = true;
+  spec.host = std::make_shared<tb::Host>();
+  auto use = std::make_shared<SramUse>();
+  auto accepts_planned = std::make_shared<size_t>(0);
+  auto snapshot_ps = std::make_shared<uint64_t>(0);
+  const uint64_t seed = o.seed;
+
+  spec.prepare = [accepts_planned, snapshot_ps, seed](Spec& s, const rich::Scenario& scenario) {
+    rich::ModelOutput plan = rich::expected_output(scenario, s.model, s.timing);
+    std::map<uint32_t, uint64_t> release;
+    for (auto& slot : plan.merge.slots) release[slot.slot] = kLeadPs + slot.release_ps;
+
+    // Accepts at 100 kHz, Poisson with the frame length as the least spacing.
+    // Four in five take an event of the last 20 us, the others one up to 1 ms
+    // old, so that the readout jumps all over the time index.
+    std::vector<std::pair<uint64_t, int>> ready;   // pin time from which an accept may name it, event
+    for (size_t k = 0; k < plan.events.size(); k++)
+      ready.push_back({release[plan.events[k].meta.time.slot] + 5 * kUs, int(k)});
+    std::sort(ready.begin(), ready.end());
+    std::mt19937_64 random(seed * 7919 + 17);
+    std::exponential_distribution<double> gap(1.0 / double(kAcceptMeanPs));
+    std::set<int> taken;
+    uint64_t t = ready.front().first;
+    while (true) {
+      t += std::max<uint64_t>(kAcceptSpacingPs, uint64_t(gap(random)));
+      size_t count = size_t(std::upper_bound(ready.begin(), ready.end(), std::make_pair(t, INT32_MAX)) - ready.begin());
+      if (count == ready.size() && t > ready.back().first + kAcceptMeanPs) break;
+      if (count == 0) continue;
+      uint64_t reach = std::uniform_int_distribution<int>(0, 4)(random) ? kRecentAcceptPs : kOldestAcceptPs;
+      size_t from = size_t(std::lower_bound(ready.begin(), ready.begin() + long(count),
+                                            std::make_pair(t > reach ? t - reach : 0, -1)) - ready.begin());
+      if (from >= count) from = count - 1;
+      for (int attempt = 0; attempt < 8; attempt++) {
+        int event = ready[std::uniform_int_distribution<size_t>(from, count - 1)(random)].second;
+        if (!taken.insert(event).second) continue;
+        s.accepts.push_back({event, uint8_t(std::uniform_int_distribution<int>(0, 30)(random)), false, t});
+        break;
+      }
+    }
+    *accepts_planned = s.accepts.size();
+
+    // one snapshot before the first data burst, one once every event has left
+    uint64_t first_data = UINT64_MAX, last_word = 0;
+    for (auto& stream : scenario.links) {
+      for (auto& burst : stream.bursts)
+        if (burst.slot == s.generator.start_slot) first_data = std::min(first_data, kLeadPs + burst.sob_ps);
+      if (!stream.words.empty()) last_word = std::max(last_word, kLeadPs + stream.words.back().start_ps);
+    }
+    tb::Host& host = *s.host;
+    host.add("first snapshot", first_data - 3 * kUs).write(kSnapshot, 0);
+    read_counters(host.add("first counters"), 1);
+    auto& snap = host.add("last snapshot", last_word + 110 * kUs);
+    snap.write(kSnapshot, 0);
+    snap.check = [snapshot_ps](Board&, const tb::RegisterReply& reply, Checker&) { *snapshot_ps = reply.start_ps; };
+    read_counters(host.add("last counters"), 2);
+    auto& events = host.add("event balance");
+    for (int k = 26; k < 29; k++) events.read(counter_address(2, k));
+  };
+
+  // SRAM use at every step, and the first wrap of the write address
+  spec.watch = [use](Board& b, uint64_t t) {
+    use->samples.push_back({t, b.sram.writes.size(), b.sram.reads});
+  };
+  spec.run_accept = [use](Board& b, uint64_t t, RunAccept& accept) {
+    bool ask = false;
+    for (; use->scanned < b.sram.writes.size(); use->scanned++) {
+      const tb::SramWrite& w = b.sram.writes[use->scanned];
+      if (use->scanned > 0 && w.address < use->last_address) {
+        use->wraps++;
+        if (!use->wrap_asked && use->have_hit) {
+          use->wrap_asked = ask = true;
+          use->wrap_ps = w.time_ps;
+          use->wrap_accept = use->last_hit;
+        }
+      }
+      use->last_address = w.address;
+      unsigned tag = unsigned(w.word >> 34) & 3;
+      if (tag == 2) use->marker_slot = uint32_t(w.word & 0xFFFFFF);
+      if (tag == 0) {
+        use->last_hit.slot = use->marker_slot;
+        use->last_hit.time = uint16_t(w.word & 0xFFFF);
+        use->have_hit = true;
+      }
+    }
+    if (ask) {
+      accept.time = use->wrap_accept;
+      accept.type = kWrapAcceptType;
+      std::printf("  %.3f us: SRAM address wrapped, accept for the last hit before it, %06x:%u\n",
+                  double(t) / double(kUs), accept.time.slot, unsigned(accept.time.time));
+    }
+    return ask;
+  };
+
+  auto host_pointer = spec.host;
+  const uint32_t start_slot = spec.generator.start_slot;
+  spec.final_check = [host_pointer, use, accepts_planned, snapshot_ps, start_slot](
+                         Board& b, const rich::Scenario& scenario, const rich::ModelOutput& expected,
+                         const std::vector<tb::ReceivedPrimitive>& received, Checker& checker) {
+    // SRAM use over the data, and its worst 100 us
+    const auto& samples = use->samples;
+    const uint64_t first_data = kDataPs;
+    const uint64_t last_data = kLeadPs + rich::kSlotPs * scenario.run.slot_count;
+    std::array<uint64_t, 3> from{}, to{};
+    double worst = 0.0;
+    uint64_t worst_at = 0;
+    for (size_t k = 0; k < samples.size(); k++) {
+      if (samples[k][0] <= first_data) from = samples[k];
+      if (samples[k][0] <= last_data) to = samples[k];
+      for (size_t j = k; j > 0 && samples[j][0] + 100 * kUs > samples[k][0]; j--)
+        if (samples[k][0] - samples[j - 1][0] >= 100 * kUs) {
+          double slots = double(samples[k][0] - samples[j - 1][0]) / 8000.0;
+          double share = double(samples[k][1] - samples[j - 1][1] + samples[k][2] - samples[j - 1][2]) / slots;
+          if (share > worst) worst = share, worst_at = samples[k][0];
+          break;
+        }
+    }
+    const double cycles = double(to[0] - from[0]) / 8000.0;
+    const double write_share = double(to[1] - from[1]) / cycles, read_share = double(to[2] - from[2]) / cycles;
+    std::printf("  SRAM slot use from %.1f to %.1f us: writes %.1f%%, reads %.1f%%, together %.1f%% of the 125 MHz "
+                "cycles (%.1f%% of the 87.5 M usable)\n",
+                double(from[0]) / double(kUs), double(to[0]) / double(kUs), 100 * write_share, 100 * read_share,
+                100 * (write_share + read_share), 100 * (write_share + read_share) * 125.0 / 87.5);
+    std::printf("  worst 100 us of SRAM use %.1f%%, ending at %.1f us\n", 100 * worst, double(worst_at) / double(kUs));
+    std::printf("  SRAM write address wrapped %d times, the first at %.1f us\n", use->wraps,
+                double(use->wrap_ps) / double(kUs));
+    checker.check(use->wraps >= 1, "the SRAM write address never wrapped");
+
+    // the four boards' SOBs of one slot on the pins, which the slot lock keeps together
+    std::map<uint32_t, std::pair<uint64_t, uint64_t>> sobs;
+    for (int link = 0; link < 4; link++)
+      for (auto& burst : scenario.links[size_t(link)].bursts) {
+        uint64_t t = b.word_time(link, burst.sob_index);
+        if (!t) continue;
+        auto it = sobs.emplace(burst.slot, std::make_pair(t, t)).first;
+        it->second.first = std::min(it->second.first, t);
+        it->second.second = std::max(it->second.second, t);
+      }
+    uint64_t widest = 0;
+    for (auto& [slot, span] : sobs) widest = std::max(widest, span.second - span.first);
+    std::printf("  SOBs of one slot at most %.1f ns apart on the pins\n", double(widest) / 1000.0);
+    checker.check(use->wrap_asked, "no accept was sent across the SRAM wrap");
+
+    // counters over the register bus
+    tb::Host& host = *host_pointer;
+    CounterWords before = counter_words(host.find("first counters"));
+    CounterWords after = counter_words(host.find("last counters"));
+    if (!checker.check(before.valid && after.valid, "counter reads missing")) return;
+    for (int link = 0; link < 4; link++)
+      for (int k = 1; k < 9; k++) {
+        uint32_t delta = after.group[9 * link + k] - before.group[9 * link + k];
+        checker.check(delta == 0, "link %d %s: %u during the run", link, kLinkCounterNames[k], delta);
+      }
+    for (int k = 1; k < 9; k++) {
+      uint32_t delta = after.group[36 + k] - before.group[36 + k];
+      checker.check(delta == 0, "merger %s: %u during the run", kMergerCounterNames[k], delta);
+    }
+    const rich::GroupCounters& model = expected.counters;
+    const uint32_t group_want[4] = {uint32_t(expected.events.size()), model.noise_groups, model.truncated_events,
+                                    model.truncated_hits};
+    const char* group_names[4] = {"events", "noise groups", "truncated events", "dropped hits"};
+    for (int k = 0; k < 4; k++)
+      checker.check(after.group[45 + k] == group_want[k], "grouper %s: %u, model %u", group_names[k],
+                    after.group[45 + k], group_want[k]);
+    const uint32_t fit_want[6] = {uint32_t(expected.primitives.size()), 0, 0, 0, model.seed_overflows,
+                                  model.candidates};
+    const char* fit_names[6] = {"primitives", "missing", "dropped results", "reorder overflows", "candidate overflows",
+                                "candidates"};
+    for (int k = 0; k < 6; k++)
+      checker.check(after.fit[k] == fit_want[k], "fit counter %s: %u, expected %u", fit_names[k], after.fit[k],
+                    fit_want[k]);
+
+    uint32_t hit_writes = 0, marker_writes = 0;
+    for (auto& w : b.sram.writes) {
+      unsigned tag = unsigned(w.word >> 34) & 3;
+      hit_writes += tag == 0;
+      marker_writes += tag == 2;
+    }
+    const uint32_t accepts = uint32_t(*accepts_planned + (use->wrap_asked ? 1 : 0));
+    const uint32_t buffer_want[8] = {hit_writes, marker_writes, accepts, 0, 0, 0, 0, 0};
+    const char* buffer_names[8] = {"hits written", "markers written", "accepts", "accept CRC errors",
+                                   "accepts lost", "too old", "timeouts", "truncated"};
+    for (int k = 0; k < 8; k++)
+      checker.check(after.sys[k] == buffer_want[k], "latency buffer %s: %u, expected %u", buffer_names[k],
+                    after.sys[k], buffer_want[k]);
+    checker.check(after.sys[8] > 0 && after.sys[8] < 4096, "write FIFO peak %u outside 1 to 4,095", after.sys[8]);
+    checker.check(after.sys[9] == received.size(), "port A primitives sent %u, received %zu", after.sys[9],
+                  received.size());
+    checker.check(after.sys[10] == 0, "port A primitives late %u", after.sys[10]);
+    uint32_t readout_frames = 0;
+    for (auto& frame : b.port_b.frames) {
+      tb::UdpDatagram d = tb::parse_frame(frame);
+      if (d.ok && d.ethertype == 0x0800 && d.source_port == kReadoutPort && frame.start_ps < *snapshot_ps)
+        readout_frames++;
+    }
+    checker.check(after.sys[24] == readout_frames, "port B readout datagrams %u, %u on the wire", after.sys[24],
+                  readout_frames);
+    checker.check(after.sys[25] == accepts, "port B readout records %u, expected %u", after.sys[25], accepts);
+    const tb::HostRequest* balance = host.find("event balance");
+    if (checker.check(balance && balance->replied && balance->reply.results.size() == 3, "event balance not read")) {
+      const auto& words = balance->reply.results;
+      checker.check(words[0].data == 0 && words[1].data == words[2].data &&
+                        words[1].data == uint32_t(expected.events.size()),
+                    "events lost in resets %u, dispatched %u, finished %u, model %zu", words[0].data, words[1].data,
+                    words[2].data, expected.events.size());
+    }
+    std::printf("  counters: %u primitives, %u missing, %u dropped results, %u late, worst age %u ticks; "
+                "%u accepts, %u too old, %u timeouts, %u lost; write FIFO peak %u words; %u queue-full drops\n",
+                after.fit[0], after.fit[1], after.fit[2], after.sys[10], after.sys[11], after.sys[2], after.sys[5],
+                after.sys[6], after.sys[4], after.sys[8],
+                after.group[4] + after.group[13] + after.group[22] + after.group[31]);
+    (void)start_slot;
+  };
   return run_spec(o, c, spec);
 });
 

@@ -88,6 +88,58 @@ Counted with the probe's transfer times at the grouper's input, which come a
 few cycles after the queue frees an entry, the queue of link 0 held 2,057 to
 2,063 entries at each of its drops, so the board dropped only when full.
 
-Not run: other testbench seeds, the episode on the netlist. The queue-full
-and missing counters are not read in this test, because it sends no register
-requests.
+The test now also takes a snapshot 120 us after the last link word and reads
+the queue-full drops of each link and the builder's missing count over the
+register bus. On commit 7b6eb19 both agree with the wire. Link 0 counted 75
+drops against 74 hits dropped in parts of bursts and 84 in the burst whose
+header found no room. Only one hit of that burst met a full queue, and the
+other 83 were refused with the burst and not counted. No document says how
+such a burst counts, so the test accepts anything from none to all of its
+hits, and a host cannot tell the hits lost from the counters alone.
+
+```
+  counters: queue-full drops 75 65 68 66, primitives 1048, missing 3, dropped results 6
+PASS full_rate_long: 1722 checks passed, 0 failed
+```
+
+Not run: other testbench seeds, the episode on the netlist.
+
+## Episode against the recomputed latency table
+
+`make tb-top-long` on commit 39be10a (testbench seed 1) passes both tests
+again. The worst primitive of the episode is now a one-ring event.
+`full_rate_long` gives the same drops, missing events and worst latency
+(94.85 us) as above, in 67 frames instead of 69.
+
+```
+---- episode (seed 1)
+  569 primitives received, model 569, 0 differ, 0 unexpected, 0 never sent, 0 out of order
+  39 frames, 0 bad, 0 sequence errors, 0 primitives over 100 us
+  worst latency 61.09 us, slot 1192971 time 50857 rings 1 trunc 0 ovf 0 damage 0 (-1070,448 r208)
+  first hit to the slot's last EOB                 3.34 us
+  last EOB to the datagram on port A              57.75 us
+  model: slot release after its first SOB          4.16 us
+  model: merge backlog ahead of the event         43.28 us
+  model: fit cycles at 75 MHz                      1.00 us
+  model: seed search cycles at 75 MHz              0.00 us
+PASS episode: 580 checks passed, 0 failed
+```
+
+The latency table of the specification now bounds each step from the turn
+rules of the fit engine and the cycle count of the seed search (`make
+latency`). It gives 71.1 us for the one-ring path and 129.1 us for a multi-ring
+event at the end of the episode. A one-ring event behind such a candidate
+waits for it in the reorder buffer, so the 100 us bound is not shown for any
+event. The episode stays far below that figure, which needs a full candidate
+queue of long searches and busy contexts at every step at once.
+
+| Worst event of the episode | 86c2430 | 39be10a |
+|---|---|---|
+| latency | 60.81 us, two rings | 61.09 us, one ring |
+| model merge backlog ahead of it | 42.84 us | 43.28 us |
+| frames on port A | 38 | 39 |
+
+Not run: other testbench seeds, and a scenario that fills the candidate
+queue with long searches at the end of the episode. The testbench prints only
+the worst event, so the worst multi-ring event on 39be10a is known only to be
+below 61.09 us.
