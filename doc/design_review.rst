@@ -201,7 +201,7 @@ The rows below are the faults that were shown.
      - Open. Table recomputed from the turn rules and the search cycle count
        (specification, Latency). The one-ring path is bounded at 71.1 us, 28.9
        us of margin. The multi-ring path is bounded at 67.2 us, which takes
-       the total to 129.1 us, 29.1 us over the 100 us bound, or 114.7 us with
+       the total to 129.1 us, 29.1 us over the 100 us bound, or 117.1 us with
        the largest records of the model. Kept as a known issue.
      - ``tb-top-long`` episode run, worst event 61.09 us on 39be10a, and
        ``make latency``, which fails while the bound is above 100 us
@@ -282,5 +282,7 @@ The rows below are the faults that were shown.
        write port is busy about 47% of the time at the candidate rate, which
        takes the capacity margin from 11% to about 8%.
      - minor
-     - Open. Model the shared write port in ``make capacity``.
+     - Fixed. ``make capacity`` now makes every engine wait for the shared
+       write port. It is busy 38.9% of the time and adds 2.0 cycles per event,
+       so eight engines fit 5.42 M events/s, 8% above 5 M/s.
      - ``make capacity``

@@ -56,13 +56,22 @@ same test with hit 1 as the reference. Fit 0 is the solve of the sums of the las
 of these passes, with the band half-width ``first_band``. Circle 0 is fit 0.
 
 For a **sub-event** circle 0 is the seed circle (center from seed word 0, radius
-from seed word 1) with the band half-width ``band``. The load pass is round 1: its
-reference is the seed center and it applies the band test of circle 0.
+from seed word 1) with the band half-width ``first_band``. The load pass is round 1:
+its reference is the seed center and it applies the band test of circle 0.
 
-Round ``k`` (1 to 3) uses the center of circle ``k-1`` as the reference. A hit
+Round ``k`` (1 to 3) uses the center of circle ``k-1`` with its low three bits
+cleared as the reference, ``(cx and not 7, cy and not 7)``. For example a center
+of (-301, 122) gives the reference (-304, 120). A hit
 passes when it is not saturated and ``low <= 64 z <= high``, where ``low`` and
 ``high`` are the band limits of circle ``k-1``. The number of hits whose pass or
 fail differs from the previous pass is ``changed``. After round ``k``:
+
+We clear those bits because the pixel centers of the default map are multiples
+of 8 in P/64. About such a reference their local coordinates are exact. About
+the full center every hit of a ring had the same rounding remainder, which moved
+the whole ring, and so its center, by up to half a grid unit (3.3 P/64 RMS).
+The band test about the cleared reference is off-center by at most 7 P/64 on each
+axis, which is small against the band.
 
 1. A whole event in its decision round (``decision_round``, see below) may become a
    multi-ring candidate.
@@ -178,7 +187,9 @@ Band and residual terms of the circle (``w`` is ``band`` or ``first_band``)::
    rsq24     = min(rsq, 2^24 - 1)
    threshold = min(residual_limit * R, 2^24 - 1)
 
-For the seed circle of a sub-event ``R`` is the seed radius and ``w`` is ``band``.
+For the seed circle of a sub-event ``R`` is the seed radius and ``w`` is
+``first_band``, so that a ring whose seed is off by up to a pitch still finds its
+hits in round 1.
 The residual terms of the seed circle and of the load windows are never used.
 
 Multi-ring candidates
@@ -282,11 +293,20 @@ Measured capacity
 
 ``fit_test`` fits 20,000 events of the default generator (20 hits per event on
 average, 15% multi-ring, one in-time noise hit on average) and the sub-events that
-the seed model makes of every candidate. It reports 108.2 cycles per event, so
-eight engines at 75 MHz fit 5.54 M events/s against the 5 M/s required (11%
-margin). Other generator seeds give 107 to 109 cycles. Each cycle added to
-``TURN_MIN`` costs about 3.3 cycles per event, so ``TURN_MIN`` could grow to 28
-before the engines fall below 5 M/s.
+the seed model makes of every candidate. It reports 108.7 cycles per event, so
+eight engines at 75 MHz fit 5.52 M events/s against the 5 M/s required (10%
+margin). Other generator seeds give 107 to 109 cycles.
+
+A candidate turn also waits while another engine streams its record into the
+candidate queue, which has one write port. ``make capacity`` counts that wait as a
+single server with Poisson arrivals at the candidate rate of 5 M events/s. A record
+holds the port for its header, its hits and one cycle in which the next writer is
+picked, 36.3 cycles on average, so the port is busy 38.9% of the time and a
+candidate waits 12.2 cycles on average, which is 2.0 cycles per event. Over 100,000
+events (generator seed 1) that gives 109.1 + 2.0 cycles per event and 5.40 M
+events/s for eight engines, an 8% margin. Each cycle added to ``TURN_MIN`` costs
+about 3.3 cycles per event, so ``TURN_MIN`` could grow to 27 before the engines
+fall below 5 M/s.
 
 Ports
 -----
@@ -335,11 +355,11 @@ Settings
    * - ``band``
      - 16
      - 64
-     - band half-width of the seed and of fits 1 to 3, P/64
+     - band half-width of fits 1 to 3, P/64
    * - ``first_band``
      - 16
      - 128
-     - band half-width of fit 0, P/64
+     - band half-width of fit 0 and of the seed circle, P/64
    * - ``reach``
      - 8
      - 96
@@ -497,7 +517,11 @@ pass.
 The reference points sit in LUT RAM as well, two per context: the current one and
 the anchor hit. The anchor pass only flips the context's ``ref_select`` bit. A load
 writes the first hit, the anchor hit or the seed center at stage 1, and the solve
-writes its center in step 14. When both fall in one cycle the center waits, at
+writes its center in step 14. A seed or solve center is written with its low three
+bits cleared, and the cleared bits go to a small LUT RAM of their own
+(``ref_fraction``) at the same address. A token that ends a record gives circle
+``k-1`` as its result, and it takes the whole center as the OR of the two. Hit
+references keep every bit and write zero fractions. When both fall in one cycle the center waits, at
 most two cycles, which is well before the next turn of that context needs it. The
 first hit of a whole event is its own reference, so its offset is forced to zero
 instead of waiting for the write.
@@ -682,7 +706,7 @@ and again with ``SPEED=8`` and other seeds. The LUT4 equivalent counts a LUT4
 as one and a carry cell or a LUT RAM cell as two. The first column is the first
 version of the engine, the second the engine before the grade 7 work, run
 through the same commands. The block RAMs (3) and multipliers (15, five in the
-pass unit and ten in the solve) are the same in the last two.
+pass unit and ten in the solve) are the same in the last three.
 
 .. list-table::
    :header-rows: 1
@@ -690,35 +714,47 @@ pass unit and ten in the solve) are the same in the last two.
    * - Figure
      - First version
      - Before grade 7 work
+     - After grade 7 work
      - Now
    * - LUT4
      - 2,745
      - 1,737
      - 1,750
+     - 1,775
    * - Carry cells (CCU2C)
      - 617
      - 563
+     - 555
      - 555
    * - LUT RAM (TRELLIS_DPR16X4)
      - 70
      - 74
      - 74
+     - 76
    * - LUT4 equivalent
      - 4,119
      - 3,011
      - 3,008
+     - 3,037
    * - Flip-flops
      - 2,661
      - 2,882
+     - 2,884
      - 2,884
    * - Fmax, speed grade 8, seeds 1 and 2
      - 96.3 and 101.8 MHz
      - 115.0 and 117.1 MHz
      - 128.4 and 130.0 MHz
+     - 121.8 and 125.5 MHz
    * - Fmax, speed grade 7, seeds 1, 2 and 3
      - 88.0 and 85.3 MHz (seeds 1 and 2)
      - 104.3, 99.3 and 102.3 MHz
      - 111.7, 113.3 and 109.8 MHz
+     - 109.8 and 109.7 MHz (seeds 1 and 2)
+
+The last column adds the cleared low bits of the reference and the seed band of
+``first_band`` (runs/quality.md). The fraction LUT RAM takes the two extra LUT
+RAM cells and most of the 25 extra LUT4. Seed 3 of grade 7 was not run for it.
 
 The solve alone went from 2,513 to 1,570 LUT4 equivalents in the area work. The
 operand slots saved about 320 of that and the shared shifter for ``Cuz``,

@@ -256,13 +256,15 @@ Make targets
    * - ``model-test``
      - the model's unit tests, then the same tests each with a planted fault that must be caught, then the fit and seed tests
    * - ``capacity``
-     - engine cycles per event and seed cycles per candidate at the generated mix, against 5 M events/s and 70% seed load
+     - engine cycles per event with the wait for the candidate queue's write port, and seed cycles per candidate, at the generated mix, against 5 M events/s and 70% seed load
    * - ``quality``
      - 100,000 events at 2 MHz through the whole model, scored against the generated rings, misses to ``runs/quality_misses.csv``
+   * - ``quality-analysis``
+     - the same run, with the center error split into its sources and the 50 worst rings to ``runs/quality_worst.csv``
 
 The unit test runner ends with a line such as ``16 passed, 0 failed`` and
 exits non-zero on any failure. ``capacity`` and ``quality`` exit non-zero when a
-bar is not met.
+bar is not met, and ``capacity`` first checks that six engines miss it.
 
 Quality scoring
 ~~~~~~~~~~~~~~~
@@ -292,3 +294,43 @@ allowance.
      - candidate queue overflow at 2 MHz
    * - a failed fit, or anything else
      - margin
+
+Center error analysis
+~~~~~~~~~~~~~~~~~~~~~
+
+``make quality-analysis`` scores the run as above and then runs every event that
+has a center error through ``fit_record`` and ``seed_search`` again, keeping the
+hits that formed each ring's final circle (``FitOutcome::kept``). Each hit of the
+event is traced to its generated ring through its pixel, or marked as in-time
+noise or as a hit of another event. Each ring is then fitted in double precision,
+algebraically (Kasa) and geometrically (Levenberg-Marquardt on the distances to
+the circle), once on its kept hits and once on the hits that its paired generated
+ring left on the plane. That splits the squared center error into four parts,
+which add up to it exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Difference
+   * - fixed point
+     - model against the double-precision algebraic fit of the same hits
+   * - fit method
+     - algebraic against geometric fit of the same hits
+   * - hit assignment
+     - geometric fit of the kept hits against that of the ring's generated hits
+   * - floor
+     - geometric fit of the ring's generated hits against the generated center
+
+Every ring also gets the first of these causes that applies: most of its kept
+hits belong to other rings (a ghost or a duplicate ring), it kept a hit of a
+neighbour ring, the seed gave it less than four fifths of its own hits, its fit
+kept less than four fifths of them, it kept a noise hit, or less than nine
+tenths of its generated circle lies on the plane. The run prints the mean square
+error above the floor per cause and ring multiplicity, and the share of the worst
+10, 100, 1,000 and 10,000 rings.
+
+The replayed rings must equal the model's results bit for bit, or the run fails.
+The target first runs 2,000 events with a replay at a band 8 P/64 wider than the
+model's, which must fail that check.
+

@@ -50,8 +50,10 @@ Credits and sub-event queues
 Every engine has its own sub-event queue of 512 words in one EBR, with a
 show-ahead read port (``sub_data`` is valid while ``sub_valid`` is high and is
 taken by ``sub_ready``). A unit takes a candidate only when some queue that no
-other candidate holds has at least ``hits + 9`` free words, the most that the
-sub-events of that candidate can need. The candidate then holds that queue
+other candidate holds has at least ``3 hits + 9`` free words, the most that the
+sub-events of that candidate can need. Each of up to three sub-events takes a
+header, two seed words and at most every hit, because the hits that no ring
+holds go to all of them (see below). A 64-hit candidate needs 201 words. The candidate then holds that queue
 until its last word is written, so a unit never waits on an engine and no loop
 of waits can form. Queues are tried in turn, starting after the one chosen
 last. All sub-events of one candidate go to the same engine.
@@ -66,7 +68,8 @@ the default channel map are multiples of 32 and stay exact. All lengths in the
 settings are in grid units, and squared lengths in grid units squared.
 
 Every hit carries a state: its label (no ring, or ring 1 to 3), whether it has
-left play, and its score for the ring that holds it. At the start no hit has a
+left play, whether it lies in the bands of two rings (shared), and its score for
+the ring that holds it. At the start no hit has a
 label and every hit is in play. The search tries up to ``max_anchors`` anchors
 for each ring and stops after three rings.
 
@@ -90,18 +93,20 @@ for each ring and stops after three rings.
 7. **Seed.** The ring is the mean circle of the winning leader.
 8. **Pass.** Every hit, in play or not, is tested against the ring's band.
    A hit in the band is taken by the ring when it has no label or when its
-   score for this ring is lower than the score it has. A hit in the wider
-   absorb band leaves play. Hits in the band that were in play before the pass
+   score for this ring is lower than the score it has. A hit in the band that
+   already has a label becomes shared. A hit in the wider absorb band leaves
+   play. Hits in the band that were in play before the pass
    are the ring's own hits.
 9. **Decide.** With at least ``max(min_hits, 3)`` own hits the ring is
    accepted, the new states are kept and the next ring starts at anchor 0.
    Otherwise the states are left as they were and the next anchor is tried.
 
-When the search ends, every ring that holds fewer than ``keep_hits`` hits is
-dropped together with its hits, and the other rings keep their order. A ring
-accepted earlier can lose hits to a closer later ring, and a ring that was
-made of pieces of two real rings usually ends with only a few. Noise hits
-outside every band are in no sub-event.
+When the search ends, every ring that holds fewer than ``keep_hits`` hits that
+are not shared is dropped together with its hits, and the other rings keep
+their order. A ring accepted earlier can lose hits to a closer later ring, and
+a ring that was made of pieces of two real rings usually ends with only a few
+hits of its own. Shared hits go to no sub-event. Hits that no ring holds, noise
+hits outside every band among them, go to every sub-event.
 
 For example, a two-ring candidate of 38 hits finds ring 1 from anchor 0, whose
 pass takes about 18 hits and moves about 20 out of play. Ring 2 starts from the
@@ -176,7 +181,26 @@ format of the specification (Engine queue words). The header carries the
 parent's event number, ring index ``k``, ring count ``K`` and the ring's hit
 count. Seed word 0 carries the seed center and seed word 1 the radius, both in
 P/64. The hits follow in record order with their original coordinates, and the
-last one is tagged. Sub-events of one candidate are written in ring order and
+last one is tagged. A sub-event carries the hits that its ring holds and that
+are not shared, and every hit that no ring holds, and its hit count counts
+both. Hits of a dropped ring are in no sub-event.
+
+We send the unclaimed hits to every ring because the seed band is a fixed
+fraction of a radius found on the P/8 grid. A seed that is off by half a pitch
+leaves part of its ring outside that band, and the ring fit, whose first round
+uses ``first_band`` about the seed, can only take back hits that it was given.
+Noise hits that come along are removed by the fit's own band. A shared hit,
+on the other hand, lies in the bands of two rings, so it would pull whichever
+fit got it, and near the crossing of two rings most such hits belong to the
+other ring. On the quality run the unclaimed hits brought the RMS center error
+of two-ring events from 34.2 to 31.4 P/64, and leaving out the shared hits and
+keeping rings by their hits that are not shared brought it to 27.5, and that of
+three-ring events from 84.9 to 56.9 (runs/quality.md).
+
+With ``keep_hits`` of 0 a ring can be sent without hits, as a header and its
+two seed words. A fit engine takes such a record as malformed once the next
+header arrives and reports a failed fit, so ``keep_hits`` should stay above
+0. Sub-events of one candidate are written in ring order and
 never interleave with another candidate's words in the same queue.
 
 The writers of the two units share one write bus into the eight queues. When
@@ -288,7 +312,7 @@ Settings
    * - ``keep_hits``
      - 7
      - 6
-     - hits a ring must hold at the end
+     - hits, not shared, that a ring must hold at the end
    * - ``max_anchors``
      - 2
      - 3
@@ -328,31 +352,31 @@ searches the events that the fit makes candidates. Over 30,000 events
      - More found
      - Mean cycles
    * - 1
-     - 308
-     - 1.30%
-     - 0.32%
-     - 69.2
+     - 311
+     - 1.29%
+     - 0%
+     - 69.1
    * - 2
-     - 3,890
-     - 1.21%
-     - 1.77%
-     - 124.0
+     - 3,898
+     - 1.87%
+     - 0.38%
+     - 123.9
    * - 3
      - 635
-     - 6.77%
+     - 10.24%
      - 0%
      - 211.0
 
-That is 164 misses, 0.55% of all events, and 131.9 cycles per candidate, a
+That is 157 misses, 0.52% of all events, and 131.8 cycles per candidate, a
 load of 65.9%. ``seed_test`` exits non-zero when either bar is missed.
 
 Through the whole model (``make quality`` and ``make capacity``, 100,000
-events, seed 1) the seed row of the allowance is 803 events (0.80%: 474 too few
-rings, 280 false splits, 49 without a ring), and the ring count matches on
-98.63% of events. Per multiplicity 0.62%, 5.27% and 7.53% of one-, two- and
+events, seed 1) the seed row of the allowance is 750 events (0.75%: 629 too few
+rings, 72 false splits, 49 without a ring), and the ring count matches on
+98.68% of events. Per multiplicity 0.62%, 4.27% and 11.78% of one-, two- and
 three-ring events are wrong or missed, counting every cause. About 1.5% of the
 two-ring events never become candidates, which the fit decides. The capacity
-run gives 132.2 cycles per candidate and 66.1% load at 0.75 M/s. At the
+run gives 132.1 cycles per candidate and 66.0% load at 0.75 M/s. At the
 generated candidate fraction of 16% of 5 M events/s the load would be 70.9%,
 which is above the 15% that the load bar assumes.
 
@@ -435,11 +459,21 @@ The per-hit state has two copies, so the pass reads one copy and writes the
 other, and an accepted ring only flips the copy. Labels and scores of the four
 lanes are in one block RAM of 40 bits per unit (two DP16KD), and the absorbed
 flags in a LUT RAM, because the flags take part in the neighbour flags and a
-block RAM output is too slow for that path. The labels are also written into a
-LUT RAM of three banks for the writer. At the hand-over the writer takes the
+block RAM output is too slow for that path. The shared flags sit in a LUT RAM
+of their own beside them, since the block RAM word has no spare bits. The
+labels and shared flags, three bits a hit, are also written into a LUT RAM of
+three banks for the writer. At the hand-over the writer takes the
 bank of the final labels and the core goes on with the other two, so the next
 search can start at once. The writer walks the label words four hits at a
-time and reads the claimed hits from its full copy of the record. The core
+time and reads the hits with its ring's label or no label from its full copy
+of the record, skipping shared hits. The core hands over each ring's count of
+such hits, its hits that are not shared plus the record's hit count less the
+hits of every ring. A shared hit always has a label, so it never counts as a
+hit of no ring. The pass counts the shared hits of each ring over every hit,
+which gives the whole count after each pass, and an accepted ring keeps it.
+The count runs per lane and is summed over the four lanes only when the ring
+is accepted, because a sum in the pass cycle would follow the score compare
+of the take (92.8 MHz on grade 7, seed 2, when it did). The core
 hands over the squared seed radius, ``(pr + 512) >> 10``, and the writer takes
 its square root one bit a cycle from the top pair of bits down, ten cycles,
 for the first ring from the hand-over on and for each later ring while the
@@ -492,39 +526,47 @@ the grade 7 work.
    * - Figure
      - Earlier RTL
      - Before grade 7 work
+     - After grade 7 work
      - Now
      - Target
    * - LUT4 (synthesis)
      - 5,784
      - 4,168
      - 4,180
+     - 4,442
      -
    * - CCU2C (synthesis)
      - 1,889
      - 1,775
      - 1,765
+     - 1,947
      -
    * - TRELLIS_DPR16X4
      - 120
      - 82
      - 82
+     - 94
      -
    * - LUT4 equivalents
      - 9,802
      - 7,882
      - 7,874
+     - 8,524
      - 6,500
    * - flip-flops
      - 5,959
      - 4,985
      - 5,029
+     - 5,513
      -
    * - DP16KD
      - 14
      - 19
      - 19
+     - 19
      -
    * - MULT18X18D
+     - 32
      - 32
      - 32
      - 32
@@ -533,15 +575,27 @@ the grade 7 work.
      - 94.6 MHz (seed 1)
      - 103.8 and 113.1 MHz
      - 117.7 and 113.8 MHz
+     - 112.7 and 114.4 MHz
      - 100 MHz
    * - Fmax, grade 7, seeds 1 and 2
      - 81.7 MHz (seed 1)
      - 95.5 MHz (seed 1)
      - 100.5 and 101.1 MHz
+     - 101.1 and 101.2 MHz
      - 100 MHz
 
 The clock target is met on grades 8 and 7. The area target is missed by about
-1,370 LUT4 equivalents. The earlier figures of this table (9,994 LUT4
+2,020 LUT4 equivalents. The last column adds the shared hits, the unclaimed
+hits for every ring and the larger credit (runs/quality.md). The same
+synthesis of commit 7b6eb19 gives 4,199 LUT4, 1,768 CCU2C, 82 LUT RAM cells
+(7,899 LUT4 equivalents) and 5,325 flip-flops. Most of the flip-flops above
+the third column are the fabric registers after the queue reads of commit
+8e21be9. So the change costs about 625 LUT4 equivalents for both units, in the
+per-lane shared counts and their sum, the shared flags and the wider writer
+labels in LUT RAM, the count of the hits of no ring and the 9-bit credit
+compare. These parts were not synthesized one by one. With the
+shared count summed in the pass cycle, an earlier version of the change gave
+100.8 and 92.8 MHz on grade 7. The earlier figures of this table (9,994 LUT4
 equivalents, 104.4 MHz and 92.3 MHz) came from ``synth_ecp5`` without
 ``-nowidelut`` and counted the LUT RAM cells once.
 
@@ -622,7 +676,8 @@ coordinates at the clamp and 64 hits. Every granted record is searched by
 ``seed_search``, and the testbench compares every sub-event word, every no-ring
 result and the three counters with the model. It also checks that the
 sub-events of one candidate arrive in one queue, in ring order and without
-another candidate's words between them. The search cycles of every candidate,
+another candidate's words between them. A sub-event without hits, which only
+``keep_hits`` of 0 can give, ends after its seed words. The search cycles of every candidate,
 from the cycle of the unit's start strobe to its first cycle of ``done``, must
 equal the model's count.
 

@@ -690,7 +690,7 @@ is not split further.
      -
    * - fit of a whole event
      - 9.2 us
-     - 7.5 us
+     - 7.6 us
      - 1.00 us of cycles
    * - multi-ring path: first fit
      - 8.9 us
@@ -706,11 +706,11 @@ is not split further.
      -
    * - multi-ring path: sub-event writer
      - 1.8 us
-     - 1.3 us
+     - 1.9 us
      -
    * - multi-ring path: ring fits
      - 21.7 us
-     - 20.6 us
+     - 22.5 us
      -
    * - packing
      - 7.6 us
@@ -722,11 +722,11 @@ is not split further.
      - 12.65 us
    * - total, one-ring path
      - 71.1 us
-     - 69.4 us
+     - 69.5 us
      - 61.09 us
    * - total, multi-ring path
      - 129.1 us
-     - 114.7 us
+     - 117.1 us
      -
 
 The first column is a bound. The second puts the largest records that the model
@@ -734,7 +734,7 @@ saw into the same arrangement, so it is neither a bound nor a measurement, and
 only the third column is measured. The one-ring path alone meets the 100 us
 bound with 28.9 us to spare. The multi-ring path does not. Its bound of 67.2 us
 (5,041 cycles) takes the total to 129.1 us, and with the model's largest
-records the total is still 114.7 us. Because every event released behind a slow
+records the total is still 117.1 us. Because every event released behind a slow
 candidate waits for it, 129.1 us is the bound for all events, and the 100 us
 bound is not shown. This is a known issue. Most of it is the candidate queue
 and the wait of the rings for a free context. A candidate that takes that long

@@ -12,9 +12,11 @@ using namespace rich;
 
 int main(int argc, char** argv) {
   GeneratorConfig generator;
+  int engines = kNumEngines;
   for (int i = 1; i + 1 < argc; i += 2) {
     if (!std::strcmp(argv[i], "--events")) generator.events = uint32_t(std::strtoul(argv[i + 1], nullptr, 10));
     if (!std::strcmp(argv[i], "--seed")) generator.seed = std::strtoull(argv[i + 1], nullptr, 10);
+    if (!std::strcmp(argv[i], "--engines")) engines = std::atoi(argv[i + 1]);
   }
 
   // every candidate is granted here, so the seed path is fully loaded
@@ -28,10 +30,10 @@ int main(int argc, char** argv) {
   const double fit_clock = 75.0e6;
   const double required_rate = 5.0e6;
   const double peak_candidates = 0.75e6;
-  const int engines = kNumEngines;
   const int seed_units = 2;
 
   double engine_cycles = 0.0, seed_cycles = 0.0;
+  double port_words = 0.0, port_words2 = 0.0;
   uint64_t candidates = 0, rings = 0;
   std::vector<uint32_t> per_event;
   for (const auto& event : output.events) {
@@ -41,13 +43,29 @@ int main(int argc, char** argv) {
     if (!event.candidate) continue;
     ++candidates;
     seed_cycles += event.seed_cycles;
+    double words = 2.0 + double(event.record.hits.size());  // header, hits, a cycle to pick the next writer
+    port_words += words;
+    port_words2 += words * words;
   }
   std::sort(per_event.begin(), per_event.end());
   const double events = double(output.events.size());
   const double mean_engine = engine_cycles / events;
   const double mean_seed = candidates ? seed_cycles / double(candidates) : 0.0;
-  const double capacity = engines * fit_clock / mean_engine;
-  const int engines_needed = int(std::ceil(required_rate * mean_engine / fit_clock));
+
+  // The candidate queue has one write port, and a granted engine waits while
+  // another engine's record streams in. The wait is that of a single server
+  // with Poisson arrivals (Pollaczek-Khinchine) at the candidate rate of
+  // 5 M events/s, and it is added to the candidate's turn.
+  const double candidate_fraction = double(candidates) / events;
+  const double port_rate = required_rate * candidate_fraction / fit_clock;  // candidates per cycle
+  const double mean_words = candidates ? port_words / double(candidates) : 0.0;
+  const double mean_words2 = candidates ? port_words2 / double(candidates) : 0.0;
+  const double port_busy = port_rate * mean_words;
+  const double port_wait = port_busy < 1.0 ? port_rate * mean_words2 / (2.0 * (1.0 - port_busy)) : INFINITY;
+  const double mean_with_port = mean_engine + candidate_fraction * port_wait;
+
+  const double capacity = engines * fit_clock / mean_with_port;
+  const int engines_needed = int(std::ceil(required_rate * mean_with_port / fit_clock));
   const double seed_load = peak_candidates * mean_seed / (seed_units * fit_clock);
   const double mix_load = required_rate * (double(candidates) / events) * mean_seed / (seed_units * fit_clock);
 
@@ -57,9 +75,12 @@ int main(int argc, char** argv) {
   std::printf("engine cycles per event: mean %.1f, median %u, 99th percentile %u, largest %u\n", mean_engine,
               per_event[per_event.size() / 2], per_event[per_event.size() * 99 / 100], per_event.back());
   std::printf("seed cycles per candidate: mean %.1f\n", mean_seed);
-  std::printf("fit capacity of %d engines at 75 MHz: %d x 75 M / %.1f = %.2f M events/s against 5.00 M/s: %s\n",
-              engines, engines, mean_engine, capacity / 1e6, capacity >= required_rate ? "met" : "NOT MET");
-  std::printf("engines needed for 5 M events/s: ceil(5 M x %.1f / 75 M) = %d\n", mean_engine, engines_needed);
+  std::printf("candidate write port at 5 M events/s: %.1f cycles a record, busy %.1f%%, mean wait %.1f cycles, "
+              "%.1f cycles per event\n", mean_words, 100.0 * port_busy, port_wait, candidate_fraction * port_wait);
+  std::printf("fit capacity of %d engines at 75 MHz: %d x 75 M / (%.1f + %.1f) = %.2f M events/s against 5.00 M/s: %s\n",
+              engines, engines, mean_engine, candidate_fraction * port_wait, capacity / 1e6,
+              capacity >= required_rate ? "met" : "NOT MET");
+  std::printf("engines needed for 5 M events/s: ceil(5 M x %.1f / 75 M) = %d\n", mean_with_port, engines_needed);
   std::printf("seed load of %d units at 0.75 M candidates/s: 0.75 M x %.1f / (%d x 75 M) = %.1f%% against 70%%: %s\n",
               seed_units, mean_seed, seed_units, 100.0 * seed_load, seed_load < 0.70 ? "met" : "NOT MET");
   std::printf("seed load at 5 M events/s with the generated candidate fraction: %.1f%%\n", 100.0 * mix_load);

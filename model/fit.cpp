@@ -149,7 +149,14 @@ struct Run {
   bool candidate = false;
   RingResult result;
   uint32_t cycles = 0;
+  std::vector<bool> kept;
 };
+
+// A round takes the last center with its low three bits cleared as its
+// reference. Pixel centers are multiples of 8 in P/64, so the local
+// coordinates of such hits come out exact, and their common rounding can no
+// longer shift the whole ring by up to half a grid unit.
+int round_reference(int center) { return center & ~7; }
 
 Run run_record(const EngineRecord& record, const FitConfig& config, bool deny) {
   Run run;
@@ -181,7 +188,7 @@ Run run_record(const EngineRecord& record, const FitConfig& config, bool deny) {
     circle.x = record.seed_x;
     circle.y = record.seed_y;
     circle.radius = record.seed_r;
-    set_band(circle, config, config.band);
+    set_band(circle, config, config.first_band);
   } else {
     // moments of the hits near the first hit, or near the second one when
     // fewer than half the hits are near the first
@@ -220,7 +227,7 @@ Run run_record(const EngineRecord& record, const FitConfig& config, bool deny) {
     int64_t residual = 0;
     int changed = 0;
     for (int i = 0; i < n; ++i) {
-      Local h = to_local(record.hits[size_t(i)], circle.x, circle.y);
+      Local h = to_local(record.hits[size_t(i)], round_reference(circle.x), round_reference(circle.y));
       int64_t scaled = int64_t(h.z) * 64;
       bool inside = !h.saturated && scaled >= circle.low && scaled <= circle.high;
       if (inside != kept[size_t(i)]) ++changed;
@@ -249,7 +256,7 @@ Run run_record(const EngineRecord& record, const FitConfig& config, bool deny) {
       if (pending_answer) turn(pending_answer);
       return run;
     }
-    circle = solve(sums, circle.x, circle.y, config, config.band);
+    circle = solve(sums, round_reference(circle.x), round_reference(circle.y), config, config.band);
     if (!circle.ok) {
       fail(kept_count);
       if (pending_answer) turn(pending_answer);
@@ -262,6 +269,7 @@ Run run_record(const EngineRecord& record, const FitConfig& config, bool deny) {
   result.center_y = int16_t(circle.y);
   result.radius = uint16_t(circle.radius);
   result.hits = uint8_t(kept_count);
+  run.kept = kept;
   return run;
 }
 
@@ -299,8 +307,10 @@ FitOutcome fit_record(const EngineRecord& record, const FitConfig& config) {
     Run denied = run_record(record, config, true);
     outcome.result = denied.result;
     outcome.deny_cycles = denied.cycles;
+    outcome.kept = denied.kept;
   } else {
     outcome.result = first.result;
+    outcome.kept = first.kept;
   }
   return outcome;
 }

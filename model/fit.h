@@ -1,6 +1,7 @@
 // Bit-exact model of the circle-fit engine
 #pragma once
 #include <cstdint>
+#include <vector>
 
 #include "formats.h"
 
@@ -9,7 +10,7 @@ namespace rich {
 // Programmable settings of the fit engines, defaults as after reset
 struct FitConfig {
   uint16_t band = 64;            // band half-width d, P/64
-  uint16_t first_band = 128;     // band half-width of round 1 of a whole event, P/64
+  uint16_t first_band = 128;     // band half-width of fit 0 and of the seed circle, P/64
   uint8_t  reach = 96;           // load window about the first hit of a whole event, P/8
   uint8_t  outlier_limit = 16;   // hits failing the decision round, in 1/64 of the hits
   uint16_t residual_limit = 80;  // mean |d^2 - R^2| / R in the decision round, P/64 (12 bits)
@@ -23,6 +24,7 @@ struct FitOutcome {
   RingResult result;
   uint32_t   cycles = 0;
   uint32_t   deny_cycles = 0;
+  std::vector<bool> kept;   // hits that formed the result's circle
 };
 
 // Engine timing constants shared with the RTL

@@ -18,7 +18,7 @@ QUALITY_EVENTS ?= 100000
 QUALITY_SEED   ?= 1
 CAPACITY_EVENTS ?= 100000
 
-.PHONY: model-lib model-test quality capacity
+.PHONY: model-lib model-test quality capacity quality-analysis latency
 
 model-lib: $(MODEL_LIB)
 
@@ -41,11 +41,31 @@ model-test: $(MODEL_BUILD)/model_test $(MODEL_BUILD)/fit_test $(MODEL_BUILD)/see
 	$(MODEL_BUILD)/seed_test
 	$(MODEL_BUILD)/seed_test --negative
 
+# six engines must miss the capacity bar
 capacity: $(MODEL_BUILD)/capacity
+	! $(MODEL_BUILD)/capacity --events 20000 --engines 6 > $(MODEL_BUILD)/capacity_planted.log
+	grep -q "NOT MET" $(MODEL_BUILD)/capacity_planted.log
 	$(MODEL_BUILD)/capacity --events $(CAPACITY_EVENTS)
+
+# latency bound of the specification's table, after a run with nothing to measure
+latency: $(MODEL_BUILD)/latency
+	! $(MODEL_BUILD)/latency --events 0 > $(MODEL_BUILD)/latency_empty.log 2>&1
+	grep -q "no events" $(MODEL_BUILD)/latency_empty.log
+	$(MODEL_BUILD)/latency --events $(QUALITY_EVENTS) --seed $(QUALITY_SEED)
+
+$(MODEL_BUILD)/quality: $(MODEL_BUILD)/obj/$(MODEL_DIR)/quality.o $(MODEL_BUILD)/obj/$(MODEL_DIR)/quality_analysis.o $(MODEL_LIB)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) $^ -o $@
 
 quality: $(MODEL_BUILD)/quality
 	$(MODEL_BUILD)/quality --events $(QUALITY_EVENTS) --seed $(QUALITY_SEED) --misses runs/quality_misses.csv
+
+# sources of the center error, the worst rings to runs/quality_worst.csv
+# A replay with another fit band must be seen to differ from the model first.
+quality-analysis: $(MODEL_BUILD)/quality
+	! $(MODEL_BUILD)/quality --events 2000 --plant-replay 1 --worst $(MODEL_BUILD)/quality_worst_planted.csv \
+	  > $(MODEL_BUILD)/quality_planted.log
+	grep -q "FAIL the replay of" $(MODEL_BUILD)/quality_planted.log
+	$(MODEL_BUILD)/quality --events $(QUALITY_EVENTS) --seed $(QUALITY_SEED) --worst runs/quality_worst.csv
 
 -include $(wildcard $(MODEL_BUILD)/obj/*/*.d $(MODEL_BUILD)/obj/*/*/*/*.d)
 

@@ -32,6 +32,7 @@ struct HitState {
   int label = 0;  // 0 for none, else ring index + 1
   bool absorbed = false;
   uint32_t score = 0;
+  bool shared = false;  // in the band of two rings
 };
 
 uint32_t ceil_lanes(int count) {
@@ -231,6 +232,7 @@ SeedOutcome seed_search(const EngineRecord& candidate, const SeedConfig& config)
       uint32_t coarse = d2 >> 6, coarse_radius2 = ring.radius2 >> 6;
       uint32_t score = coarse > coarse_radius2 ? coarse - coarse_radius2 : coarse_radius2 - coarse;
       if (in_band && !state[size_t(i)].absorbed) ++own;
+      if (in_band && hit.label != 0) hit.shared = true;
       if (in_band && (hit.label == 0 || score < hit.score)) {
         hit.label = label;
         hit.score = score;
@@ -250,10 +252,13 @@ SeedOutcome seed_search(const EngineRecord& candidate, const SeedConfig& config)
 
   cycles += kDone;
 
-  // rings that kept too few hits are dropped with their hits
+  // A hit in the bands of two rings goes to no sub-event, because either fit
+  // would be pulled by it, and a ring that holds too few other hits is
+  // dropped with its hits. A hit that no ring holds goes to every sub-event,
+  // so that a ring fit can take back the hits that a coarse seed band left out.
   std::vector<int> kept(rings.size(), 0), index(rings.size(), -1);
   for (const HitState& hit : state)
-    if (hit.label > 0) kept[size_t(hit.label - 1)]++;
+    if (hit.label > 0 && !hit.shared) kept[size_t(hit.label - 1)]++;
   int ring_count = 0;
   for (size_t k = 0; k < rings.size(); ++k)
     if (kept[k] >= int(config.keep_hits & 127u)) index[k] = ring_count++;
@@ -269,7 +274,8 @@ SeedOutcome seed_search(const EngineRecord& candidate, const SeedConfig& config)
     sub.seed_y = int16_t(rings[k].seed_y);
     sub.seed_r = uint16_t(rings[k].seed_radius);
     for (int i = 0; i < total; ++i)
-      if (state[size_t(i)].label == int(k) + 1) sub.hits.push_back(candidate.hits[size_t(i)]);
+      if (!state[size_t(i)].shared && (state[size_t(i)].label == int(k) + 1 || state[size_t(i)].label == 0))
+        sub.hits.push_back(candidate.hits[size_t(i)]);
     outcome.sub_events.push_back(sub);
   }
   outcome.no_ring = ring_count == 0;

@@ -328,24 +328,37 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // The solve's center waits a cycle or two when a load writes in step 13.
   // The points are stored inverted so that the offset adder can take them
   // as its plain operand, with the hit select inside its carry cells.
+  // A center (the seed's or the solve's) is stored with its low three bits
+  // cleared, so that pixel hits on the P/8 grid get exact local coordinates.
+  // The cleared bits go to ref_fraction, because a token that ends a record
+  // gives the whole center as its result. Hit references keep every bit.
   logic [31:0] ref_ram [4];
+  logic [5:0]  ref_fraction [4];
   logic        ref_select [2];
-  logic        ref_load_write, ref_solve_write, center_pending;
+  logic        ref_load_write, ref_solve_write, ref_hit_write, center_pending;
   logic [1:0]  ref_write_address;
-  logic [31:0] ref_write_data;
-  logic [31:0] ref_inverted, ref_token;
+  logic [31:0] ref_write_data, ref_write_kept;
+  logic [31:0] ref_inverted, ref_token, ref_token_center;
+  logic [5:0]  ref_token_fraction;
 
-  assign ref_load_write    = p1_seed_center || (p1_valid && p1_load && p1_hit && !ctx_sub[p1_ctx] && (p1_first || p1_anchor));
+  assign ref_hit_write     = p1_valid && p1_load && p1_hit && !ctx_sub[p1_ctx] && (p1_first || p1_anchor);
+  assign ref_load_write    = p1_seed_center || ref_hit_write;
   assign ref_solve_write   = (solve_step[STEP_CENTER] || center_pending) && !ref_load_write;
   assign ref_write_address = ref_load_write ? {p1_ctx, p1_anchor} : {solve_ctx, ref_select[solve_ctx]};
   assign ref_write_data    = ref_load_write ? p1_word : {solve_center_x, solve_center_y};
+  assign ref_write_kept    = ref_hit_write ? ref_write_data : ref_write_data & 32'hFFF8_FFF8;
 
   always_ff @(posedge clk) begin
-    if (ref_load_write || ref_solve_write) ref_ram[ref_write_address] <= ~ref_write_data;
+    if (ref_load_write || ref_solve_write) begin
+      ref_ram[ref_write_address]      <= ~ref_write_kept;
+      ref_fraction[ref_write_address] <= ref_hit_write ? 6'd0 : {ref_write_data[18:16], ref_write_data[2:0]};
+    end
   end
 
-  assign ref_inverted = ref_ram[{p1_ctx, ref_select[p1_ctx]}];
-  assign ref_token    = ~ref_ram[{p7_ctx, ref_select[p7_ctx]}];
+  assign ref_inverted       = ref_ram[{p1_ctx, ref_select[p1_ctx]}];
+  assign ref_token          = ~ref_ram[{p7_ctx, ref_select[p7_ctx]}];
+  assign ref_token_fraction = ref_fraction[{p7_ctx, ref_select[p7_ctx]}];
+  assign ref_token_center   = ref_token | {13'd0, ref_token_fraction[5:3], 13'd0, ref_token_fraction[2:0]};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) center_pending <= 1'b0;
@@ -371,9 +384,9 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
 
   assign seed_radius = p1_word[15:0];
   logic [16:0] seed_less_band;
-  assign seed_less_band = 17'(seed_radius) - 17'(cfg.band);
+  assign seed_less_band = 17'(seed_radius) - 17'(cfg.first_band);
   assign seed_inner     = seed_less_band[16] ? 17'd0 : seed_less_band;
-  assign seed_outer  = 17'(seed_radius) + 17'(cfg.band);
+  assign seed_outer  = 17'(seed_radius) + 17'(cfg.first_band);
 
   assign ram_write         = p1_valid && p1_load && (p1_hit || p1_reach);
   assign ram_write_address = {p1_reach, p1_ctx, p1_index};
@@ -1166,8 +1179,8 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
       result_overflow   <= emit_overflow;
     end
     result_failed  <= emit_failed;
-    token_center_x <= emit_circle ? ref_token[31:16] : '0;
-    token_center_y <= emit_circle ? ref_token[15:0] : '0;
+    token_center_x <= emit_circle ? ref_token_center[31:16] : '0;
+    token_center_y <= emit_circle ? ref_token_center[15:0] : '0;
     token_radius   <= emit_circle ? ctx_radius[p7_ctx] : '0;
     fit_center_x   <= solve_emit && !solve_fail ? solve_center_x : '0;
     fit_center_y   <= solve_emit && !solve_fail ? solve_center_y : '0;

@@ -141,7 +141,7 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
   logic [1:0][2:0][6:0]  core_hits;
   logic [1:0][2:0]       core_kept;
   logic [1:0][3:0]  label_group;
-  logic [1:0][7:0]  label_word;
+  logic [1:0][11:0] label_word;
 
   logic [1:0]       emit_idle, emit_write, emit_ready, emit_read, emit_result, emit_taken, emit_release;
   logic [1:0][8:0]  emit_address;
@@ -160,10 +160,11 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
   logic [2:0] head_slot;
   logic [2:0] credit_queue;
   logic       credit_found;
-  logic [6:0] credit_need;
+  logic [8:0] credit_need;
 
+  // three sub-events can each carry every hit that no ring holds
   assign head_slot = order[0];
-  assign credit_need = head_hits + 7'd9;
+  assign credit_need = {1'b0, head_hits, 1'b0} + 9'(head_hits) + 9'd9;
 
   // The credit takes two registered steps, the room of every queue and then
   // the queue after the pointer, to keep the queue levels off the start path.
@@ -195,11 +196,11 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
       credit_ready <= 1'b0;
       credit_held <= '0;
     end else begin
-      // the need is below 128, so only the low bits of a level are compared
+      // the need is below 512, so only the low bits of a level are compared
       for (int q = 0; q < 8; q++) begin
         logic [9:0] level;
         level = queue_free[q];
-        queue_room[q] <= !queue_held[q] && (level[9:7] != '0 || level[6:0] >= credit_need);
+        queue_room[q] <= !queue_held[q] && (level[9] || level[8:0] >= credit_need);
       end
       room_valid <= order_count != 4'd0 && !order_pop;
       credit_ready <= credit_found && !order_pop;

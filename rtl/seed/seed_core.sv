@@ -32,9 +32,9 @@ module seed_core import seed_pkg::*; (
   output logic [4:0]        vote_count,
   input  logic [16:0]       reciprocal,
 
-  // final labels for the writer, four hits a word
+  // final labels and shared flags for the writer, four hits a word
   input  logic [3:0]        label_group,
-  output logic [7:0]        label_word
+  output logic [11:0]       label_word
 );
 
   typedef enum logic [3:0] {
@@ -265,11 +265,12 @@ module seed_core import seed_pkg::*; (
   typedef struct packed {
     logic [1:0]            label;
     logic                  absorbed;
+    logic                  shared;
     logic [SCORE_BITS-1:0] score;
   } hit_state_t;
 
   hit_state_t state_read [4];
-  logic [3:0] read_absorbed, absorbed_now;
+  logic [3:0] read_absorbed, absorbed_now, read_shared;
   hit_state_t state_write_data [4];
   logic       state_write;
   logic [3:0] state_write_step;
@@ -281,18 +282,21 @@ module seed_core import seed_pkg::*; (
   // label and score of lane j at 10 j
   (* no_rw_check, ram_style = "block" *) logic [39:0] claim_memory [32];
   (* no_rw_check *) logic [3:0] absorbed_memory [32];
+  (* no_rw_check *) logic [3:0] shared_memory [32];
   logic [39:0] claim_write_data, claim_read;
-  logic [3:0]  absorbed_write_data;
+  logic [3:0]  absorbed_write_data, shared_write_data;
 
   always_ff @(posedge clk) begin
     if (state_write) begin
       claim_memory[{!copy, state_write_step}] <= claim_write_data;
       absorbed_memory[{!copy, state_write_step}] <= absorbed_write_data;
+      shared_memory[{!copy, state_write_step}] <= shared_write_data;
     end
 
     // read one stage early to keep the RAMs off the list write path
     claim_read <= claim_memory[{copy, s3_step}];
     read_absorbed <= absorbed_now;
+    read_shared <= shared_memory[{copy, s3_step}];
   end
 
   assign absorbed_now = absorbed_memory[{copy, s3_step}];
@@ -302,15 +306,16 @@ module seed_core import seed_pkg::*; (
       logic [9:0] claim;
       hit_state_t next;
       claim = claim_read[10 * j +: 10];
-      state_read[j] = {claim[9:8], read_absorbed[j], claim[7:0]};
+      state_read[j] = {claim[9:8], read_absorbed[j], read_shared[j], claim[7:0]};
       next = state_write_data[j];
       claim_write_data[10 * j +: 10] = {next.label, next.score};
       absorbed_write_data[j] = next.absorbed;
+      shared_write_data[j] = next.shared;
     end
 
-  // labels for the writer, three banks of four hits a word
-  logic [7:0] label_memory [64];
-  logic [7:0] label_write_data;
+  // labels and shared flags for the writer, three banks of four hits a word
+  logic [11:0] label_memory [64];
+  logic [11:0] label_write_data;
 
   always_ff @(posedge clk)
     if (state_write) label_memory[{bank_next, state_write_step}] <= label_write_data;
@@ -979,6 +984,7 @@ module seed_core import seed_pkg::*; (
 
   logic [3:0] take, own, free;
   logic [11:0] steal;  // lane j, older ring r at 3 j + r
+  logic [11:0] shared_with;  // lane j, shared hit of ring r at 3 j + r, after the pass
 
   always_comb begin
     label_write_data = '0;
@@ -992,9 +998,11 @@ module seed_core import seed_pkg::*; (
         next.score = p5_score[j];
       end
       next.absorbed = old.absorbed || p5_in_absorb[j];
+      next.shared = old.shared || (p5_in_band[j] && old.label != 2'd0);
       if (!p5_valid[j]) next = '0;
       state_write_data[j] = next;
-      label_write_data[2 * j +: 2] = next.label;
+      label_write_data[3 * j +: 3] = {next.shared, next.label};
+      for (int r = 0; r < 3; r++) shared_with[3 * j + r] = next.shared && next.label == 2'(r + 1);
       own[j] = p5_valid[j] && p5_in_band[j] && !old.absorbed;
       free[j] = p5_valid[j] && !next.absorbed;
       for (int r = 0; r < 3; r++) steal[3 * j + r] = take[j] && old.label == 2'(r + 1);
@@ -1005,7 +1013,16 @@ module seed_core import seed_pkg::*; (
   assign state_write_step = p5_step;
 
   logic [6:0] own_total, claim_total, free_total;
-  logic [2:0][6:0] steal_total;
+  logic [2:0][6:0] steal_total, shared_total;
+  // Shared hits are counted per lane and ring, at most 16 a lane, and summed
+  // only when a ring is accepted. A sum over the lanes in the pass cycle
+  // would follow the score compare of the take and miss the clock on grade 7.
+  logic [3:0][2:0][4:0] shared_lane;
+
+  always_comb
+    for (int r = 0; r < 3; r++)
+      shared_total[r] = 7'(shared_lane[0][r]) + 7'(shared_lane[1][r]) + 7'(shared_lane[2][r]) +
+                        7'(shared_lane[3][r]);
   logic [2:0][5:0] next_anchors;
   logic [1:0] next_found;
 
@@ -1015,6 +1032,7 @@ module seed_core import seed_pkg::*; (
       claim_total <= '0;
       free_total <= '0;
       steal_total <= '0;
+      shared_lane <= '0;
       next_anchors <= '0;
       next_found <= '0;
     end else if (state == SETUP1) begin
@@ -1022,6 +1040,7 @@ module seed_core import seed_pkg::*; (
       claim_total <= '0;
       free_total <= '0;
       steal_total <= '0;
+      shared_lane <= '0;
       next_anchors <= '0;
       next_found <= '0;
     end else if (p5_active) begin
@@ -1041,8 +1060,10 @@ module seed_core import seed_pkg::*; (
       own_total <= own_total + 7'(ones(own));
       claim_total <= claim_total + 7'(ones(take));
       free_total <= free_total + 7'(ones(free));
-      for (int r = 0; r < 3; r++)
+      for (int r = 0; r < 3; r++) begin
         steal_total[r] <= steal_total[r] + 7'(ones({steal[9 + r], steal[6 + r], steal[3 + r], steal[r]}));
+        for (int j = 0; j < 4; j++) shared_lane[j][r] <= shared_lane[j][r] + 5'(shared_with[3 * j + r]);
+      end
       next_anchors <= found_anchors;
       next_found <= found[1:0];
     end
@@ -1075,10 +1096,13 @@ module seed_core import seed_pkg::*; (
 
   logic [2:0][15:0] found_x, found_y;
   logic [2:0][18:0] found_radius2;
-  logic [2:0][6:0]  ring_total;
+  logic [2:0][6:0]  ring_total, ring_shared;
+  logic [6:0]       total_hits;
 
   always_ff @(posedge clk)
     if (rst) begin
+      total_hits <= '0;
+      ring_shared <= '0;
       state <= IDLE;
       tail <= '0;
       steps <= '0;
@@ -1129,6 +1153,7 @@ module seed_core import seed_pkg::*; (
           for (int r = 0; r < 3; r++)
             if (2'(r) < rings) ring_total[r] <= ring_total[r] - steal_total[r];
           ring_total[rings] <= claim_total;
+          ring_shared <= shared_total;
           found_x[rings] <= ring_seed_x;
           found_y[rings] <= ring_seed_y;
           found_radius2[rings] <= root_value;
@@ -1150,8 +1175,10 @@ module seed_core import seed_pkg::*; (
               rings <= '0;
               attempt <= '0;
               free_count <= hit_count > 7'd64 ? 7'd64 : hit_count;
+              total_hits <= hit_count > 7'd64 ? 7'd64 : hit_count;
               anchors <= {6'd2, 6'd1, 6'd0};
               ring_total <= '0;
+              ring_shared <= '0;
               state <= CHECK;
             end
 
@@ -1229,13 +1256,20 @@ module seed_core import seed_pkg::*; (
   // rings that kept enough hits
 
   always_comb
-    for (int r = 0; r < 3; r++) ring_kept[r] = 2'(r) < rings && ring_total[r] >= cfg.keep_hits;
+    for (int r = 0; r < 3; r++) ring_kept[r] = 2'(r) < rings && ring_total[r] - ring_shared[r] >= cfg.keep_hits;
 
   assign ring_count = 2'(ring_kept[0]) + 2'(ring_kept[1]) + 2'(ring_kept[2]);
   assign seed_x = found_x;
   assign seed_y = found_y;
   assign seed_radius2 = found_radius2;
-  assign ring_hits = ring_total;
+
+  // Hits outside every ring go to each sub-event, for its fit to keep or
+  // drop, and hits in the bands of two rings go to none. A shared hit always
+  // has a label, so the unlabelled count is that of the hits of no ring.
+  logic [6:0] unlabelled;
+  assign unlabelled = total_hits - ring_total[0] - ring_total[1] - ring_total[2];
+  always_comb
+    for (int r = 0; r < 3; r++) ring_hits[r] = ring_total[r] - ring_shared[r] + unlabelled;
 
   assign idle = state == IDLE;
   assign done = state == DONE;

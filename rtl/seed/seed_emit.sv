@@ -16,9 +16,9 @@ module seed_emit import rich_pkg::*; (
   input  logic [2:0][6:0]   ring_hits,
   input  logic [2:0]        ring_kept,
 
-  // final labels, four hits a word
+  // final labels and shared flags, four hits a word
   output logic [3:0]        label_group,
-  input  logic [7:0]        label_word,
+  input  logic [11:0]       label_word,
 
   // hit reads
   output logic              read_enable,
@@ -75,7 +75,8 @@ module seed_emit import rich_pkg::*; (
   assign first_ring = ring_kept[0] ? 2'd0 : ring_kept[1] ? 2'd1 : ring_kept[2] ? 2'd2 : 2'd0;
 
   always_comb begin
-    for (int j = 0; j < 4; j++) fetched[j] = label_word[2 * j +: 2] == ring + 2'd1;
+    for (int j = 0; j < 4; j++)
+      fetched[j] = !label_word[3 * j + 2] && (label_word[3 * j +: 2] == ring + 2'd1 || label_word[3 * j +: 2] == 2'd0);
     lowest = mask & (~mask + 4'd1);
     rest = mask & ~lowest;
     lane = lowest[1] ? 2'd1 : lowest[2] ? 2'd2 : lowest[3] ? 2'd3 : 2'd0;

@@ -405,7 +405,9 @@ class SeedBench {
         checker_.fail("queue %d: event %u interleaves with event %d", q, event, queue.active);
       queue.active = event;
     }
-    if (tag != 1) return;
+    // a sub-event without hits ends after its seed words
+    bool empty = queue.words.size() == 3 && ((queue.words[0] >> 23) & 0x7F) == 0;
+    if (tag != 1 && !empty) return;
 
     // last hit: compare the whole sub-event
     uint16_t event = uint16_t(queue.active);

@@ -1,44 +1,202 @@
 # Model quality and capacity run
 
-Commands: `make quality` and `make capacity` (100,000 events, generator seed 1,
-default fit and seed settings), at commit 0b65b1b. The full miss list is
-`runs/quality_misses.csv`, written by the same run.
+Commands: `make quality`, `make quality-analysis` and `make capacity` (100,000
+events, generator seed 1, default fit and seed settings). The "before" column
+is commit 7b6eb19, the "after" column the fit and seed change described
+below on top of it. The full miss list of the after run is
+`runs/quality_misses.csv`, and its 50 worst rings with their causes are
+`runs/quality_worst.csv`, both written by the same commands.
 
-The ring-count bar is met. The center-error bar is not: single-ring events are
-just above P/5, and multi-ring events are far above it because the seed search
-sometimes gives a ring hits of its neighbour, which pulls the ring fit.
+The ring-count bar is met. The center-error bar is still missed, by a wide
+margin on multi-ring events. This is the third attempt on that bar (the first
+seed search gave 56.8 P/64 RMS, the reworked search 30.07 on commit 0b65b1b,
+and the same command gives 27.63 on 7b6eb19).
 
-| Bar | Target | Result |
-|---|---|---|
-| ring count matching | at least 98% | 98.67% (98,666 of 100,000), met |
-| center error, all rings | below 12.8 P/64 RMS | 30.07 P/64 RMS (0.47 P), not met |
-| center error, one-ring events | below 12.8 P/64 RMS | 13.07 P/64 RMS, not met |
-| fit capacity of 8 engines | 5 M events/s | 5.53 M events/s (108.6 cycles per event), met |
-| seed load of 2 units at 0.75 M/s | below 70% | 60.0% (119.9 cycles per candidate), met |
+| Bar | Target | Before (7b6eb19) | After |
+|---|---|---|---|
+| ring count matching | at least 98% | 98.630% | 98.681%, met |
+| center error, all rings | below 12.8 P/64 RMS | 27.63 | 20.77, not met |
+| center error, one-, two-, three-ring events | | 13.12, 34.60, 87.61 | 12.46, 27.54, 56.89 |
+| held-out generator seed 11, ring count matching | at least 98% | 98.623% | 98.683%, met |
+| held-out generator seed 11, center error | below 12.8 P/64 RMS | 28.92 | 21.27, not met |
+| held-out seed 11, one-, two-, three-ring events | | 12.70, 32.17, 103.63 | 12.27, 25.30, 67.74 |
+| fit capacity, candidate write port counted | 5 M events/s | 5.53 (port not counted) | 5.42 M events/s, met |
+| seed load of 2 units at 0.75 M/s | below 70% | 66.1% | 66.0%, met |
 
-```
-by multiplicity
-  1 ring :  84966 events,   523 wrong or missed (0.62%), center error 13.07 P/64 RMS, median 9.0, 95th percentile 19.6
-  2 rings:  12988 events,   667 wrong or missed (5.14%), center error 35.53 P/64 RMS, median 11.6, 95th percentile 36.2
-  3 rings:   2046 events,   144 wrong or missed (7.04%), center error 101.01 P/64 RMS, median 12.8, 95th percentile 115.3
-```
+Generator seed 11 was picked before the final run and was not used while the
+changes were chosen (seeds 1 to 3 were). Its before column was run afterwards
+with the model of 7b6eb19, for comparison only. The one-ring figure is below
+the bar on both seeds. The overall figure is held above it by two- and
+three-ring events.
+
+## Where the error comes from
+
+`make quality-analysis` runs every scored event through the fit and seed
+models again and keeps the hits behind each found ring. Each hit is traced to
+its generated ring through its pixel, and each ring is refitted in double
+precision. The squared center error then splits into four parts that add up
+to the total:
+
+| Mean square error, (P/64)^2 | All, before | 1 ring | 2 rings | 3 rings | All, after | 1 ring | 2 rings | 3 rings |
+|---|---|---|---|---|---|---|---|---|
+| fixed point against double precision, same hits | 10.0 | 10.6 | 9.6 | 3.4 | 0.3 | 0.3 | 0.3 | 1.2 |
+| algebraic against geometric fit, same hits | -27.5 | 0.1 | -92.5 | -156.9 | -8.1 | 0.3 | -22.3 | -75.5 |
+| found hits against the ring's generated hits | 672.3 | 53.0 | 1171.3 | 7721.1 | 330.7 | 46.0 | 671.6 | 3203.4 |
+| floor, geometric fit of the generated hits | 108.6 | 108.5 | 108.8 | 108.2 | 108.5 | 108.5 | 108.5 | 107.7 |
+| total, as RMS | 27.63 | 13.12 | 34.60 | 87.61 | 20.77 | 12.46 | 27.54 | 56.89 |
+
+The floor is 10.42 P/64 RMS, which agrees with the estimate of about 21 P/64
+of radial error per hit (pixel and photon spread) over about 18 hits. The bar
+of 12.8 therefore leaves 55 (P/64)^2 for everything else, averaged over every
+ring. The algebraic fit itself costs nothing measurable. Its negative share on
+multi-ring events only means that a geometric fit follows wrong hits further.
+
+The fixed-point part was one effect. A round moved the hits to local
+coordinates in P/8 about the last center, and because every pixel center
+shares the same remainder modulo 8, the rounding shifted all hits of a ring by
+the same amount, up to half a grid unit. That is a mean square of 10.5, as
+seen.
+
+Almost all of the rest is hit assignment in multi-ring events, and it sits in
+very few rings. Before the change the worst 10 of the 114,717 rings gave
+105.8 of the 763 (P/64)^2, the worst 100 gave 350.9 and the worst 1,000 gave
+603.1. Each ring was given the first of these causes that applies (before):
+
+| First cause of a ring | Rings | RMS of these rings | Above the floor, all rings | 1 ring | 2 rings | 3 rings |
+|---|---|---|---|---|---|---|
+| ghost or duplicate ring (most kept hits from other rings) | 189 | 376.0 | 232.7 | 1.8 | 239.4 | 3638.1 |
+| hits of a neighbour ring kept | 4,721 | 90.5 | 332.1 | 0.0 | 699.5 | 3680.1 |
+| own hits withheld by the seed (over a fifth) | 3,123 | 48.8 | 62.0 | 40.0 | 102.8 | 213.3 |
+| own hits lost in the fit band (over a fifth) | 10 | 215.2 | 4.0 | 5.0 | 1.2 | 0.8 |
+| noise hit kept | 2,553 | 15.7 | 3.2 | 3.4 | 2.5 | 2.2 |
+| ring cut by the plane edge (over a tenth of its arc) | 4,464 | 13.6 | 1.2 | 0.8 | 2.1 | 1.5 |
+| none of these | 99,657 | 11.4 | 19.6 | 12.6 | 40.9 | 31.5 |
+
+Of the 50 worst rings, 12 were ghost or duplicate rings, 33 kept hits of a
+neighbour and 5 were withheld most of their hits by the seed. Every one was a
+sub-event ring, typically fitted from 6 to 11 hits of which only 3 to 7 were
+its own, with the center 9 to 33 P away. Edge cuts and kept noise hits cost
+little, because the band test removes most of their effect. The one-ring
+figure above the floor comes mostly from single rings that the fit makes
+candidates: the seed band, a fixed fraction of a coarse radius, hands the ring
+fit only part of the ring.
+
+## What was changed
+
+Five changes follow from these figures. They are in the model and, bit for
+bit, in the RTL. Each row of the table adds one change to the rows above it
+(seed 1, the same command).
+
+| Change | Unit | Center error, P/64 RMS | Ring count |
+|---|---|---|---|
+| none (7b6eb19) | | 27.63 | 98.630% |
+| a round takes the last center with its low three bits cleared as its reference, so pixel hits get exact local coordinates | fit engine | 27.48 | 98.633% |
+| the seed circle of a sub-event is tested with `first_band` (128 P/64) instead of `band` (64) | fit engine | 27.33 | 98.633% |
+| a hit that no seed ring holds goes to every sub-event, and the ring fit decides on it | seed writer | 26.12 | 98.633% |
+| a hit in the bands of two seed rings goes to no sub-event | seed core | 22.44 | 98.629% |
+| a ring is kept when it holds `keep_hits` hits outside other rings' bands | seed core | 20.77 | 98.681% |
+
+The credit of a seed unit grows from `hits + 9` to `3 hits + 9` words,
+because the unclaimed hits can go to all three sub-events. On seeds 2 and 3
+the last two changes gave 23.50 and 21.06 (seed 2) and 24.82 and 22.19 (seed
+3), against 26.44 and 27.14 with the first three.
+
+After the change the worst 10 rings give 43.0 of the 431 (P/64)^2, the worst
+100 give 208.2 and the worst 1,000 give 317.6. The medians of the two- and
+three-ring errors went from 11.6 and 12.7 to 9.1 and 9.6 P/64, and their 95th
+percentiles from 35.6 and 112.7 to 22.6 and 43.6, so the bulk of the
+multi-ring rings is now close to the floor.
+
+| First cause of a ring, after | Rings | RMS of these rings | Above the floor, all rings | 1 ring | 2 rings | 3 rings |
+|---|---|---|---|---|---|---|
+| ghost or duplicate ring | 92 | 299.5 | 71.8 | 0.0 | 145.5 | 853.4 |
+| hits of a neighbour ring kept | 2,525 | 94.2 | 192.7 | 0.0 | 446.2 | 2034.0 |
+| own hits withheld by the seed | 1,606 | 24.7 | 7.1 | 0.1 | 14.7 | 80.9 |
+| own hits lost in the fit band | 61 | 290.8 | 44.9 | 40.4 | 36.0 | 154.0 |
+| noise hit kept | 2,859 | 15.1 | 3.0 | 3.3 | 2.5 | 1.2 |
+| ring cut by the plane edge | 4,592 | 12.9 | 0.4 | 0.4 | 0.5 | 0.5 |
+| none of these | 102,989 | 10.5 | 2.9 | 2.4 | 4.2 | 4.9 |
+
+Of the 50 worst rings now, 13 are ghost or duplicate rings, 27 kept hits of a
+neighbour and 9 lost their own hits in the fit band, all sub-event rings.
+
+Two other candidates were tried in the model and dropped. A guard that falls
+back to the seed circle when a ring fit moves far from it made the figure
+worse at every limit tried (27.56 to 29.74 P/64 RMS against 27.48 without it,
+limits of 32 to 192 P/64), because the seed circles of the bad rings are just
+as wrong. A fit band of 40 to 80 P/64 moved the figure by at most 2.0 either
+way. A final reassignment of every hit to its nearest fitted ring was not
+built. It needs a second pass over all rings of an event after their fits,
+which is a new stage and queue.
+
+## Settings tried in the model only
+
+These were run on the model with changed settings, on generator seeds 1 to 3,
+before the last two changes, and are not the defaults. A narrower seed band of
+185 to 335 (0.85 R to 1.14 R) gave 23.68 P/64 RMS and 98.568% on seed 1.
+Three votes for a seed gave 21.65 and 98.311%. Both mostly move the error from
+wrong rings to wrong ring counts, and neither came near 12.8. The reset values
+of the seed settings are checked by the top-level register test, so they were
+left as they are.
+
+## What limits the bar
+
+A two-ring event is scored over both rings, and one ghost ring with a center
+10 P away costs as much as 10,000 good rings at the floor. Neighbour hits and
+ghost or duplicate rings still put 265 (P/64)^2 above the floor, against the
+55 that the bar leaves. That needs a seed search that does not build a ring
+out of parts of two rings, and a joint assignment of the hits after the ring
+fits. Both change the seed and fit architecture and need a review of their
+own.
+
+## Ring-count loss, after
 
 | Ring-count loss | Events | Share | Allowance |
 |---|---|---|---|
-| two events inside one grouping window | 405 | 0.41% | 0.3%, over |
-| seed search misses and false splits | 765 | 0.77% | 1.0% |
-| noise groups and events below the minimum hit count | 110 | 0.11% | 0.3% |
-| candidate queue overflow at 2 MHz | 0 | 0.00% | 0.1% |
-| margin (failed fits) | 164 | 0.16% | 0.3% |
+| two events inside one grouping window | 405 | 0.405% | 0.3%, over |
+| seed search misses and false splits | 750 | 0.750% | 1.0% |
+| noise groups and events below the minimum hit count | 110 | 0.110% | 0.3% |
+| candidate queue overflow at 2 MHz | 0 | 0.000% | 0.1% |
+| margin (failed fits) | 164 | 0.164% | 0.3% |
 
-The first run of this record, on the first seed search, gave 97.74% ring-count
-matching and 56.8 P/64 RMS center error. The seed search was then reworked
-(triplets of a near and a far neighbour, hits given to the nearest ring), which
-brought the seed row from 1.70% to 0.77%.
-
-The shared-window row is above its 0.3% share because an event is also counted
+The seed row is now 629 events with too few rings, 72 false splits and 49
+without a ring. Dropping a ring made of shared hits trades false splits for
+missed rings, mostly in three-ring events (11.78% of them wrong or missed,
+against 7.53% before, and two-ring events 4.27% against 5.27%). The
+shared-window row is above its 0.3% share because an event is also counted
 there when another event starts inside its window and its ring count comes out
 wrong. The total stays inside the 2% allowance.
 
-Not run: other generator seeds, and the 64 us full-rate episode through the
-quality scoring.
+## Capacity
+
+`make capacity` now counts the shared write port of the candidate queue
+(design review finding C10). A record holds the port for its header, its hits
+and one cycle to pick the next engine, 36.3 cycles on average, so at
+5 M events/s the port is busy 38.9% of the time. A Poisson single-server wait
+of 12.2 cycles per candidate adds 2.0 cycles to the 108.8 cycles per event:
+
+```
+candidate write port at 5 M events/s: 36.3 cycles a record, busy 38.9%, mean wait 12.2 cycles, 2.0 cycles per event
+fit capacity of 8 engines at 75 MHz: 8 x 75 M / (108.8 + 2.0) = 5.42 M events/s against 5.00 M/s: met
+seed load of 2 units at 0.75 M candidates/s: 0.75 M x 132.1 / (2 x 75 M) = 66.0% against 70%: met
+```
+
+The engine cycles per event were 108.6 before. A run with six engines must
+miss the bar, and `make capacity` checks that first.
+
+## Device
+
+The multipliers are unchanged (15 per engine, 32 for the seed array, 152 in
+the design). Out of context (`flow/ooc.sh`, static placer, 100 MHz target):
+
+| Unit | Grade 8, seeds 1 and 2 | Grade 7, seeds 1 and 2 | LUT4 equivalents, before and after |
+|---|---|---|---|
+| fit engine | 121.8 and 125.5 MHz | 109.8 and 109.7 MHz | 3,008 and 3,037 |
+| seed array | 112.7 and 114.4 MHz | 101.1 and 101.2 MHz | 7,899 and 8,524 |
+
+Summing the shared count over the lanes in the pass cycle first gave 92.8 MHz
+on grade 7 (seed 2). The count now runs per lane and is summed when a ring is
+accepted.
+
+Not run: the 64 us full-rate episode through the quality scoring, and the
+whole design through place and route with this change.
