@@ -254,7 +254,7 @@ to time.
    * - ``group_clk``
      - ``link_clk[i]``
      - group_rst into the link and its queue
-     - ``reset_sync`` ``keep_reset`` and ``group_to_link``
+     - ``reset_sync`` ``keep_reset``, ``group_to_link`` and ``source_reset`` of ``release_cross``
      - 12.5 ns
      - reset
    * - ``group_clk``
@@ -290,7 +290,7 @@ to time.
    * - ``group_clk``
      - ``fit_clk``
      - timebase
-     - ``gray_sync``
+     - ``gray_sync``, with its ``source_reset``
      - 10 ns
      - Gray code
    * - ``group_clk``
@@ -397,6 +397,12 @@ to time.
      - Gray code
    * - ``exp_clk``
      - ``sys_clk``
+     - exp reset into the accept counts
+     - ``reset_sync`` ``source_reset`` of ``bad_to_sys`` and ``lost_to_sys``
+     - 8 ns
+     - reset
+   * - ``exp_clk``
+     - ``sys_clk``
      - exp reset into the accept queue
      - ``reset_sync`` of ``dc_fifo``
      - 8 ns
@@ -416,7 +422,7 @@ to time.
    * - ``group_clk``
      - ``sys_clk``
      - timebase
-     - ``gray_sync``
+     - ``gray_sync``, with its ``source_reset``
      - 8 ns
      - Gray code
    * - ``group_clk``
@@ -440,13 +446,13 @@ to time.
    * - ``sys_clk``
      - ``group_clk``
      - settings toggle, snapshot request, histogram clear
-     - ``bus_sync``, ``counter_snapshot`` and ``pulse_sync`` toggles
+     - ``bus_sync`` toggle, ``counter_snapshot`` and ``histogram`` ask levels
      - 10 ns
      - level or toggle
    * - ``sys_clk``
      - ``group_clk``
      - sys reset into the group side of the host
-     - ``reset_sync`` ``handshake_reset`` and ``group_copy_reset``
+     - ``reset_sync`` ``handshake_reset`` (snapshot and histogram clear) and ``group_copy_reset``
      - 10 ns
      - reset
    * - ``sys_clk``
@@ -458,13 +464,13 @@ to time.
    * - ``sys_clk``
      - ``fit_clk``
      - settings toggle, snapshot request, histogram clear
-     - ``bus_sync``, ``counter_snapshot`` and ``pulse_sync`` toggles
+     - ``bus_sync`` toggle, ``counter_snapshot`` and ``histogram`` ask levels
      - 13.3 ns
      - level or toggle
    * - ``sys_clk``
      - ``fit_clk``
      - sys reset into the fit side of the host
-     - ``reset_sync`` ``handshake_reset`` and ``fit_copy_reset``
+     - ``reset_sync`` ``handshake_reset`` (snapshot and histogram clear) and ``fit_copy_reset``
      - 13.3 ns
      - reset
    * - ``sys_clk``
@@ -476,7 +482,7 @@ to time.
    * - ``group_clk``
      - ``sys_clk``
      - settings acknowledge, snapshot answer, clear done, in reset
-     - ``sync_bit`` and ``pulse_sync``
+     - ``sync_bit``
      - 8 ns
      - level or toggle
    * - ``group_clk``
@@ -494,7 +500,7 @@ to time.
    * - ``fit_clk``
      - ``sys_clk``
      - settings acknowledge, snapshot answer, clear done, in reset
-     - ``sync_bit`` and ``pulse_sync``
+     - ``sync_bit``
      - 8 ns
      - level or toggle
    * - ``fit_clk``
@@ -659,6 +665,20 @@ synthesis shares the XORs of a decode into one chain through every bit (seven
 LUT levels for 13 bits), which was the slowest ``sys_clk`` path of the
 latency buffer. A 24-bit decode is now three LUT levels deep and costs about
 twice the LUTs of the chain. The latency of ``gray_sync`` is unchanged.
+
+A source reset clears the Gray word of ``gray_sync`` in one step, which can
+change every bit at once, and a destination edge that falls inside the
+routing skew of those bits would decode a value that the counter never held.
+The source reset therefore also enters the destination through a
+``reset_sync`` (``source_reset``), which holds the synchronizer and the copy
+at zero from the moment the reset is asserted until three destination edges
+after its release. The copy thus reads zero during the source reset and
+resumes two edges later than its source. With the source reset tied low, as
+for the event counts of the host, the chain is constant and synthesis
+removes it. The bench ``tb-reset-gray-sync`` gives each Gray bit 0.45 ns more
+routing delay than the one below it and asserts the source reset 300 times
+at random instants. Without the hold, 148 of 1,477,060 copies were values the
+counter never held, and with it none were.
 
 A ``dc_fifo`` deeper than one block RAM (the 4,096-word write FIFO of the
 latency buffer) keeps its words in slices of four bits, each a 4,096 x 4

@@ -746,8 +746,13 @@ frame with a bad CRC or a time above 63,999 counts only as an accept CRC error,
 and a good frame that finds the queue full only as an accept lost. These two
 are counted in ``exp_clk`` and cleared by its reset, but they are copied with
 the ``sys_clk`` words. They are therefore read with status 0 whatever the
-state of ``exp_clk``, and a snapshot taken while ``exp_clk`` is in reset
-copies them as zero.
+state of ``exp_clk``. Their ``sys_clk`` copies read zero from the first
+``sys_clk`` edge after the ``exp_clk`` reset is asserted and follow the counts
+again from the sixth edge after its release, so a snapshot taken while
+``exp_clk`` is in reset copies them as zero and never as a mix of the old count
+and zero. A good frame that
+ends while ``sys_clk`` is in reset finds the queue full and counts as an
+accept lost.
 
 A link that sends its forwarded clock and idle from before ``group_clk``
 leaves reset comes up without counting framing errors, link-down events,
@@ -828,9 +833,20 @@ domain, and the samples that arrive meanwhile are not counted. A ``HIST_CLEAR``
 write starts a clear for every bit that is set, unless that histogram's domain
 is in reset or a clear of it still runs. If any set bit is refused, the access
 gets status 0x06 when a domain is in reset and 0x05 otherwise, and the clears
-of the other bits start all the same. A domain reset does not clear its
-histograms. A reset that comes while a clear runs stops the clear, which
-leaves the histogram partly cleared and ``HIST_CLEAR`` showing it finished.
+of the other bits start all the same.
+
+A domain reset neither clears a histogram nor starts a clear. A domain reset
+that comes while a clear runs stops the walk, and the walk starts again from
+the first bin in the first cycle after that reset, so a clear once taken
+always ends with every bin at zero. ``HIST_CLEAR`` shows the clear running
+until then, also while the domain is in reset or its clock is stopped. A
+``sys_clk`` reset ends a clear of the latency histogram at once and leaves it
+partly cleared, which the host learns from ``SYS_RESET``. A clear of one of
+the other three that has begun in its domain runs to its end, because its walk
+(20.5 us at most) is shorter than the ``sys_clk`` reset (33 us), unless its
+own domain is reset as well. A clear requested in the last few cycles before a
+``sys_clk`` reset may not have begun and is then lost, like the rest of the
+request being run. ``HIST_CLEAR`` reads zero after a ``sys_clk`` reset.
 
 MDIO
 ~~~~
@@ -886,15 +902,19 @@ Where requests meet
        cycles
    * - write to a setting while its domain is in reset
      - status 0x01 at once, value kept and delivered as above
-   * - access in the first cycle after a domain reset ends
-     - handled as out of reset, status 0
+   * - access in the first cycle after the ``sys_clk`` reset ends, or in
+       the first cycle in which ``STATUS`` shows a domain out of reset
+     - handled as out of reset, status 0. A setting written then reaches its
+       domain after the settings resent at the reset exit
    * - domain reset while a snapshot is being carried
      - the snapshot of that domain fails, ``SNAPSHOT`` bit set, status 0x06,
        its counter words are then undefined until the next good snapshot
    * - read of a counter while it counts
      - returns the snapshot, never a live value
    * - histogram read while its bin is filled
-     - returns the value before or after that sample, the order is free
+     - can return a mix of the counts before and after that sample, because
+       the bin's block RAM is written and read in two clocks. Read a
+       histogram after its feed has stopped, or read it twice
    * - channel map write while hits flow
      - the order is free. A hit read from the same map word at the same
        instant can get old, new or undefined coordinates, because the map
@@ -902,8 +922,14 @@ Where requests meet
    * - readout against the SRAM writer
      - writes have priority; a readout waits until the writer has passed the
        end of its window (latency buffer and readout, section Readout)
-   * - two accepts back to back
-     - both are queued and read out in arrival order, one at a time
+   * - accept whose window the index no longer covers (older than 1.638 ms
+       or from before a restart of the index)
+     - a header-only record with the too-old status, counted as too old, and
+       no SRAM word is read
+   * - two accepts back to back, or with overlapping windows
+     - both are queued and read out in arrival order, one at a time. Each
+       record holds every hit of its own window, so a hit in both windows is
+       sent twice
    * - two links with equal timestamps
      - the hit of the lower link number is merged first
    * - ARP reply, register response and readout waiting on port B
@@ -919,6 +945,11 @@ Where requests meet
      - lost without being counted, no answer
    * - ``SYS_RESET`` write and the start of a ``sys_clk`` reset
      - the flag ends set, because the reset sets it in each of its cycles
+   * - a frame that starts in the first receive clock cycle after the
+       ``sys_clk`` reset ends
+     - received. The receiver's own reset ends a few cycles later (five
+       receive edges in ``tb-reset-receive``), which costs only preamble
+       bytes, and a frame cut by the reset is neither passed on nor counted
    * - a frame that starts within 0.1 us of the return of its port's receive
        clock
      - the outcome is free. It is received, lost without being counted or
@@ -931,11 +962,44 @@ Where requests meet
    * - ``HIST_CLEAR`` write with some of its histograms in reset or busy
      - those are refused with status 0x06 or 0x05, the others are cleared
    * - domain reset while its histogram is cleared
-     - the clear stops and leaves the histogram partly cleared
+     - the walk stops and starts again from the first bin in the first cycle
+       after the reset, ``HIST_CLEAR`` shows the clear running until it ends
+   * - domain reset while no clear runs
+     - the bins are kept, no clear starts
+   * - ``sys_clk`` reset while a histogram is cleared
+     - the latency histogram is left partly cleared; a clear of the other
+       three that has begun runs to its end
+   * - histogram sample while its histogram is cleared
+     - not counted. A sample taken before the walk starts in its domain is
+       counted and then cleared
+   * - histogram sample in the first cycle after its domain reset
+     - counted
    * - read of the accept counters (``sys_clk`` words 3 and 4) while
        ``exp_clk`` is in reset
      - status 0, the copy of the last snapshot, zero if it was taken in the
-       reset
+       reset, from its first ``sys_clk`` edge on
+   * - accept frame whose start bit arrives in the first ``exp_clk`` cycle
+       after the ``exp_clk`` reset
+     - received and read out normally
+   * - ``exp_clk`` reset during an accept frame
+     - the frame is dropped whole, neither queued nor counted, and a frame
+       that starts in the first cycle after the reset is received normally
+   * - good accept frame that ends while ``sys_clk`` is in reset
+     - not queued, counted as an accept lost
+   * - setting of ``group_clk`` or ``fit_clk`` written while events flow
+     - all settings of the domain change in one cycle of that domain, so an
+       event sees the old or the new set and never a mix. Which events see
+       which is free
+   * - port A address, port or TTL setting written while port A sends
+     - a datagram whose header is taken within four cycles of the write can
+       carry the new fields with an IPv4 header checksum summed from the old
+       ones, so change them with port A idle. Port B takes its fields when a
+       frame starts and is not affected
+   * - primitive or readout record offered in the first ``sys_clk`` cycle
+       after the ``sys_clk`` reset
+     - taken and sent exactly as later (``tb-reset-transmit``). Both inputs
+       also show ready during the reset, which takes nothing only because
+       their sources are held in the same reset
    * - primitive stamped before a ``group_clk`` reset and aged after it began
      - counted as sent, neither late nor in the worst age or the latency
        histogram

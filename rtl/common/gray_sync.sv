@@ -2,6 +2,9 @@
 //
 // The source value must change by at most one per source cycle (a counter),
 // so every sampled Gray word decodes to a value that the counter really held.
+// The source reset is the exception, because it clears many bits at once. We
+// therefore hold the destination at zero from the moment that reset is
+// asserted until its release has been re-timed to the destination clock.
 module gray_sync #(
   parameter int WIDTH = 24
 ) (
@@ -18,13 +21,20 @@ module gray_sync #(
     if (src_rst) src_gray <= '0;
     else         src_gray <= src_count ^ (src_count >> 1);
 
-  sync_bit #(.WIDTH(WIDTH)) gray_to_dst (.clk(dst_clk), .rst(dst_rst), .d(src_gray), .q(dst_gray));
+  // source reset seen in the destination clock
+  logic source_held, hold_rst;
+
+  reset_sync source_reset (.clk(dst_clk), .rst_in(src_rst), .rst_out(source_held));
+
+  assign hold_rst = dst_rst || source_held;
+
+  sync_bit #(.WIDTH(WIDTH)) gray_to_dst (.clk(dst_clk), .rst(hold_rst), .d(src_gray), .q(dst_gray));
 
   logic [WIDTH-1:0] decoded;
 
   gray_decode #(.WIDTH(WIDTH)) decode (.gray(dst_gray), .binary(decoded));
 
-  always_ff @(posedge dst_clk or posedge dst_rst)
-    if (dst_rst) dst_count <= '0;
-    else         dst_count <= decoded;
+  always_ff @(posedge dst_clk or posedge hold_rst)
+    if (hold_rst) dst_count <= '0;
+    else          dst_count <= decoded;
 endmodule

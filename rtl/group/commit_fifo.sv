@@ -130,9 +130,18 @@ module commit_fifo #(
   assign rd_data  = out_q;
 
 `ifndef SYNTHESIS
+  // The checks start at the first write side reset, because random power-up
+  // contents break both rules until then.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge wr_clk or posedge wr_side_rst)
+    if (wr_side_rst) reset_seen <= 1'b1;
+
   // the writer must never overrun the reader or mix a header with a hit
   always @(posedge wr_clk)
-    if (!wr_side_rst) begin
+    if (!wr_side_rst && reset_seen) begin
       assert (!(header_write && wr_en))
         else $error("commit_fifo: header and data write in one cycle");
       assert ((wr_ptr_next - rd_ptr_in_wr) <= pointer_t'(DEPTH))

@@ -5,6 +5,8 @@
 // number of the three samples ahead of it that hit its bin as well. A mirror
 // memory takes the same writes and gives sys_clk its own read port.
 // A clear walks all bins with zero and drops the samples that come meanwhile.
+// A domain reset stops the walk, which starts again from the first bin when
+// the domain leaves reset, so a clear once taken always ends whole.
 module histogram #(
   parameter int BIN_BITS = 11
 ) (
@@ -15,7 +17,6 @@ module histogram #(
 
   input  logic                sys_clk,
   input  logic                sys_rst,
-  input  logic                domain_in_reset,
   input  logic                clear_request,
   output logic                clear_busy,
   input  logic                read_enable,
@@ -28,23 +29,30 @@ module histogram #(
   logic [31:0] mirror [BINS];
 
   // clear handshake
-  logic clear_start, clear_done, clearing;
-  logic [BIN_BITS-1:0] clear_bin;
-
-  pulse_sync start_sync (.src_clk(sys_clk), .src_rst(sys_rst), .src_pulse(clear_request && !clear_busy),
-                         .dst_clk(feed_clk), .dst_rst(feed_rst), .dst_pulse(clear_start));
-
-  logic clear_end, clear_done_sys;
-
-  pulse_sync done_sync (.src_clk(feed_clk), .src_rst(feed_rst), .src_pulse(clear_end),
-                        .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_pulse(clear_done_sys));
-
-  assign clear_done = clear_done_sys;
+  // A request flips the ask level, and the feed side answers with the same
+  // level after its walk. The handshake is reset by the sys_clk reset only,
+  // so that a domain reset neither loses a clear nor starts one.
+  logic ask, ask_seen, answer, answer_seen, handshake_rst;
 
   always_ff @(posedge sys_clk or posedge sys_rst)
-    if (sys_rst)                           clear_busy <= 1'b0;
-    else if (clear_request && !clear_busy) clear_busy <= !domain_in_reset;
-    else if (clear_done || domain_in_reset) clear_busy <= 1'b0;
+    if (sys_rst)                           ask <= 1'b0;
+    else if (clear_request && !clear_busy) ask <= !ask;
+
+  reset_sync handshake_reset (.clk(feed_clk), .rst_in(sys_rst), .rst_out(handshake_rst));
+  sync_bit ask_sync (.clk(feed_clk), .rst(handshake_rst), .d(ask), .q(ask_seen));
+  sync_bit answer_sync (.clk(sys_clk), .rst(sys_rst), .d(answer), .q(answer_seen));
+
+  assign clear_busy = ask != answer_seen;
+
+  logic clear_start, clearing, clear_last;
+  logic [BIN_BITS-1:0] clear_bin;
+
+  assign clear_start = ask_seen != answer && !clearing;
+  assign clear_last  = clearing && clear_bin == '1;
+
+  always_ff @(posedge feed_clk or posedge handshake_rst)
+    if (handshake_rst)   answer <= 1'b0;
+    else if (clear_last) answer <= ask_seen;
 
   // increment pipeline
   logic                read_valid, old_valid, write_valid, history_valid;
@@ -73,18 +81,13 @@ module histogram #(
       history_valid <= 1'b0;
       clearing    <= 1'b0;
       clear_bin   <= '0;
-      clear_end   <= 1'b0;
     end else begin
-      clear_end <= 1'b0;
       if (clear_start) begin
         clearing  <= 1'b1;
         clear_bin <= '0;
       end else if (clearing) begin
         clear_bin <= clear_bin + 1'b1;
-        if (clear_bin == '1) begin
-          clearing  <= 1'b0;
-          clear_end <= 1'b1;
-        end
+        if (clear_last) clearing <= 1'b0;
       end
 
       read_valid  <= feed_valid && !clearing && !clear_start;

@@ -423,25 +423,25 @@ module host_unit
 
   histogram #(.BIN_BITS(11)) occupancy (
     .feed_clk(group_clk), .feed_rst(group_rst), .feed_valid(occupancy_take), .feed_bin(occupancy_bin),
-    .sys_clk, .sys_rst, .domain_in_reset(group_in_reset),
+    .sys_clk, .sys_rst,
     .clear_request(clear_request[0]), .clear_busy(clear_busy[0]),
     .read_enable(hist_enable[0]), .read_bin(hist_bin), .read_data(hist_data[0]));
 
   histogram #(.BIN_BITS(6)) hits_per_event (
     .feed_clk(group_clk), .feed_rst(group_rst), .feed_valid(hits_take), .feed_bin(hits_bin),
-    .sys_clk, .sys_rst, .domain_in_reset(group_in_reset),
+    .sys_clk, .sys_rst,
     .clear_request(clear_request[1]), .clear_busy(clear_busy[1]),
     .read_enable(hist_enable[1]), .read_bin(hist_bin[5:0]), .read_data(hist_data[1]));
 
   histogram #(.BIN_BITS(8)) ring_radius_bins (
     .feed_clk(fit_clk), .feed_rst(fit_rst), .feed_valid(radius_take), .feed_bin(radius_bin),
-    .sys_clk, .sys_rst, .domain_in_reset(fit_in_reset),
+    .sys_clk, .sys_rst,
     .clear_request(clear_request[2]), .clear_busy(clear_busy[2]),
     .read_enable(hist_enable[2]), .read_bin(hist_bin[7:0]), .read_data(hist_data[2]));
 
   histogram #(.BIN_BITS(9)) latency (
     .feed_clk(sys_clk), .feed_rst(sys_rst), .feed_valid(latency_take), .feed_bin(latency_bin),
-    .sys_clk, .sys_rst, .domain_in_reset(1'b0),
+    .sys_clk, .sys_rst,
     .clear_request(clear_request[3]), .clear_busy(clear_busy[3]),
     .read_enable(hist_enable[3]), .read_bin(hist_bin[8:0]), .read_data(hist_data[3]));
 

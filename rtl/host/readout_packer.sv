@@ -57,7 +57,7 @@ module readout_packer
 
   assign room          = room_left != '0;
   assign take          = readout_valid && readout_ready;
-  assign readout_ready = (state == COLLECT && !due) || (state == STREAM && room);
+  assign readout_ready = !rst && ((state == COLLECT && !due) || (state == STREAM && room));
   assign desc_valid    = ready[send_buffer];
   assign desc_buffer   = send_buffer;
   assign desc_bytes    = lengths[send_buffer];

@@ -36,7 +36,8 @@ module sys_counters #(
   logic                 clearing, write_frozen;
 
   // Three bits per counter are enough, because a counter sees at most one
-  // event every four cycles and is visited every EVENTS cycles.
+  // event every four cycles (checked in simulation below) and is visited
+  // every EVENTS cycles.
   logic [EVENTS-1:0][2:0] owed, early;
   logic [EVENTS-1:0]      in_pass;
   logic [2:0]             take;
@@ -118,4 +119,26 @@ module sys_counters #(
   end
 
   always_ff @(posedge clk) read_data <= picked;
+
+`ifndef SYNTHESIS
+  // The three-bit owed counts hold only while every counter sees at most one
+  // event in four cycles. The check starts at the first reset, because random
+  // power-up contents can raise events before it.
+  logic                   reset_seen;
+  logic [EVENTS-1:0][1:0] since_event;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or posedge rst)
+    if (rst) begin
+      reset_seen  <= 1'b1;
+      since_event <= '1;
+    end else
+      for (int k = 0; k < EVENTS; k++) begin
+        if (reset_seen && events[k] && since_event[k] != 2'd3)
+          $error("sys_counters: events of counter %0d only %0d cycles apart, at least 4 needed",
+                 k, since_event[k] + 2'd1);
+        since_event[k] <= events[k] ? 2'd0 : since_event[k] == 2'd3 ? 2'd3 : since_event[k] + 2'd1;
+      end
+`endif
 endmodule

@@ -73,8 +73,17 @@ module port_a_tx
 `ifndef SYNTHESIS
   // A scan lasts count + 3 cycles and the frame at least 8 + 46 + 6 * count,
   // so the stamps of a buffer are read before the buffer can be refilled.
+  // Random power-up contents can start a frame before the first reset, so the
+  // check waits for it.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or posedge rst)
+    if (rst) reset_seen <= 1'b1;
+
   always @(posedge clk)
-    if (frame_start && monitor_busy)
+    if (reset_seen && !rst && frame_start && monitor_busy)
       $error("port_a_tx: frame started while the latency scan was still busy");
 `endif
 endmodule

@@ -50,7 +50,8 @@ module prim_packer
 
   assign hold_bytes_next = (prim_valid && prim_ready) ? prim_bytes : hold_bytes;
 
-  assign prim_ready = !hold_valid;
+  // nothing is taken while in reset, or the reset would drop it
+  assign prim_ready = !hold_valid && !rst;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)                            hold_valid <= 1'b0;
