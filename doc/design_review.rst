@@ -200,8 +200,8 @@ The rows below are the faults that were shown.
      - major
      - Open. Table recomputed from the turn rules and the search cycle count
        (specification, Latency). The one-ring path is bounded at 71.1 us, 28.9
-       us of margin. The multi-ring path is bounded at 67.2 us, which takes
-       the total to 129.1 us, 29.1 us over the 100 us bound, or 117.1 us with
+       us of margin. The multi-ring path is bounded at 70.7 us, which takes
+       the total to 132.6 us, 32.6 us over the 100 us bound, or 117.1 us with
        the largest records of the model. Kept as a known issue.
      - ``tb-top-long`` episode run, worst event 61.09 us on 39be10a, and
        ``make latency``, which fails while the bound is above 100 us
@@ -285,4 +285,53 @@ The rows below are the faults that were shown.
      - Fixed. ``make capacity`` now makes every engine wait for the shared
        write port. It is busy 38.9% of the time and adds 2.0 cycles per event,
        so eight engines fit 5.42 M events/s, 8% above 5 M/s.
+     - ``make capacity``
+
+Review of the shared-hit seed rules
+-----------------------------------
+
+The third attempt at the center error changed what a sub-event carries (hits
+of no ring go to every sub-event, hits in the bands of two rings to none), the
+rule by which the seed unit keeps a ring, the sub-event credit (3 x hits + 9
+words) and the fit engine's round reference. A reviewer who had no part in
+the change read the requirements, the changed RTL, model and documents. No
+fault was found in the credit size, credit deadlock, the agreement of model
+and RTL, the seed load or the fit capacity with the shared write port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - D1
+     - The latency bound assumed that the rings share the 64 hits. Hits of no
+       ring now go to every sub-event, and event 34182 of generator seed 1
+       (64 hits, sub-events of 39, 43 and 36) needs 363 cycles of ring turns
+       against the bound's 309. The writer of event 83540 takes 144 cycles
+       against 132.
+     - major
+     - Fixed in the bound. Rings of 6 own hits with 46 of no ring give 477
+       turn cycles and a writer of 224, so the total bound is 132.6 us (C3
+       stays open). ``make latency`` now fails when a model record exceeds
+       its bound.
+     - ``make latency``
+   * - D2
+     - With ``keep_hits`` 0 and an absorb band inside the seed band, the last
+       sub-event of a candidate can have no hits (15 of 16,100 candidates of
+       generator seed 1). Its load turn then waits for a word that never
+       comes, so the whole engine stops until the next candidate's header
+       reaches that queue, and seven engines fit only 4.74 M events/s.
+     - minor
+     - Open. The default settings never make an empty last sub-event. The
+       fix is to keep a ring only when its sub-event has hits, in the seed
+       unit and the model alike.
+     - none yet
+   * - D3
+     - The fit document gave 109.1 + 2.0 cycles per event and 5.40 M events/s,
+       while ``make capacity`` prints 108.8 + 2.0 and 5.42 M/s.
+     - minor
+     - Fixed in the document.
      - ``make capacity``

@@ -303,7 +303,7 @@ single server with Poisson arrivals at the candidate rate of 5 M events/s. A rec
 holds the port for its header, its hits and one cycle in which the next writer is
 picked, 36.3 cycles on average, so the port is busy 38.9% of the time and a
 candidate waits 12.2 cycles on average, which is 2.0 cycles per event. Over 100,000
-events (generator seed 1) that gives 109.1 + 2.0 cycles per event and 5.40 M
+events (generator seed 1) that gives 108.8 + 2.0 cycles per event and 5.42 M
 events/s for eight engines, an 8% margin. Each cycle added to ``TURN_MIN`` costs
 about 3.3 cycles per event, so ``TURN_MIN`` could grow to 27 before the engines
 fall below 5 M/s.

@@ -640,12 +640,13 @@ turn of the other context before each of ours.
      - 2 + 9 x (2 x 16 + 12 + 28) + 1
      - 651
    * - sub-event writer
-     - square root 10, write bus 1, three rings of 3 + 16 cycles, 64 hits
-     - 132
+     - square root 10, write bus 1, three rings of 3 + 16 cycles, 156 hit
+       words
+     - 224
    * - ring fits
-     - ten turns of 68 until a context is free, 309 of ring turns, nine turns
+     - ten turns of 68 until a context is free, 477 of ring turns, nine turns
        of 68 of the other context, 30 to the result
-     - 1,631
+     - 1,799
 
 The candidate queue frees a place only when the writer of its record is done,
 so at most seven records are ahead of ours. In the worst case two of them have
@@ -653,15 +654,17 @@ just started their search and five wait, so ours starts after three searches on
 one unit. The longest search has three rings with three anchors each, and every
 anchor reaches its pass with 16 hit groups and 12 pairs. Sub-events are served
 first, but only when a context starts its next load. Both contexts may have
-just started whole events, so the first is free after at most ten turns. The
-rings then share 64 hits, and the most turn cycles come from rings of 52, 6 and
-6 hits (159 + 75 + 75), because a turn lasts at least 25 cycles. We count the
+just started whole events, so the first is free after at most ten turns. Each
+ring's sub-event carries the ring's own hits and every hit that no ring holds.
+The most hit words and turn cycles come from three rings of 6 own hits, the
+smallest that is kept, with 46 hits of no ring, so every sub-event has 52 hits
+(156 words, and 3 x 159 turn cycles). We count the
 writer in full before the first ring fit, although the first load follows it.
 
 The model counts the same cycles on every event of generator seed 1 (``make
 latency``, 99,922 events and 16,071 candidates). Its largest records are a
-whole-event fit of 191 cycles, a candidate fit of 325, a search of 410
-(53 hits), a writer of 98 and ring fits of 225 for one candidate. The second
+whole-event fit of 201 cycles, a candidate fit of 325, a search of 410
+(53 hits), a writer of 144 and ring fits of 363 for one candidate. The second
 column puts these into the same worst arrangement of queue and contexts. The
 third column is the worst event of the ``tb-top-long`` episode run on commit
 39be10a, a one-ring event. Its first two rows and its fit cycles come from the
@@ -705,11 +708,11 @@ is not split further.
      - 5.5 us
      -
    * - multi-ring path: sub-event writer
-     - 1.8 us
+     - 3.0 us
      - 1.9 us
      -
    * - multi-ring path: ring fits
-     - 21.7 us
+     - 24.0 us
      - 22.5 us
      -
    * - packing
@@ -725,17 +728,17 @@ is not split further.
      - 69.5 us
      - 61.09 us
    * - total, multi-ring path
-     - 129.1 us
+     - 132.6 us
      - 117.1 us
      -
 
 The first column is a bound. The second puts the largest records that the model
 saw into the same arrangement, so it is neither a bound nor a measurement, and
 only the third column is measured. The one-ring path alone meets the 100 us
-bound with 28.9 us to spare. The multi-ring path does not. Its bound of 67.2 us
-(5,041 cycles) takes the total to 129.1 us, and with the model's largest
+bound with 28.9 us to spare. The multi-ring path does not. Its bound of 70.7 us
+(5,301 cycles) takes the total to 132.6 us, and with the model's largest
 records the total is still 117.1 us. Because every event released behind a slow
-candidate waits for it, 129.1 us is the bound for all events, and the 100 us
+candidate waits for it, 132.6 us is the bound for all events, and the 100 us
 bound is not shown. This is a known issue. Most of it is the candidate queue
 and the wait of the rings for a free context. A candidate that takes that long
 reaches the builder's age limit at 92.4 us and is counted missing, so it is

@@ -122,17 +122,22 @@ int main(int argc, char** argv) {
                                 seed_timing::kSetup + s + seed_timing::kPassLatency + seed_timing::kDecide;
   const uint32_t search_bound = seed_timing::kStart + kMaxRings * SeedConfig().max_anchors * anchor_bound +
                                 seed_timing::kDone;
-  const uint32_t writer_bound = kRootCycles + kWriteBusCycles + kMaxRings * (3 + s) + n;
-
-  // three rings sharing the 64 hits, two of them at the smallest kept size
-  uint32_t ring_bound = 0;
+  // Hits that no ring holds go to every sub-event, so three rings at the
+  // smallest kept size leave the most hits to be sent three times.
   const uint32_t smallest = SeedConfig().keep_hits;
+  const uint32_t writer_bound = kRootCycles + kWriteBusCycles + kMaxRings * (3 + s) + 3 * n - 2 * kMaxRings * smallest;
+
+  // three rings of a, b and c own hits, each also given the n - a - b - c
+  // hits of no ring
+  uint32_t ring_bound = 0;
   for (uint32_t a = smallest; a + 2 * smallest <= n; ++a)
-    for (uint32_t b = smallest; a + b + smallest <= n; ++b) {
-      uint32_t c = n - a - b, sum = 0;
-      for (uint32_t h : {a, b, c}) sum += turn(3 + h) + (kRingTurns - 1) * turn(h);
-      ring_bound = std::max(ring_bound, sum);
-    }
+    for (uint32_t b = smallest; a + b + smallest <= n; ++b)
+      for (uint32_t c = smallest; a + b + c <= n; ++c) {
+        const uint32_t unclaimed = n - a - b - c;
+        uint32_t sum = 0;
+        for (uint32_t h : {a, b, c}) sum += turn(3 + h + unclaimed) + (kRingTurns - 1) * turn(h + unclaimed);
+        ring_bound = std::max(ring_bound, sum);
+      }
 
   // the other context takes one turn before and between ours, and a ring
   // waits for the first context to finish a whole record
@@ -175,6 +180,12 @@ int main(int argc, char** argv) {
     multi_bound += step.bound;
     multi_model += step.model;
   }
+  bool over = false;
+  for (const Step& step : steps)
+    if (step.model > step.bound) {
+      std::printf("FAIL %s: a model record of %u cycles exceeds the bound of %u\n", step.name, step.model, step.bound);
+      over = true;
+    }
   std::printf("%-58s %5u %5.2f us %5u %5.2f us\n", "multi-ring path, from the first fit on", multi_bound,
               multi_bound / kCyclesPerUs, multi_model, multi_model / kCyclesPerUs);
 
@@ -186,5 +197,5 @@ int main(int argc, char** argv) {
   std::printf("total with %.1f us of release, merge, grouping and packing: bound %.1f us, model records %.1f us, "
               "against 100 us: %s\n",
               fixed_us, total_bound, total_model, total_bound <= 100.0 ? "met" : "NOT MET");
-  return total_bound <= 100.0 ? 0 : 1;
+  return total_bound <= 100.0 && !over ? 0 : 1;
 }
