@@ -384,7 +384,7 @@ module config_regs
   (* ram_style = "block" *) logic [31:0] shadow [128];
   logic [63:0] written;
   logic        written_q, shadow_we;
-  logic [31:0] shadow_q, word_value, write_mask, masked_data;
+  logic [31:0] shadow_q, word_value, write_mask, write_mask_q, masked_data;
 
   initial
     for (int i = 0; i < 64; i++) shadow[64 + i] = reset_word(i);
@@ -399,8 +399,13 @@ module config_regs
       write_mask &= word_q == 6'(i) ? word_mask(i) : '1;
   end
 
-  always_ff @(posedge sys_clk)
-    if (state == RUN && step == 3'd1) masked_data <= wdata & write_mask;
+  // The mask is registered on its own and applied in step 2, one cycle
+  // before the shadow write of step 3, because the decode from word_q
+  // and the AND with the data did not fit in one cycle of the whole design.
+  always_ff @(posedge sys_clk) begin
+    write_mask_q <= write_mask;
+    if (state == RUN && step == 3'd2) masked_data <= wdata & write_mask_q;
+  end
 
   always_ff @(posedge sys_clk) begin
     if (shadow_we) shadow[{1'b0, word_q}] <= masked_data;

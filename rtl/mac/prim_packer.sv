@@ -58,8 +58,11 @@ module prim_packer
     else if (prim_valid && prim_ready)  hold_valid <= 1'b1;
     else if (take)                      hold_valid <= 1'b0;
 
+  // The wide registers below load whenever they are free rather than on a
+  // transfer, so that their enables come straight from a register. What they
+  // load in between is never used.
   always_ff @(posedge clk) begin
-    if (prim_valid && prim_ready) hold <= prim;
+    if (!hold_valid) hold <= prim;
     hold_bytes <= hold_bytes_next;
   end
 
@@ -142,11 +145,11 @@ module prim_packer
 
   // primitive bytes, header first and ring 0 next
   always_ff @(posedge clk)
-    if (take)
+    if (!writing)
       shift <= {hold.slot, hold.tdc_time,
                 hold.ring_count, hold.truncated, hold.seed_overflow, hold.damage,
                 hold.rings[0], hold.rings[1], hold.rings[2]};
-    else if (writing)
+    else
       shift <= shift << 8;
 
   // stamps
@@ -155,7 +158,7 @@ module prim_packer
     else     stamp_write <= take;
 
   always_ff @(posedge clk)
-    if (take) begin
+    if (!writing) begin
       stamp_addr  <= {fill_buffer, count};
       stamp_value <= hold.stamp;
     end
