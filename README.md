@@ -137,7 +137,7 @@ fit_clk 84.16, group_clk 104.69, link_clk 107.97 or more, exp_clk 120.76,
 eth_a_rxc 145.94 and eth_b_rxc 170.13 MHz, and sys_clk 102.48 against 125.
 There is no hold violation, every crossing arrival falls on a listed
 crossing, and the bitstream of 12fbb1f seed 2 packs. The routed placement of
-12fbb1f seed 2 is drawn in runs/placement_12fbb1f.png.
+7b6eb19 seed 1 is drawn in runs/placement_7b6eb19.png.
 
 ## Known issues
 

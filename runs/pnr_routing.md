@@ -1,4 +1,4 @@
-# Whole design: area cut, multiplier floorplan and the first complete route
+# Whole design: area cut, multiplier floorplan and the routed runs
 
 The whole design of commit 12fbb1f routes on grade 8 once each fit engine and
 one seed unit is fixed to a run of consecutive multipliers of one row
@@ -96,6 +96,52 @@ The HeAP placer with the floorplan (four threads) placed the design in about
 31 minutes) and the run was stopped. Router2 on the static placement of seed 1
 went from 18,500 overused wires at iteration 9 to 27,500 at iteration 16 and
 was stopped.
+
+## Commit 7b6eb19: every clock but sys_clk on one seed
+
+Commit 7b6eb19 carries the host write-mask AND (38588b4) and the merger and
+frame buffer fixes (4011039), none of them routed before. Four seeds were
+placed side by side (`flow/pnr.sh ... allow-timing-fail`); seeds 3 and 4 still
+had about 200,000 arcs to route after 100 minutes and were stopped, and seed 2
+was stopped with 34,000 arcs left after 9,000 s. Seed 1 finished after 8,393 s
+of router1, slowed by the other runs and the simulations on the machine.
+
+| 7b6eb19, seed 1 | achieved MHz | constraint MHz |
+|---|---|---|
+| fit_clk | 80.85 | 75 |
+| group_clk | 122.26 | 100 |
+| link_clk[0..3] | 121.40, 119.01, 117.33, 111.96 | 80 |
+| eth_a_rxc, eth_b_rxc | 172.15, 170.59 | 125 |
+| exp_clk | 137.63 | 40 |
+| sys_clk | 99.50 | 125, missed |
+
+No hold violation. group_clk gains 18 to 29 MHz on the routed seeds of
+12fbb1f and 8e21be9, and fit_clk and both receive clocks are met. The sys_clk
+path left the primitive FIFO's read register, went through the port A
+packer's `take` and ended at the clock enable of a counter, with two
+high-fanout nets of 3.6 ns each:
+
+```
+  clk-to-q  0.395   0.395  builder.primitive_fifo.fetch_..._TRELLIS_FF_Q_1.Q
+  routing   1.479   1.874  -> port_a.transmitter.buffer_..._LUT4_Z.D
+  routing   0.453   2.507  -> port_a.packer.take_LUT4_Z.D
+  routing   3.552   6.239  -> port_a.packer.writing_LUT4_C.D      (net port_a.packer.take)
+  routing   3.631  10.050  -> port_a.packer.writing_..._TRELLIS_FF_Q_1.CE
+```
+
+`take` enabled the 192-bit primitive shift register, the stamp registers
+and the counters. The next endpoints were the shift register (8.45 ns) and the
+host's masked write data (8.39 ns, the write mask decoded from `word_q` and
+ANDed with the data in one cycle). Commit 454d27e loads the shift, stamp and
+input registers whenever they are free, which leaves `take` with the
+counters only, and registers the write mask on its own, one step before the
+shadow write. tb-top-short checks that the bytes on the wire are unchanged.
+
+The routed crossing check of this run passes the new static row of the PLL
+lock (the `sync_bit` is found with its two stages) and fails one bound: the
+group counter snapshot (a held word from group_clk) reaches
+`host.group_snapshot.read_data` after 8.26 ns against its 8 ns bound. The
+other failing rows of that run are rows renamed or added after 7b6eb19.
 
 ## Commit 8e21be9: host write mask and seed queue read
 
@@ -228,11 +274,11 @@ None of these scripts is committed, because none helped.
 
 ## Placement picture
 
-placement_12fbb1f.png is the routed placement of 12fbb1f, seed 2, with the
-floorplan. Engines are magenta, in bands around the three multiplier rows on
-the left and middle. The seed array is lime (upper right), the latency buffer
-yellow (top), the host side brown (middle right), the links red and the merger
-orange (bottom), the grouper lavender and the builder blue.
+placement_7b6eb19.png is the routed placement of 7b6eb19, seed 1, with the
+floorplan (`scripts/placement_png.py`). Engines are magenta, in bands around
+the three multiplier rows (dashed). The seed array is lime (upper right), the
+host side brown, the links red and the merger orange (bottom), the grouper
+lavender and the builder blue.
 
 The netlist of 12fbb1f passes the smoke test (9 checks) and the four-state
 run (240 checks); the four-state testbench needed a change first, because
