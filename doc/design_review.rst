@@ -146,8 +146,8 @@ State of the tests
 ~~~~~~~~~~~~~~~~~~
 
 On the commit named in the README these tests pass: the 64 us full-rate
-episode of ``tb-top-long`` (findings 1 and 4, worst latency 60.8 us, merge
-backlog 42.8 us), ``candidate_overflow`` (2), ``late_board`` and
+episode of ``tb-top-long`` (findings 1 and 4, worst latency 61.09 us on 39be10a, merge
+backlog 43.3 us), ``candidate_overflow`` (2), ``late_board`` and
 ``silent_board`` (5), ``framing_loss`` and ``clock_loss`` (6, S3),
 ``bad_crc`` and ``order_error`` (7), ``full_rate`` and ``slip_full_rate``
 (9, S5), ``sob_bit_flip`` (S2), the builder bench's 415-event deadline case

@@ -27,8 +27,10 @@ miss that passes is reported as FIXED so that the list is trimmed.
 | pin plan against the Trellis database, and a bad pin file it must reject | `pin-check` |
 | testbench pieces, each fed a bad input | `tb-selftest` |
 | fit engine against the model, and a planted mismatch | `tb-fit`, `tb-fit-planted` |
-| link receiver, grouper, seed array, builder, latency buffer unit benches | `tb-link`, `tb-group`, `tb-seed`, `tb-builder`, `tb-buffer` and their `-planted` targets |
+| link receiver, grouper, merger, seed array, builder, latency buffer and SRAM controller unit benches | `tb-link`, `tb-group`, `tb-merge`, `tb-seed`, `tb-builder`, `tb-buffer` and their `-planted` targets |
 | the merger's SOB spacing assertion, passing at five cycles and firing at four | `tb-merge-sob-spacing` |
+| accesses in the first cycle after each reset, random power-up, counter spacing, Gray crossings under source resets, histogram clears against resets | the sixteen `tb-reset-*` targets |
+| timing budget of every external interface, and a bad data file it must reject | `io-budget` |
 | top level on the real pins, short tests, and planted mismatches it must catch | `tb-top-short`, `tb-top-planted`, `tb-top-host-planted` |
 | SRAM model at its corners | `tb-top-sram` |
 | synthesis of the whole design, with the case tables that became ROMs, and packing for the device against its resource counts | `synth`, `device-pack` |
@@ -39,7 +41,10 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make quality` | quality run of the model on 100,000 generated events |
-| `make capacity` | engine and seed unit cycle counts at the generated mix |
+| `make capacity` | engine and seed unit cycle counts at the generated mix, with the shared candidate write port |
+| `make quality-analysis` | sources of the center error and the worst rings (runs/quality_worst.csv) |
+| `make latency` | worst-case latency bound of the specification's table, against the model's largest records |
+| `make tb-top-long`, `make tb-top-sustained` | the 64 us full-rate episode and full_rate_long; 15 ms at 2 MHz of events and 100 kHz of accepts |
 | `make model` | Murphi models of the merge protocol, with rumur installed from Debian's packages when missing |
 | `make full` | full-size release runs outside CI: place and route of four seeds, timing and hold, routed crossings, bitstream, coverage, long runs, netlist runs |
 
@@ -54,6 +59,7 @@ stage is redone when the content of its inputs changes.
 | doc/interface.rst | ports, UDP formats, register bus and register map |
 | doc/design_review.rst | review findings and the tests that cover them |
 | doc/pins.rst, doc/clocks.rst, doc/floorplan.rst | pin and bank plan, clock and reset plan with every crossing, floorplan |
+| doc/io_timing.rst | timing budget of every external interface |
 | doc/link.rst, merge.rst, group.rst, fit.rst, seed.rst, builder.rst, buffer.rst | unit designs |
 | doc/model.rst, doc/verification.rst | model and testbenches |
 | runs/ | run records with the tools' figures |
@@ -61,58 +67,71 @@ stage is redone when the content of its inputs changes.
 ## Status
 
 Figures name the run and commit that made them. The RTL, tests and documents
-of this README are those of the commit that carries it; the tests below were
-run on commit 12fbb1f or later with the same RTL.
+are those of the commit that carries this README. Release 1.0 is not yet
+declared: sys_clk is not met on a routed run, and the release runs of
+`make full` have not been made from one clean checkout.
 
 What is met:
 
 - The main path runs end to end at full width in the top-level testbench on
   the real pins (LVDS bit streams with drifting clocks, RGMII decode), with
-  every primitive matching the model bit for bit. All 42 short tests pass
-  (`make tb-top-short`, commit 12fbb1f and the two tests added after it), including the tests of review
-  findings 5, 6, 7 and 9, every Murphi counterexample, each domain reset in
-  mid-traffic, and five register bus tests that check the register map,
-  every counter word, the histograms, MDIO and register accesses across
-  each reset.
-- Every unit testbench passes and catches its planted mismatch (fit 4,185
-  records per power-up pattern, link 18 tests, seed array 6 tests against
-  the model including search cycle counts, grouper, builder, latency buffer
-  at four SRAM corners). The three drawn planted bugs are caught.
+  every primitive matching the model bit for bit. All 44 short tests pass
+  (`make tb-top-short`, commit 454d27e), including every review finding's
+  test, every Murphi counterexample, each domain reset in mid-traffic, the
+  register bus tests, and readout tests that check every datagram header
+  field by field and every record hit for hit against the generated hits.
+- Sustained rate: `make tb-top-sustained` runs 15 ms at 2 MHz of events (20
+  hits on average, 15% multi-ring) with 100 kHz of accepts, past the SRAM wrap
+  at 12.5 ms. 29,987 primitives match the model, 1,474 readouts match, worst
+  latency 26.0 us, no late, missing or dropped item in the counters read over
+  the register bus, SRAM busy 36.7% of its cycles (runs/sustained.md,
+  testbench seeds 1 and 2, RTL of 7b6eb19 with the testbench of 1d4a683).
+- The 64 us full-rate episode passes with a worst latency of 61.09 us, and
+  full_rate_long reads the queue-full and missing counters over the bus and
+  agrees with the wire (runs/episode.md).
+- Every unit testbench passes and catches its planted faults, including the
+  new merger bench against the model (23 tests) and the SRAM controller
+  bench, whose SRAM model now fails on any bus contention. The sixteen
+  `tb-reset-*` checks place a transfer in the first cycle after each reset on
+  the register file, accept input, port A and port B transmit and the port B
+  receiver, and the SRAM controller bench does the same for the SRAM port.
+  The three drawn planted bugs are caught.
+- Every external interface has a timing budget with positive slack at both
+  corners, every figure not from a tool marked as assumed (doc/io_timing.rst,
+  `make io-budget`).
 - `make model`: the eight Murphi runs pass, each within five minutes, and the
-  five negative runs find their violation (16 min 15 s in all on 4 threads a
-  run, doc/verification.rst).
-- Ring-count matching 98.67% against 98% (`make quality`, runs/quality.md;
-  the fit and seed models have not changed since that run).
-- Fit capacity 5.53 M events/s with eight engines against 5 M/s, seed load
-  66.1% against 70% (`make capacity`).
-- Line coverage of the RTL 96.3% (4,656 of 4,836 lines) against 90%
-  (`make tb-coverage`, run when the register bus tests were added in commit
-  80dafc0, on the RTL of that time; register_bus.sv 93.7%). Not repeated on
-  later commits.
-- Every unit meets a third above its clock out of context on grade 8 except
-  the host side (table below).
-- The 64 us full-rate episode passes with a worst latency of 60.8 us
-  against 100 us (runs/episode.md, repeated on ae3fdb7).
+  five negative runs find their violation (16 min 15 s, doc/verification.rst;
+  not repeated, the Murphi files are unchanged).
+- Ring-count matching 98.68% against 98% (`make quality`, generator seed 1,
+  and 98.68% on the held-out seed 11, runs/quality.md, commit d0d5c28).
+- Fit capacity 5.42 M events/s with eight engines against 5 M/s, counting the
+  shared candidate write port, and seed load 66.0% against 70% (`make
+  capacity`, d0d5c28).
+- On the routed 7b6eb19 (seed 1) every clock but sys_clk is met, with no hold
+  violation: fit_clk 80.85, group_clk 122.26, link_clk 111.96 or more,
+  eth_a_rxc 172.15, eth_b_rxc 170.59 and exp_clk 137.63 MHz
+  (runs/pnr_routing.md).
 - Pin plan and IO_TYPE of every port checked against the Trellis database.
-- The synthesized netlist of 12fbb1f passes its smoke test (9 checks) and the
-  Icarus four-state run (240 checks, no unknown control output after reset).
+- CI runs synthesis, the ROM check of the case tables (two small tables
+  became ROMs, neither with a register moved in front of it) and nextpnr
+  packing for the device, and its known-miss list is empty.
 
 Resources of the whole design (commit 12fbb1f, `flow/synth.sh`, and the
-nextpnr packer):
+nextpnr packer; the seed change of d0d5c28 adds about 880 LUT4 equivalents):
 
 | Unit | LUT4 equivalents (LUT4 + 2 x CCU2C + 2 x LUT RAM), each unit alone | Plan estimate (LUT) |
 |---|---|---|
 | link receivers (4) | 4 x 1,346 | 3,600 |
 | merger unit (queues, map, merger) | 5,603 | 5,000 with the grouper |
 | grouper and dispatcher | about 2,500 | |
-| fit engines (8) | 8 x 3,008 | 27,200 |
-| seed array (2 units, queues) | 7,874 | 6,000 |
+| fit engines (8) | 8 x 3,037 (d0d5c28) | 27,200 |
+| seed array (2 units, queues) | 8,524 (d0d5c28) | 6,000 |
 | builder | about 1,400 | 1,800 |
 | latency buffer and SRAM controller | 2,383 | 2,500 |
 | port A transmit | 1,669 | 4,800 for both MACs |
 | host side | about 6,200 | 3,000 |
 | whole design, synthesis | 57,505 (LUT4 36,947, CCU2C 9,393, LUT RAM 886), 53,300 FF | 53,900 |
-| whole design, nextpnr | 61,049 LUT4s (72%), 65,939 logic cells (78%), 117 of 208 EBR, 152 of 156 multipliers | |
+| whole design, nextpnr (7b6eb19) | 66,136 logic cells (79%), 53,766 FF, 117 of 208 EBR, 152 of 156 multipliers | |
 
 Out of context (each unit alone, `flow/ooc.sh`, static placer), against a
 third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
@@ -120,107 +139,101 @@ third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
 
 | Unit | Grade 8 | Grade 7 | Commit |
 |---|---|---|---|
-| fit engine | 128.4, 130.0 (seeds 1, 2) | 111.7, 113.3, 109.8 | d31e5b2 |
-| seed array | 117.7, 113.8 | 100.5, 101.1 | d31e5b2 |
+| fit engine | 121.8, 125.5 (seeds 1, 2) | 109.8, 109.7 | d0d5c28 |
+| seed array | 112.7, 114.4 | 101.1, 101.2 | d0d5c28 |
 | link receiver | link_clk 124.5, group_clk 185.0 | 113.9, 167.1 | 93e478e |
 | merger unit | 155.4, 146.6 | 133.2, 126.9 (misses) | 8574789 |
 | grouper | 173.9, 159.2, 161.7 | 147.9, 141.8, 139.1 | 056f965 |
 | builder | fit_clk 126.1 | fit_clk 116.5, 114.7, 107.3 | 7c0a731, 056f965 |
-| latency buffer | sys_clk 188.7, 194.1, 191.2 | 160.1, 165.0, 162.4 (misses) | 12fbb1f |
-| port A | 193.2, 197.2 | 167.9, 168.9, 166.75 | 12fbb1f |
-| host side (`flow/ooc_host.sh`) | sys_clk 160.3, 171.9 (seeds 1, 2; seed 1 misses) | not run since the last change | 38588b4 |
-
-Place and route: the whole design routes on grade 8 with the multiplier
-floorplan of flow/floorplan.py (runs/pnr_routing.md), in 74 to 130 minutes
-of router1. On commit 8e21be9, seed 2, every clock is met except sys_clk:
-fit_clk 84.16, group_clk 104.69, link_clk 107.97 or more, exp_clk 120.76,
-eth_a_rxc 145.94 and eth_b_rxc 170.13 MHz, and sys_clk 102.48 against 125.
-There is no hold violation, every crossing arrival falls on a listed
-crossing, and the bitstream of 12fbb1f seed 2 packs. The routed placement of
-7b6eb19 seed 1 is drawn in runs/placement_7b6eb19.png.
+| latency buffer | sys_clk 188.7, 194.1, 191.2 | 160.1, 165.0, 162.4 (misses) | 12fbb1f, not repeated after the bus turn change |
+| port A | 193.2, 197.2 | 167.9, 168.9, 166.75 | 12fbb1f, not repeated |
+| host side (`flow/ooc_host.sh`) | sys_clk 160.3, 171.9 (seeds 1, 2; seed 1 misses) | not run | 38588b4, not repeated |
 
 ## Known issues
 
 Missed targets:
 
-- sys_clk of the whole design is missed on every routed run: 102.48 MHz
-  against 125 on 8e21be9 seed 2, and 97.1 to 117.7 on the three routed seeds
-  of 12fbb1f (runs/pnr_routing.md). On 8e21be9 the path was in the host's
-  register block: synthesis had turned the write-mask table into a ROM and
-  moved the word index register behind it (ten LUT levels in one cycle).
-  The mask is now an AND of one term per word, and the host side alone
-  reaches 160.3 and 171.9 MHz out of context (from 108.1 with the table),
-  but the whole design has not been routed with it. Only one seed of
-  8e21be9 has routed, so the sign-off rule of the committed seed and one
-  other is not shown for any clock.
-- On 12fbb1f seeds 1 and 3 also missed group_clk (94.4, 93.3) and eth_a_rxc
-  (117.8, 115.1), and seed 1 fit_clk (73.3). Their paths (merger hit queue
-  read, frame buffer Gray decode) were shortened in 4011039, which has not
-  been placed and routed to the end: its two runs (with port A, the read
-  side of the primitive FIFO and the port A receiver held in a region next
-  to the port A pins) still had 90,000 to 105,000 arcs to route when this
-  state was recorded.
-- The exp_pll lock status for the LED has no timed path in nextpnr, so its
-  8 ns crossing bound is unchecked (scripts/crossings.py fails that row).
-- Center error: 27.6 to 30.1 P/64 RMS over all rings against P/5 = 12.8, and
-  13.07 for one-ring events (runs/quality.md). Multi-ring rings get hits of
-  their neighbour from the seed search; single rings sit just above the bar.
+- sys_clk is missed on every routed run of the whole design: 99.50 MHz
+  against 125 on 7b6eb19 seed 1, where every other clock is met. The path ran
+  through the port A packer's `take` into the enables of its 192-bit shift
+  register (runs/pnr_routing.md). Commit 454d27e takes those enables from
+  registers and registers the host's write mask; it has not been routed to
+  the end yet. The sign-off rule of the committed seed and one other is not
+  shown for any clock.
+- The routed crossing check of 7b6eb19 fails the group counter snapshot
+  (8.26 ns against its 8 ns bound).
+- Center error 20.77 P/64 RMS over all rings against P/5 = 12.8 (21.27 on the
+  held-out seed 11), after three attempts (56.8, 30.07 or 27.63 as re-run,
+  20.77; runs/quality.md). The double-precision fit of each ring's own hits
+  gives 10.42, so the floor is below the bar; what is left is hits of the
+  wrong ring and rings built from two rings in multi-ring events. Closing it
+  needs a seed search that never builds a ring from two rings and a joint
+  re-assignment of hits after the ring fits, both changes of the
+  architecture. One-ring events reach 12.46.
+- Latency bound: the recomputed worst case is 71.1 us for one-ring events but
+  132.6 us for a multi-ring event at the end of the 64 us episode, with a full
+  candidate queue of 64-hit searches and busy contexts at every step
+  (doc/spec.rst, `make latency`; design review C3 open). Every event behind
+  such a candidate waits for it. Such an event is counted missing at the 92.4
+  us age limit, never lost silently. The episode measures 61.09 us and the
+  sustained run 26.0 us.
+- Three-ring events lose more ring count since the seed change (11.78% wrong
+  against 7.53%), inside the 2% allowance over all events.
 - Two events inside one grouping window cost 0.41% of events against their
   0.3% share; the 2% ring-count allowance as a whole is kept.
 - Out-of-context margins missed: host side sys_clk 160.3 MHz on grade 8
-  seed 1 against 167 (171.9 on seed 2);
-  on grade 7 the merger (126.9 on seed 2), the latency buffer's sys_clk
-  (block RAM outputs without their output register) and port A on seed 3.
-- Units above the plan's estimate: seed array, host side, merger. The
-  estimates are not targets, but the margin they assumed is not there.
-- 152 of 156 multipliers are used, which leaves no room in any multiplier
-  row.
+  seed 1 against 167 (171.9 on seed 2); on grade 7 the merger (126.9 on seed
+  2), the latency buffer's sys_clk and port A on seed 3.
+- Units above the plan's estimate: seed array (by about 2,500), host side,
+  merger. The estimates are not targets, but the margin they assumed is not
+  there. 152 of 156 multipliers are used.
 
-Failing tests: none outside the flow checks above.
+Failing tests: none. `make latency` and `make quality` exit non-zero on the
+missed bounds above; neither is a CI check.
 
 Weaknesses found and not fixed:
 
+- Design review D2: with `keep_hits` 0 and an absorb band inside the seed
+  band, a candidate's last sub-event can have no hits and stall its engine
+  until the next candidate reaches that queue. The default settings never do
+  this.
+- A burst lost whole because its header found no queue room counts one hit in
+  the queue-full counter, so a host cannot tell the hits lost from the
+  counters alone; no document fixes the count.
+- Port A's IPv4 header checksum is summed about four cycles before the header
+  is latched, so a write to port A's addresses or TTL just before a frame can
+  send one datagram with a bad checksum (doc/interface.rst).
 - The Murphi models do not have the merger's timer chain (review finding C5),
   and the pipeline model has no rejoin hold; both are checked by top-level
   cases and the C++ model test only.
-- The C++ model's merge sets the merge slot from the first committed header,
-  the merger from the oldest header seen; they differ only when two headers
-  commit within a few cycles.
-- sys_counters in the host side assumes at most one event every four cycles
-  per counter; no assertion checks it.
+- In the model, commits between 25 and 50 ns after the first one of an epoch
+  may or may not compete for the merge slot, depending on clock phases; exact
+  tests keep out of that band.
 - A group or fit reset that begins and ends inside a sys_clk reset is not seen
   by the lost-event count (counter word 26).
-- Accept counters read in the first cycles of an exp_clk reset may be copied
-  wrong (the Gray crossing's asynchronous reset changes several bits).
-- A histogram clear cut short by a domain reset leaves partly cleared bins.
-- Register accesses are about 15 sys_clk cycles apart from the pins, so no
-  test places an access in exactly the first cycle after a reset ends.
-- The readout test skips the 4-byte datagram header of the interface
-  document.
-
-Open from the design review of the changes (doc/design_review.rst): C3 (the
-latency table still carries the plan's rows, while the episode run measures
-a worst case of 60.8 us) and C10 (the capacity count ignores the shared
-candidate write port, about 8% margin instead of 11%).
+- No first-cycle bench for the link receivers; the top-level tests reset
+  links in mid-traffic only.
+- The merger bench does not cover channel map writes, a sys_clk reset, or a
+  link reset while a commit is crossing.
+- The short and long top-level tests run the links free at up to 90 ppm; only
+  the sustained run locks them to their slot, as real TDC boards are.
 
 Not built or not run:
 
-- `tb-top-long` runs on testbench seed 1 only. Both tests pass. In
-  `full_rate_long` (20 full-rate slots, twice the 64 us that the queues are
-  sized for) the link queues overflow as specified, and the testbench reads
-  the dropped hits and the events skipped at the age limit off the wire
-  (runs/episode.md). It does not read the queue-full and missing counters.
-- No unit testbench of the merge unit in CI; tb/merge/compare.sh compares the
-  unit with an earlier revision and was used for the changes that kept its
-  cycles.
+- Place and route of 454d27e to the end, and therefore the release runs of
+  `make full`: four seeds with timing and hold, the routed crossing report,
+  the bitstream of the release commit.
+- Line coverage: 96.3% on the RTL of 80dafc0 (register bus tests added),
+  not repeated since. The netlist smoke test and the four-state run passed
+  on 12fbb1f and were not repeated.
 - Grade 7 of the whole design, and the grade 7 figure of the host side.
-- Assumed figures: DELAYF tap step and IDDRX2F bit order (doc/link.rst), SRAM
-  and PHY timing (doc/buffer.rst, doc/interface.rst), the accept frame format.
+- Assumed figures: DELAYF tap step and IDDRX2F bit order (doc/link.rst), SRAM,
+  PHY and clock insertion timing (doc/io_timing.rst), the accept frame
+  format.
 - A failed fit leaves as a ring of radius 0, because the primitive has no
   fit-failed flag.
 - Yosys's ECP5 library has no MULT18X18D model and an empty DP16KD; the
   netlist runs use the project's own models (tb/netlist/MULT18X18D.v,
   sim/ecp5/DP16KD.v).
-- Sim-only assertions in the grouper's commit FIFO and port A fire before the
-  first reset when flip-flops power up at random; the top testbench starts
-  from zeros.
+- tb-top-long and tb-top-sustained run on testbench seeds 1 (and 2 for the
+  sustained run) only.
