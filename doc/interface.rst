@@ -280,7 +280,7 @@ one with 0x05 or 0x06 changes nothing apart from the other bits of a
 (section Counters). Status 0x01 therefore always means that the access is
 done or kept, and 0x06 that part of it was not done.
 
-An access takes six ``sys_clk`` cycles in the register file whatever its
+An access takes seven ``sys_clk`` cycles in the register file whatever its
 status, so an access to a domain in reset never waits for that domain. The
 domain state used is the one seen in the cycle after the access is taken. The
 only slower access is a snapshot request, which waits for the domains that take
@@ -293,15 +293,15 @@ Request timing
 A request is read from the receive buffer once it has arrived whole and the
 response to the request before it has been sent. Its 42 bytes of Ethernet,
 IPv4 and UDP header and the 4-byte request header are read at one byte per
-cycle. Each access then takes 25 cycles
-(9 bytes in, 7 cycles in the register file and 9 bytes of answer), a
+cycle. Each access then takes 26 cycles
+(9 bytes in, 8 cycles in the register file and 9 bytes of answer), a
 ``SNAPSHOT`` write about 12 more, and the response header 5. A request of N
-accesses therefore runs for about 53 + 25 N cycles. Its response takes
+accesses therefore runs for about 53 + 26 N cycles. Its response takes
 70 + 9 N byte times on the wire, counting preamble, headers, FCS and gap, and
 it may first wait for one readout datagram that is already on the wire, which
 takes at most 1,466 byte times (11.7 us). A request of 160 accesses is on the
-wire for 12.0 us, runs for 32.4 us and is answered in 12.1 us, so its response
-starts about 44 us after the request's first byte.
+wire for 12.0 us, runs for 33.7 us and is answered in 12.1 us, so its response
+starts about 46 us after the request's first byte.
 
 Port B reads its receive buffer in arrival order, so an ARP request is read
 only when every register request ahead of it has run, and 60 cycles later its
@@ -311,15 +311,15 @@ front of each, one more frame on the wire, and 0.5 us for the ARP request
 itself. Two cases give the figures.
 
 * With a host that waits for every response, at most one request of 160
-  accesses is ahead, and the reply starts within 32.4 + 12.1 + 0.5 = 45 us of
+  accesses is ahead, and the reply starts within 33.7 + 12.1 + 0.5 = 46 us of
   the end of the ARP request, plus 0.1 us for each ``SNAPSHOT`` write in that
   request.
 * The receive buffer holds at most 4,035 bytes ahead of a 60-byte ARP
   request, for example two requests of 160 accesses (1,486 bytes each) and one
-  of 113. Their runs take 3 x 53 + 433 x 25 cycles (87.9 us), the first two
-  responses 24.2 us and the third 8.7 us, so the reply starts within 121 us
+  of 113. Their runs take 3 x 53 + 433 x 26 cycles (91.3 us), the first two
+  responses 24.2 us and the third 8.7 us, so the reply starts within 124 us
   without readout traffic. A readout datagram in front of each of the first
-  two responses and of the reply raises this to 148 us.
+  two responses and of the reply raises this to 151 us.
 
 The rule covers every other mix too. Small requests cost less per buffered
 byte, but each of them may add a readout datagram.

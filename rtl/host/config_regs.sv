@@ -239,8 +239,9 @@ module config_regs
 
   // access sequence
   //
-  // The access is taken in IDLE and runs steps 0 to 4: decode in 0 and 1,
-  // its effect in 2, the shadow read in 2 and 3, and the answer in 4.
+  // The access is taken in IDLE and runs steps 0 to 5: decode in 0 and 1,
+  // its effect in 2, the shadow read in 2 and 3, the counter snapshot read in
+  // 2 to 4 (select, partial OR, joined word), and the answer in 5.
   typedef enum logic [1:0] {IDLE, RUN, SNAPSHOT, FINISH} state_t;
   typedef enum logic [2:0] {KIND_NONE, KIND_WORD, KIND_CONTROL, KIND_MAP, KIND_COUNTER, KIND_HIST} kind_t;
 
@@ -526,8 +527,8 @@ module config_regs
             endcase
           end
 
-          // the shadow, snapshot and histogram reads have all settled by step 4
-          if (step == 3'd4) begin
+          // the shadow, snapshot and histogram reads have all settled by step 5
+          if (step == 3'd5) begin
             access_rdata <= word_value | control_read | counter_data[0] | counter_data[1]
                           | counter_data[2] | hist_data[0] | hist_data[1] | hist_data[2] | hist_data[3];
             access_done <= 1'b1;

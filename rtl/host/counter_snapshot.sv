@@ -74,17 +74,29 @@ module counter_snapshot #(
   // The copy is still whenever the register bus reads it, so this crossing
   // needs no synchronizer of its own. We select with a one-hot AND-OR, which
   // maps to fewer LUTs than a binary mux of this width, and read zero when
-  // not enabled so that the register file can OR the sources together.
-  logic [WORDS-1:0] select;
-  logic [31:0]      picked;
+  // not enabled so that the register file can OR the sources together. The
+  // crossing ends at the partial ORs of eight words each, two LUT levels from
+  // the copy, and the second stage ORs the partials within sys_clk.
+  localparam int GROUPS = (WORDS + 7) / 8;
+
+  logic [WORDS-1:0]        select;
+  logic [GROUPS-1:0][31:0] partial;
 
   always_ff @(posedge sys_clk)
     for (int k = 0; k < WORDS; k++) select[k] <= read_enable && read_index == INDEX_BITS'(k);
 
-  always_comb begin
-    picked = '0;
-    for (int k = 0; k < WORDS; k++) picked |= frozen[k] & {32{select[k]}};
-  end
+  always_ff @(posedge sys_clk)
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [31:0] picked;
+      picked = '0;
+      for (int k = 8 * g; k < 8 * g + 8 && k < WORDS; k++) picked |= frozen[k] & {32{select[k]}};
+      partial[g] <= picked;
+    end
 
-  always_ff @(posedge sys_clk) read_data <= picked;
+  always_ff @(posedge sys_clk) begin
+    logic [31:0] joined;
+    joined = '0;
+    for (int g = 0; g < GROUPS; g++) joined |= partial[g];
+    read_data <= joined;
+  end
 endmodule
