@@ -15,6 +15,7 @@ module latency_buffer import rich_pkg::*, buffer_pkg::*; #(
   input  logic              accept_in,
   input  logic              sys_clk,
   input  logic              sys_rst,
+  input  logic              sram_rst,
   input  buffer_config_t    cfg,
   output logic              sram_clk,
   output logic [18:0]       sram_addr,
@@ -69,8 +70,12 @@ module latency_buffer import rich_pkg::*, buffer_pkg::*; #(
   logic [SRAM_ADDR_BITS-1:0] read_addr;
   logic [35:0]               return_data;
 
+  // The controller has a reset copy of its own, placed beside it, because the
+  // reset gates its grants. A copy released a cycle apart from sys_rst is
+  // harmless, since neither the writer nor the readout can request earlier
+  // than three cycles after their own release.
   zbt_controller #(.IO_CELLS(IO_CELLS), .WRITE_READ_GAP(WRITE_READ_GAP), .READ_WRITE_GAP(READ_WRITE_GAP)) controller (
-    .clk(sys_clk), .rst(sys_rst),
+    .clk(sys_clk), .rst(sram_rst),
     .write_request, .write_addr, .write_data, .write_grant, .write_held,
     .read_request, .read_addr, .read_grant, .return_valid, .return_data,
     .sram_clk, .sram_addr, .sram_dq_out, .sram_dq_t, .sram_dq_in,
@@ -125,8 +130,17 @@ module latency_buffer import rich_pkg::*, buffer_pkg::*; #(
     end
 
   // counters
+  //
+  // The write strobes come from the write grant, so we count them a cycle late
+  // to keep the counters out of the grant's sys_clk path.
   logic [31:0] hits_written, markers_written, accepts;
   logic [15:0] too_old, timeouts, truncated;
+  logic        hit_counted, marker_counted;
+
+  always_ff @(posedge sys_clk) begin
+    hit_counted    <= hit_written;
+    marker_counted <= marker_written;
+  end
 
   always_ff @(posedge sys_clk or posedge sys_rst)
     if (sys_rst) begin
@@ -137,8 +151,8 @@ module latency_buffer import rich_pkg::*, buffer_pkg::*; #(
       timeouts        <= '0;
       truncated       <= '0;
     end else begin
-      if (hit_written)                  hits_written    <= hits_written + 1'b1;
-      if (marker_written)               markers_written <= markers_written + 1'b1;
+      if (hit_counted)                  hits_written    <= hits_written + 1'b1;
+      if (marker_counted)               markers_written <= markers_written + 1'b1;
       if (accept_valid && accept_ready) accepts         <= accepts + 1'b1;
       if (too_old_seen)                 too_old         <= too_old + 1'b1;
       if (timeout_seen)                 timeouts        <= timeouts + 1'b1;

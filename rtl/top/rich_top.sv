@@ -53,7 +53,7 @@ module rich_top
   logic [7:0] engine_rst;
   logic       seed_rst, builder_fit_rst, group_fit_rst, host_fit_rst, timebase_fit_rst;
   logic       merge_rst, group_group_rst, buffer_group_rst, host_group_rst;
-  logic       builder_sys_rst, buffer_sys_rst, host_sys_rst, port_a_rst, timebase_sys_rst;
+  logic       builder_sys_rst, buffer_sys_rst, sram_sys_rst, host_sys_rst, port_a_rst, timebase_sys_rst;
 
   for (genvar i = 0; i < NUM_ENGINES; i++) begin : engine_reset
     reset_sync copy (.clk(fit_clk), .rst_in(fit_rst), .rst_out(engine_rst[i]));
@@ -70,6 +70,7 @@ module rich_top
   reset_sync host_group_reset   (.clk(group_clk), .rst_in(group_rst), .rst_out(host_group_rst));
   reset_sync builder_sys_reset  (.clk(sys_clk),   .rst_in(sys_rst),   .rst_out(builder_sys_rst));
   reset_sync buffer_sys_reset   (.clk(sys_clk),   .rst_in(sys_rst),   .rst_out(buffer_sys_rst));
+  reset_sync sram_sys_reset     (.clk(sys_clk),   .rst_in(sys_rst),   .rst_out(sram_sys_rst));
   reset_sync host_sys_reset     (.clk(sys_clk),   .rst_in(sys_rst),   .rst_out(host_sys_rst));
   reset_sync port_a_reset       (.clk(sys_clk),   .rst_in(sys_rst),   .rst_out(port_a_rst));
   reset_sync timebase_sys_reset (.clk(sys_clk),   .rst_in(sys_rst),   .rst_out(timebase_sys_rst));
@@ -262,7 +263,7 @@ module rich_top
     .hit_valid(sram_valid), .hit_ready(sram_ready), .hit(sram_hit), .slot_mark(sram_slot_mark && sram_valid),
     .exp_clk, .exp_rst,
     .accept_in(accept_p),
-    .sys_clk, .sys_rst(buffer_sys_rst),
+    .sys_clk, .sys_rst(buffer_sys_rst), .sram_rst(sram_sys_rst),
     .cfg(readout_window),
     .sram_clk, .sram_addr, .sram_dq_out, .sram_dq_t, .sram_dq_in,
     .sram_ce_n, .sram_we_n, .sram_oe_n, .sram_adv_ld, .sram_cke_n, .sram_bw_n,

@@ -82,6 +82,7 @@ class Bench {
     dut_->group_rst = 1;
     dut_->exp_rst = 1;
     dut_->sys_rst = 1;
+    dut_->sram_rst = 1;
     dut_->cfg = (uint32_t(window_before_) << 16) | window_after_;
     dut_->readout_ready = 1;
     dut_->eval();
@@ -347,6 +348,7 @@ class Bench {
     if (domain == 2) {
       if (sys_reset_active_ && !active) force_hit_ = true;
       dut_->sys_rst = active;
+      dut_->sram_rst = active;
       if (sys_reset_active_ && !active) partial_.bytes.clear(), in_record_ = false;
       sys_reset_active_ = active;
     }
