@@ -368,9 +368,14 @@ module config_regs
   end
 
   // Every read source gives zero unless its kind is decoded, and the answer
-  // is their OR, which is cheaper than a mux of this width.
+  // is their OR, which is cheaper than a mux of this width. The control
+  // value is picked a cycle ahead, because the address and the status inputs
+  // come from all over the host side.
+  logic [31:0] control_pick;
+
   always_ff @(posedge sys_clk) begin
-    control_read <= kind_q == KIND_CONTROL ? control_value : '0;
+    control_pick <= control_value;
+    control_read <= kind_q == KIND_CONTROL ? control_pick : '0;
     if (state == RUN && step == 3'd1) begin
       kind_q             <= kind;
       in_reset_q         <= in_reset;
