@@ -253,6 +253,8 @@ module rich_top
   logic [35:0] sram_dq_out, sram_dq_in, sram_dq_t;
   logic        readout_valid, readout_ready, readout_first, readout_last;
   logic [7:0]  readout_data;
+  logic        packer_valid, packer_ready, packer_first, packer_last;
+  logic [7:0]  packer_data;
   buffer_pkg::buffer_counters_t buffer_counters;
 
   // The merger's mark bit is data of its output queue, while the buffer takes
@@ -312,6 +314,13 @@ module rich_top
   logic       mdio_out, mdio_oe, mdio_in;
   logic [1:0] phy_reset;
 
+  // The readout crosses from the buffer at the SRAM pins to the packer of
+  // port B, so both directions of its handshake get a register here.
+  skid_buffer #(.WIDTH(10)) readout_slice (
+    .clk(sys_clk), .rst(buffer_sys_rst),
+    .in_valid(readout_valid), .in_ready(readout_ready), .in_data({readout_first, readout_last, readout_data}),
+    .out_valid(packer_valid), .out_ready(packer_ready), .out_data({packer_first, packer_last, packer_data}));
+
   host_unit host (
     .sys_clk, .sys_clk90, .sys_rst(host_sys_rst),
     .group_clk, .group_rst(host_group_rst), .fit_clk, .fit_rst(host_fit_rst), .exp_rst,
@@ -321,7 +330,8 @@ module rich_top
     .port_a_settings, .port_a_flush_cycles, .port_a_latency_budget,
     .arp_a_valid, .arp_a_frame, .arp_a_take,
     .port_a_sent(sent_count), .port_a_late(late_count), .port_a_worst_age(worst_age),
-    .readout_valid, .readout_ready, .readout_data, .readout_first, .readout_last,
+    .readout_valid(packer_valid), .readout_ready(packer_ready), .readout_data(packer_data),
+    .readout_first(packer_first), .readout_last(packer_last),
     .readout_window, .buffer_counters,
     .map_we, .map_addr, .map_data,
     .group_cfg,
