@@ -125,9 +125,14 @@ bus cannot reset a domain yet.
 Each unit takes its domain reset through its own ``reset_sync`` in the same
 clock (``engine_reset``, ``merge_reset``, ``builder_sys_reset`` and the others
 in ``rich_top``). These copies only shorten the reset nets and cross no clock.
-Note that Yosys merges the copies of one domain today, because their inputs
-are the same, so the netlist holds a single copy per domain until the copies
-are kept apart.
+``flow/synth.sh`` keeps the hierarchy of every ``reset_sync``, so Yosys does
+not merge the copies of one domain. The SRAM controller has a copy of its own
+(``sram_sys_reset``) because its grants look at the reset. The copies of one
+domain are released on the same edge, because the domain reset is itself
+released by a register of that clock, but nextpnr does not time that
+release at the copies. The SRAM controller would also take a release one
+cycle apart from the buffer's, because neither the writer nor the readout
+requests earlier than three cycles after its own release.
 A reset that does enter another clock always goes through a ``reset_sync``
 clocked by the receiving side, so it is asserted at once and released on that
 clock. They are listed with the other crossings below.

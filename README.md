@@ -67,25 +67,34 @@ stage is redone when the content of its inputs changes.
 ## Status
 
 Figures name the run and commit that made them. The RTL, tests and documents
-are those of the commit that carries this README. Release 1.0 is not yet
-declared: sys_clk is not met on a routed run, and the release runs of
-`make full` have not been made from one clean checkout.
+are those of the commit that carries this README, whose RTL is that of
+fbcfcbb. Release 1.0 is not declared: sys_clk is missed on every routed run
+(best 116.13 MHz against 125, 0abc363 seed 4), and fbcfcbb has not been
+routed.
 
 What is met:
 
 - The main path runs end to end at full width in the top-level testbench on
   the real pins (LVDS bit streams with drifting clocks, RGMII decode), with
   every primitive matching the model bit for bit. All 44 short tests pass
-  (`make tb-top-short`, commit 454d27e), including every review finding's
+  (`make tb-top-short`, commit fbcfcbb), including every review finding's
   test, every Murphi counterexample, each domain reset in mid-traffic, the
   register bus tests, and readout tests that check every datagram header
   field by field and every record hit for hit against the generated hits.
 - Sustained rate: `make tb-top-sustained` runs 15 ms at 2 MHz of events (20
   hits on average, 15% multi-ring) with 100 kHz of accepts, past the SRAM wrap
   at 12.5 ms. 29,987 primitives match the model, 1,474 readouts match, worst
-  latency 26.0 us, no late, missing or dropped item in the counters read over
-  the register bus, SRAM busy 36.7% of its cycles (runs/sustained.md,
-  testbench seeds 1 and 2, RTL of 7b6eb19 with the testbench of 1d4a683).
+  latency 24.66 us, no late, missing or dropped item in the counters read
+  over the register bus, SRAM busy 36.7% of its cycles (testbench seed 1,
+  `make full` of 0abc363; runs/sustained.md has seeds 1 and 2 on 7b6eb19).
+- `make full` ran to its end from a clean checkout of 317dde6 (2 h 50 min,
+  runs/pnr_routing.md): synthesis, pin check, line coverage 96.6% against
+  90%, the long runs, the sustained run, the netlist smoke test (9 tests on
+  the synthesized netlist) and the four-state run (240 checks, no unknown
+  control output after reset) pass, all 60 rows of the routed crossing
+  report pass, and the bitstream packs. Timing fails on sys_clk on every
+  seed. The same simulations pass in the `make full` runs of 6e64b30,
+  78e5257 and 0abc363 (coverage 96.6% on 0abc363).
 - The 64 us full-rate episode passes with a worst latency of 61.09 us, and
   full_rate_long reads the queue-full and missing counters over the bus and
   agrees with the wire (runs/episode.md).
@@ -107,14 +116,18 @@ What is met:
 - Fit capacity 5.42 M events/s with eight engines against 5 M/s, counting the
   shared candidate write port, and seed load 66.0% against 70% (`make
   capacity`, d0d5c28).
-- On the routed 7b6eb19 (seed 1) every clock but sys_clk is met, with no hold
-  violation: fit_clk 80.85, group_clk 122.26, link_clk 111.96 or more,
-  eth_a_rxc 172.15, eth_b_rxc 170.59 and exp_clk 137.63 MHz
-  (runs/pnr_routing.md).
+- Every clock but sys_clk is met, with no hold violation, on each of the
+  eight seeds routed to the end on 6e64b30, 317dde6, 78e5257 and 0abc363
+  (runs/pnr_routing.md). On 0abc363 seed 4: fit_clk 87.16, group_clk 118.08,
+  link_clk 114.53 or more, eth_a_rxc 182.88, eth_b_rxc 204.62 and exp_clk
+  150.35 MHz.
 - Pin plan and IO_TYPE of every port checked against the Trellis database.
 - CI runs synthesis, the ROM check of the case tables (two small tables
   became ROMs, neither with a register moved in front of it) and nextpnr
-  packing for the device, and its known-miss list is empty.
+  packing for the device, and its known-miss list is empty. `.ci/run` on a
+  clean clone with an empty HOME: 44 passed, 0 failed, in 1,397 s (6e64b30)
+  and 1,474 s (0abc363), each on a machine busy with four to eight
+  place-and-route runs.
 
 Resources of the whole design (commit 12fbb1f, `flow/synth.sh`, and the
 nextpnr packer; the seed change of d0d5c28 adds about 880 LUT4 equivalents):
@@ -147,21 +160,23 @@ third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
 | builder | fit_clk 126.1 | fit_clk 116.5, 114.7, 107.3 | 7c0a731, 056f965 |
 | latency buffer | sys_clk 188.7, 194.1, 191.2 | 160.1, 165.0, 162.4 (misses) | 12fbb1f, not repeated after the bus turn change |
 | port A | 193.2, 197.2 | 167.9, 168.9, 166.75 | 12fbb1f, not repeated |
-| host side (`flow/ooc_host.sh`) | sys_clk 160.3, 171.9 (seeds 1, 2; seed 1 misses) | not run | 38588b4, not repeated |
+| host side (`flow/ooc_host.sh`) | sys_clk 174.1, 163.9 (seeds 1, 2; seed 2 misses) | 138.9, 146.3 (misses) | 317dde6 |
 
 ## Known issues
 
 Missed targets:
 
-- sys_clk is missed on every routed run of the whole design: 99.50 MHz
-  against 125 on 7b6eb19 seed 1, where every other clock is met. The path ran
-  through the port A packer's `take` into the enables of its 192-bit shift
-  register (runs/pnr_routing.md). Commit 454d27e takes those enables from
-  registers and registers the host's write mask; it has not been routed to
-  the end yet. The sign-off rule of the committed seed and one other is not
-  shown for any clock.
-- The routed crossing check of 7b6eb19 fails the group counter snapshot
-  (8.26 ns against its 8 ns bound).
+- sys_clk is missed on every routed run of the whole design, so the
+  sign-off rule (committed seed and one other of three) is not shown. Best
+  116.13 MHz against 125 (0abc363 seed 4). Each commit of this series
+  removed the path that set sys_clk on the one before (port A packer enables,
+  buffer reset into the SRAM write grant, the control value mux, the readout
+  handshake between the buffer and port B; runs/pnr_routing.md). 0abc363
+  seed 3 reaches 121.46 MHz, limited by the readout handshake that fbcfcbb
+  registers. On 0abc363 seed 4 the path is the host's write mask: synthesis chains the nested mask
+  bits of the word table into ten LUT levels from `word_q` to
+  `write_mask_q`. fbcfcbb (readout register slice) is not routed, and the
+  write mask chain is not fixed.
 - Center error 20.77 P/64 RMS over all rings against P/5 = 12.8 (21.27 on the
   held-out seed 11), after three attempts (56.8, 30.07 or 27.63 as re-run,
   20.77; runs/quality.md). The double-precision fit of each ring's own hits
@@ -176,14 +191,15 @@ Missed targets:
   (doc/spec.rst, `make latency`; design review C3 open). Every event behind
   such a candidate waits for it. Such an event is counted missing at the 92.4
   us age limit, never lost silently. The episode measures 61.09 us and the
-  sustained run 26.0 us.
+  sustained run 24.66 us.
 - Three-ring events lose more ring count since the seed change (11.78% wrong
   against 7.53%), inside the 2% allowance over all events.
 - Two events inside one grouping window cost 0.41% of events against their
   0.3% share; the 2% ring-count allowance as a whole is kept.
-- Out-of-context margins missed: host side sys_clk 160.3 MHz on grade 8
-  seed 1 against 167 (171.9 on seed 2); on grade 7 the merger (126.9 on seed
-  2), the latency buffer's sys_clk and port A on seed 3.
+- Out-of-context margins missed: host side sys_clk 163.9 MHz on grade 8
+  seed 2 against 167 (174.1 on seed 1) and 138.9 and 146.3 on grade 7, set
+  by the register file's address decode; on grade 7 the merger (126.9 on
+  seed 2), the latency buffer's sys_clk and port A on seed 3.
 - Units above the plan's estimate: seed array (by about 2,500), host side,
   merger. The estimates are not targets, but the margin they assumed is not
   there. 152 of 156 multipliers are used.
@@ -220,13 +236,18 @@ Weaknesses found and not fixed:
 
 Not built or not run:
 
-- Place and route of 454d27e to the end, and therefore the release runs of
-  `make full`: four seeds with timing and hold, the routed crossing report,
-  the bitstream of the release commit.
-- Line coverage: 96.3% on the RTL of 80dafc0 (register bus tests added),
-  not repeated since. The netlist smoke test and the four-state run passed
-  on 12fbb1f and were not repeated.
-- Grade 7 of the whole design, and the grade 7 figure of the host side.
+- Place and route of fbcfcbb, and `make full` on it. The simulations of
+  `make full` (coverage, long, sustained, netlist smoke, four-state) were
+  last run on 0abc363, whose RTL differs only by the readout register slice,
+  which tb-top-short covers.
+- Routing of some seeds did not finish: with four to twelve runs sharing the
+  machine, router1 still had more than 60,000 arcs left after about 6,000 s
+  on seeds 1 and 3 of 6e64b30 and seed 2 of 317dde6, and 248,000 after
+  4,000 s on seed 2 of 0abc363. These seeds were stopped, so no commit has
+  all four seeds reported.
+- The readout register slice (rtl/common/skid_buffer.sv) has no unit bench
+  of its own; the top-level readout tests cover it.
+- Grade 7 of the whole design.
 - Assumed figures: DELAYF tap step and IDDRX2F bit order (doc/link.rst), SRAM,
   PHY and clock insertion timing (doc/io_timing.rst), the accept frame
   format.

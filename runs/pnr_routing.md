@@ -143,6 +143,77 @@ group counter snapshot (a held word from group_clk) reaches
 `host.group_snapshot.read_data` after 8.26 ns against its 8 ns bound. The
 other failing rows of that run are rows renamed or added after 7b6eb19.
 
+## Commits 6e64b30 to 0abc363: the sys_clk paths after the port A fix
+
+Each commit was run with `make full` from a clean checkout, up to four at a
+time on one machine, so nextpnr ran without `--timing-allow-fail` and stopped
+with an error on sys_clk after writing its reports. 6e64b30 has the RTL of
+454d27e, 317dde6 adds the two-stage counter snapshot read, 78e5257 the SRAM
+controller's own reset copy and 0abc363 the registered control value. The
+make full of 317dde6 ran to its end in 2 h 50 min: every simulation, the
+crossing report and the bitstream pass, and timing fails.
+
+| Commit, seed | router1 s | fit_clk | group_clk | sys_clk | eth_a_rxc | eth_b_rxc | exp_clk | link_clk (lowest) | hold violations |
+|---|---|---|---|---|---|---|---|---|---|
+| 6e64b30, 2 | 7,465 | 88.90 | 114.85 | 89.13 | 163.35 | 171.82 | 133.56 | 108.57 | 0 |
+| 6e64b30, 4 | 8,169 | 84.15 | 113.26 | 92.06 | 175.59 | 149.43 | 137.68 | 118.62 | 0 |
+| 317dde6, 1 | 3,834 | 86.33 | 123.14 | 93.54 | 178.28 | 190.55 | 145.18 | 117.45 | 0 |
+| 317dde6, 3 | 6,058 | 84.71 | 126.15 | 97.95 | 164.91 | 170.91 | 122.62 | 110.24 | 0 |
+| 317dde6, 4 | 8,887 | 87.87 | 119.20 | 98.52 | 178.16 | 156.32 | 155.86 | 108.78 | 0 |
+| 78e5257, 1 | 5,351 | 83.55 | 113.65 | 108.51 | 198.85 | 178.35 | 136.31 | 114.01 | 0 |
+| 0abc363, 3 | 5,228 | 86.52 | 114.25 | 121.46 | 176.71 | 188.08 | 134.32 | 120.61 | 0 |
+| 0abc363, 4 | 3,665 | 87.16 | 118.08 | 116.13 | 182.88 | 204.62 | 150.35 | 114.53 | 0 |
+Seeds 1 and 3 of 6e64b30 and seed 2 of 317dde6 had more than 60,000 arcs
+left after about 6,000 s of router1, and seed 2 of 0abc363 248,000 after
+4,000 s; they were stopped.
+
+Every clock but sys_clk is met on every routed seed, with no hold violation.
+The port A packer is gone from the sys_clk paths. On 6e64b30 seeds 2 and 4
+and 317dde6 seeds 1 and 4 the path leaves the latency buffer's shared reset
+copy, which the SRAM controller ANDs into its write grant, and ends at the
+clock enable of a buffer write counter:
+
+```
+  clk-to-q  0.40   0.40  buffer_sys_reset.rst_out_TRELLIS_FF_Q.Q
+  routing   4.19   4.59  Net buffer_sys_rst (113,47) -> (62,3)
+  logic     0.18   5.33  buffering.controller.write_grant_LUT4_Z.F
+  routing   3.03   8.36  Net buffering.write_grant (62,3) -> (109,21)
+  logic     0.18   8.54  buffering.marker_written_LUT4_Z.F
+  routing   2.15  10.69  Net buffering.marker_written (109,21) -> (108,56)
+  setup     0.00  10.69  buffering.markers_written_TRELLIS_FF_Q_22.CE
+```
+
+78e5257 gives the controller a reset copy of its own and counts the hit and
+marker strobes a cycle late, and this path is gone from its seed 1. On
+317dde6 seed 3 the path runs in the host's register file, from the latched
+address through the control value mux and its status inputs into
+`control_read` (nine LUT levels, 8.37 ns of routing over 30 rows); 0abc363
+registers the control value before the kind gate, which the step-5 answer
+of 317dde6 leaves room for. On 78e5257 seed 1 the path leaves the host's
+reset copy and runs through the port B packer's combinational ready into
+the readout's load logic and the reset of its send entry (7.63 ns of
+routing between the host side and the buffer at the SRAM pins), and on
+0abc363 seed 3 the same handshake from the packer's state sets sys_clk at
+121.46 MHz. fbcfcbb puts a register slice with a registered ready between
+them, not yet routed. On
+0abc363 seed 4 the path is the host's write mask, which synthesis builds as
+a chain through the nested mask bits of the word table:
+
+```
+  clk-to-q  0.40   0.40  host.registers.word_q_TRELLIS_FF_Q_2.Q
+  routing   1.51   1.91  Net host.registers.word_q[3] (98,75) -> (99,60)
+  ... ten LUT levels through write_mask[8], [12], [16], [24] ...
+  setup     0.00   8.61  host.registers.write_mask_q_TRELLIS_FF_Q_7.DI
+  2.19 ns logic, 6.42 ns routing
+```
+
+The mask bits should be decoded from a short width code of the word, each
+bit a function of that code alone; that is not built.
+
+The routed crossing report of 317dde6 seed 1 passes all 60 rows. The group
+counter snapshot, which failed at 8.26 ns on 7b6eb19, now ends at the partial
+ORs and arrives after 6.57 ns against its 8 ns bound.
+
 ## Commit 8e21be9: host write mask and seed queue read
 
 The write mask of the host is a table lookup since 12fbb1f, and the seed queue
@@ -274,12 +345,11 @@ None of these scripts is committed, because none helped.
 
 ## Placement picture
 
-placement_7b6eb19.png is the routed placement of 7b6eb19, seed 1, with the
-floorplan (`scripts/placement_png.py`). Engines are magenta, in bands around
-the three multiplier rows (dashed). The seed array is lime (upper right), the
-host side brown, the links red and the merger orange (bottom), the grouper
-lavender and the builder blue.
+placement_317dde6.png is the routed placement of 317dde6, seed 1, from its
+`make full` run, with the floorplan (`scripts/placement_png.py`). Engines are
+magenta, in bands around the three multiplier rows (dashed). The seed array
+is lime (upper right), the host side brown, the links red and the merger
+orange (bottom), the grouper lavender and the builder blue.
 
-The netlist of 12fbb1f passes the smoke test (9 checks) and the four-state
-run (240 checks); the four-state testbench needed a change first, because
-Icarus 13 does not take its string-keyed array.
+The netlists of 6e64b30, 317dde6, 78e5257 and 0abc363 pass the smoke test
+(9 checks) and the four-state run (240 checks) in their `make full` runs.
