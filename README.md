@@ -69,7 +69,7 @@ stage is redone when the content of its inputs changes.
 Figures name the run and commit that made them. The RTL, tests and documents
 are those of the commit that carries this README, whose RTL is that of
 fbcfcbb. Release 1.0 is not declared: sys_clk is missed on every routed run
-(best 116.13 MHz against 125, 0abc363 seed 4), and fbcfcbb has not been
+(best 121.46 MHz against 125, 0abc363 seed 3), and fbcfcbb has not been
 routed.
 
 What is met:
@@ -168,15 +168,14 @@ Missed targets:
 
 - sys_clk is missed on every routed run of the whole design, so the
   sign-off rule (committed seed and one other of three) is not shown. Best
-  116.13 MHz against 125 (0abc363 seed 4). Each commit of this series
+  121.46 MHz against 125 (0abc363 seed 3). Each commit of this series
   removed the path that set sys_clk on the one before (port A packer enables,
-  buffer reset into the SRAM write grant, the control value mux, the readout
-  handshake between the buffer and port B; runs/pnr_routing.md). 0abc363
-  seed 3 reaches 121.46 MHz, limited by the readout handshake that fbcfcbb
-  registers. On 0abc363 seed 4 the path is the host's write mask: synthesis chains the nested mask
-  bits of the word table into ten LUT levels from `word_q` to
-  `write_mask_q`. fbcfcbb (readout register slice) is not routed, and the
-  write mask chain is not fixed.
+  buffer reset into the SRAM write grant, the control value mux;
+  runs/pnr_routing.md). On 0abc363 seed 3 the path is the readout handshake
+  between the buffer and port B, which fbcfcbb registers but which is not
+  routed. On seed 4 (116.13 MHz) it is the host's write mask: synthesis
+  chains the nested mask bits of the word table into ten LUT levels from
+  `word_q` to `write_mask_q`, which is not fixed.
 - Center error 20.77 P/64 RMS over all rings against P/5 = 12.8 (21.27 on the
   held-out seed 11), after three attempts (56.8, 30.07 or 27.63 as re-run,
   20.77; runs/quality.md). The double-precision fit of each ring's own hits
