@@ -395,14 +395,35 @@ module config_regs
   initial
     for (int i = 0; i < 64; i++) shadow[64 + i] = reset_word(i);
 
-  // An AND of one term per word, at most one of which is not all ones, so
-  // that every mask bit is a small function of word_q. Written as a case,
-  // the table became a ROM, and synthesis moved word_q behind it into the
-  // address decode.
+  // The word index is first turned into a code of the nine distinct masks,
+  // and every mask bit is then a function of that code alone. Taken in one
+  // step, synthesis chained the nested mask bits through ten LUT levels, and
+  // the keep holds the code as a cut. Both steps are ORs and ANDs of one term
+  // per word, because a case table became a ROM and synthesis moved word_q
+  // behind it into the address decode.
+  localparam int MASK_KINDS = 9;
+  localparam logic [31:0] MASK_LIST [MASK_KINDS] = '{
+    32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_00FF, 32'h00FF_FFFF, 32'h0000_007F,
+    32'h0000_0FFF, 32'h0000_0003, 32'h0000_001F, 32'h0000_03FF};
+
+  function automatic logic [3:0] mask_code_of(input int i);
+    for (int c = 0; c < MASK_KINDS; c++)
+      if (word_mask(i) == MASK_LIST[c]) return 4'(c);
+    return 4'd0;
+  endfunction
+
+  (* keep *) logic [3:0] mask_code;
+
+  always_comb begin
+    mask_code = '0;
+    for (int i = 0; i < WORDS; i++)
+      mask_code |= word_q == 6'(i) ? mask_code_of(i) : 4'd0;
+  end
+
   always_comb begin
     write_mask = '1;
-    for (int i = 0; i < WORDS; i++)
-      write_mask &= word_q == 6'(i) ? word_mask(i) : '1;
+    for (int c = 1; c < MASK_KINDS; c++)
+      write_mask &= mask_code == 4'(c) ? MASK_LIST[c] : '1;
   end
 
   // The mask is registered on its own and applied in step 2, one cycle

@@ -161,6 +161,7 @@ crossing report and the bitstream pass, and timing fails.
 | 317dde6, 3 | 6,058 | 84.71 | 126.15 | 97.95 | 164.91 | 170.91 | 122.62 | 110.24 | 0 |
 | 317dde6, 4 | 8,887 | 87.87 | 119.20 | 98.52 | 178.16 | 156.32 | 155.86 | 108.78 | 0 |
 | 78e5257, 1 | 5,351 | 83.55 | 113.65 | 108.51 | 198.85 | 178.35 | 136.31 | 114.01 | 0 |
+| 78e5257, 2 | 8,090 | 86.83 | 123.76 | 106.52 | 206.87 | 183.22 | 134.54 | 111.10 | 0 |
 | 0abc363, 3 | 5,228 | 86.52 | 114.25 | 121.46 | 176.71 | 188.08 | 134.32 | 120.61 | 0 |
 | 0abc363, 4 | 3,665 | 87.16 | 118.08 | 116.13 | 182.88 | 204.62 | 150.35 | 114.53 | 0 |
 Seeds 1 and 3 of 6e64b30 and seed 2 of 317dde6 had more than 60,000 arcs
@@ -192,7 +193,8 @@ registers the control value before the kind gate, which the step-5 answer
 of 317dde6 leaves room for. On 78e5257 seed 1 the path leaves the host's
 reset copy and runs through the port B packer's combinational ready into
 the readout's load logic and the reset of its send entry (7.63 ns of
-routing between the host side and the buffer at the SRAM pins), and on
+routing between the host side and the buffer at the SRAM pins), the same on
+seed 2, and on
 0abc363 seed 3 the same handshake from the packer's state sets sys_clk at
 121.46 MHz. fbcfcbb puts a register slice with a registered ready between
 them, not yet routed. On
