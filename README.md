@@ -68,16 +68,16 @@ stage is redone when the content of its inputs changes.
 
 Figures name the run and commit that made them. The RTL, tests and documents
 are those of the commit that carries this README, whose RTL is that of
-fbcfcbb. Release 1.0 is not declared: sys_clk is missed on every routed run
-(best 121.46 MHz against 125, 0abc363 seed 3), and fbcfcbb has not been
-routed.
+be3f5f8. Release 1.0 is not declared: sys_clk is missed on every routed run
+(best 121.46 MHz against 125, 0abc363 seed 3), and the fixes of fbcfcbb and
+be3f5f8 have not been routed.
 
 What is met:
 
 - The main path runs end to end at full width in the top-level testbench on
   the real pins (LVDS bit streams with drifting clocks, RGMII decode), with
   every primitive matching the model bit for bit. All 44 short tests pass
-  (`make tb-top-short`, commit fbcfcbb), including every review finding's
+  (`make tb-top-short`, commit be3f5f8), including every review finding's
   test, every Murphi counterexample, each domain reset in mid-traffic, the
   register bus tests, and readout tests that check every datagram header
   field by field and every record hit for hit against the generated hits.
@@ -160,7 +160,7 @@ third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
 | builder | fit_clk 126.1 | fit_clk 116.5, 114.7, 107.3 | 7c0a731, 056f965 |
 | latency buffer | sys_clk 188.7, 194.1, 191.2 | 160.1, 165.0, 162.4 (misses) | 12fbb1f, not repeated after the bus turn change |
 | port A | 193.2, 197.2 | 167.9, 168.9, 166.75 | 12fbb1f, not repeated |
-| host side (`flow/ooc_host.sh`) | sys_clk 174.1, 163.9 (seeds 1, 2; seed 2 misses) | 138.9, 146.3 (misses) | 317dde6 |
+| host side (`flow/ooc_host.sh`) | sys_clk 173.1, 174.1 (seeds 1, 2) | 138.9, 146.3 (misses, 317dde6) | be3f5f8 |
 
 ## Known issues
 
@@ -172,10 +172,11 @@ Missed targets:
   removed the path that set sys_clk on the one before (port A packer enables,
   buffer reset into the SRAM write grant, the control value mux;
   runs/pnr_routing.md). On 0abc363 seed 3 the path is the readout handshake
-  between the buffer and port B, which fbcfcbb registers but which is not
-  routed. On seed 4 (116.13 MHz) it is the host's write mask: synthesis
-  chains the nested mask bits of the word table into ten LUT levels from
-  `word_q` to `write_mask_q`, which is not fixed.
+  between the buffer and port B, which fbcfcbb registers. On seed 4 (116.13
+  MHz) it is the host's write mask, where synthesis chained the nested mask
+  bits of the word table into ten LUT levels; be3f5f8 decodes the mask
+  through a kept code of the nine widths. Neither fix has been placed and
+  routed in the whole design.
 - Center error 20.77 P/64 RMS over all rings against P/5 = 12.8 (21.27 on the
   held-out seed 11), after three attempts (56.8, 30.07 or 27.63 as re-run,
   20.77; runs/quality.md). The double-precision fit of each ring's own hits
@@ -195,10 +196,10 @@ Missed targets:
   against 7.53%), inside the 2% allowance over all events.
 - Two events inside one grouping window cost 0.41% of events against their
   0.3% share; the 2% ring-count allowance as a whole is kept.
-- Out-of-context margins missed: host side sys_clk 163.9 MHz on grade 8
-  seed 2 against 167 (174.1 on seed 1) and 138.9 and 146.3 on grade 7, set
-  by the register file's address decode; on grade 7 the merger (126.9 on
-  seed 2), the latency buffer's sys_clk and port A on seed 3.
+- Out-of-context margins missed on grade 7: host side sys_clk 138.9 and
+  146.3 MHz against 167 (317dde6, set by the register file's address
+  decode; not repeated on be3f5f8), the merger (126.9 on seed 2), the
+  latency buffer's sys_clk and port A on seed 3.
 - Units above the plan's estimate: seed array (by about 2,500), host side,
   merger. The estimates are not targets, but the margin they assumed is not
   there. 152 of 156 multipliers are used.
@@ -235,10 +236,11 @@ Weaknesses found and not fixed:
 
 Not built or not run:
 
-- Place and route of fbcfcbb, and `make full` on it. The simulations of
-  `make full` (coverage, long, sustained, netlist smoke, four-state) were
-  last run on 0abc363, whose RTL differs only by the readout register slice,
-  which tb-top-short covers.
+- Place and route of fbcfcbb and be3f5f8, and `make full` on be3f5f8. The
+  simulations of `make full` (coverage, long, sustained, netlist smoke,
+  four-state) were last run on 0abc363, whose RTL differs by the readout
+  register slice and the write mask decode, which tb-top-short and the
+  register bus benches cover.
 - Routing of some seeds did not finish: with four to twelve runs sharing the
   machine, router1 still had more than 60,000 arcs left after about 6,000 s
   on seeds 1 and 3 of 6e64b30 and seed 2 of 317dde6, and 248,000 after

@@ -209,8 +209,11 @@ a chain through the nested mask bits of the word table:
   2.19 ns logic, 6.42 ns routing
 ```
 
-The mask bits should be decoded from a short width code of the word, each
-bit a function of that code alone; that is not built.
+be3f5f8 decodes a 4-bit code of the nine distinct masks from the word index,
+kept as a cut, and each mask bit from that code alone. The host side alone
+then reaches 173.1 and 174.1 MHz on grade 8 (seeds 1 and 2 of
+`flow/ooc_host.sh`, against 167), where 317dde6 gave 174.1 and 163.9. Neither
+fbcfcbb nor be3f5f8 has been placed and routed in the whole design.
 
 The routed crossing report of 317dde6 seed 1 passes all 60 rows. The group
 counter snapshot, which failed at 8.26 ns on 7b6eb19, now ends at the partial
