@@ -72,8 +72,12 @@ module register_bus
   // whole request size, 4 + 9 * count, ready one cycle after the count byte
   logic [15:0] needed;
 
-  always_ff @(posedge clk)
-    needed <= 16'(REQUEST_HEAD) + {5'd0, count, 3'd0} + {8'd0, count};
+  logic too_long;
+
+  always_ff @(posedge clk) begin
+    needed   <= 16'(REQUEST_HEAD) + {5'd0, count, 3'd0} + {8'd0, count};
+    too_long <= needed > length;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -129,18 +133,23 @@ module register_bus
             end
           end
 
-        // a request that cannot hold its accesses runs none of them
-        CHECK: begin
-          step <= '0;
-          if (count > 8'(MAX_ACCESSES) || needed > length) begin
-            malformed <= 1'b1;
-            state     <= payload_done ? CLOSE : DRAIN;
-          end else if (count == 8'd0) begin
-            state <= payload_done ? CLOSE : DRAIN;
+        // A request that cannot hold its accesses runs none of them. CHECK
+        // is entered with step 4 and decides in its second cycle, when the
+        // registered size compare has caught up with the count byte.
+        CHECK:
+          if (step == 4'd4) begin
+            step <= 4'd5;
           end else begin
-            state <= COLLECT;
+            step <= '0;
+            if (count > 8'(MAX_ACCESSES) || too_long) begin
+              malformed <= 1'b1;
+              state     <= payload_done ? CLOSE : DRAIN;
+            end else if (count == 8'd0) begin
+              state <= payload_done ? CLOSE : DRAIN;
+            end else begin
+              state <= COLLECT;
+            end
           end
-        end
 
         COLLECT:
           if (take) begin
