@@ -68,16 +68,16 @@ stage is redone when the content of its inputs changes.
 
 Figures name the run and commit that made them. The RTL, tests and documents
 are those of the commit that carries this README, whose RTL is that of
-be3f5f8. Release 1.0 is not declared: sys_clk is missed on every routed run
-(best 121.46 MHz against 125, 0abc363 seed 3), and the fixes of fbcfcbb and
-be3f5f8 have not been routed.
+ac4e387. Release 1.0 is not declared: sys_clk is missed on every routed run
+(best 124.42 MHz against 125, 0abc363 seed 1), and the fixes of fbcfcbb,
+be3f5f8 and ac4e387 have not been routed.
 
 What is met:
 
 - The main path runs end to end at full width in the top-level testbench on
   the real pins (LVDS bit streams with drifting clocks, RGMII decode), with
   every primitive matching the model bit for bit. All 44 short tests pass
-  (`make tb-top-short`, commit be3f5f8), including every review finding's
+  (`make tb-top-short`, commit ac4e387), including every review finding's
   test, every Murphi counterexample, each domain reset in mid-traffic, the
   register bus tests, and readout tests that check every datagram header
   field by field and every record hit for hit against the generated hits.
@@ -116,11 +116,12 @@ What is met:
 - Fit capacity 5.42 M events/s with eight engines against 5 M/s, counting the
   shared candidate write port, and seed load 66.0% against 70% (`make
   capacity`, d0d5c28).
-- Every clock but sys_clk is met, with no hold violation, on each of the
-  eight seeds routed to the end on 6e64b30, 317dde6, 78e5257 and 0abc363
-  (runs/pnr_routing.md). On 0abc363 seed 4: fit_clk 87.16, group_clk 118.08,
-  link_clk 114.53 or more, eth_a_rxc 182.88, eth_b_rxc 204.62 and exp_clk
-  150.35 MHz.
+- No hold violation on any of the eleven seeds routed to the end on
+  6e64b30, 317dde6, 78e5257 and 0abc363, and every clock but sys_clk is met
+  on all of them except 78e5257 seed 4, where fit_clk reaches 74.47 MHz
+  against 75 (runs/pnr_routing.md). On 0abc363 seed 1: fit_clk 85.15,
+  group_clk 121.61, link_clk 118.48 or more, eth_a_rxc 201.21, eth_b_rxc
+  200.12 and exp_clk 141.74 MHz.
 - Pin plan and IO_TYPE of every port checked against the Trellis database.
 - CI runs synthesis, the ROM check of the case tables (two small tables
   became ROMs, neither with a register moved in front of it) and nextpnr
@@ -168,7 +169,8 @@ Missed targets:
 
 - sys_clk is missed on every routed run of the whole design, so the
   sign-off rule (committed seed and one other of three) is not shown. Best
-  121.46 MHz against 125 (0abc363 seed 3). Each commit of this series
+  124.42 MHz against 125 (0abc363 seed 1, 0.04 ns short), where the path is
+  the register bus's request size compare, which ac4e387 registers. Each commit of this series
   removed the path that set sys_clk on the one before (port A packer enables,
   buffer reset into the SRAM write grant, the control value mux;
   runs/pnr_routing.md). On 0abc363 seed 3 the path is the readout handshake
@@ -176,7 +178,11 @@ Missed targets:
   MHz) it is the host's write mask, where synthesis chained the nested mask
   bits of the word table into ten LUT levels; be3f5f8 decodes the mask
   through a kept code of the nine widths. Neither fix has been placed and
-  routed in the whole design.
+  routed in the whole design, nor has ac4e387.
+- fit_clk has a thin margin in the whole design: 83.6 to 88.9 MHz on ten
+  routed seeds, but 74.47 against 75 on 78e5257 seed 4 (an engine's seed
+  band compare to `ctx_malformed`, 10.65 ns of routing), so a seed can miss
+  it.
 - Center error 20.77 P/64 RMS over all rings against P/5 = 12.8 (21.27 on the
   held-out seed 11), after three attempts (56.8, 30.07 or 27.63 as re-run,
   20.77; runs/quality.md). The double-precision fit of each ring's own hits
@@ -236,11 +242,11 @@ Weaknesses found and not fixed:
 
 Not built or not run:
 
-- Place and route of fbcfcbb and be3f5f8, and `make full` on be3f5f8. The
+- Place and route of fbcfcbb, be3f5f8 and ac4e387, and `make full` on ac4e387. The
   simulations of `make full` (coverage, long, sustained, netlist smoke,
   four-state) were last run on 0abc363, whose RTL differs by the readout
-  register slice and the write mask decode, which tb-top-short and the
-  register bus benches cover.
+  register slice, the write mask decode and the request size compare, which
+  tb-top-short and the register bus benches cover.
 - Routing of some seeds did not finish: with four to twelve runs sharing the
   machine, router1 still had more than 60,000 arcs left after about 6,000 s
   on seeds 1 and 3 of 6e64b30 and seed 2 of 317dde6, and 248,000 after

@@ -162,13 +162,19 @@ crossing report and the bitstream pass, and timing fails.
 | 317dde6, 4 | 8,887 | 87.87 | 119.20 | 98.52 | 178.16 | 156.32 | 155.86 | 108.78 | 0 |
 | 78e5257, 1 | 5,351 | 83.55 | 113.65 | 108.51 | 198.85 | 178.35 | 136.31 | 114.01 | 0 |
 | 78e5257, 2 | 8,090 | 86.83 | 123.76 | 106.52 | 206.87 | 183.22 | 134.54 | 111.10 | 0 |
+| 78e5257, 4 | 8,205 | 74.47 (missed) | 115.81 | 106.77 | 200.12 | 200.56 | 135.61 | 120.38 | 0 |
+| 0abc363, 1 | 6,038 | 85.15 | 121.61 | 124.42 | 201.21 | 200.12 | 141.74 | 118.48 | 0 |
 | 0abc363, 3 | 5,228 | 86.52 | 114.25 | 121.46 | 176.71 | 188.08 | 134.32 | 120.61 | 0 |
 | 0abc363, 4 | 3,665 | 87.16 | 118.08 | 116.13 | 182.88 | 204.62 | 150.35 | 114.53 | 0 |
 Seeds 1 and 3 of 6e64b30 and seed 2 of 317dde6 had more than 60,000 arcs
 left after about 6,000 s of router1, and seed 2 of 0abc363 248,000 after
 4,000 s; they were stopped.
 
-Every clock but sys_clk is met on every routed seed, with no hold violation.
+No routed seed has a hold violation, and every clock but sys_clk is met on
+every seed but 78e5257 seed 4, where fit_clk reaches 74.47 MHz against 75:
+13.43 ns in engine 7 from its seed band compare to `ctx_malformed`, 10.65
+ns of it routing (the same logic ran at 83.6 to 88.9 MHz on the other
+seeds). Its sys_clk path is the host write mask.
 The port A packer is gone from the sys_clk paths. On 6e64b30 seeds 2 and 4
 and 317dde6 seeds 1 and 4 the path leaves the latency buffer's shared reset
 copy, which the SRAM controller ANDs into its write grant, and ends at the
@@ -214,6 +220,14 @@ kept as a cut, and each mask bit from that code alone. The host side alone
 then reaches 173.1 and 174.1 MHz on grade 8 (seeds 1 and 2 of
 `flow/ooc_host.sh`, against 167), where 317dde6 gave 174.1 and 163.9. Neither
 fbcfcbb nor be3f5f8 has been placed and routed in the whole design.
+
+On 0abc363 seed 1 (the committed seed) sys_clk misses by 0.04 ns: 8.04 ns
+from the register bus's request size through the 16-bit compare with the
+UDP length into the request parser's state, nine LUT levels and 5.84 ns of
+routing. ac4e387 registers that compare and decides a cycle later; not
+routed. The make full of 0abc363 ran to its end with its timing failed
+("Not releasable: committed seed 1 misses timing, no other seed meets
+timing"); seed 2 was stopped.
 
 The routed crossing report of 317dde6 seed 1 passes all 60 rows. The group
 counter snapshot, which failed at 8.26 ns on 7b6eb19, now ends at the partial
