@@ -126,9 +126,9 @@ What is met:
 - CI runs synthesis, the ROM check of the case tables (two small tables
   became ROMs, neither with a register moved in front of it) and nextpnr
   packing for the device, and its known-miss list is empty. `.ci/run` on a
-  clean clone with an empty HOME: 44 passed, 0 failed, in 1,397 s (6e64b30)
-  and 1,474 s (0abc363), each on a machine busy with four to eight
-  place-and-route runs.
+  clean clone with an empty HOME: 44 passed, 0 failed, in 1,397 s (6e64b30),
+  1,474 s (0abc363) and 1,291 s (ac4e387), each on a machine busy with four
+  to eight place-and-route runs.
 
 Resources of the whole design (commit 12fbb1f, `flow/synth.sh`, and the
 nextpnr packer; the seed change of d0d5c28 adds about 880 LUT4 equivalents):
