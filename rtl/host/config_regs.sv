@@ -250,8 +250,17 @@ module config_regs
   logic [31:0] addr, wdata;
   logic        write;
 
-  assign counter_index = addr[7:2];
-  assign hist_bin      = addr[12:2];
+  // The counter and histogram read index are copies of the address, loaded
+  // in every idle cycle, so that the address itself stays next to the decode
+  // instead of being pulled over to the counters.
+  always_ff @(posedge sys_clk or posedge sys_rst)
+    if (sys_rst) begin
+      counter_index <= '0;
+      hist_bin      <= '0;
+    end else if (state == IDLE) begin
+      counter_index <= access_addr[7:2];
+      hist_bin      <= access_addr[12:2];
+    end
 
   // first decode step, from the latched address
   logic [8:0] word_found;
@@ -310,7 +319,7 @@ module config_regs
   // second decode step
   kind_t      kind, kind_q;
   logic [1:0] hist_select;
-  logic       in_reset, in_reset_q;
+  logic       in_reset;
 
   always_comb begin
     kind        = KIND_NONE;
@@ -344,7 +353,6 @@ module config_regs
   logic [15:0] snapshots;
   logic [31:0] control_value, control_read;
   logic        control_known, control_writable;
-  logic        control_known_q, control_writable_q;
   logic [4:0]  domain_status;
 
   assign domain_status = {rx_b_lost, rx_a_lost, exp_in_reset, fit_in_reset, group_in_reset};
@@ -373,16 +381,70 @@ module config_regs
   // come from all over the host side.
   logic [31:0] control_pick;
 
+  // effect of the access, decided in step 1 and carried out in step 2
+  logic [7:0] status_next, status_q;
+  logic       take_word, take_phy, take_snapshot, take_clear, take_flag, take_mdio, take_map;
+  logic       take_word_q, take_phy_q, take_snapshot_q, take_clear_q, take_flag_q, take_mdio_q, take_map_q;
+  logic       clear_refused, clear_refused_q;
+  logic [3:0] hist_in_reset;
+
+  assign hist_in_reset = {1'b0, fit_reset_q, group_reset_q, group_reset_q};
+  assign clear_refused = (wdata[3:0] & hist_in_reset) != '0;
+
+  always_comb begin
+    status_next   = in_reset ? STATUS_IN_RESET : STATUS_OK;
+    take_word     = 1'b0;
+    take_phy      = 1'b0;
+    take_snapshot = 1'b0;
+    take_clear    = 1'b0;
+    take_flag     = 1'b0;
+    take_mdio     = 1'b0;
+    take_map      = 1'b0;
+    case (kind)
+      KIND_NONE: status_next = STATUS_NO_ADDR;
+
+      KIND_WORD: take_word = write;
+
+      KIND_CONTROL:
+        if (!control_known)                  status_next = STATUS_NO_ADDR;
+        else if (write && !control_writable) status_next = STATUS_DENIED;
+        else if (write)
+          case (addr[5:2])
+            REG_PHY_CONTROL[5:2]: take_phy      = 1'b1;
+            REG_SNAPSHOT[5:2]:    take_snapshot = 1'b1;
+            REG_HIST_CLEAR[5:2]: begin
+              take_clear = 1'b1;
+              if (clear_refused) status_next = STATUS_REFUSED;
+            end
+            REG_SYS_RESET[5:2]:   take_flag     = 1'b1;
+            default:              take_mdio     = 1'b1;
+          endcase
+
+      KIND_MAP:
+        if (!write) status_next = STATUS_DENIED;
+        else        take_map    = 1'b1;
+
+      default:
+        if (write) status_next = STATUS_DENIED;
+    endcase
+  end
+
   always_ff @(posedge sys_clk) begin
     control_pick <= control_value;
     control_read <= kind_q == KIND_CONTROL ? control_pick : '0;
     if (state == RUN && step == 3'd1) begin
-      kind_q             <= kind;
-      in_reset_q         <= in_reset;
-      control_known_q    <= control_known;
-      control_writable_q <= control_writable;
-      counter_enable     <= kind == KIND_COUNTER ? 3'b001 << addr[9:8] : 3'b000;
-      hist_enable        <= kind == KIND_HIST ? 4'b0001 << hist_select : 4'b0000;
+      kind_q          <= kind;
+      status_q        <= status_next;
+      take_word_q     <= take_word;
+      take_phy_q      <= take_phy;
+      take_snapshot_q <= take_snapshot;
+      take_clear_q    <= take_clear;
+      take_flag_q     <= take_flag;
+      take_mdio_q     <= take_mdio;
+      take_map_q      <= take_map;
+      clear_refused_q <= clear_refused;
+      counter_enable  <= kind == KIND_COUNTER ? 3'b001 << addr[9:8] : 3'b000;
+      hist_enable     <= kind == KIND_HIST ? 4'b0001 << hist_select : 4'b0000;
     end
   end
 
@@ -440,10 +502,6 @@ module config_regs
     written_q  <= written[word_q];
     word_value <= kind_q == KIND_WORD ? shadow_q : '0;
   end
-
-  // histogram clear, per bit, only in domains out of reset
-  logic [3:0] hist_in_reset;
-  assign hist_in_reset = {1'b0, fit_reset_q, group_reset_q, group_reset_q};
 
   logic group_dirty, fit_dirty, group_load, fit_load;
   logic group_busy, fit_busy;
@@ -510,47 +568,34 @@ module config_regs
         RUN: begin
           step <= step + 1'b1;
           if (step == 3'd2) begin
-            access_status <= in_reset_q ? STATUS_IN_RESET : STATUS_OK;
-            case (kind_q)
-              KIND_NONE: access_status <= STATUS_NO_ADDR;
+            access_status <= status_q;
+            if (take_word_q) word_we   <= 1'b1;
+            if (take_phy_q)  phy_reset <= wdata[1:0];
+            if (take_snapshot_q) begin
+              snapshot_request <= 1'b1;
+              state            <= SNAPSHOT;
+            end
 
-              KIND_WORD: word_we <= write;
+            // histogram clear, per bit, only in domains out of reset
+            if (take_clear_q) begin
+              clear_request <= wdata[3:0] & ~hist_in_reset & ~clear_busy;
+              if (!clear_refused_q && (wdata[3:0] & clear_busy) != '0) access_status <= STATUS_BUSY;
+            end
 
-              KIND_CONTROL:
-                if (!control_known_q)                  access_status <= STATUS_NO_ADDR;
-                else if (write && !control_writable_q) access_status <= STATUS_DENIED;
-                else if (write)
-                  case (addr[5:2])
-                    REG_PHY_CONTROL[5:2]: phy_reset <= wdata[1:0];
-                    REG_SNAPSHOT[5:2]: begin
-                      snapshot_request <= 1'b1;
-                      state            <= SNAPSHOT;
-                    end
-                    REG_HIST_CLEAR[5:2]: begin
-                      clear_request <= wdata[3:0] & ~hist_in_reset & ~clear_busy;
-                      if ((wdata[3:0] & hist_in_reset) != '0)   access_status <= STATUS_REFUSED;
-                      else if ((wdata[3:0] & clear_busy) != '0) access_status <= STATUS_BUSY;
-                    end
-                    REG_SYS_RESET[5:2]: reset_flag_clear <= wdata[0];
-                    default:
-                      if (mdio_busy) access_status <= STATUS_BUSY;
-                      else begin
-                        mdio_command_valid <= 1'b1;
-                        mdio_command       <= {wdata[31], wdata[25:0]};
-                      end
-                  endcase
+            if (take_flag_q) reset_flag_clear <= wdata[0];
+            if (take_mdio_q) begin
+              if (mdio_busy) access_status <= STATUS_BUSY;
+              else begin
+                mdio_command_valid <= 1'b1;
+                mdio_command       <= {wdata[31], wdata[25:0]};
+              end
+            end
 
-              KIND_MAP:
-                if (!write) access_status <= STATUS_DENIED;
-                else begin
-                  map_we   <= 1'b1;
-                  map_addr <= addr[12:2];
-                  map_data <= wdata;
-                end
-
-              default:
-                if (write) access_status <= STATUS_DENIED;
-            endcase
+            if (take_map_q) begin
+              map_we   <= 1'b1;
+              map_addr <= addr[12:2];
+              map_data <= wdata;
+            end
           end
 
           // the shadow, snapshot and histogram reads have all settled by step 5
