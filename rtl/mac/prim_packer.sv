@@ -79,6 +79,14 @@ module prim_packer
   logic [191:0] shift;
   logic         fits, timed_out;
 
+  // Both fits are compared ahead and the handshake only picks one, because
+  // the handshake carries the port A reset and the primitive FIFO's state from
+  // across the die.
+  (* keep *) logic fits_arriving, fits_held;
+
+  assign fits_arriving = writing ? {4'b0, prim_bytes} < room : {4'b0, prim_bytes} <= room;
+  assign fits_held     = writing ? {4'b0, hold_bytes} < room : {4'b0, hold_bytes} <= room;
+
   assign take      = !writing && hold_valid && !busy[fill_buffer] && fits && !timed_out;
   assign close     = !writing && count != 0 && !desc_valid && (timed_out || (hold_valid && !fits));
 
@@ -103,7 +111,7 @@ module prim_packer
       // The fit of the held primitive is worked out for the room of the next
       // cycle, so that take and close start from registers. A closed buffer
       // has room for any primitive.
-      fits <= close || (writing ? {4'b0, hold_bytes_next} < room : {4'b0, hold_bytes_next} <= room);
+      fits <= close || (prim_valid && prim_ready ? fits_arriving : fits_held);
 
       if (count == 0)                 wait_cycles <= '0;
       else if (wait_cycles != '1)     wait_cycles <= wait_cycles + 1'b1;
