@@ -71,7 +71,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
 
   for (genvar i = 0; i < 4; i++) begin : reader
     logic [2:0]     count_next;
-    logic           fetch_ready, fetch_on_pop, caught_up;
+    logic           fetch_ready, fetch_on_pop;
     logic [2:0]     occupancy;
     logic [PTR-1:0] fetch_plus, fetch_next;
     logic           more_same, more_plus, more_target, room;
@@ -109,17 +109,16 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       end
 
     // The pointer compare is a cycle old. A header that lands in that cycle is
-    // seen one decision later, which the decision rules allow.
+    // seen one decision later, which the decision rules allow. The empty test
+    // is registered on the next values of the buffer count and pending read.
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        commit_late <= '0;
-        caught_up   <= 1'b1;
+        commit_late    <= '0;
+        queue_empty[i] <= 1'b1;
       end else begin
-        commit_late <= commit_ptr[i];
-        caught_up   <= fetch_ptr[i] == commit_late && !read_enable[i];
+        commit_late    <= commit_ptr[i];
+        queue_empty[i] <= fetch_ptr[i] == commit_late && !read_enable[i] && (flush[i] || count_next == 3'd0);
       end
-
-    assign queue_empty[i] = pf_count[i] == 0 && !pending[i] && caught_up;
 
     // The buffer holds consecutive entries, so the queue address of its head
     // is a counter of its own and is also the released space.
@@ -522,21 +521,19 @@ module merger import rich_pkg::*; import merge_pkg::*; (
 
   // winner_valid is only set in STREAM. The pops are taken from registers
   // that hold the winner and the taking links of a slot mark one-hot, so the
-  // queue addresses that depend on them stay short.
+  // queue addresses that depend on them stay short. The winner is kept one-hot
+  // only, because its binary code would add a gate to the look-ahead loop.
   logic       winner_valid;
-  logic [1:0] winner;
   logic [3:0] winner_link, mark_take;
   logic       send;
 
   // The next winner is chosen from the heads that remain after this cycle's
   // pop. The link that sends (winner_link) is represented by its second hit,
   // so six compares of the candidates serve every case. The order is total,
-  // so at most one link beats the others and the winner is encoded without
-  // priority.
+  // so at most one link beats the others.
   logic [3:0][15:0] candidate;
   logic [3:0]       need, have, beats;
   logic [15:0]      ahead;                    // [4 * i + j]: i before j
-  logic [1:0]       pick;
   logic [3:0]       pick_link;
   logic             pick_ready, pick_done;
 
@@ -558,7 +555,6 @@ module merger import rich_pkg::*; import merge_pkg::*; (
         if (k != j && need[k]) beats[j] = beats[j] && ahead[4*j+k];
     end
 
-    pick       = {beats[2] | beats[3], beats[1] | beats[3]};
     pick_link  = beats;
     pick_done  = need == 4'b0000;
     pick_ready = (need & ~have) == 4'b0000 && !pick_done;
@@ -648,15 +644,27 @@ module merger import rich_pkg::*; import merge_pkg::*; (
     if (rst) decide_ok <= 1'b0;
     else     decide_ok <= state == DECIDE && (slot_known ? !go_mark : !set_slot && !confirm_slot);
 
+  // winner's head, selected one-hot
+  logic [35:0] winner_word;
+  logic [15:0] winner_time;
+
   always_comb begin
+    winner_word = '0;
+    winner_time = '0;
+    for (int i = 0; i < 4; i++)
+      if (winner_link[i]) begin
+        winner_word = winner_word | head_word[i];
+        winner_time = winner_time | head_time[i];
+      end
+
     hit_out          = '0;
-    hit_out.link     = winner;
-    hit_out.channel  = {head_word[winner][24], head_word[winner][23:16]};
-    hit_out.flags    = head_word[winner][30:28];
+    hit_out.link     = {winner_link[2] | winner_link[3], winner_link[1] | winner_link[3]};
+    hit_out.channel  = {winner_word[24], winner_word[23:16]};
+    hit_out.flags    = winner_word[30:28];
     hit_out.slot     = slot;
-    hit_out.tdc_time = head_time[winner];
+    hit_out.tdc_time = winner_time;
     hit_out.damage   = damage;
-    hit_order_error  = last_valid && head_time[winner] < last_time;
+    hit_order_error  = last_valid && winner_time < last_time;
   end
 
   // a dropped burst is skipped one cycle after the decision
@@ -686,7 +694,6 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       remaining_some <= '0;
       remaining_more <= '0;
       winner_valid <= 1'b0;
-      winner       <= '0;
       winner_link  <= '0;
       mark_take    <= '0;
       damage       <= '0;
@@ -770,9 +777,12 @@ module merger import rich_pkg::*; import merge_pkg::*; (
         STREAM: begin
           if (winner_valid) begin
             if (send) begin
-              remaining[winner] <= remaining[winner] - 1'b1;
-              remaining_some[winner] <= remaining_more[winner];
-              remaining_more[winner] <= remaining[winner] > 8'd2;
+              for (int i = 0; i < 4; i++)
+                if (winner_link[i]) begin
+                  remaining[i]      <= remaining[i] - 1'b1;
+                  remaining_some[i] <= remaining_more[i];
+                  remaining_more[i] <= remaining[i] > 8'd2;
+                end
               // the word is only seen with out_valid, so it need not wait for the order test
               out_valid <= !hit_order_error;
               out_hit   <= hit_out;
@@ -787,7 +797,6 @@ module merger import rich_pkg::*; import merge_pkg::*; (
                 state        <= NEXT;
               end else if (pick_ready) begin
                 winner_valid <= 1'b1;
-                winner       <= pick;
                 winner_link  <= pick_link;
               end else begin
                 winner_valid <= 1'b0;
@@ -798,7 +807,6 @@ module merger import rich_pkg::*; import merge_pkg::*; (
             state <= NEXT;
           else if (pick_ready) begin
             winner_valid <= 1'b1;
-            winner       <= pick;
             winner_link  <= pick_link;
           end
         end
