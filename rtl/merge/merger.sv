@@ -530,8 +530,10 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   // The next winner is chosen from the heads that remain after this cycle's
   // pop. The link that sends (winner_link) is represented by its second hit,
   // so six compares of the candidates serve every case. The order is total,
-  // so at most one link beats the others.
-  logic [3:0][15:0] candidate;
+  // so at most one link beats the others. A link with no hit left to send
+  // goes into the compare with its top bit set, behind every link that has
+  // one, so a winner needs only its own need and three compares.
+  logic [3:0][16:0] candidate;
   logic [3:0]       need, have, beats;
   logic [15:0]      ahead;                    // [4 * i + j]: i before j
   logic [3:0]       pick_link;
@@ -539,9 +541,9 @@ module merger import rich_pkg::*; import merge_pkg::*; (
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      candidate[i] = winner_link[i] ? next_time[i] : head_time[i];
       need[i]      = winner_link[i] ? next_need[i] : head_need[i];
       have[i]      = winner_link[i] ? next_have[i] : head_have[i];
+      candidate[i] = {!need[i], winner_link[i] ? next_time[i] : head_time[i]};
     end
 
     // the lower link wins a tie
@@ -552,7 +554,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
     for (int j = 0; j < 4; j++) begin
       beats[j] = need[j];
       for (int k = 0; k < 4; k++)
-        if (k != j && need[k]) beats[j] = beats[j] && ahead[4*j+k];
+        if (k != j) beats[j] = beats[j] && ahead[4*j+k];
     end
 
     pick_link  = beats;
@@ -725,12 +727,12 @@ module merger import rich_pkg::*; import merge_pkg::*; (
           end
 
           // Split on slot_known, so the release path does not wait for the
-          // search of a merge slot
+          // search of a merge slot. Without a merge slot every decision is
+          // still open, so a new candidate need not clear them.
           if (!slot_known) begin
             if (set_slot) begin
               slot           <= head_word[set_link][23:0];
               slot_candidate <= 1'b1;
-              decision       <= {4{UNDECIDED}};
             end else if (confirm_slot) begin
               slot_known <= 1'b1;
               for (int i = 0; i < 4; i++)
@@ -775,39 +777,28 @@ module merger import rich_pkg::*; import merge_pkg::*; (
         end
 
         STREAM: begin
-          if (winner_valid) begin
-            if (send) begin
-              for (int i = 0; i < 4; i++)
-                if (winner_link[i]) begin
-                  remaining[i]      <= remaining[i] - 1'b1;
-                  remaining_some[i] <= remaining_more[i];
-                  remaining_more[i] <= remaining[i] > 8'd2;
-                end
-              // the word is only seen with out_valid, so it need not wait for the order test
-              out_valid <= !hit_order_error;
-              out_hit   <= hit_out;
-              out_stamp <= slot_stamp;
-              if (!hit_order_error) begin
-                last_time  <= hit_out.tdc_time;
-                last_valid <= 1'b1;
+          if (send) begin
+            for (int i = 0; i < 4; i++)
+              if (winner_link[i]) begin
+                remaining[i]      <= remaining[i] - 1'b1;
+                remaining_some[i] <= remaining_more[i];
+                remaining_more[i] <= remaining[i] > 8'd2;
               end
-              if (pick_done) begin
-                winner_valid <= 1'b0;
-                winner_link  <= '0;
-                state        <= NEXT;
-              end else if (pick_ready) begin
-                winner_valid <= 1'b1;
-                winner_link  <= pick_link;
-              end else begin
-                winner_valid <= 1'b0;
-                winner_link  <= '0;
-              end
+            // the word is only seen with out_valid, so it need not wait for the order test
+            out_valid <= !hit_order_error;
+            out_hit   <= hit_out;
+            out_stamp <= slot_stamp;
+            if (!hit_order_error) begin
+              last_time  <= hit_out.tdc_time;
+              last_valid <= 1'b1;
             end
-          end else if (pick_done)
-            state <= NEXT;
-          else if (pick_ready) begin
-            winner_valid <= 1'b1;
-            winner_link  <= pick_link;
+          end
+
+          // winner_link is zero while winner_valid is low
+          if (!winner_valid || send) begin
+            winner_valid <= pick_ready;
+            winner_link  <= pick_ready ? pick_link : 4'b0000;
+            if (pick_done) state <= NEXT;
           end
         end
 
