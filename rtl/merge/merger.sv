@@ -528,28 +528,46 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic       send;
 
   // The next winner is chosen from the heads that remain after this cycle's
-  // pop. The link that sends (winner_link) is represented by its second hit,
-  // so six compares of the candidates serve every case. The order is total,
-  // so at most one link beats the others. A link with no hit left to send
-  // goes into the compare with its top bit set, behind every link that has
-  // one, so a winner needs only its own need and three compares.
-  logic [3:0][16:0] candidate;
+  // pop. The link that sends (winner_link) is represented by its second hit.
+  // Each pair of links is compared head to head, head to second and second
+  // to head straight from the time registers, and winner_link picks one of
+  // the three results afterwards, so the compares are not in the loop through
+  // winner_link. The order is total, so at most one link beats the others.
+  // A link with no hit left to send goes into the compare with its top bit
+  // set, behind every link that has one, so a winner needs only its own need
+  // and three compares.
+  logic [3:0][16:0] head_key, next_key;
   logic [3:0]       need, have, beats;
   logic [15:0]      ahead;                    // [4 * i + j]: i before j
   logic [3:0]       pick_link;
   logic             pick_ready, pick_done;
 
+  // Written as the borrow of a subtraction, so that it maps onto a carry
+  // chain instead of a tree of LUTs
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic no_later(input logic [16:0] a, input logic [16:0] b);
+    logic [17:0] d;
+    d = {1'b0, b} - {1'b0, a};
+    return !d[17];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      need[i]      = winner_link[i] ? next_need[i] : head_need[i];
-      have[i]      = winner_link[i] ? next_have[i] : head_have[i];
-      candidate[i] = {!need[i], winner_link[i] ? next_time[i] : head_time[i]};
+      need[i]     = winner_link[i] ? next_need[i] : head_need[i];
+      have[i]     = winner_link[i] ? next_have[i] : head_have[i];
+      head_key[i] = {!head_need[i], head_time[i]};
+      next_key[i] = {!next_need[i], next_time[i]};
     end
 
     // the lower link wins a tie
+    ahead = '0;
     for (int i = 0; i < 4; i++)
-      for (int j = 0; j < 4; j++)
-        ahead[4*i+j] = i < j ? candidate[i] <= candidate[j] : !(candidate[j] <= candidate[i]);
+      for (int j = i + 1; j < 4; j++) begin
+        ahead[4*i+j] = winner_link[i] ? no_later(next_key[i], head_key[j]) :
+                       winner_link[j] ? no_later(head_key[i], next_key[j]) : no_later(head_key[i], head_key[j]);
+        ahead[4*j+i] = !ahead[4*i+j];
+      end
 
     for (int j = 0; j < 4; j++) begin
       beats[j] = need[j];
@@ -666,7 +684,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
     hit_out.slot     = slot;
     hit_out.tdc_time = winner_time;
     hit_out.damage   = damage;
-    hit_order_error  = last_valid && winner_time < last_time;
+    hit_order_error  = last_valid && !no_later({1'b0, last_time}, {1'b0, winner_time});
   end
 
   // a dropped burst is skipped one cycle after the decision
