@@ -483,7 +483,10 @@ The unit is placed and routed out of context with
 with ``group_clk`` constrained to 140 MHz, ``link_clk`` to 107 MHz and
 ``sys_clk`` to 166 MHz, on seeds 1 and 2. The ``group_clk`` target is the
 100 MHz board clock with the usual third of margin and a little more for the
-full-chip placement, where the merger's paths grew long.
+full-chip placement, where the merger's paths grew long. ``flow/ooc_merge.sh``
+runs synthesis and placement for one speed grade and seed, with the clocks set
+in ``flow/ooc_merge_clocks.py``. ``sys_clk`` has no path inside the unit, so
+nextpnr reports no figure for it.
 
 Three changes took logic out of the ``group_clk`` paths without changing a
 single cycle of the output:
@@ -592,6 +595,13 @@ equivalent is one LUT4, or half a CCU2C or TRELLIS_DPR16X4.
      - 5,603
      - 3,435
      - 20
+   * - grade 7 round (below)
+     - 3,719
+     - 993
+     - 116
+     - 5,937
+     - 3,606
+     - 20
 
 The target of 5,000 LUT4 equivalents is not met. The remaining logic is
 mostly 24-bit slot compares and incrementers in the tracker and the decisions,
@@ -625,6 +635,11 @@ nine 32-bit counters and the pointer logic of the queues.
      - 146.6
      - 133.2
      - 126.9
+   * - grade 7 round (below)
+     - 161.7
+     - 159.2
+     - 141.8
+     - 137.3
 
 Timing round
 ~~~~~~~~~~~~
@@ -730,3 +745,93 @@ same ``q_full`` on every ``link_clk`` edge and the same counters and timebase
 in every cycle. With ``STRIP_TRIAL=1`` it forces the trial rule off, so the
 present unit can be held against a revision from before the rule. ``PLANT=1``
 spoils one word, which the comparison must report.
+
+Grade 7 round
+~~~~~~~~~~~~~
+
+Grade 7 must reach 133 MHz on ``group_clk`` on seeds 1 and 2. At commit
+303ebe8, which adds the registered head of the output queues to the rule
+round, ``flow/ooc_merge.sh 7 1`` and ``7 2`` gave 124.2 and 133.5 MHz. Both
+worst paths ran from the state registers through the look-ahead winner into
+the load enable of the binary ``winner`` register, eight LUT levels each.
+With the unit read with its hierarchy kept, seed 1 showed the decision path
+from the prefetch count through the empty test into ``decision``, and once
+the winner was shorter the next runs showed the decision path from ``drop``
+and the look-ahead loop again, now through 16-bit compares that had been
+mapped to LUT trees instead of carry chains.
+
+The changes below keep every output word in the same cycle as before.
+
+* The empty test of each queue is a register, loaded from the next values of
+  the prefetch count, the pending read and the caught-up compare.
+* The binary ``winner`` register is gone. The winner's head is selected
+  one-hot by ``winner_link`` and its link number is encoded only for the
+  output word.
+* A new slot candidate no longer clears the decisions. Without a merge slot
+  no link is live and no decision can leave ``UNDECIDED``, so the clear did
+  nothing but put the candidate search into the decision enables.
+* A link with no hit left to send enters the compare with a top bit set, so
+  it sorts behind every link that has one. A link then beats the others with
+  its own need and three compares, in one LUT.
+* Each pair of links is compared three ways straight from the time
+  registers (head to head, second to head, head to second), and
+  ``winner_link`` selects one result afterwards. No compare sits behind the
+  winner register any more.
+* The compares and the order test are written as the borrow of a
+  subtraction, so they map to carry chains. Against 303ebe8 the unit has 127
+  fewer LUT4 and 136 more CCU2C, 145 LUT4 equivalents more in all.
+
+The figures come from ``flow/ooc_merge.sh`` on grade 7 and 8, seeds 1 and 2.
+
+.. list-table:: Fmax in MHz, ``group_clk`` at 140 MHz, ``link_clk`` at 107 MHz
+   :header-rows: 1
+
+   * - Commit
+     - Grade
+     - Seed
+     - ``group_clk``
+     - ``link_clk``, four links
+   * - 303ebe8
+     - 7
+     - 1
+     - 124.19
+     - 135.23 to 160.26
+   * - 303ebe8
+     - 7
+     - 2
+     - 133.46
+     - 138.66 to 154.06
+   * - 1aa893c
+     - 7
+     - 1
+     - 141.82
+     - 140.92 to 157.33
+   * - 1aa893c
+     - 7
+     - 2
+     - 137.32
+     - 139.57 to 161.39
+   * - 1aa893c
+     - 8
+     - 1
+     - 161.66
+     - 162.31 to 176.96
+   * - 1aa893c
+     - 8
+     - 2
+     - 159.16
+     - 163.21 to 178.41
+
+Grade 7 now meets 133 MHz on both seeds, and seed 1 meets the 140 MHz
+constraint. The worst path on grade 7 seed 1 is the channel map read, whose
+EBR clock-to-output of 5.05 ns feeds the head register of the hit queue
+through one LUT. On seed 2 it is the verdict lookup, from ``slot`` through
+the LUT RAM of the ring tags and the 19-bit tag compare into
+``verdict_valid``, at 7.28 ns. Intermediate versions moved between 127.8 and
+136.2 MHz on the same seeds, so a single run says little about a change of a
+LUT level or two. Seeds 3 and 4 and the whole-design placement were not run.
+
+The side-by-side testbench held the unit against 303ebe8 after each step, in
+all 18 runs with the same words, marks, counters and ``q_full`` in every
+cycle.
+
