@@ -104,7 +104,7 @@ module hit_intake
     if (hit_take) pending_word <= hit_word;
   end
 
-  dc_fifo #(.WIDTH(36), .ADDR_BITS(FIFO_ADDR_BITS)) write_fifo (
+  write_fifo write_fifo (
     .wr_clk(group_clk), .wr_rst(group_rst), .wr_en(fifo_write), .wr_data(fifo_data),
     .wr_full(unused_full), .wr_free(fifo_free),
     .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_valid(word_valid), .rd_data(word),

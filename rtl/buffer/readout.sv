@@ -355,13 +355,6 @@ module readout
     end
   end
 
-  // The index RAM output has no register of its own and is slow, so it is
-  // registered in LOOKUP before the read address takes it in LOAD.
-  logic [SRAM_ADDR_BITS-1:0] index_entry;
-
-  always_ff @(posedge clk)
-    index_entry <= index_read_addr;
-
   // The commit compares are built from kept two-bit pieces, so that
   // synthesis makes each a tree rather than one chain through all the bits.
   localparam int ADDR_PAIRS = (SRAM_ADDR_BITS + 1) / 2;
@@ -381,8 +374,8 @@ module readout
   // read addresses and the slot being read
   always_ff @(posedge clk) begin
     if (state == LOAD) begin
-      issue_addr <= index_entry;
-      issue_next <= index_entry + 1'b1;
+      issue_addr <= index_read_addr;
+      issue_next <= index_read_addr + 1'b1;
     end else if (read_grant) begin
       issue_addr <= issue_next;
       issue_next <= issue_next + 1'b1;
@@ -406,9 +399,7 @@ module readout
   // record buffer
   // Entries are sent only after their record is committed, and a record is
   // started only with room for 256 entries, so no entry is read and written
-  // at once and the RAM is built without read-during-write logic.
-  (* no_rw_check *) logic [63:0] records [1 << RECORD_BITS];
-
+  // at once.
   assign entry_write = (hit_keep && !hits_full) || state == HEADER;
   assign entry_ptr   = state == HEADER ? record_base[RECORD_BITS-1:0]
                                        : RECORD_BITS'(record_base[RECORD_BITS-1:0] + 1'b1 + hit_count);
@@ -417,16 +408,13 @@ module readout
       : {second_word[33:32], second_word[30:28], 2'b00, second_word[24:16], current_slot,
          second_word[15:0], 8'd0};
 
-  always_ff @(posedge clk)
-    if (entry_write) records[entry_ptr] <= entry;
-
   assign too_old_seen   = state == HEADER && status[STATUS_TOO_OLD];
   assign timeout_seen   = state == HEADER && status[STATUS_TIMEOUT];
   assign truncated_seen = state == HEADER && status[STATUS_TRUNCATED];
 
   // byte stream: the RAM output and one more entry wait while another is sent
   logic        ram_valid, ram_take, fetched_valid, fetch, load, record_waiting;
-  logic [63:0] ram_entry, fetched;
+  logic [63:0] fetched;
   logic        sending, in_record, send_header, send_last_entry;
   logic [63:0] send_entry;
   logic [2:0]  bytes_left;
@@ -445,11 +433,22 @@ module readout
     if (rst) record_waiting <= 1'b0;
     else     record_waiting <= fetch ? send_next != record_commit : send_ptr != record_commit;
 
-  // The EBR output has no register of its own and is slow, so it goes
-  // straight into a register before any logic looks at it.
-  always_ff @(posedge clk) begin
-    if (fetch)    ram_entry <= records[send_ptr[RECORD_BITS-1:0]];
-    if (ram_take) fetched   <= ram_entry;
+  // The read takes the entry on fetch and the output register of the block
+  // RAM holds it as fetched on ram_take.
+  logic [71:0] entry_wide;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0] fetched_wide;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign entry_wide = {8'd0, entry};
+  assign fetched    = fetched_wide[63:0];
+
+  for (genvar h = 0; h < 2; h++) begin : records
+    block_ram #(.WIDTH(36)) ram (
+      .write_clk(clk), .write_enable(entry_write),
+      .write_address({entry_ptr, 5'b00000}), .write_data(entry_wide[36 * h +: 36]),
+      .read_clk(clk), .read_enable(fetch), .output_enable(ram_take),
+      .read_address({send_ptr[RECORD_BITS-1:0], 5'b00000}), .read_data(fetched_wide[36 * h +: 36]));
   end
 
   always_ff @(posedge clk or posedge rst)

@@ -10,21 +10,28 @@ module time_index
   output logic [SRAM_ADDR_BITS-1:0] read_addr
 );
   // The entries are kept in slices of four bits, one 4,096 x 4 block RAM
-  // each. Left to itself, synthesis builds part of the word from 2,048-deep
-  // block RAMs, with a multiplexer after their slow outputs. The read runs in
-  // every cycle, because a read enable is built as a hold register and a
-  // multiplexer behind the block RAM.
-  for (genvar s = 0; s < (SRAM_ADDR_BITS + 3) / 4; s++) begin : slice
-    localparam int BITS = (4 * s + 4 <= SRAM_ADDR_BITS) ? 4 : SRAM_ADDR_BITS - 4 * s;
+  // each, so no multiplexer follows a block RAM. The read runs in every
+  // cycle and passes the output register of the block RAM, so an entry
+  // comes out two cycles after its bin.
+  //
+  // The readout never takes an entry in a cycle in which a restart writes the
+  // index, and ordinary writes stay clear of the entry it reads, so the block
+  // RAM has no read-during-write logic.
+  localparam int SLICES = (SRAM_ADDR_BITS + 3) / 4;
 
-    // The readout never takes an entry in a cycle in which a restart writes
-    // the index, and ordinary writes stay clear of the entry it reads, so the
-    // RAM is built without read-during-write logic.
-    (* no_rw_check *) logic [BITS-1:0] entries [1 << INDEX_BITS];
+  logic [4*SLICES-1:0] entry_in;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4*SLICES-1:0] entry_out;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-    always_ff @(posedge clk) begin
-      if (write) entries[write_bin] <= write_addr[4 * s +: BITS];
-      read_addr[4 * s +: BITS] <= entries[read_bin];
-    end
+  assign entry_in  = (4*SLICES)'(write_addr);
+  assign read_addr = entry_out[SRAM_ADDR_BITS-1:0];
+
+  for (genvar s = 0; s < SLICES; s++) begin : slice
+    block_ram #(.WIDTH(4)) ram (
+      .write_clk(clk), .write_enable(write),
+      .write_address({write_bin, 2'b00}), .write_data(entry_in[4 * s +: 4]),
+      .read_clk(clk), .read_enable(1'b1), .output_enable(1'b1),
+      .read_address({read_bin, 2'b00}), .read_data(entry_out[4 * s +: 4]));
   end
 endmodule

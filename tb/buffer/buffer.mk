@@ -1,7 +1,7 @@
 # Latency buffer and ZBT controller testbenches: Verilator, ZBT model at five delay corners
 
 BUFFER_RTL := rtl/rich_pkg.sv rtl/buffer/buffer_pkg.sv $(wildcard rtl/common/*.sv) \
-              $(filter-out %_pkg.sv,$(wildcard rtl/buffer/*.sv)) sim/ecp5/ODDRX1F.v sim/ecp5/IDDRX1F.v
+              $(filter-out %_pkg.sv,$(wildcard rtl/buffer/*.sv)) sim/ecp5/ODDRX1F.v sim/ecp5/IDDRX1F.v sim/ecp5/DP16KD.v
 BUFFER_TB  := tb/buffer/buffer_tb.cpp tb/common/zbt_sram.h
 ZBT_TB     := tb/buffer/zbt_tb.cpp tb/common/zbt_sram.h
 BUFFER_OUT ?= build/tb/buffer
