@@ -50,10 +50,12 @@ module udp_tx
   logic [9:0]  payload_last, pad_last;
 
   // ARP replies
-  logic arp_owed, arp_sending;
+  // Both takes start from the idle flag, a register kept beside the state,
+  // because they enable the frame fields and the header image.
+  logic arp_owed, arp_sending, idle;
 
-  assign arp_take  = state == IDLE && arp_valid && (!desc_valid || arp_owed);
-  assign desc_take = state == IDLE && desc_valid && !arp_take;
+  assign arp_take  = idle && arp_valid && (!desc_valid || arp_owed);
+  assign desc_take = idle && desc_valid && !(arp_valid && arp_owed);
   assign rd_addr   = {buffer, payload_index};
 
   always_ff @(posedge clk or posedge rst)
@@ -125,6 +127,7 @@ module udp_tx
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state         <= IDLE;
+      idle          <= 1'b1;
       step          <= '0;
       payload_index <= '0;
       tx_en         <= 1'b0;
@@ -140,10 +143,15 @@ module udp_tx
       frame_start   <= state == PREAMBLE && step == 10'd0 && !arp_sending;
       release_valid <= state == FCS && step == 10'd0 && !arp_sending;
 
+      // idle follows the state, entered at the end of the gap or from the
+      // unused state code, which falls back to IDLE
+      if (idle) idle <= !(desc_take || arp_take);
+      else      idle <= state == GAP && step == 10'(GAP_BYTES - 1) || state == state_t'(3'd7);
+
       // the payload address runs two bytes ahead of the data
       if (state == HEADER && step >= 10'(HEADER_BYTES - 2) || state == PAYLOAD)
         payload_index <= payload_index + 1'b1;
-      else if (state == IDLE)
+      else if (idle)
         payload_index <= '0;
 
       case (state)
@@ -195,7 +203,7 @@ module udp_tx
     else     image_due <= state == PREAMBLE && step == 10'd5 && !arp_sending;
 
   always_ff @(posedge clk)
-    if (state == IDLE)        header <= {arp_frame, 32'h0};
+    if (idle)                 header <= {arp_frame, 32'h0};
     else if (image_due)       header <= header_image;
     else if (state == HEADER) header <= header << 8;
 
