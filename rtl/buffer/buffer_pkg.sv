@@ -62,9 +62,17 @@ package buffer_pkg;
   // where the code steps from one to zero in some odd multiple of 2^j. That
   // keeps the encoder two LUT levels deep instead of a priority chain. The
   // two halves are separate so that the code can be registered in between.
+  // Each compare is the borrow of a subtraction, a carry chain alone. A plain
+  // compare gets a LUT tree over the difference bits as well.
   function automatic logic [15:1] time_above(input logic [15:0] tdc_time);
     logic [15:1] above;
-    for (int k = 1; k < 16; k++) above[k] = tdc_time >= 16'(k * BIN_TICKS);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [16:0] difference;
+    /* verilator lint_on UNUSEDSIGNAL */
+    for (int k = 1; k < 16; k++) begin
+      difference = {1'b0, tdc_time} - 17'(k * BIN_TICKS);
+      above[k]   = !difference[16];
+    end
     return above;
   endfunction
 

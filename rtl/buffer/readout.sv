@@ -146,14 +146,21 @@ module readout
     if (rst) first_valid <= 1'b0;
     else     first_valid <= return_valid;
 
-  // The time compares of a word are made as it enters the first stage. The
-  // window limits are set in WINDOW and stay still while words return.
+  // The time compares of a word are made as it enters the first stage, each
+  // as the borrow of a subtraction. The window limits are set in WINDOW and
+  // stay still while words return.
   logic first_early, first_late;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0] from_start, to_end;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign from_start = {1'b0, return_data[15:0]} - {1'b0, start_time};
+  assign to_end     = {1'b0, end_time} - {1'b0, return_data[15:0]};
 
   always_ff @(posedge clk) begin
     first_word  <= return_data;
-    first_early <= return_data[15:0] < start_time;
-    first_late  <= return_data[15:0] > end_time;
+    first_early <= from_start[16];
+    first_late  <= to_end[16];
   end
 
   assign first_marker    = first_word[35:34] == WORD_MARKER;
@@ -349,10 +356,12 @@ module readout
       end
     end
 
-    if (state == FIND_BIN) begin
-      start_bin       <= {start_slot, bin_of_time(start_time)};
-      window_one_slot <= start_slot == end_slot;
-    end
+    // The start bin follows the window start in every cycle, so that no
+    // enable joins the bin encoder. The start holds from WINDOW until the
+    // next accept, so the bin is the same as one taken in FIND_BIN.
+    start_bin <= {start_slot, bin_of_time(start_time)};
+
+    if (state == FIND_BIN) window_one_slot <= start_slot == end_slot;
   end
 
   // The commit compares are built from kept two-bit pieces, so that
@@ -429,19 +438,35 @@ module readout
   // The entry flag compares with the commit pointer of the previous cycle,
   // which keeps the pointer compare off the RAM enable. The commit pointer
   // only moves ahead, so a stale copy can only delay a record by a cycle.
+  // Both compares are built from kept two-bit pieces, so that they are
+  // finished before fetch picks one of them.
+  localparam int POINTER_PAIRS = (RECORD_BITS + 2) / 2;
+
+  (* keep *) logic [POINTER_PAIRS-1:0] next_pair_differs, send_pair_differs;
+
+  for (genvar k = 0; k < POINTER_PAIRS; k++) begin : pointer_pair
+    localparam int BITS = (2 * k + 2 <= RECORD_BITS + 1) ? 2 : 1;
+    assign next_pair_differs[k] = send_next[2 * k +: BITS] != record_commit[2 * k +: BITS];
+    assign send_pair_differs[k] = send_ptr[2 * k +: BITS] != record_commit[2 * k +: BITS];
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) record_waiting <= 1'b0;
-    else     record_waiting <= fetch ? send_next != record_commit : send_ptr != record_commit;
+    else     record_waiting <= fetch ? |next_pair_differs : |send_pair_differs;
 
   // The read takes the entry on fetch and the output register of the block
-  // RAM holds it as fetched on ram_take.
+  // RAM holds it as fetched on ram_take. A header carries a spare bit for a
+  // record without hits, which is tested as it is written rather than
+  // behind the block RAM output.
   logic [71:0] entry_wide;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [71:0] fetched_wide;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        fetched_empty;
 
-  assign entry_wide = {8'd0, entry};
-  assign fetched    = fetched_wide[63:0];
+  assign entry_wide    = {7'd0, state == HEADER && hit_count == 0, entry};
+  assign fetched       = fetched_wide[63:0];
+  assign fetched_empty = fetched_wide[64];
 
   for (genvar h = 0; h < 2; h++) begin : records
     block_ram #(.WIDTH(36)) ram (
@@ -479,8 +504,8 @@ module readout
         if (!in_record) begin
           bytes_left      <= 3'd0;         // eight bytes
           hits_left       <= fetched[7:0];
-          in_record       <= fetched[7:0] != 0;
-          send_last_entry <= fetched[7:0] == 0;
+          in_record       <= !fetched_empty;
+          send_last_entry <= fetched_empty;
         end else begin
           bytes_left      <= 3'd7;
           hits_left       <= hits_left - 1'b1;

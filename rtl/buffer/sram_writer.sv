@@ -138,6 +138,15 @@ module sram_writer
   assign bin_step = stage1_bin - newest_bin;
   assign far_step = stage1_bin - newest_span;
 
+  // The two bin equalities are built from kept two-bit pieces, so that
+  // synthesis makes each a tree rather than a chain.
+  (* keep *) logic [BIN_BITS/2-1:0] next_pair_same, newest_pair_same;
+
+  for (genvar k = 0; k < BIN_BITS / 2; k++) begin : bin_pair
+    assign next_pair_same[k]   = stage1_bin[2*k +: 2] == newest_next[2*k +: 2];
+    assign newest_pair_same[k] = stage1_bin[2*k +: 2] == newest_bin[2*k +: 2];
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       stage2_valid  <= 1'b0;
@@ -157,9 +166,9 @@ module sram_writer
       stage2_bin     <= stage1_bin;
       stage2_step    <= bin_step[INDEX_BITS:0];
       stage2_next    <= newest_next;
-      stage2_adjacent <= stage1_bin == newest_next;
+      stage2_adjacent <= &next_pair_same;
       stage2_restart  <= stage1_indexed && (!index_started || (!far_step[BIN_BITS-1] && !bin_step[BIN_BITS-1]));
-      stage2_forward  <= stage1_indexed && !bin_step[BIN_BITS-1] && stage1_bin != newest_bin;
+      stage2_forward  <= stage1_indexed && !bin_step[BIN_BITS-1] && !(&newest_pair_same);
       if (stage1_indexed && (!bin_step[BIN_BITS-1] || !index_started)) begin
         newest_bin  <= stage1_bin;
         newest_next <= stage1_bin + 1'b1;
