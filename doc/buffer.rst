@@ -481,10 +481,11 @@ of the episode that is 1,275 words, against 4,096 (the plan's count for
      - none, LUT RAM
 
 The write FIFO and the index are built from block RAMs of 4,096 x 4, one per
-four bits of the word, so no multiplexer follows their slow outputs (see
-`Implementation`_). The FIFO takes one EBR more than eight of 512 x 36 would.
-The 16 EBR are four over the estimate of 12 for this unit. The index could
-move to 2,048 bins of 800 ns to save two of them.
+four bits of the word, so no multiplexer follows them, and every block RAM is
+read through its own output register (see `Implementation`_). The FIFO takes
+one EBR more than eight of 512 x 36 would. The 16 EBR are four over the
+estimate of 12 for this unit. The index could move to 2,048 bins of 800 ns to
+save two of them.
 
 Interface timing
 ----------------
@@ -580,66 +581,127 @@ byte writes.
 Implementation
 --------------
 
-The figures of this section were made before the read-to-write gap and the
-tristate registers were added, and have not been repeated since. The gap adds
-two registers and two terms to the arbiter, and out of context the tristate
-control is a fabric register as before.
-
-The unit alone is synthesized with ``IO_CELLS = 0`` and ``synth_ecp5
--nowidelut``, then placed and routed out of context with ``nextpnr-ecp5 --85k
---package CABGA554 --speed <grade> --out-of-context --placer static --seed
-<seed>``. A pre-pack script sets ``sys_clk`` to 167 MHz, ``group_clk`` to
-133 MHz and ``exp_clk`` to 53 MHz (a third above each clock). Synthesis reads
-the sources as ``flow/synth.sh`` does. The table gives the Fmax of each seed,
-for the design before the changes below and for the current one.
+The unit alone is built by ``flow/ooc_buffer.sh <grade> <seed>``. It
+synthesizes ``latency_buffer`` with ``IO_CELLS = 0``, reading the sources as
+``flow/synth.sh`` does (``synth_ecp5 -nowidelut``), and places and routes it
+with ``nextpnr-ecp5 --85k --package CABGA554 --out-of-context --placer
+static``. The pre-pack script ``flow/ooc_buffer_clocks.py`` sets ``sys_clk``
+to 167 MHz, ``group_clk`` to 133 MHz and ``exp_clk`` to 53 MHz, a third above
+each clock. Out of context the tristate control is a fabric register. The
+table gives the Fmax of each run, before the changes below (303ebe8) and
+with them (RTL of 9aa0f22).
 
 .. list-table::
    :header-rows: 1
 
    * - Grade
      - Design
-     - Seeds
+     - Seed
      - ``sys_clk``
      - ``group_clk``
      - ``exp_clk``
+   * - 7
+     - 303ebe8
+     - 1
+     - 155.62 MHz, fails 167
+     - 155.96 MHz
+     - 176.52 MHz
+   * - 7
+     - 303ebe8
+     - 2
+     - 154.37 MHz, fails 167
+     - 167.79 MHz
+     - 168.04 MHz
+   * - 7
+     - 9aa0f22
+     - 1
+     - 179.18 MHz
+     - 156.27 MHz
+     - 168.44 MHz
+   * - 7
+     - 9aa0f22
+     - 2
+     - 173.04 MHz
+     - 182.18 MHz
+     - 155.23 MHz
+   * - 7
+     - 9aa0f22
+     - 3
+     - 167.36 MHz
+     - 167.20 MHz
+     - 158.43 MHz
    * - 8
-     - current
-     - 1, 2, 3
-     - 188.7, 194.1, 191.2 MHz
-     - 198.6, 186.5, 182.0 MHz
-     - 150.7, 167.8, 190.7 MHz
-   * - 7
-     - before
-     - 1, 2, 3
-     - 163.9, 162.2, 152.8 MHz, fails 167
-     - 146.9, 139.1, 140.8 MHz
-     - 177.4, 169.2, 158.1 MHz
-   * - 7
-     - current
-     - 1, 2, 3
-     - 160.1, 165.0, 162.4 MHz, fails 167
-     - 162.1, 167.0, 155.5 MHz
-     - 157.2, 156.1, 155.1 MHz
+     - 303ebe8
+     - 1
+     - 187.27 MHz
+     - 171.06 MHz
+     - 183.62 MHz
+   * - 8
+     - 303ebe8
+     - 2
+     - 195.47 MHz
+     - 169.72 MHz
+     - 208.77 MHz
+   * - 8
+     - 9aa0f22
+     - 1
+     - 204.88 MHz
+     - 192.05 MHz
+     - 187.27 MHz
+   * - 8
+     - 9aa0f22
+     - 2
+     - 198.61 MHz
+     - 184.60 MHz
+     - 182.95 MHz
 
-The design before the changes met every target on grade 8 and was not run
-again there. On grade 8 every clock meets its target. On grade 7 ``sys_clk`` still misses
-167 MHz by 1% to 4%, although it is at least 28% above its real 125 MHz, and
-the other two clocks meet theirs.
+On 9aa0f22 every clock meets its target in every run. Seed 3 of grade 7 was
+not run on 303ebe8, and on 9aa0f22 it clears 167 MHz by only 0.36 MHz.
 
-Every slowest ``sys_clk`` path on grade 7 is now a block RAM output going
-straight into a register. Without its output register a block RAM takes
-5.05 ns from clock to data on grade 7, which leaves less than 1 ns for the
-route at 167 MHz, and the routes take 1.0 to 1.2 ns. Two of the three seeds
-stop at the slices of the write FIFO inside ``dc_fifo`` and one at the record
-buffer. Both read stages already have the shape of a block RAM with its
-output register (a read enabled by ``fetch`` and a second register enabled by
-``mem_take`` or ``ram_take``), so the output register can take the place of
-the fabric register without a change of behaviour. Synthesis does not infer
-it, and the RAMs would have to be instantiated by hand as ``DP16KD`` with
-``REGMODE_B = "OUTREG"``, as the port A payload buffer is.
+On grade 7 a block RAM without its output register takes 5.05 ns from clock
+to data, which leaves less than 1 ns for the route at 167 MHz. Before the
+changes the slowest ``sys_clk`` path of both seeds was such an output going
+straight into a fabric register (a write FIFO slice on seed 1, a time index
+slice on seed 2, 6.43 and 6.48 ns). Synthesis does not infer the output
+register, so every block RAM of the unit is now instantiated through
+``block_ram``, a ``DP16KD`` with ``REGMODE = "OUTREG"``, and its output
+register takes the place of the fabric register:
 
-The logic paths were cut in several places, with the same records, counts
-and order of SRAM accesses as before:
+* The write FIFO is ``write_fifo``, the ``dc_fifo`` scheme with nine 4,096 x 4
+  slices. The read takes the word on ``fetch`` and the output register on
+  ``mem_take``, as the two registers of ``dc_fifo`` did.
+* The time index reads in every cycle, and its output register replaces the
+  register in which the readout held the entry for LOAD.
+* The record buffer is two block RAMs of 512 x 36, read on ``fetch`` and held
+  on ``ram_take``.
+
+With the output register, clock to data is 0.84 to 0.86 ns. Every word
+comes out in the same cycle as before. The paths that came next were cut as
+well, again without changing a cycle at the ports:
+
+* ``write_fifo`` keeps the next read pointer in a register, so the
+  word-present flag and the Gray copy do not wait for an increment.
+* Yosys builds a compare such as ``a > b`` as a carry chain with a LUT tree
+  over the difference bits behind it, while the borrow of a subtraction is the
+  chain alone. The bin compares of ``time_above`` and the window compares of
+  a returned word are now written as borrows.
+* The writer's two bin equalities (``stage2_adjacent`` and
+  ``stage2_forward``) and the readout's record pointer compares are built from
+  kept two-bit pieces.
+* A header entry carries a spare bit that marks a record without hits, so
+  that the byte stream no longer tests the hit count behind the record
+  buffer output.
+* The start bin follows the window start in every cycle, without an enable.
+  The start holds from WINDOW until the next accept, so the bin is the one
+  that FIND_BIN took before.
+
+The slowest ``sys_clk`` paths left on grade 7 are 5.6 to 6.0 ns long and no
+longer share a cause. They are the FIFO peak compare (seed 1) and the
+writer's advance into the enables of its stages (seeds 2 and 3), four to six
+LUT levels whose routes take 0.6 to 1.4 ns each.
+
+Earlier rounds had cut the logic paths in several places, with the same
+records, counts and order of SRAM accesses:
 
 * The time compares of the bin of a word are made as it enters the writer's
   skid buffer, and their thermometer code waits beside the word, so stage 1
@@ -658,43 +720,40 @@ and order of SRAM accesses as before:
   the level, so the peak follows one cycle later. While a raise is pending,
   its level stands in for the peak in the compare, which keeps the result the
   running maximum.
+* The write FIFO and the time index are built from 4,096 x 4 slices, so no
+  multiplexer follows a block RAM. The readout never takes an index entry in
+  a cycle in which a restart writes the index, and a record is sent only
+  after its commit, so no block RAM of the unit is read and written at one
+  address at once.
+* The Gray decodes and the slot compare of the intake are built from kept
+  pieces. Several enables come from registers worked out a cycle ahead: the
+  word-present flags, the writer's restart and forward decisions, the
+  readout's timeout flag and hit limit, and the index reach test, made as the
+  sign of the distance to the bin 4,094 after the window start (one more
+  state, ``SETTLE``, per accept).
 
-Earlier rounds had already removed three other causes. The write FIFO and
-the time index are built from 4,096 x 4 slices, so no multiplexer follows a
-block RAM output, and the index and record buffer carry ``no_rw_check``
-(safe, because a record is sent only after its commit and the readout never
-takes an index entry in a cycle in which a restart writes the index). The
-Gray decodes and the slot compare of the intake are built from kept pieces.
-Several enables come from registers worked out a cycle ahead: the
-word-present flags, the writer's restart and forward decisions, the
-readout's timeout flag and hit limit, and the index reach test, made as the
-sign of the distance to the bin 4,094 after the window start (one more state,
-``SETTLE``, per accept).
-
-``make tb-buffer`` (seeds 1 to 3 at the three corners, and the two runs that
-must fail) passes with the same check counts as before the changes (17,901,
-15,005, 7,698 and 17,632) and the same write FIFO peaks. The SRAM read counts
-move by up to two reads, because an accept now starts a cycle later. The runs
-with seeds 10 to 40 were not repeated.
+``make tb-buffer`` and ``make tb-buffer-planted`` pass on 9aa0f22 with the
+check counts and write FIFO peaks listed in `Verification`_, the same as
+before the output registers. The runs with seeds 10 to 40 were not repeated.
 
 .. list-table::
    :header-rows: 1
 
    * - Resource
-     - Before
-     - Now
+     - 303ebe8
+     - 9aa0f22
    * - LUT4
-     - 1,266
-     - 1,213
+     - 1,218
+     - 1,238
    * - CCU2C
-     - 570
      - 573
+     - 605
    * - LUT4 equivalents (LUT4, two per CCU2C and DPR16X4)
-     - 2,430
-     - 2,383
+     - 2,388
+     - 2,472
    * - flip-flops
-     - 2,225
-     - 2,339
+     - 2,347
+     - 2,241
    * - EBR
      - 16
      - 16
