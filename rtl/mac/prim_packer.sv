@@ -79,13 +79,21 @@ module prim_packer
   logic [191:0] shift;
   logic         fits, timed_out;
 
-  // Both fits are compared ahead and the handshake only picks one, because
-  // the handshake carries the port A reset and the primitive FIFO's state from
-  // across the die.
-  (* keep *) logic fits_arriving, fits_held;
+  // The fit compares are borrows of subtractions, one carry chain each,
+  // where a plain compare would get a LUT tree behind the chain. They are
+  // made for the held size and for a new primitive's size alike, and the
+  // transfer picks one of them afterwards.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0] held_below, held_above, new_below, new_above;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic       held_fits, new_fits;
 
-  assign fits_arriving = writing ? {4'b0, prim_bytes} < room : {4'b0, prim_bytes} <= room;
-  assign fits_held     = writing ? {4'b0, hold_bytes} < room : {4'b0, hold_bytes} <= room;
+  assign held_below = {5'b0, hold_bytes} - {1'b0, room};
+  assign held_above = {1'b0, room} - {5'b0, hold_bytes};
+  assign new_below  = {5'b0, prim_bytes} - {1'b0, room};
+  assign new_above  = {1'b0, room} - {5'b0, prim_bytes};
+  assign held_fits  = writing ? held_below[9] : !held_above[9];
+  assign new_fits   = writing ? new_below[9] : !new_above[9];
 
   assign take      = !writing && hold_valid && !busy[fill_buffer] && fits && !timed_out;
   assign close     = !writing && count != 0 && !desc_valid && (timed_out || (hold_valid && !fits));
@@ -111,7 +119,7 @@ module prim_packer
       // The fit of the held primitive is worked out for the room of the next
       // cycle, so that take and close start from registers. A closed buffer
       // has room for any primitive.
-      fits <= close || (prim_valid && prim_ready ? fits_arriving : fits_held);
+      fits <= close || ((prim_valid && prim_ready) ? new_fits : held_fits);
 
       if (count == 0)                 wait_cycles <= '0;
       else if (wait_cycles != '1)     wait_cycles <= wait_cycles + 1'b1;

@@ -46,8 +46,8 @@ module udp_tx
   logic [6:0]  count;
   logic [15:0] datagram_number;
   logic [15:0] ip_length, udp_length;
-  logic [5:0]  pad_bytes;
-  logic [9:0]  payload_last, pad_last;
+  logic        padded;
+  logic [9:0]  payload_last, pad_last, payload_before, pad_before;
 
   // ARP replies
   // Both takes start from the idle flag, a register kept beside the state,
@@ -96,7 +96,12 @@ module udp_tx
   };
 
   // sequencer
-  logic        last_step;
+  // The last-step compare of every state is made a cycle ahead for the step
+  // that follows, which is zero after a last step or in IDLE and one up
+  // otherwise, so that last_step is a state multiplexer of registers.
+  // step_zero is step == 0, kept as a register for the FCS byte and the CRC.
+  logic        last_step, step_zero, step_restart;
+  logic [5:0]  at_limit;
   logic        covered;
   logic [31:0] crc;
   logic [31:0] crc_next;
@@ -104,23 +109,36 @@ module udp_tx
 
   always_comb
     case (state)
-      PREAMBLE: last_step = step == 10'd7;
-      HEADER:   last_step = step == 10'(HEADER_BYTES - 1);
-      PAYLOAD:  last_step = step == payload_last;
-      PAD:      last_step = step == pad_last;
-      FCS:      last_step = step == 10'd3;
-      GAP:      last_step = step == 10'(GAP_BYTES - 1);
+      PREAMBLE: last_step = at_limit[0];
+      HEADER:   last_step = at_limit[1];
+      PAYLOAD:  last_step = at_limit[2];
+      PAD:      last_step = at_limit[3];
+      FCS:      last_step = at_limit[4];
+      GAP:      last_step = at_limit[5];
       default:  last_step = 1'b0;
     endcase
+
+  assign step_restart = last_step || idle;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) at_limit <= '0;
+    else begin
+      at_limit[0] <= !step_restart && step == 10'd6;
+      at_limit[1] <= !step_restart && step == 10'(HEADER_BYTES - 2);
+      at_limit[2] <= step_restart ? payload_last == '0 : step == payload_before;
+      at_limit[3] <= step_restart ? pad_last == '0 : step == pad_before;
+      at_limit[4] <= !step_restart && step == 10'd2;
+      at_limit[5] <= !step_restart && step == 10'(GAP_BYTES - 2);
+    end
 
   assign crc_next = crc32_byte(crc, tx_data);
 
   always_comb
     case (state)
-      PREAMBLE: next_byte = step == 10'd7 ? SFD_BYTE : PREAMBLE_BYTE;
+      PREAMBLE: next_byte = last_step ? SFD_BYTE : PREAMBLE_BYTE;
       HEADER:   next_byte = header[HEADER_BYTES*8-1 -: 8];
       PAYLOAD:  next_byte = rd_data;
-      FCS:      next_byte = step == 10'd0 ? ~crc_next[7:0] : ~crc[7:0];
+      FCS:      next_byte = step_zero ? ~crc_next[7:0] : ~crc[7:0];
       default:  next_byte = 8'h00;
     endcase
 
@@ -129,6 +147,7 @@ module udp_tx
       state         <= IDLE;
       idle          <= 1'b1;
       step          <= '0;
+      step_zero     <= 1'b1;
       payload_index <= '0;
       tx_en         <= 1'b0;
       tx_data       <= '0;
@@ -137,11 +156,12 @@ module udp_tx
       release_valid <= 1'b0;
     end else begin
       step          <= last_step ? '0 : step + 1'b1;
+      step_zero     <= step_restart;
       tx_en         <= state != IDLE && state != GAP;
       tx_data       <= next_byte;
       covered       <= state == HEADER || state == PAYLOAD || state == PAD;
-      frame_start   <= state == PREAMBLE && step == 10'd0 && !arp_sending;
-      release_valid <= state == FCS && step == 10'd0 && !arp_sending;
+      frame_start   <= state == PREAMBLE && step_zero && !arp_sending;
+      release_valid <= state == FCS && step_zero && !arp_sending;
 
       // idle follows the state, entered at the end of the gap or from the
       // unused state code, which falls back to IDLE
@@ -158,7 +178,7 @@ module udp_tx
         IDLE:     begin step <= '0; if (desc_take || arp_take) state <= PREAMBLE; end
         PREAMBLE: if (last_step) state <= HEADER;
         HEADER:   if (last_step) state <= arp_sending ? PAD : PAYLOAD;
-        PAYLOAD:  if (last_step && pad_bytes != 0) state <= PAD;
+        PAYLOAD:  if (last_step && padded) state <= PAD;
                   else if (last_step)         state <= FCS;
         PAD:      if (last_step) state <= FCS;
         FCS:      if (last_step) state <= GAP;
@@ -168,27 +188,33 @@ module udp_tx
     end
 
   // frame fields, latched with the descriptor
-  // The last steps of the payload and the padding are kept ready, so that
-  // the step compare needs no subtraction. The padding is only entered when
-  // it is not empty, so its last step is taken from the short-frame case.
-  logic [5:0] desc_pad;
+  // The last steps of the payload and the padding, and the steps before
+  // them, are kept ready, so that the step compares need no subtraction. The padding is only entered when
+  // it is not empty, so its last step is taken from the short-frame case,
+  // and whether there is any is a flag of its own, the borrow of the
+  // descriptor's size against the shortest payload.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0] short_payload;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign desc_pad = desc_bytes >= 9'(MIN_FRAME - HEADER_BYTES) ? 6'd0
-                  : 6'(MIN_FRAME - HEADER_BYTES) - 6'(desc_bytes);
+  assign short_payload = {1'b0, desc_bytes} - 10'(MIN_FRAME - HEADER_BYTES);
 
   always_ff @(posedge clk)
     if (desc_take) begin
       buffer        <= desc_buffer;
       payload_last  <= {1'b0, desc_bytes} - 10'd1;
+      payload_before <= {1'b0, desc_bytes} - 10'd2;
       count         <= desc_count;
       datagram_number      <= desc_sequence;
       ip_length     <= 16'd28 + 16'(DATAGRAM_HEAD) + {7'h0, desc_bytes};
       udp_length    <= 16'd8 + 16'(DATAGRAM_HEAD) + {7'h0, desc_bytes};
-      pad_bytes     <= desc_pad;
+      padded        <= short_payload[9];
       pad_last      <= 10'(MIN_FRAME - HEADER_BYTES - 1) - {1'b0, desc_bytes};
+      pad_before    <= 10'(MIN_FRAME - HEADER_BYTES - 2) - {1'b0, desc_bytes};
     end else if (arp_take) begin
-      pad_bytes     <= 6'(MIN_FRAME - HEADER_BYTES);
+      padded        <= 1'b1;
       pad_last      <= 10'(MIN_FRAME - HEADER_BYTES - 1);
+      pad_before    <= 10'(MIN_FRAME - HEADER_BYTES - 2);
     end
 
   // An ARP reply is 42 bytes, so its image is taken at once and sent as a
@@ -210,7 +236,7 @@ module udp_tx
   // FCS over everything after the SFD, updated from the byte already sent
   always_ff @(posedge clk)
     if (state == PREAMBLE)      crc <= '1;
-    else if (state == FCS)      crc <= (step == 10'd0 ? crc_next : crc) >> 8;
+    else if (state == FCS)      crc <= (step_zero ? crc_next : crc) >> 8;
     else if (covered)           crc <= crc_next;
 
   assign release_buffer = buffer;
