@@ -589,7 +589,7 @@ static``. The pre-pack script ``flow/ooc_buffer_clocks.py`` sets ``sys_clk``
 to 167 MHz, ``group_clk`` to 133 MHz and ``exp_clk`` to 53 MHz, a third above
 each clock. Out of context the tristate control is a fabric register. The
 table gives the Fmax of each run, before the changes below (303ebe8) and
-with them (RTL of 9aa0f22).
+with them (RTL of fc23e9a).
 
 .. list-table::
    :header-rows: 1
@@ -613,19 +613,19 @@ with them (RTL of 9aa0f22).
      - 167.79 MHz
      - 168.04 MHz
    * - 7
-     - 9aa0f22
+     - fc23e9a
      - 1
      - 179.18 MHz
      - 156.27 MHz
      - 168.44 MHz
    * - 7
-     - 9aa0f22
+     - fc23e9a
      - 2
      - 173.04 MHz
      - 182.18 MHz
      - 155.23 MHz
    * - 7
-     - 9aa0f22
+     - fc23e9a
      - 3
      - 167.36 MHz
      - 167.20 MHz
@@ -643,20 +643,20 @@ with them (RTL of 9aa0f22).
      - 169.72 MHz
      - 208.77 MHz
    * - 8
-     - 9aa0f22
+     - fc23e9a
      - 1
      - 204.88 MHz
      - 192.05 MHz
      - 187.27 MHz
    * - 8
-     - 9aa0f22
+     - fc23e9a
      - 2
      - 198.61 MHz
      - 184.60 MHz
      - 182.95 MHz
 
-On 9aa0f22 every clock meets its target in every run. Seed 3 of grade 7 was
-not run on 303ebe8, and on 9aa0f22 it clears 167 MHz by only 0.36 MHz.
+On fc23e9a every clock meets its target in every run. Seed 3 of grade 7 was
+not run on 303ebe8, and on fc23e9a it clears 167 MHz by only 0.36 MHz.
 
 On grade 7 a block RAM without its output register takes 5.05 ns from clock
 to data, which leaves less than 1 ns for the route at 167 MHz. Before the
@@ -732,7 +732,7 @@ records, counts and order of SRAM accesses:
   sign of the distance to the bin 4,094 after the window start (one more
   state, ``SETTLE``, per accept).
 
-``make tb-buffer`` and ``make tb-buffer-planted`` pass on 9aa0f22 with the
+``make tb-buffer`` and ``make tb-buffer-planted`` pass on fc23e9a with the
 check counts and write FIFO peaks listed in `Verification`_, the same as
 before the output registers. The runs with seeds 10 to 40 were not repeated.
 
@@ -741,7 +741,7 @@ before the output registers. The runs with seeds 10 to 40 were not repeated.
 
    * - Resource
      - 303ebe8
-     - 9aa0f22
+     - fc23e9a
    * - LUT4
      - 1,218
      - 1,238

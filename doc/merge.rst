@@ -801,22 +801,22 @@ The figures come from ``flow/ooc_merge.sh`` on grade 7 and 8, seeds 1 and 2.
      - 2
      - 133.46
      - 138.66 to 154.06
-   * - 1aa893c
+   * - c9256be
      - 7
      - 1
      - 141.82
      - 140.92 to 157.33
-   * - 1aa893c
+   * - c9256be
      - 7
      - 2
      - 137.32
      - 139.57 to 161.39
-   * - 1aa893c
+   * - c9256be
      - 8
      - 1
      - 161.66
      - 162.31 to 176.96
-   * - 1aa893c
+   * - c9256be
      - 8
      - 2
      - 159.16

@@ -159,8 +159,8 @@ third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
 | merger unit | 155.4, 146.6 | 133.2, 126.9 (misses) | 8574789 |
 | grouper | 173.9, 159.2, 161.7 | 147.9, 141.8, 139.1 | 056f965 |
 | builder | fit_clk 126.1 | fit_clk 116.5, 114.7, 107.3 | 7c0a731, 056f965 |
-| latency buffer | sys_clk 188.7, 194.1, 191.2 | 160.1, 165.0, 162.4 (misses) | 12fbb1f, not repeated after the bus turn change |
-| port A | 193.2, 197.2 | 167.9, 168.9, 166.75 | 12fbb1f, not repeated |
+| latency buffer (`flow/ooc_buffer.sh`) | sys_clk 204.88, 198.61 | 179.18, 173.04, 167.36 | fc23e9a |
+| port A | 206.10, 194.51 | 176.06, 182.75, 184.43 | 2b85b78 |
 | host side (`flow/ooc_host.sh`) | sys_clk 173.1, 174.1 (seeds 1, 2) | 138.9, 146.3 (misses, 317dde6) | be3f5f8 |
 
 ## Known issues
@@ -204,8 +204,7 @@ Missed targets:
   0.3% share; the 2% ring-count allowance as a whole is kept.
 - Out-of-context margins missed on grade 7: host side sys_clk 138.9 and
   146.3 MHz against 167 (317dde6, set by the register file's address
-  decode; not repeated on be3f5f8), the merger (126.9 on seed 2), the
-  latency buffer's sys_clk and port A on seed 3.
+  decode; not repeated on be3f5f8) and the merger (126.9 on seed 2).
 - Units above the plan's estimate: seed array (by about 2,500), host side,
   merger. The estimates are not targets, but the margin they assumed is not
   there. 152 of 156 multipliers are used.
