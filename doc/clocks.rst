@@ -355,25 +355,25 @@ to time.
    * - ``group_clk``
      - ``sys_clk``
      - latency buffer write pointer
-     - ``dc_fifo`` ``write_fifo``
+     - ``write_fifo``
      - 8 ns
      - Gray code
    * - ``group_clk``
      - ``sys_clk``
      - group reset into the latency buffer FIFO
-     - ``reset_sync`` of ``dc_fifo``
+     - ``reset_sync`` of ``write_fifo``
      - 8 ns
      - reset
    * - ``sys_clk``
      - ``group_clk``
      - latency buffer read pointer
-     - ``dc_fifo`` ``write_fifo``
+     - ``write_fifo``
      - 8 ns
      - Gray code
    * - ``sys_clk``
      - ``group_clk``
      - sys reset into the latency buffer intake
-     - ``reset_sync`` ``sys_to_group`` and of ``dc_fifo``
+     - ``reset_sync`` ``sys_to_group`` and of ``write_fifo``
      - 10 ns
      - reset
    * - accept pin
@@ -595,7 +595,7 @@ to time.
    * - ``group_clk``
      - ``sys_clk``
      - latency buffer FIFO storage
-     - ``dc_fifo`` ``write_fifo`` block RAM
+     - ``write_fifo`` block RAM
      - none, inside the block RAM
      - block RAM
    * - ``rx_clk_a``
@@ -685,9 +685,9 @@ routing delay than the one below it and asserts the source reset 300 times
 at random instants. Without the hold, 148 of 1,477,060 copies were values the
 counter never held, and with it none were.
 
-A ``dc_fifo`` deeper than one block RAM (the 4,096-word write FIFO of the
-latency buffer) keeps its words in slices of four bits, each a 4,096 x 4
-block RAM. Synthesis would otherwise place whole words in 512-word block RAMs
+The 4,096-word write FIFO of the latency buffer (``write_fifo``, the
+``dc_fifo`` scheme with the block RAM output register as its last read
+stage) keeps its words in slices of four bits, each a 4,096 x 4 block RAM. Synthesis would otherwise place whole words in 512-word block RAMs
 and select between eight of them after their outputs, which costs one LUT
 level behind the slow block RAM output. The slices take 9 block RAMs instead
 of 8.
