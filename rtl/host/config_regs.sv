@@ -383,8 +383,8 @@ module config_regs
 
   // effect of the access, decided in step 1 and carried out in step 2
   logic [7:0] status_next, status_q;
-  logic       take_word, take_phy, take_snapshot, take_clear, take_flag, take_mdio, take_map;
-  logic       take_word_q, take_phy_q, take_snapshot_q, take_clear_q, take_flag_q, take_mdio_q, take_map_q;
+  logic       take_phy, take_snapshot, take_clear, take_flag, take_mdio;
+  logic       take_phy_q, take_snapshot_q, take_clear_q, take_flag_q, take_mdio_q;
   logic       clear_refused, clear_refused_q;
   logic [3:0] hist_in_reset;
 
@@ -393,17 +393,15 @@ module config_regs
 
   always_comb begin
     status_next   = in_reset ? STATUS_IN_RESET : STATUS_OK;
-    take_word     = 1'b0;
     take_phy      = 1'b0;
     take_snapshot = 1'b0;
     take_clear    = 1'b0;
     take_flag     = 1'b0;
     take_mdio     = 1'b0;
-    take_map      = 1'b0;
     case (kind)
       KIND_NONE: status_next = STATUS_NO_ADDR;
 
-      KIND_WORD: take_word = write;
+      KIND_WORD: ;
 
       KIND_CONTROL:
         if (!control_known)                  status_next = STATUS_NO_ADDR;
@@ -422,7 +420,6 @@ module config_regs
 
       KIND_MAP:
         if (!write) status_next = STATUS_DENIED;
-        else        take_map    = 1'b1;
 
       default:
         if (write) status_next = STATUS_DENIED;
@@ -435,13 +432,11 @@ module config_regs
     if (state == RUN && step == 3'd1) begin
       kind_q          <= kind;
       status_q        <= status_next;
-      take_word_q     <= take_word;
       take_phy_q      <= take_phy;
       take_snapshot_q <= take_snapshot;
       take_clear_q    <= take_clear;
       take_flag_q     <= take_flag;
       take_mdio_q     <= take_mdio;
-      take_map_q      <= take_map;
       clear_refused_q <= clear_refused;
       counter_enable  <= kind == KIND_COUNTER ? 3'b001 << addr[9:8] : 3'b000;
       hist_enable     <= kind == KIND_HIST ? 4'b0001 << hist_select : 4'b0000;
@@ -452,7 +447,7 @@ module config_regs
   (* ram_style = "block" *) logic [31:0] shadow [128];
   logic [63:0] written;
   logic        written_q, shadow_we;
-  logic [31:0] shadow_q, word_value, write_mask, write_mask_q, masked_data;
+  logic [31:0] shadow_q, word_value, write_mask, write_mask_q;
 
   initial
     for (int i = 0; i < 64; i++) shadow[64 + i] = reset_word(i);
@@ -475,6 +470,7 @@ module config_regs
   endfunction
 
   (* keep *) logic [3:0] mask_code;
+  logic [3:0] mask_code_q;
 
   always_comb begin
     mask_code = '0;
@@ -485,19 +481,20 @@ module config_regs
   always_comb begin
     write_mask = '1;
     for (int c = 1; c < MASK_KINDS; c++)
-      write_mask &= mask_code == 4'(c) ? MASK_LIST[c] : '1;
+      write_mask &= mask_code_q == 4'(c) ? MASK_LIST[c] : '1;
   end
 
-  // The mask is registered on its own and applied in step 2, one cycle
-  // before the shadow write of step 3, because the decode from word_q
-  // and the AND with the data did not fit in one cycle of the whole design.
+  // The code and the mask are registered one after the other, in steps 1
+  // and 2, and the mask is applied as the shadow is written in step 3,
+  // because the word decode and the mask did not fit in one cycle of the
+  // whole design.
   always_ff @(posedge sys_clk) begin
+    mask_code_q  <= mask_code;
     write_mask_q <= write_mask;
-    if (state == RUN && step == 3'd2) masked_data <= wdata & write_mask_q;
   end
 
   always_ff @(posedge sys_clk) begin
-    if (shadow_we) shadow[{1'b0, word_q}] <= masked_data;
+    if (shadow_we) shadow[{1'b0, word_q}] <= wdata & write_mask_q;
     shadow_q <= shadow[{!written_q, word_q}];
     written_q  <= written[word_q];
     word_value <= kind_q == KIND_WORD ? shadow_q : '0;
@@ -569,7 +566,7 @@ module config_regs
           step <= step + 1'b1;
           if (step == 3'd2) begin
             access_status <= status_q;
-            if (take_word_q) word_we   <= 1'b1;
+            if (kind_q == KIND_WORD) word_we <= write;
             if (take_phy_q)  phy_reset <= wdata[1:0];
             if (take_snapshot_q) begin
               snapshot_request <= 1'b1;
@@ -591,7 +588,7 @@ module config_regs
               end
             end
 
-            if (take_map_q) begin
+            if (kind_q == KIND_MAP && write) begin
               map_we   <= 1'b1;
               map_addr <= addr[12:2];
               map_data <= wdata;
