@@ -156,7 +156,7 @@ third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
 | fit engine | 121.8, 125.5 (seeds 1, 2) | 109.8, 109.7 | d0d5c28 |
 | seed array | 112.7, 114.4 | 101.1, 101.2 | d0d5c28 |
 | link receiver | link_clk 124.5, group_clk 185.0 | 113.9, 167.1 | 93e478e |
-| merger unit | 155.4, 146.6 | 133.2, 126.9 (misses) | 8574789 |
+| merger unit (`flow/ooc_merge.sh`) | group_clk 161.66, 159.16 | 141.82, 137.32 | c9256be |
 | grouper | 173.9, 159.2, 161.7 | 147.9, 141.8, 139.1 | 056f965 |
 | builder | fit_clk 126.1 | fit_clk 116.5, 114.7, 107.3 | 7c0a731, 056f965 |
 | latency buffer (`flow/ooc_buffer.sh`) | sys_clk 204.88, 198.61 | 179.18, 173.04, 167.36 | fc23e9a |
@@ -179,6 +179,14 @@ Missed targets:
   bits of the word table into ten LUT levels; be3f5f8 decodes the mask
   through a kept code of the nine widths. Neither fix has been placed and
   routed in the whole design, nor has ac4e387.
+- Grade 7, the second release, is not closed. One diagnostic run of the
+  ac4e387 netlist on grade 7 (seed 1, runs/pnr_routing.md) meets hold and
+  every clock but fit_clk (74.25 MHz against 75), group_clk (96.93 against
+  100) and sys_clk (103.63 against 125). Its fit_clk path crosses the die
+  from one engine into another through logic that synthesis shares between
+  engines, group_clk is the dispatcher's commit FIFO, and sys_clk the port A
+  packer path of the grade 8 runs. The unit rework for grade 7 (merger,
+  latency buffer, port A) is on main but not routed on grade 7.
 - fit_clk has a thin margin in the whole design: 83.6 to 88.9 MHz on ten
   routed seeds, but 74.47 against 75 on 78e5257 seed 4 (an engine's seed
   band compare to `ctx_malformed`, 10.65 ns of routing), so a seed can miss
@@ -202,9 +210,13 @@ Missed targets:
   against 7.53%), inside the 2% allowance over all events.
 - Two events inside one grouping window cost 0.41% of events against their
   0.3% share; the 2% ring-count allowance as a whole is kept.
-- Out-of-context margins missed on grade 7: host side sys_clk 138.9 and
-  146.3 MHz against 167 (317dde6, set by the register file's address
-  decode; not repeated on be3f5f8) and the merger (126.9 on seed 2).
+- Out-of-context margin missed on grade 7: host side sys_clk 148.74 and
+  147.89 MHz against 167 (seeds 1 and 2 on 303ebe8). The paths are block RAM
+  outputs read without their output register (5.05 ns on grade 7), the
+  register file's word decode, the register bus field loads, port B's last
+  step decode and the readout descriptor handshake. A rework of these
+  reached 157.23 MHz on seed 1 but 132.31 on seed 2 (and 147.78 on grade 8
+  seed 2, on the descriptor handshake), and is not merged.
 - Units above the plan's estimate: seed array (by about 2,500), host side,
   merger. The estimates are not targets, but the margin they assumed is not
   there. 152 of 156 multipliers are used.
@@ -253,7 +265,6 @@ Not built or not run:
   all four seeds reported.
 - The readout register slice (rtl/common/skid_buffer.sv) has no unit bench
   of its own; the top-level readout tests cover it.
-- Grade 7 of the whole design.
 - Assumed figures: DELAYF tap step and IDDRX2F bit order (doc/link.rst), SRAM,
   PHY and clock insertion timing (doc/io_timing.rst), the accept frame
   format.

@@ -233,6 +233,97 @@ The routed crossing report of 317dde6 seed 1 passes all 60 rows. The group
 counter snapshot, which failed at 8.26 ns on 7b6eb19, now ends at the partial
 ORs and arrives after 6.57 ns against its 8 ns bound.
 
+## Commits aaa09cc and 89698d2: the register file's write paths
+
+`make full` ran from clean checkouts of aaa09cc and of 89698d2 (the merger,
+latency buffer and port A rework), both on one machine at the same time,
+eight routers beside the simulations. Routing was slow with so many runs
+side by side: seeds 2 and 4 of aaa09cc still had about 15,000 arcs left
+after 7,000 s, and seeds 1, 2 and 4 of 89698d2 were stopped, so neither
+run reports all four seeds and neither is a release run. The simulations
+of both pass, except the four-state run of 89698d2, which was not reported.
+The seeds that routed, grade 8:
+
+| Run | fit_clk | group_clk | sys_clk | sys_clk path |
+|---|---|---|---|---|
+| aaa09cc seed 1 | 81.93 | 116.54 | 119.69 | kind decode into the word-write flag, 4.08 ns route |
+| aaa09cc seed 3 | 85.26 | 113.47 | 117.84 | word register, mask code, write mask chain into `write_mask_q` |
+| 89698d2 seed 3 | 83.30 | 101.69 | 110.33 | the same write mask chain |
+
+Both paths are inside the register file, one step after the fixes of
+08430e6. 72547eb registers the mask code in step 1 and the mask in step 2,
+and takes the word and map write flags of step 2 straight from the
+registered kind. group_clk on 89698d2 seed 3 is 101.69 MHz against 100,
+lower than the 113 to 127 of the older runs; with one seed it is not known
+whether the merger rework or the seed costs it. The logs of these runs are
+not kept; the figures are those read from them at the time.
+
+## Commit ac4e387: all four seeds reported, two paths left
+
+`make full` from a clean checkout of 303ebe8 (RTL of ac4e387) ran to its end
+in 2 h 58 min with all four seeds routed, the first run where none stalled.
+Every simulation, all 60 crossing rows and the bitstream pass, hold is met
+on every seed, and every clock but sys_clk is met on every seed:
+
+| Seed | router1 s | fit_clk | group_clk | sys_clk | eth_a_rxc | eth_b_rxc | exp_clk | link_clk (lowest) | hold violations |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 5,687 | 85.85 | 118.75 | 116.74 | 204.08 | 186.15 | 146.69 | 114.40 | 0 |
+| 2 | 9,592 | 82.63 | 126.71 | 111.26 | 188.32 | 191.57 | 145.24 | 114.38 | 0 |
+| 3 | 8,321 | 86.25 | 117.26 | 113.87 | 179.28 | 182.78 | 139.08 | 110.05 | 0 |
+| 4 | 4,582 | 87.71 | 112.51 | 109.19 | 209.47 | 202.47 | 126.97 | 108.19 | 0 |
+
+The fixes of fbcfcbb, be3f5f8 and ac4e387 removed their paths, and two
+others took over. On seeds 3 and 4 the path runs in the register file from
+the latched address through the step-2 decode of a control access (the
+register case, the histogram clear checks and the status priority) into the
+status and the control write strobes, eleven LUT levels:
+
+```
+  clk-to-q  0.40   0.40  host.registers.addr_TRELLIS_FF_Q_5.Q
+  routing   2.62   3.01  Net host.counter_index[3] (116,45) -> (102,74)
+  ... ten LUT levels ...
+  setup     0.00   9.16  host.registers.control_known_q_..._TRELLIS_FF_CE.DI
+  2.19 ns logic, 6.96 ns routing                              (seed 4)
+```
+
+The address register sat 30 rows away, next to the counters that read
+`counter_index`, a plain copy of it. 08430e6 decides the status and every
+write strobe of step 2 in step 1, from the decode, so that step 2 only adds
+the live busy inputs, and gives the counters and histograms their own index
+register, loaded in every idle cycle. No cycle at the register bus changes.
+
+On seeds 1 and 2 the path starts at the port A reset copy and runs through
+the packer's ready, the held byte count and the room compare into `fits`
+(8.57 and 8.99 ns, 6.42 and 6.84 ns of it routing from across the die).
+aaa09cc compares the fit of an arriving and of a held primitive from
+registers and lets the handshake pick one, and 2b85b78 keeps that selection with the compares written
+as borrows of a subtraction, one carry chain each.
+
+### Grade 7, seed 1
+
+The same netlist was placed and routed on grade 7 (`flow/pnr.sh ... 7 1
+allow-timing-fail`, a diagnostic run, 8,960 s of router1). Hold is met, and
+fit_clk, group_clk and sys_clk miss:
+
+| Clock | Grade 7 seed 1 | Required |
+|---|---|---|
+| fit_clk | 74.25 | 75 |
+| group_clk | 96.93 | 100 |
+| sys_clk | 103.63 | 125 |
+| eth_a_rxc, eth_b_rxc | 155.52, 191.17 | 125 |
+| exp_clk | 110.42 | 40 |
+| link_clk (lowest) | 99.94 | 80 |
+
+sys_clk is the port A packer path above. group_clk is the dispatcher's
+commit FIFO (`commit_next`, 10.31 ns, 6.98 ns routing). fit_clk runs 13.47
+ns (10.93 ns routing) from a register in engine 4 through a LUT named after
+engine 0 into the output logic of engine 7 at the far side of the die. The
+engines have registers and LUTs with equal inputs from the shared settings,
+which synthesis merges across engines after flattening, so one copy drives
+all eight. The 74.47 MHz fit_clk of 78e5257 seed 4 is likely the same
+sharing. Keeping the engines apart (their own hierarchy, or kept copies) is
+not built.
+
 ## Commit 8e21be9: host write mask and seed queue read
 
 The write mask of the host is a table lookup since 12fbb1f, and the seed queue
