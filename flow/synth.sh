@@ -24,11 +24,13 @@ cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
 # Every unit has its own copy of each domain reset. The copies have equal
 # inputs, so they are kept as modules of their own, or they would be merged
 # into one register that drives the whole domain. The SRAM data tristate
-# registers are kept apart in the same way, one for each I/O tile. Wide LUTs
+# registers are kept apart in the same way, one for each I/O tile, and so are
+# the fit engines and seed units, whose logic fed only by the shared settings
+# would otherwise be built once and drive all of them across the die. Wide LUTs
 # are left out because they gave more logic cells and tie LUT pairs to one slice.
 yosys -q -l "$out/$top.log" -p "
   read_slang --keep-hierarchy -v $cells --blackboxed-module BB sim/ecp5/BB.v --blackboxed-module DP16KD sim/ecp5/DP16KD.v $sources --top $top
-  setattr -mod -set keep_hierarchy 1 reset_sync* tristate_register*
+  setattr -mod -set keep_hierarchy 1 reset_sync* tristate_register* fit_engine* seed_core*
   synth_ecp5 -top $top -nowidelut -json $out/$top.json
   tee -q -o $out/${top}_stat.txt stat
   write_verilog -noattr $out/${top}_netlist.v

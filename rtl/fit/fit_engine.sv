@@ -51,8 +51,17 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic               kept_ram [128];
   logic [15:0]        ctx_radius [2];
 
+  // settings copy
+  // Every engine registers its own copy of the settings, and synthesis keeps
+  // each engine a module of its own (flow/synth.sh). Logic fed only by the
+  // settings is then built once per engine instead of once for all eight,
+  // which drew paths across the die from one engine into another.
+  fit_config_t settings;
+
+  always_ff @(posedge clk) settings <= cfg;
+
   logic [1:0] decision_round;
-  assign decision_round = cfg.decision_round == 2'd2 ? 2'd2 : 2'd1;
+  assign decision_round = settings.decision_round == 2'd2 ? 2'd2 : 2'd1;
 
   // turn registers
   logic       turn_active;
@@ -384,9 +393,9 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
 
   assign seed_radius = p1_word[15:0];
   logic [16:0] seed_less_band;
-  assign seed_less_band = 17'(seed_radius) - 17'(cfg.first_band);
+  assign seed_less_band = 17'(seed_radius) - 17'(settings.first_band);
   assign seed_inner     = seed_less_band[16] ? 17'd0 : seed_less_band;
-  assign seed_outer  = 17'(seed_radius) + 17'(cfg.first_band);
+  assign seed_outer  = 17'(seed_radius) + 17'(settings.first_band);
 
   assign ram_write         = p1_valid && p1_load && (p1_hit || p1_reach);
   assign ram_write_address = {p1_reach, p1_ctx, p1_index};
@@ -475,7 +484,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     p3_index      <= p2_index;
     p3_saturated  <= saturated_u || saturated_v;
     if (p2_reach) begin
-      p3_a <= {10'd0, cfg.reach};
+      p3_a <= {10'd0, settings.reach};
       p3_b <= '0;
     end else if (p2_seed_band) begin
       p3_a <= {1'b0, p2_inner};
@@ -688,8 +697,8 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
 
   // per-hit terms of the outlier count, negated so that its test is the sign
   logic signed [15:0] outlier_kept, outlier_failed;
-  assign outlier_kept   = 16'(cfg.outlier_limit);
-  assign outlier_failed = 16'(cfg.outlier_limit) - 16'sd64;
+  assign outlier_kept   = 16'(settings.outlier_limit);
+  assign outlier_failed = 16'(settings.outlier_limit) - 16'sd64;
 
   assign sum_n_next  = !p6_valid ? sum_n : p6_first ? 7'(p6_in_band) : sum_n + 7'(p6_in_band);
   // The terms of a hit outside the band are gated inside the carry cells.
@@ -802,10 +811,10 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     .sum_vz         (sum_vz_next),
     .ref_x          (ref_token[31:16]),
     .ref_y          (ref_token[15:0]),
-    .band           (cfg.band),
-    .first_band     (cfg.first_band),
+    .band           (settings.band),
+    .first_band     (settings.first_band),
     .use_first_band (solve_first_band),
-    .residual_limit (cfg.residual_limit),
+    .residual_limit (settings.residual_limit),
     .step           (solve_step),
     .fail           (solve_fail),
     .center_x       (solve_center_x),

@@ -75,8 +75,16 @@ module seed_core import seed_pkg::*; (
   logic       stop_retry, stop_accept, stop;
   logic [5:0] next_anchor;
 
+  // settings copy
+  // Each unit registers its own copy, and synthesis keeps the units apart
+  // (flow/synth.sh), so logic fed only by the settings is not shared by the
+  // two units on their far sides of the die.
+  seed_config_t settings;
+
+  always_ff @(posedge clk) settings <= cfg;
+
   logic [6:0] min_hits;
-  assign min_hits = cfg.min_hits < 7'd3 ? 7'd3 : cfg.min_hits;
+  assign min_hits = settings.min_hits < 7'd3 ? 7'd3 : settings.min_hits;
 
   // ---------------------------------------------------------------------------
   // phases of the lane pipeline
@@ -449,7 +457,7 @@ module seed_core import seed_pkg::*; (
     logic [6:0] longer, wanted;
     longer = near_count > far_count ? near_count : far_count;
     wanted = both_lists ? longer : near_none && far_none ? 7'd0 : near_count + far_count - 7'd1;
-    pairs_now = wanted > 7'(cfg.max_triplets) ? cfg.max_triplets : 5'(wanted);
+    pairs_now = wanted > 7'(settings.max_triplets) ? settings.max_triplets : 5'(wanted);
   end
 
   always_comb
@@ -470,7 +478,7 @@ module seed_core import seed_pkg::*; (
 
   // The count of pairs is too slow for the decision, so the decision only
   // asks whether there is a pair at all and the count is kept for the walk.
-  assign no_pair = cfg.max_triplets == '0 || (near_none && far_few) || (far_none && near_few);
+  assign no_pair = settings.max_triplets == '0 || (near_none && far_few) || (far_none && near_few);
   assign walk_issue = (state == LOAD && !no_pair) || (state == WALK && issued != pairs);
 
   always_ff @(posedge clk)
@@ -711,14 +719,14 @@ module seed_core import seed_pkg::*; (
       w13_center_y <= div_negative_y[6] ? 10'(origin_y) - 10'(div_q_y[6]) : 10'(origin_y) + 10'(div_q_y[6]);
 
       radius2 = 13'(product[12]) + 13'(product[13]);
-      above_minimum = {1'b0, radius2} - 14'(cfg.radius2_min);
-      below_maximum = 14'(cfg.radius2_max) - {1'b0, radius2};
+      above_minimum = {1'b0, radius2} - 14'(settings.radius2_min);
+      below_maximum = 14'(settings.radius2_max) - {1'b0, radius2};
       circle_valid <= w13_valid && !above_minimum[13] && !below_maximum[13];
       circle_x <= w13_center_x;
       circle_y <= w13_center_y;
       circle_radius2 <= radius2[11:0];
 
-      tolerance = $signed({3'd0, cfg.center_tolerance});
+      tolerance = $signed({3'd0, settings.center_tolerance});
       circle_x_low <= 11'(w13_center_x) - tolerance;
       circle_x_high <= 11'(w13_center_x) + tolerance;
       circle_y_low <= 11'(w13_center_y) - tolerance;
@@ -846,7 +854,7 @@ module seed_core import seed_pkg::*; (
       add_x <= circle_x;
       add_y <= circle_y;
       add_radius2 <= circle_radius2;
-      few_votes <= vote_count == 5'd0 || vote_count < cfg.min_votes;
+      few_votes <= vote_count == 5'd0 || vote_count < settings.min_votes;
     end
 
   // ---------------------------------------------------------------------------
@@ -882,13 +890,13 @@ module seed_core import seed_pkg::*; (
       mult_b[10] = 18'($signed({1'b0, reciprocal}));
     end else if (band_stage) begin
       mult_a[8] = 18'($signed({1'b0, ring_radius2}));
-      mult_b[8] = 18'($signed({1'b0, cfg.band_low}));
+      mult_b[8] = 18'($signed({1'b0, settings.band_low}));
       mult_a[9] = 18'($signed({1'b0, ring_radius2}));
-      mult_b[9] = 18'($signed({1'b0, cfg.band_high}));
+      mult_b[9] = 18'($signed({1'b0, settings.band_high}));
       mult_a[10] = 18'($signed({1'b0, ring_radius2}));
-      mult_b[10] = 18'($signed({1'b0, cfg.absorb_low}));
+      mult_b[10] = 18'($signed({1'b0, settings.absorb_low}));
       mult_a[11] = 18'($signed({1'b0, ring_radius2}));
-      mult_b[11] = 18'($signed({1'b0, cfg.absorb_high}));
+      mult_b[11] = 18'($signed({1'b0, settings.absorb_high}));
     end else begin
       mult_a[8] = 18'(w3_by);
       mult_b[8] = 18'($signed({1'b0, lane_distance2[0][15:0]}));
@@ -1074,9 +1082,9 @@ module seed_core import seed_pkg::*; (
 
   assign accept = state == DECIDE && own_total >= min_hits;
   assign retry_attempt = state == CHECK ? attempt : attempt + 2'd1;
-  assign stop_retry = retry_attempt >= cfg.max_anchors || free_count < min_hits ||
+  assign stop_retry = retry_attempt >= settings.max_anchors || free_count < min_hits ||
                       7'(retry_attempt) >= free_count;
-  assign stop_accept = rings == 2'd2 || cfg.max_anchors == 2'd0 || free_total < min_hits;
+  assign stop_accept = rings == 2'd2 || settings.max_anchors == 2'd0 || free_total < min_hits;
   assign stop = accept ? stop_accept : stop_retry;
   assign next_anchor = accept ? next_anchors[0] : anchors[retry_attempt];
 
@@ -1144,9 +1152,9 @@ module seed_core import seed_pkg::*; (
           state <= DONE;
         else begin
           anchor <= next_anchor;
-          limit[0] <= cfg.chord2_min;
-          limit[1] <= cfg.chord2_max;
-          limit[2] <= cfg.chord2_split;
+          limit[0] <= settings.chord2_min;
+          limit[1] <= settings.chord2_max;
+          limit[2] <= settings.chord2_split;
           state <= SCAN;
         end
         if (accept) begin
@@ -1256,7 +1264,7 @@ module seed_core import seed_pkg::*; (
   // rings that kept enough hits
 
   always_comb
-    for (int r = 0; r < 3; r++) ring_kept[r] = 2'(r) < rings && ring_total[r] - ring_shared[r] >= cfg.keep_hits;
+    for (int r = 0; r < 3; r++) ring_kept[r] = 2'(r) < rings && ring_total[r] - ring_shared[r] >= settings.keep_hits;
 
   assign ring_count = 2'(ring_kept[0]) + 2'(ring_kept[1]) + 2'(ring_kept[2]);
   assign seed_x = found_x;
