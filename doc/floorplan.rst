@@ -46,6 +46,13 @@ around their row. The seed units and the latency buffer end up at the upper
 right, the host side at the middle right, the grouper below the middle and the
 links and the merger at the bottom.
 
+Each engine and each seed unit registers its own copy of the settings, and
+synthesis keeps both as modules of their own (``flow/synth.sh``). Flattened,
+the eight engines shared every register and LUT fed only by the settings, so
+one copy drove all of them from wherever it was placed. On the grade 7 run of
+ac4e387 the fit_clk path went from engine 4 through such a LUT into engine 7,
+across the die.
+
 A row holds three engines at most (45 of 52 multipliers), so one seed unit
 has to be split between rows. With 12 multipliers an engine, four engines
 would fit a row and the seed units would get a row of their own.
