@@ -2,9 +2,10 @@
 //
 // The writer appends words, reserves a place for a record header, and later
 // either writes the header into that place and commits, or rolls the write
-// pointer back to the last commit. Only the commit pointer crosses to the read
-// side (in Gray code), so a record becomes visible whole. A reset on either
-// side flushes both, with the writer seeing no free space and the reader empty.
+// pointer back to the last commit. The close request comes one cycle ahead of
+// its header word. Only the commit pointer crosses to the read side (in Gray
+// code), so a record becomes visible whole. A reset on either side flushes
+// both, with the writer seeing no free space and the reader empty.
 module commit_fifo #(
   parameter int WIDTH     = 36,
   parameter int ADDR_BITS = 9
@@ -14,7 +15,7 @@ module commit_fifo #(
   input  logic                 wr_en,
   input  logic [WIDTH-1:0]     wr_data,
   input  logic                 reserve,
-  input  logic                 close,
+  input  logic                 close,          // one cycle ahead of close_data
   input  logic                 close_commit,
   input  logic [WIDTH-1:0]     close_data,
   output logic [ADDR_BITS:0]   wr_free,
@@ -56,12 +57,25 @@ module commit_fifo #(
   // write side
   pointer_t wr_ptr, commit_ptr, commit_gray;
   pointer_t rd_gray_in_wr, rd_ptr_in_wr;
-  pointer_t wr_base, wr_ptr_next, commit_next;
-  logic     header_write;
+  pointer_t wr_base, wr_base_step, wr_ptr_next, commit_next;
+  logic     header_write, rollback;
 
-  assign header_write = close && close_commit;
-  assign wr_base      = (close && !close_commit) ? commit_ptr : wr_ptr;
-  assign wr_ptr_next  = wr_base + pointer_t'(wr_en) + pointer_t'(reserve);
+  // The close decision is registered here, next to the pointers, because the
+  // grouper that makes it can be placed far from the queue.
+  always_ff @(posedge wr_clk or posedge wr_side_rst)
+    if (wr_side_rst) begin
+      header_write <= 1'b0;
+      rollback     <= 1'b0;
+    end else begin
+      header_write <= close && close_commit;
+      rollback     <= close && !close_commit;
+    end
+
+  // wr_en and reserve never come together, and they pick the stepped pointer
+  // last, so that they pass one LUT on their way from the grouper.
+  assign wr_base      = rollback ? commit_ptr : wr_ptr;
+  assign wr_base_step = wr_base + 1'b1;
+  assign wr_ptr_next  = (wr_en || reserve) ? wr_base_step : wr_base;
   assign commit_next  = header_write ? wr_ptr : commit_ptr;
 
   always_ff @(posedge wr_clk)
@@ -139,11 +153,14 @@ module commit_fifo #(
   always @(posedge wr_clk or posedge wr_side_rst)
     if (wr_side_rst) reset_seen <= 1'b1;
 
-  // the writer must never overrun the reader or mix a header with a hit
+  // the writer must never overrun the reader, mix a header with a hit or
+  // write and reserve at once
   always @(posedge wr_clk)
     if (!wr_side_rst && reset_seen) begin
       assert (!(header_write && wr_en))
         else $error("commit_fifo: header and data write in one cycle");
+      assert (!(wr_en && reserve))
+        else $error("commit_fifo: data write and reservation in one cycle");
       assert ((wr_ptr_next - rd_ptr_in_wr) <= pointer_t'(DEPTH))
         else $error("commit_fifo: overrun");
     end

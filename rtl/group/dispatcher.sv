@@ -12,13 +12,10 @@ module dispatcher
   input  logic                  group_clk,
   input  logic                  group_rst,
 
-  input  logic                  write_valid,
-  input  logic [2:0]            write_engine,
+  input  logic [7:0]            write_select,
   input  logic [35:0]           write_data,
-  input  logic                  reserve_valid,
-  input  logic [2:0]            reserve_engine,
-  input  logic                  close_valid,
-  input  logic [2:0]            close_engine,
+  input  logic [7:0]            reserve_select,
+  input  logic [7:0]            close_select,    // one cycle ahead of close_header
   input  logic                  close_commit,
   input  logic [35:0]           close_header,
 
@@ -78,10 +75,10 @@ module dispatcher
     commit_fifo #(.WIDTH(36), .ADDR_BITS(QUEUE_ADDR_BITS)) fifo (
       .wr_clk       (group_clk),
       .wr_rst       (group_rst),
-      .wr_en        (write_valid && write_engine == 3'(e)),
+      .wr_en        (write_select[e]),
       .wr_data      (write_data),
-      .reserve      (reserve_valid && reserve_engine == 3'(e)),
-      .close        (close_valid && close_engine == 3'(e)),
+      .reserve      (reserve_select[e]),
+      .close        (close_select[e]),
       .close_commit (close_commit),
       .close_data   (close_header),
       .wr_free      (free[e]),

@@ -26,8 +26,8 @@ module group_unit
   output logic                 event_valid,   // an event committed, for the hits histogram
   output logic [6:0]           event_hits
 );
-  logic        write_valid, reserve_valid, close_valid, close_commit;
-  logic [2:0]  write_engine, reserve_engine, close_engine;
+  logic [7:0]  write_select, reserve_select, close_select;
+  logic        close_commit;
   logic [35:0] write_data, close_header;
   logic [2:0]  best_engine, second_engine;
   logic        best_room, second_room, flush;
@@ -51,13 +51,10 @@ module group_unit
     .second_engine  (second_engine),
     .second_room    (second_room),
     .meta_free      (meta_free),
-    .write_valid    (write_valid),
-    .write_engine   (write_engine),
+    .write_select   (write_select),
     .write_data     (write_data),
-    .reserve_valid  (reserve_valid),
-    .reserve_engine (reserve_engine),
-    .close_valid    (close_valid),
-    .close_engine   (close_engine),
+    .reserve_select (reserve_select),
+    .close_select   (close_select),
     .close_commit   (close_commit),
     .close_header   (close_header),
     .meta_valid     (meta_write),
@@ -68,13 +65,10 @@ module group_unit
   dispatcher dispatcher (
     .group_clk      (group_clk),
     .group_rst      (group_rst),
-    .write_valid    (write_valid),
-    .write_engine   (write_engine),
+    .write_select   (write_select),
     .write_data     (write_data),
-    .reserve_valid  (reserve_valid),
-    .reserve_engine (reserve_engine),
-    .close_valid    (close_valid),
-    .close_engine   (close_engine),
+    .reserve_select (reserve_select),
+    .close_select   (close_select),
     .close_commit   (close_commit),
     .close_header   (close_header),
     .best_engine    (best_engine),
@@ -109,6 +103,6 @@ module group_unit
     .rd_ready (meta_ready),
     .rd_count (meta_count)
   );
-  assign event_valid = close_valid && close_commit;
+  assign event_valid = meta_write;
   assign event_hits  = close_header[29:23];
 endmodule

@@ -33,14 +33,12 @@ module grouper
   input  logic              second_room,
   input  logic [META_ADDR_BITS:0] meta_free,
 
-  // queue commands, applied at the next edge
-  output logic              write_valid,
-  output logic [2:0]        write_engine,
+  // queue commands, one-hot by engine and applied at the next edge, except
+  // that a close leads its header by one cycle
+  output logic [7:0]        write_select,
   output logic [35:0]       write_data,
-  output logic              reserve_valid,
-  output logic [2:0]        reserve_engine,
-  output logic              close_valid,
-  output logic [2:0]        close_engine,
+  output logic [7:0]        reserve_select,
+  output logic [7:0]        close_select,
   output logic              close_commit,
   output logic [35:0]       close_header,
   output logic              meta_valid,
@@ -151,6 +149,7 @@ module grouper
   // open event
   logic        event_open, event_aborted;
   logic [2:0]  event_engine;
+  logic [7:0]  event_select;
   logic [23:0] event_slot;
   logic [15:0] event_time;
   logic [16:0] event_room;
@@ -180,12 +179,14 @@ module grouper
   // classification
   logic       in_window, join_event, drop_hit, open_event, idle_close, close_event;
   logic [2:0] chosen_engine;
+  logic [7:0] chosen_select;
 
   always_comb begin
     take      = current_valid && go && !flush;
 
     // the queue of the closing event still has its header to take
     chosen_engine = (event_open && best_engine == event_engine) ? second_engine : best_engine;
+    chosen_select = 8'b1 << chosen_engine;
 
     join_event  = take && in_window && !event_full;
     drop_hit    = take && in_window && event_full;
@@ -256,6 +257,7 @@ module grouper
   always_ff @(posedge clk)
     if (open_event) begin
       event_engine    <= chosen_engine;
+      event_select    <= chosen_select;
       event_slot      <= current.slot;
       event_time      <= current.tdc_time;
       event_room      <= room_next;
@@ -279,22 +281,19 @@ module grouper
   // hit writes and reservations
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      write_valid   <= 1'b0;
-      reserve_valid <= 1'b0;
+      write_select   <= '0;
+      reserve_select <= '0;
     end else begin
-      write_valid   <= (join_event && !event_aborted && !flush) || close_event;
-      reserve_valid <= open_event;
+      write_select   <= ((join_event && !event_aborted && !flush) || close_event) ? event_select : '0;
+      reserve_select <= open_event ? chosen_select : '0;
     end
 
-  always_ff @(posedge clk) begin
-    write_engine   <= event_engine;
-    write_data     <= {close_event ? TAG_LAST : TAG_HIT, 2'b00, held_hit};
-    reserve_engine <= chosen_engine;
-  end
+  always_ff @(posedge clk)
+    write_data <= {close_event ? TAG_LAST : TAG_HIT, 2'b00, held_hit};
 
   // closing event, one cycle behind its last hit
   logic        closing;
-  logic [2:0]  closing_engine;
+  logic [7:0]  closing_select;
   logic [6:0]  closing_hits;
   logic        closing_noise, closing_truncated;
   logic [23:0] closing_slot, closing_stamp;
@@ -302,12 +301,16 @@ module grouper
   logic [3:0]  closing_damage;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) closing <= 1'b0;
-    else     closing <= close_event;
+    if (rst) begin
+      closing        <= 1'b0;
+      closing_select <= '0;
+    end else begin
+      closing        <= close_event;
+      closing_select <= close_event ? event_select : '0;
+    end
 
   always_ff @(posedge clk)
     if (close_event) begin
-      closing_engine    <= event_engine;
       closing_hits      <= event_hits;
       closing_noise     <= event_hits < cfg.min_hits;
       closing_truncated <= event_truncated;
@@ -321,6 +324,11 @@ module grouper
   logic [15:0]    event_number;
   engine_header_t header;
 
+  // The queues register the close request themselves, so it leaves a cycle
+  // ahead of the header, straight from the closing registers.
+  assign close_select = flush ? '0 : closing_select;
+  assign close_commit = !closing_noise;
+
   always_comb begin
     header              = '0;
     header.tag          = TAG_HEADER;
@@ -330,12 +338,10 @@ module grouper
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      close_valid  <= 1'b0;
       meta_valid   <= 1'b0;
       event_number <= '0;
       counters     <= '0;
     end else begin
-      close_valid <= closing && !flush;
       meta_valid  <= closing && !flush && !closing_noise;
       if (closing && !flush) begin
         if (closing_noise) begin
@@ -352,8 +358,6 @@ module grouper
     end
 
   always_ff @(posedge clk) begin
-    close_engine      <= closing_engine;
-    close_commit      <= !closing_noise;
     close_header      <= header;
     meta.event_number <= event_number;
     meta.slot         <= closing_slot;
