@@ -70,21 +70,32 @@ module grouper
   // counts as no gap.
   logic [23:0] previous_slot, previous_next_slot;
   logic [15:0] previous_time;
-  logic [16:0] gap_same_slot, gap_next_slot;
+  logic [16:0] previous_to_end, gap_same_slot, gap_next_slot;
+  logic        same_slot, next_slot;
   staged_hit_t incoming;
 
+  // Each slot test is the borrow of (a ^ b) - 1, which is one carry chain. The
+  // equality compares had become a chain of four LUTs from the port.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [24:0] same_test, next_test;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   always_comb begin
+    same_test         = {1'b0, hit.slot ^ previous_slot} - 25'd1;
+    next_test         = {1'b0, hit.slot ^ previous_next_slot} - 25'd1;
+    same_slot         = same_test[24];
+    next_slot         = next_test[24];
     gap_same_slot     = {1'b0, hit.tdc_time} - {1'b0, previous_time};
-    gap_next_slot     = {1'b0, hit.tdc_time} + SLOT_LENGTH - {1'b0, previous_time};
+    gap_next_slot     = {1'b0, hit.tdc_time} + previous_to_end;
     incoming.slot     = hit.slot;
     incoming.tdc_time = hit.tdc_time;
     incoming.damage   = hit.damage;
     incoming.x        = hit_x;
     incoming.y        = hit_y;
     incoming.stamp    = hit_stamp;
-    if (hit.slot == previous_slot)
+    if (same_slot)
       incoming.delta = gap_same_slot[16] ? 17'd0 : gap_same_slot;
-    else if (hit.slot == previous_next_slot)
+    else if (next_slot)
       incoming.delta = gap_next_slot;
     else
       incoming.delta = '1;
@@ -124,13 +135,19 @@ module grouper
   end
 
   // A copy of next_hit.delta, loaded with the same rules as the skid buffer,
-  // keeps the buffer multiplexer out of the window test.
-  logic [16:0] next_delta;
+  // keeps the buffer multiplexer out of the window test. The shift of the
+  // buffer picks last, because take comes late through flush.
+  logic [16:0] next_delta, delta_load, delta_hold;
+
+  always_comb begin
+    delta_load = accept ? incoming.delta : arrival.delta;
+    if (spare_valid)        delta_hold = next_delta;
+    else if (arrival_valid) delta_hold = arrival.delta;
+    else                    delta_hold = delta_load;
+  end
 
   always_ff @(posedge clk)
-    if (!current_valid || take) next_delta <= accept ? incoming.delta : arrival.delta;
-    else if (arrival_moves)     next_delta <= arrival.delta;
-    else if (!spare_valid)      next_delta <= accept ? incoming.delta : arrival.delta;
+    next_delta <= (!current_valid || take) ? delta_load : delta_hold;
 
 `ifndef SYNTHESIS
   always @(posedge clk)
@@ -144,6 +161,7 @@ module grouper
       previous_slot      <= hit.slot;
       previous_next_slot <= hit.slot + 24'd1;
       previous_time      <= hit.tdc_time;
+      previous_to_end    <= SLOT_LENGTH - {1'b0, hit.tdc_time};
     end
 
   // open event
