@@ -132,6 +132,13 @@ be tagged when the event closes, and the header is written one cycle after the
 last hit. An engine queue has a single write port, so the next event must not
 open in the queue whose header is still to be written.
 
+The grouper addresses the queues one-hot, with a write, a reservation and a
+close select for each engine. The close request (commit or rollback) leaves
+the grouper one cycle ahead of its header word, and each queue registers it
+beside its own pointers. In the whole design the grouper is placed far from
+most of the queues, and this way every signal from the grouper reaches a queue
+register or block RAM port through a single LUT.
+
 Dispatch
 --------
 
@@ -219,41 +226,87 @@ lost (sys_clk counter word 26).
 Timing and size
 ---------------
 
-The unit alone is synthesized with ``synth_ecp5 -nowidelut`` and placed and
-routed out of context with ``nextpnr-ecp5 --85k --package CABGA554 --speed
-<grade> --out-of-context --placer static --seed <seed>``, with ``group_clk``
-at 133 MHz and ``fit_clk`` at 100 MHz, a third above each clock. The first
-row of each grade is the design before the changes below.
+``flow/ooc_group.sh <grade> <seed>`` synthesizes the unit alone with
+``synth_ecp5 -nowidelut``, keeping the domain reset copies apart as the whole
+design does, and places and routes it with ``nextpnr-ecp5 --out-of-context
+--placer static``. ``group_clk`` is constrained to 133 MHz and ``fit_clk`` to
+100 MHz, a third above each clock. The columns marked before are the unit of
+fea07f3, and those marked after the unit of e98c23f.
 
-.. list-table::
+.. list-table:: Fmax in MHz out of context
    :header-rows: 1
 
-   * - Speed grade
-     - Run
-     - ``group_clk`` Fmax
-     - ``fit_clk`` Fmax
-   * - 8
-     - before, seed 1
-     - 145.9 MHz
-     - 182.3 MHz
-   * - 8
-     - seeds 1, 2, 3
-     - 173.9, 159.2, 161.7 MHz
-     - 190.9, 186.1, 171.3 MHz
+   * - Grade
+     - Seed
+     - ``group_clk`` before
+     - ``fit_clk`` before
+     - ``group_clk`` after
+     - ``fit_clk`` after
    * - 7
-     - before, seed 1
-     - 130.1 MHz, fails 133
-     - 154.5 MHz
+     - 1
+     - 150.31
+     - 152.93
+     - 152.00
+     - 158.50
    * - 7
-     - seeds 1, 2, 3
-     - 147.9, 141.8, 139.1 MHz
-     - 160.5, 155.8, 160.8 MHz
+     - 2
+     - 152.65
+     - 152.58
+     - 154.13
+     - 157.13
+   * - 8
+     - 1
+     - 167.06
+     - 189.61
+     - 167.42
+     - 180.54
+   * - 8
+     - 2
+     - 174.43
+     - 179.63
+     - 184.67
+     - 185.36
 
-Synthesis gives 1,744 LUT4, 376 carry cells, 22 TRELLIS_DPR16X4 (the
-metadata FIFO), 2,378 flip-flops and 8 EBR. Most of the logic sits in the
-eight queues. Each needs a 36-bit multiplexer between the hit and the header
-write, because a header and a hit of the next event are written in the same
-cycle into different queues.
+Every run meets both targets, before and after. The changes were made for
+the whole design, where the grade 7 run of ac4e387 reached 96.93 MHz on
+``group_clk`` against 100. Its worst path ran from the grouper's close
+registers through the engine decode and the header select into the commit
+pointer of a distant queue (``commit_next``, 10.31 ns, 6.98 ns of it routing).
+The queues now register the close decision themselves (section Engine
+queues). The whole design has not been placed and routed with this change.
+
+Out of context, the worst ``group_clk`` path after the queue change was the
+slot test of the arriving hit, whose two 24-bit equality compares had been
+mapped to a chain of four LUTs (6.74 ns on grade 7 seed 1), and then ``flush``
+through ``take`` into the load of ``next_delta`` (five LUTs). Each slot test
+is now the borrow of ``(a ^ b) - 1``, a single carry chain. The time to the end
+of the previous hit's slot is kept in a register, so the gap into the next slot
+is one addition, and the shift of the skid buffer selects ``next_delta`` in the
+last LUT. The worst paths are now the window test into ``in_window`` (6.58 ns
+on grade 7 seed 1, 2.58 ns of it logic) and, on grade 8 seed 2, the delta of
+the input register (``arrival``) into ``next_delta``. ``fit_clk`` is set by the queue EBR read,
+whose clock-to-output of 5.05 ns on grade 7 feeds the output register
+directly.
+
+Synthesis gives 1,809 LUT4, 411 carry cells, 22 TRELLIS_DPR16X4 (the metadata
+FIFO), 2,475 flip-flops and 8 EBR, against 1,752 LUT4, 376 carry cells and
+2,480 flip-flops before. Most of the logic sits in the eight queues. Each needs
+a 36-bit multiplexer between the hit and the header write, because a header
+and a hit of the next event are written in the same cycle into different
+queues.
+
+The side-by-side testbench ``tb/group/compare.sh`` runs the unit of an earlier
+revision, taken from git, and the present one on the same random hit stream.
+The stream has random windows and minimum hit counts, slot crossings, idle
+closes, resets of either domain and engine back pressure. The testbench
+requires the same ``hit_ready``, counters and event outputs in every
+``group_clk`` cycle and the same engine words and metadata in every
+``fit_clk`` cycle. Against fea07f3 all 18 runs (seeds 1 to 6 at 0, 50 and 97%
+back pressure) pass. ``PLANT=1`` spoils one engine word, which it must report.
+
+An earlier round (056f965) made the two changes below, which took ``group_clk``
+on grade 8 from 145.9 to between 159.2 and 173.9 MHz, and on grade 7 from
+130.1 to between 139.1 and 147.9 MHz (``flow/ooc.sh``, seeds 1 to 3).
 
 The window test is made one cycle ahead, against the room left in the window
 after the current decision (the time left plus one), so the decision starts

@@ -68,18 +68,19 @@ stage is redone when the content of its inputs changes.
 
 Figures name the run and commit that made them. The RTL, tests and documents
 are those of the commit that carries this README, whose RTL is that of
-ac4e387. Release 1.0 is not declared: sys_clk is missed on every routed run
-(best 124.42 MHz against 125, 0abc363 seed 1), and the fixes of fbcfcbb,
-be3f5f8 and ac4e387 have not been routed.
+ac4e387 with the group unit changes of f0a459d and e98c23f. Release 1.0 is
+not declared: sys_clk is missed on every routed run (best 124.42 MHz against
+125, 0abc363 seed 1), and the fixes of fbcfcbb, be3f5f8 and ac4e387 have not
+been routed.
 
 What is met:
 
 - The main path runs end to end at full width in the top-level testbench on
   the real pins (LVDS bit streams with drifting clocks, RGMII decode), with
   every primitive matching the model bit for bit. All 44 short tests pass
-  (`make tb-top-short`, commit ac4e387), including every review finding's
-  test, every Murphi counterexample, each domain reset in mid-traffic, the
-  register bus tests, and readout tests that check every datagram header
+  (`make tb-top-short`, commits ac4e387 and e98c23f), including every review
+  finding's test, every Murphi counterexample, each domain reset in
+  mid-traffic, the register bus tests, and readout tests that check every datagram header
   field by field and every record hit for hit against the generated hits.
 - Sustained rate: `make tb-top-sustained` runs 15 ms at 2 MHz of events (20
   hits on average, 15% multi-ring) with 100 kHz of accepts, past the SRAM wrap
@@ -158,6 +159,7 @@ third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
 | link receiver | link_clk 124.5, group_clk 185.0 | 113.9, 167.1 | 93e478e |
 | merger unit (`flow/ooc_merge.sh`) | group_clk 161.66, 159.16 | 141.82, 137.32 | c9256be |
 | grouper | 173.9, 159.2, 161.7 | 147.9, 141.8, 139.1 | 056f965 |
+| group unit (`flow/ooc_group.sh`) | group_clk 167.42, 184.67, fit_clk 180.54, 185.36 | 152.00, 154.13, fit_clk 158.50, 157.13 | e98c23f |
 | builder | fit_clk 126.1 | fit_clk 116.5, 114.7, 107.3 | 7c0a731, 056f965 |
 | latency buffer (`flow/ooc_buffer.sh`) | sys_clk 204.88, 198.61 | 179.18, 173.04, 167.36 | fc23e9a |
 | port A | 206.10, 194.51 | 176.06, 182.75, 184.43 | 2b85b78 |
@@ -185,8 +187,10 @@ Missed targets:
   100) and sys_clk (103.63 against 125). Its fit_clk path crosses the die
   from one engine into another through logic that synthesis shares between
   engines, group_clk is the dispatcher's commit FIFO, and sys_clk the port A
-  packer path of the grade 8 runs. The unit rework for grade 7 (merger,
-  latency buffer, port A) is on main but not routed on grade 7.
+  packer path of the grade 8 runs. f0a459d registers the commit decision
+  in each engine queue (doc/group.rst, section Timing and size). The unit
+  rework for grade 7 (merger, latency buffer, port A, group unit) is on main
+  but not routed on grade 7.
 - fit_clk has a thin margin in the whole design: 83.6 to 88.9 MHz on ten
   routed seeds, but 74.47 against 75 on 78e5257 seed 4 (an engine's seed
   band compare to `ctx_malformed`, 10.65 ns of routing), so a seed can miss
@@ -253,11 +257,12 @@ Weaknesses found and not fixed:
 
 Not built or not run:
 
-- Place and route of fbcfcbb, be3f5f8 and ac4e387, and `make full` on ac4e387. The
-  simulations of `make full` (coverage, long, sustained, netlist smoke,
-  four-state) were last run on 0abc363, whose RTL differs by the readout
-  register slice, the write mask decode and the request size compare, which
-  tb-top-short and the register bus benches cover.
+- Place and route of fbcfcbb, be3f5f8, ac4e387, f0a459d and e98c23f, and
+  `make full` on ac4e387. The simulations of `make full` (coverage, long,
+  sustained, netlist smoke, four-state) were last run on 0abc363, whose RTL
+  differs by the readout register slice, the write mask decode, the request
+  size compare and the group unit changes, which tb-top-short, the register
+  bus benches and tb-group cover.
 - Routing of some seeds did not finish: with four to twelve runs sharing the
   machine, router1 still had more than 60,000 arcs left after about 6,000 s
   on seeds 1 and 3 of 6e64b30 and seed 2 of 317dde6, and 248,000 after
