@@ -240,7 +240,7 @@ module config_regs
   // access sequence
   //
   // The access is taken in IDLE and runs steps 0 to 5: decode in 0 and 1,
-  // its effect in 2, the shadow read in 2 and 3, the counter snapshot read in
+  // its effect in 2, the shadow read in 2 to 4, the counter snapshot read in
   // 2 to 4 (select, partial OR, joined word), and the answer in 5.
   typedef enum logic [1:0] {IDLE, RUN, SNAPSHOT, FINISH} state_t;
   typedef enum logic [2:0] {KIND_NONE, KIND_WORD, KIND_CONTROL, KIND_MAP, KIND_COUNTER, KIND_HIST} kind_t;
@@ -444,13 +444,16 @@ module config_regs
   end
 
   // read shadow
-  (* ram_style = "block" *) logic [31:0] shadow [128];
   logic [63:0] written;
   logic        written_q, shadow_we;
   logic [31:0] shadow_q, word_value, write_mask, write_mask_q;
 
-  initial
-    for (int i = 0; i < 64; i++) shadow[64 + i] = reset_word(i);
+  function automatic logic [127:0][31:0] shadow_init();
+    logic [127:0][31:0] image;
+    image = {128{32'd0}};
+    for (int i = 0; i < 64; i++) image[64 + i] = reset_word(i);
+    return image;
+  endfunction
 
   // The word index is first turned into a code of the nine distinct masks,
   // and every mask bit is then a function of that code alone. Taken in one
@@ -493,9 +496,15 @@ module config_regs
     write_mask_q <= write_mask;
   end
 
+  // The shadow is read at the end of step 2 and its output register holds the
+  // word from step 4, a cycle later than a read without it.
+  tiled_ram #(.ADDR_BITS(7), .WIDTH(32), .ONE_CLOCK(1'b1), .INIT(shadow_init())) shadow (
+    .write_clk(sys_clk), .write_enable(shadow_we), .write_address({1'b0, word_q}),
+    .write_data(wdata & write_mask_q),
+    .read_clk(sys_clk), .read_enable(state == RUN && step == 3'd2), .output_enable(1'b1),
+    .read_address({!written_q, word_q}), .read_data(shadow_q));
+
   always_ff @(posedge sys_clk) begin
-    if (shadow_we) shadow[{1'b0, word_q}] <= wdata & write_mask_q;
-    shadow_q <= shadow[{!written_q, word_q}];
     written_q  <= written[word_q];
     word_value <= kind_q == KIND_WORD ? shadow_q : '0;
   end

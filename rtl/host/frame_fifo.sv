@@ -28,8 +28,6 @@ module frame_fifo #(
     return b ^ (b >> 1);
   endfunction
 
-  logic [8:0] mem [DEPTH];
-
   // write side
   logic [ADDR_BITS:0] wr_ptr, commit_ptr, shown_ptr, shown_gray;
   logic [ADDR_BITS:0] rd_gray_in_wr, rd_ptr_in_wr, rd_decoded;
@@ -46,9 +44,6 @@ module frame_fifo #(
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) wr_full <= 1'b0;
     else        wr_full <= (wr_ptr - rd_ptr_in_wr) >= DEPTH[ADDR_BITS:0] - 1'b1;
-
-  always_ff @(posedge wr_clk)
-    if (push && !wr_full) mem[wr_ptr[ADDR_BITS-1:0]] <= push_data;
 
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) begin
@@ -82,18 +77,18 @@ module frame_fifo #(
     if (rd_rst) shown_in_rd <= '0;
     else        shown_in_rd <= shown_decoded;
 
-  // memory stage and output register
-  logic       mem_valid, out_valid, fetch, mem_take;
-  logic [8:0] mem_q, out_q;
+  // The block RAM takes the word on fetch, and its output register takes
+  // the place of the fabric register loaded on mem_take.
+  logic mem_valid, out_valid, fetch, mem_take;
 
   assign mem_take = mem_valid && (!out_valid || rd_ready);
   assign fetch    = rd_ptr != shown_in_rd && (!mem_valid || mem_take);
 
-  always_ff @(posedge rd_clk)
-    if (fetch) mem_q <= mem[rd_ptr[ADDR_BITS-1:0]];
-
-  always_ff @(posedge rd_clk)
-    if (mem_take) out_q <= mem_q;
+  tiled_ram #(.ADDR_BITS(ADDR_BITS), .WIDTH(9)) mem (
+    .write_clk(wr_clk), .write_enable(push && !wr_full), .write_address(wr_ptr[ADDR_BITS-1:0]),
+    .write_data(push_data),
+    .read_clk(rd_clk), .read_enable(fetch), .output_enable(mem_take), .read_address(rd_ptr[ADDR_BITS-1:0]),
+    .read_data(rd_data));
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
@@ -113,5 +108,4 @@ module frame_fifo #(
     end
 
   assign rd_valid = out_valid;
-  assign rd_data  = out_q;
 endmodule

@@ -2,7 +2,8 @@
 //
 // Every feed sample increments one bin by read, add and write, one sample per
 // cycle. The write lands three cycles after the read, so each sample adds the
-// number of the three samples ahead of it that hit its bin as well. A mirror
+// number of the two samples ahead of it that hit its bin as well, and takes
+// the count of the third from its write instead of the memory. A mirror
 // memory takes the same writes and gives sys_clk its own read port.
 // A clear walks all bins with zero and drops the samples that come meanwhile.
 // A domain reset stops the walk, which starts again from the first bin when
@@ -24,9 +25,6 @@ module histogram #(
   output logic [31:0]         read_data
 );
   localparam int BINS = 1 << BIN_BITS;
-
-  logic [31:0] counts [BINS];
-  logic [31:0] mirror [BINS];
 
   // clear handshake
   // A request flips the ask level, and the feed side answers with the same
@@ -57,21 +55,24 @@ module histogram #(
   // increment pipeline
   logic                read_valid, old_valid, write_valid, history_valid;
   logic [BIN_BITS-1:0] read_bin_q, old_bin, write_bin, history_bin;
-  logic [31:0]         read_count, old_count, write_count;
-  logic [2:0]          increment;
+  logic [31:0]         old_count, write_count, landed_count, history_count, base_count;
+  logic [1:0]          increment;
+  logic                history_hit;
 
-  // the block RAM output is registered once more before the adder
-  always_ff @(posedge feed_clk) begin
-    read_count <= counts[feed_bin];
-    old_count  <= read_count;
-  end
-
-  // The memory word of a sample misses the increments of the three samples
+  // The memory word of a sample misses the increments of the two samples
   // before it, whose writes land too late. We count those that hit the same
   // bin and add the count, one stage early so that the adder sees a register.
-  always_ff @(posedge feed_clk)
-    increment <= 3'd1 + 3'(old_valid && read_bin_q == old_bin) + 3'(write_valid && read_bin_q == write_bin)
-               + 3'(history_valid && read_bin_q == history_bin);
+  // The third sample before it writes in the very cycle of the read, and the
+  // block RAM gives no defined word when its two ports meet on one address,
+  // so that sample's own count is taken instead.
+  always_ff @(posedge feed_clk) begin
+    increment     <= 2'd1 + 2'(old_valid && read_bin_q == old_bin) + 2'(write_valid && read_bin_q == write_bin);
+    history_hit   <= history_valid && read_bin_q == history_bin;
+    landed_count  <= write_count;
+    history_count <= landed_count;
+  end
+
+  assign base_count = history_hit ? history_count : old_count;
 
   always_ff @(posedge feed_clk or posedge feed_rst)
     if (feed_rst) begin
@@ -100,7 +101,7 @@ module histogram #(
     read_bin_q  <= feed_bin;
     old_bin     <= read_bin_q;
     write_bin   <= old_bin;
-    write_count <= clear_start || clearing ? '0 : old_count + 32'(increment);
+    write_count <= clear_start || clearing ? '0 : base_count + 32'(increment);
     history_bin <= write_bin;
   end
 
@@ -113,17 +114,19 @@ module histogram #(
   assign write_address = clearing ? clear_bin : write_bin;
   assign write_data    = write_count;
 
-  always_ff @(posedge feed_clk)
-    if (write_enable) begin
-      counts[write_address] <= write_data;
-      mirror[write_address] <= write_data;
-    end
+  // the output register of the counts takes the place of old_count
+  tiled_ram #(.ADDR_BITS(BIN_BITS), .WIDTH(32), .ONE_CLOCK(1'b1)) counts (
+    .write_clk(feed_clk), .write_enable, .write_address, .write_data,
+    .read_clk(feed_clk), .read_enable(1'b1), .output_enable(1'b1), .read_address(feed_bin),
+    .read_data(old_count));
 
-  // sys_clk read, two cycles, zero when not enabled
+  // sys_clk read, three cycles, zero when not enabled
   logic [31:0] mirror_q;
 
-  always_ff @(posedge sys_clk) begin
-    mirror_q  <= mirror[read_bin];
-    read_data <= read_enable ? mirror_q : '0;
-  end
+  tiled_ram #(.ADDR_BITS(BIN_BITS), .WIDTH(32)) mirror (
+    .write_clk(feed_clk), .write_enable, .write_address, .write_data,
+    .read_clk(sys_clk), .read_enable(1'b1), .output_enable(1'b1), .read_address(read_bin),
+    .read_data(mirror_q));
+
+  always_ff @(posedge sys_clk) read_data <= read_enable ? mirror_q : '0;
 endmodule

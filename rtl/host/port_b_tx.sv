@@ -56,12 +56,8 @@ module port_b_tx
   );
 
   // response buffer, held from the send request to the end of its frame
-  logic [7:0] responses [2048];
-  logic [7:0] response_stage, response_byte;
+  logic [7:0] response_byte;
   logic       response_waiting;
-
-  always_ff @(posedge clk)
-    if (response_we) responses[response_addr] <= response_data;
 
   // frame engine
   typedef enum logic [2:0] {IDLE, PREAMBLE, HEADER, PAYLOAD, PAD, FCS, GAP} state_t;
@@ -81,10 +77,11 @@ module port_b_tx
   logic [5:0]  header_index;
   logic [7:0]  header_byte;
 
-  always_ff @(posedge clk) begin
-    response_stage <= responses[payload_index];
-    response_byte  <= response_stage;
-  end
+  // the output register is the second of the two read stages
+  tiled_ram #(.ADDR_BITS(11), .WIDTH(8)) responses (
+    .write_clk(clk), .write_enable(response_we), .write_address(response_addr), .write_data(response_data),
+    .read_clk(clk), .read_enable(1'b1), .output_enable(1'b1), .read_address(payload_index),
+    .read_data(response_byte));
 
   assign readout_addr = {buffer, payload_index};
 

@@ -201,15 +201,9 @@ module readout_packer
       endcase
     end
 
-  // payload buffers
-  logic [7:0] payload [4096];
-  logic [7:0] read_stage;
-
-  always_ff @(posedge clk)
-    if (write_enable) payload[{fill_buffer, write_offset}] <= write_byte;
-
-  always_ff @(posedge clk) begin
-    read_stage <= payload[rd_addr];
-    rd_data    <= read_stage;
-  end
+  // payload buffers, read in two stages of which the output register is the second
+  tiled_ram #(.ADDR_BITS(12), .WIDTH(8)) payload (
+    .write_clk(clk), .write_enable, .write_address({fill_buffer, write_offset}), .write_data(write_byte),
+    .read_clk(clk), .read_enable(1'b1), .output_enable(1'b1), .read_address(rd_addr),
+    .read_data(rd_data));
 endmodule

@@ -51,8 +51,7 @@ module histogram_tb;
     read_enable = 1'b1;
     for (int b = 0; b < BINS; b++) begin
       read_bin = BIN_BITS'(b);
-      @(negedge sys_clk);
-      @(negedge sys_clk);
+      repeat (3) @(negedge sys_clk);
       if (read_data != expected[b]) begin
         if (wrong < 4) $display("histogram_tb: %s, bin %0d reads %0d, expected %0d", what, b, read_data, expected[b]);
         wrong++;

@@ -98,7 +98,8 @@ tb-reset-gray-sync-planted: $(RESET_BUILD)/gray_sync/planted/gray_sync_tb
 # histogram clears against domain resets, then a copy whose clear handshake is
 # also reset by the domain reset, which must fail
 
-HIST_TB_RTL := rtl/common/reset_sync.sv rtl/common/sync_bit.sv
+HIST_TB_RTL := rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/block_ram.sv rtl/common/tiled_ram.sv \
+               sim/ecp5/DP16KD.v
 HIST_PLANT  := 's/\.rst_in(sys_rst), \.rst_out(handshake_rst)/.rst_in(sys_rst || feed_rst), .rst_out(handshake_rst)/'
 
 .PHONY: tb-reset-histogram tb-reset-histogram-planted
@@ -127,7 +128,8 @@ tb-reset-histogram-planted: $(RESET_BUILD)/histogram/planted/histogram_tb
 # which must fail
 
 RESET_PKGS := rtl/rich_pkg.sv $(sort $(wildcard rtl/*/*_pkg.sv))
-REGS_TB_RTL := $(RESET_PKGS) rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/bus_sync.sv
+REGS_TB_RTL := $(RESET_PKGS) rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/bus_sync.sv \
+               rtl/common/block_ram.sv rtl/common/tiled_ram.sv sim/ecp5/DP16KD.v
 REGS_PLANT  := "s/            addr  <= access_addr;/            addr  <= running ? access_addr : '0;/"
 
 .PHONY: tb-reset-register-bus tb-reset-register-bus-planted
@@ -182,7 +184,8 @@ tb-reset-accept-planted: $(RESET_BUILD)/accept/planted/accept_tb
 # input register or readout buffer flags come out of reset set, which must fail
 
 TX_TB_RTL := $(RESET_PKGS) rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/mac/udp_tx.sv \
-             rtl/mac/latency_monitor.sv rtl/mac/port_a_tx.sv rtl/host/port_b_tx.sv sim/ecp5/DP16KD.v
+             rtl/mac/latency_monitor.sv rtl/mac/port_a_tx.sv rtl/host/port_b_tx.sv rtl/common/block_ram.sv \
+             rtl/common/tiled_ram.sv sim/ecp5/DP16KD.v
 TX_PLANT_A := 's/    if (rst)                            hold_valid <= 1.b0;/    if (rst) hold_valid <= 1'"'"'b1;/'
 TX_PLANT_B := "s/      ready           <= '0;/      ready           <= '1;/"
 
@@ -215,7 +218,8 @@ tb-reset-transmit-planted: $(RESET_BUILD)/transmit/planted/transmit_tb
 # edges longer, which must lose them
 
 RX_TB_RTL := $(RESET_PKGS) rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/pulse_sync.sv \
-             rtl/common/gray_decode.sv rtl/host/frame_fifo.sv sim/ecp5/IDDRX1F.v sim/ecp5/DELAYF.v sim/ecp5/DP16KD.v
+             rtl/common/gray_decode.sv rtl/host/frame_fifo.sv rtl/common/block_ram.sv rtl/common/tiled_ram.sv \
+             sim/ecp5/IDDRX1F.v sim/ecp5/DELAYF.v sim/ecp5/DP16KD.v
 RX_PLANT  := 's/  reset_sync receiver_reset (/  reset_sync \#(.STAGES(12)) receiver_reset (/'
 
 .PHONY: tb-reset-receive tb-reset-receive-planted

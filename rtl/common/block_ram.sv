@@ -1,4 +1,4 @@
-// One DP16KD with its read output register: 4,096 x 4 or 512 x 36
+// One DP16KD with its read output register, 1 to 36 bits wide
 //
 // Port A writes and port B reads. The read takes the address on read_enable
 // and the output register takes the word on output_enable, so a word appears
@@ -7,9 +7,12 @@
 // data leaves the block RAM 5 ns after the clock on grade 7. At 36 bits the
 // low half of the word leaves on the port A pins, so both output registers
 // are enabled alike, which needs one clock on both ports. Below 36 bits the
-// word leaves on the port B pins.
+// word leaves on the port B pins. The caller puts the word address at the top
+// of the 14 address bits, as the DP16KD numbers them for its width.
 module block_ram #(
-  parameter int WIDTH = 4
+  parameter int WIDTH = 4,
+  // contents after configuration, in the 18-bit rows of the INITVAL parameters
+  parameter logic [1023:0][17:0] INIT = {1024{18'd0}}
 ) (
   input  logic             write_clk,
   input  logic             write_enable,
@@ -30,9 +33,14 @@ module block_ram #(
   logic [35:0] data_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // a 36-bit write takes its byte enables from the four low address bits
-  assign write_select = WIDE ? {write_address[13:4], 4'b1111} : write_address;
-  assign data_in      = 36'(write_data);
+  // byte enables sit on the low address bits, four at 36 bits and two at 18
+  always_comb begin
+    write_select = write_address;
+    if (WIDE)             write_select[3:0] = 4'b1111;
+    else if (WIDTH > 9)   write_select[1:0] = 2'b11;
+  end
+
+  assign data_in = 36'(write_data);
 
   if (WIDE) begin : wide_word
     assign read_data = data_out[WIDTH-1:0];
@@ -40,7 +48,31 @@ module block_ram #(
     assign read_data = data_out[18 +: WIDTH];
   end
 
+  // sixteen rows of 18 bits, each padded to 20
+  function automatic logic [319:0] init_slice(input int index);
+    logic [319:0] slice;
+    slice = '0;
+    for (int i = 0; i < 16; i++) slice[20 * i +: 18] = INIT[16 * index + i];
+    return slice;
+  endfunction
+
   DP16KD #(
+    .INITVAL_00(init_slice(0)), .INITVAL_01(init_slice(1)), .INITVAL_02(init_slice(2)), .INITVAL_03(init_slice(3)),
+    .INITVAL_04(init_slice(4)), .INITVAL_05(init_slice(5)), .INITVAL_06(init_slice(6)), .INITVAL_07(init_slice(7)),
+    .INITVAL_08(init_slice(8)), .INITVAL_09(init_slice(9)), .INITVAL_0A(init_slice(10)), .INITVAL_0B(init_slice(11)),
+    .INITVAL_0C(init_slice(12)), .INITVAL_0D(init_slice(13)), .INITVAL_0E(init_slice(14)), .INITVAL_0F(init_slice(15)),
+    .INITVAL_10(init_slice(16)), .INITVAL_11(init_slice(17)), .INITVAL_12(init_slice(18)), .INITVAL_13(init_slice(19)),
+    .INITVAL_14(init_slice(20)), .INITVAL_15(init_slice(21)), .INITVAL_16(init_slice(22)), .INITVAL_17(init_slice(23)),
+    .INITVAL_18(init_slice(24)), .INITVAL_19(init_slice(25)), .INITVAL_1A(init_slice(26)), .INITVAL_1B(init_slice(27)),
+    .INITVAL_1C(init_slice(28)), .INITVAL_1D(init_slice(29)), .INITVAL_1E(init_slice(30)), .INITVAL_1F(init_slice(31)),
+    .INITVAL_20(init_slice(32)), .INITVAL_21(init_slice(33)), .INITVAL_22(init_slice(34)), .INITVAL_23(init_slice(35)),
+    .INITVAL_24(init_slice(36)), .INITVAL_25(init_slice(37)), .INITVAL_26(init_slice(38)), .INITVAL_27(init_slice(39)),
+    .INITVAL_28(init_slice(40)), .INITVAL_29(init_slice(41)), .INITVAL_2A(init_slice(42)), .INITVAL_2B(init_slice(43)),
+    .INITVAL_2C(init_slice(44)), .INITVAL_2D(init_slice(45)), .INITVAL_2E(init_slice(46)), .INITVAL_2F(init_slice(47)),
+    .INITVAL_30(init_slice(48)), .INITVAL_31(init_slice(49)), .INITVAL_32(init_slice(50)), .INITVAL_33(init_slice(51)),
+    .INITVAL_34(init_slice(52)), .INITVAL_35(init_slice(53)), .INITVAL_36(init_slice(54)), .INITVAL_37(init_slice(55)),
+    .INITVAL_38(init_slice(56)), .INITVAL_39(init_slice(57)), .INITVAL_3A(init_slice(58)), .INITVAL_3B(init_slice(59)),
+    .INITVAL_3C(init_slice(60)), .INITVAL_3D(init_slice(61)), .INITVAL_3E(init_slice(62)), .INITVAL_3F(init_slice(63)),
     .DATA_WIDTH_A(WIDTH), .DATA_WIDTH_B(WIDTH),
     .REGMODE_A("OUTREG"), .REGMODE_B("OUTREG"),
     .RESETMODE("SYNC"), .GSR("DISABLED"),
