@@ -112,17 +112,25 @@ module port_b_tx
   assign response_release = release_valid && source == SOURCE_RESPONSE;
 
   // IPv4 header checksum, summed during the preamble
-  logic [19:0] base_sum, sum_first;
+  // Every stage adds two terms, so each sum is one carry chain. Summed in one
+  // stage, the seven terms of the fixed fields became a tree of LUTs in front
+  // of the chain.
+  logic [16:0] own_sum, dst_sum, fixed_sum, length_sum;
+  logic [17:0] address_sum, field_sum;
+  logic [19:0] sum_first;
   logic [16:0] sum_folded;
   logic [15:0] sum_final, checksum;
 
   always_ff @(posedge clk) begin
-    base_sum   <= 20'h4500 + 20'h4000 + {4'h0, ttl, 8'h11}
-                + {4'h0, own_ip[31:16]} + {4'h0, own_ip[15:0]}
-                + {4'h0, dst_ip[31:16]} + {4'h0, dst_ip[15:0]};
-    sum_first  <= base_sum + {4'h0, ip_length} + {4'h0, ip_id};
-    sum_folded <= {1'b0, sum_first[15:0]} + {13'h0, sum_first[19:16]};
-    sum_final  <= sum_folded[15:0] + {15'h0, sum_folded[16]};
+    own_sum     <= {1'b0, own_ip[31:16]} + {1'b0, own_ip[15:0]};
+    dst_sum     <= {1'b0, dst_ip[31:16]} + {1'b0, dst_ip[15:0]};
+    fixed_sum   <= 17'(16'h4500 + 16'h4000) + {1'b0, ttl, 8'h11};
+    length_sum  <= {1'b0, ip_length} + {1'b0, ip_id};
+    address_sum <= {1'b0, own_sum} + {1'b0, dst_sum};
+    field_sum   <= {1'b0, fixed_sum} + {1'b0, length_sum};
+    sum_first   <= {2'b0, address_sum} + {2'b0, field_sum};
+    sum_folded  <= {1'b0, sum_first[15:0]} + {13'h0, sum_first[19:16]};
+    sum_final   <= sum_folded[15:0] + {15'h0, sum_folded[16]};
   end
 
   assign checksum = ~sum_final;
