@@ -516,6 +516,14 @@ module config_regs
 
   assign shadow_we = word_we;
 
+  // The setting registers sit next to the units they drive, all over the
+  // die, so each takes its write enable straight from a register of its own
+  // and the word index is decoded a cycle earlier.
+  logic [WORDS-1:0] word_select, word_load;
+
+  always_ff @(posedge sys_clk)
+    for (int i = 0; i < WORDS; i++) word_select[i] <= word_q == 6'(i);
+
   always_ff @(posedge sys_clk or posedge sys_rst)
     if (sys_rst) begin
       state              <= IDLE;
@@ -527,6 +535,7 @@ module config_regs
       wdata              <= '0;
       write              <= 1'b0;
       word_we            <= 1'b0;
+      word_load          <= '0;
       reset_flag_clear   <= 1'b0;
       phy_reset          <= '0;
       snapshots          <= '0;
@@ -545,6 +554,7 @@ module config_regs
       access_done        <= 1'b0;
       map_we             <= 1'b0;
       word_we            <= 1'b0;
+      word_load          <= '0;
       reset_flag_clear   <= 1'b0;
       snapshot_request   <= 1'b0;
       clear_request      <= '0;
@@ -575,7 +585,10 @@ module config_regs
           step <= step + 1'b1;
           if (step == 3'd2) begin
             access_status <= status_q;
-            if (kind_q == KIND_WORD) word_we <= write;
+            if (kind_q == KIND_WORD) begin
+              word_we   <= write;
+              word_load <= write ? word_select : '0;
+            end
             if (take_phy_q)  phy_reset <= wdata[1:0];
             if (take_snapshot_q) begin
               snapshot_request <= 1'b1;
@@ -631,15 +644,15 @@ module config_regs
       endcase
     end
 
-  // setting registers take the masked word a cycle after the shadow
+  // setting registers take the masked word with the shadow
   always_ff @(posedge sys_clk or posedge cfg_rst)
     if (cfg_rst)      written         <= '0;
     else if (word_we) written[word_q] <= 1'b1;
 
   for (genvar i = 0; i < WORDS; i++) begin : setting
     always_ff @(posedge sys_clk or posedge cfg_rst)
-      if (cfg_rst)                         words[i] <= reset_word(i);
-      else if (word_we && word_q == 6'(i)) words[i] <= wdata & word_mask(i);
+      if (cfg_rst)           words[i] <= reset_word(i);
+      else if (word_load[i]) words[i] <= wdata & word_mask(i);
   end
 
   // distribution to group_clk and fit_clk
