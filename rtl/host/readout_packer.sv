@@ -55,18 +55,30 @@ module readout_packer
   logic [7:0]  write_byte;
   logic        take, room;
 
-  assign room          = room_left != '0;
+  // room is kept equal to room_left != 0, so that the ready goes out from registers
   assign take          = readout_valid && readout_ready;
   assign readout_ready = !rst && ((state == COLLECT && !due) || (state == STREAM && room));
   assign desc_valid    = ready[send_buffer];
   assign desc_buffer   = send_buffer;
   assign desc_bytes    = lengths[send_buffer];
 
-  // record length from the hit count in header byte 7, 8 + 7 * count
+  // Record length from the hit count in header byte 7, 8 + 7 * count, taken
+  // as the byte arrives. Whether the record fits is registered for PLACE from
+  // the room that PLACE will see, which a close is about to reset, and whether
+  // the buffer holds anything is a flag of its own, so that PLACE decides from
+  // registers alone.
   logic [10:0] length_needed;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] room_after;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        fits, holding;
 
   always_ff @(posedge clk)
-    length_needed <= 11'd8 + {header[7:0], 3'd0} - {3'd0, header[7:0]};
+    if (state == COLLECT && take) length_needed <= 11'd8 + {readout_data, 3'd0} - {3'd0, readout_data};
+
+  assign room_after = {1'b0, state == CLOSE ? LIMIT - 11'(READOUT_HEAD) : room_left} - {1'b0, length_needed};
+
+  always_ff @(posedge clk) fits <= !room_after[11];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -79,7 +91,9 @@ module readout_packer
       ready           <= '0;
       used            <= 11'(READOUT_HEAD);
       room_left       <= LIMIT - 11'(READOUT_HEAD);
+      room            <= 1'b1;
       records         <= '0;
+      holding         <= 1'b0;
       continued       <= 1'b0;
       continues       <= 1'b0;
       sequence_number <= '0;
@@ -124,10 +138,10 @@ module readout_packer
 
         PLACE:
           if (!busy[fill_buffer]) begin
-            if (length_needed <= room_left) begin
+            if (fits) begin
               state <= HEAD;
               step  <= '0;
-            end else if (records != 0 || continued) begin
+            end else if (holding) begin
               state        <= CLOSE;
               step         <= '0;
               resume_place <= 1'b1;
@@ -144,9 +158,11 @@ module readout_packer
           header       <= header << 8;
           used         <= used + 1'b1;
           room_left    <= room_left - 1'b1;
+          room         <= room_left != 11'd1;
           step         <= step + 1'b1;
           if (step == 3'd0) begin
             records       <= records + 1'b1;
+            holding       <= 1'b1;
             record_packed <= 1'b1;
           end
           if (step == 3'd7) state <= header_only ? COLLECT : STREAM;
@@ -163,6 +179,7 @@ module readout_packer
             write_byte   <= readout_data;
             used         <= used + 1'b1;
             room_left    <= room_left - 1'b1;
+            room         <= room_left != 11'd1;
             if (readout_last) state <= COLLECT;
           end
 
@@ -184,7 +201,9 @@ module readout_packer
             fill_buffer     <= !fill_buffer;
             used            <= 11'(READOUT_HEAD);
             room_left       <= LIMIT - 11'(READOUT_HEAD);
+            room            <= 1'b1;
             records         <= '0;
+            holding         <= continues;
             continued       <= continues;
             continues       <= 1'b0;
             sequence_number <= sequence_number + 1'b1;
