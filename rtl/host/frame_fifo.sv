@@ -78,17 +78,26 @@ module frame_fifo #(
     else        shown_in_rd <= shown_decoded;
 
   // The block RAM takes the word on fetch, and its output register takes
-  // the place of the fabric register loaded on mem_take.
-  logic mem_valid, out_valid, fetch, mem_take;
+  // the place of the fabric register loaded on mem_take. The reader's ready
+  // comes through a skid buffer, because it is decoded from the states of the
+  // parsers behind and would otherwise run on into both enables of the block
+  // RAM and the read pointer in the same cycle.
+  logic       mem_valid, out_valid, out_ready, fetch, mem_take;
+  logic [8:0] out_q;
 
-  assign mem_take = mem_valid && (!out_valid || rd_ready);
+  assign mem_take = mem_valid && (!out_valid || out_ready);
   assign fetch    = rd_ptr != shown_in_rd && (!mem_valid || mem_take);
 
   tiled_ram #(.ADDR_BITS(ADDR_BITS), .WIDTH(9)) mem (
     .write_clk(wr_clk), .write_enable(push && !wr_full), .write_address(wr_ptr[ADDR_BITS-1:0]),
     .write_data(push_data),
     .read_clk(rd_clk), .read_enable(fetch), .output_enable(mem_take), .read_address(rd_ptr[ADDR_BITS-1:0]),
-    .read_data(rd_data));
+    .read_data(out_q));
+
+  skid_buffer #(.WIDTH(9)) reader (
+    .clk(rd_clk), .rst(rd_rst),
+    .in_valid(out_valid), .in_ready(out_ready), .in_data(out_q),
+    .out_valid(rd_valid), .out_ready(rd_ready), .out_data(rd_data));
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
@@ -103,9 +112,7 @@ module frame_fifo #(
       end
       if (fetch)         mem_valid <= 1'b1;
       else if (mem_take) mem_valid <= 1'b0;
-      if (mem_take)      out_valid <= 1'b1;
-      else if (rd_ready) out_valid <= 1'b0;
+      if (mem_take)       out_valid <= 1'b1;
+      else if (out_ready) out_valid <= 1'b0;
     end
-
-  assign rd_valid = out_valid;
 endmodule

@@ -218,8 +218,8 @@ tb-reset-transmit-planted: $(RESET_BUILD)/transmit/planted/transmit_tb
 # edges longer, which must lose them
 
 RX_TB_RTL := $(RESET_PKGS) rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/pulse_sync.sv \
-             rtl/common/gray_decode.sv rtl/host/frame_fifo.sv rtl/common/block_ram.sv rtl/common/tiled_ram.sv \
-             sim/ecp5/IDDRX1F.v sim/ecp5/DELAYF.v sim/ecp5/DP16KD.v
+             rtl/common/gray_decode.sv rtl/common/skid_buffer.sv rtl/host/frame_fifo.sv rtl/common/block_ram.sv \
+             rtl/common/tiled_ram.sv sim/ecp5/IDDRX1F.v sim/ecp5/DELAYF.v sim/ecp5/DP16KD.v
 RX_PLANT  := 's/  reset_sync receiver_reset (/  reset_sync \#(.STAGES(12)) receiver_reset (/'
 
 .PHONY: tb-reset-receive tb-reset-receive-planted
