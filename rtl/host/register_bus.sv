@@ -53,16 +53,15 @@ module register_bus
   logic [7:0]  count, answered;
   logic        malformed, payload_done;
   logic [3:0]  step;
-  logic [71:0] access;
+  logic [63:0] access;
   logic [71:0] answer;
   logic [10:0] write_addr;
-  logic        take;
+  logic        take, op_known;
 
   assign take          = payload_valid && payload_ready;
   assign payload_ready = state == HEAD || state == COLLECT || state == DRAIN;
   assign request_ready = state == IDLE && !response_busy && !response_send;
 
-  assign access_write = access[71:64] == OP_WRITE;
   assign access_addr  = access[63:32];
   assign access_wdata = access[31:0];
 
@@ -153,19 +152,22 @@ module register_bus
 
         COLLECT:
           if (take) begin
-            access <= {access[63:0], payload_data};
+            access <= {access[55:0], payload_data};
             step   <= step + 1'b1;
             if (step == 4'(ACCESS_BYTES - 1)) begin
               state        <= EXECUTE;
               access_valid <= access[63:56] == OP_READ || access[63:56] == OP_WRITE;
+              op_known     <= access[63:56] == OP_READ || access[63:56] == OP_WRITE;
+              access_write <= access[63:56] == OP_WRITE;
             end else if (payload_last) begin
               state     <= CLOSE;
               malformed <= 1'b1;
             end
           end
 
+        // the op code is decoded as its access is collected
         EXECUTE: begin
-          if (access[71:64] != OP_READ && access[71:64] != OP_WRITE) begin
+          if (!op_known) begin
             access_valid <= 1'b0;
             answer       <= {STATUS_BAD_OP, access[63:0]};
             state        <= ANSWER;
