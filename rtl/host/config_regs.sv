@@ -240,8 +240,9 @@ module config_regs
   // access sequence
   //
   // The access is taken in IDLE and runs steps 0 to 5: decode in 0 and 1,
-  // its effect in 2, the shadow read in 2 to 4, the counter snapshot read in
-  // 2 to 4 (select, partial OR, joined word), and the answer in 5.
+  // its effect in 2 (a word write in 4), the shadow read in 2 to 4, the
+  // counter snapshot read in 2 to 4 (select, partial OR, joined word), and
+  // the answer in 5.
   typedef enum logic [1:0] {IDLE, RUN, SNAPSHOT, FINISH} state_t;
   typedef enum logic [2:0] {KIND_NONE, KIND_WORD, KIND_CONTROL, KIND_MAP, KIND_COUNTER, KIND_HIST} kind_t;
 
@@ -455,12 +456,14 @@ module config_regs
     return image;
   endfunction
 
-  // The word index is first turned into a code of the nine distinct masks,
-  // and every mask bit is then a function of that code alone. Taken in one
-  // step, synthesis chained the nested mask bits through ten LUT levels, and
-  // the keep holds the code as a cut. Both steps are ORs and ANDs of one term
-  // per word, because a case table became a ROM and synthesis moved word_q
-  // behind it into the address decode.
+  // The one-hot word select is first turned into a code of the nine distinct
+  // masks, and every mask bit is then a function of that code alone. Taken in
+  // one step, synthesis chained the nested mask bits through ten LUT levels,
+  // and the keep holds the code as a cut. Both steps are ORs and ANDs of one
+  // term per word, because a case table became a ROM and synthesis moved
+  // word_q behind it into the address decode. The code is taken from the
+  // select rather than from word_q, whose decode synthesis otherwise shared
+  // with the select and spread over the die.
   localparam int MASK_KINDS = 9;
   localparam logic [31:0] MASK_LIST [MASK_KINDS] = '{
     32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_00FF, 32'h00FF_FFFF, 32'h0000_007F,
@@ -474,11 +477,15 @@ module config_regs
 
   (* keep *) logic [3:0] mask_code;
   logic [3:0] mask_code_q;
+  logic [WORDS-1:0] word_select;
+
+  always_ff @(posedge sys_clk)
+    for (int i = 0; i < WORDS; i++) word_select[i] <= word_q == 6'(i);
 
   always_comb begin
     mask_code = '0;
     for (int i = 0; i < WORDS; i++)
-      mask_code |= word_q == 6'(i) ? mask_code_of(i) : 4'd0;
+      mask_code |= word_select[i] ? mask_code_of(i) : 4'd0;
   end
 
   always_comb begin
@@ -487,10 +494,10 @@ module config_regs
       write_mask &= mask_code_q == 4'(c) ? MASK_LIST[c] : '1;
   end
 
-  // The code and the mask are registered one after the other, in steps 1
-  // and 2, and the mask is applied as the shadow is written in step 3,
-  // because the word decode and the mask did not fit in one cycle of the
-  // whole design.
+  // The select, the code and the mask are registered one after the other,
+  // in steps 1 to 3, and the mask is applied as the shadow is written in
+  // step 4, because the word decode and the mask did not fit in one cycle of
+  // the whole design.
   always_ff @(posedge sys_clk) begin
     mask_code_q  <= mask_code;
     write_mask_q <= write_mask;
@@ -517,12 +524,8 @@ module config_regs
   assign shadow_we = word_we;
 
   // The setting registers sit next to the units they drive, all over the
-  // die, so each takes its write enable straight from a register of its own
-  // and the word index is decoded a cycle earlier.
-  logic [WORDS-1:0] word_select, word_load;
-
-  always_ff @(posedge sys_clk)
-    for (int i = 0; i < WORDS; i++) word_select[i] <= word_q == 6'(i);
+  // die, so each takes its write enable straight from a register of its own.
+  logic [WORDS-1:0] word_load;
 
   always_ff @(posedge sys_clk or posedge sys_rst)
     if (sys_rst) begin
@@ -585,10 +588,6 @@ module config_regs
           step <= step + 1'b1;
           if (step == 3'd2) begin
             access_status <= status_q;
-            if (kind_q == KIND_WORD) begin
-              word_we   <= write;
-              word_load <= write ? word_select : '0;
-            end
             if (take_phy_q)  phy_reset <= wdata[1:0];
             if (take_snapshot_q) begin
               snapshot_request <= 1'b1;
@@ -615,6 +614,12 @@ module config_regs
               map_addr <= addr[12:2];
               map_data <= wdata;
             end
+          end
+
+          // word writes in step 4, with the mask of steps 2 and 3
+          if (step == 3'd3 && kind_q == KIND_WORD) begin
+            word_we   <= write;
+            word_load <= write ? word_select : '0;
           end
 
           // the shadow, snapshot and histogram reads have all settled by step 5
