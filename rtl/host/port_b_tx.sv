@@ -66,16 +66,18 @@ module port_b_tx
   state_t      state;
   source_t     source;
   logic [10:0] step;
-  logic [10:0] payload_bytes, payload_index, payload_end;
-  logic [4:0]  pad_bytes, pad_end;
+  logic [10:0] payload_bytes, payload_index, payload_before;
+  logic [4:0]  pad_bytes, pad_before;
+  logic        payload_single, pad_single, has_payload, has_pad;
   logic        buffer;
   logic [47:0] dst_mac, own_mac;
   logic [31:0] dst_ip, own_ip;
   logic [7:0]  ttl;
   logic [15:0] src_port, dst_port;
   logic [15:0] ip_length, udp_length, ip_id;
-  logic [5:0]  header_index;
+  logic [UDP_HEADER-1:0] header_position;
   logic [7:0]  header_byte;
+  logic        idle;
 
   // the output register is the second of the two read stages
   tiled_ram #(.ADDR_BITS(11), .WIDTH(8)) responses (
@@ -88,9 +90,9 @@ module port_b_tx
   // source choice
   logic start_arp, start_response, start_readout;
 
-  assign start_arp      = state == IDLE && arp_valid;
-  assign start_response = state == IDLE && !arp_valid && response_waiting;
-  assign start_readout  = state == IDLE && !arp_valid && !response_waiting && desc_valid;
+  assign start_arp      = idle && arp_valid;
+  assign start_response = idle && !arp_valid && response_waiting;
+  assign start_readout  = idle && !arp_valid && !response_waiting && desc_valid;
   assign arp_take       = start_arp;
   assign desc_take      = start_readout;
 
@@ -185,8 +187,11 @@ module port_b_tx
   endfunction
 
   // frame fields, latched at the start
+  // The payload and padding lengths give the steps before their last ones,
+  // for the registered last-step compares, and flags for one-step and empty
+  // states.
   always_ff @(posedge clk)
-    if (state == IDLE) begin
+    if (idle) begin
       own_mac <= settings.src_mac;
       own_ip  <= settings.src_ip;
       ttl     <= settings.ttl;
@@ -216,42 +221,62 @@ module port_b_tx
       udp_length <= 16'd8 + {5'h0, payload_bytes};
       pad_bytes  <= payload_bytes >= 11'(MIN_FRAME - UDP_HEADER) ? 5'd0
                   : 5'(MIN_FRAME - UDP_HEADER) - 5'(payload_bytes);
-      payload_end <= payload_bytes - 11'd1;
+      payload_before <= payload_bytes - 11'd2;
+      payload_single <= payload_bytes == 11'd1;
+      has_payload    <= payload_bytes != 11'd0;
     end else if (state == PREAMBLE && step == 11'd1) begin
-      pad_end <= pad_bytes - 5'd1;
+      pad_before <= pad_bytes - 5'd2;
+      pad_single <= pad_bytes == 5'd1;
+      has_pad    <= pad_bytes != 5'd0;
     end
 
   // sequencer
-  logic        last_step, covered;
+  // last_step is a register, set a cycle ahead from the compare of the
+  // current state for the step that follows, or after a last step or in IDLE
+  // from whether the next state lasts a single step.
+  logic        last_step, step_restart, step_zero, stay_last, restart_last, covered;
   logic [31:0] crc, crc_next;
   logic [7:0]  next_byte;
 
   always_comb
     case (state)
-      PREAMBLE: last_step = step == 11'd7;
-      HEADER:   last_step = step == 11'(UDP_HEADER - 1);
-      PAYLOAD:  last_step = step == payload_end;
-      PAD:      last_step = step == {6'd0, pad_end};
-      FCS:      last_step = step == 11'd3;
-      GAP:      last_step = step == 11'(GAP_BYTES - 1);
-      default:  last_step = 1'b0;
+      PREAMBLE: stay_last = step == 11'd6;
+      HEADER:   stay_last = step == 11'(UDP_HEADER - 2);
+      PAYLOAD:  stay_last = step == payload_before;
+      PAD:      stay_last = step == {6'd0, pad_before};
+      FCS:      stay_last = step == 11'd2;
+      GAP:      stay_last = step == 11'(GAP_BYTES - 2);
+      default:  stay_last = 1'b0;
     endcase
+
+  always_comb
+    if (state == HEADER && has_payload)                     restart_last = payload_single;
+    else if ((state == HEADER || state == PAYLOAD) && has_pad) restart_last = pad_single;
+    else                                                    restart_last = 1'b0;
+
+  assign step_restart = last_step || idle;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) last_step <= 1'b0;
+    else     last_step <= step_restart ? restart_last : stay_last;
 
   assign crc_next = mac_pkg::crc32_byte(crc, tx_data);
 
   always_comb
     case (state)
-      PREAMBLE: next_byte = step == 11'd7 ? 8'hD5 : 8'h55;
+      PREAMBLE: next_byte = last_step ? 8'hD5 : 8'h55;
       HEADER:   next_byte = header_byte;
       PAYLOAD:  next_byte = source == SOURCE_RESPONSE ? response_byte : readout_byte;
-      FCS:      next_byte = step == 11'd0 ? ~crc_next[7:0] : ~crc[7:0];
+      FCS:      next_byte = step_zero ? ~crc_next[7:0] : ~crc[7:0];
       default:  next_byte = 8'h00;
     endcase
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state          <= IDLE;
+      idle           <= 1'b1;
       step           <= '0;
+      step_zero      <= 1'b1;
       payload_index  <= '0;
       tx_en          <= 1'b0;
       tx_data        <= '0;
@@ -262,16 +287,22 @@ module port_b_tx
       ip_id          <= '0;
     end else begin
       step          <= last_step ? '0 : step + 1'b1;
+      step_zero     <= step_restart;
       tx_en         <= state != IDLE && state != GAP;
       tx_data       <= next_byte;
       covered       <= state == HEADER || state == PAYLOAD || state == PAD;
       release_valid <= 1'b0;
       datagram_sent <= 1'b0;
 
+      // idle follows the state, entered at the end of the gap or from the
+      // unused state code, which falls back to IDLE
+      if (idle) idle <= !(start_arp || start_response || start_readout);
+      else      idle <= state == GAP && last_step || state == state_t'(3'd7);
+
       // the payload address runs two bytes ahead of the data
       if (state == HEADER && step >= 11'(UDP_HEADER - 2) || state == PAYLOAD)
         payload_index <= payload_index + 1'b1;
-      else if (state == IDLE)
+      else if (idle)
         payload_index <= '0;
 
       case (state)
@@ -281,9 +312,9 @@ module port_b_tx
         end
         PREAMBLE: if (last_step) state <= HEADER;
         HEADER:
-          if (last_step) state <= payload_bytes != 0 ? PAYLOAD : pad_bytes != 0 ? PAD : FCS;
+          if (last_step) state <= has_payload ? PAYLOAD : has_pad ? PAD : FCS;
         PAYLOAD:
-          if (last_step) state <= pad_bytes != 0 ? PAD : FCS;
+          if (last_step) state <= has_pad ? PAD : FCS;
         PAD:      if (last_step) state <= FCS;
         FCS:
           if (last_step) begin
@@ -298,27 +329,55 @@ module port_b_tx
       endcase
     end
 
-  // The lookup runs two bytes ahead of the sender and reaches the first
-  // header byte in the second to last preamble cycle.
-  logic [FIELD_BYTES-1:0] enables;
-  logic [7:0]             fixed, picked;
+  // The lookup runs three bytes ahead of the sender and reaches the first
+  // header byte in the second to last preamble cycle. The byte position is
+  // one-hot, so that every enable and fixed bit is an OR of a few positions,
+  // and the byte is picked from the fields in two stages, through partial ORs
+  // of eight fields each.
+  localparam int PICK_GROUPS = (FIELD_BYTES + 7) / 8;
 
-  always_ff @(posedge clk) begin
-    if (state == HEADER || (state == PREAMBLE && step >= 11'd6)) header_index <= header_index + 1'b1;
-    else                                                         header_index <= '0;
-    enables     <= field_enables(header_index, source == SOURCE_ARP);
-    fixed       <= fixed_byte(header_index, source == SOURCE_ARP);
-    header_byte <= picked;
-  end
+  logic [FIELD_BYTES-1:0]      enables, enables_next;
+  logic [7:0]                  fixed, fixed_next, picked;
+  logic [PICK_GROUPS-1:0][7:0] partial;
+  logic                        is_arp;
+
+  assign is_arp = source == SOURCE_ARP;
 
   always_comb begin
-    picked = fixed;
-    for (int k = 0; k < FIELD_BYTES; k++) picked |= fields[k] & {8{enables[k]}};
+    enables_next = '0;
+    fixed_next   = 8'h00;
+    for (int i = 0; i < UDP_HEADER; i++)
+      if (header_position[i]) begin
+        enables_next |= field_enables(6'(i), is_arp);
+        fixed_next   |= fixed_byte(6'(i), is_arp);
+      end
   end
+
+  always_ff @(posedge clk) begin
+    if (state == HEADER || (state == PREAMBLE && step >= 11'd5)) header_position <= header_position << 1;
+    else                                                         header_position <= UDP_HEADER'(1);
+    enables <= enables_next;
+    fixed   <= fixed_next;
+  end
+
+  always_ff @(posedge clk)
+    for (int g = 0; g < PICK_GROUPS; g++) begin
+      logic [7:0] group_or;
+      group_or = g == PICK_GROUPS - 1 ? fixed : 8'h00;
+      for (int k = 8 * g; k < 8 * g + 8 && k < FIELD_BYTES; k++) group_or |= fields[k] & {8{enables[k]}};
+      partial[g] <= group_or;
+    end
+
+  always_comb begin
+    picked = 8'h00;
+    for (int g = 0; g < PICK_GROUPS; g++) picked |= partial[g];
+  end
+
+  always_ff @(posedge clk) header_byte <= picked;
 
   // FCS over everything after the SFD, updated from the byte already sent
   always_ff @(posedge clk)
     if (state == PREAMBLE)      crc <= '1;
-    else if (state == FCS)      crc <= (step == 11'd0 ? crc_next : crc) >> 8;
+    else if (state == FCS)      crc <= (step_zero ? crc_next : crc) >> 8;
     else if (covered)           crc <= crc_next;
 endmodule
