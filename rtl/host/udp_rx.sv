@@ -50,33 +50,54 @@ module udp_rx
     endcase
 
   // The fixed and own-address header bytes are checked one cycle after they
-  // pass, so the match is a register by the time we decide.
-  logic [7:0] expected, checked;
+  // pass, so the match is a register by the time we decide. The byte position
+  // is also kept one-hot, and the expected byte and its checked bits are ORs
+  // over the positions, because a multiplexer on the index put four LUT
+  // levels behind a register with a fanout over the whole parser.
+  logic [7:0]  expected, checked;
+  logic [41:0] position;
+
+  function automatic logic [15:0] check_at(input logic [5:0] i);
+    logic [7:0] value, bits;
+    value = 8'h00;
+    bits  = 8'hFF;
+    case (i)
+      6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5: value = own_mac[47 - 8 * i[2:0] -: 8];
+      6'd12:                              value = TYPE_IPV4[15:8];
+      6'd13:                              value = TYPE_IPV4[7:0];
+      6'd14:                              value = 8'h45;
+      6'd20:                              bits  = 8'h3F;
+      6'd21:                              ;
+      6'd23:                              value = 8'd17;
+      6'd30, 6'd31, 6'd32, 6'd33:         value = own_ip[31 - 8 * 2'(i[1:0] + 2'd2) -: 8];
+      6'd36:                              value = register_port[15:8];
+      6'd37:                              value = register_port[7:0];
+      default:                            bits  = 8'h00;
+    endcase
+    return {value, bits};
+  endfunction
 
   always_comb begin
     expected = 8'h00;
-    checked  = 8'hFF;
-    case (index)
-      6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5: expected = own_mac[47 - 8 * index[2:0] -: 8];
-      6'd12:                              expected = TYPE_IPV4[15:8];
-      6'd13:                              expected = TYPE_IPV4[7:0];
-      6'd14:                              expected = 8'h45;
-      6'd20:                              checked  = 8'h3F;
-      6'd21:                              ;
-      6'd23:                              expected = 8'd17;
-      6'd30, 6'd31, 6'd32, 6'd33:         expected = own_ip[31 - 8 * 2'(index[1:0] + 2'd2) -: 8];
-      6'd36:                              expected = register_port[15:8];
-      6'd37:                              expected = register_port[7:0];
-      default:                            checked  = 8'h00;
-    endcase
+    checked  = 8'h00;
+    for (int i = 0; i < 42; i++)
+      if (position[i]) begin
+        expected |= check_at(6'(i))[15:8];
+        checked  |= check_at(6'(i))[7:0];
+      end
   end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                                   position <= 42'd1;
+    else if (state == HEADER && frame_valid)   position <= frame_last ? 42'd1 : position << 1;
+    else if (state == DECIDE)                  position <= 42'd1;
 
   logic       header_take, first_byte, header_ok, length_ok;
   logic [7:0] byte_q, expected_q, checked_q;
 
   always_ff @(posedge clk) begin
     header_take <= frame_valid && state == HEADER;
-    first_byte  <= index == 6'd0;
+    first_byte  <= position[0];
     byte_q      <= frame_data;
     expected_q  <= expected;
     checked_q   <= checked;
