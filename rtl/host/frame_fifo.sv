@@ -64,7 +64,7 @@ module frame_fifo #(
     end
 
   // read side
-  logic [ADDR_BITS:0] rd_ptr, rd_gray, shown_gray_in_rd, shown_in_rd, shown_decoded;
+  logic [ADDR_BITS:0] rd_ptr, rd_ptr_next, rd_gray, shown_gray_in_rd, shown_in_rd, shown_decoded;
 
   gray_decode #(.WIDTH(ADDR_BITS + 1)) shown_decode (.gray(shown_gray_in_rd), .binary(shown_decoded));
 
@@ -82,11 +82,19 @@ module frame_fifo #(
   // comes through a skid buffer, because it is decoded from the states of the
   // parsers behind and would otherwise run on into both enables of the block
   // RAM and the read pointer in the same cycle.
-  logic       mem_valid, out_valid, out_ready, fetch, mem_take;
+  logic       mem_valid, out_valid, out_ready, fetch, mem_take, readable;
   logic [8:0] out_q;
 
   assign mem_take = mem_valid && (!out_valid || out_ready);
-  assign fetch    = rd_ptr != shown_in_rd && (!mem_valid || mem_take);
+  assign fetch    = readable && (!mem_valid || mem_take);
+
+  // The word-present flag is a register, compared against the shown pointer
+  // of the previous cycle, so that the pointer compare stays off the read
+  // enable. The shown pointer only moves ahead, so a stale copy can only hide
+  // a word for a cycle. The next read pointer is a register of its own.
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst) readable <= 1'b0;
+    else        readable <= fetch ? rd_ptr_next != shown_in_rd : rd_ptr != shown_in_rd;
 
   tiled_ram #(.ADDR_BITS(ADDR_BITS), .WIDTH(9)) mem (
     .write_clk(wr_clk), .write_enable(push && !wr_full), .write_address(wr_ptr[ADDR_BITS-1:0]),
@@ -101,14 +109,16 @@ module frame_fifo #(
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
-      rd_ptr    <= '0;
+      rd_ptr      <= '0;
+      rd_ptr_next <= (ADDR_BITS + 1)'(1);
       rd_gray   <= '0;
       mem_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       if (fetch) begin
-        rd_ptr  <= rd_ptr + 1'b1;
-        rd_gray <= to_gray(rd_ptr + 1'b1);
+        rd_ptr      <= rd_ptr_next;
+        rd_ptr_next <= rd_ptr_next + 1'b1;
+        rd_gray     <= to_gray(rd_ptr_next);
       end
       if (fetch)         mem_valid <= 1'b1;
       else if (mem_take) mem_valid <= 1'b0;
