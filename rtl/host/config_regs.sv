@@ -97,9 +97,11 @@ module config_regs
   assign cfg_rst = !configured;
 
   // setting words, and SCRATCH, which lives in the shadow only
-  localparam int WORDS       = 49;
-  localparam int GROUP_FIRST = 22;
-  localparam int FIT_FIRST   = 26;
+  // A word's index is made of its address bits and a block constant: port A
+  // 0 to 9, readout 10 and 11, group_clk 12 to 15, port B 16 to 25, and
+  // fit_clk 32 plus the offset, so that the decode needs no adder. Words in
+  // the gaps are never written, and synthesis drops their registers.
+  localparam int WORDS = 63;
   localparam logic [5:0] SCRATCH_WORD = 6'd63;
 
   function automatic logic [31:0] reset_word(input int i);
@@ -114,89 +116,110 @@ module config_regs
       7:  return 32'(A.ttl);
       8:  return 32'(mac_pkg::FLUSH_CYCLES_DEFAULT);
       9:  return 32'(mac_pkg::LATENCY_BUDGET_DEFAULT);
-      10: return 32'(B.src_mac[47:32]);
-      11: return B.src_mac[31:0];
-      12: return B.src_ip;
-      13: return 32'(B.register_port);
-      14: return 32'(B.readout_mac[47:32]);
-      15: return B.readout_mac[31:0];
-      16: return B.readout_ip;
-      17: return {B.readout_src_port, B.readout_dst_port};
-      18: return 32'(B.ttl);
-      19: return 32'(B.readout_flush);
-      20: return 32'(RO.window_before);
-      21: return 32'(RO.window_after);
-      22: return 32'(G.window);
-      23: return 32'(G.min_hits);
-      24: return 32'(G.late_limit);
-      25: return 32'(G.clock_loss_limit);
-      26: return 32'(F.band);
-      27: return 32'(F.first_band);
-      28: return 32'(F.reach);
-      29: return 32'(F.outlier_limit);
-      30: return 32'(F.residual_limit);
-      31: return 32'(F.decision_round);
-      32: return 32'(BU.budget);
-      33: return 32'(BU.packing_delay);
-      34: return 32'(S.max_triplets);
-      35: return 32'(S.chord2_min);
-      36: return 32'(S.chord2_split);
-      37: return 32'(S.chord2_max);
-      38: return 32'(S.radius2_min);
-      39: return 32'(S.radius2_max);
-      40: return 32'(S.center_tolerance);
-      41: return 32'(S.min_votes);
-      42: return 32'(S.band_low);
-      43: return 32'(S.band_high);
-      44: return 32'(S.absorb_low);
-      45: return 32'(S.absorb_high);
-      46: return 32'(S.min_hits);
-      47: return 32'(S.keep_hits);
-      48: return 32'(S.max_anchors);
+      10: return 32'(RO.window_before);
+      11: return 32'(RO.window_after);
+      12: return 32'(G.window);
+      13: return 32'(G.min_hits);
+      14: return 32'(G.late_limit);
+      15: return 32'(G.clock_loss_limit);
+      16: return 32'(B.src_mac[47:32]);
+      17: return B.src_mac[31:0];
+      18: return B.src_ip;
+      19: return 32'(B.register_port);
+      20: return 32'(B.readout_mac[47:32]);
+      21: return B.readout_mac[31:0];
+      22: return B.readout_ip;
+      23: return {B.readout_src_port, B.readout_dst_port};
+      24: return 32'(B.ttl);
+      25: return 32'(B.readout_flush);
+      32: return 32'(F.band);
+      33: return 32'(F.first_band);
+      34: return 32'(F.reach);
+      35: return 32'(F.outlier_limit);
+      36: return 32'(F.residual_limit);
+      37: return 32'(F.decision_round);
+      40: return 32'(BU.budget);
+      41: return 32'(BU.packing_delay);
+      48: return 32'(S.max_triplets);
+      49: return 32'(S.chord2_min);
+      50: return 32'(S.chord2_split);
+      51: return 32'(S.chord2_max);
+      52: return 32'(S.radius2_min);
+      53: return 32'(S.radius2_max);
+      54: return 32'(S.center_tolerance);
+      55: return 32'(S.min_votes);
+      56: return 32'(S.band_low);
+      57: return 32'(S.band_high);
+      58: return 32'(S.absorb_low);
+      59: return 32'(S.absorb_high);
+      60: return 32'(S.min_hits);
+      61: return 32'(S.keep_hits);
+      62: return 32'(S.max_anchors);
       default: return 32'd0;
     endcase
   endfunction
 
   function automatic logic [31:0] word_mask(input int i);
     case (i)
-      0, 3, 10, 14:                         return 32'h0000_FFFF;
-      7, 18:                                return 32'h0000_00FF;
-      8, 13, 19, 20, 21, 22, 24, 25:        return 32'h0000_FFFF;
+      0, 3, 16, 20:                         return 32'h0000_FFFF;
+      7, 24:                                return 32'h0000_00FF;
+      8, 10, 11, 12, 14, 15, 19, 25:        return 32'h0000_FFFF;
       9:                                    return 32'h00FF_FFFF;
-      23:                                   return 32'h0000_007F;
-      26, 27, 32, 33:                       return 32'h0000_FFFF;
-      28, 29:                               return 32'h0000_00FF;
-      30:                                   return 32'h0000_0FFF;
-      31, 48:                               return 32'h0000_0003;
-      34, 41:                               return 32'h0000_001F;
-      35, 36, 37:                           return 32'h0000_FFFF;
-      38, 39:                               return 32'h0000_0FFF;
-      40:                                   return 32'h0000_00FF;
-      42, 43, 44, 45:                       return 32'h0000_03FF;
-      46, 47:                               return 32'h0000_007F;
+      13:                                   return 32'h0000_007F;
+      32, 33, 40, 41:                       return 32'h0000_FFFF;
+      34, 35:                               return 32'h0000_00FF;
+      36:                                   return 32'h0000_0FFF;
+      37, 62:                               return 32'h0000_0003;
+      48, 55:                               return 32'h0000_001F;
+      49, 50, 51:                           return 32'h0000_FFFF;
+      52, 53:                               return 32'h0000_0FFF;
+      54:                                   return 32'h0000_00FF;
+      56, 57, 58, 59:                       return 32'h0000_03FF;
+      60, 61:                               return 32'h0000_007F;
       default:                              return 32'hFFFF_FFFF;
     endcase
   endfunction
 
   // word of an address below 0x1000: valid, domain (1 group, 2 fit) and index
+  // The index and domain follow from the block alone, and only the valid bit
+  // waits for the offset compares.
   function automatic logic [8:0] word_of(input logic [11:2] address);
-    logic [8:0] found;
-    logic [5:0] offset;
+    logic [5:0] offset, index;
+    logic [1:0] domain;
+    logic       valid;
     offset = address[7:2];
-    found  = '0;
+    index  = {1'b1, offset[4:0]};
+    domain = 2'd0;
+    valid  = 1'b0;
     case (address[11:8])
-      4'h0: if (offset == REG_SCRATCH[7:2]) found = {1'b1, 2'd0, SCRATCH_WORD};
-      BLOCK_PORT_A[11:8]:  if (offset < 6'd10) found = {1'b1, 2'd0, offset};
-      BLOCK_PORT_B[11:8]:  if (offset < 6'd10) found = {1'b1, 2'd0, 6'd10 + offset};
-      BLOCK_READOUT[11:8]: if (offset < 6'd2)  found = {1'b1, 2'd0, 6'd20 + offset};
-      BLOCK_GROUP[11:8]:   if (offset < 6'd4)  found = {1'b1, 2'd1, 6'(GROUP_FIRST) + offset};
-      BLOCK_FIT[11:8]:
-        if (offset < 6'd6)                        found = {1'b1, 2'd2, 6'(FIT_FIRST) + offset};
-        else if (offset == 6'd8 || offset == 6'd9) found = {1'b1, 2'd2, 6'd24 + offset};
-        else if (offset >= 6'd16 && offset < 6'd31) found = {1'b1, 2'd2, 6'd18 + offset};
+      4'h0: begin
+        valid = offset == REG_SCRATCH[7:2];
+        index = SCRATCH_WORD;
+      end
+      BLOCK_PORT_A[11:8]: begin
+        valid = offset < 6'd10;
+        index = {2'b00, offset[3:0]};
+      end
+      BLOCK_PORT_B[11:8]: begin
+        valid = offset < 6'd10;
+        index = {2'b01, offset[3:0]};
+      end
+      BLOCK_READOUT[11:8]: begin
+        valid = offset < 6'd2;
+        index = {5'b00101, offset[0]};
+      end
+      BLOCK_GROUP[11:8]: begin
+        valid  = offset < 6'd4;
+        domain = 2'd1;
+        index  = {4'b0011, offset[1:0]};
+      end
+      BLOCK_FIT[11:8]: begin
+        valid  = offset < 6'd6 || offset == 6'd8 || offset == 6'd9 || (offset >= 6'd16 && offset < 6'd31);
+        domain = 2'd2;
+      end
       default: ;
     endcase
-    return found;
+    return {valid, domain, index};
   endfunction
 
   // setting registers
@@ -210,32 +233,32 @@ module config_regs
   assign latency_budget = words[9][23:0];
 
   assign port_b = '{
-    src_mac: {words[10][15:0], words[11]}, src_ip: words[12], register_port: words[13][15:0],
-    readout_mac: {words[14][15:0], words[15]}, readout_ip: words[16],
-    readout_src_port: words[17][31:16], readout_dst_port: words[17][15:0],
-    ttl: words[18][7:0], readout_flush: words[19][15:0]};
+    src_mac: {words[16][15:0], words[17]}, src_ip: words[18], register_port: words[19][15:0],
+    readout_mac: {words[20][15:0], words[21]}, readout_ip: words[22],
+    readout_src_port: words[23][31:16], readout_dst_port: words[23][15:0],
+    ttl: words[24][7:0], readout_flush: words[25][15:0]};
 
-  assign readout_window = '{window_before: words[20][15:0], window_after: words[21][15:0]};
+  assign readout_window = '{window_before: words[10][15:0], window_after: words[11][15:0]};
 
   group_config_t                group_fields;
   fit_pkg::fit_config_t         fit_fields;
   builder_pkg::builder_config_t builder_fields;
   seed_pkg::seed_config_t       seed_fields;
 
-  assign group_fields = '{window: words[22][15:0], min_hits: words[23][6:0],
-                          late_limit: words[24][15:0], clock_loss_limit: words[25][15:0]};
-  assign fit_fields = '{band: words[26][15:0], first_band: words[27][15:0], reach: words[28][7:0],
-                        outlier_limit: words[29][7:0], residual_limit: words[30][11:0],
-                        decision_round: words[31][1:0]};
-  assign builder_fields = '{budget: words[32][15:0], packing_delay: words[33][15:0]};
-  assign seed_fields = '{max_triplets: words[34][4:0], chord2_min: words[35][15:0],
-                         chord2_split: words[36][15:0], chord2_max: words[37][15:0],
-                         radius2_min: words[38][11:0], radius2_max: words[39][11:0],
-                         center_tolerance: words[40][7:0], min_votes: words[41][4:0],
-                         band_low: words[42][9:0], band_high: words[43][9:0],
-                         absorb_low: words[44][9:0], absorb_high: words[45][9:0],
-                         min_hits: words[46][6:0], keep_hits: words[47][6:0],
-                         max_anchors: words[48][1:0]};
+  assign group_fields = '{window: words[12][15:0], min_hits: words[13][6:0],
+                          late_limit: words[14][15:0], clock_loss_limit: words[15][15:0]};
+  assign fit_fields = '{band: words[32][15:0], first_band: words[33][15:0], reach: words[34][7:0],
+                        outlier_limit: words[35][7:0], residual_limit: words[36][11:0],
+                        decision_round: words[37][1:0]};
+  assign builder_fields = '{budget: words[40][15:0], packing_delay: words[41][15:0]};
+  assign seed_fields = '{max_triplets: words[48][4:0], chord2_min: words[49][15:0],
+                         chord2_split: words[50][15:0], chord2_max: words[51][15:0],
+                         radius2_min: words[52][11:0], radius2_max: words[53][11:0],
+                         center_tolerance: words[54][7:0], min_votes: words[55][4:0],
+                         band_low: words[56][9:0], band_high: words[57][9:0],
+                         absorb_low: words[58][9:0], absorb_high: words[59][9:0],
+                         min_hits: words[60][6:0], keep_hits: words[61][6:0],
+                         max_anchors: words[62][1:0]};
 
   // access sequence
   //
@@ -293,6 +316,7 @@ module config_regs
 
   logic       word_valid_q, aligned_q, low_block_q, hist_block_q, counter_block_q;
   logic       map_range_q, control_range_q, counter_range_q, page_zero_q;
+  logic       counter_read_q, hist_read_q;
   logic [3:0] hist_range_q;
   logic [1:0] word_domain_q;
   logic [5:0] word_q;
@@ -313,6 +337,8 @@ module config_regs
       counter_range_q <= counter_range;
       page_zero_q     <= addr[15:12] == '0;
       hist_range_q    <= hist_range;
+      counter_read_q  <= counter_block && counter_range;
+      hist_read_q     <= hist_block && hist_range != '0;
       group_reset_q   <= group_in_reset;
       fit_reset_q     <= fit_in_reset;
     end
@@ -439,8 +465,9 @@ module config_regs
       take_flag_q     <= take_flag;
       take_mdio_q     <= take_mdio;
       clear_refused_q <= clear_refused;
-      counter_enable  <= kind == KIND_COUNTER ? 3'b001 << addr[9:8] : 3'b000;
-      hist_enable     <= kind == KIND_HIST ? 4'b0001 << hist_select : 4'b0000;
+      // The blocks do not overlap, so the read enables skip the kind priority.
+      counter_enable  <= aligned_q && counter_read_q ? 3'b001 << addr[9:8] : 3'b000;
+      hist_enable     <= aligned_q && hist_read_q ? 4'b0001 << hist_select : 4'b0000;
     end
   end
 
