@@ -108,6 +108,8 @@ module readout_packer
       record_packed <= 1'b0;
 
       // flush timer, counted from the first byte in the buffer
+      // due is only set with bytes in the buffer and is cleared as the
+      // buffer closes, so it needs no second test of used.
       due <= used != 11'(READOUT_HEAD) && wait_cycles >= flush_cycles;
       if (used == 11'(READOUT_HEAD)) wait_cycles <= '0;
       else if (wait_cycles != '1)    wait_cycles <= wait_cycles + 1'b1;
@@ -120,7 +122,7 @@ module readout_packer
 
       case (state)
         COLLECT:
-          if (due && used != 11'(READOUT_HEAD)) begin
+          if (due) begin
             state        <= CLOSE;
             step         <= '0;
             resume_place <= 1'b0;
