@@ -56,11 +56,19 @@ module register_bus
   logic [63:0] access;
   logic [71:0] answer;
   logic [10:0] write_addr;
-  logic        take, op_known;
+  logic        take, op_known, final_access;
 
   assign take          = payload_valid && payload_ready;
   assign payload_ready = state == HEAD || state == COLLECT || state == DRAIN;
-  assign request_ready = state == IDLE && !response_busy && !response_send;
+  // request_ready is a register and lags the state by a cycle, which only
+  // delays a start, because IDLE is left on a start alone.
+  logic can_start;
+
+  assign can_start = state == IDLE && !response_busy && !response_send;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) request_ready <= 1'b0;
+    else     request_ready <= can_start;
 
   assign access_addr  = access[63:32];
   assign access_wdata = access[31:0];
@@ -77,6 +85,20 @@ module register_bus
     needed   <= 16'(REQUEST_HEAD) + {5'd0, count, 3'd0} + {8'd0, count};
     too_long <= needed > length;
   end
+
+  // whether the access being answered is the last one, settled long before its answer ends
+  always_ff @(posedge clk) final_access <= answered + 1'b1 == count;
+
+  // The request's length and sender are loaded in every cycle in which a
+  // request can start, which keeps the filter's match off their enables, and
+  // held from the start until the response has been sent.
+  always_ff @(posedge clk)
+    if (can_start) begin
+      length        <= payload_length;
+      response_mac  <= sender_mac;
+      response_ip   <= sender_ip;
+      response_port <= sender_port;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -102,10 +124,6 @@ module register_bus
         IDLE:
           if (request_start) begin
             state           <= payload_empty ? CLOSE : HEAD;
-            length          <= payload_length;
-            response_mac    <= sender_mac;
-            response_ip     <= sender_ip;
-            response_port   <= sender_port;
             sequence_number <= '0;
             count           <= '0;
             answered        <= '0;
@@ -190,7 +208,7 @@ module register_bus
           if (step == 4'(ACCESS_BYTES - 1)) begin
             answered <= answered + 1'b1;
             step     <= '0;
-            if (answered + 1'b1 == count) state <= payload_done ? CLOSE : DRAIN;
+            if (final_access)             state <= payload_done ? CLOSE : DRAIN;
             else if (payload_done) begin
               state     <= CLOSE;
               malformed <= 1'b1;
