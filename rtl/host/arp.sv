@@ -82,6 +82,15 @@ module arp
       if (index >= 6'd28 && index < 6'd32) sender_ip  <= {sender_ip[23:0], data};
     end
 
+  // Our MAC address is shifted a byte per frame byte, so that its byte for
+  // the destination compare is always the top one. A byte select on the
+  // index put four LUT levels and two long routes in front of the compare.
+  logic [47:0] mac_left;
+
+  always_ff @(posedge clk)
+    if (take && !last)            mac_left <= mac_left << 8;
+    else if (take || index == '0) mac_left <= own_mac;
+
   // Byte compares are registered and the flags follow a cycle later.
   logic check_take, check_last, in_mac, in_target, at_end;
   logic mac_hit, broadcast_hit, fixed_hit, ip_hit;
@@ -95,7 +104,7 @@ module arp
     in_mac        <= index < 6'd6;
     in_target     <= index >= 6'd38 && index < 6'd42;
     at_end        <= index >= 6'd41;
-    mac_hit       <= data == own_mac[47 - 8 * index[2:0] -: 8];
+    mac_hit       <= data == mac_left[47:40];
     broadcast_hit <= data == 8'hFF;
     fixed_hit     <= !fixed_byte || data == expected;
     ip_hit        <= data == own_ip_byte;
