@@ -68,7 +68,8 @@ stage is redone when the content of its inputs changes.
 
 Figures name the run and commit that made them. The RTL, tests and documents
 are those of the commit that carries this README, whose RTL is that of
-ac4e387. Release 1.0 is not declared: sys_clk is missed on every routed run
+ac4e387 apart from the host side, reworked for grade 7 up to e53f062
+(runs/host_ooc.md) and not yet placed and routed in the whole design. Release 1.0 is not declared: sys_clk is missed on every routed run
 (best 124.42 MHz against 125, 0abc363 seed 1), and the fixes of fbcfcbb,
 be3f5f8 and ac4e387 have not been routed.
 
@@ -161,7 +162,7 @@ third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
 | builder | fit_clk 126.1 | fit_clk 116.5, 114.7, 107.3 | 7c0a731, 056f965 |
 | latency buffer (`flow/ooc_buffer.sh`) | sys_clk 204.88, 198.61 | 179.18, 173.04, 167.36 | fc23e9a |
 | port A | 206.10, 194.51 | 176.06, 182.75, 184.43 | 2b85b78 |
-| host side (`flow/ooc_host.sh`) | sys_clk 173.1, 174.1 (seeds 1, 2) | 138.9, 146.3 (misses, 317dde6) | be3f5f8 |
+| host side (`flow/ooc_host.sh`) | sys_clk 200.28, 186.88 (seeds 1, 2) | 168.18, 159.41 (seed 2 misses) | e53f062 |
 
 ## Known issues
 
@@ -210,13 +211,11 @@ Missed targets:
   against 7.53%), inside the 2% allowance over all events.
 - Two events inside one grouping window cost 0.41% of events against their
   0.3% share; the 2% ring-count allowance as a whole is kept.
-- Out-of-context margin missed on grade 7: host side sys_clk 148.74 and
-  147.89 MHz against 167 (seeds 1 and 2 on 303ebe8). The paths are block RAM
-  outputs read without their output register (5.05 ns on grade 7), the
-  register file's word decode, the register bus field loads, port B's last
-  step decode and the readout descriptor handshake. A rework of these
-  reached 157.23 MHz on seed 1 but 132.31 on seed 2 (and 147.78 on grade 8
-  seed 2, on the descriptor handshake), and is not merged.
+- Out-of-context margin missed on grade 7: host side sys_clk 168.18 and
+  159.41 MHz against 167 (seeds 1 and 2 on e53f062, from 150.24 and 149.32
+  on fea07f3). Both runs end at the ARP responder's own IP byte select,
+  which has not been cut yet (runs/host_ooc.md). Grade 8 gives 200.28 and
+  186.88. None of this has been placed and routed in the whole design.
 - Units above the plan's estimate: seed array (by about 2,500), host side,
   merger. The estimates are not targets, but the margin they assumed is not
   there. 152 of 156 multipliers are used.
