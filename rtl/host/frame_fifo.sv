@@ -28,8 +28,6 @@ module frame_fifo #(
     return b ^ (b >> 1);
   endfunction
 
-  logic [8:0] mem [DEPTH];
-
   // write side
   logic [ADDR_BITS:0] wr_ptr, commit_ptr, shown_ptr, shown_gray;
   logic [ADDR_BITS:0] rd_gray_in_wr, rd_ptr_in_wr, rd_decoded;
@@ -46,9 +44,6 @@ module frame_fifo #(
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) wr_full <= 1'b0;
     else        wr_full <= (wr_ptr - rd_ptr_in_wr) >= DEPTH[ADDR_BITS:0] - 1'b1;
-
-  always_ff @(posedge wr_clk)
-    if (push && !wr_full) mem[wr_ptr[ADDR_BITS-1:0]] <= push_data;
 
   always_ff @(posedge wr_clk or posedge wr_rst)
     if (wr_rst) begin
@@ -69,7 +64,7 @@ module frame_fifo #(
     end
 
   // read side
-  logic [ADDR_BITS:0] rd_ptr, rd_gray, shown_gray_in_rd, shown_in_rd, shown_decoded;
+  logic [ADDR_BITS:0] rd_ptr, rd_ptr_next, rd_gray, shown_gray_in_rd, shown_in_rd, shown_decoded;
 
   gray_decode #(.WIDTH(ADDR_BITS + 1)) shown_decode (.gray(shown_gray_in_rd), .binary(shown_decoded));
 
@@ -82,36 +77,52 @@ module frame_fifo #(
     if (rd_rst) shown_in_rd <= '0;
     else        shown_in_rd <= shown_decoded;
 
-  // memory stage and output register
-  logic       mem_valid, out_valid, fetch, mem_take;
-  logic [8:0] mem_q, out_q;
+  // The block RAM takes the word on fetch, and its output register takes
+  // the place of the fabric register loaded on mem_take. The reader's ready
+  // comes through a skid buffer, because it is decoded from the states of the
+  // parsers behind and would otherwise run on into both enables of the block
+  // RAM and the read pointer in the same cycle.
+  logic       mem_valid, out_valid, out_ready, fetch, mem_take, readable;
+  logic [8:0] out_q;
 
-  assign mem_take = mem_valid && (!out_valid || rd_ready);
-  assign fetch    = rd_ptr != shown_in_rd && (!mem_valid || mem_take);
+  assign mem_take = mem_valid && (!out_valid || out_ready);
+  assign fetch    = readable && (!mem_valid || mem_take);
 
-  always_ff @(posedge rd_clk)
-    if (fetch) mem_q <= mem[rd_ptr[ADDR_BITS-1:0]];
+  // The word-present flag is a register, compared against the shown pointer
+  // of the previous cycle, so that the pointer compare stays off the read
+  // enable. The shown pointer only moves ahead, so a stale copy can only hide
+  // a word for a cycle. The next read pointer is a register of its own.
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst) readable <= 1'b0;
+    else        readable <= fetch ? rd_ptr_next != shown_in_rd : rd_ptr != shown_in_rd;
 
-  always_ff @(posedge rd_clk)
-    if (mem_take) out_q <= mem_q;
+  tiled_ram #(.ADDR_BITS(ADDR_BITS), .WIDTH(9)) mem (
+    .write_clk(wr_clk), .write_enable(push && !wr_full), .write_address(wr_ptr[ADDR_BITS-1:0]),
+    .write_data(push_data),
+    .read_clk(rd_clk), .read_enable(fetch), .output_enable(mem_take), .read_address(rd_ptr[ADDR_BITS-1:0]),
+    .read_data(out_q));
+
+  skid_buffer #(.WIDTH(9)) reader (
+    .clk(rd_clk), .rst(rd_rst),
+    .in_valid(out_valid), .in_ready(out_ready), .in_data(out_q),
+    .out_valid(rd_valid), .out_ready(rd_ready), .out_data(rd_data));
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
-      rd_ptr    <= '0;
+      rd_ptr      <= '0;
+      rd_ptr_next <= (ADDR_BITS + 1)'(1);
       rd_gray   <= '0;
       mem_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       if (fetch) begin
-        rd_ptr  <= rd_ptr + 1'b1;
-        rd_gray <= to_gray(rd_ptr + 1'b1);
+        rd_ptr      <= rd_ptr_next;
+        rd_ptr_next <= rd_ptr_next + 1'b1;
+        rd_gray     <= to_gray(rd_ptr_next);
       end
       if (fetch)         mem_valid <= 1'b1;
       else if (mem_take) mem_valid <= 1'b0;
-      if (mem_take)      out_valid <= 1'b1;
-      else if (rd_ready) out_valid <= 1'b0;
+      if (mem_take)       out_valid <= 1'b1;
+      else if (out_ready) out_valid <= 1'b0;
     end
-
-  assign rd_valid = out_valid;
-  assign rd_data  = out_q;
 endmodule

@@ -53,16 +53,23 @@ module register_bus
   logic [7:0]  count, answered;
   logic        malformed, payload_done;
   logic [3:0]  step;
-  logic [71:0] access;
+  logic [63:0] access;
   logic [71:0] answer;
   logic [10:0] write_addr;
-  logic        take;
+  logic        take, op_known, final_access;
 
   assign take          = payload_valid && payload_ready;
   assign payload_ready = state == HEAD || state == COLLECT || state == DRAIN;
-  assign request_ready = state == IDLE && !response_busy && !response_send;
+  // request_ready is a register and lags the state by a cycle, which only
+  // delays a start, because IDLE is left on a start alone.
+  logic can_start;
 
-  assign access_write = access[71:64] == OP_WRITE;
+  assign can_start = state == IDLE && !response_busy && !response_send;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) request_ready <= 1'b0;
+    else     request_ready <= can_start;
+
   assign access_addr  = access[63:32];
   assign access_wdata = access[31:0];
 
@@ -78,6 +85,20 @@ module register_bus
     needed   <= 16'(REQUEST_HEAD) + {5'd0, count, 3'd0} + {8'd0, count};
     too_long <= needed > length;
   end
+
+  // whether the access being answered is the last one, settled long before its answer ends
+  always_ff @(posedge clk) final_access <= answered + 1'b1 == count;
+
+  // The request's length and sender are loaded in every cycle in which a
+  // request can start, which keeps the filter's match off their enables, and
+  // held from the start until the response has been sent.
+  always_ff @(posedge clk)
+    if (can_start) begin
+      length        <= payload_length;
+      response_mac  <= sender_mac;
+      response_ip   <= sender_ip;
+      response_port <= sender_port;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -103,10 +124,6 @@ module register_bus
         IDLE:
           if (request_start) begin
             state           <= payload_empty ? CLOSE : HEAD;
-            length          <= payload_length;
-            response_mac    <= sender_mac;
-            response_ip     <= sender_ip;
-            response_port   <= sender_port;
             sequence_number <= '0;
             count           <= '0;
             answered        <= '0;
@@ -153,19 +170,22 @@ module register_bus
 
         COLLECT:
           if (take) begin
-            access <= {access[63:0], payload_data};
+            access <= {access[55:0], payload_data};
             step   <= step + 1'b1;
             if (step == 4'(ACCESS_BYTES - 1)) begin
               state        <= EXECUTE;
               access_valid <= access[63:56] == OP_READ || access[63:56] == OP_WRITE;
+              op_known     <= access[63:56] == OP_READ || access[63:56] == OP_WRITE;
+              access_write <= access[63:56] == OP_WRITE;
             end else if (payload_last) begin
               state     <= CLOSE;
               malformed <= 1'b1;
             end
           end
 
+        // the op code is decoded as its access is collected
         EXECUTE: begin
-          if (access[71:64] != OP_READ && access[71:64] != OP_WRITE) begin
+          if (!op_known) begin
             access_valid <= 1'b0;
             answer       <= {STATUS_BAD_OP, access[63:0]};
             state        <= ANSWER;
@@ -188,7 +208,7 @@ module register_bus
           if (step == 4'(ACCESS_BYTES - 1)) begin
             answered <= answered + 1'b1;
             step     <= '0;
-            if (answered + 1'b1 == count) state <= payload_done ? CLOSE : DRAIN;
+            if (final_access)             state <= payload_done ? CLOSE : DRAIN;
             else if (payload_done) begin
               state     <= CLOSE;
               malformed <= 1'b1;
