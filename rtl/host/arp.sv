@@ -40,7 +40,7 @@ module arp
   logic        to_us, to_all, request, for_us;
   logic [47:0] sender_mac;
   logic [31:0] sender_ip;
-  logic [7:0]  expected, own_ip_byte;
+  logic [7:0]  expected;
   logic        fixed_byte;
 
   // fixed bytes of a request for IPv4 over Ethernet
@@ -62,15 +62,6 @@ module arp
     endcase
   end
 
-  // target address bytes 38 to 41
-  always_comb
-    case (index[1:0])
-      2'd2:    own_ip_byte = own_ip[31:24];
-      2'd3:    own_ip_byte = own_ip[23:16];
-      2'd0:    own_ip_byte = own_ip[15:8];
-      default: own_ip_byte = own_ip[7:0];
-    endcase
-
   always_ff @(posedge clk or posedge rst)
     if (rst)                index <= '0;
     else if (take && last)  index <= '0;
@@ -91,6 +82,13 @@ module arp
     if (take && !last)            mac_left <= mac_left << 8;
     else if (take || index == '0) mac_left <= own_mac;
 
+  // Our IP address is shifted in the same way over the target bytes 38 to 41.
+  logic [31:0] ip_left;
+
+  always_ff @(posedge clk)
+    if (index < 6'd38) ip_left <= own_ip;
+    else if (take)     ip_left <= ip_left << 8;
+
   // Byte compares are registered and the flags follow a cycle later.
   logic check_take, check_last, in_mac, in_target, at_end;
   logic mac_hit, broadcast_hit, fixed_hit, ip_hit;
@@ -107,7 +105,7 @@ module arp
     mac_hit       <= data == mac_left[47:40];
     broadcast_hit <= data == 8'hFF;
     fixed_hit     <= !fixed_byte || data == expected;
-    ip_hit        <= data == own_ip_byte;
+    ip_hit        <= data == ip_left[31:24];
   end
 
   always_ff @(posedge clk or posedge rst)
