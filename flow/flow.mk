@@ -20,9 +20,11 @@ synth:
 	python3 scripts/synth_check.py $(SYNTH_DIR)/rich_top.log
 
 # place and route, one stage per speed grade and seed
+# With four seeds side by side, router1 has taken up to 2 h 40 min and stalled
+# past 3 h on some seeds (runs/pnr_routing.md), so a seed gets four and a half hours.
 
 pnr_dir = $(FLOW_BUILD)/pnr/speed$(1)_seed$(2)
-pnr_stage = $(STAGE) pnr_speed$(1)_seed$(2) --dir $(call pnr_dir,$(1),$(2)) --tool nextpnr-ecp5 --timeout 10800 \
+pnr_stage = $(STAGE) pnr_speed$(1)_seed$(2) --dir $(call pnr_dir,$(1),$(2)) --tool nextpnr-ecp5 --timeout 16200 \
   --input $(SYNTH_JSON) --input constraints/rich.lpf --input flow/pnr.sh --input flow/floorplan.py --input scripts/pack_check.py \
   --expect rich_top.config --expect rich_top.report.json --expect rich_top.routed.json \
   -- flow/pnr.sh $(SYNTH_JSON) $(call pnr_dir,$(1),$(2)) $(1) $(2)
