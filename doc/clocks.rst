@@ -133,6 +133,10 @@ released by a register of that clock, but nextpnr does not time that
 release at the copies. The SRAM controller would also take a release one
 cycle apart from the buffer's, because neither the writer nor the readout
 requests earlier than three cycles after its own release.
+The status LEDs take the sys_clk reset two cycles late through two plain
+registers, because their pins are at the far corner of the die from the
+reset source, and the direct route (7.40 ns) was the sys_clk path of 72547eb
+seed 2.
 A reset that does enter another clock always goes through a ``reset_sync``
 clocked by the receiving side, so it is asserted at once and released on that
 clock. They are listed with the other crossings below.

@@ -369,10 +369,17 @@ module rich_top
     if (group_rst) links_up <= 1'b0;
     else           links_up <= &link_up;
 
-  sync_bit lock_to_sys (.clk(sys_clk), .rst(sys_rst), .d(exp_locked), .q(exp_locked_sys));
-  sync_bit links_to_sys (.clk(sys_clk), .rst(sys_rst), .d(links_up), .q(links_up_sys));
+  // The LED pins are at the far corner of the die from the sys_clk reset, so
+  // the status logic takes the reset two cycles late through a pipeline that
+  // cuts its route in two.
+  logic [1:0] status_rst = '0;
 
-  always_ff @(posedge sys_clk or posedge sys_rst)
-    if (sys_rst) led <= '0;
+  always_ff @(posedge sys_clk) status_rst <= {status_rst[0], sys_rst};
+
+  sync_bit lock_to_sys (.clk(sys_clk), .rst(status_rst[1]), .d(exp_locked), .q(exp_locked_sys));
+  sync_bit links_to_sys (.clk(sys_clk), .rst(status_rst[1]), .d(links_up), .q(links_up_sys));
+
+  always_ff @(posedge sys_clk or posedge status_rst[1])
+    if (status_rst[1]) led <= '0;
     else         led <= {late_count != 0, links_up_sys, exp_locked_sys, 1'b1};
 endmodule
