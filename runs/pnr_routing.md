@@ -233,6 +233,47 @@ The routed crossing report of 317dde6 seed 1 passes all 60 rows. The group
 counter snapshot, which failed at 8.26 ns on 7b6eb19, now ends at the partial
 ORs and arrives after 6.57 ns against its 8 ns bound.
 
+## Commit 72547eb: two seeds routed, both short on sys_clk by a reset route
+
+`make full` from a clean checkout of 72547eb (the register file fix on top of
+the merger, latency buffer and port A rework) ran for 3 h 5 min. Every
+simulation passes (line coverage 96.7%, the long runs, the sustained run, the
+netlist smoke test and the four-state run). Two seeds routed and two did not:
+
+| Seed | router1 s | fit_clk | group_clk | sys_clk | eth_a_rxc, eth_b_rxc | exp_clk | link_clk (lowest) | hold violations |
+|---|---|---|---|---|---|---|---|---|
+| 1 | stopped at 7,100 | | | | | | | |
+| 2 | 6,507 | 84.77 | 109.85 | 123.73 | 148.04, 149.37 | 123.90 | 117.55 | 0 |
+| 3 | 8,370 | 87.50 | 117.97 | 122.37 | 154.94, 163.61 | 140.92 | 111.87 | 0 |
+| 4 | cut at the 3 h stage limit | | | | | | | |
+
+Seed 1 had about 120,000 arcs left from 4,000 s on, with router1 ripping up
+the same congested nets, and was stopped at 7,100 s. Seed 4 still had 61,645
+arcs left when the stage limit ended it. The crossing report, the placement
+picture and the bitstream need the committed seed 1, so they failed, and the
+run is no release run.
+
+On seed 2 the path is the sys_clk reset itself, routed from the reset
+synchronizer at the top of the die to the lock synchronizer of the status
+LEDs in the far corner:
+
+```
+  clk-to-q  0.40  0.40 Source clocks.sys_reset.rst_out_TRELLIS_FF_Q.Q
+   routing  7.40  7.80 Net sys_rst (40,2) -> (116,93)
+     setup  0.29  8.08 Source lock_to_sys.q_TRELLIS_FF_Q.LSR
+```
+
+381b41e gives the LED logic the reset through two registers of its own. On
+seed 3 the path runs from the host reset copy through the readout register
+slice and the readout packer's hold decision into its write offset (1.58 ns
+logic, 6.59 ns routing), which the packer rework of c25cd4e registers. The
+next sys_clk endpoints of seed 2, within 0.1 ns of its worst, are the port B
+receive buffer read enables, which dbcec5e and bff1fe4 take from registers.
+
+The routing times of this RTL are much longer than those of ac4e387 (4,582
+to 9,592 s on all four seeds). `flow/flow.mk` now gives a seed four and a
+half hours (0641542).
+
 ## Commits aaa09cc and 89698d2: the register file's write paths
 
 `make full` ran from clean checkouts of aaa09cc and of 89698d2 (the merger,
