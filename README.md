@@ -68,11 +68,11 @@ stage is redone when the content of its inputs changes.
 
 Figures name the run and commit that made them. The RTL, tests and documents
 are those of the commit that carries this README, whose RTL is that of
-ac4e387 with the register file fix of 72547eb, the settings copies of the
-fit engines and seed units (b7366e3), the group unit changes of f0a459d and
-e98c23f, and the host side reworked for grade 7 up to e53f062
-(runs/host_ooc.md). Release 1.0 is not declared: sys_clk is missed on every
-routed run (best 124.42 MHz against 125, 0abc363 seed 1).
+381b41e. Release 1.0 is not declared: sys_clk is missed on every routed run
+(best 124.42 MHz against 125, 0abc363 seed 1; 123.73 and 122.37 on seeds 2
+and 3 of 72547eb, whose seeds 1 and 4 did not finish routing). 381b41e adds
+the fixes of those paths and the grade 7 rework of the host side, the group
+unit and the fit engine settings, and has not been placed and routed.
 
 What is met:
 
@@ -96,7 +96,7 @@ What is met:
   control output after reset) pass, all 60 rows of the routed crossing
   report pass, and the bitstream packs. Timing fails on sys_clk on every
   seed. The same simulations pass in the `make full` runs of 6e64b30,
-  78e5257 and 0abc363 (coverage 96.6% on 0abc363).
+  78e5257, 0abc363 and 72547eb (coverage 96.7% on 72547eb).
 - The 64 us full-rate episode passes with a worst latency of 61.09 us, and
   full_rate_long reads the queue-full and missing counters over the bus and
   agrees with the wire (runs/episode.md).
@@ -125,12 +125,12 @@ What is met:
   group_clk 121.61, link_clk 118.48 or more, eth_a_rxc 201.21, eth_b_rxc
   200.12 and exp_clk 141.74 MHz.
 - Pin plan and IO_TYPE of every port checked against the Trellis database.
-- CI runs synthesis, the ROM check of the case tables (two small tables
-  became ROMs, neither with a register moved in front of it) and nextpnr
+- CI runs synthesis, the ROM check of the case tables (no case table of
+  381b41e became a ROM) and nextpnr
   packing for the device, and its known-miss list is empty. `.ci/run` on a
   clean clone with an empty HOME: 44 passed, 0 failed, in 1,397 s (6e64b30),
-  1,474 s (0abc363) and 1,291 s (ac4e387), each on a machine busy with four
-  to eight place-and-route runs.
+  1,474 s (0abc363), 1,291 s (ac4e387) and 1,291 s (381b41e), each on a
+  machine busy with four to eight place-and-route runs.
 
 Resources of the whole design (commit 12fbb1f, `flow/synth.sh`, and the
 nextpnr packer; the seed change of d0d5c28 adds about 880 LUT4 equivalents):
@@ -172,16 +172,13 @@ Missed targets:
 
 - sys_clk is missed on every routed run of the whole design, so the
   sign-off rule (committed seed and one other of three) is not shown. Best
-  124.42 MHz against 125 (0abc363 seed 1, 0.04 ns short), where the path is
-  the register bus's request size compare, which ac4e387 registers. Each commit of this series
-  removed the path that set sys_clk on the one before (port A packer enables,
-  buffer reset into the SRAM write grant, the control value mux;
-  runs/pnr_routing.md). On 0abc363 seed 3 the path is the readout handshake
-  between the buffer and port B, which fbcfcbb registers. On seed 4 (116.13
-  MHz) it is the host's write mask, where synthesis chained the nested mask
-  bits of the word table into ten LUT levels; be3f5f8 decodes the mask
-  through a kept code of the nine widths. Neither fix has been placed and
-  routed in the whole design, nor has ac4e387.
+  124.42 MHz against 125 (0abc363 seed 1, 0.04 ns short). Each commit of this
+  series removed the paths that set sys_clk on the one before
+  (runs/pnr_routing.md). On 72547eb seed 2 (123.73 MHz) the path is the
+  sys_clk reset routed 7.40 ns across the die into the status LED logic, and
+  on seed 3 (122.37) the host reset copy through the readout packer's hold
+  decision. 381b41e pipelines the LED reset and registers the packer
+  decisions, and has not been routed.
 - Grade 7, the second release, is not closed. One diagnostic run of the
   ac4e387 netlist on grade 7 (seed 1, runs/pnr_routing.md) meets hold and
   every clock but fit_clk (74.25 MHz against 75), group_clk (96.93 against
@@ -192,10 +189,11 @@ Missed targets:
   in each engine queue (doc/group.rst, section Timing and size). The unit
   rework for grade 7 (merger, latency buffer, port A, group unit) is on main
   but not routed on grade 7.
-- fit_clk has a thin margin in the whole design: 83.6 to 88.9 MHz on ten
-  routed seeds, but 74.47 against 75 on 78e5257 seed 4 (an engine's seed
-  band compare to `ctx_malformed`, 10.65 ns of routing), so a seed can miss
-  it.
+- fit_clk has a thin margin in the whole design: 81.9 to 88.9 MHz on
+  sixteen routed seeds (84.77 and 87.50 on 72547eb), but 74.47 against 75 on
+  78e5257 seed 4 (an engine's seed band compare to `ctx_malformed`, 10.65 ns
+  of routing), so a seed can miss it. On 72547eb seed 3 the path is the seed
+  array's candidate stream into a pair memory (9.04 ns of routing).
 - Center error 20.77 P/64 RMS over all rings against P/5 = 12.8 (21.27 on the
   held-out seed 11), after three attempts (56.8, 30.07 or 27.63 as re-run,
   20.77; runs/quality.md). The double-precision fit of each ring's own hits
@@ -215,11 +213,11 @@ Missed targets:
   against 7.53%), inside the 2% allowance over all events.
 - Two events inside one grouping window cost 0.41% of events against their
   0.3% share; the 2% ring-count allowance as a whole is kept.
-- Out-of-context margin missed on grade 7: host side sys_clk 168.18 and
-  159.41 MHz against 167 (seeds 1 and 2 on e53f062, from 150.24 and 149.32
-  on fea07f3). Both runs end at the ARP responder's own IP byte select,
-  which has not been cut yet (runs/host_ooc.md). Grade 8 gives 200.28 and
-  186.88. None of this has been placed and routed in the whole design.
+- Out-of-context margin missed on grade 7: host side sys_clk 162.36 and
+  159.80 MHz against 167 (seeds 1 and 2 on 9bb1758, from 150.24 and 149.32
+  on fea07f3; runs/host_ooc.md). The paths are port B's start of a
+  transmission after an ARP reply and the request filter into the register
+  bus. Grade 8 gives 200.28 and 186.88 (e53f062).
 - Units above the plan's estimate: seed array (by about 2,500), host side,
   merger. The estimates are not targets, but the margin they assumed is not
   there. 152 of 156 multipliers are used.
@@ -256,17 +254,16 @@ Weaknesses found and not fixed:
 
 Not built or not run:
 
-- Place and route of fbcfcbb, be3f5f8, ac4e387, f0a459d and e98c23f, and
-  `make full` on ac4e387. The simulations of `make full` (coverage, long,
-  sustained, netlist smoke, four-state) were last run on 0abc363, whose RTL
-  differs by the readout register slice, the write mask decode, the request
-  size compare and the group unit changes, which tb-top-short, the register
-  bus benches and tb-group cover.
-- Routing of some seeds did not finish: with four to twelve runs sharing the
-  machine, router1 still had more than 60,000 arcs left after about 6,000 s
-  on seeds 1 and 3 of 6e64b30 and seed 2 of 317dde6, and 248,000 after
-  4,000 s on seed 2 of 0abc363. These seeds were stopped, so no commit has
-  all four seeds reported.
+- Place and route of 381b41e. The simulations of `make full` (coverage,
+  long, sustained, netlist smoke, four-state) last ran on 72547eb, whose RTL
+  differs by the grade 7 rework of the host side, the group unit and the fit
+  engine settings, which tb-top-short, the register bus benches, tb-group and
+  tb-fit cover.
+- Routing of some seeds did not finish: router1 still had more than 60,000
+  arcs left after about 6,000 s on seeds 1 and 3 of 6e64b30 and seed 2 of
+  317dde6, 248,000 after 4,000 s on seed 2 of 0abc363, about 120,000 from
+  4,000 s to 7,100 s on seed 1 of 72547eb, and 61,645 at the three-hour stage
+  limit on seed 4 of 72547eb. Only ac4e387 has all four seeds reported.
 - The readout register slice (rtl/common/skid_buffer.sv) has no unit bench
   of its own; the top-level readout tests cover it.
 - Assumed figures: DELAYF tap step and IDDRX2F bit order (doc/link.rst), SRAM,
