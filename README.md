@@ -68,11 +68,16 @@ stage is redone when the content of its inputs changes.
 
 Figures name the run and commit that made them. The RTL, tests and documents
 are those of the commit that carries this README, whose RTL is that of
-381b41e. Release 1.0 is not declared: sys_clk is missed on every routed run
-(best 124.42 MHz against 125, 0abc363 seed 1; 123.73 and 122.37 on seeds 2
-and 3 of 72547eb, whose seeds 1 and 4 did not finish routing). 381b41e adds
-the fixes of those paths and the grade 7 rework of the host side, the group
-unit and the fit engine settings, and has not been placed and routed.
+381b41e.
+
+Release 1.0 (grade 8) is 381b41e. `make full` from a clean checkout of it
+with an empty build folder meets every clock with no hold violation on the
+committed seed 1 and on seeds 2 and 4 (sys_clk 134.59, 132.43 and 138.95
+MHz, fit_clk 81.35 to 85.65, group_clk 111.12 to 128.52), while seed 3
+misses group_clk (92.58 MHz). All 60 crossing rows pass, the bitstream
+packs, and coverage (96.4%), the long runs, the sustained run, the netlist
+smoke test and the four-state run pass (runs/pnr_routing.md). Grade 7, the
+second release, is open.
 
 What is met:
 
@@ -170,15 +175,10 @@ third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
 
 Missed targets:
 
-- sys_clk is missed on every routed run of the whole design, so the
-  sign-off rule (committed seed and one other of three) is not shown. Best
-  124.42 MHz against 125 (0abc363 seed 1, 0.04 ns short). Each commit of this
-  series removed the paths that set sys_clk on the one before
-  (runs/pnr_routing.md). On 72547eb seed 2 (123.73 MHz) the path is the
-  sys_clk reset routed 7.40 ns across the die into the status LED logic, and
-  on seed 3 (122.37) the host reset copy through the readout packer's hold
-  decision. 381b41e pipelines the LED reset and registers the packer
-  decisions, and has not been routed.
+- group_clk is missed on seed 3 of 381b41e (92.58 MHz against 100): the
+  latency buffer's slot mark drives the reset of a FIFO data register across
+  the die (9.04 ns of routing). The sign-off rule holds on seeds 1, 2 and 4,
+  but the path is not fixed, so other seeds can miss it.
 - Grade 7, the second release, is not closed. One diagnostic run of the
   ac4e387 netlist on grade 7 (seed 1, runs/pnr_routing.md) meets hold and
   every clock but fit_clk (74.25 MHz against 75), group_clk (96.93 against
@@ -254,11 +254,6 @@ Weaknesses found and not fixed:
 
 Not built or not run:
 
-- Place and route of 381b41e. The simulations of `make full` (coverage,
-  long, sustained, netlist smoke, four-state) last ran on 72547eb, whose RTL
-  differs by the grade 7 rework of the host side, the group unit and the fit
-  engine settings, which tb-top-short, the register bus benches, tb-group and
-  tb-fit cover.
 - Routing of some seeds did not finish: router1 still had more than 60,000
   arcs left after about 6,000 s on seeds 1 and 3 of 6e64b30 and seed 2 of
   317dde6, 248,000 after 4,000 s on seed 2 of 0abc363, about 120,000 from

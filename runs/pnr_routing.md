@@ -233,6 +233,34 @@ The routed crossing report of 317dde6 seed 1 passes all 60 rows. The group
 counter snapshot, which failed at 8.26 ns on 7b6eb19, now ends at the partial
 ORs and arrives after 6.57 ns against its 8 ns bound.
 
+## Commit 381b41e: release 1.0 on grade 8
+
+`make full` from a clean checkout of 381b41e with an empty build folder ran
+for 2 h 2 min. Seeds 1 (committed), 2 and 4 meet every clock, seed 3 misses
+group_clk, and no seed has a hold violation:
+
+| Seed | router1 s | fit_clk | group_clk | sys_clk | eth_a_rxc, eth_b_rxc | exp_clk | link_clk (lowest) | hold violations |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 5,451 | 81.35 | 128.52 | 134.59 | 167.48, 162.10 | 131.63 | 121.60 | 0 |
+| 2 | 6,391 | 81.52 | 111.12 | 132.43 | 197.08, 178.86 | 137.04 | 107.08 | 0 |
+| 3 | 5,285 | 84.75 | 92.58 | 131.03 | 195.92, 171.26 | 136.89 | 102.20 | 0 |
+| 4 | 5,773 | 85.65 | 128.27 | 138.95 | 202.72, 167.25 | 127.78 | 114.92 | 0 |
+
+Required: fit_clk 75, group_clk 100, sys_clk 125, the receive clocks 125,
+exp_clk 40 and link_clk 80 MHz. All 60 rows of the routed crossing report of
+seed 1 pass, the bitstream packs, and line coverage (96.4%), the long runs,
+the sustained run, the netlist smoke test and the four-state run (240
+checks) pass. Every seed routed in under 6,400 s, against 6,500 to more than
+10,000 s for 72547eb.
+
+On seed 1 fit_clk runs from a seed unit's settings copy into a pair memory
+address (3.24 ns logic, 9.05 ns routing), and sys_clk from the builder's
+primitive FIFO into port A (1.79 ns logic, 5.64 ns routing). The group_clk
+miss of seed 3 is the latency buffer's slot mark: the slot compare of the
+hit intake and the merger's mark logic feed the reset of a FIFO data register
+at the top right of the die (1.76 ns logic, 9.04 ns routing, 5.04 ns of it in
+one net). That path is not fixed.
+
 ## Commit 72547eb: two seeds routed, both short on sys_clk by a reset route
 
 `make full` from a clean checkout of 72547eb (the register file fix on top of
@@ -496,11 +524,12 @@ None of these scripts is committed, because none helped.
 
 ## Placement picture
 
-placement_317dde6.png is the routed placement of 317dde6, seed 1, from its
-`make full` run, with the floorplan (`scripts/placement_png.py`). Engines are
-magenta, in bands around the three multiplier rows (dashed). The seed array
-is lime (upper right), the host side brown, the links red and the merger
-orange (bottom), the grouper lavender and the builder blue.
+placement_381b41e.png is the routed placement of 381b41e, seed 1, from its
+`make full` run, with the floorplan (`scripts/placement_png.py`, which prints
+the colour of each unit). Engines are magenta, in bands around the three
+multiplier rows (dashed), the seed array pale pink at the right, the host
+side brown, the latency buffer yellow at the top, the links red and the
+merger orange at the bottom.
 
 The netlists of 6e64b30, 317dde6, 78e5257 and 0abc363 pass the smoke test
 (9 checks) and the four-state run (240 checks) in their `make full` runs.
