@@ -164,7 +164,8 @@ SeedOutcome seed_search(const EngineRecord& candidate, const SeedConfig& config)
   uint32_t min_hits = std::max<uint32_t>(config.min_hits & 127u, 3);
   int max_triplets = config.max_triplets & 31;
   int max_anchors = config.max_anchors & 3;
-  int attempt = 0;
+  int max_anchors_total = config.max_anchors_total & 15;
+  int attempt = 0, attempts = 0;
   uint32_t cycles = kStart;
 
   while (true) {
@@ -172,8 +173,10 @@ SeedOutcome seed_search(const EngineRecord& candidate, const SeedConfig& config)
     for (int i = 0; i < total; ++i)
       if (!state[size_t(i)].absorbed) in_play.push_back(i);
     int count = int(in_play.size());
-    if (int(rings.size()) == kMaxRings || uint32_t(count) < min_hits || attempt >= max_anchors || attempt >= count)
+    if (int(rings.size()) == kMaxRings || uint32_t(count) < min_hits || attempt >= max_anchors || attempt >= count ||
+        attempts >= max_anchors_total)
       break;
+    ++attempts;
 
     // neighbours of the anchor, near and far
     int anchor = in_play[size_t(attempt)];

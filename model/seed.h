@@ -24,6 +24,7 @@ struct SeedConfig {
   uint8_t  min_hits = 7;           // own hits of a new ring, at least 3
   uint8_t  keep_hits = 6;          // hits a ring must keep after assignment
   uint8_t  max_anchors = 3;        // anchors tried per ring, 1 to 3
+  uint8_t  max_anchors_total = 5;  // anchors tried in one search over all rings, 4 bits
 };
 
 struct SeedOutcome {

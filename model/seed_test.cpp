@@ -196,6 +196,7 @@ int main(int argc, char** argv) {
     else if (a == "--keep-hits" && i + 1 < argc) config.keep_hits = uint8_t(std::atoi(argv[++i]));
     else if (a == "--split" && i + 1 < argc) config.chord2_split = uint16_t(std::atoi(argv[++i]));
     else if (a == "--anchors" && i + 1 < argc) config.max_anchors = uint8_t(std::atoi(argv[++i]));
+    else if (a == "--anchors-total" && i + 1 < argc) config.max_anchors_total = uint8_t(std::atoi(argv[++i]));
     else {
       std::fprintf(stderr, "unknown option %s\n", a.c_str());
       return 2;
