@@ -6,9 +6,11 @@
 #include <cstring>
 #include <vector>
 
+#include "path_timing.h"
 #include "rich_model.h"
 
 using namespace rich;
+using namespace rich::path_timing;
 
 int main(int argc, char** argv) {
   GeneratorConfig generator;
@@ -34,8 +36,10 @@ int main(int argc, char** argv) {
 
   double engine_cycles = 0.0, seed_cycles = 0.0;
   double port_words = 0.0, port_words2 = 0.0;
+  double solve_waits = 0.0;
   uint64_t candidates = 0, rings = 0;
   std::vector<uint32_t> per_event;
+  std::vector<CandidateLoad> loads;
   for (const auto& event : output.events) {
     engine_cycles += event.fit_cycles;
     per_event.push_back(event.fit_cycles);
@@ -43,9 +47,26 @@ int main(int argc, char** argv) {
     if (!event.candidate) continue;
     ++candidates;
     seed_cycles += event.seed_cycles;
-    double words = 2.0 + double(event.record.hits.size());  // header, hits, a cycle to pick the next writer
+    double words = double(port_cycles(uint32_t(event.record.hits.size())));
     port_words += words;
     port_words2 += words * words;
+
+    // The candidate turn follows the decision round, and the other context
+    // takes a turn between any two of ours.
+    const uint32_t n = uint32_t(event.record.hits.size());
+    SeedOutcome seed = seed_search(event.record, ModelConfig().seed);
+    CandidateLoad load;
+    load.request = double(event.meta.time.slot) * kSlotTicks * 0.0075 + event.meta.time.time * 0.0075 + 0.75 * n +
+                   2.0 * (event.whole_fit_cycles - turn(n + kFitAnswerCycles + 2));
+    load.hits = n;
+    load.search = event.seed_cycles;
+    load.writer = seed.sub_events.empty() ? 0 : writer_cycles(event.record, seed.sub_events);
+    loads.push_back(load);
+
+    // Turns that the engine order of the multi-ring path leaves idle when the
+    // favoured context waits for its own solve: at most four of the record
+    // that ends first, and three for every ring but the last.
+    if (!seed.sub_events.empty()) solve_waits += kFitTurnMin * (4.0 + 3.0 * double(seed.sub_events.size() - 1));
   }
   std::sort(per_event.begin(), per_event.end());
   const double events = double(output.events.size());
@@ -65,6 +86,16 @@ int main(int argc, char** argv) {
   const double mean_with_port = mean_engine + candidate_fraction * port_wait;
 
   const double capacity = engines * fit_clock / mean_with_port;
+  const double idle_per_event = solve_waits / events;
+  const double idle_capacity = engines * fit_clock / (mean_with_port + idle_per_event);
+
+  // candidate queue at the generated event times (2 MHz) and compressed to 5 M events/s
+  QueueOutcome nominal = simulate_candidate_queue(loads);
+  std::vector<CandidateLoad> burst = loads;
+  for (auto& load : burst) load.request *= 2.0e6 / required_rate;
+  QueueOutcome fast = simulate_candidate_queue(burst);
+  const double overflow_share = double(nominal.denied) / events;
+  const double overflow_allowance = 0.001;
   const int engines_needed = int(std::ceil(required_rate * mean_with_port / fit_clock));
   const double seed_load = peak_candidates * mean_seed / (seed_units * fit_clock);
   const double mix_load = required_rate * (double(candidates) / events) * mean_seed / (seed_units * fit_clock);
@@ -84,6 +115,22 @@ int main(int argc, char** argv) {
   std::printf("seed load of %d units at 0.75 M candidates/s: 0.75 M x %.1f / (%d x 75 M) = %.1f%% against 70%%: %s\n",
               seed_units, mean_seed, seed_units, 100.0 * seed_load, seed_load < 0.70 ? "met" : "NOT MET");
   std::printf("seed load at 5 M events/s with the generated candidate fraction: %.1f%%\n", 100.0 * mix_load);
+  std::printf("idle solve waits if the favoured context runs alone: %.1f cycles per event, capacity %.2f M events/s\n",
+              idle_per_event, idle_capacity / 1e6);
+  std::printf("candidate queue of %u places at 2 MHz: %u denied of %llu, %.3f%% of events against 0.1%%: %s\n", kPlaces,
+              nominal.denied, (unsigned long long)candidates, 100.0 * overflow_share,
+              overflow_share <= overflow_allowance ? "met" : "NOT MET");
+  std::printf("  longest port wait %.0f, unit wait %.0f, place held %.0f cycles\n", nominal.longest_port_wait,
+              nominal.longest_unit_wait, nominal.longest_hold);
+  std::printf("candidate queue of %u places at 5 M events/s: %u denied of %llu (%.2f%% of candidates)\n", kPlaces,
+              fast.denied, (unsigned long long)candidates, 100.0 * fast.denied / double(candidates ? candidates : 1));
+  std::printf("  longest port wait %.0f, unit wait %.0f, place held %.0f cycles\n", fast.longest_port_wait,
+              fast.longest_unit_wait, fast.longest_hold);
+  for (uint32_t places : {8u, 6u, 5u}) {
+    QueueOutcome other = simulate_candidate_queue(loads, places);
+    std::printf("  with %u places at 2 MHz: %u denied (%.3f%% of events)\n", places, other.denied,
+                100.0 * other.denied / events);
+  }
 
-  return capacity >= required_rate && seed_load < 0.70 ? 0 : 1;
+  return capacity >= required_rate && seed_load < 0.70 && overflow_share <= overflow_allowance ? 0 : 1;
 }

@@ -47,10 +47,13 @@ capacity: $(MODEL_BUILD)/capacity
 	grep -q "NOT MET" $(MODEL_BUILD)/capacity_planted.log
 	$(MODEL_BUILD)/capacity --events $(CAPACITY_EVENTS)
 
-# latency bound of the specification's table, after a run with nothing to measure
+# latency bound of the specification's table, after a run with nothing to
+# measure and one with 40 us added to the fixed rows, which must both fail
 latency: $(MODEL_BUILD)/latency
 	! $(MODEL_BUILD)/latency --events 0 > $(MODEL_BUILD)/latency_empty.log 2>&1
 	grep -q "no events" $(MODEL_BUILD)/latency_empty.log
+	! $(MODEL_BUILD)/latency --events 2000 --add-us 40 > $(MODEL_BUILD)/latency_planted.log
+	grep -q "one-ring NOT MET" $(MODEL_BUILD)/latency_planted.log
 	$(MODEL_BUILD)/latency --events $(QUALITY_EVENTS) --seed $(QUALITY_SEED)
 
 $(MODEL_BUILD)/quality: $(MODEL_BUILD)/obj/$(MODEL_DIR)/quality.o $(MODEL_BUILD)/obj/$(MODEL_DIR)/quality_analysis.o $(MODEL_LIB)
