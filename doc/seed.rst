@@ -75,7 +75,8 @@ for each ring and stops after three rings.
 
 1. **Check.** With ``c`` hits in play and ``a`` anchors already tried for this
    ring, the search ends when three rings are found, when ``c`` is below
-   ``max(min_hits, 3)``, or when ``a`` reaches ``max_anchors`` or ``c``.
+   ``max(min_hits, 3)``, when ``a`` reaches ``max_anchors`` or ``c``, or when
+   the search has tried ``max_anchors_total`` anchors over all rings.
 2. **Anchor.** The anchor is hit number ``a`` among the hits in play, in record
    order.
 3. **Scan.** Every other hit in play at squared distance ``d2`` from the
@@ -317,6 +318,10 @@ Settings
      - 2
      - 3
      - anchors tried per ring
+   * - ``max_anchors_total``
+     - 4
+     - 5
+     - anchors tried in one search over all rings
 
 Counters
 --------

@@ -596,165 +596,208 @@ Multi-ring candidates are at most 15% of 5 M events/s, 0.75 M/s. Two seed
 units at 75 MHz have 200 cycles per candidate at full load, and must stay below
 70% load, so a candidate may take at most 140 cycles on average.
 
+The candidate queue has 4 places, each held from the grant until the writer has
+written the last word of its candidate. ``make capacity`` replays the
+candidates of generator seed 1 through the places, the write port and the two
+units. At the generated event times (2 MHz) it denies 248 of 16,100
+candidates, 0.25% of all events, against the 0.1% allowance for overflow at 2
+MHz, so 4 places miss it. Five places deny 0.057% and six 0.012%. With the
+same events compressed to 5 M events/s, 4 places deny 16% of the candidates.
+
 Latency
 ~~~~~~~
 
 The latency bound is 100 us from the arrival of a hit to its primitive on the
-wire. The worst case is an event at the end of the 64 us episode, because it
-sees the whole merge backlog. The builder releases events in event-number
-order, so an event may also wait for an earlier one, but that one arrived
-first. The slowest path of a single event therefore bounds every event.
+wire. The board measures it from the arrival stamp, the first SOB of the
+opening hit's slot. The worst case is an event at the end of the 64 us
+episode, because it sees the whole merge backlog.
 
-The slot release and the merge backlog come from the link queue sizing above.
-Both count from the slot's first SOB, which comes before the event's first hit,
-so together they overstate the wait by up to one burst. The merger also loses 9
-cycles at every slot change (run record Full-rate episode in the top-level
-testbench), which adds 0.9 us over the ten slots to the 44 us of the backlog.
-Grouping and dispatch keep their 1 us, and packing its 7.6 us (the 3 us flush
-time and one 512-byte datagram of 578 bytes on the wire ahead).
+Admissible load
+^^^^^^^^^^^^^^^
 
-The fit rows are counted in ``fit_clk`` cycles (13.3 ns) from the turn rules of
-the fit engine and the cycle count of the seed search, for records of 64 hits.
-No turn on the pass unit is longer than 68 cycles, a granted candidate turn of
-64 hits. The engine alternates the turns of its two contexts, so we count one
-turn of the other context before each of ours.
+The bound holds for the admissible load: the generated mix (2 MHz of Poisson
+events, 20 hits on average and at most 64, 15% multi-ring) together with the
+64 us burst at 160 M words/s on all four links, during which the merger
+delivers 100 Mhits/s (5 M events/s at 20 hits) for about 100 us. Over a short
+interval the 15% share is read as a cap: at most 3 multi-ring events in any
+20 consecutive events.
 
-.. list-table::
-   :header-rows: 1
+The cap is the mean share held in every window, not a property of the random
+mix. With 15% of events multi-ring, a window of 20 events holds more than 3 of
+them with a probability of 35%, more than 5 with 6.7% and more than 7 with
+0.6% (binomial). The random excess is what the candidate queue denies as
+overflow, counted and budgeted at 2 MHz, and what the deadline covers. The
+bound itself does not rely on the cap for any step of a granted candidate,
+because every wait of its path below is set by a size or a rule of the
+design. The cap fixes the worst episode that the top-level test runs.
 
-   * - Step
-     - Derivation
-     - Cycles
-   * - fit of a whole event
-     - load 65, anchor pass and three rounds of 64, five turns of 68 of the
-       other context, 30 to the result at the builder
-     - 691
-   * - first fit of a candidate
-     - load 65, anchor pass and two rounds of 64, candidate turn 68, five
-       turns of the other context
-     - 665
-   * - candidate queue
-     - three searches of 651 and three cycles to take each record
-     - 1,962
-   * - seed search
-     - 2 + 9 x (2 x 16 + 12 + 28) + 1
-     - 651
-   * - sub-event writer
-     - square root 10, write bus 1, three rings of 3 + 16 cycles, 156 hit
-       words
-     - 224
-   * - ring fits
-     - ten turns of 68 until a context is free, 477 of ring turns, nine turns
-       of 68 of the other context, 30 to the result
-     - 1,799
+The worst admissible episode is the 64 us full-rate episode in which, from
+50 us of burst to the end of the merge backlog, multi-ring events of 64 hits
+are placed 3 in every 20 events, back to back, and every other event is a
+one-ring event of the generated mix. Two-ring and three-ring events alternate
+among the placed ones. One-ring events of the generated mix carry 17.3 hits
+and take 79.8 engine cycles on average, and 64-hit two- and three-ring events
+take 426 and 479 (model, generator seed 1). At 3 x 64 + 17 x 17.3 hits per 20
+events the merger then issues 4.1 M events/s and 0.62 M candidates/s, the
+engines run at about 93% of their cycles and the seed units at about 81%, so
+the candidate queue will deny some of the placed events.
 
-The candidate queue frees a place only when the writer of its record is done,
-so at most seven records are ahead of ours. In the worst case two of them have
-just started their search and five wait, so ours starts after three searches on
-one unit. The longest search has three rings with three anchors each, and every
-anchor reaches its pass with 16 hit groups and 12 pairs. Sub-events are served
-first, but only when a context starts its next load. Both contexts may have
-just started whole events, so the first is free after at most ten turns. Each
-ring's sub-event carries the ring's own hits and every hit that no ring holds.
-The most hit words and turn cycles come from three rings of 6 own hits, the
-smallest that is kept, with 46 hits of no ring, so every sub-event has 52 hits
-(156 words, and 3 x 159 turn cycles). We count the
-writer in full before the first ring fit, although the first load follows it.
+Waits
+^^^^^
 
-The model counts the same cycles on every event of generator seed 1 (``make
-latency``, 99,922 events and 16,071 candidates). Its largest records are a
-whole-event fit of 201 cycles, a candidate fit of 325, a search of 410
-(53 hits), a writer of 144 and ring fits of 363 for one candidate. The second
-column puts these into the same worst arrangement of queue and contexts. The
-third column is the worst event of the ``tb-top-long`` episode run on commit
-39be10a, a one-ring event. Its first two rows and its fit cycles come from the
-model's timeline of that event. The rest of the 61.09 us measured on the pins
-(grouping, queue and context waits, reorder and packing) is the difference and
-is not split further.
+Every step is counted in ``fit_clk`` cycles (13.3 ns) for records of 64 hits
+in the worst arrangement. A turn lasts ``max(length, 25)`` cycles, and no turn
+is longer than 68 cycles (a granted candidate turn), except a candidate turn
+whose record waits on ``cand_ready``. The candidate queue has 4 places, so a
+granted record waits for at most three earlier records of 66 port cycles each
+(header, 64 hits and the cycle that picks the next writer), 198 cycles. We
+count one such stalled turn wherever a turn of another context can hold the
+pass unit. The seed search tries at most ``max_anchors_total`` (5) anchors, and
+an anchor that reaches its pass takes 72 cycles at 64 hits, so a search takes
+at most 2 + 5 x 72 + 1 = 363 cycles. The sub-event writer takes at most 389
+cycles when every word of three rings of 52 hits waits one cycle for the other
+unit's writer on the shared bus.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
+     - Rule that bounds it
      - Bound
      - Model's largest records
-     - Episode, worst event
-   * - slot release (burst and lateness limit)
+   * - slot release
+     - burst of 6.4 us and lateness limit of 2 us
      - 8.4 us
      - 8.4 us
-     - 4.16 us
-   * - merge backlog, 4,400 hits at 100 Mhits/s and ten slot changes
+   * - merge backlog
+     - 4,400 hits at 100 Mhits/s and ten slot changes of 9 cycles
      - 44.9 us
      - 44.9 us
-     - 43.28 us
    * - grouping and dispatch
+     - one window and the commit crossing
      - 1.0 us
      - 1.0 us
+   * - engine input queue
+     - none beyond the queue size, see below
      -
-   * - fit of a whole event
-     - 9.2 us
-     - 7.6 us
-     - 1.00 us of cycles
-   * - multi-ring path: first fit
-     - 8.9 us
-     - 8.9 us
      -
-   * - multi-ring path: candidate queue
-     - 26.2 us
-     - 16.5 us
-     -
-   * - multi-ring path: seed search
-     - 8.7 us
-     - 5.5 us
-     -
-   * - multi-ring path: sub-event writer
-     - 3.0 us
-     - 1.9 us
-     -
-   * - multi-ring path: ring fits
-     - 24.0 us
-     - 22.5 us
-     -
+   * - whole-event fit
+     - turns 321, five turns of the other context (340), one of them
+       stalled (198), 30 to the result and two arbiter rounds (40)
+     - 929 (12.39 us)
+     - 809 (10.79 us)
+   * - first fit of a candidate
+     - turns 325 up to its candidate turn, five turns of the other context,
+       one of them stalled
+     - 863 (11.51 us)
+     - 863 (11.51 us)
+   * - ``cand_ready`` held low
+     - three earlier records on the write port, in grant order
+     - 198 (2.64 us)
+     - 198 (2.64 us)
+   * - candidate queue
+     - one record ahead on its unit (the longer of search and writer, 389)
+       and two takes of 3 cycles
+     - 395 (5.27 us)
+     - 357 (4.76 us)
+   * - seed search
+     - ``max_anchors_total``, and the wait of 23 cycles for the unit's writer
+     - 386 (5.15 us)
+     - 351 (4.68 us)
+   * - sub-event writer
+     - square root, write bus and the queue's output register before the
+       first word, the rest overlaps the next row
+     - 13 (0.17 us)
+     - 13 (0.17 us)
+   * - ring engine: a context frees
+     - the turn in progress, the older record's last four turns with one
+       stalled, three turns of the younger in its solve waits
+     - 730 (9.73 us)
+     - 730 (9.73 us)
+   * - ring fit
+     - one sub-event of 64 hits (195), two turns of the other context, one
+       of them stalled, 30 to the result and two arbiter rounds
+     - 599 (7.99 us)
+     - 569 (7.59 us)
+   * - release and port A
+     - 25 M releases/s and port A at 71% load, see below
+     - 0
+     - 0
    * - packing
+     - 3 us flush time and one 512-byte datagram of 578 bytes ahead
      - 7.6 us
      - 7.6 us
-     -
-   * - rest, not split
-     -
-     -
-     - 12.65 us
    * - total, one-ring path
-     - 71.1 us
-     - 69.5 us
-     - 61.09 us
-   * - total, multi-ring path
-     - 132.6 us
-     - 117.1 us
      -
+     - 74.3 us
+     - 72.7 us
+   * - total, multi-ring path, without the deadline
+     -
+     - 104.4 us
+     - 103.0 us
+   * - total, every path, with the deadline
+     - a head that is still open at 92.4 us leaves with its fallback ring
+     - 100.0 us
+     - 100.0 us
 
-The first column is a bound. The second puts the largest records that the model
-saw into the same arrangement, so it is neither a bound nor a measurement, and
-only the third column is measured. The one-ring path alone meets the 100 us
-bound with 28.9 us to spare. The multi-ring path does not. Its bound of 70.7 us
-(5,301 cycles) takes the total to 132.6 us, and with the model's largest
-records the total is still 117.1 us. Because every event released behind a slow
-candidate waits for it, 132.6 us is the bound for all events, and the 100 us
-bound is not shown. This is a known issue. Most of it is the candidate queue
-and the wait of the rings for a free context. A candidate that takes that long
-reaches the builder's age limit at 92.4 us and is counted missing, so it is
-never lost without a count. On commit 86c2430 the worst event of the episode
-was a two-ring event of 60.81 us, with 3.67 us of fit and 1.41 us of search
-cycles. On 39be10a every multi-ring event of the episode stays below the 61.09
-us of its worst event.
+The second column of figures puts the largest records of the model (``make
+latency``, generator seed 1, 99,922 events, 16,100 candidates and 32,598 ring
+sub-events) into the same arrangement: a whole-event fit of 201 cycles, a
+candidate fit of 325, a search of 351, a writer of 276 and one sub-event fit
+of 165. It is neither a bound nor a measurement. The slot release and the
+merge backlog count from the slot's first SOB, as the arrival stamp does.
 
-The bound leaves out five waits that no rule of the design limits:
-``cand_ready`` held low while other engines stream their records (up to seven
-records of 65 words), an engine input queue holding more than the record in
-the other context, sub-events of an earlier candidate still in the same
-sub-event queue, a late ``result_ready`` and a unit waiting for a sub-event
-queue credit. The fit capacity margin (5.53 M events/s in the capacity count
-against 5 M/s) keeps the input queues short on average, but only the episode
-run measures them.
+The rows rest on three further rules:
+
+1. Each ring of a candidate is written into the sub-event queue of its own
+   engine, so the rings of one candidate are fitted side by side and each
+   engine waits for one record to end, not three rings in a row. A writer
+   takes a queue with room for its ring (``3 + hits`` words) that no other
+   writer holds, when it starts the ring.
+2. The pass unit never idles while a context can run. The context that the
+   multi-ring turn order favours (the record that started first, or the one
+   that holds a sub-event) keeps every turn it can take, and the other
+   context runs a turn in each of its solve waits. Without this the engine
+   idles up to 25 cycles in every such wait, which ``make capacity`` puts at
+   up to 28.5 cycles per event and a capacity of 4.31 M events/s.
+3. ``max_anchors_total`` is 5. It loses 19 more events of 30,000 in
+   ``seed_test`` than no cap (176 against 157 misses), and saves 288 cycles
+   of every search.
+
+The one-ring path meets 100 us with 25.7 us to spare. The multi-ring path
+does not without the deadline: it needs 42.5 us of ``fit_clk`` cycles after
+the 54.3 us of release, backlog and grouping and before the 7.6 us of packing,
+against 38.1 us. Most of it is the shared write port of the candidate queue,
+whose stalls appear in four rows (10.6 us), and the wait of the ring engine for
+a record to end (9.7 us). Nothing else is larger than a search.
+
+The deadline therefore holds the multi-ring path. A granted candidate's engine
+sends its fallback ring with the candidate turn, which reaches the builder by
+54.3 + 11.5 = 65.8 us. A head that is incomplete at the age limit of 92.4 us
+(the budget of 10,000 ticks less the packing delay of 760) leaves as a one-ring
+primitive from that ring with the seed skipped bit set and is counted in
+``seed_deadline``, so it and every event behind it leave within 100.0 us. In the
+worst admissible episode every multi-ring event must complete before the limit,
+and the test reports the count of deadline releases.
+
+Two waits are bounded only by the load. The engine input queue can hold more
+than the record in the other context, and nothing but its 512 words limits
+that. The dispatcher sends an event to the queue with the most free space, and
+the fit capacity of 5.42 M events/s against 5 M/s keeps the queues short on
+average, but only the episode runs measure them. A unit waits for a credit
+when no queue that another writer does not hold has room for a ring, which the
+same margin keeps rare. Neither wait is counted above. An event whose first fit
+has not reached its candidate turn at 92.4 us, or a one-ring event without a
+result by then, is skipped and counted missing.
+
+After a held head is released, the events behind it leave at the builder's
+release rate of 25 M/s and then at port A's line rate. Port A is loaded to 71%
+at 5 M events/s, so the bytes behind a held head drain at 125 MB/s while they
+arrive at 88 MB/s, and every later event leaves earlier after its own arrival
+than the held head did. A late ``result_ready`` is bounded by the builder's
+round-robin arbiter, which takes a result from each of its ten sources at
+least once in 20 cycles, and an engine finishes at most one record in 25
+cycles, so at most one earlier result of the same engine is ahead.
 
 The reorder buffer must hold every event issued while its head waits for the
 missing-event deadline. An event that reaches the builder at 9.4 us and is

@@ -41,7 +41,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make quality` | quality run of the model on 100,000 generated events |
-| `make capacity` | engine and seed unit cycle counts at the generated mix, with the shared candidate write port |
+| `make capacity` | engine and seed unit cycle counts at the generated mix, with the shared candidate write port, and the candidate queue's overflow at 2 MHz and 5 M events/s |
 | `make quality-analysis` | sources of the center error and the worst rings (runs/quality_worst.csv) |
 | `make latency` | worst-case latency bound of the specification's table, against the model's largest records |
 | `make tb-top-long`, `make tb-top-sustained` | the 64 us full-rate episode and full_rate_long; 15 ms at 2 MHz of events and 100 kHz of accepts |
@@ -202,13 +202,23 @@ Missed targets:
   needs a seed search that never builds a ring from two rings and a joint
   re-assignment of hits after the ring fits, both changes of the
   architecture. One-ring events reach 12.46.
-- Latency bound: the recomputed worst case is 71.1 us for one-ring events but
-  132.6 us for a multi-ring event at the end of the 64 us episode, with a full
-  candidate queue of 64-hit searches and busy contexts at every step
-  (doc/spec.rst, `make latency`; design review C3 open). Every event behind
-  such a candidate waits for it. Such an event is counted missing at the 92.4
-  us age limit, never lost silently. The episode measures 61.09 us and the
-  sustained run 24.66 us.
+- Latency bound: with 4 candidate places, at most 5 anchors a search, one
+  engine per ring and a turn order that never idles the pass unit, the bound
+  is 74.3 us for one-ring events and 104.4 us for a multi-ring event at the
+  end of the 64 us episode without the deadline (103.0 us with the model's
+  largest records; doc/spec.rst, `make latency`). The shared candidate write
+  port (10.6 us over four rows) and the wait for a ring engine's record to end
+  (9.7 us) make most of it. The deadline releases such a head with its
+  first-fit ring at 92.4 us, so it leaves within 100 us, flagged and counted.
+  The engine input queue and the sub-event credit are bounded only by the
+  fit capacity margin, not by a rule.
+- Candidate queue overflow: 4 places deny 0.25% of events at 2 MHz against the
+  0.1% allowance (`make capacity`, generator seed 1). Five places deny
+  0.057%, but add a search and a record to the latency bound.
+- The multi-ring turn order that gives every turn to one context idles the pass
+  unit in that context's solve waits, up to 28.5 cycles per event, which would
+  bring the fit capacity to 4.31 M events/s. The bound and the capacity figure
+  assume that the other context runs a turn in each such wait.
 - Three-ring events lose more ring count since the seed change (11.78% wrong
   against 7.53%), inside the 2% allowance over all events.
 - Two events inside one grouping window cost 0.41% of events against their
@@ -222,8 +232,8 @@ Missed targets:
   merger. The estimates are not targets, but the margin they assumed is not
   there. 152 of 156 multipliers are used.
 
-Failing tests: none. `make latency` and `make quality` exit non-zero on the
-missed bounds above; neither is a CI check.
+Failing tests: none. `make latency`, `make capacity` and `make quality` exit
+non-zero on the missed bounds above; none of them is a CI check.
 
 Weaknesses found and not fixed:
 
