@@ -627,17 +627,18 @@ mix. With 15% of events multi-ring, a window of 20 events holds more than 3 of
 them with a probability of 35%, more than 5 with 6.7% and more than 7 with
 0.6% (binomial). The random excess is what the candidate queue denies as
 overflow, counted and budgeted at 2 MHz, and what the deadline covers. The
-bound itself does not rely on the cap for any step of a granted candidate,
-because every wait of its path below is set by a size or a rule of the
-design. The cap fixes the worst episode that the top-level test runs.
+bound does not rely on the cap for the steps of a granted candidate, because
+each of them is set by a size or a rule of the design. Only the two waits
+named after the table depend on the load. The cap fixes the worst episode that the top-level test runs.
 
 The worst admissible episode is the 64 us full-rate episode in which, from
 50 us of burst to the end of the merge backlog, multi-ring events of 64 hits
 are placed 3 in every 20 events, back to back, and every other event is a
 one-ring event of the generated mix. Two-ring and three-ring events alternate
 among the placed ones. One-ring events of the generated mix carry 17.3 hits
-and take 79.8 engine cycles on average, and 64-hit two- and three-ring events
-take 426 and 479 (model, generator seed 1). At 3 x 64 + 17 x 17.3 hits per 20
+and take 79.8 engine cycles on average (30,000 one-ring events of generator
+seed 1), and 64-hit two- and three-ring events take 426 and 479 (events of
+generator seed 7 drawn with 60 and 40 photons a ring and cut at 64 hits). At 3 x 64 + 17 x 17.3 hits per 20
 events the merger then issues 4.1 M events/s and 0.62 M candidates/s, the
 engines run at about 93% of their cycles and the seed units at about 81%, so
 the candidate queue will deny some of the placed events.
