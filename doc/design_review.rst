@@ -335,3 +335,191 @@ and RTL, the seed load or the fit capacity with the shared write port.
      - minor
      - Fixed in the document.
      - ``make capacity``
+
+Review of the multi-ring path of the second release
+---------------------------------------------------
+
+The second release changes the multi-ring path: four candidate places,
+``max_anchors_total``, one engine per ring, the multi-ring turn order, and a
+deadline that releases an open head with a fallback ring from its first fit
+(specification, section Latency). A reviewer who had no part in the change
+read the requirements, the specification, the seed, fit and builder documents
+and the latency and capacity tools, and worked the cases below through them on
+commit 4c95dd3 with ``make latency`` and ``make capacity``. No fault was found
+in the search bound of 363 cycles, in the rule that a granted candidate finds
+at most one record ahead on its unit, in the per-ring credits as a cause of
+deadlock, in the result queue room for the fallback ring (every record still
+owes one result), in the order and uniqueness of releases at the deadline, in
+the ``fit_clk`` and ``sys_clk`` resets, in the reorder buffer depth (415 of
+512 events), the seed load (65.6%), the fit capacity with the shared write
+port (5.42 M events/s), or in the multipliers (152 of 156) and block RAMs,
+which the change leaves as they are apart from the fix of M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - M1
+     - A 64-hit two-ring event at the end of the worst admissible episode is
+       dispatched at 54.3 us of age and needs the table's 3,184 ``fit_clk``
+       cycles (42.5 us) to its last ring result, which reaches the builder at
+       96.8 us against the age limit of 92.4 us. The deadline therefore
+       releases it, although it should not fire in that episode, and the bound
+       of the multi-ring path without it is 104.4 us. M3 and M4 add 2.9 us and
+       3.3 us to it.
+     - critical
+     - Open. The last ring result must reach the builder within 2,857 cycles of
+       dispatch (2,677 with the limit of M2). The largest terms are the write
+       port stall counted in four rows (792 cycles) and the wait of a ring
+       engine for a context (730), which a context kept for sub-events would
+       cut to about one turn.
+     - ``make latency`` (exits 1, multi-ring 104.4 us), and ``tb-top-long`` on
+       the worst admissible episode with ``seed_deadline`` read as 0, not
+       written yet
+   * - M2
+     - A head held to the limit of 92.4 us releases the complete events behind
+       it at once, but port A takes them at about 8.0 M primitives/s. The
+       packer writes one byte a cycle, so the 3 us flush closes each datagram
+       at 27 primitives of 13 bytes (a 421-byte frame of 3.37 us). The events
+       of one slot share its arrival stamp, and with 50.8 events a slot the
+       stamps of the queued events advance at 7.9 M events/s, so the queue
+       behind the head never gains on them. The head leaves at 95.4 us and the
+       last events of later slots at up to about 101 us, so they are counted
+       late.
+     - major
+     - Derive the packing delay from the flush time and the primitives of one
+       slot behind a held head, about 1,000 ticks, which sets the limit to 90.0
+       us. The argument from port A's load of 71% does not hold for this drain.
+     - ``tb-top-long`` with a head held to its limit early in the 64 us episode
+       and the late counter read over the register bus, not written yet
+   * - M3
+     - The writer fills the rings of a candidate one after another and takes
+       each ring's queue when it starts it, so an engine sees the third ring of
+       three only after the first two are written (252 of the writer bound's
+       389 cycles). Its turn order changes only then. For three rings of 52
+       hits the third ring's result comes 1,558 cycles after the hand-over
+       against the table's 1,342 (13 + 730 + 599).
+     - major
+     - Take the queues of every ring at the hand-over and let that claim, not
+       the header, start the favoured turn order of each engine. The writing
+       then overlaps the 730 cycles. Otherwise count the earlier rings in the
+       table and in ``make latency``.
+     - ``make latency`` with the writer cycles ahead of the last ring,
+       ``tb-top-long`` with 64-hit three-ring events
+   * - M4
+     - Engine 3 holds an older candidate C and a one-ring event W of 64 hits
+       when sub-event S1 arrives, and S2 (a ring of the next candidate, from
+       the other writer, which finds queue 3 next in turn) arrives before C
+       ends. Once S1 is loaded, the turn order gives every turn both to the
+       record that started first (W) and to the context holding a sub-event
+       (S1). If the sub-event wins, S2 waits for C (730) and then for S1 with
+       idle solve waits (245), 975 cycles against the row's 730, and W gets no
+       turn until S2 is loaded and takes 1,364 cycles against the whole-event
+       row of 929 (one-ring path 80.1 us). If the older record wins, S1 waits
+       for W's four turns. Every further sub-event in the queue adds 245
+       cycles, and 512 words hold seven of 64 hits. In the worst admissible
+       episode a queue gets a ring every 5.2 us and can keep one for up to 17.7
+       us.
+     - major
+     - State one order, with the sub-event first, and bound the sub-events
+       ahead in a queue by the credit rule (for example, a writer takes only a
+       queue that holds no sub-event still waiting for a context). Add rows for
+       a ring behind an earlier ring and for a whole event behind the
+       sub-events.
+     - fit bench with two sub-events queued behind an older candidate, turns
+       checked against the model, and ``make latency``, not written yet
+   * - M5
+     - While a sub-event waits, the turn order gives the context that started
+       first every turn and the other context none, so the pass unit idles in
+       each of that context's solve waits. ``make capacity`` puts this at up to
+       28.5 cycles per event and 4.31 M events/s against 5 M/s. The
+       specification's rule 2 lets the other context run in those waits
+       instead, but then its own candidate turn can stall on ``cand_ready``
+       just before the older record's candidate turn stalls too. The row of 730
+       cycles counts one stalled turn, and the second adds 198.
+     - major
+     - Take the specification's rule 2 as the turn order, so that the capacity
+       holds, and count two stalled turns in the row of a context freeing (928
+       cycles).
+     - ``make capacity`` and a fit bench case with both contexts' candidate
+       turns stalled, not written yet
+   * - M6
+     - Four candidate places deny 248 of 16,100 candidates of generator seed 1
+       at 2 MHz, 0.25% of events against the overflow allowance of 0.1%, and
+       15.9% of the candidates at 5 M events/s, because a place is held through
+       the stream, the search and the writer.
+     - major
+     - None within four places. Five places deny 0.057% but allow a second
+       search and a fourth record ahead, about 8 us more on the multi-ring
+       path. The hold of a place must shrink instead, for example by freeing it
+       at the hand-over with the writer reading a copy of its own.
+     - ``make capacity`` (exits 1 on the overflow line)
+   * - M7
+     - Two waits have no rule: the engine input queue and a writer's wait for a
+       sub-event queue with room. At the episode's engine load of 93% every
+       input queue can hold a record behind both contexts, and the
+       most-free-space rule then places an event behind one, up to 321 turn
+       cycles of a 64-hit event more than the rows count, with nothing to stop
+       a second. The fallback ring reaches the builder by 69.0 us and not by
+       65.8 us as stated, because the candidate's own ``cand_ready`` wait (198
+       cycles) and two arbiter rounds (40) are left out, so an input queue wait
+       of 23.4 us leaves a candidate without a fallback and missing.
+     - major
+     - Bound the input queue by a rule, for example by sending an event only to
+       a queue with less than one record ahead and holding the merger
+       otherwise, whose link queues keep a margin of 1.8. The writer's wait is
+       then bounded through the rule of M4. Correct the fallback figure in the
+       specification and in ``make latency``.
+     - ``tb-top-long`` on the worst admissible episode with the input queue and
+       credit waits reported, ``make latency``
+   * - M8
+     - Candidates of 5 and 6 hits (9 of 16,100 for generator seed 1) have fewer
+       than 7 hits in play and end their search in 3 cycles. Their ring count 0
+       result reaches the builder about 10 cycles after the record is complete,
+       before the fallback ring that leaves at the end of the 25-cycle
+       candidate turn. A head is then released, and its fallback ring arrives
+       late and counts in ``dropped_results`` in normal operation.
+     - minor
+     - A fallback ring that finds its event complete, released or skipped is
+       dropped without a count.
+     - builder bench with a ring count 0 result ahead of its fallback ring at
+       the head, ``dropped_results`` unchanged, not written yet
+   * - M9
+     - A three-ring event holds ring fits 0 and 1 at the limit while the third
+       ring's engine is still busy. Because seed results replace the fallback
+       ring, the head has none left and is skipped and counted missing although
+       a ring was known.
+     - minor
+     - Keep the fallback ring until the event is complete and release it at the
+       deadline whatever ring fits arrived. The 48 more bits take an entry to
+       268 bits and the reorder buffer from 7 to 8 EBR.
+     - builder bench with two of three ring fits at the limit, one-ring
+       primitive and ``seed_deadline`` checked, not written yet
+   * - M10
+     - The 512 entries fill in 102.4 us at 5 M events/s, so with a head
+       dispatched at 9.4 us any limit above 111.8 us (``budget`` above 11,940
+       ticks, and the field takes 65,535) lets the buffer fill before the head
+       expires. A head whose result never comes (for example the empty last
+       sub-event of finding D2) then holds ``meta_ready`` low, and the backlog
+       moves into the link queues, where hits are dropped as queue full.
+     - minor
+     - A full buffer expires its head at once, so no setting can hold the
+       metadata.
+     - builder bench with ``budget`` 65,535 and a head without results, not
+       written yet
+   * - M11
+     - The datagram header ends in a byte that is only called zero, and the
+       version field that will announce the per-ring fit quality and hit count
+       is not defined now. A trigger processor built to the present documents
+       will read the longer ring records of that release with the 6-byte ring
+       size and misparse every later primitive of the datagram.
+     - minor
+     - Name that byte the format version, 0 in this release, in the interface
+       document and in the specification, and have a receiver reject other
+       values. The hardware already sends 0.
+     - top-level datagram header check of the version byte
