@@ -13,15 +13,19 @@ using namespace rich;
 int main(int argc, char** argv) {
   GeneratorConfig generator;
   int engines = kNumEngines;
+  MultiRingOptions multi_ring;
   for (int i = 1; i + 1 < argc; i += 2) {
     if (!std::strcmp(argv[i], "--events")) generator.events = uint32_t(std::strtoul(argv[i + 1], nullptr, 10));
     if (!std::strcmp(argv[i], "--seed")) generator.seed = std::strtoull(argv[i + 1], nullptr, 10);
     if (!std::strcmp(argv[i], "--engines")) engines = std::atoi(argv[i + 1]);
+    if (!std::strcmp(argv[i], "--multi-ring")) multi_ring.enabled = std::atoi(argv[i + 1]) != 0;
   }
 
   // every candidate is granted here, so the seed path is fully loaded
   Scenario scenario = make_scenario(generator);
-  ModelOutput output = expected_output(scenario);
+  ModelConfig config;
+  config.multi_ring = multi_ring;
+  ModelOutput output = expected_output(scenario, config);
   if (output.events.empty()) {
     std::printf("no events\n");
     return 1;
@@ -69,6 +73,7 @@ int main(int argc, char** argv) {
   const double seed_load = peak_candidates * mean_seed / (seed_units * fit_clock);
   const double mix_load = required_rate * (double(candidates) / events) * mean_seed / (seed_units * fit_clock);
 
+  std::printf("multi-ring option %s\n", multi_ring.enabled ? "on" : "off");
   std::printf("events %zu, seed %llu, candidates %llu (%.2f%%), results %llu\n", output.events.size(),
               (unsigned long long)generator.seed, (unsigned long long)candidates, 100.0 * candidates / events,
               (unsigned long long)rings);

@@ -158,7 +158,7 @@ struct Run {
 // longer shift the whole ring by up to half a grid unit.
 int round_reference(int center) { return center & ~7; }
 
-Run run_record(const EngineRecord& record, const FitConfig& config, bool deny) {
+Run run_record(const EngineRecord& record, const FitConfig& config, bool deny, int last_round) {
   Run run;
   RingResult& result = run.result;
   const bool sub = record.ring_count != 0;
@@ -216,7 +216,7 @@ Run run_record(const EngineRecord& record, const FitConfig& config, bool deny) {
   int kept_count = n;
   int pending_answer = 0;
   const int decision = config.decision_round == 2 ? 2 : 1;
-  for (int round = 1; round <= 3; ++round) {
+  for (int round = 1; round <= last_round; ++round) {
     if (round > 1 || !sub) {
       turn(pending_answer + n);
       pending_answer = 0;
@@ -275,6 +275,15 @@ Run run_record(const EngineRecord& record, const FitConfig& config, bool deny) {
 
 }  // namespace
 
+bool fit_band_test(const Hit& hit, int center_x, int center_y, int radius, int width) {
+  FitCircle circle;
+  circle.radius = radius;
+  set_band(circle, FitConfig(), width);
+  Local h = to_local(hit, round_reference(center_x), round_reference(center_y));
+  int64_t scaled = int64_t(h.z) * 64;
+  return !h.saturated && scaled >= circle.low && scaled <= circle.high;
+}
+
 uint32_t fit_recip_entry(int index) {
   uint64_t middle = (uint64_t(index & 1023) + 1024) * 128 + 64;
   return uint32_t((uint64_t(1) << 34) / middle);
@@ -298,13 +307,15 @@ uint32_t fit_count_recip(int count) {
   return uint32_t(((uint64_t(1) << 17) + uint64_t(count) / 2) / uint64_t(count));
 }
 
-FitOutcome fit_record(const EngineRecord& record, const FitConfig& config) {
+FitOutcome fit_record(const EngineRecord& record, const FitConfig& config) { return fit_record(record, config, 3); }
+
+FitOutcome fit_record(const EngineRecord& record, const FitConfig& config, int last_round) {
   FitOutcome outcome;
-  Run first = run_record(record, config, false);
+  Run first = run_record(record, config, false, last_round);
   outcome.candidate = first.candidate;
   outcome.cycles = first.cycles;
   if (first.candidate) {
-    Run denied = run_record(record, config, true);
+    Run denied = run_record(record, config, true, last_round);
     outcome.result = denied.result;
     outcome.deny_cycles = denied.cycles;
     outcome.kept = denied.kept;

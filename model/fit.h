@@ -32,6 +32,11 @@ constexpr int kFitTurnMin = 25;      // shortest turn of a context on the pass u
 constexpr int kFitAnswerCycles = 2;  // candidate request to grant or deny, as assumed
 
 FitOutcome fit_record(const EngineRecord& record, const FitConfig& config);
+// A record that ends after the solve of round last_round (1 to 3)
+FitOutcome fit_record(const EngineRecord& record, const FitConfig& config, int last_round);
+
+// band test of a round about a circle, with the band half-width given
+bool fit_band_test(const Hit& hit, int center_x, int center_y, int radius, int width);
 
 // Lookup tables of the solve, equal to the tables that the RTL builds
 uint32_t fit_recip_entry(int index);   // 1024 entries, 17 bits

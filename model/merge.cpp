@@ -1,5 +1,7 @@
 #include "merge.h"
 
+#include "joint.h"
+
 #include <algorithm>
 #include <deque>
 #include <limits>
@@ -550,21 +552,14 @@ void fit_event(ModelEvent& event, bool overflow, const ModelConfig& config) {
     return;
   }
 
-  SeedOutcome seed = seed_search(event.record, config.seed);
-  event.seed_cycles = seed.cycles;
-  if (seed.no_ring || seed.sub_events.empty()) {
+  CandidateFit rings = fit_candidate(event.record, config.fit, config.seed, config.multi_ring);
+  event.seed_cycles = rings.seed.cycles;
+  if (rings.seed.no_ring || rings.rings.empty()) {
     event.results.push_back(no_ring_result(event.record));
     return;
   }
-  for (const auto& sub : seed.sub_events) {
-    FitOutcome ring = fit_record(sub, config.fit);
-    event.fit_cycles += ring.cycles;
-    RingResult result = ring.result;
-    result.event_number = event.record.event_number;
-    result.ring_index = sub.ring_index;
-    result.ring_count = sub.ring_count;
-    event.results.push_back(result);
-  }
+  event.fit_cycles += rings.ring_cycles;
+  for (const auto& ring : rings.rings) event.results.push_back(ring.result);
 }
 
 std::vector<Primitive> build_primitives(std::vector<ModelEvent>& events, const TimingInputs& timing,

@@ -21,6 +21,7 @@ struct ModelConfig {
   uint32_t stamp_offset = 0;       // timebase value at word time zero, 10 ns units
   FitConfig fit{};
   SeedConfig seed{};
+  MultiRingOptions multi_ring{};  // model option, not a register
 };
 
 struct LinkSlot {

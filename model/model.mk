@@ -7,7 +7,7 @@ MODEL_CXXFLAGS ?= -std=c++17 -O2 -ffp-contract=off -Wall -Wextra
 MODEL_INCLUDES ?= -I$(MODEL_DIR)
 
 # fit and seed search arithmetic
-MODEL_ALGORITHM_SRCS ?= $(MODEL_DIR)/fit.cpp $(MODEL_DIR)/seed.cpp
+MODEL_ALGORITHM_SRCS ?= $(MODEL_DIR)/fit.cpp $(MODEL_DIR)/seed.cpp $(MODEL_DIR)/joint.cpp
 
 MODEL_LIB_SRCS := $(addprefix $(MODEL_DIR)/,random.cpp generator.cpp link_encoder.cpp merge.cpp rich_model.cpp) \
                   $(MODEL_ALGORITHM_SRCS)
@@ -17,6 +17,11 @@ MODEL_LIB      := $(MODEL_BUILD)/librichmodel.a
 QUALITY_EVENTS ?= 100000
 QUALITY_SEED   ?= 1
 CAPACITY_EVENTS ?= 100000
+
+# 1 runs quality, quality-analysis and capacity with the multi-ring model option
+MULTI_RING     ?= 0
+QUALITY_MISSES ?= runs/quality_misses.csv
+QUALITY_WORST  ?= runs/quality_worst.csv
 
 .PHONY: model-lib model-test quality capacity quality-analysis latency
 
@@ -45,7 +50,7 @@ model-test: $(MODEL_BUILD)/model_test $(MODEL_BUILD)/fit_test $(MODEL_BUILD)/see
 capacity: $(MODEL_BUILD)/capacity
 	! $(MODEL_BUILD)/capacity --events 20000 --engines 6 > $(MODEL_BUILD)/capacity_planted.log
 	grep -q "NOT MET" $(MODEL_BUILD)/capacity_planted.log
-	$(MODEL_BUILD)/capacity --events $(CAPACITY_EVENTS)
+	$(MODEL_BUILD)/capacity --events $(CAPACITY_EVENTS) --multi-ring $(MULTI_RING)
 
 # latency bound of the specification's table, after a run with nothing to measure
 latency: $(MODEL_BUILD)/latency
@@ -57,15 +62,17 @@ $(MODEL_BUILD)/quality: $(MODEL_BUILD)/obj/$(MODEL_DIR)/quality.o $(MODEL_BUILD)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) $^ -o $@
 
 quality: $(MODEL_BUILD)/quality
-	$(MODEL_BUILD)/quality --events $(QUALITY_EVENTS) --seed $(QUALITY_SEED) --misses runs/quality_misses.csv
+	$(MODEL_BUILD)/quality --events $(QUALITY_EVENTS) --seed $(QUALITY_SEED) --multi-ring $(MULTI_RING) \
+	  --misses $(QUALITY_MISSES)
 
 # sources of the center error, the worst rings to runs/quality_worst.csv
 # A replay with another fit band must be seen to differ from the model first.
 quality-analysis: $(MODEL_BUILD)/quality
-	! $(MODEL_BUILD)/quality --events 2000 --plant-replay 1 --worst $(MODEL_BUILD)/quality_worst_planted.csv \
-	  > $(MODEL_BUILD)/quality_planted.log
+	! $(MODEL_BUILD)/quality --events 2000 --plant-replay 1 --multi-ring $(MULTI_RING) \
+	  --worst $(MODEL_BUILD)/quality_worst_planted.csv > $(MODEL_BUILD)/quality_planted.log
 	grep -q "FAIL the replay of" $(MODEL_BUILD)/quality_planted.log
-	$(MODEL_BUILD)/quality --events $(QUALITY_EVENTS) --seed $(QUALITY_SEED) --worst runs/quality_worst.csv
+	$(MODEL_BUILD)/quality --events $(QUALITY_EVENTS) --seed $(QUALITY_SEED) --multi-ring $(MULTI_RING) \
+	  --worst $(QUALITY_WORST)
 
 -include $(wildcard $(MODEL_BUILD)/obj/*/*.d $(MODEL_BUILD)/obj/*/*/*/*.d)
 

@@ -7,6 +7,8 @@
 // fit method, hit assignment and the floor that its own generated hits give.
 #include "quality_analysis.h"
 
+#include "joint.h"
+
 #include <algorithm>
 #include <array>
 #include <cmath>
@@ -150,12 +152,31 @@ double arc_on_plane(const TruthRing& ring) {
   return double(inside) / kSteps;
 }
 
-enum Cause { kGhost, kNeighbour, kSeedLost, kBandLost, kNoiseKept, kEdgeCut, kClean, kCauses };
+enum Cause { kOtherEvent, kGhost, kNeighbour, kSeedLost, kBandLost, kNoiseKept, kEdgeCut, kClean, kCauses };
 
 const char* cause_name(int cause) {
-  static const char* names[] = {"ghost or duplicate ring", "neighbour ring hits kept", "own hits lost by the seed",
-                                "own hits lost by the band", "noise hit kept", "edge cut", "none of these"};
+  static const char* names[] = {"hits of another event", "ghost or duplicate ring", "neighbour ring hits kept",
+                                "own hits lost by the seed", "own hits lost by the band", "noise hit kept", "edge cut",
+                                "none of these"};
   return names[cause];
+}
+
+// votes of the leader that seeded a sub-event ring, traced to the generated rings
+enum SeedClass { kVotesOwn, kVotesSomeOwn, kVotesOther, kVotesMixed, kSeedClasses };
+
+const char* seed_class_name(int seed_class) {
+  static const char* names[] = {"every vote from own-ring triplets", "some votes from own-ring triplets",
+                                "votes from another ring's triplets", "no vote from a one-ring triplet"};
+  return names[seed_class];
+}
+
+// which hits of a triplet that mixes rings are not of the anchor's ring
+enum Mix { kMixFar, kMixNear, kMixBoth, kMixNoise, kMixes };
+
+const char* mix_name(int mix) {
+  static const char* names[] = {"far hit of another ring than the anchor", "near hit of another ring than the anchor",
+                                "near and far hit of another ring than the anchor", "a noise hit"};
+  return names[mix];
 }
 
 struct FoundRing {
@@ -163,6 +184,7 @@ struct FoundRing {
   bool sub = false;
   std::vector<int> given;  // record positions of the hits the fit was given
   std::vector<int> kept;   // record positions of the hits that formed the circle
+  SeedRingTrace trace;
 };
 
 struct RingRecord {
@@ -171,7 +193,9 @@ struct RingRecord {
   int ring = 0;
   bool sub = false;
   double fixed2 = 0.0, kasa2 = 0.0, geometric2 = 0.0, truth_geometric2 = 0.0, truth_kasa2 = 0.0;
-  int kept = 0, own_kept = 0, own_given = 0, own_total = 0, neighbour = 0, noise = 0;
+  int kept = 0, own_kept = 0, own_given = 0, own_total = 0, neighbour = 0, noise = 0, foreign = 0;
+  int seed_class = -1;  // sub-event rings only
+  int octants = 0;
   double arc = 1.0;
   int cause = kClean;
   int radius = 0;
@@ -196,24 +220,15 @@ std::vector<FoundRing> replay(const ModelEvent& event, const ModelConfig& config
     whole_ring();
     return rings;
   }
-  SeedOutcome seed = seed_search(record, config.seed);
-  // sub-event hits are in record order, so each one is found by walking the record
-  for (const auto& sub : seed.sub_events) {
+  CandidateFit candidate = fit_candidate(record, config.fit, config.seed, config.multi_ring);
+  for (const auto& fitted : candidate.rings) {
     FoundRing ring;
     ring.sub = true;
-    size_t position = 0;
-    for (const auto& hit : sub.hits) {
-      while (position < record.hits.size() &&
-             (record.hits[position].x != hit.x || record.hits[position].y != hit.y))
-        ++position;
-      ring.given.push_back(int(position));
-      ++position;
-    }
-    FitOutcome outcome = fit_record(sub, config.fit);
-    ring.result = outcome.result;
-    ring.result.ring_index = sub.ring_index;
-    for (size_t k = 0; k < ring.given.size(); ++k)
-      if (k < outcome.kept.size() && outcome.kept[k]) ring.kept.push_back(ring.given[k]);
+    ring.result = fitted.result;
+    ring.given = fitted.given;
+    for (size_t k = 0; k < fitted.given.size(); ++k)
+      if (fitted.kept[k]) ring.kept.push_back(fitted.given[k]);
+    ring.trace = fitted.trace;
     rings.push_back(ring);
   }
   std::sort(rings.begin(), rings.end(),
@@ -234,6 +249,8 @@ int analyse_center_error(const Scenario& scenario, const ModelOutput& output, co
 
   std::vector<RingRecord> records;
   int replay_mismatches = 0;
+  std::array<size_t, kMixes> mixes{};
+  size_t mixed_own_anchor = 0;
 
   for (size_t i = 0; i < run.events.size(); ++i) {
     if (measured[i] < 0) continue;
@@ -300,6 +317,7 @@ int analyse_center_error(const Scenario& scenario, const ModelOutput& output, co
           ++record.neighbour;
         else
           ++record.noise;
+        if (label[size_t(h)] == kForeign) ++record.foreign;
       }
       for (int h : ring.given)
         if (label[size_t(h)] == own) ++record.own_given;
@@ -321,7 +339,9 @@ int analyse_center_error(const Scenario& scenario, const ModelOutput& output, co
       record.truth_radius = truth_ring.radius;
 
       // first cause that applies
-      if (2 * record.own_kept < record.kept)
+      if (2 * record.foreign > record.kept)
+        record.cause = kOtherEvent;
+      else if (2 * record.own_kept < record.kept)
         record.cause = kGhost;
       else if (record.neighbour > 0)
         record.cause = kNeighbour;
@@ -335,6 +355,39 @@ int analyse_center_error(const Scenario& scenario, const ModelOutput& output, co
         record.cause = kEdgeCut;
       else
         record.cause = kClean;
+
+      // the seed's votes, as triplets of generated rings
+      if (ring.sub && ring.trace.anchor >= 0) {
+        int pure_own = 0, pure_other = 0, votes = int(ring.trace.voters.size());
+        const int anchor = label[size_t(ring.trace.anchor)];
+        std::array<size_t, kMixes> ring_mixes{};
+        for (const auto& voter : ring.trace.voters) {
+          int near = label[size_t(voter.first)], far = label[size_t(voter.second)];
+          if (anchor >= 0 && near == anchor && far == anchor)
+            (anchor == own ? pure_own : pure_other)++;
+          else if (anchor < 0 || near < 0 || far < 0)
+            ring_mixes[kMixNoise]++;
+          else if (near == anchor)
+            ring_mixes[kMixFar]++;
+          else if (far == anchor)
+            ring_mixes[kMixNear]++;
+          else
+            ring_mixes[kMixBoth]++;
+        }
+        if (pure_own == votes)
+          record.seed_class = kVotesOwn;
+        else if (pure_own > 0)
+          record.seed_class = kVotesSomeOwn;
+        else if (pure_other > 0)
+          record.seed_class = kVotesOther;
+        else
+          record.seed_class = kVotesMixed;
+        if (record.seed_class == kVotesMixed) {
+          for (int mix = 0; mix < kMixes; ++mix) mixes[size_t(mix)] += ring_mixes[size_t(mix)];
+          if (anchor == own) ++mixed_own_anchor;
+        }
+        for (int o = 0; o < 8; ++o) record.octants += (ring.trace.octants >> o) & 1;
+      }
       records.push_back(record);
     }
   }
@@ -403,6 +456,35 @@ int analyse_center_error(const Scenario& scenario, const ModelOutput& output, co
                                 double(std::max<size_t>(rings ? by_count[size_t(rings)] : records.size(), 1)));
     std::printf("\n");
   }
+
+  // seeds of the sub-event rings by their votes and by the octants of their band
+  const int octant_limit = MultiRingOptions().min_octants;
+  std::printf("\n  %-36s %7s %10s %16s %9s %16s\n", "seed of a sub-event ring", "rings", "RMS alone",
+              "above the floor", "octants", "above the floor");
+  std::printf("  %-36s %7s %10s %16s %9s %16s\n", "", "", "", "", "below 6", "below 6");
+  for (int seed_class = 0; seed_class < kSeedClasses; ++seed_class) {
+    size_t n = 0, sparse = 0;
+    double sum = 0.0, excess = 0.0, sparse_excess = 0.0;
+    for (const auto& record : records) {
+      if (record.seed_class != seed_class) continue;
+      ++n;
+      sum += record.fixed2;
+      excess += record.fixed2 - record.truth_geometric2;
+      if (record.octants < octant_limit) {
+        ++sparse;
+        sparse_excess += record.fixed2 - record.truth_geometric2;
+      }
+    }
+    const double all = double(std::max<size_t>(records.size(), 1));
+    std::printf("  %-36s %7zu %10.1f %16.1f %9zu %16.1f\n", seed_class_name(seed_class), n,
+                n ? std::sqrt(sum / double(n)) : 0.0, excess / all, sparse, sparse_excess / all);
+  }
+  size_t mixed_votes = 0;
+  for (size_t count : mixes) mixed_votes += count;
+  std::printf("  votes of the seeds with no one-ring triplet, %zu:", mixed_votes);
+  for (int mix = 0; mix < kMixes; ++mix)
+    std::printf(" %s %zu%s", mix_name(mix), mixes[size_t(mix)], mix + 1 < kMixes ? "," : "\n");
+  std::printf("  of these seeds, %zu have an anchor of the ring they are scored against\n", mixed_own_anchor);
 
   // the worst rings
   std::vector<size_t> order(records.size());

@@ -17,6 +17,7 @@ struct Leader {
   uint32_t votes = 0;
   int32_t sum_x = 0, sum_y = 0;
   uint32_t sum_radius2 = 0;
+  std::vector<std::pair<int, int>> voters;
 };
 
 struct SeedRing {
@@ -50,7 +51,7 @@ uint32_t square_distance(const GridHit& hit, int32_t x, int32_t y) {
 }
 
 // clustering of one kept circle into the leaders
-void vote(Leader* leaders, const Circle& circle, const SeedConfig& config) {
+void vote(Leader* leaders, const Circle& circle, const std::pair<int, int>& pair, const SeedConfig& config) {
   int match = -1, unused = -1, single = -1;
   int32_t tolerance = config.center_tolerance;
   for (int m = 0; m < kLeaders; ++m) {
@@ -74,6 +75,7 @@ void vote(Leader* leaders, const Circle& circle, const SeedConfig& config) {
   leader.sum_x += circle.x;
   leader.sum_y += circle.y;
   leader.sum_radius2 += circle.radius2;
+  leader.voters.push_back(pair);
 }
 
 SeedRing make_ring(const Leader& leader, const SeedConfig& config) {
@@ -102,6 +104,10 @@ GridHit grid_hit(const Hit& hit) {
   grid.x = clamp_grid(hit.x);
   grid.y = clamp_grid(hit.y);
   return grid;
+}
+
+int octant(int32_t dx, int32_t dy) {
+  return (dx < 0 ? 4 : 0) | (dy < 0 ? 2 : 0) | (std::abs(dx) < std::abs(dy) ? 1 : 0);
 }
 
 uint32_t isqrt(uint32_t value) {
@@ -152,7 +158,7 @@ RingResult no_ring_result(const EngineRecord& candidate) {
   return result;
 }
 
-SeedOutcome seed_search(const EngineRecord& candidate, const SeedConfig& config) {
+SeedOutcome seed_search(const EngineRecord& candidate, const SeedConfig& config, const MultiRingOptions& options) {
   using namespace seed_timing;
   SeedOutcome outcome;
   int total = int(std::min(candidate.hits.size(), size_t(kMaxHits)));
@@ -161,8 +167,9 @@ SeedOutcome seed_search(const EngineRecord& candidate, const SeedConfig& config)
 
   std::vector<HitState> state(static_cast<size_t>(total));
   std::vector<SeedRing> rings;
+  std::vector<SeedRingTrace> traces;
   uint32_t min_hits = std::max<uint32_t>(config.min_hits & 127u, 3);
-  int max_triplets = config.max_triplets & 31;
+  int max_triplets = (options.enabled ? options.max_triplets : config.max_triplets) & 31;
   int max_anchors = config.max_anchors & 3;
   int attempt = 0;
   uint32_t cycles = kStart;
@@ -206,7 +213,7 @@ SeedOutcome seed_search(const EngineRecord& candidate, const SeedConfig& config)
     Leader leaders[kLeaders];
     for (const auto& pair : pairs) {
       Circle circle = circle_through(origin, grid[size_t(pair.first)], grid[size_t(pair.second)], config);
-      if (circle.valid) vote(leaders, circle, config);
+      if (circle.valid) vote(leaders, circle, pair, config);
     }
     cycles += uint32_t(pairs.size()) + kPairLatency;
 
@@ -222,6 +229,7 @@ SeedOutcome seed_search(const EngineRecord& candidate, const SeedConfig& config)
     // pass over every hit, a closer ring takes the hit over
     std::vector<HitState> next = state;
     uint32_t own = 0;
+    uint32_t octants = 0;
     int label = int(rings.size()) + 1;
     for (int i = 0; i < total; ++i) {
       HitState& hit = next[size_t(i)];
@@ -232,6 +240,7 @@ SeedOutcome seed_search(const EngineRecord& candidate, const SeedConfig& config)
       uint32_t coarse = d2 >> 6, coarse_radius2 = ring.radius2 >> 6;
       uint32_t score = coarse > coarse_radius2 ? coarse - coarse_radius2 : coarse_radius2 - coarse;
       if (in_band && !state[size_t(i)].absorbed) ++own;
+      if (in_band) octants |= 1u << octant(grid[size_t(i)].x - ring.x, grid[size_t(i)].y - ring.y);
       if (in_band && hit.label != 0) hit.shared = true;
       if (in_band && (hit.label == 0 || score < hit.score)) {
         hit.label = label;
@@ -241,12 +250,17 @@ SeedOutcome seed_search(const EngineRecord& candidate, const SeedConfig& config)
     }
     cycles += kSetup + ceil_lanes(total) + kPassLatency + kDecide;
 
-    if (own < min_hits) {
+    // A ring built from parts of two rings holds two short arcs, so with the
+    // option on a new ring must have band hits in min_octants octants.
+    int occupied = 0;
+    for (int o = 0; o < 8; ++o) occupied += (octants >> o) & 1;
+    if (own < min_hits || (options.enabled && occupied < options.min_octants)) {
       ++attempt;
       continue;
     }
     state.swap(next);
     rings.push_back(ring);
+    traces.push_back({anchor, leaders[best].voters, uint8_t(octants), -1});
     attempt = 0;
   }
 
@@ -276,8 +290,10 @@ SeedOutcome seed_search(const EngineRecord& candidate, const SeedConfig& config)
     for (int i = 0; i < total; ++i)
       if (!state[size_t(i)].shared && (state[size_t(i)].label == int(k) + 1 || state[size_t(i)].label == 0))
         sub.hits.push_back(candidate.hits[size_t(i)]);
+    traces[k].sub_event = int(outcome.sub_events.size());
     outcome.sub_events.push_back(sub);
   }
+  outcome.rings = traces;
   outcome.no_ring = ring_count == 0;
   outcome.cycles = cycles;
   return outcome;

@@ -1,6 +1,7 @@
 // Multi-ring seed search, bit-exact reference for rtl/seed
 #pragma once
 #include <cstdint>
+#include <utility>
 #include <vector>
 
 #include "formats.h"
@@ -26,13 +27,35 @@ struct SeedConfig {
   uint8_t  max_anchors = 3;        // anchors tried per ring, 1 to 3
 };
 
+// Model option of the multi-ring quality change. It is not a register, and
+// the board behaves as with it off.
+struct MultiRingOptions {
+  bool enabled = false;
+  uint8_t min_octants = 6;   // octants about the center that hold a hit of a new ring's band
+  uint8_t max_triplets = 10; // pairs per anchor while the option is on
+};
+
+// How an accepted ring was found, for the quality analysis. Positions index
+// the candidate's hits.
+struct SeedRingTrace {
+  int anchor = -1;
+  std::vector<std::pair<int, int>> voters;  // near and far hit of every vote of the winning leader
+  uint8_t octants = 0;                      // octants that hold a hit of the band
+  int sub_event = -1;                       // -1 for a ring dropped at the end
+};
+
 struct SeedOutcome {
   std::vector<EngineRecord> sub_events;
   bool no_ring = false;
   uint32_t cycles = 0;
+  std::vector<SeedRingTrace> rings;  // every accepted ring in search order
 };
 
-SeedOutcome seed_search(const EngineRecord& candidate, const SeedConfig& config = SeedConfig());
+SeedOutcome seed_search(const EngineRecord& candidate, const SeedConfig& config = SeedConfig(),
+                        const MultiRingOptions& options = MultiRingOptions());
+
+// octant of a grid offset from a ring center, 0 to 7
+int octant(int32_t dx, int32_t dy);
 
 // result sent to the primitive builder when no ring is found
 RingResult no_ring_result(const EngineRecord& candidate);

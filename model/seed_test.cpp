@@ -7,6 +7,7 @@
 
 #include "fit.h"
 #include "generator.h"
+#include "joint.h"
 #include "seed.h"
 
 using namespace rich;
@@ -91,6 +92,39 @@ void unit_tests() {
     check(a + b == 38 && (a == 18 || a == 20), "each ring keeps its own hits");
     check(pair.sub_events[1].ring_index == 1 && pair.sub_events[1].ring_count == 2, "ring index and count");
   }
+
+  // octants in angle order, then a half ring that only the multi-ring option rejects
+  const int octant_x[8] = {5, 1, -1, -5, -5, -1, 1, 5}, octant_y[8] = {1, 5, 5, 1, -1, -5, -5, -1};
+  const int octant_expected[8] = {0, 1, 5, 4, 6, 7, 3, 2};
+  for (int k = 0; k < 8; ++k) check(octant(octant_x[k], octant_y[k]) == octant_expected[k], "octant of an offset");
+  EngineRecord half;
+  half.event_number = 9;
+  for (int i = 0; i < 12; ++i) {
+    double phi = M_PI * i / 12.0;
+    half.hits.push_back(Hit{int16_t(std::lround(320 * std::cos(phi))), int16_t(std::lround(320 * std::sin(phi)))});
+  }
+  MultiRingOptions multi_ring;
+  multi_ring.enabled = true;
+  check(seed_search(half, config).sub_events.size() == 1, "half ring found without the option");
+  SeedOutcome sparse_half = seed_search(half, config, multi_ring);
+  check(sparse_half.no_ring && sparse_half.rings.empty(), "half ring rejected by the octant test");
+  SeedOutcome full = seed_search(one_ring, config, multi_ring);
+  check(full.sub_events.size() == 1 && full.rings.size() == 1 && full.rings[0].octants == 0xFF,
+        "full ring holds every octant");
+
+  // joint assignment: a hit in one fitted band goes to its ring, in two bands to none
+  RingResult left, right;
+  left.center_x = -200;
+  left.radius = 256;
+  right.center_x = 200;
+  right.radius = 256;
+  EngineRecord assign;
+  assign.hits = {Hit{-456, 0}, Hit{456, 0}, Hit{0, 152}, Hit{0, -1000}};
+  std::vector<int> owner = joint_owner(assign, {left, right}, FitConfig().band);
+  check(owner.size() == 4 && owner[0] == 0 && owner[1] == 1 && owner[2] == -1 && owner[3] == -1,
+        "joint owner of each hit");
+  right.fit_failed = true;
+  check(joint_owner(assign, {left, right}, FitConfig().band)[2] == 0, "a failed fit holds no band");
 
   // too few hits is a no-ring outcome
   EngineRecord sparse = one_ring;
