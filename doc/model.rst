@@ -323,14 +323,42 @@ which add up to it exactly:
      - geometric fit of the ring's generated hits against the generated center
 
 Every ring also gets the first of these causes that applies: most of its kept
-hits belong to other rings (a ghost or a duplicate ring), it kept a hit of a
+hits belong to another generated event, most of them belong to other rings (a
+ghost or a duplicate ring), it kept a hit of a
 neighbour ring, the seed gave it less than four fifths of its own hits, its fit
 kept less than four fifths of them, it kept a noise hit, or less than nine
 tenths of its generated circle lies on the plane. The run prints the mean square
 error above the floor per cause and ring multiplicity, and the share of the worst
 10, 100, 1,000 and 10,000 rings.
 
+For every sub-event ring the run also traces the votes of the leader that
+seeded it. A vote is a one-ring triplet when the anchor and both neighbours
+belong to one generated ring, and each seed is counted by whether its votes
+are all, some or none such triplets of its own ring, or triplets of another
+ring. The votes of the seeds with no one-ring triplet are split by which hit
+of the triplet is not of the anchor's ring, and every class is shown with the
+share of its seeds whose band hits lie in fewer than 6 of the 8 octants about
+the ring center.
+
 The replayed rings must equal the model's results bit for bit, or the run fails.
 The target first runs 2,000 events with a replay at a band 8 P/64 wider than the
 model's, which must fail that check.
 
+Multi-ring option
+~~~~~~~~~~~~~~~~~
+
+``ModelConfig::multi_ring`` switches on a change of the multi-ring path that
+has no hardware yet, so it is not a register and is off by default. With it
+on, a new seed ring needs hits of its band in ``min_octants`` (6) octants
+about its center, an anchor tries ``max_triplets`` (10) pairs, the ring fits
+of a candidate end after the solve of round 2, and every ring is then refitted
+once by one round (``fit_candidate``). The refit of a ring takes the hits of
+its sub-event and the hits of no sub-event that lie in its own band
+(``band``) and in no other ring's band (``joint_owner``). A refit that fails
+leaves the round-2 circle, and each refit costs one turn of
+``max(1 + hits offered, 25)`` cycles. The rules, the measured figures and the
+hardware this would need are in runs/quality.md.
+
+``MULTI_RING=1`` runs ``quality``, ``quality-analysis`` and ``capacity`` with
+the option, and ``QUALITY_MISSES`` and ``QUALITY_WORST`` name their output
+files.

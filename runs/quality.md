@@ -200,3 +200,180 @@ accepted.
 
 Not run: the 64 us full-rate episode through the quality scoring, and the
 whole design through place and route with this change.
+
+## Multi-ring option in the model (fourth attempt)
+
+The fourth attempt changes the seed search and the ring fits of a candidate,
+and it is a model option only (`MultiRingOptions`, commit 966bd9f). The
+reference behaviour is unchanged, so every bench and the off column below
+match the figures above. Its hardware is not designed yet. We ran it with
+`make quality MULTI_RING=1`, `make quality-analysis MULTI_RING=1` and
+`make capacity MULTI_RING=1` on 966bd9f. The rings of the after run on seed 1
+are in `runs/quality_multi_ring_misses.csv` and
+`runs/quality_multi_ring_worst.csv`.
+
+Generator seed 29 was picked before any change and was not run until the
+option was committed. The rules were chosen on seeds 1 to 3.
+
+| Bar | Target | Seed 1, off | Seed 1, on | Seed 29, off | Seed 29, on |
+|---|---|---|---|---|---|
+| ring count matching | at least 98% | 98.681% | 98.194%, met | 98.712% | 98.277%, met |
+| center error, all rings | below 12.8 P/64 RMS | 20.77 | 12.71, met | 23.81 | 14.96, not met |
+| one-, two-, three-ring events | | 12.46, 27.54, 56.89 | 10.89, 15.18, 23.10 | 11.57, 25.58, 83.44 | 10.76, 14.28, 45.46 |
+| seed row of the ring-count allowance | 1.0% | 0.750% | 1.244%, over | 0.780% | 1.214%, over |
+| fit capacity, write port counted | 5 M events/s | 5.42 | 5.11, met | | |
+| seed load of 2 units at 0.75 M/s | below 70% | 66.0% | 69.4%, met | | |
+
+On the tuning seeds the option gives 14.97 (seed 2) and 14.54 (seed 3)
+against 21.06 and 22.19, and 98.153% and 98.182% against 98.607% and
+98.616%. On seed 11, the held-out seed of the third attempt, it gives 14.14
+and 98.241% against 21.27 and 98.683%. So the bar is met on seed 1 only.
+
+### Rings built from two rings
+
+`make quality-analysis` now traces the votes of every sub-event seed to the
+generated rings. A triplet is the anchor, a near and a far neighbour, and we
+call it a one-ring triplet when all three hits belong to the same generated
+ring. Off, seed 1:
+
+| Seed of a sub-event ring | Rings | RMS alone, P/64 | Above the floor, (P/64)^2 over all rings | Of these, below 6 octants | Their share above the floor |
+|---|---|---|---|---|---|
+| every vote from one-ring triplets of its own ring | 26,948 | 11.4 | 5.0 | 1,302 | 0.6 |
+| some votes from such triplets | 3,192 | 24.0 | 13.0 | 177 | 4.8 |
+| votes from another ring's triplets | 33 | 278.9 | 22.3 | 4 | 7.4 |
+| no vote from a one-ring triplet | 1,174 | 164.3 | 275.1 | 503 | 236.2 |
+
+So 1,174 seeds (3.7% of the sub-event rings) carry 275 of the 323 (P/64)^2
+above the floor, and they are the rings built from parts of two rings. Their
+3,679 votes are anchor and near hit of one ring with the far hit of another
+(1,240), anchor and far hit of one ring with the near hit of another (600),
+an anchor of one ring with near and far hits of another (1,286), or a noise
+hit (553). Only 479 of these seeds have an anchor of the ring they are scored
+against. Near neighbours lie within 5.5 P of the anchor, so a pair of near
+and far hits of the wrong ring soon gives two circles within the leader
+tolerance, and such a seed typically wins with 2 to 5 votes.
+
+Two votes from triplets that share no hit besides the anchor do not separate
+these seeds: 893 of the 1,174 have them, because neighbouring pixels of the
+second ring give nearly the same circle. What does separate them is where
+their band hits lie. A ring made of two arcs leaves part of its circle empty,
+while a real ring fills it. We count, for every hit in the band of a new seed
+ring, its octant about the ring center, from the signs of the offsets and
+whether the x offset is the larger. In the table above 503 of these seeds hold
+fewer than 6 octants, and they carry 236 (P/64)^2, while 1,302 seeds of
+one-ring votes do and carry 0.6.
+
+### Rules
+
+With the option on, the seed search and the ring fits of every candidate
+follow these rules:
+
+1. A new seed ring is accepted only if the hits in its band, in play or not,
+   lie in at least 6 of the 8 octants about its center. Otherwise the anchor
+   fails as it does with too few own hits.
+2. An anchor tries at most 10 pairs instead of `max_triplets` (12), to pay for
+   the anchors that rule 1 rejects.
+3. The ring fits of a candidate end after the solve of round 2.
+4. After the ring fits, every hit of the candidate goes to the one ring whose
+   fit band (`band`, 64 P/64) holds it. A hit in the bands of two rings, or
+   in no band, goes to no ring.
+5. Each ring is refitted once, from its own hits of rule 4, by one round of
+   sums and one solve. A refit that fails, for example with fewer than three
+   hits, leaves the ring with its round-2 circle.
+
+The refit only looks at the hits of the ring's sub-event and the hits of no
+sub-event (shared hits and those of dropped rings). Taking every hit of the
+candidate instead gave 12.92 against 12.89 with the rules as they stood, and
+costs a longer record.
+
+The steps below were run on seed 1 with the full model (center error P/64
+RMS, ring count). Up to the row of rule 5 the refit was a full sub-event
+fit, and rules 2 and 3 were not applied.
+
+| Variant | Center error | Ring count |
+|---|---|---|
+| joint assignment and a full sub-event refit, no seed rule | 18.26 | 98.681% |
+| rule 1 on own hits only, at 4, 5, 6 and 7 octants | 17.19, 14.20, 12.20, 18.67 | 98.679%, 98.568%, 97.773%, 94.867% |
+| rule 1 on every band hit, at 5, 6 and 7 octants | 14.74, 12.92, 15.15 | 98.670%, 98.268%, 96.039% |
+| 6 octants, octants past the plane edge counted as held | 13.33 | 98.414% |
+| 6 octants, one fewer below 10 or 12 own hits | 13.36, 13.98 | 98.471%, 98.591% |
+| longest empty run of at most 3 octants, instead of a count | 17.06 | 98.672% |
+| a single run of held octants, instead of a count | 15.52 | 97.293% |
+| 5 octants, and more hits just beyond the seed band (0.625 R to 1.375 R) than half the own hits also reject, with rules 2, 3 and 5 | 13.76 | 98.590% |
+| 6 octants, a hit within 96 or 128 P/64 of a second ring goes to none | 13.16, 14.06 | 98.268% |
+| 6 octants, a hit in two bands goes to the smaller residual instead of none | 13.37 | 98.268% |
+| 6 octants, refit of one round (rule 5) | 12.92 | 98.268% |
+| refit record of sub-event hits and hits of no sub-event | 12.89 | 98.268% |
+| ring fits end after round 2 (rule 3) | 12.90 | 98.268% |
+| 10 pairs per anchor (rule 2), the committed option | 12.71 | 98.194% |
+
+A refit that keeps its round-2 circle when it holds fewer than 5, 6 or 8
+hits made the figure worse (12.70, 12.81 and 12.94 on seed 1, worse on seeds
+2 and 3), because those circles are worse than the refit.
+
+### Where it would run and what it costs
+
+The octant test runs in the seed core. Each lane already forms both offsets of
+a hit from the ring center in the pass, so the octant is the two sign bits and
+one magnitude compare, and the band flag selects one bit of an 8-bit mask that
+is ORed over the lanes and the pass. The decide cycle compares its bit count
+with 6. That costs no multiplier and no cycle, only the anchors that it
+rejects: the search takes 138.8 cycles per candidate against 132.1 (with 12
+pairs per anchor it would be 140.2, a load of 70.1%).
+
+The joint assignment and the refits run in the engine that fits all
+sub-events of the candidate, which the sub-event queue already guarantees.
+After the K sub-events the seed writer sends K refit records, each a header
+with a refit flag (a free header bit) and the ring's sub-event hits plus the
+hits of no sub-event. The credit grows from `3 hits + 9` to `6 hits + 12`
+words, 396 for a 64-hit candidate, which still fits the 512-word queue. The
+engine keeps the reference point and band limits of each ring's round-2
+circle, which the solve already computes with `band`, in a table of three
+entries. A refit record is one load turn. Each hit is tested against its own
+ring's band on the seed-band path and against the other rings' bands with
+squares of the local coordinates looked up in DP16KD tables (2 per engine,
+16 for the design, which would be 133 of 208 EBR against the 117 of the last
+whole-design count), and only the hits that pass the own test
+alone are summed. One solve gives the result, and the builder gets only that
+one. A refit record waits in its context until the last ring fit of its
+candidate has ended, which is at most one ring fit.
+
+The engine count follows the rules: ring fits lose their round 3, and every
+ring gains one turn of `max(1 + words, 25)` cycles. `make capacity
+MULTI_RING=1` gives 115.5 cycles per event against 108.8 (41.6 more per
+candidate), so eight engines fit 5.11 M events/s against 5.42 M/s:
+
+```
+engine cycles per event: mean 115.5, median 75, 99th percentile 459, largest 685
+seed cycles per candidate: mean 138.8
+fit capacity of 8 engines at 75 MHz: 8 x 75 M / (115.5 + 2.0) = 5.11 M events/s against 5.00 M/s: met
+seed load of 2 units at 0.75 M candidates/s: 0.75 M x 138.8 / (2 x 75 M) = 69.4% against 70%: met
+```
+
+No multiplier is added (152 of 156).
+
+### What limits it
+
+The bulk of the multi-ring rings is now at the floor. On seed 29 the worst 10
+of 114,021 rings give 81.9 of the 223.8 (P/64)^2, against 174.3 of 566.9 with
+the option off, and without them the figure would be 11.9. These rings are
+ring identity failures rather than poor fits: a three-ring event in which one
+ring is found twice and another not at all (event 51813, 34 P off), or a
+found event that holds the hits of two generated events and keeps the ring of
+the other one (event 12638). The two-event window case gets more frequent
+with rule 1, because a found event that used to show both events' rings, and
+was a ring-count miss, now shows one. On seed 2 one such ring alone costs 40
+(P/64)^2.
+
+Rule 1 also rejects real rings with few or bunched hits and rings cut by the
+plane edge. With the option on, 326 events end with no ring on seed 1 (49
+off), 102 of them one-ring events, and 7.0% of the two-ring events are wrong
+or missed against 4.3%. The seed row of the allowance goes above its 1.0%,
+while ring-count matching stays above 98% with 0.19% (seed 1) and 0.28%
+(seed 29) to spare.
+
+Not run: the RTL (nothing of it exists), `make latency` with the option, the
+fit, seed and builder benches against the option, and the 64 us episode
+through the quality scoring. For the latency, the refits add one load turn
+per ring after the last ring fit (at most 65 cycles, 0.87 us, each), and the
+ring fits lose their round 3, which is about as long.
