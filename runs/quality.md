@@ -372,8 +372,11 @@ or missed against 4.3%. The seed row of the allowance goes above its 1.0%,
 while ring-count matching stays above 98% with 0.19% (seed 1) and 0.28%
 (seed 29) to spare.
 
-Not run: the RTL (nothing of it exists), `make latency` with the option, the
-fit, seed and builder benches against the option, and the 64 us episode
+With the option off the model is unchanged, and `make model-test`, `make
+tb-fit tb-seed tb-builder` (4,170 fit checks, 6 seed and 5 builder tests)
+pass on 966bd9f. Not run: the RTL (nothing of it exists), `make latency` with
+the option, the fit, seed and builder benches against the option, `make test`
+as a whole, and the 64 us episode
 through the quality scoring. For the latency, the refits add one load turn
 per ring after the last ring fit (at most 65 cycles, 0.87 us, each), and the
 ring fits lose their round 3, which is about as long.
