@@ -148,6 +148,7 @@ FitCircle solve(const Sums& s, int ref_x, int ref_y, const FitConfig& config, in
 struct Run {
   bool candidate = false;
   RingResult result;
+  RingResult provisional;
   uint32_t cycles = 0;
   std::vector<bool> kept;
 };
@@ -244,6 +245,17 @@ Run run_record(const EngineRecord& record, const FitConfig& config, bool deny) {
       if (!deny) {
         run.candidate = true;
         turn(kFitAnswerCycles + kStreamExtra + n);
+
+        // the circle just tested and the hits inside its band
+        RingResult& provisional = run.provisional;
+        provisional.event_number = record.event_number;
+        provisional.ring_index = 0;
+        provisional.ring_count = 1;
+        provisional.center_x = int16_t(circle.x);
+        provisional.center_y = int16_t(circle.y);
+        provisional.radius = uint16_t(circle.radius);
+        provisional.hits = uint8_t(kept_count);
+        provisional.provisional = true;
         return run;
       }
       result.seed_overflow = true;
@@ -304,6 +316,7 @@ FitOutcome fit_record(const EngineRecord& record, const FitConfig& config) {
   outcome.candidate = first.candidate;
   outcome.cycles = first.cycles;
   if (first.candidate) {
+    outcome.provisional = first.provisional;
     Run denied = run_record(record, config, true);
     outcome.result = denied.result;
     outcome.deny_cycles = denied.cycles;

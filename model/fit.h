@@ -18,10 +18,12 @@ struct FitConfig {
 };
 
 // For a candidate, cycles are those of a granted request, and result and
-// deny_cycles give what the engine does when the request is denied.
+// deny_cycles give what the engine does when the request is denied. A granted
+// candidate also sends the provisional result.
 struct FitOutcome {
   bool       candidate = false;
   RingResult result;
+  RingResult provisional;
   uint32_t   cycles = 0;
   uint32_t   deny_cycles = 0;
   std::vector<bool> kept;   // hits that formed the result's circle

@@ -46,6 +46,7 @@ struct RingResult {
   uint8_t  hits = 0;
   bool     seed_overflow = false;
   bool     fit_failed = false;
+  bool     provisional = false;   // first-fit ring of a granted candidate, the event's fallback
 };
 
 struct EventMeta {
@@ -65,7 +66,7 @@ struct Primitive {
   EventTime time;
   uint8_t   ring_count = 0;
   bool      truncated = false;
-  bool      seed_overflow = false;
+  bool      seed_skipped = false;
   uint8_t   damage = 0;
   std::vector<Ring> rings;
 };

@@ -529,6 +529,8 @@ void fit_event(ModelEvent& event, bool overflow, const ModelConfig& config) {
   event.results.clear();
   event.seed_cycles = 0;
   event.seed_overflow = false;
+  event.has_fallback = false;
+  event.fallback = RingResult{};
 
   FitOutcome whole = fit_record(event.record, config.fit);
   event.whole_fit_cycles = whole.cycles;
@@ -550,6 +552,10 @@ void fit_event(ModelEvent& event, bool overflow, const ModelConfig& config) {
     return;
   }
 
+  event.has_fallback = true;
+  event.fallback = whole.provisional;
+  event.fallback.event_number = event.record.event_number;
+
   SeedOutcome seed = seed_search(event.record, config.seed);
   event.seed_cycles = seed.cycles;
   if (seed.no_ring || seed.sub_events.empty()) {
@@ -570,12 +576,18 @@ void fit_event(ModelEvent& event, bool overflow, const ModelConfig& config) {
 std::vector<Primitive> build_primitives(std::vector<ModelEvent>& events, const TimingInputs& timing,
                                         GroupCounters& counters) {
   std::set<uint32_t> missing(timing.missing.begin(), timing.missing.end());
+  std::set<uint32_t> deadline(timing.seed_deadline.begin(), timing.seed_deadline.end());
   std::vector<Primitive> primitives;
 
   for (auto& event : events) {
     if (event.candidate) counters.candidates++;
     if (event.seed_overflow) counters.seed_overflows++;
-    if (missing.count(event.index)) {
+
+    // At the deadline the builder releases the fallback ring if it has one,
+    // and skips the event otherwise. Provisional results are never counted
+    // as dropped, the seed results always are.
+    bool at_deadline = deadline.count(event.index) > 0;
+    if (missing.count(event.index) || (at_deadline && !event.has_fallback)) {
       event.missing = true;
       counters.missing++;
       counters.dropped_results += uint32_t(event.results.size());
@@ -586,12 +598,23 @@ std::vector<Primitive> build_primitives(std::vector<ModelEvent>& events, const T
     primitive.time = event.meta.time;
     primitive.truncated = event.meta.truncated;
     primitive.damage = event.meta.damage & 0xF;
+    if (at_deadline) {
+      event.seed_deadline = true;
+      counters.seed_deadline++;
+      counters.dropped_results += uint32_t(event.results.size());
+      primitive.ring_count = 1;
+      primitive.seed_skipped = true;
+      primitive.rings.push_back(Ring{event.fallback.center_x, event.fallback.center_y, event.fallback.radius});
+      primitives.push_back(primitive);
+      continue;
+    }
+
     std::vector<RingResult> results = event.results;
     std::sort(results.begin(), results.end(),
               [](const RingResult& a, const RingResult& b) { return a.ring_index < b.ring_index; });
     primitive.ring_count = results.empty() ? 0 : results[0].ring_count;
     for (const auto& result : results) {
-      primitive.seed_overflow |= result.seed_overflow;
+      primitive.seed_skipped |= result.seed_overflow;
       if (primitive.ring_count == 0) continue;
       primitive.rings.push_back(Ring{result.center_x, result.center_y, result.radius});
     }
@@ -611,7 +634,7 @@ std::vector<uint8_t> primitive_bytes(const Primitive& primitive) {
   bytes.push_back(uint8_t(primitive.time.slot));
   put16(primitive.time.time);
   bytes.push_back(uint8_t((primitive.ring_count & 3) << 6 | (primitive.truncated ? 0x20 : 0) |
-                          (primitive.seed_overflow ? 0x10 : 0) | (primitive.damage & 0xF)));
+                          (primitive.seed_skipped ? 0x10 : 0) | (primitive.damage & 0xF)));
   for (const auto& ring : primitive.rings) {
     put16(uint16_t(ring.center_x));
     put16(uint16_t(ring.center_y));

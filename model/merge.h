@@ -50,6 +50,7 @@ struct TimingInputs {
   bool predict_overflow = false;           // candidate queue from a timing estimate
   std::vector<uint32_t> candidate_overflow;  // event indices since reset
   std::vector<uint32_t> missing;             // event indices counted missing
+  std::vector<uint32_t> seed_deadline;       // event indices released at the deadline with their fallback ring
   std::vector<uint32_t> flush_after;         // primitive indices that close a datagram on time-out
   std::vector<SlotStamp> stamps;
 };
@@ -124,6 +125,9 @@ struct ModelEvent {
   bool candidate = false;
   bool seed_overflow = false;
   bool missing = false;
+  bool seed_deadline = false;
+  bool has_fallback = false;    // a granted candidate's provisional result
+  RingResult fallback;
   uint32_t whole_fit_cycles = 0;
   uint32_t fit_cycles = 0;      // whole-event fit and every sub-event fit
   uint32_t seed_cycles = 0;
@@ -139,6 +143,7 @@ struct GroupCounters {
   uint32_t seed_overflows = 0;
   uint32_t missing = 0;
   uint32_t dropped_results = 0;
+  uint32_t seed_deadline = 0;
 };
 
 struct ModelOutput {

@@ -1,5 +1,6 @@
 // Unit tests of the model framework
 #include <cmath>
+#include <cstdint>
 #include <cstdio>
 #include <cstring>
 #include <functional>
@@ -470,6 +471,40 @@ void builder_order() {
   check(complete, "ring count rings each");
 }
 
+// A granted candidate at the deadline leaves with its fallback ring, an event
+// without one is skipped, and neither keeps its seed results.
+void builder_deadline() {
+  Scenario scenario = make_scenario(small_run(400, 0x10));
+  ModelOutput plain = run(scenario.links);
+  uint32_t candidate = UINT32_MAX, single = UINT32_MAX;
+  for (const auto& event : plain.events) {
+    if (event.has_fallback && candidate == UINT32_MAX) candidate = event.index;
+    if (!event.candidate && single == UINT32_MAX) single = event.index;
+  }
+  check(candidate != UINT32_MAX && single != UINT32_MAX, "a granted candidate and a one-ring event");
+  if (candidate == UINT32_MAX || single == UINT32_MAX) return;
+  const ModelEvent& before = plain.events[candidate];
+  check(before.fallback.provisional && before.fallback.ring_index == 0 && before.fallback.ring_count == 1 &&
+            before.fallback.hits > 0 && before.fallback.hits <= before.record.hits.size(),
+        "fallback is a provisional one-ring result");
+
+  TimingInputs timing;
+  timing.seed_deadline = {plant<uint32_t>(candidate, single), single};
+  ModelOutput output = run(scenario.links, timing);
+  check(output.primitives.size() + 1 == output.events.size(), "event without fallback skipped");
+  check(output.counters.missing == 1 && output.counters.seed_deadline == 1, "deadline and missing counted");
+  check(output.counters.dropped_results == uint32_t(before.results.size() + plain.events[single].results.size()),
+        "seed results dropped");
+
+  const Primitive& released = output.primitives[candidate < single ? candidate : candidate - 1];
+  check(released.ring_count == 1 && released.seed_skipped && released.rings.size() == 1 &&
+            released.rings[0].center_x == before.fallback.center_x &&
+            released.rings[0].center_y == before.fallback.center_y &&
+            released.rings[0].radius == before.fallback.radius,
+        "fallback ring released with seed skipped");
+  check((primitive_bytes(released)[5] & 0x10) != 0, "seed skipped in byte 5 bit 4");
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -495,6 +530,7 @@ int main(int argc, char** argv) {
       {"rejoin after long outage", rejoin_after_long_outage},
       {"datagram packing", datagram_packing},
       {"builder order", builder_order},
+      {"builder deadline", builder_deadline},
   };
 
   int passed = 0, failed = 0;

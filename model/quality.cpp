@@ -242,7 +242,7 @@ int main(int argc, char** argv) {
       continue;
     }
 
-    if (primitive.seed_overflow) {
+    if (primitive.seed_skipped) {
       miss.cause = kOverflow;
     } else if (neighbour_within_window(i)) {
       miss.cause = kSharedWindow;

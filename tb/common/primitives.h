@@ -19,8 +19,8 @@ struct ReceivedPrimitive {
 
 inline std::string describe(const rich::Primitive& p) {
   char text[256];
-  int n = std::snprintf(text, sizeof text, "slot %u time %u rings %u trunc %d ovf %d damage %x", p.time.slot,
-                        p.time.time, p.ring_count, p.truncated, p.seed_overflow, p.damage);
+  int n = std::snprintf(text, sizeof text, "slot %u time %u rings %u trunc %d skip %d damage %x", p.time.slot,
+                        p.time.time, p.ring_count, p.truncated, p.seed_skipped, p.damage);
   std::string out(text, size_t(n));
   for (auto& ring : p.rings) {
     n = std::snprintf(text, sizeof text, " (%d,%d r%u)", ring.center_x, ring.center_y, ring.radius);
@@ -31,7 +31,7 @@ inline std::string describe(const rich::Primitive& p) {
 
 inline bool same(const rich::Primitive& a, const rich::Primitive& b) {
   if (a.time.slot != b.time.slot || a.time.time != b.time.time || a.ring_count != b.ring_count ||
-      a.truncated != b.truncated || a.seed_overflow != b.seed_overflow || a.damage != b.damage ||
+      a.truncated != b.truncated || a.seed_skipped != b.seed_skipped || a.damage != b.damage ||
       a.rings.size() != b.rings.size())
     return false;
   for (size_t i = 0; i < a.rings.size(); i++)
@@ -63,7 +63,7 @@ inline std::string decode_datagram(const std::vector<uint8_t>& payload, uint64_t
     primitive.time.time = uint16_t(p[3] << 8 | p[4]);
     primitive.ring_count = p[5] >> 6;
     primitive.truncated = (p[5] >> 5) & 1;
-    primitive.seed_overflow = (p[5] >> 4) & 1;
+    primitive.seed_skipped = (p[5] >> 4) & 1;
     primitive.damage = p[5] & 0xF;
     at += 6;
     if (at + 6 * primitive.ring_count > payload.size()) return "ring fields run past the payload";

@@ -438,6 +438,26 @@ void observe_missing(const rich::ModelOutput& first, const std::vector<tb::Recei
                 double(least_age) / double(kUs));
 }
 
+// A primitive flagged seed skipped that carries its event's fallback ring was
+// released at the deadline. Any other flagged primitive is a candidate overflow.
+void observe_skipped(const rich::ModelOutput& first, const std::vector<tb::ReceivedPrimitive>& received,
+                     uint32_t start_slot, rich::TimingInputs& timing, bool overflow) {
+  std::map<uint64_t, const rich::Primitive*> flagged;
+  for (auto& r : received)
+    if (r.primitive.seed_skipped) flagged[ticks(r.primitive.time, start_slot)] = &r.primitive;
+  for (auto& event : first.events) {
+    auto it = flagged.find(ticks(event.meta.time, start_slot));
+    if (it == flagged.end()) continue;
+    const rich::Primitive& p = *it->second;
+    const rich::RingResult& ring = event.fallback;
+    if (event.has_fallback && p.rings.size() == 1 && p.rings[0].center_x == ring.center_x &&
+        p.rings[0].center_y == ring.center_y && p.rings[0].radius == ring.radius)
+      timing.seed_deadline.push_back(event.index);
+    else if (overflow)
+      timing.candidate_overflow.push_back(event.index);
+  }
+}
+
 void print_latency_table(const std::vector<std::pair<uint64_t, std::string>>& rows) {
   for (auto& row : rows) std::printf("  %-44s %8.2f us\n", row.second.c_str(), double(row.first) / double(kUs));
 }
@@ -647,12 +667,8 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
   // the model, told what the wire showed where the outcome depends on timing
   if (spec.overflow_from_wire) {
     spec.timing.predict_overflow = false;
-    std::map<uint64_t, bool> overflowed;
-    for (auto& r : received)
-      if (r.primitive.seed_overflow) overflowed[ticks(r.primitive.time, start_slot)] = true;
     rich::ModelOutput first = rich::expected_output(scenario, spec.model, spec.timing);
-    for (auto& event : first.events)
-      if (overflowed.count(ticks(event.meta.time, start_slot))) spec.timing.candidate_overflow.push_back(event.index);
+    observe_skipped(first, received, start_slot, spec.timing, true);
   }
   std::vector<MergedSlot> merged = merged_slots(board.sram);
   WireOverload wire;
@@ -683,6 +699,7 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
       if (arg == "+plant_missing" && !seen.empty()) seen.erase(seen.begin());
     rich::ModelOutput first = rich::expected_output(scenario, spec.model, spec.timing);
     observe_missing(first, seen, start_slot, spec.timing, wire, checker);
+    if (!spec.overflow_from_wire) observe_skipped(first, received, start_slot, spec.timing, false);
   }
   // The board counts every hit that met a full queue, while a burst lost whole
   // at its header may have had some of its hits pushed after room came back,
