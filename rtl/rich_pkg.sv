@@ -64,7 +64,10 @@ package rich_pkg;
   } event_meta_t;
 
   // ring result, engines and seed units to builder
+  // The provisional flag sits above the event number, so every other field
+  // keeps the bit position it had before the flag was added.
   typedef struct packed {
+    logic               provisional;
     logic [15:0]        event_number;
     logic [1:0]         ring_index;
     logic [1:0]         ring_count;
@@ -82,7 +85,7 @@ package rich_pkg;
     logic [15:0] tdc_time;
     logic [1:0]  ring_count;
     logic        truncated;
-    logic        seed_overflow;
+    logic        seed_skipped;
     logic [3:0]  damage;
     logic [2:0][47:0] rings;   // center x, center y, radius; ring 0 in the low word
     logic [23:0] stamp;        // arrival stamp, timebase bits 23:0

@@ -22,6 +22,7 @@ package builder_pkg;
     logic [31:0] missing;
     logic [31:0] dropped_results;
     logic [31:0] overflows;
+    logic [31:0] seed_deadline;
   } builder_counters_t;
 
   typedef struct packed {
@@ -35,6 +36,7 @@ package builder_pkg;
     logic [1:0]  ring_count;
     logic        no_ring;
     logic        seed_overflow;
+    logic        has_fallback;
   } entry_state_t;
 
   typedef struct packed {
@@ -44,6 +46,7 @@ package builder_pkg;
     logic [23:0]      stamp;
     logic [3:0]       damage;
     logic             truncated;
+    logic [47:0]      fallback;
     logic [2:0][47:0] rings;
   } entry_t;
 

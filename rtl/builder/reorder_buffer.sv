@@ -2,11 +2,13 @@
 //
 // Every event has an entry indexed by event number bits 8:0, written with its
 // metadata and filled by its ring results through a read-modify-write
-// pipeline. The head entry is read through the same port, released as a
-// primitive when complete, and skipped as missing when its age reaches the
-// limit first. The pipeline never starts an access to an entry that one of its
-// stages still holds, so the single read and write port stay consistent
-// without a bypass.
+// pipeline. A provisional result only sets the entry's fallback ring. The head
+// entry is read through the same port and released as a primitive when
+// complete. When its age reaches the limit first, it leaves as a one-ring
+// primitive from its fallback ring, or is skipped as missing if it has none.
+// The pipeline never starts an access to an entry that one of its stages
+// still holds, so the single read and write port stay consistent without a
+// bypass.
 module reorder_buffer
   import rich_pkg::*;
   import builder_pkg::*;
@@ -123,9 +125,21 @@ module reorder_buffer
   // result merge
   entry_state_t state;
   entry_t       merged;
-  logic         result_fits, result_write;
+  logic         complete, result_fits, result_write, provisional_fits;
 
   assign state = stage2_entry.state;
+
+  logic [2:0] ring_mask;
+
+  always_comb begin
+    case (state.ring_count)
+      2'd1:    ring_mask = 3'b001;
+      2'd2:    ring_mask = 3'b011;
+      2'd3:    ring_mask = 3'b111;
+      default: ring_mask = 3'b000;
+    endcase
+    complete = state.no_ring || (state.received != 3'b000 && state.received == ring_mask);
+  end
 
   logic [2:0]  ring_bit;
   logic [47:0] ring_value;
@@ -143,13 +157,22 @@ module reorder_buffer
                     (state.received & ring_bit) == 3'b000;
     result_fits = result_fits && stage2_in_range;
 
+    // A provisional result is kept only by an open event without a fallback
+    // ring, and it is never counted as dropped.
+    provisional_fits = stage2_in_range && !complete && !state.has_fallback;
+
     merged = stage2_entry;
-    merged.state.ring_count    = stage2_result.ring_count;
-    merged.state.seed_overflow = state.seed_overflow | stage2_result.seed_overflow;
-    if (stage2_result.ring_count == 2'd0) begin
-      merged.state.no_ring = 1'b1;
+    if (stage2_result.provisional) begin
+      merged.state.has_fallback = 1'b1;
+      merged.fallback           = ring_value;
+    end else if (stage2_result.ring_count == 2'd0) begin
+      merged.state.ring_count    = 2'd0;
+      merged.state.seed_overflow = state.seed_overflow | stage2_result.seed_overflow;
+      merged.state.no_ring       = 1'b1;
     end else begin
-      merged.state.received = state.received | ring_bit;
+      merged.state.ring_count    = stage2_result.ring_count;
+      merged.state.seed_overflow = state.seed_overflow | stage2_result.seed_overflow;
+      merged.state.received      = state.received | ring_bit;
       case (stage2_result.ring_index)
         2'd0:    merged.rings[0] = ring_value;
         2'd1:    merged.rings[1] = ring_value;
@@ -158,24 +181,16 @@ module reorder_buffer
     end
   end
 
-  assign result_write = stage2_valid && !stage2_poll && result_fits;
+  assign result_write = stage2_valid && !stage2_poll &&
+                        (stage2_result.provisional ? provisional_fits : result_fits);
 
   // head decision
-  logic [2:0]  ring_mask;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [23:0] age, age_past_limit;   // only the signs are used
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        complete, expired, release_head, skip_head, poll_done;
+  logic        expired, release_head, skip_head, poll_done, fallback_release;
 
   always_comb begin
-    case (state.ring_count)
-      2'd1:    ring_mask = 3'b001;
-      2'd2:    ring_mask = 3'b011;
-      2'd3:    ring_mask = 3'b111;
-      default: ring_mask = 3'b000;
-    endcase
-    complete = state.no_ring || (state.received != 3'b000 && state.received == ring_mask);
-
     // A stamp newer than the local timebase copy reads as a young event. An
     // age of at most 2^23 - 1 is at least the limit (below 2^16) exactly when
     // the age less the limit has bit 23 clear.
@@ -188,19 +203,28 @@ module reorder_buffer
 
   assign held_results = 2'(state.received[0]) + 2'(state.received[1]) + 2'(state.received[2]) +
                         2'(state.no_ring);
-  assign poll_done    = stage2_valid && stage2_poll;
-  assign release_head = poll_done && complete && !primitive_full;
-  assign skip_head    = poll_done && !release_head && expired;
+  assign poll_done        = stage2_valid && stage2_poll;
+  assign release_head     = poll_done && !primitive_full && (complete || (state.has_fallback && expired));
+  assign fallback_release = release_head && !complete;
+  assign skip_head        = poll_done && !release_head && expired;
 
+  // An open head can only leave from its fallback ring, so the fields are
+  // chosen by the completeness of the entry and never wait for the deadline.
   always_comb begin
-    primitive_data.slot          = stage2_entry.slot;
-    primitive_data.tdc_time      = stage2_entry.tdc_time;
-    primitive_data.ring_count    = state.no_ring ? 2'd0 : state.ring_count;
-    primitive_data.truncated     = stage2_entry.truncated;
-    primitive_data.seed_overflow = state.seed_overflow;
-    primitive_data.damage        = stage2_entry.damage;
-    primitive_data.rings         = stage2_entry.rings;
-    primitive_data.stamp         = stage2_entry.stamp;
+    primitive_data.slot      = stage2_entry.slot;
+    primitive_data.tdc_time  = stage2_entry.tdc_time;
+    primitive_data.truncated = stage2_entry.truncated;
+    primitive_data.damage    = stage2_entry.damage;
+    primitive_data.stamp     = stage2_entry.stamp;
+    if (complete) begin
+      primitive_data.ring_count   = state.no_ring ? 2'd0 : state.ring_count;
+      primitive_data.seed_skipped = state.seed_overflow;
+      primitive_data.rings        = stage2_entry.rings;
+    end else begin
+      primitive_data.ring_count   = 2'd1;
+      primitive_data.seed_skipped = 1'b1;
+      primitive_data.rings        = {96'd0, stage2_entry.fallback};
+    end
   end
 
   assign primitive_valid = release_head;
@@ -240,10 +264,10 @@ module reorder_buffer
       overflow_seen <= 1'b0;
       counters      <= '0;
     end else begin
-      if (release_head || skip_head) head <= head + 1'b1;
+      if (finished) head <= head + 1'b1;
       // both steps are worked out ahead, and the late head decision only picks
-      if (meta_take && !(release_head || skip_head))      occupancy <= occupancy + 1'b1;
-      else if (!meta_take && (release_head || skip_head)) occupancy <= occupancy - 1'b1;
+      if (meta_take && !finished)      occupancy <= occupancy + 1'b1;
+      else if (!meta_take && finished) occupancy <= occupancy - 1'b1;
 
       if (meta_take) begin
         tail <= meta.event_number + 1'b1;
@@ -270,12 +294,13 @@ module reorder_buffer
         counters.overflows <= counters.overflows + 1'b1;
       end
 
-      if (release_head) counters.primitives <= counters.primitives + 1'b1;
-      if (skip_head)    counters.missing    <= counters.missing + 1'b1;
-      // the results already held by a skipped event are dropped as well
-      if (stage2_valid && !stage2_poll && !result_fits)
+      if (release_head)     counters.primitives    <= counters.primitives + 1'b1;
+      if (skip_head)        counters.missing       <= counters.missing + 1'b1;
+      if (fallback_release) counters.seed_deadline <= counters.seed_deadline + 1'b1;
+      // the results already held by a skipped or fallback event are dropped as well
+      if (stage2_valid && !stage2_poll && !stage2_result.provisional && !result_fits)
         counters.dropped_results <= counters.dropped_results + 1'b1;
-      else if (skip_head)
+      else if (skip_head || fallback_release)
         counters.dropped_results <= counters.dropped_results + 32'(held_results);
     end
 endmodule

@@ -88,7 +88,7 @@ package host_pkg;
   // snapshot words, each domain in its own 256-byte page of BLOCK_COUNTER:
   // group_clk first, then fit_clk, then sys_clk
   localparam int GROUP_WORDS = 49;
-  localparam int FIT_WORDS   = 7;
+  localparam int FIT_WORDS   = 8;
   localparam int SYS_WORDS   = 29;
 
   // sys_clk words 0 to 11 come from other units, 12 to 25 are counted here,

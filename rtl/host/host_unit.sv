@@ -256,7 +256,7 @@ module host_unit
 
   // snapshot words, in the order of each counter struct
   if ($bits(link_pkg::link_counters_t) != 9 * 32 || $bits(merge_pkg::merge_counters_t) != 9 * 32
-      || $bits(group_pkg::group_counters_t) != 4 * 32 || $bits(builder_pkg::builder_counters_t) != 4 * 32)
+      || $bits(group_pkg::group_counters_t) != 4 * 32 || $bits(builder_pkg::builder_counters_t) != 5 * 32)
   begin : counter_sizes
     $error("host_unit: a counter struct changed size, the snapshot word map must follow it");
   end
@@ -277,12 +277,16 @@ module host_unit
 
   for (genvar k = 0; k < 4; k++) begin : grouping_words
     assign group_words[45 + k] = group_counters[(3 - k) * 32 +: 32];
-    assign fit_words[k]        = builder_counters[(3 - k) * 32 +: 32];
   end
 
+  assign fit_words[0] = builder_counters.primitives;
+  assign fit_words[1] = builder_counters.missing;
+  assign fit_words[2] = builder_counters.dropped_results;
+  assign fit_words[3] = builder_counters.overflows;
   assign fit_words[4] = seed_overflows;
   assign fit_words[5] = seed_candidates;
   assign fit_words[6] = seed_no_rings;
+  assign fit_words[7] = builder_counters.seed_deadline;
 
   assign sys_words[0]  = buffer_counters.hits_written;
   assign sys_words[1]  = buffer_counters.markers_written;

@@ -163,7 +163,7 @@ module prim_packer
   always_ff @(posedge clk)
     if (!writing)
       shift <= {hold.slot, hold.tdc_time,
-                hold.ring_count, hold.truncated, hold.seed_overflow, hold.damage,
+                hold.ring_count, hold.truncated, hold.seed_skipped, hold.damage,
                 hold.rings[0], hold.rings[1], hold.rings[2]};
     else
       shift <= shift << 8;

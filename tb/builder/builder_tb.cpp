@@ -21,6 +21,7 @@ constexpr uint64_t kNs = 1000;
 constexpr uint64_t kUs = 1'000'000;
 constexpr uint64_t kTickPs = 10000;   // timebase tick
 constexpr int kSources = 10;
+constexpr int kResultBits = 78;   // ring_result_t
 
 struct Window {
   uint64_t from_ps, to_ps;
@@ -43,14 +44,14 @@ struct Prim {
   uint32_t slot = 0;
   uint16_t time = 0;
   uint8_t ring_count = 0;
-  bool truncated = false, seed_overflow = false;
+  bool truncated = false, seed_skipped = false;
   uint8_t damage = 0;
   uint16_t rings[3][3] = {};   // center x, center y, radius
   uint32_t stamp = 0;
   uint64_t time_ps = 0;
   bool same(const Prim& o) const {
     if (slot != o.slot || time != o.time || ring_count != o.ring_count || truncated != o.truncated ||
-        seed_overflow != o.seed_overflow || damage != o.damage || stamp != o.stamp)
+        seed_skipped != o.seed_skipped || damage != o.damage || stamp != o.stamp)
       return false;
     for (int k = 0; k < 3; k++)
       for (int f = 0; f < 3; f++)
@@ -58,8 +59,8 @@ struct Prim {
     return true;
   }
   void print(const char* label) const {
-    std::printf("  %s slot %06x time %u rings %u trunc %d ovf %d damage %x stamp %06x", label, slot, time, ring_count,
-                truncated, seed_overflow, damage, stamp);
+    std::printf("  %s slot %06x time %u rings %u trunc %d skip %d damage %x stamp %06x", label, slot, time, ring_count,
+                truncated, seed_skipped, damage, stamp);
     for (int k = 0; k < 3; k++) std::printf(" [%04x %04x %04x]", rings[k][0], rings[k][1], rings[k][2]);
     std::printf("\n");
   }
@@ -133,7 +134,7 @@ class BuilderBench {
   std::vector<std::pair<uint16_t, uint64_t>> metas_taken;
   std::vector<Taken> results_taken;
   std::vector<Prim> primitives;
-  uint32_t counters[4] = {};   // primitives, missing, dropped_results, overflows
+  uint32_t counters[5] = {};   // primitives, missing, dropped_results, overflows, seed_deadline
 
  private:
   static bool inside(const std::vector<Window>& windows, uint64_t t) {
@@ -179,10 +180,7 @@ class BuilderBench {
       results_taken.push_back({results_[s].front().result, s, now_});
       results_[s].pop_front();
     }
-    counters[0] = dut_->counters[3];
-    counters[1] = dut_->counters[2];
-    counters[2] = dut_->counters[1];
-    counters[3] = dut_->counters[0];
+    for (int k = 0; k < 5; k++) counters[k] = dut_->counters[4 - k];
   }
 
   void drive_fit() {
@@ -212,7 +210,7 @@ class BuilderBench {
       if (!taken_numbers_.count(r.event_number)) continue;
       valid |= 1u << s;
       uint32_t* w = dut_->results.data();
-      int base = 77 * s;
+      int base = kResultBits * s;
       set_bits(w, base + 0, 1, r.fit_failed);
       set_bits(w, base + 1, 1, r.seed_overflow);
       set_bits(w, base + 2, 7, r.hits);
@@ -222,6 +220,7 @@ class BuilderBench {
       set_bits(w, base + 57, 2, r.ring_count);
       set_bits(w, base + 59, 2, r.ring_index);
       set_bits(w, base + 61, 16, r.event_number);
+      set_bits(w, base + 77, 1, r.provisional);
     }
     dut_->result_valid = valid;
   }
@@ -247,7 +246,7 @@ class BuilderBench {
         p.rings[k][0] = uint16_t(bits(w, 56 + 48 * k, 16));
       }
       p.damage = uint8_t(bits(w, 168, 4));
-      p.seed_overflow = bits(w, 172, 1);
+      p.seed_skipped = bits(w, 172, 1);
       p.truncated = bits(w, 173, 1);
       p.ring_count = uint8_t(bits(w, 174, 2));
       p.time = uint16_t(bits(w, 176, 16));
@@ -312,14 +311,50 @@ std::vector<rich::ModelEvent> generated_events(uint64_t seed, uint32_t count, ui
       event.results.push_back(r);
     }
     for (auto& r : event.results) r.event_number = event.meta.event_number;
+    event.fallback.event_number = event.meta.event_number;
   }
   return events;
 }
 
+rich::RingResult random_ring(std::mt19937_64& random) {
+  rich::RingResult r;
+  r.center_x = int16_t(random());
+  r.center_y = int16_t(random());
+  r.radius = uint16_t(random());
+  r.hits = uint8_t(random() % 64);
+  return r;
+}
+
+// a provisional result of the event's first fit
+void give_fallback(rich::ModelEvent& event, std::mt19937_64& random) {
+  event.has_fallback = true;
+  event.fallback = random_ring(random);
+  event.fallback.event_number = event.meta.event_number;
+  event.fallback.ring_count = 1;
+  event.fallback.provisional = true;
+}
+
+// seed results of `count` rings
+void give_rings(rich::ModelEvent& event, int count, std::mt19937_64& random) {
+  event.results.clear();
+  for (int k = 0; k < count; k++) {
+    rich::RingResult r = random_ring(random);
+    r.event_number = event.meta.event_number;
+    r.ring_index = uint8_t(k);
+    r.ring_count = uint8_t(count);
+    event.results.push_back(r);
+  }
+}
+
+// when an event's provisional result is sent
+enum class Provisional { kRandom, kFirst, kLast };
+
 // Metadata every `spacing`, stamped `age` before it is sent, and every result
-// from a random source after a random delay
+// from a random source after a random delay. A provisional result comes from
+// an engine, at a random time, ahead of the seed results or after them.
 void schedule(BuilderBench& bench, const std::vector<rich::ModelEvent>& events, uint64_t start_ps, uint64_t spacing_ps,
-              uint64_t age_ps, uint64_t max_delay_ps, uint64_t seed, const std::set<uint32_t>& withheld = {}) {
+              uint64_t age_ps, uint64_t max_delay_ps, uint64_t seed, const std::set<uint32_t>& withheld = {},
+              Provisional provisional = Provisional::kRandom) {
   std::mt19937_64 random(seed);
   for (size_t i = 0; i < events.size(); i++) {
     const auto& event = events[i];
@@ -328,30 +363,37 @@ void schedule(BuilderBench& bench, const std::vector<rich::ModelEvent>& events, 
     meta.stamp = BuilderBench::timebase(t - age_ps);
     bench.send_meta(meta, t);
     if (withheld.count(uint32_t(i))) continue;
+    uint64_t seed_from = provisional == Provisional::kFirst ? 2 * kUs : 300 * kNs;
     for (const auto& r : event.results) {
       int source = r.ring_count == 0 ? 8 + int(random() % 2) : int(random() % 8);
-      bench.send_result(source, r, t + 300 * kNs + random() % max_delay_ps);
+      bench.send_result(source, r, t + seed_from + random() % max_delay_ps);
     }
+    if (!event.has_fallback) continue;
+    uint64_t at = provisional == Provisional::kFirst  ? t + 300 * kNs + random() % kUs
+                  : provisional == Provisional::kLast ? t + 300 * kNs + max_delay_ps + 1 * kUs + random() % kUs
+                                                      : t + 300 * kNs + random() % max_delay_ps;
+    bench.send_result(int(random() % 8), event.fallback, at);
   }
 }
 
 std::vector<Prim> expected_primitives(std::vector<rich::ModelEvent> events, const std::set<uint32_t>& missing,
                                       uint64_t start_ps, uint64_t spacing_ps, uint64_t age_ps,
-                                      rich::GroupCounters& counters) {
+                                      rich::GroupCounters& counters, const std::set<uint32_t>& deadline = {}) {
   rich::TimingInputs timing;
   timing.missing.assign(missing.begin(), missing.end());
+  timing.seed_deadline.assign(deadline.begin(), deadline.end());
   std::vector<rich::Primitive> primitives = rich::build_primitives(events, timing, counters);
   std::vector<Prim> out;
   size_t p = 0;
   for (size_t i = 0; i < events.size(); i++) {
-    if (missing.count(uint32_t(i))) continue;
+    if (events[i].missing) continue;
     const rich::Primitive& m = primitives[p++];
     Prim e;
     e.slot = m.time.slot;
     e.time = m.time.time;
     e.ring_count = m.ring_count;
     e.truncated = m.truncated;
-    e.seed_overflow = m.seed_overflow;
+    e.seed_skipped = m.seed_skipped;
     e.damage = m.damage;
     for (size_t k = 0; k < m.rings.size() && k < 3; k++) {
       e.rings[k][0] = uint16_t(m.rings[k].center_x);
@@ -411,9 +453,9 @@ tb::Register out_of_order("out_of_order", "short", [](const tb::Options& options
     inversions += done[events[i].meta.event_number] < done[events[i - 1].meta.event_number];
   checker.check(inversions > 20, "only %d events completed before their predecessor", inversions);
   checker.check(bench.counters[0] == events.size() && bench.counters[1] == 0 && bench.counters[2] == 0 &&
-                    bench.counters[3] == 0,
-                "counters primitives %u missing %u dropped_results %u overflows %u", bench.counters[0],
-                bench.counters[1], bench.counters[2], bench.counters[3]);
+                    bench.counters[3] == 0 && bench.counters[4] == 0,
+                "counters primitives %u missing %u dropped_results %u overflows %u seed_deadline %u", bench.counters[0],
+                bench.counters[1], bench.counters[2], bench.counters[3], bench.counters[4]);
   std::printf("  %zu primitives, %d completed before their predecessor\n", bench.primitives.size(), inversions);
   return true;
 });
@@ -441,6 +483,145 @@ tb::Register head_deadline("head_deadline", "short", [](const tb::Options& optio
     checker.check(bench.primitives[0].time_ps > kStart + limit_ps && bench.primitives[0].time_ps < kStart + limit_ps + 2 * kUs,
                   "head skipped %.2f us after its stamp, limit %.2f us", wait, limit_ps * 1e-6);
   }
+  return true;
+});
+
+// The head holds its fallback ring and ring 1 of 2 at the limit and leaves as
+// one ring from the first of its two fallback rings, flagged seed skipped. Event 5, with a fallback
+// alone, follows at once, and event 9, with nothing, is skipped.
+tb::Register fallback_deadline("fallback_deadline", "short", [](const tb::Options& options, tb::Checker& checker) {
+  Settings settings;
+  BuilderBench bench(settings, options.seed, checker);
+  auto events = generated_events(options.seed, 416, 0x0200, true);
+  std::mt19937_64 random(options.seed + 5);
+  give_fallback(events[0], random);
+  give_rings(events[0], 2, random);
+  give_fallback(events[5], random);
+  events[9].has_fallback = false;
+  std::set<uint32_t> withheld = {0, 5, 9};
+  schedule(bench, events, kStart, 200 * kNs, 0, 20 * kUs, options.seed, withheld);
+  bench.send_result(3, events[0].fallback, kStart + 1 * kUs);
+  rich::RingResult again = events[0].fallback;
+  again.center_x ^= 0x40;
+  bench.send_result(5, again, kStart + 2 * kUs);
+  bench.send_result(4, events[0].results[1], kStart + 4 * kUs);
+  bench.send_result(6, events[5].fallback, kStart + 5 * 200 * kNs + 2 * kUs);
+  uint64_t limit_ps = uint64_t(settings.budget - settings.packing_delay) * kTickPs;
+  bench.run_until(kStart + limit_ps + 40 * kUs);
+
+  rich::GroupCounters counters;
+  compare(expected_primitives(events, {9}, kStart, 200 * kNs, 0, counters, {0, 5}), bench.primitives, checker);
+  checker.check(bench.counters[4] == 2 && counters.seed_deadline == 2, "seed_deadline %u, model %u, expected 2",
+                bench.counters[4], counters.seed_deadline);
+  checker.check(bench.counters[1] == 1, "missing %u, expected 1", bench.counters[1]);
+  checker.check(bench.counters[2] == 1, "dropped_results %u, expected the one seed result held", bench.counters[2]);
+  checker.check(bench.counters[0] == events.size() - 1, "primitives %u, expected %zu", bench.counters[0],
+                events.size() - 1);
+  if (checker.check(bench.primitives.size() > 5, "%zu primitives", bench.primitives.size())) {
+    const Prim& head = bench.primitives[0];
+    double wait = double(head.time_ps - kStart) * 1e-6;
+    std::printf("  fallback of the head released %.2f us after it arrived, limit %.2f us\n", wait, limit_ps * 1e-6);
+    checker.check(head.time_ps > kStart + limit_ps && head.time_ps < kStart + limit_ps + 2 * kUs,
+                  "head released %.2f us after its stamp, limit %.2f us", wait, limit_ps * 1e-6);
+    checker.check(head.ring_count == 1 && head.seed_skipped && bench.primitives[5].seed_skipped,
+                  "fallback primitives not flagged as one ring with seed skipped");
+  }
+  return true;
+});
+
+// Every event holds a fallback ring before its seed results arrive, some a
+// second one too. The seed results replace them, and none is counted.
+tb::Register fallback_replaced("fallback_replaced", "short", [](const tb::Options& options, tb::Checker& checker) {
+  Settings settings;
+  settings.output_ready = 0.6;
+  BuilderBench bench(settings, options.seed, checker);
+  auto events = generated_events(options.seed, 300, 0xFFA0, true);
+  std::mt19937_64 random(options.seed + 9);
+  for (auto& event : events)
+    if (!event.has_fallback) give_fallback(event, random);
+  schedule(bench, events, kStart, 200 * kNs, kAge, 25 * kUs, options.seed, {}, Provisional::kFirst);
+  for (size_t i = 0; i < events.size(); i += 7) {
+    rich::RingResult again = events[i].fallback;
+    again.radius ^= 0x55;
+    bench.send_result(int(i % 8), again, kStart + i * 200 * kNs + 1500 * kNs);
+  }
+  bench.run_until(kStart + 300 * 200 * kNs + 45 * kUs);
+
+  rich::GroupCounters counters;
+  compare(expected_primitives(events, {}, kStart, 200 * kNs, kAge, counters), bench.primitives, checker);
+  size_t provisional = 0;
+  for (const auto& taken : bench.results_taken) provisional += taken.result.provisional;
+  checker.check(provisional == events.size() + (events.size() + 6) / 7, "%zu provisional results taken",
+                provisional);
+  checker.check(bench.counters[0] == events.size() && bench.counters[1] == 0 && bench.counters[2] == 0 &&
+                    bench.counters[4] == 0,
+                "primitives %u missing %u dropped_results %u seed_deadline %u", bench.counters[0], bench.counters[1],
+                bench.counters[2], bench.counters[4]);
+  return true;
+});
+
+// Provisional results after their event is complete: the head waits 60 us
+// for its results, so most events behind it are complete and held when their
+// provisional result comes, and the rest are released by then.
+tb::Register provisional_after_complete("provisional_after_complete", "short", [](const tb::Options& options,
+                                                                                  tb::Checker& checker) {
+  Settings settings;
+  BuilderBench bench(settings, options.seed, checker);
+  auto events = generated_events(options.seed, 300, 0x1234, true);
+  std::mt19937_64 random(options.seed + 13);
+  for (auto& event : events)
+    if (!event.has_fallback) give_fallback(event, random);
+  std::set<uint32_t> withheld = {0};
+  schedule(bench, events, kStart, 200 * kNs, kAge, 20 * kUs, options.seed, withheld, Provisional::kLast);
+  uint64_t head_done = kStart + 60 * kUs;
+  for (const auto& r : events[0].results) bench.send_result(1, r, head_done);
+  bench.send_result(2, events[0].fallback, head_done + 1 * kUs);
+  bench.run_until(kStart + 300 * 200 * kNs + 60 * kUs);
+
+  rich::GroupCounters counters;
+  compare(expected_primitives(events, {}, kStart, 200 * kNs, kAge, counters), bench.primitives, checker);
+  size_t held = 0, released = 0;
+  for (const auto& taken : bench.results_taken)
+    if (taken.result.provisional) (taken.time_ps < head_done ? held : released)++;
+  std::printf("  %zu provisional results for complete events behind the head, %zu after it left\n", held, released);
+  checker.check(held > 50 && released > 50, "%zu provisional results while the head waited, %zu after", held,
+                released);
+  checker.check(bench.counters[0] == events.size() && bench.counters[1] == 0 && bench.counters[2] == 0 &&
+                    bench.counters[4] == 0,
+                "primitives %u missing %u dropped_results %u seed_deadline %u", bench.counters[0], bench.counters[1],
+                bench.counters[2], bench.counters[4]);
+  return true;
+});
+
+// After a fallback release, the event's three ring results and a repeated
+// provisional result arrive. The ring results are dropped and counted, the
+// provisional result is ignored.
+tb::Register late_after_fallback("late_after_fallback", "short", [](const tb::Options& options, tb::Checker& checker) {
+  Settings settings;
+  BuilderBench bench(settings, options.seed, checker);
+  auto events = generated_events(options.seed, 420, 0x8000, true);
+  std::mt19937_64 random(options.seed + 17);
+  give_fallback(events[0], random);
+  give_rings(events[0], 3, random);
+  std::set<uint32_t> withheld = {0};
+  schedule(bench, events, kStart, 200 * kNs, 0, 20 * kUs, options.seed, withheld);
+  uint64_t limit_ps = uint64_t(settings.budget - settings.packing_delay) * kTickPs;
+  bench.send_result(7, events[0].fallback, kStart + 700 * kNs);
+  for (size_t k = 0; k < events[0].results.size(); k++)
+    bench.send_result(int(k), events[0].results[k], kStart + limit_ps + 5 * kUs + k * 100 * kNs);
+  bench.send_result(7, events[0].fallback, kStart + limit_ps + 6 * kUs);
+  bench.run_until(kStart + limit_ps + 40 * kUs);
+
+  rich::GroupCounters counters;
+  compare(expected_primitives(events, {}, kStart, 200 * kNs, 0, counters, {0}), bench.primitives, checker);
+  uint32_t late = 0;
+  for (const auto& taken : bench.results_taken)
+    late += taken.result.event_number == events[0].meta.event_number && taken.time_ps > kStart + limit_ps;
+  checker.check(late == 4, "%u late results of the released event taken, expected 4", late);
+  checker.check(bench.counters[2] == 3 && counters.dropped_results == 3, "dropped_results %u, model %u, expected 3",
+                bench.counters[2], counters.dropped_results);
+  checker.check(bench.counters[4] == 1 && bench.counters[1] == 0 && bench.counters[0] == events.size(),
+                "seed_deadline %u missing %u primitives %u", bench.counters[4], bench.counters[1], bench.counters[0]);
   return true;
 });
 
@@ -492,9 +673,12 @@ tb::Register fit_reset("fit_reset", "short", [](const tb::Options& options, tb::
   std::vector<Prim> tail(expected.begin() + std::min(first_after, expected.size()), expected.end());
   compare(tail, after, checker);
 
+  // provisional results of flushed events are ignored without a count
   uint32_t late = 0;
   for (const auto& taken : bench.results_taken)
-    if (taken.time_ps > to && uint16_t(taken.result.event_number - events[0].meta.event_number) < first_after) late++;
+    if (taken.time_ps > to && !taken.result.provisional &&
+        uint16_t(taken.result.event_number - events[0].meta.event_number) < first_after)
+      late++;
   checker.check(bench.counters[2] == late, "dropped_results %u, %u results for events before the reset taken after it",
                 bench.counters[2], late);
   checker.check(bench.counters[0] == tail.size() && bench.counters[1] == 0, "primitives %u missing %u after the reset",

@@ -144,7 +144,7 @@ module transmit_tb;
   end
 
   initial begin
-    item = '{slot: 24'h12_3456, tdc_time: 16'd40001, ring_count: 2'd1, truncated: 1'b0, seed_overflow: 1'b1,
+    item = '{slot: 24'h12_3456, tdc_time: 16'd40001, ring_count: 2'd1, truncated: 1'b0, seed_skipped: 1'b1,
              damage: 4'b0100, rings: {48'd0, 48'd0, {16'sd315, -16'sd722, 16'd412}}, stamp: 24'd0};
     foreach (record[k]) record[k] = byte'(k * 37 + 11);
     record[7] = 8'd2;

@@ -591,7 +591,7 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
     spec.host->add("overload snapshot", kLeadPs + last_word_ps + 120 * kUs).write(0x014, 0);
     auto& counters = spec.host->add("overload counters");
     for (int link = 0; link < 4; link++) counters.read(0x10000 + 4 * uint32_t(9 * link + 4));
-    counters.read(0x10100).read(0x10104).read(0x10108);
+    counters.read(0x10100).read(0x10104).read(0x10108).read(0x1011C);
   }
   size_t expected_count = SIZE_MAX;
   if (!spec.overflow_from_wire && !spec.queue_full_from_wire && !spec.missing_from_wire && !spec.own_links)
@@ -706,7 +706,7 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
   // so for such a burst the wire gives only an upper bound.
   if (spec.read_overload_counters) {
     const tb::HostRequest* counters = spec.host->find("overload counters");
-    if (checker.check(counters && counters->replied && counters->reply.results.size() == 7,
+    if (checker.check(counters && counters->replied && counters->reply.results.size() == 8,
                       "queue-full and missing counters not read")) {
       const auto& words = counters->reply.results;
       for (int link = 0; link < 4; link++) {
@@ -718,9 +718,13 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
       }
       checker.check(words[5].data == uint32_t(wire.missing), "missing counter reads %u, the wire shows %d events skipped",
                     words[5].data, wire.missing);
-      std::printf("  counters: queue-full drops %u %u %u %u, primitives %u, missing %u, dropped results %u\n",
+      checker.check(words[7].data == uint32_t(spec.timing.seed_deadline.size()),
+                    "seed deadline counter reads %u, the wire shows %zu fallback releases", words[7].data,
+                    spec.timing.seed_deadline.size());
+      std::printf("  counters: queue-full drops %u %u %u %u, primitives %u, missing %u, dropped results %u, "
+                  "seed deadline %u\n",
                   words[0].data, words[1].data, words[2].data, words[3].data, words[4].data, words[5].data,
-                  words[6].data);
+                  words[6].data, words[7].data);
     }
   }
   for (auto& arg : options.plusargs)
@@ -1269,7 +1273,7 @@ constexpr uint8_t kStatusRefused = 0x06;   // a domain in reset, nothing done th
 constexpr uint32_t kChannelMap = 0x8000;
 
 uint32_t counter_address(int domain, int word) { return 0x10000 + 0x100 * uint32_t(domain) + 4 * uint32_t(word); }
-constexpr int kGroupWords = 49, kFitWords = 7, kSysWords = 26;
+constexpr int kGroupWords = 49, kFitWords = 8, kSysWords = 26;
 
 uint32_t default_map_word(uint32_t channel) {
   int32_t x = 64 * int32_t(channel % 64) - 2016, y = 64 * int32_t(channel / 64) - 992;
@@ -1342,7 +1346,7 @@ tb::Register host_registers_test("host_registers", "short", [](const Options& o,
   rules.write(0x20000, 7, tb::kStatusReadOnly).write(0x26000, 7, tb::kStatusReadOnly);
   rules.read(kChannelMap, tb::kStatusReadOnly).read(kChannelMap + 4 * 2047, tb::kStatusReadOnly);
   for (uint32_t hole : {0x028u, 0x0FCu, 0x128u, 0x228u, 0x308u, 0x410u, 0x518u, 0x51Cu, 0x528u, 0x53Cu,
-                        0x57Cu, 0x600u, 0x7FFCu, 0xA000u, 0x100C4u, 0x1011Cu, 0x10168u, 0x10300u, 0x22000u, 0x24100u,
+                        0x57Cu, 0x600u, 0x7FFCu, 0xA000u, 0x100C4u, 0x10120u, 0x10168u, 0x10300u, 0x22000u, 0x24100u,
                         0x25400u, 0x26800u, 0x30000u, 0xFFFFFFFCu}) {
     rules.read(hole, tb::kStatusNoRegister).write(hole, 0x5A5A5A5A, tb::kStatusNoRegister);
   }
@@ -1571,11 +1575,11 @@ tb::Register host_counters_test("host_counters", "short", [](const Options& o, C
     for (int k = 0; k < 4; k++)
       checker.check(after.group[45 + k] == group_want[k], "grouper %s: %u, model %u", group_names[k],
                     after.group[45 + k], group_want[k]);
-    const uint32_t fit_want[7] = {uint32_t(expected.primitives.size()), model.missing, model.dropped_results, 0,
-                                  model.seed_overflows, model.candidates, no_ring};
-    const char* fit_names[7] = {"primitives", "missing", "dropped results", "reorder overflows",
-                                "candidate overflows", "candidates", "no-ring results"};
-    for (int k = 0; k < 7; k++)
+    const uint32_t fit_want[8] = {uint32_t(expected.primitives.size()), model.missing, model.dropped_results, 0,
+                                  model.seed_overflows, model.candidates, no_ring, model.seed_deadline};
+    const char* fit_names[8] = {"primitives", "missing", "dropped results", "reorder overflows",
+                                "candidate overflows", "candidates", "no-ring results", "seed deadline"};
+    for (int k = 0; k < 8; k++)
       checker.check(after.fit[k] == fit_want[k], "fit counter %s: %u, model %u", fit_names[k], after.fit[k],
                     fit_want[k]);
 
@@ -2359,6 +2363,7 @@ tb::Register sustained_test("sustained", "sustained", [](const Options& o, Check
     for (int k = 0; k < 6; k++)
       checker.check(after.fit[k] == fit_want[k], "fit counter %s: %u, expected %u", fit_names[k], after.fit[k],
                     fit_want[k]);
+    checker.check(after.fit[7] == 0, "fit counter seed deadline: %u, expected 0", after.fit[7]);
 
     uint32_t hit_writes = 0, marker_writes = 0;
     for (auto& w : b.sram.writes) {

@@ -87,14 +87,19 @@ match the model's.
 ring results of 300 to 600 generated events from the ten sources, each after
 a random delay of up to 25 us, so that events complete out of order. One
 event in ten is turned into a three-ring event and one in ten into a ring
-count 0 result from a seed unit. The primitives are read in `sys_clk` with
-random stalls and compared field by field with `build_primitives`, the stamp
-taken from the metadata.
+count 0 result from a seed unit. Every granted candidate also sends its
+provisional result from an engine, at a random time unless the test fixes it.
+The primitives are read in `sys_clk` with random stalls and compared field by
+field with `build_primitives`, the stamp taken from the metadata.
 
 | Test | Stimulus | Covers |
 |---|---|---|
 | `out_of_order` | 300 events, 50% output stalls | release in event number order, ring count 0, three rings |
 | `head_deadline` | head never completes, 415 events behind it, its result sent after the limit | missing deadline, late result dropped, finding S4 |
+| `fallback_deadline` | head with two fallback rings and ring 1 of 2 at the limit, event 5 with a fallback only, event 9 with nothing | fallback release with seed skipped, held result dropped, first fallback kept, `seed_deadline` |
+| `fallback_replaced` | a fallback for every event ahead of its seed results, a second one for every seventh | seed results replace the fallback, no count |
+| `provisional_after_complete` | provisional results after the seed results, the head held 60 us | provisional result of a complete or released event ignored without a count |
+| `late_after_fallback` | three ring results and a provisional result after a fallback release | late results dropped and counted, the provisional one not |
 | `buffer_overflow` | as above with 600 events at 10 M/s | metadata wait on a held entry |
 | `fit_reset` | `fit_rst` in mid-traffic with metadata waiting when it ends | fit reset alone, first cycle after it |
 | `sys_reset` | `sys_rst` with the primitive FIFO full | sys reset alone, first cycle after it |
