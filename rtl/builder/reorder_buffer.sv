@@ -188,7 +188,7 @@ module reorder_buffer
   /* verilator lint_off UNUSEDSIGNAL */
   logic [23:0] age, age_past_limit;   // only the signs are used
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        expired, release_head, skip_head, poll_done, fallback_release;
+  logic        expired, release_head, skip_head, poll_done, fallback_release, normal_release, results_lost;
 
   always_comb begin
     // A stamp newer than the local timebase copy reads as a young event. An
@@ -204,9 +204,16 @@ module reorder_buffer
   assign held_results = 2'(state.received[0]) + 2'(state.received[1]) + 2'(state.received[2]) +
                         2'(state.no_ring);
   assign poll_done        = stage2_valid && stage2_poll;
-  assign release_head     = poll_done && !primitive_full && (complete || (state.has_fallback && expired));
-  assign fallback_release = release_head && !complete;
+  assign normal_release   = poll_done && complete && !primitive_full;
+  assign fallback_release = poll_done && !complete && state.has_fallback && expired && !primitive_full;
+  assign release_head     = normal_release || fallback_release;
   assign skip_head        = poll_done && !release_head && expired;
+
+  // The same decisions in the forms that the pointers and the dropped count
+  // need. An expired head always leaves, and only the fallback flag tells how,
+  // so these never wait for it.
+  assign finished     = poll_done && (expired || (complete && !primitive_full));
+  assign results_lost = poll_done && expired && !(complete && !primitive_full);
 
   // An open head can only leave from its fallback ring, so the fields are
   // chosen by the completeness of the entry and never wait for the deadline.
@@ -228,7 +235,6 @@ module reorder_buffer
   end
 
   assign primitive_valid = release_head;
-  assign finished        = release_head || skip_head;
 
   // metadata
   logic   meta_number_ok, meta_room, meta_take, overflow_seen;
@@ -300,7 +306,7 @@ module reorder_buffer
       // the results already held by a skipped or fallback event are dropped as well
       if (stage2_valid && !stage2_poll && !stage2_result.provisional && !result_fits)
         counters.dropped_results <= counters.dropped_results + 1'b1;
-      else if (skip_head || fallback_release)
+      else if (results_lost)
         counters.dropped_results <= counters.dropped_results + 32'(held_results);
     end
 endmodule

@@ -26,22 +26,31 @@ module result_arbiter
     if (rst) running <= 1'b0;
     else     running <= 1'b1;
 
-  // pick the next requester after the base, wrapping
-  logic [SOURCES-1:0] selected, last, base, requests, after_base, upper, pick;
-  logic               capture;
+  // pick the next requester above the one picked last, wrapping
+  // The source being taken still shows its valid, so the selected one is
+  // masked. The mask of sources above the last pick is kept as a register, and
+  // the lowest request is isolated with prefix ORs (bit s set when a lower bit
+  // is set) instead of a carry chain, so the pick depends on registers and
+  // the valid inputs only.
+  logic [SOURCES-1:0] selected, above_last, requests, upper, upper_prefix, requests_prefix, pick, pick_prefix;
+  logic               have_selected, upper_any, capture;
 
-  assign capture = running && selected != '0 && !out_valid;
+  assign capture = running && have_selected && !out_valid;
 
   always_comb begin
-    base     = capture ? selected : last;
-    requests = result_valid & ~(capture ? selected : '0);
+    requests = result_valid & ~selected;
+    upper    = requests & above_last;
 
-    // every source above the one-hot base
-    after_base = '0;
-    for (int s = 1; s < SOURCES; s++) after_base[s] = after_base[s-1] | base[s-1];
+    upper_prefix    = '0;
+    requests_prefix = '0;
+    for (int s = 1; s < SOURCES; s++) begin
+      upper_prefix[s]    = upper_prefix[s-1] | upper[s-1];
+      requests_prefix[s] = requests_prefix[s-1] | requests[s-1];
+    end
 
-    upper = requests & after_base;
-    pick  = (upper != '0) ? upper & (~upper + 1'b1) : requests & (~requests + 1'b1);
+    upper_any  = upper != '0;
+    pick        = upper_any ? upper & ~upper_prefix : requests & ~requests_prefix;
+    pick_prefix = upper_any ? upper_prefix : requests_prefix;
   end
 
   assign result_ready = capture ? selected : '0;
@@ -60,12 +69,16 @@ module result_arbiter
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      selected  <= '0;
-      last      <= SOURCES'(1) << (SOURCES - 1);
-      out_valid <= 1'b0;
+      selected      <= '0;
+      have_selected <= 1'b0;
+      above_last    <= '0;
+      out_valid     <= 1'b0;
     end else begin
-      if (capture || selected == '0) selected <= running ? pick : '0;
-      if (capture) last <= selected;
+      if (capture || !have_selected) begin
+        selected      <= running ? pick : '0;
+        have_selected <= running && requests != '0;
+        if (running && requests != '0) above_last <= pick_prefix;
+      end
       if (capture)        out_valid <= 1'b1;
       else if (out_ready) out_valid <= 1'b0;
     end
