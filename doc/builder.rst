@@ -6,8 +6,10 @@ The builder collects the ring results of the fit engines and the seed units in
 one trigger primitive per event in event number order into a dual-clock FIFO
 towards ``sys_clk``. The events are kept in a reorder buffer of 512 entries
 indexed by event number bits 8:0. The entry at the head of the buffer is
-released as soon as it is complete, and it is skipped and counted missing if it
-is still open when its age reaches the budget less the packing delay.
+released as soon as it is complete. If it is still open when its age reaches
+the budget less the packing delay, it leaves as a one-ring primitive from its
+fallback ring (the first-fit ring of a multi-ring candidate), or it is skipped
+and counted missing when it has none.
 
 The top module is ``builder_unit``. It holds the result arbiter, the reorder
 buffer and the primitive FIFO.
@@ -73,17 +75,29 @@ The arbiter serves the ten sources round robin, starting after the source
 served last. It picks a source in one cycle and takes its result in the next,
 so a source must hold ``result_valid`` and its result until it sees
 ``result_ready``, as every valid/ready source does. A source sees at most one
-ready in two cycles, which is far more than the average of about 6 M results/s
-at 5 M events/s needs.
+ready in two cycles, and the builder takes a result every second cycle (37.5
+M/s), which is far more than the average of about 6 M results/s at 5 M
+events/s needs, or 6.75 M/s with the provisional results of 0.75 M
+candidates/s.
 
 A result belongs to the event whose metadata has arrived and which is neither
 released nor skipped. It is stored in the event's entry under its ring index.
 The entry is complete when it holds ``ring count`` results with ring indices 0
 to ``ring count`` minus 1, or one result with ring count 0.
 
-Every result that does not reach a primitive is counted in
+A result with ``provisional`` set is the first-fit ring of a granted
+candidate, which its engine sends at the end of the candidate turn, long
+before the seed results. It is written into the entry's own fallback field
+and never makes the entry complete, so the ring fields stay free for the
+seed results, and these alone make the primitive of a complete event. Only
+the first provisional result of an open event is kept. Any other provisional
+result is ignored and not counted: one for an event that is complete,
+released, skipped or not yet held, or a second one.
+
+Every other result that does not reach a primitive is counted in
 ``dropped_results``. These are the results held by an event when it is
-skipped, and the following results, which are dropped on arrival:
+skipped or leaves from its fallback ring, and the following results, which
+are dropped on arrival:
 
 * a result for an event that was already released or skipped (a late result);
 * a result for an event whose metadata has not arrived;
@@ -122,21 +136,33 @@ Release and deadline
 
 The head entry is read at most every third ``fit_clk`` cycle while the buffer
 is not empty, and results go first. A complete head is released when the
-primitive FIFO has room. A head that is not released is skipped, and counted
-in ``missing``, when its age reaches the limit
+primitive FIFO has room. An open head expires when its age reaches the limit
 
    limit = ``budget`` - ``packing_delay`` (0 when the packing delay is larger),
 
 where the age is ``timebase_fit`` minus the event's arrival stamp, modulo
 2^24. An age of 2^23 or more is read as an event stamped after the local copy
 of the timebase, because that copy lags by a few cycles, and never expires.
-With the defaults the limit is 9,240 ticks (92.4 us). A complete head that
-cannot be released because the FIFO stays full is also skipped at the limit,
-so a stalled ``sys_clk`` side never stops the flow.
+With the defaults the limit is 9,240 ticks (92.4 us).
+
+An expired head with a fallback ring is released as a one-ring primitive from
+that ring with ``seed_skipped`` set, when the FIFO has room, and counted in
+``seed_deadline``. Seed results that it holds are counted in
+``dropped_results``, and so are those that arrive later. For example, a
+two-ring candidate whose ring 1 fit has arrived but whose ring 0 fit still
+waits for a context leaves at 92.4 us with its first-fit circle, and
+``dropped_results`` counts ring 1 at once and ring 0 when it comes. An expired
+head without a fallback ring is skipped and counted in ``missing``, and so is
+an expired head that cannot be released because the FIFO stays full, so a
+stalled ``sys_clk`` side never stops the flow.
 
 Only the head is aged. An event behind the head is released when it becomes
 the head and is complete, even if it is older than the limit by then, and the
-latency monitor counts it late.
+latency monitor counts it late. An open event that is already past the limit
+when it becomes the head leaves from its fallback ring, or is skipped, on its
+first read. The flush after a grouper reset treats every event as expired, so
+an open candidate with a fallback ring leaves from it there as well and is
+counted in ``seed_deadline``.
 
 The release rate is one primitive per three ``fit_clk`` cycles (25 M/s).
 
@@ -151,12 +177,14 @@ Primitive
    * - ``slot``, ``tdc_time``, ``stamp``, ``damage``, ``truncated``
      - the event's metadata
    * - ``ring_count``
-     - the ring count of the results, 0 for a ring count 0 result
-   * - ``seed_overflow``
-     - OR of the results' seed overflow flags
+     - the ring count of the results, 0 for a ring count 0 result, 1 for a
+       fallback release
+   * - ``seed_skipped``
+     - OR of the results' seed overflow flags, 1 for a fallback release
    * - ``rings[k]``
      - center x, center y and radius of the result with ring index ``k``,
-       zero for ``k`` not below the ring count
+       zero for ``k`` not below the ring count. A fallback release carries
+       the fallback ring as ring 0.
 
 The ``hits`` and ``fit_failed`` fields of a result are not carried into the
 primitive.
@@ -177,6 +205,9 @@ Counters
      - results that reach no primitive, see `Results`_
    * - ``overflows``
      - metadata words that found their entry occupied
+   * - ``seed_deadline``
+     - expired heads released from their fallback ring, also counted in
+       ``primitives``
 
 Every counter is 32 bits wide, wraps, and is cleared by ``fit_rst`` only.
 
@@ -219,63 +250,80 @@ for its deadline. In a 64 us episode at full link rate the head can wait about
 the buffer has 512.
 
 An entry holds the metadata without the event number (69 bits), the ring
-state (7 bits) and three rings of 48 bits, 220 bits in all. We keep it in one
-memory with a single read and a single write port. Results are merged by a
-read-modify-write pipeline of three stages, and the head is read through the
-same port. The pipeline never starts an access to an entry that one of its
-stages still holds, which keeps the memory consistent without a bypass.
+state (8 bits), three rings of 48 bits and the fallback ring of 48 bits, 269
+bits in all. The fallback needs a field of its own because a seed result for
+ring 0 can arrive while the fallback is still needed at the deadline, as in
+the example above. We keep the entry in one memory with a single read and a
+single write port. Results are merged by a read-modify-write pipeline of three
+stages, and the head is read through the same port. The pipeline never starts
+an access to an entry that one of its stages still holds, which keeps the
+memory consistent without a bypass.
 
-The 512 entries take 7 EBR. Note that they cannot fit in 6, because
-512 x 217 bits is already more than the 110,592 bits of 6 EBR, even with the
-ring state squeezed into 4 bits. The primitive FIFO is 16 records of 216 bits
-in LUT RAM, and takes 54 TRELLIS_DPR16X4.
+The 512 entries take 8 EBR, because 269 bits are more than the 252 bits of 7
+EBR at 36 bits each (without the fallback ring the entry had 220 bits in 7
+EBR). The primitive FIFO is 16 records of 216 bits in LUT RAM, and takes 54
+TRELLIS_DPR16X4.
 
-The unit alone is synthesized with ``synth_ecp5 -nowidelut`` and placed and
-routed out of context with ``nextpnr-ecp5 --85k --package CABGA554 --speed
-<grade> --out-of-context --placer static --seed <seed>``, with ``fit_clk`` at
-100 MHz and ``sys_clk`` at 167 MHz, a third above each clock. The first row of
-each grade is the design before the changes below.
+Timing
+------
+
+The unit alone is synthesized with ``flow/synth.sh`` (``synth_ecp5
+-nowidelut``) and placed and routed out of context by ``flow/ooc.sh`` with a
+target of 100 MHz (``--freq 100``, a third above ``fit_clk``), for example
+
+   ``SPEED=7 SEED=1 flow/ooc.sh builder_unit 100 rtl/rich_pkg.sv
+   rtl/builder/builder_pkg.sv rtl/common/*.sv rtl/builder/builder_unit.sv
+   rtl/builder/reorder_buffer.sv rtl/builder/result_arbiter.sv``
+
+The same target applies to ``sys_clk``, whose Fmax is compared with 167 MHz.
 
 .. list-table::
    :header-rows: 1
 
    * - Speed grade
-     - Run
+     - Commit, seeds
      - ``fit_clk`` Fmax
      - ``sys_clk`` Fmax
    * - 8
-     - before, seed 1
-     - 126.2 MHz
-     - 236.2 MHz
+     - 7c0a731, seed 1 (before the fallback ring)
+     - 126.1 MHz
+     - 234.5 MHz
    * - 8
-     - seeds 1, 2, 3
-     - 121.8, 129.9, 124.4 MHz
-     - 227.8, 279.8, 238.8 MHz
+     - 8d35f2a, seed 1
+     - 151.5 MHz
+     - 246.0 MHz
    * - 7
-     - before, seed 1
-     - 109.0 MHz
-     - 218.7 MHz
-   * - 7
-     - seeds 1, 2, 3
+     - 056f965, seeds 1, 2, 3 (before the fallback ring)
      - 116.5, 114.7, 107.3 MHz
      - 221.4, 227.1, 232.9 MHz
+   * - 7
+     - 8d35f2a, seeds 1, 2, 3
+     - 120.8, 129.0, 129.0 MHz
+     - 189.9, 199.6, 200.9 MHz
 
-Before the changes, seeds 2 and 3 on grade 8 gave 117.8 and 124.5 MHz for
-``fit_clk``, and seed 3 of an intermediate version gave 96.5 MHz on grade 7,
-below the target. That path ran from the
-head entry through the age subtraction, the compare with the limit, the skip
-decision and the occupancy update, three carry chains in series. The limit
-is now subtracted from the timebase copy in a register beside it, so the
-deadline test reads two signs (an age below 2^23 reaches a limit below 2^16
-exactly when the age less the limit has bit 23 clear). A new limit therefore
-reaches the test one cycle later. The occupancy steps up and down are worked
-out ahead, and the late head decision only picks one. The full flag of the
-primitive FIFO is now the usual pointer test and needs no subtraction. The
-slowest ``fit_clk`` path is now the round-robin pick of the arbiter.
+The deadline test reads two signs and no carry chain behind the age. The
+limit is subtracted from the timebase copy in a register beside it, so an age
+below 2^23 reaches a limit below 2^16 exactly when the age less the limit has
+bit 23 clear. A new limit therefore reaches the test one cycle later. The
+occupancy steps up and down are worked out ahead, and the late head decision
+only picks one. The full flag of the primitive FIFO is the usual pointer test.
 
-Synthesis gives 1,030 LUT4, 183 carry cells, 54 TRELLIS_DPR16X4, 1,167
-flip-flops and 7 EBR. About half of the LUT4 are the ten-way multiplexer of
-the arbiter.
+The head pointer, the occupancy and the dropped count take the head decision
+in a form without the fallback flag (an expired head always leaves, and only
+the flag tells how), and the primitive fields are chosen by the completeness
+of the entry, which does not wait for the deadline test. The round-robin pick
+of the arbiter masks the selected source whenever one is held, keeps the mask
+of the sources above the last pick in a register and isolates the lowest
+request with prefix ORs, so it depends only on registers and the valid inputs.
+Before these two changes the first version with the fallback ring gave 106.4
+and 106.6 MHz on grade 7 on the arbiter pick (seeds 1 and 2) and 100.2 MHz on
+the FIFO full flag through the head decision (seed 3). With the head decision
+alone changed, seed 3 fell to 93.8 MHz on the arbiter pick. The slowest ``fit_clk`` path
+of 8d35f2a on seed 1 runs from the head entry through the age subtraction, the
+fallback release and the FIFO write enable to the ``missing`` counter enable
+(8.3 ns).
 
-With the two totals added, seed 1 on grade 8 gives 126.1 MHz for ``fit_clk``
-and 234.5 MHz for ``sys_clk``.
+Synthesis of 8d35f2a gives 1,246 LUT4, 213 carry cells, 54 TRELLIS_DPR16X4,
+1,300 flip-flops and 8 EBR, against 1,030 LUT4, 183 carry cells, 1,167
+flip-flops and 7 EBR before the fallback ring. About half of the LUT4 are the
+ten-way multiplexer of the arbiter.

@@ -718,6 +718,9 @@ Counter ``k`` of a domain is at ``0x10000 + 0x100 d + 4k``, with ``d`` = 0 for
      - 0 to 6
      - builder: primitives, missing, dropped results, reorder overflows; seed
        search: candidate overflows, candidates, no-ring results
+   * - ``fit_clk``
+     - 7
+     - builder: seed deadline (events released from their fallback ring)
    * - ``sys_clk``
      - 0 to 8
      - latency buffer: hits written, markers written, accepts, accept CRC
@@ -760,6 +763,15 @@ realignments or slot restarts. A link without a clock at that time counts one
 link-down event once the clock-loss limit (``0x40C``) has run out, and what its
 later bring-up adds to the other three is not defined. The host therefore
 takes a snapshot when every link is up and counts from there.
+
+The seed skipped flag of a primitive (byte 5 bit 4) has two causes with a
+counter each. A candidate that found the candidate queue full is counted in
+the candidate overflows (``fit_clk`` word 4), and one whose seed results were
+not complete at the builder's age limit is counted in the seed deadline
+(``fit_clk`` word 7). A primitive released from its fallback ring is also
+counted in the primitives (word 0), and its seed results in the dropped
+results (word 2). Unless events are missing or lost in resets, words 4 and 7
+add up to the primitives sent with seed skipped set.
 
 Every event that the grouper dispatches ends in exactly one of three ways: as
 a primitive, as an event counted missing by the builder, or as an event lost

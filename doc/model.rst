@@ -156,11 +156,15 @@ slot. The arrival stamp is the first SOB time of the opening hit's slot in
 10 ns units plus ``stamp_offset``, unless the testbench gives it.
 
 Each event is fitted whole with ``fit_record``. A candidate goes to
-``seed_search``, and each sub-event is fitted again. A candidate whose request
-is denied leaves as the engine's single-ring result, which carries the seed
-overflow flag. A search without a ring gives one result with ring count 0.
-The builder releases the events in event number order and skips the ones named
-missing. Datagrams are filled up to 512 bytes of payload and closed early after
+``seed_search``, and each sub-event is fitted again. A granted candidate also
+keeps the engine's provisional result as its fallback ring (``has_fallback``
+and ``fallback`` of ``ModelEvent``). A candidate whose request is denied leaves
+as the engine's single-ring result, which carries the seed overflow flag. A
+search without a ring gives one result with ring count 0. The builder
+releases the events in event number order and skips the ones named missing.
+An event named in ``seed_deadline`` leaves as one ring from its fallback with
+seed skipped set, or is skipped as missing if it has no fallback, and its seed
+results are counted dropped in both cases. Datagrams are filled up to 512 bytes of payload and closed early after
 the primitives that the testbench names as timed out.
 
 Timing inputs
@@ -192,6 +196,9 @@ Timing inputs
      - none
    * - ``missing``
      - event indices counted missing by the deadline
+     - none
+   * - ``seed_deadline``
+     - event indices whose head reached the deadline while still open
      - none
    * - ``flush_after``
      - primitive indices after which a datagram closes on its time-out
@@ -290,7 +297,7 @@ allowance.
      - seed search misses and false splits
    * - noise group, fewer hits than the minimum
      - noise groups and events below the minimum hit count
-   * - the found event carries the seed overflow flag
+   * - the found event carries the seed skipped flag
      - candidate queue overflow at 2 MHz
    * - a failed fit, or anything else
      - margin

@@ -424,7 +424,8 @@ Ring results
 ------------
 
 Each ring fit, and every seed search that finds no ring, gives one result to
-the primitive builder.
+the primitive builder. The engine of a granted candidate also sends a
+provisional result at the end of its candidate turn.
 
 .. list-table::
    :header-rows: 1
@@ -456,9 +457,25 @@ the primitive builder.
    * - fit failed
      - 1
      - the fit was singular or kept fewer than three hits
+   * - provisional
+     - 1
+     - the first-fit ring of a granted candidate, with ring index 0, ring
+       count 1, the circle tested in the decision round and the number of hits
+       that passed that test
 
 An event is complete when the builder holds ``ring count`` results for it, or
-one result with ring count 0.
+one result with ring count 0. Provisional results never complete an event.
+The builder keeps the first one as the event's fallback ring while the event
+is open, and the seed results (ring fits or a ring count 0 result) take its
+place in the primitive. A provisional result for an event that is complete,
+already released or not held is ignored and not counted.
+
+An event that is still open when its age reaches the builder's limit (the
+budget less the packing delay, 92.4 us with the defaults) leaves as a one-ring
+primitive from its fallback ring with seed skipped set, and is counted in
+``seed_deadline``. Seed results that it holds then or that arrive later are
+dropped and counted in ``dropped_results``. An open event without a fallback
+ring is skipped and counted in ``missing``.
 
 Trigger primitives
 ------------------
@@ -476,10 +493,20 @@ endian.
    * - 3 to 4
      - time in slot
    * - 5
-     - ring count in bits 7:6, truncated in bit 5, seed overflow in bit 4,
+     - ring count in bits 7:6, truncated in bit 5, seed skipped in bit 4,
        damage mask in bits 3:0
    * - 6 + 6k to 11 + 6k
      - ring k: center x, center y, radius
+
+Seed skipped means that the event was a multi-ring candidate but leaves as
+the single ring of its first fit. There are two causes, counted apart: the
+candidate queue was full (``overflow_count`` of the seed array, ``fit_clk``
+counter word 4), or the seed results were not complete at the deadline
+(``seed_deadline`` of the builder, ``fit_clk`` counter word 7). In the first
+case the ring is the engine's final fit after the denied request, in the
+second the provisional circle. The per-ring fit quality and hit count of a
+later release will be new bytes of each ring, announced by a version field
+that the format does not have yet.
 
 Primitives are packed into UDP datagrams of at most 512 bytes of payload. The
 payload starts with a 4-byte datagram header (16-bit datagram sequence number,

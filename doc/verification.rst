@@ -454,19 +454,24 @@ at its last commit and takes one hit every 10 ns, counted 250 ns after the
 pins. An event of the model with no primitive on port A is missing, and the
 next primitive must have left at least 92.4 us (the reset budget less the
 packing delay) after the first SOB of the event's slot, less 0.1 us for link
-clock drift. Everything else is compared with the model as in every other
-test. ``tb-top-planted`` runs ``stalls`` with one hit taken out of the merged
-stream and one primitive hidden, and both readings must refuse them.
+clock drift. A primitive flagged seed skipped that carries exactly the model's
+fallback ring of its event (the provisional result of a granted candidate) was
+released at the deadline, and the event is given to the model as such. In
+``candidate_overflow`` every other flagged primitive is a candidate overflow.
+Everything else is compared with the model as in every other test.
+``tb-top-planted`` runs ``stalls`` with one hit taken out of the merged stream
+and one primitive hidden, and both readings must refuse them.
 
 After the drain the test takes a snapshot and reads the queue-full drops of
-each link and the builder's missing count over the register bus. The missing
-count must equal the events skipped on the wire. The queue-full count of a
-link must equal its hits that the wire shows dropped in part of a burst,
-plus, for a burst lost whole because its header found no room, between none
-and all of its hits. The receiver counts a hit only when it meets a full queue
-(link receiver document, section Counters), and hits of such a burst that
-arrive after room came back are lost without being counted, which the pins
-cannot tell apart. ``tb-top-planted`` runs the planted ``stalls`` with the same
+each link and the builder's missing and seed deadline counts over the register
+bus. The missing count must equal the events skipped on the wire, and the seed
+deadline count the fallback releases seen there. The queue-full count of a
+link must equal its hits that the wire shows dropped in part of a burst, plus,
+for a burst lost whole because its header found no room, between none and all
+of its hits. The receiver counts a hit only when it meets a full queue (link
+receiver document, section Counters), and hits of such a burst that arrive
+after room came back are lost without being counted, which the pins cannot
+tell apart. ``tb-top-planted`` runs the planted ``stalls`` with the same
 reads, and both counters must disagree with the planted wire.
 
 Sustained rate
@@ -521,7 +526,8 @@ last link word, and the counters are read over the register bus.
      - no change between the snapshots
    * - grouper events, noise groups, truncated events, dropped hits
      - the model's
-   * - builder primitives, missing, dropped results, reorder overflows
+   * - builder primitives, missing, dropped results, reorder overflows, seed
+       deadline
      - the model's primitives, then zero
    * - seed search candidates and candidate overflows
      - the model's

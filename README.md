@@ -138,7 +138,8 @@ What is met:
   machine busy with four to eight place-and-route runs.
 
 Resources of the whole design (commit 12fbb1f, `flow/synth.sh`, and the
-nextpnr packer; the seed change of d0d5c28 adds about 880 LUT4 equivalents):
+nextpnr packer; the seed change of d0d5c28 adds about 880 LUT4 equivalents,
+and the builder's fallback ring of 8d35f2a about 280 and one EBR):
 
 | Unit | LUT4 equivalents (LUT4 + 2 x CCU2C + 2 x LUT RAM), each unit alone | Plan estimate (LUT) |
 |---|---|---|
@@ -147,7 +148,7 @@ nextpnr packer; the seed change of d0d5c28 adds about 880 LUT4 equivalents):
 | grouper and dispatcher | about 2,500 | |
 | fit engines (8) | 8 x 3,037 (d0d5c28) | 27,200 |
 | seed array (2 units, queues) | 8,524 (d0d5c28) | 6,000 |
-| builder | about 1,400 | 1,800 |
+| builder | 1,780 (8d35f2a, with the fallback ring) | 1,800 |
 | latency buffer and SRAM controller | 2,383 | 2,500 |
 | port A transmit | 1,669 | 4,800 for both MACs |
 | host side | about 6,200 | 3,000 |
@@ -166,7 +167,7 @@ third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
 | merger unit (`flow/ooc_merge.sh`) | group_clk 161.66, 159.16 | 141.82, 137.32 | c9256be |
 | grouper | 173.9, 159.2, 161.7 | 147.9, 141.8, 139.1 | 056f965 |
 | group unit (`flow/ooc_group.sh`) | group_clk 167.42, 184.67, fit_clk 180.54, 185.36 | 152.00, 154.13, fit_clk 158.50, 157.13 | e98c23f |
-| builder | fit_clk 126.1 | fit_clk 116.5, 114.7, 107.3 | 7c0a731, 056f965 |
+| builder | fit_clk 151.5 | fit_clk 120.8, 129.0, 129.0 | 8d35f2a |
 | latency buffer (`flow/ooc_buffer.sh`) | sys_clk 204.88, 198.61 | 179.18, 173.04, 167.36 | fc23e9a |
 | port A | 206.10, 194.51 | 176.06, 182.75, 184.43 | 2b85b78 |
 | host side (`flow/ooc_host.sh`) | sys_clk 200.28, 186.88 (seeds 1, 2) | 168.18, 159.41 (seed 2 misses) | e53f062 |
@@ -253,6 +254,12 @@ Weaknesses found and not fixed:
   the sustained run locks them to their slot, as real TDC boards are.
 
 Not built or not run:
+
+- The builder keeps a provisional result as the event's fallback ring and
+  releases it at the age limit with seed skipped set, counted in the new
+  `seed_deadline` word (doc/builder.rst, `tb-builder`), but no fit engine
+  sends a provisional result yet. Until one does, an open head is still
+  skipped and counted missing at 92.4 us.
 
 - Routing of some seeds did not finish: router1 still had more than 60,000
   arcs left after about 6,000 s on seeds 1 and 3 of 6e64b30 and seed 2 of
