@@ -455,12 +455,15 @@ pins. An event of the model with no primitive on port A is missing, and the
 next primitive must have left at least 92.4 us (the reset budget less the
 packing delay) after the first SOB of the event's slot, less 0.1 us for link
 clock drift. A primitive flagged seed skipped that carries exactly the model's
-fallback ring of its event (the provisional result of a granted candidate) was
-released at the deadline, and the event is given to the model as such. In
-``candidate_overflow`` every other flagged primitive is a candidate overflow.
-Everything else is compared with the model as in every other test.
-``tb-top-planted`` runs ``stalls`` with one hit taken out of the merged stream
-and one primitive hidden, and both readings must refuse them.
+fallback ring of its event (the provisional result of a granted candidate) and
+left no earlier than that same limit after the SOB was released at the
+deadline, and the event is given to the model as such. The time rule is needed
+because a denied candidate whose decision round moved no hit leaves with the
+very circle of its fallback. In ``candidate_overflow`` every other flagged
+primitive is a candidate overflow. Everything else is compared with the model
+as in every other test. ``tb-top-planted`` runs ``stalls`` with one hit taken
+out of the merged stream and one primitive hidden, and both readings must
+refuse them.
 
 After the drain the test takes a snapshot and reads the queue-full drops of
 each link and the builder's missing and seed deadline counts over the register

@@ -438,19 +438,26 @@ void observe_missing(const rich::ModelOutput& first, const std::vector<tb::Recei
                 double(least_age) / double(kUs));
 }
 
-// A primitive flagged seed skipped that carries its event's fallback ring was
-// released at the deadline. Any other flagged primitive is a candidate overflow.
+// A primitive flagged seed skipped that carries its event's fallback ring and
+// left no earlier than the builder's limit after its slot's SOB was released
+// at the deadline. Any other flagged primitive is a candidate overflow. The
+// time is needed because a denied candidate whose decision round changed no
+// hit leaves with the very circle of its fallback.
 void observe_skipped(const rich::ModelOutput& first, const std::vector<tb::ReceivedPrimitive>& received,
                      uint32_t start_slot, rich::TimingInputs& timing, bool overflow) {
-  std::map<uint64_t, const rich::Primitive*> flagged;
+  std::map<uint64_t, const tb::ReceivedPrimitive*> flagged;
   for (auto& r : received)
-    if (r.primitive.seed_skipped) flagged[ticks(r.primitive.time, start_slot)] = &r.primitive;
+    if (r.primitive.seed_skipped) flagged[ticks(r.primitive.time, start_slot)] = &r;
+  std::map<uint32_t, uint64_t> first_sob;
+  for (auto& record : first.merge.slots) first_sob[record.slot] = record.first_sob_ps;
   for (auto& event : first.events) {
     auto it = flagged.find(ticks(event.meta.time, start_slot));
     if (it == flagged.end()) continue;
-    const rich::Primitive& p = *it->second;
+    const rich::Primitive& p = it->second->primitive;
     const rich::RingResult& ring = event.fallback;
-    if (event.has_fallback && p.rings.size() == 1 && p.rings[0].center_x == ring.center_x &&
+    uint64_t sob_ps = kLeadPs + first_sob[event.meta.time.slot];
+    bool late = it->second->frame_start_ps + kMissingSlackPs >= sob_ps + kMissingLimitPs;
+    if (late && event.has_fallback && p.rings.size() == 1 && p.rings[0].center_x == ring.center_x &&
         p.rings[0].center_y == ring.center_y && p.rings[0].radius == ring.radius)
       timing.seed_deadline.push_back(event.index);
     else if (overflow)
