@@ -438,6 +438,33 @@ void observe_missing(const rich::ModelOutput& first, const std::vector<tb::Recei
                 double(least_age) / double(kUs));
 }
 
+// A primitive flagged seed skipped that carries its event's fallback ring and
+// left no earlier than the builder's limit after its slot's SOB was released
+// at the deadline. Any other flagged primitive is a candidate overflow. The
+// time is needed because a denied candidate whose decision round changed no
+// hit leaves with the very circle of its fallback.
+void observe_skipped(const rich::ModelOutput& first, const std::vector<tb::ReceivedPrimitive>& received,
+                     uint32_t start_slot, rich::TimingInputs& timing, bool overflow) {
+  std::map<uint64_t, const tb::ReceivedPrimitive*> flagged;
+  for (auto& r : received)
+    if (r.primitive.seed_skipped) flagged[ticks(r.primitive.time, start_slot)] = &r;
+  std::map<uint32_t, uint64_t> first_sob;
+  for (auto& record : first.merge.slots) first_sob[record.slot] = record.first_sob_ps;
+  for (auto& event : first.events) {
+    auto it = flagged.find(ticks(event.meta.time, start_slot));
+    if (it == flagged.end()) continue;
+    const rich::Primitive& p = it->second->primitive;
+    const rich::RingResult& ring = event.fallback;
+    uint64_t sob_ps = kLeadPs + first_sob[event.meta.time.slot];
+    bool late = it->second->frame_start_ps + kMissingSlackPs >= sob_ps + kMissingLimitPs;
+    if (late && event.has_fallback && p.rings.size() == 1 && p.rings[0].center_x == ring.center_x &&
+        p.rings[0].center_y == ring.center_y && p.rings[0].radius == ring.radius)
+      timing.seed_deadline.push_back(event.index);
+    else if (overflow)
+      timing.candidate_overflow.push_back(event.index);
+  }
+}
+
 void print_latency_table(const std::vector<std::pair<uint64_t, std::string>>& rows) {
   for (auto& row : rows) std::printf("  %-44s %8.2f us\n", row.second.c_str(), double(row.first) / double(kUs));
 }
@@ -571,7 +598,7 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
     spec.host->add("overload snapshot", kLeadPs + last_word_ps + 120 * kUs).write(0x014, 0);
     auto& counters = spec.host->add("overload counters");
     for (int link = 0; link < 4; link++) counters.read(0x10000 + 4 * uint32_t(9 * link + 4));
-    counters.read(0x10100).read(0x10104).read(0x10108);
+    counters.read(0x10100).read(0x10104).read(0x10108).read(0x1011C);
   }
   size_t expected_count = SIZE_MAX;
   if (!spec.overflow_from_wire && !spec.queue_full_from_wire && !spec.missing_from_wire && !spec.own_links)
@@ -647,12 +674,8 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
   // the model, told what the wire showed where the outcome depends on timing
   if (spec.overflow_from_wire) {
     spec.timing.predict_overflow = false;
-    std::map<uint64_t, bool> overflowed;
-    for (auto& r : received)
-      if (r.primitive.seed_overflow) overflowed[ticks(r.primitive.time, start_slot)] = true;
     rich::ModelOutput first = rich::expected_output(scenario, spec.model, spec.timing);
-    for (auto& event : first.events)
-      if (overflowed.count(ticks(event.meta.time, start_slot))) spec.timing.candidate_overflow.push_back(event.index);
+    observe_skipped(first, received, start_slot, spec.timing, true);
   }
   std::vector<MergedSlot> merged = merged_slots(board.sram);
   WireOverload wire;
@@ -683,13 +706,14 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
       if (arg == "+plant_missing" && !seen.empty()) seen.erase(seen.begin());
     rich::ModelOutput first = rich::expected_output(scenario, spec.model, spec.timing);
     observe_missing(first, seen, start_slot, spec.timing, wire, checker);
+    if (!spec.overflow_from_wire) observe_skipped(first, received, start_slot, spec.timing, false);
   }
   // The board counts every hit that met a full queue, while a burst lost whole
   // at its header may have had some of its hits pushed after room came back,
   // so for such a burst the wire gives only an upper bound.
   if (spec.read_overload_counters) {
     const tb::HostRequest* counters = spec.host->find("overload counters");
-    if (checker.check(counters && counters->replied && counters->reply.results.size() == 7,
+    if (checker.check(counters && counters->replied && counters->reply.results.size() == 8,
                       "queue-full and missing counters not read")) {
       const auto& words = counters->reply.results;
       for (int link = 0; link < 4; link++) {
@@ -701,9 +725,13 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
       }
       checker.check(words[5].data == uint32_t(wire.missing), "missing counter reads %u, the wire shows %d events skipped",
                     words[5].data, wire.missing);
-      std::printf("  counters: queue-full drops %u %u %u %u, primitives %u, missing %u, dropped results %u\n",
+      checker.check(words[7].data == uint32_t(spec.timing.seed_deadline.size()),
+                    "seed deadline counter reads %u, the wire shows %zu fallback releases", words[7].data,
+                    spec.timing.seed_deadline.size());
+      std::printf("  counters: queue-full drops %u %u %u %u, primitives %u, missing %u, dropped results %u, "
+                  "seed deadline %u\n",
                   words[0].data, words[1].data, words[2].data, words[3].data, words[4].data, words[5].data,
-                  words[6].data);
+                  words[6].data, words[7].data);
     }
   }
   for (auto& arg : options.plusargs)
@@ -1252,7 +1280,7 @@ constexpr uint8_t kStatusRefused = 0x06;   // a domain in reset, nothing done th
 constexpr uint32_t kChannelMap = 0x8000;
 
 uint32_t counter_address(int domain, int word) { return 0x10000 + 0x100 * uint32_t(domain) + 4 * uint32_t(word); }
-constexpr int kGroupWords = 49, kFitWords = 7, kSysWords = 26;
+constexpr int kGroupWords = 49, kFitWords = 8, kSysWords = 26;
 
 uint32_t default_map_word(uint32_t channel) {
   int32_t x = 64 * int32_t(channel % 64) - 2016, y = 64 * int32_t(channel / 64) - 992;
@@ -1325,7 +1353,7 @@ tb::Register host_registers_test("host_registers", "short", [](const Options& o,
   rules.write(0x20000, 7, tb::kStatusReadOnly).write(0x26000, 7, tb::kStatusReadOnly);
   rules.read(kChannelMap, tb::kStatusReadOnly).read(kChannelMap + 4 * 2047, tb::kStatusReadOnly);
   for (uint32_t hole : {0x028u, 0x0FCu, 0x128u, 0x228u, 0x308u, 0x410u, 0x518u, 0x51Cu, 0x528u, 0x53Cu,
-                        0x57Cu, 0x600u, 0x7FFCu, 0xA000u, 0x100C4u, 0x1011Cu, 0x10168u, 0x10300u, 0x22000u, 0x24100u,
+                        0x57Cu, 0x600u, 0x7FFCu, 0xA000u, 0x100C4u, 0x10120u, 0x10168u, 0x10300u, 0x22000u, 0x24100u,
                         0x25400u, 0x26800u, 0x30000u, 0xFFFFFFFCu}) {
     rules.read(hole, tb::kStatusNoRegister).write(hole, 0x5A5A5A5A, tb::kStatusNoRegister);
   }
@@ -1554,11 +1582,11 @@ tb::Register host_counters_test("host_counters", "short", [](const Options& o, C
     for (int k = 0; k < 4; k++)
       checker.check(after.group[45 + k] == group_want[k], "grouper %s: %u, model %u", group_names[k],
                     after.group[45 + k], group_want[k]);
-    const uint32_t fit_want[7] = {uint32_t(expected.primitives.size()), model.missing, model.dropped_results, 0,
-                                  model.seed_overflows, model.candidates, no_ring};
-    const char* fit_names[7] = {"primitives", "missing", "dropped results", "reorder overflows",
-                                "candidate overflows", "candidates", "no-ring results"};
-    for (int k = 0; k < 7; k++)
+    const uint32_t fit_want[8] = {uint32_t(expected.primitives.size()), model.missing, model.dropped_results, 0,
+                                  model.seed_overflows, model.candidates, no_ring, model.seed_deadline};
+    const char* fit_names[8] = {"primitives", "missing", "dropped results", "reorder overflows",
+                                "candidate overflows", "candidates", "no-ring results", "seed deadline"};
+    for (int k = 0; k < 8; k++)
       checker.check(after.fit[k] == fit_want[k], "fit counter %s: %u, model %u", fit_names[k], after.fit[k],
                     fit_want[k]);
 
@@ -2342,6 +2370,7 @@ tb::Register sustained_test("sustained", "sustained", [](const Options& o, Check
     for (int k = 0; k < 6; k++)
       checker.check(after.fit[k] == fit_want[k], "fit counter %s: %u, expected %u", fit_names[k], after.fit[k],
                     fit_want[k]);
+    checker.check(after.fit[7] == 0, "fit counter seed deadline: %u, expected 0", after.fit[7]);
 
     uint32_t hit_writes = 0, marker_writes = 0;
     for (auto& w : b.sram.writes) {
