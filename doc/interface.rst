@@ -162,6 +162,23 @@ fit or when its oldest primitive has waited the flush time (``0x120``).
 Incoming frames on port A other than ARP requests are counted as good frames
 and dropped.
 
+The transmitter copies port A's addresses, UDP ports and TTL (``0x100`` to
+``0x11C``) in the ``sys_clk`` cycle in which it takes a closed payload buffer,
+two cycles before the first preamble byte goes to the pins. The Ethernet, IPv4
+and UDP headers of that datagram and its IPv4 header checksum are built from
+this copy alone, so every datagram carries the values that these registers
+held in one cycle, with a checksum that matches them. A write takes effect
+from the first datagram copied after it. Seen at the pins, a datagram whose
+preamble starts on ``eth_a_txd`` before the request carrying the write has
+arrived whole on ``eth_b_rxd`` has the old value, and one whose preamble
+starts after the first preamble nibble of that request's response has the new
+value. A datagram in between has one or the other, and a field that has been
+sent with its new value is never sent with the old one again. Each register is
+copied whole, but a request that writes two registers writes them one after
+the other, so a datagram copied between the two writes has the first new
+value and the second old one (for example bits 47:32 of a new destination MAC
+address with bits 31:0 of the old one).
+
 Every primitive sent is aged when the preamble of its datagram starts in the
 transmitter. Its age, taken modulo 2^24, is the board timebase at that moment
 (``group_clk`` cycles, 10 ns) less the event's arrival stamp. The arrival stamp
@@ -660,6 +677,73 @@ and ``fit_clk`` arrive in their domain within about ten cycles of that domain.
 The meaning of the fit and seed settings is given in the circle-fit engine and
 multi-ring seed search documents.
 
+Extreme settings
+~~~~~~~~~~~~~~~~
+
+No setting can stop the data path. The register file changes one value: a
+write of 0 to ``keep_hits`` (``0x574``) stores 1, and the register then reads
+1. With 0 a seed unit could keep a ring that holds no hit, and the sub-event
+of such a ring has no last hit, so its engine would wait for the next header
+in that queue. Every other setting is stored and read back as written. Whatever
+the fit and seed settings, every record that an engine takes ends in one result
+or one candidate, every candidate ends in its sub-events or in one no-ring
+result, and every sub-event holds at least one hit. The table gives the values
+that look unsafe and what the units make of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Outcome
+   * - seed ``min_hits``
+     - 0 to 2
+     - the seed units work with 3
+   * - seed ``min_votes``
+     - 0
+     - as 1, because a leader without a vote is never a seed
+   * - seed ``max_anchors``
+     - 0
+     - no anchor is tried, and every candidate gives a no-ring result
+   * - seed ``max_triplets``
+     - 0
+     - no anchor has a pair, and every candidate gives a no-ring result
+   * - seed band (``band_low``, ``band_high``)
+     - 0, or low above high
+     - the band holds no hit, or only hits on the seed center, so rings are
+       accepted rarely or never
+   * - seed absorb band (``absorb_low``, ``absorb_high``)
+     - inside the band, 0, or low above high
+     - hits that a ring takes can stay in play, and a later ring can take
+       them again, which makes them shared. The search still ends after three
+       rings and ``max_anchors`` anchors for each
+   * - seed chord and radius limits
+     - minimum above maximum
+     - no neighbour or no circle is kept, and the anchor fails
+   * - ``band``, ``first_band``
+     - 0
+     - only hits on the circle pass, and a fit with fewer than three hits
+       fails (``fit failed``)
+   * - ``band``, ``first_band``
+     - up to 65,535
+     - the band limits saturate at 2^24 - 1
+   * - ``reach``
+     - 0
+     - only hits at the P/8 position of the reference pass the load window,
+       so most whole events fail
+   * - ``outlier_limit``, ``residual_limit``
+     - 0
+     - nearly every whole event becomes a candidate. Candidates that find the
+       candidate queue full leave as single rings with the seed overflow flag
+       and are counted in candidate overflows
+   * - ``decision_round``
+     - 0, 1 or 3
+     - round 1
+   * - missing-event budget
+     - below the packing delay
+     - the age limit is 0, so a head that is not complete when it is polled
+       is counted missing
+
 Channel map
 ~~~~~~~~~~~
 
@@ -740,7 +824,19 @@ Counter ``k`` of a domain is at ``0x10000 + 0x100 d + 4k``, with ``d`` = 0 for
        missing), each since configuration
 
 Words 3 to 7 are 16 bits wide, word 8 is 13 bits wide and words 26 to 28 are
-24 bits wide. A good accept frame
+24 bits wide.
+
+The queue-full drops of a link count every hit that its receiver offers to the
+link queue while the queue has no room for it. The receiver offers every hit
+of a burst except those that the order check drops and those beyond 254. A
+burst whose header finds no room is lost whole, and the queue refuses every
+hit of it, so each of them is counted (a burst of 200 hits lost whole adds
+200). In a burst whose header fits, each hit that finds the queue full is
+counted, and the burst is committed with the hits that did fit and with its
+damage bit set. A bad burst that ran into a full queue counts its refused hits
+in the same way, although its other hits are rolled back at its end.
+
+A good accept frame
 is counted in the accepts when the readout takes it from the accept queue. A
 frame with a bad CRC or a time above 63,999 counts only as an accept CRC error,
 and a good frame that finds the queue full only as an accept lost. These two
@@ -765,18 +861,20 @@ Every event that the grouper dispatches ends in exactly one of three ways: as
 a primitive, as an event counted missing by the builder, or as an event lost
 in a reset. The dispatched and finished events (``sys_clk`` words 27 and 28)
 are counted in their own domains from configuration on and are cleared by no
-domain reset, ``sys_clk`` included. While ``group_clk`` or ``fit_clk`` is in
-reset no event moves, so the events dispatched but not yet taken by the
-builder are exactly those whose metadata the reset flushed, and while
-``fit_clk`` is in reset the events taken but not finished are exactly those
-the builder held. Word 26 is the sum of the two, each as set in the last
-reset that touched it. Once the events in flight have drained, word 27 less
-word 28 equals word 26 (modulo 2^24). For example, an experiment clock stop
-in a run of 90 events gave 65 dispatched, 55 finished and 10 lost in the
+domain reset, ``sys_clk`` included. The ``group_clk`` reset always comes
+with a ``fit_clk`` reset, and while either domain is in reset no event moves.
+The events dispatched but not finished while ``fit_clk`` is in reset are
+therefore exactly those that the two resets destroyed, whose metadata was
+flushed or which the builder held. The ``fit_clk`` domain takes this
+difference itself in each of its resets, whatever the state of ``sys_clk``,
+and word 26 follows it. Word 26 therefore counts every event lost in a reset
+since configuration, also in a reset that begins and ends while ``sys_clk`` is
+in reset, and it has counted the events of a reset before ``STATUS`` shows
+``fit_clk`` out of that reset. Once the events in flight have drained, word 27
+less word 28 equals word 26 (modulo 2^24). For example, an experiment clock
+stop in a run of 90 events gave 65 dispatched, 55 finished and 10 lost in the
 testbench. The three words are copied in the cycle of the ``SNAPSHOT`` write,
-from copies that lag their domains by a few cycles. A domain reset that
-starts and ends while ``sys_clk`` is in reset is not seen, and its losses
-are then missing from word 26.
+from copies that lag their domains by a few cycles.
 
 Histograms
 ~~~~~~~~~~
@@ -991,10 +1089,10 @@ Where requests meet
        event sees the old or the new set and never a mix. Which events see
        which is free
    * - port A address, port or TTL setting written while port A sends
-     - a datagram whose header is taken within four cycles of the write can
-       carry the new fields with an IPv4 header checksum summed from the old
-       ones, so change them with port A idle. Port B takes its fields when a
-       frame starts and is not affected
+     - each datagram carries the fields of one cycle with a matching
+       checksum, the new value from the first datagram copied after the write
+       (section Port A primitive datagrams). Port B takes its fields when a
+       frame starts
    * - primitive or readout record offered in the first ``sys_clk`` cycle
        after the ``sys_clk`` reset
      - taken and sent exactly as later (``tb-reset-transmit``). Both inputs
