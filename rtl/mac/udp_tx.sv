@@ -2,10 +2,11 @@
 //
 // For each closed payload buffer we send preamble, Ethernet II, IPv4 and UDP
 // headers, the datagram header, the primitive bytes, padding up to the minimum
-// frame, the FCS and the inter-frame gap, one byte per sys_clk cycle. The IPv4
-// header checksum is summed during the preamble. An ARP reply waiting from the
-// receive side goes out between two datagrams, and at most one datagram is
-// sent ahead of it.
+// frame, the FCS and the inter-frame gap, one byte per sys_clk cycle. The
+// header fields are copied from the settings when a datagram is taken, and the
+// IPv4 header checksum is summed from that copy during the preamble. An ARP
+// reply waiting from the receive side goes out between two datagrams, and at
+// most one datagram is sent ahead of it.
 module udp_tx
   import mac_pkg::*;
 (
@@ -69,18 +70,38 @@ module udp_tx
       else if (desc_take) arp_sending <= 1'b0;
     end
 
+  // header fields of the datagram
+  // The copy loads in every idle cycle, the last of which is the cycle of the
+  // take, so the enable is the idle register. The checksum and the header
+  // image both read the copy, which keeps a settings write between them out
+  // of the frame.
+  mac_config_t fields;
+
+  always_ff @(posedge clk)
+    if (idle) fields <= settings;
+
   // IPv4 header checksum
-  logic [19:0] base_sum, sum_first;
+  // Two terms a stage, from the copy and the descriptor fields, which hold
+  // from the first preamble cycle on. The sum is ready in the sixth cycle of
+  // the preamble and is taken with the header image in the seventh.
+  localparam logic [16:0] FIXED_TERMS = 17'h4500 + 17'h4000 + 17'h0011;
+
+  logic [16:0] source_sum, destination_sum, length_sum, ttl_sum;
+  logic [17:0] address_sum, rest_sum;
+  logic [19:0] sum_first;
   logic [16:0] sum_folded;
   logic [15:0] sum_final;
 
   always_ff @(posedge clk) begin
-    base_sum   <= 20'h4500 + 20'h4000 + {4'h0, settings.ttl, 8'h11}
-                + {4'h0, settings.src_ip[31:16]} + {4'h0, settings.src_ip[15:0]}
-                + {4'h0, settings.dst_ip[31:16]} + {4'h0, settings.dst_ip[15:0]};
-    sum_first  <= base_sum + {4'h0, ip_length} + {4'h0, datagram_number};
-    sum_folded <= {1'b0, sum_first[15:0]} + {13'h0, sum_first[19:16]};
-    sum_final  <= sum_folded[15:0] + {15'h0, sum_folded[16]};
+    source_sum      <= {1'b0, fields.src_ip[31:16]} + {1'b0, fields.src_ip[15:0]};
+    destination_sum <= {1'b0, fields.dst_ip[31:16]} + {1'b0, fields.dst_ip[15:0]};
+    length_sum      <= {1'b0, ip_length} + {1'b0, datagram_number};
+    ttl_sum         <= FIXED_TERMS + {1'b0, fields.ttl, 8'h00};
+    address_sum     <= {1'b0, source_sum} + {1'b0, destination_sum};
+    rest_sum        <= {1'b0, length_sum} + {1'b0, ttl_sum};
+    sum_first       <= {2'b0, address_sum} + {2'b0, rest_sum};
+    sum_folded      <= {1'b0, sum_first[15:0]} + {13'h0, sum_first[19:16]};
+    sum_final       <= sum_folded[15:0] + {15'h0, sum_folded[16]};
   end
 
   // header bytes, sent from the top
@@ -88,10 +109,10 @@ module udp_tx
   logic [HEADER_BYTES*8-1:0] header_image;
 
   assign header_image = {
-    settings.dst_mac, settings.src_mac, 16'h0800,
-    8'h45, 8'h00, ip_length, datagram_number, 16'h4000, settings.ttl, 8'h11, ~sum_final,
-    settings.src_ip, settings.dst_ip,
-    settings.src_port, settings.dst_port, udp_length, 16'h0000,
+    fields.dst_mac, fields.src_mac, 16'h0800,
+    8'h45, 8'h00, ip_length, datagram_number, 16'h4000, fields.ttl, 8'h11, ~sum_final,
+    fields.src_ip, fields.dst_ip,
+    fields.src_port, fields.dst_port, udp_length, 16'h0000,
     datagram_number, 1'b0, count, 8'h00
   };
 
