@@ -198,9 +198,10 @@ keeping rings by their hits that are not shared brought it to 27.5, and that of
 three-ring events from 84.9 to 56.9 (runs/quality.md).
 
 With ``keep_hits`` of 0 a ring can be sent without hits, as a header and its
-two seed words. A fit engine takes such a record as malformed once the next
-header arrives and reports a failed fit, so ``keep_hits`` should stay above
-0. Sub-events of one candidate are written in ring order and
+two seed words. A fit engine takes such a record as malformed only once the
+next header arrives, and until then it waits. The register file therefore
+stores 1 for a written 0 (interface document, section Extreme settings), and
+the unit sees 0 only in its own testbench. Sub-events of one candidate are written in ring order and
 never interleave with another candidate's words in the same queue.
 
 The writers of the two units share one write bus into the eight queues. When
@@ -677,7 +678,8 @@ coordinates at the clamp and 64 hits. Every granted record is searched by
 result and the three counters with the model. It also checks that the
 sub-events of one candidate arrive in one queue, in ring order and without
 another candidate's words between them. A sub-event without hits, which only
-``keep_hits`` of 0 can give, ends after its seed words. The search cycles of every candidate,
+``keep_hits`` of 0 can give, ends after its seed words. The search cycles of
+every candidate,
 from the cycle of the unit's start strobe to its first cycle of ``done``, must
 equal the model's count.
 
@@ -697,7 +699,7 @@ equal the model's count.
    * - ``edge_records``
      - 600 made-up records
    * - ``settings``
-     - eight sets of settings on the same records: a single list of either kind, 31 pairs, tolerances of 0 and 255, ``keep_hits`` of 0, a band outside the absorb band, one anchor and one pair, no anchor, open limits
+     - eleven sets of settings on the same records: a single list of either kind, 31 pairs, tolerances of 0 and 255, ``keep_hits`` of 0, a band outside the absorb band, one anchor and one pair, no anchor, open limits, band and absorb limits of 0, ``keep_hits`` of 1 with the absorb band inside the band and ``min_votes`` and ``min_hits`` of 0, and no pairs with every limit pair reversed
 
 .. code-block:: text
 

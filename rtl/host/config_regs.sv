@@ -103,6 +103,7 @@ module config_regs
   // the gaps are never written, and synthesis drops their registers.
   localparam int WORDS = 63;
   localparam logic [5:0] SCRATCH_WORD = 6'd63;
+  localparam int KEEP_HITS_WORD = 61;
 
   function automatic logic [31:0] reset_word(input int i);
     case (i)
@@ -530,11 +531,19 @@ module config_regs
     write_mask_q <= write_mask;
   end
 
+  // A keep_hits of 0 lets a seed unit send a sub-event without hits, which
+  // holds its engine until the next header, so a write of 0 stores 1. The
+  // flag is set up from the step 3 select and ORed into bit 0 of both copies.
+  logic keep_floor;
+
+  always_ff @(posedge sys_clk)
+    keep_floor <= word_select[KEEP_HITS_WORD] && wdata[6:0] == '0;
+
   // The shadow is read at the end of step 2 and its output register holds the
   // word from step 4, a cycle later than a read without it.
   tiled_ram #(.ADDR_BITS(7), .WIDTH(32), .ONE_CLOCK(1'b1), .INIT(shadow_init())) shadow (
     .write_clk(sys_clk), .write_enable(shadow_we), .write_address({1'b0, word_q}),
-    .write_data(wdata & write_mask_q),
+    .write_data((wdata & write_mask_q) | 32'(keep_floor)),
     .read_clk(sys_clk), .read_enable(state == RUN && step == 3'd2), .output_enable(1'b1),
     .read_address({!written_q, word_q}), .read_data(shadow_q));
 
@@ -682,9 +691,12 @@ module config_regs
     else if (word_we) written[word_q] <= 1'b1;
 
   for (genvar i = 0; i < WORDS; i++) begin : setting
+    logic [31:0] floor;
+    assign floor = i == KEEP_HITS_WORD ? 32'(keep_floor) : '0;
+
     always_ff @(posedge sys_clk or posedge cfg_rst)
       if (cfg_rst)           words[i] <= reset_word(i);
-      else if (word_load[i]) words[i] <= wdata & word_mask(i);
+      else if (word_load[i]) words[i] <= (wdata & word_mask(i)) | floor;
   end
 
   // distribution to group_clk and fit_clk

@@ -1,4 +1,5 @@
-// Register file accesses in the first cycle after the sys_clk reset and after a group_clk reset
+// Register file accesses in the first cycle after the sys_clk reset and after a group_clk reset,
+// and the stored value of a keep_hits write of 0
 module register_bus_tb;
   import rich_pkg::*;
   import host_pkg::*;
@@ -146,6 +147,21 @@ module register_bus_tb;
     check($sformatf("first-cycle write of the window, status %0d", status), status == STATUS_OK);
     repeat (40) @(posedge group_clk);
     check($sformatf("group copy: window %0d", group_cfg.window), group_cfg.window == 16'd33);
+
+    // keep_hits of 0 is stored as 1, in the register and in the fit copy
+    access(1'b1, BLOCK_FIT + 32'h74, 32'h0000_0080, status, value);
+    access(1'b0, BLOCK_FIT + 32'h74, 32'd0, status, value);
+    repeat (40) @(posedge fit_clk);
+    check($sformatf("keep_hits written as 0 reads %0d, fit copy %0d", value, seed_cfg.keep_hits),
+          value == 32'd1 && seed_cfg.keep_hits == 7'd1);
+    access(1'b1, BLOCK_FIT + 32'h74, 32'd5, status, value);
+    access(1'b1, BLOCK_FIT + 32'h70, 32'd0, status, value);
+    access(1'b0, BLOCK_FIT + 32'h74, 32'd0, status, value);
+    check($sformatf("keep_hits written as 5 reads %0d", value), value == 32'd5);
+    access(1'b0, BLOCK_FIT + 32'h70, 32'd0, status, value);
+    repeat (40) @(posedge fit_clk);
+    check($sformatf("min_hits written as 0 reads %0d, fit copy %0d and %0d", value, seed_cfg.min_hits,
+                    seed_cfg.keep_hits), value == 32'd0 && seed_cfg.min_hits == 7'd0 && seed_cfg.keep_hits == 7'd5);
 
     $display("register_bus_tb: %0d checks, %0d failed", checks, errors);
     if (errors != 0) $error("register_bus_tb: failed");

@@ -593,7 +593,7 @@ tb::Register edge_test("edge_records", "short", [](const tb::Options& options, t
 
 // settings away from the defaults, each on the same candidates
 tb::Register settings_test("settings", "short", [](const tb::Options& options, tb::Checker& checker) {
-  std::vector<rich::SeedConfig> sets(8);
+  std::vector<rich::SeedConfig> sets(11);
   sets[0].chord2_split = 0;              // far list only
   sets[1].chord2_split = 65535;          // near list only
   sets[1].max_triplets = 31;
@@ -615,6 +615,20 @@ tb::Register settings_test("settings", "short", [](const tb::Options& options, t
   sets[7].radius2_max = 4095;
   sets[7].chord2_max = 65535;
   sets[7].min_votes = 1;
+  sets[8].band_low = 0;                  // band and absorb limits of 0
+  sets[8].band_high = 0;
+  sets[8].absorb_low = 0;
+  sets[8].absorb_high = 0;
+  sets[9].keep_hits = 1;                 // the clamped keep_hits, absorb band inside the band
+  sets[9].absorb_low = 200;
+  sets[9].absorb_high = 300;
+  sets[9].min_votes = 0;
+  sets[9].min_hits = 0;
+  sets[10].max_triplets = 0;             // no pairs, limits in the wrong order
+  sets[10].band_low = 400;
+  sets[10].band_high = 100;
+  sets[10].chord2_min = 2000;
+  sets[10].chord2_max = 1000;
   std::vector<rich::EngineRecord> records = candidates(options.seed + 300, scaled(options, 150));
   std::vector<rich::EngineRecord> edges = edge_records(options.seed + 300, scaled(options, 60));
   records.insert(records.end(), edges.begin(), edges.end());
