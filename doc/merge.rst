@@ -37,8 +37,10 @@ format of the specification (section Link queues). The receiver writes it in
      - the open burst is rolled back and nothing is committed.
 
 A burst that finds no room for its header is lost as a whole, without a
-header. ``q_full`` is high while no entry is free and while the ``group_clk``
-domain is in reset.
+header. ``q_full`` is high while no entry is free, while the ``group_clk``
+domain is in reset, and from the start of a burst lost whole until its end,
+even when room comes back in the meantime. The receiver therefore counts
+every hit of such a burst in its queue-full drops.
 
 The commit pointer jumps by a whole burst, so it cannot cross in Gray code
 itself. Instead every commit writes its end pointer into a four-entry file and
@@ -424,7 +426,9 @@ caught up takes its header before the verdict, which gives the same mark.
    * - ``queue_full``
      - twelve full-rate slots, both outputs held for 70 us so that every
        queue fills. The hits refused at ``q_full`` and the bursts lost for
-       want of room for their header are given to the model.
+       want of room for their header are given to the model. Every push of a
+       burst lost whole must find ``q_full`` high, and the model's queue-full
+       count must equal all refused pushes.
    * - ``full_rate``
      - two full-rate slots across the wrap of the slot number
    * - ``faults``

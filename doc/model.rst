@@ -181,6 +181,10 @@ Timing inputs
    * - ``queue_full``
      - (link, slot, position of the hit word in the burst) dropped on a full queue
      - none
+   * - ``lost_bursts``
+     - (link, slot) of bursts lost whole for want of room for their header,
+       every hit of them counted as a queue-full drop
+     - none
    * - ``rejoins``
      - (link, slot) of each outage's rejoin burst, per link in outage order
      - predicted

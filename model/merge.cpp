@@ -225,6 +225,7 @@ ReceiverOutput receive_link(const LinkStream& stream, int link, const ModelConfi
     bool good = crc_good && count_good && !open.bad;
     uint32_t expected = (last_slot + 1) & 0xFFFFFF;
 
+    const uint32_t offered = uint32_t(open.kept.size());
     CommittedBurst burst;
     burst.sob_ps = open.sob_ps;
     burst.commit_ps = now + kWordPs;
@@ -251,10 +252,12 @@ ReceiverOutput receive_link(const LinkStream& stream, int link, const ModelConfi
     last_slot = burst.slot;
     rejoining = false;
 
-    // the receiver goes on as if the burst had committed
+    // The receiver goes on as if the burst had committed. The queue refuses
+    // every hit of a burst lost whole, and each one is counted.
     bool lost = false;
     for (const auto& given : timing.lost_bursts) lost |= given.link == link && given.slot == burst.slot;
-    if (!lost) out.bursts.push_back(std::move(burst));
+    if (lost) out.counters.queue_full_drops += offered;
+    else out.bursts.push_back(std::move(burst));
   }
   return out;
 }

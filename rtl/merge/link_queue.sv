@@ -73,11 +73,14 @@ module link_queue import rich_pkg::*; #(
 
   // Occupancy never exceeds DEPTH, so the full compare is the top bit of the
   // difference. A start inside an open burst goes back to local_commit.
+  // A burst lost for want of room for its header keeps q_full high until it
+  // ends, even when room comes back, so that the receiver counts every one of
+  // its hits as refused. lost is only ever set with open.
   assign used           = write_ptr - free_ptr;
   assign committed_used = local_commit - free_ptr;
   assign full           = used[PTR-1];
   assign committed_full = committed_used[PTR-1];
-  assign q_full         = queue_rst || full;
+  assign q_full         = queue_rst || full || lost;
 
   // one incrementer serves the start and the push
   assign start_ptr = start_q && open ? local_commit : write_ptr;

@@ -37,7 +37,7 @@ tb-merge: $(MERGE_TB_BIN)
 # whose first committed header sets the merge slot, and a unit with two faults
 # of its own, a merger whose later, older header no longer replaces its
 # candidate (header_race) and link queues whose q_full ignores the group
-# reset (group_reset)
+# reset (group_reset) and falls while a burst lost whole goes on (queue_full)
 MERGE_PLANTED_DIR := $(UNIT_BUILD)/merge_planted
 MERGE_PLANTED_RTL := $(filter-out rtl/merge/merger.sv rtl/merge/link_queue.sv,$(MERGE_TB_RTL)) \
                      $(MERGE_PLANTED_DIR)/merger.sv $(MERGE_PLANTED_DIR)/link_queue.sv
@@ -52,12 +52,13 @@ tb-merge-planted: $(MERGE_TB_BIN)
 	sed "s/head_header\[i\] && (!slot_candidate || head_older\[i\]);/head_header[i] \&\& !slot_candidate;/" \
 	  rtl/merge/merger.sv > $(MERGE_PLANTED_DIR)/merger.sv
 	! cmp -s rtl/merge/merger.sv $(MERGE_PLANTED_DIR)/merger.sv
-	sed "s/assign q_full *= queue_rst || full;/assign q_full = full;/" rtl/merge/link_queue.sv > $(MERGE_PLANTED_DIR)/link_queue.sv
+	sed "s/assign q_full *= queue_rst || full || lost;/assign q_full = full;/" rtl/merge/link_queue.sv > $(MERGE_PLANTED_DIR)/link_queue.sv
 	! cmp -s rtl/merge/link_queue.sv $(MERGE_PLANTED_DIR)/link_queue.sv
 	@rm -f $(MERGE_PLANTED_DIR)/Vmerge_unit
 	$(VERILATOR) --cc --exe $(UNIT_VFLAGS) --top-module merge_unit \
 	  --Mdir $(MERGE_PLANTED_DIR) -CFLAGS "$(UNIT_CFLAGS)" \
 	  $(MERGE_PLANTED_RTL) $(abspath $(MERGE_TB_SRC)) $(abspath $(MODEL_LIB)) -o Vmerge_unit
-	$(MERGE_PLANTED_DIR)/Vmerge_unit --seed $(UNIT_SEED) header_race group_reset > $(MERGE_PLANTED_DIR)/planted.log; \
+	$(MERGE_PLANTED_DIR)/Vmerge_unit --seed $(UNIT_SEED) header_race group_reset queue_full > $(MERGE_PLANTED_DIR)/planted.log; \
 	  status=$$?; grep -m1 "merge slot 803, expected 802" $(MERGE_PLANTED_DIR)/planted.log && \
-	  grep -m1 "q_full low during or right after group_rst" $(MERGE_PLANTED_DIR)/planted.log && test $$status -ne 0
+	  grep -m1 "q_full low during or right after group_rst" $(MERGE_PLANTED_DIR)/planted.log && \
+	  grep -m1 "pushes of bursts lost whole found room" $(MERGE_PLANTED_DIR)/planted.log && test $$status -ne 0

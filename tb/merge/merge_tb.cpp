@@ -190,6 +190,7 @@ class MergeBench {
   std::array<std::vector<uint64_t>, 4> commits;             // when the merger saw each link's commit pointer move
   std::vector<rich::QueueDrop> refused;                     // pushes that found q_full high
   std::vector<rich::LinkSlot> lost;                         // bursts without room for their header
+  uint64_t lost_pushes = 0, lost_refused = 0;               // pushes of those bursts, and those refused
   uint64_t reset_errors = 0;
 
  private:
@@ -294,10 +295,12 @@ class MergeBench {
         dut_->q_start |= bit;
         refused_in_burst_[i] = false;
         refused_here_[i].clear();
+        pushes_here_[i] = 0;
         break;
       case QueueAction::kPush:
         // The receiver does not push into a full queue. It drops the hit and
         // sets the damage bit of the burst.
+        pushes_here_[i]++;
         if (dut_->q_full & bit) {
           refused_here_[i].push_back({i, action.slot, action.index});
           refused_in_burst_[i] = true;
@@ -310,8 +313,13 @@ class MergeBench {
       case QueueAction::kBad:
         // A burst that found no room for its header is lost whole, and its
         // refused pushes with it.
-        if (queue_lost(i)) lost.push_back({i, action.slot});
-        else refused.insert(refused.end(), refused_here_[i].begin(), refused_here_[i].end());
+        if (queue_lost(i)) {
+          lost.push_back({i, action.slot});
+          lost_pushes += pushes_here_[i];
+          lost_refused += refused_here_[i].size();
+        } else {
+          refused.insert(refused.end(), refused_here_[i].begin(), refused_here_[i].end());
+        }
         refused_here_[i].clear();
         dut_->q_end |= bit;
         if (action.kind == QueueAction::kEnd) dut_->q_keep |= bit;
@@ -345,6 +353,7 @@ class MergeBench {
   std::array<size_t, 4> next_action_{}, next_sob_{};
   std::array<bool, 4> refused_in_burst_{};
   std::array<std::vector<rich::QueueDrop>, 4> refused_here_;
+  std::array<uint64_t, 4> pushes_here_{};
 
   bool queue_lost(int i) const {
     const auto& root = *dut_->rootp;
@@ -694,13 +703,18 @@ tb::Register queue_full("queue_full", "short", [](const tb::Options& options, tb
   Expected expected = expected_stream(merge, receivers);
   std::array<size_t, 4> refused{};
   for (const auto& drop : bench.refused) refused[size_t(drop.link)]++;
-  std::printf("  hits refused at q_full: %zu, %zu, %zu, %zu, bursts lost whole: %zu\n", refused[0], refused[1],
-              refused[2], refused[3], bench.lost.size());
+  std::printf("  hits refused at q_full: %zu, %zu, %zu, %zu, bursts lost whole: %zu with %llu hits\n", refused[0],
+              refused[1], refused[2], refused[3], bench.lost.size(), (unsigned long long)bench.lost_pushes);
   checker.check(refused[0] && refused[1] && refused[2] && refused[3], "a queue never filled");
+  // every hit of a burst lost whole must meet q_full, so that the receiver counts it
+  checker.check(bench.lost_refused == bench.lost_pushes, "%llu of the %llu pushes of bursts lost whole found room",
+                (unsigned long long)(bench.lost_pushes - bench.lost_refused), (unsigned long long)bench.lost_pushes);
+  checker.check(!bench.lost.empty(), "no burst was lost whole");
   uint32_t counted = 0;
   for (const auto& receiver : receivers) counted += receiver.counters.queue_full_drops;
-  checker.check(counted == bench.refused.size(), "the model counted %u queue drops, %zu refused", counted,
-                bench.refused.size());
+  checker.check(counted == bench.refused.size() + bench.lost_refused,
+                "the model counted %u queue drops, %zu refused and %llu refused in bursts lost whole", counted,
+                bench.refused.size(), (unsigned long long)bench.lost_refused);
   compare(bench, expected, plans, checker, plusarg(options, "+plant"));
   return true;
 });
