@@ -55,11 +55,11 @@ Ports
      - out
      - ``fit_clk``
      - ``builder_counters_t``, see `Counters`_
-   * - ``taken_total``, ``finished_total``
+   * - ``finished_total``
      - out
      - ``fit_clk``
-     - 24-bit totals of metadata words taken and of events released or
-       skipped, cleared only at configuration
+     - 24-bit total of events released or skipped, cleared only at
+       configuration
 
 ``builder_config_t`` and ``builder_counters_t`` are defined in
 ``builder_pkg``. The primitive output is called ``primitive_data`` because
@@ -180,13 +180,12 @@ Counters
 
 Every counter is 32 bits wide, wraps, and is cleared by ``fit_rst`` only.
 
-The two totals on ``taken_total`` and ``finished_total`` count the same
-events as a metadata take and as ``primitives`` plus ``missing``, but no reset
-clears them, so they change by at most one a cycle and can be carried to
-``sys_clk`` in Gray code. The host unit takes the difference while
-``fit_clk`` is in reset, when it is exactly the number of events the builder
-held, and reports it with the events lost in resets (interface document,
-section Counters).
+The total on ``finished_total`` counts the same events as ``primitives`` plus
+``missing``, but no reset clears it, so it changes by at most one a cycle and
+can be carried to ``sys_clk`` in Gray code. The host unit takes its difference
+to the dispatched events while ``fit_clk`` is in reset, when it is exactly the
+number of events that the reset destroyed, and reports it as the events lost
+in resets (interface document, section Counters).
 
 Resets
 ------

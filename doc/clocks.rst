@@ -308,6 +308,12 @@ to time.
      - ``reset_sync`` of ``commit_fifo`` and ``dc_fifo``
      - 13.3 ns
      - reset
+   * - ``group_clk``
+     - ``fit_clk``
+     - dispatched event count, for the events lost in a reset
+     - ``gray_sync`` ``dispatched_to_fit``
+     - 10 ns
+     - Gray code
    * - ``fit_clk``
      - ``group_clk``
      - engine queue read pointers
@@ -520,8 +526,8 @@ to time.
      - held word
    * - ``fit_clk``
      - ``sys_clk``
-     - taken and finished event counts
-     - ``gray_sync`` ``taken_to_sys`` and ``finished_to_sys``
+     - lost and finished event counts
+     - ``gray_sync`` ``lost_to_sys`` and ``finished_to_sys``
      - 8 ns
      - Gray code
    * - ``exp_clk``

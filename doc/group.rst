@@ -219,9 +219,9 @@ reader sees the queues empty.
        room and then continue the event number sequence.
 
 Events lost in a reset are not counted here. The host side counts every event
-that the dispatcher sends, in group_clk and without reset, and takes the
-difference to the events that the builder finished as the count of events
-lost (sys_clk counter word 26).
+that the dispatcher sends, in group_clk and without reset, and during each
+fit_clk reset takes the difference to the events that the builder finished as
+the count of events lost (sys_clk counter word 26).
 
 Timing and size
 ---------------

@@ -19,7 +19,6 @@ module builder_unit
   output logic                 primitive_valid,
   input  logic                 primitive_ready,
   output builder_counters_t    counters,
-  output logic [23:0]          taken_total,
   output logic [23:0]          finished_total
 );
   ring_result_t result;
@@ -57,19 +56,16 @@ module builder_unit
     .counters        (counters)
   );
 
-  // Running totals of events taken and of events released or skipped. They
-  // are cleared only at configuration, so that sys_clk can count the events
-  // that a reset of this domain destroys.
+  // Running total of events released or skipped. It is cleared only at
+  // configuration, so that the host side can count the events that a reset
+  // of this domain destroys.
   /* verilator lint_off PROCASSINIT */
-  logic [23:0] taken = '0, done = '0;
+  logic [23:0] done = '0;
 
-  always_ff @(posedge fit_clk) begin
-    if (meta_valid && meta_ready) taken <= taken + 1'b1;
-    if (finished)                 done  <= done + 1'b1;
-  end
+  always_ff @(posedge fit_clk)
+    if (finished) done <= done + 1'b1;
   /* verilator lint_on PROCASSINIT */
 
-  assign taken_total    = taken;
   assign finished_total = done;
 
   /* verilator lint_off UNUSEDSIGNAL */

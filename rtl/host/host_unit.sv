@@ -71,7 +71,6 @@ module host_unit
   output builder_pkg::builder_config_t  builder_cfg,
   output seed_pkg::seed_config_t        seed_cfg,
   input  builder_pkg::builder_counters_t builder_counters,
-  input  logic [23:0]                   builder_taken,
   input  logic [23:0]                   builder_finished,
   input  logic [31:0]                   seed_overflows,
   input  logic [31:0]                   seed_candidates,
@@ -321,12 +320,14 @@ module host_unit
 
   // events lost in domain resets
   //
-  // Dispatched, taken and finished events are counted in their own clocks
-  // from configuration on and carried here in Gray code. While group_clk or
-  // fit_clk is in reset no event moves, so the events dispatched but not taken
-  // are exactly those whose metadata the reset flushed. While fit_clk is in
-  // reset the events taken but not finished are exactly those the builder
-  // lost. Both differences are held from the last reset that set them.
+  // Dispatched and finished events are counted in their own clocks from
+  // configuration on and are cleared by no reset. The group_clk reset always
+  // comes with a fit_clk reset, and while either is in reset no event moves,
+  // so the events dispatched but not finished during a fit_clk reset are
+  // exactly those the two resets destroyed. fit_clk takes that difference in
+  // every one of its resets, because its clock runs for at least the 4,096
+  // settle cycles of each reset whatever sys_clk does, and a sys_clk reset can
+  // then no longer hide one.
   // These registers rely on their configuration-time value.
   /* verilator lint_off PROCASSINIT */
   logic [23:0] dispatched = '0;
@@ -334,36 +335,47 @@ module host_unit
   always_ff @(posedge group_clk)
     if (event_valid) dispatched <= dispatched + 1'b1;
 
-  logic [23:0] dispatched_sys, taken_sys, finished_sys;
+  logic [23:0] dispatched_fit;
+
+  gray_sync #(.WIDTH(24)) dispatched_to_fit (
+    .src_clk(group_clk), .src_rst(1'b0), .src_count(dispatched),
+    .dst_clk(fit_clk), .dst_rst(1'b0), .dst_count(dispatched_fit));
+
+  // The difference is taken from the 16th cycle of the reset on, once the
+  // last dispatch has crossed. The copy of dispatched has no reset, so this
+  // also keeps its power-up contents out of the count. The age counter only
+  // leaves zero while fit_rst is high, so an asynchronous assertion cannot
+  // set its top bit.
+  logic [4:0]  reset_age = '0;
+  logic [23:0] lost_target = '0, lost_total = '0;
+
+  always_ff @(posedge fit_clk) begin
+    if (!fit_rst)           reset_age <= '0;
+    else if (!reset_age[4]) reset_age <= reset_age + 1'b1;
+
+    if (fit_rst && reset_age[4]) lost_target <= dispatched_fit - builder_finished;
+  end
+
+  // The total steps by one towards the difference, so that it can cross in
+  // Gray code. A reset loses at most about 530 events (reorder buffer and
+  // metadata queue), well inside the settle count.
+  always_ff @(posedge fit_clk)
+    if (lost_total != lost_target) lost_total <= lost_total + 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  logic [23:0] dispatched_sys, lost_sys, finished_sys;
 
   gray_sync #(.WIDTH(24)) dispatched_to_sys (
     .src_clk(group_clk), .src_rst(1'b0), .src_count(dispatched),
     .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_count(dispatched_sys));
 
-  gray_sync #(.WIDTH(24)) taken_to_sys (
-    .src_clk(fit_clk), .src_rst(1'b0), .src_count(builder_taken),
-    .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_count(taken_sys));
+  gray_sync #(.WIDTH(24)) lost_to_sys (
+    .src_clk(fit_clk), .src_rst(1'b0), .src_count(lost_total),
+    .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_count(lost_sys));
 
   gray_sync #(.WIDTH(24)) finished_to_sys (
     .src_clk(fit_clk), .src_rst(1'b0), .src_count(builder_finished),
     .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_count(finished_sys));
-
-  // the copies read zero for a few cycles after the sys_clk reset
-  logic [2:0] totals_settle;
-
-  always_ff @(posedge sys_clk or posedge sys_rst)
-    if (sys_rst)              totals_settle <= '0;
-    else if (!totals_settle[2]) totals_settle <= totals_settle + 1'b1;
-
-  // kept through the sys_clk reset, like the settings
-  logic [23:0] lost_unread = '0, lost_unfinished = '0;
-
-  always_ff @(posedge sys_clk)
-    if (totals_settle[2]) begin
-      if (group_in_reset || fit_in_reset) lost_unread     <= dispatched_sys - taken_sys;
-      if (fit_in_reset)                   lost_unfinished <= taken_sys - finished_sys;
-    end
-  /* verilator lint_on PROCASSINIT */
 
   // snapshot words 26 to 28, read with the timing of the other sys_clk words
   logic [2:0][23:0] totals_held;
@@ -371,7 +383,7 @@ module host_unit
   logic [23:0]      totals_picked;
 
   always_ff @(posedge sys_clk)
-    if (snapshot_request) totals_held <= {finished_sys, dispatched_sys, 24'(lost_unread + lost_unfinished)};
+    if (snapshot_request) totals_held <= {finished_sys, dispatched_sys, lost_sys};
 
   always_ff @(posedge sys_clk)
     for (int k = 0; k < 3; k++)

@@ -235,7 +235,7 @@ module rich_top
   primitive_t                     prim;
   logic                           prim_valid, prim_ready;
   builder_pkg::builder_counters_t builder_counters;
-  logic [23:0]                    builder_taken, builder_finished;
+  logic [23:0]                    builder_finished;
 
   builder_unit builder (
     .fit_clk, .fit_rst(builder_fit_rst),
@@ -246,7 +246,7 @@ module rich_top
     .sys_clk, .sys_rst(builder_sys_rst),
     .primitive_data(prim), .primitive_valid(prim_valid), .primitive_ready(prim_ready),
     .counters(builder_counters),
-    .taken_total(builder_taken), .finished_total(builder_finished)
+    .finished_total(builder_finished)
   );
 
   // latency buffer and readout
@@ -339,7 +339,7 @@ module rich_top
     .occupancy_valid(hit_valid && hit_ready), .occupancy_channel({hit.link, hit.channel}),
     .event_valid, .event_hits,
     .fit_cfg, .builder_cfg, .seed_cfg,
-    .builder_counters, .builder_taken, .builder_finished,
+    .builder_counters, .builder_finished,
     .seed_overflows(seed_overflow_count), .seed_candidates(seed_candidate_count),
     .seed_no_rings(seed_no_ring_count),
     .ring_valid, .ring_radius,
