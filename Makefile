@@ -26,6 +26,7 @@ include tb/seed/seed.mk
 include tb/builder/builder.mk
 include tb/buffer/buffer.mk
 include tb/reset/reset.mk
+include tb/mac/mac.mk
 include flow/flow.mk
 
 # The ECP5 cell models are simulation code and are waived in flow/lint.vlt.

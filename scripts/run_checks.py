@@ -55,6 +55,8 @@ CHECKS = [
     ("accept frames, planted line synchronizer", "tb-reset-accept-planted"),
     ("port A and port B transmit after resets", "tb-reset-transmit"),
     ("port A and port B transmit, planted reset values", "tb-reset-transmit-planted"),
+    ("port A headers against settings writes", "tb-port-a-header"),
+    ("port A headers, planted field copy", "tb-port-a-header-planted"),
     ("port B receiver after resets", "tb-reset-receive"),
     ("port B receiver, planted longer reset", "tb-reset-receive-planted"),
     ("top level", "tb-top-short"),
