@@ -680,15 +680,22 @@ multi-ring seed search documents.
 Extreme settings
 ~~~~~~~~~~~~~~~~
 
-No setting can stop the data path. The register file changes one value: a
-write of 0 to ``keep_hits`` (``0x574``) stores 1, and the register then reads
-1. With 0 a seed unit could keep a ring that holds no hit, and the sub-event
-of such a ring has no last hit, so its engine would wait for the next header
-in that queue. Every other setting is stored and read back as written. Whatever
-the fit and seed settings, every record that an engine takes ends in one result
-or one candidate, every candidate ends in its sub-events or in one no-ring
-result, and every sub-event holds at least one hit. The table gives the values
-that look unsafe and what the units make of them.
+No setting can stop the data path. The register file changes two values,
+and the register then reads the stored value:
+
+* a write of 0 to ``keep_hits`` (``0x574``) stores 1. With 0 a seed unit
+  could keep a ring that holds no hit, and the sub-event of such a ring has no
+  last hit, so its engine would wait for the next header in that queue.
+* a write of 0 to 3 to the clock-loss limit (``0x40C``) stores 4. A smaller
+  limit would flag a running link clock as lost, because the link's clock
+  toggle is seen only every one or two ``group_clk`` cycles, and every link
+  would stay down.
+
+Every other setting is stored and read back as written. Whatever the fit and
+seed settings, every record that an engine takes ends in one result or one
+candidate, every candidate ends in its sub-events or in one no-ring result,
+and every sub-event holds at least one hit. The table gives the values that
+look unsafe and what the units make of them.
 
 .. list-table::
    :header-rows: 1

@@ -156,7 +156,8 @@ Ports
      - in
      - ``group_clk``
      - ``group_clk`` cycles without a ``link_clk`` edge before the link is
-       down, 100 (1 us) by default, at least 4
+       down, 100 (1 us) by default, at least 4, which the register file
+       enforces
    * - ``link_up``
      - out
      - ``group_clk``

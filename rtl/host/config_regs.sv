@@ -104,6 +104,7 @@ module config_regs
   localparam int WORDS = 63;
   localparam logic [5:0] SCRATCH_WORD = 6'd63;
   localparam int KEEP_HITS_WORD = 61;
+  localparam int CLOCK_LOSS_WORD = 15;
 
   function automatic logic [31:0] reset_word(input int i);
     case (i)
@@ -531,19 +532,29 @@ module config_regs
     write_mask_q <= write_mask;
   end
 
+  // Two settings have a floor, because a smaller value stops the data path.
   // A keep_hits of 0 lets a seed unit send a sub-event without hits, which
-  // holds its engine until the next header, so a write of 0 stores 1. The
-  // flag is set up from the step 3 select and ORed into bit 0 of both copies.
-  logic keep_floor;
+  // holds its engine until the next header, so 0 is stored as 1. A clock-loss
+  // limit below 4 flags a running link clock as lost, because its toggle is
+  // seen only every one or two group_clk cycles, so it is stored as 4. The
+  // flags are set up from the step 3 select and act on the low bits of both
+  // copies.
+  logic keep_floor, loss_floor;
+  logic [31:0] masked, stored;
 
-  always_ff @(posedge sys_clk)
+  always_ff @(posedge sys_clk) begin
     keep_floor <= word_select[KEEP_HITS_WORD] && wdata[6:0] == '0;
+    loss_floor <= word_select[CLOCK_LOSS_WORD] && wdata[15:2] == '0;
+  end
+
+  assign masked = wdata & write_mask_q;
+  assign stored = {masked[31:3], loss_floor ? 3'b100 : {masked[2:1], masked[0] | keep_floor}};
 
   // The shadow is read at the end of step 2 and its output register holds the
   // word from step 4, a cycle later than a read without it.
   tiled_ram #(.ADDR_BITS(7), .WIDTH(32), .ONE_CLOCK(1'b1), .INIT(shadow_init())) shadow (
     .write_clk(sys_clk), .write_enable(shadow_we), .write_address({1'b0, word_q}),
-    .write_data((wdata & write_mask_q) | 32'(keep_floor)),
+    .write_data(stored),
     .read_clk(sys_clk), .read_enable(state == RUN && step == 3'd2), .output_enable(1'b1),
     .read_address({!written_q, word_q}), .read_data(shadow_q));
 
@@ -691,12 +702,14 @@ module config_regs
     else if (word_we) written[word_q] <= 1'b1;
 
   for (genvar i = 0; i < WORDS; i++) begin : setting
-    logic [31:0] floor;
-    assign floor = i == KEEP_HITS_WORD ? 32'(keep_floor) : '0;
+    logic [31:0] value;
+
+    assign value = i == CLOCK_LOSS_WORD && loss_floor ? 32'd4
+                 : (wdata & word_mask(i)) | (i == KEEP_HITS_WORD ? 32'(keep_floor) : '0);
 
     always_ff @(posedge sys_clk or posedge cfg_rst)
       if (cfg_rst)           words[i] <= reset_word(i);
-      else if (word_load[i]) words[i] <= (wdata & word_mask(i)) | floor;
+      else if (word_load[i]) words[i] <= value;
   end
 
   // distribution to group_clk and fit_clk

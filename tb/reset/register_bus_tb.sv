@@ -1,5 +1,5 @@
 // Register file accesses in the first cycle after the sys_clk reset and after a group_clk reset,
-// and the stored value of a keep_hits write of 0
+// and the stored values of the settings with a floor
 module register_bus_tb;
   import rich_pkg::*;
   import host_pkg::*;
@@ -162,6 +162,16 @@ module register_bus_tb;
     repeat (40) @(posedge fit_clk);
     check($sformatf("min_hits written as 0 reads %0d, fit copy %0d and %0d", value, seed_cfg.min_hits,
                     seed_cfg.keep_hits), value == 32'd0 && seed_cfg.min_hits == 7'd0 && seed_cfg.keep_hits == 7'd5);
+
+    // a clock-loss limit below 4 is stored as 4
+    access(1'b1, BLOCK_GROUP + 32'hC, 32'd2, status, value);
+    access(1'b0, BLOCK_GROUP + 32'hC, 32'd0, status, value);
+    repeat (40) @(posedge group_clk);
+    check($sformatf("clock-loss limit written as 2 reads %0d, group copy %0d", value, group_cfg.clock_loss_limit),
+          value == 32'd4 && group_cfg.clock_loss_limit == 16'd4);
+    access(1'b1, BLOCK_GROUP + 32'hC, 32'h0001_0007, status, value);
+    access(1'b0, BLOCK_GROUP + 32'hC, 32'd0, status, value);
+    check($sformatf("clock-loss limit written as 7 reads %0d", value), value == 32'd7);
 
     $display("register_bus_tb: %0d checks, %0d failed", checks, errors);
     if (errors != 0) $error("register_bus_tb: failed");
