@@ -325,10 +325,14 @@ and RTL, the seed load or the fit capacity with the shared write port.
        comes, so the whole engine stops until the next candidate's header
        reaches that queue, and seven engines fit only 4.74 M events/s.
      - minor
-     - Open. The default settings never make an empty last sub-event. The
-       fix is to keep a ring only when its sub-event has hits, in the seed
-       unit and the model alike.
-     - none yet
+     - Fixed at the register file, which stores a ``keep_hits`` write of 0
+       as 1, so every kept ring holds a hit that is not shared and every
+       sub-event ends with a last hit. The other fit and seed settings were
+       worked through at their extremes and none can stall an engine or a
+       seed unit (interface document, section Extreme settings).
+     - ``tb-reset-register-bus`` (stored value and fit copy, and a planted
+       copy without the floor that must fail), ``tb-seed`` test
+       ``settings`` (eleven sets, extremes included)
    * - D3
      - The fit document gave 109.1 + 2.0 cycles per event and 5.40 M events/s,
        while ``make capacity`` prints 108.8 + 2.0 and 5.42 M/s.

@@ -29,7 +29,8 @@ miss that passes is reported as FIXED so that the list is trimmed.
 | fit engine against the model, and a planted mismatch | `tb-fit`, `tb-fit-planted` |
 | link receiver, grouper, merger, seed array, builder, latency buffer and SRAM controller unit benches | `tb-link`, `tb-group`, `tb-merge`, `tb-seed`, `tb-builder`, `tb-buffer` and their `-planted` targets |
 | the merger's SOB spacing assertion, passing at five cycles and firing at four | `tb-merge-sob-spacing` |
-| accesses in the first cycle after each reset, random power-up, counter spacing, Gray crossings under source resets, histogram clears against resets | the sixteen `tb-reset-*` targets |
+| accesses in the first cycle after each reset, the setting floors, random power-up, counter spacing, Gray crossings under source resets, histogram clears against resets | the sixteen `tb-reset-*` targets |
+| port A datagram headers against settings written around each take, and a planted field copy | `tb-port-a-header`, `tb-port-a-header-planted` |
 | timing budget of every external interface, and a bad data file it must reject | `io-budget` |
 | top level on the real pins, short tests, and planted mismatches it must catch | `tb-top-short`, `tb-top-planted`, `tb-top-host-planted` |
 | SRAM model at its corners | `tb-top-sram` |
@@ -66,9 +67,17 @@ stage is redone when the content of its inputs changes.
 
 ## Status
 
-Figures name the run and commit that made them. The RTL, tests and documents
-are those of the commit that carries this README, whose RTL is that of
-381b41e.
+Figures name the run and commit that made them. The tests and documents are
+those of the commit that carries this README. Its RTL is that of 381b41e with
+four fixes from the review of release 1.0: port A copies its header fields
+once per datagram and sums the IPv4 checksum from that copy, the register
+file stores a `keep_hits` write of 0 as 1 and a clock-loss limit below 4 as
+4, a burst lost whole for want of queue room counts every one of its hits as
+a queue-full drop, and the events lost in resets are taken in `fit_clk`, so
+that a reset inside a `sys_clk` reset is counted too (doc/interface.rst).
+These fixes were timed out of context only (runs/review_fixes.md). `make full` has not been run on them, so the release
+figures below are those of 381b41e, and the crossing list now has 61 rows, of
+which the new `dispatched_to_fit` row has not been checked in a routed design.
 
 Release 1.0 (grade 8) is 381b41e. `make full` from a clean checkout of it
 with an empty build folder meets every clock with no hold violation on the
@@ -84,7 +93,8 @@ What is met:
 - The main path runs end to end at full width in the top-level testbench on
   the real pins (LVDS bit streams with drifting clocks, RGMII decode), with
   every primitive matching the model bit for bit. All 44 short tests pass
-  (`make tb-top-short`, commits ac4e387 and e98c23f), including every review
+  (`make tb-top-short`, commits ac4e387 and e98c23f, and on the RTL of
+  849c485 with the review fixes), including every review
   finding's test, every Murphi counterexample, each domain reset in
   mid-traffic, the register bus tests, and readout tests that check every datagram header
   field by field and every record hit for hit against the generated hits.
@@ -164,12 +174,15 @@ third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
 | seed array | 112.7, 114.4 | 101.1, 101.2 | d0d5c28 |
 | link receiver | link_clk 124.5, group_clk 185.0 | 113.9, 167.1 | 93e478e |
 | merger unit (`flow/ooc_merge.sh`) | group_clk 161.66, 159.16 | 141.82, 137.32 | c9256be |
+| merger unit, `q_full` through a burst lost whole | not run | group_clk 143.20 (seed 1) | 1fa06b6 |
 | grouper | 173.9, 159.2, 161.7 | 147.9, 141.8, 139.1 | 056f965 |
 | group unit (`flow/ooc_group.sh`) | group_clk 167.42, 184.67, fit_clk 180.54, 185.36 | 152.00, 154.13, fit_clk 158.50, 157.13 | e98c23f |
 | builder | fit_clk 126.1 | fit_clk 116.5, 114.7, 107.3 | 7c0a731, 056f965 |
 | latency buffer (`flow/ooc_buffer.sh`) | sys_clk 204.88, 198.61 | 179.18, 173.04, 167.36 | fc23e9a |
 | port A | 206.10, 194.51 | 176.06, 182.75, 184.43 | 2b85b78 |
+| port A, header copy and staged checksum | not run | 176.34 (seed 1) | 9a55965 |
 | host side (`flow/ooc_host.sh`) | sys_clk 200.28, 186.88 (seeds 1, 2) | 168.18, 159.41 (seed 2 misses) | e53f062 |
+| host side, setting floors and lost events in fit_clk | not run | sys_clk 168.24, 161.06 (seed 2 misses) | 849c485 |
 
 ## Known issues
 
@@ -217,7 +230,10 @@ Missed targets:
   159.80 MHz against 167 (seeds 1 and 2 on 9bb1758, from 150.24 and 149.32
   on fea07f3; runs/host_ooc.md). The paths are port B's start of a
   transmission after an ARP reply and the request filter into the register
-  bus. Grade 8 gives 200.28 and 186.88 (e53f062).
+  bus. Grade 8 gives 200.28 and 186.88 (e53f062). With the review fixes
+  (849c485) seed 1 meets it at 168.24 and seed 2 misses at 161.06, on port
+  B's frame CRC register, a path that the fixes do not touch
+  (runs/review_fixes.md).
 - Units above the plan's estimate: seed array (by about 2,500), host side,
   merger. The estimates are not targets, but the margin they assumed is not
   there. 152 of 156 multipliers are used.
@@ -227,24 +243,12 @@ missed bounds above; neither is a CI check.
 
 Weaknesses found and not fixed:
 
-- Design review D2: with `keep_hits` 0 and an absorb band inside the seed
-  band, a candidate's last sub-event can have no hits and stall its engine
-  until the next candidate reaches that queue. The default settings never do
-  this.
-- A burst lost whole because its header found no queue room counts one hit in
-  the queue-full counter, so a host cannot tell the hits lost from the
-  counters alone; no document fixes the count.
-- Port A's IPv4 header checksum is summed about four cycles before the header
-  is latched, so a write to port A's addresses or TTL just before a frame can
-  send one datagram with a bad checksum (doc/interface.rst).
 - The Murphi models do not have the merger's timer chain (review finding C5),
   and the pipeline model has no rejoin hold; both are checked by top-level
   cases and the C++ model test only.
 - In the model, commits between 25 and 50 ns after the first one of an epoch
   may or may not compete for the merge slot, depending on clock phases; exact
   tests keep out of that band.
-- A group or fit reset that begins and ends inside a sys_clk reset is not seen
-  by the lost-event count (counter word 26).
 - No first-cycle bench for the link receivers; the top-level tests reset
   links in mid-traffic only.
 - The merger bench does not cover channel map writes, a sys_clk reset, or a
