@@ -7,8 +7,74 @@
 #include <vector>
 
 #include "rich_model.h"
+#include "seed.h"
 
 using namespace rich;
+
+namespace {
+
+// Cycles per event of one engine that always finds its next whole event
+// waiting, with each candidate's sub-events reaching its own sub-event queue
+// after the search and the writer. The sub-events are placed from a first
+// schedule and then scheduled again.
+double scheduled_cycles(const std::vector<ModelEvent>& events, const ModelConfig& config, TurnRule rule) {
+  constexpr uint64_t kWriterStart = 11;   // root of the first seed radius and the write bus
+  struct Candidate {
+    size_t main;
+    uint32_t search;
+    std::vector<FitOutcome> rings;
+    std::vector<uint32_t> words;
+  };
+  std::vector<FitOutcome> wholes;
+  std::vector<Candidate> candidates;
+  wholes.reserve(events.size());
+  for (size_t i = 0; i < events.size(); ++i) {
+    wholes.push_back(fit_record(events[i].record, config.fit));
+    if (!wholes.back().candidate) continue;
+    SeedOutcome seed = seed_search(events[i].record, config.seed);
+    Candidate candidate{i, seed.cycles, {}, {}};
+    for (const auto& ring : seed.sub_events) {
+      candidate.rings.push_back(fit_record(ring, config.fit));
+      candidate.words.push_back(uint32_t(3 + ring.hits.size()));
+    }
+    candidates.push_back(std::move(candidate));
+  }
+
+  std::vector<EngineJob> main;
+  for (size_t i = 0; i < events.size(); ++i)
+    main.push_back(EngineJob{&wholes[i].turns, uint32_t(1 + events[i].record.hits.size()), false, 0});
+
+  // first estimate of each candidate turn's end: the summed cycles before it
+  std::vector<uint64_t> finish(events.size(), 0);
+  uint64_t sum = 0;
+  for (size_t i = 0; i < events.size(); ++i) finish[i] = sum += wholes[i].cycles;
+
+  std::vector<EngineJobTiming> timing;
+  for (int pass = 0; pass < 2; ++pass) {
+    std::vector<std::pair<uint64_t, EngineJob>> placed;
+    for (const auto& candidate : candidates) {
+      uint64_t at = finish[candidate.main] + candidate.search + kWriterStart;
+      for (size_t r = 0; r < candidate.rings.size(); ++r) {
+        placed.push_back({at, EngineJob{&candidate.rings[r].turns, candidate.words[r], true, at}});
+        at += candidate.words[r];
+      }
+    }
+    std::stable_sort(placed.begin(), placed.end(),
+                     [](const auto& a, const auto& b) { return a.first < b.first; });
+    std::vector<EngineJob> sub;
+    for (const auto& entry : placed) sub.push_back(entry.second);
+    timing = schedule_engine(main, sub, rule);
+    for (size_t i = 0; i < events.size(); ++i) finish[i] = timing[i].end;
+  }
+  uint64_t first = UINT64_MAX, last = 0;
+  for (const auto& t : timing) {
+    first = std::min(first, t.start);
+    last = std::max(last, t.end);
+  }
+  return double(last - first) / double(events.size());
+}
+
+}  // namespace
 
 int main(int argc, char** argv) {
   GeneratorConfig generator;
@@ -21,7 +87,8 @@ int main(int argc, char** argv) {
 
   // every candidate is granted here, so the seed path is fully loaded
   Scenario scenario = make_scenario(generator);
-  ModelOutput output = expected_output(scenario);
+  ModelConfig config;
+  ModelOutput output = expected_output(scenario, config);
   if (output.events.empty()) {
     std::printf("no events\n");
     return 1;
@@ -62,7 +129,12 @@ int main(int argc, char** argv) {
   const double mean_words2 = candidates ? port_words2 / double(candidates) : 0.0;
   const double port_busy = port_rate * mean_words;
   const double port_wait = port_busy < 1.0 ? port_rate * mean_words2 / (2.0 * (1.0 - port_busy)) : INFINITY;
-  const double mean_with_port = mean_engine + candidate_fraction * port_wait;
+
+  // The ring-first turn order leaves the pass unit idle while a ring fit
+  // waits for its own solve, so the engine is counted from its schedule.
+  const double alternate = scheduled_cycles(output.events, config, TurnRule::kAlternate);
+  const double ring_first = scheduled_cycles(output.events, config, TurnRule::kRingFirst);
+  const double mean_with_port = ring_first + candidate_fraction * port_wait;
 
   const double capacity = engines * fit_clock / mean_with_port;
   const int engines_needed = int(std::ceil(required_rate * mean_with_port / fit_clock));
@@ -77,8 +149,10 @@ int main(int argc, char** argv) {
   std::printf("seed cycles per candidate: mean %.1f\n", mean_seed);
   std::printf("candidate write port at 5 M events/s: %.1f cycles a record, busy %.1f%%, mean wait %.1f cycles, "
               "%.1f cycles per event\n", mean_words, 100.0 * port_busy, port_wait, candidate_fraction * port_wait);
+  std::printf("engine cycles per event in the turn order, every whole event waiting: alternating %.1f, "
+              "ring fits first %.1f\n", alternate, ring_first);
   std::printf("fit capacity of %d engines at 75 MHz: %d x 75 M / (%.1f + %.1f) = %.2f M events/s against 5.00 M/s: %s\n",
-              engines, engines, mean_engine, candidate_fraction * port_wait, capacity / 1e6,
+              engines, engines, ring_first, candidate_fraction * port_wait, capacity / 1e6,
               capacity >= required_rate ? "met" : "NOT MET");
   std::printf("engines needed for 5 M events/s: ceil(5 M x %.1f / 75 M) = %d\n", mean_with_port, engines_needed);
   std::printf("seed load of %d units at 0.75 M candidates/s: 0.75 M x %.1f / (%d x 75 M) = %.1f%% against 70%%: %s\n",

@@ -148,7 +148,9 @@ FitCircle solve(const Sums& s, int ref_x, int ref_y, const FitConfig& config, in
 struct Run {
   bool candidate = false;
   RingResult result;
+  RingResult provisional;
   uint32_t cycles = 0;
+  std::vector<FitTurn> turns;
   std::vector<bool> kept;
 };
 
@@ -167,7 +169,12 @@ Run run_record(const EngineRecord& record, const FitConfig& config, bool deny) {
   result.ring_count = sub ? record.ring_count : 1;
 
   const int n = int(record.hits.size());
-  auto turn = [&](int length) { run.cycles += uint32_t(std::max(length, kFitTurnMin)); };
+  auto turn = [&](int length, FitWait wait) {
+    uint32_t cycles = uint32_t(std::max(length, kFitTurnMin));
+    run.cycles += cycles;
+    run.turns.push_back(FitTurn{cycles, wait});
+  };
+  auto wait_for = [&](FitWait wait) { run.turns.back().wait = wait; };
   auto fail = [&](int hits) {
     result.fit_failed = true;
     result.hits = uint8_t(hits);
@@ -176,8 +183,9 @@ Run run_record(const EngineRecord& record, const FitConfig& config, bool deny) {
   };
 
   // load
-  turn(1 + (record.has_seed ? 2 : 0) + n);
+  turn(1 + (record.has_seed ? 2 : 0) + n, FitWait::kSolve);
   if (n == 0 || n > kMaxHits || record.has_seed != sub) {
+    wait_for(FitWait::kToken);
     fail(0);
     return run;
   }
@@ -196,7 +204,10 @@ Run run_record(const EngineRecord& record, const FitConfig& config, bool deny) {
     Sums near;
     int anchor = 0;
     for (int pass = 0; pass < 2; ++pass) {
-      if (pass == 1) turn(n);
+      if (pass == 1) {
+        wait_for(FitWait::kToken);
+        turn(n, FitWait::kSolve);
+      }
       anchor = pass;
       near = Sums();
       for (int i = 0; i < n; ++i) {
@@ -206,6 +217,7 @@ Run run_record(const EngineRecord& record, const FitConfig& config, bool deny) {
       }
       if (2 * near.n >= n || n < 3) break;
     }
+    if (near.n < 3) wait_for(FitWait::kToken);
     circle = solve(near, record.hits[size_t(anchor)].x, record.hits[size_t(anchor)].y, config, config.first_band);
     if (!circle.ok) {
       fail(near.n);
@@ -218,7 +230,7 @@ Run run_record(const EngineRecord& record, const FitConfig& config, bool deny) {
   const int decision = config.decision_round == 2 ? 2 : 1;
   for (int round = 1; round <= 3; ++round) {
     if (round > 1 || !sub) {
-      turn(pending_answer + n);
+      turn(pending_answer + n, FitWait::kSolve);
       pending_answer = 0;
     }
 
@@ -238,32 +250,44 @@ Run run_record(const EngineRecord& record, const FitConfig& config, bool deny) {
     }
     kept_count = sums.n;
 
+    // The token of a round that stops or keeps fewer than three hits starts
+    // no solve, and the context is decided at the token.
+    const bool stop = changed == 0 && !(sub && round == 1) && !(!sub && round < decision);
+    if (stop || kept_count < 3) wait_for(FitWait::kToken);
+
     // multi-ring candidate
     int64_t outliers = 64 * int64_t(n - kept_count) - int64_t(config.outlier_limit) * n;
     if (round == decision && !sub && (residual > 0 || outliers > 0)) {
       if (!deny) {
         run.candidate = true;
-        turn(kFitAnswerCycles + kStreamExtra + n);
+        run.provisional.event_number = record.event_number;
+        run.provisional.ring_count = 1;
+        run.provisional.center_x = int16_t(circle.x);
+        run.provisional.center_y = int16_t(circle.y);
+        run.provisional.radius = uint16_t(circle.radius);
+        run.provisional.hits = uint8_t(kept_count);
+        run.provisional.provisional = true;
+        turn(kFitAnswerCycles + kStreamExtra + n, FitWait::kNone);
         return run;
       }
       result.seed_overflow = true;
       pending_answer = kFitAnswerCycles;
     }
 
-    if (changed == 0 && !(sub && round == 1) && !(!sub && round < decision)) break;
+    if (stop) break;
     if (kept_count < 3) {
       fail(kept_count);
-      if (pending_answer) turn(pending_answer);
+      if (pending_answer) turn(pending_answer, FitWait::kToken);
       return run;
     }
     circle = solve(sums, round_reference(circle.x), round_reference(circle.y), config, config.band);
     if (!circle.ok) {
       fail(kept_count);
-      if (pending_answer) turn(pending_answer);
+      if (pending_answer) turn(pending_answer, FitWait::kToken);
       return run;
     }
   }
-  if (pending_answer) turn(pending_answer);
+  if (pending_answer) turn(pending_answer, FitWait::kToken);
 
   result.center_x = int16_t(circle.x);
   result.center_y = int16_t(circle.y);
@@ -303,16 +327,167 @@ FitOutcome fit_record(const EngineRecord& record, const FitConfig& config) {
   Run first = run_record(record, config, false);
   outcome.candidate = first.candidate;
   outcome.cycles = first.cycles;
+  outcome.turns = first.turns;
   if (first.candidate) {
     Run denied = run_record(record, config, true);
     outcome.result = denied.result;
+    outcome.provisional = first.provisional;
     outcome.deny_cycles = denied.cycles;
+    outcome.deny_turns = denied.turns;
     outcome.kept = denied.kept;
   } else {
     outcome.result = first.result;
     outcome.kept = first.kept;
   }
   return outcome;
+}
+
+
+namespace {
+
+// Cycles from the end of a turn to the first cycle in which its context
+// shows its next state, after the token or after the solve's ready step
+constexpr uint64_t kTokenReady = 7;
+constexpr uint64_t kSolveReady = 24;
+
+// Cycles from the end of a record's last turn to its result at the output
+constexpr uint64_t kTokenResult = 8;
+constexpr uint64_t kSolveResult = 29;
+
+struct Lane {
+  const std::vector<EngineJob>* jobs = nullptr;
+  size_t offset = 0;       // index of the first job in the timing list
+  size_t next = 0;
+  uint64_t free_from = 0;  // first cycle after the last word of the record before
+  uint64_t head(size_t k) const { return std::max((*jobs)[k].available, free_from); }
+  bool waiting(uint64_t cycle) const { return next < jobs->size() && head(next) <= cycle; }
+  // any word at the head, the rest of the record being loaded included
+  bool valid(uint64_t cycle) const { return cycle < free_from || waiting(cycle); }
+};
+
+struct Slot {
+  bool started = false;    // a record was ever loaded
+  bool sub = false;
+  bool ended = true;
+  const std::vector<FitTurn>* turns = nullptr;
+  size_t turn = 0;
+  size_t job = 0;
+  uint64_t header = 0;     // cycle in which the record's header was taken
+  uint64_t busy_from = 0;  // first cycle of the running or last turn
+  uint64_t ready_from = 0; // first cycle in which the context shows ready or free
+  uint64_t abandoned = UINT64_MAX;  // cycle of a load that found no word
+  bool idle(uint64_t cycle) const { return cycle != abandoned && (!started || (ended && cycle >= ready_from)); }
+  bool ready_for_turn(uint64_t cycle) const { return started && !ended && cycle >= ready_from; }
+  bool holding(uint64_t cycle) const { return started && sub && cycle > header && !idle(cycle); }
+};
+
+}  // namespace
+
+std::vector<EngineJobTiming> schedule_engine(const std::vector<EngineJob>& main, const std::vector<EngineJob>& sub,
+                                             TurnRule rule) {
+  std::vector<EngineJobTiming> timing(main.size() + sub.size());
+  Lane lanes[2];
+  lanes[0].jobs = &main;
+  lanes[1].jobs = &sub;
+  lanes[1].offset = main.size();
+  Slot slots[2];
+  int last = 1;
+  int elder = 0;
+  uint64_t elder_from = 0;
+  int elder_before = 0;
+  size_t remaining = timing.size();
+  uint64_t decision = 0;
+
+  auto elder_at = [&](uint64_t cycle) { return cycle > elder_from ? elder : elder_before; };
+
+  while (remaining > 0) {
+    const uint64_t d = decision;
+    // registered turn order, from the states of the cycle before
+    bool only = false, first = false;
+    int favour = 0;
+    if (rule == TurnRule::kRingFirst && d >= 1) {
+      const uint64_t before = d - 1;
+      const bool waiting = d >= 2 && lanes[1].waiting(d - 2);
+      const bool idle[2] = {slots[0].idle(before), slots[1].idle(before)};
+      const bool holding[2] = {slots[0].holding(before), slots[1].holding(before)};
+      if (waiting && (idle[0] || idle[1])) {
+        only = true;
+        favour = idle[0] ? 0 : 1;
+      } else if (holding[0] && holding[1]) {
+      } else if (holding[0] != holding[1]) {
+        favour = holding[1] ? 1 : 0;
+        first = true;
+        only = waiting;
+      } else if (waiting) {
+        only = true;
+        favour = elder_at(before);
+      }
+    }
+
+    const bool load_available = lanes[0].valid(d) || lanes[1].valid(d);
+    bool ready[2];
+    for (int c = 0; c < 2; ++c) {
+      ready[c] = slots[c].idle(d) ? load_available : slots[c].ready_for_turn(d);
+      if (only && favour != c) ready[c] = false;
+    }
+    if (!ready[0] && !ready[1]) {
+      // nothing to start: step on, or jump ahead to the next change
+      uint64_t next = UINT64_MAX;
+      for (const Slot& slot : slots)
+        if (slot.started && slot.ready_from > d) next = std::min(next, slot.ready_from);
+      for (const Lane& lane : lanes)
+        if (lane.next < lane.jobs->size()) next = std::max(d + 1, std::min(next, lane.head(lane.next)));
+      if (next == UINT64_MAX) break;
+      decision = std::max(d + 1, next >= 2 ? next - 2 : 0);
+      continue;
+    }
+    int c = first && ready[favour] ? favour : ready[1 - last] ? 1 - last : last;
+
+    // the turn starts in the next cycle
+    const uint64_t start = d + 1;
+    Slot& slot = slots[c];
+    if (slot.idle(d) && !lanes[0].waiting(start) && !lanes[1].waiting(start)) {
+      // The word seen was the last one of the record before, and the load
+      // gives up in its first cycle.
+      slot.abandoned = start;
+      last = c;
+      decision = start + 1;
+      continue;
+    }
+    if (slot.idle(d)) {
+      Lane& lane = lanes[lanes[1].waiting(start) ? 1 : 0];
+      const size_t k = lane.next++;
+      const EngineJob& job = (*lane.jobs)[k];
+      lane.free_from = start + job.words;
+      slot.started = true;
+      slot.ended = false;
+      slot.sub = job.sub;
+      slot.turns = job.turns;
+      slot.turn = 0;
+      slot.job = lane.offset + k;
+      slot.header = start;
+      timing[slot.job].start = start;
+      timing[slot.job].context = c;
+      elder_before = elder_at(start);
+      elder = 1 - c;
+      elder_from = start;
+    }
+    const EngineJob& running = slot.job < main.size() ? main[slot.job] : sub[slot.job - main.size()];
+    if (int(slot.turn) == running.mark) timing[slot.job].marked = start;
+    const FitTurn& turn = (*slot.turns)[slot.turn++];
+    const uint64_t end = start + turn.length;
+    slot.busy_from = start;
+    slot.ready_from = end + (turn.wait == FitWait::kSolve ? kSolveReady : turn.wait == FitWait::kToken ? kTokenReady : 0);
+    if (slot.turn == slot.turns->size()) {
+      slot.ended = true;
+      timing[slot.job].end = end;
+      timing[slot.job].result = end + (turn.wait == FitWait::kSolve ? kSolveResult : kTokenResult);
+      --remaining;
+    }
+    last = c;
+    decision = end - 1;
+  }
+  return timing;
 }
 
 }  // namespace rich

@@ -84,6 +84,15 @@ void unit_tests() {
   out = fit_record(two, config);
   check(out.candidate, "two rings make a candidate");
   check(out.result.seed_overflow && out.deny_cycles > 0, "denied candidate leaves as one ring");
+  check(out.provisional.provisional && out.provisional.ring_index == 0 && out.provisional.ring_count == 1 &&
+            !out.provisional.fit_failed && !out.provisional.seed_overflow && out.provisional.radius > 0 &&
+            out.provisional.hits > 0 && out.provisional.hits < two.hits.size(),
+        "granted candidate gives the provisional ring of its decision round");
+  check(!out.turns.empty() && out.turns.back().wait == FitWait::kNone, "granted candidate turn ends the record");
+  uint32_t summed = 0;
+  for (const auto& turn : out.deny_turns) summed += turn.length;
+  check(summed == out.deny_cycles, "denied turns sum to the deny cycles");
+  check(!fit_record(clean, config).provisional.provisional, "no provisional ring without a candidate");
 
   // failures and malformed records
   EngineRecord small;
@@ -97,6 +106,46 @@ void unit_tests() {
   EngineRecord empty;
   out = fit_record(empty, config);
   check(out.result.fit_failed && out.result.hits == 0 && out.cycles == uint32_t(kFitTurnMin), "empty record");
+}
+
+// Three 52-hit sub-events of one candidate arrive while two 64-hit whole
+// events hold both contexts, the case derived in the fit engine document.
+// The younger whole event has just started its load, the elder has four
+// turns to go, and the later one is a granted candidate.
+uint64_t ring_wait(TurnRule rule, int ring) {
+  using W = FitWait;
+  const std::vector<FitTurn> elder = {{65, W::kToken}, {64, W::kSolve}, {64, W::kSolve}, {64, W::kSolve}, {66, W::kSolve}};
+  const std::vector<FitTurn> younger = {{65, W::kToken}, {64, W::kSolve}, {64, W::kSolve}, {64, W::kSolve}, {68, W::kNone}};
+  const std::vector<FitTurn> sub = {{55, W::kSolve}, {52, W::kSolve}, {52, W::kSolve}};
+  uint64_t worst = 0;
+  for (uint64_t arrival = 0; arrival < 400; ++arrival) {
+    std::vector<EngineJob> main = {{&elder, 65, false, 0, -1}, {&younger, 65, false, 0, -1}};
+    std::vector<EngineJob> rings(3, EngineJob{&sub, 55, true, arrival, -1});
+    auto timing = schedule_engine(main, rings, rule);
+    if (timing[2].start <= timing[1].start) continue;
+    worst = std::max(worst, timing[2 + size_t(ring)].result - arrival);
+  }
+  return worst;
+}
+
+void turn_order_tests() {
+  check(ring_wait(TurnRule::kRingFirst, 0) == 699 && ring_wait(TurnRule::kRingFirst, 2) == 1288,
+        "ring fits first: 699 and 1,288 cycles to the first and last ring");
+  check(ring_wait(TurnRule::kAlternate, 0) == 877 && ring_wait(TurnRule::kAlternate, 2) == 1138,
+        "alternation: 877 and 1,138 cycles to the first and last ring");
+
+  // Back to back, alternation adds no cycle to the summed turns.
+  FitConfig config;
+  std::vector<FitOutcome> outcomes;
+  for (int k = 0; k < 6; ++k) outcomes.push_back(fit_record(ring_record(40.0 * k, 0.0, 300.0, 20 + 7 * k), config));
+  std::vector<EngineJob> jobs;
+  uint32_t summed = 0;
+  for (const auto& outcome : outcomes) {
+    jobs.push_back(EngineJob{&outcome.turns, 0, false, 0, -1});
+    summed += outcome.cycles;
+  }
+  auto timing = schedule_engine(jobs, {}, TurnRule::kAlternate);
+  check(timing.back().end - timing.front().start >= summed, "schedule covers the summed turns");
 }
 
 constexpr double kMatchGate = 128.0;  // sub-event ring to true ring, P/64
@@ -233,6 +282,7 @@ int main(int argc, char** argv) {
   }
 
   unit_tests();
+  turn_order_tests();
 
   FitConfig config;
   Quality q = quality_run(seed, events, config, 0.0);

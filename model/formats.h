@@ -46,6 +46,7 @@ struct RingResult {
   uint8_t  hits = 0;
   bool     seed_overflow = false;
   bool     fit_failed = false;
+  bool     provisional = false;   // first-fit ring of a granted candidate, replaced by its seed results
 };
 
 struct EventMeta {

@@ -527,6 +527,7 @@ std::vector<ModelEvent> group_hits(const MergeOutput& merge, const ModelConfig& 
 
 void fit_event(ModelEvent& event, bool overflow, const ModelConfig& config) {
   event.results.clear();
+  event.provisional = RingResult{};
   event.seed_cycles = 0;
   event.seed_overflow = false;
 
@@ -550,6 +551,8 @@ void fit_event(ModelEvent& event, bool overflow, const ModelConfig& config) {
     return;
   }
 
+  event.provisional = whole.provisional;
+  event.provisional.event_number = event.record.event_number;
   SeedOutcome seed = seed_search(event.record, config.seed);
   event.seed_cycles = seed.cycles;
   if (seed.no_ring || seed.sub_events.empty()) {

@@ -128,6 +128,7 @@ struct ModelEvent {
   uint32_t fit_cycles = 0;      // whole-event fit and every sub-event fit
   uint32_t seed_cycles = 0;
   std::vector<RingResult> results;
+  RingResult provisional;       // sent by a granted candidate's engine, provisional set
 };
 
 struct GroupCounters {
