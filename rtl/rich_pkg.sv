@@ -64,7 +64,11 @@ package rich_pkg;
   } event_meta_t;
 
   // ring result, engines and seed units to builder
+  // provisional marks the first-fit ring that a granted candidate's engine
+  // sends at the end of its candidate turn. It is kept on top so that the
+  // other fields stay where they were.
   typedef struct packed {
+    logic               provisional;
     logic [15:0]        event_number;
     logic [1:0]         ring_index;
     logic [1:0]         ring_count;

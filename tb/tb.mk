@@ -46,8 +46,11 @@ FIT_RTL := $(TB_PKGS) $(sort $(wildcard rtl/common/*.sv)) $(filter-out %_pkg.sv,
 FIT_TB  := $(TB_DIR)/fit/fit_tb.cpp $(TB_DIR)/fit/records.h
 FIT_BIN := $(TB_BUILD)/fit/Vfit_engine
 
+# The old binary goes first, because the Verilator build does not relink
+# when only the model library has changed.
 $(FIT_BIN): $(FIT_RTL) $(FIT_TB) $(MODEL_LIB)
 	@mkdir -p $(TB_BUILD)/fit
+	rm -f $@
 	$(VERILATOR) --cc --exe $(TB_VFLAGS) --top-module fit_engine --Mdir $(TB_BUILD)/fit \
 	  -CFLAGS "$(TB_CFLAGS) -I$(abspath $(TB_DIR)/fit)" \
 	  $(FIT_RTL) $(abspath $(TB_DIR)/fit/fit_tb.cpp) $(abspath $(MODEL_LIB)) -o Vfit_engine
@@ -63,15 +66,18 @@ tb-fit: $(FIT_BIN)
 	    $(if $(filter 1,$(TB_COVERAGE)),--coverage $(TB_BUILD)/fit/coverage.dat) || failed=1; \
 	done; test $$failed -eq 0
 
-# one expected radius spoiled, which the testbench must report, and an engine
-# whose pending-result flag lost its reset, which only the power-up contents
-# of tb-fit show
+# one expected radius spoiled, which the testbench must report, the paced
+# phases predicted with strict alternation, whose turn order it must reject,
+# and an engine whose pending-result flag lost its reset, which only the
+# power-up contents of tb-fit show
 FIT_PLANTED_DIR := $(TB_BUILD)/fit_planted
 FIT_PLANTED_RTL := $(filter-out rtl/fit/fit_engine.sv,$(FIT_RTL)) $(FIT_PLANTED_DIR)/fit_engine.sv
 
 tb-fit-planted: $(FIT_BIN) $(FIT_RTL) $(FIT_TB) $(MODEL_LIB)
 	$(FIT_BIN) --seed $(TB_SEED) --plant > $(TB_BUILD)/fit/planted.log; \
 	  status=$$?; grep -m1 "planted record result mismatch" $(TB_BUILD)/fit/planted.log && test $$status -ne 0
+	$(FIT_BIN) --seed $(TB_SEED) --plant-turn-order > $(TB_BUILD)/fit/planted_turns.log; \
+	  status=$$?; grep -m1 "FAIL paced turn order" $(TB_BUILD)/fit/planted_turns.log && test $$status -ne 0
 	@mkdir -p $(FIT_PLANTED_DIR)
 	sed "/if (rst) begin/,/end else begin/{/^ *solve_emit_pending *<= 1'b0;$$/d}" rtl/fit/fit_engine.sv > $(FIT_PLANTED_DIR)/fit_engine.sv
 	! cmp -s rtl/fit/fit_engine.sv $(FIT_PLANTED_DIR)/fit_engine.sv

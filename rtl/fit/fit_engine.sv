@@ -1,8 +1,9 @@
 // Circle-fit engine: algebraic least-squares circle fit with iterative outlier removal.
 // Two records are in flight, each in its own context with its own half of the hit
-// memory. The contexts take strict turns on one pass unit that streams hits at one
-// a cycle, tests them against the band of the last circle and accumulates the
-// moments for the next fit, while the solve of the other context runs beside it.
+// memory. The contexts take turns on one pass unit that streams hits at one a cycle,
+// tests them against the band of the last circle and accumulates the moments for the
+// next fit, while the solve of the other context runs beside it. Ring sub-events go
+// first: while one waits, only one context may take turns, even if the pass unit idles.
 // verilator lint_off UNUSEDPARAM
 module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
 // verilator lint_on UNUSEDPARAM
@@ -50,6 +51,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic               ctx_malformed [2];
   logic               kept_ram [128];
   logic [15:0]        ctx_radius [2];
+  logic [15:0]        ctx_radius_last [2];
 
   // settings copy
   // Every engine registers its own copy of the settings, and synthesis keeps
@@ -115,6 +117,21 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic [1:0]   emit_ring_index, emit_ring_count;
   logic [6:0]   emit_hits;
   logic         emit_overflow, emit_failed;
+
+  // provisional result of a granted candidate
+  logic [6:0]   provisional_delay;
+  logic         provisional_owed, provisional_emit;
+  logic         tested_solved, tested_select;
+  logic [15:0]  provisional_event;
+  logic [31:0]  provisional_center;
+  logic [15:0]  provisional_radius;
+  logic [6:0]   provisional_hits;
+
+  // turn order
+  logic         sub_waiting;
+  logic         elder;
+  logic [1:0]   allow, prefer;
+  logic [1:0]   ctx_free, ctx_holding;
 
   // hit memory
   // Each context keeps its hits at 0 to 63 with their last tag, and the
@@ -213,7 +230,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // queue holds a result when owed is above emit_q.
   assign ctx_busy_count = 2'(state[0] != CTX_IDLE) + 2'(state[1] != CTX_IDLE);
 
-  assign load_room = owed + 4'(ctx_busy_count) + 4'(solve_emit_pending) < 4'd8;
+  assign load_room = owed + 4'(ctx_busy_count) + 4'(solve_emit_pending) + 4'(provisional_owed) < 4'd8;
 
   assign load_available = (sub_valid || in_valid) && load_room;
 
@@ -230,8 +247,11 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
         CTX_CAND:   ready[c] = !ctx_solve_wait[c];
         default:    ready[c] = 1'b0;
       endcase
+      ready[c] = ready[c] && allow[c];
     end
-    next_ctx  = ready[!last_ctx] ? !last_ctx : last_ctx;
+    next_ctx  = prefer[0] && ready[0] ? 1'b0 :
+                prefer[1] && ready[1] ? 1'b1 :
+                ready[!last_ctx] ? !last_ctx : last_ctx;
     next_open = ready[!last_ctx] || (ready[last_ctx] && state[last_ctx] != CTX_IDLE);
     start     = turn_active ? turn_last && next_open : ready[0] || ready[1];
   end
@@ -252,6 +272,40 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
         CTX_CAND:   kind_next = TURN_CAND;
         default:    kind_next = TURN_ROUND;
       endcase
+    end
+  end
+
+  // Turn order, registered from the states of the cycle before. While a
+  // sub-event waits at the head of its queue only one context may start a
+  // turn: a free one, which then loads it, else the one holding a sub-event,
+  // else the one whose record started first. The others wait even when the
+  // pass unit idles, so that a ring fit never waits behind a whole event.
+  // Without a waiting sub-event, a context holding one goes first when both
+  // are ready.
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      ctx_free[c]    = state[c] == CTX_IDLE;
+      ctx_holding[c] = ctx_sub[c] && state[c] != CTX_IDLE;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      sub_waiting <= 1'b0;
+      allow       <= 2'b11;
+      prefer      <= 2'b00;
+    end else begin
+      sub_waiting <= sub_valid && sub_data[35:34] == TAG_HEADER;
+      allow       <= 2'b11;
+      prefer      <= 2'b00;
+      if (sub_waiting && ctx_free != 2'b00) begin
+        allow <= ctx_free[0] ? 2'b01 : 2'b10;
+      end else if (ctx_holding == 2'b01 || ctx_holding == 2'b10) begin
+        prefer <= ctx_holding;
+        if (sub_waiting) allow <= ctx_holding;
+      end else if (sub_waiting && ctx_holding == 2'b00) begin
+        allow <= elder ? 2'b10 : 2'b01;
+      end
     end
   end
 
@@ -334,6 +388,8 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // reference points
   // Each context keeps two: its current reference and the anchor hit, and
   // ref_select tells which one is current, so an anchor pass costs no copy.
+  // A solve writes its center over the other one and flips ref_select, so
+  // the circle tested last is still there for a provisional result.
   // The solve's center waits a cycle or two when a load writes in step 13.
   // The points are stored inverted so that the offset adder can take them
   // as its plain operand, with the hit select inside its carry cells.
@@ -350,10 +406,11 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic [31:0] ref_inverted, ref_token, ref_token_center;
   logic [5:0]  ref_token_fraction;
 
+  assign tested_select     = cand_turn && turn_granted && turn_long && tested_solved;
   assign ref_hit_write     = p1_valid && p1_load && p1_hit && !ctx_sub[p1_ctx] && (p1_first || p1_anchor);
   assign ref_load_write    = p1_seed_center || ref_hit_write;
   assign ref_solve_write   = (solve_step[STEP_CENTER] || center_pending) && !ref_load_write;
-  assign ref_write_address = ref_load_write ? {p1_ctx, p1_anchor} : {solve_ctx, ref_select[solve_ctx]};
+  assign ref_write_address = ref_load_write ? {p1_ctx, p1_anchor} : {solve_ctx, !ref_select[solve_ctx]};
   assign ref_write_data    = ref_load_write ? p1_word : {solve_center_x, solve_center_y};
   assign ref_write_kept    = ref_hit_write ? ref_write_data : ref_write_data & 32'hFFF8_FFF8;
 
@@ -365,8 +422,11 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   end
 
   assign ref_inverted       = ref_ram[{p1_ctx, ref_select[p1_ctx]}];
-  assign ref_token          = ~ref_ram[{p7_ctx, ref_select[p7_ctx]}];
-  assign ref_token_fraction = ref_fraction[{p7_ctx, ref_select[p7_ctx]}];
+  // Late in a granted candidate turn no token is on its way, and the token
+  // port reads the circle tested in the decision round for the provisional
+  // result instead.
+  assign ref_token          = ~ref_ram[{p7_ctx, ref_select[p7_ctx] ^ tested_select}];
+  assign ref_token_fraction = ref_fraction[{p7_ctx, ref_select[p7_ctx] ^ tested_select}];
   assign ref_token_center   = ref_token | {13'd0, ref_token_fraction[5:3], 13'd0, ref_token_fraction[2:0]};
 
   always_ff @(posedge clk or posedge rst) begin
@@ -918,9 +978,26 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
       emit = 1'b1;
       emit_failed = solve_fail;
     end
+    if (provisional_emit) emit = 1'b1;
   end
 
   assign solve_emit = solve_step[STEP_RADIUS] && solve_emit_pending;
+
+  // The provisional result leaves seven cycles after its turn, where a token
+  // of that turn would. A token or a solve result can never fall in the
+  // same cycle, because tokens come at least TURN_MIN cycles apart.
+  assign provisional_emit = provisional_delay[6];
+
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) reset_seen <= 1'b1;
+    else if (reset_seen && provisional_emit && (p7_token || solve_emit)) $error("provisional result meets another result");
+  end
+`endif
 
   // ---------------------------------------------------------------------------
   // control
@@ -963,6 +1040,9 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
       cand_request       <= 1'b0;
       cand_valid         <= 1'b0;
       solve_emit_pending <= 1'b0;
+      provisional_delay  <= '0;
+      provisional_owed   <= 1'b0;
+      elder              <= 1'b0;
       solve_ctx          <= 1'b0;
       solve_final        <= 1'b0;
       solve_candidate    <= 1'b0;
@@ -1053,6 +1133,12 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
       // next turn
       if (load_abandon) state[turn_ctx] <= CTX_IDLE;
       if (turn_last && turn_granted) state[turn_ctx] <= CTX_IDLE;
+      if (word_is_header) elder <= !turn_ctx;
+
+      // provisional result, owed from the end of the turn until it is emitted
+      provisional_delay <= {provisional_delay[5:0], turn_last && turn_granted};
+      if (turn_last && turn_granted) provisional_owed <= 1'b1;
+      else if (provisional_emit)     provisional_owed <= 1'b0;
       if (start) begin
         turn_ctx         <= next_ctx;
         turn_count       <= ctx_count[next_ctx];
@@ -1151,6 +1237,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
 
     if (word_is_header) ref_select[turn_ctx] <= 1'b0;
     if (p7_token && p7_token_kind == TOKEN_LOAD && token_anchor) ref_select[p7_ctx] <= 1'b1;
+    if (ref_solve_write) ref_select[solve_ctx] <= !ref_select[solve_ctx];
     if (p6_valid) kept_ram[{p6_ctx, p6_index}] <= p6_in_band;
 
     if (p7_token && p7_token_kind == TOKEN_ROUND) begin
@@ -1159,9 +1246,22 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
       ctx_short[p7_ctx]      <= !token_stop && token_short;
     end
     turn_continue <= !(ctx_stop[turn_ctx] || ctx_short[turn_ctx] || ctx_solve_failed[turn_ctx]);
+    tested_solved <= !(ctx_stop[turn_ctx] || ctx_short[turn_ctx]);
+
+    // The context may load its next record right after the turn, so the
+    // provisional result is taken from it at the turn's last cycle.
+    if (turn_last && turn_granted) begin
+      provisional_event  <= ctx_event[turn_ctx];
+      provisional_center <= ref_token_center;
+      provisional_radius <= tested_solved ? ctx_radius_last[turn_ctx] : ctx_radius[turn_ctx];
+      provisional_hits   <= ctx_kept_count[turn_ctx];
+    end
     if (word_is_header) ctx_solve_failed[turn_ctx] <= 1'b0;
     if (solve_step[STEP_READY]) ctx_solve_failed[solve_ctx] <= solve_fail;
-    if (solve_step[STEP_RADIUS]) ctx_radius[solve_ctx] <= solve_radius;
+    if (solve_step[STEP_RADIUS]) begin
+      ctx_radius[solve_ctx]      <= solve_radius;
+      ctx_radius_last[solve_ctx] <= ctx_radius[solve_ctx];
+    end
 
     if (emit_q) queue[queue_write] <= result_word;
   end
@@ -1175,22 +1275,31 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic [15:0] result_event;
   logic [1:0]  result_ring_index, result_ring_count;
   logic [6:0]  result_hits;
-  logic        result_overflow, result_failed;
+  logic        result_overflow, result_failed, result_provisional;
   logic [15:0] token_center_x, token_center_y, token_radius;
   logic [15:0] fit_center_x, fit_center_y, fit_radius;
 
   always_ff @(posedge clk) begin
     if (p7_token) begin
-      result_event      <= emit_event;
-      result_ring_index <= emit_ring_index;
-      result_ring_count <= emit_ring_count;
-      result_hits       <= emit_hits;
-      result_overflow   <= emit_overflow;
+      result_event       <= emit_event;
+      result_ring_index  <= emit_ring_index;
+      result_ring_count  <= emit_ring_count;
+      result_hits        <= emit_hits;
+      result_overflow    <= emit_overflow;
+      result_provisional <= 1'b0;
+    end
+    if (provisional_emit) begin
+      result_event       <= provisional_event;
+      result_ring_index  <= 2'd0;
+      result_ring_count  <= 2'd1;
+      result_hits        <= provisional_hits;
+      result_overflow    <= 1'b0;
+      result_provisional <= 1'b1;
     end
     result_failed  <= emit_failed;
-    token_center_x <= emit_circle ? ref_token_center[31:16] : '0;
-    token_center_y <= emit_circle ? ref_token_center[15:0] : '0;
-    token_radius   <= emit_circle ? ctx_radius[p7_ctx] : '0;
+    token_center_x <= emit_circle ? ref_token_center[31:16] : provisional_emit ? provisional_center[31:16] : '0;
+    token_center_y <= emit_circle ? ref_token_center[15:0] : provisional_emit ? provisional_center[15:0] : '0;
+    token_radius   <= emit_circle ? ctx_radius[p7_ctx] : provisional_emit ? provisional_radius : '0;
     fit_center_x   <= solve_emit && !solve_fail ? solve_center_x : '0;
     fit_center_y   <= solve_emit && !solve_fail ? solve_center_y : '0;
     fit_radius     <= solve_emit && !solve_fail ? solve_radius : '0;
@@ -1207,6 +1316,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     result_word.hits          = result_hits;
     result_word.seed_overflow = result_overflow;
     result_word.fit_failed    = result_failed;
+    result_word.provisional   = result_provisional;
   end
 
 
@@ -1219,6 +1329,6 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   assign result       = queue[queue_read];
   assign result_valid = owed[3:1] != '0 || (owed[0] && !emit_q);
   assign busy         = turn_active || state[0] != CTX_IDLE || state[1] != CTX_IDLE ||
-                        owed != '0 || solve_emit_pending || cand_valid;
+                        owed != '0 || solve_emit_pending || provisional_owed || cand_valid;
 
 endmodule

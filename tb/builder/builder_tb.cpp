@@ -212,7 +212,7 @@ class BuilderBench {
       if (!taken_numbers_.count(r.event_number)) continue;
       valid |= 1u << s;
       uint32_t* w = dut_->results.data();
-      int base = 77 * s;
+      int base = 78 * s;
       set_bits(w, base + 0, 1, r.fit_failed);
       set_bits(w, base + 1, 1, r.seed_overflow);
       set_bits(w, base + 2, 7, r.hits);

@@ -33,6 +33,7 @@ struct Settings {
   std::string coverage;
   std::string cases;
   bool plant = false;            // spoil one expected result, which must then fail
+  bool plant_turn_order = false; // predict paced phases with strict alternation, which must then fail
 };
 
 // ring_result_t, most significant field first
@@ -42,7 +43,7 @@ struct Result {
   int16_t center_x, center_y;
   uint16_t radius;
   uint8_t hits;
-  bool seed_overflow, fit_failed;
+  bool seed_overflow, fit_failed, provisional;
 };
 
 Result unpack_result(const VlWide<3>& w) {
@@ -61,26 +62,28 @@ Result unpack_result(const VlWide<3>& w) {
   r.ring_count = uint8_t(bits(57, 2));
   r.ring_index = uint8_t(bits(59, 2));
   r.event_number = uint16_t(bits(61, 16));
+  r.provisional = bits(77, 1);
   return r;
 }
 
 std::string text(const Result& r) {
   char buffer[160];
-  std::snprintf(buffer, sizeof buffer, "ev %u ring %u/%u c (%d,%d) r %u hits %u ovf %d fail %d", r.event_number,
-                r.ring_index, r.ring_count, r.center_x, r.center_y, r.radius, r.hits, r.seed_overflow, r.fit_failed);
+  std::snprintf(buffer, sizeof buffer, "ev %u ring %u/%u c (%d,%d) r %u hits %u ovf %d fail %d prov %d", r.event_number,
+                r.ring_index, r.ring_count, r.center_x, r.center_y, r.radius, r.hits, r.seed_overflow, r.fit_failed,
+                r.provisional);
   return buffer;
 }
 
 std::string text(const rich::RingResult& r) {
   Result c{r.event_number, r.ring_index, r.ring_count, r.center_x, r.center_y, r.radius, r.hits, r.seed_overflow,
-           r.fit_failed};
+           r.fit_failed, r.provisional};
   return text(c);
 }
 
 bool same(const Result& a, const rich::RingResult& b) {
   return a.event_number == b.event_number && a.ring_index == b.ring_index && a.ring_count == b.ring_count &&
          a.center_x == b.center_x && a.center_y == b.center_y && a.radius == b.radius && a.hits == b.hits &&
-         a.seed_overflow == b.seed_overflow && a.fit_failed == b.fit_failed;
+         a.seed_overflow == b.seed_overflow && a.fit_failed == b.fit_failed && a.provisional == b.provisional;
 }
 
 std::string words_text(const std::vector<uint64_t>& words) {
@@ -104,6 +107,9 @@ struct Flight {
   Stimulus stimulus;
   bool sub = false;
   uint64_t header_cycle = 0;
+  bool streamed = false;      // a granted candidate's record has left
+  bool provisional = false;   // and its provisional result
+  bool stream_matched = false, provisional_matched = false;
 };
 
 class Bench {
@@ -159,12 +165,16 @@ class Bench {
   void run(std::vector<Stimulus> main, std::vector<Stimulus> sub, Mode mode, const char* phase) {
     uint64_t start_failed = failed;
     size_t total = main.size() + sub.size();
+    late_offers_ = false;
+    for (const auto& s : sub) late_offers_ = late_offers_ || s.offer > 0;
+    if (mode == Mode::kPaced) predict(main, sub);
     for (auto& s : main) main_queue_.push_back(std::move(s));
     for (auto& s : sub) sub_queue_.push_back(std::move(s));
     mode_ = mode;
     timed_ = mode != Mode::kRandom;
     model_cycles_ = 0;
     first_header_cycle_ = UINT64_MAX;
+    phase_start_ = UINT64_MAX;
     last_outcome_cycle_ = 0;
     tail_min_ = UINT64_MAX;
     tail_max_ = 0;
@@ -191,9 +201,19 @@ class Bench {
       std::printf("%-34s result %" PRIu64 " to %" PRIu64 " cycles after the model's last turn\n", "", tail_min_,
                   tail_max_);
     if (mode == Mode::kPaced) {
+      bool exact = predicted_.empty() && mistimed_ == 0 && unpredicted_requests_ == 0;
+      std::printf("%s%-34s %zu records not seen, %d at another cycle than the turn order gives, %d requests unforeseen\n",
+                  exact ? "" : "FAIL ", exact ? "" : "paced turn order:", predicted_.size(), mistimed_,
+                  unpredicted_requests_);
+      if (exact) passed++;
+      else failed++;
+      predicted_.clear();
+      requests_.clear();
       // the pass unit may finish its last turn and then needs one more solve
+      // Sub-events offered late make the pass unit wait by rule, so only the
+      // turn order above bounds such a phase.
       uint64_t elapsed = last_outcome_cycle_ - first_header_cycle_;
-      bool ok = elapsed >= model_cycles_ && elapsed <= model_cycles_ + kPacedSlack;
+      bool ok = (elapsed >= model_cycles_ && elapsed <= model_cycles_ + kPacedSlack) || late_offers_;
       std::printf("%s%-34s %" PRIu64 " cycles, model %" PRIu64 " summed over the records\n", ok ? "" : "FAIL ",
                   ok ? "" : "paced cycle count:", elapsed, model_cycles_);
       if (ok) passed++;
@@ -206,6 +226,38 @@ class Bench {
   // wait a minimum turn for its own solve, and the result then takes about
   // 30 cycles to leave. A steady overhead of even one cycle per record shows.
   static constexpr uint64_t kPacedSlack = 3 * rich::kFitTurnMin + 32;
+
+  // The turn order of the engine gives the cycle of every result and of
+  // every candidate request, counted from the first header. A paced phase
+  // starts from reset, so that both contexts are free and the alternation
+  // starts where the model starts it. Each candidate's answer is drawn here
+  // and given to the request that the turn order says is its own.
+  void predict(const std::vector<Stimulus>& main, const std::vector<Stimulus>& sub) {
+    reset_start();
+    std::vector<rich::EngineJob> main_jobs, sub_jobs;
+    std::vector<bool> deny_main;
+    for (const auto& s : main) {
+      bool deny = s.expected.candidate && chance(settings_.deny);
+      deny_main.push_back(deny);
+      const auto* turns = deny ? &s.expected.deny_turns : &s.expected.turns;
+      int mark = s.expected.candidate ? int(s.expected.turns.size()) - 1 : -1;
+      main_jobs.push_back(rich::EngineJob{turns, uint32_t(s.words.size()), s.record.ring_count != 0, 0, mark});
+    }
+    for (const auto& s : sub)
+      sub_jobs.push_back(
+          rich::EngineJob{&s.expected.turns, uint32_t(s.words.size()), s.record.ring_count != 0, s.offer, -1});
+    auto timing = rich::schedule_engine(main_jobs, sub_jobs,
+                                        settings_.plant_turn_order ? rich::TurnRule::kAlternate : rich::TurnRule::kRingFirst);
+    uint64_t first = UINT64_MAX;
+    for (const auto& t : timing) first = std::min(first, t.start);
+    for (size_t i = 0; i < timing.size(); ++i) {
+      bool from_sub = i >= main.size();
+      const Stimulus& s = from_sub ? sub[i - main.size()] : main[i];
+      predicted_[key(s.record, from_sub)] = timing[i].result - first;
+      if (!from_sub && s.expected.candidate) requests_[timing[i].marked - first] = deny_main[i];
+    }
+    mistimed_ = unpredicted_requests_ = 0;
+  }
 
   // Holds reset for a few cycles in the middle of whatever is in flight and
   // offers a record in the first cycle after reset ends.
@@ -365,6 +417,7 @@ class Bench {
 
   void accept_word(std::deque<uint64_t>& words, Stimulus& current, bool sub) {
     if (words.size() == current.words.size()) {
+      phase_start_ = std::min(phase_start_, cycle_);
       Flight flight;
       flight.stimulus = current;
       flight.sub = sub;
@@ -380,19 +433,28 @@ class Bench {
   }
 
   void take_result(const Result& result) {
-    // match by event number and ring index, sub-events first
+    if (result.provisional) {
+      take_provisional(result);
+      return;
+    }
+    // Match by event number and ring index, sub-events first. A whole event
+    // and its own sub-events can be in flight together, so a record whose
+    // expected result is the one seen is taken before one that only has the
+    // same key.
     Flight* flight = nullptr;
     uint32_t found = 0;
-    for (bool sub : {true, false}) {
-      rich::EngineRecord probe;
-      probe.event_number = result.event_number;
-      probe.ring_index = result.ring_index;
-      auto it = flights_.find(key(probe, sub));
-      if (it != flights_.end()) {
+    for (bool exact : {true, false}) {
+      for (bool sub : {true, false}) {
+        rich::EngineRecord probe;
+        probe.event_number = result.event_number;
+        probe.ring_index = result.ring_index;
+        auto it = flights_.find(key(probe, sub));
+        if (it == flights_.end() || (exact && !same(result, it->second.stimulus.expected.result))) continue;
         flight = &it->second;
         found = it->first;
         break;
       }
+      if (flight) break;
     }
     if (!flight) {
       for (auto& [k, f] : flights_)
@@ -417,12 +479,43 @@ class Bench {
       std::snprintf(head, sizeof head, "FAIL: %s record result mismatch\n  rtl   %%s\n  model %%s\n", s.label);
       fail(head, text(result), text(s.expected.result));
       std::printf("  words%s\n", words_text(s.words).c_str());
-      outcome(*flight, s.expected.candidate ? s.expected.deny_cycles : s.expected.cycles, false);
+      outcome(*flight, s.expected.candidate ? s.expected.deny_cycles : s.expected.cycles,
+              s.expected.candidate ? s.expected.deny_turns : s.expected.turns, false);
     } else {
       passed++;
-      outcome(*flight, s.expected.candidate ? s.expected.deny_cycles : s.expected.cycles, true);
+      outcome(*flight, s.expected.candidate ? s.expected.deny_cycles : s.expected.cycles,
+              s.expected.candidate ? s.expected.deny_turns : s.expected.turns, true);
     }
     flights_.erase(found);
+    finished_++;
+  }
+
+  // A granted candidate gives its provisional result after its record has
+  // left, and the record is done when both are seen.
+  void take_provisional(const Result& result) {
+    auto it = flights_.find(uint32_t(result.event_number));
+    if (it == flights_.end() || !it->second.stimulus.expected.candidate || it->second.provisional) {
+      fail("FAIL: provisional result for no granted candidate in flight: %s%s\n", text(result));
+      return;
+    }
+    Flight& flight = it->second;
+    flight.provisional = true;
+    bool matched = same(result, flight.stimulus.expected.provisional);
+    if (!matched) {
+      fail("FAIL: provisional result mismatch\n  rtl   %s\n  model %s\n", text(result),
+           text(flight.stimulus.expected.provisional));
+      std::printf("  words%s\n", words_text(flight.stimulus.words).c_str());
+    } else {
+      passed++;
+    }
+    flight.provisional_matched = matched;
+    if (flight.streamed) finish_candidate(it);
+  }
+
+  void finish_candidate(std::map<uint32_t, Flight>::iterator it) {
+    outcome(it->second, it->second.stimulus.expected.cycles, it->second.stimulus.expected.turns,
+            it->second.stream_matched && it->second.provisional_matched);
+    flights_.erase(it);
     finished_++;
   }
 
@@ -455,21 +548,42 @@ class Bench {
       }
     }
     if (it != flights_.end()) {
-      outcome(it->second, it->second.stimulus.expected.cycles, matched);
-      flights_.erase(it);
-      finished_++;
+      it->second.streamed = true;
+      it->second.stream_matched = matched;
+      if (it->second.provisional) finish_candidate(it);
     }
     cand_words_.clear();
   }
 
-  // Cycle bookkeeping at the end of a record. In isolation a correct result
-  // can never come before the record's own turns are done.
-  void outcome(const Flight& flight, uint32_t cycles, bool matched) {
+  // Cycle bookkeeping at the end of a record. In isolation a record takes
+  // exactly the cycles that the turn order gives for it alone.
+  void outcome(const Flight& flight, uint32_t cycles, const std::vector<rich::FitTurn>& turns, bool matched) {
     model_cycles_ += cycles;
     first_header_cycle_ = std::min(first_header_cycle_, flight.header_cycle);
     last_outcome_cycle_ = cycle_;
+    auto expected = predicted_.find(key(flight.stimulus.record, flight.sub));
+    if (expected != predicted_.end()) {
+      uint64_t seen = cycle_ - phase_start_;
+      if (seen != expected->second && mistimed_++ < 10)
+        std::printf("  %s record %u ring %u done at %" PRIu64 ", turn order gives %" PRIu64 "\n", flight.stimulus.label,
+                    flight.stimulus.record.event_number, flight.stimulus.record.ring_index, seen, expected->second);
+      predicted_.erase(expected);
+    }
     if (mode_ != Mode::kIsolated || !matched) return;
     uint64_t latency = cycle_ - flight.header_cycle;
+    {
+      std::vector<rich::EngineJob> alone = {rich::EngineJob{&turns, uint32_t(flight.stimulus.words.size()),
+                                                            flight.stimulus.record.ring_count != 0, 0, -1}};
+      auto timing = flight.sub ? rich::schedule_engine({}, alone, rich::TurnRule::kRingFirst)
+                               : rich::schedule_engine(alone, {}, rich::TurnRule::kRingFirst);
+      uint64_t expected_latency = timing[0].result - timing[0].start;
+      if (latency != expected_latency) {
+        failed++;
+        if (isolated_mistimed_++ < 10)
+          std::printf("FAIL: %s record %u alone took %" PRIu64 " cycles, the turn order gives %" PRIu64 "\n",
+                      flight.stimulus.label, flight.stimulus.record.event_number, latency, expected_latency);
+      }
+    }
     if (latency < cycles) {
       failed++;
       std::printf("FAIL: %s record done after %" PRIu64 " cycles, the model's turns take %u\n  words%s\n",
@@ -508,6 +622,16 @@ class Bench {
       // counted so that the answer is seen in cycle kFitAnswerCycles of the request
       pending_answer_ = timed_ ? rich::kFitAnswerCycles - 2 : int(random_() % 6);
       deny_next_ = chance(settings_.deny);
+      if (mode_ == Mode::kPaced) {
+        auto it = phase_start_ == UINT64_MAX ? requests_.end() : requests_.find(cycle_ - phase_start_);
+        if (it == requests_.end()) {
+          if (unpredicted_requests_++ < 10)
+            std::printf("  candidate request at %" PRIu64 " that the turn order does not give\n",
+                        cycle_ - std::min(cycle_, phase_start_));
+        } else {
+          deny_next_ = it->second;
+        }
+      }
     }
   }
 
@@ -546,6 +670,11 @@ class Bench {
     } else {
       dut_->in_valid = !main_words_.empty() && !main_gap;
       dut_->sub_valid = !sub_words_.empty() && !sub_gap;
+      // cycle m of the turn order is cycle phase_start_ - 1 + m here
+      bool sub_started = !sub_words_.empty() && sub_words_.size() != sub_current_.words.size();
+      if (mode_ == Mode::kPaced && !sub_started && sub_current_.offer > 0 &&
+          (phase_start_ == UINT64_MAX || cycle_ + 1 < phase_start_ + sub_current_.offer))
+        dut_->sub_valid = 0;
     }
     dut_->in_data = main_words_.empty() ? 0 : main_words_.front();
     dut_->sub_data = sub_words_.empty() ? 0 : sub_words_.front();
@@ -585,11 +714,16 @@ class Bench {
   bool timed_ = false;
   Mode mode_ = Mode::kRandom;
   uint64_t model_cycles_ = 0, first_header_cycle_ = UINT64_MAX, last_outcome_cycle_ = 0;
+  uint64_t phase_start_ = UINT64_MAX;   // first header of the phase
   uint64_t tail_min_ = UINT64_MAX, tail_max_ = 0;
   std::deque<Stimulus> main_queue_, sub_queue_;
   std::deque<uint64_t> main_words_, sub_words_;
   Stimulus main_current_, sub_current_;
   std::map<uint32_t, Flight> flights_;
+  std::map<uint32_t, uint64_t> predicted_;   // result cycle of each record in a paced phase
+  std::map<uint64_t, bool> requests_;        // candidate request cycles and their answers
+  int mistimed_ = 0, unpredicted_requests_ = 0, isolated_mistimed_ = 0;
+  bool late_offers_ = false;
   size_t finished_ = 0;
   int grants_open_ = 0, denies_open_ = 0;
   int pending_answer_ = -1;
@@ -609,10 +743,12 @@ int main(int argc, char** argv) {
     else if (arg == "--vcd" && i + 1 < argc) settings.vcd = argv[++i];
     else if (arg == "--cases" && i + 1 < argc) settings.cases = argv[++i];
     else if (arg == "--plant") settings.plant = true;
+    else if (arg == "--plant-turn-order") settings.plant_turn_order = true;
     else if (arg == "--decision-round" && i + 1 < argc) settings.decision_round = std::atoi(argv[++i]);
     else if (arg[0] == '+') continue;
     else {
-      std::printf("usage: %s [--seed N] [--events N] [--decision-round N] [--cases FILE] [--plant] [--vcd FILE] [--coverage FILE]\n", argv[0]);
+      std::printf("usage: %s [--seed N] [--events N] [--decision-round N] [--cases FILE] [--plant] [--plant-turn-order] "
+                  "[--vcd FILE] [--coverage FILE]\n", argv[0]);
       return 2;
     }
   }
@@ -671,6 +807,21 @@ int main(int argc, char** argv) {
   // back to back, both queues
   whole_events(isolated, paced, main, sub);
   bench.run(main, sub, Mode::kPaced, "paced whole events and sub-events");
+  main.clear(), sub.clear();
+
+  // The same events again, each candidate's sub-events offered while whole
+  // events hold both contexts, so that the turn order of ring fits first is
+  // taken in every case: the elder finishing alone, the ring context alone
+  // while more rings wait, and the other context in its solve waits.
+  whole_events(isolated, paced, main, sub);
+  {
+    uint64_t offer = 150;
+    for (size_t i = 0; i < sub.size(); i++) {
+      if (i > 0 && sub[i].record.event_number != sub[i - 1].record.event_number) offer += 430;
+      sub[i].offer = offer;
+    }
+  }
+  bench.run(main, sub, Mode::kPaced, "paced, sub-events behind whole events");
   main.clear(), sub.clear();
 
   // malformed records alone and then among ordinary traffic

@@ -24,6 +24,7 @@ struct Stimulus {
   rich::EngineRecord record;
   std::vector<uint64_t> words;   // as sent on the 36-bit port
   rich::FitOutcome expected;
+  uint64_t offer = 0;            // paced sub-event: not offered before this cycle of the turn order
 };
 
 inline uint64_t seed_word(int16_t high, int16_t low) {
