@@ -79,7 +79,9 @@ at 5 M events/s needs.
 A result belongs to the event whose metadata has arrived and which is neither
 released nor skipped. It is stored in the event's entry under its ring index.
 The entry is complete when it holds ``ring count`` results with ring indices 0
-to ``ring count`` minus 1, or one result with ring count 0.
+to ``ring count`` minus 1, or one result with ring count 0. A result with
+``provisional`` set is taken and set aside, so it neither fills an entry nor
+counts as dropped.
 
 Every result that does not reach a primitive is counted in
 ``dropped_results``. These are the results held by an event when it is

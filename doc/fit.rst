@@ -4,11 +4,12 @@ Circle-fit engine
 Each of the eight fit engines fits circles to the records of its input queues by
 algebraic (Kasa) least squares in fixed point, removing outliers between fits. An
 engine holds two records at a time, each in its own context with its own half of
-the hit memory. The two contexts take strict turns on one pass unit. A turn streams
+the hit memory. The two contexts take turns on one pass unit. A turn streams
 the hits of one record through the pass unit at one hit a cycle, tests each hit
 against the band of the last circle and accumulates the moment sums for the next
 fit. While one context has its turn, the solve of the other context runs beside it,
-so the pass unit never waits for a division.
+so the pass unit never waits for a division. Ring sub-events go first, and while
+one waits the pass unit rather idles than runs a whole event (see `Turn order`_).
 
 The C++ model (``fit_record``) is the reference. The RTL
 matches it bit for bit in every result field and in the cycle count defined under
@@ -243,9 +244,22 @@ Results
      - the event was a denied candidate
    * - fit failed
      - fewer than three hits, a singular solve or a malformed record
+   * - provisional
+     - the provisional ring of a granted candidate, see below
 
 A result for a stop after round ``k`` carries circle ``k-1`` and the hit count of
 round ``k``. Results leave in completion order, which need not be the input order.
+
+A granted candidate also gives one result, its provisional ring, with
+``provisional`` set. It carries ring index 0, ring count 1, the circle tested in
+the decision round and the number of hits that passed that round, with seed
+overflow and fit failed clear. For a candidate of two rings far apart that is
+the circle that the first fit found near one of them, with about half the hits.
+It is the ring that the event can leave with when its seed results are late,
+and the builder documents what it does with it. It leaves seven cycles after the
+candidate turn ends,
+where a token of that turn would be, so it costs no engine cycle. Every other
+result has the bit clear.
 
 Cycles and capacity
 -------------------
@@ -253,10 +267,9 @@ Cycles and capacity
 Turns
 ~~~~~
 
-All work on the pass unit is done in turns. The two contexts alternate whenever
-both have work. A turn lasts ``max(length, 25)`` cycles, where 25 (``TURN_MIN``)
-covers the pipeline drain and the solve of the other context, so the solve never
-holds up the pass unit.
+All work on the pass unit is done in turns. A turn lasts ``max(length, 25)``
+cycles, where 25 (``TURN_MIN``) covers the pipeline drain and the solve of the
+other context, so the solve never holds up the pass unit.
 
 .. list-table::
    :header-rows: 1
@@ -272,41 +285,140 @@ holds up the pass unit.
    * - candidate, denied
      - ``2 + n`` when the next round follows in the same turn, else 2
 
-The cycles of a record (``FitOutcome::cycles``) are the sum of its turn lengths.
-For a candidate ``cycles`` assumes a grant and ``deny_cycles`` a deny. The model
-assumes that every ready is high, that the input queue always holds the next word,
-and that the candidate arbiter answers in the second cycle of the request (an
-answer in the first cycle is held until the second). Stalls on ``cand_ready``,
-``result_ready`` or the input add cycles to the turn in progress.
+The cycles of a record (``FitOutcome::cycles``) are the sum of its turn lengths,
+and ``FitOutcome::turns`` lists the turns with what the context waits for after
+each. For a candidate ``cycles`` and ``turns`` assume a grant, ``deny_cycles`` and
+``deny_turns`` a deny. The model assumes that every ready is high, that the input
+queue always holds the next word, and that the candidate arbiter answers in the
+second cycle of the request (an answer in the first cycle is held until the
+second). Stalls on ``cand_ready``, ``result_ready`` or the input add cycles to the
+turn in progress.
 
-Because the turns of the two contexts follow one another without gaps while both
-have work, the engine needs exactly the sum of the records' cycles to process a
-stream of records, plus about 30 cycles of latency for the last result. There is
-no other fixed overhead between records. Capacity is therefore::
+After a turn its context is busy until its token has been decided, seven cycles
+after the end of the turn, or until the solve that the token started reaches its
+ready step, 24 cycles after the end. A granted candidate turn frees its context at
+once. A context can start its next turn in the cycle after it shows ready, so
+its next turn starts 25 cycles after a turn that ended with a solve at the
+earliest, while a turn of the other context can follow without a gap. A result is valid at the output 8 cycles after
+the last turn of its record when the token ends the record, and 29 cycles after
+it when the solve does. The provisional ring is valid 8 cycles after its
+candidate turn.
 
-   events/s = engines * f_fit / (sum of cycles / events)
+Turn order
+~~~~~~~~~~
 
-where the sum runs over the whole events and their sub-events.
+The next turn is picked when a turn ends, or in any cycle in which a context is
+ready while the pass unit is idle. Whole events alone alternate: the context that
+did not run last goes next if it is ready. Ring sub-events go first. While a
+sub-event waits at the head of the sub-event queue, exactly one context may start
+a turn, the first of these:
+
+1. a free context, which then loads the sub-event;
+2. the only context that holds a sub-event;
+3. the context whose record started first (its header was taken first).
+
+The other context waits even when the pass unit idles. So when both contexts hold
+whole events, the older one runs alone to its end and then loads the sub-event,
+and a context holding a sub-event keeps the pass unit until its record ends and
+then loads the next waiting sub-event. When no sub-event waits, a context that
+holds one still goes first when both are ready, and the other context takes the
+turns that fall while the ring waits for its own solve. Two contexts that both
+hold sub-events alternate. The order changes no result and no fit arithmetic.
+
+The engine registers the head of the sub-event queue and the choice, so a
+sub-event counts as waiting from the second cycle after its header reaches the
+head, and the choice uses the context states of the cycle before. The next
+sub-event of the same candidate reaches the head just as the load of the one
+before it ends, too late for the pick at that turn's end, so the other context
+takes one turn there. The model's ``schedule_engine`` follows every one of these
+rules, and the fit testbench checks the cycle of every result and every candidate
+request against it.
+
+Worst case for ring fits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We take a candidate with three sub-events of 52 hits, each needing all three
+rounds, against two whole events of 64 hits in the contexts. The three sub-events
+are written back to back, and the worst arrival is one cycle after the younger
+whole event started its load (65 cycles). The older one then still has its anchor
+pass, rounds 1 and 2 and a denied candidate turn with round 3 (64, 64, 64 and 66
+cycles), the most that a whole event can have left once another one has loaded
+after it. The younger one is a granted candidate. Counted from the cycle in which
+the first sub-event reaches the head of its queue:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Turns
+     - Cycles
+     - Total
+   * - younger event's load
+     - rest of 65
+     - 64
+     - 64
+   * - older event alone
+     - 64, 64, 64, 66 and four solve waits of 25
+     - 358
+     - 422
+   * - first sub-event
+     - load 55, younger event's anchor pass 64, 52, solve wait 25, 52, solve wait 25
+     - 273
+     - 695
+   * - second sub-event
+     - the same, with the younger event's round 1
+     - 273
+     - 968
+   * - third sub-event
+     - load 55, younger event's round 2 64, 52, younger event's candidate turn 68, 52
+     - 291
+     - 1,259
+   * - result of the third ring
+     - last solve
+     - 29
+     - 1,288
+
+The first ring's result is valid after 699 cycles (9.3 us) and the third one's
+after 1,288 (17.2 us). A candidate turn that waits on ``cand_ready`` lasts longer.
+Granted records are written in grant order, so the younger event's candidate
+turn can wait for three earlier records of 64 hits (66 cycles each), which takes
+the third ring to 1,486 cycles (19.8 us).
+
+The same case with strict alternation gives 877 and 1,138 cycles. The ring-first
+order thus brings the first ring 178 cycles sooner but the third 150 cycles later,
+because the pass unit idles for 25 cycles after most of the turns that the older
+event and the rings run alone. ``fit_test`` checks both pairs of figures on
+``schedule_engine``.
 
 Measured capacity
 ~~~~~~~~~~~~~~~~~
 
 ``fit_test`` fits 20,000 events of the default generator (20 hits per event on
 average, 15% multi-ring, one in-time noise hit on average) and the sub-events that
-the seed model makes of every candidate. It reports 108.7 cycles per event, so
-eight engines at 75 MHz fit 5.52 M events/s against the 5 M/s required (10%
-margin). Other generator seeds give 107 to 109 cycles.
+the seed model makes of every candidate. Their turns sum to 108.4 cycles per event.
+
+Without sub-events the turns of the two contexts follow one another without gaps,
+and an engine needs exactly the sum of its records' cycles, plus about 30 cycles
+for the last result. The ring-first order adds the cycles in which the pass unit
+idles while a ring fit or the older whole event waits for its own solve. ``make
+capacity`` therefore places the turns of one engine that always finds its next
+whole event waiting with ``schedule_engine``, each candidate's sub-events reaching
+the sub-event queue after its search and the writer. On 100,000 events (generator
+seed 1) the turns sum to 108.8 cycles per event, strict alternation needs 108.8
+and the ring-first order 114.4. Generator seeds 2, 3 and 11 give 113.8 to 114.3.
 
 A candidate turn also waits while another engine streams its record into the
 candidate queue, which has one write port. ``make capacity`` counts that wait as a
 single server with Poisson arrivals at the candidate rate of 5 M events/s. A record
 holds the port for its header, its hits and one cycle in which the next writer is
 picked, 36.3 cycles on average, so the port is busy 38.9% of the time and a
-candidate waits 12.2 cycles on average, which is 2.0 cycles per event. Over 100,000
-events (generator seed 1) that gives 108.8 + 2.0 cycles per event and 5.42 M
-events/s for eight engines, an 8% margin. Each cycle added to ``TURN_MIN`` costs
-about 3.3 cycles per event, so ``TURN_MIN`` could grow to 27 before the engines
-fall below 5 M/s.
+candidate waits 12.2 cycles on average, which is 2.0 cycles per event. That gives::
+
+   events/s = engines * f_fit / cycles per event = 8 * 75 MHz / (114.4 + 2.0) = 5.16 M/s
+
+against the 5 M/s required, a 3% margin (``make capacity``, commit b8f26f9). The
+ring-first order takes 5.6 cycles of the 11.2 that strict alternation leaves
+below the 120 cycles per event of eight engines.
 
 Ports
 -----
@@ -337,10 +449,10 @@ Ports
      - candidate record after a grant
    * - ``result``, ``result_valid``, ``result_ready``
      - out, out, in
-     - ring results through an eight-entry queue
+     - ring results and provisional rings (``ring_result_t``) through an eight-entry queue
    * - ``busy``
      - out
-     - a record, a result or a candidate word is still in the engine
+     - a record, a result, a provisional ring or a candidate word is still in the engine
 
 Settings
 --------
@@ -402,6 +514,14 @@ once and its context goes back to idle, so that a context with a pending round i
 never held up by an empty queue. Results pass through an eight-entry queue, and a
 context starts a load only when the queue has room for every result still owed,
 so a low ``result_ready`` stops new records instead of losing results.
+
+A busy context counts as one result owed, and a granted candidate's context keeps
+that place for its provisional ring, which is counted as owed from the end of its
+candidate turn until it enters the queue. The queue therefore always has room
+when the provisional ring is sent, even if ``result_ready`` has been low since.
+It never waits and is never dropped, and no final result loses its place to it.
+A full queue stops only the next load, as it does for final results, and never a
+turn in progress.
 
 Reset and power-up
 ~~~~~~~~~~~~~~~~~~
@@ -549,6 +669,26 @@ since the stop, short and failed flags of a context are only written by its
 own round token, its solve and its next header. The count tests of a token
 (``n < 3`` and the anchor test ``2 n_kept < n``) are registered one cycle
 early from the next moment count, which the token finds unchanged.
+
+The turn order adds two registered masks to that loop. ``sub_waiting`` is the
+head of the sub-event queue seen as a header one cycle late, ``elder`` is the
+context whose header was taken first, and ``allow`` and ``prefer`` hold the
+choice of `Turn order`_ made from the states of the cycle before. The ready of
+each context is masked with ``allow``, and ``prefer`` picks a context holding a
+sub-event ahead of the alternation. All four are flip-flops, so the loop gains
+one LUT input for the mask and one level for ``prefer``.
+
+The provisional ring needs the circle tested in the decision round, which the
+solve of that round has already replaced by the time the candidate turn ends.
+A solve therefore writes its center into the other of the two reference points
+of its context and flips ``ref_select``, and ``ctx_radius_last`` keeps the radius
+before the last solve. In the last cycles of a granted candidate turn no token is
+on its way, so the token port of the reference memory reads the tested circle
+instead (``tested_select``). The context can load its next record in the cycle
+after the turn, so the event number, circle, radius and hit count are copied at
+the turn's last cycle, and ``provisional_delay`` sends them seven cycles later.
+A simulation check reports a provisional ring that meets a token or a solve
+result in the same cycle.
 
 The results still owed by the queue and by ``emit_q`` are counted in one
 register, ``owed``, so the room test for a new load adds only the busy
@@ -715,15 +855,18 @@ pass unit and ten in the solve) are the same in the last three.
      - First version
      - Before grade 7 work
      - After grade 7 work
-     - Now
+     - Cleared reference bits
+     - Ring fits first
    * - LUT4
      - 2,745
      - 1,737
      - 1,750
      - 1,775
+     - 1,975
    * - Carry cells (CCU2C)
      - 617
      - 563
+     - 555
      - 555
      - 555
    * - LUT RAM (TRELLIS_DPR16X4)
@@ -731,30 +874,44 @@ pass unit and ten in the solve) are the same in the last three.
      - 74
      - 74
      - 76
+     - 72
    * - LUT4 equivalent
      - 4,119
      - 3,011
      - 3,008
      - 3,037
+     - 3,229
    * - Flip-flops
      - 2,661
      - 2,882
      - 2,884
      - 2,884
+     - 3,097
    * - Fmax, speed grade 8, seeds 1 and 2
      - 96.3 and 101.8 MHz
      - 115.0 and 117.1 MHz
      - 128.4 and 130.0 MHz
      - 121.8 and 125.5 MHz
+     - 120.34 MHz (seed 1)
    * - Fmax, speed grade 7, seeds 1, 2 and 3
      - 88.0 and 85.3 MHz (seeds 1 and 2)
      - 104.3, 99.3 and 102.3 MHz
      - 111.7, 113.3 and 109.8 MHz
      - 109.8 and 109.7 MHz (seeds 1 and 2)
+     - 106.24 MHz (seed 1)
 
-The last column adds the cleared low bits of the reference and the seed band of
+The fifth column adds the cleared low bits of the reference and the seed band of
 ``first_band`` (runs/quality.md). The fraction LUT RAM takes the two extra LUT
 RAM cells and most of the 25 extra LUT4. Seed 3 of grade 7 was not run for it.
+
+The last column is commit b8f26f9, the turn order and the provisional ring. Its
+parent 91bc0f7, which registers its own copy of the settings, gives 118.51 MHz
+on grade 8 and 109.91 MHz on grade 7 (seed 1 each) with 1,763 LUT4, 76 LUT RAM
+cells and 2,946 flip-flops. The new flip-flops are mostly the copy of the
+provisional ring (71) and ``ctx_radius_last`` (32). On both grades the worst path
+is still the shared shifter of the solve into the numerator slots (grade 7,
+9.41 ns with 7.08 ns of routing), and the turn control is not among the worst
+paths. Seed 2 was not run for this column.
 
 The solve alone went from 2,513 to 1,570 LUT4 equivalents in the area work. The
 operand slots saved about 320 of that and the shared shifter for ``Cuz``,

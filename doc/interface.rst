@@ -823,8 +823,8 @@ The samples are taken as follows.
 * The hits per event take every group that becomes an event, so noise groups
   are left out, and a truncated event counts as 64 hits.
 * The ring radius takes every ring result that the primitive builder receives,
-  including those it drops later. A failed fit and a seed search that found no
-  ring both carry radius 0 and fall into bin 0.
+  including those it drops later, but no provisional ring. A failed fit and a
+  seed search that found no ring both carry radius 0 and fall into bin 0.
 * The primitive latency takes the age of every primitive that port A sends, as
   defined in section Port A primitive datagrams.
 

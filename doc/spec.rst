@@ -456,9 +456,16 @@ the primitive builder.
    * - fit failed
      - 1
      - the fit was singular or kept fewer than three hits
+   * - provisional
+     - 1
+     - the first-fit ring of a granted candidate (ring index 0, ring count 1, the
+       circle of its decision round and the hits that passed it), sent by its
+       engine at the end of its candidate turn
 
 An event is complete when the builder holds ``ring count`` results for it, or
-one result with ring count 0.
+one result with ring count 0. A provisional result does not count toward this.
+Its event's seed results replace it, and it is the ring that the event keeps if
+they are not complete in time.
 
 Trigger primitives
 ------------------

@@ -297,6 +297,7 @@ module rich_top
     .txc(eth_a_txc), .tx_ctl(eth_a_tx_ctl), .txd(eth_a_txd));
 
   // ring radius histogram feed, at most one result is taken per cycle
+  // Provisional rings are left out, because their sub-events' rings follow.
   logic        ring_valid;
   logic [15:0] ring_radius;
 
@@ -304,7 +305,7 @@ module rich_top
     ring_valid  = 1'b0;
     ring_radius = '0;
     for (int i = 0; i < 10; i++)
-      if (result_valid[i] && result_ready[i]) begin
+      if (result_valid[i] && result_ready[i] && !results[i].provisional) begin
         ring_valid  = 1'b1;
         ring_radius = results[i].radius;
       end

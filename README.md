@@ -120,9 +120,10 @@ What is met:
   not repeated, the Murphi files are unchanged).
 - Ring-count matching 98.68% against 98% (`make quality`, generator seed 1,
   and 98.68% on the held-out seed 11, runs/quality.md, commit d0d5c28).
-- Fit capacity 5.42 M events/s with eight engines against 5 M/s, counting the
-  shared candidate write port, and seed load 66.0% against 70% (`make
-  capacity`, d0d5c28).
+- Fit capacity 5.16 M events/s with eight engines against 5 M/s, counting the
+  shared candidate write port and the idle cycles of the ring-first turn order
+  (114.4 engine cycles per event against 108.8 alternating), and seed load
+  66.0% against 70% (`make capacity`, b8f26f9).
 - No hold violation on any of the eleven seeds routed to the end on
   6e64b30, 317dde6, 78e5257 and 0abc363, and every clock but sys_clk is met
   on all of them except 78e5257 seed 4, where fit_clk reaches 74.47 MHz
@@ -145,7 +146,7 @@ nextpnr packer; the seed change of d0d5c28 adds about 880 LUT4 equivalents):
 | link receivers (4) | 4 x 1,346 | 3,600 |
 | merger unit (queues, map, merger) | 5,603 | 5,000 with the grouper |
 | grouper and dispatcher | about 2,500 | |
-| fit engines (8) | 8 x 3,037 (d0d5c28) | 27,200 |
+| fit engines (8) | 8 x 3,229 (b8f26f9, out of context) | 27,200 |
 | seed array (2 units, queues) | 8,524 (d0d5c28) | 6,000 |
 | builder | about 1,400 | 1,800 |
 | latency buffer and SRAM controller | 2,383 | 2,500 |
@@ -160,7 +161,7 @@ third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
 
 | Unit | Grade 8 | Grade 7 | Commit |
 |---|---|---|---|
-| fit engine | 121.8, 125.5 (seeds 1, 2) | 109.8, 109.7 | d0d5c28 |
+| fit engine | 120.34 (seed 1) | 106.24 (seed 1) | b8f26f9 |
 | seed array | 112.7, 114.4 | 101.1, 101.2 | d0d5c28 |
 | link receiver | link_clk 124.5, group_clk 185.0 | 113.9, 167.1 | 93e478e |
 | merger unit (`flow/ooc_merge.sh`) | group_clk 161.66, 159.16 | 141.82, 137.32 | c9256be |
