@@ -461,7 +461,8 @@ provisional result at the end of its candidate turn.
      - 1
      - the first-fit ring of a granted candidate, with ring index 0, ring
        count 1, the circle tested in the decision round and the number of hits
-       that passed that test
+       that passed that test, sent by its engine at the end of its candidate
+       turn
 
 An event is complete when the builder holds ``ring count`` results for it, or
 one result with ring count 0. Provisional results never complete an event.
