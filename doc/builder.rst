@@ -83,9 +83,7 @@ candidates/s.
 A result belongs to the event whose metadata has arrived and which is neither
 released nor skipped. It is stored in the event's entry under its ring index.
 The entry is complete when it holds ``ring count`` results with ring indices 0
-to ``ring count`` minus 1, or one result with ring count 0. A result with
-``provisional`` set is taken and set aside, so it neither fills an entry nor
-counts as dropped.
+to ``ring count`` minus 1, or one result with ring count 0.
 
 A result with ``provisional`` set is the first-fit ring of a granted
 candidate, which its engine sends at the end of the candidate turn, long

@@ -94,16 +94,11 @@ module reorder_buffer
   assign result_index  = result.event_number[ENTRY_BITS-1:0];
   assign result_offset = result.event_number - head;
 
-  // A provisional ring is taken and set aside, so that it neither completes
-  // an event nor counts as a dropped result.
-  logic take_provisional;
-
-  assign take_provisional = running && result_valid && result.provisional;
-  assign issue_result = running && result_valid && !result.provisional && !flushing &&
+  assign issue_result = running && result_valid && !flushing &&
                         !busy(result_index, stage1_valid, stage1_index, stage2_valid, stage2_index);
   assign issue_poll   = running && !issue_result && occupancy != '0 &&
                         !busy(head_index, stage1_valid, stage1_index, stage2_valid, stage2_index);
-  assign result_ready   = issue_result || take_provisional;
+  assign result_ready   = issue_result;
   assign ram_read_index = issue_result ? result_index : head_index;
 
   always_ff @(posedge clk or posedge rst)
