@@ -10,6 +10,24 @@
 
 using namespace rich;
 
+namespace {
+
+struct Denials {
+  size_t events = 0;
+  uint32_t candidates = 0, denied = 0;
+};
+
+// the run again at another event rate, with the candidate queue timed
+Denials queue_denials(GeneratorConfig generator, double event_rate) {
+  generator.event_rate_hz = event_rate;
+  TimingInputs timing;
+  timing.predict_overflow = true;
+  ModelOutput output = expected_output(make_scenario(generator), ModelConfig{}, timing);
+  return {output.events.size(), output.counters.candidates, output.counters.seed_overflows};
+}
+
+}  // namespace
+
 int main(int argc, char** argv) {
   GeneratorConfig generator;
   int engines = kNumEngines;
@@ -84,6 +102,18 @@ int main(int argc, char** argv) {
   std::printf("seed load of %d units at 0.75 M candidates/s: 0.75 M x %.1f / (%d x 75 M) = %.1f%% against 70%%: %s\n",
               seed_units, mean_seed, seed_units, 100.0 * seed_load, seed_load < 0.70 ? "met" : "NOT MET");
   std::printf("seed load at 5 M events/s with the generated candidate fraction: %.1f%%\n", 100.0 * mix_load);
+
+  // At 5 M events/s the merger, not the generator, sets the pace, because
+  // the events and noise carry a little more than its 100 Mhits/s.
+  for (double rate : {2.0e6, 5.0e6}) {
+    Denials d = queue_denials(generator, rate);
+    const double share = d.events ? double(d.denied) / double(d.events) : 0.0;
+    std::printf("candidate queue of %u places at %.0f M events/s: %u of %u candidates denied (%.3f%%), %.3f%% of "
+                "%zu events", unsigned(ModelConfig{}.candidate_places), rate / 1e6, d.denied, d.candidates,
+                d.candidates ? 100.0 * d.denied / d.candidates : 0.0, 100.0 * share, d.events);
+    if (rate == 2.0e6) std::printf(" against the 0.1%% allowance: %s", share <= 0.001 ? "within" : "OVER");
+    std::printf("\n");
+  }
 
   return capacity >= required_rate && seed_load < 0.70 ? 0 : 1;
 }

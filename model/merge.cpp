@@ -528,6 +528,7 @@ std::vector<ModelEvent> group_hits(const MergeOutput& merge, const ModelConfig& 
 void fit_event(ModelEvent& event, bool overflow, const ModelConfig& config) {
   event.results.clear();
   event.seed_cycles = 0;
+  event.writer_cycles = 0;
   event.seed_overflow = false;
 
   FitOutcome whole = fit_record(event.record, config.fit);
@@ -552,6 +553,7 @@ void fit_event(ModelEvent& event, bool overflow, const ModelConfig& config) {
 
   SeedOutcome seed = seed_search(event.record, config.seed);
   event.seed_cycles = seed.cycles;
+  event.writer_cycles = seed.writer_cycles;
   if (seed.no_ring || seed.sub_events.empty()) {
     event.results.push_back(no_ring_result(event.record));
     return;
@@ -652,8 +654,8 @@ std::vector<std::vector<uint8_t>> pack_datagrams(const std::vector<std::vector<u
   return datagrams;
 }
 
-std::vector<uint32_t> estimate_candidate_overflow(const std::vector<ModelEvent>& events,
-                                                  const MergeOutput& merge) {
+std::vector<uint32_t> estimate_candidate_overflow(const std::vector<ModelEvent>& events, const MergeOutput& merge,
+                                                  uint32_t places) {
   // merger timeline, one hit per 10 ns from each slot's release
   std::vector<uint64_t> hit_ps(merge.hits.size(), 0);
   {
@@ -671,36 +673,42 @@ std::vector<uint32_t> estimate_candidate_overflow(const std::vector<ModelEvent>&
 
   struct Arrival {
     uint64_t ps;
-    uint64_t service_ps;
-    uint32_t index;
+    const ModelEvent* event;
   };
   std::vector<Arrival> arrivals;
   for (const auto& event : events) {
     if (!event.candidate) continue;
     size_t last = std::min<size_t>(event.first_hit + event.record.hits.size(), hit_ps.size()) - 1;
-    uint64_t at = hit_ps[last] + uint64_t(event.whole_fit_cycles * kFitClockPs);
-    arrivals.push_back({at, uint64_t(event.seed_cycles * kFitClockPs), event.index});
+    arrivals.push_back({hit_ps[last] + uint64_t(event.whole_fit_cycles * kFitClockPs), &event});
   }
   std::stable_sort(arrivals.begin(), arrivals.end(), [](const Arrival& a, const Arrival& b) { return a.ps < b.ps; });
 
-  constexpr size_t kQueue = 8;
-  std::array<uint64_t, 2> free_at{0, 0};
-  std::deque<uint64_t> waiting;
+  // Records are taken in grant order, so each granted record's schedule
+  // follows from the records before it. A unit hands its search over only
+  // to an idle writer, and the record leaves its place at the hand-over.
+  constexpr uint64_t kTakeCycles = 3;
+  auto cycles_ps = [](uint64_t cycles) { return uint64_t(double(cycles) * kFitClockPs); };
+  std::array<uint64_t, 2> core_free{0, 0}, writer_free{0, 0};
+  uint64_t last_take = 0;
+  std::vector<uint64_t> released;
   std::vector<uint32_t> overflow;
   for (const auto& arrival : arrivals) {
-    while (!waiting.empty()) {
-      auto unit = std::min_element(free_at.begin(), free_at.end());
-      if (*unit > arrival.ps) break;
-      *unit += waiting.front();
-      waiting.pop_front();
+    released.erase(std::remove_if(released.begin(), released.end(), [&](uint64_t at) { return at <= arrival.ps; }),
+                   released.end());
+    if (released.size() >= places) {
+      overflow.push_back(arrival.event->index);
+      continue;
     }
-    auto unit = std::min_element(free_at.begin(), free_at.end());
-    if (waiting.empty() && *unit <= arrival.ps)
-      *unit = arrival.ps + arrival.service_ps;
-    else if (waiting.size() < kQueue)
-      waiting.push_back(arrival.service_ps);
-    else
-      overflow.push_back(arrival.index);
+
+    const ModelEvent& event = *arrival.event;
+    uint64_t streamed = arrival.ps + cycles_ps(event.record.hits.size() + 2);
+    uint64_t take = std::max({streamed, std::min(core_free[0], core_free[1]), last_take + cycles_ps(kTakeCycles)});
+    size_t unit = core_free[0] <= take ? 0 : 1;
+    uint64_t handover = std::max(take + cycles_ps(event.seed_cycles), writer_free[unit]);
+    core_free[unit] = handover;
+    writer_free[unit] = handover + cycles_ps(event.writer_cycles);
+    last_take = take;
+    released.push_back(handover);
   }
   return overflow;
 }
@@ -715,7 +723,8 @@ ModelOutput run_model(const LinkStreams& streams, const ModelConfig& config, con
   if (timing.predict_overflow) {
     // the first pass only needs the candidate flags and cycle counts
     for (auto& event : out.events) fit_event(event, false, config);
-    for (uint32_t index : estimate_candidate_overflow(out.events, out.merge)) overflow.insert(index);
+    for (uint32_t index : estimate_candidate_overflow(out.events, out.merge, config.candidate_places))
+      overflow.insert(index);
   }
   for (auto& event : out.events) fit_event(event, overflow.count(event.index) > 0, config);
 

@@ -19,6 +19,7 @@ struct ModelConfig {
   double slot_race_ns = 40.0;      // commits this close to the first one of an epoch compete for the merge slot
   std::vector<Hit> channel_map;    // 2,048 entries, empty for the default map
   uint32_t stamp_offset = 0;       // timebase value at word time zero, 10 ns units
+  uint8_t candidate_places = 4;    // candidate queue, from the grant to the writer's hand-over
   FitConfig fit{};
   SeedConfig seed{};
 };
@@ -127,6 +128,7 @@ struct ModelEvent {
   uint32_t whole_fit_cycles = 0;
   uint32_t fit_cycles = 0;      // whole-event fit and every sub-event fit
   uint32_t seed_cycles = 0;
+  uint32_t writer_cycles = 0;   // sub-event writer, an estimate
   std::vector<RingResult> results;
 };
 
@@ -176,9 +178,10 @@ std::vector<uint8_t> primitive_bytes(const Primitive& primitive);
 std::vector<std::vector<uint8_t>> pack_datagrams(const std::vector<std::vector<uint8_t>>& primitives,
                                                  const std::vector<uint32_t>& flush_after);
 
-// Candidate queue estimate: eight places in front of two seed units
-std::vector<uint32_t> estimate_candidate_overflow(const std::vector<ModelEvent>& events,
-                                                  const MergeOutput& merge);
+// Candidate queue estimate: places held from the grant to the hand-over to a
+// writer, in front of two seed units
+std::vector<uint32_t> estimate_candidate_overflow(const std::vector<ModelEvent>& events, const MergeOutput& merge,
+                                                  uint32_t places);
 
 ModelOutput run_model(const LinkStreams& streams, const ModelConfig& config, const TimingInputs& timing);
 

@@ -164,7 +164,8 @@ SeedOutcome seed_search(const EngineRecord& candidate, const SeedConfig& config)
   uint32_t min_hits = std::max<uint32_t>(config.min_hits & 127u, 3);
   int max_triplets = config.max_triplets & 31;
   int max_anchors = config.max_anchors & 3;
-  int attempt = 0;
+  int max_anchors_total = config.max_anchors_total & 15;
+  int attempt = 0, tried = 0;
   uint32_t cycles = kStart;
 
   while (true) {
@@ -172,8 +173,10 @@ SeedOutcome seed_search(const EngineRecord& candidate, const SeedConfig& config)
     for (int i = 0; i < total; ++i)
       if (!state[size_t(i)].absorbed) in_play.push_back(i);
     int count = int(in_play.size());
-    if (int(rings.size()) == kMaxRings || uint32_t(count) < min_hits || attempt >= max_anchors || attempt >= count)
+    if (int(rings.size()) == kMaxRings || uint32_t(count) < min_hits || attempt >= max_anchors || attempt >= count ||
+        tried >= max_anchors_total)
       break;
+    ++tried;
 
     // neighbours of the anchor, near and far
     int anchor = in_play[size_t(attempt)];
@@ -280,6 +283,25 @@ SeedOutcome seed_search(const EngineRecord& candidate, const SeedConfig& config)
   }
   outcome.no_ring = ring_count == 0;
   outcome.cycles = cycles;
+
+  // writer: root, then per ring its words and a cycle for every group of four
+  // hits that holds none of them
+  outcome.writer_cycles = outcome.no_ring ? kWriteBus : kRoot + kWriteBus;
+  for (size_t k = 0; k < rings.size(); ++k) {
+    if (index[k] < 0) continue;
+    uint32_t words = kSubEventWords;
+    for (int group = 0; group < total; group += int(kLanes)) {
+      bool any = false;
+      for (int i = group; i < std::min(total, group + int(kLanes)); ++i) {
+        const HitState& hit = state[size_t(i)];
+        bool sent = !hit.shared && (hit.label == int(k) + 1 || hit.label == 0);
+        words += sent ? 1 : 0;
+        any = any || sent;
+      }
+      words += any ? 0 : 1;
+    }
+    outcome.writer_cycles += words;
+  }
   return outcome;
 }
 

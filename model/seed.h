@@ -24,12 +24,14 @@ struct SeedConfig {
   uint8_t  min_hits = 7;           // own hits of a new ring, at least 3
   uint8_t  keep_hits = 6;          // hits a ring must keep after assignment
   uint8_t  max_anchors = 3;        // anchors tried per ring, 1 to 3
+  uint8_t  max_anchors_total = 6;  // anchors tried in one search, 0 to 15
 };
 
 struct SeedOutcome {
   std::vector<EngineRecord> sub_events;
   bool no_ring = false;
   uint32_t cycles = 0;
+  uint32_t writer_cycles = 0;  // estimate, for the candidate queue timing
 };
 
 SeedOutcome seed_search(const EngineRecord& candidate, const SeedConfig& config = SeedConfig());
@@ -62,6 +64,9 @@ constexpr uint32_t kSetup = 2;          // mean circle, the band limits overlap 
 constexpr uint32_t kPassLatency = 5;
 constexpr uint32_t kDecide = 1;         // decision and check of the next anchor
 constexpr uint32_t kDone = 1;
+constexpr uint32_t kRoot = 10;          // square root of the first seed radius
+constexpr uint32_t kWriteBus = 1;
+constexpr uint32_t kSubEventWords = 3;  // header and two seed words
 }  // namespace seed_timing
 
 }  // namespace rich

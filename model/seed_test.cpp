@@ -92,6 +92,15 @@ void unit_tests() {
     check(pair.sub_events[1].ring_index == 1 && pair.sub_events[1].ring_count == 2, "ring index and count");
   }
 
+  // the cap over all rings ends the search after the first ring, or before any anchor
+  SeedConfig capped = config;
+  capped.max_anchors_total = 1;
+  SeedOutcome one_anchor = seed_search(two, capped);
+  check(one_anchor.sub_events.size() == 1 && one_anchor.cycles < pair.cycles, "one anchor in the whole search");
+  capped.max_anchors_total = 0;
+  SeedOutcome no_anchor = seed_search(two, capped);
+  check(no_anchor.no_ring && no_anchor.cycles == seed_timing::kStart + seed_timing::kDone, "no anchor at all");
+
   // too few hits is a no-ring outcome
   EngineRecord sparse = one_ring;
   sparse.event_number = 7;
@@ -196,6 +205,7 @@ int main(int argc, char** argv) {
     else if (a == "--keep-hits" && i + 1 < argc) config.keep_hits = uint8_t(std::atoi(argv[++i]));
     else if (a == "--split" && i + 1 < argc) config.chord2_split = uint16_t(std::atoi(argv[++i]));
     else if (a == "--anchors" && i + 1 < argc) config.max_anchors = uint8_t(std::atoi(argv[++i]));
+    else if (a == "--anchors-total" && i + 1 < argc) config.max_anchors_total = uint8_t(std::atoi(argv[++i]));
     else {
       std::fprintf(stderr, "unknown option %s\n", a.c_str());
       return 2;
