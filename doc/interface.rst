@@ -652,9 +652,14 @@ and ``fit_clk`` arrive in their domain within about ten cycles of that domain.
      - 7, 6
      - fit
    * - 0x578
-     - seed: maximum anchors
+     - seed: maximum anchors per ring
      - 2
      - 3
+     - fit
+   * - 0x57C
+     - seed: maximum anchors per search
+     - 4
+     - 6
      - fit
 
 The meaning of the fit and seed settings is given in the circle-fit engine and

@@ -98,11 +98,11 @@ module config_regs
 
   // setting words, and SCRATCH, which lives in the shadow only
   // A word's index is made of its address bits and a block constant: port A
-  // 0 to 9, readout 10 and 11, group_clk 12 to 15, port B 16 to 25, and
-  // fit_clk 32 plus the offset, so that the decode needs no adder. Words in
+  // 0 to 9, readout 10 and 11, group_clk 12 to 15, port B 16 to 25, SCRATCH
+  // 31, and fit_clk 32 plus the offset, so that the decode needs no adder. Words in
   // the gaps are never written, and synthesis drops their registers.
-  localparam int WORDS = 63;
-  localparam logic [5:0] SCRATCH_WORD = 6'd63;
+  localparam int WORDS = 64;
+  localparam logic [5:0] SCRATCH_WORD = 6'd31;
 
   function automatic logic [31:0] reset_word(input int i);
     case (i)
@@ -155,6 +155,7 @@ module config_regs
       60: return 32'(S.min_hits);
       61: return 32'(S.keep_hits);
       62: return 32'(S.max_anchors);
+      63: return 32'(S.max_anchors_total);
       default: return 32'd0;
     endcase
   endfunction
@@ -170,6 +171,7 @@ module config_regs
       34, 35:                               return 32'h0000_00FF;
       36:                                   return 32'h0000_0FFF;
       37, 62:                               return 32'h0000_0003;
+      63:                                   return 32'h0000_000F;
       48, 55:                               return 32'h0000_001F;
       49, 50, 51:                           return 32'h0000_FFFF;
       52, 53:                               return 32'h0000_0FFF;
@@ -214,7 +216,7 @@ module config_regs
         index  = {4'b0011, offset[1:0]};
       end
       BLOCK_FIT[11:8]: begin
-        valid  = offset < 6'd6 || offset == 6'd8 || offset == 6'd9 || (offset >= 6'd16 && offset < 6'd31);
+        valid  = offset < 6'd6 || offset == 6'd8 || offset == 6'd9 || (offset >= 6'd16 && offset < 6'd32);
         domain = 2'd2;
       end
       default: ;
@@ -258,7 +260,7 @@ module config_regs
                          band_low: words[56][9:0], band_high: words[57][9:0],
                          absorb_low: words[58][9:0], absorb_high: words[59][9:0],
                          min_hits: words[60][6:0], keep_hits: words[61][6:0],
-                         max_anchors: words[62][1:0]};
+                         max_anchors: words[62][1:0], max_anchors_total: words[63][3:0]};
 
   // access sequence
   //
@@ -483,7 +485,7 @@ module config_regs
     return image;
   endfunction
 
-  // The one-hot word select is first turned into a code of the nine distinct
+  // The one-hot word select is first turned into a code of the ten distinct
   // masks, and every mask bit is then a function of that code alone. Taken in
   // one step, synthesis chained the nested mask bits through ten LUT levels,
   // and the keep holds the code as a cut. Both steps are ORs and ANDs of one
@@ -491,10 +493,10 @@ module config_regs
   // word_q behind it into the address decode. The code is taken from the
   // select rather than from word_q, whose decode synthesis otherwise shared
   // with the select and spread over the die.
-  localparam int MASK_KINDS = 9;
+  localparam int MASK_KINDS = 10;
   localparam logic [31:0] MASK_LIST [MASK_KINDS] = '{
     32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_00FF, 32'h00FF_FFFF, 32'h0000_007F,
-    32'h0000_0FFF, 32'h0000_0003, 32'h0000_001F, 32'h0000_03FF};
+    32'h0000_0FFF, 32'h0000_0003, 32'h0000_001F, 32'h0000_03FF, 32'h0000_000F};
 
   function automatic logic [3:0] mask_code_of(input int i);
     for (int c = 0; c < MASK_KINDS; c++)

@@ -1,11 +1,13 @@
 // Candidate queue, two seed units and the engines' sub-event queues.
-// Engines reserve one of eight places, then stream the record in, one engine
-// at a time. Each unit keeps the hits twice, in full for its writer and as
-// pairs of P/8 coordinates in two copies for its search. A unit takes the
-// oldest waiting candidate only when some sub-event queue that nobody else
-// holds has room for all its sub-events, and keeps that queue until the last
-// word is written, so no unit ever waits on an engine.
-module seed_array import rich_pkg::*, seed_pkg::*; (
+// Engines reserve one of four places, then stream the record in, one engine
+// at a time in grant order. Each unit keeps the hits twice, in full for its
+// writer and as pairs of P/8 coordinates in two copies for its search. A unit
+// takes the oldest waiting candidate only when some sub-event queue that
+// nobody else holds has room for all its sub-events, and keeps that queue
+// until the last word is written, so no unit ever waits on an engine.
+module seed_array import rich_pkg::*, seed_pkg::*; #(
+  parameter int PLACES = 4
+) (
   input  logic                 clk,
   input  logic                 rst,
   input  seed_config_t         cfg,
@@ -31,22 +33,29 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
   output logic [31:0]          no_ring_count
 );
 
+  // A record leaves its place when its search is handed to the writer, and
+  // the writer keeps the hits in a slot of its own until its last word, so
+  // there are two slots more than places.
+  localparam int SLOTS = PLACES + 2;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int PLACE_BITS = $clog2(PLACES + 1);
+
   // places are counted, and a physical slot is only picked when the record
   // starts to stream in
-  logic [3:0]       free_places;
-  logic [SLOTS-1:0] slot_used;
-  logic [2:0]       open_slot;
+  logic [PLACE_BITS-1:0] free_places;
+  logic [SLOTS-1:0]      slot_used;
+  logic [SLOT_BITS-1:0]  open_slot;
 
   always_comb begin
     open_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--)
-      if (!slot_used[s]) open_slot = 3'(s);
+      if (!slot_used[s]) open_slot = SLOT_BITS'(s);
   end
 
   // reservations, lower engine first
   logic [7:0] answered, pending, grant_now, deny_now;
   logic [7:0] engine_reserved;
-  logic [3:0] grant_total;
+  logic [PLACE_BITS-1:0] grant_total;
 
   assign pending = cand_request & ~answered;
 
@@ -60,7 +69,7 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
     deny_now = '0;
     for (int e = 0; e < 8; e++) begin
       if (pending[e]) begin
-        if (rank < free_places) grant_now[e] = 1'b1;
+        if (rank < 4'(free_places)) grant_now[e] = 1'b1;
         else deny_now[e] = 1'b1;
       end
       rank = rank + 4'(pending[e]);
@@ -69,19 +78,31 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
 
   // the place count takes the number of grants without the ranking
   assign pending_total = 4'($countones(pending));
-  assign grant_total = free_places > pending_total ? pending_total : free_places;
+  assign grant_total = 4'(free_places) > pending_total ? PLACE_BITS'(pending_total) : free_places;
 
   // record stream, one engine at a time, the writer held one-hot
   logic       writing;
   logic [5:0] hit_index;
   logic [7:0] stream_ready, next_writer;
   logic       writer_found;
-  logic [2:0] stream_slot;
+  logic [SLOT_BITS-1:0] stream_slot;
 
-  // the lowest reserved engine with a word, and whether there is one at all
-  // without waiting for the carry chain
-  assign next_writer  = (cand_valid & engine_reserved) & (~(cand_valid & engine_reserved) + 8'd1);
-  assign writer_found = (cand_valid & engine_reserved) != '0;
+  // Records stream in grant order, and the port waits for the oldest
+  // reserved engine even while it has no word, so a granted record waits on
+  // cand_ready for at most the records of the other places. Bit i of row j
+  // (i < j) is set when engine i was granted before engine j. Grants of one
+  // cycle are ordered by engine number.
+  logic [7:0][7:0] granted_before;
+
+  always_comb
+    for (int e = 0; e < 8; e++) begin
+      next_writer[e] = engine_reserved[e];
+      for (int o = 0; o < 8; o++)
+        if (o != e && engine_reserved[o] && (o < e ? granted_before[e][o] : !granted_before[o][e]))
+          next_writer[e] = 1'b0;
+    end
+
+  assign writer_found = engine_reserved != '0;
   assign cand_ready = stream_ready;
 
   logic [35:0] stream_word;
@@ -122,16 +143,17 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
   assign pair_hit = grid_hit(stream_word[31:0]);
   assign pair_write = {2{stream_accept && stream_hit}} & {!hit_index[0], hit_index[0]};
 
-  // waiting candidates in arrival order
-  logic [SLOTS-1:0][2:0] order;
-  logic [3:0] order_count;
+  // waiting candidates in arrival order, each holding a place
+  logic [PLACES-1:0][SLOT_BITS-1:0] order;
+  logic [PLACE_BITS-1:0] order_count;
   logic       order_push, order_pop;
 
   assign order_push = stream_accept && stream_last;
 
   // units
-  logic [1:0]       core_idle, core_start, core_done, core_taken;
-  logic [1:0][2:0]  core_slot, core_queue;
+  logic [1:0]       core_idle, core_start, core_done, core_taken, handed_over;
+  logic [1:0][SLOT_BITS-1:0] core_slot;
+  logic [1:0][2:0]  core_queue;
   logic [1:0][15:0] core_event;
   logic [1:0][1:0][4:0]  core_pair_address;
   logic [1:0][1:0][35:0] core_pair_data;
@@ -144,9 +166,10 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
   logic [1:0][11:0] label_word;
 
   logic [1:0]       emit_idle, emit_write, emit_ready, emit_read, emit_result, emit_taken, emit_release;
-  logic [1:0][8:0]  emit_address;
   logic [1:0][31:0] emit_data;
-  logic [1:0][2:0]  emit_queue, emit_release_slot, emit_release_queue;
+  logic [1:0][SLOT_BITS+5:0] emit_address;
+  logic [1:0][SLOT_BITS-1:0] emit_release_slot;
+  logic [1:0][2:0]  emit_queue, emit_release_queue;
   logic [1:0][35:0] emit_word;
   ring_result_t     emit_outcome [2];
 
@@ -157,7 +180,7 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
 
   logic [6:0] head_hits;
   logic [15:0] head_event;
-  logic [2:0] head_slot;
+  logic [SLOT_BITS-1:0] head_slot;
   logic [2:0] credit_queue;
   logic       credit_found;
   logic [8:0] credit_need;
@@ -202,7 +225,7 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
         level = queue_free[q];
         queue_room[q] <= !queue_held[q] && (level[9] || level[8:0] >= credit_need);
       end
-      room_valid <= order_count != 4'd0 && !order_pop;
+      room_valid <= order_count != '0 && !order_pop;
       credit_ready <= credit_found && !order_pop;
       credit_held <= credit_queue;
     end
@@ -240,13 +263,13 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
 
   for (genvar u = 0; u < 2; u++) begin : g_unit
     for (genvar k = 0; k < 2; k++) begin : g_pairs
-      seed_ram #(.WIDTH(36), .ADDRESS_BITS(8)) pairs (
+      seed_ram #(.WIDTH(36), .ADDRESS_BITS(SLOT_BITS + 5)) pairs (
         .clk, .write_enable(pair_write),
         .write_address({stream_slot, hit_index[5:1]}), .write_data({pair_hit, pair_hit}),
         .read_enable(1'b1), .read_address({core_slot[u], core_pair_address[u][k]}), .read_data(core_pair_data[u][k]));
     end
 
-    seed_ram full (
+    seed_ram #(.ADDRESS_BITS(SLOT_BITS + 6)) full (
       .clk, .write_enable({2{stream_accept && stream_hit}}),
       .write_address({stream_slot, hit_index}), .write_data(stream_word[31:0]),
       .read_enable(emit_read[u]), .read_address(emit_address[u]), .read_data(emit_data[u]));
@@ -263,7 +286,7 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
 
     assign core_taken[u] = core_done[u] && emit_idle[u];
 
-    seed_emit emit (
+    seed_emit #(.SLOT_BITS(SLOT_BITS)) emit (
       .clk, .rst(unit_rst),
       .load(core_taken[u]), .idle(emit_idle[u]),
       .event_number(core_event[u]), .slot(core_slot[u]), .queue(core_queue[u]),
@@ -354,12 +377,14 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      free_places <= 4'(SLOTS);
+      free_places <= PLACE_BITS'(PLACES);
       slot_used <= '0;
       answered <= '0;
       cand_grant <= '0;
       cand_deny <= '0;
       engine_reserved <= '0;
+      granted_before <= '0;
+      handed_over <= '0;
       writing <= 1'b0;
       stream_ready <= '0;
       stream_slot <= '0;
@@ -377,7 +402,13 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
       cand_grant <= grant_now;
       cand_deny <= deny_now;
       engine_reserved <= engine_reserved | grant_now;
-      free_places <= free_places - grant_total + 4'(emit_release[0]) + 4'(emit_release[1]);
+      free_places <= free_places - grant_total + PLACE_BITS'(handed_over[0]) + PLACE_BITS'(handed_over[1]);
+      handed_over <= core_taken;
+
+      for (int j = 1; j < 8; j++)
+        for (int i = 0; i < j; i++)
+          if (grant_now[j]) granted_before[j][i] <= 1'b1;
+          else if (grant_now[i]) granted_before[j][i] <= 1'b0;
 
       if (!writing) begin
         writing <= writer_found;
@@ -395,12 +426,12 @@ module seed_array import rich_pkg::*, seed_pkg::*; (
       end
 
       if (order_pop) begin
-        for (int s = 0; s < SLOTS - 1; s++) order[s] <= order[s+1];
+        for (int s = 0; s < PLACES - 1; s++) order[s] <= order[s+1];
         queue_held[credit_held] <= 1'b1;
         queue_pointer <= credit_held + 3'd1;
       end
-      if (order_push) order[3'(order_pop ? order_count - 4'd1 : order_count)] <= stream_slot;
-      order_count <= order_count + 4'(order_push) - 4'(order_pop);
+      if (order_push) order[order_pop ? order_count - 1'b1 : order_count] <= stream_slot;
+      order_count <= order_count + PLACE_BITS'(order_push) - PLACE_BITS'(order_pop);
 
       for (int u = 0; u < 2; u++)
         if (emit_release[u]) begin

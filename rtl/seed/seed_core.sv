@@ -73,6 +73,8 @@ module seed_core import seed_pkg::*; (
   logic       decide_now, accept;
   logic [1:0] retry_attempt;
   logic       stop_retry, stop_accept, stop;
+  logic [3:0] anchors_left;
+  logic       anchors_spent;
   logic [5:0] next_anchor;
 
   // settings copy
@@ -1085,7 +1087,7 @@ module seed_core import seed_pkg::*; (
   assign stop_retry = retry_attempt >= settings.max_anchors || free_count < min_hits ||
                       7'(retry_attempt) >= free_count;
   assign stop_accept = rings == 2'd2 || settings.max_anchors == 2'd0 || free_total < min_hits;
-  assign stop = accept ? stop_accept : stop_retry;
+  assign stop = (accept ? stop_accept : stop_retry) || anchors_spent;
   assign next_anchor = accept ? next_anchors[0] : anchors[retry_attempt];
 
   always_comb
@@ -1118,6 +1120,8 @@ module seed_core import seed_pkg::*; (
       wait_count <= '0;
       rings <= '0;
       attempt <= '0;
+      anchors_left <= '0;
+      anchors_spent <= 1'b0;
       copy <= 1'b0;
       bank_current <= 2'd0;
       bank_next <= 2'd1;
@@ -1152,6 +1156,8 @@ module seed_core import seed_pkg::*; (
           state <= DONE;
         else begin
           anchor <= next_anchor;
+          anchors_left <= anchors_left - 4'd1;
+          anchors_spent <= anchors_left == 4'd1;
           limit[0] <= settings.chord2_min;
           limit[1] <= settings.chord2_max;
           limit[2] <= settings.chord2_split;
@@ -1182,6 +1188,8 @@ module seed_core import seed_pkg::*; (
               steps <= hit_count > 7'd64 ? 5'd16 : 5'((hit_count + 7'd3) >> 2);
               rings <= '0;
               attempt <= '0;
+              anchors_left <= settings.max_anchors_total;
+              anchors_spent <= settings.max_anchors_total == 4'd0;
               free_count <= hit_count > 7'd64 ? 7'd64 : hit_count;
               total_hits <= hit_count > 7'd64 ? 7'd64 : hit_count;
               anchors <= {6'd2, 6'd1, 6'd0};

@@ -1,5 +1,7 @@
 // Sub-event writer of one seed unit
-module seed_emit import rich_pkg::*; (
+module seed_emit import rich_pkg::*; #(
+  parameter int SLOT_BITS = 3
+) (
   input  logic              clk,
   input  logic              rst,
 
@@ -7,7 +9,7 @@ module seed_emit import rich_pkg::*; (
   input  logic              load,
   output logic              idle,
   input  logic [15:0]       event_number,
-  input  logic [2:0]        slot,
+  input  logic [SLOT_BITS-1:0] slot,
   input  logic [2:0]        queue,
   input  logic [1:0]        ring_count,
   input  logic [2:0][15:0]  seed_x,
@@ -22,7 +24,7 @@ module seed_emit import rich_pkg::*; (
 
   // hit reads
   output logic              read_enable,
-  output logic [8:0]        read_address,
+  output logic [SLOT_BITS+5:0] read_address,
   input  logic [31:0]       read_data,
 
   // sub-event words
@@ -38,7 +40,7 @@ module seed_emit import rich_pkg::*; (
 
   // slot and queue release, one cycle
   output logic              release_pulse,
-  output logic [2:0]        release_slot,
+  output logic [SLOT_BITS-1:0] release_slot,
   output logic [2:0]        release_queue
 );
 
@@ -46,7 +48,8 @@ module seed_emit import rich_pkg::*; (
 
   state_t state;
   logic [15:0]       held_event;
-  logic [2:0]        held_slot, held_queue;
+  logic [SLOT_BITS-1:0] held_slot;
+  logic [2:0]        held_queue;
   logic [1:0]        held_count, ring, out;
   logic [2:0][15:0]  held_x, held_y;
   logic [2:0][18:0]  held_radius2;

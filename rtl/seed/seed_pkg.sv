@@ -3,7 +3,6 @@ package seed_pkg;
 
   localparam int LEADERS = 2;
   localparam int LEADER_BITS = 1;
-  localparam int SLOTS   = 8;     // candidate queue places
   localparam int LANES   = 4;     // hits per cycle in the scan and the pass
 
   // lengths in P/8, band factors in 1/256 of R^2
@@ -23,6 +22,7 @@ package seed_pkg;
     logic [6:0]  min_hits;
     logic [6:0]  keep_hits;
     logic [1:0]  max_anchors;
+    logic [3:0]  max_anchors_total;
   } seed_config_t;
 
   // field order as above, written as a concatenation for Icarus
@@ -32,7 +32,8 @@ package seed_pkg;
     12'd256, 12'd4095,                      // radius2_min, radius2_max
     8'd8, 5'd2,                             // center_tolerance, min_votes
     10'd164, 10'd369, 10'd144, 10'd400,     // band and absorb factors
-    7'd7, 7'd6, 2'd3                        // min_hits, keep_hits, max_anchors
+    7'd7, 7'd6, 2'd3,                       // min_hits, keep_hits, max_anchors
+    4'd6                                    // max_anchors_total
   };
 
 endpackage

@@ -30,10 +30,12 @@ $(SEED_TB_BIN): $(SEED_TB_RTL) $(SEED_TB_SRC) $(wildcard tb/common/*.h) $(MODEL_
 tb-seed: $(SEED_TB_BIN)
 	$(SEED_TB_BIN) --seed $(SEED_TB_SEED)
 
-# one expected hit word spoiled, then one expected cycle count, which the
-# testbench must report
+# one expected hit word spoiled, then one expected cycle count, then a place
+# count one short, which the testbench must report
 tb-seed-planted: $(SEED_TB_BIN)
 	$(SEED_TB_BIN) --seed $(SEED_TB_SEED) traffic +plant > $(SEED_TB_BUILD)/planted.log; \
 	  status=$$?; grep -m1 "event .* word .* differs" $(SEED_TB_BUILD)/planted.log && test $$status -ne 0
 	$(SEED_TB_BIN) --seed $(SEED_TB_SEED) traffic +plant_cycles > $(SEED_TB_BUILD)/planted_cycles.log; \
 	  status=$$?; grep -m1 "search took .* cycles, model" $(SEED_TB_BUILD)/planted_cycles.log && test $$status -ne 0
+	$(SEED_TB_BIN) --seed $(SEED_TB_SEED) traffic +plant_places > $(SEED_TB_BUILD)/planted_places.log; \
+	  status=$$?; grep -m1 "requests granted with .* places free" $(SEED_TB_BUILD)/planted_places.log && test $$status -ne 0

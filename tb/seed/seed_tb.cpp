@@ -14,6 +14,7 @@
 #include "fit.h"
 #include "generator.h"
 #include "harness.h"
+#include "merge.h"
 #include "seed.h"
 #include "verilated.h"
 
@@ -22,6 +23,7 @@ namespace {
 constexpr int kEngines = 8;
 constexpr int kQueues = 8;
 constexpr int kUnits = 2;
+const int kPlaces = rich::ModelConfig().candidate_places;
 
 struct Traffic {
   double request_gap = 0.3;    // chance that an idle engine waits another cycle
@@ -60,12 +62,12 @@ std::vector<uint64_t> record_words(const rich::EngineRecord& record) {
   return words;
 }
 
-// seed_config_t, max_anchors in the low bits
+// seed_config_t, max_anchors_total in the low bits
 void pack_config(VlWide<5>& wide, const rich::SeedConfig& c) {
   struct Field {
     uint32_t value;
     int width;
-  } fields[] = {{c.max_anchors, 2},  {c.keep_hits, 7},   {c.min_hits, 7},         {c.absorb_high, 10},
+  } fields[] = {{c.max_anchors_total, 4}, {c.max_anchors, 2},  {c.keep_hits, 7},   {c.min_hits, 7},         {c.absorb_high, 10},
                 {c.absorb_low, 10},  {c.band_high, 10},  {c.band_low, 10},        {c.min_votes, 5},
                 {c.center_tolerance, 8}, {c.radius2_max, 12}, {c.radius2_min, 12}, {c.chord2_max, 16},
                 {c.chord2_split, 16}, {c.chord2_min, 16}, {c.max_triplets, 5}};
@@ -94,7 +96,8 @@ void set_wide_bits(uint32_t* words, int low, int width, uint64_t value) {
 
 class SeedBench {
  public:
-  // plant 1 spoils one expected hit word, plant 2 one expected cycle count
+  // plant 1 spoils one expected hit word, plant 2 one expected cycle count,
+  // plant 3 counts one place too few
   SeedBench(const rich::SeedConfig& config, const Traffic& traffic, uint64_t seed, tb::Checker& checker, int plant)
       : config_(config), traffic_(traffic), checker_(checker), plant_(plant), random_(seed * 7919 + 11),
         context_(std::make_unique<VerilatedContext>()) {
@@ -112,6 +115,7 @@ class SeedBench {
     for (int i = 0; i < 4; i++) tick();
     dut_->rst = 0;
     dut_->eval();
+    restart_places();
   }
 
   ~SeedBench() { dut_->final(); }
@@ -205,6 +209,33 @@ class SeedBench {
     expected_.clear();
     for (int u = 0; u < kUnits; u++) running_[u] = false;
     grants_ = denies_ = no_rings_ = 0;
+    grant_order_.clear();
+  }
+
+  // A place is taken by a grant and given back two cycles after the unit
+  // hands the record to its writer. Requests of one cycle are granted in
+  // engine order while places last.
+  void check_places(uint32_t grant, uint32_t deny, uint32_t handovers) {
+    int granted = __builtin_popcount(grant), answered = __builtin_popcount(grant | deny);
+    checker_.check(granted == std::min(free_before_, answered),
+                   "cycle %" PRIu64 ": %d of %d requests granted with %d places free", cycle_, granted, answered,
+                   free_before_);
+    if (deny != 0 && grant != 0)
+      checker_.check(__builtin_ctz(deny) > 31 - __builtin_clz(grant),
+                     "cycle %" PRIu64 ": engine %d denied before granted engine %d", cycle_, __builtin_ctz(deny),
+                     31 - __builtin_clz(grant));
+    free_before_ = free_before_ - granted + handovers_seen_[1];
+    handovers_seen_[1] = handovers_seen_[0];
+    handovers_seen_[0] = __builtin_popcount(handovers);
+    checker_.check(free_before_ >= 0 && free_before_ <= places(), "cycle %" PRIu64 ": %d places free", cycle_,
+                   free_before_);
+  }
+
+  int places() const { return plant_ == 3 ? kPlaces - 1 : kPlaces; }
+
+  void restart_places() {
+    free_before_ = places();
+    handovers_seen_[0] = handovers_seen_[1] = 0;
   }
 
   void drive() {
@@ -270,8 +301,10 @@ class SeedBench {
     uint32_t result[3] = {dut_->result[0], dut_->result[1], dut_->result[2]};
     auto* root = dut_->rootp;
     uint32_t start = root->seed_array__DOT__core_start, done = root->seed_array__DOT__core_done;
+    uint32_t handovers = root->seed_array__DOT__core_taken;
 
     if (in_reset()) {
+      restart_places();
       checker_.check(grant == 0 && deny == 0 && ready == 0 && sub_taken == 0 && !dut_->result_valid && !dut_->sub_valid,
                      "port active during rst at cycle %" PRIu64, cycle_);
       tick();
@@ -281,6 +314,15 @@ class SeedBench {
     if (cycle_ == reset_end_ + 1 && first_request_ >= 0)
       checker_.check(((grant | deny) >> first_request_ & 1) != 0,
                      "request in the first cycle after rst not answered in the next cycle");
+
+    check_places(grant, deny, handovers);
+
+    // records stream in grant order, and only the oldest granted engine sees cand_ready
+    if (ready != 0) {
+      bool oldest = !grant_order_.empty() && ready == 1u << grant_order_.front();
+      checker_.check(oldest, "cycle %" PRIu64 ": cand_ready %02x, oldest granted engine %d", cycle_, ready,
+                     grant_order_.empty() ? -1 : grant_order_.front());
+    }
 
     tick();
     cycle_++;
@@ -321,6 +363,9 @@ class SeedBench {
             engine.state = Engine::DROP;
             if (engine.granted) {
               grants_++;
+              grant_order_.push_back(e);
+              checker_.check(int(grant_order_.size()) <= kPlaces, "%zu granted records wait to stream",
+                             grant_order_.size());
               expect(engine.records.front());
             } else {
               denies_++;
@@ -347,6 +392,7 @@ class SeedBench {
             if (++engine.sent == engine.words.size()) {
               engine.records.pop_front();
               engine.state = Engine::IDLE;
+              if (!grant_order_.empty() && grant_order_.front() == e) grant_order_.pop_front();
             }
           }
           break;
@@ -462,6 +508,9 @@ class SeedBench {
   uint32_t grants_ = 0, denies_ = 0, sub_events_ = 0, no_rings_ = 0;
   uint64_t reset_first_ = 0, reset_end_ = 0;
   long first_request_ = -1;
+  std::deque<int> grant_order_;
+  int free_before_ = 0;
+  int handovers_seen_[2] = {};
 };
 
 // Candidates as on the board: generated events that the whole-event fit marks.
@@ -528,6 +577,7 @@ int planted(const tb::Options& options) {
   const auto& args = options.plusargs;
   if (std::find(args.begin(), args.end(), "+plant") != args.end()) return 1;
   if (std::find(args.begin(), args.end(), "+plant_cycles") != args.end()) return 2;
+  if (std::find(args.begin(), args.end(), "+plant_places") != args.end()) return 3;
   return 0;
 }
 
@@ -593,7 +643,7 @@ tb::Register edge_test("edge_records", "short", [](const tb::Options& options, t
 
 // settings away from the defaults, each on the same candidates
 tb::Register settings_test("settings", "short", [](const tb::Options& options, tb::Checker& checker) {
-  std::vector<rich::SeedConfig> sets(8);
+  std::vector<rich::SeedConfig> sets(11);
   sets[0].chord2_split = 0;              // far list only
   sets[1].chord2_split = 65535;          // near list only
   sets[1].max_triplets = 31;
@@ -615,6 +665,10 @@ tb::Register settings_test("settings", "short", [](const tb::Options& options, t
   sets[7].radius2_max = 4095;
   sets[7].chord2_max = 65535;
   sets[7].min_votes = 1;
+  sets[8].max_anchors_total = 0;         // no anchor in the whole search
+  sets[9].max_anchors_total = 2;
+  sets[9].min_votes = 3;
+  sets[10].max_anchors_total = 15;       // only the cap per ring
   std::vector<rich::EngineRecord> records = candidates(options.seed + 300, scaled(options, 150));
   std::vector<rich::EngineRecord> edges = edge_records(options.seed + 300, scaled(options, 60));
   records.insert(records.end(), edges.begin(), edges.end());

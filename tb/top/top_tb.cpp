@@ -1234,7 +1234,7 @@ constexpr Setting kSettings[] = {
     {0x540, 5, 12},          {0x544, 16, 576},        {0x548, 16, 1936},       {0x54C, 16, 10816},
     {0x550, 12, 256},        {0x554, 12, 4095},       {0x558, 8, 8},           {0x55C, 5, 2},
     {0x560, 10, 164},        {0x564, 10, 369},        {0x568, 10, 144},        {0x56C, 10, 400},
-    {0x570, 7, 7},           {0x574, 7, 6},           {0x578, 2, 3},
+    {0x570, 7, 7},           {0x574, 7, 6},           {0x578, 2, 3},           {0x57C, 4, 6},
 };
 
 // Port B's own addresses, the register port and the TTL of its responses
@@ -1325,7 +1325,7 @@ tb::Register host_registers_test("host_registers", "short", [](const Options& o,
   rules.write(0x20000, 7, tb::kStatusReadOnly).write(0x26000, 7, tb::kStatusReadOnly);
   rules.read(kChannelMap, tb::kStatusReadOnly).read(kChannelMap + 4 * 2047, tb::kStatusReadOnly);
   for (uint32_t hole : {0x028u, 0x0FCu, 0x128u, 0x228u, 0x308u, 0x410u, 0x518u, 0x51Cu, 0x528u, 0x53Cu,
-                        0x57Cu, 0x600u, 0x7FFCu, 0xA000u, 0x100C4u, 0x1011Cu, 0x10168u, 0x10300u, 0x22000u, 0x24100u,
+                        0x580u, 0x600u, 0x7FFCu, 0xA000u, 0x100C4u, 0x1011Cu, 0x10168u, 0x10300u, 0x22000u, 0x24100u,
                         0x25400u, 0x26800u, 0x30000u, 0xFFFFFFFCu}) {
     rules.read(hole, tb::kStatusNoRegister).write(hole, 0x5A5A5A5A, tb::kStatusNoRegister);
   }
