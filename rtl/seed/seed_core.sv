@@ -85,8 +85,11 @@ module seed_core import seed_pkg::*; (
 
   always_ff @(posedge clk) settings <= cfg;
 
+  // The clamp is registered, because its carry chain sat in front of every
+  // stop compare (97.2 MHz on grade 7 without it).
   logic [6:0] min_hits;
-  assign min_hits = settings.min_hits < 7'd3 ? 7'd3 : settings.min_hits;
+
+  always_ff @(posedge clk) min_hits <= settings.min_hits < 7'd3 ? 7'd3 : settings.min_hits;
 
   // ---------------------------------------------------------------------------
   // phases of the lane pipeline
