@@ -16,7 +16,8 @@ including the cycle count of the search.
 Candidate queue
 ---------------
 
-The queue has eight places of 64 hits. An engine asks for a place by raising
+The queue has four places of 64 hits (parameter ``PLACES`` of ``seed_array``).
+An engine asks for a place by raising
 ``cand_request`` with the hit count on ``cand_hits`` and holding both. The
 array registers its answer, so the engine sees a one-cycle pulse on
 ``cand_grant`` or, when every place is taken, on ``cand_deny`` in the cycle
@@ -32,17 +33,48 @@ for its next event from cycle 13.
 
 After a grant the engine streams the record (the header and then the hits, the
 last one tagged) on ``cand_data`` with ``cand_valid``. One engine writes at a
-time, so ``cand_ready`` stays low while another engine's record is being
-written, which lasts at most one record of 65 words. On a deny the engine sends
-the event on as a single ring with the seed overflow flag.
+time, and records are written in grant order. The array raises ``cand_ready``
+for the engine with the oldest grant among the records not yet written and
+keeps it there until that record's last word, also in cycles without
+``cand_valid``. Grants of one cycle count in engine order. Every granted record
+holds a place until it is written, so a granted record waits on ``cand_ready``
+for at most three earlier records. Each takes at most 65 words and one cycle to
+pick the next writer, which is 198 cycles for three records of 64 hits. On a
+deny the engine sends the event on as a single ring with the seed overflow
+flag.
+
+Before this rule the port served the lowest-numbered engine that had a word,
+so a record granted later to a lower engine could pass an earlier one, and the
+wait of a granted record had no bound. The seed testbench caught that order
+when it was run against the old port.
 
 While a record streams in, the array keeps its hits twice for each unit: in
 full for the sub-event writer, and as pairs of grid coordinates (see below)
 for the search, in two copies so that the search reads four hits a cycle.
 
 A complete record waits until a unit is free and a credit is available. The
-units take records in the order in which they were completed, at most one
-every third cycle, because the credit is looked up two cycles ahead.
+units take records in the order in which they were completed, which is the
+grant order, at most one every third cycle, because the credit is looked up
+two cycles ahead.
+
+A record gives its place back when its unit hands the finished search to the
+writer, and the place can be granted again two cycles later. A search that is
+done while the writer of its unit is still busy keeps its place. The writer
+reads the hits from the record's slot until its last word, so the hit stores
+have six slots, two more than places, and a record that starts to stream
+always finds a free slot.
+
+With four places a granted record finds at most three records ahead of it, and
+at most two of them are searching. It therefore starts its search after at most
+one other search on its unit and two takes of three cycles, 435 + 2 x 3 = 441
+cycles (5.9 us) with the default settings, provided a credit is free (see
+`Cycle count`_). A busy writer can hold a finished search back, but a writer
+takes less than a search (at most about 224 cycles for three rings of 64
+hits), and it started before the search that it holds back. For example, unit
+0 has just started a search of 435 cycles, unit 1 is searching, and one record
+waits when ours is granted. The waiting record takes the first unit that
+becomes free, and ours takes the other one, at most 441 cycles after ours was
+complete.
 
 Credits and sub-event queues
 ----------------------------
@@ -71,11 +103,12 @@ Every hit carries a state: its label (no ring, or ring 1 to 3), whether it has
 left play, whether it lies in the bands of two rings (shared), and its score for
 the ring that holds it. At the start no hit has a
 label and every hit is in play. The search tries up to ``max_anchors`` anchors
-for each ring and stops after three rings.
+for each ring and ``max_anchors_total`` in all, and stops after three rings.
 
 1. **Check.** With ``c`` hits in play and ``a`` anchors already tried for this
    ring, the search ends when three rings are found, when ``c`` is below
-   ``max(min_hits, 3)``, or when ``a`` reaches ``max_anchors`` or ``c``.
+   ``max(min_hits, 3)``, when ``a`` reaches ``max_anchors`` or ``c``, or when
+   the search has tried ``max_anchors_total`` anchors over all rings.
 2. **Anchor.** The anchor is hit number ``a`` among the hits in play, in record
    order.
 3. **Scan.** Every other hit in play at squared distance ``d2`` from the
@@ -250,6 +283,18 @@ For example, a two-ring candidate of 38 hits (``s = 10``) with 12 pairs for
 each ring and one last anchor without a pair takes
 ``2 + 2 x (10 + 5 + 12 + 15 + 2 + 10 + 5 + 1) + (10 + 5) + 1 = 138`` cycles.
 
+The longest search of 64 hits (``s = 16``) with the default settings tries
+``max_anchors_total`` = 6 anchors, each with 12 pairs and a pass, for example
+two rings that are each accepted at their third anchor. An anchor then costs
+``16 + 5 + 12 + 15 + 2 + 16 + 5 + 1 = 72`` cycles, and the search takes
+
+.. code-block:: text
+
+   2 + 6 x 72 + 1 = 435 cycles (5.8 us)
+
+Without the cap, three rings of three anchors each gave ``2 + 9 x 72 + 1 =
+651`` cycles.
+
 Writing the sub-events takes about ``3 + hits`` cycles per ring, plus one
 cycle for every group of four hits without a hit of that ring and about 8
 cycles of square root before the first ring's radius, in a separate writer
@@ -317,6 +362,10 @@ Settings
      - 2
      - 3
      - anchors tried per ring
+   * - ``max_anchors_total``
+     - 4
+     - 6
+     - anchors tried in one search over all rings, 0 for none
 
 Counters
 --------
@@ -341,7 +390,7 @@ misses and false splits), and two units must stay below 70% load at
 0.75 M candidates/s, which is at most 140 cycles per candidate.
 ``seed_test`` generates events at the generator's mix, fits each one whole, and
 searches the events that the fit makes candidates. Over 30,000 events
-(``seed_test``, seed 1, default settings):
+(``seed_test``, seed 1, default settings, commit 4569c66):
 
 .. list-table::
    :header-rows: 1
@@ -351,41 +400,160 @@ searches the events that the fit makes candidates. Over 30,000 events
      - Fewer found
      - More found
      - Mean cycles
+     - Largest cycles
    * - 1
      - 311
      - 1.29%
      - 0%
      - 69.1
+     - 192
    * - 2
      - 3,898
-     - 1.87%
-     - 0.38%
-     - 123.9
+     - 1.90%
+     - 0.36%
+     - 123.8
+     - 326
    * - 3
      - 635
-     - 10.24%
+     - 10.71%
      - 0%
-     - 211.0
+     - 210.4
+     - 371
 
-That is 157 misses, 0.52% of all events, and 131.8 cycles per candidate, a
-load of 65.9%. ``seed_test`` exits non-zero when either bar is missed.
+That is 160 misses, 0.53% of all events, and 131.7 cycles per candidate, a
+load of 65.8%. ``seed_test`` exits non-zero when either bar is missed.
 
-Through the whole model (``make quality`` and ``make capacity``, 100,000
-events, seed 1) the seed row of the allowance is 750 events (0.75%: 629 too few
-rings, 72 false splits, 49 without a ring), and the ring count matches on
-98.68% of events. Per multiplicity 0.62%, 4.27% and 11.78% of one-, two- and
-three-ring events are wrong or missed, counting every cause. About 1.5% of the
-two-ring events never become candidates, which the fit decides. The capacity
-run gives 132.1 cycles per candidate and 66.0% load at 0.75 M/s. At the
-generated candidate fraction of 16% of 5 M events/s the load would be 70.9%,
-which is above the 15% that the load bar assumes.
+We chose the default of ``max_anchors_total`` from the same run with other
+values (``build/model/seed_test --anchors-total N``, commit 4569c66). Nine
+anchors is the most that three rings of ``max_anchors`` = 3 can use, so 9 is
+the search without the cap. The misses of seeds 2 and 3 are given beside those
+of seed 1, and the bound is the longest search of 64 hits, ``2 + 72 N + 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``max_anchors_total``
+     - Misses, seed 1
+     - Two rings, fewer
+     - Three rings, fewer
+     - Mean cycles
+     - Largest cycles
+     - Misses, seeds 2 and 3
+     - Bound
+   * - 9
+     - 157
+     - 1.87%
+     - 10.24%
+     - 131.8
+     - 410
+     - 179, 175
+     - 651
+   * - 7
+     - 158
+     - 1.90%
+     - 10.24%
+     - 131.8
+     - 410
+     - 180, 178
+     - 507
+   * - 6
+     - 160
+     - 1.90%
+     - 10.71%
+     - 131.7
+     - 371
+     - 183, 183
+     - 435
+   * - 5
+     - 176
+     - 2.00%
+     - 12.76%
+     - 131.0
+     - 326
+     - 195, 205
+     - 363
+   * - 4
+     - 251
+     - 2.54%
+     - 21.26%
+     - 128.8
+     - 282
+     - 270, 261
+     - 291
+   * - 3
+     - 491
+     - 6.41%
+     - 35.75%
+     - 123.4
+     - 218
+     -
+     - 219
+
+Six anchors cost 3 to 8 events of 30,000 and cut the bound by a third. Below
+six the three-ring events lose their third ring quickly, because each ring
+needs at least one anchor and a crowded event often needs two or three. The
+mean cycles hardly move, since most searches end well before the cap.
+
+Through the whole model (``build/model/quality --events 100000 --seed 1`` and
+``make capacity``, commit 4569c66) the seed row of the allowance is 757 events
+(0.76%: 639 too few rings, 69 false splits, 49 without a ring), against 750
+before the cap. The ring count matches on 98.49% of events, against 98.68%
+before, because the candidate queue of four places now denies 184 events (see
+below). Per multiplicity 0.61%, 5.51% and 13.25% of one-, two- and three-ring
+events are wrong or missed, counting every cause. About 1.5% of the two-ring
+events never become candidates, which the fit decides. The capacity run gives
+131.9 cycles per candidate and 65.9% load at 0.75 M/s. At the generated
+candidate fraction of 16% of 5 M events/s the load would be 70.8%, which is
+above the 15% that the load bar assumes.
+
+The model times the candidate queue as the array does (``make capacity``):
+records are granted while a place is free, stream in, are taken in order by
+the first free unit at most every third cycle, and hold their place until the
+hand-over to an idle writer. The writer time is estimated from the sub-events.
+The model's quality run uses the same timing to decide which candidates are
+denied. With 100,000 generated events of seed 1 (commit 4569c66):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Places
+     - Denied at 2 M events/s
+     - Share of events
+     - Denied at 5 M events/s
+     - Share of events
+   * - 4 (design)
+     - 197 of 16,100 (1.22%)
+     - 0.197%
+     - 1,164 of 16,336 (7.1%)
+     - 1.17%
+   * - 5
+     - 41 (0.25%)
+     - 0.041%
+     - 503 (3.1%)
+     - 0.51%
+   * - 6
+     - 9 (0.06%)
+     - 0.009%
+     - 191 (1.2%)
+     - 0.19%
+   * - 8
+     - 0
+     - 0
+     - 28 (0.17%)
+     - 0.03%
+
+At 5 M events/s the merger runs at its 100 Mhits/s for the whole run, because
+the events and their noise carry a little more than that. The ring-count
+allowance gives the candidate queue 0.1% of the events at 2 MHz, and four
+places deny about twice that. Five places would meet it, but then a granted
+record can find two searches ahead of it on its unit. This is a known issue.
 
 Four lanes instead of eight cost about 20 cycles per candidate. We won most of
 it back by checking the next anchor in the cycle that ends the previous one,
 by a shorter mean circle and by the smaller divider. Two leaders instead of
 eight cost nothing that we can measure: with at most 12 circles per anchor a
-real ring soon holds one of the two places, and the search misses 157 events
-of the 30,000 with either count at full score precision. Over generator seeds
+real ring soon holds one of the two places, and the search without the anchor
+cap misses 157 events of the 30,000 with either count at full score precision. Over generator seeds
 1 to 3 the differences stay within about ten events either way.
 
 The first version of the search, which took triplets in record order and gave
@@ -407,7 +575,7 @@ Implementation
    * - ``seed_emit``
      - the sub-event writer of one unit
    * - ``seed_ram``
-     - one hit store, full (512 x 32) or pairs (256 x 36), with a write enable for each half
+     - one hit store, full (512 x 32) or pairs (256 x 36) for six slots of 64 hits, with a write enable for each half
    * - ``seed_queue``
      - one sub-event queue
 
@@ -415,7 +583,11 @@ The array counts its free places rather than naming one at the grant. A
 record gets a physical slot when it starts to stream in, the lowest one not in
 use, so the grant only compares the rank of each request with the count. The
 count itself falls by the smaller of the number of new requests and the free
-places, which gives the number of grants without waiting for the ranking. The
+places, which gives the number of grants without waiting for the ranking, and
+rises by a registered copy of each unit's hand-over. The stream order is kept
+as one bit for every pair of engines, set at the later grant, and the oldest
+reserved engine is the one that no other reserved engine precedes. That gives
+the writer one-hot from registers alone, in the cycle before it is loaded. The
 reservation counters count the registered answers, so they follow the
 engines' view of a grant or deny by one cycle. The hit count of a record is
 counted off the stream, which carries the same number as ``cand_hits``. Each hit is written straight into its half of a pair word
@@ -527,24 +699,28 @@ the grade 7 work.
      - Earlier RTL
      - Before grade 7 work
      - After grade 7 work
-     - Now
+     - d0d5c28
+     - Four places (ac2fe60)
      - Target
    * - LUT4 (synthesis)
      - 5,784
      - 4,168
      - 4,180
      - 4,442
+     - 4,603
      -
    * - CCU2C (synthesis)
      - 1,889
      - 1,775
      - 1,765
      - 1,947
+     - 1,948
      -
    * - TRELLIS_DPR16X4
      - 120
      - 82
      - 82
+     - 94
      - 94
      -
    * - LUT4 equivalents
@@ -552,20 +728,24 @@ the grade 7 work.
      - 7,882
      - 7,874
      - 8,524
+     - 8,687
      - 6,500
    * - flip-flops
      - 5,959
      - 4,985
      - 5,029
      - 5,513
+     - 5,875
      -
    * - DP16KD
      - 14
      - 19
      - 19
      - 19
+     - 19
      -
    * - MULT18X18D
+     - 32
      - 32
      - 32
      - 32
@@ -576,16 +756,31 @@ the grade 7 work.
      - 103.8 and 113.1 MHz
      - 117.7 and 113.8 MHz
      - 112.7 and 114.4 MHz
+     - 114.25 MHz (seed 1)
      - 100 MHz
    * - Fmax, grade 7, seeds 1 and 2
      - 81.7 MHz (seed 1)
      - 95.5 MHz (seed 1)
      - 100.5 and 101.1 MHz
      - 101.1 and 101.2 MHz
+     - 101.00 MHz (seed 1)
      - 100 MHz
 
 The clock target is met on grades 8 and 7. The area target is missed by about
-2,020 LUT4 equivalents. The last column adds the shared hits, the unclaimed
+2,190 LUT4 equivalents. The last column has four places freed at the
+hand-over, the stream in grant order and ``max_anchors_total``. The same
+synthesis of the RTL before it (commit 91bc0f7, Yosys 0.69) gives 4,521 LUT4,
+1,943 CCU2C and 94 LUT RAM cells (8,595 LUT4 equivalents) and 5,829
+flip-flops, most of the flip-flops above the fourth column being the
+registered settings copies of commit b7366e3. So the change costs about 90
+LUT4 equivalents and 46 flip-flops, in the grant order bits, the anchor count
+of each core, the registered ``min_hits`` clamp and the hand-over copies, and
+the hit stores keep their size because six slots need the same three address
+bits as eight. With the clamp in front of the stop compares, an earlier version
+of the change gave 97.22 MHz on grade 7 (seed 1), and registering the clamp
+brought it back to 101.00 MHz. Only seed 1 was run on each grade.
+
+The fourth column adds the shared hits, the unclaimed
 hits for every ring and the larger credit (runs/quality.md). The same
 synthesis of commit 7b6eb19 gives 4,199 LUT4, 1,768 CCU2C, 82 LUT RAM cells
 (7,899 LUT4 equivalents) and 5,325 flip-flops. Most of the flip-flops above
@@ -654,9 +849,11 @@ runs on a carry chain) took these off.
 
 On grade 7 the worst paths now start at a block RAM output of the pair store
 (4.9 ns) and run through the hit selection into the lane differences (seed 1,
-9.95 ns), or run from a neighbour list index through the list LUT RAM and the
-walk's pair address (seed 2). On grade 8 the list walk into the pair address
-is the worst path on seed 1 (8.5 ns). A further step would register the pair
+9.95 ns, and 9.90 ns on ac2fe60), or run from a neighbour list index through
+the list LUT RAM and the walk's pair address (seed 2). On grade 8 the list walk
+into the pair address is the worst path on seed 1 (8.5 ns). On ac2fe60 it is
+``cand_ready`` through the stream word selection into a pair store write
+(8.75 ns, 6.54 ns of it routing). A further step would register the pair
 store outputs, which costs a cycle in the lane pipeline and so changes the
 search cycles, or split the walk address. Placement moves these figures by a
 few MHz from run to run, and the LUT4 equivalents move by about 20 between
@@ -681,6 +878,13 @@ another candidate's words between them. A sub-event without hits, which only
 from the cycle of the unit's start strobe to its first cycle of ``done``, must
 equal the model's count.
 
+The testbench also keeps its own count of the places. A grant takes one, and
+each hand-over of a unit to its writer gives one back two cycles later. Every
+cycle's answers must grant exactly the smaller of the free places and the
+requests, to the lowest engines. ``cand_ready`` may only go to the engine with
+the oldest grant among the records not yet written, and at most four granted
+records may wait to be written.
+
 .. list-table::
    :header-rows: 1
 
@@ -697,14 +901,15 @@ equal the model's count.
    * - ``edge_records``
      - 600 made-up records
    * - ``settings``
-     - eight sets of settings on the same records: a single list of either kind, 31 pairs, tolerances of 0 and 255, ``keep_hits`` of 0, a band outside the absorb band, one anchor and one pair, no anchor, open limits
+     - eleven sets of settings on the same records: a single list of either kind, 31 pairs, tolerances of 0 and 255, ``keep_hits`` of 0, a band outside the absorb band, one anchor and one pair, no anchor, open limits, ``max_anchors_total`` of 0, 2 and 15
 
 .. code-block:: text
 
    make -f tb/seed/seed.mk tb-seed tb-seed-planted
    build/tb_unit/seed/Vseed_array --seed 3 overflow
 
-``tb-seed-planted`` spoils one expected hit word and then one expected cycle
-count, and passes only when the testbench reports each of them and fails.
-With seed 1 every test passes on 4,852 granted candidates, and every search
-took the model's cycle count. Seeds 2 and 3 pass as well.
+``tb-seed-planted`` spoils one expected hit word, then one expected cycle
+count, then counts one place too few, and passes only when the testbench
+reports each of them and fails. With seed 1 every test passes on 5,483 granted
+candidates (commit 87e1ddc), and every search took the model's cycle count.
+Seeds 2 and 3 pass as well.

@@ -161,7 +161,7 @@ third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
 | Unit | Grade 8 | Grade 7 | Commit |
 |---|---|---|---|
 | fit engine | 121.8, 125.5 (seeds 1, 2) | 109.8, 109.7 | d0d5c28 |
-| seed array | 112.7, 114.4 | 101.1, 101.2 | d0d5c28 |
+| seed array | 114.25 (seed 1) | 101.00 (seed 1) | ac2fe60 |
 | link receiver | link_clk 124.5, group_clk 185.0 | 113.9, 167.1 | 93e478e |
 | merger unit (`flow/ooc_merge.sh`) | group_clk 161.66, 159.16 | 141.82, 137.32 | c9256be |
 | grouper | 173.9, 159.2, 161.7 | 147.9, 141.8, 139.1 | 056f965 |
@@ -211,6 +211,12 @@ Missed targets:
   sustained run 24.66 us.
 - Three-ring events lose more ring count since the seed change (11.78% wrong
   against 7.53%), inside the 2% allowance over all events.
+- The candidate queue of four places denies 0.197% of the events at 2 MHz in
+  the model's queue timing (`make capacity`, 4569c66) against the 0.1% that
+  the ring-count allowance gives it, and 7.1% of the candidates at 5 M
+  events/s. The quality run counts 184 such events and a ring-count match of
+  98.49% (98.68% with eight places). Five places would deny 0.041% at 2 MHz
+  (doc/seed.rst, Quality and load).
 - Two events inside one grouping window cost 0.41% of events against their
   0.3% share; the 2% ring-count allowance as a whole is kept.
 - Out-of-context margin missed on grade 7: host side sys_clk 162.36 and
