@@ -2010,6 +2010,11 @@ tb::Register host_sys_reset_settings_test("host_sys_reset_settings", "short", []
   const uint32_t window = 40, band = 52, budget = 9000;
   spec.model.window = window;
   spec.model.fit.band = band;
+
+  // The wider window makes more candidates, and four places deny some of
+  // them. Which ones depends on the engines' timing, so the wire tells the
+  // model, which then checks that each of them was a candidate.
+  spec.overflow_from_wire = true;
   const uint64_t stop = 30 * kUs;
   spec.actions.push_back({stop, [](Board& b) { b.stop_osc(); }});
   spec.actions.push_back({stop + 3 * kUs, [](Board& b) { b.start_osc(); }});
