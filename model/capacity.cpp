@@ -78,6 +78,24 @@ double scheduled_cycles(const std::vector<ModelEvent>& events, const ModelConfig
 
 }  // namespace
 
+namespace {
+
+struct Denials {
+  size_t events = 0;
+  uint32_t candidates = 0, denied = 0;
+};
+
+// the run again at another event rate, with the candidate queue timed
+Denials queue_denials(GeneratorConfig generator, double event_rate) {
+  generator.event_rate_hz = event_rate;
+  TimingInputs timing;
+  timing.predict_overflow = true;
+  ModelOutput output = expected_output(make_scenario(generator), ModelConfig{}, timing);
+  return {output.events.size(), output.counters.candidates, output.counters.seed_overflows};
+}
+
+}  // namespace
+
 int main(int argc, char** argv) {
   GeneratorConfig generator;
   int engines = kNumEngines;
@@ -109,7 +127,6 @@ int main(int argc, char** argv) {
   double solve_waits = 0.0;
   uint64_t candidates = 0, rings = 0;
   std::vector<uint32_t> per_event;
-  std::vector<CandidateLoad> loads;
   for (const auto& event : output.events) {
     engine_cycles += event.fit_cycles;
     per_event.push_back(event.fit_cycles);
@@ -121,17 +138,7 @@ int main(int argc, char** argv) {
     port_words += words;
     port_words2 += words * words;
 
-    // The candidate turn follows the decision round, and the other context
-    // takes a turn between any two of ours.
-    const uint32_t n = uint32_t(event.record.hits.size());
     SeedOutcome seed = seed_search(event.record, ModelConfig().seed);
-    CandidateLoad load;
-    load.request = double(event.meta.time.slot) * kSlotTicks * 0.0075 + event.meta.time.time * 0.0075 + 0.75 * n +
-                   2.0 * (event.whole_fit_cycles - turn(n + kFitAnswerCycles + 2));
-    load.hits = n;
-    load.search = event.seed_cycles;
-    load.writer = seed.sub_events.empty() ? 0 : writer_cycles(event.record, seed.sub_events);
-    loads.push_back(load);
 
     // Turns that the engine order of the multi-ring path leaves idle when the
     // favoured context waits for its own solve: at most four of the record
@@ -164,12 +171,7 @@ int main(int argc, char** argv) {
   const double idle_per_event = solve_waits / events;
   const double idle_capacity = engines * fit_clock / (mean_with_port + idle_per_event);
 
-  // candidate queue at the generated event times (2 MHz) and compressed to 5 M events/s
-  QueueOutcome nominal = simulate_candidate_queue(loads);
-  std::vector<CandidateLoad> burst = loads;
-  for (auto& load : burst) load.request *= 2.0e6 / required_rate;
-  QueueOutcome fast = simulate_candidate_queue(burst);
-  const double overflow_share = double(nominal.denied) / events;
+  double overflow_share = 0.0;
   const double overflow_allowance = 0.001;
   const int engines_needed = int(std::ceil(required_rate * mean_with_port / fit_clock));
   const double seed_load = peak_candidates * mean_seed / (seed_units * fit_clock);
@@ -195,19 +197,20 @@ int main(int argc, char** argv) {
   std::printf("seed load at 5 M events/s with the generated candidate fraction: %.1f%%\n", 100.0 * mix_load);
   std::printf("idle solve waits if the favoured context runs alone: %.1f cycles per event, capacity %.2f M events/s\n",
               idle_per_event, idle_capacity / 1e6);
-  std::printf("candidate queue of %u places at 2 MHz: %u denied of %llu, %.3f%% of events against 0.1%%: %s\n", kPlaces,
-              nominal.denied, (unsigned long long)candidates, 100.0 * overflow_share,
-              overflow_share <= overflow_allowance ? "met" : "NOT MET");
-  std::printf("  longest port wait %.0f, unit wait %.0f, place held %.0f cycles\n", nominal.longest_port_wait,
-              nominal.longest_unit_wait, nominal.longest_hold);
-  std::printf("candidate queue of %u places at 5 M events/s: %u denied of %llu (%.2f%% of candidates)\n", kPlaces,
-              fast.denied, (unsigned long long)candidates, 100.0 * fast.denied / double(candidates ? candidates : 1));
-  std::printf("  longest port wait %.0f, unit wait %.0f, place held %.0f cycles\n", fast.longest_port_wait,
-              fast.longest_unit_wait, fast.longest_hold);
-  for (uint32_t places : {8u, 6u, 5u}) {
-    QueueOutcome other = simulate_candidate_queue(loads, places);
-    std::printf("  with %u places at 2 MHz: %u denied (%.3f%% of events)\n", places, other.denied,
-                100.0 * other.denied / events);
+
+  // At 5 M events/s the merger, not the generator, sets the pace, because
+  // the events and noise carry a little more than its 100 Mhits/s.
+  for (double rate : {2.0e6, 5.0e6}) {
+    Denials d = queue_denials(generator, rate);
+    const double share = d.events ? double(d.denied) / double(d.events) : 0.0;
+    std::printf("candidate queue of %u places at %.0f M events/s: %u of %u candidates denied (%.3f%%), %.3f%% of "
+                "%zu events", unsigned(ModelConfig{}.candidate_places), rate / 1e6, d.denied, d.candidates,
+                d.candidates ? 100.0 * d.denied / d.candidates : 0.0, 100.0 * share, d.events);
+    if (rate == 2.0e6) {
+      overflow_share = share;
+      std::printf(" against the 0.1%% allowance: %s", share <= overflow_allowance ? "within" : "OVER");
+    }
+    std::printf("\n");
   }
 
   return capacity >= required_rate && seed_load < 0.70 && overflow_share <= overflow_allowance ? 0 : 1;

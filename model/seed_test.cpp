@@ -126,6 +126,15 @@ void unit_tests() {
   right.fit_failed = true;
   check(joint_owner(assign, {left, right}, FitConfig().band)[2] == 0, "a failed fit holds no band");
 
+  // the cap over all rings ends the search after the first ring, or before any anchor
+  SeedConfig capped = config;
+  capped.max_anchors_total = 1;
+  SeedOutcome one_anchor = seed_search(two, capped);
+  check(one_anchor.sub_events.size() == 1 && one_anchor.cycles < pair.cycles, "one anchor in the whole search");
+  capped.max_anchors_total = 0;
+  SeedOutcome no_anchor = seed_search(two, capped);
+  check(no_anchor.no_ring && no_anchor.cycles == seed_timing::kStart + seed_timing::kDone, "no anchor at all");
+
   // too few hits is a no-ring outcome
   EngineRecord sparse = one_ring;
   sparse.event_number = 7;
