@@ -108,7 +108,8 @@ tb-top-short: $(TOP_BIN)
 # one spoiled primitive; a hit and a primitive hidden from the readings of
 # queue drops and missing events, where no queue was full and no age limit
 # was reached, which the bounds and the board's counters must both refuse;
-# and three spoiled readout datagram header fields
+# three spoiled readout datagram header fields; and a port A header that
+# mixes two register states
 tb-top-planted: $(TOP_BIN)
 	$(TOP_BIN) --seed $(TB_SEED) nominal +plant > $(TB_BUILD)/top/planted.log; \
 	  status=$$?; grep -m1 "primitive 0 differs" $(TB_BUILD)/top/planted.log && test $$status -ne 0
@@ -123,6 +124,9 @@ tb-top-planted: $(TOP_BIN)
 	  status=$$?; grep -m1 "readout datagram 0 .*: first sequence 1, expected 0" $(TB_BUILD)/top/readout_planted.log && \
 	  grep -m1 "readout datagram 0 .*: record count" $(TB_BUILD)/top/readout_planted.log && \
 	  grep -m1 "readout datagram 1 .*: continuation flag without a record cut" $(TB_BUILD)/top/readout_planted.log && \
+	  test $$status -ne 0
+	$(TOP_BIN) --seed $(TB_SEED) --scale 0.25 port_a_header_writes +plant_port_a_header > $(TB_BUILD)/top/header_planted.log; \
+	  status=$$?; grep -m1 " [1-9][0-9]* frames mixing register states" $(TB_BUILD)/top/header_planted.log && \
 	  test $$status -ne 0
 
 # the merger's SOB spacing assertion, which must pass at five cycles and fire at four

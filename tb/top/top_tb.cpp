@@ -128,6 +128,7 @@ struct Spec {
   bool queue_full_from_wire = false;
   bool missing_from_wire = false;
   bool read_overload_counters = false;   // queue-full and missing counters against what the wire showed
+  bool queue_full_exact = false;   // the queue-full counters also count the hits of bursts lost whole
   bool report_latency = false;
   bool links_up_at_end = true;
   bool check_sram_count = true;   // every merged hit reaches the SRAM
@@ -695,9 +696,19 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
       for (int link = 0; link < 4; link++) {
         uint32_t count = words[size_t(link)].data;
         uint32_t least = uint32_t(wire.hits[link] - wire.whole[link]), most = uint32_t(wire.hits[link]);
-        checker.check(count >= least && count <= most,
-                      "link %d queue-full drops counter reads %u, the wire shows %u to %u hits dropped", link, count,
-                      least, most);
+        if (spec.queue_full_exact)
+          checker.check(count == most, "link %d queue-full drops counter reads %u, the wire shows %u hits lost, %u of "
+                        "them with bursts lost whole", link, count, most, most - least);
+        else
+          checker.check(count >= least && count <= most,
+                        "link %d queue-full drops counter reads %u, the wire shows %u to %u hits dropped", link, count,
+                        least, most);
+      }
+      if (spec.queue_full_exact) {
+        int whole = 0, part = 0;
+        for (int link = 0; link < 4; link++) whole += wire.whole[link], part += wire.hits[link] - wire.whole[link];
+        checker.check(whole > 0 && part > 0, "%d hits lost with bursts lost whole and %d in part, the test needs both",
+                      whole, part);
       }
       checker.check(words[5].data == uint32_t(wire.missing), "missing counter reads %u, the wire shows %d events skipped",
                     words[5].data, wire.missing);
@@ -2117,6 +2128,284 @@ tb::Register host_mdio_test("host_mdio", "short", [](const Options& o, Checker& 
     checker.check(bus.contention == 0 && phy_b->contention == 0, "MDIO driven from both sides at %" PRIu64 " edges",
                   bus.contention + phy_b->contention);
   };
+  return run_spec(o, c, spec);
+});
+
+// Port A header settings written back to back while datagrams leave. Every
+// write gives its register a value that no other write uses, so the fields of
+// a frame name the register state that its header was taken from.
+
+struct HeaderWrite {
+  uint32_t address;
+  uint32_t value;
+  uint64_t time_ps = 0;   // from the response, see header_write_times
+};
+
+constexpr uint32_t kHeaderRegisters[8] = {0x100, 0x104, 0x108, 0x10C, 0x110, 0x114, 0x118, 0x11C};
+constexpr uint32_t kHeaderDefaults[8] = {0x0200, 0x00524943, 0xC0A80A02, 0xFFFF, 0xFFFFFFFF, 0xC0A80A01, 0x13881388, 64};
+
+// Seven writes in twelve go to the TTL and the two IP addresses, which the
+// IPv4 header checksum covers. The TTL has only 255 values, so it is written
+// least often.
+constexpr uint32_t kHeaderOrder[12] = {0x11C, 0x114, 0x108, 0x118, 0x114, 0x108,
+                                       0x104, 0x114, 0x108, 0x110, 0x100, 0x10C};
+
+uint32_t header_value(uint32_t address, uint32_t n) {
+  switch (address) {
+    case 0x100: return 0x4000 + n;
+    case 0x104: return 0x00520000 + n;
+    case 0x108: return 0x0A000000 + n;
+    case 0x10C: return 0x8000 + n;
+    case 0x110: return 0xFF000000 + n;
+    case 0x114: return 0x0B000000 + n;
+    case 0x118: return (0x1000 + n) << 16 | (0x3000 + n);
+    default: return 65 + n / 12;
+  }
+}
+
+// The eight register values that a port A frame carries, in kHeaderRegisters
+// order, with its IPv4 header checksum judged.
+struct FrameHeader {
+  uint64_t start_ps = 0;
+  uint32_t fields[8] = {};
+  bool checksum_ok = false;
+};
+
+bool frame_header(const tb::WireFrame& frame, FrameHeader& out) {
+  const std::vector<uint8_t>& b = frame.bytes;
+  if (b.size() < 8 + 14 + 20 + 8) return false;
+  const uint8_t* mac = b.data() + 8;
+  if (mac[12] != 0x08 || mac[13] != 0x00) return false;
+  const uint8_t* ip = mac + 14;
+  auto word = [](const uint8_t* p) { return uint32_t(p[0]) << 24 | p[1] << 16 | p[2] << 8 | p[3]; };
+  out.start_ps = frame.start_ps;
+  out.fields[0] = uint32_t(mac[6]) << 8 | mac[7];
+  out.fields[1] = word(mac + 8);
+  out.fields[2] = word(ip + 12);
+  out.fields[3] = uint32_t(mac[0]) << 8 | mac[1];
+  out.fields[4] = word(mac + 2);
+  out.fields[5] = word(ip + 16);
+  out.fields[6] = word(ip + 20);
+  out.fields[7] = ip[8];
+  out.checksum_ok = tb::ones_complement_sum(ip, 20) == 0xFFFF;
+  return true;
+}
+
+// The pins do not show when a write ran, but port B sends the response a
+// fixed time after the last access, and every access takes 26 sys_clk cycles.
+// Access k of N is therefore taken to run (N - k) accesses before the
+// response starts, which is exact up to one constant for all of them.
+constexpr int kAccessCycles = 26;
+
+tb::Register port_a_header_test("port_a_header_writes", "short", [](const Options& o, Checker& c) {
+  Spec spec = host_spec("port_a_header_writes", scaled(o, 1260));
+  const int requests = std::max(2, int(spec.generator.events / 105));
+  bool plant = false;
+  for (auto& arg : o.plusargs) plant |= arg == "+plant_port_a_header";
+  const double cycle_ps = 8000.0 / (1.0 + spec.board.osc_ppm * 1e-6);
+  tb::Host& host = *spec.host;
+
+  // Datagrams leave 50 cycles after their first primitive, so port A is busy
+  // with short frames and many frame starts fall inside the write trains.
+  auto& flush = host.add("flush time", kHostStartPs);
+  flush.write(0x120, 50).read_value(0x120, 50);
+
+  auto writes = std::make_shared<std::vector<HeaderWrite>>();
+  for (int r = 0; r < requests; r++) {
+    auto& train = host.add("train " + std::to_string(r), r == 0 ? kDataPs + 20 * kUs : 0);
+    train.overlap = r > 0;
+    for (size_t k = 0; k < tb::kMaxAccesses; k++) {
+      uint32_t n = uint32_t(writes->size());
+      uint32_t address = kHeaderOrder[n % 12];
+      writes->push_back({address, header_value(address, n)});
+      train.write(address, writes->back().value);
+    }
+  }
+  auto& settle = host.add("settled");
+  for (int f = 0; f < 8; f++) settle.read(kHeaderRegisters[f]);
+
+  auto host_pointer = spec.host;
+  spec.final_check = [host_pointer, writes, cycle_ps, requests, plant](
+                         Board& board, const rich::Scenario&, const rich::ModelOutput&,
+                         const std::vector<tb::ReceivedPrimitive>&, Checker& checker) {
+    // write times from the responses
+    for (int r = 0; r < requests; r++) {
+      const tb::HostRequest* train = host_pointer->find("train " + std::to_string(r));
+      if (!checker.check(train && train->replied, "write train %d not answered", r)) return;
+      for (size_t k = 0; k < tb::kMaxAccesses; k++)
+        (*writes)[size_t(r) * tb::kMaxAccesses + k].time_ps =
+            train->reply.start_ps - uint64_t(double((tb::kMaxAccesses - k) * kAccessCycles) * cycle_ps);
+    }
+
+    // value of each register after write j, and the write that set a value
+    std::map<std::pair<uint32_t, uint32_t>, int> setter;
+    for (int f = 0; f < 8; f++) setter[{kHeaderRegisters[f], kHeaderDefaults[f]}] = -1;
+    for (size_t j = 0; j < writes->size(); j++) setter[{(*writes)[j].address, (*writes)[j].value}] = int(j);
+    auto state_after = [&](int j, int field) {
+      uint32_t value = kHeaderDefaults[field];
+      for (int i = 0; i <= j; i++)
+        if ((*writes)[size_t(i)].address == kHeaderRegisters[field]) value = (*writes)[size_t(i)].value;
+      return value;
+    };
+
+    // The header must be the register state after one write, later frames
+    // must not go back to an earlier state, and that state must have been in
+    // place within kHeaderLagPs before the frame started.
+    constexpr uint64_t kHeaderLagPs = 6 * kUs, kHeaderLeadPs = kUs / 2;
+    int previous = -1, frames = 0, bad_sums = 0, mixed = 0, stale = 0, inside = 0;
+    std::map<int, std::pair<int, int>> by_offset;   // nearest write, in cycles: frames, bad checksums
+    for (const tb::WireFrame& frame : board.port_a.frames) {
+      FrameHeader header;
+      if (!frame_header(frame, header)) continue;
+      frames++;
+
+      // +plant_port_a_header gives the tenth frame the destination IP of a
+      // later write, which the state checks must refuse
+      if (plant && frames == 10)
+        for (auto w = writes->rbegin(); w != writes->rend(); ++w)
+          if (w->address == 0x114) {
+            header.fields[5] = w->value;
+            break;
+          }
+      int state = -1;
+      bool known = true;
+      for (int f = 0; f < 8; f++) {
+        auto it = setter.find({kHeaderRegisters[f], header.fields[f]});
+        if (it == setter.end()) {
+          known = false;
+          checker.fail("port A frame at %.3f us: register %03x value %08x was never written",
+                       double(header.start_ps) / double(kUs), kHeaderRegisters[f], header.fields[f]);
+        } else {
+          state = std::max(state, it->second);
+        }
+      }
+      if (!known) continue;
+      bool whole = true;
+      for (int f = 0; f < 8; f++) whole &= header.fields[f] == state_after(state, f);
+      if (!whole && ++mixed <= 5)
+        checker.fail("port A frame at %.3f us mixes the header fields of more than one register state",
+                     double(header.start_ps) / double(kUs));
+      checker.check(state >= previous, "port A frame at %.3f us carries the state after write %d, an earlier frame "
+                    "the state after write %d", double(header.start_ps) / double(kUs), state, previous);
+      previous = std::max(previous, state);
+      if (state >= 0) {
+        bool early = (*writes)[size_t(state)].time_ps > header.start_ps + kHeaderLeadPs;
+        bool late = size_t(state + 1) < writes->size() &&
+                    (*writes)[size_t(state + 1)].time_ps + kHeaderLagPs < header.start_ps;
+        if ((early || late) && ++stale <= 5)
+          checker.fail("port A frame at %.3f us carries the state after write %d at %.3f us, which does not hold "
+                       "near the frame start", double(header.start_ps) / double(kUs), state,
+                       double((*writes)[size_t(state)].time_ps) / double(kUs));
+      }
+      if (!header.checksum_ok) bad_sums++;
+
+      // offset to the nearest write, which lies within half an access
+      // inside a train
+      int64_t nearest = INT64_MAX;
+      for (auto& w : *writes) {
+        int64_t d = int64_t(header.start_ps) - int64_t(w.time_ps);
+        if (std::llabs(d) < std::llabs(nearest)) nearest = d;
+      }
+      int offset = int(std::lround(double(nearest) / cycle_ps));
+      if (offset <= -kAccessCycles / 2 || offset > kAccessCycles / 2) continue;
+      inside++;
+      by_offset[offset].first++;
+      by_offset[offset].second += !header.checksum_ok;
+    }
+
+    std::printf("  %d IPv4 frames on port A, %d of them inside a write train, %zu writes\n", frames, inside,
+                writes->size());
+    std::printf("  frame start less the nearest write, sys_clk cycles: frames, bad checksums\n");
+    for (auto& [offset, counts] : by_offset) std::printf("    %+3d: %3d %3d\n", offset, counts.first, counts.second);
+    std::printf("  %d bad checksums, %d frames mixing register states, %d with a state from far off their start\n",
+                bad_sums, mixed, stale);
+    int missed = 0;
+    for (int offset = 1 - kAccessCycles / 2; offset <= kAccessCycles / 2; offset++) missed += by_offset.count(offset) == 0;
+    checker.check(missed == 0, "%d offsets of the %d between two writes had no frame start", missed, kAccessCycles);
+    checker.check(bad_sums == 0, "%d port A frames with a bad IPv4 header checksum", bad_sums);
+    checker.check(mixed == 0, "%d port A frames mix register states", mixed);
+    checker.check(stale == 0, "%d port A frames carry a register state from far off their start", stale);
+  };
+  return run_spec(o, c, spec);
+});
+
+// keep_hits of 0 with an absorb band inside the seed band can leave the last
+// sub-event of a candidate without hits. The register file stores 1 for a
+// write of 0, so the settings written in the lead-in and again under traffic
+// must read back 1 and the board must follow the model with keep_hits 1.
+tb::Register seed_keep_hits_test("seed_keep_hits", "short", [](const Options& o, Checker& c) {
+  Spec spec = host_spec("seed_keep_hits", scaled(o, 240));
+  spec.generator.two_ring_fraction = 0.45;
+  spec.generator.three_ring_fraction = 0.2;
+  spec.overflow_from_wire = true;
+  const uint16_t absorb_low = 220, absorb_high = 300;
+  spec.model.seed.absorb_low = absorb_low;
+  spec.model.seed.absorb_high = absorb_high;
+  spec.model.seed.keep_hits = 1;
+  tb::Host& host = *spec.host;
+
+  auto& lead = host.add("seed settings", kHostStartPs);
+  lead.write(0x568, absorb_low).write(0x56C, absorb_high).write(0x574, 0);
+  lead.read_value(0x560, 164).read_value(0x564, 369).read_value(0x568, absorb_low).read_value(0x56C, absorb_high);
+  lead.read_value(0x574, 1);
+
+  auto& traffic = host.add("keep_hits under traffic", kDataPs + 3 * rich::kSlotPs);
+  traffic.write(0x574, 0).read_value(0x574, 1).read_value(0x568, absorb_low);
+
+  // without keep_hits 1 some candidates end in an empty sub-event, or the
+  // run would not show the clamp
+  spec.prepare = [](Spec& s, const rich::Scenario& scenario) {
+    rich::ModelConfig unclamped = s.model;
+    unclamped.seed.keep_hits = 0;
+    rich::ModelOutput output = rich::expected_output(scenario, unclamped, s.timing);
+    int candidates = 0, empty = 0;
+    for (auto& event : output.events) {
+      if (!event.candidate) continue;
+      candidates++;
+      rich::SeedOutcome outcome = rich::seed_search(event.record, unclamped.seed);
+      empty += !outcome.sub_events.empty() && outcome.sub_events.back().hits.empty();
+    }
+    std::printf("  %d candidates, %d of them end in a sub-event without hits when keep_hits is 0\n", candidates, empty);
+    if (empty == 0) s.minimum_primitives = INT32_MAX;
+
+    uint64_t last_word = 0;
+    for (auto& stream : scenario.links)
+      if (!stream.words.empty()) last_word = std::max(last_word, kLeadPs + stream.words.back().start_ps);
+    auto& counts = s.host->add("counts", last_word + 110 * kUs);
+    counts.write(kSnapshot, 0);
+    counts.read(counter_address(1, 1)).read(counter_address(2, 27)).read(counter_address(2, 28));
+    counts.read_value(0x574, 1);
+  };
+
+  // an engine stopped on an empty sub-event leaves its events to the
+  // builder's deadline
+  auto host_pointer = spec.host;
+  spec.final_check = [host_pointer](Board&, const rich::Scenario&, const rich::ModelOutput&,
+                                    const std::vector<tb::ReceivedPrimitive>&, Checker& checker) {
+    uint32_t missing = 0, dispatched = 0, finished = 0;
+    if (!count_read(*host_pointer, 0, missing, checker) || !count_read(*host_pointer, 1, dispatched, checker) ||
+        !count_read(*host_pointer, 2, finished, checker))
+      return;
+    std::printf("  events dispatched %u, finished %u, missing %u\n", dispatched, finished, missing);
+    checker.check(missing == 0, "%u events counted missing", missing);
+    checker.check(dispatched == finished, "%u events dispatched, %u finished", dispatched, finished);
+  };
+  return run_spec(o, c, spec);
+});
+
+// Twenty-four full-rate slots, four more than full_rate_long, so the link
+// queues overflow well inside the run and bursts are lost both in part and
+// whole. The queue-full counter of each link must count every hit that the
+// wire shows lost for lack of room, those of bursts lost at their header
+// included.
+tb::Register queue_full_count_test("queue_full_count", "short", [](const Options& o, Checker& c) {
+  Spec spec = nominal("queue_full_count", scaled(o, 1300));
+  spec.generator.burst_first_slot = 1;
+  spec.generator.burst_slots = 24;
+  spec.queue_full_from_wire = true;
+  spec.missing_from_wire = true;
+  spec.read_overload_counters = true;
+  spec.queue_full_exact = true;
   return run_spec(o, c, spec);
 });
 
