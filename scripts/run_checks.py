@@ -30,6 +30,7 @@ CHECKS = [
     ("fit engine, planted mismatch", "tb-fit-planted"),
     ("link receiver", "tb-link"),
     ("link receiver, planted mismatch", "tb-link-planted"),
+    ("link receiver, planted late reset ends", "tb-link-planted-first-cycle"),
     ("grouper", "tb-group"),
     ("grouper, planted mismatch", "tb-group-planted"),
     ("seed array", "tb-seed"),

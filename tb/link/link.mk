@@ -20,7 +20,7 @@ LINK_TB_RTL := rtl/rich_pkg.sv rtl/link/link_pkg.sv $(sort $(wildcard rtl/common
 LINK_TB_SRC := tb/link/link_tb.cpp
 LINK_TB_BIN := $(UNIT_BUILD)/link/Vlink_unit
 
-.PHONY: tb-link tb-link-planted tb-link-planted-trial
+.PHONY: tb-link tb-link-planted tb-link-planted-trial tb-link-planted-first-cycle
 
 $(LINK_TB_BIN): $(LINK_TB_RTL) $(LINK_TB_SRC) $(wildcard tb/link/*.h) $(wildcard tb/common/*.h) $(MODEL_LIB)
 	@mkdir -p $(UNIT_BUILD)/link
@@ -40,3 +40,27 @@ tb-link-planted: $(LINK_TB_BIN)
 tb-link-planted-trial: $(LINK_TB_BIN)
 	$(LINK_TB_BIN) --seed $(UNIT_SEED) clock_stop +plant_trial > $(UNIT_BUILD)/link/planted_trial.log; \
 	  status=$$?; grep -m1 "sob_valid of the trial SOB" $(UNIT_BUILD)/link/planted_trial.log && test $$status -ne 0
+
+# an aligner that leaves reset nine link_clk cycles after link_rst, and a
+# link-side copy of group_rst that ends 37 cycles late, which lose the SOBs of
+# the first cycles and must fail first_cycle and first_cycle_group
+LINK_FIRST_DIR := $(UNIT_BUILD)/link_first_cycle
+LINK_FIRST_RTL := $(filter-out rtl/link/link_core.sv,$(LINK_TB_RTL)) $(LINK_FIRST_DIR)/link_core.sv
+
+tb-link-planted-first-cycle: $(LINK_TB_RTL) $(LINK_TB_SRC) $(MODEL_LIB)
+	@mkdir -p $(LINK_FIRST_DIR)
+	sed -e 's/^  link_align align ($$/  logic align_rst;\n  reset_sync #(.STAGES(12)) align_reset (.clk(link_clk), .rst_in(link_rst), .rst_out(align_rst));\n\n  link_align align (/' \
+	  -e 's/\.clk(link_clk), \.rst(link_rst), \.eye_rst,/.clk(link_clk), .rst(align_rst), .eye_rst,/' \
+	  -e 's/^  reset_sync keep_reset (/  reset_sync #(.STAGES(40)) keep_reset (/' \
+	  rtl/link/link_core.sv > $(LINK_FIRST_DIR)/link_core.sv
+	grep -q "rst(align_rst), .eye_rst" $(LINK_FIRST_DIR)/link_core.sv
+	grep -q "reset_sync #(.STAGES(12)) align_reset" $(LINK_FIRST_DIR)/link_core.sv
+	grep -q "reset_sync #(.STAGES(40)) keep_reset" $(LINK_FIRST_DIR)/link_core.sv
+	@rm -f $(LINK_FIRST_DIR)/Vlink_unit
+	$(VERILATOR) --cc --exe --timing --timescale 1ns/1ps $(UNIT_VFLAGS) --top-module link_unit \
+	  --Mdir $(LINK_FIRST_DIR) -CFLAGS "$(UNIT_CFLAGS) -I$(abspath tb/link)" \
+	  $(LINK_FIRST_RTL) $(abspath $(LINK_TB_SRC)) $(abspath $(MODEL_LIB)) -o Vlink_unit
+	$(LINK_FIRST_DIR)/Vlink_unit --seed $(UNIT_SEED) first_cycle first_cycle_group > $(LINK_FIRST_DIR)/planted.log; \
+	  status=$$?; grep -m1 "after the first cycle after link reset .*, its burst not" $(LINK_FIRST_DIR)/planted.log && \
+	  grep -m1 "after the first cycle after group reset .*, no sob_valid" $(LINK_FIRST_DIR)/planted.log && \
+	  test $$status -ne 0

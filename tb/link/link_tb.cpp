@@ -147,7 +147,11 @@ class LinkBench {
         dut_->group_clk = level;
         // group_rst changes on the falling edge, so it is released synchronously
         if (!level) dut_->group_rst = group_edges_ < kGroupPowerUpEdges || inside(group_windows_, now_);
-        if (level) group_edges_++;
+        if (level) {
+          group_edges_++;
+          if (group_in_reset_ && !dut_->group_rst) group_reset_ends.push_back(now_);
+          group_in_reset_ = dut_->group_rst;
+        }
       }
       dut_->eval();
 
@@ -173,6 +177,7 @@ class LinkBench {
   std::vector<std::pair<uint64_t, bool>> reset_edges;
   std::vector<uint64_t> cancel_times;
   std::vector<uint64_t> reset_ends;     // pin time of the first cycle after each link reset
+  std::vector<uint64_t> group_reset_ends;   // group_clk edge that starts the first cycle after group_rst
   std::vector<uint64_t> full_cycles;    // link_clk cycles with q_full high
   uint32_t counters[kCounterFields] = {};
   bool link_up = false;
@@ -287,6 +292,7 @@ class LinkBench {
   Commit pending_;
   bool open_ = false;
   bool in_reset_ = false;
+  bool group_in_reset_ = true;
 };
 
 // Every lane, or only `only`, gains one bit from word `index` on, as when
@@ -1006,6 +1012,128 @@ tb::Register link_reset("link_reset", "short", [](const tb::Options& options, tb
   std::vector<uint64_t> outages;
   for (uint64_t t : assert_times) outages.push_back(model_time(run, t));
   return finish(c, run, options, checker, {}, outages);
+});
+
+// Clock stops of 2.5 to 6 us, each ending a few words before a SOB, so that
+// the link reset ends as the SOB reaches the pins. The reset ends when
+// group_clk sees the clock again, which falls at another phase against the
+// words every time. A SOB whose first bit reaches the pins in the first
+// link_clk cycle after link_rst ends, or later, must be taken and its burst
+// committed. An earlier one may be lost.
+tb::Register first_cycle("first_cycle", "short", [](const tb::Options& options, tb::Checker& checker) {
+  constexpr int kStops = 10;
+  constexpr uint64_t kCyclePs = 12500;
+  Case c;
+  c.generator = nominal(options.seed, 700);
+  rich::Scenario probe = rich::make_scenario(c.generator);
+  const auto& plan = probe.links[0];
+  std::vector<uint32_t> rejoin_slots;
+  for (int s = 0; s < kStops; s++) {
+    uint32_t cut = slot_of(c.generator, uint32_t(3 + 4 * s)), next = slot_of(c.generator, uint32_t(4 + 4 * s));
+    size_t b = burst_index(plan, cut), n = burst_index(plan, next);
+    if (!checker.check(b < plan.bursts.size() && n < plan.bursts.size(), "no burst for slot %06x or %06x", cut, next))
+      return false;
+    uint64_t from = plan.words[plan.bursts[b].sob_index + 1].start_ps;
+    uint64_t resume = plan.words[plan.bursts[n].sob_index].start_ps - uint64_t(2 + s % 5) * rich::kWordPs;
+    c.injections.push_back(inject(rich::Injection::kClockLoss, cut, 0, 0, double(resume - from) / 1000.0));
+    rejoin_slots.push_back(next);
+  }
+  c.counters = {kGoodBursts, kBadCrc, kOrderDrops, kQueueFullDrops};
+  c.exact = {{kLinkDownEvents, kStops}};
+  Run run;
+  start_run(run, c, options, checker);
+  const LinkBench& bench = *run.bench;
+  if (!checker.check(bench.reset_ends.size() == kStops + 1, "%zu link resets ended, expected power-up and %d clock stops",
+                     bench.reset_ends.size(), kStops))
+    return false;
+
+  // The first cycle after the reset ends at reset_ends, so it starts one
+  // cycle earlier. Offsets are from that start to the SOB's first bit.
+  int first = 0;
+  std::printf("  stop  SOB less the start of the first cycle  taken\n");
+  for (int s = 0; s < kStops; s++) {
+    uint64_t end = bench.reset_ends[size_t(s) + 1];
+    const auto& stream = run.drive.links[0];
+    uint64_t sob = run.bench->word_time(stream.bursts[burst_index(stream, rejoin_slots[size_t(s)])].sob_index);
+    int64_t offset = int64_t(sob) - int64_t(end - kCyclePs);
+    bool taken = false, reported = false;
+    for (const auto& commit : bench.commits)
+      taken |= commit.time_ps > end && commit.slot() == rejoin_slots[size_t(s)] && commit.count() > 0;
+    for (const auto& pulse : bench.sobs)
+      reported |= pulse.time_ps > sob && pulse.time_ps < sob + kUs && pulse.slot == rejoin_slots[size_t(s)];
+    std::printf("  %4d  %+8.1f ns  %s\n", s, double(offset) * 1e-3, taken ? "yes" : "no");
+    if (offset >= 0 && offset < int64_t(kCyclePs)) first++;
+    if (offset >= 0) {
+      checker.check(taken, "SOB of %06x %.1f ns after the first cycle after link reset %d began, its burst not "
+                    "committed", rejoin_slots[size_t(s)], double(offset) * 1e-3, s + 1);
+      checker.check(reported, "SOB of %06x %.1f ns after the first cycle after link reset %d began, no sob_valid",
+                    rejoin_slots[size_t(s)], double(offset) * 1e-3, s + 1);
+    }
+  }
+  checker.check(first > 0, "no SOB reached the pins in the first cycle after a link reset");
+
+  // the SOB reports depend on which trial SOBs were taken, so only the
+  // commits and counters are compared with the model here
+  rich::ReceiverOutput expected = model_output(run, {}, {}, plant(options));
+  compare_commits(expected.bursts, run.bench->commits, checker);
+  compare_counters(c, expected.counters, *run.bench, checker);
+  checker.check(run.bench->link_up, "link_up low at the end of the run");
+  return true;
+});
+
+// Twelve group_rst pulses of 3 us, each released between 60 ns before and
+// 61 ns after a SOB reaches the pins. Every SOB that arrives from the first
+// group_clk cycle after the reset on must be reported on sob_valid, and the
+// counters must count the bursts committed after the last reset.
+tb::Register first_cycle_group("first_cycle_group", "short", [](const tb::Options& options, tb::Checker& checker) {
+  constexpr int kResets = 12;
+  Case c;
+  c.generator = nominal(options.seed, 500);
+  Run run;
+  std::vector<uint32_t> slots;
+  start_run(run, c, options, checker, [&](Run& r) {
+    r.bench->run_until(kLeadPs + 10 * kUs);
+    for (int k = 0; k < kResets; k++) {
+      uint32_t slot = slot_of(c.generator, uint32_t(3 + 2 * k));
+      uint64_t sob = sob_pin_time(r, slot);
+      uint64_t release = uint64_t(int64_t(sob) - 60000 + 11000 * k);
+      r.bench->group_reset(release - 3 * kUs, release);
+      slots.push_back(slot);
+    }
+  });
+  const LinkBench& bench = *run.bench;
+  // the power-up reset ends first
+  if (!checker.check(bench.group_reset_ends.size() == kResets + 1, "%zu group resets ended, expected %d",
+                     bench.group_reset_ends.size(), kResets + 1))
+    return false;
+
+  int first = 0;
+  std::printf("  reset  SOB less the start of the first cycle  reported\n");
+  for (int k = 0; k < kResets; k++) {
+    uint64_t start = bench.group_reset_ends[size_t(k) + 1];
+    uint64_t sob = sob_pin_time(run, slots[size_t(k)]);
+    int64_t offset = int64_t(sob) - int64_t(start);
+    bool reported = false;
+    for (const auto& pulse : bench.sobs)
+      reported |= pulse.time_ps > start && pulse.time_ps < sob + kUs && pulse.slot == slots[size_t(k)];
+    std::printf("  %5d  %+8.1f ns  %s\n", k, double(offset) * 1e-3, reported ? "yes" : "no");
+    if (offset >= 0 && offset < 10000) first++;
+    if (offset >= 0)
+      checker.check(reported, "SOB of %06x %.1f ns after the first cycle after group reset %d began, no sob_valid",
+                    slots[size_t(k)], double(offset) * 1e-3, k + 1);
+  }
+  checker.check(first > 0, "no SOB reached the pins in the first group_clk cycle after a group reset");
+
+  uint64_t last = bench.group_reset_ends.back();
+  uint32_t after = 0;
+  for (const auto& commit : bench.commits)
+    if (commit.time_ps > last) after += commit.count() > 0 || !commit.damage();
+  checker.check(bench.counters[kGoodBursts] == after, "good_bursts is %u after the last group reset, %u bursts "
+                "committed since", bench.counters[kGoodBursts], after);
+  rich::ReceiverOutput expected = model_output(run, {}, {}, plant(options));
+  compare_commits(expected.bursts, run.bench->commits, checker);
+  checker.check(run.bench->link_up, "link_up low at the end of the run");
+  return true;
 });
 
 // The order check examples of the receiver's own document, one burst each.
