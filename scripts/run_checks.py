@@ -42,6 +42,7 @@ CHECKS = [
     ("merger SOB spacing assertion", "tb-merge-sob-spacing"),
     ("merger unit", "tb-merge"),
     ("merger unit, planted faults", "tb-merge-planted"),
+    ("merger unit, planted reset faults", "tb-merge-planted-resets"),
     ("commit FIFO and port A from random power-up", "tb-reset-powerup"),
     ("power-up assertions without their reset gate", "tb-reset-powerup-planted"),
     ("sys_clk counters and their spacing assertion", "tb-reset-sys-counters"),

@@ -61,3 +61,30 @@ tb-merge-planted: $(MERGE_TB_BIN)
 	$(MERGE_PLANTED_DIR)/Vmerge_unit --seed $(UNIT_SEED) header_race group_reset > $(MERGE_PLANTED_DIR)/planted.log; \
 	  status=$$?; grep -m1 "merge slot 803, expected 802" $(MERGE_PLANTED_DIR)/planted.log && \
 	  grep -m1 "q_full low during or right after group_rst" $(MERGE_PLANTED_DIR)/planted.log && test $$status -ne 0
+
+# A channel map that takes writes only from the second cycle after a sys_clk
+# reset, and link queues whose commit number is cleared by a link reset while
+# it crosses, which channel_map and link_reset_commit must report
+MERGE_RESET_DIR := $(UNIT_BUILD)/merge_planted_resets
+MERGE_RESET_RTL := $(filter-out rtl/merge/channel_map.sv rtl/merge/link_queue.sv,$(MERGE_TB_RTL)) \
+                   $(MERGE_RESET_DIR)/channel_map.sv $(MERGE_RESET_DIR)/link_queue.sv
+
+.PHONY: tb-merge-planted-resets
+
+tb-merge-planted-resets: $(MERGE_TB_BIN)
+	@mkdir -p $(MERGE_RESET_DIR)
+	sed -e 's/^  always_ff @(posedge sys_clk)$$/  logic sys_rst_late;\n  always_ff @(posedge sys_clk) sys_rst_late <= sys_rst;\n\n  always_ff @(posedge sys_clk)/' \
+	  -e 's/if (write_enable \&\& !sys_rst) map/if (write_enable \&\& !sys_rst \&\& !sys_rst_late) map/' \
+	  rtl/merge/channel_map.sv > $(MERGE_RESET_DIR)/channel_map.sv
+	grep -q "sys_rst_late <= sys_rst" $(MERGE_RESET_DIR)/channel_map.sv
+	grep -q "!sys_rst_late) map" $(MERGE_RESET_DIR)/channel_map.sv
+	sed "s/    if (queue_rst) commit_gray <= '0;/    if (queue_rst || link_down) commit_gray <= '0;/" \
+	  rtl/merge/link_queue.sv > $(MERGE_RESET_DIR)/link_queue.sv
+	! cmp -s rtl/merge/link_queue.sv $(MERGE_RESET_DIR)/link_queue.sv
+	@rm -f $(MERGE_RESET_DIR)/Vmerge_unit
+	$(VERILATOR) --cc --exe $(UNIT_VFLAGS) --top-module merge_unit \
+	  --Mdir $(MERGE_RESET_DIR) -CFLAGS "$(UNIT_CFLAGS)" \
+	  $(MERGE_RESET_RTL) $(abspath $(MERGE_TB_SRC)) $(abspath $(MODEL_LIB)) -o Vmerge_unit
+	$(MERGE_RESET_DIR)/Vmerge_unit --seed $(UNIT_SEED) channel_map link_reset_commit > $(MERGE_RESET_DIR)/planted.log; \
+	  status=$$?; grep -m1 "grouper hits carry wrong coordinates" $(MERGE_RESET_DIR)/planted.log && \
+	  grep -m1 "link_reset_commit: .* [1-9][0-9]* failed" $(MERGE_RESET_DIR)/planted.log && test $$status -ne 0

@@ -141,10 +141,35 @@ struct GroupWord {
   uint64_t ps = 0;
 };
 
+// A channel map write from ps on. One that waits for a reset end goes into
+// the first free sys_clk cycle after the next sys_clk reset ends.
+struct MapWrite {
+  uint64_t ps = 0;
+  uint16_t channel = 0;
+  uint32_t data = 0;
+  bool after_reset = false;
+};
+
+struct MapApplied {
+  uint64_t ps;   // sys_clk edge that took the write
+  uint16_t channel;
+  uint32_t data;
+};
+
+// A link reset that the bench starts a number of link_clk cycles after the
+// q_end of one burst. At 0 the q_end itself falls into the reset.
+struct ResetAfterEnd {
+  uint32_t slot = 0;
+  int cycles = 0;
+};
+
 struct Settings {
   double ready_low = 0.0;                          // chance of each ready low in a cycle
   std::vector<Window> stalls;                      // both readies held low
   std::vector<Window> group_resets;
+  std::vector<Window> sys_resets;
+  std::vector<MapWrite> map_writes;                // in time order
+  std::array<std::vector<ResetAfterEnd>, 4> resets_after_end;
   std::array<double, 4> link_ppm{-60.0, 40.0, 95.0, -20.0};
   std::array<double, 4> link_phase_ns{0.0, 3.1, 7.4, 10.2};
   double group_phase_ns = 1.0;
@@ -191,6 +216,15 @@ class MergeBench {
   std::vector<rich::QueueDrop> refused;                     // pushes that found q_full high
   std::vector<rich::LinkSlot> lost;                         // bursts without room for their header
   uint64_t reset_errors = 0;
+  std::vector<MapApplied> map_applied;
+  std::vector<uint64_t> sys_reset_ends;                     // first sys_clk edge with sys_rst low
+  struct EndReset {
+    int link;
+    uint32_t slot;
+    int cycles;
+    uint64_t end_ps, reset_ps;   // link_clk edges of q_end and of the link reset
+  };
+  std::vector<EndReset> end_resets;
 
  private:
   void step() {
@@ -218,7 +252,7 @@ class MergeBench {
     dut_->eval();
 
     if (group_rise) drive_group();
-    if (sys_rise) dut_->sys_rst = sys_cycles_++ < 4;
+    if (sys_rise) drive_sys();
     for (int i = 0; i < 4; i++)
       if (link_rise[i]) drive_link(i);
     dut_->eval();
@@ -257,7 +291,7 @@ class MergeBench {
     uint8_t up = 0, valid = 0;
     for (int i = 0; i < 4; i++) {
       const LinkPlan& plan = plans_[i];
-      bool link_up = now_ >= kOriginPs / 2 && !inside(plan.down, now_);
+      bool link_up = now_ >= kOriginPs / 2 && !inside(plan.down, now_) && !inside(extra_down_[size_t(i)], now_);
       up |= uint8_t(link_up << i);
       size_t& next = next_sob_[i];
       if (next < plan.sobs.size() && plan.sobs[next].ps <= now_) {
@@ -270,9 +304,33 @@ class MergeBench {
     dut_->sob_valid = valid;
   }
 
+  // The map takes at most one write per cycle. A write that waits for a
+  // reset end is due once a reset has ended after its time.
+  void drive_sys() {
+    bool was_reset = dut_->sys_rst;
+    dut_->sys_rst = sys_cycles_++ < 4 || inside(settings_.sys_resets, now_);
+    dut_->map_we = 0;
+    if (dut_->sys_rst) return;
+    if (was_reset) {
+      sys_reset_ends.push_back(now_);
+      last_release_ps_ = now_;
+    }
+    if (next_map_ >= settings_.map_writes.size()) return;
+    const MapWrite& write = settings_.map_writes[next_map_];
+    bool due = write.after_reset ? last_release_ps_ >= write.ps : write.ps <= now_;
+    if (!due) return;
+    dut_->map_we = 1;
+    dut_->map_addr = write.channel;
+    dut_->map_data = write.data;
+    map_applied.push_back({now_, write.channel, write.data});
+    next_map_++;
+  }
+
   void drive_link(int i) {
     const LinkPlan& plan = plans_[i];
-    bool reset = link_cycles_[i]++ < 8 || inside(plan.resets, now_);
+    uint64_t cycle = link_cycles_[i];
+    bool own_reset = cycle >= reset_from_[i] && cycle < reset_from_[i] + kEndResetCycles;
+    bool reset = link_cycles_[i]++ < 8 || inside(plan.resets, now_) || own_reset;
     uint8_t bit = uint8_t(1 << i);
     dut_->link_rst = uint8_t(reset ? dut_->link_rst | bit : dut_->link_rst & ~bit);
     dut_->q_start = dut_->q_start & ~bit;
@@ -282,13 +340,35 @@ class MergeBench {
     dut_->q_cancel = dut_->q_cancel & ~bit;
 
     size_t& next = next_action_[i];
+    if (own_reset && cycle == reset_from_[i]) end_resets.back().reset_ps = now_;
     if (reset) {
       // strobes are lost while the receiver is in reset
       while (next < plan.actions.size() && plan.actions[next].ps <= now_) next++;
+      cancel_next_[i] = own_reset;
+      return;
+    }
+    // the receiver cancels in the first cycle after its reset
+    if (cancel_next_[i]) {
+      cancel_next_[i] = false;
+      dut_->q_cancel |= bit;
       return;
     }
     if (next >= plan.actions.size() || plan.actions[next].ps > now_) return;
     const QueueAction& action = plan.actions[next++];
+    if (action.kind == QueueAction::kEnd || action.kind == QueueAction::kBad)
+      for (const auto& planned : settings_.resets_after_end[size_t(i)]) {
+        if (planned.slot != action.slot) continue;
+        reset_from_[i] = cycle + uint64_t(std::max(planned.cycles, 0));
+        end_resets.push_back({i, action.slot, planned.cycles, now_, now_});
+        // link_up falls with the reset and rises once the receiver hunts again
+        uint64_t from = now_ + uint64_t(std::max(planned.cycles, 0)) * 12500 + 20 * kNs;
+        extra_down_[size_t(i)].push_back({from, from + kEndResetCycles * 12500 + 20 * kNs});
+        if (planned.cycles <= 0) {
+          dut_->link_rst |= bit;
+          cancel_next_[i] = true;
+          return;
+        }
+      }
     switch (action.kind) {
       case QueueAction::kStart:
         dut_->q_start |= bit;
@@ -345,6 +425,12 @@ class MergeBench {
   std::array<size_t, 4> next_action_{}, next_sob_{};
   std::array<bool, 4> refused_in_burst_{};
   std::array<std::vector<rich::QueueDrop>, 4> refused_here_;
+  static constexpr uint64_t kEndResetCycles = 5;
+  std::array<uint64_t, 4> reset_from_{UINT64_MAX, UINT64_MAX, UINT64_MAX, UINT64_MAX};
+  std::array<bool, 4> cancel_next_{};
+  std::array<std::vector<Window>, 4> extra_down_;
+  size_t next_map_ = 0;
+  uint64_t last_release_ps_ = 0;
 
   bool queue_lost(int i) const {
     const auto& root = *dut_->rootp;
@@ -432,6 +518,41 @@ std::vector<SramWord> without_empty_marks(const std::vector<SramWord>& words) {
 // With held_tail the unit may stop at a slot boundary short of the model,
 // because it waits for links that the case leaves without further bursts,
 // while the model merges whatever is queued at the end.
+// A hit whose map word was written within kMapSettlePs of the hit leaving the
+// unit may carry the old, the new or undefined coordinates.
+constexpr uint64_t kMapSettlePs = 100 * kNs;
+
+struct MapCheck {
+  size_t checked = 0, wrong = 0, open = 0;
+  size_t written = 0;   // checked hits whose word had been written
+};
+
+MapCheck check_coordinates(const MergeBench& bench) {
+  std::map<uint16_t, std::vector<const MapApplied*>> by_channel;
+  for (const auto& write : bench.map_applied) by_channel[write.channel].push_back(&write);
+  MapCheck result;
+  for (const auto& word : bench.grouped) {
+    Fields f = fields(word.hit);
+    uint16_t global = uint16_t(f.link << 9 | f.channel);
+    uint32_t want = uint32_t(uint16_t(rich::pixel_x(global))) << 16 | uint16_t(rich::pixel_y(global));
+    bool open = false, written = false;
+    auto it = by_channel.find(global);
+    if (it != by_channel.end())
+      for (const MapApplied* write : it->second) {
+        if (write->ps + kMapSettlePs <= word.ps) want = write->data, written = true;
+        else if (write->ps < word.ps + kMapSettlePs) open = true;
+      }
+    if (open) {
+      result.open++;
+      continue;
+    }
+    result.checked++;
+    result.written += written;
+    result.wrong += (uint32_t(uint16_t(word.x)) << 16 | uint16_t(word.y)) != want;
+  }
+  return result;
+}
+
 void compare(MergeBench& bench, const Expected& expected, const Plans& plans, tb::Checker& checker, bool plant,
              bool held_tail = false) {
   std::vector<SramWord> want = without_empty_marks(expected.words);
@@ -471,14 +592,8 @@ void compare(MergeBench& bench, const Expected& expected, const Plans& plans, tb
   for (size_t k = 0; same && k < hits.size(); k++) same = hits[k] == bench.grouped[k].hit;
   checker.check(same, "grouper stream (%zu hits) differs from the latency buffer stream (%zu hits)",
                 bench.grouped.size(), hits.size());
-  size_t mapped = 0;
-  for (const auto& word : bench.grouped) {
-    Fields f = fields(word.hit);
-    int global = int(f.link << 9 | f.channel);
-    mapped += word.x == rich::pixel_x(global) && word.y == rich::pixel_y(global);
-  }
-  checker.check(mapped == bench.grouped.size(), "%zu of %zu grouper hits carry wrong coordinates",
-                bench.grouped.size() - mapped, bench.grouped.size());
+  MapCheck map = check_coordinates(bench);
+  checker.check(map.wrong == 0, "%zu of %zu grouper hits carry wrong coordinates", map.wrong, map.checked);
 
   // arrival stamps
   auto timebase_of = [&](uint64_t ps) {
@@ -747,6 +862,167 @@ tb::Register faults("faults", "short", [](const tb::Options& options, tb::Checke
   injections[4].hit = 2;
   injections[4].delay_ns = 4000.0;
   return run_scenario(options, checker, generator, injections, rich::TimingInputs{}, 0.2);
+});
+
+// Map words for the channel map tests, each generation its own grid
+uint32_t map_word(uint16_t channel, int generation) {
+  int16_t x = int16_t(rich::pixel_x(channel) + 5 * generation), y = int16_t(-rich::pixel_y(channel) + 3 * generation);
+  return uint32_t(uint16_t(x)) << 16 | uint16_t(y);
+}
+
+// Channel map writes against traffic. A new map for every channel is written
+// from the first sys_clk cycle after the power-up reset on, link 0's half is
+// rewritten in mid-traffic, and after a sys_clk reset of 2 us in mid-traffic
+// link 1's half is rewritten from the first cycle after it ends. The streams
+// must match the model word for word, since sys_clk only writes the map, and
+// every hit must carry the coordinates of the last write to its word, apart
+// from hits that leave within kMapSettlePs of such a write.
+tb::Register channel_map("channel_map", "short", [](const tb::Options& options, tb::Checker& checker) {
+  rich::GeneratorConfig generator;
+  generator.seed = options.seed + 53;
+  generator.events = scaled(options, 300);
+  generator.start_slot = 0x6000;
+  rich::Scenario scenario = rich::make_scenario(generator);
+  rich::ModelConfig config = model_config();
+  rich::TimingInputs timing;
+  Receivers receivers;
+  Plans plans;
+  for (int i = 0; i < 4; i++) {
+    receivers[size_t(i)] = rich::receive_link(scenario.links[size_t(i)], i, config, timing);
+    plans[size_t(i)] = plan_link(scenario.links[size_t(i)], receivers[size_t(i)]);
+  }
+  rich::MergeOutput merge = rich::merge_slots(receivers, config, timing);
+  Expected expected = expected_stream(merge, receivers);
+
+  // The first write after the sys_clk reset goes to link 1's busiest channel
+  // in the slots after it, so that hits show whether it was taken.
+  constexpr uint32_t kResetSlot = 20;
+  std::map<uint16_t, int> uses;
+  for (const auto& hit : merge.hits)
+    if (hit.link == 1 && ((hit.time.slot - generator.start_slot) & 0xFFFFFF) > kResetSlot + 1) uses[uint16_t(512 + hit.channel)]++;
+  uint16_t busiest = 512;
+  for (const auto& [channel, count] : uses)
+    if (count > uses[busiest]) busiest = channel;
+
+  Settings settings;
+  settings.ready_low = 0.2;
+  for (uint16_t g = 0; g < 2048; g++) settings.map_writes.push_back({0, g, map_word(g, 1), true});
+  const uint64_t rewrite = kOriginPs + 10 * rich::kSlotPs;
+  for (uint16_t g = 0; g < 512; g++) settings.map_writes.push_back({rewrite, g, map_word(g, 2), false});
+  const uint64_t stop = kOriginPs + kResetSlot * rich::kSlotPs + 1 * kUs;
+  settings.sys_resets.push_back({stop, stop + 2 * kUs});
+  settings.map_writes.push_back({stop, busiest, map_word(busiest, 3), true});
+  for (uint16_t g = 512; g < 1024; g++)
+    if (g != busiest) settings.map_writes.push_back({stop, g, map_word(g, 3), true});
+
+  MergeBench bench(settings, plans, options.seed);
+  run_plans(bench, plans);
+  compare(bench, expected, plans, checker, plusarg(options, "+plant"));
+
+  // where the writes went, and which hits they reached
+  if (!checker.check(bench.sys_reset_ends.size() == 2 && bench.map_applied.size() == settings.map_writes.size(),
+                     "%zu sys_clk reset ends and %zu of %zu map writes taken", bench.sys_reset_ends.size(),
+                     bench.map_applied.size(), settings.map_writes.size()))
+    return false;
+  checker.check(bench.map_applied.front().ps == bench.sys_reset_ends[0] &&
+                    bench.map_applied[2048 + 512].ps == bench.sys_reset_ends[1],
+                "the first map write after a sys_clk reset missed its first cycle");
+  int first_write_hits = 0;
+  const uint64_t first_write_ps = bench.map_applied[2048 + 512].ps;
+  for (const auto& word : bench.grouped) {
+    Fields f = fields(word.hit);
+    first_write_hits += uint16_t(f.link << 9 | f.channel) == busiest && word.ps > first_write_ps + kMapSettlePs;
+  }
+  MapCheck map = check_coordinates(bench);
+  std::printf("  %zu hits checked against the map, %zu of them on written words, %zu left open near a write; "
+              "%d hits on channel %u after its write in the first cycle after the sys_clk reset\n",
+              map.checked, map.written, map.open, first_write_hits, unsigned(busiest));
+  checker.check(first_write_hits > 0, "no hit on channel %u after its write in the first cycle after the reset",
+                unsigned(busiest));
+  checker.check(map.written > map.checked / 2, "only %zu of %zu hits on written map words", map.written, map.checked);
+  return true;
+});
+
+// A link reset of five link_clk cycles starts 0 to 11 cycles after the q_end
+// of a burst, one burst a link in turn, so most resets come while the commit
+// crosses into group_clk. The queue registers the strobe, holds the commit
+// for two more cycles and drops it when the synchronized reset has risen by
+// then. A burst whose reset came early may therefore be lost, but only whole,
+// with its link left out of the slot. A commit is published in the third
+// cycle after its q_end, which no reset from that cycle on can reach.
+tb::Register link_reset_commit("link_reset_commit", "short", [](const tb::Options& options, tb::Checker& checker) {
+  constexpr int kResets = 12, kKeptCycles = 3;
+  rich::GeneratorConfig generator;
+  generator.seed = options.seed + 67;
+  generator.events = scaled(options, 400);
+  generator.start_slot = 0x9000;
+  rich::Scenario scenario = rich::make_scenario(generator);
+  rich::ModelConfig config = model_config();
+  rich::TimingInputs timing;
+  Receivers receivers;
+  Plans plans;
+  for (int i = 0; i < 4; i++) {
+    receivers[size_t(i)] = rich::receive_link(scenario.links[size_t(i)], i, config, timing);
+    plans[size_t(i)] = plan_link(scenario.links[size_t(i)], receivers[size_t(i)]);
+  }
+
+  // bursts with hits, from slot index 4 on, two slots apart
+  Settings settings;
+  settings.ready_low = 0.2;
+  struct Target {
+    int link;
+    uint32_t slot;
+    int cycles;
+    size_t hits;
+  };
+  std::vector<Target> targets;
+  uint32_t k = 4;
+  for (int r = 0; r < kResets && k < 60; k += 2) {
+    int link = r % 4;
+    uint32_t slot = (generator.start_slot + k) & 0xFFFFFF;
+    for (const auto& burst : receivers[size_t(link)].bursts)
+      if (burst.slot == slot && !burst.bad && !burst.hits.empty()) {
+        targets.push_back({link, slot, r, burst.hits.size()});
+        settings.resets_after_end[size_t(link)].push_back({slot, r});
+        r++;
+      }
+  }
+  if (!checker.check(targets.size() == kResets, "only %zu bursts with hits to reset after", targets.size())) return false;
+
+  MergeBench bench(settings, plans, options.seed);
+  run_plans(bench, plans);
+
+  // each reset burst whole or not at all
+  std::map<uint32_t, std::array<size_t, 4>> taken;
+  std::map<uint32_t, uint8_t> damage;
+  uint32_t slot = 0;
+  for (const auto& word : bench.sram) {
+    Fields f = fields(word.hit);
+    if (word.mark) {
+      slot = f.slot;
+      damage[slot] = uint8_t(f.damage);
+    } else {
+      taken[slot][f.link]++;
+    }
+  }
+  std::printf("  cycles  link  slot    hits  merged\n");
+  for (const auto& target : targets) {
+    size_t merged = taken[target.slot][size_t(target.link)];
+    bool whole = merged == target.hits && !(damage[target.slot] >> target.link & 1);
+    bool none = merged == 0 && (damage[target.slot] >> target.link & 1);
+    std::printf("  %6d  %4d  %06x  %4zu  %zu\n", target.cycles, target.link, target.slot, target.hits, merged);
+    checker.check(whole || none, "link %d slot %06x, reset %d cycles after q_end: %zu of %zu hits merged, damage %x",
+                  target.link, target.slot, target.cycles, merged, target.hits, damage[target.slot]);
+    if (target.cycles >= kKeptCycles)
+      checker.check(whole, "link %d slot %06x lost, its reset came %d cycles after q_end", target.link, target.slot,
+                    target.cycles);
+    if (none) timing.lost_bursts.push_back({target.link, target.slot});
+  }
+
+  for (int i = 0; i < 4; i++) receivers[size_t(i)] = rich::receive_link(scenario.links[size_t(i)], i, config, timing);
+  Expected expected = expected_stream(rich::merge_slots(receivers, config, timing), receivers);
+  compare(bench, expected, plans, checker, plusarg(options, "+plant"));
+  return true;
 });
 
 // ---------------------------------------------------------------------------
