@@ -328,7 +328,7 @@ and RTL, the seed load or the fit capacity with the shared write port.
      - Open. The default settings never make an empty last sub-event. The
        fix is to keep a ring only when its sub-event has hits, in the seed
        unit and the model alike.
-     - none yet
+     - ``tb-top`` test ``seed_keep_hits``
    * - D3
      - The fit document gave 109.1 + 2.0 cycles per event and 5.40 M events/s,
        while ``make capacity`` prints 108.8 + 2.0 and 5.42 M/s.

@@ -446,11 +446,35 @@ caught up takes its header before the verdict, which gives the same mark.
      - link 0 rejoins with a trial burst for 1202 whose EOB comes after the
        slot's timer, and ``link_up`` falls about 110 ns before the merger sees
        the commit. The burst must be taken.
+   * - ``channel_map``
+     - a new map for every channel from the first ``sys_clk`` cycle after
+       power-up, link 0's half rewritten in mid-traffic, and link 1's half
+       rewritten from the first cycle after a ``sys_clk`` reset of 2 us in
+       mid-traffic
+   * - ``link_reset_commit``
+     - a link reset of five cycles, 0 to 11 ``link_clk`` cycles after the
+       ``q_end`` of a burst, on one burst of each link in turn
    * - one test per ``tests/cases/merge_*.txt``
      - the case, against the model and its own expectations
    * - ``header_race_sweep`` (long group)
      - the race of ``header_race`` at commit offsets of -150 to +150 ns in
        steps of 25 ns and five phases of link 0's clock, printed as a table
+
+In ``channel_map`` every grouper hit must carry the coordinates of the last
+map write to its word. A hit that leaves within 100 ns of a write to its own
+word is not judged, because the order is free there. The streams must match
+the model word for word, since ``sys_clk`` only writes the map, and the first
+write after each ``sys_clk`` reset must be taken in the first cycle after it.
+With seed 1, 6,388 hits are judged, 6,345 of them on written words.
+
+In ``link_reset_commit`` the bench also drops ``link_up`` for about 80 ns
+around each reset and gives ``q_cancel`` in the first cycle after it, as the
+receiver does. A burst must come out whole or not at all, and a lost one must
+leave its link out of the slot. A commit is published in the third cycle
+after its ``q_end``, which no reset from that cycle on can reach, so those
+bursts must come out. The model is then told of the lost bursts and must
+agree word for word. With seeds 1 to 3 the bursts whose reset came 0 or 1
+cycles after ``q_end`` were lost and every later one was merged.
 
 ``make tb-merge`` runs the short group and ``make tb-merge-planted`` the
 planted faults. The first spoils one expected word of ``traffic``. The second
@@ -459,7 +483,10 @@ the model so that the first committed header sets the merge slot. The third
 builds the unit with two faults of its own, a merger in which an older header
 no longer replaces the candidate and link queues whose ``q_full`` ignores the
 ``group_clk`` reset, and runs ``header_race`` and ``group_reset`` on it. Each
-of the four must be reported.
+of the four must be reported. ``make tb-merge-planted-resets`` builds a map
+that takes writes only from the second cycle after a ``sys_clk`` reset and
+link queues whose commit number is cleared by a link reset, and
+``channel_map`` and ``link_reset_commit`` must report them.
 
 On the working state after commit 7b6eb19, ``tb-merge`` passes all 23 tests
 on testbench seeds 1 to 8, in 1.5 to 2.8 s a seed, and
@@ -469,9 +496,9 @@ apart and the first one in every run with 50 ns or more, and the model agreed
 in all 65 runs. The grouper and stamp checks, the counter checks, the case
 expectations and the queue-drop count have no planted run of their own.
 
-The testbench does not cover channel map writes, a ``sys_clk`` reset, a link
-reset while a commit crosses, or the exact cycle in which a lateness timer
-ends, where the model and the merger may differ by a cycle. Its receiver
+With seeds 1 to 3 and the RTL of release 1.0 the bench passes all 25 tests.
+It does not cover the exact cycle in which a lateness timer ends, where the
+model and the merger may differ by a cycle. Its receiver
 delays are fixed, so it does not check the receiver's own timing against the
 merger's rules, which the top-level testbench does.
 

@@ -47,7 +47,8 @@ including makefile already defines it.
      - one expected result or primitive spoiled, which the testbench must
        report as a mismatch. At the top also a queue drop and a missing event
        planted where the overload readings and the board's counters must
-       refuse them, and three readout datagram header fields spoiled
+       refuse them, three readout datagram header fields spoiled, and one
+       port A header given the destination IP of a later write
      - CI
    * - ``tb-top-sram``
      - the readout test at the fast and slow SRAM corners, and on a board a
@@ -370,6 +371,29 @@ Tests
      - a full-rate slot of two- and three-ring events
      - overflowed events leave as flagged single rings, everything else matches
      - finding 2
+   * - ``port_a_header_writes``
+     - 1,260 events at 2 MHz with a flush time of 50 cycles, and twelve
+       requests of 160 writes to port A's addresses, ports and TTL, one write
+       every 26 ``sys_clk`` cycles
+     - every IPv4 header checksum, every header one register state, no frame
+       going back to an earlier state, every offset between two writes
+       covered (see below)
+     - port A header writes
+   * - ``seed_keep_hits``
+     - 240 events, 65% multi-ring, absorb band 220 to 300 inside the seed band
+       of 164 to 369, ``keep_hits`` written as 0 during the lead-in and again
+       under traffic
+     - ``keep_hits`` reads back 1 each time, the primitives match the model
+       with ``keep_hits`` 1, no event missing and every dispatched event
+       finished
+     - design review D2
+   * - ``queue_full_count``
+     - 24 full-rate slots, so that the link queues overflow well inside the
+       run
+     - each link's queue-full counter equals the hits that the wire shows
+       lost for lack of queue room, bursts lost whole included, and both kinds
+       of loss occur
+     - queue-full count
    * - ``host_registers``
      - register requests during the link lead-in: reset values, every setting
        written with all ones and with a pattern, refused accesses, unknown op
@@ -435,6 +459,32 @@ record is compared with the generator's own hits in the window as well as
 with the model's merged hits.
 The generator stores its hits in (time, global channel) order, which is the
 merge order, because the global channel has the link number on top.
+
+``port_a_header_writes`` checks that port A takes one snapshot of its header
+settings per frame. Every write gives its register a value that no other
+write uses, so the fields of a frame show which register state its header
+came from. That state must be the one after some write (or the reset values),
+a later frame may not carry an earlier state, and the state must have held
+within 6 us before to 0.5 us after the frame start. The pins do not show when
+a write runs, but port B sends the response a fixed time after the last
+access and every access takes 26 cycles, so the testbench places access
+``k`` of ``N`` at ``N - k`` accesses before the response starts. The offset
+of every frame start to its nearest write is printed in ``sys_clk`` cycles,
+with the bad checksums at each offset, and every offset from -12 to +13 must
+have a frame. These offsets share one unknown constant, which does not move
+the coverage. On the RTL of release 1.0, 22 of 378 frames carry a bad checksum
+(seed 1), all at four neighbouring offsets, while the fields themselves are
+always one state. ``tb-top-planted`` gives one frame the destination IP of
+a later write, which the state checks must refuse.
+
+In ``seed_keep_hits`` the model, run with ``keep_hits`` 0 on the same events,
+ends 2 of 156 candidates in a sub-event without hits (seed 1). The test fails
+if it finds none, because the clamp would then make no difference. Overflows
+of the candidate queue are read off the wire as in ``candidate_overflow``.
+
+In ``queue_full_count`` the wire is read as in ``full_rate_long`` below, but
+the counter must equal the hits lost exactly. With seed 1 each link lost one
+full burst whole and 165 to 296 hits in part.
 
 In ``reset_group_fit`` and ``reset_sys`` the slots that the reset cut are
 excused from the comparison, because the model does not know where in a slot
@@ -600,15 +650,19 @@ README's status, testbench seed 1, unless a run names another commit.
      - the spoiled radius and an engine with one reset removed are reported,
        as they must be
    * - ``make tb-top-short``
-     - 43 passed, 0 failed (RTL of commit 7b6eb19)
+     - 43 passed, 0 failed (RTL of commit 7b6eb19). With the RTL of release
+       1.0 and the three tests above added, 44 passed and 3 failed, the
+       failures being ``port_a_header_writes``, ``seed_keep_hits`` and
+       ``queue_full_count``, listed as known misses (8 min 52 s)
    * - ``make tb-top-sram``
      - ``readout`` passes at the fast and slow corners, and the broken board
        fails with 7.1 ns of overlap at every read-to-write turn and wrong
        readout records, as it must
    * - ``make tb-top-planted``
      - the spoiled primitive is reported, the planted queue drop and missing
-       event are refused by the bounds and by the counters, and the three
-       spoiled readout header fields are reported, as they must be
+       event are refused by the bounds and by the counters, the three
+       spoiled readout header fields are reported, and the port A header that
+       mixes two register states is refused, as they must be
    * - ``make tb-top-long``
      - both pass. ``episode``: 569 primitives bit-exact, worst latency
        60.8 us. ``full_rate_long``: 1,048 primitives bit-exact after 357 queue
@@ -968,6 +1022,8 @@ The following checks do not exist yet:
   reset, and the ring radius samples of no-ring and dropped results
   (``host_counters`` expects the primitives' rings, which agree only when
   there are none),
+* a ``group_clk`` or ``fit_clk`` reset that begins and ends inside a
+  ``sys_clk`` reset, against the events lost in resets (``sys_clk`` word 26),
 * accepts older than the time index and the readout time-out,
 * bad, short and long frames and a full receive buffer on either RGMII
   receive path,

@@ -27,7 +27,7 @@ miss that passes is reported as FIXED so that the list is trimmed.
 | pin plan against the Trellis database, and a bad pin file it must reject | `pin-check` |
 | testbench pieces, each fed a bad input | `tb-selftest` |
 | fit engine against the model, and a planted mismatch | `tb-fit`, `tb-fit-planted` |
-| link receiver, grouper, merger, seed array, builder, latency buffer and SRAM controller unit benches | `tb-link`, `tb-group`, `tb-merge`, `tb-seed`, `tb-builder`, `tb-buffer` and their `-planted` targets |
+| link receiver, grouper, merger, seed array, builder, latency buffer and SRAM controller unit benches | `tb-link`, `tb-group`, `tb-merge`, `tb-seed`, `tb-builder`, `tb-buffer` and their `-planted` targets, with `tb-link-planted-first-cycle` and `tb-merge-planted-resets` |
 | the merger's SOB spacing assertion, passing at five cycles and firing at four | `tb-merge-sob-spacing` |
 | accesses in the first cycle after each reset, random power-up, counter spacing, Gray crossings under source resets, histogram clears against resets | the sixteen `tb-reset-*` targets |
 | timing budget of every external interface, and a bad data file it must reject | `io-budget` |
@@ -88,6 +88,8 @@ What is met:
   finding's test, every Murphi counterexample, each domain reset in
   mid-traffic, the register bus tests, and readout tests that check every datagram header
   field by field and every record hit for hit against the generated hits.
+  Three short tests written since against the 1.0 RTL fail as known misses
+  (Known issues).
 - Sustained rate: `make tb-top-sustained` runs 15 ms at 2 MHz of events (20
   hits on average, 15% multi-ring) with 100 kHz of accepts, past the SRAM wrap
   at 12.5 ms. 29,987 primitives match the model, 1,474 readouts match, worst
@@ -106,11 +108,14 @@ What is met:
   full_rate_long reads the queue-full and missing counters over the bus and
   agrees with the wire (runs/episode.md).
 - Every unit testbench passes and catches its planted faults, including the
-  new merger bench against the model (23 tests) and the SRAM controller
-  bench, whose SRAM model now fails on any bus contention. The sixteen
-  `tb-reset-*` checks place a transfer in the first cycle after each reset on
-  the register file, accept input, port A and port B transmit and the port B
-  receiver, and the SRAM controller bench does the same for the SRAM port.
+  merger bench against the model (25 tests, channel map writes, a sys_clk
+  reset and link resets while a commit crosses among them) and the SRAM
+  controller bench, whose SRAM model now fails on any bus contention. The
+  sixteen `tb-reset-*` checks place a transfer in the first cycle after each
+  reset on the register file, accept input, port A and port B transmit and
+  the port B receiver, the SRAM controller bench does the same for the SRAM
+  port, and the link receiver bench for a SOB after a link reset and after a
+  group reset.
   The three drawn planted bugs are caught.
 - Every external interface has a timing budget with positive slack at both
   corners, every figure not from a tool marked as assumed (doc/io_timing.rst,
@@ -222,8 +227,20 @@ Missed targets:
   merger. The estimates are not targets, but the margin they assumed is not
   there. 152 of 156 multipliers are used.
 
-Failing tests: none. `make latency` and `make quality` exit non-zero on the
-missed bounds above; neither is a CI check.
+Failing tests, each listed in `tests/known_misses.tsv`:
+
+- `tb-top-short` test `port_a_header_writes`: port A sums the IPv4 header
+  checksum about four cycles before it latches the header, so 22 of 378
+  frames leave with a bad checksum (seed 1) when port A's addresses, ports
+  and TTL are written every 26 cycles.
+- `tb-top-short` test `seed_keep_hits`: a write of 0 to `keep_hits` is
+  stored and read back as 0, not 1, and 23 of 238 primitives differ from the
+  model with `keep_hits` 1.
+- `tb-top-short` test `queue_full_count`: a burst lost whole for lack of
+  queue room adds one hit to the queue-full counter, not all of its hits.
+
+`make latency` and `make quality` exit non-zero on the missed bounds above;
+neither is a CI check.
 
 Weaknesses found and not fixed:
 
@@ -244,11 +261,7 @@ Weaknesses found and not fixed:
   may or may not compete for the merge slot, depending on clock phases; exact
   tests keep out of that band.
 - A group or fit reset that begins and ends inside a sys_clk reset is not seen
-  by the lost-event count (counter word 26).
-- No first-cycle bench for the link receivers; the top-level tests reset
-  links in mid-traffic only.
-- The merger bench does not cover channel map writes, a sys_clk reset, or a
-  link reset while a commit is crossing.
+  by the lost-event count (counter word 26). No test covers it yet.
 - The short and long top-level tests run the links free at up to 90 ppm; only
   the sustained run locks them to their slot, as real TDC boards are.
 

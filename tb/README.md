@@ -56,8 +56,29 @@ to the model as an outage whose rejoin slot is the first commit seen after it.
 | `slip_full_rate` | all lanes gain one bit in the middle of a full burst | finding S5 |
 | `clock_stop` | forwarded clock stopped for 3 us in mid-burst | findings 6 and S3, clock loss |
 | `queue_full` | `q_full` forced in mid-burst and across an EOB and SOB | queue full |
-| `link_reset` | `cfg_rst` in mid-burst, then a reset that ends as a SOB arrives | link reset alone, first cycle after it |
-| `group_reset` | `group_rst` from inside a burst to just before the next SOB | group reset alone, first cycle after it |
+| `link_reset` | `cfg_rst` in mid-burst, then a reset that ends as a SOB arrives | link reset alone, `q_cancel` in the first cycle after it |
+| `group_reset` | `group_rst` from inside a burst to just before the next SOB | group reset alone |
+| `first_cycle` | ten clock stops, each ending two to six words before a SOB | SOB in the first cycle after a link reset |
+| `first_cycle_group` | twelve `group_rst` pulses released from 60 ns before to 61 ns after a SOB | SOB in the first cycle after a group reset |
+
+`first_cycle` and `first_cycle_group` put a SOB on the pins in the first
+cycle after each reset ends. After a link reset that cycle starts one
+`link_clk` period before the edge at which the bench first sees `link_rst`
+low, and after a group reset it starts at the first `group_clk` rising edge
+with `group_rst` low. Every SOB whose first bit reaches the pins from that
+start on must be taken. After a link reset its burst must be committed and
+reported on `sob_valid`, and after a group reset it must be reported and
+`good_bursts` must count from the last reset. An earlier SOB may be lost.
+Each test fails when no SOB fell into the first cycle itself.
+
+The end of a link reset after a clock stop keeps one phase against the
+words, so with seed 1 the trial SOBs start 14.1 ns before the first cycle,
+10.9 ns into it, and whole words later. All of them were taken, the one
+before the first cycle included. After a group reset the SOBs fell from
+72.3 ns before to 53.2 ns after the start of the first cycle, and all were
+reported. `make tb-link-planted-first-cycle` builds a receiver whose aligner
+leaves reset nine cycles after `link_rst` and whose link-side copy of
+`group_rst` ends 37 cycles late, and both tests must fail on it.
 
 ## Grouper and dispatcher
 
@@ -125,4 +146,7 @@ primitives on a `sys_rst` with the FIFO full, 16 in the FIFO and two in the
 stages around it. The link needs about 113 us after a clock stop before it
 commits again, most of it the eye search.
 
-The merge unit has no testbench yet.
+With seeds 1 to 3 and the RTL of release 1.0, `tb-link` gives 20 passed and
+0 failed, `first_cycle` and `first_cycle_group` included.
+
+The merge unit bench is described in the merge unit document.
