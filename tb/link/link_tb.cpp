@@ -1014,8 +1014,8 @@ tb::Register link_reset("link_reset", "short", [](const tb::Options& options, tb
   return finish(c, run, options, checker, {}, outages);
 });
 
-// Clock stops of 2.5 to 6 us, each ending a few words before a SOB, so that
-// the link reset ends as the SOB reaches the pins. The reset ends when
+// Ten clock stops, each from the word after one SOB to two to six words
+// before the next, so that the link reset ends as that SOB reaches the pins. The reset ends when
 // group_clk sees the clock again, which falls at another phase against the
 // words every time. A SOB whose first bit reaches the pins in the first
 // link_clk cycle after link_rst ends, or later, must be taken and its burst
