@@ -332,7 +332,8 @@ and RTL, the seed load or the fit capacity with the shared write port.
        seed unit (interface document, section Extreme settings).
      - ``tb-reset-register-bus`` (stored value and fit copy, and a planted
        copy without the floor that must fail), ``tb-seed`` test
-       ``settings`` (eleven sets, extremes included)
+       ``settings`` (fourteen sets, extremes included), ``tb-top`` test
+       ``seed_keep_hits``
    * - D3
      - The fit document gave 109.1 + 2.0 cycles per event and 5.40 M events/s,
        while ``make capacity`` prints 108.8 + 2.0 and 5.42 M/s.
