@@ -67,7 +67,7 @@ module header_tb;
 
   // primitives with gaps, so that most datagrams close on the flush time
   initial begin
-    prim = '{slot: 24'h00_0100, tdc_time: 16'd1234, ring_count: 2'd1, truncated: 1'b0, seed_overflow: 1'b0,
+    prim = '{slot: 24'h00_0100, tdc_time: 16'd1234, ring_count: 2'd1, truncated: 1'b0, seed_skipped: 1'b0,
              damage: 4'b0000, rings: {48'd0, 48'd0, {16'sd100, -16'sd200, 16'd300}}, stamp: 24'd0};
     repeat (5) @(negedge sys_clk);
     sys_rst = 1'b0;
