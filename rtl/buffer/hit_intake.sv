@@ -29,80 +29,80 @@ module hit_intake
   reset_sync sys_to_group (.clk(group_clk), .rst_in(sys_rst), .rst_out(sys_rst_group));
   assign intake_rst = group_rst | sys_rst_group;
 
-  // words of this hit
-  logic [35:0] hit_word, marker_word;
+  // The merger sits far from the write FIFO, so a transfer is first taken
+  // into a port register and every decision is made from registers beside the
+  // FIFO. The FIFO data is chosen behind the last register, because a data
+  // register fed from the decision would get it as a synchronous clear.
+  logic        ready, held_valid, held_mark;
+  merged_hit_t held;
 
-  assign hit_word    = {WORD_HIT, hit.link, 1'b0, hit.flags, 3'b000, hit.channel, hit.tdc_time};
-  assign marker_word = {WORD_MARKER, hit.damage, 6'b0, hit.slot};
-
-  // handshake
-  logic        room, pending_valid, have_slot;
-  logic [23:0] last_slot;
-  logic [35:0] pending_word;
-  logic        mark_take, hit_take;
-  logic        fifo_write;
+  logic        pending_valid, have_slot;
+  logic        fifo_write, write_marker;
+  merged_hit_t written;
   logic [35:0] fifo_data;
   logic        unused_full;
   logic [FIFO_ADDR_BITS:0] fifo_free;
 
+  assign hit_ready = ready;
+
+  // port register
+  always_ff @(posedge group_clk)
+    if (ready) begin
+      held      <= hit;
+      held_mark <= slot_mark;
+    end
+
+  always_ff @(posedge group_clk or posedge intake_rst)
+    if (intake_rst)          held_valid <= 1'b0;
+    else if (ready)          held_valid <= hit_valid || slot_mark;
+    else if (!pending_valid) held_valid <= 1'b0;
+
   // The slot compare is built from kept two-bit pieces, so that synthesis
-  // makes it a tree rather than one chain through all 24 bits.
+  // makes it a tree rather than one chain through all 24 bits. The word
+  // before is always the one in written.
   (* keep *) logic [11:0] slot_pair_same;
-  logic                   new_slot;
+  logic                   new_slot, consume, mark_take, hit_take;
 
   for (genvar k = 0; k < 12; k++) begin : slot_pair
-    assign slot_pair_same[k] = hit.slot[2*k +: 2] == last_slot[2*k +: 2];
+    assign slot_pair_same[k] = held.slot[2*k +: 2] == written.slot[2*k +: 2];
   end
 
   assign new_slot  = !have_slot || !(&slot_pair_same);
-  assign hit_ready = room && !pending_valid;
-  assign mark_take = slot_mark && hit_ready;
-  assign hit_take  = hit_valid && hit_ready && !slot_mark;
+  assign consume   = held_valid && !pending_valid;
+  assign mark_take = consume && held_mark;
+  assign hit_take  = consume && !held_mark;
 
-  // The free count is registered twice on its way to the ready flag, so room
-  // keeps sixteen words spare for the words that can be under way meanwhile.
+  // The free count reaches ready two registers late, and a word takes three
+  // cycles from the port into the FIFO, so at most six words can be under
+  // way when ready falls. Sixteen are kept spare.
   logic [FIFO_ADDR_BITS:0] free_seen;
 
   always_ff @(posedge group_clk or posedge intake_rst)
     if (intake_rst) begin
-      free_seen <= '0;
-      room      <= 1'b0;
-    end else begin
-      free_seen <= fifo_free;
-      room      <= free_seen >= 16;
-    end
-
-  always_ff @(posedge group_clk or posedge intake_rst)
-    if (intake_rst) begin
+      free_seen     <= '0;
+      ready         <= 1'b0;
       pending_valid <= 1'b0;
       have_slot     <= 1'b0;
       fifo_write    <= 1'b0;
+      write_marker  <= 1'b0;
     end else begin
-      fifo_write <= 1'b0;
-      if (pending_valid) begin
-        fifo_write    <= 1'b1;
-        pending_valid <= 1'b0;
-      end else if (mark_take) begin
-        fifo_write <= 1'b1;
-        have_slot  <= 1'b1;
-      end else if (hit_take) begin
-        fifo_write <= 1'b1;
-        have_slot  <= 1'b1;
-        if (new_slot) pending_valid <= 1'b1;
-      end
+      free_seen     <= fifo_free;
+      ready         <= free_seen >= 16 && !(hit_take && new_slot);
+      pending_valid <= hit_take && new_slot;
+      fifo_write    <= consume || pending_valid;
+      write_marker  <= mark_take || (hit_take && new_slot);
+      if (consume) have_slot <= 1'b1;
     end
 
-  always_ff @(posedge group_clk) begin
-    if (pending_valid)
-      fifo_data <= pending_word;
-    else if (mark_take || (hit_take && new_slot))
-      fifo_data <= marker_word;
-    else
-      fifo_data <= hit_word;
+  // A hit without its marker stays in written for a second cycle, first
+  // written as the marker of its slot and then as itself.
+  always_ff @(posedge group_clk)
+    if (consume) written <= held;
 
-    if (mark_take || hit_take) last_slot <= hit.slot;
-    if (hit_take) pending_word <= hit_word;
-  end
+  // words to the FIFO
+  assign fifo_data = write_marker
+                   ? {WORD_MARKER, written.damage, 6'b0, written.slot}
+                   : {WORD_HIT, written.link, 1'b0, written.flags, 3'b000, written.channel, written.tdc_time};
 
   write_fifo write_fifo (
     .wr_clk(group_clk), .wr_rst(group_rst), .wr_en(fifo_write), .wr_data(fifo_data),
