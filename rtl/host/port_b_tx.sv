@@ -66,8 +66,9 @@ module port_b_tx
   state_t      state;
   source_t     source;
   logic [10:0] step;
-  logic [10:0] payload_bytes, payload_index, payload_before;
-  logic [4:0]  pad_bytes, pad_before;
+  logic [10:0] payload_bytes, payload_index;
+  logic [4:0]  pad_bytes;
+  logic signed [11:0] payload_left_first, pad_left_first;
   logic        payload_single, pad_single, has_payload, has_pad;
   logic        buffer;
   logic [47:0] dst_mac, own_mac;
@@ -88,11 +89,28 @@ module port_b_tx
   assign readout_addr = {buffer, payload_index};
 
   // source choice
-  logic start_arp, start_response, start_readout;
+  // The source is picked one-hot in the cycle before, so that the priority
+  // of the three requests stays out of the start and the field loads. A pick
+  // is stale for one cycle after its start, which is harmless because the
+  // engine then stays busy for a whole frame.
+  logic pick_arp, pick_response, pick_readout;
+  logic start, start_arp, start_response, start_readout;
 
-  assign start_arp      = idle && arp_valid;
-  assign start_response = idle && !arp_valid && response_waiting;
-  assign start_readout  = idle && !arp_valid && !response_waiting && desc_valid;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pick_arp      <= 1'b0;
+      pick_response <= 1'b0;
+      pick_readout  <= 1'b0;
+    end else begin
+      pick_arp      <= arp_valid;
+      pick_response <= !arp_valid && response_waiting;
+      pick_readout  <= !arp_valid && !response_waiting && desc_valid;
+    end
+
+  assign start          = idle && (pick_arp || pick_response || pick_readout);
+  assign start_arp      = idle && pick_arp;
+  assign start_response = idle && pick_response;
+  assign start_readout  = idle && pick_readout;
   assign arp_take       = start_arp;
   assign desc_take      = start_readout;
 
@@ -187,20 +205,28 @@ module port_b_tx
   endfunction
 
   // frame fields, latched at the start
-  // The payload and padding lengths give the steps before their last ones,
-  // for the registered last-step compares, and flags for one-step and empty
-  // states.
+  // The payload and padding lengths give the first values of the step
+  // counter for their states, and flags for one-step and empty states. The
+  // padding is masked with the borrow of its difference rather than chosen
+  // by a compare, which synthesis would make a clear of pad_bytes.
+  logic        step_zero, step_one;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] pad_difference;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign pad_difference = 12'(MIN_FRAME - UDP_HEADER) - {1'b0, payload_bytes};
+
   always_ff @(posedge clk)
     if (idle) begin
       own_mac <= settings.src_mac;
       own_ip  <= settings.src_ip;
       ttl     <= settings.ttl;
-      if (start_arp) begin
+      if (pick_arp) begin
         source        <= SOURCE_ARP;
         payload_bytes <= '0;
         dst_mac       <= arp_mac;
         dst_ip        <= arp_ip;
-      end else if (start_response) begin
+      end else if (pick_response) begin
         source        <= SOURCE_RESPONSE;
         payload_bytes <= response_length;
         dst_mac       <= response_mac;
@@ -216,38 +242,42 @@ module port_b_tx
         src_port      <= settings.readout_src_port;
         dst_port      <= settings.readout_dst_port;
       end
-    end else if (state == PREAMBLE && step == 11'd0) begin
+    end else if (state == PREAMBLE && step_zero) begin
       ip_length  <= 16'd28 + {5'h0, payload_bytes};
       udp_length <= 16'd8 + {5'h0, payload_bytes};
-      pad_bytes  <= payload_bytes >= 11'(MIN_FRAME - UDP_HEADER) ? 5'd0
-                  : 5'(MIN_FRAME - UDP_HEADER) - 5'(payload_bytes);
-      payload_before <= payload_bytes - 11'd2;
-      payload_single <= payload_bytes == 11'd1;
-      has_payload    <= payload_bytes != 11'd0;
-    end else if (state == PREAMBLE && step == 11'd1) begin
-      pad_before <= pad_bytes - 5'd2;
-      pad_single <= pad_bytes == 5'd1;
-      has_pad    <= pad_bytes != 5'd0;
+      pad_bytes  <= pad_difference[4:0] & {5{!pad_difference[11]}};
+      payload_left_first <= $signed({1'b0, payload_bytes}) - 12'sd3;
+      payload_single     <= payload_bytes == 11'd1;
+      has_payload        <= payload_bytes != 11'd0;
+    end else if (state == PREAMBLE && step_one) begin
+      pad_left_first <= $signed({7'd0, pad_bytes}) - 12'sd3;
+      pad_single     <= pad_bytes == 5'd1;
+      has_pad        <= pad_bytes != 5'd0;
     end
 
   // sequencer
-  // last_step is a register, set a cycle ahead from the compare of the
-  // current state for the step that follows, or after a last step or in IDLE
-  // from whether the next state lasts a single step.
-  logic        last_step, step_restart, step_zero, stay_last, restart_last, covered;
+  // last_step is a register, set a cycle ahead from the sign of steps_left,
+  // or after a last step or in IDLE from whether the next state lasts a
+  // single step. steps_left is loaded with the length of the next state less
+  // three as a state begins and counts down, so its sign comes up in the
+  // step before the last without a compare.
+  logic        last_step, step_restart, restart_last, covered;
+  logic signed [11:0] steps_left, steps_left_first;
   logic [31:0] crc, crc_next;
   logic [7:0]  next_byte;
 
   always_comb
-    case (state)
-      PREAMBLE: stay_last = step == 11'd6;
-      HEADER:   stay_last = step == 11'(UDP_HEADER - 2);
-      PAYLOAD:  stay_last = step == payload_before;
-      PAD:      stay_last = step == {6'd0, pad_before};
-      FCS:      stay_last = step == 11'd2;
-      GAP:      stay_last = step == 11'(GAP_BYTES - 2);
-      default:  stay_last = 1'b0;
-    endcase
+    if (idle)
+      steps_left_first = 12'sd5;
+    else
+      case (state)
+        PREAMBLE: steps_left_first = 12'(UDP_HEADER - 3);
+        HEADER:   steps_left_first = has_payload ? payload_left_first : has_pad ? pad_left_first : 12'sd1;
+        PAYLOAD:  steps_left_first = has_pad ? pad_left_first : 12'sd1;
+        PAD:      steps_left_first = 12'sd1;
+        FCS:      steps_left_first = 12'(GAP_BYTES - 3);
+        default:  steps_left_first = 12'sd5;
+      endcase
 
   always_comb
     if (state == HEADER && has_payload)                     restart_last = payload_single;
@@ -257,8 +287,13 @@ module port_b_tx
   assign step_restart = last_step || idle;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) last_step <= 1'b0;
-    else     last_step <= step_restart ? restart_last : stay_last;
+    if (rst) begin
+      last_step  <= 1'b0;
+      steps_left <= 12'sd5;
+    end else begin
+      last_step  <= step_restart ? restart_last : steps_left[11];
+      steps_left <= step_restart ? steps_left_first : steps_left - 12'sd1;
+    end
 
   assign crc_next = mac_pkg::crc32_byte(crc, tx_data);
 
@@ -277,6 +312,7 @@ module port_b_tx
       idle           <= 1'b1;
       step           <= '0;
       step_zero      <= 1'b1;
+      step_one       <= 1'b0;
       payload_index  <= '0;
       tx_en          <= 1'b0;
       tx_data        <= '0;
@@ -288,6 +324,7 @@ module port_b_tx
     end else begin
       step          <= last_step ? '0 : step + 1'b1;
       step_zero     <= step_restart;
+      step_one      <= step_zero && !step_restart;
       tx_en         <= state != IDLE && state != GAP;
       tx_data       <= next_byte;
       covered       <= state == HEADER || state == PAYLOAD || state == PAD;
@@ -296,7 +333,7 @@ module port_b_tx
 
       // idle follows the state, entered at the end of the gap or from the
       // unused state code, which falls back to IDLE
-      if (idle) idle <= !(start_arp || start_response || start_readout);
+      if (idle) idle <= !start;
       else      idle <= state == GAP && last_step || state == state_t'(3'd7);
 
       // the payload address runs two bytes ahead of the data
@@ -308,7 +345,7 @@ module port_b_tx
       case (state)
         IDLE: begin
           step <= '0;
-          if (start_arp || start_response || start_readout) state <= PREAMBLE;
+          if (start) state <= PREAMBLE;
         end
         PREAMBLE: if (last_step) state <= HEADER;
         HEADER:
@@ -353,9 +390,20 @@ module port_b_tx
       end
   end
 
+  // position_run marks the cycles from preamble step 5 to the end of the
+  // header as a register, because the step compare in front of the shift
+  // became a clear of all 42 position bits. The preamble is eight steps, so
+  // its step is told from the low three bits.
+  logic position_run;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                                       position_run <= 1'b0;
+    else if (state == PREAMBLE && step[2:0] == 3'd4) position_run <= 1'b1;
+    else if (state == HEADER && last_step)         position_run <= 1'b0;
+
   always_ff @(posedge clk) begin
-    if (state == HEADER || (state == PREAMBLE && step >= 11'd5)) header_position <= header_position << 1;
-    else                                                         header_position <= UDP_HEADER'(1);
+    if (position_run) header_position <= header_position << 1;
+    else              header_position <= UDP_HEADER'(1);
     enables <= enables_next;
     fixed   <= fixed_next;
   end
