@@ -37,7 +37,7 @@ module udp_rx
   logic [5:0]  index;
   logic [15:0] udp_length;
   logic [15:0] payload_left;
-  logic        take, match;
+  logic        take, match, length_ok;
 
   assign take = frame_valid && frame_ready;
 
@@ -92,7 +92,7 @@ module udp_rx
     else if (state == HEADER && frame_valid)   position <= frame_last ? 42'd1 : position << 1;
     else if (state == DECIDE)                  position <= 42'd1;
 
-  logic       header_take, first_byte, header_ok, length_ok;
+  logic       header_take, first_byte, header_ok;
   logic [7:0] byte_q, expected_q, checked_q;
 
   always_ff @(posedge clk) begin
@@ -106,7 +106,9 @@ module udp_rx
     length_ok <= udp_length >= 16'd8;
   end
 
-  assign match = header_ok && length_ok;
+  // DECIDE comes two bytes after the UDP length at the earliest, when the
+  // registered match has caught up with length_ok.
+  always_ff @(posedge clk) match <= header_ok && length_ok;
 
   // header fields, taken without the payload side's ready, which HEADER ignores
   always_ff @(posedge clk)
@@ -120,8 +122,14 @@ module udp_rx
       endcase
 
   // ready before DECIDE, which comes two bytes after the UDP length
-  always_ff @(posedge clk)
+  // payload_one is kept equal to payload_left == 1, so that payload_last and
+  // the end of PAYLOAD come from registers.
+  logic length_one, payload_one;
+
+  always_ff @(posedge clk) begin
     payload_length <= udp_length - 16'd8;
+    length_one     <= udp_length == 16'd9;
+  end
   assign request_start  = state == DECIDE && match && request_ready;
 
   always_ff @(posedge clk or posedge rst)
@@ -129,6 +137,7 @@ module udp_rx
       state        <= HEADER;
       index        <= '0;
       payload_left <= '0;
+      payload_one  <= 1'b0;
     end else
       case (state)
         HEADER:
@@ -141,6 +150,7 @@ module udp_rx
         DECIDE: begin
           index        <= '0;
           payload_left <= payload_length;
+          payload_one  <= length_one;
           if (!match)                    state <= DRAIN;
           else if (request_ready)        state <= payload_length == 16'd0 ? DRAIN : PAYLOAD;
         end
@@ -148,8 +158,9 @@ module udp_rx
         PAYLOAD:
           if (take) begin
             payload_left <= payload_left - 1'b1;
-            if (frame_last)                 state <= HEADER;
-            else if (payload_left == 16'd1) state <= DRAIN;
+            payload_one  <= payload_left == 16'd2;
+            if (frame_last)       state <= HEADER;
+            else if (payload_one) state <= DRAIN;
           end
 
         DRAIN:
@@ -160,5 +171,5 @@ module udp_rx
 
   assign payload_valid = state == PAYLOAD && frame_valid;
   assign payload_data  = frame_data;
-  assign payload_last  = frame_last || payload_left == 16'd1;
+  assign payload_last  = frame_last || payload_one;
 endmodule
