@@ -89,6 +89,21 @@ module register_bus
   // whether the access being answered is the last one, settled long before its answer ends
   always_ff @(posedge clk) final_access <= answered + 1'b1 == count;
 
+  // Request header bytes. These registers have no reset, so that the hold in
+  // reset stays out of their enables. The count needs no clear, because it is
+  // always loaded before CHECK reads it.
+  always_ff @(posedge clk)
+    if (state == IDLE) begin
+      sequence_number <= '0;
+    end else if (state == HEAD && take) begin
+      case (step[1:0])
+        2'd0: sequence_number[15:8] <= payload_data;
+        2'd1: sequence_number[7:0]  <= payload_data;
+        2'd2: count                 <= payload_data;
+        default: ;
+      endcase
+    end
+
   // The request's length and sender are loaded in every cycle in which a
   // request can start, which keeps the filter's match off their enables, and
   // held from the start until the response has been sent.
@@ -121,28 +136,23 @@ module register_bus
       if (take && payload_last) payload_done <= 1'b1;
 
       case (state)
-        IDLE:
+        // The request fields are set up in every IDLE cycle, so that only
+        // the state and request_seen wait for the filter's start.
+        IDLE: begin
+          answered        <= '0;
+          malformed       <= payload_empty;
+          payload_done    <= payload_empty;
+          step            <= '0;
+          write_addr      <= 11'(REQUEST_HEAD);
           if (request_start) begin
-            state           <= payload_empty ? CLOSE : HEAD;
-            sequence_number <= '0;
-            count           <= '0;
-            answered        <= '0;
-            malformed       <= payload_empty;
-            payload_done    <= payload_empty;
-            step            <= '0;
-            write_addr      <= 11'(REQUEST_HEAD);
-            request_seen    <= 1'b1;
+            state        <= payload_empty ? CLOSE : HEAD;
+            request_seen <= 1'b1;
           end
+        end
 
         HEAD:
           if (take) begin
             step <= step + 1'b1;
-            case (step[1:0])
-              2'd0: sequence_number[15:8] <= payload_data;
-              2'd1: sequence_number[7:0]  <= payload_data;
-              2'd2: count                 <= payload_data;
-              default: ;
-            endcase
             if (step == 4'd3)      state <= CHECK;
             else if (payload_last) begin
               state     <= CLOSE;
