@@ -53,7 +53,7 @@ module readout_packer
   logic        write_enable;
   logic [10:0] write_offset;
   logic [7:0]  write_byte;
-  logic        take, room;
+  logic        take, room, buffer_empty;
 
   // room is kept equal to room_left != 0, so that the ready goes out from registers
   assign take          = readout_valid && readout_ready;
@@ -92,6 +92,7 @@ module readout_packer
       used            <= 11'(READOUT_HEAD);
       room_left       <= LIMIT - 11'(READOUT_HEAD);
       room            <= 1'b1;
+      buffer_empty    <= 1'b1;
       records         <= '0;
       holding         <= 1'b0;
       continued       <= 1'b0;
@@ -109,10 +110,12 @@ module readout_packer
 
       // flush timer, counted from the first byte in the buffer
       // due is only set with bytes in the buffer and is cleared as the
-      // buffer closes, so it needs no second test of used.
-      due <= used != 11'(READOUT_HEAD) && wait_cycles >= flush_cycles;
-      if (used == 11'(READOUT_HEAD)) wait_cycles <= '0;
-      else if (wait_cycles != '1)    wait_cycles <= wait_cycles + 1'b1;
+      // buffer closes, so it needs no second test of used. buffer_empty is a
+      // register kept equal to used == READOUT_HEAD, so that no 11-bit
+      // compare sits in front of the timer's clear.
+      due <= !buffer_empty && wait_cycles >= flush_cycles;
+      if (buffer_empty)           wait_cycles <= '0;
+      else if (wait_cycles != '1) wait_cycles <= wait_cycles + 1'b1;
 
       if (desc_take) begin
         ready[send_buffer] <= 1'b0;
@@ -155,12 +158,11 @@ module readout_packer
 
         HEAD: begin
           write_enable <= 1'b1;
-          write_offset <= used;
-          write_byte   <= header[63:56];
           header       <= header << 8;
           used         <= used + 1'b1;
           room_left    <= room_left - 1'b1;
           room         <= room_left != 11'd1;
+          buffer_empty <= 1'b0;
           step         <= step + 1'b1;
           if (step == 3'd0) begin
             records       <= records + 1'b1;
@@ -177,11 +179,10 @@ module readout_packer
             continues <= 1'b1;
           end else if (take) begin
             write_enable <= 1'b1;
-            write_offset <= used;
-            write_byte   <= readout_data;
             used         <= used + 1'b1;
             room_left    <= room_left - 1'b1;
             room         <= room_left != 11'd1;
+            buffer_empty <= 1'b0;
             if (readout_last) state <= COLLECT;
           end
 
@@ -189,13 +190,6 @@ module readout_packer
         CLOSE: begin
           step         <= step + 1'b1;
           write_enable <= step < 3'd4;
-          write_offset <= 11'(step[1:0]);
-          case (step[1:0])
-            2'd0: write_byte <= sequence_number[15:8];
-            2'd1: write_byte <= sequence_number[7:0];
-            2'd2: write_byte <= records;
-            default: write_byte <= {6'd0, continues, continued};
-          endcase
           if (step == 3'd4) begin
             ready[fill_buffer]   <= 1'b1;
             busy[fill_buffer]    <= 1'b1;
@@ -204,6 +198,7 @@ module readout_packer
             used            <= 11'(READOUT_HEAD);
             room_left       <= LIMIT - 11'(READOUT_HEAD);
             room            <= 1'b1;
+            buffer_empty    <= 1'b1;
             records         <= '0;
             holding         <= continues;
             continued       <= continues;
@@ -221,6 +216,30 @@ module readout_packer
         default: state <= COLLECT;
       endcase
     end
+
+  // Write address and byte of the payload buffers, loaded in every cycle
+  // because write_enable alone marks a write. Without a reset or an enable,
+  // the readout handshake stays out of these registers.
+  always_ff @(posedge clk)
+    case (state)
+      HEAD: begin
+        write_offset <= used;
+        write_byte   <= header[63:56];
+      end
+      CLOSE: begin
+        write_offset <= 11'(step[1:0]);
+        case (step[1:0])
+          2'd0: write_byte <= sequence_number[15:8];
+          2'd1: write_byte <= sequence_number[7:0];
+          2'd2: write_byte <= records;
+          default: write_byte <= {6'd0, continues, continued};
+        endcase
+      end
+      default: begin
+        write_offset <= used;
+        write_byte   <= readout_data;
+      end
+    endcase
 
   // payload buffers, read in two stages of which the output register is the second
   tiled_ram #(.ADDR_BITS(12), .WIDTH(8)) payload (
