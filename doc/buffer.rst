@@ -67,9 +67,21 @@ and holds ``hit_ready`` low for one cycle. The same happens for the first hit
 after any reset of the write path, so the stream in the SRAM always starts
 with a marker.
 
-``hit_ready`` is registered and drops when fewer than 16 words are free in
-the write FIFO, so apart from the missing-marker case above the merger is
-only stalled by a full FIFO.
+The intake takes every transfer into a port register and decides on it one
+cycle later, beside the write FIFO. A word is therefore written into the FIFO
+two ``group_clk`` cycles after its transfer, and the low cycle of
+``hit_ready`` for a missing marker is the second cycle after the one that
+took the hit, so one more transfer can be taken in between. For example, with
+``hit_ready`` high and hits ``a`` (a new slot, no marker) and ``b`` offered in
+cycles 0 and 1, both are taken, ``hit_ready`` is low in cycle 2, the marker
+of ``a`` is written in cycle 2, ``a`` in cycle 3 and ``b`` in cycle 4.
+
+``hit_ready`` comes straight from a register and drops when fewer than 16
+words are free in the write FIFO, so apart from the missing-marker case above
+the merger is only stalled by a full FIFO. The free count reaches that
+register two cycles late, and a word needs three cycles from the port into
+the FIFO pointer, so at most six words can still arrive after the free count
+was read. Sixteen leave ten words of margin.
 
 Time index
 ----------
@@ -559,20 +571,25 @@ requests the write one cycle after the reset has ended
    * - Run
      - Result
    * - latency buffer, seeds 1 to 5 at the typical, fast, slow, ``early_enable`` and ``late_enable`` corners
-     - pass (17,677, 14,882, 7,543, 12,180 and 12,094 checks), write FIFO peak 214 to 848 words, merger stalled 2 or 3 cycles, all for missing markers
+     - pass (6,704, 17,698, 19,076, 17,351 and 24,526 checks), write FIFO peak 163 to 971 words, merger stalled 1 to 3 cycles, all for missing markers
    * - controller, seeds 1 to 5 at the same corners
      - pass (79,088 to 79,121 checks), longest wait of a write 3 cycles and of a read 9
    * - latency buffer with ``WRITE_READ_GAP = 0``, reads after writes allowed
-     - pass, 17,724 checks
-   * - seeds 10 to 40, both benches, all five corners
-     - pass, 155 runs of each bench (latency buffer 6,577 to 26,987 checks, controller 78,993 to 79,140)
+     - pass, 6,704 checks
+   * - seeds 10 to 40, latency buffer, all five corners
+     - pass, 155 runs (5,648 to 28,116 checks)
+   * - seeds 10 to 40, controller, all five corners (before the intake change below)
+     - pass, 155 runs (78,993 to 79,140 checks)
    * - the four planted cases
      - each fails with its report
    * - the controller before the read-to-write gap (latency buffer testbench, seed 1, the model with the figures above)
      - overlaps of 0.1 ns (fast), 0.5 ns (typical), 0.7 ns (slow) and 1.2 ns (``early_enable``, seed 4) at read-to-write turns, reported and failed. ``late_enable`` passed.
 
-Before the read-to-write gap the write FIFO peaked at 36 to 80 words in the
-same runs. The higher peaks now come from the windows of 3 us in the full-rate
+The latency buffer rows are those of d527120, where the intake takes its
+transfers a cycle later. The bench draws its traffic from what the port
+takes, so the check counts differ from those of earlier commits for the same
+seed. The controller is unchanged by d527120. Before the read-to-write gap
+the write FIFO peaked at 36 to 80 words in the same runs. The higher peaks now come from the windows of 3 us in the full-rate
 episode, where the readout wants the bus in every cycle and the writes get
 7 slots in 10 (see `Rates and sizes`_). The testbenches do not model the
 SRAM's forwarding of pending writes (our reads never need it), bursts, or
@@ -760,3 +777,71 @@ before the output registers. The runs with seeds 10 to 40 were not repeated.
    * - LUT RAM (DPR16X4)
      - 12
      - 12
+
+Slot mark path
+~~~~~~~~~~~~~~
+
+In the whole design the merger and the write FIFO sit on opposite sides of
+the die. On seed 3 of release 1.0 (381b41e) ``group_clk`` reached 92.58 MHz
+against 100 on a path from the merger's slot mark and the intake's slot
+compare into the reset input of ``fifo_data``, 1.76 ns of logic and 9.04 ns
+of routing, 5.04 ns of it in one net. Synthesis had turned the constant bits
+of the marker and hit words into a synchronous clear of the data register,
+driven by the mark decision, and that register sat beside the FIFO's block
+RAMs.
+
+Since d527120 the intake takes every transfer into a port register
+(``held``) and makes the decision from registers in the next cycle. The
+marker or hit word is picked from ``written`` by ``write_marker`` behind the
+last register, so the FIFO data path has no clear, and the net that has to
+cross the die runs from register to register. A synthesis of ``hit_intake``
+alone finds no flip-flop with a synchronous reset, against two on 381b41e.
+The words and the stall of a missing marker come one cycle later (see `SRAM
+words`_). ``flow/ooc_buffer.sh`` gives the figures below for the RTL before
+the change (91bc0f7, which has the RTL of 381b41e) and after it (d527120).
+The unit alone does not contain the merger, so the failing path itself is
+not in these runs, and the whole design has not been placed and routed with
+the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade, seed
+     - ``group_clk`` 91bc0f7
+     - ``group_clk`` d527120
+     - ``sys_clk`` 91bc0f7
+     - ``sys_clk`` d527120
+   * - 7, 1
+     - 164.45 MHz
+     - 200.52 MHz
+     - 172.98 MHz
+     - 172.65 MHz
+   * - 7, 2
+     - 159.06 MHz
+     - 169.92 MHz
+     - 176.52 MHz
+     - 176.37 MHz
+   * - 7, 3
+     - 157.13 MHz
+     - 187.13 MHz
+     - 172.71 MHz
+     - 184.84 MHz
+   * - 8, 1
+     - 184.43 MHz
+     - 211.69 MHz
+     - 209.29 MHz
+     - 192.42 MHz
+   * - 8, 2
+     - 191.57 MHz
+     - 192.83 MHz
+     - 184.23 MHz
+     - 206.10 MHz
+
+Every clock meets its target in every run, ``exp_clk`` included (150.31 MHz
+or more against 53). On 91bc0f7 grade 7 seed 3 ends at ``fifo_data`` from
+``last_slot`` through the slot compare (1.72 ns of logic, 4.65 ns of
+routing). On d527120 every ``group_clk`` path of the five runs ends in the
+write FIFO's pointers and block RAM enables. The ``sys_clk`` logic is
+untouched, and its figures move by placement alone (on grade 8 seed 1 the
+path is the readout's start bin compare). The unit has 1,169 LUT4 and 2,253
+flip-flops at its top level, against 1,238 and 2,220.
