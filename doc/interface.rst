@@ -353,7 +353,11 @@ two flag bits set. A datagram also leaves when its first byte has waited the
 readout flush time (``0x224``, default 1,250 cycles or 10 us), but never in
 the middle of a record. Lost datagrams show up as gaps in the sequence number.
 Port B sends ARP replies first, then a waiting register response, then
-readout, one whole frame at a time.
+readout, one whole frame at a time. The transmitter picks the next frame from
+the requests that were waiting one cycle before, so a frame starts one
+``sys_clk`` cycle after its request if the transmitter is free. A request that
+comes up in the cycle in which another frame starts waits for the end of that
+frame, even if it ranks higher.
 
 Register map
 ------------

@@ -67,8 +67,11 @@ stage is redone when the content of its inputs changes.
 ## Status
 
 Figures name the run and commit that made them. The RTL, tests and documents
-are those of the commit that carries this README, whose RTL is that of
-381b41e.
+are those of the commit that carries this README. Its RTL is that of 381b41e
+with the latency buffer intake of d527120 and the host side changes of
+97a8332 to 20e9136, which have been run in the unit benches, the short
+top-level tests and out of context, but not placed and routed in the whole
+design.
 
 Release 1.0 (grade 8) is 381b41e. `make full` from a clean checkout of it
 with an empty build folder meets every clock with no hold violation on the
@@ -84,7 +87,7 @@ What is met:
 - The main path runs end to end at full width in the top-level testbench on
   the real pins (LVDS bit streams with drifting clocks, RGMII decode), with
   every primitive matching the model bit for bit. All 44 short tests pass
-  (`make tb-top-short`, commits ac4e387 and e98c23f), including every review
+  (`make tb-top-short`, commits ac4e387, e98c23f and 20e9136), including every review
   finding's test, every Murphi counterexample, each domain reset in
   mid-traffic, the register bus tests, and readout tests that check every datagram header
   field by field and every record hit for hit against the generated hits.
@@ -167,9 +170,9 @@ third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
 | grouper | 173.9, 159.2, 161.7 | 147.9, 141.8, 139.1 | 056f965 |
 | group unit (`flow/ooc_group.sh`) | group_clk 167.42, 184.67, fit_clk 180.54, 185.36 | 152.00, 154.13, fit_clk 158.50, 157.13 | e98c23f |
 | builder | fit_clk 126.1 | fit_clk 116.5, 114.7, 107.3 | 7c0a731, 056f965 |
-| latency buffer (`flow/ooc_buffer.sh`) | sys_clk 204.88, 198.61 | 179.18, 173.04, 167.36 | fc23e9a |
+| latency buffer (`flow/ooc_buffer.sh`) | sys_clk 192.42, 206.10, group_clk 211.69, 192.83 | sys_clk 172.65, 176.37, 184.84, group_clk 200.52, 169.92, 187.13 | d527120 |
 | port A | 206.10, 194.51 | 176.06, 182.75, 184.43 | 2b85b78 |
-| host side (`flow/ooc_host.sh`) | sys_clk 200.28, 186.88 (seeds 1, 2) | 168.18, 159.41 (seed 2 misses) | e53f062 |
+| host side (`flow/ooc_host.sh`) | sys_clk 200.60 (seed 1) | 162.97, 177.24 (seed 1 misses) | 20e9136 |
 
 ## Known issues
 
@@ -177,8 +180,10 @@ Missed targets:
 
 - group_clk is missed on seed 3 of 381b41e (92.58 MHz against 100): the
   latency buffer's slot mark drives the reset of a FIFO data register across
-  the die (9.04 ns of routing). The sign-off rule holds on seeds 1, 2 and 4,
-  but the path is not fixed, so other seeds can miss it.
+  the die (9.04 ns of routing). The sign-off rule holds on seeds 1, 2 and 4.
+  d527120 takes the merged hits into a port register and leaves the FIFO
+  data path without a clear (doc/buffer.rst, section Slot mark path), but
+  the whole design has not been placed and routed with it.
 - Grade 7, the second release, is not closed. One diagnostic run of the
   ac4e387 netlist on grade 7 (seed 1, runs/pnr_routing.md) meets hold and
   every clock but fit_clk (74.25 MHz against 75), group_clk (96.93 against
@@ -213,11 +218,12 @@ Missed targets:
   against 7.53%), inside the 2% allowance over all events.
 - Two events inside one grouping window cost 0.41% of events against their
   0.3% share; the 2% ring-count allowance as a whole is kept.
-- Out-of-context margin missed on grade 7: host side sys_clk 162.36 and
-  159.80 MHz against 167 (seeds 1 and 2 on 9bb1758, from 150.24 and 149.32
-  on fea07f3; runs/host_ooc.md). The paths are port B's start of a
-  transmission after an ARP reply and the request filter into the register
-  bus. Grade 8 gives 200.28 and 186.88 (e53f062).
+- Out-of-context margin missed on grade 7: host side sys_clk 162.97 MHz
+  against 167 on seed 1 of 20e9136, while seed 2 gives 177.24 (from 162.36
+  and 159.80 on 9bb1758; runs/host_ooc.md). Port B's start after an ARP
+  reply and the request filter into the register bus no longer limit. Seed
+  1 ends at the register file's pick of the written flag (`written_q`).
+  Grade 8 seed 1 gives 200.60.
 - Units above the plan's estimate: seed array (by about 2,500), host side,
   merger. The estimates are not targets, but the margin they assumed is not
   there. 152 of 156 multipliers are used.

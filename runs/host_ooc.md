@@ -69,3 +69,83 @@ not been made or run.
 The figures move by several MHz from one RTL change to the next without the
 limiting path changing, so a single run says little about margin. Grade 8
 was not rerun on fea07f3.
+
+## Second round, from 9bb1758
+
+The shifted own IP address of 9bb1758 left grade 7 at 162.36 and 159.80
+MHz on seeds 1 and 2. We read the critical path of each run, removed its
+cause, and ran both seeds again, until each named path was gone. The final
+RTL is that of 20e9136.
+
+| Commit | Grade 7 seed 1 | Grade 7 seed 2 | Grade 8 seed 1 |
+|---|---|---|---|
+| 9bb1758 (start) | 162.36 | 159.80 | 167.93 |
+| 20e9136 | 162.97 | 177.24 | 200.60 |
+
+All figures are sys_clk in MHz, from `flow/ooc_host.sh`. Every other clock
+of the unit meets its target in the three runs of 20e9136 (lowest: group_clk
+162.44 against 133 on grade 7 seed 1). Grade 8 seed 2 was not run.
+
+### Causes and fixes
+
+On 9bb1758 seed 1 ended at port B's start of a frame after an ARP reply.
+The reply's valid went through the three-way priority of IDLE into the
+state register (1.52 ns logic, 4.64 ns routing):
+
+    clk-to-q  0.46  0.46 Source arp_b (reply_valid)
+    routing   1.61  2.07 Net arp_b ... (64,36) -> (80,38)
+    ...
+    logic     0.21  3.96 Source transmitter.start_readout_LUT4_Z.F
+    ...
+    setup     0.00  6.16 Source transmitter (state register).CE
+
+Seed 2, and grade 8 seed 1 as well, ended at the register bus's
+`sequence_number`, whose clear in IDLE synthesis had made a synchronous reset
+driven by the filter's start (1.87 ns logic, 4.39 ns routing):
+
+    clk-to-q  0.46  0.46 Source request_filter.header_ok_TRELLIS_FF_Q.Q
+    routing   1.65  2.11 Net request_filter ... (64,65) -> (64,50)
+    ...
+    setup     0.36  6.26 Source protocol.sequence_number_TRELLIS_FF_Q_8.LSR
+
+Each fix moved the limit to the next path, which was cut in turn:
+
+| Path (grade 7) | Fix | Commit |
+|---|---|---|
+| ARP valid through the source priority into the state and field loads | one-hot pick registered a cycle ahead | 97a8332 |
+| filter match into the register bus start | match registered | bed11e3 |
+| start into the clear of `sequence_number` and `count` | fields set up in every IDLE cycle, header bytes in a block without reset, no clear of `count` | e6d4ab8 |
+| `step` compares per state into `last_step` | sign of a down counter (`steps_left`) | 97a8332 |
+| payload length compare into the clear of `pad_bytes` | borrow mask, `step_zero` and `step_one` flags | 97a8332 |
+| `used` compare into the packer's flush timer | `buffer_empty` register | 20e9136 |
+| readout handshake into the packer's write offset | write port loaded in every cycle | 20e9136 |
+| `payload_left` compare into `payload_last` and the register bus | `payload_one` register | bed11e3 |
+| `step >= 5` into the clear of `header_position` | `position_run` flag | 97a8332 |
+
+Only the one-hot pick changes a cycle at a port. Port B starts a frame one
+cycle after its request, and a request that comes up as another frame starts
+waits for that frame (doc/interface.rst, section Readout datagrams). The
+register bus, the filter and the packer keep their cycles.
+
+### Limiting paths of the final runs
+
+| Run | Path | Logic, routing |
+|---|---|---|
+| grade 7 seed 1 | register file `word_q` through `written[word_q]` into `written_q` | 1.50 ns, 4.64 ns |
+| grade 7 seed 2 | register file `aligned_q` into `status_q` | 1.50 ns, 4.14 ns |
+| grade 8 seed 1 | Gray decode of the dispatched count into its sys_clk copy `dst_count` | 1.29 ns, 3.69 ns |
+
+### Left
+
+Grade 7 seed 1 still misses by 0.15 ns. Its path is the 64-way pick of the
+written flag in the register file, which has one cycle between `word_q` in
+step 0 and the shadow read in step 2. A two-stage pick with the group chosen
+in front of the shadow address was tried and gave 137.21 MHz on seed 1,
+because the address then came through logic from far away, so it was not
+kept. The same path limited two intermediate runs of this round (uncommitted RTL)
+at 171.35 and 171.97 MHz, so placement decides much of it. Reading the shadow a cycle later
+would need the read data to reach `access_rdata` without the `word_value`
+register, and that has not been tried.
+
+The intermediate commits were not tested on their own. `make tb-top-short`
+(44 passed) and `make tb-top-host-planted` ran on the final RTL.
