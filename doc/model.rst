@@ -76,6 +76,30 @@ exactly 254 hits with noise hits at random times, so all four links send full
 bursts back to back. Setting the episode to the whole run gives continuous
 full-rate bursts.
 
+Dense multi-ring events
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification reads the 15% multi-ring share over a short interval as at
+most 3 multi-ring events in any 20 consecutive events (section Latency). The
+option ``dense_from_ns`` places the densest such pattern from a given run
+time on. The kept events from that time are counted, and the first
+``dense_count`` (3) of every ``dense_period`` (20) are multi-ring events of
+exactly ``dense_hits`` (64) hits, two and three rings in turn. Every other
+event of the span has one ring, because a multi-ring event of the mix would
+break the 3 in 20. A placed event shares its photons out over its rings in
+turn and keeps the in-time noise of the mix, at most one hit in eight. It is
+drawn at the Poisson event time like any other event, and when the episode
+cannot take it (a link past 254 hits in the slot) it is drawn again at the
+next event time, so the pattern holds in the events that are kept.
+``TruthEvent.dense`` marks the placed events. A run without the option draws
+exactly the same events as before it existed.
+
+For example, from 50 us into the 64 us episode the events run 2, 3, 2, then
+17 one-ring events, then 3, 2, 3, and so on. ``make model-test`` (test
+``dense placement``) checks the pattern, the hit and ring counts, the events
+before the span, and that every placed event that no other hit precedes
+within its grouping window reaches the fits with 64 hits.
+
 Link encoder
 ------------
 
@@ -158,7 +182,11 @@ slot. The arrival stamp is the first SOB time of the opening hit's slot in
 Each event is fitted whole with ``fit_record``. A candidate goes to
 ``seed_search``, and each sub-event is fitted again. A candidate whose request
 is denied leaves as the engine's single-ring result, which carries the seed
-overflow flag. A search without a ring gives one result with ring count 0.
+overflow flag. For a granted candidate ``FitOutcome::provisional`` holds the
+circle tested in the decision round and the number of hits inside its band,
+with ring index 0 and ring count 1. This is the result that the engine sends
+at the end of its candidate turn, and the one that an event released at the
+builder's deadline carries. A search without a ring gives one result with ring count 0.
 The builder releases the events in event number order and skips the ones named
 missing. Datagrams are filled up to 512 bytes of payload and closed early after
 the primitives that the testbench names as timed out.

@@ -148,6 +148,7 @@ FitCircle solve(const Sums& s, int ref_x, int ref_y, const FitConfig& config, in
 struct Run {
   bool candidate = false;
   RingResult result;
+  RingResult provisional;
   uint32_t cycles = 0;
   std::vector<bool> kept;
 };
@@ -243,6 +244,11 @@ Run run_record(const EngineRecord& record, const FitConfig& config, bool deny) {
     if (round == decision && !sub && (residual > 0 || outliers > 0)) {
       if (!deny) {
         run.candidate = true;
+        run.provisional = result;
+        run.provisional.center_x = int16_t(circle.x);
+        run.provisional.center_y = int16_t(circle.y);
+        run.provisional.radius = uint16_t(circle.radius);
+        run.provisional.hits = uint8_t(kept_count);
         turn(kFitAnswerCycles + kStreamExtra + n);
         return run;
       }
@@ -307,6 +313,7 @@ FitOutcome fit_record(const EngineRecord& record, const FitConfig& config) {
     Run denied = run_record(record, config, true);
     outcome.result = denied.result;
     outcome.deny_cycles = denied.cycles;
+    outcome.provisional = first.provisional;
     outcome.kept = denied.kept;
   } else {
     outcome.result = first.result;

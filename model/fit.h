@@ -25,6 +25,9 @@ struct FitOutcome {
   uint32_t   cycles = 0;
   uint32_t   deny_cycles = 0;
   std::vector<bool> kept;   // hits that formed the result's circle
+  // Candidate only: the circle tested in the decision round and the hits in
+  // its band, which the engine sends at the end of the candidate turn
+  RingResult provisional;
 };
 
 // Engine timing constants shared with the RTL

@@ -84,6 +84,29 @@ void unit_tests() {
   out = fit_record(two, config);
   check(out.candidate, "two rings make a candidate");
   check(out.result.seed_overflow && out.deny_cycles > 0, "denied candidate leaves as one ring");
+  two.event_number = 91;
+  out = fit_record(two, config);
+  const RingResult& first = out.provisional;
+  check(first.event_number == 91 && first.ring_index == 0 && first.ring_count == 1 && !first.fit_failed &&
+            !first.seed_overflow, "provisional result fields");
+  check(first.hits >= 3 && first.hits < two.hits.size() && first.radius > 0, "provisional circle keeps part of the hits");
+
+  // Two overlapping rings keep moving the circle after the decision round, so
+  // the provisional circle differs from the denied result and from the
+  // provisional circle of decision round 1.
+  EngineRecord overlap = ring_record(0.0, 0.0, 300.0, 24);
+  EngineRecord beside = ring_record(200.0, 60.0, 280.0, 24);
+  overlap.hits.insert(overlap.hits.end(), beside.hits.begin(), beside.hits.end());
+  FitConfig early = config;
+  early.decision_round = 1;
+  FitOutcome late_round = fit_record(overlap, config), early_round = fit_record(overlap, early);
+  auto same_circle = [](const RingResult& a, const RingResult& b) {
+    return a.center_x == b.center_x && a.center_y == b.center_y && a.radius == b.radius && a.hits == b.hits;
+  };
+  check(late_round.candidate && early_round.candidate, "overlapping rings make a candidate");
+  check(!same_circle(late_round.provisional, late_round.result), "provisional circle is not the denied result");
+  check(!same_circle(late_round.provisional, early_round.provisional), "provisional circle follows the decision round");
+  check(fit_record(clean, config).provisional.hits == 0, "no provisional result without a candidate");
 
   // failures and malformed records
   EngineRecord small;

@@ -21,7 +21,13 @@ struct EventDraw {
   std::vector<GeneratedHit> hits;
 };
 
-EventDraw draw_event(Random& random, const GeneratorConfig& config, double time_ns) {
+// Ring and hit count of a placed event, zero to draw them from the mix
+struct Shape {
+  int rings = 0;
+  int hits = 0;
+};
+
+EventDraw draw_event(Random& random, const GeneratorConfig& config, double time_ns, const Shape& shape) {
   EventDraw draw;
   draw.truth.time_ns = time_ns;
 
@@ -31,6 +37,7 @@ EventDraw draw_event(Random& random, const GeneratorConfig& config, double time_
     rings = 3;
   else if (pick < config.three_ring_fraction + config.two_ring_fraction)
     rings = 2;
+  if (shape.rings) rings = shape.rings;
 
   std::array<bool, kChannels> used{};
   auto add_hit = [&](int channel, int ring) {
@@ -46,6 +53,13 @@ EventDraw draw_event(Random& random, const GeneratorConfig& config, double time_
     draw.hits.push_back(hit);
     return true;
   };
+  auto add_photon = [&](int ring) {
+    TruthRing& truth = draw.truth.rings[size_t(ring)];
+    double c, s;
+    random.unit_circle(c, s);
+    double r = truth.radius + config.radial_spread * random.gaussian();
+    if (add_hit(pixel_channel(truth.center_x + r * c, truth.center_y + r * s), ring)) ++truth.hits;
+  };
 
   // rings
   for (int ring = 0; ring < rings; ++ring) {
@@ -53,20 +67,25 @@ EventDraw draw_event(Random& random, const GeneratorConfig& config, double time_
     truth.center_x = (2.0 * random.uniform() - 1.0) * config.center_half_width;
     truth.center_y = (2.0 * random.uniform() - 1.0) * config.center_half_height;
     truth.radius = config.radius_min + random.uniform() * (config.radius_max - config.radius_min);
-    int photons = random.poisson(config.photons_per_ring);
-    for (int k = 0; k < photons; ++k) {
-      double c, s;
-      random.unit_circle(c, s);
-      double r = truth.radius + config.radial_spread * random.gaussian();
-      if (add_hit(pixel_channel(truth.center_x + r * c, truth.center_y + r * s), ring)) ++truth.hits;
-    }
     draw.truth.rings.push_back(truth);
+    if (shape.hits) continue;
+    int photons = random.poisson(config.photons_per_ring);
+    for (int k = 0; k < photons; ++k) add_photon(ring);
   }
 
-  // in-time noise
+  // A placed event takes photons on each ring in turn until the rings and the
+  // in-time noise make up its hits. A photon lost off the plane or on a used
+  // pixel is drawn again, within a bound for rings that run out of pixels.
   int noise = random.poisson(config.in_time_noise_mean);
+  const int target = std::min<int>(shape.hits, kMaxHits);
+  if (shape.hits) noise = std::min(noise, target / 8);
+  int attempts = 64 * kMaxHits;
+  for (int k = 0; int(draw.hits.size()) < target - noise && attempts > 0; ++k, --attempts) add_photon(k % rings);
+
+  // in-time noise
   for (int k = 0; k < noise; ++k)
     if (add_hit(int(random.below(kChannels)), -1)) ++draw.truth.noise_hits;
+  for (int k = 0; int(draw.hits.size()) < target && attempts > 0; ++k, --attempts) add_photon(k % rings);
 
   draw.truth.hits = uint16_t(draw.hits.size());
   draw.truth.first_tick = ns_to_tick(time_ns);
@@ -102,6 +121,7 @@ Run generate_run(const GeneratorConfig& config) {
 
   // events
   double time_ns = 0.0;
+  uint32_t dense_kept = 0, dense_placed = 0;
   while (run.events.size() < config.events) {
     bool in_burst = has_burst && time_ns >= burst_begin && time_ns < burst_end;
     double rate = in_burst ? config.burst_event_rate_hz : config.event_rate_hz;
@@ -117,7 +137,13 @@ Run generate_run(const GeneratorConfig& config) {
     time_ns += step;
     in_burst = has_burst && time_ns >= burst_begin && time_ns < burst_end;
 
-    EventDraw draw = draw_event(random, config, time_ns);
+    Shape shape;
+    const bool in_dense = config.dense_from_ns >= 0.0 && time_ns >= config.dense_from_ns &&
+                          time_ns < config.dense_until_ns && config.dense_period > 0;
+    const bool placed = in_dense && dense_kept % config.dense_period < config.dense_count;
+    if (in_dense) shape.rings = placed ? 2 + int(dense_placed % 2) : 1;
+    if (placed) shape.hits = config.dense_hits;
+    EventDraw draw = draw_event(random, config, time_ns, shape);
 
     if (in_burst) {
       std::map<uint64_t, std::array<int, kNumLinks>> extra;
@@ -131,6 +157,9 @@ Run generate_run(const GeneratorConfig& config) {
         for (int link = 0; link < kNumLinks; ++link) burst_load[slot][link] += counts[link];
       draw.truth.burst = true;
     }
+    if (in_dense) dense_kept++;
+    if (placed) dense_placed++;
+    draw.truth.dense = placed;
 
     draw.truth.index = uint32_t(run.events.size());
     for (auto& hit : draw.hits) {

@@ -35,6 +35,17 @@ struct GeneratorConfig {
   int32_t burst_first_slot = -1;  // slot index from the run start, -1 for none
   uint32_t burst_slots = 10;
   double burst_event_rate_hz = 8.0e6;
+
+  // Dense multi-ring placement. Counted over the events kept from dense_from_ns
+  // on, the first dense_count of every dense_period are multi-ring events of
+  // exactly dense_hits hits, two and three rings in turn, and every other event
+  // has one ring. A placed event that the episode cannot take is drawn again
+  // at the next event time, so the pattern holds in the kept events.
+  double dense_from_ns = -1.0;   // run time, -1 for none
+  double dense_until_ns = 1.0e18;
+  uint32_t dense_period = 20;
+  uint32_t dense_count = 3;
+  uint16_t dense_hits = 64;
 };
 
 struct TruthRing {
@@ -49,6 +60,7 @@ struct TruthEvent {
   uint16_t hits = 0;
   uint16_t noise_hits = 0;   // in-time noise inside the event
   bool burst = false;
+  bool dense = false;        // placed by the dense multi-ring option
   std::vector<TruthRing> rings;
 };
 

@@ -1,4 +1,5 @@
 // Unit tests of the model framework
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 #include <cstring>
@@ -470,6 +471,82 @@ void builder_order() {
   check(complete, "ring count rings each");
 }
 
+// From 50 us into a full-rate episode, 3 of every 20 kept events are 64-hit
+// events of two and three rings in turn, back to back, and the others have
+// one ring. The placed events must also reach the fits whole, and the run
+// before the span must not change.
+void dense_placement() {
+  GeneratorConfig config = small_run(700, 0x40);
+  config.burst_first_slot = 1;
+  config.burst_slots = 10;
+  config.dense_from_ns = kSlotTicks * 0.1 + 50000.0;
+  Run run = generate_run(config);
+  GeneratorConfig plain = config;
+  plain.dense_from_ns = -1.0;
+  Run before = generate_run(plain);
+
+  const uint32_t period = plant<uint32_t>(20, 19);
+  int placed = 0, in_span = 0, two = 0, three = 0;
+  bool pattern = true, sizes = true, singles = true, alternate = true, unchanged = true;
+  for (const auto& event : run.events) {
+    if (event.time_ns < config.dense_from_ns) {
+      const TruthEvent& other = before.events[event.index];
+      unchanged &= other.time_ns == event.time_ns && other.hits == event.hits && !event.dense;
+      continue;
+    }
+    const bool expect = uint32_t(in_span) % period < 3;
+    pattern &= event.dense == expect;
+    if (event.dense) {
+      sizes &= event.hits == 64;
+      alternate &= event.rings.size() == size_t(2 + placed % 2);
+      (event.rings.size() == 2 ? two : three)++;
+      placed++;
+    } else {
+      singles &= event.rings.size() == 1;
+    }
+    in_span++;
+  }
+  check(in_span > 200 && placed * 20 >= in_span * 3 - 60, "events placed over the span");
+  check(pattern, "3 of every 20 kept events placed, back to back");
+  check(sizes && alternate && two > 0 && three > 0, "placed events have 64 hits, two and three rings in turn");
+  check(singles, "the other events of the span have one ring");
+  check(unchanged, "events before the span as without the option");
+  bool burst = false;
+  for (const auto& event : run.events) burst |= event.dense && event.burst;
+  check(burst, "placed events inside the episode");
+
+  // every placed event reaches the fits with its 64 hits
+  Scenario scenario = make_scenario(config);
+  ModelOutput output = run_model(scenario.links, ModelConfig{}, TimingInputs{});
+  std::map<uint64_t, const ModelEvent*> by_time;
+  for (const auto& event : output.events)
+    by_time[uint64_t((event.meta.time.slot - config.start_slot) & 0xFFFFFF) * kSlotTicks + event.meta.time.time] =
+        &event;
+  // A hit of another event or of the episode filler that opens a grouping
+  // window just ahead takes part of the hits, so such events are left out.
+  int whole = 0, alone = 0, candidates = 0;
+  const auto& events = scenario.run.events;
+  const auto& hits = scenario.run.hits;
+  for (size_t i = 0; i < events.size(); ++i) {
+    if (!events[i].dense) continue;
+    const uint64_t opening = events[i].first_tick;
+    auto hit = std::lower_bound(hits.begin(), hits.end(), opening > 30 ? opening - 30 : 0,
+                                [](const GeneratedHit& h, uint64_t tick) { return h.tick < tick; });
+    bool near = false;
+    for (; hit != hits.end() && hit->tick <= opening + 30; ++hit) near |= hit->event != int32_t(events[i].index);
+    auto it = by_time.upper_bound(opening);
+    if (near || it == by_time.begin()) continue;
+    const ModelEvent& model = *std::prev(it)->second;
+    alone++;
+    whole += model.record.hits.size() == 64;
+    candidates += model.candidate;
+  }
+  check(whole == alone && alone + 5 >= placed, "placed events grouped with 64 hits");
+  std::printf("  %d events in the span, %d placed (%d two-ring, %d three-ring), %d alone in their window, %d "
+              "candidates\n",
+              in_span, placed, two, three, alone, candidates);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -495,6 +572,7 @@ int main(int argc, char** argv) {
       {"rejoin after long outage", rejoin_after_long_outage},
       {"datagram packing", datagram_packing},
       {"builder order", builder_order},
+      {"dense placement", dense_placement},
   };
 
   int passed = 0, failed = 0;
