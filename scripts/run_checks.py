@@ -59,6 +59,7 @@ CHECKS = [
     ("port B receiver, planted longer reset", "tb-reset-receive-planted"),
     ("top level", "tb-top-short"),
     ("top level, planted mismatches", "tb-top-planted"),
+    ("top level, worst admissible episode", "tb-top-worst"),
     ("register bus, planted mismatch", "tb-top-host-planted"),
     ("SRAM model corners", "tb-top-sram"),
     ("planted bugs", "plant-bugs"),

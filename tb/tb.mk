@@ -26,7 +26,7 @@ endif
 
 TB_PKGS := rtl/rich_pkg.sv $(sort $(wildcard rtl/*/*_pkg.sv))
 
-.PHONY: tb-selftest tb-fit tb-fit-planted tb-top-short tb-top-planted tb-top-host-planted tb-merge-sob-spacing tb-top-sram tb-top-long tb-top-sustained tb-coverage
+.PHONY: tb-selftest tb-fit tb-fit-planted tb-top-short tb-top-planted tb-top-host-planted tb-merge-sob-spacing tb-top-sram tb-top-long tb-top-worst tb-top-sustained tb-coverage
 
 # the testbench pieces on their own, each also fed bad input
 
@@ -144,6 +144,11 @@ tb-top-sram: $(TOP_BIN)
 
 tb-top-long: $(TOP_BIN)
 	$(TOP_BIN) --seed $(TB_SEED) --cases tests/cases --group long $(TB_TOP_ARGS)
+
+# the worst admissible episode: full-rate episode with 64-hit multi-ring
+# events at 3 in 20 from 50 us on, every counter of loss and the deadline zero
+tb-top-worst: $(TOP_BIN)
+	$(TOP_BIN) --seed $(TB_SEED) --group worst $(TB_TOP_ARGS)
 
 # 2 MHz of events and 100 kHz of accepts until the SRAM has wrapped, 15 ms
 # of board time and about 18 minutes on one core, outside CI

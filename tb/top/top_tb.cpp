@@ -3,6 +3,7 @@
 
 #include <algorithm>
 #include <array>
+#include <cctype>
 #include <cinttypes>
 #include <cstdio>
 #include <fstream>
@@ -154,6 +155,10 @@ struct Spec {
   std::function<void(Board&, const rich::Scenario&, const rich::ModelOutput&, const std::vector<tb::ReceivedPrimitive>&,
                      Checker&)>
       final_check;
+  std::function<void(rich::Run&)> shape_run;   // changes the generated events before they are encoded
+  // the model's primitives as the test expects them, given what the wire shows
+  std::function<void(rich::ModelOutput&, const std::vector<tb::ReceivedPrimitive>&)> adjust_expected;
+  std::shared_ptr<std::map<uint64_t, uint64_t>> latencies;   // filled with each primitive's latency by event time
 };
 
 uint64_t ticks(const rich::EventTime& t, uint32_t start_slot) {
@@ -444,10 +449,12 @@ void print_latency_table(const std::vector<std::pair<uint64_t, std::string>>& ro
 
 // The generated run moved back by the lead-in slots, which stay empty
 rich::Scenario lead_in_scenario(const rich::GeneratorConfig& generator, const rich::EncoderConfig& encoder,
-                                const std::vector<rich::Injection>& injections, uint32_t lead_slots = kLeadSlots) {
+                                const std::vector<rich::Injection>& injections, uint32_t lead_slots = kLeadSlots,
+                                const std::function<void(rich::Run&)>& shape = nullptr) {
   rich::Scenario scenario;
   scenario.run = rich::generate_run(generator);
   rich::Run& run = scenario.run;
+  if (shape) shape(run);
   const uint64_t shift = uint64_t(lead_slots) * rich::kSlotTicks;
   run.config.start_slot = (generator.start_slot - lead_slots) & 0xFFFFFF;
   for (auto& hit : run.hits) hit.tick += shift;
@@ -468,7 +475,9 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
   spec.generator.seed = options.seed * 1000003 + name_hash % 1000;
   rich::Scenario scenario;
   if (spec.own_links) scenario.links = spec.links;
-  else scenario = lead_in_scenario(spec.generator, spec.encoder, spec.injections, kLeadSlots + spec.quiet_slots);
+  else
+    scenario = lead_in_scenario(spec.generator, spec.encoder, spec.injections, kLeadSlots + spec.quiet_slots,
+                                spec.shape_run);
   const uint32_t start_slot = spec.generator.start_slot;
   if (spec.prepare) spec.prepare(spec, scenario);
 
@@ -718,6 +727,7 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
                     m.damage, m.hits.size(), double(m.time_ps) / double(kUs));
   rich::ModelOutput expected =
       spec.own_links ? output_from_merged(merged, spec.model) : rich::expected_output(scenario, spec.model, spec.timing);
+  if (spec.adjust_expected) spec.adjust_expected(expected, received);
   if (spec.merge_check) spec.merge_check(board, merged, checker);
   if (spec.host) spec.host->finish(checker);
   for (auto& arg : options.plusargs)
@@ -774,6 +784,7 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
     uint64_t arrival = arrivals.earliest(board, key, spec.model.window);
     if (arrival != UINT64_MAX && r.frame_start_ps > arrival) {
       uint64_t latency = r.frame_start_ps - arrival;
+      if (spec.latencies) (*spec.latencies)[key] = latency;
       if (latency > kLatencyLimitPs) {
         late++;
         checker.fail("primitive %zu left %.2f us after its first hit: %s", i, double(latency) / double(kUs),
@@ -2120,6 +2131,382 @@ tb::Register host_mdio_test("host_mdio", "short", [](const Options& o, Checker& 
   return run_spec(o, c, spec);
 });
 
+// Counter words by name, as the register map of the interface document
+// (section Counters) lists them. The map is read from the document itself,
+// or from +register_map=FILE, so a counter that a unit adds is found where
+// the map puts it, and a test fails by name when the map lacks it.
+
+constexpr const char* kDomainClocks[3] = {"group_clk", "fit_clk", "sys_clk"};
+
+// lower case, spaces for underscores and hyphens, no plural s
+std::string counter_key(const std::string& name) {
+  std::string key;
+  for (char ch : name) {
+    if (ch == '`') continue;
+    if (ch == '_' || ch == '-' || std::isspace(uint8_t(ch))) ch = ' ';
+    if (ch == ' ' && (key.empty() || key.back() == ' ')) continue;
+    key += char(std::tolower(uint8_t(ch)));
+  }
+  while (!key.empty() && key.back() == ' ') key.pop_back();
+  if (key.size() > 1 && key.back() == 's') key.pop_back();
+  return key;
+}
+
+struct CounterMap {
+  std::string path;
+  std::string error;
+  std::map<std::pair<int, std::string>, int> words;   // (domain, name key) to word
+
+  bool find(int domain, const std::string& name, uint32_t& address) const {
+    auto it = words.find({domain, counter_key(name)});
+    if (it == words.end()) return false;
+    address = counter_address(domain, it->second);
+    return true;
+  }
+};
+
+// Rows of the section's list table whose words cell is one range "a to b"
+// and whose names, after the unit labels and the parentheses are taken out,
+// are exactly b - a + 1. The other rows are left out.
+CounterMap load_counter_map(const std::string& path) {
+  CounterMap map;
+  map.path = path;
+  std::ifstream file(path);
+  std::vector<std::string> lines;
+  for (std::string line; std::getline(file, line);) lines.push_back(line);
+  if (lines.empty()) {
+    map.error = "cannot read " + path;
+    return map;
+  }
+  size_t at = 0;
+  while (at + 1 < lines.size() && !(lines[at] == "Counters" && lines[at + 1].rfind("~~~", 0) == 0)) at++;
+  if (at + 1 >= lines.size()) {
+    map.error = path + " has no section Counters";
+    return map;
+  }
+
+  std::vector<std::vector<std::string>> rows;
+  for (size_t k = at + 2; k < lines.size(); k++) {
+    const std::string& text = lines[k];
+    size_t first = text.find_first_not_of(' ');
+    if (first == std::string::npos) continue;
+    if (text.compare(first, 4, "* - ") == 0) rows.push_back({text.substr(first + 4)});
+    else if (!rows.empty() && text.compare(first, 2, "- ") == 0) rows.back().push_back(text.substr(first + 2));
+    else if (!rows.empty() && first > 0) rows.back().back() += " " + text.substr(first);
+    else if (!rows.empty()) break;
+  }
+
+  for (auto& row : rows) {
+    if (row.size() != 3) continue;
+    int domain = -1;
+    for (int d = 0; d < 3; d++)
+      if (counter_key(row[0]) == counter_key(kDomainClocks[d])) domain = d;
+    int low = 0, high = 0, used = 0;
+    if (domain < 0 || std::sscanf(row[1].c_str(), "%d to %d%n", &low, &high, &used) != 2 ||
+        used != int(row[1].size()) || high < low)
+      continue;
+    std::string plain;
+    int depth = 0;
+    for (char ch : row[2]) {
+      if (ch == '(') depth++;
+      else if (ch == ')') depth--;
+      else if (depth == 0) plain += ch;
+    }
+    std::vector<std::string> names;
+    std::stringstream groups(plain);
+    for (std::string group; std::getline(groups, group, ';');) {
+      size_t colon = group.rfind(':');
+      if (colon != std::string::npos) group = group.substr(colon + 1);
+      std::stringstream items(group);
+      for (std::string item; std::getline(items, item, ',');) names.push_back(counter_key(item));
+    }
+    if (int(names.size()) != high - low + 1) continue;
+    for (int k = 0; k <= high - low; k++) map.words[{domain, names[size_t(k)]}] = low + k;
+  }
+  if (map.words.empty()) map.error = path + ": no counter rows read in section Counters";
+  return map;
+}
+
+const CounterMap& counter_map(const Options& options) {
+  static std::map<std::string, CounterMap> loaded;
+  std::string path = "doc/interface.rst";
+  for (auto& arg : options.plusargs)
+    if (arg.rfind("+register_map=", 0) == 0) path = arg.substr(14);
+  auto it = loaded.find(path);
+  if (it == loaded.end()) it = loaded.emplace(path, load_counter_map(path)).first;
+  return it->second;
+}
+
+// Counters read by name after a snapshot, once every event has left
+struct NamedCounters {
+  struct Entry {
+    int domain;
+    std::string name;
+    bool known = false, read = false;
+    uint32_t address = 0, value = 0;
+  };
+  std::vector<Entry> entries;
+  std::string map_path, map_error;
+
+  void add(int domain, const std::string& name) { entries.push_back({domain, name}); }
+
+  void request(const CounterMap& map, tb::Host& host, uint64_t at_ps) {
+    map_path = map.path;
+    map_error = map.error;
+    host.add("named counter snapshot", at_ps).write(kSnapshot, 0);
+    auto& reads = host.add("named counters");
+    for (auto& entry : entries) {
+      entry.known = map.find(entry.domain, entry.name, entry.address);
+      if (entry.known) reads.read(entry.address);
+    }
+  }
+
+  void collect(tb::Host& host, Checker& checker) {
+    checker.check(map_error.empty(), "register map: %s", map_error.c_str());
+    const tb::HostRequest* reads = host.find("named counters");
+    size_t next = 0;
+    for (auto& entry : entries) {
+      if (!checker.check(entry.known, "the register map %s (section Counters) has no %s counter named \"%s\"",
+                         map_path.c_str(), kDomainClocks[entry.domain], entry.name.c_str()))
+        continue;
+      if (reads && reads->replied && next < reads->reply.results.size()) {
+        entry.read = reads->reply.results[next].status == tb::kStatusDone;
+        entry.value = reads->reply.results[next].data;
+      }
+      next++;
+      checker.check(entry.read, "%s counter \"%s\" at %05x not read", kDomainClocks[entry.domain], entry.name.c_str(),
+                    entry.address);
+    }
+  }
+
+  const Entry* get(const std::string& name) const {
+    for (auto& entry : entries)
+      if (entry.name == name && entry.read) return &entry;
+    return nullptr;
+  }
+
+  // the value, or nothing when the counter was not read, which collect has failed already
+  bool require(const std::string& name, uint32_t want, Checker& checker) const {
+    const Entry* entry = get(name);
+    if (!entry) return false;
+    return checker.check(entry->value == want, "%s counter \"%s\" reads %u, expected %u", kDomainClocks[entry->domain],
+                         name.c_str(), entry->value, want);
+  }
+
+  void print() const {
+    std::printf("  counters:");
+    for (auto& entry : entries) {
+      if (entry.read) std::printf(" %s %u,", entry.name.c_str(), entry.value);
+      else std::printf(" %s not read,", entry.name.c_str());
+    }
+    std::printf("\n");
+  }
+};
+
+uint64_t last_word_pin_ps(const rich::Scenario& scenario) {
+  uint64_t last = 0;
+  for (auto& stream : scenario.links)
+    if (!stream.words.empty()) last = std::max(last, kLeadPs + stream.words.back().start_ps);
+  return last;
+}
+
+// Model events of the placed multi-ring events, found by their first hit. An
+// event that a hit just ahead of it split is left out.
+std::map<uint64_t, const rich::ModelEvent*> placed_events(const rich::Scenario& scenario,
+                                                          const rich::ModelOutput& expected, uint32_t start_slot) {
+  const rich::Run& run = scenario.run;
+  std::map<uint64_t, const rich::ModelEvent*> by_time, placed;
+  for (auto& event : expected.events) by_time[ticks(event.meta.time, run.config.start_slot)] = &event;
+  const uint64_t shift = uint64_t((start_slot - run.config.start_slot) & 0xFFFFFF) * rich::kSlotTicks;
+  for (auto& truth : run.events) {
+    if (!truth.dense) continue;
+    auto it = by_time.upper_bound(truth.first_tick);
+    if (it == by_time.begin()) continue;
+    --it;
+    if (it->second->record.hits.size() == truth.hits) placed[it->first - shift] = it->second;
+  }
+  return placed;
+}
+
+// merger timeline of the model at one hit per 10 ns from each slot's release
+struct MergeTimeline {
+  std::vector<uint64_t> hit_ps;
+  uint64_t backlog_end_ps = 0;   // first slot release after the episode that finds the merger idle
+
+  MergeTimeline(const rich::ModelOutput& model, uint32_t start_slot, uint32_t episode_end_slot) {
+    uint64_t free_ps = 0;
+    for (auto& slot : model.merge.slots) {
+      uint64_t at = std::max(free_ps, slot.release_ps);
+      const uint32_t index = (slot.slot - start_slot) & 0xFFFFFF;
+      const bool after_episode = index >= episode_end_slot && index < 0x800000;   // lead-in slots come out negative
+      if (!backlog_end_ps && after_episode && slot.release_ps >= free_ps)
+        backlog_end_ps = free_ps;
+      for (uint32_t k = 0; k < slot.hits; k++) hit_ps.push_back(at += 10000);
+      free_ps = at;
+    }
+  }
+};
+
+// Builder deadline
+
+// Events of one slot share the arrival stamp, so an event behind a candidate
+// in its slot reaches the builder's limit together with it. Every event that
+// follows a placed event in its slot is therefore taken out.
+void placed_last_in_slot(rich::Run& run) {
+  std::vector<int32_t> renumber(run.events.size(), -1);
+  std::vector<rich::TruthEvent> kept;
+  uint64_t placed_slot = UINT64_MAX;
+  for (auto& event : run.events) {
+    uint64_t slot = event.first_tick / rich::kSlotTicks;
+    if (slot == placed_slot) continue;
+    if (event.dense) placed_slot = slot;
+    renumber[event.index] = int32_t(kept.size());
+    kept.push_back(event);
+    kept.back().index = uint32_t(renumber[event.index]);
+  }
+  std::vector<rich::GeneratedHit> hits;
+  for (auto& hit : run.hits) {
+    if (hit.event >= 0 && renumber[size_t(hit.event)] < 0) continue;
+    hits.push_back(hit);
+    if (hit.event >= 0) hits.back().event = renumber[size_t(hit.event)];
+  }
+  run.events = kept;
+  run.hits = hits;
+}
+
+// The grouper closes an event at the next hit outside its window, so the last
+// event of a slot would wait for the next slot's burst. A noise hit in the
+// last tick of every data slot closes it inside its own burst.
+void closing_hits(rich::Run& run) {
+  for (uint32_t slot = 0; slot + run.config.tail_slots < run.slot_count; slot++) {
+    rich::GeneratedHit hit;
+    hit.tick = uint64_t(slot + 1) * rich::kSlotTicks - 1;
+    hit.channel = uint16_t((slot * 389) % 2048);
+    run.hits.push_back(hit);
+  }
+  std::stable_sort(run.hits.begin(), run.hits.end(), [](const rich::GeneratedHit& a, const rich::GeneratedHit& b) {
+    return a.tick != b.tick ? a.tick < b.tick : a.channel < b.channel;
+  });
+}
+
+// The one-ring primitive that a candidate released at the deadline carries
+rich::Primitive fallback_primitive(const rich::ModelEvent& event, const rich::FitConfig& config) {
+  rich::FitOutcome outcome = rich::fit_record(event.record, config);
+  rich::Primitive primitive;
+  primitive.time = event.meta.time;
+  primitive.truncated = event.meta.truncated;
+  primitive.damage = event.meta.damage & 0xF;
+  primitive.ring_count = 1;
+  primitive.seed_overflow = true;
+  primitive.rings = {{outcome.provisional.center_x, outcome.provisional.center_y, outcome.provisional.radius}};
+  return primitive;
+}
+
+struct DeadlineRecord {
+  std::set<uint64_t> placed, released;   // event times
+  uint32_t candidates = 0, later_results = 0;
+};
+
+// Limit 8.9 us (budget less the 7.6 us packing delay). At 0.25 MHz with the
+// slots shaped as above, a 64-hit candidate ends its candidate turn by about
+// 8.3 us after its slot's first SOB and has its first seed result from about
+// 9.9 us, and every event that is no candidate is done by 5 us.
+constexpr uint32_t kDeadlineBudget = 760 + 890;
+constexpr uint32_t kBudgetRegister = 0x520;
+
+// The missing-event budget, written during the link lead-in. +deadline_budget=N
+// writes N instead, also in a test that leaves the budget at its reset value.
+void write_budget(const Options& options, Spec& spec, uint32_t budget) {
+  for (auto& arg : options.plusargs)
+    if (arg.rfind("+deadline_budget=", 0) == 0) budget = uint32_t(std::strtoul(arg.c_str() + 17, nullptr, 0));
+  if (!budget) return;
+  auto& setting = spec.host->add("budget", kHostStartPs);
+  setting.write(kBudgetRegister, budget).read_value(kBudgetRegister, budget);
+  setting.check = [](Board& b, const tb::RegisterReply&, Checker& checker) {
+    checker.check(b.now() < kDataPs, "budget written only at %.1f us, after the first burst", double(b.now()) / double(kUs));
+  };
+}
+
+// Every candidate leaves either complete, as the model has it, or at the
+// deadline as the one-ring primitive of its provisional result with byte 5
+// bit 4 set. At least three in four of the placed 64-hit candidates must take
+// the deadline, each counted in seed_deadline, and every other event must be
+// untouched.
+tb::Register deadline_test("deadline_fallback", "short", [](const Options& o, Checker& c) {
+  Spec spec = host_spec("deadline_fallback", scaled(o, 60));
+  spec.generator.event_rate_hz = 0.25e6;
+  spec.generator.dense_from_ns = 0.0;
+  spec.generator.dense_period = 3;
+  spec.generator.dense_count = 1;
+  spec.shape_run = [](rich::Run& run) {
+    placed_last_in_slot(run);
+    closing_hits(run);
+  };
+  write_budget(o, spec, kDeadlineBudget);
+
+  auto counters = std::make_shared<NamedCounters>();
+  for (const char* name : {"seed deadline", "missing", "dropped results", "candidate overflows", "candidates"})
+    counters->add(1, name);
+  auto record = std::make_shared<DeadlineRecord>();
+  const CounterMap* map = &counter_map(o);
+  const uint32_t start_slot = spec.generator.start_slot;
+  spec.prepare = [counters, record, map, start_slot](Spec& s, const rich::Scenario& scenario) {
+    counters->request(*map, *s.host, last_word_pin_ps(scenario) + 120 * kUs);
+    rich::ModelOutput plan = rich::expected_output(scenario, s.model, s.timing);
+    for (auto& [key, event] : placed_events(scenario, plan, start_slot))
+      if (event->candidate) record->placed.insert(key);
+  };
+
+  const rich::FitConfig fit = spec.model.fit;
+  spec.adjust_expected = [record, fit, start_slot](rich::ModelOutput& expected,
+                                                   const std::vector<tb::ReceivedPrimitive>& received) {
+    std::map<uint64_t, const rich::Primitive*> wire;
+    for (auto& r : received) wire[ticks(r.primitive.time, start_slot)] = &r.primitive;
+    std::map<uint64_t, rich::Primitive*> model;
+    for (auto& p : expected.primitives) model[ticks(p.time, start_slot)] = &p;
+    for (auto& event : expected.events) {
+      if (!event.candidate || event.seed_overflow) continue;
+      record->candidates++;
+      uint64_t key = ticks(event.meta.time, start_slot);
+      rich::Primitive fallback = fallback_primitive(event, fit);
+      auto seen = wire.find(key);
+      auto want = model.find(key);
+      if (seen == wire.end() || want == model.end() || !tb::same(*seen->second, fallback)) continue;
+      *want->second = fallback;
+      record->released.insert(key);
+      record->later_results += uint32_t(event.results.size());
+    }
+  };
+
+  auto host = spec.host;
+  spec.final_check = [counters, record, host](Board&, const rich::Scenario&, const rich::ModelOutput& expected,
+                                              const std::vector<tb::ReceivedPrimitive>&, Checker& checker) {
+    size_t placed_released = 0;
+    for (uint64_t key : record->placed) placed_released += record->released.count(key);
+    std::printf("  %zu placed 64-hit candidates, %zu of them released at the deadline; %zu of %u candidates in all\n",
+                record->placed.size(), placed_released, record->released.size(), record->candidates);
+    checker.check(record->placed.size() >= 8, "only %zu placed candidates in the run", record->placed.size());
+    checker.check(4 * placed_released >= 3 * record->placed.size(),
+                  "%zu of %zu placed candidates left at the deadline, fewer than three in four", placed_released,
+                  record->placed.size());
+
+    counters->collect(*host, checker);
+    counters->print();
+    counters->require("seed deadline", uint32_t(record->released.size()), checker);
+    counters->require("missing", 0, checker);
+    counters->require("candidate overflows", 0, checker);
+    counters->require("candidates", expected.counters.candidates, checker);
+
+    // the seed results of a released event arrive later and are dropped, and
+    // a provisional result that a complete event ignores may count too
+    if (const auto* dropped = counters->get("dropped results"))
+      checker.check(dropped->value >= record->later_results && dropped->value <= record->later_results + record->candidates,
+                    "dropped results %u, the released events have %u seed results and there are %u candidates",
+                    dropped->value, record->later_results, record->candidates);
+  };
+  return run_spec(o, c, spec);
+});
+
 // Long runs
 
 tb::Register episode_test("episode", "long", [](const Options& o, Checker& c) {
@@ -2141,6 +2528,115 @@ tb::Register full_rate_long_test("full_rate_long", "long", [](const Options& o, 
   spec.queue_full_from_wire = true;
   spec.missing_from_wire = true;
   spec.read_overload_counters = true;
+  return run_spec(o, c, spec);
+});
+
+// Worst admissible episode
+
+void print_event_latency(const char* what, uint64_t latency, const rich::ModelEvent* event,
+                         const rich::Primitive* primitive) {
+  std::printf("  %-28s %6.2f us, %s, %zu hits, %s\n", what, double(latency) / double(kUs),
+              primitive ? tb::describe(*primitive).c_str() : "no primitive", event ? event->record.hits.size() : 0,
+              event && event->candidate ? "candidate" : "no candidate");
+}
+
+// The 64 us full-rate episode, and from 50 us into it until after the merge
+// backlog has drained 3 of every 20 events are 64-hit two- and three-ring
+// events, back to back. Candidate overflows are read off the wire, and every
+// primitive must match the model. The deadline must never fire, and no
+// primitive may be late, missing or dropped.
+tb::Register worst_episode_test("worst_episode", "worst", [](const Options& o, Checker& c) {
+  Spec spec = nominal("worst_episode", scaled(o, 640));
+  spec.generator.burst_first_slot = 1;
+  spec.generator.burst_slots = 10;
+  spec.generator.dense_from_ns = double(rich::kSlotPs) / 1000.0 + 50000.0;
+  spec.report_latency = true;
+  spec.overflow_from_wire = true;
+  spec.host = std::make_shared<tb::Host>();
+  spec.latencies = std::make_shared<std::map<uint64_t, uint64_t>>();
+  write_budget(o, spec, 0);
+
+  auto counters = std::make_shared<NamedCounters>();
+  for (const char* name : {"missing", "dropped results", "seed deadline", "candidate overflows", "candidates"})
+    counters->add(1, name);
+  counters->add(2, "primitives late");
+  const CounterMap* map = &counter_map(o);
+  spec.prepare = [counters, map](Spec& s, const rich::Scenario& scenario) {
+    counters->request(*map, *s.host, last_word_pin_ps(scenario) + 120 * kUs);
+  };
+
+  auto host = spec.host;
+  auto latencies = spec.latencies;
+  const uint32_t start_slot = spec.generator.start_slot;
+  const uint32_t episode_end = uint32_t(spec.generator.burst_first_slot) + spec.generator.burst_slots;
+  spec.final_check = [counters, host, latencies, start_slot, episode_end](
+                         Board&, const rich::Scenario& scenario, const rich::ModelOutput& expected,
+                         const std::vector<tb::ReceivedPrimitive>& received, Checker& checker) {
+    counters->collect(*host, checker);
+    counters->print();
+    for (const char* name : {"missing", "dropped results", "seed deadline"}) counters->require(name, 0, checker);
+    counters->require("primitives late", 0, checker);
+
+    // the placed events must reach past the end of the merge backlog
+    std::map<uint64_t, const rich::ModelEvent*> placed = placed_events(scenario, expected, start_slot);
+    MergeTimeline timeline(expected, start_slot, episode_end);
+    uint64_t first_placed_ps = UINT64_MAX, last_placed_ps = 0;
+    for (auto& [key, event] : placed) {
+      uint64_t at = timeline.hit_ps[std::min<size_t>(event->first_hit, timeline.hit_ps.size() - 1)];
+      first_placed_ps = std::min(first_placed_ps, at);
+      last_placed_ps = std::max(last_placed_ps, at);
+    }
+    size_t generated = 0;
+    for (auto& truth : scenario.run.events) generated += truth.dense;
+    std::printf("  %zu placed multi-ring events (%zu generated), merged from %.1f to %.1f us, merge backlog "
+                "drained at %.1f us (model, pin time)\n",
+                placed.size(), generated, double(kLeadPs + first_placed_ps) / double(kUs),
+                double(kLeadPs + last_placed_ps) / double(kUs), double(kLeadPs + timeline.backlog_end_ps) / double(kUs));
+    if (checker.check(timeline.backlog_end_ps > 0, "the merge backlog does not drain before the run ends"))
+      checker.check(last_placed_ps >= timeline.backlog_end_ps,
+                    "the placed events end at %.1f us, before the merge backlog drains at %.1f us",
+                    double(kLeadPs + last_placed_ps) / double(kUs),
+                    double(kLeadPs + timeline.backlog_end_ps) / double(kUs));
+
+    // seed search work of the candidates merged during the backlog
+    uint64_t seed_cycles = 0, candidates = 0;
+    uint64_t span_from = first_placed_ps, span_to = timeline.backlog_end_ps;
+    for (auto& event : expected.events) {
+      uint64_t at = timeline.hit_ps[std::min<size_t>(event.first_hit, timeline.hit_ps.size() - 1)];
+      if (!event.candidate || at < span_from || at > span_to) continue;
+      candidates++;
+      seed_cycles += event.seed_cycles;
+    }
+    if (span_to > span_from && candidates) {
+      double span_us = double(span_to - span_from) / double(kUs);
+      std::printf("  model: %" PRIu64 " candidates merged in those %.1f us (%.2f M/s), %.0f search cycles each, "
+                  "%.0f%% of two seed units at 75 MHz\n",
+                  candidates, span_us, double(candidates) / span_us, double(seed_cycles) / double(candidates),
+                  100.0 * double(seed_cycles) / (span_us * 150.0));
+    }
+
+    // worst latency of the placed events, of the other candidates and of the one-ring events
+    std::map<uint64_t, const rich::Primitive*> wire;
+    for (auto& r : received) wire[ticks(r.primitive.time, start_slot)] = &r.primitive;
+    std::map<uint64_t, const rich::ModelEvent*> events;
+    for (auto& event : expected.events) events[ticks(event.meta.time, start_slot)] = &event;
+    struct Worst {
+      uint64_t key = 0, latency = 0;
+    } worst[3];
+    for (auto& [key, latency] : *latencies) {
+      auto it = events.find(key);
+      int kind = placed.count(key) ? 0 : it != events.end() && it->second->candidate ? 1 : 2;
+      if (latency > worst[kind].latency) worst[kind] = {key, latency};
+    }
+    const char* names[3] = {"worst placed event", "worst other candidate", "worst other event"};
+    for (int k = 0; k < 3; k++) {
+      if (!worst[k].latency) continue;
+      auto event = events.find(worst[k].key);
+      auto primitive = wire.find(worst[k].key);
+      print_event_latency(names[k], worst[k].latency, event == events.end() ? nullptr : event->second,
+                          primitive == wire.end() ? nullptr : primitive->second);
+    }
+  };
   return run_spec(o, c, spec);
 });
 
