@@ -2599,20 +2599,22 @@ tb::Register worst_episode_test("worst_episode", "worst", [](const Options& o, C
                     double(kLeadPs + timeline.backlog_end_ps) / double(kUs));
 
     // seed search work of the candidates merged during the backlog
-    uint64_t seed_cycles = 0, candidates = 0;
+    uint64_t seed_cycles = 0, candidates = 0, merged = 0;
     uint64_t span_from = first_placed_ps, span_to = timeline.backlog_end_ps;
     for (auto& event : expected.events) {
       uint64_t at = timeline.hit_ps[std::min<size_t>(event.first_hit, timeline.hit_ps.size() - 1)];
-      if (!event.candidate || at < span_from || at > span_to) continue;
+      if (at < span_from || at > span_to) continue;
+      merged++;
+      if (!event.candidate) continue;
       candidates++;
       seed_cycles += event.seed_cycles;
     }
     if (span_to > span_from && candidates) {
       double span_us = double(span_to - span_from) / double(kUs);
-      std::printf("  model: %" PRIu64 " candidates merged in those %.1f us (%.2f M/s), %.0f search cycles each, "
-                  "%.0f%% of two seed units at 75 MHz\n",
-                  candidates, span_us, double(candidates) / span_us, double(seed_cycles) / double(candidates),
-                  100.0 * double(seed_cycles) / (span_us * 150.0));
+      std::printf("  model: %" PRIu64 " events (%.2f M/s) and %" PRIu64 " candidates (%.2f M/s) merged in those "
+                  "%.1f us of backlog, %.0f search cycles a candidate, %.0f%% of two seed units at 75 MHz\n",
+                  merged, double(merged) / span_us, candidates, double(candidates) / span_us, span_us,
+                  double(seed_cycles) / double(candidates), 100.0 * double(seed_cycles) / (span_us * 150.0));
     }
 
     // worst latency of the placed events, of the other candidates and of the one-ring events
