@@ -39,6 +39,9 @@ including makefile already defines it.
    * - ``tb-top-long``
      - the 64 us full-rate episode and the long full-rate run
      - outside CI
+   * - ``tb-top-worst``
+     - the worst admissible episode (``worst_episode``), about 30 s
+     - CI
    * - ``tb-top-sustained``
      - 15 ms at the stated event and accept rates, until the SRAM has wrapped
        (log in ``build/tb/top/sustained.log``)
@@ -370,6 +373,14 @@ Tests
      - a full-rate slot of two- and three-ring events
      - overflowed events leave as flagged single rings, everything else matches
      - finding 2
+   * - ``deadline_fallback``
+     - events at 0.25 MHz, one in three a 64-hit two- or three-ring event, a
+       missing-event budget of 1,650 ticks (limit 8.9 us)
+     - every candidate complete or released at the deadline as the one-ring
+       primitive of its provisional result, three in four of the 64-hit
+       candidates released, ``seed_deadline`` equal to the releases, nothing
+       missing, every other event as the model has it
+     - builder deadline
    * - ``host_registers``
      - register requests during the link lead-in: reset values, every setting
        written with all ones and with a pattern, refused accesses, unknown op
@@ -423,6 +434,13 @@ Tests
        events skipped only at the builder's age limit, both given to the model
        and compared with the queue-full and missing counters
      - finding 9, queue capacity
+   * - ``worst_episode`` (worst)
+     - the 64 us full-rate episode, and from 50 us into it until after the
+       merge backlog has drained 3 of every 20 events a 64-hit two- or
+       three-ring event, back to back
+     - worst latency of the placed events, missing, dropped results, late
+       primitives and ``seed_deadline`` zero over the register bus
+     - worst admissible episode
    * - ``sustained`` (release)
      - 30,000 events at 2 MHz at the generator's mix, 100 kHz of accepts, and
        one accept for the last hit before the SRAM address wraps
@@ -542,6 +560,107 @@ The SRAM model's writes and reads are sampled at every 5 us step, and the
 test prints their share of the 125 MHz cycles over the data and in the worst
 100 us. The run must see the write address wrap and the accept across it.
 
+Worst admissible episode
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``worst_episode`` is the episode with the multi-ring load placed where it
+costs most. The specification reads the 15% share as at most 3 multi-ring
+events in any 20 consecutive events, so from 50 us into the burst the
+generator's dense option (model document, section Dense multi-ring events)
+makes the first 3 of every 20 events 64-hit events of two and three rings in
+turn, and every other event a one-ring event of the mix. The test sends 640
+events, which carries the pattern 25 to 36 us past the end of the merge
+backlog. The merger then spends its 100 Mhits/s on 3.6 to 3.8 M events/s, of
+which 0.61 to 0.65 M/s are candidates (testbench seeds 1 and 2).
+
+Candidate overflows are read off the wire, as in ``candidate_overflow``, and
+every primitive must match the model. The test fails unless the model's merge
+timeline (one hit per 10 ns from each slot's release) shows the backlog
+draining before the last placed event is merged, so a shorter run cannot pass
+for the whole episode. 120 us after the last link word it takes a snapshot
+and reads, by name, the counters below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Expected
+   * - ``fit_clk``: missing, dropped results, seed deadline
+     - zero
+   * - ``sys_clk``: primitives late
+     - zero
+   * - ``fit_clk``: candidate overflows, candidates
+     - printed
+
+Beside the common worst latency, the test prints the worst latency of the
+placed events, of the other candidates and of the events that are no
+candidate, each with its primitive and its hit count, and the seed load that
+the model's search cycles give for the candidates merged during the backlog.
+
+Builder deadline
+~~~~~~~~~~~~~~~~
+
+``deadline_fallback`` writes the missing-event budget (``0x520``) during the
+link lead-in, so that the builder's limit (budget less packing delay, builder
+document, section Release and deadline) falls between the end of a 64-hit
+candidate's candidate turn, when the provisional result arrives, and its
+first seed result. The events come at 0.25 MHz, and one in three is a 64-hit
+two- or three-ring event. Two things are shaped in the stimulus so that the
+limit has room. Every event after a placed event in its slot is taken out,
+because it would share the arrival stamp and reach the limit together with
+the candidate. A noise hit is put in the last tick of every data slot,
+because the grouper otherwise closes the last event of a slot only at the
+next slot's burst, about 6 us later.
+
+On the RTL of 381b41e, with a probe of the builder's results and of the
+candidate records (not kept), the ages from the slot's first SOB on the pins
+were as follows (testbench seeds 1 to 4, 100 events each, runs/worst_episode.md).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Age
+   * - end of a 64-hit candidate's record to the seed unit
+     - 6.0 to 8.3 us
+   * - first seed result of a 64-hit candidate
+     - 9.9 us or more
+   * - result of an event that is no candidate
+     - at most 4.9 us (7.9 us for one 64-hit event)
+
+A limit of 8.9 us (budget 1,650 ticks) sits in the gap. The other
+candidates, one-ring events that the first fit flags and placed events that a
+foreign hit has split, may finish before the limit or not.
+
+Every candidate must therefore leave in one of two forms: complete, as the
+model has it, or at the deadline as a one-ring primitive with byte 5 bit 4
+set whose ring is the model's provisional result (``FitOutcome::provisional``,
+the circle tested in the decision round). The test takes the second form for
+a candidate only when the wire carries exactly that primitive, and compares
+all others with the model's primitive. At least three in four of the placed
+64-hit candidates must leave at the deadline, and every event that is no
+candidate must match the model. Over the register bus ``seed deadline`` must
+equal the releases seen, ``missing`` and ``candidate overflows`` must be zero,
+``candidates`` must be the model's, and ``dropped results`` must lie between
+the seed results of the released events and that figure plus one for every
+candidate, because the builder document leaves open whether an ignored
+provisional result counts. ``+deadline_budget=N`` writes another budget, in
+this test and in ``worst_episode``.
+
+Counters by name
+~~~~~~~~~~~~~~~~
+
+Both tests find their counters by name in the Counters section of the
+interface document, which the testbench reads at run time
+(``+register_map=FILE`` reads another copy). Names are matched without case,
+underscores and a plural s, so ``seed deadline`` finds ``seed_deadline`` and
+``seed deadlines``. A row is read when its words are one range ``a to b`` and
+its list, without unit labels and parentheses, has exactly that many names.
+A counter that the map does not have fails the test with the message
+``the register map doc/interface.rst (section Counters) has no fit_clk counter
+named "seed deadline"``, and the other counters are still read and checked. A
+read that the board answers with another status than 0 fails too.
+
 Merge counterexample files
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -600,7 +719,8 @@ README's status, testbench seed 1, unless a run names another commit.
      - the spoiled radius and an engine with one reset removed are reported,
        as they must be
    * - ``make tb-top-short``
-     - 43 passed, 0 failed (RTL of commit 7b6eb19)
+     - 43 passed, 0 failed (RTL of commit 7b6eb19). On 9ebac80, 44 passed
+       and the listed ``deadline_fallback`` failed, in 7 min 32 s
    * - ``make tb-top-sram``
      - ``readout`` passes at the fast and slow corners, and the broken board
        fails with 7.1 ns of overlap at every read-to-write turn and wrong
@@ -615,7 +735,17 @@ README's status, testbench seed 1, unless a run names another commit.
        drops and 3 missing events, worst latency 94.9 us (runs/episode.md).
        On 7b6eb19 both pass again (``episode`` worst latency 61.1 us), and the
        counters of ``full_rate_long`` read 75, 65, 68 and 66 queue-full drops
-       and 3 missing events, inside the bounds from the wire
+       and 3 missing events, inside the bounds from the wire. On 75d822a
+       both pass, ``episode`` 62.18 us and ``full_rate_long`` 94.93 us, in 39 s
+   * - ``make tb-top-worst``
+     - fails as listed, only because the map has no ``seed_deadline``: 648
+       primitives bit-exact, no candidate overflow, nothing missing, dropped
+       or late, worst latency 65.96 us on a 64-hit three-ring event (seed 1,
+       commit 75d822a, 20 s, runs/worst_episode.md), 68.30 us on seed 2
+   * - ``deadline_fallback``
+     - fails as listed: every candidate (19 on seed 1, 16 to 20 on seeds 2 to
+       4) is skipped as missing, and every other event matches the model
+       (75d822a)
    * - ``make tb-top-sustained``
      - passes with seeds 1 and 2 on 7b6eb19, 29,987 and 29,968 primitives
        bit-exact, 1,474 and 1,438 readouts, worst latency 26.0 us, SRAM
@@ -625,7 +755,9 @@ README's status, testbench seed 1, unless a run names another commit.
        86c2430; the register bus is covered least (21.6%)
 
 The worst latency in the short group is 49.0 us (``merge_offset_board``),
-33.2 us in ``candidate_overflow`` and 14.0 us in ``nominal``. No test fails.
+33.2 us in ``candidate_overflow`` and 14.0 us in ``nominal``. The only
+failing tests are ``deadline_fallback`` and ``worst_episode``, which wait for
+the builder's deadline fallback and are listed in ``tests/known_misses.tsv``.
 
 Earlier failures and their fixes: the receiver now raises ``link_up`` when
 its SOB search starts and reports every SOB it takes (``clock_loss``,

@@ -32,6 +32,7 @@ miss that passes is reported as FIXED so that the list is trimmed.
 | accesses in the first cycle after each reset, random power-up, counter spacing, Gray crossings under source resets, histogram clears against resets | the sixteen `tb-reset-*` targets |
 | timing budget of every external interface, and a bad data file it must reject | `io-budget` |
 | top level on the real pins, short tests, and planted mismatches it must catch | `tb-top-short`, `tb-top-planted`, `tb-top-host-planted` |
+| top level, worst admissible episode (64-hit multi-ring events at 3 in 20 in the full-rate episode) | `tb-top-worst` |
 | SRAM model at its corners | `tb-top-sram` |
 | synthesis of the whole design, with the case tables that became ROMs, and packing for the device against its resource counts | `synth`, `device-pack` |
 | planted bugs in copies of the design and constraints | `plant-bugs` |
@@ -88,6 +89,8 @@ What is met:
   finding's test, every Murphi counterexample, each domain reset in
   mid-traffic, the register bus tests, and readout tests that check every datagram header
   field by field and every record hit for hit against the generated hits.
+  On 9ebac80 the 44 pass again beside the new `deadline_fallback`, a listed
+  miss.
 - Sustained rate: `make tb-top-sustained` runs 15 ms at 2 MHz of events (20
   hits on average, 15% multi-ring) with 100 kHz of accepts, past the SRAM wrap
   at 12.5 ms. 29,987 primitives match the model, 1,474 readouts match, worst
@@ -104,7 +107,15 @@ What is met:
   78e5257, 0abc363 and 72547eb (coverage 96.7% on 72547eb).
 - The 64 us full-rate episode passes with a worst latency of 61.09 us, and
   full_rate_long reads the queue-full and missing counters over the bus and
-  agrees with the wire (runs/episode.md).
+  agrees with the wire (runs/episode.md). On 75d822a they give 62.18 and
+  94.93 us.
+- In the worst admissible episode (`make tb-top-worst`, 64-hit two- and
+  three-ring events at 3 in every 20 from 50 us into the episode until the
+  merge backlog has drained) all 648 primitives match the model, no candidate
+  overflows, and nothing is late, missing or dropped. The worst latency is
+  65.96 us, a 64-hit three-ring event (testbench seed 1, 68.30 us on seed 2,
+  commit 75d822a, runs/worst_episode.md). The test still fails, see Failing
+  tests.
 - Every unit testbench passes and catches its planted faults, including the
   new merger bench against the model (23 tests) and the SRAM controller
   bench, whose SRAM model now fails on any bus contention. The sixteen
@@ -132,7 +143,8 @@ What is met:
 - Pin plan and IO_TYPE of every port checked against the Trellis database.
 - CI runs synthesis, the ROM check of the case tables (no case table of
   381b41e became a ROM) and nextpnr
-  packing for the device, and its known-miss list is empty. `.ci/run` on a
+  packing for the device. Its known-miss list was empty on 381b41e and now
+  holds the two failing tests below. `.ci/run` on a
   clean clone with an empty HOME: 44 passed, 0 failed, in 1,397 s (6e64b30),
   1,474 s (0abc363), 1,291 s (ac4e387) and 1,291 s (381b41e), each on a
   machine busy with four to eight place-and-route runs.
@@ -222,8 +234,19 @@ Missed targets:
   merger. The estimates are not targets, but the margin they assumed is not
   there. 152 of 156 multipliers are used.
 
-Failing tests: none. `make latency` and `make quality` exit non-zero on the
-missed bounds above; neither is a CI check.
+Failing tests, both listed in `tests/known_misses.tsv`:
+
+- `deadline_fallback` (`tb-top-short`): builder deadline fallback not built.
+  With the budget at 1,650 ticks every candidate of the test reaches the
+  limit before its seed results and is skipped as missing (19 of 47 events on
+  testbench seed 1) instead of leaving as the one-ring primitive of its
+  provisional result, and the register map has no `seed_deadline` counter.
+- `worst_episode` (`tb-top-worst`): the builder counter `seed_deadline` is not
+  built, so the register map has no such counter. Every other check of the
+  test passes.
+
+`make latency` and `make quality` exit non-zero on the missed bounds above;
+neither is a CI check.
 
 Weaknesses found and not fixed:
 
