@@ -19,6 +19,8 @@ import subprocess
 import sys
 import tempfile
 
+from run_checks import FAIL_LINE, known_misses
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join("tests", "cases", "planted_bugs.tsv")
 FIELDS = ["id", "file", "operator", "line"]
@@ -218,6 +220,7 @@ def run(args):
         raise SystemExit("no planted-bug rows to run")
     tracked = subprocess.run(["git", "ls-files"], cwd=ROOT, check=True, capture_output=True,
                              text=True).stdout.split("\n")
+    misses = known_misses(os.path.join(ROOT, "tests", "known_misses.tsv"))
     missed = 0
     for row in rows:
         copy = tempfile.mkdtemp(prefix=f"planted{row['id']}_")
@@ -237,7 +240,10 @@ def run(args):
             if result.returncode != 0 and not failed_check:
                 print(output[-3000:])
                 raise RuntimeError(f"row {row['id']} did not build or its check did not run to a verdict")
-            caught = result.returncode != 0
+            # A listed miss fails with or without the fault, so only another failing test catches it.
+            failing = set(FAIL_LINE.findall(output))
+            listed = misses.get(command.split()[1], {})
+            caught = result.returncode != 0 and (not failing or any(test not in listed for test in failing))
             state = "caught" if caught else "MISSED"
             print(f"row {row['id']}: {row['operator']} at {row['file']}:{number}: {state} by {command}")
             if not caught:

@@ -2617,7 +2617,7 @@ tb::Register worst_episode_test("worst_episode", "worst", [](const Options& o, C
                   double(seed_cycles) / double(candidates), 100.0 * double(seed_cycles) / (span_us * 150.0));
     }
 
-    // worst latency of the placed events, of the other candidates and of the one-ring events
+    // worst latency of the placed events, of the other candidates and of the rest
     std::map<uint64_t, const rich::Primitive*> wire;
     for (auto& r : received) wire[ticks(r.primitive.time, start_slot)] = &r.primitive;
     std::map<uint64_t, const rich::ModelEvent*> events;
