@@ -106,6 +106,12 @@ event touched.
 | nothing missing, dropped results bound | `deadline_fallback` on this RTL | 19 missing, 49 dropped against 0 to 19 |
 | generator placement | `model_test --planted` (period 19), 63 hits placed, other events from the mix | all caught |
 | provisional result | the denied result or all hits in its place | caught by `fit_test` |
+| plant-bugs caught only by an unlisted test | the unplanted `tb-top-short` log, where only `deadline_fallback` fails | counts as missed |
+
+With that rule, planted row 2 (`udp_rx.sv` stuck at zero) is still caught by
+`tb-top-short` (`scripts/plant_bugs.py run --row 2`, 12 min 54 s). Rows 1
+and 3 are checked by `pin-check` and `tb-buffer`, which list no miss, and
+were not run again.
 
 Not seen to fail, because this RTL sends no fallback primitive: the
 comparison of a released candidate with its provisional ring, and
