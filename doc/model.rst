@@ -76,6 +76,30 @@ exactly 254 hits with noise hits at random times, so all four links send full
 bursts back to back. Setting the episode to the whole run gives continuous
 full-rate bursts.
 
+Dense multi-ring events
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification reads the 15% multi-ring share over a short interval as at
+most 3 multi-ring events in any 20 consecutive events (section Latency). The
+option ``dense_from_ns`` places the densest such pattern from a given run
+time on. The kept events from that time are counted, and the first
+``dense_count`` (3) of every ``dense_period`` (20) are multi-ring events of
+exactly ``dense_hits`` (64) hits, two and three rings in turn. Every other
+event of the span has one ring, because a multi-ring event of the mix would
+break the 3 in 20. A placed event shares its photons out over its rings in
+turn and keeps the in-time noise of the mix, at most one hit in eight. It is
+drawn at the Poisson event time like any other event, and when the episode
+cannot take it (a link past 254 hits in the slot) it is drawn again at the
+next event time, so the pattern holds in the events that are kept.
+``TruthEvent.dense`` marks the placed events. A run without the option draws
+exactly the same events as before it existed.
+
+For example, from 50 us into the 64 us episode the events run 2, 3, 2, then
+17 one-ring events, then 3, 2, 3, and so on. ``make model-test`` (test
+``dense placement``) checks the pattern, the hit and ring counts, the events
+before the span, and that every placed event that no other hit precedes
+within its grouping window reaches the fits with 64 hits.
+
 Link encoder
 ------------
 
@@ -164,7 +188,9 @@ search without a ring gives one result with ring count 0. The builder
 releases the events in event number order and skips the ones named missing.
 An event named in ``seed_deadline`` leaves as one ring from its fallback with
 seed skipped set, or is skipped as missing if it has no fallback, and its seed
-results are counted dropped in both cases. Datagrams are filled up to 512 bytes of payload and closed early after
+results are counted dropped in both cases. The provisional ring is
+``FitOutcome::provisional``, the circle tested in the decision round and the
+number of hits inside its band. Datagrams are filled up to 512 bytes of payload and closed early after
 the primitives that the testbench names as timed out.
 
 Timing inputs

@@ -33,6 +33,7 @@ miss that passes is reported as FIXED so that the list is trimmed.
 | port A datagram headers against settings written around each take, and a planted field copy | `tb-port-a-header`, `tb-port-a-header-planted` |
 | timing budget of every external interface, and a bad data file it must reject | `io-budget` |
 | top level on the real pins, short tests, and planted mismatches it must catch | `tb-top-short`, `tb-top-planted`, `tb-top-host-planted` |
+| top level, worst admissible episode (64-hit multi-ring events at 3 in 20 in the full-rate episode) | `tb-top-worst` |
 | SRAM model at its corners | `tb-top-sram` |
 | synthesis of the whole design, with the case tables that became ROMs, and packing for the device against its resource counts | `synth`, `device-pack` |
 | planted bugs in copies of the design and constraints | `plant-bugs` |
@@ -117,7 +118,15 @@ What is met:
   78e5257, 0abc363 and 72547eb (coverage 96.7% on 72547eb).
 - The 64 us full-rate episode passes with a worst latency of 61.09 us, and
   full_rate_long reads the queue-full and missing counters over the bus and
-  agrees with the wire (runs/episode.md).
+  agrees with the wire (runs/episode.md). On 75d822a they give 62.18 and
+  94.93 us.
+- In the worst admissible episode (`make tb-top-worst`, 64-hit two- and
+  three-ring events at 3 in every 20 from 50 us into the episode until the
+  merge backlog has drained) all 648 primitives match the model, no candidate
+  overflows, and nothing is late, missing or dropped. The worst latency is
+  65.96 us, a 64-hit three-ring event (testbench seed 1, 68.30 us on seed 2,
+  commit 75d822a, runs/worst_episode.md). The test still fails, see Failing
+  tests.
 - Every unit testbench passes and catches its planted faults, including the
   merger bench against the model (25 tests, channel map writes, a sys_clk
   reset and link resets while a commit crosses among them) and the SRAM
@@ -149,7 +158,8 @@ What is met:
 - Pin plan and IO_TYPE of every port checked against the Trellis database.
 - CI runs synthesis, the ROM check of the case tables (no case table of
   381b41e became a ROM) and nextpnr
-  packing for the device, and its known-miss list is empty. `.ci/run` on a
+  packing for the device. Its known-miss list was empty on 381b41e and now
+  holds the two failing tests below. `.ci/run` on a
   clean clone with an empty HOME: 44 passed, 0 failed, in 1,397 s (6e64b30),
   1,474 s (0abc363), 1,291 s (ac4e387) and 1,291 s (381b41e), each on a
   machine busy with four to eight place-and-route runs.
