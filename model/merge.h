@@ -19,7 +19,7 @@ struct ModelConfig {
   double slot_race_ns = 40.0;      // commits this close to the first one of an epoch compete for the merge slot
   std::vector<Hit> channel_map;    // 2,048 entries, empty for the default map
   uint32_t stamp_offset = 0;       // timebase value at word time zero, 10 ns units
-  uint8_t candidate_places = 4;    // candidate queue, from the grant to the writer's hand-over
+  uint8_t candidate_places = 6;    // candidate queue, from the grant to the writer's hand-over
   FitConfig fit{};
   SeedConfig seed{};
   MultiRingOptions multi_ring{};  // model option, not a register

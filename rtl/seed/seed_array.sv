@@ -6,7 +6,7 @@
 // nobody else holds has room for all its sub-events, and keeps that queue
 // until the last word is written, so no unit ever waits on an engine.
 module seed_array import rich_pkg::*, seed_pkg::*; #(
-  parameter int PLACES = 4
+  parameter int PLACES = 6
 ) (
   input  logic                 clk,
   input  logic                 rst,

@@ -125,7 +125,11 @@ struct Spec {
   // slots, counted from the first slot, whose primitives may differ from the
   // model because a domain reset cut them
   int64_t excused_first = -1, excused_last = -1;
-  bool overflow_from_wire = false;
+  // Candidate denials and deadline releases depend on the exact timing of the
+  // candidate queue and the builder, so every test takes them from the wire
+  // and checks each flagged primitive's ring and the counters against the
+  // model told the same outcome.
+  bool overflow_from_wire = true;
   bool queue_full_from_wire = false;
   bool missing_from_wire = false;
   bool read_overload_counters = false;   // queue-full and missing counters against what the wire showed
@@ -611,7 +615,7 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
     counters.read(0x10100).read(0x10104).read(0x10108).read(0x1011C);
   }
   size_t expected_count = SIZE_MAX;
-  if (!spec.overflow_from_wire && !spec.queue_full_from_wire && !spec.missing_from_wire && !spec.own_links)
+  if (!spec.queue_full_from_wire && !spec.missing_from_wire && !spec.own_links)
     expected_count = rich::expected_output(scenario, spec.model, spec.timing).primitives.size();
   uint64_t complete_ps = 0;
 
