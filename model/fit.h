@@ -42,9 +42,6 @@ struct FitOutcome {
   std::vector<FitTurn> turns;
   std::vector<FitTurn> deny_turns;
   std::vector<bool> kept;   // hits that formed the result's circle
-  // Candidate only: the circle tested in the decision round and the hits in
-  // its band, which the engine sends at the end of the candidate turn
-  RingResult provisional;
 };
 
 // Engine timing constants shared with the RTL
