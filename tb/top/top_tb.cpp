@@ -2373,6 +2373,90 @@ tb::Register port_a_header_test("port_a_header_writes", "short", [](const Option
     checker.check(bad_sums == 0, "%d port A frames with a bad IPv4 header checksum", bad_sums);
     checker.check(mixed == 0, "%d port A frames mix register states", mixed);
     checker.check(stale == 0, "%d port A frames carry a register state from far off their start", stale);
+  };
+  return run_spec(o, c, spec);
+});
+
+// keep_hits of 0 with an absorb band inside the seed band can leave the last
+// sub-event of a candidate without hits. The register file stores 1 for a
+// write of 0, so the settings written in the lead-in and again under traffic
+// must read back 1 and the board must follow the model with keep_hits 1.
+tb::Register seed_keep_hits_test("seed_keep_hits", "short", [](const Options& o, Checker& c) {
+  Spec spec = host_spec("seed_keep_hits", scaled(o, 240));
+  spec.generator.two_ring_fraction = 0.45;
+  spec.generator.three_ring_fraction = 0.2;
+  spec.overflow_from_wire = true;
+  const uint16_t absorb_low = 220, absorb_high = 300;
+  spec.model.seed.absorb_low = absorb_low;
+  spec.model.seed.absorb_high = absorb_high;
+  spec.model.seed.keep_hits = 1;
+  tb::Host& host = *spec.host;
+
+  auto& lead = host.add("seed settings", kHostStartPs);
+  lead.write(0x568, absorb_low).write(0x56C, absorb_high).write(0x574, 0);
+  lead.read_value(0x560, 164).read_value(0x564, 369).read_value(0x568, absorb_low).read_value(0x56C, absorb_high);
+  lead.read_value(0x574, 1);
+
+  auto& traffic = host.add("keep_hits under traffic", kDataPs + 3 * rich::kSlotPs);
+  traffic.write(0x574, 0).read_value(0x574, 1).read_value(0x568, absorb_low);
+
+  // without keep_hits 1 some candidates end in an empty sub-event, or the
+  // run would not show the clamp
+  spec.prepare = [](Spec& s, const rich::Scenario& scenario) {
+    rich::ModelConfig unclamped = s.model;
+    unclamped.seed.keep_hits = 0;
+    rich::ModelOutput output = rich::expected_output(scenario, unclamped, s.timing);
+    int candidates = 0, empty = 0;
+    for (auto& event : output.events) {
+      if (!event.candidate) continue;
+      candidates++;
+      rich::SeedOutcome outcome = rich::seed_search(event.record, unclamped.seed);
+      empty += !outcome.sub_events.empty() && outcome.sub_events.back().hits.empty();
+    }
+    std::printf("  %d candidates, %d of them end in a sub-event without hits when keep_hits is 0\n", candidates, empty);
+    if (empty == 0) s.minimum_primitives = INT32_MAX;
+
+    uint64_t last_word = 0;
+    for (auto& stream : scenario.links)
+      if (!stream.words.empty()) last_word = std::max(last_word, kLeadPs + stream.words.back().start_ps);
+    auto& counts = s.host->add("counts", last_word + 110 * kUs);
+    counts.write(kSnapshot, 0);
+    counts.read(counter_address(1, 1)).read(counter_address(2, 27)).read(counter_address(2, 28));
+    counts.read_value(0x574, 1);
+  };
+
+  // an engine stopped on an empty sub-event leaves its events to the
+  // builder's deadline
+  auto host_pointer = spec.host;
+  spec.final_check = [host_pointer](Board&, const rich::Scenario&, const rich::ModelOutput&,
+                                    const std::vector<tb::ReceivedPrimitive>&, Checker& checker) {
+    uint32_t missing = 0, dispatched = 0, finished = 0;
+    if (!count_read(*host_pointer, 0, missing, checker) || !count_read(*host_pointer, 1, dispatched, checker) ||
+        !count_read(*host_pointer, 2, finished, checker))
+      return;
+    std::printf("  events dispatched %u, finished %u, missing %u\n", dispatched, finished, missing);
+    checker.check(missing == 0, "%u events counted missing", missing);
+    checker.check(dispatched == finished, "%u events dispatched, %u finished", dispatched, finished);
+  };
+  return run_spec(o, c, spec);
+});
+
+// Twenty-four full-rate slots, four more than full_rate_long, so the link
+// queues overflow well inside the run and bursts are lost both in part and
+// whole. The queue-full counter of each link must count every hit that the
+// wire shows lost for lack of room, those of bursts lost at their header
+// included.
+tb::Register queue_full_count_test("queue_full_count", "short", [](const Options& o, Checker& c) {
+  Spec spec = nominal("queue_full_count", scaled(o, 1300));
+  spec.generator.burst_first_slot = 1;
+  spec.generator.burst_slots = 24;
+  spec.queue_full_from_wire = true;
+  spec.missing_from_wire = true;
+  spec.read_overload_counters = true;
+  spec.queue_full_exact = true;
+  return run_spec(o, c, spec);
+});
+
 // Counter words by name, as the register map of the interface document
 // (section Counters) lists them. The map is read from the document itself,
 // or from +register_map=FILE, so a counter that a unit adds is found where
@@ -2746,86 +2830,6 @@ tb::Register deadline_test("deadline_fallback", "short", [](const Options& o, Ch
                     "dropped results %u, the released events have %u seed results and there are %u candidates",
                     dropped->value, record->later_results, record->candidates);
   };
-  return run_spec(o, c, spec);
-});
-
-// keep_hits of 0 with an absorb band inside the seed band can leave the last
-// sub-event of a candidate without hits. The register file stores 1 for a
-// write of 0, so the settings written in the lead-in and again under traffic
-// must read back 1 and the board must follow the model with keep_hits 1.
-tb::Register seed_keep_hits_test("seed_keep_hits", "short", [](const Options& o, Checker& c) {
-  Spec spec = host_spec("seed_keep_hits", scaled(o, 240));
-  spec.generator.two_ring_fraction = 0.45;
-  spec.generator.three_ring_fraction = 0.2;
-  spec.overflow_from_wire = true;
-  const uint16_t absorb_low = 220, absorb_high = 300;
-  spec.model.seed.absorb_low = absorb_low;
-  spec.model.seed.absorb_high = absorb_high;
-  spec.model.seed.keep_hits = 1;
-  tb::Host& host = *spec.host;
-
-  auto& lead = host.add("seed settings", kHostStartPs);
-  lead.write(0x568, absorb_low).write(0x56C, absorb_high).write(0x574, 0);
-  lead.read_value(0x560, 164).read_value(0x564, 369).read_value(0x568, absorb_low).read_value(0x56C, absorb_high);
-  lead.read_value(0x574, 1);
-
-  auto& traffic = host.add("keep_hits under traffic", kDataPs + 3 * rich::kSlotPs);
-  traffic.write(0x574, 0).read_value(0x574, 1).read_value(0x568, absorb_low);
-
-  // without keep_hits 1 some candidates end in an empty sub-event, or the
-  // run would not show the clamp
-  spec.prepare = [](Spec& s, const rich::Scenario& scenario) {
-    rich::ModelConfig unclamped = s.model;
-    unclamped.seed.keep_hits = 0;
-    rich::ModelOutput output = rich::expected_output(scenario, unclamped, s.timing);
-    int candidates = 0, empty = 0;
-    for (auto& event : output.events) {
-      if (!event.candidate) continue;
-      candidates++;
-      rich::SeedOutcome outcome = rich::seed_search(event.record, unclamped.seed);
-      empty += !outcome.sub_events.empty() && outcome.sub_events.back().hits.empty();
-    }
-    std::printf("  %d candidates, %d of them end in a sub-event without hits when keep_hits is 0\n", candidates, empty);
-    if (empty == 0) s.minimum_primitives = INT32_MAX;
-
-    uint64_t last_word = 0;
-    for (auto& stream : scenario.links)
-      if (!stream.words.empty()) last_word = std::max(last_word, kLeadPs + stream.words.back().start_ps);
-    auto& counts = s.host->add("counts", last_word + 110 * kUs);
-    counts.write(kSnapshot, 0);
-    counts.read(counter_address(1, 1)).read(counter_address(2, 27)).read(counter_address(2, 28));
-    counts.read_value(0x574, 1);
-  };
-
-  // an engine stopped on an empty sub-event leaves its events to the
-  // builder's deadline
-  auto host_pointer = spec.host;
-  spec.final_check = [host_pointer](Board&, const rich::Scenario&, const rich::ModelOutput&,
-                                    const std::vector<tb::ReceivedPrimitive>&, Checker& checker) {
-    uint32_t missing = 0, dispatched = 0, finished = 0;
-    if (!count_read(*host_pointer, 0, missing, checker) || !count_read(*host_pointer, 1, dispatched, checker) ||
-        !count_read(*host_pointer, 2, finished, checker))
-      return;
-    std::printf("  events dispatched %u, finished %u, missing %u\n", dispatched, finished, missing);
-    checker.check(missing == 0, "%u events counted missing", missing);
-    checker.check(dispatched == finished, "%u events dispatched, %u finished", dispatched, finished);
-  };
-  return run_spec(o, c, spec);
-});
-
-// Twenty-four full-rate slots, four more than full_rate_long, so the link
-// queues overflow well inside the run and bursts are lost both in part and
-// whole. The queue-full counter of each link must count every hit that the
-// wire shows lost for lack of room, those of bursts lost at their header
-// included.
-tb::Register queue_full_count_test("queue_full_count", "short", [](const Options& o, Checker& c) {
-  Spec spec = nominal("queue_full_count", scaled(o, 1300));
-  spec.generator.burst_first_slot = 1;
-  spec.generator.burst_slots = 24;
-  spec.queue_full_from_wire = true;
-  spec.missing_from_wire = true;
-  spec.read_overload_counters = true;
-  spec.queue_full_exact = true;
   return run_spec(o, c, spec);
 });
 
