@@ -2723,7 +2723,7 @@ rich::Primitive fallback_primitive(const rich::ModelEvent& event, const rich::Fi
   primitive.truncated = event.meta.truncated;
   primitive.damage = event.meta.damage & 0xF;
   primitive.ring_count = 1;
-  primitive.seed_overflow = true;
+  primitive.seed_skipped = true;
   primitive.rings = {{outcome.provisional.center_x, outcome.provisional.center_y, outcome.provisional.radius}};
   return primitive;
 }
