@@ -820,7 +820,7 @@ Counter ``k`` of a domain is at ``0x10000 + 0x100 d + 4k``, with ``d`` = 0 for
        search: candidate overflows, candidates, no-ring results
    * - ``fit_clk``
      - 7
-     - builder: seed deadline (events released from their fallback ring)
+     - builder: seed deadline
    * - ``sys_clk``
      - 0 to 8
      - latency buffer: hits written, markers written, accepts, accept CRC

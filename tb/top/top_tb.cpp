@@ -686,11 +686,6 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
   }
 
   // the model, told what the wire showed where the outcome depends on timing
-  if (spec.overflow_from_wire) {
-    spec.timing.predict_overflow = false;
-    rich::ModelOutput first = rich::expected_output(scenario, spec.model, spec.timing);
-    observe_skipped(first, received, start_slot, spec.timing, true);
-  }
   std::vector<MergedSlot> merged = merged_slots(board.sram);
   WireOverload wire;
   if (spec.excused_first < 0 && !spec.own_links) {
@@ -720,7 +715,13 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
       if (arg == "+plant_missing" && !seen.empty()) seen.erase(seen.begin());
     rich::ModelOutput first = rich::expected_output(scenario, spec.model, spec.timing);
     observe_missing(first, seen, start_slot, spec.timing, wire, checker);
-    if (!spec.overflow_from_wire) observe_skipped(first, received, start_slot, spec.timing, false);
+  }
+  // Flagged primitives last, so that their fallback rings and denied results
+  // come from records that already have the queue drops in them.
+  {
+    if (spec.overflow_from_wire) spec.timing.predict_overflow = false;
+    rich::ModelOutput first = rich::expected_output(scenario, spec.model, spec.timing);
+    observe_skipped(first, received, start_slot, spec.timing, spec.overflow_from_wire);
   }
   // The board counts every hit that met a full queue, while a burst lost whole
   // at its header may have had some of its hits pushed after room came back,
@@ -2760,6 +2761,8 @@ void write_budget(const Options& options, Spec& spec, uint32_t budget) {
 // untouched.
 tb::Register deadline_test("deadline_fallback", "short", [](const Options& o, Checker& c) {
   Spec spec = host_spec("deadline_fallback", scaled(o, 60));
+  // the test names its own deadline releases, from its lower budget
+  spec.overflow_from_wire = false;
   spec.generator.event_rate_hz = 0.25e6;
   spec.generator.dense_from_ns = 0.0;
   spec.generator.dense_period = 3;
