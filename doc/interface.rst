@@ -815,12 +815,10 @@ Counter ``k`` of a domain is at ``0x10000 + 0x100 d + 4k``, with ``d`` = 0 for
      - 45 to 48
      - grouper: events, noise groups, truncated events, dropped hits
    * - ``fit_clk``
-     - 0 to 6
+     - 0 to 7
      - builder: primitives, missing, dropped results, reorder overflows; seed
-       search: candidate overflows, candidates, no-ring results
-   * - ``fit_clk``
-     - 7
-     - builder: seed deadline
+       search: candidate overflows, candidates, no-ring results; builder: seed
+       deadline
    * - ``sys_clk``
      - 0 to 8
      - latency buffer: hits written, markers written, accepts, accept CRC
