@@ -1,8 +1,16 @@
 // Behavioral model of the ECP5 dynamic input delay, for simulation only
 `timescale 1ns / 1ps
+// A bench that cannot reach the parameter of a nested cell builds with
+// +define+DELAYF_TAP_PS=<ps> to get another step.
+`ifndef DELAYF_TAP_PS
+`define DELAYF_TAP_PS 25.0
+`endif
+
 module DELAYF #(
   parameter DEL_MODE  = "USER_DEFINED",
-  parameter DEL_VALUE = 0
+  parameter DEL_VALUE = 0,
+  // delay of one tap, not part of the cell library
+  parameter real TAP_PS = `DELAYF_TAP_PS
 ) (
   input  A,
   input  LOADN,
@@ -11,13 +19,13 @@ module DELAYF #(
   output Z,
   output CFLAG
 );
-  // 128 taps of a nominal 25 ps. LOADN low loads DEL_VALUE, a rising edge
+  // 128 taps of TAP_PS each. LOADN low loads DEL_VALUE, a rising edge
   // of MOVE steps one tap, up with DIRECTION low and down with it high, and
   // the count stops at either end. CFLAG shows that the next move in the
   // present direction would leave the range.
-  localparam real TAP_NS = 0.025;
+  localparam real TAP_NS = TAP_PS / 1000.0;
 
-  integer tap;
+  integer tap /*verilator public_flat_rd*/;
   reg     out;
 
   // Edges wait in a small ring until their time comes, so every edge of A
