@@ -97,8 +97,10 @@ package rich_pkg;
     logic [6:0]  min_hits;
     logic [15:0] late_limit;      // group_clk cycles
     logic [15:0] clock_loss_limit;// group_clk cycles
+    logic [1:0]  gearing;         // link gearing order, 0 found by the link
+    logic [6:0]  eye_offset;      // DELAYF taps from an eye edge
   } group_config_t;
 
-  localparam group_config_t GROUP_CONFIG_DEFAULT = {16'd15, 7'd4, 16'd200, 16'd100};
+  localparam group_config_t GROUP_CONFIG_DEFAULT = {16'd15, 7'd4, 16'd200, 16'd100, 2'd0, 7'd62};
 
 endpackage

@@ -30,6 +30,9 @@ module config_regs
   input  logic        exp_in_reset,
   input  logic        rx_a_lost,
   input  logic        rx_b_lost,
+  input  logic [3:0]  link_up,
+  input  logic [3:0]  link_eye_found,
+  input  logic [3:0]  link_gearing_reversed,
 
   output mac_pkg::mac_config_t         port_a,
   output logic [15:0]                  flush_cycles,
@@ -98,8 +101,8 @@ module config_regs
 
   // setting words, and SCRATCH, which lives in the shadow only
   // A word's index is made of its address bits and a block constant: port A
-  // 0 to 9, readout 10 and 11, group_clk 12 to 15, port B 16 to 25, and
-  // fit_clk 32 plus the offset, so that the decode needs no adder. Words in
+  // 0 to 9, readout 10 and 11, group_clk 12 to 15, port B 16 to 25, links 26
+  // and 27, and fit_clk 32 plus the offset, so that the decode needs no adder. Words in
   // the gaps are never written, and synthesis drops their registers.
   localparam int WORDS = 63;
   localparam logic [5:0] SCRATCH_WORD = 6'd63;
@@ -134,6 +137,8 @@ module config_regs
       23: return {B.readout_src_port, B.readout_dst_port};
       24: return 32'(B.ttl);
       25: return 32'(B.readout_flush);
+      26: return 32'(G.gearing);
+      27: return 32'(G.eye_offset);
       32: return 32'(F.band);
       33: return 32'(F.first_band);
       34: return 32'(F.reach);
@@ -171,13 +176,13 @@ module config_regs
       32, 33, 40, 41:                       return 32'h0000_FFFF;
       34, 35:                               return 32'h0000_00FF;
       36:                                   return 32'h0000_0FFF;
-      37, 62:                               return 32'h0000_0003;
+      26, 37, 62:                           return 32'h0000_0003;
       48, 55:                               return 32'h0000_001F;
       49, 50, 51:                           return 32'h0000_FFFF;
       52, 53:                               return 32'h0000_0FFF;
       54:                                   return 32'h0000_00FF;
       56, 57, 58, 59:                       return 32'h0000_03FF;
-      60, 61:                               return 32'h0000_007F;
+      27, 60, 61:                           return 32'h0000_007F;
       default:                              return 32'hFFFF_FFFF;
     endcase
   endfunction
@@ -215,6 +220,11 @@ module config_regs
         domain = 2'd1;
         index  = {4'b0011, offset[1:0]};
       end
+      BLOCK_LINK[11:8]: begin
+        valid  = offset < 6'd2;
+        domain = 2'd1;
+        index  = {5'b01101, offset[0]};
+      end
       BLOCK_FIT[11:8]: begin
         valid  = offset < 6'd6 || offset == 6'd8 || offset == 6'd9 || (offset >= 6'd16 && offset < 6'd31);
         domain = 2'd2;
@@ -248,7 +258,8 @@ module config_regs
   seed_pkg::seed_config_t       seed_fields;
 
   assign group_fields = '{window: words[12][15:0], min_hits: words[13][6:0],
-                          late_limit: words[14][15:0], clock_loss_limit: words[15][15:0]};
+                          late_limit: words[14][15:0], clock_loss_limit: words[15][15:0],
+                          gearing: words[26][1:0], eye_offset: words[27][6:0]};
   assign fit_fields = '{band: words[32][15:0], first_band: words[33][15:0], reach: words[34][7:0],
                         outlier_limit: words[35][7:0], residual_limit: words[36][11:0],
                         decision_round: words[37][1:0]};
@@ -301,7 +312,7 @@ module config_regs
   assign counter_block = addr[17:16] == BLOCK_COUNTER[17:16] && addr[15:10] == '0;
 
   assign map_range     = addr[15:13] == BLOCK_MAP[15:13];
-  assign control_range = addr[15:8] == '0 && addr[7:2] < 6'd10;
+  assign control_range = addr[15:8] == '0 && addr[7:2] < 6'd12;
 
   always_comb
     case (addr[9:8])
@@ -400,6 +411,10 @@ module config_regs
       REG_SYS_RESET[5:2]:    control_value = 32'(sys_reset_seen);
       REG_MDIO_COMMAND[5:2]: control_value = {mdio_command[26], 5'd0, mdio_command[25:0]};
       REG_MDIO_STATUS[5:2]:  begin control_value = {mdio_busy, 15'd0, mdio_read_data}; control_writable = 1'b0; end
+      REG_LINK_STATUS[5:2]:  begin
+        control_value    = {12'd0, link_gearing_reversed, 4'd0, link_eye_found, 4'd0, link_up};
+        control_writable = 1'b0;
+      end
       default:               begin control_known = 1'b0; control_writable = 1'b0; end
     endcase
   end

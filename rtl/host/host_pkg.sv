@@ -72,6 +72,7 @@ package host_pkg;
   localparam logic [31:0] REG_SYS_RESET     = 32'h0000_001C;
   localparam logic [31:0] REG_MDIO_COMMAND  = 32'h0000_0020;
   localparam logic [31:0] REG_MDIO_STATUS   = 32'h0000_0024;
+  localparam logic [31:0] REG_LINK_STATUS   = 32'h0000_002C;
 
   localparam logic [31:0] ID_VALUE      = 32'h5249_4348;   // "RICH"
   localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
@@ -81,6 +82,7 @@ package host_pkg;
   localparam logic [31:0] BLOCK_READOUT = 32'h0000_0300;
   localparam logic [31:0] BLOCK_GROUP   = 32'h0000_0400;
   localparam logic [31:0] BLOCK_FIT     = 32'h0000_0500;
+  localparam logic [31:0] BLOCK_LINK    = 32'h0000_0700;
   localparam logic [31:0] BLOCK_MAP     = 32'h0000_8000;   // 2,048 words
   localparam logic [31:0] BLOCK_COUNTER = 32'h0001_0000;   // snapshot words
   localparam logic [31:0] BLOCK_HIST    = 32'h0002_0000;

@@ -59,6 +59,10 @@ module host_unit
   // group_clk settings, counters and histogram feeds
   output group_config_t                 group_cfg,
   input  link_pkg::link_counters_t      link_counters [4],
+  input  logic [3:0]                    link_up,
+  // link_clk of each link
+  input  logic [3:0]                    link_eye_found,
+  input  logic [3:0]                    link_gearing_reversed,
   input  merge_pkg::merge_counters_t    merge_counters,
   input  group_pkg::group_counters_t    group_counters,
   input  logic                          occupancy_valid,
@@ -98,6 +102,14 @@ module host_unit
   sync_bit #(.RESET_VALUE(1'b1)) group_state (.clk(sys_clk), .rst(sys_rst), .d(group_rst), .q(group_in_reset));
   sync_bit #(.RESET_VALUE(1'b1)) fit_state (.clk(sys_clk), .rst(sys_rst), .d(fit_rst), .q(fit_in_reset));
   sync_bit #(.RESET_VALUE(1'b1)) exp_state (.clk(sys_clk), .rst(sys_rst), .d(exp_rst), .q(exp_in_reset));
+
+  // link status levels
+  logic [3:0] link_up_sys, eye_found_sys, gearing_reversed_sys;
+
+  sync_bit #(.WIDTH(4)) link_up_sync (.clk(sys_clk), .rst(sys_rst), .d(link_up), .q(link_up_sys));
+  sync_bit #(.WIDTH(8)) link_eye_sync (
+    .clk(sys_clk), .rst(sys_rst), .d({link_gearing_reversed, link_eye_found}),
+    .q({gearing_reversed_sys, eye_found_sys}));
 
   // port A receive and ARP
   logic       a_valid, a_last;
@@ -200,6 +212,7 @@ module host_unit
     .access_valid, .access_write, .access_addr, .access_wdata,
     .access_done, .access_status, .access_rdata,
     .group_in_reset, .fit_in_reset, .exp_in_reset, .rx_a_lost(a_lost), .rx_b_lost(b_lost),
+    .link_up(link_up_sys), .link_eye_found(eye_found_sys), .link_gearing_reversed(gearing_reversed_sys),
     .port_a, .flush_cycles(port_a_flush_cycles), .latency_budget(port_a_latency_budget),
     .port_b, .readout_window, .phy_reset,
     .group_clk, .group_cfg, .fit_clk, .fit_cfg, .builder_cfg, .seed_cfg,

@@ -1,17 +1,24 @@
 // Eye search, lane deskew and word alignment of one hit link
 //
 // At power-up we step the four DELAYF taps together across their range while
-// the link idles, note per lane the tap where the idle byte moves by one bit,
-// and set every lane half a bit time away from that edge. Lane 3 defines the
-// word and the other lanes keep their bit offset to it. The taps, the offsets
-// and the word boundary outlive a link reset, so after one we skip the search
-// and go straight to the SOB search on lane 3 at all eight bit phases.
+// the link idles, note per lane the taps where the idle byte moves by one bit,
+// and set every lane in the middle of two such edges, or eye_offset taps away
+// from the only one. A scan in which no lane ever shows the idle byte flips
+// the gearing order and starts again. Lane 3 defines the word and the other
+// lanes keep their bit offset to it. The order, the taps, the offsets and the
+// word boundary outlive a link reset, so after one we skip the search and go
+// straight to the SOB search on lane 3 at all eight bit phases.
 module link_align import rich_pkg::*, link_pkg::*; (
   input  logic            clk,
   input  logic            rst,
   input  logic            eye_rst,
   input  logic [3:0][3:0] nibble,
   input  logic [3:0]      delay_flag,
+  input  logic [1:0]      gearing,
+  input  logic [6:0]      eye_offset,
+  output logic            eye_found,
+  output logic            gearing_reversed,
+  output logic            retune,
   output logic            delay_loadn,
   output logic [3:0]      delay_move,
   input  logic            search,
@@ -33,6 +40,14 @@ module link_align import rich_pkg::*, link_pkg::*; (
   logic [3:0][HISTORY-1:0] history, history_next;
   logic                    phase;
 
+  // gearbox bits in the order in use, oldest on top
+  logic [3:0][3:0] ordered;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_order
+    assign ordered[lane] = gearing_reversed ? {nibble[lane][0], nibble[lane][1], nibble[lane][2], nibble[lane][3]}
+                                             : nibble[lane];
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) history <= '0;
     else     history <= history_next;
@@ -44,7 +59,7 @@ module link_align import rich_pkg::*, link_pkg::*; (
   for (genvar lane = 0; lane < 4; lane++) begin : g_idle
     logic [7:0] seen;
 
-    assign history_next[lane] = {history[lane][HISTORY-5:0], nibble[lane]};
+    assign history_next[lane] = {history[lane][HISTORY-5:0], ordered[lane]};
 
     always_comb begin
       seen = '0;
@@ -105,7 +120,7 @@ module link_align import rich_pkg::*, link_pkg::*; (
   } state_t;
 
   state_t          state;
-  logic            eye_known, lock_done, relock, relock_moves;
+  logic            eye_known, lock_done, relock, relock_moves, restart;
   // QUICK_LIMIT is a power of two, so its top bit marks the limit
   localparam int QUICK_TOP = $clog2(QUICK_LIMIT);
   logic [QUICK_TOP:0] quick_time;
@@ -121,14 +136,29 @@ module link_align import rich_pkg::*, link_pkg::*; (
   typedef struct packed {
     logic       run_valid;
     logic       edge_found;
+    logic       both_edges;
     logic [2:0] run_position;
     logic [4:0] last_good;
+    logic [5:0] first_edge;
     logic [6:0] target;
   } scan_t;
 
   scan_t [3:0] scan;
   scan_t       scan_next;
   logic        lane_update;
+
+  // Link settings in use, taken at the start of every eye search. A change
+  // seen later starts the search again, and a locked link is taken down for
+  // it first.
+  logic [1:0] gearing_used;
+  logic [6:0] offset_used;
+  logic       settings_changed, gearing_auto, scan_empty;
+
+  assign settings_changed = {gearing, eye_offset} != {gearing_used, offset_used};
+  assign gearing_auto     = gearing_used != GEARING_Q0_OLDEST && gearing_used != GEARING_Q3_OLDEST;
+  assign scan_empty       = !(scan[0].run_valid || scan[1].run_valid || scan[2].run_valid || scan[3].run_valid);
+  assign retune           = settings_changed && state == LOCKED;
+  assign restart          = settings_changed && state != START && state != LOAD && state != LOCKED;
 
   // Word boundary. In a word cycle lane 3 ends 12 + word_back bits before
   // the newest bit, and skew is each lane's position relative to lane 3,
@@ -154,12 +184,15 @@ module link_align import rich_pkg::*, link_pkg::*; (
   // between the last tap at the old position and the first at the new one.
   // Until then a lane's edge is taken in the middle of the unstable taps
   // below its first stable one, and a lane stable from tap 0 goes to the
-  // center. The tap is set half a bit time from the edge, on whichever side
-  // stays in range. Scan taps are multiples of EYE_STEP.
+  // center. With one edge the tap is set offset_used taps from it, on
+  // whichever side stays in range. A second edge shows the whole bit, and
+  // the lane goes to the middle of the two. Scan taps are multiples of
+  // EYE_STEP.
   logic       head_stable, head_moved;
   logic [2:0] head_position;
-  logic [5:0] edge_half, target_half;
-  logic [6:0] head_target;
+  logic [5:0] edge_half;
+  logic [6:0] edge_tap, reach_target, middle;
+  logic [7:0] reach_up, reach_down;
 
   assign lane_update   = (state == STEP || state == CENTER) && timer[7:2] == '0;
   assign head_stable   = stable[timer[1:0]];
@@ -168,19 +201,32 @@ module link_align import rich_pkg::*, link_pkg::*; (
 
   // Halved edge tap. Scan taps are 4b, so the edge between the taps 4a and
   // 4b is 2(a + b), and the one below a first stable tap 4b is 2b - 1.
-  assign edge_half   = 6'(tap[6:2]) + (scan[0].run_valid ? 6'(scan[0].last_good) : 6'h3F);
-  assign target_half = edge_half + (edge_half[5] ? 6'(64 - HALF_UI_TAPS / 2) : 6'(HALF_UI_TAPS / 2));
-  assign head_target = !scan[0].run_valid && tap == '0 ? 7'(TAP_CENTER) : {target_half, !scan[0].run_valid};
+  assign edge_half = 6'(tap[6:2]) + (scan[0].run_valid ? 6'(scan[0].last_good) : 6'h3F);
+  assign edge_tap  = {edge_half, !scan[0].run_valid};
+
+  // offset from one edge, held inside the range
+  assign reach_up     = 8'(edge_tap) + 8'(offset_used);
+  assign reach_down   = 8'(edge_tap) - 8'(offset_used);
+  assign reach_target = edge_tap[6] ? (reach_down[7] ? 7'd0 : reach_down[6:0])
+                                    : (reach_up[7] ? 7'd127 : reach_up[6:0]);
+
+  // middle of two edges, the sum of their halved taps
+  assign middle = 7'(scan[0].first_edge) + 7'(edge_half);
 
   always_comb begin
     scan_next = scan[0];
-    if (head_stable && !scan[0].edge_found) begin
-      scan_next.run_valid = 1'b1;
-      if (!scan[0].run_valid) scan_next.run_position = head_position;
-      if (!head_moved)        scan_next.last_good    = tap[6:2];
-      if (head_moved)         scan_next.edge_found   = 1'b1;
-      scan_next.target = head_target;
-      if (scan[0].run_valid && !head_moved) scan_next.target = scan[0].target;
+    if (head_stable && !scan[0].both_edges) begin
+      scan_next.run_valid    = 1'b1;
+      scan_next.run_position = head_position;
+      scan_next.last_good    = tap[6:2];
+      if (!scan[0].run_valid)
+        scan_next.target = tap == '0 ? 7'(TAP_CENTER) : reach_target;
+      else if (head_moved) begin
+        scan_next.edge_found = 1'b1;
+        scan_next.both_edges = scan[0].edge_found;
+        scan_next.first_edge = edge_half;
+        scan_next.target     = scan[0].edge_found ? middle : reach_target;
+      end
     end
   end
 
@@ -207,9 +253,9 @@ module link_align import rich_pkg::*, link_pkg::*; (
 
       case (state)
         START: begin
-          reused <= eye_known;
-          if (eye_known) state <= LOCKED;
-          else           state <= LOAD;
+          reused <= eye_known && !settings_changed;
+          if (eye_known && !settings_changed) state <= LOCKED;
+          else                                state <= LOAD;
         end
 
         LOAD: begin
@@ -290,6 +336,8 @@ module link_align import rich_pkg::*, link_pkg::*; (
 
         default: state <= LOAD;
       endcase
+
+      if (restart) state <= LOAD;
     end
 
   // Sequence timer. It starts again in every state that uses it, and a
@@ -297,7 +345,8 @@ module link_align import rich_pkg::*, link_pkg::*; (
   logic timer_clear;
 
   always_comb
-    case (state)
+    if (restart) timer_clear = 1'b1;
+    else case (state)
       START, EVALUATE: timer_clear = 1'b1;
       LOAD:            timer_clear = timer == 8'd7;
       SETTLE:          timer_clear = timer == 8'(EYE_SETTLE - 1);
@@ -325,6 +374,7 @@ module link_align import rich_pkg::*, link_pkg::*; (
         for (int lane = 0; lane < 4; lane++) begin
           scan[lane].run_valid  <= 1'b0;
           scan[lane].edge_found <= 1'b0;
+          scan[lane].both_edges <= 1'b0;
         end
       end
 
@@ -370,17 +420,33 @@ module link_align import rich_pkg::*, link_pkg::*; (
   // stays high, so a link reset leaves LOADN alone.
   always_ff @(posedge clk or posedge eye_rst)
     if (eye_rst) begin
-      eye_known   <= 1'b0;
-      delay_loadn <= 1'b0;
-      phase       <= 1'b0;
-      word_phase  <= 1'b0;
-      word_back   <= '0;
-      skew        <= '0;
+      eye_known        <= 1'b0;
+      delay_loadn      <= 1'b0;
+      phase            <= 1'b0;
+      word_phase       <= 1'b0;
+      word_back        <= '0;
+      skew             <= '0;
+      gearing_used     <= GROUP_CONFIG_DEFAULT.gearing;
+      offset_used      <= GROUP_CONFIG_DEFAULT.eye_offset;
+      gearing_reversed <= 1'b0;
     end else begin
       phase       <= ~phase;
       delay_loadn <= !((state == LOAD || state == SET_LOAD) && timer != 8'd7);
 
       if (lock_done) eye_known <= 1'b1;
+
+      // settings of this search, a forced order taken at once
+      if (state == LOAD) begin
+        gearing_used <= gearing;
+        offset_used  <= eye_offset;
+        if (gearing == GEARING_Q0_OLDEST) gearing_reversed <= 1'b0;
+        if (gearing == GEARING_Q3_OLDEST) gearing_reversed <= 1'b1;
+      end
+
+      // Without the idle byte on any lane at any tap, the bits of each
+      // gearbox word are taken the other way round in the next scan.
+      if (state == CENTER && timer == 8'd4 && scan_empty && gearing_auto)
+        gearing_reversed <= ~gearing_reversed;
 
       // the SOB becomes the next word, four bits further back
       if (moved) begin
@@ -395,7 +461,10 @@ module link_align import rich_pkg::*, link_pkg::*; (
           skew[lane] <= skew[lane] + lane_step[lane];
 
       if (reused && !committed && quick_time[QUICK_TOP]) eye_known <= 1'b0;
+      if (settings_changed && state != LOAD)             eye_known <= 1'b0;
     end
+
+  assign eye_found = eye_known;
 
   // Quick rejoins that commit nothing for QUICK_LIMIT cycles of a running
   // clock drop the eye, and the next link reset searches it again. Time is

@@ -4,8 +4,9 @@
 // the parser checks bursts and writes their hits to the link queue. Clock
 // loss is seen from group_clk. Any reset of the link is asserted at once and
 // released on link_clk, so a link whose clock stopped still reaches reset.
-// The eye found at power-up lives through link resets and only the
-// configuration reset clears it.
+// The eye and the gearing order found at power-up live through link resets,
+// and only the configuration reset or a change of the link settings clears
+// them.
 module link_core import rich_pkg::*, link_pkg::*; (
   input  logic            link_clk,
   input  logic [3:0][3:0] nibble,
@@ -25,6 +26,10 @@ module link_core import rich_pkg::*, link_pkg::*; (
   input  logic            group_rst,
   input  logic            cfg_rst,
   input  logic [15:0]     clock_loss_limit,
+  input  logic [1:0]      gearing,
+  input  logic [6:0]      eye_offset,
+  output logic            eye_found,
+  output logic            gearing_reversed,
   output logic            link_up,
   output logic            sob_valid,
   output logic [23:0]     sob_slot,
@@ -39,8 +44,16 @@ module link_core import rich_pkg::*, link_pkg::*; (
   reset_sync link_reset (
     .clk(link_clk), .rst_in(cfg_rst || clock_lost || down_hold != 2'd0), .rst_out(link_rst));
 
+  // Link settings from group_clk. They change only on a register write, and
+  // a word torn in the crossing only restarts an eye search once more.
+  logic [1:0] gearing_sync;
+  logic [6:0] offset_sync;
+
+  sync_bit #(.WIDTH(9), .RESET_VALUE({GROUP_CONFIG_DEFAULT.gearing, GROUP_CONFIG_DEFAULT.eye_offset})) setting_sync (
+    .clk(link_clk), .rst(eye_rst), .d({gearing, eye_offset}), .q({gearing_sync, offset_sync}));
+
   // alignment and parsing
-  logic        aligned, reused, word_valid, realigned, search;
+  logic        aligned, reused, word_valid, realigned, search, retune;
   logic [31:0] word;
   logic        check_slot, check_idle, lanes_moved;
   logic [23:0] expected;
@@ -51,12 +64,13 @@ module link_core import rich_pkg::*, link_pkg::*; (
 
   link_align align (
     .clk(link_clk), .rst(link_rst), .eye_rst, .nibble, .delay_flag, .delay_loadn, .delay_move,
+    .gearing(gearing_sync), .eye_offset(offset_sync), .eye_found, .gearing_reversed, .retune,
     .search, .committed(has_slot), .check_slot, .check_idle,
     .expected, .aligned, .reused, .word_valid, .word, .kind, .realigned, .lanes_moved);
 
   link_parser parser (
     .clk(link_clk), .rst(link_rst), .aligned, .reused, .word_valid, .word, .kind, .realigned, .lanes_moved,
-    .search, .check_slot, .check_idle, .expected,
+    .retune, .search, .check_slot, .check_idle, .expected,
     .q_start, .q_push, .q_word, .q_end, .q_keep, .q_header, .q_cancel, .q_full,
     .has_slot, .joined, .sob_event, .sob_slot(parsed_slot), .events, .down);
 

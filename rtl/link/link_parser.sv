@@ -18,6 +18,7 @@ module link_parser import rich_pkg::*, link_pkg::*; (
   input  word_kind_t            kind,
   input  logic                  realigned,
   input  logic                  lanes_moved,
+  input  logic                  retune,
   output logic                  search,
   output logic                  check_slot,
   output logic                  check_idle,
@@ -117,7 +118,8 @@ module link_parser import rich_pkg::*, link_pkg::*; (
         default: ;
       endcase
     lose_framing = (framing_error && (state == IDLE || frame_errors == 3'(FRAMING_LIMIT - 1)))
-                || ((state == HUNT || trial) && lock_timer == 12'(LOCK_LIMIT - 1));
+                || ((state == HUNT || trial) && lock_timer == 12'(LOCK_LIMIT - 1))
+                || (retune && state != DOWN);
   end
 
   // A bad burst leaves a header only when the link already committed a slot

@@ -51,9 +51,10 @@ package link_pkg;
   localparam int EYE_STEP     = 4;
   localparam int TAP_CENTER   = 64;
 
-  // Half a 3.125 ns bit time at the nominal 25 ps per tap. The tap delay is
-  // not calibrated, so the sampling point moves with process and temperature.
-  localparam int HALF_UI_TAPS = 62;
+  // gearing settings, any other value is taken as automatic
+  localparam logic [1:0] GEARING_AUTO      = 2'd0;
+  localparam logic [1:0] GEARING_Q0_OLDEST = 2'd1;
+  localparam logic [1:0] GEARING_Q3_OLDEST = 2'd2;
 
   // framing loss limits, in link_clk cycles
   localparam int FRAMING_WINDOW = 512;   // one 6.4 us slot

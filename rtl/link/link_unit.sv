@@ -20,6 +20,10 @@ module link_unit import rich_pkg::*; #(
   input  logic                    group_rst,
   input  logic                    cfg_rst,
   input  logic [15:0]             clock_loss_limit,
+  input  logic [1:0]              gearing,
+  input  logic [6:0]              eye_offset,
+  output logic                    eye_found,
+  output logic                    gearing_reversed,
   output logic                    link_up,
   output logic                    sob_valid,
   output logic [23:0]             sob_slot,
@@ -36,6 +40,6 @@ module link_unit import rich_pkg::*; #(
   link_core core (
     .link_clk, .nibble, .delay_flag, .delay_loadn, .delay_move, .link_rst,
     .q_start, .q_push, .q_word, .q_end, .q_keep, .q_header, .q_cancel, .q_full,
-    .group_clk, .group_rst, .cfg_rst, .clock_loss_limit,
+    .group_clk, .group_rst, .cfg_rst, .clock_loss_limit, .gearing, .eye_offset, .eye_found, .gearing_reversed,
     .link_up, .sob_valid, .sob_slot, .counters);
 endmodule

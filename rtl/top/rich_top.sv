@@ -108,7 +108,7 @@ module rich_top
   logic [3:0]        q_start, q_push, q_end, q_keep, q_cancel, q_full;
   logic [3:0][31:0]  q_word;
   logic [3:0][35:0]  q_header;
-  logic [3:0]        link_up, sob_valid;
+  logic [3:0]        link_up, sob_valid, eye_found, gearing_reversed;
   logic [3:0][23:0]  sob_slot;
   link_pkg::link_counters_t link_counters [4];
 
@@ -130,6 +130,10 @@ module rich_top
       .group_rst,
       .cfg_rst(!links_configured),
       .clock_loss_limit(group_cfg.clock_loss_limit),
+      .gearing(group_cfg.gearing),
+      .eye_offset(group_cfg.eye_offset),
+      .eye_found(eye_found[i]),
+      .gearing_reversed(gearing_reversed[i]),
       .link_up(link_up[i]),
       .sob_valid(sob_valid[i]),
       .sob_slot(sob_slot[i]),
@@ -335,7 +339,8 @@ module rich_top
     .readout_window, .buffer_counters,
     .map_we, .map_addr, .map_data,
     .group_cfg,
-    .link_counters, .merge_counters, .group_counters,
+    .link_counters, .link_up, .link_eye_found(eye_found), .link_gearing_reversed(gearing_reversed),
+    .merge_counters, .group_counters,
     .occupancy_valid(hit_valid && hit_ready), .occupancy_channel({hit.link, hit.channel}),
     .event_valid, .event_hits,
     .fit_cfg, .builder_cfg, .seed_cfg,
