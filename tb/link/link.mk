@@ -28,13 +28,34 @@ $(LINK_TB_BIN): $(LINK_TB_RTL) $(LINK_TB_SRC) $(wildcard tb/link/*.h) $(wildcard
 	  --Mdir $(UNIT_BUILD)/link -CFLAGS "$(UNIT_CFLAGS) -I$(abspath tb/link)" \
 	  $(LINK_TB_RTL) $(abspath $(LINK_TB_SRC)) $(abspath $(MODEL_LIB)) -o Vlink_unit
 
-tb-link: $(LINK_TB_BIN)
-	$(LINK_TB_BIN) --seed $(UNIT_SEED)
+# The same bench on input cells that differ from the assumed ones: the
+# gearbox with Q3 as the oldest bit, and delay taps of 12 and 40 ps. The
+# cell models take these as build defines, which the bench also sees.
+LINK_CELLS := q3_oldest tap12 tap40
+LINK_CELL_DEFINE_q3_oldest := IDDRX2F_Q3_OLDEST
+LINK_CELL_DEFINE_tap12     := DELAYF_TAP_PS=12.0
+LINK_CELL_DEFINE_tap40     := DELAYF_TAP_PS=40.0
+LINK_CELL_BINS := $(foreach cell,$(LINK_CELLS),$(UNIT_BUILD)/link_$(cell)/Vlink_unit)
 
-# one expected hit word spoiled, which the testbench must report
+$(UNIT_BUILD)/link_%/Vlink_unit: $(LINK_TB_RTL) $(LINK_TB_SRC) $(wildcard tb/link/*.h) $(wildcard tb/common/*.h) $(MODEL_LIB)
+	@mkdir -p $(UNIT_BUILD)/link_$*
+	$(VERILATOR) --cc --exe --timing --timescale 1ns/1ps $(UNIT_VFLAGS) --top-module link_unit \
+	  +define+$(LINK_CELL_DEFINE_$*) --Mdir $(UNIT_BUILD)/link_$* \
+	  -CFLAGS "$(UNIT_CFLAGS) -I$(abspath tb/link) -D$(LINK_CELL_DEFINE_$*)" \
+	  $(LINK_TB_RTL) $(abspath $(LINK_TB_SRC)) $(abspath $(MODEL_LIB)) -o Vlink_unit
+
+tb-link: $(LINK_TB_BIN) $(LINK_CELL_BINS)
+	$(LINK_TB_BIN) --seed $(UNIT_SEED)
+	$(LINK_TB_BIN) --seed $(UNIT_SEED) --group cells
+	$(foreach cell,$(LINK_CELLS),$(UNIT_BUILD)/link_$(cell)/Vlink_unit --seed $(UNIT_SEED) --group cells &&) true
+
+# one expected hit word spoiled, and lanes set 10 taps from their eye edge,
+# which the testbench must both report
 tb-link-planted: $(LINK_TB_BIN)
 	$(LINK_TB_BIN) --seed $(UNIT_SEED) good_bursts +plant > $(UNIT_BUILD)/link/planted.log; \
 	  status=$$?; grep -m1 "hit .* differs" $(UNIT_BUILD)/link/planted.log && test $$status -ne 0
+	$(LINK_TB_BIN) --seed $(UNIT_SEED) cells_bring_up +plant_offset > $(UNIT_BUILD)/link/planted_offset.log; \
+	  status=$$?; grep -m1 "a lane is sampled" $(UNIT_BUILD)/link/planted_offset.log && test $$status -ne 0
 
 # link_up taken to rise at the rejoin commit, which the testbench must report
 tb-link-planted-trial: $(LINK_TB_BIN)

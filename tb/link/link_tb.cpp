@@ -1,6 +1,7 @@
 // Link receiver testbench: pin stimulus from the link encoder, queue strobes against the model's receiver
 #include <algorithm>
 #include <cinttypes>
+#include <cmath>
 #include <cstdio>
 #include <map>
 #include <memory>
@@ -9,6 +10,7 @@
 #include <vector>
 
 #include "Vlink_unit.h"
+#include "Vlink_unit___024root.h"
 #include "clocks.h"
 #include "harness.h"
 #include "link_driver.h"
@@ -17,9 +19,29 @@
 
 namespace {
 
-constexpr uint64_t kLeadPs = 110'000'000;   // idle ahead of the stream, for the eye search
+// input cells of this build, as the cell models were built
+#ifdef IDDRX2F_Q3_OLDEST
+constexpr bool kQ3Oldest = true;
+#else
+constexpr bool kQ3Oldest = false;
+#endif
+#ifdef DELAYF_TAP_PS
+constexpr double kTapPs = DELAYF_TAP_PS;
+#else
+constexpr double kTapPs = 25.0;
+#endif
+
 constexpr uint64_t kNs = 1000;
 constexpr uint64_t kUs = 1'000'000;
+constexpr double kBitPs = 3125.0;
+
+// Idle ahead of the stream, for the eye search. With the gearbox bits the
+// other way round a whole scan fails before the order is flipped.
+constexpr uint64_t kLeadPs = kQ3Oldest ? 400 * kUs : 110 * kUs;
+
+// link settings at their register defaults
+constexpr int kGearingAuto = 0, kGearingQ0Oldest = 1, kGearingQ3Oldest = 2;
+constexpr int kEyeOffset = 62;
 
 enum CounterField {
   kGoodBursts, kBadCrc, kOrderDrops, kOverflowBursts, kQueueFullDrops,
@@ -64,6 +86,7 @@ struct Setup {
   double wander_period_us = 37.0;
   double group_ppm = -30.0;
   double skew_ps[4] = {0, 0, 0, 0};
+  uint64_t lead_ps = kLeadPs;
 };
 
 // Pins, clocks and the queue side of one link_unit
@@ -84,8 +107,11 @@ class LinkBench {
     dut_->group_rst = 1;
     dut_->cfg_rst = 1;
     dut_->clock_loss_limit = 100;
+    dut_->gearing = kGearingAuto;
+    dut_->eye_offset = kEyeOffset;
     dut_->eval();
     previous_ = read();
+    lead_ps_ = setup.lead_ps;
   }
 
   ~LinkBench() { dut_->final(); }
@@ -95,7 +121,7 @@ class LinkBench {
 
   // Idle for the lead, then the stream words with the stream's clock gaps as pauses.
   void load(const rich::LinkStream& stream, const std::vector<uint32_t>& words) {
-    base_ = kLeadPs / rich::kWordPs;
+    base_ = lead_ps_ / rich::kWordPs;
     for (uint64_t k = 0; k < base_; k++) driver_->send(tb::kLinkIdleWord);
     if (!stream.words.empty() && stream.words.front().start_ps > 0)
       driver_->pause_before(base_, stream.words.front().start_ps);
@@ -116,13 +142,34 @@ class LinkBench {
   void cfg_reset(uint64_t from_ps, uint64_t to_ps) { cfg_windows_.push_back({from_ps, to_ps}); }
   void group_reset(uint64_t from_ps, uint64_t to_ps) { group_windows_.push_back({from_ps, to_ps}); }
 
+  // The link settings in group_clk from at_ps on
+  void set_link(uint64_t at_ps, int gearing, int offset) { setting_changes_.push_back({at_ps, gearing, offset}); }
+
   // A link reset that ends within 1 us of cfg_rst was a configuration reset,
-  // after which the eye is searched again and nothing is on trial.
+  // after which the eye is searched again and nothing is on trial. A change
+  // of the link settings has the same effect.
   bool config_reset_before(uint64_t end_ps) const {
     if (end_ps < kPowerUpPs + kUs) return true;
     for (const auto& window : cfg_windows_)
       if (window.to_ps <= end_ps && end_ps - window.to_ps < kUs) return true;
+    for (const auto& change : setting_changes_)
+      if (change.at_ps <= end_ps && end_ps - change.at_ps < kUs) return true;
     return false;
+  }
+
+  uint64_t lead_ps() const { return lead_ps_; }
+  bool eye_found() const { return dut_->eye_found; }
+  bool gearing_reversed() const { return dut_->gearing_reversed; }
+
+  // DELAYF tap of a lane, read from the cell model
+  int tap(int lane) const {
+    const auto* root = dut_->rootp;
+    switch (lane) {
+      case 0: return root->link_unit__DOT__io__DOT__g_lane__BRA__0__KET____DOT__delay__DOT__tap;
+      case 1: return root->link_unit__DOT__io__DOT__g_lane__BRA__1__KET____DOT__delay__DOT__tap;
+      case 2: return root->link_unit__DOT__io__DOT__g_lane__BRA__2__KET____DOT__delay__DOT__tap;
+      default: return root->link_unit__DOT__io__DOT__g_lane__BRA__3__KET____DOT__delay__DOT__tap;
+    }
   }
 
   void run_until(uint64_t end_ps) {
@@ -134,9 +181,17 @@ class LinkBench {
         if (window.from_ps > now_) next = std::min(next, window.from_ps);
         if (window.to_ps > now_) next = std::min(next, window.to_ps);
       }
+      for (const auto& change : setting_changes_)
+        if (change.at_ps > now_) next = std::min(next, change.at_ps);
       if (next < now_) next = now_;
       now_ = next;
       context_->time(now_);
+
+      for (const auto& change : setting_changes_)
+        if (change.at_ps <= now_) {
+          dut_->gearing = change.gearing;
+          dut_->eye_offset = change.offset;
+        }
 
       dut_->cfg_rst = now_ < kPowerUpPs || inside(cfg_windows_, now_);
       driver_->advance(now_);
@@ -182,6 +237,11 @@ class LinkBench {
  private:
   static constexpr uint64_t kPowerUpPs = 200 * kNs;
   static constexpr uint64_t kGroupPowerUpEdges = 20;
+
+  struct SettingChange {
+    uint64_t at_ps;
+    int gearing, offset;
+  };
 
   static bool inside(const std::vector<Window>& windows, uint64_t t) {
     for (const auto& window : windows)
@@ -279,6 +339,8 @@ class LinkBench {
   std::unique_ptr<tb::LinkDriver> driver_;
   tb::DriftingClock group_clock_;
   std::vector<Window> full_windows_, cfg_windows_, group_windows_;
+  std::vector<SettingChange> setting_changes_;   // in time order
+  uint64_t lead_ps_ = kLeadPs;
   std::vector<uint64_t> word_time_;
   uint64_t base_ = 0;
   uint64_t now_ = 0;
@@ -331,6 +393,8 @@ struct Case {
   rich::GeneratorConfig generator;
   std::vector<rich::Injection> injections;
   std::vector<rich::Injection> model_injections;   // when the model needs another stream than the pins
+  uint64_t setup_seed = 0;                          // lane skews, the test seed when 0
+  uint64_t lead_ps = kLeadPs;
   int slip_slot = -1, slip_hit = 0;                 // slot index from the start
   int slip_lane = -1;                               // the lane that slips, -1 for all
   bool slip_earlier = false;                        // the lane loses a bit instead
@@ -374,7 +438,7 @@ uint64_t pin_time(const Run& run, size_t index) {
   size_t known = std::min(index, words.size() - 1);
   while (known > 0 && run.bench->word_time(known) == 0) known--;
   uint64_t base = run.bench->word_time(known);
-  if (base == 0) base = kLeadPs + words[0].start_ps, known = 0;
+  if (base == 0) base = run.setup.lead_ps + words[0].start_ps, known = 0;
   double step = double(words[index].start_ps - words[known].start_ps) / (1.0 + run.setup.link_ppm * 1e-6);
   return base + uint64_t(step);
 }
@@ -399,12 +463,13 @@ void start_run(Run& run, const Case& c, const tb::Options& options, tb::Checker&
     size_t b = burst_index(run.drive.links[0], slot_of(c.generator, uint32_t(c.slip_slot)));
     words = slip_lanes(words, run.drive.links[0].bursts[b].sob_index + 1 + size_t(c.slip_hit), c.slip_lane, c.slip_earlier);
   }
-  run.setup = random_setup(options.seed);
+  run.setup = random_setup(c.setup_seed ? c.setup_seed : options.seed);
+  run.setup.lead_ps = c.lead_ps;
   run.bench = std::make_unique<LinkBench>(run.setup, options.seed, checker);
   run.bench->load(run.drive.links[0], words);
   if (before) before(run);
   const auto& last = run.drive.links[0].words.back();
-  run.end_ps = kLeadPs + uint64_t(double(last.start_ps) * 1.0001) + c.tail_ps;
+  run.end_ps = c.lead_ps + uint64_t(double(last.start_ps) * 1.0001) + c.tail_ps;
   run.bench->run_until(run.end_ps);
 }
 
@@ -1099,6 +1164,175 @@ tb::Register group_reset("group_reset", "short", [](const tb::Options& options, 
   compare_counters(c, expected.counters, *run.bench, checker);
   checker.check(run.bench->link_up, "link_up low at the end of the run");
   return true;
+});
+
+// Input cells that differ from the assumed ones
+
+// Distance of a lane's sampling point from the nearer edge of its bit. The
+// forwarded clock toggles in the middle of every bit, so a lane of skew s
+// behind a delay d is sampled at (T/2 - s - d) mod T into its bit.
+double eye_margin_ps(const Run& run, int lane) {
+  double phase = std::fmod(0.5 * kBitPs - run.setup.skew_ps[lane] - run.bench->tap(lane) * kTapPs, kBitPs);
+  if (phase < 0) phase += kBitPs;
+  return std::min(phase, kBitPs - phase);
+}
+
+// The least margin that the receiver document gives for a tap step and an
+// eye offset: a lane that sees both edges of its bit lies within two taps
+// of the middle, and a lane that sees one edge lies the offset from it,
+// within two taps and inside the tap range.
+double least_margin_ps(int offset) {
+  if (kTapPs <= 12.0) return 700.0;
+  if (kTapPs >= 40.0) return offset == kEyeOffset ? 500.0 : 1400.0;
+  return 1400.0;
+}
+
+// Half a bit time in taps of this build's step, held inside the range
+int half_bit_taps() { return std::min(127, int(std::lround(0.5 * kBitPs / kTapPs))); }
+
+void check_cells(const Run& run, int offset, tb::Checker& checker) {
+  const LinkBench& bench = *run.bench;
+  checker.check(bench.eye_found(), "eye_found low at the end of the run");
+  checker.check(bench.gearing_reversed() == kQ3Oldest, "gearing_reversed is %d with the %s gearbox",
+                int(bench.gearing_reversed()), kQ3Oldest ? "Q3-oldest" : "Q0-oldest");
+  uint64_t up = 0;
+  for (const auto& [t, level] : bench.link_up_edges)
+    if (level) {
+      up = t;
+      break;
+    }
+  checker.check(up > 0 && up < bench.lead_ps(), "link_up rose at %.1f us, the stream starts at %.1f us", up * 1e-6,
+                bench.lead_ps() * 1e-6);
+  std::printf("  link_up at %.1f us, taps", up * 1e-6);
+  double least = kBitPs;
+  for (int lane = 0; lane < 4; lane++) {
+    double margin = eye_margin_ps(run, lane);
+    least = std::min(least, margin);
+    std::printf(" %d (skew %.0f ps, margin %.0f ps)", bench.tap(lane), run.setup.skew_ps[lane], margin);
+  }
+  std::printf("\n");
+  checker.check(least >= least_margin_ps(offset), "a lane is sampled %.0f ps from an edge, at least %.0f ps expected",
+                least, least_margin_ps(offset));
+}
+
+// Four links, each with its own lane skews, come up and commit every burst.
+// With +plant_offset the links are set 10 taps from their eye edge, which
+// the margin check must report although every burst still passes.
+void cells_links(const tb::Options& options, tb::Checker& checker, int offset) {
+  int set = offset;
+  for (const auto& arg : options.plusargs)
+    if (arg == "+plant_offset") set = 10;
+  for (uint64_t link = 0; link < 4; link++) {
+    std::printf("  link %" PRIu64 "\n", link);
+    Case c;
+    c.generator = nominal(options.seed + link, 60);
+    c.setup_seed = 16 * options.seed + link + 1;
+    c.counters = kBasicCounters;
+    c.exact = {{kRealignments, 0}, {kSlotRestarts, 0}, {kFramingErrors, 0}, {kLinkDownEvents, 0}};
+    Run run;
+    start_run(run, c, options, checker, [&](Run& r) {
+      if (set != kEyeOffset) r.bench->set_link(0, kGearingAuto, set);
+    });
+    check_cells(run, offset, checker);
+    finish(c, run, options, checker);
+  }
+}
+
+tb::Register cells_bring_up("cells_bring_up", "cells", [](const tb::Options& options, tb::Checker& checker) {
+  std::printf("  %s gearbox, %.0f ps taps\n", kQ3Oldest ? "Q3-oldest" : "Q0-oldest", kTapPs);
+  cells_links(options, checker, kEyeOffset);
+  return true;
+});
+
+// The eye offset set to half a bit time at this step
+tb::Register cells_offset("cells_half_bit_offset", "cells", [](const tb::Options& options, tb::Checker& checker) {
+  std::printf("  eye offset %d taps\n", half_bit_taps());
+  cells_links(options, checker, half_bit_taps());
+  return true;
+});
+
+// Every lane slips by one bit in back-to-back full bursts. The burst found
+// at the new phase and every one after it must match the model.
+tb::Register cells_realign("cells_realign", "cells", [](const tb::Options& options, tb::Checker& checker) {
+  Case c;
+  c.generator = full_rate(options.seed, 10);
+  c.slip_slot = 4;
+  c.slip_hit = 100;
+  c.model_injections = {inject(rich::Injection::kBadCrc, 4)};
+  c.counters = {kGoodBursts, kOverflowBursts, kQueueFullDrops};
+  c.exact = {{kRealignments, 1}, {kLinkDownEvents, 0}, {kSlotRestarts, 0}};
+  Run run;
+  start_run(run, c, options, checker);
+  check_cells(run, kEyeOffset, checker);
+
+  rich::ReceiverOutput expected = model_output(run, {}, {}, plant(options));
+  const rich::CommittedBurst* model_first = nullptr;
+  for (const auto& burst : expected.bursts)
+    if (burst.slot == slot_of(c.generator, 5)) model_first = &burst;
+  const Commit* first = nullptr;
+  for (const auto& commit : run.bench->commits)
+    if (commit.slot() == slot_of(c.generator, 5)) first = &commit;
+  if (checker.check(model_first && first, "the first burst after the realignment was not committed"))
+    checker.check(first->hits == model_first->hits && !first->damage(),
+                  "first burst after the realignment: %zu hits, model %zu", first->hits.size(),
+                  model_first->hits.size());
+  return finish(c, run, options, checker);
+});
+
+// The gearing forced the wrong way keeps the link in its eye search. Set
+// back to automatic, the link finds the order by itself, starting from the
+// forced one.
+tb::Register gearing_forced("gearing_forced", "short", [](const tb::Options& options, tb::Checker& checker) {
+  constexpr uint64_t kReleasePs = 150 * kUs;
+  Case c;
+  c.generator = nominal(options.seed, 60);
+  c.lead_ps = 500 * kUs;
+  c.counters = kBasicCounters;
+  c.exact = {{kRealignments, 0}, {kFramingErrors, 0}, {kLinkDownEvents, 0}};
+  Run run;
+  bool up_early = true, eye_early = true;
+  start_run(run, c, options, checker, [&](Run& r) {
+    r.bench->set_link(0, kGearingQ3Oldest, kEyeOffset);
+    r.bench->set_link(kReleasePs, kGearingAuto, kEyeOffset);
+    r.bench->run_until(kReleasePs - kUs);
+    up_early = r.bench->link_up;
+    eye_early = r.bench->eye_found();
+    checker.check(r.bench->gearing_reversed(), "gearing_reversed low while Q3 oldest is forced");
+  });
+  checker.check(!up_early && !eye_early, "link up (%d) or eye found (%d) with the gearing forced the wrong way",
+                int(up_early), int(eye_early));
+  uint64_t up = 0;
+  for (const auto& [t, level] : run.bench->link_up_edges)
+    if (level && !up) up = t;
+  std::printf("  link_up %.1f us after the gearing was set to automatic\n", (double(up) - double(kReleasePs)) * 1e-6);
+  check_cells(run, kEyeOffset, checker);
+  return finish(c, run, options, checker);
+});
+
+// A change of the link settings while bursts flow takes the link down once.
+// It searches its eye again in the gaps between bursts and rejoins.
+tb::Register settings_change("settings_change", "short", [](const tb::Options& options, tb::Checker& checker) {
+  Case c;
+  c.generator = nominal(options.seed, 900);
+  c.counters = {kGoodBursts, kBadCrc, kOrderDrops, kQueueFullDrops};
+  c.exact = {{kLinkDownEvents, 1}};
+  Run run;
+  uint64_t change = 0;
+  start_run(run, c, options, checker, [&](Run& r) {
+    r.bench->run_until(kLeadPs + 10 * kUs);
+    change = sob_pin_time(r, slot_of(c.generator, busy_slot(c.generator, 3, 30))) + 16 * rich::kWordPs;
+    r.bench->set_link(change, kGearingQ0Oldest, 60);
+  });
+  checker.check(run.bench->reset_ends.size() == 2, "%zu link resets ended, expected power-up and the change",
+                run.bench->reset_ends.size());
+  if (run.bench->reset_ends.size() == 2) {
+    uint64_t back = 0;
+    for (const auto& [t, level] : run.bench->link_up_edges)
+      if (level && t > run.bench->reset_ends[1] && !back) back = t;
+    std::printf("  link reset %.0f ns after the change, link_up again %.1f us after it\n",
+                (double(run.bench->reset_ends[1]) - double(change)) * 1e-3, (double(back) - double(change)) * 1e-6);
+  }
+  return finish(c, run, options, checker, {}, {model_time(run, change)});
 });
 
 }  // namespace
