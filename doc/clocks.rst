@@ -279,6 +279,18 @@ to time.
      - 12.5 ns
      - reset
    * - ``group_clk``
+     - ``link_clk[i]``
+     - link settings (gearing, eye offset)
+     - ``sync_bit`` ``setting_sync`` (``link_core``)
+     - 12.5 ns
+     - level or toggle
+   * - ``link_clk[i]``
+     - ``sys_clk``
+     - eye found and gearing order (``LINK_STATUS``)
+     - ``sync_bit`` ``link_eye_sync`` (``host_unit``)
+     - 8 ns
+     - level or toggle
+   * - ``group_clk``
      - ``fit_clk``
      - engine queue commit pointers
      - ``commit_fifo`` ``commit_sync``
@@ -444,6 +456,12 @@ to time.
      - ``sys_clk``
      - all links up (LED)
      - ``sync_bit`` ``links_to_sys``
+     - 8 ns
+     - level or toggle
+   * - ``group_clk``
+     - ``sys_clk``
+     - link up of each link (``LINK_STATUS``)
+     - ``sync_bit`` ``link_up_sync`` (``host_unit``)
      - 8 ns
      - level or toggle
    * - ``exp_pll`` lock
@@ -705,7 +723,10 @@ of 8.
 The SOB slot, the commit file and the snapshots are not synchronized bit by
 bit. Each is written together with a toggle or a Gray number and is then left
 alone until the other side has taken it, so its flops never change while they
-are sampled. The DELAYF cells' ``CFLAG`` outputs, which nextpnr sees as
+are sampled. The link settings are the one word that crosses bit by bit. They
+change only on a register write, and the aligner compares them with the
+settings of its eye search in every cycle, so a word torn in the crossing
+restarts the search once more and is never used. The DELAYF cells' ``CFLAG`` outputs, which nextpnr sees as
 unclocked, follow the ``link_clk`` register that moves the delay, so they
 cross no clock.
 

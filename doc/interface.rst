@@ -455,6 +455,22 @@ Control and status
      - 0
      - R
      - bit 31 busy, bits 15:0 data of the last read
+   * - 0x02C
+     - LINK_STATUS
+     - 20
+     - 0
+     - R
+     - bit k of each field for link k: bits 3:0 link up, bits 11:8 eye found,
+       bits 19:16 gearbox bits taken with Q3 as the oldest
+
+``LINK_STATUS`` shows the present state of each link, synchronized into
+``sys_clk``. Link up is ``link_up`` of the receiver. Eye found is set when
+the link's eye search has ended, and it stays set through link resets and
+clock losses while the eye is kept. The gearing bit is the order that the
+link uses. It is the order found when eye found is set, and during a search
+in automatic mode it can change with every failed scan. For example, a
+board whose four links run, with link 2 on a gearbox that has Q3 as the
+oldest bit, reads 0x40F0F.
 
 A receive clock is flagged lost from 64 ``sys_clk`` cycles after its last
 edge until the edges return. A loss shorter than the time between two
@@ -588,6 +604,17 @@ and ``fit_clk`` arrive in their domain within about ten cycles of that domain.
      - 16
      - 100 (1 us)
      - group
+   * - 0x700
+     - link gearing: 0 or 3 found by each link, 1 Q0 is the oldest bit, 2 Q3
+       is the oldest bit
+     - 2
+     - 0
+     - group
+   * - 0x704
+     - link eye offset, DELAYF taps from a lane's only eye edge
+     - 7
+     - 62
+     - group
    * - 0x500
      - fit band half-width, P/64
      - 16
@@ -675,13 +702,24 @@ and ``fit_clk`` arrive in their domain within about ten cycles of that domain.
      - fit
 
 The meaning of the fit and seed settings is given in the circle-fit engine and
-multi-ring seed search documents.
+multi-ring seed search documents, and that of the link settings in the hit
+link receiver document (sections Eye search and Gearing order). The two link
+settings act on all four links. A write that changes either of them makes
+every link search its eye again, and a link that was up goes down once for
+it, counted in its link-down events, and is up again after the search (33
+us on a link with bursts in the testbench). With a DELAYF step other than 25
+ps the eye offset should be half a bit in taps, 1,562 ps divided by the
+step, for example 39 at 40 ps.
 
 Extreme settings
 ~~~~~~~~~~~~~~~~
 
-No setting can stop the data path. The register file changes two values,
-and the register then reads the stored value:
+No setting but the two link settings can stop the data path. A gearing
+forced to the wrong order, or an eye offset that puts the lanes on an eye
+edge (0, or half a bit too far), keeps the links in their eye search, and
+they stay down until the setting is written again. This is what the two
+settings are for, since they override what the receiver finds. The register
+file changes two values, and the register then reads the stored value:
 
 * a write of 0 to ``keep_hits`` (``0x574``) stores 1. With 0 a seed unit
   could keep a ring that holds no hit, and the sub-event of such a ring has no
@@ -1032,6 +1070,10 @@ Where requests meet
      - can return a mix of the counts before and after that sample, because
        the bin's block RAM is written and read in two clocks. Read a
        histogram after its feed has stopped, or read it twice
+   * - link setting write (``0x700``, ``0x704``) while the links are up
+     - every link goes down once, searches its eye
+       again and rejoins at the first SOB after the search. The write itself
+       completes with status 0
    * - channel map write while hits flow
      - the order is free. A hit read from the same map word at the same
        instant can get old, new or undefined coordinates, because the map

@@ -358,9 +358,11 @@ LVDS hit links
 --------------
 
 Each lane passes a DELAYF before its IDDRX2F, and the eye search of the
-receiver (``doc/link.rst``) finds an eye edge in steps of four taps and sets
-the lane 62 taps away from it. We take the DELAYF step as 25 ps with 20% either
-way, because it is not calibrated. The eye at the pins is the bit time less
+receiver (``doc/link.rst``) finds the eye edges in steps of four taps. A lane
+that sees both edges of its bit is set in their middle, and one that sees a
+single edge is set the eye offset (``0x704``, 62 taps by default) away from
+it. We take the DELAYF step as 25 ps with 20% either way, because it is not
+calibrated, and budget the default offset. The eye at the pins is the bit time less
 the transmitter's jitter and duty distortion and the channel's ISI.
 
 .. list-table::
@@ -378,7 +380,7 @@ the transmitter's jitter and duty distortion and the channel's ISI.
      - 0.020
      - 0.030
      - assumed
-   * - taps from the eye edge to the sampling point, fallback tap, last tap of the search
+   * - taps from the eye edge to the sampling point (offset default), fallback tap, last tap of the search
      - 62, 64, 124
      - 62, 64, 124
      - design
@@ -426,6 +428,9 @@ a lane may be later than lane 3.
    * - sampling point to the far eye edge
      - 3.125 - 1.24 - 0.04 - 0.3 - 0.125 - 0.05 = 1.37
      - 3.125 - 1.86 - 0.06 - 0.35 - 0.15 - 0.1 = 0.605
+   * - sampling point in the middle of two edges to either edge
+     - 1.5625 - 0.04 - 0.3 - 0.125 - 0.05 = 1.0475
+     - 1.5625 - 0.06 - 0.35 - 0.15 - 0.1 = 0.9025
    * - fallback tap to the scanned range, no edge found
      - min(1.28, 1.2) - 0.125 - 0.05 = 1.025
      - min(1.92, 1.8) - 0.15 - 0.1 = 1.55
@@ -434,7 +439,11 @@ a lane may be later than lane 3.
      - 9.375 - 3.125 - 3.72 = 2.53
 
 The slow corner's far edge is the smallest margin. A step above 30 ps would
-eat it, which is why the step should be measured at bring-up.
+eat it for a lane that sees one edge, while a lane that sees both is set in
+their middle at any step. At 30 ps the bit is 104 taps, so a lane sees both
+edges when its first one lies below tap 20. For a step outside this range
+the offset is set to half a bit in taps (hit link receiver, section Eye
+search).
 
 Accept input
 ------------

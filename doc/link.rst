@@ -52,7 +52,10 @@ clock-capable pin of the same bank (section High-Speed I/O Interface Building
 Blocks, Edge Clocks). The figures we rely on are listed below. The primitive
 port and parameter names are those of the Yosys ECP5 cell library. Figures
 that we could not read in the technical note itself are marked assumed and
-must be checked against it before bring-up.
+must be checked against it before bring-up. The bit order of the IDDRX2F and
+the DELAYF step could not be read there either, so the receiver does not rest
+on them. It finds the bit order itself, and it measures the eye in taps
+wherever the tap range holds a whole bit.
 
 .. list-table::
    :header-rows: 1
@@ -61,14 +64,18 @@ must be checked against it before bring-up.
      - Value used
      - Source
    * - IDDRX2F bit order
-     - Q0 is the oldest bit of the four, Q3 the newest
-     - assumed, consistent with public ECP5 DDR designs
+     - the four bits are consecutive, with either Q0 or Q3 as the oldest.
+       Which one is found by the eye search or set by the gearing setting
+       (see Gearing order). The search begins with Q0 as the oldest
+     - order found by the link, two possible orders assumed
    * - DELAYF range
      - 128 taps, 0 to 127, loaded to DEL_VALUE (0) while LOADN is low
      - assumed
    * - DELAYF step
-     - 25 ps per tap, not calibrated
-     - assumed
+     - not used where a lane sees both edges of its bit. Elsewhere the lane is
+       set the eye offset from its one edge, 62 taps by default, which is half
+       a bit at an assumed 25 ps per tap (see Eye search)
+     - default offset assumed, settable
    * - DELAYF control
      - one tap per rising edge of MOVE, up while DIRECTION is low. CFLAG is
        high when the next move in that direction would leave the range
@@ -158,6 +165,23 @@ Ports
      - ``group_clk`` cycles without a ``link_clk`` edge before the link is
        down, 100 (1 us) by default, at least 4, which the register file
        enforces
+   * - ``gearing[1:0]``
+     - in
+     - ``group_clk``
+     - 0 or 3 the order is found by the link, 1 Q0 is the oldest bit, 2 Q3 is
+       the oldest bit
+   * - ``eye_offset[6:0]``
+     - in
+     - ``group_clk``
+     - taps from a lane's only eye edge to its sampling point, 62 by default
+   * - ``eye_found``
+     - out
+     - ``link_clk``
+     - an eye search has ended and its eye is kept
+   * - ``gearing_reversed``
+     - out
+     - ``link_clk``
+     - the gearbox bits are taken with Q3 as the oldest
    * - ``link_up``
      - out
      - ``group_clk``
@@ -197,17 +221,73 @@ makes all four lanes unstable, while an eye edge only upsets the lanes that
 sit on it. A step is therefore watched again, up to 15 times (6.4 us, one
 slot), only when no lane at all is stable.
 
-For every lane we look for the first step where the bit position of the idle
-byte changes. The edge of the eye lies in the middle between the last step at
-the old position and the first step at the new one. The lane is then set half
-a bit time away from that edge, 62 taps above it when the edge lies below tap
-64 and 62 taps below it otherwise. A lane whose position never changes has its
-edge in the middle of the unstable taps at the bottom of the range, or, when
-it was stable from tap 0, is set to tap 64. A lane that is never stable
-restarts the whole search. With steps of four taps the edge is known to two
-taps (50 ps), which is small beside the 62 taps to the sampling point. The
-scan ends at CFLAG or at tap 124, whichever comes first, so a DELAYF that does
-not raise CFLAG as assumed cannot hold the search.
+For every lane we look for the steps where the bit position of the idle byte
+changes. Each change is an edge of the eye, and it lies in the middle between
+the last step at the old position and the first step at the new one. With
+steps of four taps an edge is known to two taps.
+
+* A lane that shows two edges has seen a whole bit. It is set in the middle
+  of the two, whatever the tap step is.
+* A lane that shows one edge is set ``eye_offset`` taps away from it, above
+  the edge when the edge lies below tap 64 and below it otherwise. The result
+  is held inside 0 to 127. The default of 62 taps is half a bit at 25 ps per
+  tap.
+* A lane whose position never changes has its edge in the middle of the
+  unstable taps at the bottom of the range and is set from it as from one
+  edge, or, when it was stable from tap 0, is set to tap 64.
+* A lane that is never stable restarts the whole search, and a scan in which
+  no lane is ever stable also flips the gearing order first (see Gearing
+  order).
+
+The scan ends at CFLAG or at tap 124, whichever comes first, so a DELAYF that
+does not raise CFLAG as assumed cannot hold the search. The bit is 125 taps
+at 25 ps, so at that step a lane sees both of its edges only when the first
+lies at tap 0 or 1. At 40 ps the bit is 78 taps, and a lane sees both edges
+when its first edge lies between taps 4 and 42.
+
+The offset rule needs the step. A lane set from one edge is ``eye_offset``
+steps from it and a bit less that from the next edge, while a lane set from
+two edges is half a bit from both. For a step other than 25 ps the offset
+should be half a bit in taps, which is 1,562 ps divided by the step and at
+most 127. The table gives the least distance from a sampling point to the
+nearer edge of its bit, as the testbench checks it (edges within two taps,
+no jitter). The measured columns are from the ``cells`` tests, seeds 1 to 5,
+80 lanes each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Offset
+     - Least distance required
+     - Measured, least and median
+   * - 25 ps
+     - 62 (default)
+     - 1,400 ps
+     - 1,502 ps, 1,534 ps
+   * - 12 ps
+     - 62 (default)
+     - 700 ps
+     - 720 ps, 756 ps
+   * - 12 ps
+     - 127
+     - 700 ps
+     - 778 ps, 1,194 ps
+   * - 40 ps
+     - 62 (default)
+     - 500 ps
+     - 578 ps, 1,530 ps
+   * - 40 ps
+     - 39
+     - 1,400 ps
+     - 1,490 ps, 1,536 ps
+
+At 12 ps the 128 taps span only half a bit, so no lane sees both edges, and
+a lane with one edge sits 744 ps from it at the default offset. That works,
+and an offset of 127 only moves such lanes to the far end of the range. At
+40 ps a lane with one edge sits 62 steps (2,480 ps) from it and so only 645
+ps from the next edge, which works but is off centre. An offset of 39 centres
+it.
 
 The results of a step are noted one lane per cycle while the taps move to the
 next step, so the scan takes 32 steps of at most 58 cycles. Setting the taps
@@ -218,7 +298,51 @@ measured 27.4 us from the release of ``cfg_rst`` on a quiet link and 38 to
 
 Example: lane 2 shows the idle byte at position 6 from tap 0 to tap 40, is
 unstable at tap 44 and shows it at position 7 from tap 48 on. The edge is at
-tap 44 (the middle of 40 and 48), and the lane is set to tap 106.
+tap 44 (the middle of 40 and 48), and the lane is set to tap 106. With 40 ps
+taps a lane with the same first edge also changes to position 0 at tap 124
+after its last stable step at tap 116. That second edge lies at tap 120, and
+the lane is set to tap 82, the middle of 44 and 120.
+
+Gearing order
+~~~~~~~~~~~~~
+
+The IDDRX2F hands over four consecutive bits per ``link_clk`` cycle, and we
+take them with Q0 as the oldest. If the cell has Q3 as the oldest, every
+nibble comes the wrong way round, the idle byte ``0xBC`` never appears at any
+tap, and no lane is ever stable. So when a whole scan ends with no lane that
+was stable at any step, the aligner reverses the four bits of every lane
+ahead of the lane histories and scans again. A scan in which some lane was
+stable keeps the order. The order in use is kept with the eye, through link
+resets, and only ``cfg_rst`` sets it back to Q0 as the oldest. After a flip
+the next scan starts from the order it ended with, so a later search is as
+fast as the first good one.
+
+The scan with the wrong order watches every step 16 times, so a link whose
+cells have Q3 as the oldest is up after about 254 us instead of 27 us
+(testbench, quiet link). A link that sends back-to-back full bursts during
+the search flips the order at every failed scan, as the two cannot be told
+apart. Once the board leaves gaps, the link needs at most one more scan of
+254 us.
+
+The ``gearing`` setting can force either order (1 for Q0 as the oldest, 2
+for Q3), in which case no scan flips it. A forced wrong order keeps the link
+in its eye search until the setting is changed, while the other links go on.
+
+Link settings
+~~~~~~~~~~~~~
+
+``gearing`` and ``eye_offset`` come from the register file in ``group_clk``
+and reach ``link_clk`` through a two-flop ``sync_bit`` (``setting_sync``).
+The aligner takes them at the start of every eye search. A change that it
+sees later starts the search again from tap 0, so a new setting always acts
+through a new search. If the link is locked at the time, the parser first
+takes the link down, which counts in ``link_down_events``, and the link
+reset that follows runs a full eye search, because the change also drops the
+kept eye. A word torn in the crossing costs at most one more restart, since
+the settings are compared again in every cycle.
+
+In the testbench a change of both settings during bursts gave a link reset
+127 ns after the change, and the link was up again 33.3 us after it.
 
 Lane deskew and word boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -497,10 +621,11 @@ The link goes down in any of these cases.
   free-running ``link_clk`` counter. A good EOB clears the count.
 * 2048 ``link_clk`` cycles (25.6 us, four slots) in HUNT or on trial without a
   good EOB or four idle words in a row.
+* A change of the link settings while the aligner is locked.
 * No ``link_clk`` edge seen from ``group_clk`` for ``clock_loss_limit``
   cycles.
 
-The first three hold the link reset request for three ``link_clk`` cycles. The
+The first four hold the link reset request for three ``link_clk`` cycles. The
 clock loss is detected by a flop that toggles on every ``link_clk`` edge and is
 watched in ``group_clk``. While it is quiet the request stays, so ``link_rst``
 is asserted without any ``link_clk`` edge and held until the clock is back.
@@ -514,9 +639,10 @@ was open, while the bursts committed before stay in the queue.
 Rejoin
 ~~~~~~
 
-The lane taps, the lane offsets and the word boundary of the last good eye
-search are kept through a link reset, like the queue pointers. Only
-``cfg_rst`` clears them. They are clocked by ``link_clk``, so they simply hold
+The gearing order, the lane taps, the lane offsets and the word boundary of
+the last good eye search are kept through a link reset, like the queue
+pointers. Only ``cfg_rst`` clears them, and a change of the link settings
+drops all but the order. They are clocked by ``link_clk``, so they simply hold
 while the forwarded clock is stopped, and LOADN of the DELAYF stays high
 through a link reset, so the taps hold too. When a link reset ends and an eye
 is known, the aligner skips the eye search and the parser starts in HUNT with
@@ -568,9 +694,10 @@ rejoins at the next SOB.
 
 Only the full eye search needs idle. A link that has to search while its board
 sends full bursts back to back finds no stable step and starts over until the
-board leaves a gap between bursts. This happens only after ``cfg_rst`` or
-after quick rejoins that failed for eight slots. At the average rate of 10 Mhits/s per link a
-slot is idle for about three quarters of its length.
+board leaves a gap between bursts. This happens only after ``cfg_rst``, after
+a change of the link settings or after quick rejoins that failed for eight
+slots. At the average rate of 10 Mhits/s per link a slot is idle for about
+three quarters of its length.
 
 Status in group_clk
 -------------------
@@ -669,6 +796,10 @@ Clock crossings
      - async to ``link_clk``
      - reset synchronizer, asserted at once
      - none
+   * - ``gearing``, ``eye_offset``
+     - ``group_clk`` to ``link_clk``
+     - two flops, compared in every cycle
+     - none
    * - ``group_rst``
      - ``group_clk`` to ``link_clk``
      - reset synchronizer
@@ -713,20 +844,33 @@ Out-of-context place and route of ``link_core`` with ``flow/ooc.sh`` (Yosys
 ``synth_ecp5 -nowidelut``, ``nextpnr-ecp5 --85k --package CABGA554
 --out-of-context --placer static --freq 107 --seed 1``), against the 107 MHz
 target for an 80 MHz clock and 133 MHz for ``group_clk``. Other seeds were
-not run.
+not run. The first two rows are from 93e478e, whose receiver is unchanged up
+to the gearing search, and the last two from the commit that adds the
+gearing search, the eye offset setting and the middle of two edges.
 
 .. list-table::
    :header-rows: 1
 
-   * - Speed grade
+   * - Receiver
+     - Speed grade
      - ``link_clk`` Fmax
      - ``group_clk`` Fmax
-   * - 8
+   * - fixed gearing order and offset
+     - 8
      - 124.5 MHz
      - 185.0 MHz
-   * - 7
+   * - fixed gearing order and offset
+     - 7
      - 113.9 MHz
      - 167.1 MHz
+   * - gearing search, offset setting, middle of two edges
+     - 8
+     - 124.52 MHz
+     - 182.78 MHz
+   * - gearing search, offset setting, middle of two edges
+     - 7
+     - 112.02 MHz
+     - 161.16 MHz
 
 The ``group_clk`` path used to run from the ring position through the count
 multiplexer, the Johnson decoder and the step subtraction, which gave only
@@ -735,7 +879,11 @@ and the ring position is one-hot, so the path is the decoder and the
 subtraction. The ``link_clk`` path runs from the lane bits of a SOB through
 the lane check and the guess to the lane skews and the word register.
 Without the guess the same runs gave 142.4 MHz on grade 8 and 119.7 MHz on
-grade 7.
+grade 7. With the gearing search the worst ``link_clk`` path on both grades
+still starts at the parser's expected slot and goes through the lane check
+into the aligner, 8.9 ns on grade 7, of which 6.6 ns is routing. The scan
+update with its offset adder and the gearing multiplexer ahead of the lane
+histories are not on it.
 
 .. list-table::
    :header-rows: 1
@@ -743,13 +891,13 @@ grade 7.
    * - Resource
      - Per link
    * - LUT4, logic
-     - 1,132
+     - 1,225
    * - CCU2C
-     - 107
+     - 116
    * - LUT4 equivalents (LUT4 + 2 x CCU2C)
-     - 1,346
+     - 1,457
    * - flip-flops
-     - 1,554
+     - 1,604
    * - EBR, LUT RAM
      - 0
    * - DELAYF, IDDRX2F
@@ -759,7 +907,10 @@ grade 7.
 
 The largest parts are the word extraction from the lane histories (about 195
 LUT4) and the lane check of a SOB with its guesses (about 190). The guesses
-cost about 40 LUT4. The rest is kept small in these ways.
+cost about 40 LUT4. The gearing search, the offset setting with its
+crossing and the middle of two edges added 111 LUT4 equivalents and 50
+flip-flops to the 1,346 and 1,554 of the fixed receiver. The rest is kept
+small in these ways.
 
 * The scan results of the four lanes rotate past one update stage, which also
   computes the target tap, so there is one adder for all lanes.
