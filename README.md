@@ -76,8 +76,17 @@ file stores a `keep_hits` write of 0 as 1 and a clock-loss limit below 4 as
 a queue-full drop, and the events lost in resets are taken in `fit_clk`, so
 that a reset inside a `sys_clk` reset is counted too (doc/interface.rst).
 These fixes were timed out of context only (runs/review_fixes.md). `make full` has not been run on them, so the release
-figures below are those of 381b41e, and the crossing list now has 61 rows, of
-which the new `dispatched_to_fit` row has not been checked in a routed design.
+figures below are those of 381b41e, and the crossing list now has 64 rows, of
+which the `dispatched_to_fit` row and the three rows of the link settings and
+link status have not been checked in a routed design.
+
+The link receiver of a627b84 no longer rests on the IDDRX2F bit order or the
+DELAYF step. It flips its gearing order when a whole eye scan finds no lane
+stable, sets a lane that sees both edges of its bit in their middle, and
+sets other lanes a settable eye offset from their edge (0x700 and 0x704,
+LINK_STATUS at 0x02C, doc/interface.rst). `make tb-link` runs it on a
+Q3-oldest gearbox and on 12 and 40 ps taps as well, and it was timed out of
+context only (runs/link_gearing.md).
 
 Release 1.0 (grade 8) is 381b41e. `make full` from a clean checkout of it
 with an empty build folder meets every clock with no hold violation on the
@@ -153,7 +162,7 @@ and the builder's fallback ring of 8d35f2a about 280 and one EBR):
 
 | Unit | LUT4 equivalents (LUT4 + 2 x CCU2C + 2 x LUT RAM), each unit alone | Plan estimate (LUT) |
 |---|---|---|
-| link receivers (4) | 4 x 1,346 | 3,600 |
+| link receivers (4) | 4 x 1,457 (a627b84) | 3,600 |
 | merger unit (queues, map, merger) | 5,603 | 5,000 with the grouper |
 | grouper and dispatcher | about 2,500 | |
 | fit engines (8) | 8 x 3,037 (d0d5c28) | 27,200 |
@@ -174,6 +183,7 @@ third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
 | fit engine | 121.8, 125.5 (seeds 1, 2) | 109.8, 109.7 | d0d5c28 |
 | seed array | 112.7, 114.4 | 101.1, 101.2 | d0d5c28 |
 | link receiver | link_clk 124.5, group_clk 185.0 | 113.9, 167.1 | 93e478e |
+| link receiver, gearing search and eye offset setting | link_clk 124.52, group_clk 182.78 | 112.02, 161.16 | a627b84 |
 | merger unit (`flow/ooc_merge.sh`) | group_clk 161.66, 159.16 | 141.82, 137.32 | c9256be |
 | merger unit, `q_full` through a burst lost whole | not run | group_clk 143.20 (seed 1) | 1fa06b6 |
 | grouper | 173.9, 159.2, 161.7 | 147.9, 141.8, 139.1 | 056f965 |
@@ -184,6 +194,7 @@ third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
 | port A, header copy and staged checksum | not run | 176.34 (seed 1) | 9a55965 |
 | host side (`flow/ooc_host.sh`) | sys_clk 200.28, 186.88 (seeds 1, 2) | 168.18, 159.41 (seed 2 misses) | e53f062 |
 | host side, setting floors and lost events in fit_clk | not run | sys_clk 168.24, 161.06 (seed 2 misses) | 849c485 |
+| host side, LINK_STATUS and link settings | not run | sys_clk 162.79, 167.31 (seed 1 misses) | a627b84 |
 
 ## Known issues
 
@@ -244,13 +255,20 @@ Missed targets:
   bus. Grade 8 gives 200.28 and 186.88 (e53f062). With the review fixes
   (849c485) seed 1 meets it at 168.24 and seed 2 misses at 161.06, on port
   B's frame CRC register, a path that the fixes do not touch
-  (runs/review_fixes.md).
+  (runs/review_fixes.md). With LINK_STATUS and the link settings (a627b84)
+  seed 1 misses at 162.79 and seed 2 meets it at 167.31, on the histogram
+  clear refusal into the snapshot step (runs/link_gearing.md).
 - Units above the plan's estimate: seed array (by about 2,500), host side,
   merger. The estimates are not targets, but the margin they assumed is not
   there. 152 of 156 multipliers are used.
 
-Failing tests: none. `make latency`, `make capacity` and `make quality` exit
-non-zero on the missed bounds above; none of them is a CI check.
+Failing tests: `tb-top-short` late_board and clock_loss each give one
+primitive that differs from the model in its multi-ring result (three rings
+against two, and a second ring with another centre and radius). Both fail in
+the same way on 5b70e57, before the link gearing change, and their cause is
+not found yet. They are listed in tests/known_misses.tsv. `make latency`, `make
+capacity` and `make quality` exit non-zero on the missed bounds above; none
+of them is a CI check.
 
 Weaknesses found and not fixed:
 
@@ -282,9 +300,12 @@ Not built or not run:
   limit on seed 4 of 72547eb. Only ac4e387 has all four seeds reported.
 - The readout register slice (rtl/common/skid_buffer.sv) has no unit bench
   of its own; the top-level readout tests cover it.
-- Assumed figures: DELAYF tap step and IDDRX2F bit order (doc/link.rst), SRAM,
-  PHY and clock insertion timing (doc/io_timing.rst), the accept frame
-  format.
+- Assumed figures: that the IDDRX2F has one of the two bit orders that the
+  link can find, the 25 ps tap behind the default eye offset of 62 taps
+  (doc/link.rst), SRAM, PHY and clock insertion timing (doc/io_timing.rst),
+  the accept frame format.
+- The top-level testbench neither reads LINK_STATUS nor writes the link
+  settings, so their register decode is checked by lint and synthesis only.
 - A failed fit leaves as a ring of radius 0, because the primitive has no
   fit-failed flag.
 - Yosys's ECP5 library has no MULT18X18D model and an empty DP16KD; the

@@ -34,6 +34,15 @@ one bit that the receiver allows. `group_clk` runs at 100 MHz and -30 ppm.
 The link idles for 110 us before the first word, so that the eye search can
 finish.
 
+`tb-link` also builds the bench on three other cell models, with
+`+define+IDDRX2F_Q3_OLDEST` (Q3 the oldest bit of the gearbox) and with
+`+define+DELAYF_TAP_PS=12.0` and `40.0`. The bench sees the same define and
+runs the `cells` group there and on the assumed cells. On the Q3-oldest
+gearbox the lead is 400 us, because the first scan fails before the order is
+flipped. The `cells` tests read each lane's tap from the DELAYF model and
+work out how far from the nearer edge of its bit the lane is sampled. They
+require the least distances of Hit link receiver, section Eye search.
+
 The testbench keeps its own copy of the link queue. It checks the strobe
 rules on every `link_clk` edge (no strobe during `link_rst`, `q_cancel` in the
 first cycle after it, `q_start`, `q_push` and `q_end` never together,
@@ -58,6 +67,15 @@ to the model as an outage whose rejoin slot is the first commit seen after it.
 | `queue_full` | `q_full` forced in mid-burst and across an EOB and SOB | queue full |
 | `link_reset` | `cfg_rst` in mid-burst, then a reset that ends as a SOB arrives | link reset alone, first cycle after it |
 | `group_reset` | `group_rst` from inside a burst to just before the next SOB | group reset alone, first cycle after it |
+| `gearing_forced` | gearing forced to Q3 oldest on Q0-oldest cells for 150 us, then automatic | forced order keeps the link down, automatic order found from the forced one |
+| `settings_change` | gearing and eye offset written in mid-burst with traffic | link down once, new eye search, rejoin |
+| `cells_bring_up` (cells) | four links with their own lane skews, 60 events each | link up, order and eye reported, sampling distance, bursts against the model |
+| `cells_half_bit_offset` (cells) | as above with the eye offset at half a bit for the build's step | centring by the offset |
+| `cells_realign` (cells) | all lanes gain one bit in a full burst | first burst after the realignment matches the model |
+
+`tb-link-planted` also runs `cells_bring_up` with the lanes set 10 taps from
+their eye edge (`+plant_offset`). Every burst still passes, and the sampling
+distance check must report it.
 
 ## Grouper and dispatcher
 
