@@ -261,6 +261,33 @@ hit intake and the merger's mark logic feed the reset of a FIFO data register
 at the top right of the die (1.76 ns logic, 9.04 ns routing, 5.04 ns of it in
 one net). That path is not fixed.
 
+### Grade 7, seed 2
+
+The release netlist was also placed and routed on grade 7 with seed 2, and
+seed 1 again (`flow/pnr.sh ... 7 <seed> allow-timing-fail`, two diagnostic
+runs side by side). Seed 2 routed in 8,951 s of router1, with no hold
+violation, and misses fit_clk and sys_clk. Seed 1 was still routing when this
+record was written.
+
+| Clock | Grade 7 seed 2 | Required |
+|---|---|---|
+| fit_clk | 73.64 | 75 |
+| group_clk | 107.65 | 100 |
+| sys_clk | 117.47 | 125 |
+| eth_a_rxc, eth_b_rxc | 177.43, 151.10 | 125 |
+| exp_clk | 127.83 | 40 |
+| link_clk (lowest) | 105.73 | 80 |
+
+fit_clk is now inside one engine, from the solver's shift slot
+(`engine[0].fit.solver.slot_szl`) into a multiplier operand register
+(`product[7]`), 4.16 ns logic and 9.41 ns routing. This is the shared
+shifter that also limits the engine out of context on grade 7. sys_clk runs
+from the Gray decode of the dispatched-event count into the host's count
+register (`host.dispatched_to_sys`, 2.12 ns logic, 6.39 ns routing). That
+crossing is replaced on later commits by the lost-event count in fit_clk. The
+group_clk paths of ac4e387 (commit FIFO) and of seed 3 on grade 8 (slot mark)
+do not limit here.
+
 ## Commit 72547eb: two seeds routed, both short on sys_clk by a reset route
 
 `make full` from a clean checkout of 72547eb (the register file fix on top of
