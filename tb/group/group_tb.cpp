@@ -89,7 +89,8 @@ class GroupBench {
   ~GroupBench() { dut_->final(); }
 
   void set_config(uint16_t window, uint8_t min_hits) {
-    dut_->cfg = (uint64_t(window) << 39) | (uint64_t(min_hits & 0x7F) << 32) | (uint64_t(200) << 16) | 100;
+    // gearing 0 (found by the link) and an eye offset of 62 taps in the low nine bits
+    dut_->cfg = (uint64_t(window) << 48) | (uint64_t(min_hits & 0x7F) << 41) | (uint64_t(200) << 25) | (uint64_t(100) << 9) | 62;
   }
 
   void feed(const std::vector<Item>& items) { input_.insert(input_.end(), items.begin(), items.end()); }

@@ -193,7 +193,8 @@ class MergeBench {
     dut_->group_rst = 1;
     dut_->sys_rst = 1;
     dut_->link_rst = 0xF;
-    dut_->cfg = (uint64_t(15) << 39) | (uint64_t(4) << 32) | (uint64_t(kLateLimit) << 16) | 100;
+    // gearing 0 (found by the link) and an eye offset of 62 taps in the low nine bits
+    dut_->cfg = (uint64_t(15) << 48) | (uint64_t(4) << 41) | (uint64_t(kLateLimit) << 25) | (uint64_t(100) << 9) | 62;
     dut_->hit_ready = 1;
     dut_->sram_ready = 1;
     dut_->map_we = 0;
