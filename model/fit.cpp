@@ -340,7 +340,6 @@ FitOutcome fit_record(const EngineRecord& record, const FitConfig& config, int l
   outcome.cycles = first.cycles;
   outcome.turns = first.turns;
   if (first.candidate) {
-    outcome.provisional = first.provisional;
     Run denied = run_record(record, config, true, last_round);
     outcome.result = denied.result;
     outcome.provisional = first.provisional;

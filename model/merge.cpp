@@ -532,7 +532,6 @@ std::vector<ModelEvent> group_hits(const MergeOutput& merge, const ModelConfig& 
 
 void fit_event(ModelEvent& event, bool overflow, const ModelConfig& config) {
   event.results.clear();
-  event.provisional = RingResult{};
   event.seed_cycles = 0;
   event.writer_cycles = 0;
   event.seed_overflow = false;

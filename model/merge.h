@@ -135,7 +135,6 @@ struct ModelEvent {
   uint32_t seed_cycles = 0;
   uint32_t writer_cycles = 0;   // sub-event writer, an estimate
   std::vector<RingResult> results;
-  RingResult provisional;       // sent by a granted candidate's engine, provisional set
 };
 
 struct GroupCounters {
