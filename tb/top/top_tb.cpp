@@ -2373,6 +2373,10 @@ tb::Register port_a_header_test("port_a_header_writes", "short", [](const Option
     checker.check(bad_sums == 0, "%d port A frames with a bad IPv4 header checksum", bad_sums);
     checker.check(mixed == 0, "%d port A frames mix register states", mixed);
     checker.check(stale == 0, "%d port A frames carry a register state from far off their start", stale);
+  };
+  return run_spec(o, c, spec);
+});
+
 // Counter words by name, as the register map of the interface document
 // (section Counters) lists them. The map is read from the document itself,
 // or from +register_map=FILE, so a counter that a unit adds is found where
@@ -2639,7 +2643,7 @@ rich::Primitive fallback_primitive(const rich::ModelEvent& event, const rich::Fi
   primitive.truncated = event.meta.truncated;
   primitive.damage = event.meta.damage & 0xF;
   primitive.ring_count = 1;
-  primitive.seed_overflow = true;
+  primitive.seed_skipped = true;
   primitive.rings = {{outcome.provisional.center_x, outcome.provisional.center_y, outcome.provisional.radius}};
   return primitive;
 }
