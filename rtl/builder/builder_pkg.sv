@@ -14,7 +14,7 @@ package builder_pkg;
   } builder_config_t;
 
   /* verilator lint_off UNUSEDPARAM */
-  localparam builder_config_t BUILDER_CONFIG_DEFAULT = {16'd10000, 16'd760};
+  localparam builder_config_t BUILDER_CONFIG_DEFAULT = {16'd10000, 16'd1000};
   /* verilator lint_on UNUSEDPARAM */
 
   typedef struct packed {

@@ -82,7 +82,7 @@ void set_bits(uint32_t* words, int low, int width, uint64_t value) {
 
 struct Settings {
   uint16_t budget = 10000;
-  uint16_t packing_delay = 760;
+  uint16_t packing_delay = 1000;
   double output_ready = 1.0;
 };
 

@@ -416,7 +416,8 @@ void observe_queue_drops(const rich::Scenario& scenario, const rich::ModelOutput
 // named missing, and each must have reached that limit: the next primitive in
 // event order leaves no earlier than the limit after the first SOB of the
 // event's slot on the pins, less kMissingSlackPs of link clock drift.
-constexpr uint64_t kMissingLimitPs = (10000 - 760) * 10000ull;   // reset budget less packing delay
+constexpr uint32_t kPackingDelay = 1000;   // reset value of 0x524, 10 ns ticks
+constexpr uint64_t kMissingLimitPs = (10000 - kPackingDelay) * 10000ull;
 constexpr uint64_t kMissingSlackPs = 100000;
 
 void observe_missing(const rich::ModelOutput& first, const std::vector<tb::ReceivedPrimitive>& received,
@@ -1284,7 +1285,7 @@ constexpr Setting kSettings[] = {
     {0x300, 16, 100},        {0x304, 16, 100},
     {0x400, 16, 15},         {0x404, 7, 4},           {0x408, 16, 200},        {0x40C, 16, 100},
     {0x500, 16, 64},         {0x504, 16, 128},        {0x508, 8, 96},          {0x50C, 8, 16},
-    {0x510, 12, 80},         {0x514, 2, 2},           {0x520, 16, 10000},      {0x524, 16, 760},
+    {0x510, 12, 80},         {0x514, 2, 2},           {0x520, 16, 10000},      {0x524, 16, 1000},
     {0x540, 5, 12},          {0x544, 16, 576},        {0x548, 16, 1936},       {0x54C, 16, 10816},
     {0x550, 12, 256},        {0x554, 12, 4095},       {0x558, 8, 8},           {0x55C, 5, 2},
     {0x560, 10, 164},        {0x564, 10, 369},        {0x568, 10, 144},        {0x56C, 10, 400},
@@ -2653,11 +2654,11 @@ struct DeadlineRecord {
   uint32_t candidates = 0, later_results = 0;
 };
 
-// Limit 8.9 us (budget less the 7.6 us packing delay). At 0.25 MHz with the
+// Limit 8.9 us (budget less the 10.0 us packing delay). At 0.25 MHz with the
 // slots shaped as above, a 64-hit candidate ends its candidate turn by about
 // 8.3 us after its slot's first SOB and has its first seed result from about
 // 9.9 us, and every event that is no candidate is done by 5 us.
-constexpr uint32_t kDeadlineBudget = 760 + 890;
+constexpr uint32_t kDeadlineBudget = kPackingDelay + 890;
 constexpr uint32_t kBudgetRegister = 0x520;
 
 // The missing-event budget, written during the link lead-in. +deadline_budget=N
