@@ -47,7 +47,7 @@ inline std::string decode_datagram(const std::vector<uint8_t>& payload, uint64_t
                                    std::vector<ReceivedPrimitive>& out) {
   if (payload.size() < 4) return "payload shorter than the datagram header";
   if (payload.size() > kMaxPayload) return "payload longer than 512 bytes";
-  if (payload[3] != 0) return "datagram header byte 3 not zero";
+  if (payload[3] != 0) return "datagram format version " + std::to_string(payload[3]) + ", expected 0";
   *sequence = uint16_t(payload[0] << 8 | payload[1]);
   unsigned count = payload[2];
   if (count == 0) return "datagram without primitives";

@@ -140,6 +140,10 @@ bool frames(const Options&, Checker& checker) {
   miscount[2]++;
   primitives.clear();
   checker.check(!tb::decode_datagram(miscount, 0, &sequence, primitives).empty(), "a wrong primitive count went unseen");
+  auto version = payload;
+  version[3] = 1;
+  primitives.clear();
+  checker.check(!tb::decode_datagram(version, 0, &sequence, primitives).empty(), "a format version of 1 went unseen");
 
   rich::Primitive changed = output.primitives.front();
   changed.rings.front().radius ^= 1;
