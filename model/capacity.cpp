@@ -86,11 +86,13 @@ struct Denials {
 };
 
 // the run again at another event rate, with the candidate queue timed
-Denials queue_denials(GeneratorConfig generator, double event_rate) {
+Denials queue_denials(GeneratorConfig generator, double event_rate, uint32_t places) {
   generator.event_rate_hz = event_rate;
   TimingInputs timing;
   timing.predict_overflow = true;
-  ModelOutput output = expected_output(make_scenario(generator), ModelConfig{}, timing);
+  ModelConfig config;
+  config.candidate_places = uint8_t(places);
+  ModelOutput output = expected_output(make_scenario(generator), config, timing);
   return {output.events.size(), output.counters.candidates, output.counters.seed_overflows};
 }
 
@@ -100,11 +102,13 @@ int main(int argc, char** argv) {
   GeneratorConfig generator;
   int engines = kNumEngines;
   MultiRingOptions multi_ring;
+  uint32_t places = ModelConfig{}.candidate_places;
   for (int i = 1; i + 1 < argc; i += 2) {
     if (!std::strcmp(argv[i], "--events")) generator.events = uint32_t(std::strtoul(argv[i + 1], nullptr, 10));
     if (!std::strcmp(argv[i], "--seed")) generator.seed = std::strtoull(argv[i + 1], nullptr, 10);
     if (!std::strcmp(argv[i], "--engines")) engines = std::atoi(argv[i + 1]);
     if (!std::strcmp(argv[i], "--multi-ring")) multi_ring.enabled = std::atoi(argv[i + 1]) != 0;
+    if (!std::strcmp(argv[i], "--places")) places = uint32_t(std::strtoul(argv[i + 1], nullptr, 10));
   }
 
   // every candidate is granted here, so the seed path is fully loaded
@@ -124,7 +128,6 @@ int main(int argc, char** argv) {
 
   double engine_cycles = 0.0, seed_cycles = 0.0;
   double port_words = 0.0, port_words2 = 0.0;
-  double solve_waits = 0.0;
   uint64_t candidates = 0, rings = 0;
   std::vector<uint32_t> per_event;
   for (const auto& event : output.events) {
@@ -137,13 +140,6 @@ int main(int argc, char** argv) {
     double words = double(port_cycles(uint32_t(event.record.hits.size())));
     port_words += words;
     port_words2 += words * words;
-
-    SeedOutcome seed = seed_search(event.record, ModelConfig().seed);
-
-    // Turns that the engine order of the multi-ring path leaves idle when the
-    // favoured context waits for its own solve: at most four of the record
-    // that ends first, and three for every ring but the last.
-    if (!seed.sub_events.empty()) solve_waits += kFitTurnMin * (4.0 + 3.0 * double(seed.sub_events.size() - 1));
   }
   std::sort(per_event.begin(), per_event.end());
   const double events = double(output.events.size());
@@ -168,8 +164,6 @@ int main(int argc, char** argv) {
   const double mean_with_port = ring_first + candidate_fraction * port_wait;
 
   const double capacity = engines * fit_clock / mean_with_port;
-  const double idle_per_event = solve_waits / events;
-  const double idle_capacity = engines * fit_clock / (mean_with_port + idle_per_event);
 
   double overflow_share = 0.0;
   const double overflow_allowance = 0.001;
@@ -195,16 +189,14 @@ int main(int argc, char** argv) {
   std::printf("seed load of %d units at 0.75 M candidates/s: 0.75 M x %.1f / (%d x 75 M) = %.1f%% against 70%%: %s\n",
               seed_units, mean_seed, seed_units, 100.0 * seed_load, seed_load < 0.70 ? "met" : "NOT MET");
   std::printf("seed load at 5 M events/s with the generated candidate fraction: %.1f%%\n", 100.0 * mix_load);
-  std::printf("idle solve waits if the favoured context runs alone: %.1f cycles per event, capacity %.2f M events/s\n",
-              idle_per_event, idle_capacity / 1e6);
 
   // At 5 M events/s the merger, not the generator, sets the pace, because
   // the events and noise carry a little more than its 100 Mhits/s.
   for (double rate : {2.0e6, 5.0e6}) {
-    Denials d = queue_denials(generator, rate);
+    Denials d = queue_denials(generator, rate, places);
     const double share = d.events ? double(d.denied) / double(d.events) : 0.0;
     std::printf("candidate queue of %u places at %.0f M events/s: %u of %u candidates denied (%.3f%%), %.3f%% of "
-                "%zu events", unsigned(ModelConfig{}.candidate_places), rate / 1e6, d.denied, d.candidates,
+                "%zu events", places, rate / 1e6, d.denied, d.candidates,
                 d.candidates ? 100.0 * d.denied / d.candidates : 0.0, 100.0 * share, d.events);
     if (rate == 2.0e6) {
       overflow_share = share;

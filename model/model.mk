@@ -58,7 +58,8 @@ latency: $(MODEL_BUILD)/latency
 	! $(MODEL_BUILD)/latency --events 0 > $(MODEL_BUILD)/latency_empty.log 2>&1
 	grep -q "no events" $(MODEL_BUILD)/latency_empty.log
 	! $(MODEL_BUILD)/latency --events 2000 --add-us 40 > $(MODEL_BUILD)/latency_planted.log
-	grep -q "one-ring NOT MET" $(MODEL_BUILD)/latency_planted.log
+	grep -q "FAIL one-ring path without the deadline" $(MODEL_BUILD)/latency_planted.log
+	grep -q "FAIL every path with the deadline" $(MODEL_BUILD)/latency_planted.log
 	$(MODEL_BUILD)/latency --events $(QUALITY_EVENTS) --seed $(QUALITY_SEED)
 
 $(MODEL_BUILD)/quality: $(MODEL_BUILD)/obj/$(MODEL_DIR)/quality.o $(MODEL_BUILD)/obj/$(MODEL_DIR)/quality_analysis.o $(MODEL_LIB)
