@@ -33,6 +33,8 @@ using tb::Options;
 constexpr uint64_t kUs = 1000000;              // ps
 constexpr uint64_t kLeadPs = 110 * kUs;        // idle while the board leaves reset and the links search their eyes
 constexpr uint64_t kLatencyLimitPs = 100 * kUs;
+constexpr uint32_t kPackingDelay = 1000;   // reset value of 0x524, 10 ns ticks
+constexpr uint64_t kMissingLimitPs = (10000 - kPackingDelay) * 10000ull;
 constexpr uint64_t kDrainPs = 130 * kUs;       // after the last burst
 // A run with accepts goes on until every good accept has its record on port
 // B, or for 1.1 ms after the last accept, past the readout's own time-out.
@@ -130,6 +132,7 @@ struct Spec {
   // and checks each flagged primitive's ring and the counters against the
   // model told the same outcome.
   bool overflow_from_wire = true;
+  uint64_t limit_ps = kMissingLimitPs;   // the builder's limit, from a written budget where a test writes one
   bool queue_full_from_wire = false;
   bool missing_from_wire = false;
   bool read_overload_counters = false;   // queue-full and missing counters against what the wire showed
@@ -416,12 +419,11 @@ void observe_queue_drops(const rich::Scenario& scenario, const rich::ModelOutput
 // named missing, and each must have reached that limit: the next primitive in
 // event order leaves no earlier than the limit after the first SOB of the
 // event's slot on the pins, less kMissingSlackPs of link clock drift.
-constexpr uint32_t kPackingDelay = 1000;   // reset value of 0x524, 10 ns ticks
-constexpr uint64_t kMissingLimitPs = (10000 - kPackingDelay) * 10000ull;
 constexpr uint64_t kMissingSlackPs = 100000;
 
 void observe_missing(const rich::ModelOutput& first, const std::vector<tb::ReceivedPrimitive>& received,
-                     uint32_t start_slot, rich::TimingInputs& timing, WireOverload& seen, Checker& checker) {
+                     uint32_t start_slot, uint64_t limit_ps, rich::TimingInputs& timing, WireOverload& seen,
+                     Checker& checker) {
   std::map<uint64_t, const tb::ReceivedPrimitive*> wire;
   for (auto& r : received) wire[ticks(r.primitive.time, start_slot)] = &r;
   std::map<uint32_t, uint64_t> first_sob;
@@ -435,7 +437,7 @@ void observe_missing(const rich::ModelOutput& first, const std::vector<tb::Recei
     auto next = wire.upper_bound(key);
     uint64_t sob_ps = kLeadPs + first_sob[event.meta.time.slot];
     uint64_t age = next == wire.end() || next->second->frame_start_ps < sob_ps ? 0 : next->second->frame_start_ps - sob_ps;
-    checker.check(age + kMissingSlackPs >= kMissingLimitPs,
+    checker.check(age + kMissingSlackPs >= limit_ps,
                   "event %u at slot %u time %u never sent, but the next primitive left %.2f us after its slot's SOB",
                   event.index, unsigned((event.meta.time.slot - start_slot) & 0xFFFFFF), unsigned(event.meta.time.time),
                   double(age) / double(kUs));
@@ -455,7 +457,7 @@ void observe_missing(const rich::ModelOutput& first, const std::vector<tb::Recei
 // time is needed because a denied candidate whose decision round changed no
 // hit leaves with the very circle of its fallback.
 void observe_skipped(const rich::ModelOutput& first, const std::vector<tb::ReceivedPrimitive>& received,
-                     uint32_t start_slot, rich::TimingInputs& timing, bool overflow) {
+                     uint32_t start_slot, uint64_t limit_ps, rich::TimingInputs& timing, bool overflow) {
   std::map<uint64_t, const tb::ReceivedPrimitive*> flagged;
   for (auto& r : received)
     if (r.primitive.seed_skipped) flagged[ticks(r.primitive.time, start_slot)] = &r;
@@ -467,7 +469,7 @@ void observe_skipped(const rich::ModelOutput& first, const std::vector<tb::Recei
     const rich::Primitive& p = it->second->primitive;
     const rich::RingResult& ring = event.fallback;
     uint64_t sob_ps = kLeadPs + first_sob[event.meta.time.slot];
-    bool late = it->second->frame_start_ps + kMissingSlackPs >= sob_ps + kMissingLimitPs;
+    bool late = it->second->frame_start_ps + kMissingSlackPs >= sob_ps + limit_ps;
     if (late && event.has_fallback && p.rings.size() == 1 && p.rings[0].center_x == ring.center_x &&
         p.rings[0].center_y == ring.center_y && p.rings[0].radius == ring.radius)
       timing.seed_deadline.push_back(event.index);
@@ -687,11 +689,7 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
   }
 
   // the model, told what the wire showed where the outcome depends on timing
-  if (spec.overflow_from_wire) {
-    spec.timing.predict_overflow = false;
-    rich::ModelOutput first = rich::expected_output(scenario, spec.model, spec.timing);
-    observe_skipped(first, received, start_slot, spec.timing, true);
-  }
+  if (spec.overflow_from_wire) spec.timing.predict_overflow = false;
   std::vector<MergedSlot> merged = merged_slots(board.sram);
   WireOverload wire;
   if (spec.excused_first < 0 && !spec.own_links) {
@@ -720,8 +718,15 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
     for (auto& arg : options.plusargs)
       if (arg == "+plant_missing" && !seen.empty()) seen.erase(seen.begin());
     rich::ModelOutput first = rich::expected_output(scenario, spec.model, spec.timing);
-    observe_missing(first, seen, start_slot, spec.timing, wire, checker);
-    if (!spec.overflow_from_wire) observe_skipped(first, received, start_slot, spec.timing, false);
+    observe_missing(first, seen, start_slot, spec.limit_ps, spec.timing, wire, checker);
+  }
+
+  // Flagged primitives are judged against a model that already has the queue
+  // drops and missing events, so that their events and rings are those of the
+  // board.
+  if (spec.overflow_from_wire || spec.missing_from_wire) {
+    rich::ModelOutput first = rich::expected_output(scenario, spec.model, spec.timing);
+    observe_skipped(first, received, start_slot, spec.limit_ps, spec.timing, spec.overflow_from_wire);
   }
   // The board counts every hit that met a full queue, while a burst lost whole
   // at its header may have had some of its hits pushed after room came back,
@@ -2667,6 +2672,7 @@ void write_budget(const Options& options, Spec& spec, uint32_t budget) {
   for (auto& arg : options.plusargs)
     if (arg.rfind("+deadline_budget=", 0) == 0) budget = uint32_t(std::strtoul(arg.c_str() + 17, nullptr, 0));
   if (!budget) return;
+  spec.limit_ps = budget > kPackingDelay ? uint64_t(budget - kPackingDelay) * 10000ull : 0;
   auto& setting = spec.host->add("budget", kHostStartPs);
   setting.write(kBudgetRegister, budget).read_value(kBudgetRegister, budget);
   setting.check = [](Board& b, const tb::RegisterReply&, Checker& checker) {
