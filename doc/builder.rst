@@ -32,7 +32,7 @@ Ports
      - in
      - ``fit_clk``
      - ``builder_config_t``: ``budget`` and ``packing_delay``, 16 bits each,
-       in timebase ticks of 10 ns. The defaults are 10,000 and 760.
+       in timebase ticks of 10 ns. The defaults are 10,000 and 1,000.
    * - ``meta``, ``meta_valid``, ``meta_ready``
      - in, in, out
      - ``fit_clk``
@@ -143,14 +143,19 @@ primitive FIFO has room. An open head expires when its age reaches the limit
 where the age is ``timebase_fit`` minus the event's arrival stamp, modulo
 2^24. An age of 2^23 or more is read as an event stamped after the local copy
 of the timebase, because that copy lags by a few cycles, and never expires.
-With the defaults the limit is 9,240 ticks (92.4 us).
+With the defaults the limit is 9,000 ticks (90.0 us). The packing delay
+covers what happens after the builder: when a held head leaves, the events
+queued behind it drain through port A at about 8.0 M primitives/s while their
+stamps advance at about 7.9 M events/s, and the last of them reaches the wire
+up to 8.72 us after the limit (specification, section Latency). The reset
+value of 1,000 ticks keeps that within the budget with 1.3 us to spare.
 
 An expired head with a fallback ring is released as a one-ring primitive from
 that ring with ``seed_skipped`` set, when the FIFO has room, and counted in
 ``seed_deadline``. Seed results that it holds are counted in
 ``dropped_results``, and so are those that arrive later. For example, a
 two-ring candidate whose ring 1 fit has arrived but whose ring 0 fit still
-waits for a context leaves at 92.4 us with its first-fit circle, and
+waits for a context leaves at 90.0 us with its first-fit circle, and
 ``dropped_results`` counts ring 1 at once and ring 0 when it comes. An expired
 head without a fallback ring is skipped and counted in ``missing``, and so is
 an expired head that cannot be released because the FIFO stays full, so a
@@ -245,7 +250,7 @@ Sizes
 
 The buffer must hold every event that arrives while an unfinished head waits
 for its deadline. In a 64 us episode at full link rate the head can wait about
-83 us while 415 later events arrive, which is more than 256 entries hold, so
+80.6 us while 403 later events arrive, which is more than 256 entries hold, so
 the buffer has 512.
 
 An entry holds the metadata without the event number (69 bits), the ring

@@ -380,9 +380,11 @@ the first sub-event reaches the head of its queue:
 
 The first ring's result is valid after 699 cycles (9.3 us) and the third one's
 after 1,288 (17.2 us). A candidate turn that waits on ``cand_ready`` lasts longer.
-Granted records are written in grant order, so the younger event's candidate
-turn can wait for three earlier records of 64 hits (66 cycles each), which takes
-the third ring to 1,486 cycles (19.8 us).
+Granted records are written in grant order, and with six places the younger
+event's candidate turn can wait for five earlier records of 64 hits (66 cycles
+each). That takes the third ring to 1,618 cycles (21.6 us), and to 1,926 (25.7
+us) when the elder is a granted candidate whose candidate turn waits as long,
+which is the ring row of the specification's latency table.
 
 The same case with strict alternation gives 877 and 1,138 cycles. The ring-first
 order thus brings the first ring 178 cycles sooner but the third 150 cycles later,

@@ -155,8 +155,10 @@ Port A primitive datagrams
 --------------------------
 
 The payload is a 4-byte header (16-bit datagram sequence number, primitive
-count, one zero byte) followed by whole primitives in event-number order, at
-most 512 bytes in all. The primitive record is defined in the specification,
+count, format version) followed by whole primitives in event-number order, at
+most 512 bytes in all. The format version is 0 in this release, and a receiver
+must drop a datagram of any other version, because a later version will carry
+longer ring records. The primitive record is defined in the specification,
 section Trigger primitives. A datagram leaves when the next primitive would not
 fit or when its oldest primitive has waited the flush time (``0x120``).
 Incoming frames on port A other than ARP requests are counted as good frames
@@ -630,7 +632,7 @@ and ``fit_clk`` arrive in their domain within about ten cycles of that domain.
    * - 0x524
      - packing delay, 10 ns ticks
      - 16
-     - 760
+     - 1,000
      - fit
    * - 0x540
      - seed: maximum triplets
@@ -815,12 +817,10 @@ Counter ``k`` of a domain is at ``0x10000 + 0x100 d + 4k``, with ``d`` = 0 for
      - 45 to 48
      - grouper: events, noise groups, truncated events, dropped hits
    * - ``fit_clk``
-     - 0 to 6
+     - 0 to 7
      - builder: primitives, missing, dropped results, reorder overflows; seed
-       search: candidate overflows, candidates, no-ring results
-   * - ``fit_clk``
-     - 7
-     - builder: seed deadline (events released from their fallback ring)
+       search: candidate overflows, candidates, no-ring results; builder: seed
+       deadline (events released from their fallback ring)
    * - ``sys_clk``
      - 0 to 8
      - latency buffer: hits written, markers written, accepts, accept CRC

@@ -241,8 +241,10 @@ Event indices count events since reset. The event number is the low 16 bits.
 
 The overflow estimate releases each slot at its last commit, merges one hit
 per 10 ns, adds the engine's first-pass cycles at 75 MHz and then runs a queue
-of eight places in front of two seed units with their modelled cycle counts.
-It is a sketch for the quality run and not a prediction of the RTL's cycles.
+of ``candidate_places`` places (6) in front of two seed units with their
+modelled search and writer cycles, each place freed at its search's hand-over
+to an idle writer. It is a sketch for the quality run and not a prediction of
+the RTL's cycles.
 
 Using the library
 -----------------

@@ -472,7 +472,7 @@ place in the primitive. A provisional result for an event that is complete,
 already released or not held is ignored and not counted.
 
 An event that is still open when its age reaches the builder's limit (the
-budget less the packing delay, 92.4 us with the defaults) leaves as a one-ring
+budget less the packing delay, 90.0 us with the defaults) leaves as a one-ring
 primitive from its fallback ring with seed skipped set, and is counted in
 ``seed_deadline``. Seed results that it holds then or that arrive later are
 dropped and counted in ``dropped_results``. An open event without a fallback
@@ -506,15 +506,17 @@ counter word 4), or the seed results were not complete at the deadline
 (``seed_deadline`` of the builder, ``fit_clk`` counter word 7). In the first
 case the ring is the engine's final fit after the denied request, in the
 second the provisional circle. The per-ring fit quality and hit count of a
-later release will be new bytes of each ring, announced by a version field
-that the format does not have yet.
+later release will be new bytes of each ring, announced by the format version
+of the datagram header.
 
 Primitives are packed into UDP datagrams of at most 512 bytes of payload. The
 payload starts with a 4-byte datagram header (16-bit datagram sequence number,
-8-bit primitive count, one zero byte), and a datagram is sent when the next
-primitive would not fit or when its oldest primitive has waited 3 us
+8-bit primitive count, 8-bit format version), and a datagram is sent when the
+next primitive would not fit or when its oldest primitive has waited 3 us
 (programmable). Primitives leave in event number order, so also in timestamp
-order.
+order. The format version is 0 in this release. A later version changes the
+size of a ring record, so a receiver must drop a datagram of a version that
+it does not know rather than parse it with 6-byte rings.
 
 Clocks
 ------
@@ -624,13 +626,14 @@ Multi-ring candidates are at most 15% of 5 M events/s, 0.75 M/s. Two seed
 units at 75 MHz have 200 cycles per candidate at full load, and must stay below
 70% load, so a candidate may take at most 140 cycles on average.
 
-The candidate queue has 4 places, each held from the grant until the writer has
-written the last word of its candidate. ``make capacity`` replays the
-candidates of generator seed 1 through the places, the write port and the two
-units. At the generated event times (2 MHz) it denies 248 of 16,100
-candidates, 0.25% of all events, against the 0.1% allowance for overflow at 2
-MHz, so 4 places miss it. Five places deny 0.057% and six 0.012%. With the
-same events compressed to 5 M events/s, 4 places deny 16% of the candidates.
+The candidate queue has 6 places. A place is held from the grant until its
+search hands over to the writer, and the writers keep the hits of their
+records in two slots of their own. ``make capacity`` replays the candidates of
+generator seed 1 through the places, the write port and the two units. At the
+generated event times (2 MHz) six places deny 9 of 16,100 candidates, 0.009%
+of all events, against the 0.1% allowance for overflow at 2 MHz. Four places
+would deny 0.197% and five 0.041%. With the same events compressed to 5 M
+events/s, six places deny 1.2% of the candidates (commit 554b7a1).
 
 Latency
 ~~~~~~~
@@ -656,8 +659,9 @@ them with a probability of 35%, more than 5 with 6.7% and more than 7 with
 0.6% (binomial). The random excess is what the candidate queue denies as
 overflow, counted and budgeted at 2 MHz, and what the deadline covers. The
 bound does not rely on the cap for the steps of a granted candidate, because
-each of them is set by a size or a rule of the design. Only the two waits
-named after the table depend on the load. The cap fixes the worst episode that the top-level test runs.
+each of them is set by a size or a rule of the design. Only the three waits
+named after the table depend on the load. The cap fixes the worst episode
+that the top-level test runs.
 
 The worst admissible episode is the 64 us full-rate episode in which, from
 50 us of burst to the end of the merge backlog, multi-ring events of 64 hits
@@ -666,26 +670,49 @@ one-ring event of the generated mix. Two-ring and three-ring events alternate
 among the placed ones. One-ring events of the generated mix carry 17.3 hits
 and take 79.8 engine cycles on average (30,000 one-ring events of generator
 seed 1), and 64-hit two- and three-ring events take 426 and 479 (events of
-generator seed 7 drawn with 60 and 40 photons a ring and cut at 64 hits). At 3 x 64 + 17 x 17.3 hits per 20
-events the merger then issues 4.1 M events/s and 0.62 M candidates/s, the
-engines run at about 93% of their cycles and the seed units at about 81%, so
-the candidate queue will deny some of the placed events.
+generator seed 7 drawn with 60 and 40 photons a ring and cut at 64 hits). At
+3 x 64 + 17 x 17.3 hits per 20 events the merger then issues 4.1 M events/s
+and 0.62 M candidates/s, the engines run at about 93% of their cycles and the
+seed units at about 81%, so the candidate queue will deny some of the placed
+events.
 
 Waits
 ^^^^^
 
 Every step is counted in ``fit_clk`` cycles (13.3 ns) for records of 64 hits
-in the worst arrangement. A turn lasts ``max(length, 25)`` cycles, and no turn
-is longer than 68 cycles (a granted candidate turn), except a candidate turn
-whose record waits on ``cand_ready``. The candidate queue has 4 places, so a
-granted record waits for at most three earlier records of 66 port cycles each
-(header, 64 hits and the cycle that picks the next writer), 198 cycles. We
-count one such stalled turn wherever a turn of another context can hold the
-pass unit. The seed search tries at most ``max_anchors_total`` (5) anchors, and
-an anchor that reaches its pass takes 72 cycles at 64 hits, so a search takes
-at most 2 + 5 x 72 + 1 = 363 cycles. The sub-event writer takes at most 389
-cycles when every word of three rings of 52 hits waits one cycle for the other
-unit's writer on the shared bus.
+in the worst arrangement. Turn lengths and the turn order are those of the
+fit engine document (section Turns), and the engine rows come from the
+model's ``schedule_engine``, whose cycles the fit testbench checks against
+the RTL. The rules behind the other rows are these:
+
+* A granted record holds its place until its search hands over, so it finds
+  at most five earlier records that still hold one. The write port serves
+  granted records in grant order, so a granted record waits on ``cand_ready``
+  for at most five records of 66 port cycles each (header, 64 hits and the
+  cycle that picks the next writer), 330 cycles. A candidate turn stretches
+  by that wait, and we count it in every candidate turn that can hold the
+  pass unit.
+* Of the five records ahead, at most two are on the units, so a granted
+  record starts its search after at most two searches on its unit and three
+  takes of 3 cycles. A writer takes at most 389 cycles, less than a search,
+  so a busy writer never holds a search back by more than the search itself.
+* The seed search tries at most ``max_anchors_total`` (6) anchors, and an
+  anchor that reaches its pass takes 72 cycles at 64 hits, so a search takes
+  at most 2 + 6 x 72 + 1 = 435 cycles.
+* Every sub-event of one candidate goes to one engine, in ring order. Each
+  ring holds at least ``keep_hits`` own hits and gets every hit of no ring,
+  so the rings of a 64-hit candidate have at most 64, 58 or 52 hits for one,
+  two or three rings. Three rings of 52 hits keep an engine longest. The
+  writer needs at most 389 cycles for them when every word waits one cycle
+  for the other unit's writer on the shared bus, and 13 cycles to its first
+  word.
+
+The engine rows share one arrangement. Two whole events of 64 hits reach an
+engine together, the elder one cycle ahead, and the three sub-events of some
+candidate reach its sub-event queue at the worst offset. Each whole event is
+the worst of an event that is no candidate (321 cycles of turns), a denied
+candidate (323) and a granted candidate (325) whose candidate turn waits 330
+cycles on ``cand_ready``.
 
 .. list-table::
    :header-rows: 1
@@ -711,43 +738,37 @@ unit's writer on the shared bus.
      -
      -
    * - whole-event fit
-     - turns 321, five turns of the other context (340), one of them
-       stalled (198), 30 to the result and two arbiter rounds (40)
-     - 929 (12.39 us)
-     - 809 (10.79 us)
+     - the younger event of the arrangement, behind a granted elder whose
+       candidate turn waits and three rings, to its result, and two arbiter
+       rounds (40)
+     - 1,706 (22.75 us)
+     - 1,588 (21.17 us)
    * - first fit of a candidate
-     - turns 325 up to its candidate turn, five turns of the other context,
-       one of them stalled
-     - 863 (11.51 us)
-     - 863 (11.51 us)
+     - the same arrangement, to the end of its own candidate turn
+     - 1,641 (21.88 us)
+     - 1,625 (21.67 us)
    * - ``cand_ready`` held low
-     - three earlier records on the write port, in grant order
-     - 198 (2.64 us)
-     - 198 (2.64 us)
+     - five earlier records on the write port, in grant order
+     - 330 (4.40 us)
+     - 330 (4.40 us)
    * - candidate queue
-     - one record ahead on its unit (the longer of search and writer, 389)
-       and two takes of 3 cycles
-     - 395 (5.27 us)
-     - 357 (4.76 us)
+     - two searches ahead on its unit and three takes of 3 cycles
+     - 879 (11.72 us)
+     - 777 (10.36 us)
    * - seed search
-     - ``max_anchors_total``, and the wait of 23 cycles for the unit's writer
-     - 386 (5.15 us)
-     - 351 (4.68 us)
+     - ``max_anchors_total``, and the hand-over to an idle writer
+     - 435 (5.80 us)
+     - 384 (5.12 us)
    * - sub-event writer
      - square root, write bus and the queue's output register before the
        first word, the rest overlaps the next row
      - 13 (0.17 us)
      - 13 (0.17 us)
-   * - ring engine: a context frees
-     - the turn in progress, the older record's last four turns with one
-       stalled, three turns of the younger in its solve waits
-     - 730 (9.73 us)
-     - 730 (9.73 us)
-   * - ring fit
-     - one sub-event of 64 hits (195), two turns of the other context, one
-       of them stalled, 30 to the result and two arbiter rounds
-     - 599 (7.99 us)
-     - 569 (7.59 us)
+   * - ring fits
+     - three rings of 52 hits behind two whole events whose candidate turns
+       both wait, to the last ring result, and two arbiter rounds
+     - 1,966 (26.21 us)
+     - 1,929 (25.72 us)
    * - release and port A
      - 25 M releases/s and port A at 71% load, see below
      - 0
@@ -758,80 +779,112 @@ unit's writer on the shared bus.
      - 7.6 us
    * - total, one-ring path
      -
-     - 74.3 us
-     - 72.7 us
+     - 84.6 us
+     - 83.1 us
    * - total, multi-ring path, without the deadline
      -
-     - 104.4 us
-     - 103.0 us
+     - 132.1 us
+     - 129.3 us
    * - total, every path, with the deadline
-     - a head that is still open at 92.4 us leaves with its fallback ring
-     - 100.0 us
-     - 100.0 us
+     - a head that is still open at 90.0 us leaves with its fallback ring,
+       and the events behind it drain within 8.72 us
+     - 98.7 us
+     - 98.7 us
 
 The second column of figures puts the largest records of the model (``make
-latency``, generator seed 1, 99,922 events, 16,100 candidates and 32,598 ring
-sub-events) into the same arrangement: a whole-event fit of 201 cycles, a
-candidate fit of 325, a search of 351, a writer of 276 and one sub-event fit
-of 165. It is neither a bound nor a measurement. The slot release and the
-merge backlog count from the slot's first SOB, as the arrival stamp does.
+latency``, generator seed 1, 99,922 events, 16,100 candidates and 32,667 ring
+sub-events, commit 554b7a1) into the same arrangement: a whole-event fit of
+201 cycles, a candidate fit of 325, a search of 384, a writer of 276 and three
+copies of the longest sub-event fit (165). It is neither a bound nor a
+measurement. The slot release and the merge backlog count from the slot's
+first SOB, as the arrival stamp does.
 
-The rows rest on three further rules:
+In the arrangement of the first two engine rows, the sub-events arrive two
+cycles after the elder, before the younger event is loaded. The free context
+loads the first ring, and while a sub-event waits only the context that holds
+one may start a turn, so the younger event waits for a context until the
+third ring is loaded. Its result comes 1,666 cycles after dispatch, of which
+the three rings cost 660. In the ring row the sub-events arrive one cycle
+after the younger event started its load. The last ring result then comes
+1,926 cycles after the first sub-event reached the head of its queue, which
+is the 1,288 cycles of the fit engine document (section Worst case for ring
+fits) and two waits on ``cand_ready`` that overlap it by 22 cycles. The
+writer has written all three rings before the first one is loaded, so no load
+waits for a word. While rings wait, the pass unit idles in the solve waits of
+the context that runs alone, and the fit capacity of 5.16 M events/s already
+counts that (fit engine document, section Measured capacity).
 
-1. Each ring of a candidate is written into the sub-event queue of its own
-   engine, so the rings of one candidate are fitted side by side and each
-   engine waits for one record to end, not three rings in a row. A writer
-   takes a queue with room for its ring (``3 + hits`` words) that no other
-   writer holds, when it starts the ring.
-2. The pass unit never idles while a context can run. The context that the
-   multi-ring turn order favours (the record that started first, or the one
-   that holds a sub-event) keeps every turn it can take, and the other
-   context runs a turn in each of its solve waits. Without this the engine
-   idles up to 25 cycles in every such wait, which ``make capacity`` puts at
-   up to 28.5 cycles per event and a capacity of 4.31 M events/s.
-3. ``max_anchors_total`` is 5. It loses 19 more events of 30,000 in
-   ``seed_test`` than no cap (176 against 157 misses), and saves 288 cycles
-   of every search.
-
-The one-ring path meets 100 us with 25.7 us to spare. The multi-ring path
-does not without the deadline: it needs 42.5 us of ``fit_clk`` cycles after
-the 54.3 us of release, backlog and grouping and before the 7.6 us of packing,
-against 38.1 us. Most of it is the shared write port of the candidate queue,
-whose stalls appear in four rows (10.6 us), and the wait of the ring engine for
-a record to end (9.7 us). Nothing else is larger than a search.
+The one-ring path meets 100 us with 15.4 us to spare. The multi-ring path
+does not without the deadline. It needs 70.2 us of ``fit_clk`` cycles after
+the 54.3 us of release, backlog and grouping and before the 7.6 us of
+packing, against 38.1 us. Most of it is the engine arrangement, which a
+candidate meets twice, in its own engine and in the engine of its rings
+(48.1 us), and the searches on its unit (17.5 us).
 
 The deadline therefore holds the multi-ring path. A granted candidate's engine
-sends its fallback ring with the candidate turn, which reaches the builder by
-54.3 + 11.5 = 65.8 us. A head that is incomplete at the age limit of 92.4 us
-(the budget of 10,000 ticks less the packing delay of 760) leaves as a one-ring
-primitive from that ring with the seed skipped bit set and is counted in
-``seed_deadline``, so it and every event behind it leave within 100.0 us. In the
-worst admissible episode every multi-ring event must complete before the limit,
-and the test reports the count of deadline releases.
+sends its provisional ring 8 cycles after the candidate turn, including the
+turn's wait on ``cand_ready``, so with two arbiter rounds it reaches the
+builder by 54.3 + 26.9 = 81.2 us. A head that is incomplete at the age limit
+of 90.0 us (the budget of 10,000 ticks less the packing delay of 1,000) leaves
+as a one-ring primitive from that ring with the seed skipped bit set and is
+counted in ``seed_deadline``. It and every event behind it then leave within
+98.7 us (see the drain below). In the worst admissible episode every
+multi-ring event must complete before the limit, and the test requires
+``seed_deadline`` to read 0.
 
-Two waits are bounded only by the load. The engine input queue can hold more
+Three waits are bounded only by the load. The engine input queue can hold more
 than the record in the other context, and nothing but its 512 words limits
 that. The dispatcher sends an event to the queue with the most free space, and
-the fit capacity of 5.42 M events/s against 5 M/s keeps the queues short on
-average, but only the episode runs measure them. A unit waits for a credit
-when no queue that another writer does not hold has room for a ring, which the
-same margin keeps rare. Neither wait is counted above. An event whose first fit
-has not reached its candidate turn at 92.4 us, or a one-ring event without a
-result by then, is skipped and counted missing.
+the fit capacity of 5.16 M events/s against 5 M/s keeps the queues short on
+average, but only the episode runs measure them. A sub-event queue can hold
+the rings of more than one candidate, because a unit may take any queue that
+no other writer holds and that has room, and every further candidate's rings
+ahead of an event add to its engine row as the rings of the arrangement do
+(660 cycles for three rings of 52 hits). A unit waits for a credit when no
+such queue has room for its candidate, which the same margin keeps rare. None
+of these waits is counted above. An event whose first fit has not reached its
+candidate turn at 90.0 us, or a one-ring event without a result by then, is
+skipped and counted missing.
 
-After a held head is released, the events behind it leave at the builder's
-release rate of 25 M/s and then at port A's line rate. Port A is loaded to 71%
-at 5 M events/s, so the bytes behind a held head drain at 125 MB/s while they
-arrive at 88 MB/s, and every later event leaves earlier after its own arrival
-than the held head did. A late ``result_ready`` is bounded by the builder's
-round-robin arbiter, which takes a result from each of its ten sources at
-least once in 20 cycles, and an engine finishes at most one record in 25
-cycles, so at most one earlier result of the same engine is ahead.
+Drain behind a held head
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+While the head is held, the events behind it complete and wait in the reorder
+buffer, and at its release the builder passes them on at 25 M/s. Port A is
+then the bottleneck. The packer takes a primitive in one cycle and writes one
+byte a cycle, so a primitive of 13 bytes takes 14 cycles, and the flush time
+of 3 us (375 cycles) closes each datagram at 27 primitives. Its frame of
+27 x 13 + 70 = 421 bytes takes 3.37 us on the wire while the next datagram
+fills the other payload buffer, so port A sends 8.0 M primitives/s behind a
+held head.
+
+The events of one slot share its arrival stamp, and a full-rate slot holds
+1,016 / 20 = 50.8 events, so the stamps of the queued events advance by 6.4 us
+for every 1.88 frames (6.34 us). The queue therefore gains almost nothing on
+them. The first frame starts 3.0 us after the release, and the last event of
+slot ``k`` behind the head (the head's own slot is 0) is number
+``ceil(50.8 (k + 1)) - 1`` and leaves in frame ``floor(number / 27)``. The
+latest one after its own stamp is event 406 of slot 7, in frame 15, at
+3.0 + 15 x 3.37 - 7 x 6.4 = 8.72 us after the limit. No later slot leaves
+later after its stamp.
+
+The packing delay must therefore be at least 8.72 us. Its reset value of
+1,000 ticks sets the limit to 90.0 us and leaves 1.3 us for slots whose
+primitives are larger than the average. With 760 ticks the limit was 92.4 us,
+and the last events of later slots left up to 101.1 us after their arrival.
+
+Without a held head, the events leave at the builder's release rate of 25 M/s
+and then at port A's line rate. Port A is loaded to 71% at 5 M events/s, and
+a primitive waits at most the flush time and one full datagram ahead of its
+own, which is the packing row. A late ``result_ready`` is bounded by the
+builder's round-robin arbiter, which takes a result from each of its ten
+sources at least once in 20 cycles, and an engine finishes at most one record
+in 25 cycles, so at most one earlier result of the same engine is ahead.
 
 The reorder buffer must hold every event issued while its head waits for the
 missing-event deadline. An event that reaches the builder at 9.4 us and is
-skipped at 92.4 us (the budget less the packing delay) waits 83 us, while up
-to 5 M/s x 83 us = 415 later events arrive. The buffer has 512 entries.
+skipped at 90.0 us waits 80.6 us, while up to 5 M/s x 80.6 us = 403 later
+events arrive. The buffer has 512 entries.
 
 SRAM
 ~~~~
