@@ -16,7 +16,7 @@ including the cycle count of the search.
 Candidate queue
 ---------------
 
-The queue has four places of 64 hits (parameter ``PLACES`` of ``seed_array``).
+The queue has six places of 64 hits (parameter ``PLACES`` of ``seed_array``).
 An engine asks for a place by raising
 ``cand_request`` with the hit count on ``cand_hits`` and holding both. The
 array registers its answer, so the engine sees a one-cycle pulse on
@@ -37,11 +37,11 @@ time, and records are written in grant order. The array raises ``cand_ready``
 for the engine with the oldest grant among the records not yet written and
 keeps it there until that record's last word, also in cycles without
 ``cand_valid``. Grants of one cycle count in engine order. Every granted record
-holds a place until it is written, so a granted record waits on ``cand_ready``
-for at most three earlier records. Each takes at most 65 words and one cycle to
-pick the next writer, which is 198 cycles for three records of 64 hits. On a
-deny the engine sends the event on as a single ring with the seed overflow
-flag.
+holds a place at least until it is written, so a granted record waits on
+``cand_ready`` for at most five earlier records. Each takes at most 65 words
+and one cycle to pick the next writer, which is 330 cycles for five records of
+64 hits. On a deny the engine sends the event on as a single ring with the
+seed overflow flag.
 
 Before this rule the port served the lowest-numbered engine that had a word,
 so a record granted later to a lower engine could pass an earlier one, and the
@@ -61,19 +61,23 @@ A record gives its place back when its unit hands the finished search to the
 writer, and the place can be granted again two cycles later. A search that is
 done while the writer of its unit is still busy keeps its place. The writer
 reads the hits from the record's slot until its last word, so the hit stores
-have six slots, two more than places, and a record that starts to stream
+have eight slots, two more than places, and a record that starts to stream
 always finds a free slot.
 
-With four places a granted record finds at most three records ahead of it, and
-at most two of them are searching. It therefore starts its search after at most
-one other search on its unit and two takes of three cycles, 435 + 2 x 3 = 441
-cycles (5.9 us) with the default settings, provided a credit is free (see
-`Cycle count`_). A busy writer can hold a finished search back, but a writer
-takes less than a search (at most about 224 cycles for three rings of 64
-hits), and it started before the search that it holds back. For example, unit
-0 has just started a search of 435 cycles, unit 1 is searching, and one record
-waits when ours is granted. The waiting record takes the first unit that
-becomes free, and ours takes the other one, at most 441 cycles after ours was
+With six places a granted record finds at most five records ahead of it, and
+at most two of them are on the units. The units take records in grant order,
+so ours is taken once four of the five have left their units. The two on the
+units leave within one search, the next two start by then, and they leave
+within a second one. A granted record therefore starts its search after at
+most two searches on its unit and three takes of three cycles,
+2 x 435 + 3 x 3 = 879 cycles (11.7 us) with the default settings, provided a
+credit is free (see `Cycle count`_). A busy writer can hold a finished search
+back, but a writer takes less than a search (at most 389 cycles for three
+rings of 52 hits on the shared bus), and it started before the search that it
+holds back. For example, both units have just started searches of 435 cycles
+and three records wait when ours is granted. At 435 cycles the first two
+waiting records take the units, three cycles apart. At about 870 cycles the
+third takes unit 0 and ours takes unit 1, at most 879 cycles after ours was
 complete.
 
 Credits and sub-event queues
@@ -391,7 +395,7 @@ misses and false splits), and two units must stay below 70% load at
 0.75 M candidates/s, which is at most 140 cycles per candidate.
 ``seed_test`` generates events at the generator's mix, fits each one whole, and
 searches the events that the fit makes candidates. Over 30,000 events
-(``seed_test``, seed 1, default settings, commit 4569c66):
+(``seed_test``, seed 1, default settings, commit 554b7a1):
 
 .. list-table::
    :header-rows: 1
@@ -496,12 +500,12 @@ needs at least one anchor and a crowded event often needs two or three. The
 mean cycles hardly move, since most searches end well before the cap.
 
 Through the whole model (``build/model/quality --events 100000 --seed 1`` and
-``make capacity``, commit 4569c66) the seed row of the allowance is 757 events
-(0.76%: 639 too few rings, 69 false splits, 49 without a ring), against 750
-before the cap. The ring count matches on 98.49% of events, against 98.68%
-before, because the candidate queue of four places now denies 184 events (see
-below). Per multiplicity 0.61%, 5.51% and 13.25% of one-, two- and three-ring
-events are wrong or missed, counting every cause. About 1.5% of the two-ring
+``make capacity``, commit 554b7a1) the seed row of the allowance is 762 events
+(0.76%: 643 too few rings, 70 false splits, 49 without a ring). The ring count
+matches on 98.66% of events, and the candidate queue of six places denies 9
+events, 8 of which then leave with the wrong ring count (see below). Per
+multiplicity 0.61%, 4.30% and 12.56% of one-, two- and three-ring events are
+wrong or missed, counting every cause. About 1.5% of the two-ring
 events never become candidates, which the fit decides. The capacity run gives
 131.9 cycles per candidate and 65.9% load at 0.75 M/s. At the generated
 candidate fraction of 16% of 5 M events/s the load would be 70.8%, which is
@@ -512,7 +516,8 @@ records are granted while a place is free, stream in, are taken in order by
 the first free unit at most every third cycle, and hold their place until the
 hand-over to an idle writer. The writer time is estimated from the sub-events.
 The model's quality run uses the same timing to decide which candidates are
-denied. With 100,000 generated events of seed 1 (commit 4569c66):
+denied. With 100,000 generated events of seed 1 (``build/model/capacity
+--places N``, commit 554b7a1):
 
 .. list-table::
    :header-rows: 1
@@ -522,7 +527,7 @@ denied. With 100,000 generated events of seed 1 (commit 4569c66):
      - Share of events
      - Denied at 5 M events/s
      - Share of events
-   * - 4 (design)
+   * - 4
      - 197 of 16,100 (1.22%)
      - 0.197%
      - 1,164 of 16,336 (7.1%)
@@ -532,7 +537,7 @@ denied. With 100,000 generated events of seed 1 (commit 4569c66):
      - 0.041%
      - 503 (3.1%)
      - 0.51%
-   * - 6
+   * - 6 (design)
      - 9 (0.06%)
      - 0.009%
      - 191 (1.2%)
@@ -545,9 +550,11 @@ denied. With 100,000 generated events of seed 1 (commit 4569c66):
 
 At 5 M events/s the merger runs at its 100 Mhits/s for the whole run, because
 the events and their noise carry a little more than that. The ring-count
-allowance gives the candidate queue 0.1% of the events at 2 MHz, and four
-places deny about twice that. Five places would meet it, but then a granted
-record can find two searches ahead of it on its unit. This is a known issue.
+allowance gives the candidate queue 0.1% of the events at 2 MHz. Four places
+denied about twice that, so the queue has six, which deny a tenth of it. The
+price is the wait of a granted record, which can now find two searches ahead
+of it on its unit and five records ahead of it on ``cand_ready``. Both are in
+the latency table of the specification.
 
 Four lanes instead of eight cost about 20 cycles per candidate. We won most of
 it back by checking the next anchor in the cycle that ends the previous one,
@@ -576,7 +583,7 @@ Implementation
    * - ``seed_emit``
      - the sub-event writer of one unit
    * - ``seed_ram``
-     - one hit store, full (512 x 32) or pairs (256 x 36) for six slots of 64 hits, with a write enable for each half
+     - one hit store, full (512 x 32) or pairs (256 x 36) for eight slots of 64 hits, with a write enable for each half
    * - ``seed_queue``
      - one sub-event queue
 
@@ -781,6 +788,11 @@ bits as eight. With the clamp in front of the stop compares, an earlier version
 of the change gave 97.22 MHz on grade 7 (seed 1), and registering the clamp
 brought it back to 101.00 MHz. Only seed 1 was run on each grade.
 
+The six places of 708769f use eight slots, which fill the same hit stores and
+address bits. The place counter and the list of slots waiting to stream grow
+with the places. That RTL has not been synthesized or timed alone, so the last
+column is that of four places.
+
 The fourth column adds the shared hits, the unclaimed
 hits for every ring and the larger credit (runs/quality.md). The same
 synthesis of commit 7b6eb19 gives 4,199 LUT4, 1,768 CCU2C, 82 LUT RAM cells
@@ -884,7 +896,7 @@ The testbench also keeps its own count of the places. A grant takes one, and
 each hand-over of a unit to its writer gives one back two cycles later. Every
 cycle's answers must grant exactly the smaller of the free places and the
 requests, to the lowest engines. ``cand_ready`` may only go to the engine with
-the oldest grant among the records not yet written, and at most four granted
+the oldest grant among the records not yet written, and at most six granted
 records may wait to be written.
 
 .. list-table::
@@ -914,4 +926,6 @@ records may wait to be written.
 count, then counts one place too few, and passes only when the testbench
 reports each of them and fails. With seed 1 every test passes on 5,483 granted
 candidates (commit 87e1ddc), and every search took the model's cycle count.
-Seeds 2 and 3 pass as well.
+Seeds 2 and 3 pass as well. With six places every test passes again on seed 1
+(commit 11510ca). ``tb-seed-planted`` and seeds 2 and 3 were not run on six
+places.
