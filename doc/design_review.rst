@@ -378,14 +378,16 @@ which the change leaves as they are apart from the fix of M9.
        of the multi-ring path without it is 104.4 us. M3 and M4 add 2.9 us and
        3.3 us to it.
      - critical
-     - Open. The last ring result must reach the builder within 2,857 cycles of
-       dispatch (2,677 with the limit of M2). The largest terms are the write
-       port stall counted in four rows (792 cycles) and the wait of a ring
-       engine for a context (730), which a context kept for sub-events would
-       cut to about one turn.
-     - ``make latency`` (exits 1, multi-ring 104.4 us), and ``tb-top-long`` on
-       the worst admissible episode with ``seed_deadline`` read as 0, not
-       written yet
+     - Open. With six places, every ring of a candidate in one engine and the
+       ring-first turn order as built, the bound without the deadline is 132.1
+       us (first fit 1,641, ``cand_ready`` 330, two searches ahead 879, search
+       435, writer 13 and ring fits 1,966 cycles). Its largest terms are the
+       engine arrangement, which a candidate meets in its own engine and in the
+       engine of its rings, and the second search ahead. The deadline holds
+       every path at 98.7 us, with the fallback ring at the builder by 81.2 us.
+     - ``make latency`` (exits 1, multi-ring path 132.1 us without the
+       deadline, 98.7 us with it), ``tb-top-worst`` (``seed_deadline`` read as
+       0)
    * - M2
      - A head held to the limit of 92.4 us releases the complete events behind
        it at once, but port A takes them at about 8.0 M primitives/s. The
@@ -397,11 +399,15 @@ which the change leaves as they are apart from the fix of M9.
        last events of later slots at up to about 101 us, so they are counted
        late.
      - major
-     - Derive the packing delay from the flush time and the primitives of one
-       slot behind a held head, about 1,000 ticks, which sets the limit to 90.0
-       us. The argument from port A's load of 71% does not hold for this drain.
-     - ``tb-top-long`` with a head held to its limit early in the 64 us episode
-       and the late counter read over the register bus, not written yet
+     - Fixed as proposed. The packing delay resets to 1,000 ticks, so the limit
+       is 90.0 us. Behind a held head port A sends 27 primitives per 3.37 us
+       frame, and the latest event after its stamp, the last one of slot 7
+       behind the head's own slot 0, leaves 8.72 us after the limit
+       (specification, section Drain behind a held head). Every path with the
+       deadline then ends by 98.7 us.
+     - ``make latency`` (drain line), ``tb-builder`` ``head_deadline`` and
+       ``fallback_deadline`` at the 90.0 us limit. A top-level test with a head
+       held to its limit early in the 64 us episode is not written
    * - M3
      - The writer fills the rings of a candidate one after another and takes
        each ring's queue when it starts it, so an engine sees the third ring of
@@ -410,12 +416,14 @@ which the change leaves as they are apart from the fix of M9.
        hits the third ring's result comes 1,558 cycles after the hand-over
        against the table's 1,342 (13 + 730 + 599).
      - major
-     - Take the queues of every ring at the hand-over and let that claim, not
-       the header, start the favoured turn order of each engine. The writing
-       then overlaps the 730 cycles. Otherwise count the earlier rings in the
-       table and in ``make latency``.
-     - ``make latency`` with the writer cycles ahead of the last ring,
-       ``tb-top-long`` with 64-hit three-ring events
+     - Chosen instead: every sub-event of a candidate goes to one engine, in
+       the queue that the unit claims for the whole candidate before the
+       search, and the ring row counts the rings one after another in that
+       engine. In its worst arrangement the engine is busy with two whole
+       events for longer than the writer needs for all three rings, so no ring
+       load waits for its words.
+     - ``make latency`` (ring row), ``fit_test`` (699 and 1,288 cycles on
+       ``schedule_engine``)
    * - M4
      - Engine 3 holds an older candidate C and a one-ring event W of 64 hits
        when sub-event S1 arrives, and S2 (a ring of the next candidate, from
@@ -431,13 +439,17 @@ which the change leaves as they are apart from the fix of M9.
        episode a queue gets a ring every 5.2 us and can keep one for up to 17.7
        us.
      - major
-     - State one order, with the sub-event first, and bound the sub-events
-       ahead in a queue by the credit rule (for example, a writer takes only a
-       queue that holds no sub-event still waiting for a context). Add rows for
-       a ring behind an earlier ring and for a whole event behind the
-       sub-events.
-     - fit bench with two sub-events queued behind an older candidate, turns
-       checked against the model, and ``make latency``, not written yet
+     - Partly fixed. The turn order is stated once (fit engine document,
+       section Turn order): a free context loads a waiting sub-event, then the
+       only context holding one goes, then the record that started first, and
+       the ring row counts a whole event behind the rings. Open: a unit may
+       still write into a queue that holds another candidate's waiting rings,
+       so the rings ahead in one queue are bounded only by the load, about 660
+       cycles for each further candidate of three 52-hit rings (specification,
+       section Waits).
+     - ``tb-fit`` (every result and request cycle against ``schedule_engine``),
+       ``make latency``. A fit bench case with two candidates' sub-events
+       queued behind an older candidate is not written
    * - M5
      - While a sub-event waits, the turn order gives the context that started
        first every turn and the other context none, so the pass unit idles in
@@ -448,22 +460,29 @@ which the change leaves as they are apart from the fix of M9.
        just before the older record's candidate turn stalls too. The row of 730
        cycles counts one stalled turn, and the second adds 198.
      - major
-     - Take the specification's rule 2 as the turn order, so that the capacity
-       holds, and count two stalled turns in the row of a context freeing (928
-       cycles).
-     - ``make capacity`` and a fit bench case with both contexts' candidate
-       turns stalled, not written yet
+     - Chosen instead: the ring-first order as built lets the other context
+       wait while a sub-event waits, and ``make capacity`` counts its idle
+       solve waits from the model's schedule, 114.4 cycles per event against
+       108.8 alternating, 5.16 M events/s against 5 M/s. The engine rows of the
+       latency table count a wait on ``cand_ready`` in both contexts' candidate
+       turns (330 cycles each).
+     - ``make capacity`` (5.16 M events/s), ``make latency`` (ring row with
+       both waits). A fit bench case with both contexts' candidate turns
+       stalled is not written
    * - M6
      - Four candidate places deny 248 of 16,100 candidates of generator seed 1
        at 2 MHz, 0.25% of events against the overflow allowance of 0.1%, and
        15.9% of the candidates at 5 M events/s, because a place is held through
        the stream, the search and the writer.
      - major
-     - None within four places. Five places deny 0.057% but allow a second
-       search and a fourth record ahead, about 8 us more on the multi-ring
-       path. The hold of a place must shrink instead, for example by freeing it
-       at the hand-over with the writer reading a copy of its own.
-     - ``make capacity`` (exits 1 on the overflow line)
+     - Fixed. The queue has six places, and a place is given back at the
+       hand-over to the writer, which reads its hits from two extra slots. Six
+       places deny 9 of 16,100 candidates, 0.009% of events at 2 MHz, and 1.2%
+       of the candidates at 5 M events/s. A granted record can then find two
+       searches ahead on its unit and five records on ``cand_ready``, both in
+       the latency table.
+     - ``make capacity`` (0.009%, within the allowance), ``tb-seed`` (place
+       count and hand-over)
    * - M7
      - Two waits have no rule: the engine input queue and a writer's wait for a
        sub-event queue with room. At the episode's engine load of 93% every
@@ -475,13 +494,14 @@ which the change leaves as they are apart from the fix of M9.
        cycles) and two arbiter rounds (40) are left out, so an input queue wait
        of 23.4 us leaves a candidate without a fallback and missing.
      - major
-     - Bound the input queue by a rule, for example by sending an event only to
-       a queue with less than one record ahead and holding the merger
-       otherwise, whose link queues keep a margin of 1.8. The writer's wait is
-       then bounded through the rule of M4. Correct the fallback figure in the
-       specification and in ``make latency``.
-     - ``tb-top-long`` on the worst admissible episode with the input queue and
-       credit waits reported, ``make latency``
+     - Partly fixed. The fallback figure now counts the candidate turn's wait
+       on ``cand_ready`` and two arbiter rounds and is 81.2 us against the 90.0
+       us limit, in the specification and in ``make latency``. Open: the engine
+       input queue and the credit wait are still bounded only by the load,
+       because no rule limits the events sent to one queue, so an input queue
+       wait above 8.8 us still leaves a candidate without its fallback ring.
+     - ``make latency`` (fallback line), ``tb-top-worst`` (nothing missing).
+       The input queue and credit waits are not reported by any test
    * - M8
      - Candidates of 5 and 6 hits (9 of 16,100 for generator seed 1) have fewer
        than 7 hits in play and end their search in 3 cycles. Their ring count 0
@@ -490,21 +510,27 @@ which the change leaves as they are apart from the fix of M9.
        candidate turn. A head is then released, and its fallback ring arrives
        late and counts in ``dropped_results`` in normal operation.
      - minor
-     - A fallback ring that finds its event complete, released or skipped is
-       dropped without a count.
-     - builder bench with a ring count 0 result ahead of its fallback ring at
-       the head, ``dropped_results`` unchanged, not written yet
+     - Fixed as proposed. A provisional result for an event that is complete,
+       released, skipped or not yet held, and a second one, is ignored and not
+       counted (builder document, section Results).
+     - ``tb-builder`` ``provisional_after_complete`` (provisional results for
+       complete and released events, ``dropped_results`` 0) and
+       ``late_after_fallback``. A ring count 0 result ahead of its fallback at
+       the head is not written as a case of its own
    * - M9
      - A three-ring event holds ring fits 0 and 1 at the limit while the third
        ring's engine is still busy. Because seed results replace the fallback
        ring, the head has none left and is skipped and counted missing although
        a ring was known.
      - minor
-     - Keep the fallback ring until the event is complete and release it at the
-       deadline whatever ring fits arrived. The 48 more bits take an entry to
-       268 bits and the reorder buffer from 7 to 8 EBR.
-     - builder bench with two of three ring fits at the limit, one-ring
-       primitive and ``seed_deadline`` checked, not written yet
+     - Fixed as proposed. The fallback ring has its own field in the entry (269
+       bits, 8 EBR) and stays until the event is complete, so an open head at
+       the limit leaves from it whatever ring fits have arrived, counted in
+       ``seed_deadline``.
+     - ``tb-builder`` ``fallback_deadline`` (fallback and ring 1 of 2 at the
+       limit, one-ring primitive, ``seed_deadline`` 2) and
+       ``late_after_fallback`` (three ring fits after the release,
+       ``dropped_results`` 3)
    * - M10
      - The 512 entries fill in 102.4 us at 5 M events/s, so with a head
        dispatched at 9.4 us any limit above 111.8 us (``budget`` above 11,940
@@ -513,10 +539,12 @@ which the change leaves as they are apart from the fix of M9.
        sub-event of finding D2) then holds ``meta_ready`` low, and the backlog
        moves into the link queues, where hits are dropped as queue full.
      - minor
-     - A full buffer expires its head at once, so no setting can hold the
-       metadata.
-     - builder bench with ``budget`` 65,535 and a head without results, not
-       written yet
+     - Open, because the expiry of a full buffer's head is not built. The
+       buffer still holds the metadata with ``meta_ready`` low. With the
+       packing delay of 1,000 ticks the case needs a ``budget`` above 12,180
+       ticks, and the register takes up to 65,535.
+     - ``tb-builder`` ``buffer_overflow`` (metadata waits at the defaults). The
+       case with ``budget`` 65,535 is not written
    * - M11
      - The datagram header ends in a byte that is only called zero, and the
        version field that will announce the per-ring fit quality and hit count
@@ -524,7 +552,16 @@ which the change leaves as they are apart from the fix of M9.
        will read the longer ring records of that release with the 6-byte ring
        size and misparse every later primitive of the datagram.
      - minor
-     - Name that byte the format version, 0 in this release, in the interface
-       document and in the specification, and have a receiver reject other
-       values. The hardware already sends 0.
-     - top-level datagram header check of the version byte
+     - Fixed as proposed. Byte 3 of the datagram header is the format version,
+       0 in this release, and a receiver must drop other versions
+       (specification, section Trigger primitives, and interface document,
+       section Port A primitive datagrams). The transmitter already sent 0, so
+       the RTL is unchanged.
+     - ``tb-selftest`` (a datagram of version 1 is refused), and every port A
+       datagram of the top-level tests is decoded with the version checked
+
+The outcomes are those of the integrated multi-ring path, which differs from
+the reviewed plan in three ways: the candidate queue has six places freed at
+the hand-over, every sub-event of a candidate goes to one engine, and the
+engine gives waiting ring sub-events the pass unit even when it then idles.
+These changes have not had a review of their own.
