@@ -399,7 +399,7 @@ Tests
      - queue-full count
    * - ``deadline_fallback``
      - events at 0.25 MHz, one in three a 64-hit two- or three-ring event, a
-       missing-event budget of 1,650 ticks (limit 8.9 us)
+       missing-event budget of 1,890 ticks (limit 8.9 us)
      - every candidate complete or released at the deadline as the one-ring
        primitive of its provisional result, three in four of the 64-hit
        candidates released, ``seed_deadline`` equal to the releases, nothing
@@ -520,15 +520,18 @@ lost at its SOB. Each drop must fall where the link's queue would hold at
 least 1,920 entries (2,048 less 128) even with a merger that starts every slot
 at its last commit and takes one hit every 10 ns, counted 250 ns after the
 pins. An event of the model with no primitive on port A is missing, and the
-next primitive must have left at least 92.4 us (the reset budget less the
-packing delay) after the first SOB of the event's slot, less 0.1 us for link
+next primitive must have left at least the builder's limit (the budget less
+the packing delay, 90.0 us at the reset values, or from the budget that the
+test writes) after the first SOB of the event's slot, less 0.1 us for link
 clock drift. A primitive flagged seed skipped that carries exactly the model's
 fallback ring of its event (the provisional result of a granted candidate) and
 left no earlier than that same limit after the SOB was released at the
 deadline, and the event is given to the model as such. The time rule is needed
 because a denied candidate whose decision round moved no hit leaves with the
-very circle of its fallback. In ``candidate_overflow`` every other flagged
-primitive is a candidate overflow. Everything else is compared with the model
+very circle of its fallback. Every other flagged primitive is a candidate
+overflow. The flagged primitives are judged against a model that has already
+been given the queue drops and missing events, because a dropped hit changes
+the event's first fit and with it the fallback ring. Everything else is compared with the model
 as in every other test. ``tb-top-planted`` runs ``stalls`` with one hit taken
 out of the merged stream and one primitive hidden, and both readings must
 refuse them.
@@ -687,7 +690,8 @@ were as follows (testbench seeds 1 to 4, 100 events each, runs/worst_episode.md)
    * - result of an event that is no candidate
      - at most 4.9 us (7.9 us for one 64-hit event)
 
-A limit of 8.9 us (budget 1,650 ticks) sits in the gap. The other
+A limit of 8.9 us (budget 1,890 ticks with the packing delay of 1,000) sits
+in the gap. The other
 candidates, one-ring events that the first fit flags and placed events that a
 foreign hit has split, may finish before the limit or not.
 
@@ -778,7 +782,7 @@ README's status, testbench seed 1, unless a run names another commit.
      - the spoiled radius and an engine with one reset removed are reported,
        as they must be
    * - ``make tb-top-short``
-     - to be run on the integrated RTL
+     - 48 passed, 0 failed, in about 11 minutes (commit 11510ca)
    * - ``make tb-top-sram``
      - ``readout`` passes at the fast and slow corners, and the broken board
        fails with 7.1 ns of overlap at every read-to-write turn and wrong
@@ -797,14 +801,14 @@ README's status, testbench seed 1, unless a run names another commit.
        and 3 missing events, inside the bounds from the wire. On 75d822a
        both pass, ``episode`` 62.18 us and ``full_rate_long`` 94.93 us, in 39 s
    * - ``make tb-top-worst``
-     - fails as listed, only because the map has no ``seed_deadline``: 648
-       primitives bit-exact, no candidate overflow, nothing missing, dropped
-       or late, worst latency 65.96 us on a 64-hit three-ring event (seed 1,
-       commit 75d822a, 20 s, runs/worst_episode.md), 68.30 us on seed 2
+     - passes on 11510ca: 648 primitives bit-exact, no candidate overflow,
+       nothing missing, dropped or late, ``seed_deadline`` 0, worst latency
+       63.84 us on a 64-hit two-ring event (seed 1, runs/multi_ring_limit.md).
+       On the RTL of 75d822a it gave 65.96 us (seed 1) and 68.30 us (seed 2)
    * - ``deadline_fallback``
-     - fails as listed: every candidate (19 on seed 1, 16 to 20 on seeds 2 to
-       4) is skipped as missing, and every other event matches the model
-       (75d822a)
+     - passes on 11510ca: all 19 placed candidates leave at the deadline,
+       ``seed_deadline`` 19, nothing missing, 49 dropped results, every other
+       event as the model has it (seed 1)
    * - ``make tb-top-sustained``
      - passes with seeds 1 and 2 on 7b6eb19, 29,987 and 29,968 primitives
        bit-exact, 1,474 and 1,438 readouts, worst latency 26.0 us, SRAM
@@ -813,10 +817,11 @@ README's status, testbench seed 1, unless a run names another commit.
      - 90.9% of the lines of ``rtl/`` (4,340 of 4,774), clean clone of commit
        86c2430; the register bus is covered least (21.6%)
 
-The worst latency in the short group is 49.0 us (``merge_offset_board``),
-33.2 us in ``candidate_overflow`` and 14.0 us in ``nominal``. The only
-failing tests are ``deadline_fallback`` and ``worst_episode``, which wait for
-the builder's deadline fallback and are listed in ``tests/known_misses.tsv``.
+The worst latency in the short group is 93.28 us in ``queue_full_count``,
+whose overload holds heads to the builder's limit, then 49.0 us
+(``merge_offset_board``), 32.2 us in ``candidate_overflow`` and 14.1 us in
+``nominal`` (commit 11510ca). No test fails, and ``tests/known_misses.tsv``
+is empty.
 
 Earlier failures and their fixes: the receiver now raises ``link_up`` when
 its SOB search starts and reports every SOB it takes (``clock_loss``,

@@ -123,10 +123,10 @@ What is met:
 - In the worst admissible episode (`make tb-top-worst`, 64-hit two- and
   three-ring events at 3 in every 20 from 50 us into the episode until the
   merge backlog has drained) all 648 primitives match the model, no candidate
-  overflows, and nothing is late, missing or dropped. The worst latency is
-  65.96 us, a 64-hit three-ring event (testbench seed 1, 68.30 us on seed 2,
-  commit 75d822a, runs/worst_episode.md). The test still fails, see Failing
-  tests.
+  overflows, and nothing is late, missing, dropped or released at the
+  deadline. The worst latency is 63.84 us, a 64-hit two-ring event
+  (testbench seed 1, commit 11510ca, runs/multi_ring_limit.md), and the test
+  passes. All 48 short tests pass on the same commit.
 - Every unit testbench passes and catches its planted faults, including the
   merger bench against the model (25 tests, channel map writes, a sys_clk
   reset and link resets while a commit crosses among them) and the SRAM
@@ -235,31 +235,30 @@ Missed targets:
   needs a seed search that never builds a ring from two rings and a joint
   re-assignment of hits after the ring fits, both changes of the
   architecture. One-ring events reach 12.46.
-- Latency bound: with 4 candidate places, at most 5 anchors a search, one
-  engine per ring and a turn order that never idles the pass unit, the bound
-  is 74.3 us for one-ring events and 104.4 us for a multi-ring event at the
-  end of the 64 us episode without the deadline (103.0 us with the model's
-  largest records; doc/spec.rst, `make latency`). The shared candidate write
-  port (10.6 us over four rows) and the wait for a ring engine's record to end
-  (9.7 us) make most of it. The deadline releases such a head with its
-  first-fit ring at 92.4 us, so it leaves within 100 us, flagged and counted.
-  The engine input queue and the sub-event credit are bounded only by the
-  fit capacity margin, not by a rule.
-- Candidate queue overflow: 4 places deny 0.25% of events at 2 MHz against the
-  0.1% allowance (`make capacity`, generator seed 1). Five places deny
-  0.057%, but add a search and a record to the latency bound.
-- The multi-ring turn order that gives every turn to one context idles the pass
-  unit in that context's solve waits, up to 28.5 cycles per event, which would
-  bring the fit capacity to 4.31 M events/s. The bound and the capacity figure
-  assume that the other context runs a turn in each such wait.
+- Latency bound: with 6 candidate places, at most 6 anchors a search, every
+  ring of a candidate in one engine and the ring-first turn order, the bound
+  is 84.6 us for one-ring events and 132.1 us for a multi-ring event at the
+  end of the 64 us episode without the deadline (129.3 us with the model's
+  largest records; doc/spec.rst, `make latency`, commit 554b7a1, which exits
+  1). Most of it is the engine arrangement that a candidate meets in its own
+  engine and again in the engine of its rings (48.1 us), and the searches on
+  its unit (17.5 us). The deadline releases such a head with its first-fit
+  ring at 90.0 us, which reaches the builder by 81.2 us, and with the drain
+  behind it every primitive leaves within 98.7 us, flagged and counted. The
+  engine input queue, the rings of other candidates in a sub-event queue and
+  the credit are bounded only by the fit capacity margin, not by a rule.
+- Candidate queue overflow: 6 places deny 9 of 16,100 candidates at 2 MHz,
+  0.009% of events against the 0.1% allowance, and 1.2% of the candidates at
+  5 M events/s (`make capacity`, generator seed 1, commit 554b7a1). The
+  quality run counts 8 events lost to it and a ring-count match of 98.66%.
+- Seed search capacity meets its bar, two units at 65.9% load at 0.75 M
+  candidates/s against 70% (70.8% at the generated candidate fraction of 16%
+  at 5 M events/s; `make capacity`, commit 554b7a1). With 6 places, though, a
+  granted candidate may find two searches ahead of it on its unit, not one,
+  and wait up to 879 cycles (11.7 us) for a unit and 330 cycles on
+  `cand_ready`, which is part of the latency bound above.
 - Three-ring events lose more ring count since the seed change (11.78% wrong
   against 7.53%), inside the 2% allowance over all events.
-- The candidate queue of four places denies 0.197% of the events at 2 MHz in
-  the model's queue timing (`make capacity`, 4569c66) against the 0.1% that
-  the ring-count allowance gives it, and 7.1% of the candidates at 5 M
-  events/s. The quality run counts 184 such events and a ring-count match of
-  98.49% (98.68% with eight places). Five places would deny 0.041% at 2 MHz
-  (doc/seed.rst, Quality and load).
 - Two events inside one grouping window cost 0.41% of events against their
   0.3% share; the 2% ring-count allowance as a whole is kept.
 - Out-of-context margin missed on grade 7: host side sys_clk 162.97 MHz
@@ -274,8 +273,8 @@ Missed targets:
   merger. The estimates are not targets, but the margin they assumed is not
   there. 152 of 156 multipliers are used.
 
-Failing tests: none. `make latency`, `make capacity` and `make quality` exit
-non-zero on the missed bounds above; none of them is a CI check.
+Failing tests: none. `make latency` and `make quality` exit non-zero on the
+missed bounds above; neither is a CI check.
 
 Weaknesses found and not fixed:
 
@@ -289,12 +288,6 @@ Weaknesses found and not fixed:
   the sustained run locks them to their slot, as real TDC boards are.
 
 Not built or not run:
-
-- The builder keeps a provisional result as the event's fallback ring and
-  releases it at the age limit with seed skipped set, counted in the new
-  `seed_deadline` word (doc/builder.rst, `tb-builder`), but no fit engine
-  sends a provisional result yet. Until one does, an open head is still
-  skipped and counted missing at 92.4 us.
 
 - Routing of some seeds did not finish: router1 still had more than 60,000
   arcs left after about 6,000 s on seeds 1 and 3 of 6e64b30 and seed 2 of
