@@ -155,8 +155,10 @@ Port A primitive datagrams
 --------------------------
 
 The payload is a 4-byte header (16-bit datagram sequence number, primitive
-count, one zero byte) followed by whole primitives in event-number order, at
-most 512 bytes in all. The primitive record is defined in the specification,
+count, format version) followed by whole primitives in event-number order, at
+most 512 bytes in all. The format version is 0 in this release, and a receiver
+must drop a datagram of any other version, because a later version will carry
+longer ring records. The primitive record is defined in the specification,
 section Trigger primitives. A datagram leaves when the next primitive would not
 fit or when its oldest primitive has waited the flush time (``0x120``).
 Incoming frames on port A other than ARP requests are counted as good frames
@@ -657,7 +659,7 @@ and ``fit_clk`` arrive in their domain within about ten cycles of that domain.
    * - 0x524
      - packing delay, 10 ns ticks
      - 16
-     - 760
+     - 1,000
      - fit
    * - 0x540
      - seed: maximum triplets
