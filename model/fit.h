@@ -36,6 +36,7 @@ struct FitTurn {
 struct FitOutcome {
   bool       candidate = false;
   RingResult result;
+  RingResult provisional;
   uint32_t   cycles = 0;
   uint32_t   deny_cycles = 0;
   std::vector<FitTurn> turns;
