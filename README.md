@@ -68,27 +68,43 @@ stage is redone when the content of its inputs changes.
 
 ## Status
 
-Figures name the run and commit that made them. The tests and documents are
-those of the commit that carries this README. Its RTL is that of 381b41e with
-four fixes from the review of release 1.0: port A copies its header fields
-once per datagram and sums the IPv4 checksum from that copy, the register
-file stores a `keep_hits` write of 0 as 1 and a clock-loss limit below 4 as
-4, a burst lost whole for want of queue room counts every one of its hits as
-a queue-full drop, and the events lost in resets are taken in `fit_clk`, so
-that a reset inside a `sys_clk` reset is counted too (doc/interface.rst).
-It also has the latency buffer intake of d527120 and the host side changes of
-97a8332 to 20e9136 (runs/host_ooc.md). These changes were timed out of context only (runs/review_fixes.md). `make full` has not been run on them, so the release
-figures below are those of 381b41e, and the crossing list now has 64 rows, of
-which the `dispatched_to_fit` row and the three rows of the link settings and
-link status have not been checked in a routed design.
+Figures name the run and commit that made them. The RTL, tests and documents
+are those of the commit that carries this README, whose RTL is that of
+efbe610. Since release 1.0 (381b41e) it has these changes, each run in the
+unit benches, `make tb-top-short`, `make tb-top-worst` and out of context,
+but not yet placed and routed in the whole design:
 
-The link receiver of a627b84 no longer rests on the IDDRX2F bit order or the
-DELAYF step. It flips its gearing order when a whole eye scan finds no lane
-stable, sets a lane that sees both edges of its bit in their middle, and
-sets other lanes a settable eye offset from their edge (0x700 and 0x704,
-LINK_STATUS at 0x02C, doc/interface.rst). `make tb-link` runs it on a
-Q3-oldest gearbox and on 12 and 40 ps taps as well, and it was timed out of
-context only (runs/link_gearing.md).
+- Multi-ring path of the second release (doc/spec.rst, section Latency): a
+  granted candidate's engine sends its first-fit ring as a provisional
+  result, and the builder releases an event that is still open at the age
+  limit from that ring, flagged seed skipped and counted in `seed_deadline`,
+  so that every primitive leaves within 98.7 us. The packing delay default
+  is 1,000 ticks (limit 90.0 us). The candidate queue has six places, freed
+  at the writer's hand-over, with a grant-order write port, and a search
+  tries at most `max_anchors_total` (6) anchors. Engines serve ring
+  sub-events first. The design review of this path (doc/design_review.rst,
+  M1 to M11) and the worst admissible episode (`make tb-top-worst`, in CI)
+  are in. The bound without the deadline is still 132.1 us, see Known
+  issues.
+- Review findings of release 1.0: port A copies its header fields once per
+  datagram and sums the IPv4 checksum from that copy, the register file
+  stores a `keep_hits` write of 0 as 1 and a clock-loss limit below 4 as 4,
+  a burst lost whole for want of queue room counts every one of its hits,
+  and the events lost in resets are taken in `fit_clk`, so that a reset
+  inside a `sys_clk` reset is counted too (doc/interface.rst,
+  runs/review_fixes.md). Their tests, a first-cycle bench for the link
+  receivers and the merger bench's resets were written separately from the
+  fixes and were seen to fail on the 1.0 RTL.
+- The link receiver finds the IDDRX2F bit order itself and takes its eye
+  offset from a register, so neither assumed figure can stop every link
+  (doc/link.rst, runs/link_gearing.md).
+- Grade 7 timing work: the latency buffer intake without a clear on its FIFO
+  data (d527120) and the host side paths of 97a8332 to 20e9136
+  (runs/host_ooc.md).
+
+The crossing list has 64 rows, of which the `dispatched_to_fit` row and the
+three rows of the link settings and link status have not been checked in a
+routed design.
 
 Release 1.0 (grade 8) is 381b41e. `make full` from a clean checkout of it
 with an empty build folder meets every clock with no hold violation on the
@@ -103,14 +119,12 @@ What is met:
 
 - The main path runs end to end at full width in the top-level testbench on
   the real pins (LVDS bit streams with drifting clocks, RGMII decode), with
-  every primitive matching the model bit for bit. All 44 short tests pass
-  (`make tb-top-short`, commits ac4e387, e98c23f and 20e9136, and on the RTL of
-  849c485 with the review fixes), including every review
+  every primitive matching the model bit for bit. All 48 short tests pass
+  (`make tb-top-short` within `make test`, 49 checks passed and 0 failed on
+  efbe610), including every review
   finding's test, every Murphi counterexample, each domain reset in
   mid-traffic, the register bus tests, and readout tests that check every datagram header
   field by field and every record hit for hit against the generated hits.
-  Three short tests written since against the 1.0 RTL fail as known misses
-  (Known issues).
 - Sustained rate: `make tb-top-sustained` runs 15 ms at 2 MHz of events (20
   hits on average, 15% multi-ring) with 100 kHz of accepts, past the SRAM wrap
   at 12.5 ms. 29,987 primitives match the model, 1,474 readouts match, worst
@@ -153,11 +167,13 @@ What is met:
   five negative runs find their violation (16 min 15 s, doc/verification.rst;
   not repeated, the Murphi files are unchanged).
 - Ring-count matching 98.68% against 98% (`make quality`, generator seed 1,
-  and 98.68% on the held-out seed 11, runs/quality.md, commit d0d5c28).
+  and 98.68% on the held-out seed 11, runs/quality.md, commit d0d5c28), and
+  98.66% on seed 1 with six candidate places (554b7a1).
 - Fit capacity 5.16 M events/s with eight engines against 5 M/s, counting the
   shared candidate write port and the idle cycles of the ring-first turn order
-  (114.4 engine cycles per event against 108.8 alternating), and seed load
-  66.0% against 70% (`make capacity`, b8f26f9).
+  (114.4 engine cycles per event against 108.8 alternating), seed load
+  65.9% against 70%, and 0.009% of events denied a candidate place at 2 MHz
+  against the 0.1% allowance (`make capacity`, 554b7a1).
 - No hold violation on any of the eleven seeds routed to the end on
   6e64b30, 317dde6, 78e5257 and 0abc363, and every clock but sys_clk is met
   on all of them except 78e5257 seed 4, where fit_clk reaches 74.47 MHz
@@ -232,7 +248,12 @@ Missed targets:
   packer path of the grade 8 runs. f0a459d registers the commit decision
   in each engine queue (doc/group.rst, section Timing and size). The unit
   rework for grade 7 (merger, latency buffer, port A, group unit) is on main
-  but not routed on grade 7.
+  but not routed on grade 7. The release netlist 381b41e on grade 7 (seeds 1
+  and 2, diagnostic runs, runs/pnr_routing.md) meets hold and group_clk and
+  misses fit_clk (72.01 and 73.64 MHz) and sys_clk (114.97 and 117.47): the
+  seed array's candidate stream and the solve's shared shifter, the
+  builder's primitive FIFO into port A and a Gray decode that later commits
+  replace. `make full` on grade 7 has not been run.
 - fit_clk has a thin margin in the whole design: 81.9 to 88.9 MHz on
   sixteen routed seeds (84.77 and 87.50 on 72547eb), but 74.47 against 75 on
   78e5257 seed 4 (an engine's seed band compare to `ctx_malformed`, 10.65 ns

@@ -263,25 +263,30 @@ one net). That path is not fixed.
 
 ### Grade 7, seed 2
 
-The release netlist was also placed and routed on grade 7 with seed 2, and
-seed 1 again (`flow/pnr.sh ... 7 <seed> allow-timing-fail`, two diagnostic
-runs side by side). Seed 2 routed in 8,951 s of router1, with no hold
-violation, and misses fit_clk and sys_clk. Seed 1 was still routing when this
-record was written.
+The release netlist was also placed and routed on grade 7 with seeds 1 and 2
+(`flow/pnr.sh ... 7 <seed> allow-timing-fail`, two diagnostic runs side by
+side, 13,978 s and 8,951 s of router1). Neither has a hold violation, group_clk
+is met on both, and fit_clk and sys_clk miss on both.
 
-| Clock | Grade 7 seed 2 | Required |
-|---|---|---|
-| fit_clk | 73.64 | 75 |
-| group_clk | 107.65 | 100 |
-| sys_clk | 117.47 | 125 |
-| eth_a_rxc, eth_b_rxc | 177.43, 151.10 | 125 |
-| exp_clk | 127.83 | 40 |
-| link_clk (lowest) | 105.73 | 80 |
+| Clock | Grade 7 seed 1 | Grade 7 seed 2 | Required |
+|---|---|---|---|
+| fit_clk | 72.01 | 73.64 | 75 |
+| group_clk | met | 107.65 | 100 |
+| sys_clk | 114.97 | 117.47 | 125 |
+| eth_a_rxc, eth_b_rxc | met | 177.43, 151.10 | 125 |
+| exp_clk | met | 127.83 | 40 |
+| link_clk (lowest) | met | 105.73 | 80 |
 
-fit_clk is now inside one engine, from the solver's shift slot
+On seed 1 fit_clk runs from engine 3's candidate data register through the
+seed array's stream logic (order push, write enable, open slot) into its
+`writing` flag, seven LUT levels with 1.92 ns logic and 11.97 ns routing, and
+sys_clk from the builder's primitive FIFO into port A's packer (2.02 ns
+logic, 6.68 ns routing), the grade 8 path of seed 1.
+
+On seed 2 fit_clk is inside one engine, from the solver's shift slot
 (`engine[0].fit.solver.slot_szl`) into a multiplier operand register
 (`product[7]`), 4.16 ns logic and 9.41 ns routing. This is the shared
-shifter that also limits the engine out of context on grade 7. sys_clk runs
+shifter that also limits the engine out of context on grade 7, and sys_clk runs
 from the Gray decode of the dispatched-event count into the host's count
 register (`host.dispatched_to_sys`, 2.12 ns logic, 6.39 ns routing). That
 crossing is replaced on later commits by the lost-event count in fit_clk. The
