@@ -699,6 +699,18 @@ LUT levels for 13 bits), which was the slowest ``sys_clk`` path of the
 latency buffer. A 24-bit decode is now three LUT levels deep and costs about
 twice the LUTs of the chain. The latency of ``gray_sync`` is unchanged.
 
+The four 24-bit event counts of the host side (``dispatched_to_fit``,
+``dispatched_to_sys``, ``lost_to_sys`` and ``finished_to_sys``) also register
+the first decode step (``DECODE_CYCLES`` of 2), so that no destination cycle
+has more than two LUT levels. Their three-level decode into ``dst_count`` was
+the slowest ``sys_clk`` path of a grade 7 place and route of the 381b41e
+netlist (seed 2, 117.47 MHz, 2.12 ns of logic and 6.39 ns of routing). These
+copies arrive one destination cycle later than those of the other
+``gray_sync`` instances, and every user takes them from ``dst_count``, a
+register. The Gray code, the synchronizer stages and the source reset hold are
+the same in both forms, so the crossing rows and their bounds do not change.
+``tb-reset-gray-sync`` and its planted copy run on both forms.
+
 A source reset clears the Gray word of ``gray_sync`` in one step, which can
 change every bit at once, and a destination edge that falls inside the
 routing skew of those bits would decode a value that the counter never held.

@@ -4,14 +4,21 @@
 // extends, for every bit, the XOR up to the end of its block of 4^(l+1) bits,
 // with at most four inputs per bit. The steps are kept as separate nets,
 // because synthesis would otherwise share the XORs into one chain through
-// every bit.
+// every bit. FROM_STEP and TO_STEP select a part of the steps, so that a
+// register can be placed between two parts.
 module gray_decode #(
-  parameter int WIDTH = 8
+  parameter int WIDTH     = 8,
+  parameter int FROM_STEP = 0,
+  parameter int TO_STEP   = (WIDTH <= 4) ? 1 : (WIDTH <= 16) ? 2 : (WIDTH <= 64) ? 3 : 4
 ) (
   input  logic [WIDTH-1:0] gray,
   output logic [WIDTH-1:0] binary
 );
-  localparam int STEPS = (WIDTH <= 4) ? 1 : (WIDTH <= 16) ? 2 : (WIDTH <= 64) ? 3 : 4;
+  localparam int STEPS = TO_STEP - FROM_STEP;
+
+  if (STEPS < 0) begin : step_check
+    $error("gray_decode: TO_STEP below FROM_STEP");
+  end
 
   // bit i and the first bit of each later sub-block of 4^l bits in its block
   function automatic logic [WIDTH-1:0] terms(input int l, input int i);
@@ -31,7 +38,7 @@ module gray_decode #(
 
   for (genvar l = 0; l < STEPS; l++) begin : step
     for (genvar i = 0; i < WIDTH; i++) begin : bits
-      localparam logic [WIDTH-1:0] TERMS = terms(l, i);
+      localparam logic [WIDTH-1:0] TERMS = terms(FROM_STEP + l, i);
       assign level[l+1][i] = ^(level[l] & TERMS);
     end
   end

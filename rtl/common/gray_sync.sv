@@ -5,8 +5,11 @@
 // The source reset is the exception, because it clears many bits at once. We
 // therefore hold the destination at zero from the moment that reset is
 // asserted until its release has been re-timed to the destination clock.
+// With DECODE_CYCLES of 2 the first decode step is registered, and the copy
+// is one destination cycle later.
 module gray_sync #(
-  parameter int WIDTH = 24
+  parameter int WIDTH         = 24,
+  parameter int DECODE_CYCLES = 1
 ) (
   input  logic             src_clk,
   input  logic             src_rst,
@@ -32,7 +35,19 @@ module gray_sync #(
 
   logic [WIDTH-1:0] decoded;
 
-  gray_decode #(.WIDTH(WIDTH)) decode (.gray(dst_gray), .binary(decoded));
+  if (DECODE_CYCLES == 2) begin : staged
+    logic [WIDTH-1:0] partial, partial_q;
+
+    gray_decode #(.WIDTH(WIDTH), .TO_STEP(1)) first_step (.gray(dst_gray), .binary(partial));
+
+    always_ff @(posedge dst_clk or posedge hold_rst)
+      if (hold_rst) partial_q <= '0;
+      else          partial_q <= partial;
+
+    gray_decode #(.WIDTH(WIDTH), .FROM_STEP(1)) later_steps (.gray(partial_q), .binary(decoded));
+  end else begin : direct
+    gray_decode #(.WIDTH(WIDTH)) decode (.gray(dst_gray), .binary(decoded));
+  end
 
   always_ff @(posedge dst_clk or posedge hold_rst)
     if (hold_rst) dst_count <= '0;

@@ -354,7 +354,7 @@ module host_unit
 
   logic [23:0] dispatched_fit;
 
-  gray_sync #(.WIDTH(24)) dispatched_to_fit (
+  gray_sync #(.WIDTH(24), .DECODE_CYCLES(2)) dispatched_to_fit (
     .src_clk(group_clk), .src_rst(1'b0), .src_count(dispatched),
     .dst_clk(fit_clk), .dst_rst(1'b0), .dst_count(dispatched_fit));
 
@@ -380,17 +380,19 @@ module host_unit
     if (lost_total != lost_target) lost_total <= lost_total + 1'b1;
   /* verilator lint_on PROCASSINIT */
 
+  // The copies of this section decode in two cycles, because the 24-bit
+  // decode in one cycle limited sys_clk in the whole design on grade 7.
   logic [23:0] dispatched_sys, lost_sys, finished_sys;
 
-  gray_sync #(.WIDTH(24)) dispatched_to_sys (
+  gray_sync #(.WIDTH(24), .DECODE_CYCLES(2)) dispatched_to_sys (
     .src_clk(group_clk), .src_rst(1'b0), .src_count(dispatched),
     .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_count(dispatched_sys));
 
-  gray_sync #(.WIDTH(24)) lost_to_sys (
+  gray_sync #(.WIDTH(24), .DECODE_CYCLES(2)) lost_to_sys (
     .src_clk(fit_clk), .src_rst(1'b0), .src_count(lost_total),
     .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_count(lost_sys));
 
-  gray_sync #(.WIDTH(24)) finished_to_sys (
+  gray_sync #(.WIDTH(24), .DECODE_CYCLES(2)) finished_to_sys (
     .src_clk(fit_clk), .src_rst(1'b0), .src_count(builder_finished),
     .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_count(finished_sys));
 

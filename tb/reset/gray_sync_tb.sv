@@ -3,7 +3,9 @@
 // The testbench compiles a copy of gray_sync whose Gray bits reach the
 // synchronizer with a skew of SKEW_STEP ns per bit, as routing would give
 // them. Every copied value must be zero or one that the counter held.
-module gray_sync_tb;
+module gray_sync_tb #(
+  parameter int DECODE_CYCLES = 1
+);
   localparam int WIDTH = 16;
 
   logic src_clk = 1'b0, dst_clk = 1'b0;
@@ -20,7 +22,7 @@ module gray_sync_tb;
     if (src_rst) count <= '0;
     else         count <= count + 1'b1;
 
-  gray_sync #(.WIDTH(WIDTH)) dut (
+  gray_sync #(.WIDTH(WIDTH), .DECODE_CYCLES(DECODE_CYCLES)) dut (
     .src_clk, .src_rst, .src_count(count), .dst_clk, .dst_rst, .dst_count(copy));
 
   // checks on the falling edge of dst_clk, away from the register updates

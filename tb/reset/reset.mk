@@ -65,7 +65,8 @@ tb-reset-sys-counters-planted: $(RESET_BUILD)/sys_counters/sys_counters_tb
 
 # gray_sync with 0.45 ns of routing skew per Gray bit and 300 source resets at
 # random instants, then a copy without the hold in the source reset, which must
-# show values that the counter never held
+# show values that the counter never held. Both are built with the decode in
+# one and in two destination cycles.
 
 GRAY_SKEW := -e 's/\.d(src_gray)/.d(src_skewed)/' \
   -e 's/^  logic \[WIDTH-1:0\] src_gray, dst_gray;$$/  logic [WIDTH-1:0] src_gray, dst_gray, src_skewed;\n  for (genvar i = 0; i < WIDTH; i++) begin : skew\n    assign \#(`SKEW_STEP * i) src_skewed[i] = src_gray[i];\n  end/'
@@ -77,23 +78,29 @@ tb-reset-planted: tb-reset-gray-sync-planted
 
 $(RESET_BUILD)/gray_sync/%/gray_sync_tb: rtl/common/gray_sync.sv $(GRAY_TB_RTL) tb/reset/gray_sync_tb.sv
 	@mkdir -p $(RESET_BUILD)/gray_sync/$*
-	sed $(GRAY_SKEW) $(if $(filter planted,$*),-e 's/dst_rst || source_held;/dst_rst;/') rtl/common/gray_sync.sv \
+	sed $(GRAY_SKEW) $(if $(findstring planted,$*),-e 's/dst_rst || source_held;/dst_rst;/') rtl/common/gray_sync.sv \
 	  > $(RESET_BUILD)/gray_sync/$*/gray_sync.sv
 	grep -q "src_skewed\[i\] = src_gray" $(RESET_BUILD)/gray_sync/$*/gray_sync.sv
-	$(if $(filter planted,$*),! grep -q "dst_rst || source_held" $(RESET_BUILD)/gray_sync/$*/gray_sync.sv)
+	$(if $(findstring planted,$*),! grep -q "dst_rst || source_held" $(RESET_BUILD)/gray_sync/$*/gray_sync.sv)
 	verilator $(RESET_VFLAGS) --timescale 1ns/1ps +define+SKEW_STEP=0.45 --top-module gray_sync_tb \
+	  -GDECODE_CYCLES=$(if $(findstring staged,$*),2,1) \
 	  --Mdir $(RESET_BUILD)/gray_sync/$*/obj -o ../gray_sync_tb \
 	  $(GRAY_TB_RTL) $(RESET_BUILD)/gray_sync/$*/gray_sync.sv tb/reset/gray_sync_tb.sv \
 	  > $(RESET_BUILD)/gray_sync/$*/build.log 2>&1 || { tail -20 $(RESET_BUILD)/gray_sync/$*/build.log; false; }
 
-tb-reset-gray-sync: $(RESET_BUILD)/gray_sync/skewed/gray_sync_tb
-	$< > $(RESET_BUILD)/gray_sync/skewed/run.log 2>&1 || { tail -20 $(RESET_BUILD)/gray_sync/skewed/run.log; false; }
-	grep "300 resets, .* 0 errors" $(RESET_BUILD)/gray_sync/skewed/run.log
+tb-reset-gray-sync: $(RESET_BUILD)/gray_sync/skewed/gray_sync_tb $(RESET_BUILD)/gray_sync/skewed_staged/gray_sync_tb
+	for variant in skewed skewed_staged; do \
+	  $(RESET_BUILD)/gray_sync/$$variant/gray_sync_tb > $(RESET_BUILD)/gray_sync/$$variant/run.log 2>&1 \
+	    || { tail -20 $(RESET_BUILD)/gray_sync/$$variant/run.log; exit 1; }; \
+	  grep "300 resets, .* 0 errors" $(RESET_BUILD)/gray_sync/$$variant/run.log || exit 1; \
+	done
 
-tb-reset-gray-sync-planted: $(RESET_BUILD)/gray_sync/planted/gray_sync_tb
-	! $< > $(RESET_BUILD)/gray_sync/planted/run.log 2>&1
-	grep -m1 "copy .* counter 0, .* in reset 1" $(RESET_BUILD)/gray_sync/planted/run.log
-	grep "300 resets, .* [1-9][0-9]* errors" $(RESET_BUILD)/gray_sync/planted/run.log
+tb-reset-gray-sync-planted: $(RESET_BUILD)/gray_sync/planted/gray_sync_tb $(RESET_BUILD)/gray_sync/planted_staged/gray_sync_tb
+	for variant in planted planted_staged; do \
+	  ! $(RESET_BUILD)/gray_sync/$$variant/gray_sync_tb > $(RESET_BUILD)/gray_sync/$$variant/run.log 2>&1 || exit 1; \
+	  grep -m1 "copy .* counter 0, .* in reset 1" $(RESET_BUILD)/gray_sync/$$variant/run.log || exit 1; \
+	  grep "300 resets, .* [1-9][0-9]* errors" $(RESET_BUILD)/gray_sync/$$variant/run.log || exit 1; \
+	done
 
 # histogram clears against domain resets, then a copy whose clear handshake is
 # also reset by the domain reset, which must fail
