@@ -2,8 +2,8 @@
 //
 // Settings are registers in sys_clk that drive the units directly, and every
 // write also lands in a block RAM shadow from which all reads are served, so
-// no wide read mux is needed. The shadow's upper half holds the reset values
-// and a word reads from there until it is first written after a sys_clk reset.
+// no wide read mux is needed. Both the settings and the shadow hold the reset
+// values from configuration on, and no later reset changes either.
 // The group_clk and fit_clk settings go to their domain through one bus_sync
 // each, whenever one of them is written and again whenever the domain leaves
 // reset. An access to a domain in reset completes at the normal time with the
@@ -431,7 +431,8 @@ module config_regs
   logic [7:0] status_next, status_q;
   logic       take_phy, take_snapshot, take_clear, take_flag, take_mdio;
   logic       take_phy_q, take_snapshot_q, take_clear_q, take_flag_q, take_mdio_q;
-  logic       clear_refused, clear_refused_q;
+  logic       clear_refused, clear_refused_q, clear_busy_q;
+  logic [3:0] clear_free_q;
   logic [3:0] hist_in_reset;
 
   assign hist_in_reset = {1'b0, fit_reset_q, group_reset_q, group_reset_q};
@@ -484,6 +485,8 @@ module config_regs
       take_flag_q     <= take_flag;
       take_mdio_q     <= take_mdio;
       clear_refused_q <= clear_refused;
+      clear_busy_q    <= (wdata[3:0] & clear_busy) != '0;
+      clear_free_q    <= wdata[3:0] & ~hist_in_reset & ~clear_busy;
       // The blocks do not overlap, so the read enables skip the kind priority.
       counter_enable  <= aligned_q && counter_read_q ? 3'b001 << addr[9:8] : 3'b000;
       hist_enable     <= aligned_q && hist_read_q ? 4'b0001 << hist_select : 4'b0000;
@@ -491,14 +494,12 @@ module config_regs
   end
 
   // read shadow
-  logic [63:0] written;
-  logic        written_q, shadow_we;
+  logic        shadow_we;
   logic [31:0] shadow_q, word_value, write_mask, write_mask_q;
 
-  function automatic logic [127:0][31:0] shadow_init();
-    logic [127:0][31:0] image;
-    image = {128{32'd0}};
-    for (int i = 0; i < 64; i++) image[64 + i] = reset_word(i);
+  function automatic logic [63:0][31:0] shadow_init();
+    logic [63:0][31:0] image;
+    for (int i = 0; i < 64; i++) image[i] = reset_word(i);
     return image;
   endfunction
 
@@ -569,16 +570,13 @@ module config_regs
 
   // The shadow is read at the end of step 2 and its output register holds the
   // word from step 4, a cycle later than a read without it.
-  tiled_ram #(.ADDR_BITS(7), .WIDTH(32), .ONE_CLOCK(1'b1), .INIT(shadow_init())) shadow (
-    .write_clk(sys_clk), .write_enable(shadow_we), .write_address({1'b0, word_q}),
+  tiled_ram #(.ADDR_BITS(6), .WIDTH(32), .ONE_CLOCK(1'b1), .INIT(shadow_init())) shadow (
+    .write_clk(sys_clk), .write_enable(shadow_we), .write_address(word_q),
     .write_data(stored),
     .read_clk(sys_clk), .read_enable(state == RUN && step == 3'd2), .output_enable(1'b1),
-    .read_address({!written_q, word_q}), .read_data(shadow_q));
+    .read_address(word_q), .read_data(shadow_q));
 
-  always_ff @(posedge sys_clk) begin
-    written_q  <= written[word_q];
-    word_value <= kind_q == KIND_WORD ? shadow_q : '0;
-  end
+  always_ff @(posedge sys_clk) word_value <= kind_q == KIND_WORD ? shadow_q : '0;
 
   logic group_dirty, fit_dirty, group_load, fit_load;
   logic group_busy, fit_busy;
@@ -658,10 +656,13 @@ module config_regs
               state            <= SNAPSHOT;
             end
 
-            // histogram clear, per bit, only in domains out of reset
+            // Histogram clear, per bit, only in domains out of reset. The busy
+            // flags are those of step 1, so that the status takes registers
+            // only. A flag can only fall in between, and a clear that ends in
+            // that cycle is then refused as busy.
             if (take_clear_q) begin
-              clear_request <= wdata[3:0] & ~hist_in_reset & ~clear_busy;
-              if (!clear_refused_q && (wdata[3:0] & clear_busy) != '0) access_status <= STATUS_BUSY;
+              clear_request <= clear_free_q;
+              if (!clear_refused_q && clear_busy_q) access_status <= STATUS_BUSY;
             end
 
             if (take_flag_q) reset_flag_clear <= wdata[0];
@@ -714,10 +715,6 @@ module config_regs
     end
 
   // setting registers take the masked word with the shadow
-  always_ff @(posedge sys_clk or posedge cfg_rst)
-    if (cfg_rst)      written         <= '0;
-    else if (word_we) written[word_q] <= 1'b1;
-
   for (genvar i = 0; i < WORDS; i++) begin : setting
     logic [31:0] value;
 
