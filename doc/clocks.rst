@@ -709,7 +709,6 @@ copies arrive one destination cycle later than those of the other
 ``gray_sync`` instances, and every user takes them from ``dst_count``, a
 register. The Gray code, the synchronizer stages and the source reset hold are
 the same in both forms, so the crossing rows and their bounds do not change.
-``tb-reset-gray-sync`` and its planted copy run on both forms.
 
 A source reset clears the Gray word of ``gray_sync`` in one step, which can
 change every bit at once, and a destination edge that falls inside the
@@ -723,7 +722,8 @@ for the event counts of the host, the chain is constant and synthesis
 removes it. The bench ``tb-reset-gray-sync`` gives each Gray bit 0.45 ns more
 routing delay than the one below it and asserts the source reset 300 times
 at random instants. Without the hold, 148 of 1,477,060 copies were values the
-counter never held, and with it none were.
+counter never held, and with it none were. The bench and its planted copy
+are also built with the decode in two cycles, with the same counts.
 
 The 4,096-word write FIFO of the latency buffer (``write_fifo``, the
 ``dc_fifo`` scheme with the block RAM output register as its last read
