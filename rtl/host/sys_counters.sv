@@ -32,7 +32,10 @@ module sys_counters #(
   logic [31:0] frozen [16];
 
   // round robin, cleared once after reset
+  // The visit vector is a one-hot copy of slot, so that the per-counter steps
+  // below take one register instead of a compare of slot.
   logic [SLOT_BITS-1:0] slot, slot_q;
+  logic [EVENTS-1:0]    visit;
   logic                 clearing, write_frozen;
 
   // Three bits per counter are enough, because a counter sees at most one
@@ -45,11 +48,12 @@ module sys_counters #(
   logic                   start, waiting, pass_visit;
 
   assign start      = (request || waiting) && !clearing && !busy;
-  assign pass_visit = start || in_pass[slot];
+  assign pass_visit = start || (in_pass & visit) != '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       slot         <= '0;
+      visit        <= EVENTS'(1);
       clearing     <= 1'b1;
       waiting      <= 1'b0;
       busy         <= 1'b0;
@@ -59,18 +63,19 @@ module sys_counters #(
       take         <= '0;
       write_frozen <= 1'b0;
     end else begin
-      slot <= slot == SLOT_BITS'(EVENTS - 1) ? '0 : slot + 1'b1;
-      if (slot == SLOT_BITS'(EVENTS - 1)) clearing <= 1'b0;
+      slot  <= visit[EVENTS-1] ? '0 : slot + 1'b1;
+      visit <= {visit[EVENTS-2:0], visit[EVENTS-1]};
+      if (visit[EVENTS-1]) clearing <= 1'b0;
 
       waiting <= (waiting || request) && !start;
-      busy    <= start || (in_pass & ~(EVENTS'(1) << slot)) != '0 || (busy && !write_frozen && in_pass != '0);
+      busy    <= start || (in_pass & ~visit) != '0 || (busy && !write_frozen && in_pass != '0);
 
       take         <= clearing ? 3'd0 : owed[slot];
       write_frozen <= pass_visit && !clearing;
 
       // events of the snapshot cycle and after it, up to the visit, are owed apart
       for (int k = 0; k < EVENTS; k++)
-        if (!clearing && slot == SLOT_BITS'(k)) begin
+        if (!clearing && visit[k]) begin
           owed[k]    <= early[k] + 3'(events[k]);
           early[k]   <= '0;
           in_pass[k] <= 1'b0;
