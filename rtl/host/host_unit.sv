@@ -327,10 +327,16 @@ module host_unit
 
   logic [31:0] sys_read, totals_read;
 
+  // The index is still from step 0 of an access, and the enable rises only in
+  // step 2, so the range compare can take a cycle of its own.
+  logic sys_word_index;
+
+  always_ff @(posedge sys_clk) sys_word_index <= counter_index < 6'(SYS_TOTALS);
+
   sys_counters #(.EXTERNAL(SYS_EXTERNAL), .EVENTS(SYS_EVENTS)) sys_snapshot (
     .clk(sys_clk), .rst(sys_rst), .events(sys_events), .words(sys_words),
     .request(snapshot_request), .busy(snapshot_busy[2]),
-    .read_enable(counter_enable[2] && counter_index < 6'(SYS_TOTALS)),
+    .read_enable(counter_enable[2] && sys_word_index),
     .read_index(counter_index[4:0]), .read_data(sys_read));
 
   assign counter_data[2] = sys_read | totals_read;
