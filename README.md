@@ -77,7 +77,8 @@ file stores a `keep_hits` write of 0 as 1 and a clock-loss limit below 4 as
 a queue-full drop, and the events lost in resets are taken in `fit_clk`, so
 that a reset inside a `sys_clk` reset is counted too (doc/interface.rst).
 It also has the latency buffer intake of d527120 and the host side changes of
-97a8332 to 20e9136 (runs/host_ooc.md). These changes were timed out of context only (runs/review_fixes.md). `make full` has not been run on them, so the release
+97a8332 to 20e9136 and of bebf890 to 7726daf (runs/host_ooc.md), the latter
+with the host's event-count copies decoded in two cycles (doc/clocks.rst). These changes were timed out of context only (runs/review_fixes.md). `make full` has not been run on them, so the release
 figures below are those of 381b41e, and the crossing list now has 64 rows, of
 which the `dispatched_to_fit` row and the three rows of the link settings and
 link status have not been checked in a routed design.
@@ -105,8 +106,9 @@ What is met:
   the real pins (LVDS bit streams with drifting clocks, RGMII decode), with
   every primitive matching the model bit for bit. All 44 short tests pass
   (`make tb-top-short`, commits ac4e387, e98c23f and 20e9136, and on the RTL of
-  849c485 with the review fixes), including every review
-  finding's test, every Murphi counterexample, each domain reset in
+  849c485 with the review fixes). The 48 of the current list pass on
+  7726daf, and `make tb-top-host-planted` catches its planted mismatch there.
+  They include every review finding's test, every Murphi counterexample, each domain reset in
   mid-traffic, the register bus tests, and readout tests that check every datagram header
   field by field and every record hit for hit against the generated hits.
   Three short tests written since against the 1.0 RTL fail as known misses
@@ -212,6 +214,7 @@ third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
 | host side (`flow/ooc_host.sh`) | sys_clk 200.60 (seed 1) | 162.97, 177.24 (seed 1 misses) | 20e9136 |
 | host side, setting floors and lost events in fit_clk | not run | sys_clk 168.24, 161.06 (seed 2 misses) | 849c485 |
 | host side, LINK_STATUS and link settings | not run | sys_clk 162.79, 167.31 (seed 1 misses) | a627b84 |
+| host side, all of the above with the register file, counter and Gray decode fixes | sys_clk 202.80 (seed 1) | sys_clk 167.87, 174.22 | 7726daf |
 
 ## Known issues
 
@@ -273,16 +276,6 @@ Missed targets:
   (doc/seed.rst, Quality and load).
 - Two events inside one grouping window cost 0.41% of events against their
   0.3% share; the 2% ring-count allowance as a whole is kept.
-- Out-of-context margin missed on grade 7: host side sys_clk 162.97 MHz
-  against 167 on seed 1 of 20e9136, while seed 2 gives 177.24 (from 162.36
-  and 159.80 on 9bb1758; runs/host_ooc.md). Port B's start after an ARP
-  reply and the request filter into the register bus no longer limit. Seed
-  1 ends at the register file's pick of the written flag (`written_q`).
-  Grade 8 seed 1 gives 200.60.
-  The review fixes alone (849c485) gave 168.24 and 161.06; the two sets of
-  changes together have not been timed.
-  With LINK_STATUS and the link settings (a627b84, without the host side
-  changes) seed 1 gave 162.79 and seed 2 167.31 (runs/link_gearing.md).
 - Units above the plan's estimate: seed array (by about 2,500), host side,
   merger. The estimates are not targets, but the margin they assumed is not
   there. 152 of 156 multipliers are used.
@@ -292,6 +285,11 @@ non-zero on the missed bounds above; none of them is a CI check.
 
 Weaknesses found and not fixed:
 
+- The host side meets its out-of-context sys_clk margin on grade 7 by only
+  0.03 ns on seed 1 of 7726daf (167.87 MHz, a register bus path that no
+  change touched), while seed 2 gives 174.22 and grade 8 seed 1 202.80
+  (runs/host_ooc.md). Its limiting path moves with placement from one RTL
+  change to the next.
 - The Murphi models do not have the merger's timer chain (review finding C5),
   and the pipeline model has no rejoin hold; both are checked by top-level
   cases and the C++ model test only.

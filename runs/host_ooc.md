@@ -149,3 +149,88 @@ register, and that has not been tried.
 
 The intermediate commits were not tested on their own. `make tb-top-short`
 (44 passed) and `make tb-top-host-planted` ran on the final RTL.
+
+## Third round, from 13fd329
+
+13fd329 is the first commit with the host side changes of 20e9136, the
+review fixes of 849c485 and the link settings of a627b84 together. We ran
+grade 7 seeds 1 and 2 on it, removed the cause of each limiting path, and ran
+both seeds again after each fix. Grade 8 seed 1 was run on the final RTL
+only.
+
+| Commit | Grade 7 seed 1 | Grade 7 seed 2 | Grade 8 seed 1 |
+|---|---|---|---|
+| 13fd329 (start) | 173.67 | 173.94 | not run |
+| 5b58347 | 175.22 | 176.49 | |
+| 46dbad1 | 180.38 | 171.79 | |
+| 7726daf (final) | 167.87 | 174.22 | 202.80 |
+
+All figures are sys_clk in MHz, from `flow/ooc_host.sh <speed> <seed>`, one
+nextpnr run at a time. Every other clock of the unit meets its target in the
+three final runs (lowest: eth_b_rxc 175.69 against 167 on grade 7 seed 1).
+
+### Causes and fixes
+
+Both seeds of 13fd329 pass, but each ended in the register file. Seed 1 was
+the pick of the written flag that limited 20e9136:
+
+    clk-to-q  0.46  0.46 Source registers.word_q_TRELLIS_FF_Q_1.Q
+    routing   1.82  2.28 Net registers.word_q[2] (62,48) -> (57,64)
+    ...
+    setup     0.00  5.76 Source registers.written_q_TRELLIS_FF_Q.DI
+    1.44 ns logic, 4.32 ns routing
+
+The flag is no longer needed. Since the settings are reset only at
+configuration, the flag was cleared only at configuration too, which is when
+the block RAM takes its initial contents. 5b58347 loads the shadow with the
+reset values at their own addresses and drops the flag, its 64-way pick and
+the upper half of the shadow. A read returns the same word in the same cycle
+as before.
+
+Seed 2 ran from the write data through the histogram clear busy test and the
+snapshot busy flags into a register of the access sequence block, which
+holds the access status of step 2 and of the SNAPSHOT step (1.50 ns logic,
+4.25 ns routing). This is the path that limited
+a627b84 on seed 1. The busy test and the clear request bits are now
+registered in step 1. A busy flag can only fall between step 1 and step 2,
+so a clear that ends in that one cycle is reported busy, as it would have
+been a cycle earlier.
+
+| Path (grade 7) | Fix | Commit |
+|---|---|---|
+| `word_q` through `written[word_q]` into `written_q` | no written flag, shadow initialized with the reset values | 5b58347 |
+| write data and `clear_busy` through the clear refusal into the access status | busy flags and clear request bits registered in step 1 | 5b58347 |
+| `sys_counters` slot compares through five LUT levels into an owed count | one-hot `visit` vector beside `slot` | 46dbad1 |
+| counter index range compare (carry chain) into the `sys_counters` read selects | compare registered, the enable rises a cycle later anyway | 7726daf |
+
+bebf890 registers the first step of the 24-bit Gray decode in the four event
+count copies of the host side (doc/clocks.rst). That decode, from
+`dispatched_to_sys.decode.level` into `dispatched_to_sys.dst_count`, limited
+sys_clk at 117.47 MHz in a grade 7 place and route of the whole 381b41e
+netlist on seed 2 (2.12 ns logic, 6.39 ns routing), whose report is not kept
+in runs/. It limited none of the runs above.
+
+### Limiting paths of the final runs
+
+| Run | Path | Logic, routing |
+|---|---|---|
+| grade 7 seed 1 | register bus request sequence, five LUT levels into the enable of a state register | 1.50 ns, 4.46 ns |
+| grade 7 seed 2 | port B frame CRC through the next byte pick into `crc` | 1.52 ns, 4.22 ns |
+| grade 8 seed 1 | port B next byte pick into its own register | 1.29 ns, 3.64 ns |
+
+### Left
+
+Grade 7 seed 1 of 7726daf meets 167 MHz by 0.03 ns. Its path is in the
+register bus, which none of these changes touched, and it limited none of
+the six earlier runs of this round, so placement decides it. 7726daf moved
+seed 1 from 180.38 to 167.87 MHz by adding one register elsewhere in the
+host side.
+
+Grade 8 seed 2 and the whole design were not run, so the effect of the
+staged decode on the path that limited the whole design is not measured.
+The intermediate commits were checked with lint and the benches of the units
+they change (`tb-reset-gray-sync`, `tb-reset-register-bus`,
+`tb-reset-sys-counters`, each with its planted copy). On 7726daf, `make lint
+tb-reset tb-reset-planted tb-selftest` passes, `make tb-top-short` gives 48
+passed and 0 failed, and `make tb-top-host-planted` catches its planted
+mismatch.
