@@ -699,6 +699,17 @@ LUT levels for 13 bits), which was the slowest ``sys_clk`` path of the
 latency buffer. A 24-bit decode is now three LUT levels deep and costs about
 twice the LUTs of the chain. The latency of ``gray_sync`` is unchanged.
 
+The four 24-bit event counts of the host side (``dispatched_to_fit``,
+``dispatched_to_sys``, ``lost_to_sys`` and ``finished_to_sys``) also register
+the first decode step (``DECODE_CYCLES`` of 2), so that no destination cycle
+has more than two LUT levels. Their three-level decode into ``dst_count`` was
+the slowest ``sys_clk`` path of a grade 7 place and route of the 381b41e
+netlist (seed 2, 117.47 MHz, 2.12 ns of logic and 6.39 ns of routing). These
+copies arrive one destination cycle later than those of the other
+``gray_sync`` instances, and every user takes them from ``dst_count``, a
+register. The Gray code, the synchronizer stages and the source reset hold are
+the same in both forms, so the crossing rows and their bounds do not change.
+
 A source reset clears the Gray word of ``gray_sync`` in one step, which can
 change every bit at once, and a destination edge that falls inside the
 routing skew of those bits would decode a value that the counter never held.
@@ -711,7 +722,8 @@ for the event counts of the host, the chain is constant and synthesis
 removes it. The bench ``tb-reset-gray-sync`` gives each Gray bit 0.45 ns more
 routing delay than the one below it and asserts the source reset 300 times
 at random instants. Without the hold, 148 of 1,477,060 copies were values the
-counter never held, and with it none were.
+counter never held, and with it none were. The bench and its planted copy
+are also built with the decode in two cycles, with the same counts.
 
 The 4,096-word write FIFO of the latency buffer (``write_fifo``, the
 ``dc_fifo`` scheme with the block RAM output register as its last read

@@ -327,10 +327,16 @@ module host_unit
 
   logic [31:0] sys_read, totals_read;
 
+  // The index is still from step 0 of an access, and the enable rises only in
+  // step 2, so the range compare can take a cycle of its own.
+  logic sys_word_index;
+
+  always_ff @(posedge sys_clk) sys_word_index <= counter_index < 6'(SYS_TOTALS);
+
   sys_counters #(.EXTERNAL(SYS_EXTERNAL), .EVENTS(SYS_EVENTS)) sys_snapshot (
     .clk(sys_clk), .rst(sys_rst), .events(sys_events), .words(sys_words),
     .request(snapshot_request), .busy(snapshot_busy[2]),
-    .read_enable(counter_enable[2] && counter_index < 6'(SYS_TOTALS)),
+    .read_enable(counter_enable[2] && sys_word_index),
     .read_index(counter_index[4:0]), .read_data(sys_read));
 
   assign counter_data[2] = sys_read | totals_read;
@@ -354,7 +360,7 @@ module host_unit
 
   logic [23:0] dispatched_fit;
 
-  gray_sync #(.WIDTH(24)) dispatched_to_fit (
+  gray_sync #(.WIDTH(24), .DECODE_CYCLES(2)) dispatched_to_fit (
     .src_clk(group_clk), .src_rst(1'b0), .src_count(dispatched),
     .dst_clk(fit_clk), .dst_rst(1'b0), .dst_count(dispatched_fit));
 
@@ -380,17 +386,19 @@ module host_unit
     if (lost_total != lost_target) lost_total <= lost_total + 1'b1;
   /* verilator lint_on PROCASSINIT */
 
+  // The copies of this section decode in two cycles, because the 24-bit
+  // decode in one cycle limited sys_clk in the whole design on grade 7.
   logic [23:0] dispatched_sys, lost_sys, finished_sys;
 
-  gray_sync #(.WIDTH(24)) dispatched_to_sys (
+  gray_sync #(.WIDTH(24), .DECODE_CYCLES(2)) dispatched_to_sys (
     .src_clk(group_clk), .src_rst(1'b0), .src_count(dispatched),
     .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_count(dispatched_sys));
 
-  gray_sync #(.WIDTH(24)) lost_to_sys (
+  gray_sync #(.WIDTH(24), .DECODE_CYCLES(2)) lost_to_sys (
     .src_clk(fit_clk), .src_rst(1'b0), .src_count(lost_total),
     .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_count(lost_sys));
 
-  gray_sync #(.WIDTH(24)) finished_to_sys (
+  gray_sync #(.WIDTH(24), .DECODE_CYCLES(2)) finished_to_sys (
     .src_clk(fit_clk), .src_rst(1'b0), .src_count(builder_finished),
     .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_count(finished_sys));
 

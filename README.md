@@ -99,8 +99,11 @@ but not yet placed and routed in the whole design:
   offset from a register, so neither assumed figure can stop every link
   (doc/link.rst, runs/link_gearing.md).
 - Grade 7 timing work: the latency buffer intake without a clear on its FIFO
-  data (d527120) and the host side paths of 97a8332 to 20e9136
-  (runs/host_ooc.md).
+  data (d527120), the host side paths of 97a8332 to 20e9136 and bebf890 to
+  7726daf with the host's event-count copies decoded in two cycles
+  (runs/host_ooc.md, doc/clocks.rst), and the fit engine's solve with the
+  products in the multiplier output registers and the wide shift staged
+  (runs/fit_g7_timing.md).
 
 The crossing list has 64 rows, of which the `dispatched_to_fit` row and the
 three rows of the link settings and link status have not been checked in a
@@ -228,6 +231,7 @@ third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
 | host side (`flow/ooc_host.sh`) | sys_clk 200.60 (seed 1) | 162.97, 177.24 (seed 1 misses) | 20e9136 |
 | host side, setting floors and lost events in fit_clk | not run | sys_clk 168.24, 161.06 (seed 2 misses) | 849c485 |
 | host side, LINK_STATUS and link settings | not run | sys_clk 162.79, 167.31 (seed 1 misses) | a627b84 |
+| host side, all of the above with the register file, counter and Gray decode fixes | sys_clk 202.80 (seed 1) | sys_clk 167.87, 174.22 | 7726daf |
 
 ## Known issues
 
@@ -293,16 +297,6 @@ Missed targets:
   against 7.53%), inside the 2% allowance over all events.
 - Two events inside one grouping window cost 0.41% of events against their
   0.3% share; the 2% ring-count allowance as a whole is kept.
-- Out-of-context margin missed on grade 7: host side sys_clk 162.97 MHz
-  against 167 on seed 1 of 20e9136, while seed 2 gives 177.24 (from 162.36
-  and 159.80 on 9bb1758; runs/host_ooc.md). Port B's start after an ARP
-  reply and the request filter into the register bus no longer limit. Seed
-  1 ends at the register file's pick of the written flag (`written_q`).
-  Grade 8 seed 1 gives 200.60.
-  The review fixes alone (849c485) gave 168.24 and 161.06; the two sets of
-  changes together have not been timed.
-  With LINK_STATUS and the link settings (a627b84, without the host side
-  changes) seed 1 gave 162.79 and seed 2 167.31 (runs/link_gearing.md).
 - Units above the plan's estimate: seed array (by about 2,500), host side,
   merger. The estimates are not targets, but the margin they assumed is not
   there. 152 of 156 multipliers are used.
@@ -312,6 +306,11 @@ missed bounds above; neither is a CI check.
 
 Weaknesses found and not fixed:
 
+- The host side meets its out-of-context sys_clk margin on grade 7 by only
+  0.03 ns on seed 1 of 7726daf (167.87 MHz, a register bus path that no
+  change touched), while seed 2 gives 174.22 and grade 8 seed 1 202.80
+  (runs/host_ooc.md). Its limiting path moves with placement from one RTL
+  change to the next.
 - The Murphi models do not have the merger's timer chain (review finding C5),
   and the pipeline model has no rejoin hold; both are checked by top-level
   cases and the C++ model test only.
