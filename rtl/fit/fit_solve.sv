@@ -362,67 +362,12 @@ module fit_solve import fit_pkg::*; (
   assign difference_y = 37'(product[3]) - 37'(product[5]);
 
   // One shifter takes Cuz in step 5, Cvz in step 6, det in step 8, num_x in
-  // step 9 and num_y in step 10. Its input is the OR of wide_x, which is
-  // cleared after its turns, and wide_late, a copy of wide_y that is only
-  // loaded for its turns. Ten zero bits sit below the value, so that det
+  // step 9 and num_y in step 10. Ten zero bits sit below the value, so that det
   // shifted by the position of its leading one gives the table index, and the
   // other shifts add ten to their amount.
-  logic signed [36:0] wide_x, wide_y, wide_late;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [36:0] wide_in;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [5:0]         wide_shift;
-
+  logic signed [36:0] wide_y;
   logic signed [36:0] wide_x_first, wide_x_det;
-  logic               wide_sign, wide_x_sign;
-
-  assign wide_x_first = 37'($signed(centered(35'(suz_q), {product[5][25:0] + 26'($signed(product[4][35:17])), product[4][16:7]})));
-  assign wide_x_det   = 37'(product[6]) - 37'(product[7]);
-
-  // The fill of the shifter, wide_x[36] | wide_late[36], has its own register,
-  // because it reaches every upper bit of the first stage.
-  always_comb begin
-    wide_x_sign = wide_x[36];
-    if (step[3])            wide_x_sign = wide_x_first[36];
-    if (step[5] || step[9]) wide_x_sign = 1'b0;
-    if (step[8])            wide_x_sign = wide_x_det[36];
-  end
-
-  always_ff @(posedge clk) wide_sign <= wide_x_sign || ((step[5] || step[7] || step[9]) && wide_y[36]);
-
-  always_ff @(posedge clk) begin
-    if (step[3]) begin
-      wide_x <= wide_x_first;
-      wide_y <= 37'($signed(centered(35'(svz_q), {product[8][25:0] + 26'($signed(product[7][35:17])), product[7][16:7]})));
-    end
-    if (step[5] || step[9]) wide_x <= '0;
-    if (step[8])            wide_x <= wide_x_det;
-    if (step[6] || step[8]) wide_y <= difference_y;
-    wide_late <= step[5] || step[7] || step[9] ? wide_y : '0;
-  end
-
-  assign wide_in = wide_x | wide_late;
-  assign size_d  = magnitude(40'(wide_x)) | magnitude(40'(wide_y));
-
-  // The first stage takes the OR inside its LUTs, so the merge costs no logic
-  // where the stage only shifts in the sign.
-  logic [46:0] wide_first;
-
-  for (genvar i = 0; i < 47; i++) begin : g_wide_first
-    if (i < 10) begin : g_low
-      assign wide_first[i] = wide_shift[5] && wide_in[i+22];
-    end else if (i + 32 < 47) begin : g_shift
-      assign wide_first[i] = wide_shift[5] ? wide_in[i+22] : wide_in[i-10];
-    end else begin : g_fill
-      fit_merge merge (.first(wide_x[i-10]), .second(wide_late[i-10]), .select(wide_shift[5]), .fill(wide_sign),
-                       .out(wide_first[i]));
-    end
-  end
-
-  fit_shift #(.IN_WIDTH(47), .OUT_WIDTH(18), .AMOUNT_BITS(5), .SIGNED(1'b1)) shift_wide (
-    .value(wide_first), .amount(wide_shift[4:0]), .shifted(wide_shifted));
-
-  // 2x2 solve
+  logic [5:0]         wide_shift;
   logic [5:0]         det_top;
   logic [30:0]        spread_term;
   logic               fail_det, fail_shift;
@@ -430,6 +375,56 @@ module fit_solve import fit_pkg::*; (
   logic signed [7:0]  shift_sum, shift_part;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  assign wide_x_first = 37'($signed(centered(35'(suz_q), {product[5][25:0] + 26'($signed(product[4][35:17])), product[4][16:7]})));
+  assign wide_x_det   = 37'(product[6]) - 37'(product[7]);
+
+  always_ff @(posedge clk) begin
+    if (step[3]) wide_y <= 37'($signed(centered(35'(svz_q), {product[8][25:0] + 26'($signed(product[7][35:17])), product[7][16:7]})));
+    if (step[6] || step[8]) wide_y <= difference_y;
+  end
+
+  // The shift by 32 is done in the step before the shift, into wide_staged,
+  // because its amount bit is known by then: 0 for Cuz and Cvz, the top three
+  // bits of det, and the shift sum for the numerators. This keeps the
+  // register, and not a merge of two sources, in front of the other five stages.
+  function automatic logic [46:0] first_stage(input logic [36:0] value, input logic high);
+    logic signed [46:0] wide;
+    wide = {value, 10'd0};
+    return high ? 47'(wide >>> 32) : wide;
+  endfunction
+
+  logic signed [36:0] staged_value;
+  logic               staged_high;
+  logic [46:0]        wide_staged;
+  logic               wide_sign;
+
+  always_comb begin
+    staged_value = wide_y;
+    staged_high  = step[7] ? wide_y[34:32] != '0 : wide_shift[5];
+    if (step[3]) begin
+      staged_value = wide_x_first;
+      staged_high  = 1'b0;
+    end
+    if (step[8]) begin
+      staged_value = wide_x_det;
+      staged_high  = shift_sum[5];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[3] || step[5] || step[7] || step[8] || step[9]) begin
+      wide_staged <= first_stage(staged_value, staged_high);
+      wide_sign   <= staged_value[36];
+    end
+  end
+
+  // Cuz stays in wide_staged through step 4, where shift_d is found.
+  assign size_d = magnitude(40'($signed(wide_staged[46:10]))) | magnitude(40'(wide_y));
+
+  fit_shift #(.IN_WIDTH(47), .OUT_WIDTH(18), .AMOUNT_BITS(5), .SIGNED(1'b1)) shift_wide (
+    .value(wide_staged), .amount(wide_shift[4:0]), .shifted(wide_shifted));
+
+  // 2x2 solve
   // shift = bitlen(det) - 18 + shift_a - shift_d + 14, with bitlen(det) as
   // the position of its leading one plus one, and ten more on the shifter.
   // wide_y holds det in steps 7 and 8, and in step 8 the shifter amount
@@ -460,14 +455,23 @@ module fit_solve import fit_pkg::*; (
   end
 
   // numerators, with the clamp decided from the bits above the kept window
+  // The clamp looks at bits 27 to 45 of the staged value, the ones above the
+  // window of a shift of ten or more. Its mask is set from the shift sum in
+  // step 8, so no decoder of the amount sits in steps 9 and 10. After a shift
+  // by 32 these bits are all sign, and the clamp stays off.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [46:17] above;
+  logic [28:0] mask_full;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [45:27] over_mask;
   logic         over;
 
-  // A shift of a constant, not a compare per bit, to keep this off the carry chains
-  assign above = 30'h3FFF_FFFF << wide_shift;
-  assign over  = |((wide_in[36:17] ^ {20{wide_sign}}) & above[46:27]);
+  assign mask_full = 29'h1FFF_FFFF << shift_sum[4:0];
+
+  always_ff @(posedge clk) begin
+    if (step[8]) over_mask <= mask_full[28:10];
+  end
+
+  assign over = |((wide_staged[45:27] ^ {19{wide_sign}}) & over_mask);
 
   assign fail = fail_det | fail_shift;
 
