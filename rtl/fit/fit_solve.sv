@@ -187,7 +187,8 @@ module fit_solve import fit_pkg::*; (
   //   step 18: root*2^pair
   //   step 20: in*in  out*out  rl*R
   // The sums times 1/n run on every idle cycle, so that the late start
-  // signal stays out of the operand path.
+  // signal stays out of the operand path. Every product but the threshold is
+  // registered inside its multiplier (fit_mult).
   localparam int MULTS = 10;
 
   logic signed [17:0] mult_a [MULTS];
@@ -272,21 +273,27 @@ module fit_solve import fit_pkg::*; (
   assign mult_a[9] = 18'(slot_residual);
   assign mult_b[9] = 18'(slot_radius);
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [35:0] product_threshold;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [35:0] product_threshold;
 
   assign product_threshold = mult_a[9] * mult_b[9];
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < MULTS; i++) product[i] <= mult_a[i] * mult_b[i];
-
-    // The threshold min(rl * R, 2^24 - 1) saturates in the product register
-    // itself, through the synchronous set of its flip-flops. Its multiplier
-    // runs only rl * R and its operands come straight from their slots, so
-    // the product is zero in every other step and the set needs no step term.
-    if (product_threshold[27:24] != '0) product[9][23:0] <= '1;
+  for (genvar i = 0; i < MULTS - 1; i++) begin : g_mult
+    fit_mult mult (.clk, .a(mult_a[i]), .b(mult_b[i]), .product(product[i]));
   end
+
+  // The threshold min(rl * R, 2^24 - 1) saturates in the product register
+  // itself, through the synchronous set of its flip-flops, so this product
+  // stays in the fabric. Its multiplier runs only rl * R and its operands
+  // come straight from their slots, so the product is zero in every other
+  // step and the set needs no step term.
+  logic signed [35:0] product_limited;
+
+  always_ff @(posedge clk) begin
+    product_limited <= product_threshold;
+    if (product_threshold[27:24] != '0) product_limited[23:0] <= '1;
+  end
+
+  assign product[MULTS-1] = product_limited;
 
   // centroid
   // round(x, s) is written as (x >>> s) + x[s-1] throughout, which keeps the
@@ -365,8 +372,8 @@ module fit_solve import fit_pkg::*; (
   // step 9 and num_y in step 10. Ten zero bits sit below the value, so that det
   // shifted by the position of its leading one gives the table index, and the
   // other shifts add ten to their amount.
-  logic signed [36:0] wide_y;
-  logic signed [36:0] wide_x_first, wide_x_det;
+  logic signed [36:0] wide_x, wide_y;
+  logic signed [36:0] wide_x_det;
   logic [5:0]         wide_shift;
   logic [5:0]         det_top;
   logic [30:0]        spread_term;
@@ -375,11 +382,13 @@ module fit_solve import fit_pkg::*; (
   logic signed [7:0]  shift_sum, shift_part;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign wide_x_first = 37'($signed(centered(35'(suz_q), {product[5][25:0] + 26'($signed(product[4][35:17])), product[4][16:7]})));
-  assign wide_x_det   = 37'(product[6]) - 37'(product[7]);
+  assign wide_x_det = 37'(product[6]) - 37'(product[7]);
 
   always_ff @(posedge clk) begin
-    if (step[3]) wide_y <= 37'($signed(centered(35'(svz_q), {product[8][25:0] + 26'($signed(product[7][35:17])), product[7][16:7]})));
+    if (step[3]) begin
+      wide_x <= 37'($signed(centered(35'(suz_q), {product[5][25:0] + 26'($signed(product[4][35:17])), product[4][16:7]})));
+      wide_y <= 37'($signed(centered(35'(svz_q), {product[8][25:0] + 26'($signed(product[7][35:17])), product[7][16:7]})));
+    end
     if (step[6] || step[8]) wide_y <= difference_y;
   end
 
@@ -401,8 +410,8 @@ module fit_solve import fit_pkg::*; (
   always_comb begin
     staged_value = wide_y;
     staged_high  = step[7] ? wide_y[34:32] != '0 : wide_shift[5];
-    if (step[3]) begin
-      staged_value = wide_x_first;
+    if (step[4]) begin
+      staged_value = wide_x;
       staged_high  = 1'b0;
     end
     if (step[8]) begin
@@ -412,14 +421,13 @@ module fit_solve import fit_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    if (step[3] || step[5] || step[7] || step[8] || step[9]) begin
+    if (step[4] || step[5] || step[7] || step[8] || step[9]) begin
       wide_staged <= first_stage(staged_value, staged_high);
       wide_sign   <= staged_value[36];
     end
   end
 
-  // Cuz stays in wide_staged through step 4, where shift_d is found.
-  assign size_d = magnitude(40'($signed(wide_staged[46:10]))) | magnitude(40'(wide_y));
+  assign size_d = magnitude(40'(wide_x)) | magnitude(40'(wide_y));
 
   fit_shift #(.IN_WIDTH(47), .OUT_WIDTH(18), .AMOUNT_BITS(5), .SIGNED(1'b1)) shift_wide (
     .value(wide_staged), .amount(wide_shift[4:0]), .shifted(wide_shifted));
