@@ -191,6 +191,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic       start;
   logic       ready [2];
   logic       next_ctx;
+  logic       both_pick;
   logic       next_open;
   logic       active_next;
   turn_kind_t kind_next;
@@ -249,9 +250,10 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
       endcase
       ready[c] = ready[c] && allow[c];
     end
-    next_ctx  = prefer[0] && ready[0] ? 1'b0 :
-                prefer[1] && ready[1] ? 1'b1 :
-                ready[!last_ctx] ? !last_ctx : last_ctx;
+    // The pick between two ready contexts comes from registers alone. With
+    // neither ready no turn starts, so next_ctx is free there.
+    both_pick = prefer[0] ? 1'b0 : prefer[1] ? 1'b1 : !last_ctx;
+    next_ctx  = ready[1] && (!ready[0] || both_pick);
     next_open = ready[!last_ctx] || (ready[last_ctx] && state[last_ctx] != CTX_IDLE);
     start     = turn_active ? turn_last && next_open : ready[0] || ready[1];
   end
