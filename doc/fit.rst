@@ -659,8 +659,10 @@ measures. The kind of the running turn is held one-hot (``load_turn``,
 alone, and the end of the turn only enables the start. This gives the same
 choice as picking after the end, because ``last_ctx`` is the turn's own context
 while a turn runs, and that context can only follow itself with a round or a
-candidate turn. A load ends on the word of the source picked at its header,
-without the source multiplexer in front.
+candidate turn. Between two ready contexts the pick depends on registers
+alone (``prefer`` and ``last_ctx``), and with neither ready no turn starts, so
+``next_ctx`` is one LUT of the two ready flags. A load ends on the word of the
+source picked at its header, without the source multiplexer in front.
 
 A candidate turn waits for its answer under ``answer_open``, which is set in
 its second cycle and cleared by the answer. Whether a deny goes on with a round
@@ -718,7 +720,11 @@ multipliers between its steps. Every value that a multiplier takes in a step is
 registered in its own slot, which the synchronous reset of its flip-flops clears
 in every other step. The operand of a multiplier is then the OR of its slots
 (one LUT4 per bit for up to four slots) instead of a wide multiplexer, and two
-multipliers that take the same values in the same steps share that OR. The
+multipliers that take the same values in the same steps share that OR. Every
+product but the threshold is registered in the output register of its
+MULT18X18D (``fit_mult``), so no fabric path runs through a multiplier. A path
+either ends at a multiplier input or starts at its output register, and the
+routing into and out of the multiplier row never falls into one cycle. The
 slots are loaded in these steps, and the products follow two steps later:
 
 .. list-table::
@@ -762,8 +768,9 @@ inside ``R - w`` and ``R + w``, and fold the rounding of the centroid into
 Values with a limit of all ones (``rsq``, its 24-bit copy and the threshold) are
 saturated through the synchronous set of their flip-flops, and values clamped at
 zero (``K`` and ``R - w``) are cleared the same way. The threshold saturates in
-the product register of ``residual_limit * R``. That multiplier runs nothing
-else and takes its operands straight from two slots, so its product is zero in
+the product register of ``residual_limit * R``, which is therefore a fabric
+register and not the one in the multiplier. That multiplier runs nothing else
+and takes its operands straight from two slots, so its product is zero in
 every other step and the set needs no step term.
 
 Two 1024-entry tables (reciprocal and square root) and the hit memory take three
@@ -773,9 +780,19 @@ port reads ``recip_n`` from entries 1 to 64.
 Every variable shift of the solve is a log shifter (``fit_shift``) whose stages
 are mapped by hand to one LUT4 per bit (``fit_mux``), because abc9 otherwise
 collapses each shifter into a wide multiplexer per output bit at two to three
-times the logic. The first stage of the shared shifter (``fit_merge``) also
-forms the OR of its two sources. The shifters are kept as narrow as the value
-ranges allow.
+times the logic. The shifters are kept as narrow as the value ranges allow.
+
+The shared shifter does its shift by 32 one step early, into its input
+register ``wide_staged``, because the amount bit for it is known by then. It
+is 0 for ``Cuz`` and ``Cvz``, the OR of bits 32 to 34 of ``det``, and bit 5
+of the shift sum for the numerators, which is formed in step 8. So the
+register feeds the remaining five stages directly, and the clamp of the
+numerators tests bits 27 to 45 of the staged value against a mask that is
+also set from the shift sum in step 8. After a shift by 32 those bits are
+all sign, and the clamp stays off, as it must for a value of at most 37 bits.
+``Cuz`` waits in its own register (``wide_x``) from step 3 to step 4, so that
+the two adders behind ``mu*Sz`` end at a flip-flop and not at the shifter
+input.
 
 .. list-table::
    :header-rows: 1
@@ -840,13 +857,13 @@ CABGA554 --out-of-context --placer static --freq 100``:
 
    SPEED=7 SEED=1 OUT=build/ooc/fit7 flow/ooc.sh fit_engine 100 \
      rtl/rich_pkg.sv rtl/fit/fit_pkg.sv rtl/fit/fit_carry.sv rtl/fit/fit_mux.sv \
-     rtl/fit/fit_merge.sv rtl/fit/fit_shift.sv rtl/fit/fit_solve.sv rtl/fit/fit_engine.sv
+     rtl/fit/fit_shift.sv rtl/fit/fit_mult.sv rtl/fit/fit_solve.sv rtl/fit/fit_engine.sv
 
 and again with ``SPEED=8`` and other seeds. The LUT4 equivalent counts a LUT4
 as one and a carry cell or a LUT RAM cell as two. The first column is the first
 version of the engine, the second the engine before the grade 7 work, run
 through the same commands. The block RAMs (3) and multipliers (15, five in the
-pass unit and ten in the solve) are the same in the last three.
+pass unit and ten in the solve) are the same in the last four.
 
 .. list-table::
    :header-rows: 1
@@ -857,15 +874,18 @@ pass unit and ten in the solve) are the same in the last three.
      - After grade 7 work
      - Cleared reference bits
      - Ring fits first
+     - Staged shifter
    * - LUT4
      - 2,745
      - 1,737
      - 1,750
      - 1,775
      - 1,975
+     - 1,986
    * - Carry cells (CCU2C)
      - 617
      - 563
+     - 555
      - 555
      - 555
      - 555
@@ -875,30 +895,35 @@ pass unit and ten in the solve) are the same in the last three.
      - 74
      - 76
      - 72
+     - 72
    * - LUT4 equivalent
      - 4,119
      - 3,011
      - 3,008
      - 3,037
      - 3,229
+     - 3,240
    * - Flip-flops
      - 2,661
      - 2,882
      - 2,884
      - 2,884
      - 3,097
+     - 2,831
    * - Fmax, speed grade 8, seeds 1 and 2
      - 96.3 and 101.8 MHz
      - 115.0 and 117.1 MHz
      - 128.4 and 130.0 MHz
      - 121.8 and 125.5 MHz
      - 120.34 MHz (seed 1)
+     - 128.93 and 122.74 MHz
    * - Fmax, speed grade 7, seeds 1, 2 and 3
      - 88.0 and 85.3 MHz (seeds 1 and 2)
      - 104.3, 99.3 and 102.3 MHz
      - 111.7, 113.3 and 109.8 MHz
      - 109.8 and 109.7 MHz (seeds 1 and 2)
      - 106.24 MHz (seed 1)
+     - 116.85 and 113.08 MHz (seeds 1 and 2)
 
 The fifth column adds the cleared low bits of the reference and the seed band of
 ``first_band`` (runs/quality.md). The fraction LUT RAM takes the two extra LUT
@@ -942,5 +967,35 @@ in LUT RAM into the band test (seed 3). Seed 4 was not run, and hold was not
 analysed out of context. The LUT4 equivalent moves by about ten between
 rewrites of the same logic, so the three fewer than before are within that
 spread.
+
+The last column is commit eea36f3. On b8f26f9 the grade 7 worst path ran from
+``wide_sign`` through the merge of ``wide_x`` and ``wide_late``, the five
+shift stages and the clamp into ``slot_sx`` (eight LUTs, 9.41 ns with 7.08 ns
+of routing). In the whole design on grade 7 (netlist of 381b41e, seed 2,
+73.64 MHz against 75) the path ran from ``slot_szl`` through the operand OR
+and the multiplier of ``product[7]`` into a fabric flip-flop, 4.16 ns of
+logic and 9.41 ns of routing, because the floorplan fixes the multipliers in
+their row and the slots and products sit in the band around it. Three changes
+address these paths, and none of them changes a cycle:
+
+- the shift by 32 is taken into ``wide_staged`` one step early, and the clamp
+  mask is set from the shift sum in step 8 (e7fc2ce). Grade 7 seed 1 then
+  gives 111.12 MHz and the worst path moves to the turn control;
+- the products are registered inside the multipliers (``fit_mult``), and
+  ``Cuz`` waits in ``wide_x`` before it enters the shifter stage (ee8169f).
+  The product flip-flops in the fabric go away, and the engine has 266
+  fewer flip-flops;
+- ``next_ctx`` is one LUT of the two ready flags (eea36f3).
+
+The same commands on 13fd329, whose engine is that of b8f26f9, give 102.82 MHz
+on grade 7 seed 2 and 111.41 MHz on grade 8 seed 2, so both grades gain on
+both seeds. On eea36f3 the worst path of grade 7 and of grade 8 seed 1 is the
+turn loop (about ten LUTs from the context states through the room test, the
+ready flags and the start into the turn registers, 8.56 and 8.84 ns on grade
+7 with 6.02 and 6.30 ns of routing), and on grade 8 seed 2 a pass unit path
+into ``p6_kept``. Seeds 3 and 4, hold out of context and the whole design
+were not run for this column, so the effect on the whole-design fit_clk is
+not measured yet. A room test written as a compare of ``owed`` per count of
+the other places was tried and dropped, because it gave 106.55 and 103.24 MHz.
 
 There is no iterative divider, so no feedback loop closes through the solve.

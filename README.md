@@ -182,7 +182,7 @@ and the builder's fallback ring of 8d35f2a about 280 and one EBR):
 | link receivers (4) | 4 x 1,457 (a627b84) | 3,600 |
 | merger unit (queues, map, merger) | 5,603 | 5,000 with the grouper |
 | grouper and dispatcher | about 2,500 | |
-| fit engines (8) | 8 x 3,229 (b8f26f9, out of context) | 27,200 |
+| fit engines (8) | 8 x 3,240 (eea36f3, out of context) | 27,200 |
 | seed array (2 units, queues) | 8,524 (d0d5c28) | 6,000 |
 | builder | 1,780 (8d35f2a, with the fallback ring) | 1,800 |
 | latency buffer and SRAM controller | 2,383 | 2,500 |
@@ -198,6 +198,7 @@ third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
 | Unit | Grade 8 | Grade 7 | Commit |
 |---|---|---|---|
 | fit engine | 120.34 (seed 1) | 106.24 (seed 1) | b8f26f9 |
+| fit engine, staged shifter, products in the multipliers | 128.93, 122.74 | 116.85, 113.08 | eea36f3 |
 | seed array | 114.25 (seed 1) | 101.00 (seed 1) | ac2fe60 |
 | link receiver | link_clk 124.5, group_clk 185.0 | 113.9, 167.1 | 93e478e |
 | link receiver, gearing search and eye offset setting | link_clk 124.52, group_clk 182.78 | 112.02, 161.16 | a627b84 |
@@ -233,6 +234,13 @@ Missed targets:
   in each engine queue (doc/group.rst, section Timing and size). The unit
   rework for grade 7 (merger, latency buffer, port A, group unit) is on main
   but not routed on grade 7.
+  A diagnostic grade 7 run of the 381b41e netlist on seed 2 gave fit_clk 73.64
+  MHz, from an operand slot of an engine's solve through its multiplier into
+  a fabric product register (9.41 ns of routing). eea36f3 registers the
+  products inside the multipliers and takes the shared shifter's first stage
+  one step early, which takes the engine out of context to 116.85 and 113.08
+  MHz on grade 7 (runs/fit_g7_timing.md), but the whole design has not been
+  placed and routed with it.
 - fit_clk has a thin margin in the whole design: 81.9 to 88.9 MHz on
   sixteen routed seeds (84.77 and 87.50 on 72547eb), but 74.47 against 75 on
   78e5257 seed 4 (an engine's seed band compare to `ctx_malformed`, 10.65 ns
