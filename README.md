@@ -70,7 +70,7 @@ stage is redone when the content of its inputs changes.
 
 Figures name the run and commit that made them. The RTL, tests and documents
 are those of the commit that carries this README, whose RTL is that of
-efbe610. Since release 1.0 (381b41e) it has these changes, each run in the
+d8a0e2b. Since release 1.0 (381b41e) it has these changes, each run in the
 unit benches, `make tb-top-short`, `make tb-top-worst` and out of context,
 but not yet placed and routed in the whole design:
 
