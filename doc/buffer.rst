@@ -230,8 +230,9 @@ A frame is 54 bits, so frames are at least 1.35 us apart, and a start bit may
 follow the last CRC bit directly. The line is sampled with ``exp_clk`` and
 passes two flops before the decoder, because its board phase is not known.
 A frame with a bad CRC or a time above 63,999 is dropped and counted as a CRC
-error. Good frames cross to ``sys_clk`` in a 16-entry ``dc_fifo``. A good frame
-that finds it full is dropped and counted as lost.
+error. Good frames cross to ``sys_clk`` in a 16-entry ``dc_fifo`` with two
+output registers behind it. Up to 18 good frames wait behind the one being
+read out, and a further one is dropped and counted as lost.
 
 Readout
 -------

@@ -424,7 +424,9 @@ Control and status
      - 2
      - 0
      - RW
-     - bit 0 holds PHY A in reset, bit 1 PHY B
+     - bit 0 holds PHY A in reset, bit 1 PHY B. Bit 1 stops the register bus
+       until a later access of the same request clears it, or a ``sys_clk``
+       reset does
    * - 0x014
      - SNAPSHOT
      - 32
@@ -447,7 +449,8 @@ Control and status
      - 0
      - RW
      - bit 0 is set by every ``sys_clk`` reset after configuration and stays
-       set until a write with bit 0 set clears it
+       set until a write with bit 0 set clears it. The reset that lasts until
+       the local PLL first locks after configuration leaves it clear
    * - 0x020
      - MDIO_COMMAND
      - 27
@@ -476,7 +479,8 @@ clock losses while the eye is kept. The gearing bit is the order that the
 link uses. It is the order found when eye found is set, and during a search
 in automatic mode it can change with every failed scan. For example, a
 board whose four links run, with link 2 on a gearbox that has Q3 as the
-oldest bit, reads 0x40F0F.
+oldest bit, reads 0x40F0F. A read has status 0 in every domain state. While
+``group_clk`` is in reset every link shows down, and eye found is kept.
 
 A receive clock is flagged lost from 64 ``sys_clk`` cycles after its last
 edge until the edges return. A loss shorter than the time between two

@@ -130,9 +130,12 @@ Slot sequence
   burst of that link.
 
 Order check
-  A hit whose time is lower than that of the previous hit in the same burst is
-  dropped and counted, and the slot's damage bit is set. One bad word costs one
-  hit.
+  Of two hits out of time order in a burst, the lower is dropped when it is
+  also lower than the last hit written, and otherwise the one before it. Either
+  way one hit is dropped and counted, and the slot's damage bit is set, so one
+  bad word costs one hit and the queue stays in time order. For hits 1000,
+  2000, 1995, 3000 the receiver writes 1000, 1995, 3000, and for 5000, 100,
+  6000 it writes 100, 6000.
 
 Bad burst
   On a bad CRC, a bad count or a framing error inside the burst, the hits of
