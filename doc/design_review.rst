@@ -226,7 +226,8 @@ The rows below are the faults that were shown.
      - major
      - Fixed in the merger. The lateness timers form a chain. A SOB starts a
        timer only when none runs and its slot follows the slot of the
-       previous timer, or when no timer has started for a slot period plus
+       previous timer, a slot period less the lateness limit after that
+       timer started, or when no timer has started for a slot period plus
        the lateness limit. A reference to the merge slot was not taken,
        because the merge slot lags several slots behind the SOBs at the rated
        load, and with no timer starting, a slot with a link down would never

@@ -183,21 +183,26 @@ of any number. One bad slot number therefore starts no timer and costs only
 that burst. The verdict (late mask and arrival stamp) of each slot is kept in
 a ring of 32 slots with the slot number as tag.
 
-The timers form a chain. A SOB starts a timer only when no timer runs and its
-slot is the one after the previous timer's slot (``timer_next``). When no
-timer has started for a slot period plus ``late_limit`` (``stale``), any
-in-sequence SOB starts one, which picks the chain up again after a skipped
-slot, an outage or a renumbering of every board. A board that restarts its
-numbering ahead of the others therefore starts no timer while the others keep
-the chain going. For example, with board 3 five slots ahead, its SOB for slot
-1507 arrives with the others' SOBs for 1502. It starts nothing, the timer of
-1502 runs its full length, and no healthy link is found late. The bursts of
-board 3 are left out while their headers are newer than the merge slot. A
-merger that keeps up reaches their numbers before the timers of those slots
-start and takes them. A merger that lags finds the verdict, which marks board
-3 late because its latest SOB is for a later slot, and drops them as late. A
-timer is never ended early, so ``late_limit`` must stay below a slot period,
-or the next slot would find the timer still running and get none.
+The timers form a chain. A SOB starts a timer only when no timer runs, its
+slot is the one after the previous timer's slot (``timer_next``) and a slot
+period less ``late_limit`` has passed since that timer started (``due``).
+When no timer has started for a slot period plus ``late_limit`` (``stale``),
+any in-sequence SOB starts one, which picks the chain up again after a
+skipped slot, an outage or a renumbering of every board. A board that
+restarts its numbering ahead of the others therefore starts no timer while
+the others keep the chain going. With board 3 one slot ahead and 2.5 us
+behind the others, its SOB for 1503 comes 2.5 us after the timer of 1502
+started, which is too soon. The others start the timer of 1503 a slot period
+after that of 1502, and board 3 counts as arrived for it. With board 3 five
+slots ahead, its SOB for slot 1507 arrives with the others' SOBs for 1502. It
+starts nothing, the timer of 1502 runs its full length, and no healthy link
+is found late. The bursts of board 3 are left out while their headers are
+newer than the merge slot. A merger that keeps up reaches their numbers
+before the timers of those slots start and takes them. A merger that lags
+finds the verdict, which marks board 3 late because its latest SOB is for a
+later slot, and drops them as late. A timer is never ended early, so
+``late_limit`` must stay below a slot period, or the next slot would find the
+timer still running and get none.
 
 A link is *silent* when it has sent no SOB for two slot periods plus
 ``late_limit``, and a timer for the merge slot or a newer one has run out.

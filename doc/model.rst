@@ -165,9 +165,9 @@ others live. The model skips a slot that no link has, while the merger sends
 an empty slot mark for it, so a testbench leaves out the marks that carry
 every damage bit and no hits on both sides.
 
-The lateness timer starts at the earliest SOB of a slot from a link that is in
-sequence and not rejoining, and a burst whose SOB starts more than 2 us later
-is late. A bad burst whose SOB number was damaged is late whenever its slot
+The lateness timers follow the chain of the specification (section Merge),
+started by SOBs of links that are in sequence and not rejoining, and a burst
+whose SOB starts more than 2 us after its slot's timer is late. A bad burst whose SOB number was damaged is late whenever its slot
 had a timer, because the tracker never sees its number arrive.
 
 Grouping, fits and primitives

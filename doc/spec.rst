@@ -289,12 +289,17 @@ document (section Protocol model check). The timer chain below is not in the
 models.
 
 The lateness timers form a chain. A SOB starts the timer of its slot only when
-no timer runs and the slot follows the slot of the previous timer, or when no
-timer has started for a slot period plus the lateness limit. A timer is never
-ended early, so the lateness limit must stay below a slot period. A board that
-numbers ahead of the others therefore starts no timer and makes no other link
-late. Its bursts are taken when the merge slot reaches their numbers before the
-timers of those slots have run out, and are dropped as late after that.
+no timer runs and either the slot follows the slot of the previous timer and
+at least a slot period less the lateness limit has passed since that timer
+started, or no timer has started for a slot period plus the lateness limit. A
+timer is never ended early, so the lateness limit must stay below a slot
+period. A board that numbers ahead of the others sends the SOB of slot
+``k + 1`` while the others are still in slot ``k``. When it comes less than a
+slot period less the lateness limit after the timer of ``k`` started, it
+starts no timer and makes no other link late. Its bursts are taken when the
+merge slot reaches their numbers before the timers of those slots have run
+out, and are dropped as late after that.
+
 
 Merged hit
 ~~~~~~~~~~

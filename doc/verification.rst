@@ -1343,8 +1343,9 @@ Beyond that, each run leaves out the following.
 The pipeline model has no rejoin hold yet, so the corrected rule is checked at
 message level only. Neither model has the timer chain that the merger took
 for review finding C5 (a timer starts only when none runs and its slot
-follows the previous timer's slot), so that chain is checked by the
-top-level cases and the C++ model test alone.
+follows the previous timer's slot, a slot period less the lateness limit
+after that timer started), so that chain is checked by the top-level cases
+and the C++ model test alone.
 
 What is not covered yet
 -----------------------

@@ -315,8 +315,9 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
   for (const auto& late : timing.late) forced_late.insert({late.link, late.slot});
 
   // An in-sequence SOB starts the lateness timer of its slot when no timer
-  // runs and its slot follows the previous timer's slot, or when no timer
-  // has started for a slot period and the lateness limit.
+  // runs and either its slot follows the previous timer's slot and a slot
+  // period less the lateness limit has passed since that timer started, or
+  // no timer has started for a slot period and the lateness limit.
   std::unordered_map<uint32_t, uint64_t> timer_start, first_sob;
   std::vector<std::pair<uint64_t, uint32_t>> timer_sobs;
   for (const auto& link : links)
@@ -333,7 +334,8 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
     uint32_t last_slot = 0;
     for (const auto& [sob_ps, slot] : timer_sobs) {
       bool running = started && sob_ps < last_ps + late_ps;
-      bool chained = !started || slot == ((last_slot + 1) & 0xFFFFFF) || sob_ps >= last_ps + kSlotPs + late_ps;
+      bool next = slot == ((last_slot + 1) & 0xFFFFFF) && sob_ps + late_ps >= last_ps + kSlotPs;
+      bool chained = !started || next || sob_ps >= last_ps + kSlotPs + late_ps;
       if (running || !chained) continue;
       timer_start.insert({slot, sob_ps});
       started = true;

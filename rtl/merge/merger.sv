@@ -180,7 +180,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic [3:0][23:0]  seq_expect, seq_restart, sob_last;
   logic [3:0]        sob_in, match_expect, match_restart, match_next;
   logic [3:0][23:0]  sob_in_slot;
-  logic              timer_valid, timer_expired, timer_done, stale;
+  logic              timer_valid, timer_expired, timer_done, stale, due;
   logic [23:0]       timer_slot, timer_next;
   logic [15:0]       timer;
   logic [16:0]       stale_limit;
@@ -194,10 +194,12 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic [3:0]                      ring_late  [RING];
   logic [23:0]                     ring_stamp [RING];
 
-  // A timer starts only for the slot after the previous timer's slot, or for
-  // any slot once no timer has started for a slot period and the lateness
-  // limit, and never while another timer runs. A board that numbers ahead
-  // then starts no timers while the others keep the chain going.
+  // A timer starts for the slot after the previous timer's slot once a slot
+  // period less the lateness limit has passed since that timer started, or
+  // for any slot once no timer has started for a slot period and the
+  // lateness limit, and never while another timer runs. A board that numbers
+  // ahead sends its SOB for the next slot sooner than that, so it starts no
+  // timer while the others keep the chain going.
   //
   // The SOB compares take one cycle and their results are used in the next.
   // The sequence and timer compares are made on the SOB number at the port, a
@@ -247,7 +249,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       in_sequence[i] = sob_in[i] && seq_valid[i] && (match_expect[i] || match_restart[i]);
-      starts[i]      = in_sequence[i] && (!timer_valid || match_next[i] || stale);
+      starts[i]      = in_sequence[i] && (!timer_valid || match_next[i] && due || stale);
     end
     starter = starts[0] ? 2'd0 : starts[1] ? 2'd1 : starts[2] ? 2'd2 : 2'd3;
   end
@@ -285,6 +287,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       timer         <= '0;
       timer_done    <= 1'b0;
       stale         <= 1'b0;
+      due           <= 1'b0;
       stale_limit   <= '0;
       arrived       <= '0;
       timer_stamp   <= '0;
@@ -309,6 +312,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       timer_done  <= !start && {1'b0, timer} + 17'd1 >= {1'b0, late_limit};
       stale_limit <= {1'b0, late_limit} + 17'(SLOT_CYCLES);
       stale       <= {1'b0, timer} >= stale_limit;
+      due         <= {1'b0, timer} + {1'b0, late_limit} >= 17'(SLOT_CYCLES);
 
       // verdict of the finished slot
       if (finish) begin
