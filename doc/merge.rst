@@ -180,8 +180,8 @@ link that is up and in sequence, and records which links sent their SOB for
 the slot before ``late_limit`` cycles have passed. A SOB is in sequence when
 its number follows the link's previous in-sequence SOB, or its previous SOB
 of any number. One bad slot number therefore starts no timer and costs only
-that burst. The verdict (late mask and arrival stamp) of each slot is kept in
-a ring of 32 slots with the slot number as tag.
+that burst. The verdict (late mask) of each slot is kept in a ring of 32
+slots with the slot number as tag.
 
 The timers form a chain. A SOB starts a timer only when no timer runs, its
 slot is the one after the previous timer's slot (``timer_next``) and a slot
@@ -209,8 +209,17 @@ A link is *silent* when it has sent no SOB for two slot periods plus
 A silent link is never waited for. A live link that is left out of 64 slots
 in a row, with nothing queued and no SOB for the slot, is no longer live.
 
-The arrival stamp of a slot is the timebase at the start of its timer. A slot
-that had no timer gets the timebase at its release.
+The arrival stamp of a slot is the timebase at its first SOB from any link
+that is in sequence or sends its first SOB since it came up, whether the SOB
+starts a timer or not. Such a SOB is queued for its link (``stamp_pending``),
+and one queued SOB a cycle is served, the lowest link first. Serving reads the
+stamp ring of 32 slots at the SOB's slot and writes the timebase and tag
+there in the same cycle, unless the entry already holds that slot, so the
+earliest SOB of a slot wins. The stamp is taken four to seven cycles after
+the SOB report. At the slot mark the merger takes the stamp of the merge slot from
+the ring (``stamp_found``), and a slot without one gets the timebase at its
+release.
+
 
 Protocol model
 --------------

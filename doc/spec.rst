@@ -285,8 +285,8 @@ the next header of the link commits, which leaves the link out of ``s``.
 
 These rules were settled by model checking the protocol. The models, what
 they found and what they leave out are described in the verification
-document (section Protocol model check). The timer chain below is not in the
-models.
+document (section Protocol model check). The timer chain and the stamps
+below are not in the models.
 
 The lateness timers form a chain. A SOB starts the timer of its slot only when
 no timer runs and either the slot follows the slot of the previous timer and
@@ -299,6 +299,12 @@ slot period less the lateness limit after the timer of ``k`` started, it
 starts no timer and makes no other link late. Its bursts are taken when the
 merge slot reaches their numbers before the timers of those slots have run
 out, and are dropped as late after that.
+
+Every slot is stamped with the timebase at its first SOB from any link,
+whether that SOB starts a timer or not. A SOB counts when it is in sequence
+or the first of its link since the link came up, so a damaged slot number
+stamps nothing. The stamps are kept in a ring of 32 slots, and a slot
+released without one takes the timebase at its release.
 
 
 Merged hit

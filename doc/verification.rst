@@ -1344,8 +1344,9 @@ The pipeline model has no rejoin hold yet, so the corrected rule is checked at
 message level only. Neither model has the timer chain that the merger took
 for review finding C5 (a timer starts only when none runs and its slot
 follows the previous timer's slot, a slot period less the lateness limit
-after that timer started), so that chain is checked by the top-level cases
-and the C++ model test alone.
+after that timer started) or the arrival stamps, so these are checked by the
+merge cases of the unit and top-level testbenches and the C++ model test
+alone.
 
 What is not covered yet
 -----------------------

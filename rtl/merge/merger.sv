@@ -185,14 +185,12 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic [15:0]       timer;
   logic [16:0]       stale_limit;
   logic [3:0]        arrived;
-  logic [23:0]       timer_stamp;
   logic              final_valid;
   logic [23:0]       final_slot;
 
   logic [RING-1:0]                 ring_valid;
   logic [23-RING_BITS:0]           ring_tag   [RING];
   logic [3:0]                      ring_late  [RING];
-  logic [23:0]                     ring_stamp [RING];
 
   // A timer starts for the slot after the previous timer's slot once a slot
   // period less the lateness limit has passed since that timer started, or
@@ -290,7 +288,6 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       due           <= 1'b0;
       stale_limit   <= '0;
       arrived       <= '0;
-      timer_stamp   <= '0;
       final_valid   <= 1'b0;
       final_slot    <= '0;
       ring_valid    <= '0;
@@ -328,7 +325,6 @@ module merger import rich_pkg::*; import merge_pkg::*; (
         timer_slot    <= start_slot_q;
         timer_next    <= start_slot_q + 1'b1;
         timer         <= '0;
-        timer_stamp   <= timebase[23:0];
         ring_valid[start_slot_q[RING_BITS-1:0]] <= 1'b0;
         for (int i = 0; i < 4; i++)
           arrived[i] <= (sob_q[i] && sob_slot_q[i] == start_slot_q) ||
@@ -342,9 +338,51 @@ module merger import rich_pkg::*; import merge_pkg::*; (
 
   always_ff @(posedge clk)
     if (finish) begin
-      ring_tag[timer_slot[RING_BITS-1:0]]   <= timer_slot[23:RING_BITS];
-      ring_late[timer_slot[RING_BITS-1:0]]  <= ~arrived;
-      ring_stamp[timer_slot[RING_BITS-1:0]] <= timer_stamp;
+      ring_tag[timer_slot[RING_BITS-1:0]]  <= timer_slot[23:RING_BITS];
+      ring_late[timer_slot[RING_BITS-1:0]] <= ~arrived;
+    end
+
+  // ---------------------------------------------------------------------
+  // arrival stamps
+
+  // The stamp of a slot is the timebase at its first SOB from any link, also
+  // one that starts no timer. A SOB counts when it is in sequence or the
+  // first since the link came up, so a damaged number writes nothing. The
+  // pending SOBs are served one a cycle, lowest link first, and the ring is
+  // read and written in the same cycle, so two SOBs of one slot never both
+  // write.
+  logic [3:0]            stamp_pending, stamp_pick;
+  logic                  stamp_request, stamp_new;
+  logic [23:0]           stamp_slot;
+  logic [RING-1:0]       stamp_valid;
+  logic [23-RING_BITS:0] stamp_tag   [RING];
+  logic [23:0]           stamp_value [RING];
+
+  assign stamp_pick = stamp_pending & (~stamp_pending + 1'b1);
+  assign stamp_new  = !(stamp_valid[stamp_slot[RING_BITS-1:0]] &&
+                        stamp_tag[stamp_slot[RING_BITS-1:0]] == stamp_slot[23:RING_BITS]);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      stamp_pending <= '0;
+      stamp_request <= 1'b0;
+      stamp_slot    <= '0;
+      stamp_valid   <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (stamp_pick[i]) stamp_slot <= sob_last[i];
+        if (sob_q[i] && link_up[i] && (sequence_q[i] || !seq_valid[i])) stamp_pending[i] <= 1'b1;
+        else if (stamp_pick[i])                                             stamp_pending[i] <= 1'b0;
+      end
+      stamp_request <= stamp_pending != 4'b0000;
+
+      if (stamp_request && stamp_new) stamp_valid[stamp_slot[RING_BITS-1:0]] <= 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (stamp_request && stamp_new) begin
+      stamp_tag[stamp_slot[RING_BITS-1:0]]   <= stamp_slot[23:RING_BITS];
+      stamp_value[stamp_slot[RING_BITS-1:0]] <= timebase[23:0];
     end
 
   // ---------------------------------------------------------------------
@@ -362,7 +400,8 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic [3:0][7:0]  head_count;
   logic             verdict_valid;
   logic [3:0]       verdict_late, own_sob, trial, trial_here;
-  logic [23:0]      verdict_stamp;
+  logic             stamp_found;
+  logic [23:0]      found_stamp;
   logic [3:0][4:0]  settle, settle_next;
   logic [3:0]       settled;
   logic [3:0][15:0] quiet, quiet_next;
@@ -380,7 +419,8 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       head_count    <= '0;
       verdict_valid <= 1'b0;
       verdict_late  <= '0;
-      verdict_stamp <= '0;
+      stamp_found   <= 1'b0;
+      found_stamp   <= '0;
       silent        <= '0;
       own_sob       <= '0;
       trial         <= '0;
@@ -404,7 +444,8 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       end
       verdict_valid <= ring_valid[slot[RING_BITS-1:0]] && ring_tag[slot[RING_BITS-1:0]] == slot[23:RING_BITS];
       verdict_late  <= ring_late[slot[RING_BITS-1:0]];
-      verdict_stamp <= ring_stamp[slot[RING_BITS-1:0]];
+      stamp_found   <= stamp_valid[slot[RING_BITS-1:0]] && stamp_tag[slot[RING_BITS-1:0]] == slot[23:RING_BITS];
+      found_stamp   <= stamp_value[slot[RING_BITS-1:0]];
       for (int i = 0; i < 4; i++) begin
         quiet[i]  <= quiet_next[i];
         silent[i] <= {1'b0, quiet_next[i]} >= quiet_limit && final_valid && not_older(final_slot, slot);
@@ -781,7 +822,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
             remaining_some[i] <= decision[i] == TAKE && head_word[i][31:24] != 8'd0;
             remaining_more[i] <= decision[i] == TAKE && head_word[i][31:24] > 8'd1;
           end
-          slot_stamp <= verdict_valid ? verdict_stamp : timebase[23:0];
+          slot_stamp <= stamp_found ? found_stamp : timebase[23:0];
         end
 
         MARK: if (!out_stall) begin
