@@ -220,6 +220,14 @@ the SOB report. At the slot mark the merger takes the stamp of the merge slot fr
 the ring (``stamp_found``), and a slot without one gets the timebase at its
 release.
 
+When the merger gives up the merge slot because no link is live any more
+(``forget``), the tracker drops the running timer, the verdicts, the stamps,
+the final slot and the SOB memory and sequence of every link. The headers
+that come next can set a merge slot that lies any distance from these old
+numbers, so none of them may be compared with it. For example, when the
+boards come back 9,375,000 slots on, an old final slot would read as newer
+than the new merge slot and make a link that is still quiet silent at once.
+Until a timer of the new numbering has run out, no link is silent.
 
 Protocol model
 --------------

@@ -167,7 +167,11 @@ every damage bit and no hits on both sides.
 
 The lateness timers follow the chain of the specification (section Merge),
 started by SOBs of links that are in sequence and not rejoining, and a burst
-whose SOB starts more than 2 us after its slot's timer is late. A bad burst whose SOB number was damaged is late whenever its slot
+whose SOB starts more than 2 us after its slot's timer is late. The timers and
+the first SOBs of the slots are kept apart for each stretch between two
+moments at which every link is down, because the merger forgets them there,
+and a slot number used again after such an outage gets a timer and a stamp
+of its own. A bad burst whose SOB number was damaged is late whenever its slot
 had a timer, because the tracker never sees its number arrive.
 
 Grouping, fits and primitives

@@ -285,8 +285,8 @@ the next header of the link commits, which leaves the link out of ``s``.
 
 These rules were settled by model checking the protocol. The models, what
 they found and what they leave out are described in the verification
-document (section Protocol model check). The timer chain and the stamps
-below are not in the models.
+document (section Protocol model check). The timer chain, the stamps and
+the forgetting of old slot numbers below are not in the models.
 
 The lateness timers form a chain. A SOB starts the timer of its slot only when
 no timer runs and either the slot follows the slot of the previous timer and
@@ -306,6 +306,12 @@ or the first of its link since the link came up, so a damaged slot number
 stamps nothing. The stamps are kept in a ring of 32 slots, and a slot
 released without one takes the timebase at its release.
 
+When the last live link is lost and the merge slot is given up, the merger
+also forgets every slot number that it holds from before: the running
+lateness timer, the verdicts and stamps of past slots, and the last SOB and
+the slot sequence of every link. Only a SOB that arrives in that very cycle
+is kept, because the old numbers can lie any distance from the new merge
+slot. No link is then silent until a timer of the new numbering has run out.
 
 Merged hit
 ~~~~~~~~~~

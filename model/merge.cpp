@@ -317,36 +317,48 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
   // An in-sequence SOB starts the lateness timer of its slot when no timer
   // runs and either its slot follows the previous timer's slot and a slot
   // period less the lateness limit has passed since that timer started, or
-  // no timer has started for a slot period and the lateness limit.
-  std::unordered_map<uint32_t, uint64_t> timer_start, first_sob;
-  std::vector<std::pair<uint64_t, uint32_t>> timer_sobs;
+  // no timer has started for a slot period and the lateness limit. Timers
+  // and first SOBs are kept per epoch, because the merger forgets them when
+  // every link has gone down.
+  using EpochSlot = std::pair<int, uint32_t>;
+  std::map<EpochSlot, uint64_t> timer_start, first_sob;
+  struct TimerSob {
+    uint64_t sob_ps;
+    int epoch;
+    uint32_t slot;
+  };
+  std::vector<TimerSob> timer_sobs;
   for (const auto& link : links)
     for (const auto& burst : link.bursts) {
-      auto [it, fresh] = first_sob.insert({burst.slot, burst.sob_ps});
+      int epoch = epoch_of(burst.commit_ps);
+      auto [it, fresh] = first_sob.insert({{epoch, burst.slot}, burst.sob_ps});
       if (!fresh) it->second = std::min(it->second, burst.sob_ps);
-      if (burst.in_sequence && !burst.rejoin) timer_sobs.push_back({burst.sob_ps, burst.slot});
+      if (burst.in_sequence && !burst.rejoin) timer_sobs.push_back({burst.sob_ps, epoch, burst.slot});
     }
   std::stable_sort(timer_sobs.begin(), timer_sobs.end(),
-                   [](const auto& a, const auto& b) { return a.first < b.first; });
+                   [](const TimerSob& a, const TimerSob& b) { return a.sob_ps < b.sob_ps; });
   {
     bool started = false;
+    int last_epoch = 0;
     uint64_t last_ps = 0;
     uint32_t last_slot = 0;
-    for (const auto& [sob_ps, slot] : timer_sobs) {
-      bool running = started && sob_ps < last_ps + late_ps;
-      bool next = slot == ((last_slot + 1) & 0xFFFFFF) && sob_ps + late_ps >= last_ps + kSlotPs;
-      bool chained = !started || next || sob_ps >= last_ps + kSlotPs + late_ps;
+    for (const auto& sob : timer_sobs) {
+      if (started && sob.epoch != last_epoch) started = false;
+      bool running = started && sob.sob_ps < last_ps + late_ps;
+      bool next = sob.slot == ((last_slot + 1) & 0xFFFFFF) && sob.sob_ps + late_ps >= last_ps + kSlotPs;
+      bool chained = !started || next || sob.sob_ps >= last_ps + kSlotPs + late_ps;
       if (running || !chained) continue;
-      timer_start.insert({slot, sob_ps});
+      timer_start.insert({{sob.epoch, sob.slot}, sob.sob_ps});
       started = true;
-      last_ps = sob_ps;
-      last_slot = slot;
+      last_epoch = sob.epoch;
+      last_ps = sob.sob_ps;
+      last_slot = sob.slot;
     }
   }
   auto is_late = [&](int link, const CommittedBurst& burst) {
     if (forced_late.count({link, burst.slot})) return true;
     if (!timing.predict_late) return false;
-    auto timer = timer_start.find(burst.slot);
+    auto timer = timer_start.find({epoch_of(burst.commit_ps), burst.slot});
     if (timer == timer_start.end()) return false;
     // a damaged SOB number never arrives for the slot of the bad burst
     return (burst.bad && burst.received_slot != burst.slot) || burst.sob_ps > timer->second + late_ps;
@@ -409,7 +421,7 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
 
       SlotRecord record;
       record.slot = slot;
-      record.first_sob_ps = first_sob[slot];
+      record.first_sob_ps = first_sob[{epoch, slot}];
       std::array<const CommittedBurst*, kNumLinks> taking{};
       bool waited_for_timer = false;
       for (int link = 0; link < kNumLinks; ++link) {
@@ -431,8 +443,9 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
         if (burst->damage) record.damage |= uint8_t(1 << link);
         record.release_ps = std::max(record.release_ps, burst->commit_ps);
       }
-      if (waited_for_timer && timer_start.count(slot))
-        record.release_ps = std::max(record.release_ps, timer_start[slot] + late_ps);
+      auto timer = timer_start.find({epoch, slot});
+      if (waited_for_timer && timer != timer_start.end())
+        record.release_ps = std::max(record.release_ps, timer->second + late_ps);
 
       // lowest time first, lower link on a tie
       std::array<size_t, kNumLinks> next{};
@@ -477,10 +490,19 @@ std::vector<ModelEvent> group_hits(const MergeOutput& merge, const ModelConfig& 
                                    const TimingInputs& timing, GroupCounters& counters) {
   std::vector<ModelEvent> events;
 
-  std::unordered_map<uint32_t, uint32_t> stamps;
-  for (const auto& slot : merge.slots)
-    stamps[slot.slot] = uint32_t((slot.first_sob_ps / 10000 + config.stamp_offset) & 0xFFFFFF);
-  for (const auto& given : timing.stamps) stamps[given.slot] = given.stamp & 0xFFFFFF;
+  // Stamps follow the slot records, so a slot number used again after an
+  // outage of every link gets its own. Hits without records take the given
+  // stamp of their slot.
+  std::unordered_map<uint32_t, uint32_t> given_stamps;
+  for (const auto& given : timing.stamps) given_stamps[given.slot] = given.stamp & 0xFFFFFF;
+  std::vector<uint32_t> hit_stamps;
+  hit_stamps.reserve(merge.hits.size());
+  for (const auto& slot : merge.slots) {
+    auto given = given_stamps.find(slot.slot);
+    uint32_t stamp = given != given_stamps.end() ? given->second
+                                                 : uint32_t((slot.first_sob_ps / 10000 + config.stamp_offset) & 0xFFFFFF);
+    hit_stamps.insert(hit_stamps.end(), slot.hits, stamp);
+  }
 
   ModelEvent current;
   bool open = false;
@@ -525,7 +547,8 @@ std::vector<ModelEvent> group_hits(const MergeOutput& merge, const ModelConfig& 
     current.first_hit = i;
     current.meta.time = hit.time;
     current.meta.damage = hit.damage;
-    current.meta.stamp = stamps.count(hit.time.slot) ? stamps[hit.time.slot] : 0;
+    auto given = given_stamps.find(hit.time.slot);
+    current.meta.stamp = i < hit_stamps.size() ? hit_stamps[i] : given != given_stamps.end() ? given->second : 0;
     current.record.hits.push_back(map_channel(config, hit.global_channel()));
   }
   close();

@@ -187,6 +187,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic [3:0]        arrived;
   logic              final_valid;
   logic [23:0]       final_slot;
+  logic              forget;
 
   logic [RING-1:0]                 ring_valid;
   logic [23-RING_BITS:0]           ring_tag   [RING];
@@ -292,8 +293,12 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       final_slot    <= '0;
       ring_valid    <= '0;
     end else begin
-      // per-link SOB sequence
-      for (int i = 0; i < 4; i++)
+      // per-link SOB sequence, forgotten with the merge slot
+      for (int i = 0; i < 4; i++) begin
+        if (forget) begin
+          seq_valid[i] <= 1'b0;
+          sob_seen[i]  <= 1'b0;
+        end
         if (!link_up[i])
           seq_valid[i] <= 1'b0;
         else if (sob_q[i]) begin
@@ -303,6 +308,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
           sob_seen[i]    <= 1'b1;
           sob_last[i]    <= sob_slot_q[i];
         end
+      end
 
       // The limits are compared on the next value of the timer. It keeps
       // counting after it has run out, to tell when the chain has broken.
@@ -317,6 +323,13 @@ module merger import rich_pkg::*; import merge_pkg::*; (
         final_valid   <= 1'b1;
         final_slot    <= timer_slot;
         timer_expired <= 1'b1;
+      end
+
+      // forgotten with the merge slot, except a timer that starts now
+      if (forget) begin
+        timer_valid <= 1'b0;
+        final_valid <= 1'b0;
+        ring_valid  <= '0;
       end
 
       if (start) begin
@@ -372,11 +385,12 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       for (int i = 0; i < 4; i++) begin
         if (stamp_pick[i]) stamp_slot <= sob_last[i];
         if (sob_q[i] && link_up[i] && (sequence_q[i] || !seq_valid[i])) stamp_pending[i] <= 1'b1;
-        else if (stamp_pick[i])                                             stamp_pending[i] <= 1'b0;
+        else if (stamp_pick[i] || forget)                                   stamp_pending[i] <= 1'b0;
       end
-      stamp_request <= stamp_pending != 4'b0000;
+      stamp_request <= stamp_pending != 4'b0000 && !forget;
 
       if (stamp_request && stamp_new) stamp_valid[stamp_slot[RING_BITS-1:0]] <= 1'b1;
+      if (forget) stamp_valid <= '0;
     end
 
   always_ff @(posedge clk)
@@ -437,7 +451,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
         head_older[i]  <= !not_older(head_word[i][23:0], slot);
         head_count[i]  <= head_word[i][31:24];
         own_sob[i]     <= sob_seen[i] && !sob_distance[i][23];
-        trial[i]       <= link_up[i] && !live[i] && (trial[i] || sob_q[i]);
+        trial[i]       <= link_up[i] && !live[i] && (trial[i] && !forget || sob_q[i]);
         trial_here[i]  <= sob_distance[i] == 0;
         settle[i]      <= settle_next[i];
         settled[i]     <= settle_next[i] == 5'(DOWN_SETTLE);
@@ -475,6 +489,12 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic       all_down, slot_candidate;
 
   assign all_down = slot_known && live == 4'b0000;
+
+  // Once every link is down the next headers set a new merge slot, which can
+  // be any distance from the old one. Every slot number that the tracker and
+  // the decisions still hold is dropped then, so that none is compared with
+  // the new merge slot.
+  assign forget = state == DECIDE && all_down;
 
   // A down link is left out only once the lateness timer of the slot has run
   // out or the link is silent, so that a SOB that comes back in time finds
