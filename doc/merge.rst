@@ -213,10 +213,11 @@ The arrival stamp of a slot is the timebase at its first SOB from any link
 that is in sequence or sends its first SOB since it came up, whether the SOB
 starts a timer or not. Such a SOB is queued for its link (``stamp_pending``),
 and one queued SOB a cycle is served, the lowest link first. Serving reads the
-stamp ring of 32 slots at the SOB's slot and writes the timebase and tag
-there in the same cycle, unless the entry already holds that slot, so the
-earliest SOB of a slot wins. The stamp is taken four to seven cycles after
-the SOB report. At the slot mark the merger takes the stamp of the merge slot from
+stamp ring of 32 slots at the SOB's slot, and the next cycle writes the
+timebase and tag there, unless the entry or the write in flight
+(``stamp_write``) already holds that slot. The earliest SOB of a slot
+therefore wins. The stamp is the timebase four to seven cycles after the SOB
+report. At the slot mark the merger takes the stamp of the merge slot from
 the ring (``stamp_found``), and a slot without one gets the timebase at its
 release.
 

@@ -361,26 +361,30 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   // The stamp of a slot is the timebase at its first SOB from any link, also
   // one that starts no timer. A SOB counts when it is in sequence or the
   // first since the link came up, so a damaged number writes nothing. The
-  // pending SOBs are served one a cycle, lowest link first, and the ring is
-  // read and written in the same cycle, so two SOBs of one slot never both
-  // write.
+  // pending SOBs are served one a cycle, lowest link first. The ring is read
+  // in one cycle and written in the next, so a request also compares its
+  // slot with the write in flight, and two SOBs of one slot never both write.
   logic [3:0]            stamp_pending, stamp_pick;
-  logic                  stamp_request, stamp_new;
-  logic [23:0]           stamp_slot;
+  logic                  stamp_request, stamp_new, stamp_write;
+  logic [23:0]           stamp_slot, stamp_write_slot, stamp_write_value;
   logic [RING-1:0]       stamp_valid;
   logic [23-RING_BITS:0] stamp_tag   [RING];
   logic [23:0]           stamp_value [RING];
 
   assign stamp_pick = stamp_pending & (~stamp_pending + 1'b1);
   assign stamp_new  = !(stamp_valid[stamp_slot[RING_BITS-1:0]] &&
-                        stamp_tag[stamp_slot[RING_BITS-1:0]] == stamp_slot[23:RING_BITS]);
+                        stamp_tag[stamp_slot[RING_BITS-1:0]] == stamp_slot[23:RING_BITS]) &&
+                      !(stamp_write && stamp_write_slot == stamp_slot);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      stamp_pending <= '0;
-      stamp_request <= 1'b0;
-      stamp_slot    <= '0;
-      stamp_valid   <= '0;
+      stamp_pending     <= '0;
+      stamp_request     <= 1'b0;
+      stamp_slot        <= '0;
+      stamp_write       <= 1'b0;
+      stamp_write_slot  <= '0;
+      stamp_write_value <= '0;
+      stamp_valid       <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
         if (stamp_pick[i]) stamp_slot <= sob_last[i];
@@ -389,14 +393,18 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       end
       stamp_request <= stamp_pending != 4'b0000 && !forget;
 
-      if (stamp_request && stamp_new) stamp_valid[stamp_slot[RING_BITS-1:0]] <= 1'b1;
-      if (forget) stamp_valid <= '0;
+      stamp_write       <= stamp_request && stamp_new && !forget;
+      stamp_write_slot  <= stamp_slot;
+      stamp_write_value <= timebase[23:0];
+
+      if (stamp_write) stamp_valid[stamp_write_slot[RING_BITS-1:0]] <= 1'b1;
+      if (forget)      stamp_valid <= '0;
     end
 
   always_ff @(posedge clk)
-    if (stamp_request && stamp_new) begin
-      stamp_tag[stamp_slot[RING_BITS-1:0]]   <= stamp_slot[23:RING_BITS];
-      stamp_value[stamp_slot[RING_BITS-1:0]] <= timebase[23:0];
+    if (stamp_write) begin
+      stamp_tag[stamp_write_slot[RING_BITS-1:0]]   <= stamp_write_slot[23:RING_BITS];
+      stamp_value[stamp_write_slot[RING_BITS-1:0]] <= stamp_write_value;
     end
 
   // ---------------------------------------------------------------------
