@@ -53,9 +53,12 @@ Existing checks on 6970696:
 | `make tb-merge` (seed 1), and the binary with seeds 2 and 3 | 25 passed, 0 failed, each seed |
 | `make tb-merge-planted`, `tb-merge-planted-resets`, `tb-merge-sob-spacing` | every planted fault reported, spacing 5 passes and 4 stops |
 | top-level short tests `nominal`, `late_board`, `silent_board`, `framing_loss`, `clock_loss` and the 18 `merge_*` cases | 23 passed, 0 failed |
+| the other 26 top-level short tests, run by name in four processes | 26 passed, 0 failed |
+| `worst_episode` (the `tb-top-worst` group) | passes, worst latency 66.12 us as on d372513 |
 
-The expected output of no existing case changed. `make tb-top-short` as a
-whole, `tb-top-worst`, the netlist runs and the Murphi models were not run.
+The expected output of no existing case changed. The short group was not run
+through `make tb-top-short`, and the netlist runs and the Murphi models were
+not run.
 The Murphi models have no timer chain, stamps or clear, and were not changed.
 
 ## Out of context
