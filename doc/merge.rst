@@ -180,32 +180,55 @@ link that is up and in sequence, and records which links sent their SOB for
 the slot before ``late_limit`` cycles have passed. A SOB is in sequence when
 its number follows the link's previous in-sequence SOB, or its previous SOB
 of any number. One bad slot number therefore starts no timer and costs only
-that burst. The verdict (late mask and arrival stamp) of each slot is kept in
-a ring of 32 slots with the slot number as tag.
+that burst. The verdict (late mask) of each slot is kept in a ring of 32
+slots with the slot number as tag.
 
-The timers form a chain. A SOB starts a timer only when no timer runs and its
-slot is the one after the previous timer's slot (``timer_next``). When no
-timer has started for a slot period plus ``late_limit`` (``stale``), any
-in-sequence SOB starts one, which picks the chain up again after a skipped
-slot, an outage or a renumbering of every board. A board that restarts its
-numbering ahead of the others therefore starts no timer while the others keep
-the chain going. For example, with board 3 five slots ahead, its SOB for slot
-1507 arrives with the others' SOBs for 1502. It starts nothing, the timer of
-1502 runs its full length, and no healthy link is found late. The bursts of
-board 3 are left out while their headers are newer than the merge slot. A
-merger that keeps up reaches their numbers before the timers of those slots
-start and takes them. A merger that lags finds the verdict, which marks board
-3 late because its latest SOB is for a later slot, and drops them as late. A
-timer is never ended early, so ``late_limit`` must stay below a slot period,
-or the next slot would find the timer still running and get none.
+The timers form a chain. A SOB starts a timer only when no timer runs, its
+slot is the one after the previous timer's slot (``timer_next``) and a slot
+period less ``late_limit`` has passed since that timer started (``due``).
+When no timer has started for a slot period plus ``late_limit`` (``stale``),
+any in-sequence SOB starts one, which picks the chain up again after a
+skipped slot, an outage or a renumbering of every board. A board that
+restarts its numbering ahead of the others therefore starts no timer while
+the others keep the chain going. With board 3 one slot ahead and 2.5 us
+behind the others, its SOB for 1503 comes 2.5 us after the timer of 1502
+started, which is too soon. The others start the timer of 1503 a slot period
+after that of 1502, and board 3 counts as arrived for it. With board 3 five
+slots ahead, its SOB for slot 1507 arrives with the others' SOBs for 1502. It
+starts nothing, the timer of 1502 runs its full length, and no healthy link
+is found late. The bursts of board 3 are left out while their headers are
+newer than the merge slot. A merger that keeps up reaches their numbers
+before the timers of those slots start and takes them. A merger that lags
+finds the verdict, which marks board 3 late because its latest SOB is for a
+later slot, and drops them as late. A timer is never ended early, so
+``late_limit`` must stay below a slot period, or the next slot would find the
+timer still running and get none.
 
 A link is *silent* when it has sent no SOB for two slot periods plus
 ``late_limit``, and a timer for the merge slot or a newer one has run out.
 A silent link is never waited for. A live link that is left out of 64 slots
 in a row, with nothing queued and no SOB for the slot, is no longer live.
 
-The arrival stamp of a slot is the timebase at the start of its timer. A slot
-that had no timer gets the timebase at its release.
+The arrival stamp of a slot is the timebase at its first SOB from any link
+that is in sequence or sends its first SOB since it came up, whether the SOB
+starts a timer or not. Such a SOB is queued for its link (``stamp_pending``),
+and one queued SOB a cycle is served, the lowest link first. Serving reads the
+stamp ring of 32 slots at the SOB's slot, and the next cycle writes the
+timebase and tag there, unless the entry or the write in flight
+(``stamp_write``) already holds that slot. The earliest SOB of a slot
+therefore wins. The stamp is the timebase four to seven cycles after the SOB
+report. At the slot mark the merger takes the stamp of the merge slot from
+the ring (``stamp_found``), and a slot without one gets the timebase at its
+release.
+
+When the merger gives up the merge slot because no link is live any more
+(``forget``), the tracker drops the running timer, the verdicts, the stamps,
+the final slot and the SOB memory and sequence of every link. The headers
+that come next can set a merge slot that lies any distance from these old
+numbers, so none of them may be compared with it. For example, when the
+boards come back 9,375,000 slots on, an old final slot would read as newer
+than the new merge slot and make a link that is still quiet silent at once.
+Until a timer of the new numbering has run out, no link is silent.
 
 Protocol model
 --------------

@@ -180,24 +180,25 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic [3:0][23:0]  seq_expect, seq_restart, sob_last;
   logic [3:0]        sob_in, match_expect, match_restart, match_next;
   logic [3:0][23:0]  sob_in_slot;
-  logic              timer_valid, timer_expired, timer_done, stale;
+  logic              timer_valid, timer_expired, timer_done, stale, due;
   logic [23:0]       timer_slot, timer_next;
   logic [15:0]       timer;
   logic [16:0]       stale_limit;
   logic [3:0]        arrived;
-  logic [23:0]       timer_stamp;
   logic              final_valid;
   logic [23:0]       final_slot;
+  logic              forget;
 
   logic [RING-1:0]                 ring_valid;
   logic [23-RING_BITS:0]           ring_tag   [RING];
   logic [3:0]                      ring_late  [RING];
-  logic [23:0]                     ring_stamp [RING];
 
-  // A timer starts only for the slot after the previous timer's slot, or for
-  // any slot once no timer has started for a slot period and the lateness
-  // limit, and never while another timer runs. A board that numbers ahead
-  // then starts no timers while the others keep the chain going.
+  // A timer starts for the slot after the previous timer's slot once a slot
+  // period less the lateness limit has passed since that timer started, or
+  // for any slot once no timer has started for a slot period and the
+  // lateness limit, and never while another timer runs. A board that numbers
+  // ahead sends its SOB for the next slot sooner than that, so it starts no
+  // timer while the others keep the chain going.
   //
   // The SOB compares take one cycle and their results are used in the next.
   // The sequence and timer compares are made on the SOB number at the port, a
@@ -247,7 +248,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       in_sequence[i] = sob_in[i] && seq_valid[i] && (match_expect[i] || match_restart[i]);
-      starts[i]      = in_sequence[i] && (!timer_valid || match_next[i] || stale);
+      starts[i]      = in_sequence[i] && (!timer_valid || match_next[i] && due || stale);
     end
     starter = starts[0] ? 2'd0 : starts[1] ? 2'd1 : starts[2] ? 2'd2 : 2'd3;
   end
@@ -285,15 +286,19 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       timer         <= '0;
       timer_done    <= 1'b0;
       stale         <= 1'b0;
+      due           <= 1'b0;
       stale_limit   <= '0;
       arrived       <= '0;
-      timer_stamp   <= '0;
       final_valid   <= 1'b0;
       final_slot    <= '0;
       ring_valid    <= '0;
     end else begin
-      // per-link SOB sequence
-      for (int i = 0; i < 4; i++)
+      // per-link SOB sequence, forgotten with the merge slot
+      for (int i = 0; i < 4; i++) begin
+        if (forget) begin
+          seq_valid[i] <= 1'b0;
+          sob_seen[i]  <= 1'b0;
+        end
         if (!link_up[i])
           seq_valid[i] <= 1'b0;
         else if (sob_q[i]) begin
@@ -303,12 +308,14 @@ module merger import rich_pkg::*; import merge_pkg::*; (
           sob_seen[i]    <= 1'b1;
           sob_last[i]    <= sob_slot_q[i];
         end
+      end
 
       // The limits are compared on the next value of the timer. It keeps
       // counting after it has run out, to tell when the chain has broken.
       timer_done  <= !start && {1'b0, timer} + 17'd1 >= {1'b0, late_limit};
       stale_limit <= {1'b0, late_limit} + 17'(SLOT_CYCLES);
       stale       <= {1'b0, timer} >= stale_limit;
+      due         <= {1'b0, timer} + {1'b0, late_limit} >= 17'(SLOT_CYCLES);
 
       // verdict of the finished slot
       if (finish) begin
@@ -318,13 +325,19 @@ module merger import rich_pkg::*; import merge_pkg::*; (
         timer_expired <= 1'b1;
       end
 
+      // forgotten with the merge slot, except a timer that starts now
+      if (forget) begin
+        timer_valid <= 1'b0;
+        final_valid <= 1'b0;
+        ring_valid  <= '0;
+      end
+
       if (start) begin
         timer_valid   <= 1'b1;
         timer_expired <= 1'b0;
         timer_slot    <= start_slot_q;
         timer_next    <= start_slot_q + 1'b1;
         timer         <= '0;
-        timer_stamp   <= timebase[23:0];
         ring_valid[start_slot_q[RING_BITS-1:0]] <= 1'b0;
         for (int i = 0; i < 4; i++)
           arrived[i] <= (sob_q[i] && sob_slot_q[i] == start_slot_q) ||
@@ -338,9 +351,60 @@ module merger import rich_pkg::*; import merge_pkg::*; (
 
   always_ff @(posedge clk)
     if (finish) begin
-      ring_tag[timer_slot[RING_BITS-1:0]]   <= timer_slot[23:RING_BITS];
-      ring_late[timer_slot[RING_BITS-1:0]]  <= ~arrived;
-      ring_stamp[timer_slot[RING_BITS-1:0]] <= timer_stamp;
+      ring_tag[timer_slot[RING_BITS-1:0]]  <= timer_slot[23:RING_BITS];
+      ring_late[timer_slot[RING_BITS-1:0]] <= ~arrived;
+    end
+
+  // ---------------------------------------------------------------------
+  // arrival stamps
+
+  // The stamp of a slot is the timebase at its first SOB from any link, also
+  // one that starts no timer. A SOB counts when it is in sequence or the
+  // first since the link came up, so a damaged number writes nothing. The
+  // pending SOBs are served one a cycle, lowest link first. The ring is read
+  // in one cycle and written in the next, so a request also compares its
+  // slot with the write in flight, and two SOBs of one slot never both write.
+  logic [3:0]            stamp_pending, stamp_pick;
+  logic                  stamp_request, stamp_new, stamp_write;
+  logic [23:0]           stamp_slot, stamp_write_slot, stamp_write_value;
+  logic [RING-1:0]       stamp_valid;
+  logic [23-RING_BITS:0] stamp_tag   [RING];
+  logic [23:0]           stamp_value [RING];
+
+  assign stamp_pick = stamp_pending & (~stamp_pending + 1'b1);
+  assign stamp_new  = !(stamp_valid[stamp_slot[RING_BITS-1:0]] &&
+                        stamp_tag[stamp_slot[RING_BITS-1:0]] == stamp_slot[23:RING_BITS]) &&
+                      !(stamp_write && stamp_write_slot == stamp_slot);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      stamp_pending     <= '0;
+      stamp_request     <= 1'b0;
+      stamp_slot        <= '0;
+      stamp_write       <= 1'b0;
+      stamp_write_slot  <= '0;
+      stamp_write_value <= '0;
+      stamp_valid       <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (stamp_pick[i]) stamp_slot <= sob_last[i];
+        if (sob_q[i] && link_up[i] && (sequence_q[i] || !seq_valid[i])) stamp_pending[i] <= 1'b1;
+        else if (stamp_pick[i] || forget)                                   stamp_pending[i] <= 1'b0;
+      end
+      stamp_request <= stamp_pending != 4'b0000 && !forget;
+
+      stamp_write       <= stamp_request && stamp_new && !forget;
+      stamp_write_slot  <= stamp_slot;
+      stamp_write_value <= timebase[23:0];
+
+      if (stamp_write) stamp_valid[stamp_write_slot[RING_BITS-1:0]] <= 1'b1;
+      if (forget)      stamp_valid <= '0;
+    end
+
+  always_ff @(posedge clk)
+    if (stamp_write) begin
+      stamp_tag[stamp_write_slot[RING_BITS-1:0]]   <= stamp_write_slot[23:RING_BITS];
+      stamp_value[stamp_write_slot[RING_BITS-1:0]] <= stamp_write_value;
     end
 
   // ---------------------------------------------------------------------
@@ -358,7 +422,8 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic [3:0][7:0]  head_count;
   logic             verdict_valid;
   logic [3:0]       verdict_late, own_sob, trial, trial_here;
-  logic [23:0]      verdict_stamp;
+  logic             stamp_found;
+  logic [23:0]      found_stamp;
   logic [3:0][4:0]  settle, settle_next;
   logic [3:0]       settled;
   logic [3:0][15:0] quiet, quiet_next;
@@ -376,7 +441,8 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       head_count    <= '0;
       verdict_valid <= 1'b0;
       verdict_late  <= '0;
-      verdict_stamp <= '0;
+      stamp_found   <= 1'b0;
+      found_stamp   <= '0;
       silent        <= '0;
       own_sob       <= '0;
       trial         <= '0;
@@ -393,14 +459,15 @@ module merger import rich_pkg::*; import merge_pkg::*; (
         head_older[i]  <= !not_older(head_word[i][23:0], slot);
         head_count[i]  <= head_word[i][31:24];
         own_sob[i]     <= sob_seen[i] && !sob_distance[i][23];
-        trial[i]       <= link_up[i] && !live[i] && (trial[i] || sob_q[i]);
+        trial[i]       <= link_up[i] && !live[i] && (trial[i] && !forget || sob_q[i]);
         trial_here[i]  <= sob_distance[i] == 0;
         settle[i]      <= settle_next[i];
         settled[i]     <= settle_next[i] == 5'(DOWN_SETTLE);
       end
       verdict_valid <= ring_valid[slot[RING_BITS-1:0]] && ring_tag[slot[RING_BITS-1:0]] == slot[23:RING_BITS];
       verdict_late  <= ring_late[slot[RING_BITS-1:0]];
-      verdict_stamp <= ring_stamp[slot[RING_BITS-1:0]];
+      stamp_found   <= stamp_valid[slot[RING_BITS-1:0]] && stamp_tag[slot[RING_BITS-1:0]] == slot[23:RING_BITS];
+      found_stamp   <= stamp_value[slot[RING_BITS-1:0]];
       for (int i = 0; i < 4; i++) begin
         quiet[i]  <= quiet_next[i];
         silent[i] <= {1'b0, quiet_next[i]} >= quiet_limit && final_valid && not_older(final_slot, slot);
@@ -430,6 +497,12 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic       all_down, slot_candidate;
 
   assign all_down = slot_known && live == 4'b0000;
+
+  // Once every link is down the next headers set a new merge slot, which can
+  // be any distance from the old one. Every slot number that the tracker and
+  // the decisions still hold is dropped then, so that none is compared with
+  // the new merge slot.
+  assign forget = state == DECIDE && all_down;
 
   // A down link is left out only once the lateness timer of the slot has run
   // out or the link is silent, so that a SOB that comes back in time finds
@@ -777,7 +850,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
             remaining_some[i] <= decision[i] == TAKE && head_word[i][31:24] != 8'd0;
             remaining_more[i] <= decision[i] == TAKE && head_word[i][31:24] > 8'd1;
           end
-          slot_stamp <= verdict_valid ? verdict_stamp : timebase[23:0];
+          slot_stamp <= stamp_found ? found_stamp : timebase[23:0];
         end
 
         MARK: if (!out_stall) begin
