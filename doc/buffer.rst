@@ -558,6 +558,11 @@ the SRAM.
 ``make tb-buffer`` runs both benches at the five corners (seeds 1 to 5) and the
 latency buffer once with ``WRITE_READ_GAP = 0``, where reads right after
 writes and their contention are allowed, to show that the rest still works.
+It then runs the latency buffer bench twice with ``--first-accept``, which
+sends one accept for the third slot of the traffic while the readout still
+waits for the first SRAM word, after power-up and again after a ``sys_clk``
+reset. The start slots are 0xb84df8 and 0x52e6cf, each also with 2^23 added,
+and every record must be a normal one with all hits of its window.
 ``make tb-buffer-planted`` runs four cases that must fail, each with its own
 report: a board a whole clock slower than budgeted (``--corner broken``),
 ``WRITE_READ_GAP = 0`` without the allowance, the controller with

@@ -37,6 +37,9 @@ tb-buffer: $(BUFFER_OUT)/gap/Vlatency_buffer $(BUFFER_OUT)/no_gap/Vlatency_buffe
 	  $(BUFFER_OUT)/zbt/Vzbt_controller --seed $$seed --corner $$corner || exit 1; \
 	done
 	$(BUFFER_OUT)/no_gap/Vlatency_buffer --seed 1 --allow-write-read
+	@failed=0; for slot in 0xb84df8 0x52e6cf; do \
+	  $(BUFFER_OUT)/gap/Vlatency_buffer --seed 1 --first-accept $$slot || failed=1; \
+	done; test $$failed -eq 0
 
 # Each run must fail, and with the expected report: a board a whole clock
 # slower than budgeted, reads right after writes, the SRAM and our drivers

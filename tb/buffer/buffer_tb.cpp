@@ -3,6 +3,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <deque>
+#include <map>
 #include <memory>
 #include <random>
 #include <string>
@@ -97,6 +98,8 @@ class Bench {
   double corrupt_fraction = 0.03;
   double accept_rate_hz = 100e3;
   double readout_stall = 0.0;
+  uint64_t first_slot = 0xFFFFC0;
+  std::map<uint64_t, std::vector<uint32_t>> fixed_hit_times;
 
   uint64_t now() const { return now_; }
   Vlatency_buffer& dut() { return *dut_; }
@@ -201,8 +204,49 @@ class Bench {
     window_after_ = after;
     dut_->cfg = (uint32_t(before) << 16) | after;
   }
+  void send_accept(uint64_t slot, uint32_t time) {
+    fixed_next_ = true;
+    fixed_slot_ = slot;
+    fixed_time_ = time;
+    accepts_on_ = true;
+    next_accept_ps_ = 0;
+  }
+
+  // the record of a recent accept: a normal one with every hit of its window
+  void expect_normal_record(uint64_t slot, uint32_t time) {
+    const Record* found = nullptr;
+    for (const auto& r : records_)
+      if (r.bytes.size() >= 8 && ((uint32_t(r.bytes[0]) << 16) | (uint32_t(r.bytes[1]) << 8) | r.bytes[2]) ==
+                                     (slot & 0xFFFFFF) &&
+          ((uint32_t(r.bytes[3]) << 8) | r.bytes[4]) == time)
+        found = &r;
+    char name[64];
+    std::snprintf(name, sizeof name, "accept for slot 0x%06llx time %u", (unsigned long long)(slot & 0xFFFFFF), time);
+    if (!found) {
+      check(false, std::string("no record for the ") + name);
+      return;
+    }
+    uint64_t when = slot * kSlotTicks + time;
+    size_t want = 0;
+    for (const auto& h : hits_)
+      if (h.when() + window_before_ >= when && h.when() <= when + window_after_) want++;
+    uint32_t status = found->bytes[6], count = found->bytes[7];
+    std::printf("%s: status 0x%02x, %u hits, %zu in the window\n", name, status, count, want);
+    check(want > 0, std::string("no hit in the window of the ") + name);
+    check(status == 0, std::string("status of the ") + name + " is " + std::to_string(status) + ", expected 0");
+    check(count == want, std::string("record of the ") + name + " has " + std::to_string(count) + " hits, expected " +
+                             std::to_string(want));
+    check(counter_bits(45, 16) == 0, "too-old counter reads " + std::to_string(counter_bits(45, 16)) + ", expected 0");
+  }
+
+  void expect(bool condition, const std::string& what) { check(condition, what); }
+
   void stop_accepts() { accepts_on_ = false; }
   void stop_hits() { hits_on_ = false; }
+  void restart_slots(uint64_t slot) {
+    first_slot = slot;
+    slot_started_ = false;
+  }
   void start_hits() { hits_on_ = true; }
 
   // Every accept sent must have its record, unless a reset may have lost it.
@@ -254,8 +298,12 @@ class Bench {
     std::printf("SRAM reads %llu, writes %llu; write FIFO peak %u; hit stall cycles %llu; late write drives %llu\n",
                 (unsigned long long)sram_.reads, (unsigned long long)sram_.writes.size(), counter_bits(0, 13),
                 (unsigned long long)stall_cycles_, (unsigned long long)sram_.late_write_drives);
-    std::printf("%s: %llu checks, %llu failures\n", failures_ ? "FAIL" : "PASS",
-                (unsigned long long)checks_, (unsigned long long)failures_);
+    if (test_name.empty())
+      std::printf("%s: %llu checks, %llu failures\n", failures_ ? "FAIL" : "PASS", (unsigned long long)checks_,
+                  (unsigned long long)failures_);
+    else
+      std::printf("%s %s: %llu checks passed, %llu failed\n", failures_ ? "FAIL" : "PASS", test_name.c_str(),
+                  (unsigned long long)(checks_ - failures_), (unsigned long long)failures_);
     return failures_ ? 1 : 0;
   }
 
@@ -270,6 +318,7 @@ class Bench {
 
   bool verbose = false;
   bool allow_write_read = false;
+  std::string test_name;
 
   // SRAM contents against every hit taken so far, before any mid-run reset
   void compare_sram() {
@@ -371,7 +420,7 @@ class Bench {
 
   void new_slot() {
     if (!slot_started_) {
-      slot_ = 0xFFFFC0;
+      slot_ = first_slot;
       slot_started_ = true;
     } else {
       slot_ += slot_stride;
@@ -381,6 +430,8 @@ class Bench {
     if (uniform() < 0.03) count = 0;
     std::vector<uint32_t> times;
     for (int i = 0; i < count; i++) times.push_back(std::uniform_int_distribution<uint32_t>(0, 63999)(random_));
+    auto fixed = fixed_hit_times.find(slot_);
+    if (fixed != fixed_hit_times.end()) times.insert(times.end(), fixed->second.begin(), fixed->second.end());
     std::sort(times.begin(), times.end());
     uint32_t damage = uniform() < 0.1 ? std::uniform_int_distribution<uint32_t>(1, 15)(random_) : 0;
     for (uint32_t t : times) {
@@ -473,6 +524,14 @@ class Bench {
       a.ancient = true;
     }
     a.corrupt = uniform() < corrupt_fraction;
+    if (fixed_next_) {
+      a.slot = fixed_slot_;
+      a.time = fixed_time_;
+      a.ancient = false;
+      a.corrupt = false;
+      fixed_next_ = false;
+      accepts_on_ = false;
+    }
     if (future_next_) {
       // beyond every hit, with the hits stopped, so the readout must time out
       a.slot = slot_ + 2;
@@ -658,6 +717,9 @@ class Bench {
 
   bool accepts_on_ = false;
   bool future_next_ = false;
+  bool fixed_next_ = false;
+  uint64_t fixed_slot_ = 0;
+  uint32_t fixed_time_ = 0;
   uint64_t next_accept_ps_ = 0;
   std::deque<int> frame_bits_;
   std::vector<Accept> sent_;
@@ -680,6 +742,8 @@ int main(int argc, char** argv) {
   std::string corner = "typical";
   bool verbose = false;
   bool allow_write_read = false;
+  bool first_accept = false;
+  uint64_t first_accept_slot = 0;
   uint64_t trace_from = 0, trace_to = 0;
   for (int i = 1; i < argc; i++) {
     std::string arg = argv[i];
@@ -691,6 +755,10 @@ int main(int argc, char** argv) {
       trace_to = std::strtoull(argv[++i], nullptr, 0);
     }
     else if (arg == "--allow-write-read") allow_write_read = true;
+    else if (arg == "--first-accept" && i + 1 < argc) {
+      first_accept = true;
+      first_accept_slot = std::strtoull(argv[++i], nullptr, 0) & 0xFFFFFF;
+    }
   }
 
   tb::ZbtTiming timing;
@@ -708,6 +776,35 @@ int main(int argc, char** argv) {
   if (trace_to > trace_from) std::fprintf(stderr, "built without --trace\n");
 #endif
   const uint64_t us = 1'000'000;
+
+  // An accept for the third slot waits for the index as the first word after
+  // a reset arrives, at power-up and again after a sys_clk reset. The second
+  // start slot differs in its top bit, so one of the two has it set.
+  if (first_accept) {
+    char name[32];
+    std::snprintf(name, sizeof name, "first_accept_%06llx", (unsigned long long)first_accept_slot);
+    bench.test_name = name;
+    for (int round = 0; round < 2; round++) {
+      uint64_t start = round == 0 ? first_accept_slot : first_accept_slot + 0x800000;
+      uint64_t begin = bench.now();
+      bench.stop_hits();
+      bench.restart_slots(start);
+      bench.fixed_hit_times[start + 2] = {29950, 30000, 30060};
+      if (round == 0) bench.release_all_at(1 * us, 1 * us + 300'000, 1 * us + 700'000);
+      else bench.schedule_reset(2, begin + 5 * us, 2 * us);
+      bench.run_until(begin + 10 * us);
+      size_t writes = bench.sram().writes.size();
+      bench.send_accept(start + 2, 30000);
+      bench.run_until(begin + 15 * us);
+      bench.expect(bench.sram().writes.size() == writes, "SRAM written before the first hit");
+      bench.start_hits();
+      bench.run_until(begin + 50 * us);
+      bench.stop_hits();
+      bench.run_until(begin + 60 * us);
+      bench.expect_normal_record(start + 2, 30000);
+    }
+    return bench.finish();
+  }
 
   // power-up: each domain leaves reset on its own
   bench.release_all_at(1 * us, 1 * us + 300'000, 1 * us + 700'000);
