@@ -47,7 +47,8 @@ tb-reset-powerup-planted: $(POWERUP_RTL) rtl/group/commit_fifo.sv rtl/mac/port_a
 	grep -m1 "port_a_tx: frame started" $(RESET_BUILD)/powerup_planted/run.log
 
 # sys_counters: snapshots against our own counts with events four cycles
-# apart, and the spacing assertion, which must fire at three
+# apart and two resets, from zero and from random power-up contents, and the
+# spacing assertion, which must fire at three
 
 $(RESET_BUILD)/sys_counters/sys_counters_tb: rtl/host/sys_counters.sv tb/reset/sys_counters_tb.sv
 	@mkdir -p $(RESET_BUILD)/sys_counters
@@ -58,6 +59,12 @@ tb-reset-sys-counters: $(RESET_BUILD)/sys_counters/sys_counters_tb
 	$< +gap=4 > $(RESET_BUILD)/sys_counters/gap4.log 2>&1 || { cat $(RESET_BUILD)/sys_counters/gap4.log; false; }
 	grep "gap 4, 40 snapshots, 0 errors" $(RESET_BUILD)/sys_counters/gap4.log
 	! grep "Assertion failed" $(RESET_BUILD)/sys_counters/gap4.log
+	@for seed in 1 2 3; do \
+	  log=$(RESET_BUILD)/sys_counters/powerup$$seed.log; \
+	  $< +gap=4 +verilator+rand+reset+2 +verilator+seed+$$seed > $$log 2>&1 || { cat $$log; exit 1; }; \
+	  grep "gap 4, 40 snapshots, 0 errors" $$log || exit 1; \
+	  ! grep "Assertion failed" $$log || exit 1; \
+	done
 
 tb-reset-sys-counters-planted: $(RESET_BUILD)/sys_counters/sys_counters_tb
 	! $< +gap=3 > $(RESET_BUILD)/sys_counters/gap3.log 2>&1

@@ -1,4 +1,4 @@
-// sys_counters: random events at least +gap=N cycles apart, snapshots read against our own counts
+// sys_counters: random events at least +gap=N cycles apart, snapshots read against our own counts, two resets
 module sys_counters_tb;
   localparam int EXTERNAL = 12;
   localparam int EVENTS   = 14;
@@ -46,6 +46,35 @@ module sys_counters_tb;
     value = read_data;
   endtask
 
+  // The bench counts no event while rst is high, so its counts restart with
+  // the domain's.
+  task automatic domain_reset(input int cycles, input bit request_after);
+    @(posedge clk);
+    rst <= 1'b1;
+    repeat (cycles) @(posedge clk);
+    @(negedge clk);
+    for (int k = 0; k < EVENTS; k++) counted[k] = 0;
+    @(posedge clk);
+    rst     <= 1'b0;
+    request <= request_after;
+  endtask
+
+  // After a reset and before any snapshot the event words read zero and the
+  // external words keep the last copy.
+  task automatic check_cleared(input int round);
+    logic [31:0] value;
+    for (int k = 0; k < EXTERNAL + EVENTS; k++) begin
+      int unsigned expected;
+      expected = k < EXTERNAL ? external_copy[k] : 0;
+      read_word(k, value);
+      if (value !== expected) begin
+        errors++;
+        $display("sys_counters_tb: after the reset of round %0d word %0d reads %0d, expected %0d",
+                 round, k, value, expected);
+      end
+    end
+  endtask
+
   initial begin
     logic [31:0] value;
     if (!$value$plusargs("gap=%d", gap)) gap = 4;
@@ -58,9 +87,22 @@ module sys_counters_tb;
     repeat (2 * EVENTS) @(posedge clk);
 
     for (int round = 0; round < 40; round++) begin
-      repeat ($urandom_range(60, 5)) @(posedge clk);
-      for (int k = 0; k < EXTERNAL; k++) words[k] <= $urandom;
-      request <= 1'b1;
+      // reset in mid-traffic, read before the next snapshot
+      if (round == 10) begin
+        domain_reset(3, 1'b0);
+        repeat (2 * EVENTS) @(posedge clk);
+        check_cleared(round);
+      end
+
+      // reset with a snapshot requested in the first cycle after it
+      if (round == 25) begin
+        for (int k = 0; k < EXTERNAL; k++) words[k] <= $urandom;
+        domain_reset(5, 1'b1);
+      end else begin
+        repeat ($urandom_range(60, 5)) @(posedge clk);
+        for (int k = 0; k < EXTERNAL; k++) words[k] <= $urandom;
+        request <= 1'b1;
+      end
       // the copy holds the events before the cycle in which the pass starts
       #1;
       while (!dut.start) begin
