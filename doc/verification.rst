@@ -236,6 +236,55 @@ each link queue, and the link receiver bench reads the tap of each DELAYF
 model through the RTL hierarchy (``io.g_lane[i].delay.tap``). Synthesis keeps
 neither name, so neither bench builds against the netlist without a change.
 
+Unit bench cases
+----------------
+
+Some rules are checked by a case of their own in a unit bench. Each case
+states the expected outcome from the specification, so it does not rely on
+the model where the model could share a fault. The merge case files also run
+as top-level tests in ``tb-top-short``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 34 30
+
+   * - Test
+     - Target
+     - Stimulus
+     - Checks
+   * - ``first_accept_b84df8``, ``first_accept_52e6cf``
+     - ``tb-buffer``
+     - an accept for the third slot at time 30,000, sent after power-up and
+       again after a ``sys_clk`` reset, before the first hit reaches the
+       SRAM. The second round adds 2^23 to the start slot, so one of the two
+       starts has its top bit set
+     - status 0, every hit of the 10 ns window (three placed in it), the
+       too-old counter at 0
+   * - ``sys_counters_tb`` resets
+     - ``tb-reset-sys-counters``
+     - events every four cycles or more, a ``sys_clk`` reset in mid-traffic
+       and one with a snapshot requested in the first cycle after it, from
+       zero and from three random power-up contents
+     - words 12 to 25 read 0 after the reset until the next snapshot, words 0
+       to 11 keep their copy, every snapshot holds exactly the events since
+       the last reset, word 25 included
+   * - ``merge_ahead_after_timer``
+     - ``tb-merge``
+     - board 3 sends the burst of slot ``k + 1`` during slot ``k``, its SOB
+       2.5 us after the others', when their 2 us timer has ended
+     - no late burst, slot 1502 without link 3, every later slot from all
+       four links with damage 0
+   * - ``merge_ahead_in_timer``
+     - ``tb-merge``
+     - as above with the SOB 0.3 us after the others', inside their timer
+     - as above
+   * - ``merge_outage_late_board``
+     - ``tb-merge``
+     - two empty slots, every forwarded clock stopped for 10 us, then every
+       board 9,375,000 slots on, board 3's SOB 300 ns after the others'
+     - the first slot after the outage from all four links with damage 0,
+       no late burst and no old header
+
 Top-level testbench
 -------------------
 
