@@ -15,7 +15,7 @@ module sys_counters_tb;
   sys_counters #(.EXTERNAL(EXTERNAL), .EVENTS(EVENTS)) dut (
     .clk, .rst, .events, .words, .request, .busy, .read_enable, .read_index, .read_data);
 
-  int gap, errors = 0, snapshots = 0;
+  int gap, errors = 0, checks = 0, snapshots = 0;
   int unsigned counted [EVENTS];
   int unsigned copied [EVENTS];
   int unsigned external_copy [EXTERNAL];
@@ -67,6 +67,7 @@ module sys_counters_tb;
       int unsigned expected;
       expected = k < EXTERNAL ? external_copy[k] : 0;
       read_word(k, value);
+      checks++;
       if (value !== expected) begin
         errors++;
         $display("sys_counters_tb: after the reset of round %0d word %0d reads %0d, expected %0d",
@@ -122,6 +123,7 @@ module sys_counters_tb;
         int unsigned expected;
         expected = k < EXTERNAL ? external_copy[k] : copied[k - EXTERNAL];
         read_word(k, value);
+        checks++;
         if (value !== expected) begin
           errors++;
           $display("sys_counters_tb: snapshot %0d word %0d reads %0d, expected %0d", round, k, value, expected);
@@ -130,6 +132,7 @@ module sys_counters_tb;
       snapshots++;
     end
     $display("sys_counters_tb: gap %0d, %0d snapshots, %0d errors", gap, snapshots, errors);
+    $display("%s sys_counters: %0d checks passed, %0d failed", errors == 0 ? "PASS" : "FAIL", checks - errors, errors);
     if (errors != 0) $error("sys_counters_tb: snapshot mismatches");
     $finish;
   end
