@@ -1,4 +1,4 @@
-// sys_counters: random events at least +gap=N cycles apart, snapshots read against our own counts
+// sys_counters: random events at least +gap=N cycles apart, snapshots read against our own counts, two resets
 module sys_counters_tb;
   localparam int EXTERNAL = 12;
   localparam int EVENTS   = 14;
@@ -15,7 +15,7 @@ module sys_counters_tb;
   sys_counters #(.EXTERNAL(EXTERNAL), .EVENTS(EVENTS)) dut (
     .clk, .rst, .events, .words, .request, .busy, .read_enable, .read_index, .read_data);
 
-  int gap, errors = 0, snapshots = 0;
+  int gap, errors = 0, checks = 0, snapshots = 0;
   int unsigned counted [EVENTS];
   int unsigned copied [EVENTS];
   int unsigned external_copy [EXTERNAL];
@@ -46,6 +46,36 @@ module sys_counters_tb;
     value = read_data;
   endtask
 
+  // The bench counts no event while rst is high, so its counts restart with
+  // the domain's.
+  task automatic domain_reset(input int cycles, input bit request_after);
+    @(posedge clk);
+    rst <= 1'b1;
+    repeat (cycles) @(posedge clk);
+    @(negedge clk);
+    for (int k = 0; k < EVENTS; k++) counted[k] = 0;
+    @(posedge clk);
+    rst     <= 1'b0;
+    request <= request_after;
+  endtask
+
+  // After a reset and before any snapshot the event words read zero and the
+  // external words keep the last copy.
+  task automatic check_cleared(input int round);
+    logic [31:0] value;
+    for (int k = 0; k < EXTERNAL + EVENTS; k++) begin
+      int unsigned expected;
+      expected = k < EXTERNAL ? external_copy[k] : 0;
+      read_word(k, value);
+      checks++;
+      if (value !== expected) begin
+        errors++;
+        $display("sys_counters_tb: after the reset of round %0d word %0d reads %0d, expected %0d",
+                 round, k, value, expected);
+      end
+    end
+  endtask
+
   initial begin
     logic [31:0] value;
     if (!$value$plusargs("gap=%d", gap)) gap = 4;
@@ -58,9 +88,22 @@ module sys_counters_tb;
     repeat (2 * EVENTS) @(posedge clk);
 
     for (int round = 0; round < 40; round++) begin
-      repeat ($urandom_range(60, 5)) @(posedge clk);
-      for (int k = 0; k < EXTERNAL; k++) words[k] <= $urandom;
-      request <= 1'b1;
+      // reset in mid-traffic, read before the next snapshot
+      if (round == 10) begin
+        domain_reset(3, 1'b0);
+        repeat (2 * EVENTS) @(posedge clk);
+        check_cleared(round);
+      end
+
+      // reset with a snapshot requested in the first cycle after it
+      if (round == 25) begin
+        for (int k = 0; k < EXTERNAL; k++) words[k] <= $urandom;
+        domain_reset(5, 1'b1);
+      end else begin
+        repeat ($urandom_range(60, 5)) @(posedge clk);
+        for (int k = 0; k < EXTERNAL; k++) words[k] <= $urandom;
+        request <= 1'b1;
+      end
       // the copy holds the events before the cycle in which the pass starts
       #1;
       while (!dut.start) begin
@@ -80,6 +123,7 @@ module sys_counters_tb;
         int unsigned expected;
         expected = k < EXTERNAL ? external_copy[k] : copied[k - EXTERNAL];
         read_word(k, value);
+        checks++;
         if (value !== expected) begin
           errors++;
           $display("sys_counters_tb: snapshot %0d word %0d reads %0d, expected %0d", round, k, value, expected);
@@ -88,6 +132,7 @@ module sys_counters_tb;
       snapshots++;
     end
     $display("sys_counters_tb: gap %0d, %0d snapshots, %0d errors", gap, snapshots, errors);
+    $display("%s sys_counters: %0d checks passed, %0d failed", errors == 0 ? "PASS" : "FAIL", checks - errors, errors);
     if (errors != 0) $error("sys_counters_tb: snapshot mismatches");
     $finish;
   end
