@@ -656,6 +656,7 @@ bool run_spec(const Options& options, Checker& checker, Spec spec) {
                     m.damage, m.hits.size(), double(m.time_ps) / double(kUs));
   rich::ModelOutput expected =
       spec.own_links ? output_from_merged(merged, spec.model) : rich::expected_output(scenario, spec.model, spec.timing);
+  if (spec.timing_seen) *spec.timing_seen = spec.timing;
   if (spec.adjust_expected) spec.adjust_expected(expected, received);
   if (spec.merge_check) spec.merge_check(board, merged, checker);
   if (spec.host) spec.host->finish(checker);

@@ -132,6 +132,7 @@ struct Spec {
   std::function<void(rich::Run&)> shape_run;   // changes the generated events before they are encoded
   // the model's primitives as the test expects them, given what the wire shows
   std::function<void(rich::ModelOutput&, const std::vector<tb::ReceivedPrimitive>&)> adjust_expected;
+  std::shared_ptr<rich::TimingInputs> timing_seen;   // filled with the timing inputs from the wire, before adjust_expected
   std::shared_ptr<std::map<uint64_t, uint64_t>> latencies;   // filled with each primitive's latency by event time
 };
 
