@@ -501,6 +501,19 @@ Tests
        match the model with the limit of 96.4 us, and ``missing`` and
        ``reorder overflows`` read 0
      - design review M10
+   * - ``settings_decision_round``
+     - 420 events at 2 MHz, 65% multi-ring, the decision round written 2,
+       1, 2, 1, 2, 1, 2, 1 10 us apart under traffic
+     - every primitive equals the model's with decision round 2 or with 1,
+       events whose slot starts 100 us after the last write have round 1
+     - settings written while events flow
+   * - ``settings_fit_band``
+     - 320 events at 2 MHz, 20% two-ring and 50% three-ring, the fit band
+       written as 40 during the lead-in and 64, 40, 64, 40, 64 7 us apart
+       under traffic
+     - every primitive equals the model's with band 40 or with band 64,
+       events whose slot starts 100 us after the last write have band 64
+     - settings written while events flow
    * - ``queue_full_count``
      - 24 full-rate slots, so that the link queues overflow well inside the
        run
@@ -611,6 +624,27 @@ In ``seed_keep_hits`` the model, run with ``keep_hits`` 0 on the same events,
 ends 2 of 156 candidates in a sub-event without hits (seed 1). The test fails
 if it finds none, because the clamp would then make no difference. Overflows
 of the candidate queue are read off the wire as in ``candidate_overflow``.
+
+``settings_decision_round`` and ``settings_fit_band`` check the rule that
+every event sees the old or the new set of ``fit_clk`` settings whole. The
+model is run on the same link words with both sets, and each primitive must
+equal one of its two primitives bit for bit, ring count, centers, radii and
+flags. Which events take the new set is free, so the test asks only that no
+primitive shows the new set before the request carrying its first write is
+sent, and that every event whose slot starts 100 us after the response to the
+last write has the final set. By then every event that was in flight at the
+write has left, because of the latency bound. Candidate overflows are read
+off the wire and given to both models. Each test fails unless the run shows
+primitives of both sets, at least one event with differing sets whose slot
+starts that late, and events in flight across a change (slot start before the
+request, primitive after the response) whose two primitives differ, three of
+them in ``settings_decision_round`` and one three-ring event with two or more
+rings apart in ``settings_fit_band``. One pass of 2, 1, 2, 1 or a single band
+write can fall where no event is between two steps that a mix would show,
+hence the repeated writes. With seed 1 the RTL of d372513 gives 12 and 4
+primitives that match neither set. Multi-ring events leave as one-ring
+primitives without seed skipped, and three-ring events carry ring 0 fitted
+with one band and rings 1 and 2 with the other.
 
 In ``queue_full_count`` the wire is read as in ``full_rate_long`` below, but
 the counter must equal the hits lost exactly. With seed 1 each link lost one
