@@ -190,8 +190,8 @@ Spec two_set_spec(const char* name, uint32_t events, const rich::ModelConfig& ol
 }
 
 // Decision round written 2, 1, 2, 1 twice over, 10 us apart, while multi-ring
-// events arrive at 2 MHz. An event whose rounds straddle a write must still be tested
-// as a candidate in exactly the round of one set.
+// events arrive at 2 MHz. An event whose rounds straddle a write must still be
+// tested as a candidate in exactly the round of one set.
 tb::Register decision_round_test("settings_decision_round", "short", [](const Options& o, Checker& c) {
   auto sets = std::make_shared<TwoSets>();
   rich::ModelConfig old_model;
@@ -214,9 +214,10 @@ tb::Register decision_round_test("settings_decision_round", "short", [](const Op
   return run_spec(o, c, spec);
 });
 
-// Fit band written as 40 during the lead-in and as 64 while three-ring
-// candidates are between their ring fits. Every ring of an event must be
-// fitted with one band.
+// Fit band written as 40 during the lead-in, then 64, 40, 64, 40, 64 while
+// three-ring candidates are between their ring fits. Every ring of an event
+// must be fitted with one band. A single write can fall where no event would
+// show a mix, so the band goes back and forth.
 tb::Register fit_band_test("settings_fit_band", "short", [](const Options& o, Checker& c) {
   auto sets = std::make_shared<TwoSets>();
   rich::ModelConfig old_model;
