@@ -12,6 +12,7 @@ module group_unit
   input  logic signed [15:0]   hit_x,
   input  logic signed [15:0]   hit_y,
   input  logic [23:0]          hit_stamp,
+  input  logic                 hit_stall,
 
   input  logic                 fit_clk,
   input  logic                 fit_rst,
@@ -46,6 +47,7 @@ module group_unit
     .hit_x          (hit_x),
     .hit_y          (hit_y),
     .hit_stamp      (hit_stamp),
+    .hit_stall      (hit_stall),
     .best_engine    (best_engine),
     .best_room      (best_room),
     .second_engine  (second_engine),

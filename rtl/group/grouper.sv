@@ -5,7 +5,8 @@
 // into that queue. Each hit is held back one cycle so that the last one can be
 // tagged, and the header goes into its reserved place one cycle after the last
 // hit, when the event is committed and its metadata sent, or rolled back as
-// noise. An open event also closes after a long pause in the hit stream.
+// noise. An open event also closes after a long pause in the hit stream,
+// counted only while the merger is not stalled.
 module grouper
   import rich_pkg::*;
   import group_pkg::*;
@@ -25,6 +26,7 @@ module grouper
   input  logic signed [15:0] hit_x,
   input  logic signed [15:0] hit_y,
   input  logic [23:0]       hit_stamp,
+  input  logic              hit_stall,
 
   // engine offered by the dispatcher
   input  logic [2:0]        best_engine,
@@ -178,6 +180,7 @@ module grouper
   logic        event_full;
   logic [31:0] held_hit;
   logic [$clog2(IDLE_CLOSE_CYCLES)-1:0] idle_cycles;
+  logic        stalled;
 
   // A hit is taken only while both of the best two queues and the metadata
   // FIFO have room for a whole event, whatever the hit turns out to be. This
@@ -258,18 +261,23 @@ module grouper
   // A flush of the queues drops the open event whole. Its remaining hits are
   // still taken from the stream and thrown away, so that its tail does not
   // come out as an event of its own.
+  //
+  // The pause starts again while the merger stalls, because a stall can hold
+  // the rest of the event back for as long as a sys_clk reset lasts.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       event_open    <= 1'b0;
       event_aborted <= 1'b0;
       idle_cycles   <= '0;
+      stalled       <= 1'b1;
     end else begin
+      stalled <= hit_stall;
       if (open_event)      event_open <= 1'b1;
       else if (idle_close) event_open <= 1'b0;
       if (open_event)              event_aborted <= 1'b0;
       else if (flush && event_open) event_aborted <= 1'b1;
-      if (take || !event_open) idle_cycles <= '0;
-      else if (!current_valid) idle_cycles <= idle_cycles + 1'b1;
+      if (take || !event_open || stalled) idle_cycles <= '0;
+      else if (!current_valid)            idle_cycles <= idle_cycles + 1'b1;
     end
 
   always_ff @(posedge clk)

@@ -29,6 +29,7 @@ module merge_unit import rich_pkg::*; (
   output logic signed [15:0]   hit_x,
   output logic signed [15:0]   hit_y,
   output logic [23:0]          hit_stamp,     // arrival stamp of the hit's slot
+  output logic                 hit_stall,     // the merger holds both streams back
   // merged hits to the latency buffer, group_clk; slot_mark pulses before the first hit of every released slot with its damage mask
   output logic                 sram_valid,
   input  logic                 sram_ready,
@@ -101,6 +102,8 @@ module merge_unit import rich_pkg::*; (
   always_ff @(posedge group_clk or posedge group_rst)
     if (group_rst) stall <= 1'b1;
     else           stall <= hit_free < 5'd5 || sram_free < 5'd5;
+
+  assign hit_stall = stall;
 
   stream_fifo #(.WIDTH($bits(merged_hit_t) + 56)) hit_queue (
     .clk(group_clk), .rst(group_rst),

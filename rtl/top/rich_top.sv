@@ -146,6 +146,7 @@ module rich_top
   merged_hit_t        hit;
   logic signed [15:0] hit_x, hit_y;
   logic [23:0]        hit_stamp;
+  logic               hit_stall;
   logic               sram_valid, sram_ready, sram_slot_mark;
   merged_hit_t        sram_hit;
   logic [31:0]        timebase;
@@ -159,7 +160,7 @@ module rich_top
     .link_up, .sob_valid, .sob_slot,
     .sys_clk, .sys_rst(host_sys_rst),
     .map_we, .map_addr, .map_data,
-    .hit_valid, .hit_ready, .hit, .hit_x, .hit_y, .hit_stamp,
+    .hit_valid, .hit_ready, .hit, .hit_x, .hit_y, .hit_stamp, .hit_stall,
     .sram_valid, .sram_ready, .sram_hit, .sram_slot_mark,
     .timebase,
     .counters(merge_counters)
@@ -186,7 +187,7 @@ module rich_top
   group_unit grouping (
     .group_clk, .group_rst(group_group_rst),
     .cfg(group_cfg),
-    .hit_valid, .hit_ready, .hit, .hit_x, .hit_y, .hit_stamp,
+    .hit_valid, .hit_ready, .hit, .hit_x, .hit_y, .hit_stamp, .hit_stall,
     .fit_clk, .fit_rst(group_fit_rst),
     .engine_data, .engine_valid, .engine_ready,
     .meta, .meta_valid, .meta_ready,

@@ -31,7 +31,7 @@ module compare_tb;
     .event_valid(event_valid_old), .event_hits(event_hits_old));
 
   group_unit dut (
-    .group_clk, .group_rst, .cfg, .hit_valid, .hit_ready(ready_new), .hit, .hit_x, .hit_y, .hit_stamp,
+    .group_clk, .group_rst, .cfg, .hit_valid, .hit_ready(ready_new), .hit, .hit_x, .hit_y, .hit_stamp, .hit_stall(1'b0),
     .fit_clk, .fit_rst, .engine_data(data_new), .engine_valid(valid_new), .engine_ready,
     .meta(meta_new), .meta_valid(meta_valid_new), .meta_ready, .counters(counters_new),
     .event_valid(event_valid_new), .event_hits(event_hits_new));

@@ -80,6 +80,7 @@ class GroupBench {
     dut_->fit_rst = 1;
     set_config(settings.window, settings.min_hits);
     dut_->hit_valid = 0;
+    dut_->hit_stall = 0;
     dut_->engine_ready = 0;
     dut_->meta_ready = 0;
     dut_->eval();
