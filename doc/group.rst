@@ -55,6 +55,10 @@ Ports
      - in
      - ``group_clk``
      - arrival stamp of the hit's slot (timebase bits 23:0)
+   * - ``hit_stall``
+     - in
+     - ``group_clk``
+     - high while the merger holds its output back
    * - ``fit_clk``, ``fit_rst``
      - in
      -
@@ -106,6 +110,13 @@ because the last event before a quiet period would otherwise wait for the next
 hit. The pause is longer than the merger's gap between two slots (at most one
 slot and the 2 us lateness time), so an event that spans a slot boundary is
 not cut by it in normal operation.
+
+The pause starts again in every cycle in which ``hit_stall`` is high, because
+a stall can hold the rest of an open event back for much longer. For example,
+the latency buffer takes nothing during a ``sys_clk`` reset (33 us), so the
+merger stalls a few words into the reset and the remaining hits of the open
+event arrive when it ends. An event with nothing more behind the stall closes
+10.24 us after the stall ends, or earlier at a hit outside its window.
 
 The event time is the opening hit's slot and time, and the arrival stamp is the
 opening hit's ``hit_stamp``. The damage mask is the OR of the damage masks of

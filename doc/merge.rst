@@ -85,6 +85,13 @@ The merge slot then moves on by one. When no link took part and every live
 link shows a newer header, it moves straight to the oldest of those headers,
 so a renumbering of every board costs a few cycles and not one pass per slot.
 
+Both streams leave through queues of eight words, and the merger stops while
+either queue holds four or more. The two share this stall because every
+merged hit goes to both, so a latency buffer that stops taking, as it does
+for a whole ``sys_clk`` reset, also holds back the grouper's hits. The unit
+shows the stall on ``hit_stall``, and the grouper counts no pause while it is
+high (Grouper and dispatcher, section Grouping).
+
 A link is *live* while the merger takes its bursts. A link that is not live
 is taken back at the first header that is not older than the merge slot,
 while that slot is still undecided for it. A link that is down, live or not,
