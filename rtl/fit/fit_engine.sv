@@ -9,7 +9,8 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
 // verilator lint_on UNUSEDPARAM
   input  logic         clk,
   input  logic         rst,
-  input  fit_config_t  cfg,
+  input  fit_config_t [1:0] cfg,
+  input  logic         cfg_select,
   input  logic [35:0]  in_data,
   input  logic         in_valid,
   output logic         in_ready,
@@ -26,7 +27,9 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   output ring_result_t result,
   output logic         result_valid,
   input  logic         result_ready,
-  output logic         busy
+  output logic         busy,
+  output logic [1:0]   bank_taken,
+  output logic [1:0]   bank_done
 );
 
   typedef enum logic [2:0] {CTX_IDLE, CTX_BUSY, CTX_ROUND, CTX_ANCHOR, CTX_CAND} ctx_state_t;
@@ -53,17 +56,13 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic [15:0]        ctx_radius [2];
   logic [15:0]        ctx_radius_last [2];
 
-  // settings copy
-  // Every engine registers its own copy of the settings, and synthesis keeps
-  // each engine a module of its own (flow/synth.sh). Logic fed only by the
-  // settings is then built once per engine instead of once for all eight,
-  // which drew paths across the die from one engine into another.
-  fit_config_t settings;
-
-  always_ff @(posedge clk) settings <= cfg;
-
-  logic [1:0] decision_round;
-  assign decision_round = settings.decision_round == 2'd2 ? 2'd2 : 2'd1;
+  // settings banks
+  // A whole event runs on the bank that cfg_select names at its header, a
+  // sub-event on the bank in bit 22 of its header. Each step takes its
+  // fields from its own record's bank into a register here, so no path runs
+  // from the banks into the pass unit or the solve.
+  logic ctx_bank [2];
+  logic token_bank;
 
   // turn registers
   logic       turn_active;
@@ -176,8 +175,9 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   assign word_is_seed   = consume && load_header_seen && word_tag == TAG_SEED;
   assign word_is_hit    = consume && load_header_seen && !word[35];
 
-  logic header_sub;
-  assign header_sub = word[31:30] != 2'd0;
+  logic header_sub, header_bank;
+  assign header_sub  = word[31:30] != 2'd0;
+  assign header_bank = from_sub ? word[22] : cfg_select;
 
   // ---------------------------------------------------------------------------
   // turn scheduling
@@ -453,15 +453,22 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // the first hit of a whole event is its own reference
   assign first_whole = p1_load && p1_first && !ctx_sub[p1_ctx];
 
+  // The seed words follow the header, whose bank is in place by then.
+  logic [15:0] seed_band_width;
+
+  always_ff @(posedge clk) seed_band_width <= cfg[ctx_bank[turn_ctx]].first_band;
+
   assign seed_radius = p1_word[15:0];
   logic [16:0] seed_less_band;
-  assign seed_less_band = 17'(seed_radius) - 17'(settings.first_band);
+  assign seed_less_band = 17'(seed_radius) - 17'(seed_band_width);
   assign seed_inner     = seed_less_band[16] ? 17'd0 : seed_less_band;
-  assign seed_outer  = 17'(seed_radius) + 17'(settings.first_band);
+  assign seed_outer  = 17'(seed_radius) + 17'(seed_band_width);
 
+  // the stored header carries the bank into the candidate record
   assign ram_write         = p1_valid && p1_load && (p1_hit || p1_reach);
   assign ram_write_address = {p1_reach, p1_ctx, p1_index};
-  assign ram_write_data    = {p1_last, p1_word[31:23], p1_reach ? 7'd0 : p1_word[22:16], p1_word[15:0]};
+  assign ram_write_data    = {p1_last, p1_word[31:23], p1_reach ? {ctx_bank[p1_ctx], 6'd0} : p1_word[22:16],
+                              p1_word[15:0]};
 
   logic        p2_reach_use, p2_seed_use;
   logic        p2_valid, p2_hit, p2_reach, p2_seed_band, p2_first, p2_token, p2_ctx;
@@ -472,6 +479,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic signed [16:0] p2_delta_x, p2_delta_y;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [16:0] p2_inner, p2_outer;
+  logic [7:0]  p2_reach_limit;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -497,6 +505,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     p2_delta_y    <= first_whole ? '0 : delta_y;
     p2_inner      <= seed_inner;
     p2_outer      <= seed_outer;
+    p2_reach_limit <= cfg[ctx_bank[p1_ctx]].reach;
   end
 
   // stage 2: local coordinates in P/8, with the saturation flag on top
@@ -546,7 +555,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     p3_index      <= p2_index;
     p3_saturated  <= saturated_u || saturated_v;
     if (p2_reach) begin
-      p3_a <= {10'd0, settings.reach};
+      p3_a <= {10'd0, p2_reach_limit};
       p3_b <= '0;
     end else if (p2_seed_band) begin
       p3_a <= {1'b0, p2_inner};
@@ -666,10 +675,16 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // limit and every hit is under such an upper one.
   logic [17:0] seed_low, seed_high;
   logic        seed_low_odd, seed_low_over, seed_high_over;
-  logic [15:0] reach_square;
+  // The load window is kept per context, because the anchor pass of one
+  // context can follow the load of the other, whose bank may differ. It is
+  // picked a stage early, and a header one stage ahead passes its own square
+  // on, so the compare still starts from a register.
+  logic [15:0] reach_square [2];
+  logic [15:0] p5_reach_square;
 
   always_ff @(posedge clk) begin
-    if (p5_valid && p5_reach) reach_square <= p5_square_inner[15:0];
+    if (p5_valid && p5_reach) reach_square[p5_ctx] <= p5_square_inner[15:0];
+    p5_reach_square <= p5_valid && p5_reach && p5_ctx == p4_ctx ? p5_square_inner[15:0] : reach_square[p4_ctx];
     if (p5_valid && p5_seed_band) begin
       seed_low       <= p5_square_inner[23:6];
       seed_low_odd   <= p5_square_inner[5:0] != '0;
@@ -688,7 +703,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   assign band_high_over = p5_seed_use ? seed_high_over : circle_high_over;
 
   assign scaled     = {p5_z, 6'd0};
-  assign in_band    = !p5_saturated && (p5_reach_use ? p5_z <= {1'b0, reach_square} :
+  assign in_band    = !p5_saturated && (p5_reach_use ? p5_z <= {1'b0, p5_reach_square} :
                                         {2'b0, p5_z, 1'b0} >= {band_low_over, band_low, band_low_odd} &&
                                         {2'b0, p5_z} <= {band_high_over, band_high});
   assign difference = 26'(scaled) - 26'(circle_rsq);
@@ -758,9 +773,13 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   assign kept_before = kept_ram[{p6_ctx, p6_index}];
 
   // per-hit terms of the outlier count, negated so that its test is the sign
+  logic [7:0]         p6_outlier_limit;
   logic signed [15:0] outlier_kept, outlier_failed;
-  assign outlier_kept   = 16'(settings.outlier_limit);
-  assign outlier_failed = 16'(settings.outlier_limit) - 16'sd64;
+
+  always_ff @(posedge clk) p6_outlier_limit <= cfg[ctx_bank[p5_ctx]].outlier_limit;
+
+  assign outlier_kept   = 16'(p6_outlier_limit);
+  assign outlier_failed = 16'(p6_outlier_limit) - 16'sd64;
 
   assign sum_n_next  = !p6_valid ? sum_n : p6_first ? 7'(p6_in_band) : sum_n + 7'(p6_in_band);
   // The terms of a hit outside the band are gated inside the carry cells.
@@ -858,6 +877,23 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic               solve_fail;
   logic [15:0]        solve_radius;
 
+  // Settings of the token's record, taken as it passes stage 6. Tokens come
+  // at least TURN_MIN cycles apart and the solve reads its band until step
+  // 22, so they hold for the solve that the token starts and for its result.
+  logic [15:0] solve_band, solve_first_band_width;
+  logic [11:0] solve_residual_limit;
+  logic        token_late_decision;
+
+  always_ff @(posedge clk) begin
+    if (p6_token) begin
+      token_bank             <= ctx_bank[p6_ctx];
+      token_late_decision    <= cfg[ctx_bank[p6_ctx]].decision_round == 2'd2;
+      solve_band             <= cfg[ctx_bank[p6_ctx]].band;
+      solve_first_band_width <= cfg[ctx_bank[p6_ctx]].first_band;
+      solve_residual_limit   <= cfg[ctx_bank[p6_ctx]].residual_limit;
+    end
+  end
+
   fit_solve solver (
     .clk, .rst,
     .start          (solve_start),
@@ -873,10 +909,10 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     .sum_vz         (sum_vz_next),
     .ref_x          (ref_token[31:16]),
     .ref_y          (ref_token[15:0]),
-    .band           (settings.band),
-    .first_band     (settings.first_band),
+    .band           (solve_band),
+    .first_band     (solve_first_band_width),
     .use_first_band (solve_first_band),
-    .residual_limit (settings.residual_limit),
+    .residual_limit (solve_residual_limit),
     .step           (solve_step),
     .fail           (solve_fail),
     .center_x       (solve_center_x),
@@ -893,7 +929,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
 
 
   // decision at the token
-  logic [1:0] token_round;
+  logic [1:0] token_round, decision_round;
   logic       token_whole;
   logic       token_candidate, token_stop, token_short;
   logic       token_anchor;
@@ -909,6 +945,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic       token_malformed;
 
 
+  assign decision_round  = token_late_decision ? 2'd2 : 2'd1;
   assign token_round     = ctx_round[p7_ctx];
   assign token_malformed = ctx_malformed[p7_ctx];
   assign token_whole     = !ctx_sub[p7_ctx];
@@ -1219,6 +1256,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
       ctx_ring_count[turn_ctx]   <= word[31:30];
       ctx_count[turn_ctx]        <= word[29:23];
       ctx_sub[turn_ctx]          <= header_sub;
+      ctx_bank[turn_ctx]         <= header_bank;
       ctx_stop[turn_ctx]         <= 1'b0;
       ctx_short[turn_ctx]        <= 1'b0;
     end
@@ -1326,6 +1364,17 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   assign stream_load = streaming && (!cand_valid || cand_ready) && issue_index < turn_count &&
                        !(cand_valid && cand_data[35:34] == TAG_LAST);
   assign cand_hits = turn_count;
+
+  // bank of each whole event taken from the input queue and of each final
+  // result, one-hot, for the in-flight count of the banks
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      bank_taken <= '0;
+      bank_done  <= '0;
+    end else begin
+      bank_taken <= word_is_header && !from_sub ? {cfg_select, !cfg_select} : 2'b00;
+      bank_done  <= emit && !provisional_emit ? {token_bank, !token_bank} : 2'b00;
+    end
 
   // outputs
   assign result       = queue[queue_read];

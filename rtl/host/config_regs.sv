@@ -47,6 +47,8 @@ module config_regs
   output fit_pkg::fit_config_t         fit_cfg,
   output builder_pkg::builder_config_t builder_cfg,
   output seed_pkg::seed_config_t       seed_cfg,
+  output logic                         fit_update,
+  output logic                         fit_copy_rst,
 
   output logic        map_we,
   output logic [10:0] map_addr,
@@ -737,7 +739,7 @@ module config_regs
   end
 
   // distribution to group_clk and fit_clk
-  logic group_copy_rst, fit_copy_rst;
+  logic group_copy_rst;
 
   assign group_load = group_dirty && !group_busy;
   assign fit_load   = fit_dirty && !fit_busy;
@@ -760,7 +762,7 @@ module config_regs
   bus_sync #(.WIDTH(FIT_BITS), .RESET_VALUE({F, BU, S})) fit_link (
     .src_clk(sys_clk), .src_rst(cfg_rst), .src_load(fit_load),
     .src_data({fit_fields, builder_fields, seed_fields}), .src_busy(fit_busy),
-    .dst_clk(fit_clk), .dst_rst(fit_copy_rst), .dst_update(),
+    .dst_clk(fit_clk), .dst_rst(fit_copy_rst), .dst_update(fit_update),
     .dst_data({fit_cfg, builder_cfg, seed_cfg}));
   /* verilator lint_on PINCONNECTEMPTY */
 endmodule

@@ -11,7 +11,7 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
-  input  seed_config_t         cfg,
+  input  seed_config_t [1:0]   cfg,
 
   input  logic [7:0]           cand_request,
   input  logic [7:0][6:0]      cand_hits,
@@ -31,7 +31,11 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
 
   output logic [31:0]          overflow_count,
   output logic [31:0]          candidate_count,
-  output logic [31:0]          no_ring_count
+  output logic [31:0]          no_ring_count,
+
+  // results that the candidates handed to the writers add to their banks'
+  // count, the sub-events less the candidate itself
+  output logic [1:0][3:0]      owed_change
 );
 
   // A record leaves its place when its search is handed to the writer, and
@@ -200,6 +204,7 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
   logic [1:0][SLOT_BITS-1:0] core_slot;
   logic [1:0][2:0]  core_queue;
   logic [1:0][15:0] core_event;
+  logic [1:0]       core_bank;
   logic [1:0][1:0][4:0]  core_pair_address;
   logic [1:0][1:0][35:0] core_pair_data;
   logic [1:0][1:0]  core_rings;
@@ -225,6 +230,7 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
 
   logic [6:0] head_hits;
   logic [15:0] head_event;
+  logic       head_bank;
   logic [SLOT_BITS-1:0] head_slot;
   logic [2:0] credit_queue;
   logic       credit_found;
@@ -320,7 +326,7 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
       .read_enable(emit_read[u]), .read_address(emit_address[u]), .read_data(emit_data[u]));
 
     seed_core core (
-      .clk, .rst(unit_rst), .cfg,
+      .clk, .rst(unit_rst), .cfg, .bank(head_bank),
       .start(core_start[u]), .hit_count(head_hits), .idle(core_idle[u]),
       .pair_address(core_pair_address[u]), .pair_data(core_pair_data[u]),
       .done(core_done[u]), .taken(core_taken[u]),
@@ -334,7 +340,7 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
     seed_emit #(.SLOT_BITS(SLOT_BITS)) emit (
       .clk, .rst(unit_rst),
       .load(core_taken[u]), .idle(emit_idle[u]),
-      .event_number(core_event[u]), .slot(core_slot[u]), .queue(core_queue[u]),
+      .event_number(core_event[u]), .bank(core_bank[u]), .slot(core_slot[u]), .queue(core_queue[u]),
       .ring_count(core_rings[u]), .seed_x(core_x[u]), .seed_y(core_y[u]),
       .seed_radius2(core_radius2[u]), .ring_hits(core_hits[u]), .ring_kept(core_kept[u]),
       .label_group(label_group[u]), .label_word(label_word[u]),
@@ -349,10 +355,12 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
         core_slot[u] <= '0;
         core_queue[u] <= '0;
         core_event[u] <= '0;
+        core_bank[u] <= 1'b0;
       end else if (core_start[u]) begin
         core_slot[u] <= head_slot;
         core_queue[u] <= credit_held;
         core_event[u] <= head_event;
+        core_bank[u] <= head_bank;
       end
   end
 
@@ -408,17 +416,33 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
     end else if (result_ready)
       result_valid <= 1'b0;
 
-  // bookkeeping
-  logic [15:0] event_memory [SLOTS];
+  // bookkeeping, with the settings bank from bit 22 of the header
+  logic [16:0] event_memory [SLOTS];
   logic [6:0]  hits_memory [SLOTS];
 
   always_ff @(posedge clk) begin
-    if (stream_accept && stream_header) event_memory[stream_slot] <= stream_word[15:0];
+    if (stream_accept && stream_header) event_memory[stream_slot] <= {stream_word[22], stream_word[15:0]};
     if (stream_accept && stream_last) hits_memory[stream_slot] <= 7'(hit_index) + 7'd1;
   end
 
-  assign head_event = event_memory[head_slot];
+  assign {head_bank, head_event} = event_memory[head_slot];
   assign head_hits = hits_memory[head_slot];
+
+  // A candidate handed over with k sub-events owes k results instead of its
+  // own, and one without a ring owes none, since its no-ring result needs no
+  // settings. The change is in two's complement.
+  logic [1:0][3:0] owed_next;
+
+  always_comb
+    for (int b = 0; b < 2; b++) begin
+      owed_next[b] = '0;
+      for (int u = 0; u < 2; u++)
+        if (core_taken[u] && core_bank[u] == 1'(b)) owed_next[b] = owed_next[b] + 4'(core_rings[u]) - 4'd1;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) owed_change <= '0;
+    else     owed_change <= owed_next;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -8,7 +8,8 @@
 module seed_core import seed_pkg::*; (
   input  logic              clk,
   input  logic              rst,
-  input  seed_config_t      cfg,
+  input  seed_config_t [1:0] cfg,
+  input  logic              bank,      // bank of the candidate at the head
 
   input  logic              start,
   input  logic [6:0]        hit_count,
@@ -80,10 +81,18 @@ module seed_core import seed_pkg::*; (
   // settings copy
   // Each unit registers its own copy, and synthesis keeps the units apart
   // (flow/synth.sh), so logic fed only by the settings is not shared by the
-  // two units on their far sides of the die.
+  // two units on their far sides of the die. Between searches the copy
+  // follows the bank of the head candidate, which is in place at least two
+  // cycles before a start. keep_hits is held from the start, because the
+  // copy moves on while the result waits in DONE.
   seed_config_t settings;
+  logic [6:0]   keep_hits;
 
-  always_ff @(posedge clk) settings <= cfg;
+  always_ff @(posedge clk)
+    if (state == IDLE || state == DONE) settings <= cfg[bank];
+
+  always_ff @(posedge clk)
+    if (state == IDLE && start) keep_hits <= settings.keep_hits;
 
   // The clamp is registered, because its carry chain sat in front of every
   // stop compare (97.2 MHz on grade 7 without it).
@@ -1275,7 +1284,7 @@ module seed_core import seed_pkg::*; (
   // rings that kept enough hits
 
   always_comb
-    for (int r = 0; r < 3; r++) ring_kept[r] = 2'(r) < rings && ring_total[r] - ring_shared[r] >= settings.keep_hits;
+    for (int r = 0; r < 3; r++) ring_kept[r] = 2'(r) < rings && ring_total[r] - ring_shared[r] >= keep_hits;
 
   assign ring_count = 2'(ring_kept[0]) + 2'(ring_kept[1]) + 2'(ring_kept[2]);
   assign seed_x = found_x;

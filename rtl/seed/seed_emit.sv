@@ -9,6 +9,7 @@ module seed_emit import rich_pkg::*; #(
   input  logic              load,
   output logic              idle,
   input  logic [15:0]       event_number,
+  input  logic              bank,
   input  logic [SLOT_BITS-1:0] slot,
   input  logic [2:0]        queue,
   input  logic [1:0]        ring_count,
@@ -48,6 +49,7 @@ module seed_emit import rich_pkg::*; #(
 
   state_t state;
   logic [15:0]       held_event;
+  logic              held_bank;
   logic [SLOT_BITS-1:0] held_slot;
   logic [2:0]        held_queue;
   logic [1:0]        held_count, ring, out;
@@ -100,7 +102,7 @@ module seed_emit import rich_pkg::*; #(
     case (state)
       HEADER: begin
         write_enable = 1'b1;
-        write_data = {TAG_HEADER, out, held_count, held_hits[ring], 7'd0, held_event};
+        write_data = {TAG_HEADER, out, held_count, held_hits[ring], held_bank, 6'd0, held_event};
       end
       SEED0: begin
         write_enable = 1'b1;
@@ -130,6 +132,7 @@ module seed_emit import rich_pkg::*; #(
     if (rst) begin
       state <= IDLE;
       held_event <= '0;
+      held_bank <= 1'b0;
       held_slot <= '0;
       held_queue <= '0;
       held_count <= '0;
@@ -155,6 +158,7 @@ module seed_emit import rich_pkg::*; #(
         IDLE:
           if (load) begin
             held_event <= event_number;
+            held_bank <= bank;
             held_slot <= slot;
             held_queue <= queue;
             held_count <= ring_count;

@@ -51,7 +51,7 @@ module rich_top
   // Every unit gets its own copy of its domain resets, so no reset net has to
   // cross the whole die within one clock period.
   logic [7:0] engine_rst;
-  logic       seed_rst, builder_fit_rst, group_fit_rst, host_fit_rst, timebase_fit_rst;
+  logic       seed_rst, builder_fit_rst, group_fit_rst, host_fit_rst, timebase_fit_rst, banks_rst;
   logic       merge_rst, group_group_rst, buffer_group_rst, host_group_rst;
   logic       builder_sys_rst, buffer_sys_rst, sram_sys_rst, host_sys_rst, port_a_rst, timebase_sys_rst;
 
@@ -64,6 +64,7 @@ module rich_top
   reset_sync group_fit_reset    (.clk(fit_clk),   .rst_in(fit_rst),   .rst_out(group_fit_rst));
   reset_sync host_fit_reset     (.clk(fit_clk),   .rst_in(fit_rst),   .rst_out(host_fit_rst));
   reset_sync timebase_fit_reset (.clk(fit_clk),   .rst_in(fit_rst),   .rst_out(timebase_fit_rst));
+  reset_sync banks_reset        (.clk(fit_clk),   .rst_in(fit_rst),   .rst_out(banks_rst));
   reset_sync merge_reset        (.clk(group_clk), .rst_in(group_rst), .rst_out(merge_rst));
   reset_sync group_group_reset  (.clk(group_clk), .rst_in(group_rst), .rst_out(group_group_rst));
   reset_sync buffer_group_reset (.clk(group_clk), .rst_in(group_rst), .rst_out(buffer_group_rst));
@@ -77,9 +78,10 @@ module rich_top
 
   // settings from the register bus, each in the clock of its domain
   group_config_t                group_cfg;
-  fit_pkg::fit_config_t         fit_cfg;
-  seed_pkg::seed_config_t       seed_cfg;
-  builder_pkg::builder_config_t builder_cfg;
+  fit_pkg::fit_config_t         fit_written;
+  seed_pkg::seed_config_t       seed_written;
+  builder_pkg::builder_config_t builder_written, builder_cfg;
+  logic                         fit_update;
   buffer_pkg::buffer_config_t   readout_window;
   mac_config_t                  port_a_settings;
   logic [15:0]                  port_a_flush_cycles;
@@ -102,6 +104,21 @@ module rich_top
 
   always_ff @(posedge sys_clk)
     if (!sys_rst) links_configured <= 1'b1;
+
+  // fit_clk settings in two banks, reset only at configuration with the
+  // register file's own copy
+  fit_pkg::fit_config_t [1:0]   fit_cfg;
+  seed_pkg::seed_config_t [1:0] seed_cfg;
+  logic                         bank_active, banks_cfg_rst;
+  logic [7:0][1:0]              engine_taken, engine_done;
+  logic [1:0][3:0]              seed_owed_change;
+
+  setting_banks banks (
+    .clk(fit_clk), .cfg_rst(banks_cfg_rst), .rst(banks_rst),
+    .update(fit_update), .fit_written, .seed_written, .builder_written,
+    .engine_taken, .engine_done, .seed_change(seed_owed_change),
+    .fit_cfg, .seed_cfg, .builder_cfg, .active(bank_active)
+  );
 
   // hit links
   logic [3:0]        link_clk, link_rst;
@@ -206,14 +223,15 @@ module rich_top
   for (genvar i = 0; i < NUM_ENGINES; i++) begin : engine
     fit_engine #(.ENGINE(i)) fit (
       .clk(fit_clk), .rst(engine_rst[i]),
-      .cfg(fit_cfg),
+      .cfg(fit_cfg), .cfg_select(bank_active),
       .in_data(engine_data[i]), .in_valid(engine_valid[i]), .in_ready(engine_ready[i]),
       .sub_data(sub_data[i]), .sub_valid(sub_valid[i]), .sub_ready(sub_ready[i]),
       .cand_request(cand_request[i]), .cand_hits(cand_hits[i]),
       .cand_grant(cand_grant[i]), .cand_deny(cand_deny[i]),
       .cand_data(cand_data[i]), .cand_valid(cand_valid[i]), .cand_ready(cand_ready[i]),
       .result(results[i]), .result_valid(result_valid[i]), .result_ready(result_ready[i]),
-      .busy(engine_busy[i])
+      .busy(engine_busy[i]),
+      .bank_taken(engine_taken[i]), .bank_done(engine_done[i])
     );
   end
 
@@ -229,7 +247,8 @@ module rich_top
     .result(results[8]), .result_valid(result_valid[8]), .result_ready(result_ready[8]),
     .overflow_count(seed_overflow_count),
     .candidate_count(seed_candidate_count),
-    .no_ring_count(seed_no_ring_count)
+    .no_ring_count(seed_no_ring_count),
+    .owed_change(seed_owed_change)
   );
 
   assign results[9]      = '0;
@@ -344,7 +363,8 @@ module rich_top
     .merge_counters, .group_counters,
     .occupancy_valid(hit_valid && hit_ready), .occupancy_channel({hit.link, hit.channel}),
     .event_valid, .event_hits,
-    .fit_cfg, .builder_cfg, .seed_cfg,
+    .fit_cfg(fit_written), .builder_cfg(builder_written), .seed_cfg(seed_written), .fit_update,
+    .fit_copy_rst(banks_cfg_rst),
     .builder_counters, .builder_finished,
     .seed_overflows(seed_overflow_count), .seed_candidates(seed_candidate_count),
     .seed_no_rings(seed_no_ring_count),

@@ -29,6 +29,7 @@ struct Settings {
   double ready_stall = 0.3;      // chance of result_ready or cand_ready low
   double deny = 0.5;             // chance of denying a candidate request
   int decision_round = 0;        // 0 keeps the model's default
+  int bank = 0;                  // settings bank of the records, the other one holds other values
   std::string vcd;
   std::string coverage;
   std::string cases;
@@ -126,7 +127,20 @@ class Bench {
     context_->commandArgs(argc, argv);
     std::printf("power-up contents: rand reset %d, seed %d\n", context_->randReset(), context_->randSeed());
     dut_ = std::make_unique<Vfit_engine>(context_.get());
-    dut_->cfg = pack_config(config);
+    rich::FitConfig other = config;
+    other.band = uint16_t(config.band + 7);
+    other.first_band = uint16_t(config.first_band + 9);
+    other.reach = uint8_t(config.reach + 5);
+    other.outlier_limit = uint8_t(config.outlier_limit + 3);
+    other.residual_limit = uint16_t(config.residual_limit + 11);
+    other.decision_round = uint8_t(config.decision_round == 2 ? 1 : 2);
+    uint64_t banks[2] = {pack_config(config), pack_config(other)};
+    if (settings.bank) std::swap(banks[0], banks[1]);
+    for (int w = 0; w < 4; w++) dut_->cfg[w] = 0;
+    for (int b = 0; b < 2; b++)
+      for (int i = 0; i < kConfigBits; i++)
+        if (banks[b] >> i & 1) dut_->cfg[(b * kConfigBits + i) / 32] |= 1u << ((b * kConfigBits + i) % 32);
+    dut_->cfg_select = settings.bank;
     clear_inputs();
 #if VM_TRACE
     if (!settings.vcd.empty()) {
@@ -138,7 +152,8 @@ class Bench {
 #endif
   }
 
-  // fit_config_t, band in the top bits
+  // fit_config_t, band in the top bits, bank 0 in the low bits of the port
+  static constexpr int kConfigBits = 62;
   static uint64_t pack_config(const rich::FitConfig& c) {
     return uint64_t(c.band) << 46 | uint64_t(c.first_band) << 30 | uint64_t(c.reach) << 22 |
            uint64_t(c.outlier_limit) << 14 | uint64_t(c.residual_limit & 0xFFF) << 2 | uint64_t(c.decision_round & 3);
@@ -394,6 +409,7 @@ class Bench {
   void load_next_sub() {
     if (!sub_words_.empty() || sub_queue_.empty()) return;
     sub_words_.assign(sub_queue_.front().words.begin(), sub_queue_.front().words.end());
+    if (settings_.bank && sub_words_.front() >> 34 == 2) sub_words_.front() |= kBankBit;
     sub_current_ = std::move(sub_queue_.front());
     sub_queue_.pop_front();
   }
@@ -530,6 +546,13 @@ class Bench {
     finished_++;
   }
 
+  // The bank travels in bit 22 of the headers of sub-events and candidates.
+  static constexpr uint64_t kBankBit = uint64_t(1) << 22;
+  std::vector<uint64_t> with_bank(std::vector<uint64_t> words) const {
+    if (settings_.bank && !words.empty()) words.front() |= kBankBit;
+    return words;
+  }
+
   void take_candidate_word(uint64_t word) {
     cand_words_.push_back(word);
     if (((word >> 34) & 3) != 1) return;
@@ -549,7 +572,7 @@ class Bench {
         failed++;
         std::printf("FAIL: %s record sent as a candidate, the model fits it\n  words%s\n", s.label,
                     words_text(s.words).c_str());
-      } else if (cand_words_ != s.words) {
+      } else if (cand_words_ != with_bank(s.words)) {
         failed++;
         std::printf("FAIL: candidate record differs from its input\n  rtl  %s\n  sent %s\n",
                     words_text(cand_words_).c_str(), words_text(s.words).c_str());
@@ -758,9 +781,10 @@ int main(int argc, char** argv) {
     else if (arg == "--plant") settings.plant = true;
     else if (arg == "--plant-turn-order") settings.plant_turn_order = true;
     else if (arg == "--decision-round" && i + 1 < argc) settings.decision_round = std::atoi(argv[++i]);
+    else if (arg == "--bank" && i + 1 < argc) settings.bank = std::atoi(argv[++i]) != 0;
     else if (arg[0] == '+') continue;
     else {
-      std::printf("usage: %s [--seed N] [--events N] [--decision-round N] [--cases FILE] [--plant] [--plant-turn-order] "
+      std::printf("usage: %s [--seed N] [--events N] [--decision-round N] [--bank N] [--cases FILE] [--plant] [--plant-turn-order] "
                   "[--vcd FILE] [--coverage FILE]\n", argv[0]);
       return 2;
     }

@@ -62,21 +62,34 @@ std::vector<uint64_t> record_words(const rich::EngineRecord& record) {
   return words;
 }
 
-// seed_config_t, max_anchors_total in the low bits
-void pack_config(VlWide<5>& wide, const rich::SeedConfig& c) {
+// seed_config_t, max_anchors_total in the low bits, bank 0 at the low end of
+// the port. The candidates carry bank 0, and bank 1 holds other values, so a
+// search on the wrong bank differs from the model.
+template <std::size_t N>
+void pack_config(VlWide<N>& wide, const rich::SeedConfig& config) {
+  rich::SeedConfig other = config;
+  other.center_tolerance = uint8_t(config.center_tolerance + 2);
+  other.min_votes = uint8_t(config.min_votes + 1);
+  other.band_low = uint16_t(config.band_low + 4);
+  other.band_high = uint16_t(config.band_high - 4);
+  other.keep_hits = uint8_t(config.keep_hits + 1);
+  other.max_anchors_total = uint8_t(config.max_anchors_total - 1);
   struct Field {
     uint32_t value;
     int width;
-  } fields[] = {{c.max_anchors_total, 4}, {c.max_anchors, 2},  {c.keep_hits, 7},   {c.min_hits, 7},         {c.absorb_high, 10},
-                {c.absorb_low, 10},  {c.band_high, 10},  {c.band_low, 10},        {c.min_votes, 5},
-                {c.center_tolerance, 8}, {c.radius2_max, 12}, {c.radius2_min, 12}, {c.chord2_max, 16},
-                {c.chord2_split, 16}, {c.chord2_min, 16}, {c.max_triplets, 5}};
-  for (int w = 0; w < 5; w++) wide[w] = 0;
+  };
+  for (std::size_t w = 0; w < N; w++) wide[w] = 0;
   int low = 0;
-  for (const Field& f : fields) {
-    for (int i = 0; i < f.width; i++)
-      if ((f.value >> i) & 1) wide[(low + i) / 32] |= 1u << ((low + i) % 32);
-    low += f.width;
+  for (const rich::SeedConfig& c : {config, other}) {
+    Field fields[] = {{c.max_anchors_total, 4}, {c.max_anchors, 2}, {c.keep_hits, 7}, {c.min_hits, 7},
+                      {c.absorb_high, 10}, {c.absorb_low, 10}, {c.band_high, 10}, {c.band_low, 10},
+                      {c.min_votes, 5}, {c.center_tolerance, 8}, {c.radius2_max, 12}, {c.radius2_min, 12},
+                      {c.chord2_max, 16}, {c.chord2_split, 16}, {c.chord2_min, 16}, {c.max_triplets, 5}};
+    for (const Field& f : fields) {
+      for (int i = 0; i < f.width; i++)
+        if ((f.value >> i) & 1) wide[(low + i) / 32] |= 1u << ((low + i) % 32);
+      low += f.width;
+    }
   }
 }
 
