@@ -83,13 +83,19 @@ module seed_core import seed_pkg::*; (
   // (flow/synth.sh), so logic fed only by the settings is not shared by the
   // two units on their far sides of the die. Between searches the copy
   // follows the bank of the head candidate, which is in place at least two
-  // cycles before a start. keep_hits is held from the start, because the
-  // copy moves on while the result waits in DONE.
+  // cycles before a start. Only the bank bit is held during a search, so the
+  // copy itself needs no enable. keep_hits is held from the start, because
+  // the copy moves on while the result waits in DONE.
   seed_config_t settings;
+  logic         settings_bank, bank_now;
   logic [6:0]   keep_hits;
 
-  always_ff @(posedge clk)
-    if (state == IDLE || state == DONE) settings <= cfg[bank];
+  assign bank_now = state == IDLE || state == DONE ? bank : settings_bank;
+
+  always_ff @(posedge clk) begin
+    settings_bank <= bank_now;
+    settings      <= cfg[bank_now];
+  end
 
   always_ff @(posedge clk)
     if (state == IDLE && start) keep_hits <= settings.keep_hits;
