@@ -437,9 +437,10 @@ Ports
    * - ``clk``, ``rst``
      - in
      - ``fit_clk`` and its reset, asserted asynchronously, active high
-   * - ``cfg``
+   * - ``cfg``, ``cfg_select``
      - in
-     - settings, ``fit_config_t``, held static while records are in flight
+     - the two settings banks (``fit_config_t``), and the bank of the whole
+       events taken from now on
    * - ``in_data``, ``in_valid``, ``in_ready``
      - in, in, out
      - main queue, show-ahead, engine queue words
@@ -458,6 +459,10 @@ Ports
    * - ``busy``
      - out
      - a record, a result, a provisional ring or a candidate word is still in the engine
+   * - ``bank_taken``, ``bank_done``
+     - out
+     - one-hot bank of a whole event taken from the input queue, and of a
+       final result, for the counts of the banks
 
 Settings
 --------
@@ -493,6 +498,20 @@ Settings
      - 2
      - 2
      - 2 for round 2, any other value for round 1
+
+The settings come in two banks, so that a write never reaches an event
+halfway (interface document, section Where requests meet). A whole event
+runs on the bank that ``cfg_select`` names when the engine takes its header,
+and a sub-event on the bank in bit 22 of its header. The engine writes the
+bank of a whole event into bit 22 of the header that it stores, so a
+candidate record carries it to the seed units, and they pass it on to the
+sub-events. Each step takes its fields from the bank of its own record into
+a register: the seed band and the load window during the load, the outlier
+limit for every hit, and the decision round, band, first band and residual
+limit as the token passes stage 6. The last four then hold for the solve
+that the token starts, because the next token comes at least ``TURN_MIN``
+cycles later. The load window square is kept per context, since the anchor
+pass of one context can follow the load of the other.
 
 Special cases
 -------------
@@ -550,9 +569,12 @@ record that reads it can get there:
    * - State
      - Written by
      - First read by
-   * - event number, ring fields, hit count, ``ctx_sub``
+   * - event number, ring fields, hit count, ``ctx_sub``, settings bank
      - the header
      - the words after the header and the record's tokens
+   * - load window square of a context
+     - the header of a whole event
+     - the load and the anchor pass of the same record
    * - reference point 0
      - the first hit of a whole event, the seed center of a sub-event
      - the next hit of the load
@@ -888,6 +910,7 @@ pass unit and ten in the solve) are the same in the last four.
      - Ring fits first
      - Staged shifter
      - Carry generate fixed
+     - Settings banks
    * - LUT4
      - 2,745
      - 1,737
@@ -896,9 +919,11 @@ pass unit and ten in the solve) are the same in the last four.
      - 1,975
      - 1,986
      - 2,004
+     - 2,089
    * - Carry cells (CCU2C)
      - 617
      - 563
+     - 555
      - 555
      - 555
      - 555
@@ -912,6 +937,7 @@ pass unit and ten in the solve) are the same in the last four.
      - 72
      - 72
      - 72
+     - 76
    * - LUT4 equivalent
      - 4,119
      - 3,011
@@ -920,6 +946,7 @@ pass unit and ten in the solve) are the same in the last four.
      - 3,229
      - 3,240
      - 3,258
+     - 3,351
    * - Flip-flops
      - 2,661
      - 2,882
@@ -928,6 +955,7 @@ pass unit and ten in the solve) are the same in the last four.
      - 3,097
      - 2,831
      - 2,831
+     - 2,837
    * - Fmax, speed grade 8, seeds 1 and 2
      - 96.3 and 101.8 MHz
      - 115.0 and 117.1 MHz
@@ -936,6 +964,7 @@ pass unit and ten in the solve) are the same in the last four.
      - 120.34 MHz (seed 1)
      - 128.93 and 122.74 MHz
      - 126.50 and 126.37 MHz
+     - not run
    * - Fmax, speed grade 7, seeds 1, 2 and 3
      - 88.0 and 85.3 MHz (seeds 1 and 2)
      - 104.3, 99.3 and 102.3 MHz
@@ -944,6 +973,7 @@ pass unit and ten in the solve) are the same in the last four.
      - 106.24 MHz (seed 1)
      - 116.85 and 113.08 MHz (seeds 1 and 2)
      - 113.58 and 108.86 MHz (seeds 1 and 2)
+     - 113.48 MHz (seed 1)
 
 The fifth column adds the cleared low bits of the reference and the seed band of
 ``first_band`` (runs/quality.md). The fraction LUT RAM takes the two extra LUT
@@ -958,11 +988,18 @@ is still the shared shifter of the solve into the numerator slots (grade 7,
 9.41 ns with 7.08 ns of routing), and the turn control is not among the worst
 paths. Seed 2 was not run for this column.
 
-The last column takes the carry generate rule above (runs/fit_netlist.md). Its
+The carry generate column takes the rule above (runs/fit_netlist.md). Its
 18 extra LUT4 are mostly the inverted ``band`` of ``R - w``. The worst path on both grades is still the turn
 control, from ``ctx_malformed`` into the turn registers, so the moves of 2 to 4
 MHz against the staged shifter column, up on grade 8 seed 2 and down on the
 others, come from placement.
+
+The last column is the two settings banks (e6c4043, runs/settings_banks.md).
+Its 85 extra LUT4 are the bank selects in front of the step registers, and
+the four LUT RAM cells hold the load window square of each context. On grade
+7 seed 1 it gives 113.48 MHz against 113.58, and the worst path is still the
+turn control from ``ctx_malformed``. Grade 8 and the other seeds were not run
+for it.
 
 The solve alone went from 2,513 to 1,570 LUT4 equivalents in the area work. The
 operand slots saved about 320 of that and the shared shifter for ``Cuz``,
@@ -994,7 +1031,7 @@ analysed out of context. The LUT4 equivalent moves by about ten between
 rewrites of the same logic, so the three fewer than before are within that
 spread.
 
-The last column is commit eea36f3. On b8f26f9 the grade 7 worst path ran from
+The staged shifter column is commit eea36f3. On b8f26f9 the grade 7 worst path ran from
 ``wide_sign`` through the merge of ``wide_x`` and ``wide_late``, the five
 shift stages and the clamp into ``slot_sx`` (eight LUTs, 9.41 ns with 7.08 ns
 of routing). In the whole design on grade 7 (netlist of 381b41e, seed 2,

@@ -46,8 +46,8 @@ around their row. The seed units and the latency buffer end up at the upper
 right, the host side at the middle right, the grouper below the middle and the
 links and the merger at the bottom.
 
-Each engine and each seed unit registers its own copy of the settings, and
-synthesis keeps both as modules of their own (``flow/synth.sh``). Flattened,
+Each engine and each seed unit takes the settings it uses into registers of
+its own, and synthesis keeps both as modules of their own (``flow/synth.sh``). Flattened,
 the eight engines shared every register and LUT fed only by the settings, so
 one copy drove all of them from wherever it was placed. On the grade 7 run of
 ac4e387 the fit_clk path went from engine 4 through such a LUT into engine 7,

@@ -1050,6 +1050,11 @@ domain's logic leaves reset. A domain held in reset before the experiment
 clock starts therefore starts with the written settings and never with the
 defaults.
 
+In ``fit_clk`` the copy goes into one of two settings banks, as section Where
+requests meet describes. A ``fit_clk`` reset ends every event in flight, so a
+value written before or during it is in the active bank before the domain's
+logic leaves reset.
+
 A ``sys_clk`` reset, for example from a brief loss of lock of the local PLL,
 keeps every setting, so event processing goes on with the settings the host
 wrote. It sets ``SYS_RESET``, clears the other control registers
@@ -1165,10 +1170,22 @@ Where requests meet
        that starts in the first cycle after the reset is received normally
    * - good accept frame that ends while ``sys_clk`` is in reset
      - not queued, counted as an accept lost
-   * - setting of ``group_clk`` or ``fit_clk`` written while events flow
+   * - setting of ``group_clk`` written while events flow
      - all settings of the domain change in one cycle of that domain, so an
        event sees the old or the new set and never a mix. Which events see
        which is free
+   * - setting of ``fit_clk`` written while events flow
+     - the fit and seed settings are held in two banks. An event takes the
+       active bank when an engine takes it from its input queue, and its
+       first fit, candidate decision, seed search and ring fits all run on
+       that bank, in whichever engines they run. A write goes into the other
+       bank, which becomes the active one, in the first cycle in which no
+       event on that bank still owes a final result. The budget and packing
+       delay change in the same cycle and apply to every event held from
+       then on. Until then the write waits, at most until the events taken
+       before the previous switch have given their last ring result, and a
+       later write replaces a waiting one. Which events see which set is
+       free, and an event never sees a mix
    * - port A address, port or TTL setting written while port A sends
      - each datagram carries the fields of one cycle with a matching
        checksum, the new value from the first datagram copied after the write

@@ -407,6 +407,17 @@ Settings
      - 6
      - anchors tried in one search over all rings, 0 for none
 
+The settings come in two banks, and a candidate is searched on the bank of
+its event (interface document, section Where requests meet). The bank comes
+in bit 22 of the candidate header and is kept with the slot. Between
+searches the settings copy of each unit follows the bank of the candidate at
+the head of the queue, which is in place at least two cycles before a unit
+can start on it, and ``keep_hits`` is held from the start until the writer
+takes the rings. The writer puts the bank into bit 22 of every sub-event
+header, so the ring fits run on it too. For the counts of the banks the
+array reports, per bank, the sub-events of each candidate handed to a
+writer less one (``owed_change``), so a candidate without a ring counts -1.
+
 Counters
 --------
 
@@ -746,6 +757,7 @@ the grade 7 work.
      - Four places (ac2fe60)
      - Six places (561b461)
      - Registered ports (7102fc1)
+     - Settings banks (0df487b)
      - Target
    * - LUT4 (synthesis)
      - 5,784
@@ -755,6 +767,7 @@ the grade 7 work.
      - 4,603
      - 4,629
      - 4,955
+     - 5,306
      -
    * - CCU2C (synthesis)
      - 1,889
@@ -763,6 +776,7 @@ the grade 7 work.
      - 1,947
      - 1,948
      - 1,948
+     - 1,987
      - 1,987
      -
    * - TRELLIS_DPR16X4
@@ -773,6 +787,7 @@ the grade 7 work.
      - 94
      - 94
      - 94
+     - 95
      -
    * - LUT4 equivalents
      - 9,802
@@ -782,6 +797,7 @@ the grade 7 work.
      - 8,687
      - 8,713
      - 9,117
+     - 9,470
      - 6,500
    * - flip-flops
      - 5,959
@@ -791,6 +807,7 @@ the grade 7 work.
      - 5,875
      - 5,883
      - 6,617
+     - 6,645
      -
    * - DP16KD
      - 14
@@ -800,8 +817,10 @@ the grade 7 work.
      - 19
      - 19
      - 19
+     - 19
      -
    * - MULT18X18D
+     - 32
      - 32
      - 32
      - 32
@@ -818,6 +837,7 @@ the grade 7 work.
      - 114.25 MHz (seed 1)
      - 112.04 MHz (seed 1)
      - 116.73 MHz (seed 1)
+     - not run
      - 100 MHz
    * - Fmax, grade 7 (seeds 1 and 2 unless noted)
      - 81.7 MHz (seed 1)
@@ -827,6 +847,7 @@ the grade 7 work.
      - 101.00 MHz (seed 1)
      - 98.87, 101.66, 99.10 and 97.18 MHz (seeds 1 to 4)
      - 102.56, 98.78, 101.36 and 101.11 MHz (seeds 1 to 4)
+     - 100.17 MHz (seed 1)
      - 100 MHz
 
 On 7102fc1 the clock target is met on grade 8 (seed 1) and on three of four
@@ -843,6 +864,14 @@ the hit stores keep their size because six slots need the same three address
 bits as eight. With the clamp in front of the stop compares, an earlier version
 of the change gave 97.22 MHz on grade 7 (seed 1), and registering the clamp
 brought it back to 101.00 MHz. Only seed 1 was run on each grade.
+
+The settings banks column adds a bank select in front of the settings copy
+of each unit, about 170 LUT4 each (runs/settings_banks.md). Grade 7 seed 1
+gives 100.17 MHz, within the spread of the four seeds of 7102fc1, and the
+area target is now missed by about 2,970 LUT4 equivalents. An earlier
+version that held the copy with an enable gave 99.37 MHz, and one select
+shared by both units, 165 LUT4 smaller, gave 94.55 MHz. Grade 8 and the
+other seeds were not run.
 
 The six places of 708769f use eight slots, which fill the same hit stores and
 address bits. The place counter and the list of slots waiting to stream grow
@@ -971,7 +1000,8 @@ another candidate's words between them. A sub-event without hits, which only
 ``keep_hits`` of 0 can give, ends after its seed words. The search cycles of
 every candidate,
 from the cycle of the unit's start strobe to its first cycle of ``done``, must
-equal the model's count.
+equal the model's count. The candidates carry bank 0, and bank 1 holds other
+values of six settings, so a search on the wrong bank differs from the model.
 
 The testbench also keeps its own count of the places. A grant takes one, and
 each hand-over of a unit to its writer gives one back two cycles later. Every

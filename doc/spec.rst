@@ -385,7 +385,7 @@ and then the hits, the last one tagged as such.
      - Bits 33:0
    * - header
      - ``10``
-     - ring index in 33:32, ring count in 31:30 (0 for a whole event), hit count in 29:23, zero in 22:16, event number in 15:0
+     - ring index in 33:32, ring count in 31:30 (0 for a whole event), hit count in 29:23, settings bank in 22 (0 from the grouper), zero in 21:16, event number in 15:0
    * - seed word 0
      - ``11``
      - seed center x in 31:16, seed center y in 15:0

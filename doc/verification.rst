@@ -101,7 +101,11 @@ average, 64 at most, 15% multi-ring), one record per generated event with
 the default channel map. Every multi-ring event also gives ring sub-events
 through the seed search model, or from its generated rings when the search
 finds none. The engine configuration is taken from the model's
-``FitConfig``, so the testbench cannot set the two differently.
+``FitConfig``, so the testbench cannot set the two differently. It goes into
+bank 0, and bank 1 gets other values in every field, so a step that took the
+wrong bank differs from the model. With ``--bank 1`` the two banks swap,
+``cfg_select`` is 1, and the testbench sets bit 22 in every sub-event header
+and expects it in every candidate header.
 
 The run goes through nine phases.
 
