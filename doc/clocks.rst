@@ -752,10 +752,10 @@ twice.
 Yosys gives a ``bus_sync`` destination register the name of the shortest net
 it drives. The settings flops of ``group_link`` and ``fit_link`` therefore
 carry names from the units that use them (``merging.merger.finish_*``,
-``fit_written`` or ``banks.*`` and so on), and their two rows match every flop of those units.
-The ``fit_link`` word goes into the two settings banks (``setting_banks``),
-which stay in ``fit_clk``, so the engines and seed units take their settings
-from ``fit_clk`` flops. A new crossing from ``sys_clk`` into those units would
+``fit_written`` or ``banks.*`` and so on), and their two rows match every
+flop of those units. The ``fit_link`` word goes into the two settings banks
+(``setting_banks``) in ``fit_clk``, and the engines and seed units take their
+settings from there. A new crossing from ``sys_clk`` into those units would
 land in these rows instead of failing, so it must be checked by hand against
 this table. For the same reason the reset patterns name both the chain flops
 and the nets that the last flop of a chain is named after.

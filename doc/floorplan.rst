@@ -47,8 +47,9 @@ right, the host side at the middle right, the grouper below the middle and the
 links and the merger at the bottom.
 
 Each engine and each seed unit takes the settings it uses into registers of
-its own, and synthesis keeps both as modules of their own (``flow/synth.sh``). Flattened,
-the eight engines shared every register and LUT fed only by the settings, so
+its own, and synthesis keeps both as modules of their own
+(``flow/synth.sh``). Flattened, the eight engines shared every register and
+LUT fed only by the settings, so
 one copy drove all of them from wherever it was placed. On the grade 7 run of
 ac4e387 the fit_clk path went from engine 4 through such a LUT into engine 7,
 across the die.

@@ -1183,7 +1183,7 @@ Where requests meet
        event on that bank still owes a final result. The budget and packing
        delay change in the same cycle and apply to every event held from
        then on. Until then the write waits, at most until the events taken
-       before the previous switch have given their last ring result, and a
+       before the previous switch have given their last results, and a
        later write replaces a waiting one. Which events see which set is
        free, and an event never sees a mix
    * - port A address, port or TTL setting written while port A sends
