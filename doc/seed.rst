@@ -1000,8 +1000,9 @@ another candidate's words between them. A sub-event without hits, which only
 ``keep_hits`` of 0 can give, ends after its seed words. The search cycles of
 every candidate,
 from the cycle of the unit's start strobe to its first cycle of ``done``, must
-equal the model's count. The candidates carry bank 0, and bank 1 holds other
-values of six settings, so a search on the wrong bank differs from the model.
+equal the model's count. Outside the ``banks`` test the candidates carry
+bank 0, and bank 1 holds other values of six settings, so a search on the
+wrong bank differs from the model.
 
 The testbench also keeps its own count of the places. A grant takes one, and
 each hand-over of a unit to its writer gives one back two cycles later. Every
@@ -1026,6 +1027,10 @@ whichever is later, which holds the port to a record's words and one cycle.
      - all engines asking without pause, slow readers, denied records dropped
    * - ``reset``
      - ``rst`` in mid-traffic twice, ports checked quiet during it, a request in the first cycle after it
+   * - ``banks``
+     - 600 candidates, each on bank 0 or 1 at random, bank 1 with other
+       ``max_anchors_total``, ``min_votes``, ``keep_hits`` and band limits,
+       and bit 22 of every sub-event header checked
    * - ``edge_records``
      - 600 made-up records
    * - ``settings``

@@ -63,24 +63,16 @@ std::vector<uint64_t> record_words(const rich::EngineRecord& record) {
 }
 
 // seed_config_t, max_anchors_total in the low bits, bank 0 at the low end of
-// the port. The candidates carry bank 0, and bank 1 holds other values, so a
-// search on the wrong bank differs from the model.
+// the port
 template <std::size_t N>
-void pack_config(VlWide<N>& wide, const rich::SeedConfig& config) {
-  rich::SeedConfig other = config;
-  other.center_tolerance = uint8_t(config.center_tolerance + 2);
-  other.min_votes = uint8_t(config.min_votes + 1);
-  other.band_low = uint16_t(config.band_low + 4);
-  other.band_high = uint16_t(config.band_high - 4);
-  other.keep_hits = uint8_t(config.keep_hits + 1);
-  other.max_anchors_total = uint8_t(config.max_anchors_total - 1);
+void pack_config(VlWide<N>& wide, const rich::SeedConfig (&banks)[2]) {
   struct Field {
     uint32_t value;
     int width;
   };
   for (std::size_t w = 0; w < N; w++) wide[w] = 0;
   int low = 0;
-  for (const rich::SeedConfig& c : {config, other}) {
+  for (const rich::SeedConfig& c : banks) {
     Field fields[] = {{c.max_anchors_total, 4}, {c.max_anchors, 2}, {c.keep_hits, 7}, {c.min_hits, 7},
                       {c.absorb_high, 10}, {c.absorb_low, 10}, {c.band_high, 10}, {c.band_low, 10},
                       {c.min_votes, 5}, {c.center_tolerance, 8}, {c.radius2_max, 12}, {c.radius2_min, 12},
@@ -92,6 +84,22 @@ void pack_config(VlWide<N>& wide, const rich::SeedConfig& config) {
     }
   }
 }
+
+// Bank 1 holds other values of six settings unless a test gives its own, so
+// a search of a bank 0 candidate on the wrong bank differs from the model.
+rich::SeedConfig other_bank(const rich::SeedConfig& config) {
+  rich::SeedConfig other = config;
+  other.center_tolerance = uint8_t(config.center_tolerance + 2);
+  other.min_votes = uint8_t(config.min_votes + 1);
+  other.band_low = uint16_t(config.band_low + 4);
+  other.band_high = uint16_t(config.band_high - 4);
+  other.keep_hits = uint8_t(config.keep_hits + 1);
+  other.max_anchors_total = uint8_t(config.max_anchors_total - 1);
+  return other;
+}
+
+// The bank travels in bit 22 of the candidate and sub-event headers.
+constexpr uint64_t kBankBit = uint64_t(1) << 22;
 
 uint64_t wide_bits(const uint32_t* words, int low, int width) {
   uint64_t value = 0;
@@ -112,9 +120,10 @@ class SeedBench {
   // plant 1 spoils one expected hit word, plant 2 one expected cycle count,
   // plant 3 counts one place too few, plant 4 sends one word after a record's
   // last word while cand_ready is still high
-  SeedBench(const rich::SeedConfig& config, const Traffic& traffic, uint64_t seed, tb::Checker& checker, int plant)
-      : config_(config), traffic_(traffic), checker_(checker), plant_(plant), random_(seed * 7919 + 11),
-        context_(std::make_unique<VerilatedContext>()) {
+  SeedBench(const rich::SeedConfig& config, const Traffic& traffic, uint64_t seed, tb::Checker& checker, int plant,
+            const rich::SeedConfig* second = nullptr)
+      : config_{config, second ? *second : other_bank(config)}, traffic_(traffic), checker_(checker), plant_(plant),
+        random_(seed * 7919 + 11), context_(std::make_unique<VerilatedContext>()) {
     context_->randSeed(int(seed & 0x7FFFFFFF));
     dut_ = std::make_unique<Vseed_array>(context_.get());
     pack_config(dut_->cfg, config_);
@@ -134,8 +143,9 @@ class SeedBench {
 
   ~SeedBench() { dut_->final(); }
 
-  void add(int engine, rich::EngineRecord record) {
+  void add(int engine, rich::EngineRecord record, int bank = 0) {
     record.event_number = next_event_++;
+    bank_of_[record.event_number] = bank;
     engines_[engine].records.push_back(record);
   }
 
@@ -412,6 +422,7 @@ class SeedBench {
         case Engine::DROP:
           if (engine.granted) {
             engine.words = record_words(engine.records.front());
+            if (bank_of_[engine.records.front().event_number]) engine.words.front() |= kBankBit;
             engine.sent = 0;
             engine.valid = false;
             engine.state = Engine::STREAM;
@@ -460,11 +471,15 @@ class SeedBench {
   }
 
   void expect(const rich::EngineRecord& record) {
-    rich::SeedOutcome outcome = rich::seed_search(record, config_);
+    int bank = bank_of_[record.event_number];
+    rich::SeedOutcome outcome = rich::seed_search(record, config_[bank]);
     Expected x;
     x.no_ring = outcome.no_ring;
     x.cycles = outcome.cycles;
-    for (const rich::EngineRecord& sub : outcome.sub_events) x.sub_events.push_back(record_words(sub));
+    for (const rich::EngineRecord& sub : outcome.sub_events) {
+      x.sub_events.push_back(record_words(sub));
+      if (bank) x.sub_events.back().front() |= kBankBit;
+    }
     if (plant_ == 1 && !planted_ && !x.sub_events.empty() && x.sub_events[0].size() > 3) {
       x.sub_events[0][3] ^= 1;
       planted_ = true;
@@ -529,7 +544,8 @@ class SeedBench {
     }
   }
 
-  rich::SeedConfig config_;
+  rich::SeedConfig config_[2];
+  std::map<uint16_t, int> bank_of_;
   Traffic traffic_;
   tb::Checker& checker_;
   int plant_ = 0;
@@ -678,6 +694,23 @@ tb::Register reset_test("reset", "short", [](const tb::Options& options, tb::Che
     ok = bench.run(400 * records.size() + 20000) && ok;
     bench.finish();
   }
+  return ok;
+});
+
+// candidates on both banks at random, each bank with settings of its own
+tb::Register banks_test("banks", "short", [](const tb::Options& options, tb::Checker& checker) {
+  rich::SeedConfig second;
+  second.max_anchors_total = 2;
+  second.min_votes = 3;
+  second.keep_hits = 4;
+  second.band_low = 150;
+  second.band_high = 380;
+  SeedBench bench(rich::SeedConfig(), Traffic(), options.seed, checker, planted(options), &second);
+  std::vector<rich::EngineRecord> records = candidates(options.seed + 500, scaled(options, 600));
+  std::mt19937_64 random(options.seed * 19 + 5);
+  for (size_t i = 0; i < records.size(); i++) bench.add(int(random() % kEngines), records[i], int(random() % 2));
+  bool ok = bench.run(400 * records.size() + 20000);
+  bench.finish();
   return ok;
 });
 

@@ -55,7 +55,7 @@ decided nothing.
 | `make tb-fit` | 4,978 passed, 0 failed, each of the three power-up contents |
 | `Vfit_engine --bank 1` (records and headers on bank 1) | 4,978 passed, 0 failed |
 | `make tb-fit-planted`, `make tb-fit-netlist` | pass, netlist 4,978 passed |
-| `make tb-seed`, `make tb-seed-planted` | 6 passed, 0 failed, plants reported |
+| `make tb-seed`, `make tb-seed-planted` | 7 passed (with `banks`), 0 failed, plants reported |
 | `make tb-builder`, `make model-test` | 9 passed, 0 failed; pass |
 | `make tb-reset-register-bus` | 43 checks, 0 failed |
 | short tests nominal, full_rate, seed_keep_hits, deadline_fallback, candidate_overflow, host_registers | 6 passed, 0 failed |
@@ -66,7 +66,10 @@ The fit and seed benches now put other values into the bank that their
 records do not use. An engine that took every whole event onto bank 0 failed
 2,061 checks with `--bank 1`, one that ignored the bank of the sub-event
 header failed 62, and a seed unit that always read bank 1 failed 3,349 of
-the `traffic` test.
+the `traffic` test. The seed bench's `banks` test puts each candidate on
+bank 0 or 1 at random, with other settings in bank 1. It failed on a writer
+that left bit 22 of the sub-event headers clear, on a unit that took bank 0
+for every search, and on an array that dropped the bank of the slot.
 
 ## Out of context, grade 7
 
@@ -110,5 +113,4 @@ The whole design was not placed and routed with the banks, so their
 are not checked in a routed design. Grade 8 and the other seeds were not run
 out of context. `make tb-top-worst`, the long runs, the netlist smoke test
 and the four-state run were not run. No bench makes a switch land in the
-four cycles after another, and the seed bench runs its candidates on bank 0
-only.
+four cycles after another.
