@@ -60,7 +60,9 @@ decided nothing.
 | `make tb-reset-register-bus` | 43 checks, 0 failed |
 | short tests nominal, full_rate, seed_keep_hits, deadline_fallback, candidate_overflow, host_registers | 6 passed, 0 failed |
 | all short tests (`--group short`, testbench seed 1) | 49 passed, 0 failed, in 15 min |
-| `make tb-seed-netlist` | 6 passed, 0 failed, the plant reported |
+| `make tb-seed-netlist` | 7 passed (with `banks`), 0 failed, the plant reported |
+| `make tb-top-worst` | 648 primitives bit-exact, worst latency 66.12 us as on 7102fc1, passes |
+| `make tb-netlist-four-state` (CI synthesis of 0df487b) | 240 passed, 0 failed |
 
 The fit and seed benches now put other values into the bank that their
 records do not use. An engine that took every whole event onto bank 0 failed
@@ -111,6 +113,5 @@ by bank, and each seed unit the 150 bits of its copy.
 The whole design was not placed and routed with the banks, so their
 `fit_clk` paths across the die and the crossing pattern of the settings word
 are not checked in a routed design. Grade 8 and the other seeds were not run
-out of context. `make tb-top-worst`, the long runs, the netlist smoke test
-and the four-state run were not run. No bench makes a switch land in the
-four cycles after another.
+out of context. The long runs and the netlist smoke test were not run. No
+bench makes a switch land in the four cycles after another.
