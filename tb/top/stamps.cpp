@@ -1,0 +1,202 @@
+// Top-level tests of the arrival stamp, the primitive ages and events across domain resets
+#include <algorithm>
+#include <cinttypes>
+#include <cstdio>
+#include <map>
+#include <memory>
+#include <set>
+#include <string>
+#include <vector>
+
+#include "Vrich_top___024root.h"
+#include "bench.h"
+#include "board.h"
+#include "harness.h"
+#include "host.h"
+#include "rich_model.h"
+
+namespace {
+
+using tb::Board;
+using tb::Checker;
+using tb::Options;
+using namespace tb::top;
+
+constexpr uint32_t kSnapshot = 0x014;
+constexpr uint32_t kLatencyBins = 0x26000, kHitsPerEventBins = 0x24000;
+constexpr uint64_t kTickPs = 10000;
+
+constexpr uint32_t counter_address(int domain, int word) {
+  return 0x10000 + 0x100 * uint32_t(domain) + 4 * uint32_t(word);
+}
+constexpr uint32_t kSent = counter_address(2, 9), kLate = counter_address(2, 10), kWorstAge = counter_address(2, 11);
+constexpr uint32_t kEvents = counter_address(0, 45);
+
+// The age on the board may fall short of the pins by the link receiver and
+// transmitter latencies, which the interface document puts at a fraction of
+// a microsecond, and may exceed it by one tick.
+constexpr uint64_t kShortTicks = 100;
+
+uint64_t last_word_ps(const rich::Scenario& scenario) {
+  uint64_t last = 0;
+  for (auto& stream : scenario.links)
+    if (!stream.words.empty()) last = std::max(last, kLeadPs + stream.words.back().start_ps);
+  return last;
+}
+
+// first SOB of a slot on the pins, from any link, 0 when none was sent
+uint64_t first_sob_ps(const Board& board, const rich::Scenario& scenario, uint32_t slot) {
+  uint64_t first = UINT64_MAX;
+  for (int link = 0; link < 4; link++)
+    for (auto& burst : scenario.links[size_t(link)].bursts)
+      if (burst.slot == slot) {
+        uint64_t t = board.word_time(link, burst.sob_index);
+        if (t) first = std::min(first, t);
+      }
+  return first == UINT64_MAX ? 0 : first;
+}
+
+// Age on the pins of every primitive received: from the first SOB of its
+// event's slot to the first preamble nibble of its datagram, in 10 ns ticks.
+std::vector<uint64_t> pin_ages(const Board& board, const rich::Scenario& scenario,
+                               const std::vector<tb::ReceivedPrimitive>& received) {
+  std::vector<uint64_t> ages;
+  for (auto& r : received) {
+    uint64_t sob = first_sob_ps(board, scenario, r.primitive.time.slot);
+    ages.push_back(sob && r.frame_start_ps > sob ? (r.frame_start_ps - sob) / kTickPs : 0);
+  }
+  return ages;
+}
+
+// SNAPSHOT, then the port A counters and the latency bins 0 to 63 and 511,
+// once every primitive has left
+void add_age_reads(Spec& spec, uint64_t at_ps) {
+  auto& r = spec.host->add("ages", at_ps);
+  r.write(kSnapshot, 0).read(kSent).read(kLate).read(kWorstAge);
+  for (uint32_t bin = 0; bin < 64; bin++) r.read(kLatencyBins + 4 * bin);
+  r.read(kLatencyBins + 4 * 511);
+}
+
+struct AgeReads {
+  uint32_t sent = 0, late = 0, worst = 0, last_bin = 0;
+  std::vector<uint32_t> bins;   // 0 to 63
+};
+
+bool age_reads(tb::Host& host, AgeReads& out, Checker& checker) {
+  const tb::HostRequest* r = host.find("ages");
+  if (!checker.check(r && r->replied && r->reply.results.size() == 69,
+                     "the port A counters and latency bins were not read"))
+    return false;
+  const auto& words = r->reply.results;
+  out.sent = words[1].data;
+  out.late = words[2].data;
+  out.worst = words[3].data;
+  for (size_t k = 0; k < 64; k++) out.bins.push_back(words[4 + k].data);
+  out.last_bin = words[68].data;
+  return true;
+}
+
+// The slot of the sixth event gets a link 0 burst of 72 hits, about 1.8 us
+// on the pins, filled up with hits that form no group, while the other links
+// send short bursts. Every burst of the slot ends within the 2 us lateness limit of its
+// first SOB, so the merger decides the slot before its timer runs out. The
+// arrival stamp is still the first SOB, so every primitive's age, in the
+// worst age and the latency histogram, must lie within a microsecond below
+// its age on the pins.
+tb::Register arrival_stamp_test("arrival_stamp_long_burst", "short", [](const Options& o, Checker& c) {
+  Spec spec = nominal("arrival_stamp_long_burst", 12);
+  spec.host = std::make_shared<tb::Host>();
+  spec.step_ps = kUs / 4;
+  spec.generator.event_rate_hz = 0.4e6;
+  auto long_slot = std::make_shared<uint32_t>(0);
+  constexpr size_t kLongBurstHits = 72;
+
+  spec.shape_run = [long_slot](rich::Run& run) {
+    if (run.events.size() < 6) return;
+    const uint64_t slot_index = run.events[5].first_tick / rich::kSlotTicks;
+    *long_slot = uint32_t((run.config.start_slot + slot_index) & 0xFFFFFF);
+    const uint64_t begin = slot_index * rich::kSlotTicks, end = begin + rich::kSlotTicks;
+    std::set<uint64_t> taken;
+    size_t link0 = 0;
+    for (auto& hit : run.hits)
+      if (hit.tick >= begin && hit.tick < end) {
+        taken.insert(hit.tick);
+        link0 += (hit.channel >> 9) == 0;
+      }
+
+    // filler hits at least 3 ns from every other hit, each its own group
+    uint64_t tick = begin + 1000;
+    for (uint16_t k = 0; link0 < kLongBurstHits && tick < end - 1000; tick += 500) {
+      auto near = taken.lower_bound(tick - 30);
+      if (near != taken.end() && *near <= tick + 30) continue;
+      rich::GeneratedHit hit;
+      hit.tick = tick;
+      hit.channel = uint16_t((61 * k++ + 7) % 512);
+      run.hits.push_back(hit);
+      link0++;
+    }
+    std::sort(run.hits.begin(), run.hits.end(), [](const rich::GeneratedHit& a, const rich::GeneratedHit& b) {
+      return a.tick != b.tick ? a.tick < b.tick : a.channel < b.channel;
+    });
+  };
+
+  spec.prepare = [](Spec& s, const rich::Scenario& scenario) { add_age_reads(s, last_word_ps(scenario) + 110 * kUs); };
+
+  auto host = spec.host;
+  spec.final_check = [host, long_slot](Board& board, const rich::Scenario& scenario, const rich::ModelOutput&,
+                                       const std::vector<tb::ReceivedPrimitive>& received, Checker& checker) {
+    // the long slot on the pins
+    uint64_t first = first_sob_ps(board, scenario, *long_slot), last_eob = 0, link0_ps = 0;
+    for (int link = 0; link < 4; link++)
+      for (auto& burst : scenario.links[size_t(link)].bursts)
+        if (burst.slot == *long_slot) {
+          uint64_t sob = board.word_time(link, burst.sob_index);
+          uint64_t eob = board.word_time(link, burst.sob_index + burst.hits_sent + 1);
+          last_eob = std::max(last_eob, eob);
+          if (link == 0 && eob > sob) link0_ps = eob - sob;
+        }
+    std::printf("  slot %06x: link 0 burst %.2f us, last EOB %.2f us after the first SOB\n", *long_slot,
+                double(link0_ps) / double(kUs), double(last_eob - first) / double(kUs));
+    checker.check(first && link0_ps >= 1800 * 1000 && last_eob < first + 2 * kUs,
+                  "slot %06x does not have a link 0 burst of 1.8 us ending within 2 us of its first SOB", *long_slot);
+
+    AgeReads board_ages;
+    if (!age_reads(*host, board_ages, checker)) return;
+    std::vector<uint64_t> ages = pin_ages(board, scenario, received);
+    uint64_t pins_worst = ages.empty() ? 0 : *std::max_element(ages.begin(), ages.end());
+    checker.check(board_ages.sent == received.size(), "port A counted %u primitives sent, the wire shows %zu",
+                  board_ages.sent, received.size());
+    checker.check(board_ages.late == 0, "%u primitives counted late", board_ages.late);
+    checker.check(board_ages.worst <= pins_worst + 1 && board_ages.worst + kShortTicks > pins_worst,
+                  "worst age %u ticks, the pins show %" PRIu64, board_ages.worst, pins_worst);
+
+    // the long slot's primitives and their bins
+    for (size_t k = 0; k < received.size(); k++)
+      if (received[k].primitive.time.slot == *long_slot)
+        std::printf("  primitive at %06x:%u: %.2f us on the pins, bins %" PRIu64 " to %" PRIu64 " expected\n",
+                    *long_slot, unsigned(received[k].primitive.time.time), double(ages[k]) / 100.0,
+                    (ages[k] - std::min(ages[k], kShortTicks - 1)) / 64, (ages[k] + 1) / 64);
+
+    // one sample per primitive, in the bins of the pins' ages in order
+    std::vector<uint64_t> samples;
+    for (uint64_t bin = 0; bin < 64; bin++)
+      for (uint32_t n = 0; n < board_ages.bins[bin] && samples.size() < 1000; n++) samples.push_back(bin);
+    checker.check(board_ages.last_bin == 0, "%u ages in the last latency bin", board_ages.last_bin);
+    checker.check(samples.size() == received.size(), "%zu latency samples in bins 0 to 63, %zu primitives sent",
+                  samples.size(), received.size());
+    std::sort(ages.begin(), ages.end());
+    int wrong = 0;
+    for (size_t k = 0; k < samples.size() && k < ages.size(); k++) {
+      uint64_t low = (ages[k] - std::min(ages[k], kShortTicks - 1)) / 64, high = (ages[k] + 1) / 64;
+      if ((samples[k] < low || samples[k] > high) && ++wrong <= 5)
+        checker.fail("latency sample %zu in bin %" PRIu64 ", the pins give %.2f us (bins %" PRIu64 " to %" PRIu64 ")",
+                     k, samples[k], double(ages[k]) / 100.0, low, high);
+    }
+    checker.check(wrong == 0, "%d latency samples outside the bins of the pins' ages", wrong);
+    std::printf("  %u sent, %u late, worst age %u ticks on the board, %" PRIu64 " on the pins\n", board_ages.sent,
+                board_ages.late, board_ages.worst, pins_worst);
+  };
+  return run_spec(o, c, spec);
+});
+
+}  // namespace
