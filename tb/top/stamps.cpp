@@ -199,4 +199,166 @@ tb::Register arrival_stamp_test("arrival_stamp_long_burst", "short", [](const Op
   return run_spec(o, c, spec);
 });
 
+// The oscillator stops for 30 us from a microsecond before the first SOB of
+// a slot, so the merger releases the slot while sys_clk is in reset. With the
+// bench's settle count of 256 cycles the reset lasts about 33 us, as it does
+// with the default count after a 2 us stop. The slot begins with an event of at least 20 hits, and
+// the latency buffer takes no hit during the reset, so the event must wait
+// for its rest and still be grouped, fitted and sent whole. Only primitives
+// waiting to be sent may be lost, which are those of earlier slots.
+tb::Register reset_sys_open_event_test("reset_sys_open_event", "short", [](const Options& o, Checker& c) {
+  Spec spec = nominal("reset_sys_open_event", 80);
+  spec.host = std::make_shared<tb::Host>();
+  spec.step_ps = kUs / 4;
+  spec.generator.event_rate_hz = 1.5e6;
+  spec.generator.photons_per_ring = 12.0;
+  spec.generator.three_ring_fraction = 0.05;
+  spec.sequence_restarts = 1;
+  spec.check_sram_count = false;
+  auto opened = std::make_shared<rich::EventTime>();
+  auto big_hits = std::make_shared<size_t>(0);
+  auto slot_index = std::make_shared<uint64_t>(0);   // from the first data slot
+  constexpr size_t kLeast = 20;
+  constexpr uint64_t kClearTicks = 600;
+
+  // The largest event is moved to the start of the first slot from the
+  // third on whose first 60 ns hold no other event, and the noise hits there
+  // are dropped, so that it leads the slot in the merged stream.
+  spec.shape_run = [opened, big_hits, slot_index](rich::Run& run) {
+    std::map<int32_t, size_t> count;
+    for (auto& hit : run.hits)
+      if (hit.event >= 0) count[hit.event]++;
+    int32_t big = -1;
+    for (auto& [event, n] : count)
+      if (big < 0 || n > count[big]) big = event;
+    if (big < 0) return;
+    for (uint64_t index = 2; index < run.slot_count && !*slot_index; index++) {
+      bool clear = true;
+      for (auto& hit : run.hits)
+        clear &= hit.event < 0 || hit.event == big || hit.tick < index * rich::kSlotTicks ||
+                 hit.tick >= index * rich::kSlotTicks + kClearTicks;
+      if (clear) *slot_index = index;
+    }
+    if (!*slot_index) return;
+    *big_hits = count[big];
+
+    const uint64_t begin = *slot_index * rich::kSlotTicks, at = begin + 200;
+    uint64_t first = UINT64_MAX;
+    for (auto& hit : run.hits)
+      if (hit.event == big) first = std::min(first, hit.tick);
+    std::vector<rich::GeneratedHit> hits;
+    for (auto& hit : run.hits) {
+      if (hit.event == big) {
+        rich::GeneratedHit moved = hit;
+        moved.tick = hit.tick - first + at;
+        hits.push_back(moved);
+      } else if (hit.tick < begin || hit.tick >= begin + kClearTicks) {
+        hits.push_back(hit);
+      }
+    }
+    for (auto& event : run.events)
+      if (int32_t(event.index) == big) {
+        event.time_ns += (double(at) - double(first)) / 10.0;
+        event.first_tick = at;
+      }
+    std::sort(hits.begin(), hits.end(), [](const rich::GeneratedHit& a, const rich::GeneratedHit& b) {
+      return a.tick != b.tick ? a.tick < b.tick : a.channel < b.channel;
+    });
+    run.hits = hits;
+    *opened = rich::tick_time(at, run.config.start_slot);
+  };
+
+  auto stop_ps = std::make_shared<uint64_t>(0);
+  spec.prepare = [stop_ps, slot_index](Spec& s, const rich::Scenario& scenario) {
+    const uint32_t slot = (s.generator.start_slot + uint32_t(*slot_index)) & 0xFFFFFF;
+    uint64_t first = UINT64_MAX;
+    for (auto& stream : scenario.links)
+      for (auto& burst : stream.bursts)
+        if (burst.slot == slot) first = std::min(first, burst.sob_ps);
+    // A frame on port A would be cut short on the pins, so the stop waits for its end.
+    const uint64_t from_ps = kLeadPs + first - kUs;
+    s.actions.push_back({from_ps, [stop_ps](Board& b) {
+                           auto running = std::make_shared<bool>(false);
+                           b.after_eval = [stop_ps, running, &b]() {
+                             if (!*stop_ps && !b.port_a.busy()) {
+                               *stop_ps = b.now();
+                               b.stop_osc();
+                             } else if (*stop_ps && !*running && b.now() >= *stop_ps + 30 * kUs) {
+                               b.start_osc();
+                               *running = true;
+                             }
+                           };
+                         }});
+
+    auto& r = s.host->add("groups", last_word_ps(scenario) + 110 * kUs);
+    r.write(kSnapshot, 0).read(kEvents);
+    for (uint32_t bin = 0; bin < 64; bin++) r.read(kHitsPerEventBins + 4 * bin);
+  };
+
+  // primitives of the slots before the reset may have waited in port A
+  const uint32_t start_slot = spec.generator.start_slot;
+  spec.adjust_expected = [start_slot, slot_index](rich::ModelOutput& expected,
+                                                  const std::vector<tb::ReceivedPrimitive>& received) {
+    std::set<uint64_t> sent;
+    for (auto& r : received) sent.insert(ticks(r.primitive.time, start_slot));
+    std::vector<rich::Primitive> kept;
+    for (auto& p : expected.primitives) {
+      uint64_t key = ticks(p.time, start_slot);
+      if (key / rich::kSlotTicks < *slot_index && !sent.count(key)) {
+        std::printf("  lost in the sys_clk reset: %s\n", tb::describe(p).c_str());
+        continue;
+      }
+      kept.push_back(p);
+    }
+    expected.primitives = kept;
+  };
+
+  auto host = spec.host;
+  spec.final_check = [host, opened, big_hits, stop_ps](Board&, const rich::Scenario&, const rich::ModelOutput& expected,
+                                                      const std::vector<tb::ReceivedPrimitive>& received,
+                                                      Checker& checker) {
+    checker.check(*big_hits >= kLeast, "the event that leads the slot has %zu hits, the test needs %zu", *big_hits,
+                  kLeast);
+    uint64_t release = 0;
+    for (auto& record : expected.merge.slots)
+      if (record.slot == opened->slot) release = kLeadPs + record.release_ps;
+    std::printf("  oscillator stopped at %.3f us, slot %06x released by the model at %.3f us, first event %u hits\n",
+                double(*stop_ps) / double(kUs), opened->slot, double(release) / double(kUs), unsigned(*big_hits));
+    checker.check(release > *stop_ps + 200000, "the oscillator stops less than 200 ns before the slot's release");
+
+    // the opening event on the wire, whole
+    const rich::ModelEvent* event = nullptr;
+    for (auto& e : expected.events)
+      if (e.meta.time.slot == opened->slot && e.meta.time.time == opened->time) event = &e;
+    if (!checker.check(event, "no model event opens at %06x:%u", opened->slot, unsigned(opened->time))) return;
+    int on_wire = 0;
+    for (auto& r : received)
+      on_wire += r.primitive.time.slot == opened->slot && r.primitive.time.time >= opened->time &&
+                 r.primitive.time.time <= opened->time + 300;
+    checker.check(on_wire == 1, "%d primitives for the event at %06x:%u, expected 1", on_wire, opened->slot,
+                  unsigned(opened->time));
+    std::printf("  event at %06x:%u: %zu hits in the model, %d primitives on the wire\n", opened->slot,
+                unsigned(opened->time), event->record.hits.size(), on_wire);
+
+    // the grouper's own count of events and hits per event
+    const tb::HostRequest* r = host->find("groups");
+    if (!checker.check(r && r->replied && r->reply.results.size() == 66, "grouper counters and bins were not read"))
+      return;
+    uint32_t events = r->reply.results[1].data;
+    checker.check(events == expected.events.size(), "grouper counted %u events, the model %zu", events,
+                  expected.events.size());
+    std::vector<uint32_t> want(64);
+    for (auto& e : expected.events)
+      if (!e.record.hits.empty()) want[std::min<size_t>(63, e.record.hits.size() - 1)]++;
+    int wrong = 0;
+    for (size_t bin = 0; bin < 64; bin++) {
+      uint32_t got = r->reply.results[2 + bin].data;
+      if (got != want[bin] && ++wrong <= 5)
+        checker.fail("events of %zu hits: %u, model %u", bin + 1, got, want[bin]);
+    }
+    checker.check(wrong == 0, "%d bins of the hits per event differ from the model", wrong);
+  };
+  return run_spec(o, c, spec);
+});
+
 }  // namespace
