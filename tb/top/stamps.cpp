@@ -361,4 +361,115 @@ tb::Register reset_sys_open_event_test("reset_sys_open_event", "short", [](const
   return run_spec(o, c, spec);
 });
 
+// Primitives flow into port A at 1 MHz of events when the experiment clock
+// stops for 1 us, which resets group_clk and fit_clk and restarts the
+// timebase. Each of four stops comes a little later after a primitive has
+// been handed to port A, so that primitives stamped before the reset reach
+// port A before, while and after it sees the restart. A primitive stamped
+// before a reset and aged after it has begun must be counted as sent, but
+// neither late nor in the worst age or the latency histogram.
+struct StopState {
+  std::vector<uint64_t> delays_ps = {0, 40000, 80000, 120000};   // after a hand-over
+  size_t next = 0;
+  uint64_t armed_ps = 0, stop_ps = 0, start_ps = 0;
+  bool clock = false, stopped = false;
+  std::vector<uint64_t> stops;   // pin times of the stops
+};
+
+tb::Register reset_ages_in_flight_test("reset_ages_in_flight", "short", [](const Options& o, Checker& c) {
+  Spec spec = nominal("reset_ages_in_flight", 130);
+  spec.host = std::make_shared<tb::Host>();
+  spec.step_ps = kUs / 4;
+  spec.generator.event_rate_hz = 1.0e6;
+  spec.excused_first = 0;
+  spec.excused_last = 0xFFFFFF;
+  constexpr uint64_t kStopGapPs = 25 * kUs;
+
+  auto state = std::make_shared<StopState>();
+  spec.actions.push_back({kDataPs, [state](Board& b) {
+                            state->armed_ps = b.now() + kStopGapPs;
+                            b.after_eval = [state, &b]() {
+                              StopState& s = *state;
+                              const auto& root = *b.dut().rootp;
+                              const uint64_t now = b.now();
+                              if (s.stopped) {
+                                if (now >= s.start_ps) {
+                                  b.start_exp_clock();
+                                  s.stopped = false;
+                                  s.next++;
+                                  s.armed_ps = now + kStopGapPs;
+                                }
+                                return;
+                              }
+                              if (s.next >= s.delays_ps.size()) return;
+                              if (s.stop_ps && now >= s.stop_ps) {
+                                b.stop_exp_clock();
+                                s.stops.push_back(now);
+                                s.stopped = true;
+                                s.start_ps = now + kUs;
+                                s.stop_ps = 0;
+                                return;
+                              }
+                              bool rising = root.rich_top__DOT__sys_clk && !s.clock;
+                              s.clock = root.rich_top__DOT__sys_clk;
+                              if (rising && !s.stop_ps && now >= s.armed_ps && root.rich_top__DOT__prim_valid &&
+                                  root.rich_top__DOT__prim_ready)
+                                s.stop_ps = now + s.delays_ps[s.next];
+                            };
+                          }});
+
+  spec.prepare = [](Spec& s, const rich::Scenario& scenario) { add_age_reads(s, last_word_ps(scenario) + 110 * kUs); };
+
+  auto host = spec.host;
+  spec.final_check = [host, state](Board& board, const rich::Scenario& scenario, const rich::ModelOutput&,
+                                   const std::vector<tb::ReceivedPrimitive>& received, Checker& checker) {
+    board.after_eval = nullptr;
+    checker.check(state->stops.size() == state->delays_ps.size(), "%zu of %zu experiment clock stops made",
+                  state->stops.size(), state->delays_ps.size());
+    AgeReads board_ages;
+    if (!age_reads(*host, board_ages, checker)) return;
+
+    // Stamped before a stop and sent after it has begun means no valid age.
+    // The PLL loses lock within 1.5 reference periods, so a datagram that
+    // starts within 100 ns of a stop may still have been aged before the reset.
+    constexpr uint64_t kLockLossPs = 100000;
+    std::vector<uint64_t> ages = pin_ages(board, scenario, received);
+    int without = 0, unsure = 0;
+    uint64_t valid_worst = 0;
+    for (size_t k = 0; k < received.size(); k++) {
+      uint64_t sob = first_sob_ps(board, scenario, received[k].primitive.time.slot);
+      uint64_t frame = received[k].frame_start_ps;
+      bool none = false, maybe = false;
+      for (uint64_t stop : state->stops)
+        if (sob < stop && frame >= stop) (frame >= stop + kLockLossPs ? none : maybe) = true;
+      without += none;
+      unsure += maybe && !none;
+      if (!none) valid_worst = std::max(valid_worst, ages[k]);
+    }
+    std::printf("  stops at");
+    for (uint64_t stop : state->stops) std::printf(" %.3f", double(stop) / double(kUs));
+    std::printf(" us; %zu primitives sent, %d stamped before a reset and sent after it, %d within 100 ns of one\n",
+                received.size(), without, unsure);
+    checker.check(without > 0, "no primitive was stamped before a reset and sent after it, the test needs one");
+
+    uint32_t samples = 0, highest = 0;
+    for (uint32_t bin = 0; bin < 64; bin++)
+      if (board_ages.bins[bin]) samples += board_ages.bins[bin], highest = bin;
+    const uint32_t valid = uint32_t(received.size()) - uint32_t(without);
+    std::printf("  %u sent, %u late, worst age %u ticks, %u samples in bins 0 to 63 up to bin %u, %u in bin 511\n",
+                board_ages.sent, board_ages.late, board_ages.worst, samples, highest, board_ages.last_bin);
+    checker.check(board_ages.sent == received.size(), "port A counted %u primitives sent, the wire shows %zu",
+                  board_ages.sent, received.size());
+    checker.check(board_ages.late == 0, "%u primitives counted late across the resets", board_ages.late);
+    checker.check(board_ages.worst <= valid_worst + 1, "worst age %u ticks, the pins show at most %" PRIu64,
+                  board_ages.worst, valid_worst);
+    checker.check(board_ages.last_bin == 0, "%u ages in the last latency bin", board_ages.last_bin);
+    checker.check(samples + uint32_t(unsure) >= valid && samples <= valid,
+                  "%u latency samples, %u primitives with a valid age and %d undecided", samples, valid, unsure);
+    checker.check(highest <= (valid_worst + 1) / 64, "latency samples up to bin %u, the pins give at most bin %" PRIu64,
+                  highest, (valid_worst + 1) / 64);
+  };
+  return run_spec(o, c, spec);
+});
+
 }  // namespace

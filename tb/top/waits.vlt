@@ -16,3 +16,8 @@ public_flat_rd -module "seed_array" -var "queue_data"
 public_flat_rd -module "seed_array" -var "order_count"
 public_flat_rd -module "seed_array" -var "core_idle"
 public_flat_rd -module "seed_array" -var "credit_ready"
+
+// primitive hand-over to port A, which reset_ages_in_flight times its stops by
+public_flat_rd -module "rich_top" -var "sys_clk"
+public_flat_rd -module "rich_top" -var "prim_valid"
+public_flat_rd -module "rich_top" -var "prim_ready"
