@@ -454,6 +454,28 @@ Tests
      - each PHY receive clock stops for 2 us in mid-traffic
      - port A output unchanged, no excused slots
      - reset of ``rx_clk_a`` and ``rx_clk_b``
+   * - ``reset_sys_open_event``
+     - events of about 13 hits at 1.5 MHz, a slot led by an event of at least
+       20 hits, the oscillator stopped for 30 us from 1 us before that slot's
+       first SOB while port A is idle (a 33 us ``sys_clk`` reset)
+     - one primitive, matching the model, for the leading event, the grouper's
+       event count and hits per event histogram equal to the model's, only
+       primitives of earlier slots lost
+     - ``sys_clk`` reset while an event is open
+   * - ``reset_ages_in_flight``
+     - events at 1 MHz, four 1 us stops of the experiment clock, 0, 40, 80 and
+       120 ns after a primitive is handed to port A
+     - sent count equal to the wire, no late primitive, worst age and latency
+       bins no higher than the pins allow, bin 511 empty, one sample for every
+       primitive not stamped before a reset and sent after it
+     - ages across a ``group_clk`` reset
+   * - ``arrival_stamp_long_burst``
+     - 12 events at 0.4 MHz, one slot with a link 0 burst of about 1.8 us and
+       short bursts on the other links
+     - worst age and every latency sample within 1 us below, or one tick
+       above, the age from the slot's first SOB on the pins to the first
+       preamble nibble on port A
+     - arrival stamp at the first SOB
    * - ``arp``
      - ARP requests from the host on both ports in mid-traffic, one for an
        address that is not the board's
@@ -621,6 +643,18 @@ excused from the comparison, because the model does not know where in a slot
 the reset fell. Every primitive outside them must match, and every primitive
 must still be well formed and in order. After the ``sys_clk`` reset the
 datagram sequence may start again from zero once.
+
+In ``arrival_stamp_long_burst`` the receiver and transmitter latencies that
+the interface document allows between the age on the pins and the board's age
+are taken as less than 1 us. In ``reset_ages_in_flight`` a primitive is
+stamped before a reset when its slot's first SOB reached the pins before the
+clock stopped, and it is aged after the reset began when its datagram starts
+100 ns or more after the stop, which covers the PLL's loss of lock. A
+datagram that starts within those 100 ns may have an age or none. The test
+fails when no primitive was stamped before a reset and sent after it. In
+``reset_sys_open_event`` the bench's settle count of 256 cycles would end a
+reset after a 2 us stop within 5 us, so the oscillator stops for 30 us to
+give the 33 us reset of the default count.
 
 In ``full_rate_long`` the link queues overflow, and which hits meet a full
 queue and which events reach the builder's age limit depends on the cycles of
