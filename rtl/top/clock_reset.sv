@@ -32,7 +32,7 @@ module clock_reset #(
   /* verilator lint_off PINCONNECTEMPTY */
 
   // oscillator PLL, 25 MHz x 25 = 625 MHz VCO
-  // CLKOS leads by 1.25 VCO periods (2 ns, 90 degrees): one coarse step and two eighths.
+  // CLKOS lags by 1.25 VCO periods (2 ns, 90 degrees): one coarse step and two eighths.
   EHXPLLL #(
     .CLKI_DIV(1),
     .CLKFB_DIV(5),
