@@ -36,7 +36,7 @@ module sys_counters #(
   // below take one register instead of a compare of slot.
   logic [SLOT_BITS-1:0] slot, slot_q;
   logic [EVENTS-1:0]    visit;
-  logic                 clearing, write_frozen;
+  logic                 clearing, clear_write, write_frozen;
 
   // Three bits per counter are enough, because a counter sees at most one
   // event every four cycles (checked in simulation below) and is visited
@@ -55,6 +55,7 @@ module sys_counters #(
       slot         <= '0;
       visit        <= EVENTS'(1);
       clearing     <= 1'b1;
+      clear_write  <= 1'b1;
       waiting      <= 1'b0;
       busy         <= 1'b0;
       owed         <= '0;
@@ -66,6 +67,7 @@ module sys_counters #(
       slot  <= visit[EVENTS-1] ? '0 : slot + 1'b1;
       visit <= {visit[EVENTS-2:0], visit[EVENTS-1]};
       if (visit[EVENTS-1]) clearing <= 1'b0;
+      clear_write <= clearing;
 
       waiting <= (waiting || request) && !start;
       busy    <= start || (in_pass & ~visit) != '0 || (busy && !write_frozen && in_pass != '0);
@@ -87,16 +89,18 @@ module sys_counters #(
     end
 
   // read, add and write back, one slot per cycle
+  // A slot is written a cycle after its visit, so the writes stay cleared
+  // one cycle longer than the visits, up to the last slot.
   always_ff @(posedge clk) begin
     live_word <= live[slot];
     slot_q    <= slot;
   end
 
-  assign sum = clearing ? '0 : live_word + 32'(take);
+  assign sum = clear_write ? '0 : live_word + 32'(take);
 
   always_ff @(posedge clk) begin
     live[slot_q] <= sum;
-    if (write_frozen || clearing) frozen[4'(slot_q + SLOT_BITS'(EXTERNAL))] <= sum;
+    if (write_frozen || clear_write) frozen[4'(slot_q + SLOT_BITS'(EXTERNAL))] <= sum;
   end
 
   // external words, copied in the snapshot cycle
