@@ -134,6 +134,7 @@ module sram_writer
   logic [BIN_BITS-1:0] stage2_bin, stage2_next, newest_next, newest_span;
   logic [INDEX_BITS:0] stage2_step;
   logic                stage2_adjacent, stage2_restart, stage2_forward;
+  logic                bin_seen;
 
   assign bin_step = stage1_bin - newest_bin;
   assign far_step = stage1_bin - newest_span;
@@ -149,11 +150,11 @@ module sram_writer
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      stage2_valid  <= 1'b0;
-      index_started <= 1'b0;
+      stage2_valid <= 1'b0;
+      bin_seen     <= 1'b0;
     end else if (advance) begin
       stage2_valid <= stage1_valid;
-      if (stage1_valid && stage1_indexed) index_started <= 1'b1;
+      if (stage1_valid && stage1_indexed) bin_seen <= 1'b1;
     end
 
   // Only the sign of the step decides whether newest_bin moves, since moving
@@ -167,9 +168,9 @@ module sram_writer
       stage2_step    <= bin_step[INDEX_BITS:0];
       stage2_next    <= newest_next;
       stage2_adjacent <= &next_pair_same;
-      stage2_restart  <= stage1_indexed && (!index_started || (!far_step[BIN_BITS-1] && !bin_step[BIN_BITS-1]));
+      stage2_restart  <= stage1_indexed && (!bin_seen || (!far_step[BIN_BITS-1] && !bin_step[BIN_BITS-1]));
       stage2_forward  <= stage1_indexed && !bin_step[BIN_BITS-1] && !(&newest_pair_same);
-      if (stage1_indexed && (!bin_step[BIN_BITS-1] || !index_started)) begin
+      if (stage1_indexed && (!bin_step[BIN_BITS-1] || !bin_seen)) begin
         newest_bin  <= stage1_bin;
         newest_next <= stage1_bin + 1'b1;
         newest_span <= stage1_bin + BIN_BITS'(1 << INDEX_BITS);
@@ -201,23 +202,28 @@ module sram_writer
   assign index_addr    = next_addr;
   assign index_restart = index_write && fill_restart;
 
+  // The readout is told that the index has started only with the first
+  // index write, so that filled_bin and oldest_bin already hold the first
+  // word's bin when it sees the flag.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      stage3_valid <= 1'b0;
-      fill_left    <= '0;
-      fill_busy    <= 1'b0;
-      fill_bin     <= '0;
-      write_ready  <= 1'b0;
-      next_addr    <= '0;
-      filled_bin   <= '0;
-      oldest_bin   <= '0;
+      stage3_valid  <= 1'b0;
+      fill_left     <= '0;
+      fill_busy     <= 1'b0;
+      fill_bin      <= '0;
+      write_ready   <= 1'b0;
+      next_addr     <= '0;
+      filled_bin    <= '0;
+      oldest_bin    <= '0;
+      index_started <= 1'b0;
     end else begin
       if (index_write) begin
-        fill_left   <= fill_left - 1'b1;
-        fill_busy   <= fill_left != 1;
-        fill_bin    <= fill_bin + 1'b1;
-        filled_bin  <= fill_bin;
-        write_ready <= fill_left <= 2;
+        fill_left     <= fill_left - 1'b1;
+        fill_busy     <= fill_left != 1;
+        fill_bin      <= fill_bin + 1'b1;
+        filled_bin    <= fill_bin;
+        write_ready   <= fill_left <= 2;
+        index_started <= 1'b1;
       end
       if (advance) begin
         stage3_valid <= stage2_valid;
