@@ -197,9 +197,15 @@ stamped before that reset and aged after it has begun has no valid age, so it
 is counted as sent but is neither counted late nor entered into the worst age
 or the latency histogram. The ``group_clk`` reset always comes with a
 ``fit_clk`` reset, which empties the builder, so such primitives are those
-that already wait in port A's datagram buffers. Port A sees the restart in its
-own copy of the timebase, as a step of more than three ticks or as the
-timebase staying at zero for four ``sys_clk`` cycles. A restart from the last
+that port A has already taken, in its input register or its datagram
+buffers. Port A sees the restart in its own copy of the timebase, as a step
+of more than three ticks or as the timebase staying at zero for four
+``sys_clk`` cycles. The step of that copy from zero to the running timebase
+after a ``sys_clk`` reset is not a restart. Port A marks every primitive with
+the number of restarts it has seen when it takes the primitive, and ages a
+primitive only if no restart has been seen since. The builder is empty before
+port A sees the restart, so every primitive stamped before the reset is
+marked as such, however long it waits in port A. A restart from the last
 three ticks before the wrap is seen only by the second rule, so a datagram
 that starts within 24 ns of such a restart ages its primitives normally, and
 the age is then correct to within those three ticks.

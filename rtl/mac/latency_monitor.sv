@@ -4,18 +4,22 @@
 // buffer and position. At frame start we take the sys_clk copy of the timebase
 // and walk the stamps of that datagram, one per cycle, counting every primitive
 // and every one older than the budget, and keeping the worst age seen. The
-// timebase restarts from zero with the group_clk reset, so every stamp is
-// written with the number of restarts seen so far, and a stamp from before the
-// latest restart is counted as sent but has no age.
+// timebase restarts from zero with the group_clk reset, so we count the
+// restarts, every primitive carries the count of the cycle in which port A
+// took it, and a stamp from before the latest restart is counted as sent but
+// has no age.
 module latency_monitor (
   input  logic        clk,
   input  logic        rst,
   input  logic [23:0] timebase,
   input  logic [23:0] budget,
 
+  output logic [3:0]  epoch,
+
   input  logic        stamp_write,
   input  logic [7:0]  stamp_addr,
   input  logic [23:0] stamp_value,
+  input  logic [3:0]  stamp_epoch,
 
   input  logic        frame_start,
   input  logic        frame_buffer,
@@ -39,16 +43,21 @@ module latency_monitor (
   // next cycle, so a frame takes the timebase of the cycle before its start,
   // which keeps the restart and the age in step. The zero-run state that the
   // decision needs is kept one cycle behind for the same reason.
+  //
+  // Our copy of the timebase leaves our own reset at zero and then steps to
+  // the running value. That step is no restart, so restarts are counted only
+  // after the copy has been away from zero before the step.
   logic [3:0][23:0] expected;
   logic [3:0]       in_step;
   logic [1:0]       zero_run;
   logic             at_zero, zero_held, zero_taken, zero_taken_now, restart;
-  logic [3:0]       epoch, epoch_now;
+  logic             copy_moved, copy_running;
+  logic [3:0]       epoch_now;
   logic [23:0]      last_timebase;
 
   assign restart        = in_step == '0 || (zero_held && !zero_taken);
   assign zero_taken_now = at_zero && (zero_taken || restart);
-  assign epoch_now      = restart ? epoch + 1'b1 : epoch;
+  assign epoch_now      = restart && copy_running ? epoch + 1'b1 : epoch;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -59,6 +68,8 @@ module latency_monitor (
       at_zero       <= 1'b0;
       zero_held     <= 1'b0;
       zero_taken    <= 1'b0;
+      copy_moved    <= 1'b0;
+      copy_running  <= 1'b0;
       epoch         <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
@@ -70,6 +81,8 @@ module latency_monitor (
       at_zero       <= timebase == '0;
       zero_held     <= timebase == '0 && zero_run == 2'd3;
       zero_taken    <= zero_taken_now;
+      copy_moved    <= copy_moved || timebase != '0;
+      copy_running  <= copy_moved;
       epoch         <= epoch_now;
     end
 
@@ -95,7 +108,7 @@ module latency_monitor (
   // a 36-bit write takes its byte enables from the four low address bits
   assign write_select = {1'b0, stamp_addr, 5'b01111};
   assign read_select  = {1'b0, scan_buffer, scan_index, 5'b00000};
-  assign stamp_in     = {8'd0, epoch, stamp_value};
+  assign stamp_in     = {8'd0, stamp_epoch, stamp_value};
   assign stamp        = stamp_out[27:0];
 
   DP16KD #(

@@ -37,6 +37,7 @@ module port_a_tx
   logic        stamp_write;
   logic [7:0]  stamp_addr;
   logic [23:0] stamp_value;
+  logic [3:0]  epoch, stamp_epoch;
   logic        frame_start, frame_buffer;
   logic [6:0]  frame_count;
   logic        monitor_busy;
@@ -44,24 +45,30 @@ module port_a_tx
   // The builder's primitive FIFO sits beside the fit engines, far from the
   // packer, so a register slice takes the primitive on its way. Its ready is
   // held low in reset like the packer's own.
+  //
+  // Each primitive is tagged here with the count of timebase restarts seen so
+  // far. The fit_clk reset that comes with every group_clk reset empties the
+  // builder before port A sees the restart, so a primitive stamped before the
+  // restart is always tagged with the old count, however long it then waits.
   logic       intake_ready, slice_valid, slice_ready;
   primitive_t slice_prim;
+  logic [3:0] slice_epoch;
 
-  skid_buffer #(.WIDTH($bits(primitive_t))) intake (
+  skid_buffer #(.WIDTH($bits(primitive_t) + 4)) intake (
     .clk, .rst,
-    .in_valid(prim_valid), .in_ready(intake_ready), .in_data(prim),
-    .out_valid(slice_valid), .out_ready(slice_ready), .out_data(slice_prim)
+    .in_valid(prim_valid), .in_ready(intake_ready), .in_data({epoch, prim}),
+    .out_valid(slice_valid), .out_ready(slice_ready), .out_data({slice_epoch, slice_prim})
   );
 
   assign prim_ready = intake_ready && !rst;
 
   prim_packer packer (
     .clk, .rst, .flush_cycles,
-    .prim_valid(slice_valid), .prim_ready(slice_ready), .prim(slice_prim),
+    .prim_valid(slice_valid), .prim_ready(slice_ready), .prim(slice_prim), .prim_epoch(slice_epoch),
     .rd_addr, .rd_data,
     .desc_valid, .desc_take, .desc_buffer, .desc_bytes, .desc_count, .desc_sequence,
     .release_valid, .release_buffer,
-    .stamp_write, .stamp_addr, .stamp_value
+    .stamp_write, .stamp_addr, .stamp_value, .stamp_epoch
   );
 
   udp_tx transmitter (
@@ -77,7 +84,8 @@ module port_a_tx
   latency_monitor monitor (
     .clk, .rst, .timebase,
     .budget(latency_budget),
-    .stamp_write, .stamp_addr, .stamp_value,
+    .epoch,
+    .stamp_write, .stamp_addr, .stamp_value, .stamp_epoch,
     .frame_start, .frame_buffer, .frame_count,
     .busy(monitor_busy),
     .sent_count, .late_count, .worst_age,

@@ -4,7 +4,8 @@
 // while the other one is sent. A buffer is closed and handed to the transmitter
 // when the next primitive would not fit or when its first primitive has waited
 // flush_cycles, and it is refilled only after the transmitter releases it. The
-// arrival stamp of every primitive goes to the latency monitor beside it.
+// arrival stamp of every primitive goes to the latency monitor beside it,
+// together with the timebase epoch that came with the primitive.
 module prim_packer
   import rich_pkg::*;
   import mac_pkg::*;
@@ -16,6 +17,7 @@ module prim_packer
   input  logic        prim_valid,
   output logic        prim_ready,
   input  primitive_t  prim,
+  input  logic [3:0]  prim_epoch,
 
   input  logic [9:0]  rd_addr,
   output logic [7:0]  rd_data,
@@ -32,10 +34,12 @@ module prim_packer
 
   output logic        stamp_write,
   output logic [7:0]  stamp_addr,
-  output logic [23:0] stamp_value
+  output logic [23:0] stamp_value,
+  output logic [3:0]  stamp_epoch
 );
   // input register
   primitive_t hold;
+  logic [3:0] hold_epoch;
   logic       hold_valid;
   logic [4:0] hold_bytes, hold_bytes_next, prim_bytes;
   logic       take, close;
@@ -62,7 +66,10 @@ module prim_packer
   // transfer, so that their enables come straight from a register. What they
   // load in between is never used.
   always_ff @(posedge clk) begin
-    if (!hold_valid) hold <= prim;
+    if (!hold_valid) begin
+      hold       <= prim;
+      hold_epoch <= prim_epoch;
+    end
     hold_bytes <= hold_bytes_next;
   end
 
@@ -177,6 +184,7 @@ module prim_packer
     if (!writing) begin
       stamp_addr  <= {fill_buffer, count};
       stamp_value <= hold.stamp;
+      stamp_epoch <= hold_epoch;
     end
 
   // payload buffers
