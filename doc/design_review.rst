@@ -595,3 +595,175 @@ the reviewed plan in three ways: the candidate queue has six places freed at
 the hand-over, every sub-event of a candidate goes to one engine, and the
 engine gives waiting ring sub-events the pass unit even when it then idles.
 These changes have not had a review of their own.
+
+Review of the settings banks, the timer chain and the stall pause
+-----------------------------------------------------------------
+
+Three later changes were reviewed from the requirements and the documents
+alone: the two banks of ``fit_clk`` settings, the merger's rules for the
+timer chain (``due``), the arrival stamp at the first SOB and the forgetting
+of old slot numbers, and the grouper's pause that stands still while the
+merger is stalled. The cases use the defaults, a slot period of 640
+``group_clk`` cycles (6.4 us) and a lateness limit of 200 cycles (2 us), so a
+chained timer is due 440 cycles (4.4 us) after the one before it started. The
+RTL and the testbenches were not read, so no row claims a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - No fault was found in the settings banks. The cases worked were a
+       write while the other bank owes nothing, which switches at once, a
+       second write 10 us later, which waits for the events taken before the
+       first switch (at most the 5,268 cycles, 70.2 us, from the engine to
+       the last ring result in the bound of M1, plus the open waits of M4), a
+       third write that replaces a waiting one with a whole copy, and a write
+       landing one cycle after a switch while an engine takes a header on the
+       old bank. That last case is right only if the take of the switch cycle
+       is already in the old bank's count, which the documents state and the
+       RTL was not checked for. Also worked were a candidate on bank 1 that
+       reaches the head of the candidate queue while bank 0 is written, a
+       denied candidate, a candidate without a ring (-1), a malformed record,
+       ring fits that finish after a deadline release, two contexts of one
+       engine on different banks with the four token fields held for the 22
+       solve steps against ``TURN_MIN`` of 25, a ``fit_clk`` reset with a
+       write waiting, a write in the first cycle after that reset, and a
+       budget change while a head is held.
+     - none
+     - none needed
+     - none yet
+   * - R2
+     - Board 3 restarts its numbering five slots ahead, as in C5, and stays
+       there. Its SOB for slot 1508 is in sequence and arrives with the
+       others' SOBs for 1503, so it stamps 1508 32 us early, and the others'
+       SOBs for 1508 find the entry already holding 1508. Every slot from
+       then on has a stamp 32 us early, also for the events without a hit of
+       board 3, whose hits all came with the others' bursts. The builder's
+       deadline then fires at a real age of 58 us, below the 61.09 us worst
+       event of the 64 us episode, so slow multi-ring events leave with their
+       fallback ring. With board 3 twelve slots ahead the stamps are 76.8 us
+       early, the deadline fires at a real age of 13.2 us, nearly every
+       multi-ring event leaves with one ring, and every primitive older than
+       23.2 us is counted late. Before the change the stamp was the start of
+       the timer, which such a board never starts.
+     - high
+     - Open. Proposed: a SOB stamps its slot only when the slot lies from
+       the merge slot to ``timer_next``, tested on the difference from the
+       merge slot so that it holds at any distance, and any counted SOB
+       stamps while no merge slot is set. A board one slot ahead then still
+       stamps early, and its bursts are taken in that case.
+     - none yet
+   * - R3
+     - During the 64 us episode the merge slot lags up to 43.3 us, about
+       seven slots, behind the SOBs. A TDC board that restarts at slot 29
+       while the others are at 1,000,000 (a multiple of 32) sends in-sequence
+       SOBs whose ring entry is that of the slot three behind the others'
+       current one, which still waits for release. The serve finds another
+       tag there and overwrites it, so that slot is released without a stamp
+       and takes the timebase at its release, up to 53.3 us after its first
+       SOB (8.4 us release and 44.9 us backlog in the latency table).
+       Its primitives are aged that much too young, the deadline fires that
+       much too late, and a primitive that leaves more than 100 us after its
+       hits is not counted late. Up to seven of the 32 residues of the
+       offset do this in the episode.
+     - medium
+     - Open. The window test proposed for R2 keeps such a SOB out of the
+       ring.
+     - none yet
+   * - R4
+     - Board 3 runs 3 us behind the others, beyond the 2 us limit, and its
+       link is the first one up after a start, or the only live one after
+       boards 0 to 2 lost their clocks. Board 3 then starts the chain. The
+       first SOB of each other board is a rejoin and starts no timer, and
+       their later SOBs come 3.4 us after the timer of the slot before
+       started, short of ``due`` at 4.4 us. Board 3 starts every timer from
+       then on and is never late. Every slot waits for its burst and is
+       released up to 9.4 us after its first SOB (up to 12.8 us for a board
+       nearly a slot behind), against the 8.4 us of the latency table, while
+       a start in which board 0 came up first drops board 3 as late in every
+       slot (finding 5). Before the change board 0's SOB started the timer
+       at 3.4 us. If board 3 then loses its clock after its SOB for slot
+       ``k``, the SOBs for ``k + 1`` all come before ``due``, ``k + 1`` gets
+       no timer, and it is released only once board 3 is silent, 11.4 us
+       after its first SOB, which is longer than the grouper's pause of
+       10.24 us.
+     - medium
+     - Open. Proposed: when SOBs for ``timer_next`` from two or more live
+       links arrive before ``due``, the second of them starts the timer,
+       counted from the first, because a board numbered ahead is one link.
+       The cases ``merge_ahead_after_timer`` and ``merge_ahead_in_timer``
+       must still pass, and a unit case with board 3 up first and 3 us
+       behind is needed.
+     - none yet
+   * - R5
+     - Board 3 is one slot ahead, and its SOB comes exactly 440 cycles after
+       the timer of the others' slot ``k`` started. It is due, so it starts
+       the timer of ``k + 1``, and the others' SOBs for ``k + 1`` arrive 200
+       cycles (640 less 440) after that start, when the limit has passed. Links
+       0 to 2 are then late in every slot, the symptom of C5. With a cycle of
+       crossing jitter on each SOB the same happens for offsets of a few
+       cycles around 440.
+     - low
+     - Open. Proposed: a chained start needs more than the slot period less
+       the limit plus four cycles (444 at the defaults), so a timer started
+       by a board one slot ahead leaves the others at least four cycles
+       inside the limit.
+     - none yet
+   * - R6
+     - Boards 1 to 3 are down and board 0 is the only live link. Link 1
+       comes back and its first SOB, for slot ``k``, arrives at 0 us with
+       board 0's. Link 0 loses its clock at 0.5 us and is down at about 1.7
+       us (1 us clock-loss limit and the 16-cycle settle), and the merger
+       forgets the stamp of ``k`` with everything else. Link 1's burst
+       commits at 6.4 us and sets the merge slot to ``k``. Slot ``k`` has no
+       timer, so link 0 is left out only once it is silent, and ``k`` is
+       released at about 14.8 us with the timebase of its release. Its
+       primitives are aged about 15 us too young, so one that leaves 110 us
+       after its hits reads 95 us and is not counted late.
+     - low
+     - Open. Proposed: keep the stamps written within a slot period plus the
+       lateness limit before the forget. A stamp is found by an equal 24-bit
+       tag, and these entries belong to the numbering that the next merge
+       slot comes from.
+     - none yet
+   * - R7
+     - The lateness limit (0x408, 16 bits) is stored as written. Above 384
+       cycles a slot that waits for its timer can follow the last hit of the
+       slot before by more than 10.24 us (6.4 us and the limit), so the pause
+       cuts an event that spans the boundary, which the grouper document
+       rules out. From 640 cycles a timer still runs at the next slot's SOBs,
+       that slot gets no timer, and the chain starts again only when stale.
+       At 65,535 cycles one slot in about 104 has a timer, and a slot with a
+       link down waits until that link is silent and a timer of the slot or
+       a newer one has run out, up to about 1.3 ms. The link queues of 2,048
+       entries, about 205 us at the rated 10 M words/s a link, then
+       overflow. The interface document says that no setting but the two
+       link settings can stop the data path, and its table of unsafe values
+       leaves this one out.
+     - low
+     - Open. Proposed: the register file stores a lateness limit above 383
+       as 383, as it does for the clock-loss limit and the budget, and the
+       table of unsafe values lists it.
+     - none yet
+   * - R8
+     - No fault was found in the pause rule. The cases worked were the 33 us
+       ``sys_clk`` reset with an event open and its tail behind the stall, a
+       stall that the grouper causes itself (engine queues below 72 free
+       words or the metadata FIFO below 8 places) in the 64 us episode, where
+       the hits wait and no pause is needed, a ``fit_clk`` reset whose open
+       event is discarded while the merger stalls, and a quiet period after
+       a stall, which closes the event 10.24 us after the stall ends. An
+       open event cannot be held for good, because with no hit for the
+       grouper only the latency buffer's write FIFO can stall the merger,
+       and it drains in a quiet period. No loop of waits runs through the
+       builder, which never holds the open event. The gaps between slots
+       that the pause must cover are the subject of R4 and R7.
+     - none
+     - none needed
+     - none yet
