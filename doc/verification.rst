@@ -529,6 +529,13 @@ Tests
        above, the age from the slot's first SOB on the pins to the first
        preamble nibble on port A
      - arrival stamp at the first SOB
+   * - ``stamp_board_ahead``
+     - 32 events at 0.4 MHz, board 3 numbering five slots ahead from the
+       third data slot on, its bursts numbered past the run sent as idle
+     - no late primitive, worst age and every latency sample within 1 us below,
+       or one tick above, the age on the pins, which runs from the slot's first
+       SOB that reaches the pins in the period after the slot
+     - design review R2
    * - ``arp``
      - ARP requests from the host on both ports in mid-traffic, one for an
        address that is not the board's

@@ -472,4 +472,130 @@ tb::Register reset_ages_in_flight_test("reset_ages_in_flight", "short", [](const
   return run_spec(o, c, spec);
 });
 
+// First SOB of a slot on the pins among the links whose SOB for it arrives
+// in the slot period that follows the slot, 0 when none does. A board
+// numbered ahead sends its SOB a whole number of periods early, which the
+// pins' age leaves out.
+uint64_t in_period_sob_ps(const Board& board, const rich::Scenario& scenario, uint32_t run_start, uint32_t slot) {
+  const uint64_t close = (uint64_t((slot - run_start) & 0xFFFFFF) + 1) * rich::kSlotPs;
+  uint64_t first = UINT64_MAX;
+  for (int link = 0; link < 4; link++)
+    for (auto& burst : scenario.links[size_t(link)].bursts)
+      if (burst.slot == slot && burst.sob_ps >= close && burst.sob_ps < close + rich::kSlotPs) {
+        uint64_t t = board.word_time(link, burst.sob_index);
+        if (t) first = std::min(first, t);
+      }
+  return first == UINT64_MAX ? 0 : first;
+}
+
+// Board 3 restarts its numbering five slots ahead from the third data slot
+// on and stays there, in sequence with itself, so its SOB for slot s + 5
+// comes with the others' SOBs for s. Its bursts numbered past the run are
+// sent as idle. The arrival stamp must still come from the others' SOBs, so
+// that every age on the board lies within a microsecond below the age on
+// the pins, also in the slots whose events have no hit of board 3.
+tb::Register stamp_board_ahead_test("stamp_board_ahead", "short", [](const Options& o, Checker& c) {
+  Spec spec = nominal("stamp_board_ahead", 32);
+  spec.host = std::make_shared<tb::Host>();
+  spec.step_ps = kUs / 4;
+  spec.generator.event_rate_hz = 0.4e6;
+  spec.own_links = true;
+  constexpr uint32_t kAhead = 5, kFirstAhead = kLeadSlots + 2;   // slot index from the run start
+
+  // the bench's lead-in, then board 3 renumbered with its CRCs made good
+  rich::GeneratorConfig generator = spec.generator;
+  generator.seed = o.seed * 1000003 + 811;
+  rich::Run run = rich::generate_run(generator);
+  const uint64_t shift = uint64_t(kLeadSlots) * rich::kSlotTicks;
+  run.config.start_slot = (spec.generator.start_slot - kLeadSlots) & 0xFFFFFF;
+  for (auto& hit : run.hits) hit.tick += shift;
+  run.slot_count += kLeadSlots;
+  run.end_tick += shift;
+  spec.links = rich::encode_links(run, spec.encoder, {});
+  const uint32_t run_start = run.config.start_slot, run_slots = run.slot_count;
+
+  rich::LinkStream& board3 = spec.links[3];
+  std::vector<rich::BurstRecord> kept;
+  for (auto burst : board3.bursts) {
+    const uint32_t index = (burst.slot - run_start) & 0xFFFFFF;
+    const size_t eob = burst.sob_index + burst.hits_sent + 1;
+    if (!c.check(eob < board3.words.size() && board3.words[burst.sob_index].word == rich::sob_word(burst.slot),
+                 "link 3 burst for slot %06x is not where its record puts it", burst.slot))
+      return false;
+    if (index < kFirstAhead) {
+      kept.push_back(burst);
+      continue;
+    }
+    if (index + kAhead >= run_slots) {
+      for (size_t i = burst.sob_index; i <= eob; i++) board3.words[i].word = rich::kIdleWord;
+      continue;
+    }
+    burst.slot = (burst.slot + kAhead) & 0xFFFFFF;
+    board3.words[burst.sob_index].word = rich::sob_word(burst.slot);
+    uint16_t crc = rich::crc16_update(0xFFFF, board3.words[burst.sob_index].word);
+    for (size_t i = burst.sob_index + 1; i < eob; i++) crc = rich::crc16_update(crc, board3.words[i].word);
+    board3.words[eob].word = (board3.words[eob].word & 0xFFFF0000u) | crc;
+    kept.push_back(burst);
+  }
+  board3.bursts = kept;
+  const uint32_t first_early = (run_start + kFirstAhead + kAhead) & 0xFFFFFF;
+
+  spec.prepare = [](Spec& s, const rich::Scenario& scenario) { add_age_reads(s, last_word_ps(scenario) + 110 * kUs); };
+
+  auto host = spec.host;
+  spec.final_check = [host, run_start, first_early](Board& board, const rich::Scenario& scenario,
+                                                   const rich::ModelOutput&,
+                                                   const std::vector<tb::ReceivedPrimitive>& received,
+                                                   Checker& checker) {
+    // board 3's SOB for the first slot it numbers ahead
+    uint64_t early = 0;
+    for (auto& burst : scenario.links[3].bursts)
+      if (burst.slot == first_early) early = board.word_time(3, burst.sob_index);
+    uint64_t others = in_period_sob_ps(board, scenario, run_start, first_early);
+    std::printf("  slot %06x: board 3's SOB %.2f us before the first of the others\n", first_early,
+                (double(others) - double(early)) / double(kUs));
+    checker.check(early && others > early + 30 * kUs, "board 3's SOB for slot %06x is not about 32 us early",
+                  first_early);
+
+    std::vector<uint64_t> ages;
+    size_t after = 0;
+    for (auto& r : received) {
+      uint64_t sob = in_period_sob_ps(board, scenario, run_start, r.primitive.time.slot);
+      ages.push_back(sob && r.frame_start_ps > sob ? (r.frame_start_ps - sob) / kTickPs : 0);
+      after += rich::slot_newer(r.primitive.time.slot, first_early) || r.primitive.time.slot == first_early;
+    }
+    checker.check(received.size() >= 12 && after >= 6,
+                  "%zu primitives, %zu of them from slot %06x on, the test needs 12 and 6", received.size(), after,
+                  first_early);
+
+    AgeReads board_ages;
+    if (!age_reads(*host, board_ages, checker)) return;
+    uint64_t pins_worst = ages.empty() ? 0 : *std::max_element(ages.begin(), ages.end());
+    checker.check(board_ages.sent == received.size(), "port A counted %u primitives sent, the wire shows %zu",
+                  board_ages.sent, received.size());
+    checker.check(board_ages.late == 0, "%u primitives counted late", board_ages.late);
+    checker.check(board_ages.worst <= pins_worst + 1 && board_ages.worst + kShortTicks > pins_worst,
+                  "worst age %u ticks, the pins show %" PRIu64, board_ages.worst, pins_worst);
+
+    std::vector<uint64_t> samples;
+    for (uint64_t bin = 0; bin < 64; bin++)
+      for (uint32_t n = 0; n < board_ages.bins[bin] && samples.size() < 1000; n++) samples.push_back(bin);
+    checker.check(board_ages.last_bin == 0, "%u ages in the last latency bin", board_ages.last_bin);
+    checker.check(samples.size() == received.size(), "%zu latency samples in bins 0 to 63, %zu primitives sent",
+                  samples.size(), received.size());
+    std::sort(ages.begin(), ages.end());
+    int wrong = 0;
+    for (size_t k = 0; k < samples.size() && k < ages.size(); k++) {
+      uint64_t low = (ages[k] - std::min(ages[k], kShortTicks - 1)) / 64, high = (ages[k] + 1) / 64;
+      if ((samples[k] < low || samples[k] > high) && ++wrong <= 5)
+        checker.fail("latency sample %zu in bin %" PRIu64 ", the pins give %.2f us (bins %" PRIu64 " to %" PRIu64 ")",
+                     k, samples[k], double(ages[k]) / 100.0, low, high);
+    }
+    checker.check(wrong == 0, "%d latency samples outside the bins of the pins' ages", wrong);
+    std::printf("  %u sent, %u late, worst age %u ticks on the board, %" PRIu64 " on the pins\n", board_ages.sent,
+                board_ages.late, board_ages.worst, pins_worst);
+  };
+  return run_spec(o, c, spec);
+});
+
 }  // namespace
