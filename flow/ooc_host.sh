@@ -9,13 +9,9 @@ seed=${2:-1}
 out=${OUT:-build/ooc/host_unit}
 mkdir -p "$out"
 
-cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
 packages=$(echo rtl/rich_pkg.sv rtl/*/*_pkg.sv)
 sources=$(echo $(ls rtl/common/*.sv rtl/host/*.sv | grep -v _pkg.sv) rtl/top/rgmii_tx.sv)
-yosys -q -l "$out/synth.log" -p "
-  read_slang -v $cells --blackboxed-module DP16KD sim/ecp5/DP16KD.v -G IO_CELLS=0 $packages $sources --top host_unit
-  synth_ecp5 -top host_unit -json $out/host_unit.json
-"
+flow/synth.sh "$out" host_unit -G IO_CELLS=0 $packages $sources
 
 # every clock of the unit a third above its own
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --json "$out/host_unit.json" \

@@ -11,10 +11,7 @@ mkdir -p "$out"
 
 packages="rtl/rich_pkg.sv rtl/merge/merge_pkg.sv"
 sources=$(echo $(ls rtl/common/*.sv rtl/merge/*.sv | grep -v _pkg.sv))
-yosys -q -l "$out/synth.log" -p "
-  read_slang $packages $sources --top merge_unit
-  synth_ecp5 -top merge_unit -nowidelut -json $out/merge_unit.json
-"
+flow/synth.sh "$out" merge_unit $packages $sources
 
 # group_clk a third above its 100 MHz and a little more, the others a third above
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --json "$out/merge_unit.json" \
