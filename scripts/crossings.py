@@ -9,6 +9,8 @@ import sys
 import tempfile
 from pathlib import Path
 
+from io_budget import number, read_rows
+
 ASYNC = "<async>"
 REGISTERS = {"TRELLIS_FF", "DP16KD", "TRELLIS_RAMW", "IOLOGIC", "SIOLOGIC", "MULT18X18D"}
 
@@ -19,31 +21,58 @@ REGISTERS = {"TRELLIS_FF", "DP16KD", "TRELLIS_RAMW", "IOLOGIC", "SIOLOGIC", "MUL
 # slowest grade). The read-side arrival already holds every delay behind F.
 RAM_WRITE_TO_OUTPUT = 0.93
 RAM_WRITE_PORTS = {"WCK", "WRE", "WD", "WAD0", "WAD1", "WAD2", "WAD3"}
+IO_REGISTERS = {"IOLOGIC", "SIOLOGIC"}
+BUDGET = Path(__file__).resolve().parent.parent / "flow" / "io_budget.tsv"
 
 
 class ParseError(Exception):
     pass
 
 
-def read_bounds(path):
+def budget_figure(name, budget_path, speed):
+    """Slow value of an interface budget figure, of one speed grade or the smallest of all."""
+    values = {}
+    for line, row in read_rows(budget_path):
+        if row[0] == "figure" and len(row) == 7 and row[1] == name:
+            try:
+                values[row[2]] = number(row[4])
+            except ValueError:
+                raise ParseError(f"{budget_path}:{line}: figure {name} has no slow value")
+    if not values:
+        raise ParseError(f"{budget_path} has no figure {name}")
+    if speed is None:
+        return min(values.values())
+    if speed in values:
+        return values[speed]
+    if "all" in values:
+        return values["all"]
+    raise ParseError(f"{budget_path} has no figure {name} for speed grade {speed}")
+
+
+def read_bounds(path, budget_path=BUDGET, speed=None):
     """Clock names and crossing rows of the bounds file."""
     clocks, rows = [], []
-    for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
+    for line, raw in enumerate(Path(path).read_text().splitlines(), 1):
         if not raw.strip() or raw.startswith("#"):
             continue
         fields = raw.split("\t")
-        where = f"{path}:{number}"
+        where = f"{path}:{line}"
         if fields[0] == "clock" and len(fields) == 3:
             clocks.append((fields[1], re.compile(fields[2]), where))
-        elif fields[0] == "crossing" and len(fields) == 6:
-            _, source, sink, signal, capture, bound = fields
-            if bound not in ("async", "static"):
+        elif fields[0] == "crossing" and len(fields) in (6, 7):
+            source, sink, signal, capture, bound = fields[1:6]
+            limit = None
+            if bound.startswith("budget "):
+                limit = budget_figure(bound.split(" ", 1)[1], budget_path, speed)
+            elif bound not in ("async", "static", "io"):
                 try:
-                    float(bound)
+                    limit = float(bound)
                 except ValueError:
-                    raise ParseError(f"{where}: bound '{bound}' is neither a number of ns, async nor static")
+                    raise ParseError(f"{where}: bound '{bound}' is not a number of ns, a budget figure, "
+                                     f"async, static or io")
+            launch = re.compile(fields[6]) if len(fields) == 7 else None
             rows.append({"from": source, "to": sink, "signal": signal, "capture": re.compile(capture),
-                         "bound": bound, "where": where, "endpoints": []})
+                         "bound": bound, "limit": limit, "launch": launch, "where": where, "endpoints": []})
         else:
             raise ParseError(f"{where}: cannot parse '{raw}'")
     if not clocks or not rows:
@@ -249,6 +278,41 @@ def static_synchronizer(row, cells, cones):
     return None
 
 
+def input_register_fault(row, cells, net_names, clocks):
+    """Why the I/O registers of a row are not fed straight from their pins, or None.
+
+    nextpnr does not time the pad to the input register of its own I/O tile
+    (PADDI), which the interface budget covers instead. The row passes when
+    its capture cells are I/O registers, each fed from a pin and clocked by the
+    row's clock."""
+    drivers = {}
+    for name, cell in cells.items():
+        for port, bits in cell.get("connections", {}).items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                for bit in bits:
+                    drivers.setdefault(bit, cell.get("type"))
+    registers = [name for name in cells if row["capture"].search(name)]
+    if not registers:
+        return "no cell of the routed design matches the capture pattern"
+    for name in registers:
+        cell = cells[name]
+        connections = cell.get("connections", {})
+        if cell.get("type") not in IO_REGISTERS:
+            return f"{name} is a {cell.get('type')}, not an I/O register"
+        pad = (connections.get("PADDI") or [None])[0]
+        if drivers.get(pad) != "TRELLIS_IO":
+            return f"{name}.PADDI is not fed from a pin"
+        clock = (connections.get("ECLK") or connections.get("CLK") or [None])[0]
+        net = net_names.get(clock, f"net {clock}").replace("$glbnet$", "")
+        try:
+            named = clock_named(net, clocks)
+        except ParseError:
+            named = net
+        if named != row["to"]:
+            return f"{name} is clocked by {named}, not {row['to']}"
+    return None
+
+
 def launches_of(entries, cones, clocks):
     """(launch clock, worst arrival) of one endpoint, from all its report entries.
 
@@ -273,8 +337,16 @@ def launches_of(entries, cones, clocks):
     return launches
 
 
-def check(report, routed, bounds_path, doc_path, out=print):
-    clocks, rows = read_bounds(bounds_path)
+def launch_register_matches(row, point, cells):
+    """A row with a launch pattern takes only arrivals straight from a matching register."""
+    if row["launch"] is None:
+        return True
+    driver = cells.get(point["driver"], {})
+    return driver.get("type") in REGISTERS and bool(row["launch"].search(point["driver"]))
+
+
+def check(report, routed, bounds_path, doc_path, out=print, budget_path=BUDGET, speed=None):
+    clocks, rows = read_bounds(bounds_path, budget_path, speed)
     cells, net_names = read_routed(routed)
     cones = LaunchCones(cells, net_names)
     entries = {}
@@ -285,14 +357,16 @@ def check(report, routed, bounds_path, doc_path, out=print):
     if doc_path:
         documented = doc_crossings(doc_path)
         for row in rows:
-            bound = {"async": "none, asynchronous assertion",
-                     "static": "none, static level"}.get(row["bound"], row["bound"])
+            bound = {"async": "none, asynchronous assertion", "static": "none, static level",
+                     "io": "none, interface budget"}.get(row["bound"], row["bound"])
+            if row["bound"].startswith("budget "):
+                bound = f"{row['bound'].split(' ', 1)[1]} of the interface budget"
             if (row["from"], row["to"], row["signal"], bound) not in documented:
                 problems.append(f"{row['where']}: {row['from']} -> {row['to']} '{row['signal']}' "
                                 f"bound {bound} is not in the clock and reset plan")
 
     clock_names = {name for name, _, _ in clocks}
-    unlisted, asynchronous, crossing_count = [], 0, 0
+    unlisted, unlisted_async, into_unclocked, crossing_count = [], [], 0, 0
     for group in entries.values():
         capture = clock_of(group[0]["capture"], clocks)
         for launch, delay in launches_of(group, cones, clocks).items():
@@ -311,11 +385,13 @@ def check(report, routed, bounds_path, doc_path, out=print):
                            and (row["bound"] == "async" or row["to"] == capture)]
                 if matches:
                     matches[0]["endpoints"].append(point)
+                elif launch == ASYNC:
+                    unlisted_async.append(point)
                 else:
-                    asynchronous += 1
+                    into_unclocked += 1
                 continue
             matches = [row for row in rows if row["from"] == launch and row["to"] == capture
-                       and row["capture"].search(point["cell"])]
+                       and row["capture"].search(point["cell"]) and launch_register_matches(row, point, cells)]
             if not matches:
                 unlisted.append(point)
             else:
@@ -333,6 +409,11 @@ def check(report, routed, bounds_path, doc_path, out=print):
             result = "static, synchronizer present" if not trouble else "FAIL, no synchronizer"
             if trouble:
                 problems.append(f"{row['where']}: {trouble}")
+        elif row["bound"] == "io":
+            trouble = input_register_fault(row, cells, net_names, clocks)
+            result = "io, register at the pin" if not trouble else "FAIL, not a register at the pin"
+            if trouble:
+                problems.append(f"{row['where']}: {trouble}")
         elif worst is None:
             present = [name for name in cells if row["capture"].search(name)
                        and cells[name].get("type") in REGISTERS]
@@ -340,17 +421,18 @@ def check(report, routed, bounds_path, doc_path, out=print):
             problems.append(f"{row['where']}: no timed endpoint matches, so its bound is unchecked"
                             + (f" ({len(present)} matching registers, e.g. {min(present)}, have no timed path "
                                f"from the source clock)" if present else ""))
-        elif worst > float(row["bound"]):
+        elif worst > row["limit"]:
             worst_point = max(row["endpoints"], key=lambda point: point["delay"])
             result = "FAIL, over bound"
             problems.append(f"{row['from']} -> {row['to']} '{row['signal']}': {worst:.2f} ns into "
-                            f"{worst_point['cell']}.{worst_point['port']}, bound {row['bound']} ns")
+                            f"{worst_point['cell']}.{worst_point['port']}, bound {row['limit']:g} ns")
         else:
             result = "pass"
-        passed += result in ("pass", "async, not bounded", "static, synchronizer present")
+        passed += result in ("pass", "async, not bounded", "static, synchronizer present", "io, register at the pin")
         worst_text = f"{worst:9.2f}" if worst is not None else f"{'-':>9s}"
+        bound_text = f"{row['limit']:g}" if row["limit"] is not None else row["bound"]
         out(f"{row['from']:14s} {row['to']:14s} {row['signal'][:44]:44s} {len(row['endpoints']):5d} "
-            f"{worst_text} {row['bound']:>9s}  {result}")
+            f"{worst_text} {bound_text:>9s}  {result}")
 
     # unlisted endpoints by capture register, one line per register bus
     groups = {}
@@ -364,12 +446,17 @@ def check(report, routed, bounds_path, doc_path, out=print):
         origin = sources[0] if sources else worst["driver"]
         problems.append(f"unlisted crossing {source} -> {sink} into {register} ({len(points)} bits, "
                         f"worst {worst['delay']:.2f} ns from {origin})")
+    for point in unlisted_async:
+        problems.append(f"unlisted asynchronous arrival into {point['cell']}.{point['port']} ({point['to']}), "
+                        f"{point['delay']:.2f} ns from {point['driver']}")
     out(f"\n{len(entries)} timed endpoints, {crossing_count} crossing arrivals, "
         f"{sum(len(row['endpoints']) for row in rows)} on listed crossings, "
-        f"{len(unlisted)} on unlisted crossings, {asynchronous} launched from pins or unclocked cells")
+        f"{len(unlisted)} on unlisted crossings, {len(unlisted_async)} unlisted from pins or unclocked cells, "
+        f"{into_unclocked} into pins or unclocked cells")
     for text in problems:
         out(f"FAIL: {text}")
-    failed = len(rows) - passed + (1 if unlisted else 0) + (1 if doc_path and any("plan" in p for p in problems) else 0)
+    failed = (len(rows) - passed + (1 if unlisted else 0) + (1 if unlisted_async else 0)
+              + (1 if doc_path and any("plan" in p for p in problems) else 0))
     out(f"{passed} passed, {failed} failed")
     return 0 if not problems else 1
 
@@ -453,9 +540,17 @@ def self_test(path):
         good = copy.deepcopy(case["report"])
         good["detailed_net_timings"] = [net for net in good["detailed_net_timings"]
                                         if not net.get("fault")]
-        cases = [("clean report passes", good, case["routed"], 0, "passed"),
-                 ("over bound fails", case["report"], case["routed"], 1, "over bound"),
-                 ("unlisted crossing fails", case["report"], case["routed"], 1, "unlisted crossing"),
+        cases = [("clean report passes", good, case["routed"], 0, "passed")]
+
+        # each fault alone in the clean report
+        for fault in [net for net in case["report"]["detailed_net_timings"] if net.get("fault")]:
+            alone = copy.deepcopy(good)
+            alone["detailed_net_timings"].append(fault)
+            cases.append((f"fails: {fault['fault']}", alone, case["routed"], 1, fault["fault"]))
+
+        io_moved = copy.deepcopy(case["routed"])
+        io_moved["modules"]["rich_top"]["cells"]["sram_dq[0]$IOL"]["connections"]["PADDI"] = [11]
+        cases += [("I/O register away from its pin fails", good, io_moved, 1, "PADDI is not fed from a pin"),
                  ("report without net timings fails", {"fmax": {}}, case["routed"], 1, "detailed_net_timings"),
                  ("truncated entry fails", {"detailed_net_timings": [{"net": "x", "endpoints": [{}]}]},
                   case["routed"], 1, "unreadable net timing"),
@@ -487,6 +582,9 @@ def main():
     parser.add_argument("routed", nargs="?", help="nextpnr --write JSON")
     parser.add_argument("--bounds", default="flow/crossing_bounds.tsv")
     parser.add_argument("--doc", default="doc/clocks.rst", help="clock and reset plan, '' to skip the comparison")
+    parser.add_argument("--budget", default=str(BUDGET), help="interface budgets, for the rows bounded by a figure")
+    parser.add_argument("--speed", help="speed grade of the run, for the budget figures (default: the smallest "
+                                        "figure of all grades)")
     parser.add_argument("--self-test", metavar="CASE", help="run on the bad input that must be rejected")
     args = parser.parse_args()
     if args.self_test:
@@ -496,7 +594,7 @@ def main():
     try:
         report = json.loads(Path(args.report).read_text())
         routed = json.loads(Path(args.routed).read_text())
-        return check(report, routed, args.bounds, args.doc or None)
+        return check(report, routed, args.bounds, args.doc or None, budget_path=args.budget, speed=args.speed)
     except (OSError, ValueError, ParseError) as error:
         print(f"crossings: FAIL, {error}")
         print("0 passed, 1 failed")
