@@ -284,7 +284,8 @@ def input_register_fault(row, cells, net_names, clocks):
     nextpnr does not time the pad to the input register of its own I/O tile
     (PADDI), which the interface budget covers instead. The row passes when
     its capture cells are I/O registers, each fed from a pin and clocked by the
-    row's clock."""
+    row's clock. A matching I/O tile with no input register (an output pin of
+    the same bus) is skipped."""
     drivers = {}
     for name, cell in cells.items():
         for port, bits in cell.get("connections", {}).items():
@@ -292,13 +293,15 @@ def input_register_fault(row, cells, net_names, clocks):
                 for bit in bits:
                     drivers.setdefault(bit, cell.get("type"))
     registers = [name for name in cells if row["capture"].search(name)]
-    if not registers:
-        return "no cell of the routed design matches the capture pattern"
     for name in registers:
-        cell = cells[name]
-        connections = cell.get("connections", {})
-        if cell.get("type") not in IO_REGISTERS:
-            return f"{name} is a {cell.get('type')}, not an I/O register"
+        if cells[name].get("type") not in IO_REGISTERS:
+            return f"{name} is a {cells[name].get('type')}, not an I/O register"
+    registers = [name for name in registers
+                 if any(bits for port, bits in cells[name].get("connections", {}).items() if port.startswith("RXDATA"))]
+    if not registers:
+        return "no input register of the routed design matches the capture pattern"
+    for name in registers:
+        connections = cells[name].get("connections", {})
         pad = (connections.get("PADDI") or [None])[0]
         if drivers.get(pad) != "TRELLIS_IO":
             return f"{name}.PADDI is not fed from a pin"
