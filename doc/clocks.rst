@@ -150,8 +150,11 @@ every crossing below is timed as an ordinary path.
 whose launch clock differs from its capture clock, finds its row by the
 capture register's name in ``flow/crossing_bounds.tsv``, and compares the
 arrival time with the bound. An endpoint that matches no row fails the check,
-and so does a row that matches no endpoint. The bound of each row follows from
-its mechanism.
+and so does a row that matches no endpoint. An arrival from a pin or another
+unclocked cell into a clocked register fails in the same way when no row takes
+it. Arrivals into pins and unclocked cells are only counted, because they
+cross no clock and the interface budgets cover the output pins. The bound of
+each row follows from its mechanism.
 
 The report names one launch clock per net, that of its first endpoint. An
 endpoint that is reached from several clocks (a reset chain whose input is the
@@ -203,6 +206,12 @@ between, or the row fails.
    * - Pin or PLL lock into a synchronizer
      - one destination period, none for the lock into ``domain_reset``
      - The pin is a level with an unknown phase. The lock only asserts a reset, and each domain reset lasts at least 4,096 of its own cycles.
+   * - Pin into a fabric register under an interface budget (accept line)
+     - the budget's figure for the pin to the register
+     - The budget in doc/io_timing.rst assumes this delay, so the routed design must stay within it.
+   * - Pin into the input register of its own I/O tile (SRAM read data, RGMII receive, link lanes)
+     - none, the register must be fed from its pin
+     - nextpnr does not time the pad to the register of the same I/O tile, and the interface budget covers that path.
 
 The periods are 12.5 ns (``link_clk``), 25 ns (``exp_clk``), 10 ns
 (``group_clk``), 13.3 ns (``fit_clk``) and 8 ns (``sys_clk`` and both receive
@@ -210,10 +219,24 @@ clocks). For example, the engine queue commit pointer goes from ``group_clk``
 to ``fit_clk`` in Gray code, so it gets 10 ns, while the settings toggle into
 ``fit_clk`` gets 13.3 ns. We round 2 x 13.3 ns down to 26.6 ns.
 
-The table lists every crossing of ``rich_top``. Every row with a bound in
-nanoseconds, and the two PLL lock rows, is also a row of
-``flow/crossing_bounds.tsv``. The rows inside a block RAM have no fabric path
-to time.
+The accept line runs from its pin through fabric routing to ``line_sync``,
+so its arrival is held to ``accept_path`` of ``flow/io_budget.tsv``, the
+slow figure of the speed grade given with ``--speed`` (3.0 ns on grade 8,
+3.45 ns on grade 7), or the smallest of all grades without it. Note that
+nextpnr starts this arrival at the output of the input buffer. The buffer's
+own delay (PIO ``PAD`` to ``PADDI``, 0.437 ns on grade 8 in the Trellis
+timing database) is part of the figure but not of the arrival, so that share
+of the figure is not checked against the routed design.
+
+An input register in the I/O tile (``IDDRX1F``, ``IDDRX2F``) is fed from its
+pin on the tile's own path (``PADDI``), which nextpnr does not time. For
+these rows the check finds every capture cell, which must be an ``IOLOGIC``
+or ``SIOLOGIC`` cell whose ``PADDI`` comes from a pin and whose clock
+(``ECLK`` where it is used, otherwise ``CLK``) is the row's clock.
+
+The table lists every crossing of ``rich_top``. Every row but the block RAM
+rows and the TXC row is also a row of ``flow/crossing_bounds.tsv``. The rows
+inside a block RAM have no fabric path to time.
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +247,12 @@ to time.
      - Synchronizer
      - Routed bound
      - Mechanism
+   * - link data pins
+     - ``edge_clk[i]``
+     - lane data
+     - ``IDDRX2F`` at the pin
+     - none, interface budget
+     - input register at the pin
    * - ``link_clk[i]``
      - ``group_clk``
      - link queue commit number
@@ -402,8 +431,14 @@ to time.
      - ``exp_clk``
      - accept line
      - ``sync_bit`` ``line_sync``
-     - 25 ns
-     - pin or lock
+     - ``accept_path`` of the interface budget
+     - pin under a budget
+   * - SRAM data pins
+     - ``sys_clk``
+     - SRAM read data
+     - ``IDDRX1F`` at the pin
+     - none, interface budget
+     - input register at the pin
    * - ``exp_clk``
      - ``sys_clk``
      - accept queue write pointer
@@ -560,6 +595,12 @@ to time.
      - ``sync_bit`` ``input_sync``
      - 8 ns
      - pin or lock
+   * - RGMII pins, port A
+     - ``rx_clk_a``
+     - RXD and RX_CTL
+     - ``IDDRX1F`` at the pin
+     - none, interface budget
+     - input register at the pin
    * - ``rx_clk_a``
      - ``sys_clk``
      - frame buffer commit pointer
@@ -584,6 +625,12 @@ to time.
      - ``reset_sync`` ``pointer_reset`` and ``receiver_reset``
      - 8 ns
      - reset
+   * - RGMII pins, port B
+     - ``rx_clk_b``
+     - RXD and RX_CTL
+     - ``IDDRX1F`` at the pin
+     - none, interface budget
+     - input register at the pin
    * - ``rx_clk_b``
      - ``sys_clk``
      - frame buffer commit pointer
@@ -752,8 +799,10 @@ twice.
 Yosys gives a ``bus_sync`` destination register the name of the shortest net
 it drives. The settings flops of ``group_link`` and ``fit_link`` therefore
 carry names from the units that use them (``merging.merger.finish_*``,
-``seeding.g_unit[1].core.mult_b_*`` and so on), and their two rows match every
-flop of those units. A new crossing from ``sys_clk`` into those units would
-land in these rows instead of failing, so it must be checked by hand against
-this table. For the same reason the reset patterns name both the chain flops
+``builder.reorder.*`` and so on), so their two rows could not tell them from
+the other flops of those units by name. Each of these rows therefore takes
+only arrivals whose net is driven straight from the held source word
+(``hold`` of ``group_link`` or ``fit_link``), which feeds nothing but the
+settings flops. Any other ``sys_clk`` path into those units is an unlisted
+crossing. For the same reason the reset patterns name both the chain flops
 and the nets that the last flop of a chain is named after.

@@ -157,9 +157,10 @@ full: flow-selftest
 	  --input $(call pnr_dir,$(SPEED),$(seed))/rich_top.log -- python3 scripts/timing_report.py --markdown \
 	  $(call pnr_dir,$(SPEED),$(seed))/rich_top.report.json $(call pnr_dir,$(SPEED),$(seed))/rich_top.log || true;)
 	$(call full_step,crossings) --input scripts/crossings.py --input flow/crossing_bounds.tsv \
+	  --input scripts/io_budget.py --input flow/io_budget.tsv --input doc/clocks.rst \
 	  --input $(call pnr_dir,$(SPEED),$(FULL_SEED))/rich_top.report.json \
 	  --input $(call pnr_dir,$(SPEED),$(FULL_SEED))/rich_top.routed.json \
-	  -- python3 scripts/crossings.py --bounds flow/crossing_bounds.tsv \
+	  -- python3 scripts/crossings.py --bounds flow/crossing_bounds.tsv --speed $(SPEED) \
 	  $(call pnr_dir,$(SPEED),$(FULL_SEED))/rich_top.report.json \
 	  $(call pnr_dir,$(SPEED),$(FULL_SEED))/rich_top.routed.json || true
 	$(call full_step,placement) --input scripts/placement_png.py \
