@@ -812,7 +812,10 @@ The changes below keep every output word in the same cycle as before.
   subtraction, so they map to carry chains. Against 303ebe8 the unit has 127
   fewer LUT4 and 136 more CCU2C, 145 LUT4 equivalents more in all.
 
-The figures come from ``flow/ooc_merge.sh`` on grade 7 and 8, seeds 1 and 2.
+The figures come from ``flow/ooc_merge.sh`` on grade 7 and 8, seeds 1 and 2,
+with the script's own synthesis of that time, which did not keep the
+``reset_sync`` modules. The same runs with the synthesis of ``flow/synth.sh``
+are in runs/merge_ooc.md.
 
 .. list-table:: Fmax in MHz, ``group_clk`` at 140 MHz, ``link_clk`` at 107 MHz
    :header-rows: 1

@@ -60,4 +60,7 @@ and shadow writes. `flow/ooc_host.sh 7 1` (grade 7, seed 1, sys_clk against
 Neither limiting sys_clk path runs through the changed logic. The run without
 the ceiling ends in the register bus protocol's access decode, and the run
 with it in the counter snapshot's LUT RAM read. The whole design was not
-synthesized, placed or routed with the change.
+synthesized, placed or routed with the change. Both runs used the synthesis inside
+`flow/ooc_host.sh` of that time, without kept `reset_sync` modules and with
+wide LUTs. With the synthesis of `flow/synth.sh` the same RTL gives 151.08 MHz
+(runs/host_ooc.md).

@@ -234,3 +234,46 @@ they change (`tb-reset-gray-sync`, `tb-reset-register-bus`,
 tb-reset tb-reset-planted tb-selftest` passes, `make tb-top-short` gives 48
 passed and 0 failed, and `make tb-top-host-planted` catches its planted
 mismatch.
+
+## Synthesis of flow/synth.sh, on d372513
+
+Every figure above came from the synthesis inside `flow/ooc_host.sh`, which
+read the RTL without its hierarchy and mapped with wide LUTs, so the
+`reset_sync` copies could merge and the netlist differed from that of the
+whole design and of the other out-of-context scripts. Since 70903c4 the
+script synthesizes through `flow/synth.sh` (kept `reset_sync` modules, no
+wide LUTs). We ran both forms on the RTL of d372513, one after the other on
+each seed, with the same nextpnr command:
+
+    flow/ooc_host.sh 7 1
+
+| Synthesis | Grade 7 seed 1 | Grade 7 seed 2 | Grade 8 seed 1 | Logic cells | Flip-flops |
+|---|---|---|---|---|---|
+| inside the script (d372513) | 174.86 | 183.35 | 196.89 | 6,766 | 8,851 |
+| `flow/synth.sh` (70903c4) | 151.08 | 161.97 | 199.08 | 6,842 | 8,871 |
+
+All figures are sys_clk in MHz against 167. The old form gives the 174.86 MHz
+of runs/budget_ceiling.md again on seed 1. With `flow/synth.sh` both grade 7
+seeds miss 167 MHz, by 0.63 and 0.19 ns. Every other clock meets its target
+in the three new runs (lowest: group_clk 172.83 against 133 on grade 7
+seed 2). Grade 8 seed 2 was not run.
+
+The limiting paths of the new runs are spread by placement more than they
+are deep:
+
+| Run | Path | Logic, routing |
+|---|---|---|
+| grade 7 seed 1 | `snapshot_request` of the register file through the start of `sys_snapshot` into the enable of a port A ARP register | 1.08 ns, 5.53 ns |
+| grade 7 seed 2 | request filter match through the register bus decode into the enable of `op_known` | 1.50 ns, 4.67 ns |
+| grade 8 seed 1 | `sys_snapshot` select through the frozen word pick into `read_data` | 1.29 ns, 3.73 ns |
+
+On grade 7 seed 1 the first net alone runs from (64,44) to (52,44) and the
+third from (42,47) to (55,36):
+
+    clk-to-q  0.46  0.46 Source registers.snapshot_request_TRELLIS_FF_Q.Q
+    routing   1.33  1.79 Net snapshot_request (64,44) -> (52,44)
+    ...
+    routing   2.16  5.77 Net arp_a_take_... (42,47) -> (55,36)
+    setup     0.00  6.62 Source arp_a_take_..._TRELLIS_FF_CE.CE
+
+No RTL was changed for these runs, and neither miss has been worked on.
