@@ -401,7 +401,7 @@ def check(report, routed, bounds_path, doc_path, out=print, budget_path=BUDGET, 
                 matches[0]["endpoints"].append(point)
 
     # one line per listed crossing
-    out(f"{'from':14s} {'to':14s} {'signal':44s} {'bits':>5s} {'worst ns':>9s} {'bound ns':>9s}  result")
+    out(f"{'from':18s} {'to':14s} {'signal':44s} {'bits':>5s} {'worst ns':>9s} {'bound ns':>9s}  result")
     passed = 0
     for row in rows:
         worst = max((point["delay"] for point in row["endpoints"]), default=None)
@@ -434,7 +434,7 @@ def check(report, routed, bounds_path, doc_path, out=print, budget_path=BUDGET, 
         passed += result in ("pass", "async, not bounded", "static, synchronizer present", "io, register at the pin")
         worst_text = f"{worst:9.2f}" if worst is not None else f"{'-':>9s}"
         bound_text = f"{row['limit']:g}" if row["limit"] is not None else row["bound"]
-        out(f"{row['from']:14s} {row['to']:14s} {row['signal'][:44]:44s} {len(row['endpoints']):5d} "
+        out(f"{row['from']:18s} {row['to']:14s} {row['signal'][:44]:44s} {len(row['endpoints']):5d} "
             f"{worst_text} {bound_text:>9s}  {result}")
 
     # unlisted endpoints by capture register, one line per register bus
