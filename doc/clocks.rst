@@ -153,8 +153,8 @@ arrival time with the bound. An endpoint that matches no row fails the check,
 and so does a row that matches no endpoint. An arrival from a pin or another
 unclocked cell into a clocked register fails in the same way when no row takes
 it. Arrivals into pins and unclocked cells are only counted, because they
-cross no clock and the interface budgets cover the output pins. The bound of
-each row follows from its mechanism.
+cross no clock inside the FPGA. The bound of each row follows from its
+mechanism.
 
 The report names one launch clock per net, that of its first endpoint. An
 endpoint that is reached from several clocks (a reset chain whose input is the
@@ -230,9 +230,11 @@ of the figure is not checked against the routed design.
 
 An input register in the I/O tile (``IDDRX1F``, ``IDDRX2F``) is fed from its
 pin on the tile's own path (``PADDI``), which nextpnr does not time. For
-these rows the check finds every capture cell, which must be an ``IOLOGIC``
-or ``SIOLOGIC`` cell whose ``PADDI`` comes from a pin and whose clock
-(``ECLK`` where it is used, otherwise ``CLK``) is the row's clock.
+these rows the check takes every matching cell that holds an input register
+(one that drives ``RXDATA``). Each must be an ``IOLOGIC`` or ``SIOLOGIC``
+cell whose ``PADDI`` comes from a pin and whose clock (``ECLK`` where it is
+used, otherwise ``CLK``) is the row's clock. The SRAM data pins have 36 such
+tiles, of which 32 hold an input register.
 
 The table lists every crossing of ``rich_top``. Every row but the block RAM
 rows and the TXC row is also a row of ``flow/crossing_bounds.tsv``. The rows
