@@ -233,8 +233,9 @@ pin on the tile's own path (``PADDI``), which nextpnr does not time. For
 these rows the check takes every matching cell that holds an input register
 (one that drives ``RXDATA``). Each must be an ``IOLOGIC`` or ``SIOLOGIC``
 cell whose ``PADDI`` comes from a pin and whose clock (``ECLK`` where it is
-used, otherwise ``CLK``) is the row's clock. The SRAM data pins have 36 such
-tiles, of which 32 hold an input register.
+used, otherwise ``CLK``) is the row's clock. An SRAM data pin whose read bit
+no logic uses loses its ``IDDRX1F`` in synthesis and keeps only its output
+registers (four of the 36 in the netlist of d372513).
 
 The table lists every crossing of ``rich_top``. Every row but the block RAM
 rows and the TXC row is also a row of ``flow/crossing_bounds.tsv``. The rows
