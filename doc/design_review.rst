@@ -653,12 +653,13 @@ RTL and the testbenches were not read, so no row claims a test.
        23.2 us is counted late. Before the change the stamp was the start of
        the timer, which such a board never starts.
      - high
-     - Open. Proposed: a SOB stamps its slot only when the slot lies from
-       the merge slot to ``timer_next``, tested on the difference from the
-       merge slot so that it holds at any distance, and any counted SOB
-       stamps while no merge slot is set. A board one slot ahead then still
-       stamps early, and its bursts are taken in that case.
-     - none yet
+     - Fixed. A SOB stamps its slot only when the slot lies from the merge
+       slot to ``timer_next``, tested on the differences from the merge slot
+       modulo 2^24, and any counted SOB stamps while no merge slot is set.
+       Without a timer the window is the merge slot alone. A board one slot
+       ahead still stamps early, and its bursts are taken in that case. The
+       model applies the same window.
+     - tb-top-short ``stamp_board_ahead``
    * - R3
      - During the 64 us episode the merge slot lags up to 43.3 us, about
        seven slots, behind the SOBs. A TDC board that restarts at slot 29
@@ -673,9 +674,8 @@ RTL and the testbenches were not read, so no row claims a test.
        hits is not counted late. Up to seven of the 32 residues of the
        offset do this in the episode.
      - medium
-     - Open. The window test proposed for R2 keeps such a SOB out of the
-       ring.
-     - none yet
+     - Fixed by the window of R2, which keeps such a SOB out of the ring.
+     - tb-top-short ``stamp_board_ahead``
    * - R4
      - Board 3 runs 3 us behind the others, beyond the 2 us limit, and its
        link is the first one up after a start, or the only live one after

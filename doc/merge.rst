@@ -223,7 +223,15 @@ and one queued SOB a cycle is served, the lowest link first. Serving reads the
 stamp ring of 32 slots at the SOB's slot, and the next cycle writes the
 timebase and tag there, unless the entry or the write in flight
 (``stamp_write``) already holds that slot. The earliest SOB of a slot
-therefore wins. The stamp is the timebase four to seven cycles after the SOB
+therefore wins. A SOB writes only while no merge slot is set, or when its
+slot lies from the merge slot to ``timer_next``, both taken a cycle before
+(``window_low``, ``window_span``). The test compares the two differences
+from the merge slot, so it holds at any distance, and without a timer, or
+with ``timer_next`` behind the merge slot, the span is 0. With board 3
+numbered five slots ahead, its SOB for 1507 arrives with the others' SOBs
+for 1502 and stamps nothing, and 1507 is stamped by the first of the
+others' SOBs for it. A board numbered one slot ahead whose SOB for 1503
+comes 2.5 us after the timer of 1502 started still stamps 1503. The stamp is the timebase four to seven cycles after the SOB
 report. At the slot mark the merger takes the stamp of the merge slot from
 the ring (``stamp_found``), and a slot without one gets the timebase at its
 release.

@@ -181,7 +181,10 @@ Grouping, event numbers, the 64-hit cap, the minimum hit count, damage and the
 truncated flag follow the specification. The model closes the last group at
 the end of the stream, so a testbench run should end with at least one empty
 slot. The arrival stamp is the first SOB time of the opening hit's slot in
-10 ns units plus ``stamp_offset``, unless the testbench gives it.
+10 ns units plus ``stamp_offset``, unless the testbench gives it. Only a SOB
+inside the window of the specification (section Merge) counts. The model
+takes the merge slot at a time as the first slot not yet released then, and
+a slot without a stamp takes the time of its release.
 
 Each event is fitted whole with ``fit_record``. A candidate goes to
 ``seed_search``, and each sub-event is fitted again. A granted candidate also

@@ -306,8 +306,15 @@ out, and are dropped as late after that.
 Every slot is stamped with the timebase at its first SOB from any link,
 whether that SOB starts a timer or not. A SOB counts when it is in sequence
 or the first of its link since the link came up, so a damaged slot number
-stamps nothing. The stamps are kept in a ring of 32 slots, and a slot
-released without one takes the timebase at its release.
+stamps nothing. It stamps only while no merge slot is set, or when its slot
+lies from the merge slot to the slot after the last timer's (``timer_next``).
+The test is made on the slot differences from the merge slot, modulo 2^24,
+and without a timer, or with ``timer_next`` behind the merge slot, the window
+is the merge slot alone. A board numbered one slot ahead therefore still
+stamps slot ``k + 1`` when its SOB is the first of that slot and comes after
+the timer of ``k`` has started. A board numbered further off stamps nothing
+and cannot take the ring entry of a slot that waits for release. The stamps are kept in a ring of 32 slots, and a slot released
+without one takes the timebase at its release.
 
 When the last live link is lost and the merge slot is given up, the merger
 also forgets every slot number that it holds from before: the running
@@ -378,7 +385,8 @@ full event time, so an event can span a slot boundary.
   so the event number order and the timestamp order are the same.
 * The event time is the opening hit's time.
 * The arrival stamp is the board timebase value at which the first SOB of the
-  opening hit's slot arrived.
+  opening hit's slot arrived from any link, counting only the SOBs inside the
+  window of the merge rules (section Merge).
 * The damage mask of the event is the OR of the damage masks of the slots of
   the hits it keeps. Hits dropped by the 64-hit cap do not add to it, and the
   truncated flag marks the event instead.

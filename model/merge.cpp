@@ -322,17 +322,17 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
   // every link has gone down.
   using EpochSlot = std::pair<int, uint32_t>;
   std::map<EpochSlot, uint64_t> timer_start, first_sob;
+  std::map<int, std::vector<std::pair<uint64_t, uint32_t>>> epoch_timers;
   struct TimerSob {
     uint64_t sob_ps;
     int epoch;
     uint32_t slot;
   };
-  std::vector<TimerSob> timer_sobs;
+  std::vector<TimerSob> timer_sobs, stamp_sobs;
   for (const auto& link : links)
     for (const auto& burst : link.bursts) {
       int epoch = epoch_of(burst.commit_ps);
-      auto [it, fresh] = first_sob.insert({{epoch, burst.slot}, burst.sob_ps});
-      if (!fresh) it->second = std::min(it->second, burst.sob_ps);
+      stamp_sobs.push_back({burst.sob_ps, epoch, burst.slot});
       if (burst.in_sequence && !burst.rejoin) timer_sobs.push_back({burst.sob_ps, epoch, burst.slot});
     }
   std::stable_sort(timer_sobs.begin(), timer_sobs.end(),
@@ -349,6 +349,7 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
       bool chained = !started || next || sob.sob_ps >= last_ps + kSlotPs + late_ps;
       if (running || !chained) continue;
       timer_start.insert({{sob.epoch, sob.slot}, sob.sob_ps});
+      epoch_timers[sob.epoch].push_back({sob.sob_ps, sob.slot});
       started = true;
       last_epoch = sob.epoch;
       last_ps = sob.sob_ps;
@@ -370,6 +371,8 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
 
   bool released_any = false;
   EventTime last_released;
+  std::vector<int> record_epochs;
+  std::map<int, uint64_t> slot_known_ps;
 
   for (int epoch = 0; epoch < epochs; ++epoch) {
     std::array<std::deque<const CommittedBurst*>, kNumLinks> queues;
@@ -381,6 +384,7 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
         if (!first || burst.commit_ps < first->commit_ps) first = &burst;
       }
     if (!first) continue;
+    slot_known_ps[epoch] = first->commit_ps;
 
     // With no link live, the oldest header that reaches the merger before it
     // confirms its first candidate sets the merge slot.
@@ -421,7 +425,6 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
 
       SlotRecord record;
       record.slot = slot;
-      record.first_sob_ps = first_sob[{epoch, slot}];
       std::array<const CommittedBurst*, kNumLinks> taking{};
       bool waited_for_timer = false;
       for (int link = 0; link < kNumLinks; ++link) {
@@ -480,8 +483,52 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
         record.hits++;
       }
       out.slots.push_back(record);
+      record_epochs.push_back(epoch);
       slot = (slot + 1) & 0xFFFFFF;
     }
+  }
+
+  // A SOB stamps its slot only when the slot lies from the merge slot to the
+  // slot after the last timer's, or before the epoch has a merge slot. The
+  // merge slot at a time is the first slot not yet released, and without a
+  // timer the window is the merge slot alone.
+  std::map<int, std::vector<std::pair<uint64_t, uint32_t>>> epoch_releases;
+  {
+    uint64_t released = 0;
+    for (size_t i = 0; i < out.slots.size(); ++i) {
+      if (i == 0 || record_epochs[i] != record_epochs[i - 1]) released = 0;
+      released = std::max(released, out.slots[i].release_ps);
+      epoch_releases[record_epochs[i]].push_back({released, out.slots[i].slot});
+    }
+  }
+  for (const auto& sob : stamp_sobs) {
+    bool inside = true;
+    auto known = slot_known_ps.find(sob.epoch);
+    if (known != slot_known_ps.end() && sob.sob_ps >= known->second) {
+      const auto& releases = epoch_releases[sob.epoch];
+      auto waiting = std::find_if(releases.begin(), releases.end(),
+                                  [&](const auto& r) { return r.first > sob.sob_ps; });
+      uint32_t merge_slot = waiting != releases.end() ? waiting->second
+                            : releases.empty()        ? 0
+                                                      : (releases.back().second + 1) & 0xFFFFFF;
+      uint32_t span = 0;
+      const auto& timers = epoch_timers[sob.epoch];
+      auto after = std::upper_bound(timers.begin(), timers.end(), std::make_pair(sob.sob_ps, uint32_t(0xFFFFFFFF)));
+      if (after != timers.begin()) {
+        span = (std::prev(after)->second + 1 - merge_slot) & 0xFFFFFF;
+        if (span & 0x800000) span = 0;
+      }
+      inside = ((sob.slot - merge_slot) & 0xFFFFFF) <= span;
+    }
+    if (!inside) continue;
+    auto [it, fresh] = first_sob.insert({{sob.epoch, sob.slot}, sob.sob_ps});
+    if (!fresh) it->second = std::min(it->second, sob.sob_ps);
+  }
+
+  // a slot without a stamp takes the time of its release
+  for (size_t i = 0; i < out.slots.size(); ++i) {
+    auto found = first_sob.find({record_epochs[i], out.slots[i].slot});
+    out.slots[i].first_sob_ps = found != first_sob.end() ? found->second : out.slots[i].release_ps;
   }
   return out;
 }

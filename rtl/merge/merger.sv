@@ -364,9 +364,16 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   // pending SOBs are served one a cycle, lowest link first. The ring is read
   // in one cycle and written in the next, so a request also compares its
   // slot with the write in flight, and two SOBs of one slot never both write.
+  //
+  // A SOB writes only when its slot lies from the merge slot to timer_next,
+  // or while no merge slot is set. A board that numbers far ahead or behind
+  // would otherwise stamp slots early or take the ring entry of a slot still
+  // waiting for release. The bounds are registered a cycle before the test.
   logic [3:0]            stamp_pending, stamp_pick;
   logic                  stamp_request, stamp_new, stamp_write;
   logic [23:0]           stamp_slot, stamp_write_slot, stamp_write_value;
+  logic                  window_open, stamp_inside;
+  logic [23:0]           window_low, window_span, timer_span;
   logic [RING-1:0]       stamp_valid;
   logic [23-RING_BITS:0] stamp_tag   [RING];
   logic [23:0]           stamp_value [RING];
@@ -375,6 +382,9 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   assign stamp_new  = !(stamp_valid[stamp_slot[RING_BITS-1:0]] &&
                         stamp_tag[stamp_slot[RING_BITS-1:0]] == stamp_slot[23:RING_BITS]) &&
                       !(stamp_write && stamp_write_slot == stamp_slot);
+
+  assign timer_span   = timer_next - slot;
+  assign stamp_inside = window_open || stamp_slot - window_low <= window_span;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -385,6 +395,9 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       stamp_write_slot  <= '0;
       stamp_write_value <= '0;
       stamp_valid       <= '0;
+      window_open       <= 1'b1;
+      window_low        <= '0;
+      window_span       <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
         if (stamp_pick[i]) stamp_slot <= sob_last[i];
@@ -393,7 +406,12 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       end
       stamp_request <= stamp_pending != 4'b0000 && !forget;
 
-      stamp_write       <= stamp_request && stamp_new && !forget;
+      window_open <= !slot_known;
+      window_low  <= slot;
+      // the merge slot alone without a timer or with timer_next behind it
+      window_span <= timer_valid && !timer_span[23] ? timer_span : 24'd0;
+
+      stamp_write       <= stamp_request && stamp_new && stamp_inside && !forget;
       stamp_write_slot  <= stamp_slot;
       stamp_write_value <= timebase[23:0];
 
