@@ -710,11 +710,11 @@ RTL and the testbenches were not read, so no row claims a test.
        crossing jitter on each SOB the same happens for offsets of a few
        cycles around 440.
      - low
-     - Open. Proposed: a chained start needs more than the slot period less
-       the limit plus four cycles (444 at the defaults), so a timer started
-       by a board one slot ahead leaves the others at least four cycles
-       inside the limit.
-     - none yet
+     - Fixed. A chained start needs more than the slot period less the
+       limit plus four cycles (444 at the defaults), so a timer started by a
+       board one slot ahead leaves the others at least four cycles inside
+       the limit.
+     - none
    * - R6
      - Boards 1 to 3 are down and board 0 is the only live link. Link 1
        comes back and its first SOB, for slot ``k``, arrives at 0 us with

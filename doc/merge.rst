@@ -191,8 +191,12 @@ that burst. The verdict (late mask) of each slot is kept in a ring of 32
 slots with the slot number as tag.
 
 The timers form a chain. A SOB starts a timer only when no timer runs, its
-slot is the one after the previous timer's slot (``timer_next``) and a slot
-period less ``late_limit`` has passed since that timer started (``due``).
+slot is the one after the previous timer's slot (``timer_next``) and more
+than a slot period less ``late_limit`` plus 4 cycles (``DUE_MARGIN``) has
+passed since that timer started (``due``), 444 cycles at the defaults. A
+board one slot ahead that starts the timer all the same then leaves the
+others' SOBs at least 4 cycles inside the limit, which covers a cycle of
+crossing jitter on each SOB.
 When no timer has started for a slot period plus ``late_limit`` (``stale``),
 any in-sequence SOB starts one, which picks the chain up again after a
 skipped slot, an outage or a renumbering of every board. A board that

@@ -293,15 +293,18 @@ the forgetting of old slot numbers below are not in the models.
 
 The lateness timers form a chain. A SOB starts the timer of its slot only when
 no timer runs and either the slot follows the slot of the previous timer and
-at least a slot period less the lateness limit has passed since that timer
-started, or no timer has started for a slot period plus the lateness limit. A
-timer is never ended early, so the lateness limit must stay below a slot
-period. A board that numbers ahead of the others sends the SOB of slot
-``k + 1`` while the others are still in slot ``k``. When it comes less than a
-slot period less the lateness limit after the timer of ``k`` started, it
-starts no timer and makes no other link late. Its bursts are taken when the
-merge slot reaches their numbers before the timers of those slots have run
-out, and are dropped as late after that.
+more than a slot period less the lateness limit plus 4 cycles has passed since
+that timer started (444 cycles at the defaults), or no timer has started for a
+slot period plus the lateness limit. A timer is never ended early, so the
+lateness limit must stay below a slot period. A board that numbers ahead of
+the others sends the SOB of slot ``k + 1`` while the others are still in slot
+``k``. When it comes no later than that after the timer of ``k`` started, it
+starts no timer and makes no other link late. When it comes later, it starts
+the timer of ``k + 1``, and the others' SOBs still arrive at least 4 cycles
+inside the limit. The margin covers the cycle of crossing jitter on each SOB.
+The bursts of such a board are taken when the merge slot reaches their
+numbers before the timers of those slots have run out, and are dropped as
+late after that.
 
 Every slot is stamped with the timebase at its first SOB from any link,
 whether that SOB starts a timer or not. A SOB counts when it is in sequence

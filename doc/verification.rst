@@ -1464,9 +1464,10 @@ Beyond that, each run leaves out the following.
 The pipeline model has no rejoin hold yet, so the corrected rule is checked at
 message level only. Neither model has the timer chain that the merger took
 for review finding C5 (a timer starts only when none runs and its slot
-follows the previous timer's slot, a slot period less the lateness limit
-after that timer started), the arrival stamps, or the clear of every slot
-number the merger holds once no link is live. Their slot numbers are
+follows the previous timer's slot, more than a slot period less the lateness
+limit plus 4 cycles after that timer started), the arrival stamps and their
+window, or the clear of every slot number the merger holds once no link is
+live. Their slot numbers are
 counted from the present slot and never jump by 2^23 or more, so an old
 number cannot be misread there. These rules are checked by the merge cases
 of the unit and top-level testbenches and the C++ model test alone.

@@ -16,6 +16,7 @@ namespace {
 constexpr uint64_t kNever = std::numeric_limits<uint64_t>::max();
 constexpr double kFitClockPs = 1.0e6 / 75.0;
 constexpr uint64_t kMergeHitPs = 10000;
+constexpr uint64_t kDueMarginPs = 4 * 10000;   // DUE_MARGIN group_clk cycles
 
 uint8_t top_byte(uint32_t word) { return uint8_t(word >> 24); }
 
@@ -315,11 +316,11 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
   for (const auto& late : timing.late) forced_late.insert({late.link, late.slot});
 
   // An in-sequence SOB starts the lateness timer of its slot when no timer
-  // runs and either its slot follows the previous timer's slot and a slot
-  // period less the lateness limit has passed since that timer started, or
-  // no timer has started for a slot period and the lateness limit. Timers
-  // and first SOBs are kept per epoch, because the merger forgets them when
-  // every link has gone down.
+  // runs and either its slot follows the previous timer's slot and more than
+  // a slot period less the lateness limit plus the margin has passed since
+  // that timer started, or no timer has started for a slot period and the
+  // lateness limit. Timers and first SOBs are kept per epoch, because the
+  // merger forgets them when every link has gone down.
   using EpochSlot = std::pair<int, uint32_t>;
   std::map<EpochSlot, uint64_t> timer_start, first_sob;
   std::map<int, std::vector<std::pair<uint64_t, uint32_t>>> epoch_timers;
@@ -345,7 +346,7 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
     for (const auto& sob : timer_sobs) {
       if (started && sob.epoch != last_epoch) started = false;
       bool running = started && sob.sob_ps < last_ps + late_ps;
-      bool next = sob.slot == ((last_slot + 1) & 0xFFFFFF) && sob.sob_ps + late_ps >= last_ps + kSlotPs;
+      bool next = sob.slot == ((last_slot + 1) & 0xFFFFFF) && sob.sob_ps + late_ps > last_ps + kSlotPs + kDueMarginPs;
       bool chained = !started || next || sob.sob_ps >= last_ps + kSlotPs + late_ps;
       if (running || !chained) continue;
       timer_start.insert({{sob.epoch, sob.slot}, sob.sob_ps});

@@ -7,6 +7,7 @@ package merge_pkg;
   localparam int DOWN_SETTLE     = 16;    // group_clk cycles of link_up low before a link is down
   localparam int IDLE_LIMIT      = 64;    // slots a live link may stay silent before it is down
   localparam int SLOT_CYCLES     = 640;   // group_clk cycles in a slot
+  localparam int DUE_MARGIN      = 4;     // cycles a chained start waits beyond a slot period less the limit
 
   typedef struct packed {
     logic [31:0]      slots;           // slots released

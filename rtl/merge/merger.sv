@@ -193,12 +193,15 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic [23-RING_BITS:0]           ring_tag   [RING];
   logic [3:0]                      ring_late  [RING];
 
-  // A timer starts for the slot after the previous timer's slot once a slot
-  // period less the lateness limit has passed since that timer started, or
-  // for any slot once no timer has started for a slot period and the
-  // lateness limit, and never while another timer runs. A board that numbers
-  // ahead sends its SOB for the next slot sooner than that, so it starts no
-  // timer while the others keep the chain going.
+  // A timer starts for the slot after the previous timer's slot once more
+  // than a slot period less the lateness limit plus DUE_MARGIN cycles has
+  // passed since that timer started, or for any slot once no timer has
+  // started for a slot period and the lateness limit, and never while another
+  // timer runs. A board that numbers ahead sends its SOB for the next slot
+  // sooner than that, so it starts no timer while the others keep the chain
+  // going. When it starts one all the same, the margin leaves the others'
+  // SOBs at least DUE_MARGIN cycles inside the limit, against a cycle of
+  // crossing jitter on each SOB.
   //
   // The SOB compares take one cycle and their results are used in the next.
   // The sequence and timer compares are made on the SOB number at the port, a
@@ -315,7 +318,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       timer_done  <= !start && {1'b0, timer} + 17'd1 >= {1'b0, late_limit};
       stale_limit <= {1'b0, late_limit} + 17'(SLOT_CYCLES);
       stale       <= {1'b0, timer} >= stale_limit;
-      due         <= {1'b0, timer} + {1'b0, late_limit} >= 17'(SLOT_CYCLES);
+      due         <= {1'b0, timer} + {1'b0, late_limit} > 17'(SLOT_CYCLES + DUE_MARGIN);
 
       // verdict of the finished slot
       if (finish) begin
