@@ -191,8 +191,12 @@ that burst. The verdict (late mask) of each slot is kept in a ring of 32
 slots with the slot number as tag.
 
 The timers form a chain. A SOB starts a timer only when no timer runs, its
-slot is the one after the previous timer's slot (``timer_next``) and a slot
-period less ``late_limit`` has passed since that timer started (``due``).
+slot is the one after the previous timer's slot (``timer_next``) and more
+than a slot period less ``late_limit`` plus 4 cycles (``DUE_MARGIN``) has
+passed since that timer started (``due``), 444 cycles at the defaults. A
+board one slot ahead that starts the timer all the same then leaves the
+others' SOBs at least 4 cycles inside the limit, which covers a cycle of
+crossing jitter on each SOB.
 When no timer has started for a slot period plus ``late_limit`` (``stale``),
 any in-sequence SOB starts one, which picks the chain up again after a
 skipped slot, an outage or a renumbering of every board. A board that
@@ -223,7 +227,15 @@ and one queued SOB a cycle is served, the lowest link first. Serving reads the
 stamp ring of 32 slots at the SOB's slot, and the next cycle writes the
 timebase and tag there, unless the entry or the write in flight
 (``stamp_write``) already holds that slot. The earliest SOB of a slot
-therefore wins. The stamp is the timebase four to seven cycles after the SOB
+therefore wins. A SOB writes only while no merge slot is set, or when its
+slot lies from the merge slot to ``timer_next``, both taken a cycle before
+(``window_low``, ``window_span``). The test compares the two differences
+from the merge slot, so it holds at any distance, and without a timer, or
+with ``timer_next`` behind the merge slot, the span is 0. With board 3
+numbered five slots ahead, its SOB for 1507 arrives with the others' SOBs
+for 1502 and stamps nothing, and 1507 is stamped by the first of the
+others' SOBs for it. A board numbered one slot ahead whose SOB for 1503
+comes 2.5 us after the timer of 1502 started still stamps 1503. The stamp is the timebase four to seven cycles after the SOB
 report. At the slot mark the merger takes the stamp of the merge slot from
 the ring (``stamp_found``), and a slot without one gets the timebase at its
 release.

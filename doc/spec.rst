@@ -293,21 +293,31 @@ the forgetting of old slot numbers below are not in the models.
 
 The lateness timers form a chain. A SOB starts the timer of its slot only when
 no timer runs and either the slot follows the slot of the previous timer and
-at least a slot period less the lateness limit has passed since that timer
-started, or no timer has started for a slot period plus the lateness limit. A
-timer is never ended early, so the lateness limit must stay below a slot
-period. A board that numbers ahead of the others sends the SOB of slot
-``k + 1`` while the others are still in slot ``k``. When it comes less than a
-slot period less the lateness limit after the timer of ``k`` started, it
-starts no timer and makes no other link late. Its bursts are taken when the
-merge slot reaches their numbers before the timers of those slots have run
-out, and are dropped as late after that.
+more than a slot period less the lateness limit plus 4 cycles has passed since
+that timer started (444 cycles at the defaults), or no timer has started for a
+slot period plus the lateness limit. A timer is never ended early, so the
+lateness limit must stay below a slot period. A board that numbers ahead of
+the others sends the SOB of slot ``k + 1`` while the others are still in slot
+``k``. When it comes no later than that after the timer of ``k`` started, it
+starts no timer and makes no other link late. When it comes later, it starts
+the timer of ``k + 1``, and the others' SOBs still arrive at least 4 cycles
+inside the limit. The margin covers the cycle of crossing jitter on each SOB.
+The bursts of such a board are taken when the merge slot reaches their
+numbers before the timers of those slots have run out, and are dropped as
+late after that.
 
 Every slot is stamped with the timebase at its first SOB from any link,
 whether that SOB starts a timer or not. A SOB counts when it is in sequence
 or the first of its link since the link came up, so a damaged slot number
-stamps nothing. The stamps are kept in a ring of 32 slots, and a slot
-released without one takes the timebase at its release.
+stamps nothing. It stamps only while no merge slot is set, or when its slot
+lies from the merge slot to the slot after the last timer's (``timer_next``).
+The test is made on the slot differences from the merge slot, modulo 2^24,
+and without a timer, or with ``timer_next`` behind the merge slot, the window
+is the merge slot alone. A board numbered one slot ahead therefore still
+stamps slot ``k + 1`` when its SOB is the first of that slot and comes after
+the timer of ``k`` has started. A board numbered further off stamps nothing
+and cannot take the ring entry of a slot that waits for release. The stamps are kept in a ring of 32 slots, and a slot released
+without one takes the timebase at its release.
 
 When the last live link is lost and the merge slot is given up, the merger
 also forgets every slot number that it holds from before: the running
@@ -378,7 +388,8 @@ full event time, so an event can span a slot boundary.
   so the event number order and the timestamp order are the same.
 * The event time is the opening hit's time.
 * The arrival stamp is the board timebase value at which the first SOB of the
-  opening hit's slot arrived.
+  opening hit's slot arrived from any link, counting only the SOBs inside the
+  window of the merge rules (section Merge).
 * The damage mask of the event is the OR of the damage masks of the slots of
   the hits it keeps. Hits dropped by the 64-hit cap do not add to it, and the
   truncated flag marks the event instead.

@@ -193,12 +193,15 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic [23-RING_BITS:0]           ring_tag   [RING];
   logic [3:0]                      ring_late  [RING];
 
-  // A timer starts for the slot after the previous timer's slot once a slot
-  // period less the lateness limit has passed since that timer started, or
-  // for any slot once no timer has started for a slot period and the
-  // lateness limit, and never while another timer runs. A board that numbers
-  // ahead sends its SOB for the next slot sooner than that, so it starts no
-  // timer while the others keep the chain going.
+  // A timer starts for the slot after the previous timer's slot once more
+  // than a slot period less the lateness limit plus DUE_MARGIN cycles has
+  // passed since that timer started, or for any slot once no timer has
+  // started for a slot period and the lateness limit, and never while another
+  // timer runs. A board that numbers ahead sends its SOB for the next slot
+  // sooner than that, so it starts no timer while the others keep the chain
+  // going. When it starts one all the same, the margin leaves the others'
+  // SOBs at least DUE_MARGIN cycles inside the limit, against a cycle of
+  // crossing jitter on each SOB.
   //
   // The SOB compares take one cycle and their results are used in the next.
   // The sequence and timer compares are made on the SOB number at the port, a
@@ -315,7 +318,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       timer_done  <= !start && {1'b0, timer} + 17'd1 >= {1'b0, late_limit};
       stale_limit <= {1'b0, late_limit} + 17'(SLOT_CYCLES);
       stale       <= {1'b0, timer} >= stale_limit;
-      due         <= {1'b0, timer} + {1'b0, late_limit} >= 17'(SLOT_CYCLES);
+      due         <= {1'b0, timer} + {1'b0, late_limit} > 17'(SLOT_CYCLES + DUE_MARGIN);
 
       // verdict of the finished slot
       if (finish) begin
@@ -364,9 +367,16 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   // pending SOBs are served one a cycle, lowest link first. The ring is read
   // in one cycle and written in the next, so a request also compares its
   // slot with the write in flight, and two SOBs of one slot never both write.
+  //
+  // A SOB writes only when its slot lies from the merge slot to timer_next,
+  // or while no merge slot is set. A board that numbers far ahead or behind
+  // would otherwise stamp slots early or take the ring entry of a slot still
+  // waiting for release. The bounds are registered a cycle before the test.
   logic [3:0]            stamp_pending, stamp_pick;
   logic                  stamp_request, stamp_new, stamp_write;
   logic [23:0]           stamp_slot, stamp_write_slot, stamp_write_value;
+  logic                  window_open, stamp_inside;
+  logic [23:0]           window_low, window_span, timer_span;
   logic [RING-1:0]       stamp_valid;
   logic [23-RING_BITS:0] stamp_tag   [RING];
   logic [23:0]           stamp_value [RING];
@@ -375,6 +385,9 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   assign stamp_new  = !(stamp_valid[stamp_slot[RING_BITS-1:0]] &&
                         stamp_tag[stamp_slot[RING_BITS-1:0]] == stamp_slot[23:RING_BITS]) &&
                       !(stamp_write && stamp_write_slot == stamp_slot);
+
+  assign timer_span   = timer_next - slot;
+  assign stamp_inside = window_open || stamp_slot - window_low <= window_span;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -385,6 +398,9 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       stamp_write_slot  <= '0;
       stamp_write_value <= '0;
       stamp_valid       <= '0;
+      window_open       <= 1'b1;
+      window_low        <= '0;
+      window_span       <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
         if (stamp_pick[i]) stamp_slot <= sob_last[i];
@@ -393,7 +409,12 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       end
       stamp_request <= stamp_pending != 4'b0000 && !forget;
 
-      stamp_write       <= stamp_request && stamp_new && !forget;
+      window_open <= !slot_known;
+      window_low  <= slot;
+      // the merge slot alone without a timer or with timer_next behind it
+      window_span <= timer_valid && !timer_span[23] ? timer_span : 24'd0;
+
+      stamp_write       <= stamp_request && stamp_new && stamp_inside && !forget;
       stamp_write_slot  <= stamp_slot;
       stamp_write_value <= timebase[23:0];
 
