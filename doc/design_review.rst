@@ -606,7 +606,8 @@ of old slot numbers, and the grouper's pause that stands still while the
 merger is stalled. The cases use the defaults, a slot period of 640
 ``group_clk`` cycles (6.4 us) and a lateness limit of 200 cycles (2 us), so a
 chained timer is due 440 cycles (4.4 us) after the one before it started. The
-RTL and the testbenches were not read, so no row claims a test.
+review did not read the RTL or the testbenches. The tests named in the last
+column were added with the fixes.
 
 .. list-table::
    :header-rows: 1

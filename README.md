@@ -74,11 +74,30 @@ stage is redone when the content of its inputs changes.
 
 Figures name the run and commit that made them. The RTL, tests and documents
 are those of the commit that carries this README, whose RTL is that of
-6c5c5c0 with the budget ceiling of 2842e3a. Since release 1.0 (381b41e) it
-has these changes, each run in the unit benches, `make tb-top-short`, `make
-tb-top-worst` and out of context. Grade 7 place and route of it was started
-but had not finished at this commit (runs/pnr_routing.md, section Second
-release RTL on grade 7):
+cf15a11. Its place and route is in the section Layout of cf15a11 below.
+
+Repairs since d372513, each with a test that fails on d372513 and passes on
+cf15a11 (`make test` on cf15a11: 53 passed, 0 failed):
+
+| Fault on d372513 | Repair | Test |
+|---|---|---|
+| arrival stamp taken at the slot's release, so ages read short by up to 2.9 us | stamp ring written at the first SOB of each slot from any link whose slot lies between the merge slot and the next timer's slot (358a75b, 6970696, 412cbdb; doc/spec.rst, Grouping) | `arrival_stamp_long_burst`, `stamp_board_ahead` (tb-top-short) |
+| accept waiting for the index judged too old at the first SRAM word after a reset | the readout sees the index started only with the first index write (c11354d) | `first_accept_b84df8`, `first_accept_52e6cf` (tb-buffer) |
+| `sys_clk` word 25 never cleared | the clearing round also writes the last slot (7c5d221) | `sys_counters` (tb-reset-sys-counters), from random power-up too |
+| a stall of the merged stream longer than 10.24 us cuts an open event | the grouper's pause counts only while the merger is not stalled (f7684dc; doc/group.rst) | `reset_sys_open_event` (tb-top-short) |
+| a primitive stamped before a `group_clk` reset entered the worst age and histogram | port A tags each primitive with the timebase epoch as it takes it from the builder (0d66423; doc/interface.rst) | `reset_ages_in_flight` (tb-top-short) |
+| a board one slot ahead made the other links late in every slot | a chained timer starts only more than a slot period less the lateness limit plus 4 cycles after the previous one (e86d93a, d3b62e0; doc/spec.rst, Merge) | `merge_ahead_after_timer`, `merge_ahead_in_timer` (tb-merge and tb-top-short) |
+| fit settings written under traffic gave one event a mix of two sets | two settings banks in `fit_clk`, with the bank carried by each event from its first fit to its ring fits (e6c4043, 0df487b; doc/interface.rst, Where requests meet) | `settings_decision_round`, `settings_fit_band` (tb-top-short), `banks` (tb-seed) |
+| slot numbers kept across an outage of every link left a late link out as silent | every held slot number is forgotten when no link is live (b629d53) | `merge_outage_late_board` (tb-merge and tb-top-short) |
+| the crossing check counted an unlisted arrival from a pin or unclocked cell without failing, and the settings rows matched every register of their units | such an arrival fails, the I/O captures of the interface budgets have rows of their own, and the settings rows take only arrivals from the held settings word (1ecbb11 to 2188f5f; doc/clocks.rst) | `make flow-selftest`, which fails on both cases with the old script |
+| out-of-context host side and merger synthesized outside `flow/synth.sh` | both go through `flow/synth.sh` (70903c4; runs/host_ooc.md, runs/merge_ooc.md) | figures in the table below |
+
+The changes to the merger, grouper and fit settings were reviewed from the
+documents alone (doc/design_review.rst, rows R1 to R8). R2, R3 and R5 are
+fixed, R4, R6 and R7 are open (Known issues).
+
+Changes since release 1.0 (381b41e), each run in the unit benches, `make
+tb-top-short`, `make tb-top-worst` and out of context:
 
 - Multi-ring path of the second release (doc/spec.rst, section Latency): a
   granted candidate's engine sends its first-fit ring as a provisional
@@ -98,8 +117,9 @@ release RTL on grade 7):
   events at 5 M/s fill the reorder buffer behind it (doc/builder.rst, section
   Sizes). `tb-reset-register-bus` and the short tests `budget_ceiling` and
   `host_registers` check the stored value, and each fails on the register
-  file without the ceiling (runs/budget_ceiling.md). The host side alone on
-  grade 7 gives sys_clk 174.86 MHz on seed 1 with it and 167.87 without.
+  file without the ceiling (runs/budget_ceiling.md). The host side with it,
+  synthesized by `flow/synth.sh`, gives sys_clk 151.08 and 161.97 MHz alone
+  on grade 7 seeds 1 and 2 (d372513, runs/host_ooc.md).
 - Review findings of release 1.0: port A copies its header fields once per
   datagram and sums the IPv4 checksum from that copy, the register file
   stores a `keep_hits` write of 0 as 1 and a clock-loss limit below 4 as 4,
@@ -155,9 +175,10 @@ release RTL on grade 7):
   eight place-and-route runs; `.ci/run` on a clean clone of 735d80d with an
   empty HOME, 53 passed and 0 failed in 15 min 1 s beside seven).
 
-The crossing list has 64 rows, of which the `dispatched_to_fit` row and the
-three rows of the link settings and link status have not been checked in a
-routed design.
+The crossing list has 68 rows (flow/crossing_bounds.tsv). The rows added or
+narrowed since d372513 (I/O captures, accept line, settings words) and the
+`dispatched_to_fit`, link settings and link status rows have been checked
+only as stated in the section Layout of cf15a11.
 
 Release 1.0 (grade 8) is 381b41e. `make full` from a clean checkout of it
 with an empty build folder meets every clock with no hold violation on the
@@ -291,7 +312,10 @@ domain resets and timebase crossings of the top level.
 
 Out of context (each unit alone, `flow/ooc.sh`, static placer), against a
 third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
-167 MHz):
+167 MHz). Before 70903c4 the host side and merger scripts synthesized with
+their own commands, without `-nowidelut` and the kept reset synchronizers of
+`flow/synth.sh`, so their rows marked so or older than 70903c4 come from
+another netlist than the whole design's:
 
 | Unit | Grade 8 | Grade 7 | Commit |
 |---|---|---|---|
@@ -316,6 +340,16 @@ third above each clock (fit_clk 100, group_clk 133, link_clk 107, sys_clk
 | host side, setting floors and lost events in fit_clk | not run | sys_clk 168.24, 161.06 (seed 2 misses) | 849c485 |
 | host side, LINK_STATUS and link settings | not run | sys_clk 162.79, 167.31 (seed 1 misses) | a627b84 |
 | host side, all of the above with the register file, counter and Gray decode fixes | sys_clk 202.80 (seed 1) | sys_clk 167.87, 174.22 | 7726daf |
+| host side, synthesized by `flow/synth.sh` (70903c4) | sys_clk 199.08 (seed 1) | 151.08, 161.97 (both miss) | d372513 |
+| host side, epoch tag of port A's stamps (script's own synthesis) | not run | 164.53, 180.25, 164.61, 189.90 (seeds 1 to 4; 1 and 3 miss) | 0d66423 |
+| merger unit, synthesized by `flow/synth.sh` (70903c4) | group_clk 153.49, 154.30 | 135.57, 140.61 | d372513 |
+| merger unit, first-SOB stamps, chain rule and forget (script's own synthesis) | not run | 134.50, 135.69 | 6970696 |
+| merger unit, stamp window and timer margin (script's own synthesis) | not run | 137.59, 131.04 (seed 2 misses) | d3b62e0 |
+| group unit, pause held while the merger stalls | not run | group_clk 159.31, fit_clk 148.57 (seed 1) | f7684dc |
+| fit engine, settings banks | not run | 113.48 (seed 1) | 1132bde |
+| seed array, settings banks | not run | 100.17 (seed 1) | 1132bde |
+| latency buffer, readout start at the first index write | not run | sys_clk 181.52, group_clk 157.63 (seed 1) | 0d66423 |
+| port A, epoch tag at intake | not run | 185.77 (seed 1) | 0d66423 |
 
 ## Known issues
 
@@ -407,6 +441,40 @@ missed bounds above; neither is a CI check.
 
 Weaknesses found and not fixed:
 
+- Design review of the changes since d372513 (doc/design_review.rst), open
+  rows: R4, a board up to a slot behind that starts the timer chain keeps it,
+  so a slot can be released 9.4 us after its first SOB against 8.4 us in the
+  latency table; R6, a stamp forgotten when the last live link goes down while
+  another comes back leaves its slot stamped at release, about 15 us short;
+  R7, a lateness limit above 383 cycles is stored as written, and then events
+  that span two slots are cut by the pause. R5 is fixed but has no test,
+  because no case made the earlier RTL fail.
+- A settings write waits until the other bank owes no result. The owed counts
+  assume one final result per event or sub-event, which only a simulation
+  assertion checks, and a wrong count would hold every later write with no
+  status bit to show it. No bench lands a bank switch within four cycles of
+  another, CI runs the fit bench on bank 0 only (`--bank 1` by hand), and the
+  bank hand-over has no Murphi model. The builder's budget and packing delay
+  switch with the bank and apply to every held event.
+- A `sys_clk` reset stalls the merger for 33 us. Inside a burst at the full
+  link rate that is an estimated 2,280 entries per link queue against 2,048,
+  not simulated. A stall with only slot marks behind it holds the last event
+  open until 10.24 us after the stall ends.
+- Port A's epoch tag assumes that every `group_clk` reset comes with a
+  `fit_clk` reset, which holds while the configuration reset inputs are tied
+  low.
+- The merger model's stamps are checked against a range, not bit for bit, and
+  the model counts every SOB where the RTL counts only one in sequence or the
+  first since its link came up. A board one slot ahead whose SOB comes with
+  the others' SOB of slot k stamps slot k+1 6.4 us early, as the window
+  allows.
+- `merge_outage_late_board` has link 3 300 ns behind the others, not 150 ns:
+  at 150 ns its header lands before the merge slot decision and d372513
+  passes too. The top-level bench's order check does not allow a renumbering
+  of 2^23 slots or more, so that case sends no hits before the outage.
+- The crossing check times the accept line from after its input buffer
+  (0.44 ns of the accept budget unchecked on grade 8), and its `io` rows check
+  that each capture is the I/O register at its pin, not a delay.
 - The RGMII transmit budget keeps 0.011 ns at the slow corner of grade 7
   (0.1 ns on grade 8), all of it resting on assumed spreads scaled from
   grade 8. The PHY's own setup and hold, or TXC made by ODDRX2F gearing,
