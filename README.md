@@ -119,7 +119,8 @@ tb-top-short`, `make tb-top-worst` and out of context:
   `host_registers` check the stored value, and each fails on the register
   file without the ceiling (runs/budget_ceiling.md). The host side with it,
   synthesized by `flow/synth.sh`, gives sys_clk 151.08 and 161.97 MHz alone
-  on grade 7 seeds 1 and 2 (d372513, runs/host_ooc.md).
+  on grade 7 seeds 1 and 2 of d372513 (runs/host_ooc.md), and 170.07 and
+  177.94 MHz on cf15a11.
 - Review findings of release 1.0: port A copies its header fields once per
   datagram and sums the IPv4 checksum from that copy, the register file
   stores a `keep_hits` write of 0 as 1 and a clock-loss limit below 4 as 4,
@@ -350,6 +351,8 @@ another netlist than the whole design's:
 | seed array, settings banks | not run | 100.17 (seed 1) | 1132bde |
 | latency buffer, readout start at the first index write | not run | sys_clk 181.52, group_clk 157.63 (seed 1) | 0d66423 |
 | port A, epoch tag at intake | not run | 185.77 (seed 1) | 0d66423 |
+| host side, `flow/synth.sh` | not run | sys_clk 170.07, 177.94 | cf15a11 |
+| merger unit, `flow/synth.sh` | not run | group_clk 123.46, 132.47 (both miss) | cf15a11 |
 
 ## Known issues
 
@@ -490,11 +493,15 @@ Weaknesses found and not fixed:
   search core (561b461 met it on one of four). Seeds 1, 3 and 4 end at the
   pair store's block RAM output into the lane differences, which only a
   pipeline stage in the search would remove (runs/seed_stream_timing.md).
-- The host side meets its out-of-context sys_clk margin on grade 7 by only
-  0.03 ns on seed 1 of 7726daf (167.87 MHz, a register bus path that no
-  change touched), while seed 2 gives 174.22 and grade 8 seed 1 202.80
-  (runs/host_ooc.md). Its limiting path moves with placement from one RTL
-  change to the next.
+- The host side alone on grade 7 passes its sys_clk margin on cf15a11
+  (170.07 and 177.94 MHz through `flow/synth.sh`) but missed it on d372513
+  (151.08 and 161.97) on paths that no change touched, mostly routing, so its
+  limiting path moves with placement from one RTL change to the next
+  (runs/host_ooc.md).
+- The merger alone misses its grade 7 margin of 133 MHz on both seeds of
+  cf15a11 through `flow/synth.sh` (123.46 and 132.47 MHz). Seed 1 ends in the
+  ring tag lookup from the merge slot through six LUT levels of compare; the
+  grade 8 figures of d372513 are 153.49 and 154.30 (runs/merge_ooc.md).
 - The Murphi models do not have the merger's timer chain (review finding C5),
   and the pipeline model has no rejoin hold; both are checked by top-level
   cases and the C++ model test only.

@@ -30,3 +30,23 @@ Grade 8 seed 1 ends at `settle_next` (2.02 ns logic, 4.49 ns routing) and
 seed 2 at `slot` (2.38 ns logic, 4.10 ns routing). The side-by-side bench
 and the whole design were not run for this change, which leaves the RTL as
 it was.
+
+## RTL of cf15a11
+
+With the first-SOB stamps and their window, the timer margin and the forget
+of old slot numbers, the merger grows to 7,521 logic cells and 3,755
+flip-flops, and misses the grade 7 target on both seeds:
+
+| Synthesis | Grade 7 seed 1 | Grade 7 seed 2 |
+|---|---|---|
+| `flow/synth.sh` (cf15a11) | 123.46 | 132.47 |
+
+Seed 1 ends in the ring tag lookup, from `slot` through the LUT RAM read of
+`ring_tag` and six LUT levels of compare (1.72 ns logic, 5.92 ns routing):
+
+    clk-to-q  0.46  0.46 Source merger.slot_TRELLIS_FF_Q_6.Q
+    routing   1.52  1.98 Net merger.hit_out[23] (95,18) -> (95,25)
+    ...
+    routing   1.06  7.77 Net merger.ring_tag.0.0_DO_..._Z[3] (93,26) -> (92,20)
+
+Grade 8 was not run on cf15a11, and this path has not been worked on.
