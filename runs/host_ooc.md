@@ -280,8 +280,9 @@ No RTL was changed for these runs, and neither miss has been worked on.
 
 ## RTL of cf15a11
 
-The same script on cf15a11, which adds the epoch tag of port A's stamps and
-the settings banks' copy of the `fit_link` word, meets the grade 7 margin on
+The same script on cf15a11, which adds the clear of word 25, the epoch tag
+of port A's stamps and the `fit_link` update strobe for the settings banks,
+meets the grade 7 margin on
 both seeds: sys_clk 170.07 and 177.94 MHz (`flow/ooc_host.sh 7 1` and `7 2`).
 No host path was changed to get there, so we read the 151.08 and 161.97 MHz
 of d372513 as placement spread on routing-bound paths.
