@@ -181,6 +181,22 @@ narrowed since d372513 (I/O captures, accept line, settings words) and the
 `dispatched_to_fit`, link settings and link status rows have been checked
 only as stated in the section Layout of cf15a11.
 
+Layout of cf15a11. `make full` (grade 8) from a clean checkout of cf15a11
+with an empty build folder (runs/pnr_routing.md, section Commit cf15a11):
+
+- Every simulation of the release run passes: line coverage 96.7% against
+  90%, the long runs, the sustained run (29,987 primitives and 1,474
+  readouts, worst latency 26.35 us), the netlist smoke test (403 primitives
+  bit-exact), the four-state run (240 checks) and the seed array's netlist
+  run. The pin check passes.
+- Place and route does not meet the release rule. The static placer did not
+  legalise the committed seed 1, nor seed 3, within 48 minutes, and both were
+  stopped. Seeds 2 and 4 legalised and were still in router1 at this commit
+  (155,079 and 76,989 arcs left after about 4,800 s). So no timing, routed
+  crossing report or bitstream of cf15a11 exists yet.
+- Grade 7 diagnostic runs of the same netlist (seeds 1 and 2) legalised and
+  were still routing.
+
 Release 1.0 (grade 8) is 381b41e. `make full` from a clean checkout of it
 with an empty build folder meets every clock with no hold violation on the
 committed seed 1 and on seeds 2 and 4 (sys_clk 134.59, 132.43 and 138.95
@@ -196,13 +212,12 @@ What is met:
 
 - The main path runs end to end at full width in the top-level testbench on
   the real pins (LVDS bit streams with drifting clocks, RGMII decode), with
-  every primitive matching the model bit for bit. All 49 short tests pass
-  (`make tb-top-short`, 49 passed and 0 failed on 2f9b11b, testbench seed
-  1; within `make test` 53 checks passed and 0 failed on 47bbb58), including
-  every review
-  finding's test, every Murphi counterexample, each domain reset in
-  mid-traffic, the register bus tests, and readout tests that check every datagram header
-  field by field and every record hit for hit against the generated hits.
+  every primitive matching the model bit for bit. All 58 short tests pass
+  (`make tb-top-short` within `make test` on cf15a11, testbench seed 1, 53
+  checks passed and 0 failed), including every review finding's test, every
+  Murphi counterexample, each domain reset in mid-traffic, the register bus
+  tests, and readout tests that check every datagram header field by field
+  and every record hit for hit against the generated hits.
 - Sustained rate: `make tb-top-sustained` runs 15 ms at 2 MHz of events (20
   hits on average, 15% multi-ring) with 100 kHz of accepts, past the SRAM wrap
   at 12.5 ms. 29,987 primitives match the model, 1,474 readouts match, worst
@@ -358,6 +373,11 @@ another netlist than the whole design's:
 
 Missed targets:
 
+- The layout of cf15a11 on grade 8 is not signed off: the committed seed 1
+  and seed 3 did not legalise in the static placer within 48 minutes (87% of
+  the logic cells, up from 84% on d372513, mostly the settings banks), and
+  seeds 2 and 4 had not finished router1 at this commit. The repairs of
+  cf15a11 therefore have no routed timing yet.
 - group_clk is missed on seed 3 of 381b41e (92.58 MHz against 100): the
   latency buffer's slot mark drives the reset of a FIFO data register across
   the die (9.04 ns of routing). The sign-off rule holds on seeds 1, 2 and 4.
