@@ -96,6 +96,37 @@ bool age_reads(tb::Host& host, AgeReads& out, Checker& checker) {
   return true;
 }
 
+// The board's sent and late counts, worst age and latency bins against the
+// ages on the pins, one sample per primitive in the bins of its age in order
+void compare_ages(tb::Host& host, Checker& checker, size_t sent, std::vector<uint64_t> ages) {
+  AgeReads board_ages;
+  if (!age_reads(host, board_ages, checker)) return;
+  uint64_t pins_worst = ages.empty() ? 0 : *std::max_element(ages.begin(), ages.end());
+  checker.check(board_ages.sent == sent, "port A counted %u primitives sent, the wire shows %zu", board_ages.sent,
+                sent);
+  checker.check(board_ages.late == 0, "%u primitives counted late", board_ages.late);
+  checker.check(board_ages.worst <= pins_worst + 1 && board_ages.worst + kShortTicks > pins_worst,
+                "worst age %u ticks, the pins show %" PRIu64, board_ages.worst, pins_worst);
+
+  std::vector<uint64_t> samples;
+  for (uint64_t bin = 0; bin < 64; bin++)
+    for (uint32_t n = 0; n < board_ages.bins[bin] && samples.size() < 1000; n++) samples.push_back(bin);
+  checker.check(board_ages.last_bin == 0, "%u ages in the last latency bin", board_ages.last_bin);
+  checker.check(samples.size() == sent, "%zu latency samples in bins 0 to 63, %zu primitives sent", samples.size(),
+                sent);
+  std::sort(ages.begin(), ages.end());
+  int wrong = 0;
+  for (size_t k = 0; k < samples.size() && k < ages.size(); k++) {
+    uint64_t low = (ages[k] - std::min(ages[k], kShortTicks - 1)) / 64, high = (ages[k] + 1) / 64;
+    if ((samples[k] < low || samples[k] > high) && ++wrong <= 5)
+      checker.fail("latency sample %zu in bin %" PRIu64 ", the pins give %.2f us (bins %" PRIu64 " to %" PRIu64 ")",
+                   k, samples[k], double(ages[k]) / 100.0, low, high);
+  }
+  checker.check(wrong == 0, "%d latency samples outside the bins of the pins' ages", wrong);
+  std::printf("  %u sent, %u late, worst age %u ticks on the board, %" PRIu64 " on the pins\n", board_ages.sent,
+              board_ages.late, board_ages.worst, pins_worst);
+}
+
 // The slot of the sixth event gets a link 0 burst of 72 hits, about 1.8 us
 // on the pins, filled up with hits that form no group, while the other links
 // send short bursts. Every burst of the slot ends within the 2 us lateness limit of its
@@ -160,15 +191,7 @@ tb::Register arrival_stamp_test("arrival_stamp_long_burst", "short", [](const Op
     checker.check(first && link0_ps >= 1800 * 1000 && last_eob < first + 2 * kUs,
                   "slot %06x does not have a link 0 burst of 1.8 us ending within 2 us of its first SOB", *long_slot);
 
-    AgeReads board_ages;
-    if (!age_reads(*host, board_ages, checker)) return;
     std::vector<uint64_t> ages = pin_ages(board, scenario, received);
-    uint64_t pins_worst = ages.empty() ? 0 : *std::max_element(ages.begin(), ages.end());
-    checker.check(board_ages.sent == received.size(), "port A counted %u primitives sent, the wire shows %zu",
-                  board_ages.sent, received.size());
-    checker.check(board_ages.late == 0, "%u primitives counted late", board_ages.late);
-    checker.check(board_ages.worst <= pins_worst + 1 && board_ages.worst + kShortTicks > pins_worst,
-                  "worst age %u ticks, the pins show %" PRIu64, board_ages.worst, pins_worst);
 
     // the long slot's primitives and their bins
     for (size_t k = 0; k < received.size(); k++)
@@ -177,24 +200,7 @@ tb::Register arrival_stamp_test("arrival_stamp_long_burst", "short", [](const Op
                     *long_slot, unsigned(received[k].primitive.time.time), double(ages[k]) / 100.0,
                     (ages[k] - std::min(ages[k], kShortTicks - 1)) / 64, (ages[k] + 1) / 64);
 
-    // one sample per primitive, in the bins of the pins' ages in order
-    std::vector<uint64_t> samples;
-    for (uint64_t bin = 0; bin < 64; bin++)
-      for (uint32_t n = 0; n < board_ages.bins[bin] && samples.size() < 1000; n++) samples.push_back(bin);
-    checker.check(board_ages.last_bin == 0, "%u ages in the last latency bin", board_ages.last_bin);
-    checker.check(samples.size() == received.size(), "%zu latency samples in bins 0 to 63, %zu primitives sent",
-                  samples.size(), received.size());
-    std::sort(ages.begin(), ages.end());
-    int wrong = 0;
-    for (size_t k = 0; k < samples.size() && k < ages.size(); k++) {
-      uint64_t low = (ages[k] - std::min(ages[k], kShortTicks - 1)) / 64, high = (ages[k] + 1) / 64;
-      if ((samples[k] < low || samples[k] > high) && ++wrong <= 5)
-        checker.fail("latency sample %zu in bin %" PRIu64 ", the pins give %.2f us (bins %" PRIu64 " to %" PRIu64 ")",
-                     k, samples[k], double(ages[k]) / 100.0, low, high);
-    }
-    checker.check(wrong == 0, "%d latency samples outside the bins of the pins' ages", wrong);
-    std::printf("  %u sent, %u late, worst age %u ticks on the board, %" PRIu64 " on the pins\n", board_ages.sent,
-                board_ages.late, board_ages.worst, pins_worst);
+    compare_ages(*host, checker, received.size(), ages);
   };
   return run_spec(o, c, spec);
 });
@@ -568,32 +574,7 @@ tb::Register stamp_board_ahead_test("stamp_board_ahead", "short", [](const Optio
                   "%zu primitives, %zu of them from slot %06x on, the test needs 12 and 6", received.size(), after,
                   first_early);
 
-    AgeReads board_ages;
-    if (!age_reads(*host, board_ages, checker)) return;
-    uint64_t pins_worst = ages.empty() ? 0 : *std::max_element(ages.begin(), ages.end());
-    checker.check(board_ages.sent == received.size(), "port A counted %u primitives sent, the wire shows %zu",
-                  board_ages.sent, received.size());
-    checker.check(board_ages.late == 0, "%u primitives counted late", board_ages.late);
-    checker.check(board_ages.worst <= pins_worst + 1 && board_ages.worst + kShortTicks > pins_worst,
-                  "worst age %u ticks, the pins show %" PRIu64, board_ages.worst, pins_worst);
-
-    std::vector<uint64_t> samples;
-    for (uint64_t bin = 0; bin < 64; bin++)
-      for (uint32_t n = 0; n < board_ages.bins[bin] && samples.size() < 1000; n++) samples.push_back(bin);
-    checker.check(board_ages.last_bin == 0, "%u ages in the last latency bin", board_ages.last_bin);
-    checker.check(samples.size() == received.size(), "%zu latency samples in bins 0 to 63, %zu primitives sent",
-                  samples.size(), received.size());
-    std::sort(ages.begin(), ages.end());
-    int wrong = 0;
-    for (size_t k = 0; k < samples.size() && k < ages.size(); k++) {
-      uint64_t low = (ages[k] - std::min(ages[k], kShortTicks - 1)) / 64, high = (ages[k] + 1) / 64;
-      if ((samples[k] < low || samples[k] > high) && ++wrong <= 5)
-        checker.fail("latency sample %zu in bin %" PRIu64 ", the pins give %.2f us (bins %" PRIu64 " to %" PRIu64 ")",
-                     k, samples[k], double(ages[k]) / 100.0, low, high);
-    }
-    checker.check(wrong == 0, "%d latency samples outside the bins of the pins' ages", wrong);
-    std::printf("  %u sent, %u late, worst age %u ticks on the board, %" PRIu64 " on the pins\n", board_ages.sent,
-                board_ages.late, board_ages.worst, pins_worst);
+    compare_ages(*host, checker, received.size(), ages);
   };
   return run_spec(o, c, spec);
 });
