@@ -191,11 +191,14 @@ with an empty build folder (runs/pnr_routing.md, section Commit cf15a11):
   run. The pin check passes.
 - Place and route does not meet the release rule. The static placer did not
   legalise the committed seed 1, nor seed 3, within 48 minutes, and both were
-  stopped. Seeds 2 and 4 legalised and were still in router1 at this commit
-  (155,079 and 76,989 arcs left after about 4,800 s). So no timing, routed
-  crossing report or bitstream of cf15a11 exists yet.
+  stopped. Seeds 2 and 4 legalised but had not finished router1 at this
+  commit (130,877 and 25,313 arcs left after about 10,400 s, against 5,285
+  to 6,391 s for every seed of release 1.0). So cf15a11 has no routed timing,
+  hold figures, routed crossing report or bitstream, and the crossing rows
+  added since d372513 have run only on the self-test cases and a packed
+  netlist.
 - Grade 7 diagnostic runs of the same netlist (seeds 1 and 2) legalised and
-  were still routing.
+  had 31,840 and 108,411 arcs left after about 10,000 s of router1.
 
 Release 1.0 (grade 8) is 381b41e. `make full` from a clean checkout of it
 with an empty build folder meets every clock with no hold violation on the
@@ -374,10 +377,13 @@ another netlist than the whole design's:
 Missed targets:
 
 - The layout of cf15a11 on grade 8 is not signed off: the committed seed 1
-  and seed 3 did not legalise in the static placer within 48 minutes (87% of
-  the logic cells, up from 84% on d372513, mostly the settings banks), and
-  seeds 2 and 4 had not finished router1 at this commit. The repairs of
-  cf15a11 therefore have no routed timing yet.
+  and seed 3 did not legalise in the static placer within 48 minutes (seed 6
+  of a diagnostic pair neither), at 87% of the logic cells against 84% on
+  d372513, mostly the settings banks (about 1,450 cells) and the merger's
+  stamp ring (about 600). Seeds 2 and 4 had not finished router1 after about
+  10,400 s. The repairs of cf15a11 therefore have no routed timing yet, and
+  area is now what limits grade 8 as well as grade 7 (runs/pnr_routing.md,
+  section Commit cf15a11).
 - group_clk is missed on seed 3 of 381b41e (92.58 MHz against 100): the
   latency buffer's slot mark drives the reset of a FIFO data register across
   the die (9.04 ns of routing). The sign-off rule holds on seeds 1, 2 and 4.

@@ -537,6 +537,59 @@ counts every candidate while the board counts those granted a place. The
 bench compares the counter with the granted candidates since 43d53cd, on
 which the sustained run passes with 38,588 checks.
 
+## Commit cf15a11: the repairs on grade 8
+
+`make full` from a clean checkout of cf15a11 (the RTL of every repair since
+d372513, the settings banks among them) with an empty build folder. The
+design grows from 70,962 to 73,095 logic cells (84% to 87% of 83,640) and
+from 56,444 to 57,184 flip-flops, most of it in the settings banks (about
+1,450 cells) and the merger's stamp ring and window (about 600).
+
+Placement is where the run first differs from 381b41e. On seeds 1 and 3 the
+static placer entered its strict legaliser (75,860 cells) about 7 minutes in
+and was still there 48 minutes later, with no output, when both were
+stopped. Seeds 2 and 4 legalised and went on to routing. Two diagnostic seeds
+of the same netlist split the same way: seed 5 legalised, seed 6 was still
+legalising after 29 minutes and was stopped. On 2b151a8, which already had
+the banks, seeds 1 and 4 hung in the same place for more than 50 minutes
+and seeds 2 and 3 legalised, while seeds 1 and 2 of d372513, without the
+banks, both legalised (its seeds 3 and 4 were stopped before placement
+ended, to free the machine). The final strict legalisation roughly doubles the wire length
+on the seeds that pass (HPWL 502,000 to 978,000 on seed 2), as it did on
+d372513.
+
+Router1 progress (arcs left):
+
+| Seed | about 1,000 s | about 2,200 s | about 4,200 s | about 6,100 s | about 8,000 s | last reading |
+|---|---|---|---|---|---|---|
+| 2 | 201,994 | 174,965 | 158,862 | 147,226 | 139,904 | 130,877 after 10,322 s |
+| 4 | 159,540 | 121,917 | 86,604 | 61,183 | 39,775 | 25,313 after 10,453 s |
+
+Neither seed had finished when this record was written, so cf15a11 has no
+routed timing, hold figures, routed crossing report, placement picture or
+bitstream. Seed 4 routes at a rate that has fallen from about 30 to about 2
+arcs a second; release 1.0 routed every seed in 5,285 to 6,391 s of router1
+(section Commit 381b41e). The crossing rows added since d372513 have
+therefore been run on the self-test cases and on a packed netlist only.
+
+The simulations of the same `make full` pass: line coverage 96.7% (5,448 of
+5,634 lines), the 64 us episode (worst 59.38 us), full_rate_long (worst
+93.26 us), the sustained run (29,987 primitives and 1,474 readouts against
+the model, worst latency 26.35 us, worst age 2,634 ticks on the board, no
+late, missing or dropped item), the netlist smoke test (403 primitives
+bit-exact, three readouts), the four-state run (240 checks) and the seed
+array's netlist run (7 tests). The pin check passes.
+
+Grade 7 diagnostic runs of the same netlist (seeds 1 and 2,
+`flow/pnr.sh ... 7 <seed> allow-timing-fail`) both legalised and had
+31,840 (seed 1) and 108,411 (seed 2) arcs left after about 9,940 and 10,020 s of router1 at this record.
+
+What limits this layout is what limited grade 7 before, now on grade 8 as
+well: the logic cell count. The next attempts are area (the settings banks'
+copies in every engine and seed unit, the seed array, host side, merger and
+links above the plan's estimates, runs/resources.md) and a placement that
+keeps each unit together.
+
 ## Not finished
 
 Commit 4011039 (merger hit queue head in a register, frame buffer Gray
