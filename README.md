@@ -77,7 +77,8 @@ are those of the commit that carries this README, whose RTL is that of
 cf15a11. Its place and route is in the section Layout of cf15a11 below.
 
 Repairs since d372513, each with a test that fails on d372513 and passes on
-cf15a11 (`make test` on cf15a11: 53 passed, 0 failed):
+cf15a11 (`make test` on cf15a11 and on 9ca5067, which only merges two tests'
+age checks: 53 passed, 0 failed):
 
 | Fault on d372513 | Repair | Test |
 |---|---|---|
