@@ -78,7 +78,9 @@ cf15a11. Its place and route is in the section Layout of cf15a11 below.
 
 Repairs since d372513, each with a test that fails on d372513 and passes on
 cf15a11 (`make test` on cf15a11 and on 9ca5067, which only merges two tests'
-age checks: 53 passed, 0 failed):
+age checks: 53 passed, 0 failed; `.ci/run` on a clean clone of e8e0417 with
+an empty HOME: 53 passed, 0 failed in about 25 minutes beside four
+place-and-route runs):
 
 | Fault on d372513 | Repair | Test |
 |---|---|---|
