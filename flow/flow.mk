@@ -14,7 +14,7 @@ SYNTH_JSON := $(SYNTH_DIR)/rich_top.json
 
 synth:
 	$(STAGE) synth --dir $(SYNTH_DIR) --tool yosys --timeout 7200 \
-	  --input rtl --input sim/ecp5/BB.v --input sim/ecp5/DP16KD.v --input flow/synth.sh \
+	  --input rtl --input sim/ecp5/BB.v --input sim/ecp5/DP16KD.v --input flow/synth.sh --input scripts/constant_pins.py \
 	  --expect rich_top.json --expect rich_top_netlist.v --expect rich_top.log \
 	  -- flow/synth.sh $(SYNTH_DIR)
 	python3 scripts/synth_check.py $(SYNTH_DIR)/rich_top.log
@@ -72,7 +72,7 @@ resources:
 
 resources-%:
 	$(STAGE) resources_synth_$* --dir $(RESOURCE_DIR)/synth/$* --tool yosys --timeout 1800 \
-	  $(addprefix --input ,flow/synth.sh sim/ecp5/BB.v sim/ecp5/DP16KD.v $($*_sources)) \
+	  $(addprefix --input ,flow/synth.sh scripts/constant_pins.py sim/ecp5/BB.v sim/ecp5/DP16KD.v $($*_sources)) \
 	  --expect $*.json --expect $*_stat.txt \
 	  -- flow/synth.sh $(RESOURCE_DIR)/synth/$* $* $($*_options) $($*_sources)
 	$(STAGE) resources_pack_$*_speed$(SPEED) --dir $(RESOURCE_DIR)/pack/$* --tool nextpnr-ecp5 --timeout 1800 \
@@ -102,6 +102,7 @@ flow-selftest:
 	  > $(FLOW_SELFTEST)/timing_unrouted.txt 2>&1 || (echo "timing_report accepted a log without a routed timing section"; exit 1)
 	grep -q "no finished routing" $(FLOW_SELFTEST)/timing_unrouted.txt
 	python3 scripts/crossings.py --self-test tests/cases/flow_crossings_bad.json
+	python3 scripts/constant_pins.py --self-test
 	! python3 scripts/pack_check.py tests/cases/flow_pack_over.log > $(FLOW_SELFTEST)/pack_over.txt 2>&1 \
 	  || (echo "pack_check accepted a design larger than the device"; exit 1)
 	grep -q "FAIL pack: MULT18X18D 160 used of 156" $(FLOW_SELFTEST)/pack_over.txt
@@ -141,7 +142,7 @@ full-sim:
 	$(call netlist_stage,smoke,tb-netlist-smoke) || true
 	$(call netlist_stage,four_state,tb-netlist-four-state) || true
 	$(STAGE) netlist_seed --dir $(FULL_BUILD)/netlist_seed --tool yosys --tool verilator --tool g++ \
-	  --input flow/synth.sh $(addprefix --input ,$(SIM_TREE)) --timeout 3600 -- $(MAKE) tb-seed-netlist || true
+	  --input flow/synth.sh --input scripts/constant_pins.py $(addprefix --input ,$(SIM_TREE)) --timeout 3600 -- $(MAKE) tb-seed-netlist || true
 
 full: flow-selftest
 	rm -f $(FULL_BUILD)/summary.md

@@ -28,11 +28,25 @@ cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
 # the fit engines and seed units, whose logic fed only by the shared settings
 # would otherwise be built once and drive all of them across the die. Wide LUTs
 # are left out because they gave more logic cells and tie LUT pairs to one slice.
+# nextpnr gives each slice one set/reset net. A synchronous reset or set that
+# drives fewer than 8 registers is therefore turned into logic before the
+# registers are mapped (dfflegalize -minsrst 8, with the cell list of
+# synth_ecp5's own map_ffs step), so that a few registers with a reset of their
+# own do not each hold a slice that the placer can fill with nothing else.
 yosys -q -l "$out/$top.log" -p "
   read_slang --keep-hierarchy -v $cells --blackboxed-module BB sim/ecp5/BB.v --blackboxed-module DP16KD sim/ecp5/DP16KD.v $sources --top $top
   setattr -mod -set keep_hierarchy 1 reset_sync* tristate_register* fit_engine* seed_core*
-  synth_ecp5 -top $top -nowidelut -json $out/$top.json
+  synth_ecp5 -top $top -nowidelut -run begin:map_ffs
+  dfflegalize -minsrst 8 -cell \$_DFF_?_ 01 -cell \$_DFF_?P?_ r -cell \$_SDFF_?P?_ r -cell \$_DFFE_??_ 01 -cell \$_DFFE_?P??_ r -cell \$_SDFFE_?P??_ r -cell \$_DLATCH_?_ x
+  synth_ecp5 -top $top -nowidelut -run map_ffs: -json $out/${top}_mapped.json
   tee -q -o $out/${top}_stat.txt stat
-  write_verilog -noattr $out/${top}_netlist.v
 "
+
+# nextpnr routes every constant input that it cannot fold into a cell from one
+# LUT, which then reaches most of the die. Constant address bits of the LUT
+# RAMs and don't-care carry inputs are moved onto live pins first, and the
+# netlist for simulation is written from the result.
+python3 scripts/constant_pins.py $out/${top}_mapped.json $out/$top.json > "$out/constant_pins.txt"
+cat "$out/constant_pins.txt"
+yosys -q -p "read_json $out/$top.json; write_verilog -noattr $out/${top}_netlist.v"
 echo "synth: $out/$top.json"

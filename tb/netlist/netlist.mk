@@ -91,7 +91,7 @@ FIT_NETLIST_BIN   := $(FIT_NETLIST_BUILD)/sim/Vfit_engine
 
 .PHONY: tb-fit-netlist
 
-$(FIT_NETLIST): $(FIT_NETLIST_SRCS) flow/synth.sh
+$(FIT_NETLIST): $(FIT_NETLIST_SRCS) flow/synth.sh scripts/constant_pins.py
 	flow/synth.sh $(@D) fit_engine $(FIT_NETLIST_SRCS)
 
 $(FIT_NETLIST_BIN): $(FIT_NETLIST) $(NETLIST_MODELS) $(FIT_TB) $(MODEL_LIB)
@@ -116,7 +116,7 @@ unit_netlist_bin   = $(UNIT_NETLIST_BUILD)/$(1)/sim/V$(2)
 
 # $(1) name, $(2) top module, $(3) sources, $(4) bench source, $(5) Verilator options of the bench
 define unit_netlist_rules
-$(call unit_netlist,$(1),$(2)): $(3) flow/synth.sh
+$(call unit_netlist,$(1),$(2)): $(3) flow/synth.sh scripts/constant_pins.py
 	flow/synth.sh $$(@D) $(2) $(3)
 
 $(call unit_netlist_bin,$(1),$(2)): $(call unit_netlist,$(1),$(2)) $(NETLIST_MODELS) $(filter %.vlt,$(5)) $(4) $(wildcard tb/common/*.h) $(MODEL_LIB)
