@@ -61,3 +61,25 @@ would fit a row and the seed units would get a row of their own.
 Regions for whole units were tried as well (runs/pnr_routing.md). The strict
 legaliser of the static placer did not finish with them, and bands without
 fixed multipliers routed no better than no floorplan.
+
+Netlist for placement
+---------------------
+
+Two steps of ``flow/synth.sh`` shape the netlist for nextpnr. The placer puts
+one set/reset net on each tile of eight registers, so registers with a
+synchronous set or reset of their own hold tiles that nothing else can share.
+A set or reset that drives fewer than 8 registers is therefore built as logic
+(``dfflegalize -minsrst 8`` before the registers are mapped). It costs no
+logic cells on this design, and the static placer's strict legaliser
+finishes where it hung before at 87% of the logic cells.
+
+nextpnr drives every constant input that it cannot fold into a cell from one
+LUT. Before ``scripts/constant_pins.py``, that net reached 10,297 pins over
+the whole die, most of them address bits of LUT RAMs shallower than 16 words
+and the D inputs of the fit engines' carry cells. The script gives such an
+address bit the signal of another address bit of the same RAM, on the read
+and the write port, so that each word keeps a location of its own, and ties
+high every carry input that the cell's function ignores. About 1,400 constant
+pins are left, mostly multiplier mode pins and the carry cells that nextpnr
+adds itself. The netlists that the simulations read are written after this
+step.
