@@ -558,8 +558,8 @@ inside a block RAM have no fabric path to time.
      - level or toggle
    * - ``group_clk``
      - ``sys_clk``
-     - group counter snapshot
-     - ``counter_snapshot`` ``group_snapshot``
+     - group counter snapshot, word 48
+     - ``counter_snapshot`` ``group_snapshot`` (``kept_words``)
      - 8 ns
      - held word
    * - ``group_clk``
@@ -574,12 +574,6 @@ inside a block RAM have no fabric path to time.
      - ``sync_bit``
      - 8 ns
      - level or toggle
-   * - ``fit_clk``
-     - ``sys_clk``
-     - fit counter snapshot
-     - ``counter_snapshot`` ``fit_snapshot``
-     - 8 ns
-     - held word
    * - ``fit_clk``
      - ``sys_clk``
      - lost and finished event counts
@@ -704,6 +698,18 @@ inside a block RAM have no fabric path to time.
      - ``sys_clk``
      - ring radius histogram
      - ``histogram`` mirror block RAM
+     - none, inside the block RAM
+     - block RAM
+   * - ``group_clk``
+     - ``sys_clk``
+     - group counter snapshot, words 0 to 47
+     - ``counter_snapshot`` ``snapshot_ram`` block RAMs
+     - none, inside the block RAM
+     - block RAM
+   * - ``fit_clk``
+     - ``sys_clk``
+     - fit counter snapshot
+     - ``counter_snapshot`` ``snapshot_ram`` block RAMs
      - none, inside the block RAM
      - block RAM
    * - ``sys_clk``

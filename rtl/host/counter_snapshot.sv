@@ -2,8 +2,9 @@
 //
 // A request from sys_clk flips the ask level. The domain copies all its
 // counters in the cycle in which it sees the flip and answers with the same
-// level. The copy then stays still until the next request, and sys_clk reads
-// it through a word mux, the way bus_sync's destination reads its held word.
+// level. The copy then stays still until the next request. It is written
+// into block RAMs whose read port is narrower than their write port, so that
+// the read address picks the word and no mux of the whole copy is built.
 // The handshake is reset by the sys_clk reset only, so a domain reset never
 // makes the domain take a copy that nobody asked for.
 module counter_snapshot #(
@@ -33,10 +34,9 @@ module counter_snapshot #(
     if (handshake_rst) answer <= 1'b0;
     else               answer <= ask_seen;
 
-  logic [WORDS-1:0][31:0] frozen;
+  logic capture;
 
-  always_ff @(posedge domain_clk)
-    if (ask_seen != answer) frozen <= counters;
+  assign capture = ask_seen != answer;
 
   // sys side
   logic answer_seen, owed;
@@ -71,32 +71,82 @@ module counter_snapshot #(
         busy <= 1'b0;
     end
 
+  // Copy in block RAM
+  //
+  // Every block RAM row holds 32 readable bits, one lane of ENTRIES words.
+  // Block b and lane l keep bits [ENTRY_BITS * l +: ENTRY_BITS] of words
+  // ENTRIES * b to ENTRIES * b + ENTRIES - 1, so a read gives each lane's
+  // bits of one word, and a word takes LANES block RAMs side by side. The
+  // words that do not fill a block stay in registers (word 48 of group_clk).
   // The copy is still whenever the register bus reads it, so this crossing
-  // needs no synchronizer of its own. We select with a one-hot AND-OR, which
-  // maps to fewer LUTs than a binary mux of this width, and read zero when
-  // not enabled so that the register file can OR the sources together. The
-  // crossing ends at the partial ORs of eight words each, two LUT levels from
-  // the copy, and the second stage ORs the partials within sys_clk.
-  localparam int GROUPS = (WORDS + 7) / 8;
+  // needs no synchronizer of its own.
+  localparam int ENTRY_BITS  = WORDS > 8 ? 2 : 4;
+  localparam int ENTRIES     = 32 / ENTRY_BITS;
+  localparam int LANES       = 32 / ENTRY_BITS;
+  localparam int BLOCKS      = WORDS / ENTRIES;
+  localparam int KEPT        = WORDS - BLOCKS * ENTRIES;
+  localparam int BLOCK_INDEX = INDEX_BITS > $clog2(ENTRIES) ? INDEX_BITS - $clog2(ENTRIES) : 1;
 
-  logic [WORDS-1:0]        select;
-  logic [GROUPS-1:0][31:0] partial;
+  logic [BLOCK_INDEX-1:0]       block_of_index;
+  logic [$clog2(ENTRIES)-1:0]   entry_of_index;
+  logic [BLOCKS-1:0][31:0]      block_data;
 
-  always_ff @(posedge sys_clk)
-    for (int k = 0; k < WORDS; k++) select[k] <= read_enable && read_index == INDEX_BITS'(k);
+  assign entry_of_index = read_index[$clog2(ENTRIES)-1:0];
+  assign block_of_index = BLOCK_INDEX'(read_index >> $clog2(ENTRIES));
 
-  always_ff @(posedge sys_clk)
-    for (int g = 0; g < GROUPS; g++) begin
+  // A block that is not read gives zero, so the blocks can be ORed. The
+  // reset acts on the first of the two read registers.
+  for (genvar b = 0; b < BLOCKS; b++) begin : block
+    logic                     unread;
+
+    assign unread = !(read_enable && block_of_index == BLOCK_INDEX'(b));
+
+    for (genvar l = 0; l < LANES; l++) begin : lane
+      logic [31:0] row;
+
+      always_comb
+        for (int u = 0; u < ENTRIES; u++)
+          row[ENTRY_BITS * u +: ENTRY_BITS] = counters[ENTRIES * b + u][ENTRY_BITS * l +: ENTRY_BITS];
+
+      snapshot_ram #(.ENTRY_BITS(ENTRY_BITS)) ram (
+        .write_clk(domain_clk), .write_enable(capture), .write_data(row),
+        .read_clk(sys_clk), .read_reset(unread), .read_entry(entry_of_index),
+        .read_data(block_data[b][ENTRY_BITS * l +: ENTRY_BITS]));
+    end
+  end
+
+  // Kept words, picked with the same three-cycle timing. The pick register
+  // is cleared when its word is not selected, which needs no LUT.
+  logic [31:0] kept_read;
+
+  if (KEPT > 0) begin : kept_words
+    logic [KEPT-1:0][31:0] kept;
+    logic [KEPT-1:0]       select;
+    logic [31:0]           partial;
+
+    always_ff @(posedge domain_clk)
+      if (capture) kept <= counters[WORDS-1 -: KEPT];
+
+    always_ff @(posedge sys_clk)
+      for (int k = 0; k < KEPT; k++)
+        select[k] <= read_enable && read_index == INDEX_BITS'(BLOCKS * ENTRIES + k);
+
+    always_ff @(posedge sys_clk) begin
       logic [31:0] picked;
       picked = '0;
-      for (int k = 8 * g; k < 8 * g + 8 && k < WORDS; k++) picked |= frozen[k] & {32{select[k]}};
-      partial[g] <= picked;
+      for (int k = 0; k < KEPT; k++) picked |= kept[k] & {32{select[k]}};
+      partial <= picked;
     end
+
+    assign kept_read = partial;
+  end else begin : no_kept_words
+    assign kept_read = '0;
+  end
 
   always_ff @(posedge sys_clk) begin
     logic [31:0] joined;
-    joined = '0;
-    for (int g = 0; g < GROUPS; g++) joined |= partial[g];
+    joined = kept_read;
+    for (int b = 0; b < BLOCKS; b++) joined |= block_data[b];
     read_data <= joined;
   end
 endmodule
