@@ -3,6 +3,8 @@
 // A command sends one clause 22 frame of 64 bit slots: preamble, start, op,
 // PHY and register address, turnaround and 16 data bits. Each slot is MDC low
 // then high for HALF_CYCLES each, and MDIO changes at the start of the low half.
+// The 32 preamble ones come from the slot count, so only the second half of
+// the frame is held and shifted.
 // In a read we let go of MDIO from the turnaround on and sample it just before
 // each rising edge, because the PHY may change it right after that edge.
 module mdio #(
@@ -24,7 +26,7 @@ module mdio #(
   input  logic        mdio_in
 );
   logic        mdio_sync;
-  logic [63:0] frame;
+  logic [31:0] frame;
   logic [5:0]  slot;
   localparam int PHASE_BITS = $clog2(2 * HALF_CYCLES);
   logic [PHASE_BITS-1:0] phase;
@@ -51,8 +53,7 @@ module mdio #(
         slot    <= '0;
         phase   <= '0;
         reading <= command_read;
-        frame   <= {32'hFFFF_FFFF, 2'b01, command_read ? 2'b10 : 2'b01,
-                    command_phy, command_register, 2'b10, command_data};
+        frame   <= {2'b01, command_read ? 2'b10 : 2'b01, command_phy, command_register, 2'b10, command_data};
       end
     end else begin
       phase <= phase + 1'b1;
@@ -60,7 +61,7 @@ module mdio #(
       // low half: drive the slot's bit
       if (phase == '0) begin
         mdc      <= 1'b0;
-        mdio_out <= frame[63];
+        mdio_out <= !slot[5] || frame[31];
         mdio_oe  <= !(reading && slot >= 6'd46);
       end
 
@@ -73,7 +74,7 @@ module mdio #(
 
       if (phase == PHASE_BITS'(2 * HALF_CYCLES - 1)) begin
         phase <= '0;
-        frame <= {frame[62:0], 1'b1};
+        if (slot[5]) frame <= {frame[30:0], 1'b1};
         slot  <= slot + 1'b1;
         if (slot == 6'd63) busy <= 1'b0;
       end

@@ -79,6 +79,7 @@ module port_b_tx
   logic [UDP_HEADER-1:0] header_position;
   logic [7:0]  header_byte;
   logic        idle;
+  logic        step_zero, step_one;
 
   // the output register is the second of the two read stages
   tiled_ram #(.ADDR_BITS(11), .WIDTH(8)) responses (
@@ -132,28 +133,38 @@ module port_b_tx
   assign response_release = release_valid && source == SOURCE_RESPONSE;
 
   // IPv4 header checksum, summed during the preamble
-  // Every stage adds two terms, so each sum is one carry chain. Summed in one
-  // stage, the seven terms of the fixed fields became a tree of LUTs in front
-  // of the chain.
-  logic [16:0] own_sum, dst_sum, fixed_sum, length_sum;
-  logic [17:0] address_sum, field_sum;
-  logic [19:0] sum_first;
-  logic [16:0] sum_folded;
-  logic [15:0] sum_final, checksum;
+  // The eight terms are picked one a cycle from preamble step 1, when
+  // ip_length has been loaded, and added into a ones' complement sum whose
+  // carry goes back in with the next addition. Two more cycles add zero to
+  // fold the last carry, so the sum ends in 1 to 0xFFFF, as a fold of the
+  // whole sum would. It is final from header step 4, long before the
+  // checksum bytes are picked.
+  localparam int TERMS = 8;
 
-  always_ff @(posedge clk) begin
-    own_sum     <= {1'b0, own_ip[31:16]} + {1'b0, own_ip[15:0]};
-    dst_sum     <= {1'b0, dst_ip[31:16]} + {1'b0, dst_ip[15:0]};
-    fixed_sum   <= 17'(16'h4500 + 16'h4000) + {1'b0, ttl, 8'h11};
-    length_sum  <= {1'b0, ip_length} + {1'b0, ip_id};
-    address_sum <= {1'b0, own_sum} + {1'b0, dst_sum};
-    field_sum   <= {1'b0, fixed_sum} + {1'b0, length_sum};
-    sum_first   <= {2'b0, address_sum} + {2'b0, field_sum};
-    sum_folded  <= {1'b0, sum_first[15:0]} + {13'h0, sum_first[19:16]};
-    sum_final   <= sum_folded[15:0] + {15'h0, sum_folded[16]};
+  logic [TERMS-1:0]  term_select;
+  logic [15:0]       term, term_q;
+  logic [16:0]       sum;
+  logic [15:0]       checksum;
+
+  always_comb begin
+    logic [TERMS-1:0][15:0] terms;
+    terms = {16'h8500, ttl, 8'h11, dst_ip[15:0], dst_ip[31:16], own_ip[15:0], own_ip[31:16], ip_id, ip_length};
+    term  = '0;
+    for (int k = 0; k < TERMS; k++) term |= terms[k] & {16{term_select[k]}};
   end
 
-  assign checksum = ~sum_final;
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                                term_select <= '0;
+    else if (state == PREAMBLE && step_zero) term_select <= TERMS'(1);
+    else                                    term_select <= term_select << 1;
+
+  always_ff @(posedge clk) begin
+    term_q <= term;
+    if (state == PREAMBLE && step_zero) sum <= '0;
+    else                                sum <= {1'b0, sum[15:0]} + {1'b0, term_q} + {16'h0, sum[16]};
+  end
+
+  assign checksum = ~sum[15:0];
 
   // Header bytes are picked from the distinct variable fields with one-hot
   // enables decoded a cycle earlier, and the fixed bytes from a small table.
@@ -209,7 +220,6 @@ module port_b_tx
   // counter for their states, and flags for one-step and empty states. The
   // padding is masked with the borrow of its difference rather than chosen
   // by a compare, which synthesis would make a clear of pad_bytes.
-  logic        step_zero, step_one;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [11:0] pad_difference;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -380,14 +390,41 @@ module port_b_tx
 
   assign is_arp = source == SOURCE_ARP;
 
+  // Each enable and fixed bit is the OR of its own positions, one mask for
+  // UDP frames and one for ARP replies. An OR over the positions of whole
+  // enable words became a chain of 33-bit muxes in synthesis.
+  function automatic logic [FIELD_BYTES-1:0][UDP_HEADER-1:0] enable_table(input logic arp);
+    logic [FIELD_BYTES-1:0][UDP_HEADER-1:0] table_rows;
+    logic [FIELD_BYTES-1:0] e;
+    table_rows = '0;
+    for (int i = 0; i < UDP_HEADER; i++) begin
+      e = field_enables(6'(i), arp);
+      for (int j = 0; j < FIELD_BYTES; j++) table_rows[j][i] = e[j];
+    end
+    return table_rows;
+  endfunction
+
+  function automatic logic [7:0][UDP_HEADER-1:0] fixed_table(input logic arp);
+    logic [7:0][UDP_HEADER-1:0] table_rows;
+    logic [7:0] f;
+    table_rows = '0;
+    for (int i = 0; i < UDP_HEADER; i++) begin
+      f = fixed_byte(6'(i), arp);
+      for (int b = 0; b < 8; b++) table_rows[b][i] = f[b];
+    end
+    return table_rows;
+  endfunction
+
+  localparam logic [FIELD_BYTES-1:0][UDP_HEADER-1:0] ENABLE_UDP = enable_table(1'b0);
+  localparam logic [FIELD_BYTES-1:0][UDP_HEADER-1:0] ENABLE_ARP = enable_table(1'b1);
+  localparam logic [7:0][UDP_HEADER-1:0]             FIXED_UDP  = fixed_table(1'b0);
+  localparam logic [7:0][UDP_HEADER-1:0]             FIXED_ARP  = fixed_table(1'b1);
+
   always_comb begin
-    enables_next = '0;
-    fixed_next   = 8'h00;
-    for (int i = 0; i < UDP_HEADER; i++)
-      if (header_position[i]) begin
-        enables_next |= field_enables(6'(i), is_arp);
-        fixed_next   |= fixed_byte(6'(i), is_arp);
-      end
+    for (int j = 0; j < FIELD_BYTES; j++)
+      enables_next[j] = is_arp ? |(header_position & ENABLE_ARP[j]) : |(header_position & ENABLE_UDP[j]);
+    for (int b = 0; b < 8; b++)
+      fixed_next[b] = is_arp ? |(header_position & FIXED_ARP[b]) : |(header_position & FIXED_UDP[b]);
   end
 
   // position_run marks the cycles from preamble step 5 to the end of the
