@@ -713,7 +713,6 @@ module config_regs
           if (step == 3'd7 && snapshot_busy == '0) begin
             snapshots     <= snapshots + 1'b1;
             access_status <= snapshot_failed != '0 ? STATUS_REFUSED : STATUS_OK;
-            access_rdata  <= wdata;
             access_done   <= 1'b1;
             state         <= FINISH;
           end

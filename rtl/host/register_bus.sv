@@ -54,7 +54,6 @@ module register_bus
   logic        malformed, payload_done;
   logic [3:0]  step;
   logic [63:0] access;
-  logic [71:0] answer;
   logic [10:0] write_addr;
   logic        take, op_known, final_access;
 
@@ -114,6 +113,14 @@ module register_bus
       response_ip   <= sender_ip;
       response_port <= sender_port;
     end
+
+  // The answer is picked a byte a step from the access and the register
+  // file's status and read word, which hold still from the done cycle until
+  // the next access is collected.
+  logic [8:0][7:0] answer;
+
+  assign answer = {op_known ? access_status : STATUS_BAD_OP, access[63:32],
+                   access_write || !op_known ? access[31:0] : access_rdata};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -194,25 +201,17 @@ module register_bus
           end
 
         // the op code is decoded as its access is collected
-        EXECUTE: begin
-          if (!op_known) begin
+        EXECUTE:
+          if (!op_known || access_done) begin
             access_valid <= 1'b0;
-            answer       <= {STATUS_BAD_OP, access[63:0]};
-            state        <= ANSWER;
-            step         <= '0;
-          end else if (access_done) begin
-            access_valid <= 1'b0;
-            answer       <= {access_status, access[63:32], access_write ? access[31:0] : access_rdata};
             state        <= ANSWER;
             step         <= '0;
           end
-        end
 
         ANSWER: begin
           response_we   <= 1'b1;
-          response_data <= answer[71:64];
+          response_data <= answer[4'(ACCESS_BYTES - 1) - step];
           response_addr <= write_addr;
-          answer        <= answer << 8;
           write_addr    <= write_addr + 1'b1;
           step          <= step + 1'b1;
           if (step == 4'(ACCESS_BYTES - 1)) begin
