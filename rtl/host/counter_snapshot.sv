@@ -1,10 +1,8 @@
 // Counter snapshot of one clock domain, read from sys_clk
 //
 // A request from sys_clk flips the ask level. The domain copies all its
-// counters in the cycle in which it sees the flip and answers with the same
-// level. The copy then stays still until the next request. It is written
-// into block RAMs whose read port is narrower than their write port, so that
-// the read address picks the word and no mux of the whole copy is built.
+// counters in the cycle in which it sees the flip, into block RAMs whose read
+// port is narrower than their write port, and answers with the same level.
 // The handshake is reset by the sys_clk reset only, so a domain reset never
 // makes the domain take a copy that nobody asked for.
 module counter_snapshot #(
