@@ -790,7 +790,7 @@ of 8.
 
 The SOB slot, the commit file and the snapshots are not synchronized bit by
 bit. Each is written together with a toggle or a Gray number and is then left
-alone until the other side has taken it, so its flops never change while they
+alone until the other side has taken it, so its bits never change while they
 are sampled. The link settings are the one word that crosses bit by bit. They
 change only on a register write, and the aligner compares them with the
 settings of its eye search in every cycle, so a word torn in the crossing
