@@ -558,8 +558,8 @@ inside a block RAM have no fabric path to time.
      - level or toggle
    * - ``group_clk``
      - ``sys_clk``
-     - group counter snapshot
-     - ``counter_snapshot`` ``group_snapshot``
+     - group counter snapshot, word 48
+     - ``counter_snapshot`` ``group_snapshot`` (``kept_words``)
      - 8 ns
      - held word
    * - ``group_clk``
@@ -574,12 +574,6 @@ inside a block RAM have no fabric path to time.
      - ``sync_bit``
      - 8 ns
      - level or toggle
-   * - ``fit_clk``
-     - ``sys_clk``
-     - fit counter snapshot
-     - ``counter_snapshot`` ``fit_snapshot``
-     - 8 ns
-     - held word
    * - ``fit_clk``
      - ``sys_clk``
      - lost and finished event counts
@@ -706,6 +700,18 @@ inside a block RAM have no fabric path to time.
      - ``histogram`` mirror block RAM
      - none, inside the block RAM
      - block RAM
+   * - ``group_clk``
+     - ``sys_clk``
+     - group counter snapshot, words 0 to 47
+     - ``counter_snapshot`` ``snapshot_ram`` block RAMs
+     - none, inside the block RAM
+     - block RAM
+   * - ``fit_clk``
+     - ``sys_clk``
+     - fit counter snapshot
+     - ``counter_snapshot`` ``snapshot_ram`` block RAMs
+     - none, inside the block RAM
+     - block RAM
    * - ``sys_clk``
      - ``sys_clk90``
      - none, the TXC cell has constant data
@@ -784,7 +790,7 @@ of 8.
 
 The SOB slot, the commit file and the snapshots are not synchronized bit by
 bit. Each is written together with a toggle or a Gray number and is then left
-alone until the other side has taken it, so its flops never change while they
+alone until the other side has taken it, so its bits never change while they
 are sampled. The link settings are the one word that crosses bit by bit. They
 change only on a register write, and the aligner compares them with the
 settings of its eye search in every cycle, so a word torn in the crossing
