@@ -85,7 +85,7 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
 
   // the place count takes the number of grants without the ranking
   assign pending_total = 4'($countones(pending));
-  assign grant_total = 4'(free_places) > pending_total ? PLACE_BITS'(pending_total) : free_places;
+  assign grant_total = pending_total < 4'(free_places) ? PLACE_BITS'(pending_total) : free_places;
 
   // record stream, one engine at a time, the writer held one-hot
   logic       writing;

@@ -229,9 +229,10 @@ module seed_core import seed_pkg::*; (
     end
 
   // Squares are below 2^20, so only bits 19:16 can push a sum past 16 bits. No
-  // limit is above 65535, so bit 16 alone decides every compare of such a sum.
-  // The compares are made on the sum before it is registered, which keeps them
-  // off the list write path, so the limits must be set a cycle earlier.
+  // limit is above 65535, so bit 16 alone decides every compare of such a sum,
+  // and the compares themselves are 16 bits wide. They are made on the sum
+  // before it is registered, which keeps them off the list write path, so the
+  // limits must be set a cycle earlier.
   logic [16:0] sum_distance2 [4];
   logic [3:0]  at_low, at_high, at_split, at_top;
   logic [3:0]  above_low, below_high, above_split, below_top;
@@ -239,20 +240,14 @@ module seed_core import seed_pkg::*; (
   always_comb
     for (int j = 0; j < 4; j++) begin
       logic [16:0] sum;
-      // only the borrow of each difference is used
-      /* verilator lint_off UNUSEDSIGNAL */
-      logic [17:0] to_low, to_high, to_split, to_top;
-      /* verilator lint_on UNUSEDSIGNAL */
+      logic        over;
       sum = 17'(product[2 * j][15:0]) + 17'(product[2 * j + 1][15:0]);
-      sum_distance2[j] = {product[2 * j][19:16] != '0 || product[2 * j + 1][19:16] != '0 || sum[16], sum[15:0]};
-      to_low = 18'(sum_distance2[j]) - 18'(limit[0]);
-      to_high = 18'(limit[1]) - 18'(sum_distance2[j]);
-      to_split = 18'(sum_distance2[j]) - 18'(limit[2]);
-      to_top = 18'(limit[3]) - 18'(sum_distance2[j]);
-      at_low[j] = !to_low[17];
-      at_high[j] = !to_high[17];
-      at_split[j] = !to_split[17];
-      at_top[j] = !to_top[17];
+      over = product[2 * j][19:16] != '0 || product[2 * j + 1][19:16] != '0 || sum[16];
+      sum_distance2[j] = {over, sum[15:0]};
+      at_low[j] = over || sum[15:0] >= limit[0];
+      at_high[j] = !over && limit[1] >= sum[15:0];
+      at_split[j] = over || sum[15:0] >= limit[2];
+      at_top[j] = !over && limit[3] >= sum[15:0];
     end
 
   always_ff @(posedge clk)
@@ -298,33 +293,30 @@ module seed_core import seed_pkg::*; (
   } hit_state_t;
 
   hit_state_t state_read [4];
-  logic [3:0] read_absorbed, absorbed_now, read_shared;
+  logic [3:0] read_absorbed, absorbed_now;
   hit_state_t state_write_data [4];
   logic       state_write;
   logic [3:0] state_write_step;
 
-  // Labels and scores of the four lanes are in one block RAM, and the
-  // absorbed flags in LUT RAM, because the flags take part in the list writes
-  // and the block RAM output is slow. The pass writes the other copy from the
-  // one read, so neither RAM needs read-during-write logic.
-  // label and score of lane j at 10 j
-  (* no_rw_check, ram_style = "block" *) logic [39:0] claim_memory [32];
+  // Labels, scores and shared flags of the four lanes are in one block RAM,
+  // and the absorbed flags in LUT RAM, because the flags take part in the
+  // list writes and the block RAM output is slow. The pass writes the other
+  // copy from the one read, so neither RAM needs read-during-write logic.
+  // label and score of lane j at 10 j, shared flags at 40
+  (* no_rw_check, ram_style = "block" *) logic [43:0] claim_memory [32];
   (* no_rw_check *) logic [3:0] absorbed_memory [32];
-  (* no_rw_check *) logic [3:0] shared_memory [32];
-  logic [39:0] claim_write_data, claim_read;
-  logic [3:0]  absorbed_write_data, shared_write_data;
+  logic [43:0] claim_write_data, claim_read;
+  logic [3:0]  absorbed_write_data;
 
   always_ff @(posedge clk) begin
     if (state_write) begin
       claim_memory[{!copy, state_write_step}] <= claim_write_data;
       absorbed_memory[{!copy, state_write_step}] <= absorbed_write_data;
-      shared_memory[{!copy, state_write_step}] <= shared_write_data;
     end
 
     // read one stage early to keep the RAMs off the list write path
     claim_read <= claim_memory[{copy, s3_step}];
     read_absorbed <= absorbed_now;
-    read_shared <= shared_memory[{copy, s3_step}];
   end
 
   assign absorbed_now = absorbed_memory[{copy, s3_step}];
@@ -334,11 +326,11 @@ module seed_core import seed_pkg::*; (
       logic [9:0] claim;
       hit_state_t next;
       claim = claim_read[10 * j +: 10];
-      state_read[j] = {claim[9:8], read_absorbed[j], read_shared[j], claim[7:0]};
+      state_read[j] = {claim[9:8], read_absorbed[j], claim_read[40 + j], claim[7:0]};
       next = state_write_data[j];
       claim_write_data[10 * j +: 10] = {next.label, next.score};
+      claim_write_data[40 + j] = next.shared;
       absorbed_write_data[j] = next.absorbed;
-      shared_write_data[j] = next.shared;
     end
 
   // labels and shared flags for the writer, three banks of four hits a word
@@ -475,9 +467,9 @@ module seed_core import seed_pkg::*; (
 
   always_comb begin
     logic [6:0] longer, wanted;
-    longer = near_count > far_count ? near_count : far_count;
+    longer = far_count < near_count ? near_count : far_count;
     wanted = both_lists ? longer : near_none && far_none ? 7'd0 : near_count + far_count - 7'd1;
-    pairs_now = wanted > 7'(settings.max_triplets) ? settings.max_triplets : 5'(wanted);
+    pairs_now = 7'(settings.max_triplets) < wanted ? settings.max_triplets : 5'(wanted);
   end
 
   always_comb
@@ -524,7 +516,7 @@ module seed_core import seed_pkg::*; (
   // lengths and determinant
   logic        w3_valid, w4_valid;
   logic signed [10:0] w2_ax, w2_ay, w2_bx, w2_by, w3_ax, w3_ay, w3_bx, w3_by;
-  logic [17:0] w4_divisor;
+  logic [16:0] w4_divisor;
   logic        w4_det_negative, w4_det_zero;
   logic        w4_c2_short;
 
@@ -564,7 +556,7 @@ module seed_core import seed_pkg::*; (
         w4_valid <= w3_valid;
         w4_det_negative <= forward[19];
         w4_det_zero <= forward == '0;
-        w4_divisor <= forward[19] ? {backward[16:0], 1'b0} : {forward[16:0], 1'b0};
+        w4_divisor <= forward[19] ? backward : forward[16:0];
       end
     end
 
@@ -573,7 +565,7 @@ module seed_core import seed_pkg::*; (
 
   // numerators
   logic        w5_valid;
-  logic [17:0] w5_divisor;
+  logic [16:0] w5_divisor;
   logic        w5_det_negative, w4_keep;
 
   assign w4_keep = w4_valid && !w4_det_zero && !w4_c2_short;
@@ -591,7 +583,7 @@ module seed_core import seed_pkg::*; (
 
   logic        w6_valid, w6_negative_x, w6_negative_y;
   logic [24:0] w6_num_x, w6_num_y;
-  logic [17:0] w6_divisor;
+  logic [16:0] w6_divisor;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -616,9 +608,13 @@ module seed_core import seed_pkg::*; (
       w6_divisor <= w5_divisor;
     end
 
-  // quotients below 64, one bit a stage, the first stage also checks the range
+  // Quotients below 64, one bit a stage, the first stage also checks the
+  // range. The divisor is |det|, and each stage subtracts it from the
+  // remainder shifted one bit further, which is the same test as 2 |det|
+  // against the remainder. With a quotient below 64 the difference fits 18
+  // bits, and the remainder after the stage for bit k is below |det| 2^(k+1).
   logic        div_valid [7], div_negative_x [7], div_negative_y [7];
-  logic [17:0] div_divisor [7];
+  logic [16:0] div_divisor [7];
   logic [24:0] div_rem_x [7], div_rem_y [7];
   logic [5:0]  div_q_x [7], div_q_y [7];
 
@@ -626,8 +622,9 @@ module seed_core import seed_pkg::*; (
   // reads the numerator stage directly.
   for (genvar g = 0; g < 6; g++) begin : g_divide
     localparam int BIT = 5 - g;
+    localparam logic [24:0] KEPT = 25'((1 << (BIT + 18)) - 1);
     logic        in_valid, in_negative_x, in_negative_y;
-    logic [17:0] in_divisor;
+    logic [16:0] in_divisor;
     logic [24:0] in_rem_x, in_rem_y, rem_x, rem_y;
     logic [5:0]  in_q_x, in_q_y;
     logic        bit_x, bit_y, in_range;
@@ -641,7 +638,7 @@ module seed_core import seed_pkg::*; (
       assign in_rem_y = w6_num_y;
       assign in_q_x = '0;
       assign in_q_y = '0;
-      assign in_range = 20'(w6_num_x >> 6) < 20'(w6_divisor) && 20'(w6_num_y >> 6) < 20'(w6_divisor);
+      assign in_range = 18'(w6_num_x >> 7) < 18'(w6_divisor) && 18'(w6_num_y >> 7) < 18'(w6_divisor);
     end else begin : g_next
       assign in_valid = div_valid[g];
       assign in_negative_x = div_negative_x[g];
@@ -655,15 +652,15 @@ module seed_core import seed_pkg::*; (
     end
 
     always_comb begin
-      logic [19:0] trial_x, trial_y;
-      trial_x = 20'(in_rem_x >> BIT) - 20'(in_divisor);
-      trial_y = 20'(in_rem_y >> BIT) - 20'(in_divisor);
-      bit_x = !trial_x[19];
-      bit_y = !trial_y[19];
-      rem_x = in_rem_x;
-      rem_y = in_rem_y;
-      if (bit_x) rem_x = 25'(trial_x) << BIT | (in_rem_x & 25'((1 << BIT) - 1));
-      if (bit_y) rem_y = 25'(trial_y) << BIT | (in_rem_y & 25'((1 << BIT) - 1));
+      logic [17:0] trial_x, trial_y;
+      trial_x = 18'(in_rem_x >> (BIT + 1)) - 18'(in_divisor);
+      trial_y = 18'(in_rem_y >> (BIT + 1)) - 18'(in_divisor);
+      bit_x = !trial_x[17];
+      bit_y = !trial_y[17];
+      rem_x = in_rem_x & KEPT;
+      rem_y = in_rem_y & KEPT;
+      if (bit_x) rem_x = 25'(trial_x[16:0]) << (BIT + 1) | (in_rem_x & 25'((2 << BIT) - 1));
+      if (bit_y) rem_y = 25'(trial_y[16:0]) << (BIT + 1) | (in_rem_y & 25'((2 << BIT) - 1));
     end
 
     always_ff @(posedge clk)
@@ -852,7 +849,7 @@ module seed_core import seed_pkg::*; (
     most = '0;
     best = '0;
     for (int m = 0; m < LEADERS; m++)
-      if (leader_used[m] && leader_votes[m] > most) begin
+      if (leader_used[m] && most < leader_votes[m]) begin
         most = leader_votes[m];
         best = LEADER_BITS'(m);
       end
