@@ -334,13 +334,15 @@ module seed_core import seed_pkg::*; (
     end
 
   // labels and shared flags for the writer, three banks of four hits a word
-  logic [11:0] label_memory [64];
+  // The writer reads a bank that the pass never writes, and takes the word a
+  // cycle after it sends the group.
+  (* no_rw_check, ram_style = "block" *) logic [11:0] label_memory [64];
   logic [11:0] label_write_data;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (state_write) label_memory[{bank_next, state_write_step}] <= label_write_data;
-
-  assign label_word = label_memory[{bank_writer, label_group}];
+    label_word <= label_memory[{bank_writer, label_group}];
+  end
 
   // ---------------------------------------------------------------------------
   // scan: near and far lists, four banks each so that four lanes can append

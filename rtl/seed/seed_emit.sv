@@ -19,7 +19,8 @@ module seed_emit import rich_pkg::*; #(
   input  logic [2:0][6:0]   ring_hits,
   input  logic [2:0]        ring_kept,
 
-  // final labels and shared flags, four hits a word
+  // final labels and shared flags, four hits a word, read a cycle after the
+  // group is sent
   output logic [3:0]        label_group,
   input  logic [11:0]       label_word,
 
@@ -61,7 +62,7 @@ module seed_emit import rich_pkg::*; #(
 
   // group walk: the claimed lanes of one group, the next group fetched with
   // the last hit of the current one
-  logic [3:0] group, mask_group;
+  logic [3:0] group, group_next, mask_group;
   logic [3:0] mask, fetched, lowest, rest;
   logic [1:0] lane;
   logic [6:0] sent;
@@ -73,7 +74,8 @@ module seed_emit import rich_pkg::*; #(
   logic [3:0]  root_left;
   logic        root_ready;
 
-  assign label_group = group;
+  // the label words come from block RAM, so the next group is sent
+  assign label_group = group_next;
 
   // rings that kept too few hits are skipped here
   assign next_ring = ring == 2'd0 && second_kept ? 2'd1 : 2'd2;
@@ -88,6 +90,12 @@ module seed_emit import rich_pkg::*; #(
     more = sent != held_hits[ring];
     advance = !pending || write_ready;
     fetch_hit = state == HITS && advance && !(pending && pending_last) && more && mask != '0;
+  end
+
+  always_comb begin
+    group_next = group;
+    if (state == SEED1 && write_ready && root_ready) group_next = '0;
+    else if (state == HITS && advance && (!fetch_hit || rest == '0)) group_next = group + 4'd1;
   end
 
   // a stalled word keeps its hit in the RAM output
@@ -154,6 +162,7 @@ module seed_emit import rich_pkg::*; #(
       release_queue <= '0;
     end else begin
       release_pulse <= 1'b0;
+      group <= group_next;
       case (state)
         IDLE:
           if (load) begin
@@ -178,7 +187,6 @@ module seed_emit import rich_pkg::*; #(
         SEED0: if (write_ready) state <= SEED1;
 
         SEED1: if (write_ready && root_ready) begin
-          group <= '0;
           mask <= '0;
           sent <= '0;
           pending <= 1'b0;
@@ -193,7 +201,6 @@ module seed_emit import rich_pkg::*; #(
           if (!fetch_hit || rest == '0) begin
             mask <= fetched;
             mask_group <= group;
-            group <= group + 4'd1;
           end else
             mask <= rest;
 
