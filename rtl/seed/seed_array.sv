@@ -97,10 +97,13 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
   // Every engine's word is taken into a register of its own, and the stream
   // logic runs from those. The writer's cand_ready therefore drops a cycle
   // after its last word has left, and the engine sends nothing in that cycle.
+  // The register of an engine that is not the writer is cleared, so the
+  // stream word is a plain OR of the registers.
   logic [7:0][35:0] port_data;
   logic [7:0]       port_valid;
 
-  always_ff @(posedge clk) port_data <= cand_data;
+  always_ff @(posedge clk)
+    for (int e = 0; e < 8; e++) port_data[e] <= stream_ready[e] ? cand_data[e] : '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) port_valid <= '0;
@@ -131,10 +134,11 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
   logic [35:0] stream_word;
   logic        stream_accept, stream_hit, stream_last, stream_header;
 
+  // A word is only taken from the engine that was the writer when it was
+  // registered, and the registers of the others are clear.
   always_comb begin
     stream_word = '0;
-    for (int e = 0; e < 8; e++)
-      if (stream_ready[e]) stream_word = stream_word | port_data[e];
+    for (int e = 0; e < 8; e++) stream_word = stream_word | port_data[e];
   end
 
   assign stream_accept = (port_valid & stream_ready) != '0;
@@ -234,11 +238,12 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
   logic [SLOT_BITS-1:0] head_slot;
   logic [2:0] credit_queue;
   logic       credit_found;
-  logic [8:0] credit_need;
+  logic [7:0] credit_need;
 
-  // three sub-events can each carry every hit that no ring holds
+  // Three sub-events can each carry every hit that no ring holds. With at most
+  // 64 hits the need is below 256.
   assign head_slot = order[0];
-  assign credit_need = {1'b0, head_hits, 1'b0} + 9'(head_hits) + 9'd9;
+  assign credit_need = {head_hits, 1'b0} + 8'(head_hits) + 8'd9;
 
   // The credit takes two registered steps, the room of every queue and then
   // the queue after the pointer, to keep the queue levels off the start path.
@@ -270,11 +275,11 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
       credit_ready <= 1'b0;
       credit_held <= '0;
     end else begin
-      // the need is below 512, so only the low bits of a level are compared
+      // the need is below 256, so only the low bits of a level are compared
       for (int q = 0; q < 8; q++) begin
         logic [9:0] level;
         level = queue_free[q];
-        queue_room[q] <= !queue_held[q] && (level[9] || level[8:0] >= credit_need);
+        queue_room[q] <= !queue_held[q] && (level[9:8] != '0 || level[7:0] >= credit_need);
       end
       room_valid <= order_count != '0 && !order_pop;
       credit_ready <= credit_found && !order_pop;

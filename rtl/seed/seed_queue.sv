@@ -14,7 +14,6 @@ module seed_queue (
   // empty), so the RAM needs no read-during-write logic.
   (* no_rw_check *) logic [35:0] memory [512];
   logic [8:0]  write_pointer, read_pointer;
-  logic [9:0]  stored;
   logic [35:0] fetched, spare_data;
   logic        fetched_valid, spare_valid, fetch, advance, moving, taken;
 
@@ -24,9 +23,12 @@ module seed_queue (
   // and read_valid, only loads the output register. The fetch, the pointers
   // and the counters run from registers, and a word taken is counted in free
   // a cycle later, which only makes a credit wait a cycle longer.
+  // The credits keep at most 512 words in the queue, and a word waits in the
+  // RAM only while the fetched word cannot move on, so the RAM never holds
+  // 512 and equal pointers mean that it is empty.
   assign moving  = read_ready || !read_valid;
   assign advance = fetched_valid && !spare_valid;
-  assign fetch   = stored != '0 && (!fetched_valid || advance);
+  assign fetch   = write_pointer != read_pointer && (!fetched_valid || advance);
 
   always_ff @(posedge clk) begin
     if (write_enable) memory[write_pointer] <= write_data;
@@ -39,7 +41,6 @@ module seed_queue (
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      stored <= '0;
       fetched_valid <= 1'b0;
       spare_valid <= 1'b0;
       read_valid <= 1'b0;
@@ -48,7 +49,6 @@ module seed_queue (
     end else begin
       if (write_enable) write_pointer <= write_pointer + 9'd1;
       if (fetch) read_pointer <= read_pointer + 9'd1;
-      if (write_enable != fetch) stored <= stored + (write_enable ? 10'd1 : 10'h3ff);
 
       if (fetch) fetched_valid <= 1'b1;
       else if (advance) fetched_valid <= 1'b0;
@@ -62,5 +62,17 @@ module seed_queue (
       taken <= read_valid && read_ready;
       if (write_enable != taken) free <= free + (write_enable ? 10'h3ff : 10'd1);
     end
+
+`ifndef SYNTHESIS
+  // words in the RAM, which must stay below 512 for the pointer compare
+  int ram_words;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) ram_words <= 0;
+    else begin
+      ram_words <= ram_words + int'(write_enable) - int'(fetch);
+      if (ram_words + int'(write_enable) - int'(fetch) > 511) $error("seed_queue: RAM full");
+    end
+`endif
 
 endmodule
