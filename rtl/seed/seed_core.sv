@@ -59,7 +59,7 @@ module seed_core import seed_pkg::*; (
   state_t state;
   logic [6:0] free_count;
   logic [1:0] tail;  // hits in the last group of four, 0 for four
-  logic [4:0] steps;
+  logic [3:0] last_group;
   logic [3:0] step;
   logic [3:0] wait_count;
   logic [1:0] rings, attempt;
@@ -114,7 +114,7 @@ module seed_core import seed_pkg::*; (
   localparam logic [1:0] MODE_WALK = 2'd2;
 
   logic       lane_issue, walk_issue, last_step;
-  assign last_step = 5'(step) + 5'd1 == steps;
+  assign last_step = step == last_group;
   logic [1:0] issue_mode;
   assign lane_issue = state == SCAN || state == PASS;
   assign issue_mode = walk_issue ? MODE_WALK : state == PASS ? MODE_PASS : MODE_SCAN;
@@ -460,7 +460,7 @@ module seed_core import seed_pkg::*; (
   // neighbours t and t + 1 of the only list
 
   logic [4:0] near_index, far_index;
-  logic [4:0] pairs, issued;
+  logic [4:0] pairs, issued, next_issued;
   logic       both_lists, single_near, no_pair;
   logic [4:0] pairs_now;
 
@@ -494,6 +494,12 @@ module seed_core import seed_pkg::*; (
   // asks whether there is a pair at all and the count is kept for the walk.
   assign no_pair = settings.max_triplets == '0 || (near_none && far_few) || (far_none && near_few);
   assign walk_issue = (state == LOAD && !no_pair) || (state == WALK && issued != pairs);
+  assign next_issued = 5'(increment(8'(issued), 1'b1));
+
+  logic [5:0] near_next_index, far_next_index;
+
+  assign near_next_index = 6'(increment(8'(near_index), 1'b1));
+  assign far_next_index = 6'(increment(8'(far_index), 1'b1));
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -504,12 +510,12 @@ module seed_core import seed_pkg::*; (
       far_index <= '0;
     end else if (walk_issue) begin
       if (both_lists) begin
-        near_index <= 7'(near_index) + 7'd1 == near_count ? 5'd0 : near_index + 5'd1;
-        far_index <= 7'(far_index) + 7'd1 == far_count ? 5'd0 : far_index + 5'd1;
+        near_index <= 7'(near_next_index) == near_count ? 5'd0 : 5'(near_next_index);
+        far_index <= 7'(far_next_index) == far_count ? 5'd0 : 5'(far_next_index);
       end else if (single_near)
-        near_index <= near_index + 5'd1;
+        near_index <= 5'(near_next_index);
       else
-        far_index <= far_index + 5'd1;
+        far_index <= 5'(far_next_index);
     end
 
   // ---------------------------------------------------------------------------
@@ -809,7 +815,7 @@ module seed_core import seed_pkg::*; (
         leader_y_high[leader_pick] <= circle_y_high;
         leader_votes[leader_pick] <= 5'd1;
       end else
-        leader_votes[leader_pick] <= leader_votes[leader_pick] + 5'd1;
+        leader_votes[leader_pick] <= 5'(increment(8'(leader_votes[leader_pick]), 1'b1));
     end
 
   // sums in LUT RAM, added one stage after the match
@@ -851,7 +857,7 @@ module seed_core import seed_pkg::*; (
     most = '0;
     best = '0;
     for (int m = 0; m < LEADERS; m++)
-      if (leader_used[m] && most < leader_votes[m]) begin
+      if (leader_used[m] && !no_less(8'(most), 8'(leader_votes[m]))) begin
         most = leader_votes[m];
         best = LEADER_BITS'(m);
       end
@@ -873,7 +879,7 @@ module seed_core import seed_pkg::*; (
       add_x <= circle_x;
       add_y <= circle_y;
       add_radius2 <= circle_radius2;
-      few_votes <= vote_count == 5'd0 || vote_count < settings.min_votes;
+      few_votes <= vote_count == 5'd0 || !no_less(8'(vote_count), 8'(settings.min_votes));
     end
 
   // ---------------------------------------------------------------------------
@@ -1089,7 +1095,7 @@ module seed_core import seed_pkg::*; (
       free_total <= free_total + 7'(ones(free));
       for (int r = 0; r < 3; r++) begin
         steal_total[r] <= steal_total[r] + 7'(ones({steal[9 + r], steal[6 + r], steal[3 + r], steal[r]}));
-        for (int j = 0; j < 4; j++) shared_lane[j][r] <= shared_lane[j][r] + 5'(shared_with[3 * j + r]);
+        for (int j = 0; j < 4; j++) shared_lane[j][r] <= 5'(increment(8'(shared_lane[j][r]), shared_with[3 * j + r]));
       end
       next_anchors <= found_anchors;
       next_found <= found[1:0];
@@ -1099,11 +1105,11 @@ module seed_core import seed_pkg::*; (
   // decisions: next anchor or the end of the search
 
 
-  assign accept = state == DECIDE && own_total >= min_hits;
+  assign accept = state == DECIDE && no_less(8'(own_total), 8'(min_hits));
   assign retry_attempt = state == CHECK ? attempt : attempt + 2'd1;
-  assign stop_retry = retry_attempt >= settings.max_anchors || free_count < min_hits ||
-                      7'(retry_attempt) >= free_count;
-  assign stop_accept = rings == 2'd2 || settings.max_anchors == 2'd0 || free_total < min_hits;
+  assign stop_retry = retry_attempt >= settings.max_anchors || !no_less(8'(free_count), 8'(min_hits)) ||
+                      (free_count[6:2] == '0 && retry_attempt >= free_count[1:0]);
+  assign stop_accept = rings == 2'd2 || settings.max_anchors == 2'd0 || !no_less(8'(free_total), 8'(min_hits));
   assign stop = (accept ? stop_accept : stop_retry) || anchors_spent;
   assign next_anchor = accept ? next_anchors[0] : anchors[retry_attempt];
 
@@ -1132,7 +1138,7 @@ module seed_core import seed_pkg::*; (
       ring_shared <= '0;
       state <= IDLE;
       tail <= '0;
-      steps <= '0;
+      last_group <= '0;
       step <= '0;
       wait_count <= '0;
       rings <= '0;
@@ -1201,14 +1207,15 @@ module seed_core import seed_pkg::*; (
         case (state)
           IDLE:
             if (start) begin
-              tail <= hit_count > 7'd64 ? 2'd0 : hit_count[1:0];
-              steps <= hit_count > 7'd64 ? 5'd16 : 5'((hit_count + 7'd3) >> 2);
+              // a record holds 1 to 64 hits
+              tail <= hit_count[6] ? 2'd0 : hit_count[1:0];
+              last_group <= hit_count[6] ? 4'd15 : hit_count[5:2] - 4'(hit_count[1:0] == 2'd0);
               rings <= '0;
               attempt <= '0;
               anchors_left <= settings.max_anchors_total;
               anchors_spent <= settings.max_anchors_total == 4'd0;
-              free_count <= hit_count > 7'd64 ? 7'd64 : hit_count;
-              total_hits <= hit_count > 7'd64 ? 7'd64 : hit_count;
+              free_count <= hit_count[6] ? 7'd64 : hit_count;
+              total_hits <= hit_count[6] ? 7'd64 : hit_count;
               anchors <= {6'd2, 6'd1, 6'd0};
               ring_total <= '0;
               ring_shared <= '0;
@@ -1236,11 +1243,11 @@ module seed_core import seed_pkg::*; (
 
           // a single pair leaves the walk one cycle late, and waits one less
           WALK: begin
-            issued <= issued + 5'd1;
+            issued <= next_issued;
             if (issued == pairs) begin
               wait_count <= 4'd13;
               state <= WALK_WAIT;
-            end else if (issued + 5'd1 == pairs) begin
+            end else if (next_issued == pairs) begin
               wait_count <= 4'd14;
               state <= WALK_WAIT;
             end
@@ -1289,7 +1296,7 @@ module seed_core import seed_pkg::*; (
   // rings that kept enough hits
 
   always_comb
-    for (int r = 0; r < 3; r++) ring_kept[r] = 2'(r) < rings && ring_total[r] - ring_shared[r] >= keep_hits;
+    for (int r = 0; r < 3; r++) ring_kept[r] = 2'(r) < rings && no_less(8'(ring_total[r] - ring_shared[r]), 8'(keep_hits));
 
   assign ring_count = 2'(ring_kept[0]) + 2'(ring_kept[1]) + 2'(ring_kept[2]);
   assign seed_x = found_x;
