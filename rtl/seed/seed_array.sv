@@ -427,7 +427,7 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (stream_accept && stream_header) event_memory[stream_slot] <= {stream_word[22], stream_word[15:0]};
-    if (stream_accept && stream_last) hits_memory[stream_slot] <= 7'(hit_index) + 7'd1;
+    if (stream_accept && stream_last) hits_memory[stream_slot] <= 7'(increment(10'(hit_index), 1'b1));
   end
 
   assign {head_bank, head_event} = event_memory[head_slot];
@@ -493,7 +493,7 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
         if (writer_found) slot_used[open_slot] <= 1'b1;
         hit_index <= '0;
       end else if (stream_accept && stream_hit)
-        hit_index <= hit_index + 6'd1;
+        hit_index <= 6'(increment(10'(hit_index), 1'b1));
       if (stream_accept && stream_last)
         engine_reserved <= (engine_reserved | grant_now) & ~stream_ready;
 

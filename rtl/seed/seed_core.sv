@@ -494,12 +494,12 @@ module seed_core import seed_pkg::*; (
   // asks whether there is a pair at all and the count is kept for the walk.
   assign no_pair = settings.max_triplets == '0 || (near_none && far_few) || (far_none && near_few);
   assign walk_issue = (state == LOAD && !no_pair) || (state == WALK && issued != pairs);
-  assign next_issued = 5'(increment(8'(issued), 1'b1));
+  assign next_issued = 5'(increment(10'(issued), 1'b1));
 
   logic [5:0] near_next_index, far_next_index;
 
-  assign near_next_index = 6'(increment(8'(near_index), 1'b1));
-  assign far_next_index = 6'(increment(8'(far_index), 1'b1));
+  assign near_next_index = 6'(increment(10'(near_index), 1'b1));
+  assign far_next_index = 6'(increment(10'(far_index), 1'b1));
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -815,7 +815,7 @@ module seed_core import seed_pkg::*; (
         leader_y_high[leader_pick] <= circle_y_high;
         leader_votes[leader_pick] <= 5'd1;
       end else
-        leader_votes[leader_pick] <= 5'(increment(8'(leader_votes[leader_pick]), 1'b1));
+        leader_votes[leader_pick] <= 5'(increment(10'(leader_votes[leader_pick]), 1'b1));
     end
 
   // sums in LUT RAM, added one stage after the match
@@ -857,7 +857,7 @@ module seed_core import seed_pkg::*; (
     most = '0;
     best = '0;
     for (int m = 0; m < LEADERS; m++)
-      if (leader_used[m] && !no_less(8'(most), 8'(leader_votes[m]))) begin
+      if (leader_used[m] && !no_less(10'(most), 10'(leader_votes[m]))) begin
         most = leader_votes[m];
         best = LEADER_BITS'(m);
       end
@@ -879,7 +879,7 @@ module seed_core import seed_pkg::*; (
       add_x <= circle_x;
       add_y <= circle_y;
       add_radius2 <= circle_radius2;
-      few_votes <= vote_count == 5'd0 || !no_less(8'(vote_count), 8'(settings.min_votes));
+      few_votes <= vote_count == 5'd0 || !no_less(10'(vote_count), 10'(settings.min_votes));
     end
 
   // ---------------------------------------------------------------------------
@@ -1095,7 +1095,7 @@ module seed_core import seed_pkg::*; (
       free_total <= free_total + 7'(ones(free));
       for (int r = 0; r < 3; r++) begin
         steal_total[r] <= steal_total[r] + 7'(ones({steal[9 + r], steal[6 + r], steal[3 + r], steal[r]}));
-        for (int j = 0; j < 4; j++) shared_lane[j][r] <= 5'(increment(8'(shared_lane[j][r]), shared_with[3 * j + r]));
+        for (int j = 0; j < 4; j++) shared_lane[j][r] <= 5'(increment(10'(shared_lane[j][r]), shared_with[3 * j + r]));
       end
       next_anchors <= found_anchors;
       next_found <= found[1:0];
@@ -1105,11 +1105,11 @@ module seed_core import seed_pkg::*; (
   // decisions: next anchor or the end of the search
 
 
-  assign accept = state == DECIDE && no_less(8'(own_total), 8'(min_hits));
+  assign accept = state == DECIDE && no_less(10'(own_total), 10'(min_hits));
   assign retry_attempt = state == CHECK ? attempt : attempt + 2'd1;
-  assign stop_retry = retry_attempt >= settings.max_anchors || !no_less(8'(free_count), 8'(min_hits)) ||
+  assign stop_retry = retry_attempt >= settings.max_anchors || !no_less(10'(free_count), 10'(min_hits)) ||
                       (free_count[6:2] == '0 && retry_attempt >= free_count[1:0]);
-  assign stop_accept = rings == 2'd2 || settings.max_anchors == 2'd0 || !no_less(8'(free_total), 8'(min_hits));
+  assign stop_accept = rings == 2'd2 || settings.max_anchors == 2'd0 || !no_less(10'(free_total), 10'(min_hits));
   assign stop = (accept ? stop_accept : stop_retry) || anchors_spent;
   assign next_anchor = accept ? next_anchors[0] : anchors[retry_attempt];
 
@@ -1296,7 +1296,7 @@ module seed_core import seed_pkg::*; (
   // rings that kept enough hits
 
   always_comb
-    for (int r = 0; r < 3; r++) ring_kept[r] = 2'(r) < rings && no_less(8'(ring_total[r] - ring_shared[r]), 8'(keep_hits));
+    for (int r = 0; r < 3; r++) ring_kept[r] = 2'(r) < rings && no_less(10'(7'(ring_total[r] - ring_shared[r])), 10'(keep_hits));
 
   assign ring_count = 2'(ring_kept[0]) + 2'(ring_kept[1]) + 2'(ring_kept[2]);
   assign seed_x = found_x;

@@ -1,5 +1,5 @@
 // Sub-event writer of one seed unit
-module seed_emit import rich_pkg::*; #(
+module seed_emit import rich_pkg::*, seed_pkg::*; #(
   parameter int SLOT_BITS = 3
 ) (
   input  logic              clk,
@@ -65,7 +65,7 @@ module seed_emit import rich_pkg::*; #(
   logic [3:0] group, group_next, mask_group;
   logic [3:0] mask, fetched, lowest, rest;
   logic [1:0] lane;
-  logic [6:0] sent;
+  logic [6:0] sent, next_sent;
   logic       pending, pending_last;
   logic       more, fetch_hit, advance;
   logic [19:0] root_value;
@@ -88,6 +88,7 @@ module seed_emit import rich_pkg::*; #(
     rest = mask & ~lowest;
     lane = lowest[1] ? 2'd1 : lowest[2] ? 2'd2 : lowest[3] ? 2'd3 : 2'd0;
     more = sent != held_hits[ring];
+    next_sent = 7'(increment(10'(sent), 1'b1));
     advance = !pending || write_ready;
     fetch_hit = state == HITS && advance && !(pending && pending_last) && more && mask != '0;
   end
@@ -196,8 +197,8 @@ module seed_emit import rich_pkg::*; #(
 
         HITS: if (advance) begin
           pending <= fetch_hit;
-          pending_last <= fetch_hit && sent + 7'd1 == held_hits[ring];
-          if (fetch_hit) sent <= sent + 7'd1;
+          pending_last <= fetch_hit && next_sent == held_hits[ring];
+          if (fetch_hit) sent <= next_sent;
           if (!fetch_hit || rest == '0) begin
             mask <= fetched;
             mask_group <= group;

@@ -39,20 +39,20 @@ package seed_pkg;
   // Narrow counters and compares in logic cells. Yosys builds every sum or
   // compare of five bits and more on a carry chain, and nextpnr adds a carry
   // cell at each end of a chain, so a few bits cost less as plain logic.
-  function automatic logic [7:0] increment(input logic [7:0] value, input logic enable);
+  function automatic logic [9:0] increment(input logic [9:0] value, input logic enable);
     logic carry;
     carry = enable;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 10; i++) begin
       increment[i] = value[i] ^ carry;
       carry = carry & value[i];
     end
   endfunction
 
   // a >= b, decided from the low bit up
-  function automatic logic no_less(input logic [7:0] a, input logic [7:0] b);
+  function automatic logic no_less(input logic [9:0] a, input logic [9:0] b);
     logic result;
     result = 1'b1;
-    for (int i = 0; i < 8; i++) result = (a[i] && !b[i]) || (a[i] == b[i] && result);
+    for (int i = 0; i < 10; i++) result = (a[i] && !b[i]) || (a[i] == b[i] && result);
     return result;
   endfunction
 

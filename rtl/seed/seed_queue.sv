@@ -1,5 +1,5 @@
 // Sub-event queue of one engine, 512 words with a show-ahead read port
-module seed_queue (
+module seed_queue import seed_pkg::*; (
   input  logic        clk,
   input  logic        rst,
   input  logic        write_enable,
@@ -47,8 +47,8 @@ module seed_queue (
       taken <= 1'b0;
       free <= 10'd512;
     end else begin
-      if (write_enable) write_pointer <= write_pointer + 9'd1;
-      if (fetch) read_pointer <= read_pointer + 9'd1;
+      if (write_enable) write_pointer <= 9'(increment(10'(write_pointer), 1'b1));
+      if (fetch) read_pointer <= 9'(increment(10'(read_pointer), 1'b1));
 
       if (fetch) fetched_valid <= 1'b1;
       else if (advance) fetched_valid <= 1'b0;
