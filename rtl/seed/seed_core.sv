@@ -818,14 +818,16 @@ module seed_core import seed_pkg::*; (
         leader_votes[leader_pick] <= 5'(increment(10'(leader_votes[leader_pick]), 1'b1));
     end
 
-  // sums in LUT RAM, added one stage after the match
+  // Sums in registers, added one stage after the match. With two leaders the
+  // read is a two-way select that also clears the base of a new leader,
+  // which is smaller than a LUT RAM and its clear.
   typedef struct packed {
     logic signed [14:0] x;
     logic signed [14:0] y;
     logic [16:0]        radius2;
   } sums_t;
 
-  sums_t      sums_memory [LEADERS];
+  (* ram_style = "logic" *) sums_t sums_memory [LEADERS];
   sums_t      sums_read;
   logic signed [9:0] add_x, add_y;
   logic [11:0] add_radius2;
