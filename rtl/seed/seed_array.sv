@@ -151,15 +151,18 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
   logic unused_stream_bits;
   assign unused_stream_bits = ^{stream_word[33:32], cand_hits};
 
-  // hit pairs in P/8, clamped to nine bits
+  // Hit pairs in P/8, clamped to nine bits. A coordinate is out of range when
+  // the bits above its nine differ from its sign, which takes no compare.
+  function automatic logic [8:0] grid_clamp(input logic [15:0] coordinate);
+    logic [12:0] shifted;
+    shifted = coordinate[15:3];
+    if (shifted[12] && shifted[11:8] != 4'hf) return 9'h100;
+    if (!shifted[12] && shifted[11:8] != 4'h0) return 9'h0ff;
+    return shifted[8:0];
+  endfunction
+
   function automatic logic [17:0] grid_hit(input logic [31:0] word);
-    logic signed [12:0] x, y;
-    logic signed [8:0]  gx, gy;
-    x = 13'(signed'(word[31:16]) >>> 3);
-    y = 13'(signed'(word[15:0]) >>> 3);
-    gx = x < -13'sd256 ? -9'sd256 : x > 13'sd255 ? 9'sd255 : 9'(x);
-    gy = y < -13'sd256 ? -9'sd256 : y > 13'sd255 ? 9'sd255 : 9'(y);
-    return {gx, gy};
+    return {grid_clamp(word[31:16]), grid_clamp(word[15:0])};
   endfunction
 
   // Each hit goes straight into its half of the pair word. The lower half of
