@@ -1049,15 +1049,28 @@ module seed_core import seed_pkg::*; (
 
   logic [6:0] own_total, claim_total, free_total;
   logic [2:0][6:0] steal_total, shared_total;
-  // Shared hits are counted per lane and ring, at most 16 a lane, and summed
-  // only when a ring is accepted. A sum over the lanes in the pass cycle
-  // would follow the score compare of the take and miss the clock on grade 7.
-  logic [3:0][2:0][4:0] shared_lane;
+
+  // Shared hits are counted a cycle after the pass, because a sum over the
+  // lanes in the pass cycle would follow the score compare of the take and
+  // miss the clock on grade 7. The last lanes of a pass arrive in the cycle
+  // of the decision, which takes the count with them.
+  logic [11:0]     shared_late;
+  logic [2:0][6:0] shared_count;
 
   always_comb
     for (int r = 0; r < 3; r++)
-      shared_total[r] = 7'(shared_lane[0][r]) + 7'(shared_lane[1][r]) + 7'(shared_lane[2][r]) +
-                        7'(shared_lane[3][r]);
+      shared_total[r] = shared_count[r] +
+                        7'(ones({shared_late[9 + r], shared_late[6 + r], shared_late[3 + r], shared_late[r]}));
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      shared_late <= '0;
+      shared_count <= '0;
+    end else begin
+      shared_late <= p5_active ? shared_with : '0;
+      shared_count <= state == SETUP1 ? '0 : shared_total;
+    end
+
   logic [2:0][5:0] next_anchors;
   logic [1:0] next_found;
 
@@ -1067,7 +1080,6 @@ module seed_core import seed_pkg::*; (
       claim_total <= '0;
       free_total <= '0;
       steal_total <= '0;
-      shared_lane <= '0;
       next_anchors <= '0;
       next_found <= '0;
     end else if (state == SETUP1) begin
@@ -1075,7 +1087,6 @@ module seed_core import seed_pkg::*; (
       claim_total <= '0;
       free_total <= '0;
       steal_total <= '0;
-      shared_lane <= '0;
       next_anchors <= '0;
       next_found <= '0;
     end else if (p5_active) begin
@@ -1095,10 +1106,8 @@ module seed_core import seed_pkg::*; (
       own_total <= own_total + 7'(ones(own));
       claim_total <= claim_total + 7'(ones(take));
       free_total <= free_total + 7'(ones(free));
-      for (int r = 0; r < 3; r++) begin
+      for (int r = 0; r < 3; r++)
         steal_total[r] <= steal_total[r] + 7'(ones({steal[9 + r], steal[6 + r], steal[3 + r], steal[r]}));
-        for (int j = 0; j < 4; j++) shared_lane[j][r] <= 5'(increment(10'(shared_lane[j][r]), shared_with[3 * j + r]));
-      end
       next_anchors <= found_anchors;
       next_found <= found[1:0];
     end
