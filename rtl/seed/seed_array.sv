@@ -153,16 +153,10 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
 
   // Hit pairs in P/8, clamped to nine bits. A coordinate is out of range when
   // the bits above its nine differ from its sign, which takes no compare.
-  function automatic logic [8:0] grid_clamp(input logic [15:0] coordinate);
-    logic [12:0] shifted;
-    shifted = coordinate[15:3];
+  function automatic logic [8:0] grid_clamp(input logic [12:0] shifted);
     if (shifted[12] && shifted[11:8] != 4'hf) return 9'h100;
     if (!shifted[12] && shifted[11:8] != 4'h0) return 9'h0ff;
     return shifted[8:0];
-  endfunction
-
-  function automatic logic [17:0] grid_hit(input logic [31:0] word);
-    return {grid_clamp(word[31:16]), grid_clamp(word[15:0])};
   endfunction
 
   // Each hit goes straight into its half of the pair word. The lower half of
@@ -170,7 +164,7 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
   logic [17:0] pair_hit;
   logic [1:0]  pair_write;
 
-  assign pair_hit = grid_hit(stream_word[31:0]);
+  assign pair_hit = {grid_clamp(stream_word[31:19]), grid_clamp(stream_word[15:3])};
   assign pair_write = {2{stream_accept && stream_hit}} & {!hit_index[0], hit_index[0]};
 
   // The hit stores sit with their units, away from the stream logic, so each
