@@ -104,3 +104,22 @@ package rich_pkg;
   localparam group_config_t GROUP_CONFIG_DEFAULT = {16'd15, 7'd4, 16'd200, 16'd100, 2'd0, 7'd62};
 
 endpackage
+
+// The ECP5 carry cell, for the adders that are built on it by hand. Every
+// unit reads this file, so the blackbox is declared here once.
+`ifdef SYNTHESIS
+(* blackbox *)
+module CCU2C #(
+  parameter logic [15:0] INIT0 = 16'h0000,
+  parameter logic [15:0] INIT1 = 16'h0000,
+  parameter string INJECT1_0 = "YES",
+  parameter string INJECT1_1 = "YES"
+) (
+  input  logic CIN,
+  input  logic A0, B0, C0, D0,
+  input  logic A1, B1, C1, D1,
+  output logic S0, S1,
+  output logic COUT
+);
+endmodule
+`endif

@@ -1,20 +1,4 @@
 // Adder on hand-placed carry cells with the second operand formed inside the LUTs
-`ifdef SYNTHESIS
-(* blackbox *)
-module CCU2C #(
-  parameter logic [15:0] INIT0 = 16'h0000,
-  parameter logic [15:0] INIT1 = 16'h0000,
-  parameter string INJECT1_0 = "YES",
-  parameter string INJECT1_1 = "YES"
-) (
-  input  logic CIN,
-  input  logic A0, B0, C0, D0,
-  input  logic A1, B1, C1, D1,
-  output logic S0, S1,
-  output logic COUT
-);
-endmodule
-`endif
 
 // Each bit adds a[i] to y[i] = INIT[{d, c[i], b[i], a[i]}] ^ a[i]. The carry
 // cell takes its generate from the low four INIT bits, addressed by b[i] and

@@ -617,10 +617,12 @@ module seed_core import seed_pkg::*; (
     end
 
   // Quotients below 64, one bit a stage, the first stage also checks the
-  // range. The divisor is |det|, and each stage subtracts it from the
-  // remainder shifted one bit further, which is the same test as 2 |det|
-  // against the remainder. With a quotient below 64 the difference fits 18
-  // bits, and the remainder after the stage for bit k is below |det| 2^(k+1).
+  // range. The divisor is |det|, and each stage adds it to or subtracts it
+  // from the remainder shifted one bit further, which is the step of 2 |det|
+  // against the remainder. The stages do not restore: after a negative
+  // remainder the next stage adds, which gives the same quotient bits and
+  // needs no select on the remainder. With a quotient below 64 every
+  // remainder lies within |det| of zero, so 18 bits hold it.
   logic        div_valid [7], div_negative_x [7], div_negative_y [7];
   logic [16:0] div_divisor [7];
   logic [24:0] div_rem_x [7], div_rem_y [7];
@@ -630,11 +632,11 @@ module seed_core import seed_pkg::*; (
   // reads the numerator stage directly.
   for (genvar g = 0; g < 6; g++) begin : g_divide
     localparam int BIT = 5 - g;
-    localparam logic [24:0] KEPT = 25'((1 << (BIT + 18)) - 1);
     logic        in_valid, in_negative_x, in_negative_y;
     logic [16:0] in_divisor;
     logic [24:0] in_rem_x, in_rem_y, rem_x, rem_y;
     logic [5:0]  in_q_x, in_q_y;
+    logic [17:0] trial_x, trial_y;
     logic        bit_x, bit_y, in_range;
 
     if (g == 0) begin : g_first
@@ -647,6 +649,8 @@ module seed_core import seed_pkg::*; (
       assign in_q_x = '0;
       assign in_q_y = '0;
       assign in_range = 18'(w6_num_x >> 7) < 18'(w6_divisor) && 18'(w6_num_y >> 7) < 18'(w6_divisor);
+      assign trial_x = 18'(w6_num_x >> 6) - 18'(w6_divisor);
+      assign trial_y = 18'(w6_num_y >> 6) - 18'(w6_divisor);
     end else begin : g_next
       assign in_valid = div_valid[g];
       assign in_negative_x = div_negative_x[g];
@@ -657,19 +661,15 @@ module seed_core import seed_pkg::*; (
       assign in_q_x = div_q_x[g];
       assign in_q_y = div_q_y[g];
       assign in_range = 1'b1;
+
+      seed_carry step_x (.a(18'(in_rem_x >> (BIT + 1))), .b(18'(in_divisor)), .subtract(in_q_x[BIT + 1]), .sum(trial_x));
+      seed_carry step_y (.a(18'(in_rem_y >> (BIT + 1))), .b(18'(in_divisor)), .subtract(in_q_y[BIT + 1]), .sum(trial_y));
     end
 
-    always_comb begin
-      logic [17:0] trial_x, trial_y;
-      trial_x = 18'(in_rem_x >> (BIT + 1)) - 18'(in_divisor);
-      trial_y = 18'(in_rem_y >> (BIT + 1)) - 18'(in_divisor);
-      bit_x = !trial_x[17];
-      bit_y = !trial_y[17];
-      rem_x = in_rem_x & KEPT;
-      rem_y = in_rem_y & KEPT;
-      if (bit_x) rem_x = 25'(trial_x[16:0]) << (BIT + 1) | (in_rem_x & 25'((2 << BIT) - 1));
-      if (bit_y) rem_y = 25'(trial_y[16:0]) << (BIT + 1) | (in_rem_y & 25'((2 << BIT) - 1));
-    end
+    assign bit_x = !trial_x[17];
+    assign bit_y = !trial_y[17];
+    assign rem_x = 25'(trial_x[16:0]) << (BIT + 1) | (in_rem_x & 25'((2 << BIT) - 1));
+    assign rem_y = 25'(trial_y[16:0]) << (BIT + 1) | (in_rem_y & 25'((2 << BIT) - 1));
 
     always_ff @(posedge clk)
       if (rst) begin
