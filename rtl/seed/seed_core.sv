@@ -859,7 +859,7 @@ module seed_core import seed_pkg::*; (
     most = '0;
     best = '0;
     for (int m = 0; m < LEADERS; m++)
-      if (leader_used[m] && !no_less(10'(most), 10'(leader_votes[m]))) begin
+      if (leader_used[m] && most < leader_votes[m]) begin
         most = leader_votes[m];
         best = LEADER_BITS'(m);
       end
@@ -881,7 +881,7 @@ module seed_core import seed_pkg::*; (
       add_x <= circle_x;
       add_y <= circle_y;
       add_radius2 <= circle_radius2;
-      few_votes <= vote_count == 5'd0 || !no_less(10'(vote_count), 10'(settings.min_votes));
+      few_votes <= vote_count == 5'd0 || vote_count < settings.min_votes;
     end
 
   // ---------------------------------------------------------------------------
@@ -1116,11 +1116,11 @@ module seed_core import seed_pkg::*; (
   // decisions: next anchor or the end of the search
 
 
-  assign accept = state == DECIDE && no_less(10'(own_total), 10'(min_hits));
+  assign accept = state == DECIDE && own_total >= min_hits;
   assign retry_attempt = state == CHECK ? attempt : attempt + 2'd1;
-  assign stop_retry = retry_attempt >= settings.max_anchors || !no_less(10'(free_count), 10'(min_hits)) ||
+  assign stop_retry = retry_attempt >= settings.max_anchors || free_count < min_hits ||
                       (free_count[6:2] == '0 && retry_attempt >= free_count[1:0]);
-  assign stop_accept = rings == 2'd2 || settings.max_anchors == 2'd0 || !no_less(10'(free_total), 10'(min_hits));
+  assign stop_accept = rings == 2'd2 || settings.max_anchors == 2'd0 || free_total < min_hits;
   assign stop = (accept ? stop_accept : stop_retry) || anchors_spent;
   assign next_anchor = accept ? next_anchors[0] : anchors[retry_attempt];
 
@@ -1307,7 +1307,7 @@ module seed_core import seed_pkg::*; (
   // rings that kept enough hits
 
   always_comb
-    for (int r = 0; r < 3; r++) ring_kept[r] = 2'(r) < rings && no_less(10'(7'(ring_total[r] - ring_shared[r])), 10'(keep_hits));
+    for (int r = 0; r < 3; r++) ring_kept[r] = 2'(r) < rings && ring_total[r] - ring_shared[r] >= keep_hits;
 
   assign ring_count = 2'(ring_kept[0]) + 2'(ring_kept[1]) + 2'(ring_kept[2]);
   assign seed_x = found_x;

@@ -36,9 +36,9 @@ package seed_pkg;
     4'd6                                    // max_anchors_total
   };
 
-  // Narrow counters and compares in logic cells. Yosys builds every sum or
-  // compare of five bits and more on a carry chain, and nextpnr adds a carry
-  // cell at each end of a chain, so a few bits cost less as plain logic.
+  // Short counters in logic cells. Yosys builds every sum of five bits and
+  // more on a carry chain, and nextpnr adds a carry cell at each end of a
+  // chain, so a counter of a few bits costs less as plain logic.
   function automatic logic [9:0] increment(input logic [9:0] value, input logic enable);
     logic carry;
     carry = enable;
@@ -46,14 +46,6 @@ package seed_pkg;
       increment[i] = value[i] ^ carry;
       carry = carry & value[i];
     end
-  endfunction
-
-  // a >= b, decided from the low bit up
-  function automatic logic no_less(input logic [9:0] a, input logic [9:0] b);
-    logic result;
-    result = 1'b1;
-    for (int i = 0; i < 10; i++) result = (a[i] && !b[i]) || (a[i] == b[i] && result);
-    return result;
   endfunction
 
 endpackage
