@@ -19,8 +19,7 @@ module seed_emit import rich_pkg::*, seed_pkg::*; #(
   input  logic [2:0][6:0]   ring_hits,
   input  logic [2:0]        ring_kept,
 
-  // final labels and shared flags, four hits a word, read a cycle after the
-  // group is sent
+  // final labels and shared flags, four hits a word, a cycle after the group
   output logic [3:0]        label_group,
   input  logic [11:0]       label_word,
 
@@ -62,7 +61,7 @@ module seed_emit import rich_pkg::*, seed_pkg::*; #(
 
   // group walk: the claimed lanes of one group, the next group fetched with
   // the last hit of the current one
-  logic [3:0] group, group_next, mask_group;
+  logic [3:0] group, mask_group;
   logic [3:0] mask, fetched, lowest, rest;
   logic [1:0] lane;
   logic [6:0] sent, next_sent;
@@ -74,8 +73,18 @@ module seed_emit import rich_pkg::*, seed_pkg::*; #(
   logic [3:0]  root_left;
   logic        root_ready;
 
-  // the label words come from block RAM, so the next group is sent
-  assign label_group = group_next;
+  // The label words come from block RAM. It is read at the group after the
+  // current one, or at group 0 before the hits, so that its address comes
+  // from registers alone. The current word is the RAM output in the cycle
+  // after the group moves on, and the word kept from the cycle before
+  // otherwise.
+  logic [11:0] label_current, label_kept;
+  logic        label_fresh;
+
+  assign label_group = state == HITS ? group + 4'd1 : 4'd0;
+  assign label_current = label_fresh ? label_word : label_kept;
+
+  always_ff @(posedge clk) label_kept <= label_current;
 
   // rings that kept too few hits are skipped here
   assign next_ring = ring == 2'd0 && second_kept ? 2'd1 : 2'd2;
@@ -83,7 +92,8 @@ module seed_emit import rich_pkg::*, seed_pkg::*; #(
 
   always_comb begin
     for (int j = 0; j < 4; j++)
-      fetched[j] = !label_word[3 * j + 2] && (label_word[3 * j +: 2] == ring + 2'd1 || label_word[3 * j +: 2] == 2'd0);
+      fetched[j] = !label_current[3 * j + 2] &&
+                   (label_current[3 * j +: 2] == ring + 2'd1 || label_current[3 * j +: 2] == 2'd0);
     lowest = mask & (~mask + 4'd1);
     rest = mask & ~lowest;
     lane = lowest[1] ? 2'd1 : lowest[2] ? 2'd2 : lowest[3] ? 2'd3 : 2'd0;
@@ -91,12 +101,6 @@ module seed_emit import rich_pkg::*, seed_pkg::*; #(
     next_sent = 7'(increment(10'(sent), 1'b1));
     advance = !pending || write_ready;
     fetch_hit = state == HITS && advance && !(pending && pending_last) && more && mask != '0;
-  end
-
-  always_comb begin
-    group_next = group;
-    if (state == SEED1 && write_ready && root_ready) group_next = '0;
-    else if (state == HITS && advance && (!fetch_hit || rest == '0)) group_next = group + 4'd1;
   end
 
   // a stalled word keeps its hit in the RAM output
@@ -154,6 +158,7 @@ module seed_emit import rich_pkg::*, seed_pkg::*; #(
       out <= '0;
       group <= '0;
       mask_group <= '0;
+      label_fresh <= 1'b1;
       mask <= '0;
       sent <= '0;
       pending <= 1'b0;
@@ -163,7 +168,7 @@ module seed_emit import rich_pkg::*, seed_pkg::*; #(
       release_queue <= '0;
     end else begin
       release_pulse <= 1'b0;
-      group <= group_next;
+      label_fresh <= state != HITS || (advance && (!fetch_hit || rest == '0));
       case (state)
         IDLE:
           if (load) begin
@@ -188,6 +193,7 @@ module seed_emit import rich_pkg::*, seed_pkg::*; #(
         SEED0: if (write_ready) state <= SEED1;
 
         SEED1: if (write_ready && root_ready) begin
+          group <= '0;
           mask <= '0;
           sent <= '0;
           pending <= 1'b0;
@@ -202,6 +208,7 @@ module seed_emit import rich_pkg::*, seed_pkg::*; #(
           if (!fetch_hit || rest == '0) begin
             mask <= fetched;
             mask_group <= group;
+            group <= group + 4'd1;
           end else
             mask <= rest;
 
