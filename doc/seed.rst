@@ -122,9 +122,11 @@ last. All sub-events of one candidate go to the same engine.
 The engine forms ``sub_ready`` from its own state and ``sub_valid`` in one
 cycle, so the queue lets it load only the output register. The word read from
 the EBR passes a fabric output register, beside which a spare register takes
-it while the output stalls. The fetch runs from a count of the words still in
-the EBR and from the spare register, and a word taken is counted in the free
-words a cycle later. The credit may therefore see one word less than there is
+it while the output stalls. The fetch runs from the queue's read and write
+pointers and from the spare register, and a word taken is counted in the free
+words a cycle later. The credits keep at most 512 words in a queue, and a word
+waits in the EBR only while the fetched word cannot move on, so the EBR never
+holds 512 words and equal pointers mean that it is empty. The credit may therefore see one word less than there is
 for a cycle, which can delay a take but never admits one too many. A word
 written in cycle k is at the output in cycle k + 3, and the queue gives one
 word a cycle while ``sub_ready`` stays high.
@@ -632,6 +634,8 @@ Implementation
      - one hit store, full (512 x 32) or pairs (256 x 36) for eight slots of 64 hits, with a write enable for each half
    * - ``seed_queue``
      - one sub-event queue
+   * - ``seed_carry``
+     - add or subtract on hand-built carry cells, for the divider stages
 
 The array counts its free places rather than naming one at the grant. A
 record gets a physical slot when it starts to stream in, the lowest one not in
@@ -644,16 +648,21 @@ reserved engine is the one that no other reserved engine precedes. That gives
 the writer one-hot from registers alone, in the cycle before it is loaded. The
 reservation counters count the registered answers, so they follow the
 engines' view of a grant or deny by one cycle. The hit count of a record is
-counted off the stream, which carries the same number as ``cand_hits``. Each hit is written straight into its half of a pair word
-with the half enables of the block RAM, and the lower half of an odd last word
-keeps whatever it held, because no lane reads it.
+counted off the stream, which carries the same number as ``cand_hits``. The
+port register of every engine that is not the writer is held clear through
+its reset input, so the stream word is an OR of the eight registers. Each hit
+is written straight into its half of a pair word with the half enables of the
+block RAM, and the lower half of an odd last word keeps whatever it held,
+because no lane reads it.
 
 Each unit has four lanes, and each lane squares two differences on a pair of
 MULT18X18D. The lanes compare the squared distance with four limits, which
 hold ``chord2_min``, ``chord2_max`` and ``chord2_split`` during the scan and
 the band and absorb limits during the pass. A squared distance of 65536 or more
-is kept as a flag above the low 16 bits, because no limit is that large, and
-each compare is the borrow of one subtraction. The compares are made on the
+is kept as a flag above the low 16 bits, because no limit is that large, so
+each compare is 16 bits wide and the flag alone decides it when set. The
+compares are written as ``x >= y``, because synthesis builds ``>`` and ``<=``
+with an equality check beside the carry chain. They are made on the
 sum before it is registered, and the neighbour flags are registered with them,
 so a list write has only the bank selection in front of it. The limits must
 then be valid a cycle earlier, which they are: the band limits are loaded in
@@ -670,6 +679,17 @@ bit a stage, six stages, and the first stage also checks the offset range.
 Both orders of each difference are computed at once, so the magnitudes need
 no separate negation stage.
 
+The divider does not restore. Each stage adds ``|det|`` to the remainder
+shifted one bit further or subtracts it, which is the step of ``2 |det|``
+against the remainder. It subtracts after a quotient bit of 1 and adds after
+a 0, which gives the quotient bits of a restoring divider and needs no select
+on the remainder. The choice is made inside the LUTs of the carry cells
+(``seed_carry``), and with a quotient below 64 every remainder lies within
+``|det|`` of zero, so 18 bits hold it. For example, with ``|det| = 5`` and a
+numerator of 83, the first stage subtracts 5 from ``83 >> 6 = 1`` and gets -4
+(bit 5 is 0), and the next adds 5 to ``2 x (-4) + 0 = -8`` and gets -3 (bit 4
+is 0), and so on to the quotient ``83 div 10 = 8``.
+
 The near and far lists are LUT RAMs of four banks each, so that the four lanes
 can append in one cycle, and they keep the first 32 entries, which is as far
 as 31 pairs can reach. The k-th flagged lane of a cycle goes to bank
@@ -677,18 +697,20 @@ as 31 pairs can reach. The k-th flagged lane of a cycle goes to bank
 flags alone. The walker reads entry ``t`` and entry ``t + 1`` from different
 banks, which covers the case of a single list.
 
-The leaders' windows and votes are registers, and their sums are in a LUT
-RAM that is added to one stage after the match. A circle is matched against
+The leaders' windows, votes and sums are registers, and the sums are added to
+one stage after the match. One LUT a bit selects the leader's sums and clears
+them for a new leader. A circle is matched against
 the leaders in the same cycle in which it updates them.
 
 The per-hit state has two copies, so the pass reads one copy and writes the
 other, and an accepted ring only flips the copy. Labels and scores of the four
-lanes are in one block RAM of 40 bits per unit (two DP16KD), and the absorbed
-flags in a LUT RAM, because the flags take part in the neighbour flags and a
-block RAM output is too slow for that path. The shared flags sit in a LUT RAM
-of their own beside them, since the block RAM word has no spare bits. The
-labels and shared flags, three bits a hit, are also written into a LUT RAM of
-three banks for the writer. At the hand-over the writer takes the
+lanes and their shared flags are in one block RAM word of 44 bits per unit
+(two DP16KD), and the absorbed flags in a LUT RAM, because the flags take part
+in the neighbour flags and a block RAM output is too slow for that path. The
+labels and shared flags, three bits a hit, are also written into a block RAM
+of three banks for the writer, which sends the label group that it needs in
+the next cycle and takes the word from the RAM output. At the hand-over the
+writer takes the
 bank of the final labels and the core goes on with the other two, so the next
 search can start at once. The writer walks the label words four hits at a
 time and reads the hits with its ring's label or no label from its full copy
@@ -697,9 +719,11 @@ such hits, its hits that are not shared plus the record's hit count less the
 hits of every ring. A shared hit always has a label, so it never counts as a
 hit of no ring. The pass counts the shared hits of each ring over every hit,
 which gives the whole count after each pass, and an accepted ring keeps it.
-The count runs per lane and is summed over the four lanes only when the ring
-is accepted, because a sum in the pass cycle would follow the score compare
-of the take (92.8 MHz on grade 7, seed 2, when it did). The core
+The shared flags are registered and counted per ring a cycle after the pass,
+because a sum in the pass cycle would follow the score compare of the take
+(92.8 MHz on grade 7, seed 2, when it did). The last lanes of a pass reach
+that register in the cycle of the decision, which adds them to the count as it
+takes it. The core
 hands over the squared seed radius, ``(pr + 512) >> 10``, and the writer takes
 its square root one bit a cycle from the top pair of bits down, ten cycles,
 for the first ring from the hand-over on and for each later ring while the

@@ -1132,8 +1132,18 @@ module seed_core import seed_pkg::*; (
       default: decide_now = 1'b0;
     endcase
 
-  assign scan_clear = decide_now;
-  assign leader_clear = decide_now;
+  // The lists and the leaders are cleared a cycle after the decision, which
+  // keeps the clears off the decision path. That is soon enough, because no
+  // circle is in flight at a decision and the next scan's first flags come
+  // four cycles later.
+  logic decided;
+
+  always_ff @(posedge clk)
+    if (rst) decided <= 1'b0;
+    else decided <= decide_now;
+
+  assign scan_clear = decided;
+  assign leader_clear = decided;
 
   // ---------------------------------------------------------------------------
   // control
