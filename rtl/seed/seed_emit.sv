@@ -184,7 +184,7 @@ module seed_emit import rich_pkg::*, seed_pkg::*; #(
             second_kept <= ring_kept[1];
             ring <= first_ring;
             out <= '0;
-            if (ring_count == 2'd0) state <= NO_RING;
+            if (ring_kept == '0) state <= NO_RING;
             else state <= HEADER;
           end
 
