@@ -763,7 +763,7 @@ with ``flow/ooc.sh``, which runs ``synth_ecp5 -nowidelut`` after
 
    SPEED=8 SEED=1 OUT=build/ooc/seed8 flow/ooc.sh seed_array 100 \
      rtl/rich_pkg.sv rtl/seed/seed_pkg.sv rtl/seed/seed_ram.sv rtl/seed/seed_queue.sv \
-     rtl/seed/seed_emit.sv rtl/seed/seed_core.sv rtl/seed/seed_array.sv
+     rtl/seed/seed_carry.sv rtl/seed/seed_emit.sv rtl/seed/seed_core.sv rtl/seed/seed_array.sv
 
 and again with ``SPEED=7`` and other seeds. LUT4 equivalents are LUT4 plus
 twice CCU2C plus twice TRELLIS_DPR16X4. The earlier RTL was run through the
@@ -782,6 +782,7 @@ the grade 7 work.
      - Six places (561b461)
      - Registered ports (7102fc1)
      - Settings banks (0df487b)
+     - Fewer logic cells (0e78b11)
      - Target
    * - LUT4 (synthesis)
      - 5,784
@@ -792,6 +793,7 @@ the grade 7 work.
      - 4,629
      - 4,955
      - 5,306
+     - 4,999
      -
    * - CCU2C (synthesis)
      - 1,889
@@ -802,6 +804,7 @@ the grade 7 work.
      - 1,948
      - 1,987
      - 1,987
+     - 1,665
      -
    * - TRELLIS_DPR16X4
      - 120
@@ -812,6 +815,7 @@ the grade 7 work.
      - 94
      - 94
      - 95
+     - 43
      -
    * - LUT4 equivalents
      - 9,802
@@ -822,6 +826,7 @@ the grade 7 work.
      - 8,713
      - 9,117
      - 9,470
+     - 8,415
      - 6,500
    * - flip-flops
      - 5,959
@@ -832,6 +837,7 @@ the grade 7 work.
      - 5,883
      - 6,617
      - 6,645
+     - 6,697
      -
    * - DP16KD
      - 14
@@ -842,8 +848,10 @@ the grade 7 work.
      - 19
      - 19
      - 19
+     - 21
      -
    * - MULT18X18D
+     - 32
      - 32
      - 32
      - 32
@@ -862,6 +870,7 @@ the grade 7 work.
      - 112.04 MHz (seed 1)
      - 116.73 MHz (seed 1)
      - not run
+     - 116.92 and 111.73 MHz
      - 100 MHz
    * - Fmax, grade 7 (seeds 1 and 2 unless noted)
      - 81.7 MHz (seed 1)
@@ -872,6 +881,7 @@ the grade 7 work.
      - 98.87, 101.66, 99.10 and 97.18 MHz (seeds 1 to 4)
      - 102.56, 98.78, 101.36 and 101.11 MHz (seeds 1 to 4)
      - 100.17 MHz (seed 1)
+     - 101.94 and 100.60 MHz
      - 100 MHz
 
 On 7102fc1 the clock target is met on grade 8 (seed 1) and on three of four
@@ -896,6 +906,25 @@ area target is now missed by about 2,970 LUT4 equivalents. An earlier
 version that held the copy with an enable gave 99.37 MHz, and one select
 shared by both units, 165 LUT4 smaller, gave 94.55 MHz. Grade 8 and the
 other seeds were not run.
+
+The column of 0e78b11 is the work on logic cells of runs/seed_area.md.
+Packed out of context (``nextpnr-ecp5 --pack-only --out-of-context``), the
+array takes 9,657 logic cells (TRELLIS_COMB) and 43 LUT RAM write cells,
+against 11,197 and 95 on 33bef17, whose synthesis gives 5,313 LUT4, 1,984
+CCU2C and 95 LUT RAM cells. Every carry chain costs two CCU2C more than
+synthesis reports, because nextpnr adds a carry cell at each end, so a counter
+or compare of a few bits takes fewer logic cells as plain logic than as a
+chain. The largest savings came from the divider that does not restore (341
+logic cells), the shared-hit count a cycle after the pass (240), the writer
+labels in block RAM (224) and the short counters and compares in logic cells
+(about 390). The area target is still missed, by about 1,915 LUT4
+equivalents. On 33bef17 the same out-of-context runs gave 113.92 and 115.27
+MHz on grade 8 (seeds 1 and 2) and 99.29 and 99.01 MHz on grade 7. On
+0e78b11 the worst paths of grade 7 run from a ring's hit count through the
+keep compare and the ring count into ``owed_change`` (9.81 and 9.94 ns), and
+those of grade 8 from a list index into a pair store address (seed 1, 8.55
+ns) and from a pair store output into the difference of lane 3 (seed 2, 8.95
+ns, 4.26 ns of it the block RAM output).
 
 The six places of 708769f use eight slots, which fill the same hit stores and
 address bits. The place counter and the list of slots waiting to stream grow
@@ -934,7 +963,7 @@ shared count summed in the pass cycle, an earlier version of the change gave
 equivalents, 104.4 MHz and 92.3 MHz) came from ``synth_ecp5`` without
 ``-nowidelut`` and counted the LUT RAM cells once.
 
-Synthesized alone, a search core now takes about 3,050 LUT4 equivalents
+On 7102fc1, synthesized alone, a search core took about 3,050 LUT4 equivalents
 (1,434 LUT4, 771 CCU2C and 38 LUT RAM cells), a writer about
 350, a sub-event queue about 45 (about 90 with the output slice of 7102fc1),
 and the reservations, record stream,
@@ -966,14 +995,14 @@ credits, table and counters about 720. The savings came from these changes:
    * - compares, neighbour flags and list states registered, for timing
      - about 70 more
 
-What is left is mostly arithmetic that every hit or pair needs in its own
-cycle. Per core that is the four lanes (two differences, a sum and four
+What was left then was mostly arithmetic that every hit or pair needs in its own
+cycle. Per core that was the four lanes (two differences, a sum and four
 compares each, about 580), the six divider stages of two quotients (about
 460), the leaders (about 380), the numerators and the determinant (about 220),
 the selection at the inputs of the shared multipliers and the rounding of the
 mean circle (about 260) and the pass bookkeeping (about 250). Giving the mean
 circle and the band limits their own multipliers would save about 100 per core
-for seven more MULT18X18D per core. A saving of the full 1,380 needs fewer
+for seven more MULT18X18D per core. A saving of the full 1,380 needed fewer
 lanes or a cheaper circle through three hits, and three lanes would put the
 load above 70%.
 

@@ -232,7 +232,8 @@ module seed_core import seed_pkg::*; (
   // limit is above 65535, so bit 16 alone decides every compare of such a sum,
   // and the compares themselves are 16 bits wide. They are made on the sum
   // before it is registered, which keeps them off the list write path, so the
-  // limits must be set a cycle earlier.
+  // limits must be set a cycle earlier. Each is written as x >= y, because
+  // synthesis adds an equality check beside the carry chain for x <= y.
   logic [16:0] sum_distance2 [4];
   logic [3:0]  at_low, at_high, at_split, at_top;
   logic [3:0]  above_low, below_high, above_split, below_top;
