@@ -124,12 +124,13 @@ cycle, so the queue lets it load only the output register. The word read from
 the EBR passes a fabric output register, beside which a spare register takes
 it while the output stalls. The fetch runs from the queue's read and write
 pointers and from the spare register, and a word taken is counted in the free
-words a cycle later. The credits keep at most 512 words in a queue, and a word
-waits in the EBR only while the fetched word cannot move on, so the EBR never
-holds 512 words and equal pointers mean that it is empty. The credit may therefore see one word less than there is
-for a cycle, which can delay a take but never admits one too many. A word
-written in cycle k is at the output in cycle k + 3, and the queue gives one
-word a cycle while ``sub_ready`` stays high.
+words a cycle later. The credit may therefore see one word less than there is
+for a cycle, which can delay a take but never admits one too many. The credits
+keep at most 512 words in a queue, and a word waits in the EBR only while the
+fetched word cannot move on, so the EBR never holds 512 words and equal
+pointers mean that it is empty. A word written in cycle k is at the output in
+cycle k + 3, and the queue gives one word a cycle while ``sub_ready`` stays
+high.
 
 Search
 ------
@@ -708,9 +709,9 @@ lanes and their shared flags are in one block RAM word of 44 bits per unit
 (two DP16KD), and the absorbed flags in a LUT RAM, because the flags take part
 in the neighbour flags and a block RAM output is too slow for that path. The
 labels and shared flags, three bits a hit, are also written into a block RAM
-of three banks for the writer, which sends the label group that it needs in
-the next cycle and takes the word from the RAM output. At the hand-over the
-writer takes the
+of three banks for the writer. The writer reads the word of the group after
+its current one, so that the RAM address comes from registers, and keeps the
+current word in a register of its own. At the hand-over the writer takes the
 bank of the final labels and the core goes on with the other two, so the next
 search can start at once. The writer walks the label words four hits at a
 time and reads the hits with its ring's label or no label from its full copy
