@@ -370,6 +370,7 @@ another netlist than the whole design's:
 | group unit, pause held while the merger stalls | not run | group_clk 159.31, fit_clk 148.57 (seed 1) | f7684dc |
 | fit engine, settings banks | not run | 113.48 (seed 1) | 1132bde |
 | seed array, settings banks | not run | 100.17 (seed 1) | 1132bde |
+| seed array, fewer logic cells (runs/seed_area.md) | 116.92, 111.73, 116.44, 118.55 | 101.94, 100.60, 98.78, 104.98 (seeds 1 to 4; 3 misses) | 0e78b11 |
 | latency buffer, readout start at the first index write | not run | sys_clk 181.52, group_clk 157.63 (seed 1) | 0d66423 |
 | port A, epoch tag at intake | not run | 185.77 (seed 1) | 0d66423 |
 | host side, `flow/synth.sh` | not run | sys_clk 170.07, 177.94 | cf15a11 |
@@ -463,10 +464,10 @@ Missed targets:
   0.3% share; the 2% ring-count allowance as a whole is kept.
 - Units above the plan's estimate in LUT4 equivalents (runs/resources.md):
   link receivers (5,828 against 3,600), merger and group unit (8,608 against
-  5,000), seed array (8,713 against 6,000), and port A with the host side
+  5,000), seed array (8,415 against 6,000 on 0e78b11), and port A with the host side
   (8,455 against 7,800). The estimates are not targets, but the margin they
-  assumed is not there. The whole design takes 84% of the logic cells and
-  152 of 156 multipliers.
+  assumed is not there. The whole design takes 85% of the logic cells
+  (71,546 on 8d53db5, runs/seed_area.md) and 152 of 156 multipliers.
 
 Failing tests: none. `make latency` and `make quality` exit non-zero on the
 missed bounds above; neither is a CI check.
@@ -518,10 +519,10 @@ Weaknesses found and not fixed:
   netlist smoke test takes 400 events through every unit
   (runs/netlist_smoke.md).
 - The seed array meets its out-of-context margin (100 MHz) on grade 7 on
-  three of four seeds of 7102fc1, and seed 2 misses at 98.78 MHz inside a
-  search core (561b461 met it on one of four). Seeds 1, 3 and 4 end at the
+  three of four seeds of 0e78b11, and seed 3 misses at 98.78 MHz on the
+  hand-over from a ring's counts into `owed_change` (runs/seed_area.md). The
   pair store's block RAM output into the lane differences, which only a
-  pipeline stage in the search would remove (runs/seed_stream_timing.md).
+  pipeline stage in the search would remove, limits grade 8 seed 2.
 - The host side alone on grade 7 passes its sys_clk margin on cf15a11
   (170.07 and 177.94 MHz through `flow/synth.sh`) but missed it on d372513
   (151.08 and 161.97) on paths that no change touched, mostly routing, so its
