@@ -122,12 +122,15 @@ last. All sub-events of one candidate go to the same engine.
 The engine forms ``sub_ready`` from its own state and ``sub_valid`` in one
 cycle, so the queue lets it load only the output register. The word read from
 the EBR passes a fabric output register, beside which a spare register takes
-it while the output stalls. The fetch runs from a count of the words still in
-the EBR and from the spare register, and a word taken is counted in the free
+it while the output stalls. The fetch runs from the queue's read and write
+pointers and from the spare register, and a word taken is counted in the free
 words a cycle later. The credit may therefore see one word less than there is
-for a cycle, which can delay a take but never admits one too many. A word
-written in cycle k is at the output in cycle k + 3, and the queue gives one
-word a cycle while ``sub_ready`` stays high.
+for a cycle, which can delay a take but never admits one too many. The credits
+keep at most 512 words in a queue, and a word waits in the EBR only while the
+fetched word cannot move on, so the EBR never holds 512 words and equal
+pointers mean that it is empty. A word written in cycle k is at the output in
+cycle k + 3, and the queue gives one word a cycle while ``sub_ready`` stays
+high.
 
 Search
 ------
@@ -632,6 +635,8 @@ Implementation
      - one hit store, full (512 x 32) or pairs (256 x 36) for eight slots of 64 hits, with a write enable for each half
    * - ``seed_queue``
      - one sub-event queue
+   * - ``seed_carry``
+     - add or subtract on hand-built carry cells, for the divider stages
 
 The array counts its free places rather than naming one at the grant. A
 record gets a physical slot when it starts to stream in, the lowest one not in
@@ -644,16 +649,21 @@ reserved engine is the one that no other reserved engine precedes. That gives
 the writer one-hot from registers alone, in the cycle before it is loaded. The
 reservation counters count the registered answers, so they follow the
 engines' view of a grant or deny by one cycle. The hit count of a record is
-counted off the stream, which carries the same number as ``cand_hits``. Each hit is written straight into its half of a pair word
-with the half enables of the block RAM, and the lower half of an odd last word
-keeps whatever it held, because no lane reads it.
+counted off the stream, which carries the same number as ``cand_hits``. The
+port register of every engine that is not the writer is held clear through
+its reset input, so the stream word is an OR of the eight registers. Each hit
+is written straight into its half of a pair word with the half enables of the
+block RAM, and the lower half of an odd last word keeps whatever it held,
+because no lane reads it.
 
 Each unit has four lanes, and each lane squares two differences on a pair of
 MULT18X18D. The lanes compare the squared distance with four limits, which
 hold ``chord2_min``, ``chord2_max`` and ``chord2_split`` during the scan and
 the band and absorb limits during the pass. A squared distance of 65536 or more
-is kept as a flag above the low 16 bits, because no limit is that large, and
-each compare is the borrow of one subtraction. The compares are made on the
+is kept as a flag above the low 16 bits, because no limit is that large, so
+each compare is 16 bits wide and the flag alone decides it when set. The
+compares are written as ``x >= y``, because synthesis builds ``>`` and ``<=``
+with an equality check beside the carry chain. They are made on the
 sum before it is registered, and the neighbour flags are registered with them,
 so a list write has only the bank selection in front of it. The limits must
 then be valid a cycle earlier, which they are: the band limits are loaded in
@@ -670,6 +680,17 @@ bit a stage, six stages, and the first stage also checks the offset range.
 Both orders of each difference are computed at once, so the magnitudes need
 no separate negation stage.
 
+The divider does not restore. Each stage adds ``|det|`` to the remainder
+shifted one bit further or subtracts it, which is the step of ``2 |det|``
+against the remainder. It subtracts after a quotient bit of 1 and adds after
+a 0, which gives the quotient bits of a restoring divider and needs no select
+on the remainder. The choice is made inside the LUTs of the carry cells
+(``seed_carry``), and with a quotient below 64 every remainder lies within
+``|det|`` of zero, so 18 bits hold it. For example, with ``|det| = 5`` and a
+numerator of 83, the first stage subtracts 5 from ``83 >> 6 = 1`` and gets -4
+(bit 5 is 0), and the next adds 5 to ``2 x (-4) + 0 = -8`` and gets -3 (bit 4
+is 0), and so on to the quotient ``83 div 10 = 8``.
+
 The near and far lists are LUT RAMs of four banks each, so that the four lanes
 can append in one cycle, and they keep the first 32 entries, which is as far
 as 31 pairs can reach. The k-th flagged lane of a cycle goes to bank
@@ -677,18 +698,20 @@ as 31 pairs can reach. The k-th flagged lane of a cycle goes to bank
 flags alone. The walker reads entry ``t`` and entry ``t + 1`` from different
 banks, which covers the case of a single list.
 
-The leaders' windows and votes are registers, and their sums are in a LUT
-RAM that is added to one stage after the match. A circle is matched against
+The leaders' windows, votes and sums are registers, and the sums are added to
+one stage after the match. One LUT a bit selects the leader's sums and clears
+them for a new leader. A circle is matched against
 the leaders in the same cycle in which it updates them.
 
 The per-hit state has two copies, so the pass reads one copy and writes the
 other, and an accepted ring only flips the copy. Labels and scores of the four
-lanes are in one block RAM of 40 bits per unit (two DP16KD), and the absorbed
-flags in a LUT RAM, because the flags take part in the neighbour flags and a
-block RAM output is too slow for that path. The shared flags sit in a LUT RAM
-of their own beside them, since the block RAM word has no spare bits. The
-labels and shared flags, three bits a hit, are also written into a LUT RAM of
-three banks for the writer. At the hand-over the writer takes the
+lanes and their shared flags are in one block RAM word of 44 bits per unit
+(two DP16KD), and the absorbed flags in a LUT RAM, because the flags take part
+in the neighbour flags and a block RAM output is too slow for that path. The
+labels and shared flags, three bits a hit, are also written into a block RAM
+of three banks for the writer. The writer reads the word of the group after
+its current one, so that the RAM address comes from registers, and keeps the
+current word in a register of its own. At the hand-over the writer takes the
 bank of the final labels and the core goes on with the other two, so the next
 search can start at once. The writer walks the label words four hits at a
 time and reads the hits with its ring's label or no label from its full copy
@@ -697,9 +720,11 @@ such hits, its hits that are not shared plus the record's hit count less the
 hits of every ring. A shared hit always has a label, so it never counts as a
 hit of no ring. The pass counts the shared hits of each ring over every hit,
 which gives the whole count after each pass, and an accepted ring keeps it.
-The count runs per lane and is summed over the four lanes only when the ring
-is accepted, because a sum in the pass cycle would follow the score compare
-of the take (92.8 MHz on grade 7, seed 2, when it did). The core
+The shared flags are registered and counted per ring a cycle after the pass,
+because a sum in the pass cycle would follow the score compare of the take
+(92.8 MHz on grade 7, seed 2, when it did). The last lanes of a pass reach
+that register in the cycle of the decision, which adds them to the count as it
+takes it. The core
 hands over the squared seed radius, ``(pr + 512) >> 10``, and the writer takes
 its square root one bit a cycle from the top pair of bits down, ten cycles,
 for the first ring from the hand-over on and for each later ring while the
@@ -739,7 +764,7 @@ with ``flow/ooc.sh``, which runs ``synth_ecp5 -nowidelut`` after
 
    SPEED=8 SEED=1 OUT=build/ooc/seed8 flow/ooc.sh seed_array 100 \
      rtl/rich_pkg.sv rtl/seed/seed_pkg.sv rtl/seed/seed_ram.sv rtl/seed/seed_queue.sv \
-     rtl/seed/seed_emit.sv rtl/seed/seed_core.sv rtl/seed/seed_array.sv
+     rtl/seed/seed_carry.sv rtl/seed/seed_emit.sv rtl/seed/seed_core.sv rtl/seed/seed_array.sv
 
 and again with ``SPEED=7`` and other seeds. LUT4 equivalents are LUT4 plus
 twice CCU2C plus twice TRELLIS_DPR16X4. The earlier RTL was run through the
@@ -758,6 +783,7 @@ the grade 7 work.
      - Six places (561b461)
      - Registered ports (7102fc1)
      - Settings banks (0df487b)
+     - Fewer logic cells (0e78b11)
      - Target
    * - LUT4 (synthesis)
      - 5,784
@@ -768,6 +794,7 @@ the grade 7 work.
      - 4,629
      - 4,955
      - 5,306
+     - 4,999
      -
    * - CCU2C (synthesis)
      - 1,889
@@ -778,6 +805,7 @@ the grade 7 work.
      - 1,948
      - 1,987
      - 1,987
+     - 1,665
      -
    * - TRELLIS_DPR16X4
      - 120
@@ -788,6 +816,7 @@ the grade 7 work.
      - 94
      - 94
      - 95
+     - 43
      -
    * - LUT4 equivalents
      - 9,802
@@ -798,6 +827,7 @@ the grade 7 work.
      - 8,713
      - 9,117
      - 9,470
+     - 8,415
      - 6,500
    * - flip-flops
      - 5,959
@@ -808,6 +838,7 @@ the grade 7 work.
      - 5,883
      - 6,617
      - 6,645
+     - 6,697
      -
    * - DP16KD
      - 14
@@ -818,8 +849,10 @@ the grade 7 work.
      - 19
      - 19
      - 19
+     - 21
      -
    * - MULT18X18D
+     - 32
      - 32
      - 32
      - 32
@@ -838,6 +871,7 @@ the grade 7 work.
      - 112.04 MHz (seed 1)
      - 116.73 MHz (seed 1)
      - not run
+     - 116.92 and 111.73 MHz
      - 100 MHz
    * - Fmax, grade 7 (seeds 1 and 2 unless noted)
      - 81.7 MHz (seed 1)
@@ -848,6 +882,7 @@ the grade 7 work.
      - 98.87, 101.66, 99.10 and 97.18 MHz (seeds 1 to 4)
      - 102.56, 98.78, 101.36 and 101.11 MHz (seeds 1 to 4)
      - 100.17 MHz (seed 1)
+     - 101.94 and 100.60 MHz
      - 100 MHz
 
 On 7102fc1 the clock target is met on grade 8 (seed 1) and on three of four
@@ -872,6 +907,25 @@ area target is now missed by about 2,970 LUT4 equivalents. An earlier
 version that held the copy with an enable gave 99.37 MHz, and one select
 shared by both units, 165 LUT4 smaller, gave 94.55 MHz. Grade 8 and the
 other seeds were not run.
+
+The column of 0e78b11 is the work on logic cells of runs/seed_area.md.
+Packed out of context (``nextpnr-ecp5 --pack-only --out-of-context``), the
+array takes 9,657 logic cells (TRELLIS_COMB) and 43 LUT RAM write cells,
+against 11,197 and 95 on 33bef17, whose synthesis gives 5,313 LUT4, 1,984
+CCU2C and 95 LUT RAM cells. Every carry chain costs two CCU2C more than
+synthesis reports, because nextpnr adds a carry cell at each end, so a counter
+or compare of a few bits takes fewer logic cells as plain logic than as a
+chain. The largest savings came from the divider that does not restore (341
+logic cells), the shared-hit count a cycle after the pass (240), the writer
+labels in block RAM (224) and the short counters and compares in logic cells
+(about 390). The area target is still missed, by about 1,915 LUT4
+equivalents. On 33bef17 the same out-of-context runs gave 113.92 and 115.27
+MHz on grade 8 (seeds 1 and 2) and 99.29 and 99.01 MHz on grade 7. On
+0e78b11 the worst paths of grade 7 run from a ring's hit count through the
+keep compare and the ring count into ``owed_change`` (9.81 and 9.94 ns), and
+those of grade 8 from a list index into a pair store address (seed 1, 8.55
+ns) and from a pair store output into the difference of lane 3 (seed 2, 8.95
+ns, 4.26 ns of it the block RAM output).
 
 The six places of 708769f use eight slots, which fill the same hit stores and
 address bits. The place counter and the list of slots waiting to stream grow
@@ -910,7 +964,7 @@ shared count summed in the pass cycle, an earlier version of the change gave
 equivalents, 104.4 MHz and 92.3 MHz) came from ``synth_ecp5`` without
 ``-nowidelut`` and counted the LUT RAM cells once.
 
-Synthesized alone, a search core now takes about 3,050 LUT4 equivalents
+On 7102fc1, synthesized alone, a search core took about 3,050 LUT4 equivalents
 (1,434 LUT4, 771 CCU2C and 38 LUT RAM cells), a writer about
 350, a sub-event queue about 45 (about 90 with the output slice of 7102fc1),
 and the reservations, record stream,
@@ -942,14 +996,14 @@ credits, table and counters about 720. The savings came from these changes:
    * - compares, neighbour flags and list states registered, for timing
      - about 70 more
 
-What is left is mostly arithmetic that every hit or pair needs in its own
-cycle. Per core that is the four lanes (two differences, a sum and four
+What was left then was mostly arithmetic that every hit or pair needs in its own
+cycle. Per core that was the four lanes (two differences, a sum and four
 compares each, about 580), the six divider stages of two quotients (about
 460), the leaders (about 380), the numerators and the determinant (about 220),
 the selection at the inputs of the shared multipliers and the rounding of the
 mean circle (about 260) and the pass bookkeeping (about 250). Giving the mean
 circle and the band limits their own multipliers would save about 100 per core
-for seven more MULT18X18D per core. A saving of the full 1,380 needs fewer
+for seven more MULT18X18D per core. A saving of the full 1,380 needed fewer
 lanes or a cheaper circle through three hits, and three lanes would put the
 load above 70%.
 

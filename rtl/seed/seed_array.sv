@@ -85,7 +85,7 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
 
   // the place count takes the number of grants without the ranking
   assign pending_total = 4'($countones(pending));
-  assign grant_total = 4'(free_places) > pending_total ? PLACE_BITS'(pending_total) : free_places;
+  assign grant_total = pending_total < 4'(free_places) ? PLACE_BITS'(pending_total) : free_places;
 
   // record stream, one engine at a time, the writer held one-hot
   logic       writing;
@@ -97,10 +97,13 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
   // Every engine's word is taken into a register of its own, and the stream
   // logic runs from those. The writer's cand_ready therefore drops a cycle
   // after its last word has left, and the engine sends nothing in that cycle.
+  // The register of an engine that is not the writer is cleared, so the
+  // stream word is a plain OR of the registers.
   logic [7:0][35:0] port_data;
   logic [7:0]       port_valid;
 
-  always_ff @(posedge clk) port_data <= cand_data;
+  always_ff @(posedge clk)
+    for (int e = 0; e < 8; e++) port_data[e] <= stream_ready[e] ? cand_data[e] : '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) port_valid <= '0;
@@ -131,10 +134,11 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
   logic [35:0] stream_word;
   logic        stream_accept, stream_hit, stream_last, stream_header;
 
+  // A word is only taken from the engine that was the writer when it was
+  // registered, and the registers of the others are clear.
   always_comb begin
     stream_word = '0;
-    for (int e = 0; e < 8; e++)
-      if (stream_ready[e]) stream_word = stream_word | port_data[e];
+    for (int e = 0; e < 8; e++) stream_word = stream_word | port_data[e];
   end
 
   assign stream_accept = (port_valid & stream_ready) != '0;
@@ -147,15 +151,12 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
   logic unused_stream_bits;
   assign unused_stream_bits = ^{stream_word[33:32], cand_hits};
 
-  // hit pairs in P/8, clamped to nine bits
-  function automatic logic [17:0] grid_hit(input logic [31:0] word);
-    logic signed [12:0] x, y;
-    logic signed [8:0]  gx, gy;
-    x = 13'(signed'(word[31:16]) >>> 3);
-    y = 13'(signed'(word[15:0]) >>> 3);
-    gx = x < -13'sd256 ? -9'sd256 : x > 13'sd255 ? 9'sd255 : 9'(x);
-    gy = y < -13'sd256 ? -9'sd256 : y > 13'sd255 ? 9'sd255 : 9'(y);
-    return {gx, gy};
+  // Hit pairs in P/8, clamped to nine bits. A coordinate is out of range when
+  // the bits above its nine differ from its sign, which takes no compare.
+  function automatic logic [8:0] grid_clamp(input logic [12:0] shifted);
+    if (shifted[12] && shifted[11:8] != 4'hf) return 9'h100;
+    if (!shifted[12] && shifted[11:8] != 4'h0) return 9'h0ff;
+    return shifted[8:0];
   endfunction
 
   // Each hit goes straight into its half of the pair word. The lower half of
@@ -163,7 +164,7 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
   logic [17:0] pair_hit;
   logic [1:0]  pair_write;
 
-  assign pair_hit = grid_hit(stream_word[31:0]);
+  assign pair_hit = {grid_clamp(stream_word[31:19]), grid_clamp(stream_word[15:3])};
   assign pair_write = {2{stream_accept && stream_hit}} & {!hit_index[0], hit_index[0]};
 
   // The hit stores sit with their units, away from the stream logic, so each
@@ -234,11 +235,12 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
   logic [SLOT_BITS-1:0] head_slot;
   logic [2:0] credit_queue;
   logic       credit_found;
-  logic [8:0] credit_need;
+  logic [7:0] credit_need;
 
-  // three sub-events can each carry every hit that no ring holds
+  // Three sub-events can each carry every hit that no ring holds. With at most
+  // 64 hits the need is below 256.
   assign head_slot = order[0];
-  assign credit_need = {1'b0, head_hits, 1'b0} + 9'(head_hits) + 9'd9;
+  assign credit_need = {head_hits, 1'b0} + 8'(head_hits) + 8'd9;
 
   // The credit takes two registered steps, the room of every queue and then
   // the queue after the pointer, to keep the queue levels off the start path.
@@ -270,11 +272,11 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
       credit_ready <= 1'b0;
       credit_held <= '0;
     end else begin
-      // the need is below 512, so only the low bits of a level are compared
+      // the need is below 256, so only the low bits of a level are compared
       for (int q = 0; q < 8; q++) begin
         logic [9:0] level;
         level = queue_free[q];
-        queue_room[q] <= !queue_held[q] && (level[9] || level[8:0] >= credit_need);
+        queue_room[q] <= !queue_held[q] && (level[9:8] != '0 || level[7:0] >= credit_need);
       end
       room_valid <= order_count != '0 && !order_pop;
       credit_ready <= credit_found && !order_pop;
@@ -422,7 +424,7 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (stream_accept && stream_header) event_memory[stream_slot] <= {stream_word[22], stream_word[15:0]};
-    if (stream_accept && stream_last) hits_memory[stream_slot] <= 7'(hit_index) + 7'd1;
+    if (stream_accept && stream_last) hits_memory[stream_slot] <= 7'(increment(10'(hit_index), 1'b1));
   end
 
   assign {head_bank, head_event} = event_memory[head_slot];
@@ -488,7 +490,7 @@ module seed_array import rich_pkg::*, seed_pkg::*; #(
         if (writer_found) slot_used[open_slot] <= 1'b1;
         hit_index <= '0;
       end else if (stream_accept && stream_hit)
-        hit_index <= hit_index + 6'd1;
+        hit_index <= 6'(increment(10'(hit_index), 1'b1));
       if (stream_accept && stream_last)
         engine_reserved <= (engine_reserved | grant_now) & ~stream_ready;
 

@@ -59,7 +59,7 @@ module seed_core import seed_pkg::*; (
   state_t state;
   logic [6:0] free_count;
   logic [1:0] tail;  // hits in the last group of four, 0 for four
-  logic [4:0] steps;
+  logic [3:0] last_group;
   logic [3:0] step;
   logic [3:0] wait_count;
   logic [1:0] rings, attempt;
@@ -114,7 +114,7 @@ module seed_core import seed_pkg::*; (
   localparam logic [1:0] MODE_WALK = 2'd2;
 
   logic       lane_issue, walk_issue, last_step;
-  assign last_step = 5'(step) + 5'd1 == steps;
+  assign last_step = step == last_group;
   logic [1:0] issue_mode;
   assign lane_issue = state == SCAN || state == PASS;
   assign issue_mode = walk_issue ? MODE_WALK : state == PASS ? MODE_PASS : MODE_SCAN;
@@ -229,9 +229,11 @@ module seed_core import seed_pkg::*; (
     end
 
   // Squares are below 2^20, so only bits 19:16 can push a sum past 16 bits. No
-  // limit is above 65535, so bit 16 alone decides every compare of such a sum.
-  // The compares are made on the sum before it is registered, which keeps them
-  // off the list write path, so the limits must be set a cycle earlier.
+  // limit is above 65535, so bit 16 alone decides every compare of such a sum,
+  // and the compares themselves are 16 bits wide. They are made on the sum
+  // before it is registered, which keeps them off the list write path, so the
+  // limits must be set a cycle earlier. Each is written as x >= y, because
+  // synthesis adds an equality check beside the carry chain for x <= y.
   logic [16:0] sum_distance2 [4];
   logic [3:0]  at_low, at_high, at_split, at_top;
   logic [3:0]  above_low, below_high, above_split, below_top;
@@ -239,20 +241,14 @@ module seed_core import seed_pkg::*; (
   always_comb
     for (int j = 0; j < 4; j++) begin
       logic [16:0] sum;
-      // only the borrow of each difference is used
-      /* verilator lint_off UNUSEDSIGNAL */
-      logic [17:0] to_low, to_high, to_split, to_top;
-      /* verilator lint_on UNUSEDSIGNAL */
+      logic        over;
       sum = 17'(product[2 * j][15:0]) + 17'(product[2 * j + 1][15:0]);
-      sum_distance2[j] = {product[2 * j][19:16] != '0 || product[2 * j + 1][19:16] != '0 || sum[16], sum[15:0]};
-      to_low = 18'(sum_distance2[j]) - 18'(limit[0]);
-      to_high = 18'(limit[1]) - 18'(sum_distance2[j]);
-      to_split = 18'(sum_distance2[j]) - 18'(limit[2]);
-      to_top = 18'(limit[3]) - 18'(sum_distance2[j]);
-      at_low[j] = !to_low[17];
-      at_high[j] = !to_high[17];
-      at_split[j] = !to_split[17];
-      at_top[j] = !to_top[17];
+      over = product[2 * j][19:16] != '0 || product[2 * j + 1][19:16] != '0 || sum[16];
+      sum_distance2[j] = {over, sum[15:0]};
+      at_low[j] = over || sum[15:0] >= limit[0];
+      at_high[j] = !over && limit[1] >= sum[15:0];
+      at_split[j] = over || sum[15:0] >= limit[2];
+      at_top[j] = !over && limit[3] >= sum[15:0];
     end
 
   always_ff @(posedge clk)
@@ -298,33 +294,30 @@ module seed_core import seed_pkg::*; (
   } hit_state_t;
 
   hit_state_t state_read [4];
-  logic [3:0] read_absorbed, absorbed_now, read_shared;
+  logic [3:0] read_absorbed, absorbed_now;
   hit_state_t state_write_data [4];
   logic       state_write;
   logic [3:0] state_write_step;
 
-  // Labels and scores of the four lanes are in one block RAM, and the
-  // absorbed flags in LUT RAM, because the flags take part in the list writes
-  // and the block RAM output is slow. The pass writes the other copy from the
-  // one read, so neither RAM needs read-during-write logic.
-  // label and score of lane j at 10 j
-  (* no_rw_check, ram_style = "block" *) logic [39:0] claim_memory [32];
+  // Labels, scores and shared flags of the four lanes are in one block RAM,
+  // and the absorbed flags in LUT RAM, because the flags take part in the
+  // list writes and the block RAM output is slow. The pass writes the other
+  // copy from the one read, so neither RAM needs read-during-write logic.
+  // label and score of lane j at 10 j, shared flags at 40
+  (* no_rw_check, ram_style = "block" *) logic [43:0] claim_memory [32];
   (* no_rw_check *) logic [3:0] absorbed_memory [32];
-  (* no_rw_check *) logic [3:0] shared_memory [32];
-  logic [39:0] claim_write_data, claim_read;
-  logic [3:0]  absorbed_write_data, shared_write_data;
+  logic [43:0] claim_write_data, claim_read;
+  logic [3:0]  absorbed_write_data;
 
   always_ff @(posedge clk) begin
     if (state_write) begin
       claim_memory[{!copy, state_write_step}] <= claim_write_data;
       absorbed_memory[{!copy, state_write_step}] <= absorbed_write_data;
-      shared_memory[{!copy, state_write_step}] <= shared_write_data;
     end
 
     // read one stage early to keep the RAMs off the list write path
     claim_read <= claim_memory[{copy, s3_step}];
     read_absorbed <= absorbed_now;
-    read_shared <= shared_memory[{copy, s3_step}];
   end
 
   assign absorbed_now = absorbed_memory[{copy, s3_step}];
@@ -334,21 +327,23 @@ module seed_core import seed_pkg::*; (
       logic [9:0] claim;
       hit_state_t next;
       claim = claim_read[10 * j +: 10];
-      state_read[j] = {claim[9:8], read_absorbed[j], read_shared[j], claim[7:0]};
+      state_read[j] = {claim[9:8], read_absorbed[j], claim_read[40 + j], claim[7:0]};
       next = state_write_data[j];
       claim_write_data[10 * j +: 10] = {next.label, next.score};
+      claim_write_data[40 + j] = next.shared;
       absorbed_write_data[j] = next.absorbed;
-      shared_write_data[j] = next.shared;
     end
 
   // labels and shared flags for the writer, three banks of four hits a word
-  logic [11:0] label_memory [64];
+  // The writer reads a bank that the pass never writes, and takes the word a
+  // cycle after it sends the group.
+  (* no_rw_check, ram_style = "block" *) logic [11:0] label_memory [64];
   logic [11:0] label_write_data;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (state_write) label_memory[{bank_next, state_write_step}] <= label_write_data;
-
-  assign label_word = label_memory[{bank_writer, label_group}];
+    label_word <= label_memory[{bank_writer, label_group}];
+  end
 
   // ---------------------------------------------------------------------------
   // scan: near and far lists, four banks each so that four lanes can append
@@ -466,7 +461,7 @@ module seed_core import seed_pkg::*; (
   // neighbours t and t + 1 of the only list
 
   logic [4:0] near_index, far_index;
-  logic [4:0] pairs, issued;
+  logic [4:0] pairs, issued, next_issued;
   logic       both_lists, single_near, no_pair;
   logic [4:0] pairs_now;
 
@@ -475,9 +470,9 @@ module seed_core import seed_pkg::*; (
 
   always_comb begin
     logic [6:0] longer, wanted;
-    longer = near_count > far_count ? near_count : far_count;
+    longer = far_count < near_count ? near_count : far_count;
     wanted = both_lists ? longer : near_none && far_none ? 7'd0 : near_count + far_count - 7'd1;
-    pairs_now = wanted > 7'(settings.max_triplets) ? settings.max_triplets : 5'(wanted);
+    pairs_now = 7'(settings.max_triplets) < wanted ? settings.max_triplets : 5'(wanted);
   end
 
   always_comb
@@ -500,6 +495,12 @@ module seed_core import seed_pkg::*; (
   // asks whether there is a pair at all and the count is kept for the walk.
   assign no_pair = settings.max_triplets == '0 || (near_none && far_few) || (far_none && near_few);
   assign walk_issue = (state == LOAD && !no_pair) || (state == WALK && issued != pairs);
+  assign next_issued = 5'(increment(10'(issued), 1'b1));
+
+  logic [5:0] near_next_index, far_next_index;
+
+  assign near_next_index = 6'(increment(10'(near_index), 1'b1));
+  assign far_next_index = 6'(increment(10'(far_index), 1'b1));
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -510,12 +511,12 @@ module seed_core import seed_pkg::*; (
       far_index <= '0;
     end else if (walk_issue) begin
       if (both_lists) begin
-        near_index <= 7'(near_index) + 7'd1 == near_count ? 5'd0 : near_index + 5'd1;
-        far_index <= 7'(far_index) + 7'd1 == far_count ? 5'd0 : far_index + 5'd1;
+        near_index <= 7'(near_next_index) == near_count ? 5'd0 : 5'(near_next_index);
+        far_index <= 7'(far_next_index) == far_count ? 5'd0 : 5'(far_next_index);
       end else if (single_near)
-        near_index <= near_index + 5'd1;
+        near_index <= 5'(near_next_index);
       else
-        far_index <= far_index + 5'd1;
+        far_index <= 5'(far_next_index);
     end
 
   // ---------------------------------------------------------------------------
@@ -524,7 +525,7 @@ module seed_core import seed_pkg::*; (
   // lengths and determinant
   logic        w3_valid, w4_valid;
   logic signed [10:0] w2_ax, w2_ay, w2_bx, w2_by, w3_ax, w3_ay, w3_bx, w3_by;
-  logic [17:0] w4_divisor;
+  logic [16:0] w4_divisor;
   logic        w4_det_negative, w4_det_zero;
   logic        w4_c2_short;
 
@@ -564,7 +565,7 @@ module seed_core import seed_pkg::*; (
         w4_valid <= w3_valid;
         w4_det_negative <= forward[19];
         w4_det_zero <= forward == '0;
-        w4_divisor <= forward[19] ? {backward[16:0], 1'b0} : {forward[16:0], 1'b0};
+        w4_divisor <= forward[19] ? backward : forward[16:0];
       end
     end
 
@@ -573,7 +574,7 @@ module seed_core import seed_pkg::*; (
 
   // numerators
   logic        w5_valid;
-  logic [17:0] w5_divisor;
+  logic [16:0] w5_divisor;
   logic        w5_det_negative, w4_keep;
 
   assign w4_keep = w4_valid && !w4_det_zero && !w4_c2_short;
@@ -591,7 +592,7 @@ module seed_core import seed_pkg::*; (
 
   logic        w6_valid, w6_negative_x, w6_negative_y;
   logic [24:0] w6_num_x, w6_num_y;
-  logic [17:0] w6_divisor;
+  logic [16:0] w6_divisor;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -616,9 +617,15 @@ module seed_core import seed_pkg::*; (
       w6_divisor <= w5_divisor;
     end
 
-  // quotients below 64, one bit a stage, the first stage also checks the range
+  // Quotients below 64, one bit a stage, the first stage also checks the
+  // range. The divisor is |det|, and each stage adds it to or subtracts it
+  // from the remainder shifted one bit further, which is the step of 2 |det|
+  // against the remainder. The stages do not restore: after a negative
+  // remainder the next stage adds, which gives the same quotient bits and
+  // needs no select on the remainder. With a quotient below 64 every
+  // remainder lies within |det| of zero, so 18 bits hold it.
   logic        div_valid [7], div_negative_x [7], div_negative_y [7];
-  logic [17:0] div_divisor [7];
+  logic [16:0] div_divisor [7];
   logic [24:0] div_rem_x [7], div_rem_y [7];
   logic [5:0]  div_q_x [7], div_q_y [7];
 
@@ -627,9 +634,10 @@ module seed_core import seed_pkg::*; (
   for (genvar g = 0; g < 6; g++) begin : g_divide
     localparam int BIT = 5 - g;
     logic        in_valid, in_negative_x, in_negative_y;
-    logic [17:0] in_divisor;
+    logic [16:0] in_divisor;
     logic [24:0] in_rem_x, in_rem_y, rem_x, rem_y;
     logic [5:0]  in_q_x, in_q_y;
+    logic [17:0] trial_x, trial_y;
     logic        bit_x, bit_y, in_range;
 
     if (g == 0) begin : g_first
@@ -641,7 +649,9 @@ module seed_core import seed_pkg::*; (
       assign in_rem_y = w6_num_y;
       assign in_q_x = '0;
       assign in_q_y = '0;
-      assign in_range = 20'(w6_num_x >> 6) < 20'(w6_divisor) && 20'(w6_num_y >> 6) < 20'(w6_divisor);
+      assign in_range = 18'(w6_num_x >> 7) < 18'(w6_divisor) && 18'(w6_num_y >> 7) < 18'(w6_divisor);
+      assign trial_x = 18'(w6_num_x >> 6) - 18'(w6_divisor);
+      assign trial_y = 18'(w6_num_y >> 6) - 18'(w6_divisor);
     end else begin : g_next
       assign in_valid = div_valid[g];
       assign in_negative_x = div_negative_x[g];
@@ -652,19 +662,15 @@ module seed_core import seed_pkg::*; (
       assign in_q_x = div_q_x[g];
       assign in_q_y = div_q_y[g];
       assign in_range = 1'b1;
+
+      seed_carry step_x (.a(18'(in_rem_x >> (BIT + 1))), .b(18'(in_divisor)), .subtract(in_q_x[BIT + 1]), .sum(trial_x));
+      seed_carry step_y (.a(18'(in_rem_y >> (BIT + 1))), .b(18'(in_divisor)), .subtract(in_q_y[BIT + 1]), .sum(trial_y));
     end
 
-    always_comb begin
-      logic [19:0] trial_x, trial_y;
-      trial_x = 20'(in_rem_x >> BIT) - 20'(in_divisor);
-      trial_y = 20'(in_rem_y >> BIT) - 20'(in_divisor);
-      bit_x = !trial_x[19];
-      bit_y = !trial_y[19];
-      rem_x = in_rem_x;
-      rem_y = in_rem_y;
-      if (bit_x) rem_x = 25'(trial_x) << BIT | (in_rem_x & 25'((1 << BIT) - 1));
-      if (bit_y) rem_y = 25'(trial_y) << BIT | (in_rem_y & 25'((1 << BIT) - 1));
-    end
+    assign bit_x = !trial_x[17];
+    assign bit_y = !trial_y[17];
+    assign rem_x = 25'(trial_x[16:0]) << (BIT + 1) | (in_rem_x & 25'((2 << BIT) - 1));
+    assign rem_y = 25'(trial_y[16:0]) << (BIT + 1) | (in_rem_y & 25'((2 << BIT) - 1));
 
     always_ff @(posedge clk)
       if (rst) begin
@@ -810,17 +816,19 @@ module seed_core import seed_pkg::*; (
         leader_y_high[leader_pick] <= circle_y_high;
         leader_votes[leader_pick] <= 5'd1;
       end else
-        leader_votes[leader_pick] <= leader_votes[leader_pick] + 5'd1;
+        leader_votes[leader_pick] <= 5'(increment(10'(leader_votes[leader_pick]), 1'b1));
     end
 
-  // sums in LUT RAM, added one stage after the match
+  // Sums in registers, added one stage after the match. With two leaders the
+  // read is a two-way select that also clears the base of a new leader,
+  // which is smaller than a LUT RAM and its clear.
   typedef struct packed {
     logic signed [14:0] x;
     logic signed [14:0] y;
     logic [16:0]        radius2;
   } sums_t;
 
-  sums_t      sums_memory [LEADERS];
+  (* ram_style = "logic" *) sums_t sums_memory [LEADERS];
   sums_t      sums_read;
   logic signed [9:0] add_x, add_y;
   logic [11:0] add_radius2;
@@ -852,7 +860,7 @@ module seed_core import seed_pkg::*; (
     most = '0;
     best = '0;
     for (int m = 0; m < LEADERS; m++)
-      if (leader_used[m] && leader_votes[m] > most) begin
+      if (leader_used[m] && most < leader_votes[m]) begin
         most = leader_votes[m];
         best = LEADER_BITS'(m);
       end
@@ -1042,15 +1050,28 @@ module seed_core import seed_pkg::*; (
 
   logic [6:0] own_total, claim_total, free_total;
   logic [2:0][6:0] steal_total, shared_total;
-  // Shared hits are counted per lane and ring, at most 16 a lane, and summed
-  // only when a ring is accepted. A sum over the lanes in the pass cycle
-  // would follow the score compare of the take and miss the clock on grade 7.
-  logic [3:0][2:0][4:0] shared_lane;
+
+  // Shared hits are counted a cycle after the pass, because a sum over the
+  // lanes in the pass cycle would follow the score compare of the take and
+  // miss the clock on grade 7. The last lanes of a pass arrive in the cycle
+  // of the decision, which takes the count with them.
+  logic [11:0]     shared_late;
+  logic [2:0][6:0] shared_count;
 
   always_comb
     for (int r = 0; r < 3; r++)
-      shared_total[r] = 7'(shared_lane[0][r]) + 7'(shared_lane[1][r]) + 7'(shared_lane[2][r]) +
-                        7'(shared_lane[3][r]);
+      shared_total[r] = shared_count[r] +
+                        7'(ones({shared_late[9 + r], shared_late[6 + r], shared_late[3 + r], shared_late[r]}));
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      shared_late <= '0;
+      shared_count <= '0;
+    end else begin
+      shared_late <= p5_active ? shared_with : '0;
+      shared_count <= state == SETUP1 ? '0 : shared_total;
+    end
+
   logic [2:0][5:0] next_anchors;
   logic [1:0] next_found;
 
@@ -1060,7 +1081,6 @@ module seed_core import seed_pkg::*; (
       claim_total <= '0;
       free_total <= '0;
       steal_total <= '0;
-      shared_lane <= '0;
       next_anchors <= '0;
       next_found <= '0;
     end else if (state == SETUP1) begin
@@ -1068,7 +1088,6 @@ module seed_core import seed_pkg::*; (
       claim_total <= '0;
       free_total <= '0;
       steal_total <= '0;
-      shared_lane <= '0;
       next_anchors <= '0;
       next_found <= '0;
     end else if (p5_active) begin
@@ -1088,10 +1107,8 @@ module seed_core import seed_pkg::*; (
       own_total <= own_total + 7'(ones(own));
       claim_total <= claim_total + 7'(ones(take));
       free_total <= free_total + 7'(ones(free));
-      for (int r = 0; r < 3; r++) begin
+      for (int r = 0; r < 3; r++)
         steal_total[r] <= steal_total[r] + 7'(ones({steal[9 + r], steal[6 + r], steal[3 + r], steal[r]}));
-        for (int j = 0; j < 4; j++) shared_lane[j][r] <= shared_lane[j][r] + 5'(shared_with[3 * j + r]);
-      end
       next_anchors <= found_anchors;
       next_found <= found[1:0];
     end
@@ -1103,7 +1120,7 @@ module seed_core import seed_pkg::*; (
   assign accept = state == DECIDE && own_total >= min_hits;
   assign retry_attempt = state == CHECK ? attempt : attempt + 2'd1;
   assign stop_retry = retry_attempt >= settings.max_anchors || free_count < min_hits ||
-                      7'(retry_attempt) >= free_count;
+                      (free_count[6:2] == '0 && retry_attempt >= free_count[1:0]);
   assign stop_accept = rings == 2'd2 || settings.max_anchors == 2'd0 || free_total < min_hits;
   assign stop = (accept ? stop_accept : stop_retry) || anchors_spent;
   assign next_anchor = accept ? next_anchors[0] : anchors[retry_attempt];
@@ -1116,8 +1133,18 @@ module seed_core import seed_pkg::*; (
       default: decide_now = 1'b0;
     endcase
 
-  assign scan_clear = decide_now;
-  assign leader_clear = decide_now;
+  // The lists and the leaders are cleared a cycle after the decision, which
+  // keeps the clears off the decision path. That is soon enough, because no
+  // circle is in flight at a decision and the next scan's first flags come
+  // four cycles later.
+  logic decided;
+
+  always_ff @(posedge clk)
+    if (rst) decided <= 1'b0;
+    else decided <= decide_now;
+
+  assign scan_clear = decided;
+  assign leader_clear = decided;
 
   // ---------------------------------------------------------------------------
   // control
@@ -1133,7 +1160,7 @@ module seed_core import seed_pkg::*; (
       ring_shared <= '0;
       state <= IDLE;
       tail <= '0;
-      steps <= '0;
+      last_group <= '0;
       step <= '0;
       wait_count <= '0;
       rings <= '0;
@@ -1202,14 +1229,15 @@ module seed_core import seed_pkg::*; (
         case (state)
           IDLE:
             if (start) begin
-              tail <= hit_count > 7'd64 ? 2'd0 : hit_count[1:0];
-              steps <= hit_count > 7'd64 ? 5'd16 : 5'((hit_count + 7'd3) >> 2);
+              // a record holds 1 to 64 hits
+              tail <= hit_count[6] ? 2'd0 : hit_count[1:0];
+              last_group <= hit_count[6] ? 4'd15 : hit_count[5:2] - 4'(hit_count[1:0] == 2'd0);
               rings <= '0;
               attempt <= '0;
               anchors_left <= settings.max_anchors_total;
               anchors_spent <= settings.max_anchors_total == 4'd0;
-              free_count <= hit_count > 7'd64 ? 7'd64 : hit_count;
-              total_hits <= hit_count > 7'd64 ? 7'd64 : hit_count;
+              free_count <= hit_count[6] ? 7'd64 : hit_count;
+              total_hits <= hit_count[6] ? 7'd64 : hit_count;
               anchors <= {6'd2, 6'd1, 6'd0};
               ring_total <= '0;
               ring_shared <= '0;
@@ -1237,11 +1265,11 @@ module seed_core import seed_pkg::*; (
 
           // a single pair leaves the walk one cycle late, and waits one less
           WALK: begin
-            issued <= issued + 5'd1;
+            issued <= next_issued;
             if (issued == pairs) begin
               wait_count <= 4'd13;
               state <= WALK_WAIT;
-            end else if (issued + 5'd1 == pairs) begin
+            end else if (next_issued == pairs) begin
               wait_count <= 4'd14;
               state <= WALK_WAIT;
             end

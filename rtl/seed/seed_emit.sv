@@ -1,5 +1,5 @@
 // Sub-event writer of one seed unit
-module seed_emit import rich_pkg::*; #(
+module seed_emit import rich_pkg::*, seed_pkg::*; #(
   parameter int SLOT_BITS = 3
 ) (
   input  logic              clk,
@@ -19,7 +19,7 @@ module seed_emit import rich_pkg::*; #(
   input  logic [2:0][6:0]   ring_hits,
   input  logic [2:0]        ring_kept,
 
-  // final labels and shared flags, four hits a word
+  // final labels and shared flags, four hits a word, a cycle after the group
   output logic [3:0]        label_group,
   input  logic [11:0]       label_word,
 
@@ -64,7 +64,7 @@ module seed_emit import rich_pkg::*; #(
   logic [3:0] group, mask_group;
   logic [3:0] mask, fetched, lowest, rest;
   logic [1:0] lane;
-  logic [6:0] sent;
+  logic [6:0] sent, next_sent;
   logic       pending, pending_last;
   logic       more, fetch_hit, advance;
   logic [19:0] root_value;
@@ -73,7 +73,18 @@ module seed_emit import rich_pkg::*; #(
   logic [3:0]  root_left;
   logic        root_ready;
 
-  assign label_group = group;
+  // The label words come from block RAM. It is read at the group after the
+  // current one, or at group 0 before the hits, so that its address comes
+  // from registers alone. The current word is the RAM output in the cycle
+  // after the group moves on, and the word kept from the cycle before
+  // otherwise.
+  logic [11:0] label_current, label_kept;
+  logic        label_fresh;
+
+  assign label_group = state == HITS ? group + 4'd1 : 4'd0;
+  assign label_current = label_fresh ? label_word : label_kept;
+
+  always_ff @(posedge clk) label_kept <= label_current;
 
   // rings that kept too few hits are skipped here
   assign next_ring = ring == 2'd0 && second_kept ? 2'd1 : 2'd2;
@@ -81,11 +92,13 @@ module seed_emit import rich_pkg::*; #(
 
   always_comb begin
     for (int j = 0; j < 4; j++)
-      fetched[j] = !label_word[3 * j + 2] && (label_word[3 * j +: 2] == ring + 2'd1 || label_word[3 * j +: 2] == 2'd0);
+      fetched[j] = !label_current[3 * j + 2] &&
+                   (label_current[3 * j +: 2] == ring + 2'd1 || label_current[3 * j +: 2] == 2'd0);
     lowest = mask & (~mask + 4'd1);
     rest = mask & ~lowest;
     lane = lowest[1] ? 2'd1 : lowest[2] ? 2'd2 : lowest[3] ? 2'd3 : 2'd0;
     more = sent != held_hits[ring];
+    next_sent = 7'(increment(10'(sent), 1'b1));
     advance = !pending || write_ready;
     fetch_hit = state == HITS && advance && !(pending && pending_last) && more && mask != '0;
   end
@@ -145,6 +158,7 @@ module seed_emit import rich_pkg::*; #(
       out <= '0;
       group <= '0;
       mask_group <= '0;
+      label_fresh <= 1'b1;
       mask <= '0;
       sent <= '0;
       pending <= 1'b0;
@@ -154,6 +168,7 @@ module seed_emit import rich_pkg::*; #(
       release_queue <= '0;
     end else begin
       release_pulse <= 1'b0;
+      label_fresh <= state != HITS || (advance && (!fetch_hit || rest == '0));
       case (state)
         IDLE:
           if (load) begin
@@ -169,7 +184,7 @@ module seed_emit import rich_pkg::*; #(
             second_kept <= ring_kept[1];
             ring <= first_ring;
             out <= '0;
-            if (ring_count == 2'd0) state <= NO_RING;
+            if (ring_kept == '0) state <= NO_RING;
             else state <= HEADER;
           end
 
@@ -188,8 +203,8 @@ module seed_emit import rich_pkg::*; #(
 
         HITS: if (advance) begin
           pending <= fetch_hit;
-          pending_last <= fetch_hit && sent + 7'd1 == held_hits[ring];
-          if (fetch_hit) sent <= sent + 7'd1;
+          pending_last <= fetch_hit && next_sent == held_hits[ring];
+          if (fetch_hit) sent <= next_sent;
           if (!fetch_hit || rest == '0) begin
             mask <= fetched;
             mask_group <= group;

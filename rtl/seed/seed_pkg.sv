@@ -36,4 +36,16 @@ package seed_pkg;
     4'd6                                    // max_anchors_total
   };
 
+  // Short counters in logic cells. Yosys builds every sum of five bits and
+  // more on a carry chain, and nextpnr adds a carry cell at each end of a
+  // chain, so a counter of a few bits costs less as plain logic.
+  function automatic logic [9:0] increment(input logic [9:0] value, input logic enable);
+    logic carry;
+    carry = enable;
+    for (int i = 0; i < 10; i++) begin
+      increment[i] = value[i] ^ carry;
+      carry = carry & value[i];
+    end
+  endfunction
+
 endpackage
