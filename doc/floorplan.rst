@@ -81,5 +81,8 @@ address bit the signal of another address bit of the same RAM, on the read
 and the write port, so that each word keeps a location of its own, and ties
 high every carry input that the cell's function ignores. About 1,400 constant
 pins are left, mostly multiplier mode pins and the carry cells that nextpnr
-adds itself. The netlists that the simulations read are written after this
-step.
+adds itself. The same script leaves open every carry output that nothing
+reads. nextpnr adds a logic cell after the last carry cell of a chain whose
+carry output has a net, even one without loads, and on 33bef17 that came to
+2,240 logic cells (73,039 against 70,799 packed). The netlists that the
+simulations read are written after this step.

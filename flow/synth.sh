@@ -44,9 +44,12 @@ yosys -q -l "$out/$top.log" -p "
 
 # nextpnr routes every constant input that it cannot fold into a cell from one
 # LUT, which then reaches most of the die. Constant address bits of the LUT
-# RAMs and don't-care carry inputs are moved onto live pins first, and the
-# netlist for simulation is written from the result.
+# RAMs and don't-care carry inputs are moved onto live pins first, and carry
+# outputs that nothing reads are left open, or nextpnr adds a cell to each.
+# The netlist for simulation is written from the result, with an open port in
+# place of the undefined constant that Icarus does not take on an output.
 python3 scripts/constant_pins.py $out/${top}_mapped.json $out/$top.json > "$out/constant_pins.txt"
 cat "$out/constant_pins.txt"
 yosys -q -p "read_json $out/$top.json; write_verilog -noattr $out/${top}_netlist.v"
+sed -i "s/\.COUT(1'hx)/.COUT()/" $out/${top}_netlist.v
 echo "synth: $out/$top.json"

@@ -13,6 +13,9 @@ carry cells of the die. We rewrite two kinds of pin:
 - A carry cell input C or D tied low whose LUT function does not depend on it
   is tied high instead, which nextpnr folds into the cell. The carry generate
   reads only A and B.
+- A carry output that nothing reads is left unconnected. nextpnr adds a logic
+  cell after the last carry cell of a chain whose carry output has a net, even
+  a net without loads.
 
   scripts/constant_pins.py in.json out.json
   scripts/constant_pins.py --self-test
@@ -91,7 +94,11 @@ def lut_ram(cell, used, counts):
                 counts["data"] += 1
 
 
-def carry(cell, counts):
+def carry(cell, used, counts):
+    carry_out = cell["connections"].get("COUT", ["x"])[0]
+    if not is_constant(carry_out) and carry_out != "x" and carry_out not in used:
+        cell["connections"]["COUT"] = ["x"]
+        counts["carry_out"] += 1
     for half in ("0", "1"):
         init = bits_of(cell["parameters"]["INIT" + half], 16)
         for pin, index in (("C", 2), ("D", 3)):
@@ -138,8 +145,13 @@ def self_test():
     for init, pin, expect in ((0x6A6A, "D0", ["1"]), (0x665A, "D0", ["0"]), (0x6A6A, "C0", ["0"])):
         cell = {"parameters": {"INIT0": format(init, "016b"), "INIT1": format(init, "016b")},
                 "connections": {pin: ["0"]}}
-        carry(cell, {"carry": 0})
+        carry(cell, set(), {"carry": 0, "carry_out": 0})
         if cell["connections"][pin] != expect:
+            failures += 1
+    for read, expect in ((set(), ["x"]), ({9}, [9])):
+        cell = {"parameters": {"INIT0": "0" * 16, "INIT1": "0" * 16}, "connections": {"COUT": [9]}}
+        carry(cell, read, {"carry": 0, "carry_out": 0})
+        if cell["connections"]["COUT"] != expect:
             failures += 1
     if failures:
         raise SystemExit("constant_pins: self-test FAILED, %d mismatches" % failures)
@@ -153,7 +165,7 @@ def main():
     if len(sys.argv) != 3:
         raise SystemExit("usage: constant_pins.py in.json out.json")
     design = json.load(open(sys.argv[1]))
-    counts = {"address": 0, "data": 0, "carry": 0}
+    counts = {"address": 0, "data": 0, "carry": 0, "carry_out": 0}
     for module in design["modules"].values():
         if module.get("attributes", {}).get("blackbox") or "cells" not in module:
             continue
@@ -162,10 +174,10 @@ def main():
             if cell["type"] == "TRELLIS_DPR16X4":
                 lut_ram(cell, used, counts)
             elif cell["type"] == "CCU2C":
-                carry(cell, counts)
+                carry(cell, used, counts)
     json.dump(design, open(sys.argv[2], "w"))
-    print("constant_pins: %d LUT RAM address pins, %d data pins, %d carry pins moved off constants"
-          % (counts["address"], counts["data"], counts["carry"]))
+    print("constant_pins: %d LUT RAM address pins, %d data pins, %d carry pins moved off constants, "
+          "%d unread carry outputs left open" % (counts["address"], counts["data"], counts["carry"], counts["carry_out"]))
 
 
 if __name__ == "__main__":
