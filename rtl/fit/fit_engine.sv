@@ -54,7 +54,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic               ctx_malformed [2];
   logic               kept_ram [128];
   logic [15:0]        ctx_radius [2];
-  logic [15:0]        ctx_radius_last [2];
+  (* ram_style = "logic" *) logic [15:0] ctx_radius_last [2];
 
   // settings banks
   // A whole event runs on the bank that cfg_select names at its header, a
@@ -655,7 +655,8 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // Band limits are kept in units of 64, which is exact because 64 z has six
   // zero bits. A lower limit with any of its low six bits set rounds up, done
   // by its odd bit as the lowest bit of the compare.
-  logic [86:0] circle_ram [2];
+  // Two words each, so flip-flops and a select cost less than a LUT RAM.
+  (* ram_style = "logic" *) logic [86:0] circle_ram [2];
   logic [17:0] circle_low, circle_high;
   logic        circle_low_odd, circle_low_over, circle_high_over;
   logic [23:0] circle_rsq, circle_threshold;
@@ -679,7 +680,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // context can follow the load of the other, whose bank may differ. It is
   // picked a stage early, and a header one stage ahead passes its own square
   // on, so the compare still starts from a register.
-  logic [15:0] reach_square [2];
+  (* ram_style = "logic" *) logic [15:0] reach_square [2];
   logic [15:0] p5_reach_square;
 
   always_ff @(posedge clk) begin
