@@ -52,7 +52,6 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic               ctx_short [2];
   logic [6:0]         ctx_kept_count [2];
   logic               ctx_malformed [2];
-  logic               kept_ram [128];
   logic [15:0]        ctx_radius [2];
   (* ram_style = "logic" *) logic [15:0] ctx_radius_last [2];
 
@@ -145,6 +144,24 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   always_ff @(posedge clk) begin
     if (ram_write) hit_ram[ram_write_address] <= ram_write_data;
     ram_data <= hit_ram[ram_read_address];
+  end
+
+  // pass flags
+  // Whether each hit passed the last pass of its context, at 0 to 63 for
+  // each context like the hits. The flag is read with the slot and carried
+  // to stage 6, where the same pass writes its own. A context's next pass
+  // starts only after its token is decided, so every write of one pass
+  // lands before the next pass reads.
+  (* ram_style = "block" *) logic kept_ram [128];
+  logic       kept_write, kept_write_data;
+  logic [6:0] kept_read_address, kept_write_address;
+  logic       kept_read;
+  logic [4:0] kept_delay;
+
+  always_ff @(posedge clk) begin
+    if (kept_write) kept_ram[kept_write_address] <= kept_write_data;
+    kept_read  <= kept_ram[kept_read_address];
+    kept_delay <= {kept_delay[3:0], kept_read};
   end
 
   // ---------------------------------------------------------------------------
@@ -331,6 +348,8 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   assign slot_first     = slot_hit && first_pending;
   assign slot_index     = round_turn ? issue_index[5:0] : load_hits[5:0];
   assign slot_token     = turn_last && !turn_granted;
+
+  assign kept_read_address = {turn_ctx, slot_index};
 
   always_comb begin
     slot_token_kind = TOKEN_ROUND;
@@ -771,7 +790,10 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic               kept_before;
   logic               sums_clear;
 
-  assign kept_before = kept_ram[{p6_ctx, p6_index}];
+  assign kept_before        = kept_delay[4];
+  assign kept_write         = p6_valid;
+  assign kept_write_address = {p6_ctx, p6_index};
+  assign kept_write_data    = p6_in_band;
 
   // per-hit terms of the outlier count, negated so that its test is the sign
   logic [7:0]         p6_outlier_limit;
@@ -1279,7 +1301,6 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     if (word_is_header) ref_select[turn_ctx] <= 1'b0;
     if (p7_token && p7_token_kind == TOKEN_LOAD && token_anchor) ref_select[p7_ctx] <= 1'b1;
     if (ref_solve_write) ref_select[solve_ctx] <= !ref_select[solve_ctx];
-    if (p6_valid) kept_ram[{p6_ctx, p6_index}] <= p6_in_band;
 
     if (p7_token && p7_token_kind == TOKEN_ROUND) begin
       ctx_kept_count[p7_ctx] <= sum_n;
