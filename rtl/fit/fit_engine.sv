@@ -75,7 +75,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic       turn_started, turn_long;
   logic       turn_done;
   logic       turn_from_sub;
-  logic [6:0] issue_index;
+  logic [6:0] issue_index, issue_next;
   logic       first_pending;
   logic       last_ctx;
   logic       p7_ctx;
@@ -145,6 +145,23 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     if (ram_write) hit_ram[ram_write_address] <= ram_write_data;
     ram_data <= hit_ram[ram_read_address];
   end
+
+  // The counters below add one bit, and are written as logic because a
+  // carry chain of three or four cells costs more: nextpnr puts a feed-in
+  // and a feed-out cell at the ends of every chain.
+  function automatic logic [7:0] increment(input logic [7:0] value, input logic enable);
+    logic carry;
+    carry = enable;
+    for (int i = 0; i < 8; i++) begin
+      increment[i] = value[i] ^ carry;
+      carry        = carry && value[i];
+    end
+  endfunction
+
+  function automatic logic less(input logic [7:0] left, input logic [7:0] right);
+    less = 1'b0;
+    for (int i = 0; i < 8; i++) less = left[i] == right[i] ? less : right[i];
+  endfunction
 
   // pass flags
   // Whether each hit passed the last pass of its context, at 0 to 63 for
@@ -365,7 +382,8 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // A candidate turn reads the header until the answer comes, so that a grant
   // finds it at the memory output. A candidate turn issues no hits, so its
   // issue_index, still zero at the answer, counts the words streamed.
-  assign ram_read_address = streaming  ? {1'b0, turn_ctx, 6'(issue_index + 7'(stream_load))} :
+  assign issue_next       = 7'(increment(8'(issue_index), issue || stream_load));
+  assign ram_read_address = streaming  ? {1'b0, turn_ctx, issue_next[5:0]} :
                             answer_now ? {1'b0, turn_ctx, 6'd0} :
                                          {turn_kind == TURN_CAND, turn_ctx, issue_index[5:0]};
 
@@ -804,7 +822,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   assign outlier_kept   = 16'(p6_outlier_limit);
   assign outlier_failed = 16'(p6_outlier_limit) - 16'sd64;
 
-  assign sum_n_next  = !p6_valid ? sum_n : p6_first ? 7'(p6_in_band) : sum_n + 7'(p6_in_band);
+  assign sum_n_next  = !p6_valid ? sum_n : p6_first ? 7'(p6_in_band) : 7'(increment(8'(sum_n), p6_in_band));
   // The terms of a hit outside the band are gated inside the carry cells.
   fit_carry #(.WIDTH(16)) add_u  (.a(sum_u),  .b(p6_u),       .c({16{p6_kept}}), .d(1'b0), .carry_in(1'b0), .sum(sum_u_next));
   fit_carry #(.WIDTH(16)) add_v  (.a(sum_v),  .b(p6_v),       .c({16{p6_kept}}), .d(1'b0), .carry_in(1'b0), .sum(sum_v_next));
@@ -856,7 +874,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     .carry_in(1'b0), .sum(residual_next));
   fit_carry #(.WIDTH(16), .INIT(16'h665A)) add_outliers (
     .a(sum_outliers), .b(outlier_kept), .c(outlier_failed), .d(p6_in_band), .carry_in(1'b0), .sum(outliers_next));
-  assign changed_next = sum_changed + 7'(p6_in_band != kept_before);
+  assign changed_next = 7'(increment(8'(sum_changed), p6_in_band != kept_before));
 
   always_ff @(posedge clk) begin
     sum_n <= sum_n_next;
@@ -962,8 +980,9 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // token finds unchanged. The context's hit count cannot change meanwhile,
   // because its next header comes after the token's decision.
   always_ff @(posedge clk) begin
-    token_short    <= sum_n_next < 7'd3;
-    token_few_kept <= {sum_n_next, 1'b0} < {1'b0, ctx_count[p6_ctx]} && ctx_count[p6_ctx] >= 7'd3;
+    token_short    <= sum_n_next[6:2] == '0 && !(&sum_n_next[1:0]);
+    token_few_kept <= less({sum_n_next, 1'b0}, {1'b0, ctx_count[p6_ctx]}) &&
+                      (ctx_count[p6_ctx][6:2] != '0 || &ctx_count[p6_ctx][1:0]);
   end
   logic       token_malformed;
 
@@ -1128,15 +1147,15 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
       if (turn_active) begin
         // turn_long marks TURN_MIN - 1 cycles, kept as a flag to keep the
         // compare out of the path from one turn's end to the next turn
-        if (!turn_long) turn_timer <= turn_timer + 1'b1;
+        if (!turn_long) turn_timer <= $bits(turn_timer)'(increment(8'(turn_timer), 1'b1));
         turn_started <= 1'b1;
         if (work_done_now) turn_done <= 1'b1;
         // issue_open and issue_final track issue_index < turn_count and
         // issue_index == turn_count - 1 without a compare in the turn loop
-        if (issue || stream_load) issue_index <= issue_index + 7'd1;
+        issue_index <= issue_next;
         if (issue) begin
           issue_open    <= !issue_final;
-          issue_final   <= issue_index + 7'd2 == turn_count;
+          issue_final   <= {6'(increment(8'(issue_index[6:1]), 1'b1)), issue_index[0]} == turn_count;
           first_pending <= 1'b0;
         end
       end
@@ -1154,7 +1173,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
         if (!ctx_sub[turn_ctx] || load_seeds >= 2'd2 || load_hits != 8'd0) load_bad <= 1'b1;
       end
       if (word_is_hit) begin
-        load_hits <= load_hits == 8'hFF ? 8'hFF : load_hits + 8'd1;
+        load_hits <= increment(load_hits, load_hits != 8'hFF);
         if (ctx_sub[turn_ctx] && load_seeds < 2'd2) load_bad <= 1'b1;
         if (load_hits < 8'd64) first_pending <= 1'b0;
       end
@@ -1290,7 +1309,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
                                  (word_is_hit && ctx_sub[turn_ctx] && load_seeds < 2'd2) ||
                                  (ctx_sub[turn_ctx] && load_seeds != 2'd2) ||
                                  turn_count == 7'd0 || turn_count > 7'd64 ||
-                                 8'(turn_count) != load_hits + 8'(word_is_hit);
+                                 8'(turn_count) != increment(load_hits, word_is_hit);
     end
 
     if (answer_now && (answer_grant || cand_grant))
@@ -1383,7 +1402,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
 
 
   // candidate stream
-  assign stream_load = streaming && (!cand_valid || cand_ready) && issue_index < turn_count &&
+  assign stream_load = streaming && (!cand_valid || cand_ready) && less(8'(issue_index), 8'(turn_count)) &&
                        !(cand_valid && cand_data[35:34] == TAG_LAST);
   assign cand_hits = turn_count;
 

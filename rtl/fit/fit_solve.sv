@@ -440,10 +440,15 @@ module fit_solve import fit_pkg::*; (
   assign det_top   = top_bit(wide_y[34:0]);
   assign shift_sum = 8'(wide_shift) + shift_part;
 
+  // shift_a + 17 as 16 + (shift_a + 1), so that one carry chain forms the part
+  logic [3:0] shift_a_next;
+
+  assign shift_a_next = {&shift_a, shift_a[2] ^ (&shift_a[1:0]), shift_a[1] ^ shift_a[0], !shift_a[0]};
+
   // shift_d for Cuz and Cvz, the leading one of det, then shift for the numerators
   always_ff @(posedge clk) begin
     if (step[4]) wide_shift <= 6'(bit_length(64'(size_d[31:17])) + 7'd10);
-    if (step[5]) shift_part <= 8'(shift_a) - 8'(wide_shift) + 8'sd17;
+    if (step[5]) shift_part <= {4'b0001, shift_a_next} - 8'(wide_shift);
     if (step[7]) wide_shift <= det_top;
     if (step[8]) wide_shift <= 6'(shift_sum);
   end
