@@ -52,8 +52,8 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic               ctx_short [2];
   logic [6:0]         ctx_kept_count [2];
   logic               ctx_malformed [2];
-  logic [15:0]        ctx_radius [2];
-  (* ram_style = "logic" *) logic [15:0] ctx_radius_last [2];
+  (* ram_style = "logic" *) logic [15:0] ctx_radius [2];
+  (* ram_style = "logic" *) logic [15:0] ctx_radius_tested [2];
 
   // settings banks
   // A whole event runs on the bank that cfg_select names at its header, a
@@ -1322,6 +1322,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     if (ref_solve_write) ref_select[solve_ctx] <= !ref_select[solve_ctx];
 
     if (p7_token && p7_token_kind == TOKEN_ROUND) begin
+      if (token_candidate) ctx_radius_tested[p7_ctx] <= ctx_radius[p7_ctx];
       ctx_kept_count[p7_ctx] <= sum_n;
       ctx_stop[p7_ctx]       <= token_stop;
       ctx_short[p7_ctx]      <= !token_stop && token_short;
@@ -1334,14 +1335,13 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     if (turn_last && turn_granted) begin
       provisional_event  <= ctx_event[turn_ctx];
       provisional_center <= ref_token_center;
-      provisional_radius <= tested_solved ? ctx_radius_last[turn_ctx] : ctx_radius[turn_ctx];
+      provisional_radius <= ctx_radius_tested[turn_ctx];
       provisional_hits   <= ctx_kept_count[turn_ctx];
     end
     if (word_is_header) ctx_solve_failed[turn_ctx] <= 1'b0;
     if (solve_step[STEP_READY]) ctx_solve_failed[solve_ctx] <= solve_fail;
     if (solve_step[STEP_RADIUS]) begin
-      ctx_radius[solve_ctx]      <= solve_radius;
-      ctx_radius_last[solve_ctx] <= ctx_radius[solve_ctx];
+      ctx_radius[solve_ctx] <= solve_radius;
     end
 
     if (emit_q) queue[queue_write] <= result_word;
