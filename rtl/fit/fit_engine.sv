@@ -134,7 +134,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // hit memory
   // Each context keeps its hits at 0 to 63 with their last tag, and the
   // header of a whole event at 128, from where a candidate record streams.
-  logic [32:0] hit_ram [256];
+  (* no_rw_check *) logic [32:0] hit_ram [256];
   logic        ram_write;
   logic [7:0]  ram_write_address;
   logic [32:0] ram_write_data;
@@ -169,7 +169,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // to stage 6, where the same pass writes its own. A context's next pass
   // starts only after its token is decided, so every write of one pass
   // lands before the next pass reads.
-  (* ram_style = "block" *) logic kept_ram [128];
+  (* ram_style = "block", no_rw_check *) logic kept_ram [128];
   logic       kept_write, kept_write_data;
   logic [6:0] kept_read_address, kept_write_address;
   logic       kept_read;
@@ -434,18 +434,14 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // as its plain operand, with the hit select inside its carry cells.
   // A center (the seed's or the solve's) is stored with its low three bits
   // cleared, so that pixel hits on the P/8 grid get exact local coordinates.
-  // The cleared bits go to ref_fraction, because a token that ends a record
-  // gives the whole center as its result. Hit references keep every bit.
+  // Hit references keep every bit.
   logic [31:0] ref_ram [4];
-  logic [5:0]  ref_fraction [4];
   logic        ref_select [2];
   logic        ref_load_write, ref_solve_write, ref_hit_write, center_pending;
   logic [1:0]  ref_write_address;
   logic [31:0] ref_write_data, ref_write_kept;
   logic [31:0] ref_inverted, ref_token, ref_token_center;
-  logic [5:0]  ref_token_fraction;
 
-  assign tested_select     = cand_turn && turn_granted && turn_long && tested_solved;
   assign ref_hit_write     = p1_valid && p1_load && p1_hit && !ctx_sub[p1_ctx] && (p1_first || p1_anchor);
   assign ref_load_write    = p1_seed_center || ref_hit_write;
   assign ref_solve_write   = (solve_step[STEP_CENTER] || center_pending) && !ref_load_write;
@@ -454,19 +450,11 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   assign ref_write_kept    = ref_hit_write ? ref_write_data : ref_write_data & 32'hFFF8_FFF8;
 
   always_ff @(posedge clk) begin
-    if (ref_load_write || ref_solve_write) begin
-      ref_ram[ref_write_address]      <= ~ref_write_kept;
-      ref_fraction[ref_write_address] <= ref_hit_write ? 6'd0 : {ref_write_data[18:16], ref_write_data[2:0]};
-    end
+    if (ref_load_write || ref_solve_write) ref_ram[ref_write_address] <= ~ref_write_kept;
   end
 
-  assign ref_inverted       = ref_ram[{p1_ctx, ref_select[p1_ctx]}];
-  // Late in a granted candidate turn no token is on its way, and the token
-  // port reads the circle tested in the decision round for the provisional
-  // result instead.
-  assign ref_token          = ~ref_ram[{p7_ctx, ref_select[p7_ctx] ^ tested_select}];
-  assign ref_token_fraction = ref_fraction[{p7_ctx, ref_select[p7_ctx] ^ tested_select}];
-  assign ref_token_center   = ref_token | {13'd0, ref_token_fraction[5:3], 13'd0, ref_token_fraction[2:0]};
+  assign ref_inverted = ref_ram[{p1_ctx, ref_select[p1_ctx]}];
+
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) center_pending <= 1'b0;
@@ -895,6 +883,31 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
       changed_none      <= changed_next == '0;
     end
   end
+
+  // token port
+  // A second copy in a block RAM keeps whole centers with a flag on top, for
+  // the results and the solve, which takes the center with its low bits
+  // cleared. The block RAM reads a cycle early, from stage 6. That is safe
+  // because the reference of a context and its ref_select only change while
+  // none of its tokens is on its way and its candidate turn is not running.
+  // Late in a granted candidate turn no token is on its way, and the port
+  // reads the circle tested in the decision round for the provisional result
+  // instead (tested_select for the next cycle).
+  (* ram_style = "block", no_rw_check *) logic [32:0] ref_whole [4];
+  logic [1:0]  ref_token_address;
+  logic [32:0] ref_token_word;
+
+  assign tested_select     = cand_turn && turn_granted && tested_solved &&
+                             (turn_long || turn_timer == $bits(turn_timer)'(TURN_MIN - 2));
+  assign ref_token_address = {p6_ctx, ref_select[p6_ctx] ^ tested_select};
+
+  always_ff @(posedge clk) begin
+    if (ref_load_write || ref_solve_write) ref_whole[ref_write_address] <= {!ref_hit_write, ref_write_data};
+    ref_token_word <= ref_whole[ref_token_address];
+  end
+
+  assign ref_token_center = ref_token_word[31:0];
+  assign ref_token        = ref_token_word[32] ? ref_token_word[31:0] & 32'hFFF8_FFF8 : ref_token_word[31:0];
 
   // stage 7: token, decision for the context
   logic        p7_token;
