@@ -495,7 +495,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   assign ram_write_data    = {p1_last, p1_word[31:23], p1_reach ? {ctx_bank[p1_ctx], 6'd0} : p1_word[22:16],
                               p1_word[15:0]};
 
-  logic        p2_reach_use, p2_seed_use;
+  logic        p2_reach_use;
   logic        p2_valid, p2_hit, p2_reach, p2_seed_band, p2_first, p2_token, p2_ctx;
   token_kind_t p2_token_kind;
   logic [5:0]  p2_index;
@@ -519,7 +519,6 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   always_ff @(posedge clk) begin
     p2_hit        <= p1_hit;
     p2_reach_use  <= (p1_load && !ctx_sub[p1_ctx]) || p1_anchor_turn;
-    p2_seed_use   <= p1_load && ctx_sub[p1_ctx];
     p2_reach      <= p1_reach;
     p2_seed_band  <= p1_seed_band;
     p2_first      <= p1_first;
@@ -552,7 +551,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   assign {saturated_u, local_u} = to_local(p2_delta_x[16:2]);
   assign {saturated_v, local_v} = to_local(p2_delta_y[16:2]);
 
-  logic        p3_reach_use, p3_seed_use;
+  logic        p3_reach_use;
   logic        p3_valid, p3_hit, p3_reach, p3_seed_band, p3_first, p3_token, p3_ctx, p3_saturated;
   token_kind_t p3_token_kind;
   logic [5:0]  p3_index;
@@ -571,7 +570,6 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   always_ff @(posedge clk) begin
     p3_hit        <= p2_hit;
     p3_reach_use  <= p2_reach_use;
-    p3_seed_use   <= p2_seed_use;
     p3_reach      <= p2_reach;
     p3_seed_band  <= p2_seed_band;
     p3_first      <= p2_first;
@@ -592,7 +590,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   end
 
   // stage 3: squares and cross product
-  logic        p4_reach_use, p4_seed_use;
+  logic        p4_reach_use;
   logic        p4_valid, p4_hit, p4_reach, p4_seed_band, p4_first, p4_token, p4_ctx, p4_saturated;
   token_kind_t p4_token_kind;
   logic [5:0]  p4_index;
@@ -613,7 +611,6 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   always_ff @(posedge clk) begin
     p4_hit        <= p3_hit;
     p4_reach_use  <= p3_reach_use;
-    p4_seed_use   <= p3_seed_use;
     p4_reach      <= p3_reach;
     p4_seed_band  <= p3_seed_band;
     p4_first      <= p3_first;
@@ -629,7 +626,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   end
 
   // stage 4: squared distance
-  logic        p5_reach_use, p5_seed_use;
+  logic        p5_reach_use;
   logic        p5_valid, p5_hit, p5_reach, p5_seed_band, p5_first, p5_token, p5_ctx, p5_saturated;
   token_kind_t p5_token_kind;
   logic [5:0]  p5_index;
@@ -653,7 +650,6 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   always_ff @(posedge clk) begin
     p5_hit          <= p4_hit;
     p5_reach_use    <= p4_reach_use;
-    p5_seed_use     <= p4_seed_use;
     p5_reach        <= p4_reach;
     p5_seed_band    <= p4_seed_band;
     p5_first        <= p4_first;
@@ -685,11 +681,17 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic [17:0] circle_low, circle_high;
   logic        circle_low_odd, circle_low_over, circle_high_over;
   logic [23:0] circle_rsq, circle_threshold;
+  logic        sums_clear;
 
+  // The seed band of a sub-event clears the band of its context's circle,
+  // and the seed band itself is cleared by the load token, so the band test
+  // takes the OR of the two. The last solve of the context's previous record
+  // writes its band in step 22, before the seed band can reach stage 5.
   always_ff @(posedge clk) begin
     if (solve_step[STEP_BAND])
       circle_ram[solve_ctx] <= {solve_low_over, solve_low, solve_low_odd, solve_high_over, solve_high, solve_rsq,
                                 solve_threshold};
+    if (p5_valid && p5_seed_band) circle_ram[p5_ctx][86:48] <= '0;
   end
 
   assign {circle_low_over, circle_low, circle_low_odd, circle_high_over, circle_high, circle_rsq,
@@ -711,7 +713,13 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   always_ff @(posedge clk) begin
     if (p5_valid && p5_reach) reach_square[p5_ctx] <= p5_square_inner[15:0];
     p5_reach_square <= p5_valid && p5_reach && p5_ctx == p4_ctx ? p5_square_inner[15:0] : reach_square[p4_ctx];
-    if (p5_valid && p5_seed_band) begin
+    if (p5_token || sums_clear) begin
+      seed_low       <= '0;
+      seed_low_odd   <= 1'b0;
+      seed_low_over  <= 1'b0;
+      seed_high      <= '0;
+      seed_high_over <= 1'b0;
+    end else if (p5_valid && p5_seed_band) begin
       seed_low       <= p5_square_inner[23:6];
       seed_low_odd   <= p5_square_inner[5:0] != '0;
       seed_low_over  <= p5_square_inner[35:24] != '0;
@@ -722,11 +730,11 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
 
   logic [17:0] band_low, band_high;
   logic        band_low_odd, band_low_over, band_high_over;
-  assign band_low       = p5_seed_use ? seed_low : circle_low;
-  assign band_low_odd   = p5_seed_use ? seed_low_odd : circle_low_odd;
-  assign band_low_over  = p5_seed_use ? seed_low_over : circle_low_over;
-  assign band_high      = p5_seed_use ? seed_high : circle_high;
-  assign band_high_over = p5_seed_use ? seed_high_over : circle_high_over;
+  assign band_low       = seed_low | circle_low;
+  assign band_low_odd   = seed_low_odd | circle_low_odd;
+  assign band_low_over  = seed_low_over | circle_low_over;
+  assign band_high      = seed_high | circle_high;
+  assign band_high_over = seed_high_over | circle_high_over;
 
   assign scaled     = {p5_z, 6'd0};
   assign in_band    = !p5_saturated && (p5_reach_use ? p5_z <= {1'b0, p5_reach_square} :
@@ -794,7 +802,6 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic signed [15:0] sum_outliers;
   logic [6:0]         sum_changed;
   logic               kept_before;
-  logic               sums_clear;
 
   assign kept_before        = kept_delay[4];
   assign kept_write         = p6_valid;
