@@ -121,7 +121,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic         provisional_owed, provisional_emit;
   logic         tested_solved, tested_select;
   logic [15:0]  provisional_event;
-  logic [31:0]  provisional_center;
+  logic [31:0]  provisional_center;  // inverted
   logic [15:0]  provisional_radius;
   logic [6:0]   provisional_hits;
 
@@ -440,7 +440,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic        ref_load_write, ref_solve_write, ref_hit_write, center_pending;
   logic [1:0]  ref_write_address;
   logic [31:0] ref_write_data, ref_write_kept;
-  logic [31:0] ref_inverted, ref_token, ref_token_center;
+  logic [31:0] ref_inverted, ref_token_inverted, ref_center_inverted;
 
   assign ref_hit_write     = p1_valid && p1_load && p1_hit && !ctx_sub[p1_ctx] && (p1_first || p1_anchor);
   assign ref_load_write    = p1_seed_center || ref_hit_write;
@@ -894,7 +894,10 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // token port
   // A second copy in a block RAM keeps whole centers with a flag on top, for
   // the results and the solve, which takes the center with its low bits
-  // cleared. The block RAM reads a cycle early, from stage 6. That is safe
+  // cleared. It is stored inverted like the first copy, which then shares
+  // all but the cleared bits of its write data, and the solve and the
+  // result selects take it inverted. The block RAM reads a cycle early, from
+  // stage 6. That is safe
   // because the reference of a context and its ref_select only change while
   // none of its tokens is on its way and its candidate turn is not running.
   // Late in a granted candidate turn no token is on its way, and the port
@@ -909,12 +912,12 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   assign ref_token_address = {p6_ctx, ref_select[p6_ctx] ^ tested_select};
 
   always_ff @(posedge clk) begin
-    if (ref_load_write || ref_solve_write) ref_whole[ref_write_address] <= {!ref_hit_write, ref_write_data};
+    if (ref_load_write || ref_solve_write) ref_whole[ref_write_address] <= {!ref_hit_write, ~ref_write_data};
     ref_token_word <= ref_whole[ref_token_address];
   end
 
-  assign ref_token_center = ref_token_word[31:0];
-  assign ref_token        = ref_token_word[32] ? ref_token_word[31:0] & 32'hFFF8_FFF8 : ref_token_word[31:0];
+  assign ref_center_inverted = ref_token_word[31:0];
+  assign ref_token_inverted  = ref_token_word[32] ? ref_token_word[31:0] | 32'h0007_0007 : ref_token_word[31:0];
 
   // stage 7: token, decision for the context
   logic        p7_token;
@@ -968,8 +971,8 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     .sum_z          (sum_z_next),
     .sum_uz         (sum_uz_next),
     .sum_vz         (sum_vz_next),
-    .ref_x          (ref_token[31:16]),
-    .ref_y          (ref_token[15:0]),
+    .ref_x_inverted (ref_token_inverted[31:16]),
+    .ref_y_inverted (ref_token_inverted[15:0]),
     .band           (solve_band),
     .first_band     (solve_first_band_width),
     .use_first_band (solve_first_band),
@@ -1354,7 +1357,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     // provisional result is taken from it at the turn's last cycle.
     if (turn_last && turn_granted) begin
       provisional_event  <= ctx_event[turn_ctx];
-      provisional_center <= ref_token_center;
+      provisional_center <= ref_center_inverted;
       provisional_radius <= ctx_radius_tested[turn_ctx];
       provisional_hits   <= ctx_kept_count[turn_ctx];
     end
@@ -1398,8 +1401,8 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
       result_provisional <= 1'b1;
     end
     result_failed  <= emit_failed;
-    token_center_x <= emit_circle ? ref_token_center[31:16] : provisional_emit ? provisional_center[31:16] : '0;
-    token_center_y <= emit_circle ? ref_token_center[15:0] : provisional_emit ? provisional_center[15:0] : '0;
+    token_center_x <= emit_circle ? ~ref_center_inverted[31:16] : provisional_emit ? ~provisional_center[31:16] : '0;
+    token_center_y <= emit_circle ? ~ref_center_inverted[15:0] : provisional_emit ? ~provisional_center[15:0] : '0;
     token_radius   <= emit_circle ? ctx_radius[p7_ctx] : provisional_emit ? provisional_radius : '0;
     fit_center_x   <= solve_emit && !solve_fail ? solve_center_x : '0;
     fit_center_y   <= solve_emit && !solve_fail ? solve_center_y : '0;

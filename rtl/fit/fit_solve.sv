@@ -17,8 +17,8 @@ module fit_solve import fit_pkg::*; (
   input  logic [22:0]            sum_z,
   input  logic signed [31:0]     sum_uz,
   input  logic signed [31:0]     sum_vz,
-  input  logic signed [15:0]     ref_x,
-  input  logic signed [15:0]     ref_y,
+  input  logic signed [15:0]     ref_x_inverted,
+  input  logic signed [15:0]     ref_y_inverted,
   input  logic [15:0]            band,
   input  logic [15:0]            first_band,
   input  logic                   use_first_band,
@@ -115,7 +115,7 @@ module fit_solve import fit_pkg::*; (
   logic signed [22:0] suv_q;
   logic [22:0]        sz_q;
   logic signed [31:0] suz_q, svz_q;
-  logic signed [15:0] ref_x_q, ref_y_q;
+  logic signed [15:0] ref_x_q, ref_y_q;  // inverted
   logic               first_band_q;
   logic [11:0]        residual_q;
 
@@ -154,8 +154,8 @@ module fit_solve import fit_pkg::*; (
       svz_q      <= sum_vz;
     end
     if (start) begin
-      ref_x_q      <= ref_x;
-      ref_y_q      <= ref_y;
+      ref_x_q      <= ref_x_inverted;
+      ref_y_q      <= ref_y_inverted;
       first_band_q <= use_first_band;
       residual_q   <= residual_limit;
     end
@@ -503,12 +503,20 @@ module fit_solve import fit_pkg::*; (
   assign offset = clamp_16(product[6][35:18] + 18'(product[6][17]));
 
 
+  // offset + ref as offset + ~(ref inverted)
+  logic signed [17:0] center_sum_x, center_sum_y;
+
+  fit_carry #(.WIDTH(18), .INIT(16'h99AA)) add_center_x (
+    .a(18'(offset_x)), .b(18'(ref_x_q)), .c('0), .d(1'b1), .carry_in(1'b0), .sum(center_sum_x));
+  fit_carry #(.WIDTH(18), .INIT(16'h99AA)) add_center_y (
+    .a(18'(offset_y)), .b(18'(ref_y_q)), .c('0), .d(1'b1), .carry_in(1'b0), .sum(center_sum_y));
+
   always_ff @(posedge clk) begin
     if (step[11]) offset_x <= offset;
     if (step[12]) offset_y <= offset;
     if (step[STEP_CENTER-1]) begin
-      center_x <= clamp_16(18'(ref_x_q) + 18'(offset_x));
-      center_y <= clamp_16(18'(ref_y_q) + 18'(offset_y));
+      center_x <= clamp_16(center_sum_x);
+      center_y <= clamp_16(center_sum_y);
     end
   end
 
