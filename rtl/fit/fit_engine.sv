@@ -468,12 +468,11 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic [15:0]        seed_radius;
 
   // hit - ref as ~ref + hit + 1, the hit taken from the load word or the memory
-  fit_carry #(.WIDTH(17), .INIT(16'h665A)) offset_x (
-    .a({ref_inverted[31], ref_inverted[31:16]}), .b({p1_word[31], p1_word[31:16]}),
-    .c({ram_data[31], ram_data[31:16]}), .d(p1_load), .carry_in(1'b1), .sum(delta_x));
-  fit_carry #(.WIDTH(17), .INIT(16'h665A)) offset_y (
-    .a({ref_inverted[15], ref_inverted[15:0]}), .b({p1_word[15], p1_word[15:0]}),
-    .c({ram_data[15], ram_data[15:0]}), .d(p1_load), .carry_in(1'b1), .sum(delta_y));
+  fit_carry_pair #(.WIDTH(17), .INIT0(16'h665A), .INIT1(16'h665A)) offset (
+    .a0({ref_inverted[31], ref_inverted[31:16]}), .b0({p1_word[31], p1_word[31:16]}),
+    .c0({ram_data[31], ram_data[31:16]}), .d0(p1_load), .carry_in0(1'b1), .sum0(delta_x),
+    .a1({ref_inverted[15], ref_inverted[15:0]}), .b1({p1_word[15], p1_word[15:0]}),
+    .c1({ram_data[15], ram_data[15:0]}), .d1(p1_load), .carry_in1(1'b1), .sum1(delta_y));
 
   // the first hit of a whole event is its own reference
   assign first_whole = p1_load && p1_first && !ctx_sub[p1_ctx];
@@ -819,14 +818,18 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
 
   assign sum_n_next  = !p6_valid ? sum_n : p6_first ? 7'(p6_in_band) : 7'(increment(8'(sum_n), p6_in_band));
   // The terms of a hit outside the band are gated inside the carry cells.
-  fit_carry #(.WIDTH(16)) add_u  (.a(sum_u),  .b(p6_u),       .c({16{p6_kept}}), .d(1'b0), .carry_in(1'b0), .sum(sum_u_next));
-  fit_carry #(.WIDTH(16)) add_v  (.a(sum_v),  .b(p6_v),       .c({16{p6_kept}}), .d(1'b0), .carry_in(1'b0), .sum(sum_v_next));
-  fit_carry #(.WIDTH(22)) add_uu (.a(sum_uu), .b(p6_uu),      .c({22{p6_kept}}), .d(1'b0), .carry_in(1'b0), .sum(sum_uu_next));
-  fit_carry #(.WIDTH(22)) add_vv (.a(sum_vv), .b(p6_vv),      .c({22{p6_kept}}), .d(1'b0), .carry_in(1'b0), .sum(sum_vv_next));
-  fit_carry #(.WIDTH(23)) add_uv (.a(sum_uv), .b(p6_uv),      .c({23{p6_kept}}), .d(1'b0), .carry_in(1'b0), .sum(sum_uv_next));
-  fit_carry #(.WIDTH(23)) add_z  (.a(sum_z),  .b(23'(p6_z)),  .c({23{p6_kept}}), .d(1'b0), .carry_in(1'b0), .sum(sum_z_next));
-  fit_carry #(.WIDTH(32)) add_uz (.a(sum_uz), .b(p6_uz),      .c({32{p6_kept}}), .d(1'b0), .carry_in(1'b0), .sum(sum_uz_next));
-  fit_carry #(.WIDTH(32)) add_vz (.a(sum_vz), .b(p6_vz),      .c({32{p6_kept}}), .d(1'b0), .carry_in(1'b0), .sum(sum_vz_next));
+  fit_carry_pair #(.WIDTH(16)) add_u_v (
+    .a0(sum_u), .b0(p6_u), .c0({16{p6_kept}}), .d0(1'b0), .carry_in0(1'b0), .sum0(sum_u_next),
+    .a1(sum_v), .b1(p6_v), .c1({16{p6_kept}}), .d1(1'b0), .carry_in1(1'b0), .sum1(sum_v_next));
+  fit_carry_pair #(.WIDTH(22)) add_uu_vv (
+    .a0(sum_uu), .b0(p6_uu), .c0({22{p6_kept}}), .d0(1'b0), .carry_in0(1'b0), .sum0(sum_uu_next),
+    .a1(sum_vv), .b1(p6_vv), .c1({22{p6_kept}}), .d1(1'b0), .carry_in1(1'b0), .sum1(sum_vv_next));
+  fit_carry_pair #(.WIDTH(23)) add_uv_z (
+    .a0(sum_uv), .b0(p6_uv), .c0({23{p6_kept}}), .d0(1'b0), .carry_in0(1'b0), .sum0(sum_uv_next),
+    .a1(sum_z), .b1(23'(p6_z)), .c1({23{p6_kept}}), .d1(1'b0), .carry_in1(1'b0), .sum1(sum_z_next));
+  fit_carry_pair #(.WIDTH(32)) add_uz_vz (
+    .a0(sum_uz), .b0(p6_uz), .c0({32{p6_kept}}), .d0(1'b0), .carry_in0(1'b0), .sum0(sum_uz_next),
+    .a1(sum_vz), .b1(p6_vz), .c1({32{p6_kept}}), .d1(1'b0), .carry_in1(1'b0), .sum1(sum_vz_next));
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) sums_clear <= 1'b1;

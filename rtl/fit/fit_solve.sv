@@ -506,10 +506,9 @@ module fit_solve import fit_pkg::*; (
   // offset + ref as offset + ~(ref inverted)
   logic signed [17:0] center_sum_x, center_sum_y;
 
-  fit_carry #(.WIDTH(18), .INIT(16'h99AA)) add_center_x (
-    .a(18'(offset_x)), .b(18'(ref_x_q)), .c('0), .d(1'b1), .carry_in(1'b0), .sum(center_sum_x));
-  fit_carry #(.WIDTH(18), .INIT(16'h99AA)) add_center_y (
-    .a(18'(offset_y)), .b(18'(ref_y_q)), .c('0), .d(1'b1), .carry_in(1'b0), .sum(center_sum_y));
+  fit_carry_pair #(.WIDTH(18), .INIT0(16'h99AA), .INIT1(16'h99AA)) add_center (
+    .a0(18'(offset_x)), .b0(18'(ref_x_q)), .c0('0), .d0(1'b1), .carry_in0(1'b0), .sum0(center_sum_x),
+    .a1(18'(offset_y)), .b1(18'(ref_y_q)), .c1('0), .d1(1'b1), .carry_in1(1'b0), .sum1(center_sum_y));
 
   always_ff @(posedge clk) begin
     if (step[11]) offset_x <= offset;
@@ -521,10 +520,9 @@ module fit_solve import fit_pkg::*; (
   end
 
   // offset - round(mean, 5) as offset + ~(mean >> 5) + !mean[4], one adder each
-  fit_carry #(.WIDTH(18), .INIT(16'h99AA)) from_mean_u (
-    .a(18'(offset_x)), .b(18'($signed(mean_u[17:5]))), .c('0), .d(1'b1), .carry_in(!mean_u[4]), .sum(from_mean_x));
-  fit_carry #(.WIDTH(18), .INIT(16'h99AA)) from_mean_v (
-    .a(18'(offset_y)), .b(18'($signed(mean_v[17:5]))), .c('0), .d(1'b1), .carry_in(!mean_v[4]), .sum(from_mean_y));
+  fit_carry_pair #(.WIDTH(18), .INIT0(16'h99AA), .INIT1(16'h99AA)) from_mean (
+    .a0(18'(offset_x)), .b0(18'($signed(mean_u[17:5]))), .c0('0), .d0(1'b1), .carry_in0(!mean_u[4]), .sum0(from_mean_x),
+    .a1(18'(offset_y)), .b1(18'($signed(mean_v[17:5]))), .c1('0), .d1(1'b1), .carry_in1(!mean_v[4]), .sum1(from_mean_y));
 
   // radius squared
   // fx^2 and fy^2 leave one multiplier in steps 14 and 15, so one adder takes
@@ -588,10 +586,9 @@ module fit_solve import fit_pkg::*; (
   // R - w and R + w pick w inside their carry cells (settings are static).
   // The band comes in inverted, because the carry cell needs a zero operand
   // bit when c and d are low.
-  fit_carry #(.WIDTH(17), .INIT(16'h995A)) less_band (
-    .a(17'(radius)), .b(17'(first_band)), .c(~17'(band)), .d(first_band_q), .carry_in(1'b1), .sum(radius_less_band));
-  fit_carry #(.WIDTH(17), .INIT(16'h665A)) plus_band (
-    .a(17'(radius)), .b(17'(first_band)), .c(17'(band)), .d(first_band_q), .carry_in(1'b0), .sum(outer));
+  fit_carry_pair #(.WIDTH(17), .INIT0(16'h995A), .INIT1(16'h665A)) with_band (
+    .a0(17'(radius)), .b0(17'(first_band)), .c0(~17'(band)), .d0(first_band_q), .carry_in0(1'b1), .sum0(radius_less_band),
+    .a1(17'(radius)), .b1(17'(first_band)), .c1(17'(band)), .d1(first_band_q), .carry_in1(1'b0), .sum1(outer));
 
   // band
   // band limits in units of 64, the lower one rounded up by its odd bit
