@@ -40,7 +40,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // context state
   ctx_state_t         state [2];
   logic               ctx_sub [2];
-  logic [15:0]        ctx_event [2];
+  (* ram_style = "logic" *) logic [15:0] ctx_event [2];
   logic [1:0]         ctx_ring_index [2];
   logic [1:0]         ctx_ring_count [2];
   logic [6:0]         ctx_count [2];
@@ -1357,12 +1357,13 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     tested_solved <= !(ctx_stop[turn_ctx] || ctx_short[turn_ctx]);
 
     // The context may load its next record right after the turn, so the
-    // provisional result is taken from it at the turn's last cycle.
+    // provisional result is taken from it at the turn's last cycle. The turn
+    // has run TURN_MIN cycles by then, so stage 7 holds its context.
     if (turn_last && turn_granted) begin
-      provisional_event  <= ctx_event[turn_ctx];
+      provisional_event  <= ctx_event[p7_ctx];
       provisional_center <= ref_center_inverted;
-      provisional_radius <= ctx_radius_tested[turn_ctx];
-      provisional_hits   <= ctx_kept_count[turn_ctx];
+      provisional_radius <= ctx_radius_tested[p7_ctx];
+      provisional_hits   <= ctx_kept_count[p7_ctx];
     end
     if (word_is_header) ctx_solve_failed[turn_ctx] <= 1'b0;
     if (solve_step[STEP_READY]) ctx_solve_failed[solve_ctx] <= solve_fail;
