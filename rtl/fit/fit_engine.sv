@@ -146,9 +146,9 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     ram_data <= hit_ram[ram_read_address];
   end
 
-  // The counters below add one bit, and are written as logic because a
-  // carry chain of three or four cells costs more: nextpnr puts a feed-in
-  // and a feed-out cell at the ends of every chain.
+  // Small counters and compares are written as logic. A carry chain of three
+  // or four cells costs more, because nextpnr adds a feed-in and a feed-out
+  // cell to every chain.
   function automatic logic [7:0] increment(input logic [7:0] value, input logic enable);
     logic carry;
     carry = enable;
@@ -454,7 +454,6 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   end
 
   assign ref_inverted = ref_ram[{p1_ctx, ref_select[p1_ctx]}];
-
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) center_pending <= 1'b0;
@@ -894,18 +893,16 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     end
   end
 
-  // token port
+  // token port of the reference points
   // A second copy in a block RAM keeps whole centers with a flag on top, for
-  // the results and the solve, which takes the center with its low bits
-  // cleared. It is stored inverted like the first copy, which then shares
-  // all but the cleared bits of its write data, and the solve and the
-  // result selects take it inverted. The block RAM reads a cycle early, from
-  // stage 6. That is safe
-  // because the reference of a context and its ref_select only change while
-  // none of its tokens is on its way and its candidate turn is not running.
-  // Late in a granted candidate turn no token is on its way, and the port
-  // reads the circle tested in the decision round for the provisional result
-  // instead (tested_select for the next cycle).
+  // the results and the solve, which clears the low bits itself. It is stored
+  // inverted like the first copy, so the two share all but the cleared bits
+  // of their write data. The block RAM is addressed from stage 6, a cycle
+  // early. That is safe because the points of a context and its ref_select
+  // only change while none of its tokens is on its way and its candidate
+  // turn is not running. Late in a granted candidate turn no token is on its
+  // way, and the port reads the circle tested in the decision round for the
+  // provisional result instead (tested_select for the next cycle).
   (* ram_style = "block", no_rw_check *) logic [32:0] ref_whole [4];
   logic [1:0]  ref_token_address;
   logic [32:0] ref_token_word;
