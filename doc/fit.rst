@@ -552,13 +552,13 @@ Reset and power-up
 
 ``rst`` clears only the control: both contexts go idle, the turn ends, the
 valid and token bits of the pass pipeline and the solve steps drop, and the
-result queue empties. The moment sums and the sums of the candidate and stop
-tests are cleared while ``rst`` is high and in the first cycle after, as they
-are by every token. Nothing else is reset. The pipeline data, the context
-fields, the hit memory and the LUT RAM of bands, residual terms, reference
-points and pass flags keep whatever they held, which after a reset in
-mid-traffic is what the cut record left there and after configuration is
-undefined. The operand slots of the solve need no reset either, since they
+result queue empties. The moment sums, the sums of the candidate and stop
+tests and the seed band are cleared while ``rst`` is high and in the first
+cycle after, as they are by every token. Nothing else is reset. The pipeline
+data, the context fields, the hit memory, the pass flags, the reference points
+and the band limits and residual terms keep whatever they held, which after a
+reset in mid-traffic is what the cut record left there and after configuration
+is undefined. The operand slots of the solve need no reset either, since they
 load zero in every cycle in which their step is not active, and the steps are
 reset. None of it affects a result, because each value is written before the
 record that reads it can get there:
@@ -582,8 +582,8 @@ record that reads it can get there:
      - the second hit of a whole event
      - the anchor pass
    * - band limits and residual terms
-     - the solve's band step
-     - round 1 of a whole event, round 2 of a sub-event
+     - the solve's band step, and seed word 1, which clears the band limits
+     - round 1 of a whole event, the first hit of a sub-event
    * - seed band
      - seed word 1
      - the first hit of the sub-event
@@ -596,6 +596,9 @@ record that reads it can get there:
    * - radius, kept count, stop and short flags
      - the solve, the round's token
      - a stop result or a denied candidate
+   * - tested radius
+     - a decision round's token that makes its record a candidate
+     - the provisional result of that candidate
    * - candidate header and last tags in the hit memory
      - the header and hits of a whole event
      - a candidate turn of the same record
@@ -626,7 +629,10 @@ squares and cross product, ``z``, band test with ``z*u`` and ``z*v``, sums) with
 five multipliers. The eight moment sums and the three sums of the candidate and
 stop tests are cleared as the token passes, and the solve takes the final moment
 sums straight from the adders in the token's cycle. The pass or fail flags of the
-hits, which give ``changed``, sit in LUT RAM.
+hits, which give ``changed``, sit in a block RAM of their own. A flag is read
+with the hit's slot and rides to stage 6 in five flip-flops, where the same
+pass writes its new value. The next pass of a context starts only after its
+token has been decided, so it always reads what the pass before wrote.
 
 Several adders of the pass unit are built by hand on carry cells (``fit_carry``).
 A carry cell forms the propagate of each bit in a full LUT4, so the second
@@ -650,6 +656,18 @@ use these chains in three places:
   is the sign of the sum. The outlier count runs negated too, so neither test
   needs a compare against zero.
 
+nextpnr adds a feed-in and a feed-out cell at the two ends of every carry
+chain, so a chain of three or four cells costs ten to twelve logic cells. We
+therefore write the one-bit counters (``turn_timer``, ``issue_index``,
+``load_hits`` and the pass and change counts), the count tests of a token and
+the short compares of the turn control as plain logic, and put two adders that
+work side by side on one chain (``fit_carry_pair``). A break bit between the
+two propagates nothing and generates the carry input of the second adder.
+The x and y offsets, the moment sums in pairs, the center and centroid offsets
+of the solve and ``R - w`` with ``R + w`` are built this way. For an odd width
+the break bit sits in the spare half of the last cell, and for an even width it
+costs one cell.
+
 The band limits are kept in units of 64, because ``64 z`` has six zero bits. The
 lower limit ``low`` becomes ``low >> 6`` and a flag for its low six bits, and a
 hit passes when ``{z, 0} >= {low >> 6, flag}`` and ``z <= high >> 6``, which is
@@ -659,25 +677,40 @@ of 2^24 or more is not saturated. It keeps a flag that becomes the top bit of it
 compare, so no hit reaches such a lower limit and every hit stays under such an
 upper one, exactly as with the saturated value.
 
-Each context's band limits and residual terms sit in LUT RAM, written only by the
-solve in its band step and read in the band stage. The seed band of a sub-event is
-needed by the hit right behind the seed word, and the solve of the other context
-may write its band in that same cycle, so the seed band goes to its own registers
-and the band stage selects it during a load turn. The load window of a whole event
-is a separate compare of ``z`` against ``reach^2``, which also serves the anchor
-pass.
+Each context's band limits and residual terms sit in flip-flops, written by
+the solve in its band step and read in the band stage through a select on the
+context. The seed band of a sub-event is needed by the hit right behind the seed
+word, so it goes to registers of its own. When it is written it clears the band
+limits of its context, and the load token clears it again, so the band stage
+takes the OR of the seed band and the context's band without a select. The
+last solve of the context's previous record writes its band in step 22, while
+the seed band reaches stage 5 in step 25 at the earliest (the context is free
+from step 17, and the seed band follows its header by two words and five
+stages). The load window of a whole event is a separate compare of ``z``
+against ``reach^2``, which also serves the anchor pass.
 
-The reference points sit in LUT RAM as well, two per context: the current one and
-the anchor hit. The anchor pass only flips the context's ``ref_select`` bit. A load
+The reference points sit in LUT RAM, two per context: the current one and the
+anchor hit. The anchor pass only flips the context's ``ref_select`` bit. A load
 writes the first hit, the anchor hit or the seed center at stage 1, and the solve
-writes its center in step 14. A seed or solve center is written with its low three
-bits cleared, and the cleared bits go to a small LUT RAM of their own
-(``ref_fraction``) at the same address. A token that ends a record gives circle
-``k-1`` as its result, and it takes the whole center as the OR of the two. Hit
-references keep every bit and write zero fractions. When both fall in one cycle the center waits, at
-most two cycles, which is well before the next turn of that context needs it. The
-first hit of a whole event is its own reference, so its offset is forced to zero
-instead of waiting for the write.
+writes its center in step 14. When both fall in one cycle the center waits, at
+most two cycles, which is well before the next turn of that context needs it. A
+seed or solve center is stored with its low three bits cleared, for the offset
+of stage 1, while hit references keep every bit. The first hit of a whole event
+is its own reference, so its offset is forced to zero instead of waiting for
+the write.
+
+The token at stage 7 reads the same points from a second copy in a block RAM.
+It holds the whole center with a flag for centers on top, so a token that ends
+a record gives circle ``k-1`` straight from it, and the solve clears the low
+bits of its reference from the flag. Both copies are stored inverted, so they
+share the write data but for the six cleared bits, and the solve adds the
+inverted reference to its offset in a carry chain that inverts it back. The
+block RAM is addressed from stage 6, a cycle before the token reads it. That is
+exact, because the points and the ``ref_select`` of a context only change while
+none of its tokens is on its way and its candidate turn is not running. The
+hit memory, the pass flags and this copy never read a word in the cycle in
+which it is written, so they carry ``no_rw_check``, which keeps yosys from
+adding read-during-write logic around them.
 
 The turn control keeps the hit count of the turn's context in ``turn_count`` and
 tracks ``issue_index < turn_count`` and ``issue_index == turn_count - 1`` in two
@@ -716,12 +749,14 @@ one LUT input for the mask and one level for ``prefer``.
 The provisional ring needs the circle tested in the decision round, which the
 solve of that round has already replaced by the time the candidate turn ends.
 A solve therefore writes its center into the other of the two reference points
-of its context and flips ``ref_select``, and ``ctx_radius_last`` keeps the radius
-before the last solve. In the last cycles of a granted candidate turn no token is
-on its way, so the token port of the reference memory reads the tested circle
-instead (``tested_select``). The context can load its next record in the cycle
-after the turn, so the event number, circle, radius and hit count are copied at
-the turn's last cycle, and ``provisional_delay`` sends them seven cycles later.
+of its context and flips ``ref_select``, and the token that makes the record a
+candidate copies the context's radius into ``ctx_radius_tested``. In the last
+cycles of a granted candidate turn no token is on its way, so the token port of
+the reference memory reads the tested circle instead (``tested_select``, formed
+a cycle early for the block RAM). The context can load its next record in the
+cycle after the turn, so the event number, circle, radius and hit count are
+copied at the turn's last cycle, and ``provisional_delay`` sends them seven
+cycles later.
 A simulation check reports a provisional ring that meets a token or a solve
 result in the same cycle.
 
@@ -807,9 +842,10 @@ register and not the one in the multiplier. That multiplier runs nothing else
 and takes its operands straight from two slots, so its product is zero in
 every other step and the set needs no step term.
 
-Two 1024-entry tables (reciprocal and square root) and the hit memory take three
-block RAMs. The square-root table uses only entries 256 to 1023, so its second
-port reads ``recip_n`` from entries 1 to 64.
+Two 1024-entry tables (reciprocal and square root), the hit memory, the pass
+flags and the token copy of the reference points take five block RAMs. The
+square-root table uses only entries 256 to 1023, so its second port reads
+``recip_n`` from entries 1 to 64.
 
 Every variable shift of the solve is a log shifter (``fit_shift``) whose stages
 are mapped by hand to one LUT4 per bit (``fit_mux``), because abc9 otherwise
@@ -890,14 +926,16 @@ CABGA554 --out-of-context --placer static --freq 100``:
 .. code-block:: text
 
    SPEED=7 SEED=1 OUT=build/ooc/fit7 flow/ooc.sh fit_engine 100 \
-     rtl/rich_pkg.sv rtl/fit/fit_pkg.sv rtl/fit/fit_carry.sv rtl/fit/fit_mux.sv \
-     rtl/fit/fit_shift.sv rtl/fit/fit_mult.sv rtl/fit/fit_solve.sv rtl/fit/fit_engine.sv
+     rtl/rich_pkg.sv rtl/fit/fit_pkg.sv rtl/fit/fit_carry.sv rtl/fit/fit_carry_pair.sv \
+     rtl/fit/fit_mux.sv rtl/fit/fit_shift.sv rtl/fit/fit_mult.sv rtl/fit/fit_solve.sv \
+     rtl/fit/fit_engine.sv
 
 and again with ``SPEED=8`` and other seeds. The LUT4 equivalent counts a LUT4
 as one and a carry cell or a LUT RAM cell as two. The first column is the first
 version of the engine, the second the engine before the grade 7 work, run
-through the same commands. The block RAMs (3) and multipliers (15, five in the
-pass unit and ten in the solve) are the same in the last four.
+through the same commands. The multipliers (15, five in the pass unit and ten
+in the solve) are the same in the last five columns, and so are the block RAMs
+(3) but for the last column, which has five.
 
 .. list-table::
    :header-rows: 1
@@ -911,6 +949,7 @@ pass unit and ten in the solve) are the same in the last four.
      - Staged shifter
      - Carry generate fixed
      - Settings banks
+     - Area pass
    * - LUT4
      - 2,745
      - 1,737
@@ -920,6 +959,7 @@ pass unit and ten in the solve) are the same in the last four.
      - 1,986
      - 2,004
      - 2,089
+     - 2,090
    * - Carry cells (CCU2C)
      - 617
      - 563
@@ -929,6 +969,7 @@ pass unit and ten in the solve) are the same in the last four.
      - 555
      - 555
      - 555
+     - 512
    * - LUT RAM (TRELLIS_DPR16X4)
      - 70
      - 74
@@ -938,6 +979,7 @@ pass unit and ten in the solve) are the same in the last four.
      - 72
      - 72
      - 76
+     - 28
    * - LUT4 equivalent
      - 4,119
      - 3,011
@@ -947,6 +989,7 @@ pass unit and ten in the solve) are the same in the last four.
      - 3,240
      - 3,258
      - 3,351
+     - 3,170
    * - Flip-flops
      - 2,661
      - 2,882
@@ -956,6 +999,7 @@ pass unit and ten in the solve) are the same in the last four.
      - 2,831
      - 2,831
      - 2,837
+     - 3,007
    * - Fmax, speed grade 8, seeds 1 and 2
      - 96.3 and 101.8 MHz
      - 115.0 and 117.1 MHz
@@ -965,6 +1009,7 @@ pass unit and ten in the solve) are the same in the last four.
      - 128.93 and 122.74 MHz
      - 126.50 and 126.37 MHz
      - not run
+     - 132.21 and 133.69 MHz
    * - Fmax, speed grade 7, seeds 1, 2 and 3
      - 88.0 and 85.3 MHz (seeds 1 and 2)
      - 104.3, 99.3 and 102.3 MHz
@@ -974,6 +1019,7 @@ pass unit and ten in the solve) are the same in the last four.
      - 116.85 and 113.08 MHz (seeds 1 and 2)
      - 113.58 and 108.86 MHz (seeds 1 and 2)
      - 113.48 MHz (seed 1)
+     - 109.51 and 114.77 MHz (seeds 1 and 2)
 
 The fifth column adds the cleared low bits of the reference and the seed band of
 ``first_band`` (runs/quality.md). The fraction LUT RAM takes the two extra LUT
@@ -994,12 +1040,25 @@ control, from ``ctx_malformed`` into the turn registers, so the moves of 2 to 4
 MHz against the staged shifter column, up on grade 8 seed 2 and down on the
 others, come from placement.
 
-The last column is the two settings banks (e6c4043, runs/settings_banks.md).
-Its 85 extra LUT4 are the bank selects in front of the step registers, and
-the four LUT RAM cells hold the load window square of each context. On grade
-7 seed 1 it gives 113.48 MHz against 113.58, and the worst path is still the
-turn control from ``ctx_malformed``. Grade 8 and the other seeds were not run
-for it.
+The settings banks column is e6c4043 (runs/settings_banks.md). Its 85 extra
+LUT4 are the bank selects in front of the step registers, and the four LUT RAM
+cells hold the load window square of each context. On grade 7 seed 1 it gives
+113.48 MHz against 113.58, and the worst path is still the turn control from
+``ctx_malformed``. Grade 8 and the other seeds were not run for it.
+
+The area pass column is d46d392 (runs/fit_area.md), synthesized with the flow
+of 33bef17, which turns small set and reset groups into logic. With that flow
+the engine before the pass has 2,102 LUT4, 555 carry cells, 76 LUT RAM cells
+and 2,837 flip-flops, and packs to 3,906 logic cells. After the pass it packs
+to 3,436. The LUT RAM of two-word memories went to flip-flops, the pass flags
+and the token copy of the references to block RAMs, the short counters and
+compares to logic, and pairs of adders onto shared carry chains, as described
+in `Implementation`_. The same runs on 33bef17 give 122.79 and 127.73 MHz on
+grade 8 and 114.81 and 105.52 MHz on grade 7. There the worst path of grade 8
+seed 1 and grade 7 seed 2 ran from ``p5_ctx`` through the LUT RAM of the band
+limits into ``p6_kept``. After the pass the worst paths of grade 7 are the
+turn control (seed 1) and the candidate stream compare into the hit memory
+address (seed 2), with 6.2 to 6.6 ns of routing each.
 
 The solve alone went from 2,513 to 1,570 LUT4 equivalents in the area work. The
 operand slots saved about 320 of that and the shared shifter for ``Cuz``,
