@@ -40,7 +40,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // context state
   ctx_state_t         state [2];
   logic               ctx_sub [2];
-  logic [15:0]        ctx_event [2];
+  (* ram_style = "logic" *) logic [15:0] ctx_event [2];
   logic [1:0]         ctx_ring_index [2];
   logic [1:0]         ctx_ring_count [2];
   logic [6:0]         ctx_count [2];
@@ -52,9 +52,8 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic               ctx_short [2];
   logic [6:0]         ctx_kept_count [2];
   logic               ctx_malformed [2];
-  logic               kept_ram [128];
-  logic [15:0]        ctx_radius [2];
-  logic [15:0]        ctx_radius_last [2];
+  (* ram_style = "logic" *) logic [15:0] ctx_radius [2];
+  (* ram_style = "logic" *) logic [15:0] ctx_radius_tested [2];
 
   // settings banks
   // A whole event runs on the bank that cfg_select names at its header, a
@@ -76,7 +75,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic       turn_started, turn_long;
   logic       turn_done;
   logic       turn_from_sub;
-  logic [6:0] issue_index;
+  logic [6:0] issue_index, issue_next;
   logic       first_pending;
   logic       last_ctx;
   logic       p7_ctx;
@@ -122,7 +121,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic         provisional_owed, provisional_emit;
   logic         tested_solved, tested_select;
   logic [15:0]  provisional_event;
-  logic [31:0]  provisional_center;
+  logic [31:0]  provisional_center;  // inverted
   logic [15:0]  provisional_radius;
   logic [6:0]   provisional_hits;
 
@@ -135,7 +134,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // hit memory
   // Each context keeps its hits at 0 to 63 with their last tag, and the
   // header of a whole event at 128, from where a candidate record streams.
-  logic [32:0] hit_ram [256];
+  (* no_rw_check *) logic [32:0] hit_ram [256];
   logic        ram_write;
   logic [7:0]  ram_write_address;
   logic [32:0] ram_write_data;
@@ -145,6 +144,41 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   always_ff @(posedge clk) begin
     if (ram_write) hit_ram[ram_write_address] <= ram_write_data;
     ram_data <= hit_ram[ram_read_address];
+  end
+
+  // Small counters and compares are written as logic. A carry chain of three
+  // or four cells costs more, because nextpnr adds a feed-in and a feed-out
+  // cell to every chain.
+  function automatic logic [7:0] increment(input logic [7:0] value, input logic enable);
+    logic carry;
+    carry = enable;
+    for (int i = 0; i < 8; i++) begin
+      increment[i] = value[i] ^ carry;
+      carry        = carry && value[i];
+    end
+  endfunction
+
+  function automatic logic less(input logic [7:0] left, input logic [7:0] right);
+    less = 1'b0;
+    for (int i = 0; i < 8; i++) less = left[i] == right[i] ? less : right[i];
+  endfunction
+
+  // pass flags
+  // Whether each hit passed the last pass of its context, at 0 to 63 for
+  // each context like the hits. The flag is read with the slot and carried
+  // to stage 6, where the same pass writes its own. A context's next pass
+  // starts only after its token is decided, so every write of one pass
+  // lands before the next pass reads.
+  (* ram_style = "block", no_rw_check *) logic kept_ram [128];
+  logic       kept_write, kept_write_data;
+  logic [6:0] kept_read_address, kept_write_address;
+  logic       kept_read;
+  logic [4:0] kept_delay;
+
+  always_ff @(posedge clk) begin
+    if (kept_write) kept_ram[kept_write_address] <= kept_write_data;
+    kept_read  <= kept_ram[kept_read_address];
+    kept_delay <= {kept_delay[3:0], kept_read};
   end
 
   // ---------------------------------------------------------------------------
@@ -332,6 +366,8 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   assign slot_index     = round_turn ? issue_index[5:0] : load_hits[5:0];
   assign slot_token     = turn_last && !turn_granted;
 
+  assign kept_read_address = {turn_ctx, slot_index};
+
   always_comb begin
     slot_token_kind = TOKEN_ROUND;
     case (turn_kind)
@@ -346,7 +382,8 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // A candidate turn reads the header until the answer comes, so that a grant
   // finds it at the memory output. A candidate turn issues no hits, so its
   // issue_index, still zero at the answer, counts the words streamed.
-  assign ram_read_address = streaming  ? {1'b0, turn_ctx, 6'(issue_index + 7'(stream_load))} :
+  assign issue_next       = 7'(increment(8'(issue_index), issue || stream_load));
+  assign ram_read_address = streaming  ? {1'b0, turn_ctx, issue_next[5:0]} :
                             answer_now ? {1'b0, turn_ctx, 6'd0} :
                                          {turn_kind == TURN_CAND, turn_ctx, issue_index[5:0]};
 
@@ -397,18 +434,14 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // as its plain operand, with the hit select inside its carry cells.
   // A center (the seed's or the solve's) is stored with its low three bits
   // cleared, so that pixel hits on the P/8 grid get exact local coordinates.
-  // The cleared bits go to ref_fraction, because a token that ends a record
-  // gives the whole center as its result. Hit references keep every bit.
+  // Hit references keep every bit.
   logic [31:0] ref_ram [4];
-  logic [5:0]  ref_fraction [4];
   logic        ref_select [2];
   logic        ref_load_write, ref_solve_write, ref_hit_write, center_pending;
   logic [1:0]  ref_write_address;
   logic [31:0] ref_write_data, ref_write_kept;
-  logic [31:0] ref_inverted, ref_token, ref_token_center;
-  logic [5:0]  ref_token_fraction;
+  logic [31:0] ref_inverted, ref_token_inverted, ref_center_inverted;
 
-  assign tested_select     = cand_turn && turn_granted && turn_long && tested_solved;
   assign ref_hit_write     = p1_valid && p1_load && p1_hit && !ctx_sub[p1_ctx] && (p1_first || p1_anchor);
   assign ref_load_write    = p1_seed_center || ref_hit_write;
   assign ref_solve_write   = (solve_step[STEP_CENTER] || center_pending) && !ref_load_write;
@@ -417,19 +450,10 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   assign ref_write_kept    = ref_hit_write ? ref_write_data : ref_write_data & 32'hFFF8_FFF8;
 
   always_ff @(posedge clk) begin
-    if (ref_load_write || ref_solve_write) begin
-      ref_ram[ref_write_address]      <= ~ref_write_kept;
-      ref_fraction[ref_write_address] <= ref_hit_write ? 6'd0 : {ref_write_data[18:16], ref_write_data[2:0]};
-    end
+    if (ref_load_write || ref_solve_write) ref_ram[ref_write_address] <= ~ref_write_kept;
   end
 
-  assign ref_inverted       = ref_ram[{p1_ctx, ref_select[p1_ctx]}];
-  // Late in a granted candidate turn no token is on its way, and the token
-  // port reads the circle tested in the decision round for the provisional
-  // result instead.
-  assign ref_token          = ~ref_ram[{p7_ctx, ref_select[p7_ctx] ^ tested_select}];
-  assign ref_token_fraction = ref_fraction[{p7_ctx, ref_select[p7_ctx] ^ tested_select}];
-  assign ref_token_center   = ref_token | {13'd0, ref_token_fraction[5:3], 13'd0, ref_token_fraction[2:0]};
+  assign ref_inverted = ref_ram[{p1_ctx, ref_select[p1_ctx]}];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) center_pending <= 1'b0;
@@ -443,12 +467,11 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic [15:0]        seed_radius;
 
   // hit - ref as ~ref + hit + 1, the hit taken from the load word or the memory
-  fit_carry #(.WIDTH(17), .INIT(16'h665A)) offset_x (
-    .a({ref_inverted[31], ref_inverted[31:16]}), .b({p1_word[31], p1_word[31:16]}),
-    .c({ram_data[31], ram_data[31:16]}), .d(p1_load), .carry_in(1'b1), .sum(delta_x));
-  fit_carry #(.WIDTH(17), .INIT(16'h665A)) offset_y (
-    .a({ref_inverted[15], ref_inverted[15:0]}), .b({p1_word[15], p1_word[15:0]}),
-    .c({ram_data[15], ram_data[15:0]}), .d(p1_load), .carry_in(1'b1), .sum(delta_y));
+  fit_carry_pair #(.WIDTH(17), .INIT0(16'h665A), .INIT1(16'h665A)) offset (
+    .a0({ref_inverted[31], ref_inverted[31:16]}), .b0({p1_word[31], p1_word[31:16]}),
+    .c0({ram_data[31], ram_data[31:16]}), .d0(p1_load), .carry_in0(1'b1), .sum0(delta_x),
+    .a1({ref_inverted[15], ref_inverted[15:0]}), .b1({p1_word[15], p1_word[15:0]}),
+    .c1({ram_data[15], ram_data[15:0]}), .d1(p1_load), .carry_in1(1'b1), .sum1(delta_y));
 
   // the first hit of a whole event is its own reference
   assign first_whole = p1_load && p1_first && !ctx_sub[p1_ctx];
@@ -470,7 +493,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   assign ram_write_data    = {p1_last, p1_word[31:23], p1_reach ? {ctx_bank[p1_ctx], 6'd0} : p1_word[22:16],
                               p1_word[15:0]};
 
-  logic        p2_reach_use, p2_seed_use;
+  logic        p2_reach_use;
   logic        p2_valid, p2_hit, p2_reach, p2_seed_band, p2_first, p2_token, p2_ctx;
   token_kind_t p2_token_kind;
   logic [5:0]  p2_index;
@@ -494,7 +517,6 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   always_ff @(posedge clk) begin
     p2_hit        <= p1_hit;
     p2_reach_use  <= (p1_load && !ctx_sub[p1_ctx]) || p1_anchor_turn;
-    p2_seed_use   <= p1_load && ctx_sub[p1_ctx];
     p2_reach      <= p1_reach;
     p2_seed_band  <= p1_seed_band;
     p2_first      <= p1_first;
@@ -527,7 +549,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   assign {saturated_u, local_u} = to_local(p2_delta_x[16:2]);
   assign {saturated_v, local_v} = to_local(p2_delta_y[16:2]);
 
-  logic        p3_reach_use, p3_seed_use;
+  logic        p3_reach_use;
   logic        p3_valid, p3_hit, p3_reach, p3_seed_band, p3_first, p3_token, p3_ctx, p3_saturated;
   token_kind_t p3_token_kind;
   logic [5:0]  p3_index;
@@ -546,7 +568,6 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   always_ff @(posedge clk) begin
     p3_hit        <= p2_hit;
     p3_reach_use  <= p2_reach_use;
-    p3_seed_use   <= p2_seed_use;
     p3_reach      <= p2_reach;
     p3_seed_band  <= p2_seed_band;
     p3_first      <= p2_first;
@@ -567,7 +588,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   end
 
   // stage 3: squares and cross product
-  logic        p4_reach_use, p4_seed_use;
+  logic        p4_reach_use;
   logic        p4_valid, p4_hit, p4_reach, p4_seed_band, p4_first, p4_token, p4_ctx, p4_saturated;
   token_kind_t p4_token_kind;
   logic [5:0]  p4_index;
@@ -588,7 +609,6 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   always_ff @(posedge clk) begin
     p4_hit        <= p3_hit;
     p4_reach_use  <= p3_reach_use;
-    p4_seed_use   <= p3_seed_use;
     p4_reach      <= p3_reach;
     p4_seed_band  <= p3_seed_band;
     p4_first      <= p3_first;
@@ -604,7 +624,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   end
 
   // stage 4: squared distance
-  logic        p5_reach_use, p5_seed_use;
+  logic        p5_reach_use;
   logic        p5_valid, p5_hit, p5_reach, p5_seed_band, p5_first, p5_token, p5_ctx, p5_saturated;
   token_kind_t p5_token_kind;
   logic [5:0]  p5_index;
@@ -628,7 +648,6 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   always_ff @(posedge clk) begin
     p5_hit          <= p4_hit;
     p5_reach_use    <= p4_reach_use;
-    p5_seed_use     <= p4_seed_use;
     p5_reach        <= p4_reach;
     p5_seed_band    <= p4_seed_band;
     p5_first        <= p4_first;
@@ -655,15 +674,22 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // Band limits are kept in units of 64, which is exact because 64 z has six
   // zero bits. A lower limit with any of its low six bits set rounds up, done
   // by its odd bit as the lowest bit of the compare.
-  logic [86:0] circle_ram [2];
+  // Two words each, so flip-flops and a select cost less than a LUT RAM.
+  (* ram_style = "logic" *) logic [86:0] circle_ram [2];
   logic [17:0] circle_low, circle_high;
   logic        circle_low_odd, circle_low_over, circle_high_over;
   logic [23:0] circle_rsq, circle_threshold;
+  logic        sums_clear;
 
+  // The seed band of a sub-event clears the band of its context's circle,
+  // and the seed band itself is cleared by the load token, so the band test
+  // takes the OR of the two. The last solve of the context's previous record
+  // writes its band in step 22, before the seed band can reach stage 5.
   always_ff @(posedge clk) begin
     if (solve_step[STEP_BAND])
       circle_ram[solve_ctx] <= {solve_low_over, solve_low, solve_low_odd, solve_high_over, solve_high, solve_rsq,
                                 solve_threshold};
+    if (p5_valid && p5_seed_band) circle_ram[p5_ctx][86:48] <= '0;
   end
 
   assign {circle_low_over, circle_low, circle_low_odd, circle_high_over, circle_high, circle_rsq,
@@ -679,13 +705,19 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // context can follow the load of the other, whose bank may differ. It is
   // picked a stage early, and a header one stage ahead passes its own square
   // on, so the compare still starts from a register.
-  logic [15:0] reach_square [2];
+  (* ram_style = "logic" *) logic [15:0] reach_square [2];
   logic [15:0] p5_reach_square;
 
   always_ff @(posedge clk) begin
     if (p5_valid && p5_reach) reach_square[p5_ctx] <= p5_square_inner[15:0];
     p5_reach_square <= p5_valid && p5_reach && p5_ctx == p4_ctx ? p5_square_inner[15:0] : reach_square[p4_ctx];
-    if (p5_valid && p5_seed_band) begin
+    if (p5_token || sums_clear) begin
+      seed_low       <= '0;
+      seed_low_odd   <= 1'b0;
+      seed_low_over  <= 1'b0;
+      seed_high      <= '0;
+      seed_high_over <= 1'b0;
+    end else if (p5_valid && p5_seed_band) begin
       seed_low       <= p5_square_inner[23:6];
       seed_low_odd   <= p5_square_inner[5:0] != '0;
       seed_low_over  <= p5_square_inner[35:24] != '0;
@@ -696,11 +728,11 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
 
   logic [17:0] band_low, band_high;
   logic        band_low_odd, band_low_over, band_high_over;
-  assign band_low       = p5_seed_use ? seed_low : circle_low;
-  assign band_low_odd   = p5_seed_use ? seed_low_odd : circle_low_odd;
-  assign band_low_over  = p5_seed_use ? seed_low_over : circle_low_over;
-  assign band_high      = p5_seed_use ? seed_high : circle_high;
-  assign band_high_over = p5_seed_use ? seed_high_over : circle_high_over;
+  assign band_low       = seed_low | circle_low;
+  assign band_low_odd   = seed_low_odd | circle_low_odd;
+  assign band_low_over  = seed_low_over | circle_low_over;
+  assign band_high      = seed_high | circle_high;
+  assign band_high_over = seed_high_over | circle_high_over;
 
   assign scaled     = {p5_z, 6'd0};
   assign in_band    = !p5_saturated && (p5_reach_use ? p5_z <= {1'b0, p5_reach_square} :
@@ -768,9 +800,11 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   logic signed [15:0] sum_outliers;
   logic [6:0]         sum_changed;
   logic               kept_before;
-  logic               sums_clear;
 
-  assign kept_before = kept_ram[{p6_ctx, p6_index}];
+  assign kept_before        = kept_delay[4];
+  assign kept_write         = p6_valid;
+  assign kept_write_address = {p6_ctx, p6_index};
+  assign kept_write_data    = p6_in_band;
 
   // per-hit terms of the outlier count, negated so that its test is the sign
   logic [7:0]         p6_outlier_limit;
@@ -781,16 +815,20 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   assign outlier_kept   = 16'(p6_outlier_limit);
   assign outlier_failed = 16'(p6_outlier_limit) - 16'sd64;
 
-  assign sum_n_next  = !p6_valid ? sum_n : p6_first ? 7'(p6_in_band) : sum_n + 7'(p6_in_band);
+  assign sum_n_next  = !p6_valid ? sum_n : p6_first ? 7'(p6_in_band) : 7'(increment(8'(sum_n), p6_in_band));
   // The terms of a hit outside the band are gated inside the carry cells.
-  fit_carry #(.WIDTH(16)) add_u  (.a(sum_u),  .b(p6_u),       .c({16{p6_kept}}), .d(1'b0), .carry_in(1'b0), .sum(sum_u_next));
-  fit_carry #(.WIDTH(16)) add_v  (.a(sum_v),  .b(p6_v),       .c({16{p6_kept}}), .d(1'b0), .carry_in(1'b0), .sum(sum_v_next));
-  fit_carry #(.WIDTH(22)) add_uu (.a(sum_uu), .b(p6_uu),      .c({22{p6_kept}}), .d(1'b0), .carry_in(1'b0), .sum(sum_uu_next));
-  fit_carry #(.WIDTH(22)) add_vv (.a(sum_vv), .b(p6_vv),      .c({22{p6_kept}}), .d(1'b0), .carry_in(1'b0), .sum(sum_vv_next));
-  fit_carry #(.WIDTH(23)) add_uv (.a(sum_uv), .b(p6_uv),      .c({23{p6_kept}}), .d(1'b0), .carry_in(1'b0), .sum(sum_uv_next));
-  fit_carry #(.WIDTH(23)) add_z  (.a(sum_z),  .b(23'(p6_z)),  .c({23{p6_kept}}), .d(1'b0), .carry_in(1'b0), .sum(sum_z_next));
-  fit_carry #(.WIDTH(32)) add_uz (.a(sum_uz), .b(p6_uz),      .c({32{p6_kept}}), .d(1'b0), .carry_in(1'b0), .sum(sum_uz_next));
-  fit_carry #(.WIDTH(32)) add_vz (.a(sum_vz), .b(p6_vz),      .c({32{p6_kept}}), .d(1'b0), .carry_in(1'b0), .sum(sum_vz_next));
+  fit_carry_pair #(.WIDTH(16)) add_u_v (
+    .a0(sum_u), .b0(p6_u), .c0({16{p6_kept}}), .d0(1'b0), .carry_in0(1'b0), .sum0(sum_u_next),
+    .a1(sum_v), .b1(p6_v), .c1({16{p6_kept}}), .d1(1'b0), .carry_in1(1'b0), .sum1(sum_v_next));
+  fit_carry_pair #(.WIDTH(22)) add_uu_vv (
+    .a0(sum_uu), .b0(p6_uu), .c0({22{p6_kept}}), .d0(1'b0), .carry_in0(1'b0), .sum0(sum_uu_next),
+    .a1(sum_vv), .b1(p6_vv), .c1({22{p6_kept}}), .d1(1'b0), .carry_in1(1'b0), .sum1(sum_vv_next));
+  fit_carry_pair #(.WIDTH(23)) add_uv_z (
+    .a0(sum_uv), .b0(p6_uv), .c0({23{p6_kept}}), .d0(1'b0), .carry_in0(1'b0), .sum0(sum_uv_next),
+    .a1(sum_z), .b1(23'(p6_z)), .c1({23{p6_kept}}), .d1(1'b0), .carry_in1(1'b0), .sum1(sum_z_next));
+  fit_carry_pair #(.WIDTH(32)) add_uz_vz (
+    .a0(sum_uz), .b0(p6_uz), .c0({32{p6_kept}}), .d0(1'b0), .carry_in0(1'b0), .sum0(sum_uz_next),
+    .a1(sum_vz), .b1(p6_vz), .c1({32{p6_kept}}), .d1(1'b0), .carry_in1(1'b0), .sum1(sum_vz_next));
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) sums_clear <= 1'b1;
@@ -833,7 +871,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     .carry_in(1'b0), .sum(residual_next));
   fit_carry #(.WIDTH(16), .INIT(16'h665A)) add_outliers (
     .a(sum_outliers), .b(outlier_kept), .c(outlier_failed), .d(p6_in_band), .carry_in(1'b0), .sum(outliers_next));
-  assign changed_next = sum_changed + 7'(p6_in_band != kept_before);
+  assign changed_next = 7'(increment(8'(sum_changed), p6_in_band != kept_before));
 
   always_ff @(posedge clk) begin
     sum_n <= sum_n_next;
@@ -854,6 +892,32 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
       changed_none      <= changed_next == '0;
     end
   end
+
+  // token port of the reference points
+  // A second copy in a block RAM keeps whole centers with a flag on top, for
+  // the results and the solve, which clears the low bits itself. It is stored
+  // inverted like the first copy, so the two share all but the cleared bits
+  // of their write data. The block RAM is addressed from stage 6, a cycle
+  // early. That is safe because the points of a context and its ref_select
+  // only change while none of its tokens is on its way and its candidate
+  // turn is not running. Late in a granted candidate turn no token is on its
+  // way, and the port reads the circle tested in the decision round for the
+  // provisional result instead (tested_select for the next cycle).
+  (* ram_style = "block", no_rw_check *) logic [32:0] ref_whole [4];
+  logic [1:0]  ref_token_address;
+  logic [32:0] ref_token_word;
+
+  assign tested_select     = cand_turn && turn_granted && tested_solved &&
+                             (turn_long || turn_timer == $bits(turn_timer)'(TURN_MIN - 2));
+  assign ref_token_address = {p6_ctx, ref_select[p6_ctx] ^ tested_select};
+
+  always_ff @(posedge clk) begin
+    if (ref_load_write || ref_solve_write) ref_whole[ref_write_address] <= {!ref_hit_write, ~ref_write_data};
+    ref_token_word <= ref_whole[ref_token_address];
+  end
+
+  assign ref_center_inverted = ref_token_word[31:0];
+  assign ref_token_inverted  = ref_token_word[32] ? ref_token_word[31:0] | 32'h0007_0007 : ref_token_word[31:0];
 
   // stage 7: token, decision for the context
   logic        p7_token;
@@ -907,8 +971,8 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     .sum_z          (sum_z_next),
     .sum_uz         (sum_uz_next),
     .sum_vz         (sum_vz_next),
-    .ref_x          (ref_token[31:16]),
-    .ref_y          (ref_token[15:0]),
+    .ref_x_inverted (ref_token_inverted[31:16]),
+    .ref_y_inverted (ref_token_inverted[15:0]),
     .band           (solve_band),
     .first_band     (solve_first_band_width),
     .use_first_band (solve_first_band),
@@ -939,8 +1003,9 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
   // token finds unchanged. The context's hit count cannot change meanwhile,
   // because its next header comes after the token's decision.
   always_ff @(posedge clk) begin
-    token_short    <= sum_n_next < 7'd3;
-    token_few_kept <= {sum_n_next, 1'b0} < {1'b0, ctx_count[p6_ctx]} && ctx_count[p6_ctx] >= 7'd3;
+    token_short    <= sum_n_next[6:2] == '0 && !(&sum_n_next[1:0]);
+    token_few_kept <= less({sum_n_next, 1'b0}, {1'b0, ctx_count[p6_ctx]}) &&
+                      (ctx_count[p6_ctx][6:2] != '0 || &ctx_count[p6_ctx][1:0]);
   end
   logic       token_malformed;
 
@@ -1105,15 +1170,15 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
       if (turn_active) begin
         // turn_long marks TURN_MIN - 1 cycles, kept as a flag to keep the
         // compare out of the path from one turn's end to the next turn
-        if (!turn_long) turn_timer <= turn_timer + 1'b1;
+        if (!turn_long) turn_timer <= $bits(turn_timer)'(increment(8'(turn_timer), 1'b1));
         turn_started <= 1'b1;
         if (work_done_now) turn_done <= 1'b1;
         // issue_open and issue_final track issue_index < turn_count and
         // issue_index == turn_count - 1 without a compare in the turn loop
-        if (issue || stream_load) issue_index <= issue_index + 7'd1;
+        issue_index <= issue_next;
         if (issue) begin
           issue_open    <= !issue_final;
-          issue_final   <= issue_index + 7'd2 == turn_count;
+          issue_final   <= {6'(increment(8'(issue_index[6:1]), 1'b1)), issue_index[0]} == turn_count;
           first_pending <= 1'b0;
         end
       end
@@ -1131,7 +1196,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
         if (!ctx_sub[turn_ctx] || load_seeds >= 2'd2 || load_hits != 8'd0) load_bad <= 1'b1;
       end
       if (word_is_hit) begin
-        load_hits <= load_hits == 8'hFF ? 8'hFF : load_hits + 8'd1;
+        load_hits <= increment(load_hits, load_hits != 8'hFF);
         if (ctx_sub[turn_ctx] && load_seeds < 2'd2) load_bad <= 1'b1;
         if (load_hits < 8'd64) first_pending <= 1'b0;
       end
@@ -1267,7 +1332,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
                                  (word_is_hit && ctx_sub[turn_ctx] && load_seeds < 2'd2) ||
                                  (ctx_sub[turn_ctx] && load_seeds != 2'd2) ||
                                  turn_count == 7'd0 || turn_count > 7'd64 ||
-                                 8'(turn_count) != load_hits + 8'(word_is_hit);
+                                 8'(turn_count) != increment(load_hits, word_is_hit);
     end
 
     if (answer_now && (answer_grant || cand_grant))
@@ -1278,9 +1343,9 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     if (word_is_header) ref_select[turn_ctx] <= 1'b0;
     if (p7_token && p7_token_kind == TOKEN_LOAD && token_anchor) ref_select[p7_ctx] <= 1'b1;
     if (ref_solve_write) ref_select[solve_ctx] <= !ref_select[solve_ctx];
-    if (p6_valid) kept_ram[{p6_ctx, p6_index}] <= p6_in_band;
 
     if (p7_token && p7_token_kind == TOKEN_ROUND) begin
+      if (token_candidate) ctx_radius_tested[p7_ctx] <= ctx_radius[p7_ctx];
       ctx_kept_count[p7_ctx] <= sum_n;
       ctx_stop[p7_ctx]       <= token_stop;
       ctx_short[p7_ctx]      <= !token_stop && token_short;
@@ -1289,18 +1354,18 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
     tested_solved <= !(ctx_stop[turn_ctx] || ctx_short[turn_ctx]);
 
     // The context may load its next record right after the turn, so the
-    // provisional result is taken from it at the turn's last cycle.
+    // provisional result is taken from it at the turn's last cycle. The turn
+    // has run TURN_MIN cycles by then, so stage 7 holds its context.
     if (turn_last && turn_granted) begin
-      provisional_event  <= ctx_event[turn_ctx];
-      provisional_center <= ref_token_center;
-      provisional_radius <= tested_solved ? ctx_radius_last[turn_ctx] : ctx_radius[turn_ctx];
-      provisional_hits   <= ctx_kept_count[turn_ctx];
+      provisional_event  <= ctx_event[p7_ctx];
+      provisional_center <= ref_center_inverted;
+      provisional_radius <= ctx_radius_tested[p7_ctx];
+      provisional_hits   <= ctx_kept_count[p7_ctx];
     end
     if (word_is_header) ctx_solve_failed[turn_ctx] <= 1'b0;
     if (solve_step[STEP_READY]) ctx_solve_failed[solve_ctx] <= solve_fail;
     if (solve_step[STEP_RADIUS]) begin
-      ctx_radius[solve_ctx]      <= solve_radius;
-      ctx_radius_last[solve_ctx] <= ctx_radius[solve_ctx];
+      ctx_radius[solve_ctx] <= solve_radius;
     end
 
     if (emit_q) queue[queue_write] <= result_word;
@@ -1337,8 +1402,8 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
       result_provisional <= 1'b1;
     end
     result_failed  <= emit_failed;
-    token_center_x <= emit_circle ? ref_token_center[31:16] : provisional_emit ? provisional_center[31:16] : '0;
-    token_center_y <= emit_circle ? ref_token_center[15:0] : provisional_emit ? provisional_center[15:0] : '0;
+    token_center_x <= emit_circle ? ~ref_center_inverted[31:16] : provisional_emit ? ~provisional_center[31:16] : '0;
+    token_center_y <= emit_circle ? ~ref_center_inverted[15:0] : provisional_emit ? ~provisional_center[15:0] : '0;
     token_radius   <= emit_circle ? ctx_radius[p7_ctx] : provisional_emit ? provisional_radius : '0;
     fit_center_x   <= solve_emit && !solve_fail ? solve_center_x : '0;
     fit_center_y   <= solve_emit && !solve_fail ? solve_center_y : '0;
@@ -1361,7 +1426,7 @@ module fit_engine import rich_pkg::*, fit_pkg::*; #(parameter int ENGINE = 0) (
 
 
   // candidate stream
-  assign stream_load = streaming && (!cand_valid || cand_ready) && issue_index < turn_count &&
+  assign stream_load = streaming && (!cand_valid || cand_ready) && less(8'(issue_index), 8'(turn_count)) &&
                        !(cand_valid && cand_data[35:34] == TAG_LAST);
   assign cand_hits = turn_count;
 

@@ -17,8 +17,8 @@ module fit_solve import fit_pkg::*; (
   input  logic [22:0]            sum_z,
   input  logic signed [31:0]     sum_uz,
   input  logic signed [31:0]     sum_vz,
-  input  logic signed [15:0]     ref_x,
-  input  logic signed [15:0]     ref_y,
+  input  logic signed [15:0]     ref_x_inverted,
+  input  logic signed [15:0]     ref_y_inverted,
   input  logic [15:0]            band,
   input  logic [15:0]            first_band,
   input  logic                   use_first_band,
@@ -115,7 +115,7 @@ module fit_solve import fit_pkg::*; (
   logic signed [22:0] suv_q;
   logic [22:0]        sz_q;
   logic signed [31:0] suz_q, svz_q;
-  logic signed [15:0] ref_x_q, ref_y_q;
+  logic signed [15:0] ref_x_q, ref_y_q;  // inverted
   logic               first_band_q;
   logic [11:0]        residual_q;
 
@@ -154,8 +154,8 @@ module fit_solve import fit_pkg::*; (
       svz_q      <= sum_vz;
     end
     if (start) begin
-      ref_x_q      <= ref_x;
-      ref_y_q      <= ref_y;
+      ref_x_q      <= ref_x_inverted;
+      ref_y_q      <= ref_y_inverted;
       first_band_q <= use_first_band;
       residual_q   <= residual_limit;
     end
@@ -440,10 +440,15 @@ module fit_solve import fit_pkg::*; (
   assign det_top   = top_bit(wide_y[34:0]);
   assign shift_sum = 8'(wide_shift) + shift_part;
 
+  // shift_a + 17 as 16 + (shift_a + 1), so that one carry chain forms the part
+  logic [3:0] shift_a_next;
+
+  assign shift_a_next = {&shift_a, shift_a[2] ^ (&shift_a[1:0]), shift_a[1] ^ shift_a[0], !shift_a[0]};
+
   // shift_d for Cuz and Cvz, the leading one of det, then shift for the numerators
   always_ff @(posedge clk) begin
     if (step[4]) wide_shift <= 6'(bit_length(64'(size_d[31:17])) + 7'd10);
-    if (step[5]) shift_part <= 8'(shift_a) - 8'(wide_shift) + 8'sd17;
+    if (step[5]) shift_part <= {4'b0001, shift_a_next} - 8'(wide_shift);
     if (step[7]) wide_shift <= det_top;
     if (step[8]) wide_shift <= 6'(shift_sum);
   end
@@ -498,20 +503,26 @@ module fit_solve import fit_pkg::*; (
   assign offset = clamp_16(product[6][35:18] + 18'(product[6][17]));
 
 
+  // offset + ref as offset + ~(ref inverted)
+  logic signed [17:0] center_sum_x, center_sum_y;
+
+  fit_carry_pair #(.WIDTH(18), .INIT0(16'h99AA), .INIT1(16'h99AA)) add_center (
+    .a0(18'(offset_x)), .b0(18'(ref_x_q)), .c0('0), .d0(1'b1), .carry_in0(1'b0), .sum0(center_sum_x),
+    .a1(18'(offset_y)), .b1(18'(ref_y_q)), .c1('0), .d1(1'b1), .carry_in1(1'b0), .sum1(center_sum_y));
+
   always_ff @(posedge clk) begin
     if (step[11]) offset_x <= offset;
     if (step[12]) offset_y <= offset;
     if (step[STEP_CENTER-1]) begin
-      center_x <= clamp_16(18'(ref_x_q) + 18'(offset_x));
-      center_y <= clamp_16(18'(ref_y_q) + 18'(offset_y));
+      center_x <= clamp_16(center_sum_x);
+      center_y <= clamp_16(center_sum_y);
     end
   end
 
   // offset - round(mean, 5) as offset + ~(mean >> 5) + !mean[4], one adder each
-  fit_carry #(.WIDTH(18), .INIT(16'h99AA)) from_mean_u (
-    .a(18'(offset_x)), .b(18'($signed(mean_u[17:5]))), .c('0), .d(1'b1), .carry_in(!mean_u[4]), .sum(from_mean_x));
-  fit_carry #(.WIDTH(18), .INIT(16'h99AA)) from_mean_v (
-    .a(18'(offset_y)), .b(18'($signed(mean_v[17:5]))), .c('0), .d(1'b1), .carry_in(!mean_v[4]), .sum(from_mean_y));
+  fit_carry_pair #(.WIDTH(18), .INIT0(16'h99AA), .INIT1(16'h99AA)) from_mean (
+    .a0(18'(offset_x)), .b0(18'($signed(mean_u[17:5]))), .c0('0), .d0(1'b1), .carry_in0(!mean_u[4]), .sum0(from_mean_x),
+    .a1(18'(offset_y)), .b1(18'($signed(mean_v[17:5]))), .c1('0), .d1(1'b1), .carry_in1(!mean_v[4]), .sum1(from_mean_y));
 
   // radius squared
   // fx^2 and fy^2 leave one multiplier in steps 14 and 15, so one adder takes
@@ -575,10 +586,9 @@ module fit_solve import fit_pkg::*; (
   // R - w and R + w pick w inside their carry cells (settings are static).
   // The band comes in inverted, because the carry cell needs a zero operand
   // bit when c and d are low.
-  fit_carry #(.WIDTH(17), .INIT(16'h995A)) less_band (
-    .a(17'(radius)), .b(17'(first_band)), .c(~17'(band)), .d(first_band_q), .carry_in(1'b1), .sum(radius_less_band));
-  fit_carry #(.WIDTH(17), .INIT(16'h665A)) plus_band (
-    .a(17'(radius)), .b(17'(first_band)), .c(17'(band)), .d(first_band_q), .carry_in(1'b0), .sum(outer));
+  fit_carry_pair #(.WIDTH(17), .INIT0(16'h995A), .INIT1(16'h665A)) with_band (
+    .a0(17'(radius)), .b0(17'(first_band)), .c0(~17'(band)), .d0(first_band_q), .carry_in0(1'b1), .sum0(radius_less_band),
+    .a1(17'(radius)), .b1(17'(first_band)), .c1(17'(band)), .d1(first_band_q), .carry_in1(1'b0), .sum1(outer));
 
   // band
   // band limits in units of 64, the lower one rounded up by its odd bit
