@@ -73,14 +73,20 @@ stage is redone when the content of its inputs changes.
 ## Status
 
 Figures name the run and commit that made them. The RTL, tests and documents
-are those of the commit that carries this README, whose RTL is that of
-cf15a11. Its place and route is in the section Layout of cf15a11 below.
+are those of the commit that carries this README. Its RTL is that of cf15a11
+with three area changes merged since, the host side (2de2bf9), the seed array
+(add1dcc) and the fit engine (dde8a5f), which change nothing seen at any
+unit's ports. The flow gained three netlist steps for placement (33bef17,
+9c0bda0; doc/floorplan.rst, section Netlist for placement). Together they take
+the whole design from 73,095 logic cells (87%) on cf15a11 to 64,565 (77%)
+on dde8a5f. Place and route of both stages is in the section Layouts of
+33bef17 and dde8a5f below.
 
 Repairs since d372513, each with a test that fails on d372513 and passes on
 cf15a11 (`make test` on cf15a11 and on 9ca5067, which only merges two tests'
-age checks: 53 passed, 0 failed; `.ci/run` on a clean clone of e8e0417 with
-an empty HOME: 53 passed, 0 failed in about 25 minutes beside four
-place-and-route runs):
+age checks: 53 passed, 0 failed; `.ci/run` on a clean clone of dde8a5f with
+an empty HOME: 53 passed, 0 failed in 25 min 18 s beside nine place-and-route
+runs):
 
 | Fault on d372513 | Repair | Test |
 |---|---|---|
@@ -175,33 +181,30 @@ tb-top-short`, `make tb-top-worst` and out of context:
   candidate of the model and failed on the first sustained run with a denied
   candidate (runs/pnr_routing.md).
 - `make test` runs the top-level tests and the planted bugs in lanes of
-  their own and takes 15 to 18 minutes (18 min 21 s on 47bbb58 beside
-  eight place-and-route runs; `.ci/run` on a clean clone of 735d80d with an
-  empty HOME, 53 passed and 0 failed in 15 min 1 s beside seven).
+  their own and takes 15 to 25 minutes (`.ci/run` on a clean clone of
+  735d80d with an empty HOME, 15 min 1 s beside seven place-and-route runs,
+  and of dde8a5f, 25 min 18 s beside nine and the release simulations).
 
-The crossing list has 68 rows (flow/crossing_bounds.tsv). The rows added or
-narrowed since d372513 (I/O captures, accept line, settings words) and the
-`dispatched_to_fit`, link settings and link status rows have been checked
-only as stated in the section Layout of cf15a11.
+The crossing list has 67 rows (flow/crossing_bounds.tsv). The rows added or
+narrowed since d372513 (I/O captures, accept line, settings words), the
+`dispatched_to_fit`, link settings and link status rows, and the group
+snapshot row of 2de2bf9 have run only on the self-test cases, because no
+layout since d372513 has finished routing on the committed seed.
 
-Layout of cf15a11. `make full` (grade 8) from a clean checkout of cf15a11
-with an empty build folder (runs/pnr_routing.md, section Commit cf15a11):
+Layouts of 33bef17 and dde8a5f (runs/pnr_routing.md, section Commits 33bef17
+and dde8a5f):
 
-- Every simulation of the release run passes: line coverage 96.7% against
-  90%, the long runs, the sustained run (29,987 primitives and 1,474
+- 33bef17 (87% of the logic cells): every run legalised, on grade 8 seeds 1
+  to 4 and grade 7 seeds 1 and 2, where cf15a11 hung on seeds 1 and 3. None
+  finished router1 on the committed seed: seed 1 still had 143,570 arcs left
+  after 8,181 s and was stopped. The release simulations of `make full` pass
+  on its netlist, written after the new netlist steps: line coverage 96.7%
+  against 90%, the long runs, the sustained run (29,987 primitives and 1,474
   readouts, worst latency 26.35 us), the netlist smoke test (403 primitives
-  bit-exact), the four-state run (240 checks) and the seed array's netlist
-  run. The pin check passes.
-- Place and route does not meet the release rule. The static placer did not
-  legalise the committed seed 1, nor seed 3, within 48 minutes, and both were
-  stopped. Seeds 2 and 4 legalised but had not finished router1 at this
-  commit (130,877 and 25,313 arcs left after about 10,400 s, against 5,285
-  to 6,391 s for every seed of release 1.0). So cf15a11 has no routed timing,
-  hold figures, routed crossing report or bitstream, and the crossing rows
-  added since d372513 have run only on the self-test cases and a packed
-  netlist.
-- Grade 7 diagnostic runs of the same netlist (seeds 1 and 2) legalised and
-  had 31,840 and 108,411 arcs left after about 10,000 s of router1.
+  bit-exact, 434 checks), the four-state run (240 checks) and the seed
+  array's netlist run (7 tests).
+- dde8a5f (77%): `make full-pnr` on grade 8 seeds 1 to 4 and grade 7 seeds 1
+  and 2 was still in router1 at this commit.
 
 Release 1.0 (grade 8) is 381b41e. `make full` from a clean checkout of it
 with an empty build folder meets every clock with no hold violation on the
@@ -375,19 +378,23 @@ another netlist than the whole design's:
 | port A, epoch tag at intake | not run | 185.77 (seed 1) | 0d66423 |
 | host side, `flow/synth.sh` | not run | sys_clk 170.07, 177.94 | cf15a11 |
 | merger unit, `flow/synth.sh` | not run | group_clk 123.46, 132.47 (both miss) | cf15a11 |
+| host side, baseline of the area work | sys_clk 204.25 (seed 1) | 169.95, 172.74 | 33bef17 |
+| host side, snapshots in block RAM, checksum and answer pick (runs/host_area.md) | sys_clk 205.97 (seed 1) | 175.56, 177.21 | 99a9e6a |
+| fit engine, baseline of the area work | 122.79, 127.73 | 114.81, 105.52 | 33bef17 |
+| fit engine, fewer logic cells (runs/fit_area.md) | 132.21, 133.69 | 109.51, 114.77 | d46d392 |
+| seed array, baseline of the area work | 113.92, 115.27, 115.02, 111.19 | 99.29, 99.01, 96.14, 99.62 (seeds 1 to 4; all miss) | 33bef17 |
 
 ## Known issues
 
 Missed targets:
 
-- The layout of cf15a11 on grade 8 is not signed off: the committed seed 1
-  and seed 3 did not legalise in the static placer within 48 minutes (seed 6
-  of a diagnostic pair neither), at 87% of the logic cells against 84% on
-  d372513, mostly the settings banks (about 1,450 cells) and the merger's
-  stamp ring (about 600). Seeds 2 and 4 had not finished router1 after about
-  10,400 s. The repairs of cf15a11 therefore have no routed timing yet, and
-  area is now what limits grade 8 as well as grade 7 (runs/pnr_routing.md,
-  section Commit cf15a11).
+- No layout of the repaired RTL is signed off on either grade. On 33bef17
+  (the RTL of cf15a11 at 87% of the logic cells) every seed legalised but
+  router1 had not finished the committed seed 1 after 8,181 s. dde8a5f takes
+  the design to 77% and was still in router1 at this commit. So the repairs
+  since d372513 have no routed timing, hold figures, routed crossing report
+  or bitstream yet (runs/pnr_routing.md, section Commits 33bef17 and
+  dde8a5f).
 - group_clk is missed on seed 3 of 381b41e (92.58 MHz against 100): the
   latency buffer's slot mark drives the reset of a FIFO data register across
   the die (9.04 ns of routing). The sign-off rule holds on seeds 1, 2 and 4.
@@ -474,6 +481,22 @@ missed bounds above; neither is a CI check.
 
 Weaknesses found and not fixed:
 
+- The area work of the fit engine rests on three timing arguments that no
+  assertion checks (runs/fit_area.md, doc/fit.rst): the seed band clears its
+  context's band limits only because the previous record's final solve
+  writes its band at least 3 cycles earlier, the reference block RAM is read
+  a cycle early on the rule that a context's reference points never change
+  in the cycle before its token or provisional read, and every engine block
+  RAM carries `no_rw_check` on the rule that no port reads a word in the
+  cycle it is written. The benches pass on the RTL and the netlist, but a
+  schedule change could break any of them unseen.
+- The host side's counter snapshots are block RAMs written 36 bits wide and
+  read 2 or 4 bits wide. Which bits such a read returns is taken from the
+  project's DP16KD model, as for the other mixed-width block RAMs of the
+  design, and has not been checked on a device.
+- The seed array's queue fetch from its pointers assumes that the queue RAM
+  never holds 512 words, which a simulation assertion checks
+  (runs/seed_area.md).
 - Design review of the changes since d372513 (doc/design_review.rst), open
   rows: R4, a board up to a slot behind that starts the timer chain keeps it,
   so a slot can be released 9.4 us after its first SOB against 8.4 us in the

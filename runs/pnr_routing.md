@@ -590,6 +590,74 @@ copies in every engine and seed unit, the seed array, host side, merger and
 links above the plan's estimates, runs/resources.md) and a placement that
 keeps each unit together.
 
+## Commits 33bef17 and dde8a5f: netlist steps and area
+
+### 33bef17, the repairs with two netlist steps
+
+33bef17 has the RTL of cf15a11. `flow/synth.sh` now builds a set or reset
+that drives fewer than 8 registers as logic (`dfflegalize -minsrst 8`), and
+`scripts/constant_pins.py` moves constant LUT RAM address pins and
+don't-care carry inputs onto live pins (doc/floorplan.rst, section Netlist
+for placement). The design still packs to 73,039 logic cells (87%) and
+57,184 flip-flops, but nextpnr's constant-0 net falls from 10,297 pins to
+1,426.
+
+Every run of this netlist got through the static placer's strict legaliser
+in about 19 minutes, on grade 8 seeds 1 to 4 and grade 7 seeds 1 and 2, and
+so did two control runs of the same netlist before the constant-pin step. On
+cf15a11 seeds 1 and 3 hung there for 48 minutes. Legalisation still nearly
+doubles the wire length (HPWL 491,000 to 860,000 to 938,000), because the
+static placer hands over at 10% logic overlap and the legaliser has to find
+sites for those cells at 87% fill.
+
+Router1, arcs left (330,715 arcs to route; the controls 332,412):
+
+| Run | 600 s | 1,800 s | 3,600 s | 6,000 s | 7,200 s | 9,000 s | last reading |
+|---|---|---|---|---|---|---|---|
+| grade 8 seed 1 | 208,065 | 174,269 | 157,741 | 148,288 | 144,655 | | 143,570 at 8,181 s, stopped |
+| grade 8 seed 2 | 253,550 | 190,557 | 173,840 | 165,405 | 158,602 | | 154,900 at 8,128 s, stopped |
+| grade 8 seed 3 | 191,121 | 152,996 | 119,846 | 96,892 | 92,623 | 83,179 | still routing |
+| grade 8 seed 4 | 242,994 | 157,198 | 104,363 | 73,390 | 55,426 | 28,337 | still routing |
+| grade 7 seed 1 | 245,935 | 204,819 | 148,866 | 130,376 | 119,773 | | 115,958 at 8,624 s, stopped |
+| grade 7 seed 2 | 225,072 | 158,912 | 123,815 | 105,665 | 92,216 | 85,187 | still routing |
+| control, grade 8 seed 1 | 230,524 | 178,581 | 162,449 | 146,298 | | | 143,902 at 6,990 s, stopped |
+| control, grade 8 seed 2 | 203,090 | 154,332 | 128,945 | 106,291 | | | 101,744 at 6,558 s, stopped |
+
+The constant-pin step did not make router1 visibly faster; the spread
+between seeds is larger than the difference. Seed 1, the committed seed,
+was among the slowest, so this netlist could not be signed off in the time
+available, and the runs of seeds 1 and 2 and grade 7 seed 1 were stopped to
+free the machine for dde8a5f. Seeds 3 and 4 and grade 7 seed 2 were taken
+out of the stage cache and left to run as diagnostic runs.
+
+Router2 (`--router router2`, seed 1) did not converge on this netlist
+either: 47,856 overused wires at its sixth iteration and 49,746 at its
+eighth. Its congestion map of seed 4 (fourth iteration) has 93,118 units of
+overuse spread over 44,852 nets. By bands of six rows it peaks at the
+multiplier rows, y = 54 to 65 (18,733) and y = 30 to 35 (8,517), and by unit
+the host side (11,287), engine 0 (8,583), the seed array (8,313) and the
+merger (8,300) carry most of it. The overuse is broad rather than a few nets,
+so area is the lever.
+
+### dde8a5f, the area work
+
+Between 33bef17 and dde8a5f the host side, the seed array and the fit
+engines were reworked for area without a change at their ports
+(runs/host_area.md, runs/seed_area.md, runs/fit_area.md), and 9c0bda0 leaves
+open every carry output that nothing reads, which on the netlist of 33bef17
+alone saves 2,240 logic cells.
+
+| Commit | Logic cells | Flip-flops | Block RAMs | Multipliers |
+|---|---|---|---|---|
+| cf15a11 | 73,095 (87%) | 57,184 | 122 | 152 |
+| 33bef17 | 73,039 (87%) | 57,184 | 122 | 152 |
+| dde8a5f | 64,565 (77%) | 56,313 | 196 (94%) | 152 |
+
+Legalisation now adds about 210,000 to HPWL (to 761,000 to 818,000) instead
+of 360,000 to 430,000, and the design has 306,400 arcs to route.
+
+All six runs of dde8a5f were still in router1 when this record was written.
+
 ## Not finished
 
 Commit 4011039 (merger hit queue head in a register, frame buffer Gray
