@@ -306,7 +306,7 @@ What is met:
   1,474 s (0abc363), 1,291 s (ac4e387) and 1,291 s (381b41e), each on a
   machine busy with four to eight place-and-route runs.
 
-Resources of commit 0ad81b3, whose RTL is that of 561b461 (`make resources`,
+Resources of commit 98cbd0f, whose RTL is that of dde8a5f (`make resources`,
 runs/resources.md, which also has the LUT4, CCU2C and LUT RAM counts). Each
 unit is synthesized alone by `flow/synth.sh` and packed out of context by
 `nextpnr-ecp5 --pack-only`, and its figures are those of one instance. A LUT4
@@ -316,22 +316,22 @@ CI synthesis packed for the device as in `make device-pack`.
 
 | Unit | Count | LUT4 equivalents | Logic cells | FF | EBR | Multipliers | Plan estimate, all instances (LUT, EBR, multipliers) |
 |---|---|---|---|---|---|---|---|
-| link receiver (`link_core`) | 4 | 1,457 | 1,543 | 1,604 | 0 | 0 | 3,600, 8, 0 |
-| merger unit | 1 | 5,941 | 6,919 | 3,618 | 20 | 0 | 5,000, 16, 0 with the grouper |
-| group unit (grouper and dispatcher) | 1 | 2,667 | 3,025 | 2,475 | 8 | 0 | |
-| fit engine | 8 | 3,240 | 3,766 | 2,831 | 3 | 15 | 27,200, 48, 80 |
-| seed array (2 units, queues) | 1 | 8,713 | 10,407 | 5,883 | 19 | 32 | 6,000, 8, 12 |
-| builder | 1 | 1,757 | 2,053 | 1,276 | 8 | 0 | 1,800, 6, 0 |
-| latency buffer and SRAM controller | 1 | 2,403 | 2,773 | 2,274 | 16 | 0 | 2,500, 12, 0 |
-| port A transmit | 1 | 2,067 | 2,229 | 2,116 | 2 | 0 | 4,800, 20, 0 for both MACs |
-| host side | 1 | 6,388 | 6,796 | 8,870 | 25 | 0 | 3,000, 16, 0 |
-| units, count times one instance | | 61,684 | 70,502 | 55,576 | 122 | 152 | 53,900, 134, 92 |
-| whole design | | 61,712 | 70,490 (84%) | 55,709 packed, 55,745 synthesized | 122 of 208 | 152 of 156 | |
+| link receiver (`link_core`) | 4 | 1,446 | 1,496 | 1,604 | 0 | 0 | 3,600, 8, 0 |
+| merger unit | 1 | 6,461 | 7,317 | 3,755 | 20 | 0 | 5,000, 16, 0 with the grouper |
+| group unit (grouper and dispatcher) | 1 | 2,679 | 2,951 | 2,476 | 8 | 0 | |
+| fit engine | 8 | 3,170 | 3,366 | 3,007 | 5 | 15 | 27,200, 48, 80 |
+| seed array (2 units, queues) | 1 | 8,415 | 9,277 | 6,697 | 21 | 32 | 6,000, 8, 12 |
+| builder | 1 | 1,754 | 2,014 | 1,276 | 8 | 0 | 1,800, 6, 0 |
+| latency buffer and SRAM controller | 1 | 2,405 | 2,629 | 2,275 | 16 | 0 | 2,500, 12, 0 |
+| port A transmit | 1 | 2,070 | 2,156 | 2,134 | 2 | 0 | 4,800, 20, 0 for both MACs |
+| host side | 1 | 5,032 | 5,300 | 6,590 | 81 | 0 | 3,000, 16, 0 |
+| units, count times one instance | | 59,960 | 64,556 | 55,675 | 196 | 152 | 53,900, 134, 92 |
+| whole design | | 60,001 | 64,565 (77%) | 56,313 packed, 56,349 synthesized | 196 of 208 | 152 of 156 | |
 
 The link receiver is counted without its input cells, and the latency buffer
 and host side with fabric registers in place of their I/O cells
 (`IO_CELLS=0`), because out of context there are no pads. The units times
-their counts come within 0.3% of the whole design in every column, although
+their counts come within 1.2% of the whole design in every column, although
 the whole design is optimized across unit boundaries and also has the clocks,
 domain resets and timebase crossings of the top level.
 
@@ -469,12 +469,13 @@ Missed targets:
   against 7.53%), inside the 2% allowance over all events.
 - Two events inside one grouping window cost 0.41% of events against their
   0.3% share; the 2% ring-count allowance as a whole is kept.
-- Units above the plan's estimate in LUT4 equivalents (runs/resources.md):
-  link receivers (5,828 against 3,600), merger and group unit (8,608 against
-  5,000), seed array (8,415 against 6,000 on 0e78b11), and port A with the host side
-  (8,455 against 7,800). The estimates are not targets, but the margin they
-  assumed is not there. The whole design takes 85% of the logic cells
-  (71,546 on 8d53db5, runs/seed_area.md) and 152 of 156 multipliers.
+- Units above the plan's estimate in LUT4 equivalents (runs/resources.md,
+  commit 98cbd0f): link receivers (5,784 against 3,600), merger and group
+  unit (9,140 against 5,000), seed array (8,415 against 6,000) and the host
+  side (5,032 against 3,000; with port A 7,102 against the 7,800 of both
+  MACs). The estimates are not targets, but the margin they assumed is not
+  there. The whole design takes 77% of the logic cells, 196 of 208 block
+  RAMs and 152 of 156 multipliers, so block RAM is nearly used up as well.
 
 Failing tests: none. `make latency` and `make quality` exit non-zero on the
 missed bounds above; neither is a CI check.
