@@ -203,7 +203,13 @@ and dde8a5f):
   readouts, worst latency 26.35 us), the netlist smoke test (403 primitives
   bit-exact, 434 checks), the four-state run (240 checks) and the seed
   array's netlist run (7 tests).
-- dde8a5f (77%): `make full-pnr` on grade 8 seeds 1 to 4 and grade 7 seeds 1
+- dde8a5f (77%): the release simulations pass again on its RTL and netlist,
+  with the same latencies as on 33bef17, so the area work changed no cycle
+  that they see: line coverage 95.9% (5,429 of 5,660 lines), the 64 us
+  episode (59.38 us) and full_rate_long (93.26 us), the sustained run
+  (29,987 primitives, 1,474 readouts, 26.35 us), the netlist smoke test (403
+  primitives bit-exact), the four-state run (240 checks) and the seed array's
+  netlist run. `make full-pnr` on grade 8 seeds 1 to 4 and grade 7 seeds 1
   and 2 was still in router1 at this commit.
 
 Release 1.0 (grade 8) is 381b41e. `make full` from a clean checkout of it
