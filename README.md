@@ -197,7 +197,13 @@ and dde8a5f):
 - 33bef17 (87% of the logic cells): every run legalised, on grade 8 seeds 1
   to 4 and grade 7 seeds 1 and 2, where cf15a11 hung on seeds 1 and 3. None
   finished router1 on the committed seed: seed 1 still had 143,570 arcs left
-  after 8,181 s and was stopped. The release simulations of `make full` pass
+  after 8,181 s and was stopped. Seed 4, run on as a diagnostic run, routed
+  in 14,022 s with no hold violation and every clock met but sys_clk: fit_clk
+  83.74, group_clk 114.73, sys_clk 94.60 MHz against 125, link_clk 91.07 or
+  more, exp_clk 124.80, eth_a_rxc 128.37 and eth_b_rxc 174.58. The sys_clk
+  path is port A's intake load enable, a LUT placed next to the builder that
+  drives the slice's clock enables at the far side of the die (9.82 ns of
+  routing; runs/placement_33bef17_seed4.png). The release simulations of `make full` pass
   on its netlist, written after the new netlist steps: line coverage 96.7%
   against 90%, the long runs, the sustained run (29,987 primitives and 1,474
   readouts, worst latency 26.35 us), the netlist smoke test (403 primitives
@@ -396,10 +402,13 @@ Missed targets:
 
 - No layout of the repaired RTL is signed off on either grade. On 33bef17
   (the RTL of cf15a11 at 87% of the logic cells) every seed legalised but
-  router1 had not finished the committed seed 1 after 8,181 s. dde8a5f takes
+  router1 had not finished the committed seed 1 after 8,181 s. The one seed
+  that routed (seed 4, diagnostic) meets hold and every clock but sys_clk
+  (94.60 MHz against 125), on port A's intake load enable placed across the
+  die; registering that enable beside the slice is not built. dde8a5f takes
   the design to 77% and was still in router1 at this commit. So the repairs
-  since d372513 have no routed timing, hold figures, routed crossing report
-  or bitstream yet (runs/pnr_routing.md, section Commits 33bef17 and
+  since d372513 have no release-run timing, routed crossing report or
+  bitstream yet (runs/pnr_routing.md, section Commits 33bef17 and
   dde8a5f).
 - group_clk is missed on seed 3 of 381b41e (92.58 MHz against 100): the
   latency buffer's slot mark drives the reset of a FIFO data register across

@@ -616,10 +616,10 @@ Router1, arcs left (330,715 arcs to route; the controls 332,412):
 |---|---|---|---|---|---|---|---|
 | grade 8 seed 1 | 208,065 | 174,269 | 157,741 | 148,288 | 144,655 | | 143,570 at 8,181 s, stopped |
 | grade 8 seed 2 | 253,550 | 190,557 | 173,840 | 165,405 | 158,602 | | 154,900 at 8,128 s, stopped |
-| grade 8 seed 3 | 191,121 | 152,996 | 119,846 | 96,892 | 92,623 | 83,179 | still routing |
-| grade 8 seed 4 | 242,994 | 157,198 | 104,363 | 73,390 | 55,426 | 28,337 | still routing |
+| grade 8 seed 3 | 191,121 | 152,996 | 119,846 | 96,892 | 92,623 | 83,179 | 53,112 at 14,888 s |
+| grade 8 seed 4 | 242,994 | 157,198 | 104,363 | 73,390 | 55,426 | 28,337 | routed in 14,022 s |
 | grade 7 seed 1 | 245,935 | 204,819 | 148,866 | 130,376 | 119,773 | | 115,958 at 8,624 s, stopped |
-| grade 7 seed 2 | 225,072 | 158,912 | 123,815 | 105,665 | 92,216 | 85,187 | still routing |
+| grade 7 seed 2 | 225,072 | 158,912 | 123,815 | 105,665 | 92,216 | 85,187 | 42,540 at 14,605 s |
 | control, grade 8 seed 1 | 230,524 | 178,581 | 162,449 | 146,298 | | | 143,902 at 6,990 s, stopped |
 | control, grade 8 seed 2 | 203,090 | 154,332 | 128,945 | 106,291 | | | 101,744 at 6,558 s, stopped |
 
@@ -629,6 +629,37 @@ was among the slowest, so this netlist could not be signed off in the time
 available, and the runs of seeds 1 and 2 and grade 7 seed 1 were stopped to
 free the machine for dde8a5f. Seeds 3 and 4 and grade 7 seed 2 were taken
 out of the stage cache and left to run as diagnostic runs.
+
+Seed 4 (diagnostic, out of the stage cache) finished router1 after 14,022
+s, the first routed run of the repaired RTL. Hold is met and every clock but
+sys_clk:
+
+| Clock | Seed 4 of 33bef17 | Required |
+|---|---|---|
+| fit_clk | 83.74 | 75 |
+| group_clk | 114.73 | 100 |
+| sys_clk | 94.60 | 125 |
+| link_clk 0 to 3 | 91.07, 114.48, 119.65, 115.86 | 80 |
+| exp_clk | 124.80 | 40 |
+| eth_a_rxc, eth_b_rxc | 128.37, 174.58 | 125 |
+
+The sys_clk path is port A's intake slice. Its load enable `moving` is a
+LUT that the placer put at (37,59), next to the builder, from where it drives
+the clock enables of the slice's registers beside the port A pins:
+
+```
+  clk-to-q  0.40  0.40 Source port_a_reset.rst_out_TRELLIS_FF_Q.Q
+   routing  2.32  2.72 Net port_a_rst (97,40) -> (102,74)
+   routing  3.73  6.63 Net port_a.intake.moving_LUT4_Z_D (102,74) -> (37,59)
+   routing  3.76 10.57 Net port_a.intake.moving (37,59) -> (102,40)
+     setup  0.00 10.57 Source port_a.intake.out_data_TRELLIS_FF_Q_22.CE
+  0.75 ns logic, 9.82 ns routing
+```
+
+The same net is among the most overused in the congestion map below. Taking
+the enable from a register next to the slice, with the handshake to the
+builder's FIFO registered on its own side, is the next change; it is not
+built. placement_33bef17_seed4.png is this run's placement.
 
 Router2 (`--router router2`, seed 1) did not converge on this netlist
 either: 47,856 overused wires at its sixth iteration and 49,746 at its
@@ -769,6 +800,14 @@ placement_561b461_grade7.png is the routed placement of 561b461 on grade 7,
 seed 4 (diagnostic run), in the same colours. The engines (magenta) fill the
 left half and most of the middle, and the host side (brown) runs through the
 middle from the top right to the bottom left.
+
+placement_33bef17_seed4.png is the routed placement of 33bef17 on grade 8,
+seed 4 (diagnostic run), drawn by the same script with one colour per
+top-level unit. The engines (pale pink) fill most of the die between the
+multiplier rows, the seed array (lavender) the upper right, the host side
+(mint) the middle right and the top, the grouper (dark red) and the builder
+(purple) the middle left, port A (magenta) the right edge, and the merger
+(cyan) and the links (yellow) the bottom.
 
 The netlists of 6e64b30, 317dde6, 78e5257 and 0abc363 pass the smoke test
 (9 checks) and the four-state run (240 checks) in their `make full` runs.
