@@ -234,8 +234,9 @@ What is met:
 - The main path runs end to end at full width in the top-level testbench on
   the real pins (LVDS bit streams with drifting clocks, RGMII decode), with
   every primitive matching the model bit for bit. All 58 short tests pass
-  (`make tb-top-short` within `make test` on cf15a11, testbench seed 1, 53
-  checks passed and 0 failed), including every review finding's test, every
+  (`make tb-top-short` within `make test` on cf15a11 and dde8a5f, testbench
+  seed 1, and in the coverage run of dde8a5f), including every review
+  finding's test, every
   Murphi counterexample, each domain reset in mid-traffic, the register bus
   tests, and readout tests that check every datagram header field by field
   and every record hit for hit against the generated hits.
@@ -563,7 +564,8 @@ Weaknesses found and not fixed:
   pair store's block RAM output into the lane differences, which only a
   pipeline stage in the search would remove, limits grade 8 seed 2.
 - The host side alone on grade 7 passes its sys_clk margin on cf15a11
-  (170.07 and 177.94 MHz through `flow/synth.sh`) but missed it on d372513
+  (170.07 and 177.94 MHz through `flow/synth.sh`) and on 99a9e6a (175.56 and
+  177.21), but missed it on d372513
   (151.08 and 161.97) on paths that no change touched, mostly routing, so its
   limiting path moves with placement from one RTL change to the next
   (runs/host_ooc.md).
