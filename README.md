@@ -216,7 +216,10 @@ and dde8a5f):
   (29,987 primitives, 1,474 readouts, 26.35 us), the netlist smoke test (403
   primitives bit-exact), the four-state run (240 checks) and the seed array's
   netlist run. `make full-pnr` on grade 8 seeds 1 to 4 and grade 7 seeds 1
-  and 2 was still in router1 at this commit.
+  and 2 had not finished router1 after about 7,000 s, when the runs were
+  ended. The committed seed 1 stayed at about 229,000 of 306,400 arcs from
+  600 s on; the closest were grade 7 seed 2 (14,890 left) and grade 8 seed 4
+  (23,289 left).
 
 Release 1.0 (grade 8) is 381b41e. `make full` from a clean checkout of it
 with an empty build folder meets every clock with no hold violation on the
@@ -407,7 +410,9 @@ Missed targets:
   that routed (seed 4, diagnostic) meets hold and every clock but sys_clk
   (94.60 MHz against 125), on port A's intake load enable placed across the
   die; registering that enable beside the slice is not built. dde8a5f takes
-  the design to 77% and was still in router1 at this commit. So the repairs
+  the design to 77%, but none of its six runs finished router1 in about
+  7,000 s, and its committed seed 1 stalled at about 229,000 arcs left. So
+  the repairs
   since d372513 have no release-run timing, routed crossing report or
   bitstream yet (runs/pnr_routing.md, section Commits 33bef17 and
   dde8a5f).

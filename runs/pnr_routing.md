@@ -687,7 +687,24 @@ alone saves 2,240 logic cells.
 Legalisation now adds about 210,000 to HPWL (to 761,000 to 818,000) instead
 of 360,000 to 430,000, and the design has 306,400 arcs to route.
 
-All six runs of dde8a5f were still in router1 when this record was written.
+Router1 on dde8a5f (`make full-pnr`, 306,400 arcs), arcs left at the last
+reading before this record:
+
+| Run | 1,200 s | 2,400 s | 3,600 s | 4,800 s | last reading |
+|---|---|---|---|---|---|
+| grade 8 seed 1 | 229,113 | 230,153 | 230,698 | 230,720 | 228,720 at 6,795 s |
+| grade 8 seed 2 | 263,449 | 245,068 | 136,302 | 104,181 | 72,137 at 7,067 s |
+| grade 8 seed 3 | 185,096 | 184,586 | 184,590 | 184,312 | 101,746 at 7,290 s |
+| grade 8 seed 4 | 137,162 | 83,766 | 84,085 | 73,439 | 23,289 at 7,017 s |
+| grade 7 seed 1 | 239,628 | 210,464 | 211,071 | 210,229 | 208,214 at 7,161 s |
+| grade 7 seed 2 | 208,452 | 95,663 | 71,792 | 37,888 | 14,890 at 7,047 s |
+
+Router1 now spends long stretches on one count and then drops (seed 3 held
+at about 184,500 arcs from 1,200 s to 4,800 s and fell to 102,000 by
+6,000 s). The committed seed 1 has stayed at about 229,000 since 600 s, so
+this netlist cannot be signed off on it either, and none of the six had
+finished when the runs were ended with this session. Grade 7 seed 2 and
+grade 8 seed 4 were closest.
 
 ## Not finished
 
