@@ -31,8 +31,10 @@ module skid_buffer #(
     end else if (in_valid && in_ready)
       spare_valid <= 1'b1;
 
+  // The spare register loads whenever it is empty, so that the output
+  // enable drives the output register alone and can sit beside it.
   always_ff @(posedge clk) begin
-    if (moving)                        out_data   <= spare_valid ? spare_data : in_data;
-    if (!moving && in_valid && in_ready) spare_data <= in_data;
+    if (moving)       out_data   <= spare_valid ? spare_data : in_data;
+    if (!spare_valid) spare_data <= in_data;
   end
 endmodule
