@@ -26,7 +26,7 @@ endif
 
 TB_PKGS := rtl/rich_pkg.sv $(sort $(wildcard rtl/*/*_pkg.sv))
 
-.PHONY: tb-selftest tb-fit tb-fit-planted tb-top-short tb-top-planted tb-top-host-planted tb-merge-sob-spacing tb-top-sram tb-top-long tb-top-worst tb-top-sustained tb-coverage
+.PHONY: tb-selftest tb-fit tb-fit-planted tb-fit-assert-planted tb-top-short tb-top-planted tb-top-host-planted tb-merge-sob-spacing tb-top-sram tb-top-long tb-top-worst tb-top-sustained tb-coverage
 
 # the testbench pieces on their own, each also fed bad input
 
@@ -46,14 +46,17 @@ FIT_RTL := $(TB_PKGS) $(sort $(wildcard rtl/common/*.sv)) $(filter-out %_pkg.sv,
 FIT_TB  := $(TB_DIR)/fit/fit_tb.cpp $(TB_DIR)/fit/records.h
 FIT_BIN := $(TB_BUILD)/fit/Vfit_engine
 
+# timing rules checked inside every fit_engine, attached by bind
+FIT_CHECKS := $(TB_DIR)/fit/fit_engine_checks.sv
+
 # The old binary goes first, because the Verilator build does not relink
 # when only the model library has changed.
-$(FIT_BIN): $(FIT_RTL) $(FIT_TB) $(MODEL_LIB)
+$(FIT_BIN): $(FIT_RTL) $(FIT_CHECKS) $(FIT_TB) $(MODEL_LIB)
 	@mkdir -p $(TB_BUILD)/fit
 	rm -f $@
 	$(VERILATOR) --cc --exe $(TB_VFLAGS) --top-module fit_engine --Mdir $(TB_BUILD)/fit \
 	  -CFLAGS "$(TB_CFLAGS) -I$(abspath $(TB_DIR)/fit)" \
-	  $(FIT_RTL) $(abspath $(TB_DIR)/fit/fit_tb.cpp) $(abspath $(MODEL_LIB)) -o Vfit_engine
+	  $(FIT_RTL) $(FIT_CHECKS) $(abspath $(TB_DIR)/fit/fit_tb.cpp) $(abspath $(MODEL_LIB)) -o Vfit_engine
 
 # The engine must not depend on what its flip-flops and LUT RAM power up
 # with, so every run starts from other contents: all ones, then random words
@@ -73,7 +76,7 @@ tb-fit: $(FIT_BIN)
 FIT_PLANTED_DIR := $(TB_BUILD)/fit_planted
 FIT_PLANTED_RTL := $(filter-out rtl/fit/fit_engine.sv,$(FIT_RTL)) $(FIT_PLANTED_DIR)/fit_engine.sv
 
-tb-fit-planted: $(FIT_BIN) $(FIT_RTL) $(FIT_TB) $(MODEL_LIB)
+tb-fit-planted: $(FIT_BIN) $(FIT_RTL) $(FIT_CHECKS) $(FIT_TB) $(MODEL_LIB)
 	$(FIT_BIN) --seed $(TB_SEED) --plant > $(TB_BUILD)/fit/planted.log; \
 	  status=$$?; grep -m1 "planted record result mismatch" $(TB_BUILD)/fit/planted.log && test $$status -ne 0
 	$(FIT_BIN) --seed $(TB_SEED) --plant-turn-order > $(TB_BUILD)/fit/planted_turns.log; \
@@ -84,7 +87,7 @@ tb-fit-planted: $(FIT_BIN) $(FIT_RTL) $(FIT_TB) $(MODEL_LIB)
 	! cmp -s rtl/fit/fit_engine.sv $(FIT_PLANTED_DIR)/fit_engine.sv
 	$(VERILATOR) --cc --exe $(TB_VFLAGS) --top-module fit_engine --Mdir $(FIT_PLANTED_DIR) \
 	  -CFLAGS "$(TB_CFLAGS) -I$(abspath $(TB_DIR)/fit)" \
-	  $(FIT_PLANTED_RTL) $(abspath $(TB_DIR)/fit/fit_tb.cpp) $(abspath $(MODEL_LIB)) -o Vfit_engine
+	  $(FIT_PLANTED_RTL) $(FIT_CHECKS) $(abspath $(TB_DIR)/fit/fit_tb.cpp) $(abspath $(MODEL_LIB)) -o Vfit_engine
 	@caught=0; for contents in $(TB_FIT_POWERUP); do \
 	  $(FIT_PLANTED_DIR)/Vfit_engine --seed $(TB_SEED) --cases tests/cases/fit_records.txt $$contents \
 	    > $(FIT_PLANTED_DIR)/planted.log; \
@@ -92,6 +95,42 @@ tb-fit-planted: $(FIT_BIN) $(FIT_RTL) $(FIT_TB) $(MODEL_LIB)
 	  grep -m1 -e "result mismatch" -e "result for no record" $(FIT_PLANTED_DIR)/planted.log && \
 	    test $$status -ne 0 && caught=1; \
 	done; test $$caught -eq 1
+
+# Each rule of fit_engine_checks.sv on an engine copy that breaks it, where
+# the check must fire: a record's last solve frees its context one step
+# early, so a seed band clears the band limits 2 cycles after the band
+# write; the solve's center written as the context's next token passes
+# stage 6; and reads that land on the word being written, in the round
+# passes of the hit memory, the pass flags and the token port. Outside CI.
+FIT_ASSERT_DIR := $(TB_BUILD)/fit_assert_planted
+
+fit_assert_end       := (solve_fail || solve_final) \&\& !solve_candidate
+fit_assert_band      := s/if (solve_step\[STEP_READY\]) begin/if (solve_step[STEP_READY - 1] \&\& $(fit_assert_end) || solve_step[STEP_READY] \&\& !($(fit_assert_end))) begin/
+fit_assert_reference := s/(solve_step\[STEP_CENTER\] || center_pending)/((p6_token \&\& p6_ctx == solve_ctx) || center_pending)/
+fit_assert_hits      := s/{turn_kind == TURN_CAND, turn_ctx, issue_index\[5:0\]};/ram_write_address;/
+fit_assert_flags     := s/assign kept_read_address = .*;/assign kept_read_address = kept_write_address;/
+fit_assert_token     := s/assign ref_token_address = .*;/assign ref_token_address = ref_write_address;/
+
+# $(1) plant, $(2) message that must appear
+define fit_assert_run
+@mkdir -p $(FIT_ASSERT_DIR)/$(1)
+sed '$(fit_assert_$(1))' rtl/fit/fit_engine.sv > $(FIT_ASSERT_DIR)/$(1)/fit_engine.sv
+! cmp -s rtl/fit/fit_engine.sv $(FIT_ASSERT_DIR)/$(1)/fit_engine.sv
+$(VERILATOR) --cc --exe $(TB_VFLAGS) --top-module fit_engine --Mdir $(FIT_ASSERT_DIR)/$(1) \
+  -CFLAGS "$(TB_CFLAGS) -I$(abspath $(TB_DIR)/fit)" \
+  $(filter-out rtl/fit/fit_engine.sv,$(FIT_RTL)) $(FIT_ASSERT_DIR)/$(1)/fit_engine.sv $(FIT_CHECKS) \
+  $(abspath $(TB_DIR)/fit/fit_tb.cpp) $(abspath $(MODEL_LIB)) -o Vfit_engine > $(FIT_ASSERT_DIR)/$(1)/build.log
+$(FIT_ASSERT_DIR)/$(1)/Vfit_engine --seed $(TB_SEED) --cases tests/cases/fit_records.txt \
+  > $(FIT_ASSERT_DIR)/$(1)/run.log 2>&1; \
+  status=$$?; echo "$(1): exit $$status"; grep -m1 "$(2)" $(FIT_ASSERT_DIR)/$(1)/run.log && test $$status -ne 0
+endef
+
+tb-fit-assert-planted: $(FIT_RTL) $(FIT_CHECKS) $(FIT_TB) $(MODEL_LIB)
+	$(call fit_assert_run,band,clears its band limits 2 cycles after the band write)
+	$(call fit_assert_run,reference,changed in the cycle before its token read)
+	$(call fit_assert_run,hits,hit memory word [0-9]* was read in the cycle it was written)
+	$(call fit_assert_run,flags,pass flag [0-9]* is read in the cycle it is written)
+	$(call fit_assert_run,token,reference word [0-9]* was read for the token port in the cycle it was written)
 
 # top level, real pins, primitive models of the ECP5 cells
 
