@@ -142,11 +142,11 @@ TOP_RTL := $(TB_PKGS) $(filter-out $(TB_PKGS),$(sort $(wildcard rtl/*/*.sv))) $(
 TOP_TB  := $(wildcard $(TB_DIR)/top/*.cpp $(TB_DIR)/top/*.h $(TB_DIR)/top/*.vlt $(TB_DIR)/common/*.h)
 TOP_BIN := $(TB_BUILD)/top/Vrich_top
 
-$(TOP_BIN): $(TOP_RTL) $(TOP_TB) $(MODEL_LIB)
+$(TOP_BIN): $(TOP_RTL) $(FIT_CHECKS) $(TOP_TB) $(MODEL_LIB)
 	@mkdir -p $(TB_BUILD)/top
 	$(VERILATOR) --cc --exe --timing --timescale 1ns/1ps --pins-inout-enables $(TB_VFLAGS) --top-module rich_top $(TB_TOP_PARAMS) \
 	  --Mdir $(TB_BUILD)/top -CFLAGS "$(TB_CFLAGS) -I$(abspath $(TB_DIR)/top)" \
-	  $(TB_DIR)/top/waits.vlt $(TOP_RTL) $(abspath $(wildcard $(TB_DIR)/top/*.cpp)) $(abspath $(MODEL_LIB)) -o Vrich_top
+	  $(TB_DIR)/top/waits.vlt $(TOP_RTL) $(FIT_CHECKS) $(abspath $(wildcard $(TB_DIR)/top/*.cpp)) $(abspath $(MODEL_LIB)) -o Vrich_top
 
 tb-top-short: $(TOP_BIN)
 	$(TOP_BIN) --seed $(TB_SEED) --cases tests/cases --group short $(TB_TOP_ARGS)
