@@ -68,6 +68,11 @@ including makefile already defines it.
        probe on ``nominal``, where no record queues behind another, and on
        ``worst_episode`` with a record and a ring hidden from it
      - CI
+   * - ``tb-fit-assert-planted``
+     - the fit engine testbench on five copies of the engine, each of which
+       breaks one rule of the engine's timing checks, which must stop it
+       (about a minute)
+     - by hand
    * - ``tb-top-sram``
      - the readout test at the fast and slow SRAM corners, and on a board a
        whole clock slower than budgeted, where it must fail
@@ -239,6 +244,55 @@ Two benches have no netlist run. The merger bench reads the ``lost`` flag of
 each link queue, and the link receiver bench reads the tap of each DELAYF
 model through the RTL hierarchy (``io.g_lane[i].delay.tap``). Synthesis keeps
 neither name, so neither bench builds against the netlist without a change.
+
+Timing checks inside the engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three timing arguments of the fit engine (fit engine document, section
+Implementation) hold on the present schedule, but no result shows it when a
+schedule change breaks one of them. ``tb/fit/fit_engine_checks.sv`` checks
+them on every cycle. It is attached to ``fit_engine`` with ``bind`` in the fit
+engine testbench and in the top-level testbench, where it watches all eight
+engines, and a broken rule stops the simulation with ``$error``. Nothing is
+checked before the first reset. The netlist runs build without it, because
+synthesis does not keep the names that it reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Argument
+     - Rule checked
+     - Planted copy in ``tb-fit-assert-planted``
+   * - seed band after the band write
+     - when a seed band clears its context's band limits at stage 5, no
+       solve of that context has its band step still ahead, and the last band
+       write of the context was at least 3 cycles earlier
+     - a final or failed solve frees its context in step 15 instead of 16,
+       which leaves 2 cycles
+   * - token port read a cycle early
+     - in the cycle before a token reaches stage 7, or before a granted
+       candidate turn copies its provisional ring, neither reference point of
+       that context is written and its ``ref_select`` keeps its value
+     - the solve's center is written as the context's next token passes
+       stage 6
+   * - ``no_rw_check`` on the block RAMs
+     - no read whose word is used falls in the cycle in which that word is
+       written. For the hit memory these are the reads taken by a round or
+       anchor hit at stage 1, by the candidate header at a grant and by every
+       streamed candidate word. For the token port they are the reads taken
+       by a token at stage 7 and by the provisional copy. For the pass flags
+       every read counts
+     - the round passes of the hit memory, the pass flags and the token port
+       each read at the address of their write port, one copy each
+
+The hit memory and the token port do read words in the cycle in which they
+are written, but only where nothing takes the data. During a load the read
+port of the hit memory stays at word 0 of its context, which the load's first
+hit writes, and the token port stays on the current point of the context in
+stage 6 while a load writes that point. The benches see both often, so the
+check counts only the reads whose word is used, which is all that
+``no_rw_check`` needs.
 
 Unit bench cases
 ----------------
@@ -1081,6 +1135,10 @@ README's status, testbench seed 1, unless a run names another commit.
      - the spoiled radius, the turn order of strict alternation (W of the
        queued-rings case among the mistimed records) and an engine with one
        reset removed are reported, as they must be (commit dc0b598)
+   * - ``make tb-fit-assert-planted``
+     - each of the five engine copies is stopped by its timing check, and on
+       the unchanged engine no check fires in ``tb-fit`` or ``tb-top-short``
+       (58 passed, 0 failed), commit 91698d0 (runs/fit_area.md)
    * - ``make tb-fit-netlist``
      - 4,978 checks passed, 0 failed, on the synthesized engine, with the
        same queued-rings waits as the RTL, and the spoiled radius is reported

@@ -122,3 +122,60 @@ packs to the same 3,436 logic cells.
 Not run: seeds 3 and 4 and hold out of context, place and route of the
 whole design, and `make resources`, so `runs/resources.md` still shows the
 engine of 0ad81b3.
+
+## Timing checks
+
+Three steps of the pass rest on timing rules that the benches only checked
+through the results: the seed band clearing the band limits after the last
+band write, the token port of the references addressed a cycle early, and
+`no_rw_check` on the block RAMs. `tb/fit/fit_engine_checks.sv` now checks
+each rule on every cycle. It is bound into `fit_engine` in the fit bench and
+in the top-level bench, and a broken rule stops the run with `$error`.
+doc/verification.rst states the rules exactly. Nothing in `rtl/` changed
+for this.
+
+The third rule does not hold as written above. The hit memory and the token
+port do read words in the cycle in which they are written, but nothing takes
+those reads. During a load the hit memory's read port sits on word 0 of the
+context, which the first hit writes. The token port sits on the current
+point of the context in stage 6 while a load writes that point. A probe build
+counted 4,700 and 448 of these in one `tb-fit` run, every one of them a load
+write. The check therefore counts only the reads whose word is used, and for
+the pass flags it counts every read.
+
+On the unchanged RTL no check fires in `tb-fit` (all three power-up
+contents) or in `tb-top-short`. `make tb-fit-assert-planted` builds five
+copies of the engine, each of which breaks one rule, and every copy stops on
+the expected check (seed 1, times in Verilator units of half a cycle):
+
+| Copy | First message |
+|---|---|
+| a final or failed solve frees its context in step 15 | `[155269] ... seed band of context 0 clears its band limits 2 cycles after the band write, 3 needed` |
+| the solve's center written as the context's next token passes stage 6 | `[83] ... reference points of context 0 changed in the cycle before its token read` |
+| round passes read the hit memory at the write address | `[266015] ... hit memory word 86 was read in the cycle it was written` |
+| the pass flags read at the write address | `[35] ... pass flag 0 is read in the cycle it is written` |
+| the token port read at the write address | `[1568421] ... reference word 3 was read for the token port in the cycle it was written` |
+
+The first copy is the case that the check exists for. With the stop lifted
+(`+verilator+error+limit+100000`) that copy still gives every result right,
+and the bench fails only its two paced turn-order checks, with 521 and 3
+records at another cycle than the model. The check fires four times, in the paced phase
+with sub-events behind whole events and in the queued rings. The bench
+therefore reaches the 3-cycle margin of the unchanged engine, and no result
+would show a margin of 2. The other four copies also spoil results, which
+the bench reports as well.
+
+| Check on 91698d0 | Result |
+|---|---|
+| `make lint` | pass |
+| `make tb-fit` | 4,978 passed, 0 failed, for each of the three power-up contents, no check fired |
+| `make tb-fit-planted` | pass, unchanged |
+| `make tb-fit-assert-planted` | pass, each of the five copies stopped by its check |
+| `make tb-top-short` | 58 passed, 0 failed, no check fired, 12 min 52 s with the build |
+
+The checks cost about 5% of the fit bench's run time (0.72 s against 0.76 s
+of user time), and the top-level bench, of which the engines are a small
+part, builds in 116 s at two jobs. Not run: the netlist benches, which build
+without the checks because synthesis does not keep the names that they
+read, and `tb-top-long`, `tb-top-worst` and `tb-top-sustained`, which now
+carry the checks too.
