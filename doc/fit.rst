@@ -708,9 +708,11 @@ inverted reference to its offset in a carry chain that inverts it back. The
 block RAM is addressed from stage 6, a cycle before the token reads it. That is
 exact, because the points and the ``ref_select`` of a context only change while
 none of its tokens is on its way and its candidate turn is not running. The
-hit memory, the pass flags and this copy never read a word in the cycle in
-which it is written, so they carry ``no_rw_check``, which keeps yosys from
-adding read-during-write logic around them.
+hit memory, the pass flags and this copy carry ``no_rw_check``, which keeps
+yosys from adding read-during-write logic around them. That is exact because
+no read whose data is used lands on a word in the cycle in which it is
+written. Reads whose data nothing takes do collide with writes: the hit
+memory's read port rests on word 0 while a load writes its first hit.
 
 The turn control keeps the hit count of the turn's context in ``turn_count`` and
 tracks ``issue_index < turn_count`` and ``issue_index == turn_count - 1`` in two
