@@ -503,15 +503,14 @@ missed bounds above; neither is a CI check.
 
 Weaknesses found and not fixed:
 
-- The area work of the fit engine rests on three timing arguments that no
-  assertion checks (runs/fit_area.md, doc/fit.rst): the seed band clears its
-  context's band limits only because the previous record's final solve
-  writes its band at least 3 cycles earlier, the reference block RAM is read
-  a cycle early on the rule that a context's reference points never change
-  in the cycle before its token or provisional read, and every engine block
-  RAM carries `no_rw_check` on the rule that no port reads a word in the
-  cycle it is written. The benches pass on the RTL and the netlist, but a
-  schedule change could break any of them unseen.
+- The three timing arguments of the fit engine's area work (seed band
+  margin of 3 cycles, the early token port read, `no_rw_check` on the engine
+  block RAMs) are checked by bound assertions in the fit bench and the
+  top-level bench (tb/fit/fit_engine_checks.sv, `make tb-fit-assert-planted`
+  shows each firing on a planted copy; runs/fit_area.md). The unchanged fit
+  bench meets the band margin with exactly 3 cycles, so it has no slack. The
+  netlist benches do not carry these checks, because synthesis does not keep
+  the signals they read.
 - The host side's counter snapshots are block RAMs written 36 bits wide and
   read 2 or 4 bits wide. Which bits such a read returns is taken from the
   project's DP16KD model, as for the other mixed-width block RAMs of the
