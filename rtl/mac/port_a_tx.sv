@@ -43,40 +43,33 @@ module port_a_tx
   logic        monitor_busy;
 
   // The builder's primitive FIFO sits beside the fit engines, far from the
-  // packer. A primitive crosses in two register stages without an enable and
-  // lands in a two-word slice beside the packer. The intake takes one only
-  // against a credit for a place in that slice, and a freed place comes back
-  // through two registers, so no path crosses the die through logic. The
-  // ready is a register cleared in reset, so nothing is taken then.
+  // packer. A primitive crosses in two register stages without an enable
+  // straight into the packer's input register, which loads whenever it is
+  // free. The intake takes one only when that register was free and nothing
+  // was on its way in the cycle before, so the packer's ready reaches the
+  // far end through one register and no path crosses the die through logic.
+  // The ready register is cleared in reset, so nothing is taken then.
   //
   // Each primitive is tagged here with the count of timebase restarts seen so
   // far. The fit_clk reset that comes with every group_clk reset empties the
   // builder before port A sees the restart, so a primitive stamped before the
   // restart is always tagged with the old count, however long it then waits.
-  localparam int SLICE_WORDS = 2;
-  localparam int TAGGED_BITS = $bits(primitive_t) + 4;
+  logic                          intake_ready, take, packer_ready;
+  logic [1:0]                    flight_valid;
+  logic [$bits(primitive_t)+3:0] flight_first, flight_second;
+  primitive_t                    flight_prim;
+  logic [3:0]                    flight_epoch;
 
-  logic                   intake_ready, take, slice_valid, slice_ready, slice_room;
-  logic [1:0]             credits, credits_next, flight_valid, freed;
-  logic [TAGGED_BITS-1:0] flight_first, flight_second;
-  primitive_t             slice_prim;
-  logic [3:0]             slice_epoch;
-
-  assign take         = prim_valid && intake_ready;
-  assign credits_next = credits - take + freed[1];
-  assign prim_ready   = intake_ready;
+  assign take       = prim_valid && intake_ready;
+  assign prim_ready = intake_ready;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      credits      <= 2'(SLICE_WORDS);
       intake_ready <= 1'b0;
       flight_valid <= '0;
-      freed        <= '0;
     end else begin
-      credits      <= credits_next;
-      intake_ready <= credits_next != 0;
+      intake_ready <= packer_ready && !take && flight_valid == '0;
       flight_valid <= {flight_valid[0], take};
-      freed        <= {freed[0], slice_valid && slice_ready};
     end
 
   always_ff @(posedge clk) begin
@@ -84,15 +77,11 @@ module port_a_tx
     flight_second <= flight_first;
   end
 
-  skid_buffer #(.WIDTH(TAGGED_BITS)) intake (
-    .clk, .rst,
-    .in_valid(flight_valid[1]), .in_ready(slice_room), .in_data(flight_second),
-    .out_valid(slice_valid), .out_ready(slice_ready), .out_data({slice_epoch, slice_prim})
-  );
+  assign {flight_epoch, flight_prim} = flight_second;
 
   prim_packer packer (
     .clk, .rst, .flush_cycles,
-    .prim_valid(slice_valid), .prim_ready(slice_ready), .prim(slice_prim), .prim_epoch(slice_epoch),
+    .prim_valid(flight_valid[1]), .prim_ready(packer_ready), .prim(flight_prim), .prim_epoch(flight_epoch),
     .rd_addr, .rd_data,
     .desc_valid, .desc_take, .desc_buffer, .desc_bytes, .desc_count, .desc_sequence,
     .release_valid, .release_buffer,
@@ -136,10 +125,9 @@ module port_a_tx
     if (reset_seen && !rst && frame_start && monitor_busy)
       $error("port_a_tx: frame started while the latency scan was still busy");
 
-  // The credits cover every place of the slice, so a word in flight always
-  // finds one.
+  // A primitive in flight always finds the packer's input register free.
   always @(posedge clk)
-    if (reset_seen && !rst && flight_valid[1] && !slice_room)
-      $error("port_a_tx: primitive arrived at a full intake slice");
+    if (reset_seen && !rst && flight_valid[1] && !packer_ready)
+      $error("port_a_tx: primitive arrived at a full packer input register");
 `endif
 endmodule
