@@ -62,6 +62,12 @@ Regions for whole units were tried as well (runs/pnr_routing.md). The strict
 legaliser of the static placer did not finish with them, and bands without
 fixed multipliers routed no better than no floorplan.
 
+The placer is nextpnr's heap placer. The static placer was used while the
+design filled 84% to 87% of the logic cells, where the heap placer did not
+legalise. At 77% the heap placer legalises, and it keeps the cells of a unit
+together, while the static placer hands over to its legaliser at 10% overlap
+and the legaliser moves cells of one small unit 40 to 90 columns apart.
+
 Netlist for placement
 ---------------------
 

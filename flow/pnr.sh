@@ -15,17 +15,20 @@ mkdir -p "$out"
 timing_option=""
 [ "${5:-}" = "allow-timing-fail" ] && timing_option="--timing-allow-fail"
 
-# A design that does not fit keeps the static placer busy for hours, so we
+# A design that does not fit keeps the placer busy for hours, so we
 # pack first and stop when any resource is above its device count.
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" \
   --json "$json" --lpf constraints/rich.lpf \
   --pack-only --log "$out/pack.log" -q
 python3 scripts/pack_check.py "$out/pack.log"
 
+# The heap placer keeps each unit's cells together at 77% of the logic cells,
+# where the static placer's legaliser spread them over the die
+# (runs/pnr_routing.md, section The heap placer at 77%).
 nextpnr-ecp5 $timing_option --85k --package CABGA554 --speed "$speed" \
   --json "$json" \
   --lpf constraints/rich.lpf \
-  --pre-place flow/floorplan.py --placer static --seed "$seed" \
+  --pre-place flow/floorplan.py --placer heap --seed "$seed" \
   --textcfg "$out/rich_top.config" \
   --report "$out/rich_top.report.json" --detailed-timing-report \
   --write "$out/rich_top.routed.json" \

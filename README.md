@@ -76,11 +76,13 @@ Figures name the run and commit that made them. The RTL, tests and documents
 are those of the commit that carries this README. Its RTL is that of cf15a11
 with three area changes merged since, the host side (2de2bf9), the seed array
 (add1dcc) and the fit engine (dde8a5f), which change nothing seen at any
-unit's ports. The flow gained three netlist steps for placement (33bef17,
-9c0bda0; doc/floorplan.rst, section Netlist for placement). Together they take
-the whole design from 73,095 logic cells (87%) on cf15a11 to 64,565 (77%)
-on dde8a5f. Place and route of both stages is in the section Layouts of
-33bef17 and dde8a5f below.
+unit's ports, and a new port A intake (e140cb4), which hands primitives two
+cycles later to the packer. The flow gained three netlist steps for placement
+(33bef17, 9c0bda0; doc/floorplan.rst, section Netlist for placement).
+Together they take the whole design from 73,095 logic cells (87%) on cf15a11
+to 64,565 (77%) on dde8a5f. Place and route of these stages is in the
+sections Layouts of 33bef17 and dde8a5f and Layouts of the port A intake
+below.
 
 Repairs since d372513, each with a test that fails on d372513 and passes on
 cf15a11 (`make test` on cf15a11 and on 9ca5067, which only merges two tests'
@@ -220,6 +222,38 @@ and dde8a5f):
   ended. The committed seed 1 stayed at about 229,000 of 306,400 arcs from
   600 s on; the closest were grade 7 seed 2 (14,890 left) and grade 8 seed 4
   (23,289 left).
+
+Layouts of the port A intake (runs/pnr_routing.md, section Commits ae4a63d,
+d8e01a2 and e140cb4), all from `make full` and `make full SPEED=7` on clean
+checkouts, eight seeds side by side:
+
+- ae4a63d (skid buffer's spare register on its own enable): grade 8 seed 3
+  routed with hold met and fit_clk 91.12, group_clk 110.89, sys_clk 119.98
+  MHz; grade 7 seed 1 with hold met and fit_clk 70.77, group_clk 92.58,
+  sys_clk 109.54. Both sys_clk paths are the intake slice's output enable.
+  Grade 8 seed 1 hung for 72 minutes in the static placer's legaliser; the
+  other seeds were stopped in router1.
+- d8e01a2 (primitives across the die in enable-free registers, against
+  credits for a two-word slice): every seed legalised. Grade 7 seed 3 routed
+  with hold met, fit_clk 78.01, group_clk 105.12 and sys_clk 99.71, again on
+  the slice's output enable, which the placer had left beside the builder.
+  The release simulations of `make full` pass on its RTL and netlist.
+- e140cb4 (no slice; the flight registers feed the packer's input register):
+  every seed legalised with the static placer. Grade 8 seed 2 routed after
+  4,223 s with hold met, fit_clk 89.59, group_clk 102.13 and every other
+  clock met but sys_clk, 108.61 MHz. Its path is no longer port A but the
+  port B receiver's frame buffer, whose read enable LUT was placed 90
+  columns from both its register and its block RAM (8.38 ns of routing).
+  The committed seed 1 still had 215,174 arcs left after 3,880 s, and the
+  other runs were still in router1 at this commit. The release simulations
+  of `make full` pass on its RTL and netlist: line coverage 95.9% (5,441 of
+  5,672 lines), the long runs (59.39 and 93.27 us), the sustained run
+  (29,987 primitives, 1,474 readouts, 26.36 us) and the netlist smoke test
+  (403 primitives bit-exact).
+- A diagnostic run of ae4a63d with the heap placer (grade 8 seed 1,
+  `--timing-allow-fail`) routed in 11,092 s and meets every clock with no
+  hold violation: fit_clk 83.84, group_clk 122.73, sys_clk 135.45, link_clk
+  123.85 or more, exp_clk 139.86, eth_a_rxc 205.76, eth_b_rxc 190.51.
 
 Release 1.0 (grade 8) is 381b41e. `make full` from a clean checkout of it
 with an empty build folder meets every clock with no hold violation on the
@@ -404,18 +438,23 @@ another netlist than the whole design's:
 
 Missed targets:
 
-- No layout of the repaired RTL is signed off on either grade. On 33bef17
-  (the RTL of cf15a11 at 87% of the logic cells) every seed legalised but
-  router1 had not finished the committed seed 1 after 8,181 s. The one seed
-  that routed (seed 4, diagnostic) meets hold and every clock but sys_clk
-  (94.60 MHz against 125), on port A's intake load enable placed across the
-  die; registering that enable beside the slice is not built. dde8a5f takes
-  the design to 77%, but none of its six runs finished router1 in about
-  7,000 s, and its committed seed 1 stalled at about 229,000 arcs left. So
-  the repairs
-  since d372513 have no release-run timing, routed crossing report or
-  bitstream yet (runs/pnr_routing.md, section Commits 33bef17 and
-  dde8a5f).
+- No layout of the repaired RTL is signed off on either grade. The static
+  placer's committed seed 1 has not finished on any netlist since cf15a11:
+  it stalled in router1 on 33bef17 and dde8a5f (143,570 and about 229,000
+  arcs left), hung 72 minutes in the legaliser on ae4a63d, and had more than
+  200,000 arcs left after an hour on e140cb4. Every finished static run of
+  33bef17, ae4a63d and d8e01a2 missed sys_clk on port A's intake (94.60 to
+  119.98 MHz against 125), which e140cb4 removes; grade 7 seed 1 of ae4a63d
+  also missed fit_clk (70.77) and group_clk (92.58) on cells of one unit
+  placed 40 to 50 columns apart. A diagnostic run of ae4a63d with the heap
+  placer met every clock and hold on grade 8 seed 1 (sys_clk 135.45) after
+  11,092 s of router1, while the one finished static run of e140cb4 misses
+  sys_clk (108.61) on a LUT placed 90 columns from both its ends. So the
+  flow now uses the heap placer (flow/pnr.sh), which has that one routed
+  run and no release run yet; the next layout is `make full` of this commit
+  on both grades. The repairs since d372513 therefore have no release-run
+  timing, routed crossing report or bitstream yet (runs/pnr_routing.md, sections Commits
+  33bef17 and dde8a5f, and Commits ae4a63d, d8e01a2 and e140cb4).
 - group_clk is missed on seed 3 of 381b41e (92.58 MHz against 100): the
   latency buffer's slot mark drives the reset of a FIFO data register across
   the die (9.04 ns of routing). The sign-off rule holds on seeds 1, 2 and 4.

@@ -706,6 +706,123 @@ this netlist cannot be signed off on it either, and none of the six had
 finished when the runs were ended with this session. Grade 7 seed 2 and
 grade 8 seed 4 were closest.
 
+## Commits ae4a63d, d8e01a2 and e140cb4: port A intake
+
+ae4a63d is the RTL of dde8a5f with one change in the skid buffer: the spare
+register loads whenever it is empty, so the output enable drives the output
+register alone. `make full` (grade 8) and `make full SPEED=7` ran from a clean
+checkout of ae4a63d, all eight seeds side by side. Every seed but grade 8
+seed 1 legalised in about 10 minutes. Grade 8 seed 1 stayed in the static
+placer's strict legaliser for 72 minutes and was stopped. Two seeds routed
+(fit_clk 75 MHz, group_clk 100 MHz and sys_clk 125 MHz required):
+
+| Run | Router1 | fit_clk | group_clk | sys_clk | other clocks | hold violations |
+|---|---|---|---|---|---|---|
+| grade 8 seed 3 | 4,899 s | 91.12 | 110.89 | 119.98 | met | 0 |
+| grade 7 seed 1 | 2,710 s | 70.77 | 92.58 | 109.54 | met | 0 |
+
+Grade 8 seeds 2 and 4 and grade 7 seeds 2 to 4 were stopped after 3,300 to
+4,800 s of router1 with 35,903 to 263,166 arcs left, to free the machine for
+the next change. On both routed seeds the sys_clk path is still port A's
+intake. The output enable no longer serves the spare register, but the
+slice's output register sits where its data comes from, next to the builder,
+while its enable is made from the packer's ready at the other end:
+
+```
+grade 8 seed 3 of ae4a63d
+  clk-to-q  0.40  0.40 Source port_a_reset.rst_out_TRELLIS_FF_Q.Q
+   routing  2.33  2.72 Net port_a_rst (90,49) -> (109,76)
+   routing  1.73  4.63 Net port_a.intake.moving_LUT4_Z_D (109,76) -> (73,76)
+   routing  3.52  8.34 Net port_a.intake.moving (73,76) -> (9,86)
+     setup  0.00  8.34 Source port_a.intake.out_data_TRELLIS_FF_Q_196.CE
+  0.75 ns logic, 7.58 ns routing
+```
+
+On grade 7 seed 1, group_clk is set by link 3's status counter (the adder at
+(59,81) between its `at` register at (100,81) and its `total` register at
+(113,66), 8.25 ns of routing) and fit_clk by the builder's reorder compare,
+from (11,91) to a carry chain at (55,88). Both are cells of one small unit
+placed 40 to 50 columns apart, and no RTL change was made for them.
+
+d8e01a2 (2fcb467) takes the primitive across the die in two register stages
+without an enable, against credits for the two places of the slice, and
+returns each freed place through two registers. Its `make full` runs
+(grade 8 and grade 7 from a clean checkout, all eight seeds) legalised on
+every seed. Grade 7 seed 3 routed after 5,304 s with hold met, fit_clk
+78.01, group_clk 105.12 and every other clock met but sys_clk, 99.71 MHz.
+The placer had again left the slice beside the builder, so the packer's
+ready still crossed the die twice through the slice's output enable:
+
+```
+grade 7 seed 3 of d8e01a2
+  clk-to-q  0.46  0.46 Source port_a_reset.rst_out_TRELLIS_FF_Q.Q
+   routing  2.36  2.82 Net port_a_rst (86,49) -> (88,85)
+   routing  3.47  6.50 Net port_a.flight_valid_TRELLIS_FF_DI_Q[2] (88,85) -> (21,87)
+   routing  3.32 10.03 Net port_a.intake.moving (21,87) -> (88,85)
+     setup  0.00 10.03 Source port_a.intake.moving_LUT4_Z_D_LUT4_Z_B_TRELLIS_FF_Q.CE
+  0.88 ns logic, 9.15 ns routing
+```
+
+So e140cb4 removes the slice. The flight registers feed the packer's input
+register, which already loads whenever it is free, and the intake takes a
+primitive only when that register was free and nothing was in flight in the
+cycle before. Every register on the way then has an enable from its own
+side, wherever the placer puts the gap, and the packer's ready reaches the
+builder's FIFO through one register.
+
+The `make full` runs of e140cb4 (grade 8 and grade 7 from a clean checkout,
+static placer) legalised on every seed. Grade 8 seed 2 routed after 4,223 s
+with hold met, fit_clk 89.59, group_clk 102.13 and every other clock met but
+sys_clk, 108.61 MHz. Port A is gone from the worst paths. The new one is the
+port B receiver's frame buffer, whose read enable LUT the legaliser left 90
+columns from both its register and its block RAM:
+
+```
+grade 8 seed 2 of e140cb4
+  clk-to-q  0.40  0.40 Source host.receiver_b.buffer.fetch_LUT4_Z_A_TRELLIS_FF_Q.Q
+   routing  3.81  4.20 Net host.receiver_b.buffer.fetch_LUT4_Z_A[0] (11,67) -> (99,68)
+   routing  4.57  8.95 Net host.receiver_b.buffer.fetch (99,68) -> (6,46)
+     setup  0.26  9.21 Source host.receiver_b.buffer.mem.tile[0].ram.ram.CEB
+  0.83 ns logic, 8.38 ns routing
+```
+
+At the time of this record the committed seed 1 had 215,174 arcs left after
+3,880 s, grade 8 seed 4 51,382, grade 7 seed 1 2,502 and the others 84,915
+to 248,546; those runs ended with the session and are not reported here.
+
+### The heap placer at 77%
+
+The static placer was chosen at 84% of the logic cells, where the heap placer
+gave up on a host flip-flop after 10,001 attempts (section Second release
+RTL on grade 7). At 77% it legalises. A diagnostic run of ae4a63d on grade 8
+seed 1 with `--placer heap` (the same floorplan, `--timing-allow-fail`, side
+by side with the runs above) took 615 s of heap placement and 369 s of
+annealing, to a wire length of 808,838 against about 750,000 after the static
+placer's legaliser. Its estimates after placement were sys_clk 90.52,
+group_clk 88.58 and fit_clk 66.93 MHz, against 76.38 to 82.64, 89.71 to
+95.16 and 58.88 to 63.76 for the static placer on grade 8 seeds 2 to 4 of
+the same netlist.
+Router1 took 11,092 s, and the routed result meets every clock with no hold
+violation:
+
+| Clock | ae4a63d, heap placer, seed 1 | Required |
+|---|---|---|
+| fit_clk | 83.84 | 75 |
+| group_clk | 122.73 | 100 |
+| sys_clk | 135.45 | 125 |
+| link_clk 0 to 3 | 129.50, 125.30, 125.99, 123.85 | 80 |
+| exp_clk | 139.86 | 40 |
+| eth_a_rxc, eth_b_rxc | 205.76, 190.51 | 125 |
+
+runs/placement_ae4a63d_heap.png is its placement (scripts/placement_png.py).
+Its worst sys_clk path lies inside the host's register protocol (1.65 ns
+logic, 5.73 ns routing), and the port A intake is not among the worst. The
+heap placer keeps the cells of one unit closer, which is what the static
+runs lacked on every path above, so flow/pnr.sh now uses it. Four heap
+placements of e140cb4 (grade 8 and grade 7, seeds 1 and 2, diagnostic) were
+started late; at this commit they were still placing or routing, and none
+had routed.
+
 ## Not finished
 
 Commit 4011039 (merger hit queue head in a register, frame buffer Gray
