@@ -88,7 +88,8 @@ Repairs since d372513, each with a test that fails on d372513 and passes on
 cf15a11 (`make test` on cf15a11 and on 9ca5067, which only merges two tests'
 age checks: 53 passed, 0 failed; `.ci/run` on a clean clone of dde8a5f with
 an empty HOME: 53 passed, 0 failed in 25 min 18 s beside nine place-and-route
-runs):
+runs; on 859b4ae, the RTL and tests of this commit: 53 passed, 0 failed in
+17 min 30 s):
 
 | Fault on d372513 | Repair | Test |
 |---|---|---|
@@ -244,8 +245,8 @@ checkouts, eight seeds side by side:
   clock met but sys_clk, 108.61 MHz. Its path is no longer port A but the
   port B receiver's frame buffer, whose read enable LUT was placed 90
   columns from both its register and its block RAM (8.38 ns of routing).
-  The committed seed 1 still had 215,174 arcs left after 3,880 s, and the
-  other runs were still in router1 at this commit. The release simulations
+  The committed seed 1 still had 215,174 arcs left after 3,880 s, and it
+  and the other runs were stopped in router1. The release simulations
   of `make full` pass on its RTL and netlist: line coverage 95.9% (5,441 of
   5,672 lines), the long runs (59.39 and 93.27 us), the sustained run
   (29,987 primitives, 1,474 readouts, 26.36 us) and the netlist smoke test

@@ -788,7 +788,7 @@ grade 8 seed 2 of e140cb4
 
 At the time of this record the committed seed 1 had 215,174 arcs left after
 3,880 s, grade 8 seed 4 51,382, grade 7 seed 1 2,502 and the others 84,915
-to 248,546; those runs ended with the session and are not reported here.
+to 248,546. Those runs were then stopped, so they have no timing report.
 
 ### The heap placer at 77%
 
@@ -820,8 +820,7 @@ logic, 5.73 ns routing), and the port A intake is not among the worst. The
 heap placer keeps the cells of one unit closer, which is what the static
 runs lacked on every path above, so flow/pnr.sh now uses it. Four heap
 placements of e140cb4 (grade 8 and grade 7, seeds 1 and 2, diagnostic) were
-started late; at this commit they were still placing or routing, and none
-had routed.
+started late and stopped before they had routed.
 
 ## Not finished
 
