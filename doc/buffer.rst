@@ -238,8 +238,9 @@ Readout
 -------
 
 For an accept at event time ``T`` the window is ``[T - before, T + after]``,
-with both limits in 100 ps units from the configuration. The limits are at most
-63,999 (larger settings are clamped), so the window start and end are at most
+with both limits in 100 ps units from the configuration. The limits are read
+when the readout starts on the accept, so a change applies to accepts still
+queued. The limits are at most 63,999 (larger settings are clamped), so the window start and end are at most
 one slot away from ``T``. The defaults are 100 each side (10 ns). The hits of
 one event lie within the 1.5 ns grouping window, so 10 ns leaves room for the
 time spread of the TDCs and still holds only 0.8 unrelated hits on average at

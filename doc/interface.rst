@@ -500,7 +500,8 @@ Settings
 Each setting is right-aligned in its own register, and the bits above its
 width are ignored on write and read as zero. The reset values are the defaults
 of the units. Settings of ``sys_clk`` act at once. Settings of ``group_clk``
-and ``fit_clk`` arrive in their domain within about ten cycles of that domain.
+arrive in their domain within about ten cycles of it, and those of ``fit_clk``
+at the next switch of the settings banks (section Where requests meet).
 
 .. list-table::
    :header-rows: 1

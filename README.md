@@ -351,8 +351,7 @@ What is met:
 - Pin plan and IO_TYPE of every port checked against the Trellis database.
 - CI runs synthesis, the ROM check of the case tables (no case table of
   381b41e became a ROM) and nextpnr
-  packing for the device. Its known-miss list was empty on 381b41e and now
-  holds the two failing tests below. `.ci/run` on a
+  packing for the device. Its known-miss list is empty. `.ci/run` on a
   clean clone with an empty HOME: 44 passed, 0 failed, in 1,397 s (6e64b30),
   1,474 s (0abc363), 1,291 s (ac4e387) and 1,291 s (381b41e), each on a
   machine busy with four to eight place-and-route runs.
