@@ -105,18 +105,21 @@ other event gets the next 16-bit event number (0 after ``group_rst``,
 wrapping), so event numbers come out in order and without gaps.
 
 An event closes when a hit outside its window arrives, or when no hit has
-arrived for 1,024 ``group_clk`` cycles (10.24 us). The pause rule is needed
-because the last event before a quiet period would otherwise wait for the next
-hit. The pause is longer than the merger's gap between two slots (at most one
-slot and the 2 us lateness time), so an event that spans a slot boundary is
-not cut by it in normal operation.
+arrived for a slot period, the lateness limit and 184 cycles of margin (1,024
+``group_clk`` cycles or 10.24 us at the default limit, 1,463 cycles at the
+largest valid limit of 639). The pause rule is needed because the last event
+before a quiet period would otherwise wait for the next hit. The merger's gap
+between two slots is at most a slot period and the lateness limit, so an
+event that spans a slot boundary is not cut by the pause in normal operation.
+A limit of 2,048 cycles or more, which is not valid, gives a pause of 4,096
+cycles.
 
 The pause starts again in every cycle in which ``hit_stall`` is high, because
 a stall can hold the rest of an open event back for much longer. For example,
 the latency buffer takes nothing during a ``sys_clk`` reset (33 us), so the
 merger stalls a few words into the reset and the remaining hits of the open
 event arrive when it ends. An event with nothing more behind the stall closes
-10.24 us after the stall ends, or earlier at a hit outside its window.
+one pause after the stall ends, or earlier at a hit outside its window.
 
 The event time is the opening hit's slot and time, and the arrival stamp is the
 opening hit's ``hit_stamp``. The damage mask is the OR of the damage masks of

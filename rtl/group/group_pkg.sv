@@ -10,7 +10,10 @@ package group_pkg;
   localparam int EVENT_ROOM = 72;
   localparam int META_ROOM  = 8;
 
-  localparam int IDLE_CLOSE_CYCLES = 1024;
+  // An open event closes after this many cycles without a hit plus the
+  // lateness limit: a slot period of 640 cycles and a margin of 184, so
+  // 1,024 cycles at the default limit
+  localparam int PAUSE_CYCLES = 824;
 
   typedef struct packed {
     logic [31:0] events;

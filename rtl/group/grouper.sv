@@ -179,7 +179,7 @@ module grouper
   logic [6:0]  event_hits;
   logic        event_full;
   logic [31:0] held_hit;
-  logic [$clog2(IDLE_CLOSE_CYCLES)-1:0] idle_cycles;
+  logic [11:0] idle_cycles, pause_last;
   logic        stalled;
 
   // A hit is taken only while both of the best two queues and the metadata
@@ -212,8 +212,7 @@ module grouper
     join_event  = take && in_window && !event_full;
     drop_hit    = take && in_window && event_full;
     open_event  = take && !in_window;
-    idle_close  = event_open && !current_valid &&
-                  idle_cycles == ($clog2(IDLE_CLOSE_CYCLES))'(IDLE_CLOSE_CYCLES - 1);
+    idle_close  = event_open && !current_valid && idle_cycles == pause_last;
     close_event = event_open && !event_aborted && !flush && (open_event || idle_close);
   end
 
@@ -233,6 +232,12 @@ module grouper
 
   always_ff @(posedge clk)
     window_room <= {1'b0, cfg.window} + 17'd1;
+
+  // The pause outlasts the merger's gap between two slots, a slot period and
+  // the lateness limit at most. A limit beyond any valid one gives the longest
+  // pause.
+  always_ff @(posedge clk)
+    pause_last <= cfg.late_limit[15:11] != 5'd0 ? 12'hFFF : 12'(cfg.late_limit) + 12'(PAUSE_CYCLES - 1);
 
   always_comb begin
     if (open_event)                  room_next = window_room;

@@ -575,7 +575,7 @@ Weaknesses found and not fixed:
 - A `sys_clk` reset stalls the merger for 33 us. Inside a burst at the full
   link rate that is an estimated 2,280 entries per link queue against 2,048,
   not simulated. A stall with only slot marks behind it holds the last event
-  open until 10.24 us after the stall ends.
+  open for one grouper pause (10.24 us at the default limit) after the stall ends.
 - Port A's epoch tag assumes that every `group_clk` reset comes with a
   `fit_clk` reset, which holds while the configuration reset inputs are tied
   low.
