@@ -316,45 +316,120 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
   for (const auto& late : timing.late) forced_late.insert({late.link, late.slot});
 
   // An in-sequence SOB starts the lateness timer of its slot when no timer
-  // runs and either its slot follows the previous timer's slot and more than
-  // a slot period less the lateness limit plus the margin has passed since
-  // that timer started, or no timer has started for a slot period and the
-  // lateness limit. Timers and first SOBs are kept per epoch, because the
-  // merger forgets them when every link has gone down.
+  // runs and one of three holds. Its slot follows the previous timer's slot
+  // and more than a slot period less the lateness limit plus the margin has
+  // passed since the anchor, the last SOB for the previous timer's slot that
+  // came while that timer ran. Or its slot follows and more than half of the
+  // links with a SOB sequence have their latest SOB for it, and the timer
+  // then counts from the first SOB for the slot since the previous start. Or
+  // no timer has started for a slot period and the lateness limit. Timers and
+  // first SOBs are kept per epoch, because the merger forgets them when every
+  // link has gone down, except those that it keeps from the merge slot to the
+  // slot after the last timer's while the chain is not stale.
   using EpochSlot = std::pair<int, uint32_t>;
-  std::map<EpochSlot, uint64_t> timer_start, first_sob;
+  struct Timer {
+    uint64_t origin_ps;  // counted from here
+    uint64_t start_ps;
+  };
+  std::map<EpochSlot, Timer> timer_start;
+  std::map<EpochSlot, uint64_t> first_sob;
   std::map<int, std::vector<std::pair<uint64_t, uint32_t>>> epoch_timers;
   struct TimerSob {
     uint64_t sob_ps;
     int epoch;
     uint32_t slot;
+    int link;
+    bool can_start;
   };
   std::vector<TimerSob> timer_sobs, stamp_sobs;
-  for (const auto& link : links)
-    for (const auto& burst : link.bursts) {
+  for (int link = 0; link < kNumLinks; ++link)
+    for (const auto& burst : links[link].bursts) {
       int epoch = epoch_of(burst.commit_ps);
-      stamp_sobs.push_back({burst.sob_ps, epoch, burst.slot});
-      if (burst.in_sequence && !burst.rejoin) timer_sobs.push_back({burst.sob_ps, epoch, burst.slot});
+      stamp_sobs.push_back({burst.sob_ps, epoch, burst.slot, link, false});
+      timer_sobs.push_back({burst.sob_ps, epoch, burst.received_slot, link, burst.in_sequence && !burst.rejoin});
     }
   std::stable_sort(timer_sobs.begin(), timer_sobs.end(),
                    [](const TimerSob& a, const TimerSob& b) { return a.sob_ps < b.sob_ps; });
+
+  // a timer runs out at the lateness limit after its origin, or at once
+  auto timer_end = [&](const Timer& timer) { return std::max(timer.origin_ps + late_ps, timer.start_ps); };
+
+  // chain state at each epoch's start, when the merger kept it
+  struct Carry {
+    uint64_t forget_ps;
+    uint32_t timer_next;
+    bool window = false;  // set once the merge slot at the forget is known
+    uint32_t merge_slot = 0;
+    uint32_t span = 0;
+  };
+  std::map<int, Carry> carries;
   {
-    bool started = false;
+    bool started = false, loose = false;
     int last_epoch = 0;
-    uint64_t last_ps = 0;
+    Timer last{};
     uint32_t last_slot = 0;
+    uint64_t anchor_ps = 0;
+    bool have_first = false;
+    uint64_t first_ps = 0;
+    std::array<bool, kNumLinks> have_latest{};
+    std::array<uint32_t, kNumLinks> latest{};
+    std::array<uint64_t, kNumLinks> latest_ps{};
+
+    // A link votes from its first SOB after it came up until it goes down.
+    auto voter = [&](int link, uint64_t now) {
+      if (!have_latest[link]) return false;
+      for (const auto& outage : links[link].outages)
+        if (outage.start_ps > latest_ps[link] && outage.start_ps <= now) return false;
+      return true;
+    };
+
     for (const auto& sob : timer_sobs) {
-      if (started && sob.epoch != last_epoch) started = false;
-      bool running = started && sob.sob_ps < last_ps + late_ps;
-      bool next = sob.slot == ((last_slot + 1) & 0xFFFFFF) && sob.sob_ps + late_ps > last_ps + kSlotPs + kDueMarginPs;
-      bool chained = !started || next || sob.sob_ps >= last_ps + kSlotPs + late_ps;
-      if (running || !chained) continue;
-      timer_start.insert({{sob.epoch, sob.slot}, sob.sob_ps});
+      if (started && sob.epoch != last_epoch) {
+        uint64_t forget_ps = all_down[size_t(sob.epoch - 1)].first;
+        if (last.origin_ps + kSlotPs + late_ps > forget_ps) {
+          carries[sob.epoch] = {forget_ps, (last_slot + 1) & 0xFFFFFF};
+          loose = true;
+          last_epoch = sob.epoch;
+        } else {
+          started = false;
+        }
+      }
+      const uint32_t next_slot = (last_slot + 1) & 0xFFFFFF;
+      const uint64_t end_ps = timer_end(last);
+      if (started && sob.slot == last_slot && sob.sob_ps >= last.start_ps && sob.sob_ps < end_ps)
+        anchor_ps = sob.sob_ps;
+      have_latest[sob.link] = true;
+      latest[sob.link] = sob.slot;
+      latest_ps[sob.link] = sob.sob_ps;
+      if (!sob.can_start) continue;
+
+      bool next = started && sob.slot == next_slot;
+      if (next && !have_first) {
+        have_first = true;
+        first_ps = sob.sob_ps;
+      }
+      if (started && sob.sob_ps < end_ps) continue;
+
+      int voters = 0, votes = 0;
+      for (int link = 0; link < kNumLinks; ++link)
+        if (voter(link, sob.sob_ps)) {
+          ++voters;
+          votes += latest[link] == next_slot;
+        }
+      bool due = next && sob.sob_ps + late_ps > anchor_ps + kSlotPs + kDueMarginPs;
+      bool stale = !started || loose || sob.sob_ps >= last.origin_ps + kSlotPs + late_ps;
+      bool vote = next && 2 * votes > voters;
+      if (!due && !stale && !vote) continue;
+
+      last = {due || stale ? sob.sob_ps : first_ps, sob.sob_ps};
+      timer_start.insert({{sob.epoch, sob.slot}, last});
       epoch_timers[sob.epoch].push_back({sob.sob_ps, sob.slot});
       started = true;
+      loose = false;
+      have_first = false;
       last_epoch = sob.epoch;
-      last_ps = sob.sob_ps;
       last_slot = sob.slot;
+      anchor_ps = sob.sob_ps;
     }
   }
   auto is_late = [&](int link, const CommittedBurst& burst) {
@@ -363,7 +438,7 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
     auto timer = timer_start.find({epoch_of(burst.commit_ps), burst.slot});
     if (timer == timer_start.end()) return false;
     // a damaged SOB number never arrives for the slot of the bad burst
-    return (burst.bad && burst.received_slot != burst.slot) || burst.sob_ps > timer->second + late_ps;
+    return (burst.bad && burst.received_slot != burst.slot) || burst.sob_ps > timer_end(timer->second);
   };
 
   int epochs = 1;
@@ -386,6 +461,24 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
       }
     if (!first) continue;
     slot_known_ps[epoch] = first->commit_ps;
+
+    // The kept window runs from the merge slot at the forget, the first slot
+    // of the epoch before that was not yet released, to timer_next.
+    auto carry = carries.find(epoch);
+    if (carry != carries.end() && !record_epochs.empty() && record_epochs.back() == epoch - 1) {
+      Carry& kept = carry->second;
+      uint32_t merge_slot = (out.slots.back().slot + 1) & 0xFFFFFF;
+      for (size_t i = out.slots.size(); i-- > 0 && record_epochs[i] == epoch - 1;)
+        if (out.slots[i].release_ps > kept.forget_ps) merge_slot = out.slots[i].slot;
+      kept.window = true;
+      kept.merge_slot = merge_slot;
+      kept.span = (kept.timer_next - merge_slot) & 0xFFFFFF;
+      if (kept.span & 0x800000) kept.span = 0;
+      for (uint32_t k = 0; k <= std::min<uint32_t>(kept.span, 31); ++k) {
+        auto timer = timer_start.find({epoch - 1, (merge_slot + k) & 0xFFFFFF});
+        if (timer != timer_start.end()) timer_start.insert({{epoch, timer->first.second}, timer->second});
+      }
+    }
 
     // With no link live, the oldest header that reaches the merger before it
     // confirms its first candidate sets the merge slot.
@@ -449,7 +542,7 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
       }
       auto timer = timer_start.find({epoch, slot});
       if (waited_for_timer && timer != timer_start.end())
-        record.release_ps = std::max(record.release_ps, timer->second + late_ps);
+        record.release_ps = std::max(record.release_ps, timer_end(timer->second));
 
       // lowest time first, lower link on a tie
       std::array<size_t, kNumLinks> next{};
@@ -524,6 +617,18 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
     if (!inside) continue;
     auto [it, fresh] = first_sob.insert({{sob.epoch, sob.slot}, sob.sob_ps});
     if (!fresh) it->second = std::min(it->second, sob.sob_ps);
+  }
+
+  // stamps of the kept window
+  for (const auto& [epoch, kept] : carries) {
+    if (!kept.window) continue;
+    for (uint32_t k = 0; k <= std::min<uint32_t>(kept.span, 31); ++k) {
+      uint32_t slot = (kept.merge_slot + k) & 0xFFFFFF;
+      auto old = first_sob.find({epoch - 1, slot});
+      if (old == first_sob.end()) continue;
+      auto [it, fresh] = first_sob.insert({{epoch, slot}, old->second});
+      if (!fresh) it->second = std::min(it->second, old->second);
+    }
   }
 
   // a slot without a stamp takes the time of its release

@@ -185,9 +185,14 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic [15:0]       timer;
   logic [16:0]       stale_limit;
   logic [3:0]        arrived;
-  logic              final_valid;
+  logic              final_valid, final_inside;
   logic [23:0]       final_slot;
-  logic              forget;
+  logic              forget, keep_chain, loose;
+  logic [15:0]       anchor, first_count;
+  logic              first_seen;
+  logic [3:0]        last_next;
+  logic [RING-1:0]   ring_keep;
+  logic [23:0]       window_low, window_span;
 
   logic [RING-1:0]                 ring_valid;
   logic [23-RING_BITS:0]           ring_tag   [RING];
@@ -195,13 +200,15 @@ module merger import rich_pkg::*; import merge_pkg::*; (
 
   // A timer starts for the slot after the previous timer's slot once more
   // than a slot period less the lateness limit plus DUE_MARGIN cycles has
-  // passed since that timer started, or for any slot once no timer has
-  // started for a slot period and the lateness limit, and never while another
-  // timer runs. A board that numbers ahead sends its SOB for the next slot
-  // sooner than that, so it starts no timer while the others keep the chain
-  // going. When it starts one all the same, the margin leaves the others'
-  // SOBs at least DUE_MARGIN cycles inside the limit, against a cycle of
-  // crossing jitter on each SOB.
+  // passed since the anchor, the last SOB for the previous timer's slot that
+  // came while that timer ran. Every healthy link's next SOB then comes at
+  // least DUE_MARGIN cycles inside the limit, against a cycle of crossing
+  // jitter on each SOB. A SOB for the next slot that is not due still starts
+  // the timer once more than half of the links with a SOB sequence have their
+  // latest SOB for that slot. Such a timer counts from the first SOB for the
+  // slot since the previous start, so a board that runs behind cannot hold
+  // the chain. Any slot starts a timer once no timer has started for a slot
+  // period and the lateness limit, and none starts while another timer runs.
   //
   // The SOB compares take one cycle and their results are used in the next.
   // The sequence and timer compares are made on the SOB number at the port, a
@@ -212,8 +219,13 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic [3:0]        in_sequence, starts, sequence_q, starts_q, sob_q;
   logic [3:0][23:0]  sob_slot_q;
   logic [1:0]        starter;
-  logic [23:0]       start_slot_q;
+  logic [23:0]       start_slot_q, start_next_q;
   logic              start, finish;
+
+  // majority vote for timer_next
+  logic [3:0]        vote_sob, for_next, voter, match_next_q;
+  logic              majority, vote_start_q, vote_ok, first_sob;
+  logic              start_q, start_q2;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -248,12 +260,27 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       end
 `endif
 
+  // The port compare with timer_next is stale for a cycle after a start and
+  // the delayed one for two, so no vote is counted then. A timer that has
+  // just started refuses a start in those cycles anyway.
+  assign vote_ok = !start_q && !start_q2;
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       in_sequence[i] = sob_in[i] && seq_valid[i] && (match_expect[i] || match_restart[i]);
-      starts[i]      = in_sequence[i] && (!timer_valid || match_next[i] && due || stale);
+      starts[i]      = in_sequence[i] && (!timer_valid || match_next[i] && due || stale || loose);
+      vote_sob[i]    = in_sequence[i] && match_next[i] && !start_q;
+      voter[i]       = seq_valid[i] || sob_q[i] || sob_in[i];
+      for_next[i]    = sob_in[i] ? match_next[i] : sob_q[i] ? match_next_q[i] : last_next[i];
     end
-    starter = starts[0] ? 2'd0 : starts[1] ? 2'd1 : starts[2] ? 2'd2 : 2'd3;
+    majority = {3'(voter[0] && for_next[0]) + 3'(voter[1] && for_next[1]) +
+                3'(voter[2] && for_next[2]) + 3'(voter[3] && for_next[3]), 1'b0} >
+               4'(voter[0]) + 4'(voter[1]) + 4'(voter[2]) + 4'(voter[3]);
+    first_sob = vote_sob != 4'b0000 && !first_seen;
+
+    // a vote start is always for timer_next, so either set gives its slot
+    starter = starts[0] || vote_sob[0] ? 2'd0 : starts[1] || vote_sob[1] ? 2'd1 :
+              starts[2] || vote_sob[2] ? 2'd2 : 2'd3;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -263,17 +290,27 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       sob_q        <= '0;
       sob_slot_q   <= '0;
       start_slot_q <= '0;
+      start_next_q <= '0;
+      match_next_q <= '0;
+      vote_start_q <= 1'b0;
+      start_q      <= 1'b0;
+      start_q2     <= 1'b0;
     end else begin
       sequence_q   <= in_sequence;
       starts_q     <= starts;
       sob_q        <= sob_in;
       sob_slot_q   <= sob_in_slot;
       start_slot_q <= sob_in_slot[starter];
+      start_next_q <= sob_in_slot[starter] + 1'b1;
+      match_next_q <= match_next;
+      vote_start_q <= vote_sob != 4'b0000 && majority && vote_ok;
+      start_q      <= start;
+      start_q2     <= start_q;
     end
 
   // a timer that runs out in this cycle makes room for a start
   assign finish = timer_valid && !timer_expired && timer_done;
-  assign start  = starts_q != 0 && (!timer_valid || timer_expired || timer_done);
+  assign start  = (starts_q != 0 || vote_start_q) && (!timer_valid || timer_expired || timer_done);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -293,15 +330,18 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       stale_limit   <= '0;
       arrived       <= '0;
       final_valid   <= 1'b0;
+      final_inside  <= 1'b0;
       final_slot    <= '0;
       ring_valid    <= '0;
+      anchor        <= '0;
+      first_seen    <= 1'b0;
+      first_count   <= '0;
+      last_next     <= '0;
+      loose         <= 1'b0;
     end else begin
-      // per-link SOB sequence, forgotten with the merge slot
+      // per-link SOB sequence, kept through a forget while the link is up
       for (int i = 0; i < 4; i++) begin
-        if (forget) begin
-          seq_valid[i] <= 1'b0;
-          sob_seen[i]  <= 1'b0;
-        end
+        if (forget && !link_up[i]) sob_seen[i] <= 1'b0;
         if (!link_up[i])
           seq_valid[i] <= 1'b0;
         else if (sob_q[i]) begin
@@ -318,7 +358,24 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       timer_done  <= !start && {1'b0, timer} + 17'd1 >= {1'b0, late_limit};
       stale_limit <= {1'b0, late_limit} + 17'(SLOT_CYCLES);
       stale       <= {1'b0, timer} >= stale_limit;
-      due         <= {1'b0, timer} + {1'b0, late_limit} > 17'(SLOT_CYCLES + DUE_MARGIN);
+      due         <= {1'b0, anchor} + {1'b0, late_limit} > 17'(SLOT_CYCLES + DUE_MARGIN);
+
+      // first SOB for timer_next since the last start, which a vote start counts from
+      if (first_sob) begin
+        first_seen  <= 1'b1;
+        first_count <= '0;
+      end else if (first_seen && first_count != 16'hFFFF)
+        first_count <= first_count + 1'b1;
+
+      // The forget keeps a chain that is not stale and the ring entries from
+      // the merge slot to timer_next, which belong to the present numbering.
+      if (forget) begin
+        if (!keep_chain) timer_valid <= 1'b0;
+        if (!keep_chain || !final_inside) final_valid <= 1'b0;
+        ring_valid <= ring_valid & ring_keep;
+        loose      <= 1'b1;
+      end
+      final_inside <= (finish ? timer_slot : final_slot) - window_low <= window_span;
 
       // verdict of the finished slot
       if (finish) begin
@@ -328,29 +385,45 @@ module merger import rich_pkg::*; import merge_pkg::*; (
         timer_expired <= 1'b1;
       end
 
-      // forgotten with the merge slot, except a timer that starts now
-      if (forget) begin
-        timer_valid <= 1'b0;
-        final_valid <= 1'b0;
-        ring_valid  <= '0;
-      end
-
       if (start) begin
         timer_valid   <= 1'b1;
         timer_expired <= 1'b0;
         timer_slot    <= start_slot_q;
-        timer_next    <= start_slot_q + 1'b1;
-        timer         <= '0;
+        timer_next    <= start_next_q;
+        timer         <= starts_q == 0 ? first_count : 16'd0;
+        anchor        <= '0;
+        first_seen    <= 1'b0;
+        loose         <= 1'b0;
         ring_valid[start_slot_q[RING_BITS-1:0]] <= 1'b0;
-        for (int i = 0; i < 4; i++)
-          arrived[i] <= (sob_q[i] && sob_slot_q[i] == start_slot_q) ||
-                        (sob_seen[i] && sob_last[i] == start_slot_q);
+        for (int i = 0; i < 4; i++) begin
+          arrived[i]   <= (sob_q[i] && sob_slot_q[i] == start_slot_q) ||
+                          (sob_seen[i] && sob_last[i] == start_slot_q);
+          last_next[i] <= sob_q[i] ? sob_slot_q[i] == start_next_q : sob_seen[i] && sob_last[i] == start_next_q;
+        end
       end else begin
         if (timer_valid && timer != 16'hFFFF) timer <= timer + 1'b1;
-        for (int i = 0; i < 4; i++)
-          if (sob_q[i] && timer_valid && !timer_expired && sob_slot_q[i] == timer_slot) arrived[i] <= 1'b1;
+        if (timer_valid && anchor != 16'hFFFF) anchor <= anchor + 1'b1;
+        for (int i = 0; i < 4; i++) begin
+          if (sob_q[i] && timer_valid && !timer_expired && sob_slot_q[i] == timer_slot) begin
+            arrived[i] <= 1'b1;
+            anchor     <= '0;
+          end
+          if (sob_q[i]) last_next[i] <= sob_slot_q[i] == timer_next;
+        end
       end
     end
+
+  // Ring entries kept by a forget, an index test against the registered
+  // window. A window of 32 slots or more keeps every entry.
+  assign keep_chain = timer_valid && !stale;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      ring_keep <= '0;
+    else
+      for (int j = 0; j < RING; j++)
+        ring_keep[j] <= keep_chain && (window_span[23:RING_BITS] != 0 ||
+                                       RING_BITS'(j) - window_low[RING_BITS-1:0] <= window_span[RING_BITS-1:0]);
 
   always_ff @(posedge clk)
     if (finish) begin
@@ -376,7 +449,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic                  stamp_request, stamp_new, stamp_write;
   logic [23:0]           stamp_slot, stamp_write_slot, stamp_write_value;
   logic                  window_open, stamp_inside;
-  logic [23:0]           window_low, window_span, timer_span;
+  logic [23:0]           timer_span;
   logic [RING-1:0]       stamp_valid;
   logic [23-RING_BITS:0] stamp_tag   [RING];
   logic [23:0]           stamp_value [RING];
@@ -405,21 +478,23 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       for (int i = 0; i < 4; i++) begin
         if (stamp_pick[i]) stamp_slot <= sob_last[i];
         if (sob_q[i] && link_up[i] && (sequence_q[i] || !seq_valid[i])) stamp_pending[i] <= 1'b1;
-        else if (stamp_pick[i] || forget)                                   stamp_pending[i] <= 1'b0;
+        else if (stamp_pick[i])                                             stamp_pending[i] <= 1'b0;
       end
-      stamp_request <= stamp_pending != 4'b0000 && !forget;
+      stamp_request <= stamp_pending != 4'b0000;
 
       window_open <= !slot_known;
       window_low  <= slot;
-      // the merge slot alone without a timer or with timer_next behind it
-      window_span <= timer_valid && !timer_span[23] ? timer_span : 24'd0;
+      // The merge slot alone without a timer or with timer_next behind it.
+      // After a forget timer_next may be far from the new merge slot, so the
+      // window waits for the next start.
+      window_span <= timer_valid && !loose && !timer_span[23] ? timer_span : 24'd0;
 
-      stamp_write       <= stamp_request && stamp_new && stamp_inside && !forget;
+      stamp_write       <= stamp_request && stamp_new && stamp_inside;
       stamp_write_slot  <= stamp_slot;
       stamp_write_value <= timebase[23:0];
 
-      if (stamp_write) stamp_valid[stamp_write_slot[RING_BITS-1:0]] <= 1'b1;
-      if (forget)      stamp_valid <= '0;
+      if (forget) stamp_valid <= stamp_valid & ring_keep;
+      if (stamp_write && (!forget || keep_chain)) stamp_valid[stamp_write_slot[RING_BITS-1:0]] <= 1'b1;
     end
 
   always_ff @(posedge clk)
@@ -491,7 +566,8 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       found_stamp   <= stamp_value[slot[RING_BITS-1:0]];
       for (int i = 0; i < 4; i++) begin
         quiet[i]  <= quiet_next[i];
-        silent[i] <= {1'b0, quiet_next[i]} >= quiet_limit && final_valid && not_older(final_slot, slot);
+        // a kept final_slot is not compared with a merge slot set after a forget
+        silent[i] <= {1'b0, quiet_next[i]} >= quiet_limit && final_valid && !loose && not_older(final_slot, slot);
       end
     end
 
@@ -520,9 +596,8 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   assign all_down = slot_known && live == 4'b0000;
 
   // Once every link is down the next headers set a new merge slot, which can
-  // be any distance from the old one. Every slot number that the tracker and
-  // the decisions still hold is dropped then, so that none is compared with
-  // the new merge slot.
+  // be any distance from the old one. The tracker then keeps only what lies
+  // from the merge slot to timer_next of a chain that is not stale.
   assign forget = state == DECIDE && all_down;
 
   // A down link is left out only once the lateness timer of the slot has run
