@@ -695,12 +695,12 @@ column were added with the fixes.
        after its first SOB, which is longer than the grouper's pause of
        10.24 us.
      - medium
-     - Open. Proposed: when SOBs for ``timer_next`` from two or more live
-       links arrive before ``due``, the second of them starts the timer,
-       counted from the first, because a board numbered ahead is one link.
-       The cases ``merge_ahead_after_timer`` and ``merge_ahead_in_timer``
-       must still pass, and a unit case with board 3 up first and 3 us
-       behind is needed.
+     - Fixed. A SOB for ``timer_next`` that is not due still starts the
+       timer once more than half of the links with a SOB sequence have
+       their latest SOB for that slot. The timer counts from the first such
+       SOB since the previous start, so board 3 is late in every slot. With
+       two links up both must agree, and a board behind the other one still
+       keeps the chain.
      - none yet
    * - R5
      - Board 3 is one slot ahead, and its SOB comes exactly 440 cycles after
@@ -712,10 +712,11 @@ column were added with the fixes.
        cycles around 440.
      - low
      - Fixed. A chained start needs more than the slot period less the
-       limit plus four cycles (444 at the defaults), so a timer started by a
-       board one slot ahead leaves the others at least four cycles inside
-       the limit.
-     - none
+       limit plus four cycles (444 at the defaults) since the anchor, the
+       last SOB for the previous timer's slot that came while that timer
+       ran. Every healthy link's next SOB then arrives at least three cycles
+       inside the limit, whatever the skew between the boards.
+     - none yet
    * - R6
      - Boards 1 to 3 are down and board 0 is the only live link. Link 1
        comes back and its first SOB, for slot ``k``, arrives at 0 us with
@@ -728,10 +729,10 @@ column were added with the fixes.
        primitives are aged about 15 us too young, so one that leaves 110 us
        after its hits reads 95 us and is not counted late.
      - low
-     - Open. Proposed: keep the stamps written within a slot period plus the
-       lateness limit before the forget. A stamp is found by an equal 24-bit
-       tag, and these entries belong to the numbering that the next merge
-       slot comes from.
+     - Fixed. When the chain is not stale, the forget keeps the timer, the
+       verdicts and stamps from the merge slot to ``timer_next`` and the SOB
+       sequences of the links that are up, so ``k`` keeps its stamp and is
+       released when its timer has run out.
      - none yet
    * - R7
      - The lateness limit (0x408, 16 bits) is stored as written. Above 384

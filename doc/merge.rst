@@ -193,10 +193,21 @@ slots with the slot number as tag.
 The timers form a chain. A SOB starts a timer only when no timer runs, its
 slot is the one after the previous timer's slot (``timer_next``) and more
 than a slot period less ``late_limit`` plus 4 cycles (``DUE_MARGIN``) has
-passed since that timer started (``due``), 444 cycles at the defaults. A
-board one slot ahead that starts the timer all the same then leaves the
-others' SOBs at least 4 cycles inside the limit, which covers a cycle of
-crossing jitter on each SOB.
+passed since the anchor (``due``), 444 cycles at the defaults. The anchor
+counter restarts at every start and at every SOB for the timer's slot that
+sets ``arrived`` while the timer runs, so it counts from the last SOB of that
+slot. Every healthy link's next SOB is then at least 3 cycles inside the
+limit, a cycle of crossing jitter included, whatever the skew between the
+boards. A SOB that is not due still starts the timer when more than half of
+the links with a SOB sequence (``seq_valid``) have their latest SOB for
+``timer_next``, this one counted. Each link keeps that fact in a flag
+(``last_next``), set from the SOB's own compare with ``timer_next`` and
+compared again on ``sob_last`` a cycle after a start. Such a start loads the
+timer with the cycles since the first in-sequence SOB for ``timer_next`` after
+the previous start (``first_count``), so it runs out at most ``late_limit``
+after that SOB. The vote is not counted for two cycles after a start, while
+the delayed compares still refer to the old ``timer_next``. The timer refuses
+a start in those cycles anyway.
 When no timer has started for a slot period plus ``late_limit`` (``stale``),
 any in-sequence SOB starts one, which picks the chain up again after a
 skipped slot, an outage or a renumbering of every board. A board that
@@ -241,13 +252,25 @@ the ring (``stamp_found``), and a slot without one gets the timebase at its
 release.
 
 When the merger gives up the merge slot because no link is live any more
-(``forget``), the tracker drops the running timer, the verdicts, the stamps,
-the final slot and the SOB memory and sequence of every link. The headers
-that come next can set a merge slot that lies any distance from these old
-numbers, so none of them may be compared with it. For example, when the
-boards come back 9,375,000 slots on, an old final slot would read as newer
-than the new merge slot and make a link that is still quiet silent at once.
-Until a timer of the new numbering has run out, no link is silent.
+(``forget``), the tracker keeps a chain that is not stale (``keep_chain``):
+the timer, its slot, ``timer_next`` and ``arrived``. Of the verdict and stamp
+rings it keeps the entries from the merge slot to ``timer_next``, chosen by
+an index test on the low five bits against the registered window
+(``ring_keep``), and every entry when the window spans 32 slots or more. The
+final slot is kept when it lies in the window, tested a cycle before on
+``final_slot`` or, just after a finish, on ``timer_slot``. A stale chain is
+forgotten whole. Links that are up keep their SOB sequence and ``sob_last``,
+and pending stamp requests are served.
+
+The headers that come next can set a merge slot that lies any distance from
+the kept numbers. For example, when the boards come back 9,375,000 slots on,
+an old final slot would read as newer than the new merge slot and make a link
+that is still quiet silent at once. After a forget the flag ``loose`` lets
+the next in-sequence SOB of any slot start a timer once the kept one has run
+out, and clears at that start. While it is set, the stamp window and
+``silent`` use the kept numbers only when the new merge slot lies at most 31
+slots behind ``timer_next`` (``near``). Otherwise the window is the merge slot
+alone, no link is silent, and the start drops the kept final slot.
 
 Protocol model
 --------------

@@ -166,12 +166,19 @@ an empty slot mark for it, so a testbench leaves out the marks that carry
 every damage bit and no hits on both sides.
 
 The lateness timers follow the chain of the specification (section Merge),
-started by SOBs of links that are in sequence and not rejoining, and a burst
-whose SOB starts more than 2 us after its slot's timer is late. The timers and
-the first SOBs of the slots are kept apart for each stretch between two
-moments at which every link is down, because the merger forgets them there,
-and a slot number used again after such an outage gets a timer and a stamp
-of its own. A bad burst whose SOB number was damaged is late whenever its slot
+started by SOBs of links that are in sequence and not rejoining. Every
+committed burst's SOB moves the anchor and counts in the vote, and a link
+votes from its first SOB after it came up until its next outage starts. A
+burst whose SOB comes more than 2 us after its timer's origin, and after the
+vote that started it, is late. The timers and the first SOBs of the slots are
+kept apart for each stretch between two moments at which every link is down,
+because the merger forgets them there, and a slot number used again after
+such an outage gets a timer and a stamp of its own. When the chain is not
+stale at such a moment, the timers and first SOBs from the merge slot to the
+slot after the last timer's carry over into the next stretch, and the stamp
+window uses them while the merge slot lies at most 31 slots behind. The model
+sees only the SOBs of committed bursts, so a burst that never commits moves
+no anchor and casts no vote in it. A bad burst whose SOB number was damaged is late whenever its slot
 had a timer, because the tracker never sees its number arrive.
 
 Grouping, fits and primitives

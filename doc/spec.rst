@@ -291,20 +291,44 @@ they found and what they leave out are described in the verification
 document (section Protocol model check). The timer chain, the stamps and
 the forgetting of old slot numbers below are not in the models.
 
-The lateness timers form a chain. A SOB starts the timer of its slot only when
-no timer runs and either the slot follows the slot of the previous timer and
-more than a slot period less the lateness limit plus 4 cycles has passed since
-that timer started (444 cycles at the defaults), or no timer has started for a
-slot period plus the lateness limit. A timer is never ended early, so the
-lateness limit must stay below a slot period. A board that numbers ahead of
-the others sends the SOB of slot ``k + 1`` while the others are still in slot
-``k``. When it comes no later than that after the timer of ``k`` started, it
-starts no timer and makes no other link late. When it comes later, it starts
-the timer of ``k + 1``, and the others' SOBs still arrive at least 4 cycles
-inside the limit. The margin covers the cycle of crossing jitter on each SOB.
+The lateness timers form a chain. A SOB starts the timer of its slot only
+when no timer runs and one of the following holds:
+
+- its slot follows the slot of the previous timer (``timer_next``), and more
+  than a slot period less the lateness limit plus 4 cycles has passed since
+  the anchor (444 cycles at the defaults);
+- its slot is ``timer_next`` and more than half of the links with a SOB
+  sequence have their latest SOB for that slot, this one counted;
+- no timer has started for a slot period plus the lateness limit.
+
+The anchor is the last SOB for the previous timer's slot that arrived while
+that timer ran, the one that started it included. A SOB that came before the
+timer started does not move it. Every healthy link sends its SOB of ``k + 1``
+a slot period after its SOB of ``k``, give or take a cycle of crossing
+jitter, and that SOB was no later than the anchor. It therefore arrives at
+least 3 cycles inside the limit of any chained start, and a board that
+numbers ahead of the others makes no other link late. With the SOBs of links
+0 to 2 at 0.30, 0.42 and 0.35 us after the slot boundary, the anchor of ``k``
+is link 1's SOB. Board 3, one slot ahead, sends its SOB of ``k + 1`` 4.485 us
+after link 0's SOB of ``k``, which is 4.365 us after the anchor and starts
+nothing. Link 0 starts the timer of ``k + 1`` and board 3 counts as arrived.
 The bursts of such a board are taken when the merge slot reaches their
 numbers before the timers of those slots have run out, and are dropped as
 late after that.
+
+A timer started by the vote counts from the first in-sequence SOB for its
+slot since the previous timer started. It ends at most the lateness limit
+after that SOB, and at once when that time has already passed. Every link
+whose latest SOB is for the slot counts as arrived. The vote keeps a board
+that runs behind the others from holding the chain. With board 3's SOBs
+3.3 us after each boundary, link 1's SOB at 0.42 us completes a vote of three
+of the four links, the timer counts from link 0's SOB at 0.30 us, and board 3
+is late in every slot, as the lateness rule says for a board beyond the
+limit. Because the vote needs more than half of the links, a board one slot
+ahead never wins it against healthy boards. The limit of the rule is that
+with two links up both must agree, so a board that runs behind the other one
+keeps the chain. A timer is never ended early, so the lateness limit must stay
+below a slot period.
 
 Every slot is stamped with the timebase at its first SOB from any link,
 whether that SOB starts a timer or not. A SOB counts when it is in sequence
@@ -320,11 +344,26 @@ and cannot take the ring entry of a slot that waits for release. The stamps are 
 without one takes the timebase at its release.
 
 When the last live link is lost and the merge slot is given up, the merger
-also forgets every slot number that it holds from before: the running
-lateness timer, the verdicts and stamps of past slots, and the last SOB and
-the slot sequence of every link. Only a SOB that arrives in that very cycle
-is kept, because the old numbers can lie any distance from the new merge
-slot. No link is then silent until a timer of the new numbering has run out.
+keeps what belongs to the present numbering and forgets the rest. If a timer
+has started within a slot period plus the lateness limit, the merger keeps
+that timer, running or run out, with its slot, ``timer_next`` and the links
+that arrived for it. It also keeps the verdicts and stamps of the slots from
+the merge slot to ``timer_next`` and the final slot when it lies in that
+range, and forgets every other verdict and stamp. Otherwise the chain is stale
+and all of these are forgotten. Every link that is still up keeps its SOB
+sequence and latest SOB, and queued stamp requests are served as usual. For
+example, link 0 is the only live link and its clock stops inside its burst of
+``k``, while link 1 is back up and has sent its SOB of ``k`` but not yet
+committed the burst. Slot ``k`` keeps its stamp from link 0's SOB and its
+timer, and it is released when that timer has run out and link 1's burst has
+committed.
+
+The boards may come back with other numbers, so the kept chain is treated as
+stale once its timer has run out, and the next in-sequence SOB of any slot
+starts a timer. The stamp window and silence use the kept numbers only while
+the new merge slot lies at most 31 slots behind ``timer_next``. Otherwise the
+stamp window is the merge slot alone and no link is silent until the next
+timer starts, which also drops the kept final slot.
 
 Merged hit
 ~~~~~~~~~~

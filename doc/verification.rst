@@ -1527,12 +1527,11 @@ Beyond that, each run leaves out the following.
      - the tracker and a second burst on a link
 
 The pipeline model has no rejoin hold yet, so the corrected rule is checked at
-message level only. Neither model has the timer chain that the merger took
-for review finding C5 (a timer starts only when none runs and its slot
-follows the previous timer's slot, more than a slot period less the lateness
-limit plus 4 cycles after that timer started), the arrival stamps and their
-window, or the clear of every slot number the merger holds once no link is
-live. Their slot numbers are
+message level only. Neither model has the timer chain of the merger (a timer
+starts only when none runs and its slot follows the previous timer's slot,
+either more than a slot period less the lateness limit plus 4 cycles after
+the anchor or by a vote of more than half of the links), the arrival stamps
+and their window, or what the merger keeps and forgets once no link is live. Their slot numbers are
 counted from the present slot and never jump by 2^23 or more, so an old
 number cannot be misread there. These rules are checked by the merge cases
 of the unit and top-level testbenches and the C++ model test alone.

@@ -608,9 +608,14 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
       uint32_t span = 0;
       const auto& timers = epoch_timers[sob.epoch];
       auto after = std::upper_bound(timers.begin(), timers.end(), std::make_pair(sob.sob_ps, uint32_t(0xFFFFFFFF)));
+      auto carry = carries.find(sob.epoch);
       if (after != timers.begin()) {
         span = (std::prev(after)->second + 1 - merge_slot) & 0xFFFFFF;
         if (span & 0x800000) span = 0;
+      } else if (carry != carries.end()) {
+        // the kept timer_next, while the merge slot lies less than a ring behind it
+        span = (carry->second.timer_next - merge_slot) & 0xFFFFFF;
+        if (span >= 32) span = 0;
       }
       inside = ((sob.slot - merge_slot) & 0xFFFFFF) <= span;
     }

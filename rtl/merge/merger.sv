@@ -185,9 +185,9 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic [15:0]       timer;
   logic [16:0]       stale_limit;
   logic [3:0]        arrived;
-  logic              final_valid, final_inside;
+  logic              final_valid, final_inside, timer_inside, finish_q;
   logic [23:0]       final_slot;
-  logic              forget, keep_chain, loose;
+  logic              forget, keep_chain, loose, near;
   logic [15:0]       anchor, first_count;
   logic              first_seen;
   logic [3:0]        last_next;
@@ -219,11 +219,11 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic [3:0]        in_sequence, starts, sequence_q, starts_q, sob_q;
   logic [3:0][23:0]  sob_slot_q;
   logic [1:0]        starter;
-  logic [23:0]       start_slot_q, start_next_q;
+  logic [23:0]       start_slot_q;
   logic              start, finish;
 
   // majority vote for timer_next
-  logic [3:0]        vote_sob, for_next, voter, match_next_q;
+  logic [3:0]        vote_sob, for_next, for_timer, voter, match_next_q;
   logic              majority, vote_start_q, vote_ok, first_sob;
   logic              start_q, start_q2;
 
@@ -278,9 +278,11 @@ module merger import rich_pkg::*; import merge_pkg::*; (
                4'(voter[0]) + 4'(voter[1]) + 4'(voter[2]) + 4'(voter[3]);
     first_sob = vote_sob != 4'b0000 && !first_seen;
 
-    // a vote start is always for timer_next, so either set gives its slot
-    starter = starts[0] || vote_sob[0] ? 2'd0 : starts[1] || vote_sob[1] ? 2'd1 :
-              starts[2] || vote_sob[2] ? 2'd2 : 2'd3;
+    // The slot of a start is taken from the SOBs for timer_next first, which
+    // every start allows, so the choice does not wait for due and stale.
+    for_timer = in_sequence & match_next;
+    starter   = for_timer != 4'b0000 ? (for_timer[0] ? 2'd0 : for_timer[1] ? 2'd1 : for_timer[2] ? 2'd2 : 2'd3) :
+                in_sequence[0] ? 2'd0 : in_sequence[1] ? 2'd1 : in_sequence[2] ? 2'd2 : 2'd3;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -290,7 +292,6 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       sob_q        <= '0;
       sob_slot_q   <= '0;
       start_slot_q <= '0;
-      start_next_q <= '0;
       match_next_q <= '0;
       vote_start_q <= 1'b0;
       start_q      <= 1'b0;
@@ -301,7 +302,6 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       sob_q        <= sob_in;
       sob_slot_q   <= sob_in_slot;
       start_slot_q <= sob_in_slot[starter];
-      start_next_q <= sob_in_slot[starter] + 1'b1;
       match_next_q <= match_next;
       vote_start_q <= vote_sob != 4'b0000 && majority && vote_ok;
       start_q      <= start;
@@ -331,6 +331,8 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       arrived       <= '0;
       final_valid   <= 1'b0;
       final_inside  <= 1'b0;
+      timer_inside  <= 1'b0;
+      finish_q      <= 1'b0;
       final_slot    <= '0;
       ring_valid    <= '0;
       anchor        <= '0;
@@ -371,11 +373,14 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       // the merge slot to timer_next, which belong to the present numbering.
       if (forget) begin
         if (!keep_chain) timer_valid <= 1'b0;
-        if (!keep_chain || !final_inside) final_valid <= 1'b0;
+        if (!keep_chain || !(finish_q ? timer_inside : final_inside)) final_valid <= 1'b0;
         ring_valid <= ring_valid & ring_keep;
         loose      <= 1'b1;
       end
-      final_inside <= (finish ? timer_slot : final_slot) - window_low <= window_span;
+      // a slot that finished a cycle ago is still timer_slot
+      finish_q     <= finish;
+      timer_inside <= timer_slot - window_low <= window_span;
+      final_inside <= final_slot - window_low <= window_span;
 
       // verdict of the finished slot
       if (finish) begin
@@ -389,17 +394,16 @@ module merger import rich_pkg::*; import merge_pkg::*; (
         timer_valid   <= 1'b1;
         timer_expired <= 1'b0;
         timer_slot    <= start_slot_q;
-        timer_next    <= start_next_q;
+        timer_next    <= start_slot_q + 1'b1;
         timer         <= starts_q == 0 ? first_count : 16'd0;
         anchor        <= '0;
         first_seen    <= 1'b0;
         loose         <= 1'b0;
+        if (loose && !near) final_valid <= 1'b0;
         ring_valid[start_slot_q[RING_BITS-1:0]] <= 1'b0;
-        for (int i = 0; i < 4; i++) begin
-          arrived[i]   <= (sob_q[i] && sob_slot_q[i] == start_slot_q) ||
-                          (sob_seen[i] && sob_last[i] == start_slot_q);
-          last_next[i] <= sob_q[i] ? sob_slot_q[i] == start_next_q : sob_seen[i] && sob_last[i] == start_next_q;
-        end
+        for (int i = 0; i < 4; i++)
+          arrived[i] <= (sob_q[i] && sob_slot_q[i] == start_slot_q) ||
+                        (sob_seen[i] && sob_last[i] == start_slot_q);
       end else begin
         if (timer_valid && timer != 16'hFFFF) timer <= timer + 1'b1;
         if (timer_valid && anchor != 16'hFFFF) anchor <= anchor + 1'b1;
@@ -408,7 +412,10 @@ module merger import rich_pkg::*; import merge_pkg::*; (
             arrived[i] <= 1'b1;
             anchor     <= '0;
           end
-          if (sob_q[i]) last_next[i] <= sob_slot_q[i] == timer_next;
+
+          // renewed on the new timer_next a cycle after a start, before any vote
+          if (sob_q[i])     last_next[i] <= sob_slot_q[i] == timer_next;
+          else if (start_q) last_next[i] <= sob_seen[i] && sob_last[i] == timer_next;
         end
       end
     end
@@ -472,6 +479,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       stamp_write_value <= '0;
       stamp_valid       <= '0;
       window_open       <= 1'b1;
+      near              <= 1'b0;
       window_low        <= '0;
       window_span       <= '0;
     end else begin
@@ -485,9 +493,11 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       window_open <= !slot_known;
       window_low  <= slot;
       // The merge slot alone without a timer or with timer_next behind it.
-      // After a forget timer_next may be far from the new merge slot, so the
-      // window waits for the next start.
-      window_span <= timer_valid && !loose && !timer_span[23] ? timer_span : 24'd0;
+      // After a forget the numbers kept are used only while the new merge
+      // slot lies less than a ring behind timer_next, because the boards may
+      // have come back with other numbers.
+      near        <= !timer_span[23] && timer_span[23:RING_BITS] == 0;
+      window_span <= timer_valid && (!loose || near) && !timer_span[23] ? timer_span : 24'd0;
 
       stamp_write       <= stamp_request && stamp_new && stamp_inside;
       stamp_write_slot  <= stamp_slot;
@@ -566,8 +576,8 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       found_stamp   <= stamp_value[slot[RING_BITS-1:0]];
       for (int i = 0; i < 4; i++) begin
         quiet[i]  <= quiet_next[i];
-        // a kept final_slot is not compared with a merge slot set after a forget
-        silent[i] <= {1'b0, quiet_next[i]} >= quiet_limit && final_valid && !loose && not_older(final_slot, slot);
+        silent[i] <= {1'b0, quiet_next[i]} >= quiet_limit && final_valid && (!loose || near) &&
+                     not_older(final_slot, slot);
       end
     end
 
