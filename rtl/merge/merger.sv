@@ -223,9 +223,9 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic              start, finish;
 
   // majority vote for timer_next
-  logic [3:0]        vote_sob, for_next, for_timer, voter, match_next_q;
+  logic [3:0]        vote_sob, for_next, for_timer, voter, match_next_q, match_next_q2, sob_q2;
   logic              majority, vote_start_q, vote_ok, first_sob;
-  logic              start_q, start_q2;
+  logic              start_q, start_q2, start_q3;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -260,18 +260,21 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       end
 `endif
 
-  // The port compare with timer_next is stale for a cycle after a start and
-  // the delayed one for two, so no vote is counted then. A timer that has
-  // just started refuses a start in those cycles anyway.
-  assign vote_ok = !start_q && !start_q2;
+  // A SOB's own compare with timer_next is carried until sob_last has been
+  // compared (last_next), three cycles in all. No vote is counted for three
+  // cycles after a start, while those compares still refer to the old
+  // timer_next, and no start is asked for in the cycle after a start, whose
+  // due and match_next are a cycle old. A vote start loaded past the limit
+  // would otherwise make room for it at once.
+  assign vote_ok = !start_q && !start_q2 && !start_q3;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       in_sequence[i] = sob_in[i] && seq_valid[i] && (match_expect[i] || match_restart[i]);
-      starts[i]      = in_sequence[i] && (!timer_valid || match_next[i] && due || stale || loose);
+      starts[i]      = in_sequence[i] && !start_q && (!timer_valid || match_next[i] && due || stale || loose);
       vote_sob[i]    = in_sequence[i] && match_next[i] && !start_q;
       voter[i]       = seq_valid[i] || sob_q[i] || sob_in[i];
-      for_next[i]    = sob_in[i] ? match_next[i] : sob_q[i] ? match_next_q[i] : last_next[i];
+      for_next[i]    = sob_in[i] ? match_next[i] : sob_q[i] ? match_next_q[i] : sob_q2[i] ? match_next_q2[i] : last_next[i];
     end
     majority = {3'(voter[0] && for_next[0]) + 3'(voter[1] && for_next[1]) +
                 3'(voter[2] && for_next[2]) + 3'(voter[3] && for_next[3]), 1'b0} >
@@ -293,6 +296,9 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       sob_slot_q   <= '0;
       start_slot_q <= '0;
       match_next_q <= '0;
+      match_next_q2 <= '0;
+      sob_q2       <= '0;
+      start_q3     <= 1'b0;
       vote_start_q <= 1'b0;
       start_q      <= 1'b0;
       start_q2     <= 1'b0;
@@ -303,6 +309,9 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       sob_slot_q   <= sob_in_slot;
       start_slot_q <= sob_in_slot[starter];
       match_next_q <= match_next;
+      match_next_q2 <= match_next_q;
+      sob_q2       <= sob_q;
+      start_q3     <= start_q2;
       vote_start_q <= vote_sob != 4'b0000 && majority && vote_ok;
       start_q      <= start;
       start_q2     <= start_q;
@@ -361,6 +370,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       stale_limit <= {1'b0, late_limit} + 17'(SLOT_CYCLES);
       stale       <= {1'b0, timer} >= stale_limit;
       due         <= {1'b0, anchor} + {1'b0, late_limit} > 17'(SLOT_CYCLES + DUE_MARGIN);
+      for (int i = 0; i < 4; i++) last_next[i] <= sob_seen[i] && sob_last[i] == timer_next;
 
       // first SOB for timer_next since the last start, which a vote start counts from
       if (first_sob) begin
@@ -377,10 +387,11 @@ module merger import rich_pkg::*; import merge_pkg::*; (
         ring_valid <= ring_valid & ring_keep;
         loose      <= 1'b1;
       end
-      // a slot that finished a cycle ago is still timer_slot
+      // A finished slot is never past timer_next, so only the merge slot
+      // bounds it. One that finished a cycle ago is still timer_slot.
       finish_q     <= finish;
-      timer_inside <= timer_slot - window_low <= window_span;
-      final_inside <= final_slot - window_low <= window_span;
+      timer_inside <= not_older(timer_slot, slot);
+      final_inside <= not_older(final_slot, slot);
 
       // verdict of the finished slot
       if (finish) begin
@@ -412,10 +423,6 @@ module merger import rich_pkg::*; import merge_pkg::*; (
             arrived[i] <= 1'b1;
             anchor     <= '0;
           end
-
-          // renewed on the new timer_next a cycle after a start, before any vote
-          if (sob_q[i])     last_next[i] <= sob_slot_q[i] == timer_next;
-          else if (start_q) last_next[i] <= sob_seen[i] && sob_last[i] == timer_next;
         end
       end
     end

@@ -98,9 +98,9 @@ runs; on 859b4ae, the RTL and tests of this commit: 53 passed, 0 failed in
 | `sys_clk` word 25 never cleared | the clearing round also writes the last slot (7c5d221) | `sys_counters` (tb-reset-sys-counters), from random power-up too |
 | a stall of the merged stream longer than 10.24 us cuts an open event | the grouper's pause counts only while the merger is not stalled (f7684dc; doc/group.rst) | `reset_sys_open_event` (tb-top-short) |
 | a primitive stamped before a `group_clk` reset entered the worst age and histogram | port A tags each primitive with the timebase epoch as it takes it from the builder (0d66423; doc/interface.rst) | `reset_ages_in_flight` (tb-top-short) |
-| a board one slot ahead made the other links late in every slot | a chained timer starts only more than a slot period less the lateness limit plus 4 cycles after the previous one (e86d93a, d3b62e0; doc/spec.rst, Merge) | `merge_ahead_after_timer`, `merge_ahead_in_timer` (tb-merge and tb-top-short) |
+| a board one slot ahead made the other links late in every slot | a chained timer starts only more than a slot period less the lateness limit plus 4 cycles after the anchor, the last SOB for the previous timer's slot (e86d93a, d3b62e0, 7ae433b; doc/spec.rst, Merge) | `merge_ahead_after_timer`, `merge_ahead_in_timer` (tb-merge and tb-top-short) |
 | fit settings written under traffic gave one event a mix of two sets | two settings banks in `fit_clk`, with the bank carried by each event from its first fit to its ring fits (e6c4043, 0df487b; doc/interface.rst, Where requests meet) | `settings_decision_round`, `settings_fit_band` (tb-top-short), `banks` (tb-seed) |
-| slot numbers kept across an outage of every link left a late link out as silent | every held slot number is forgotten when no link is live (b629d53) | `merge_outage_late_board` (tb-merge and tb-top-short) |
+| slot numbers kept across an outage of every link left a late link out as silent | when no link is live only the numbers from the merge slot to `timer_next` of a chain that is not stale are kept, and used only while the new merge slot lies at most 31 slots behind (b629d53, f173886) | `merge_outage_late_board` (tb-merge and tb-top-short) |
 | the crossing check counted an unlisted arrival from a pin or unclocked cell without failing, and the settings rows matched every register of their units | such an arrival fails, the I/O captures of the interface budgets have rows of their own, and the settings rows take only arrivals from the held settings word (1ecbb11 to 2188f5f; doc/clocks.rst) | `make flow-selftest`, which fails on both cases with the old script |
 | out-of-context host side and merger synthesized outside `flow/synth.sh` | both go through `flow/synth.sh` (70903c4; runs/host_ooc.md, runs/merge_ooc.md) | figures in the table below |
 
@@ -559,13 +559,10 @@ Weaknesses found and not fixed:
   never holds 512 words, which a simulation assertion checks
   (runs/seed_area.md).
 - Design review of the changes since d372513 (doc/design_review.rst), open
-  rows: R4, a board up to a slot behind that starts the timer chain keeps it,
-  so a slot can be released 9.4 us after its first SOB against 8.4 us in the
-  latency table; R6, a stamp forgotten when the last live link goes down while
-  another comes back leaves its slot stamped at release, about 15 us short;
-  R7, a lateness limit above 383 cycles is stored as written, and then events
-  that span two slots are cut by the pause. R5 is fixed but has no test,
-  because no case made the earlier RTL fail.
+  row: R7, a lateness limit above 383 cycles is stored as written, and then
+  events that span two slots are cut by the pause. R4 to R6 are fixed (anchor
+  of the timer chain, majority start, what a forget keeps) and have no case
+  of their own in the tree yet.
 - A settings write waits until the other bank owes no result. The owed counts
   assume one final result per event or sub-event, which only a simulation
   assertion checks, and a wrong count would hold every later write with no
