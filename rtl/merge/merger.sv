@@ -390,8 +390,8 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       // A finished slot is never past timer_next, so only the merge slot
       // bounds it. One that finished a cycle ago is still timer_slot.
       finish_q     <= finish;
-      timer_inside <= not_older(timer_slot, slot);
-      final_inside <= not_older(final_slot, slot);
+      timer_inside <= not_older(timer_slot, window_low);
+      final_inside <= not_older(final_slot, window_low);
 
       // verdict of the finished slot
       if (finish) begin
