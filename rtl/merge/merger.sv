@@ -184,6 +184,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
   logic [23:0]       timer_slot, timer_next;
   logic [15:0]       timer;
   logic [16:0]       stale_limit;
+  logic [15:0]       due_from;
   logic [3:0]        arrived;
   logic              final_valid, final_inside, timer_inside, finish_q;
   logic [23:0]       final_slot;
@@ -337,6 +338,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       stale         <= 1'b0;
       due           <= 1'b0;
       stale_limit   <= '0;
+      due_from      <= '0;
       arrived       <= '0;
       final_valid   <= 1'b0;
       final_inside  <= 1'b0;
@@ -369,7 +371,8 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       timer_done  <= !start && {1'b0, timer} + 17'd1 >= {1'b0, late_limit};
       stale_limit <= {1'b0, late_limit} + 17'(SLOT_CYCLES);
       stale       <= {1'b0, timer} >= stale_limit;
-      due         <= {1'b0, anchor} + {1'b0, late_limit} > 17'(SLOT_CYCLES + DUE_MARGIN);
+      due_from    <= late_limit > 16'(SLOT_CYCLES + DUE_MARGIN) ? 16'd0 : 16'(SLOT_CYCLES + DUE_MARGIN + 1) - late_limit;
+      due         <= anchor >= due_from;
       for (int i = 0; i < 4; i++) last_next[i] <= sob_seen[i] && sob_last[i] == timer_next;
 
       // first SOB for timer_next since the last start, which a vote start counts from
