@@ -421,6 +421,8 @@ another netlist than the whole design's:
 | merger unit, synthesized by `flow/synth.sh` (70903c4) | group_clk 153.49, 154.30 | 135.57, 140.61 | d372513 |
 | merger unit, first-SOB stamps, chain rule and forget (script's own synthesis) | not run | 134.50, 135.69 | 6970696 |
 | merger unit, stamp window and timer margin (script's own synthesis) | not run | 137.59, 131.04 (seed 2 misses) | d3b62e0 |
+| merger unit before the anchor, vote and kept window (seed 1) | group_clk 139.63 | 124.63 (misses) | bcb5354 |
+| merger unit, anchor of the timer chain, majority start, window kept by a forget (seed 1; runs/merge_chain_vote.md) | group_clk 145.69 | 125.00 (misses) | 2c7ee5c |
 | group unit, pause held while the merger stalls | not run | group_clk 159.31, fit_clk 148.57 (seed 1) | f7684dc |
 | fit engine, settings banks | not run | 113.48 (seed 1) | 1132bde |
 | seed array, settings banks | not run | 100.17 (seed 1) | 1132bde |
