@@ -200,14 +200,16 @@ slot. Every healthy link's next SOB is then at least 3 cycles inside the
 limit, a cycle of crossing jitter included, whatever the skew between the
 boards. A SOB that is not due still starts the timer when more than half of
 the links with a SOB sequence (``seq_valid``) have their latest SOB for
-``timer_next``, this one counted. Each link keeps that fact in a flag
-(``last_next``), set from the SOB's own compare with ``timer_next`` and
-compared again on ``sob_last`` a cycle after a start. Such a start loads the
-timer with the cycles since the first in-sequence SOB for ``timer_next`` after
-the previous start (``first_count``), so it runs out at most ``late_limit``
-after that SOB. The vote is not counted for two cycles after a start, while
-the delayed compares still refer to the old ``timer_next``. The timer refuses
-a start in those cycles anyway.
+``timer_next``, this one counted. Each link's ``sob_last`` is compared with
+``timer_next`` every cycle (``last_next``), and a SOB's own compare at the
+port stands in for it for the three cycles until ``sob_last`` has been
+compared. Such a start loads the timer with the cycles since the first
+in-sequence SOB for ``timer_next`` after the previous start (``first_count``),
+so it runs out at most ``late_limit`` after that SOB. The vote is not counted
+for three cycles after a start, while those compares still refer to the old
+``timer_next``, and no start is asked for in the cycle after a start. A vote
+start loaded past the limit has its timer done two cycles later, which would
+otherwise let a SOB compared on the old ``timer_next`` start that slot again.
 When no timer has started for a slot period plus ``late_limit`` (``stale``),
 any in-sequence SOB starts one, which picks the chain up again after a
 skipped slot, an outage or a renumbering of every board. A board that
