@@ -1517,6 +1517,87 @@ tb::Register trial_loss("trial_loss", "short", [](const tb::Options& options, tb
   return ok;
 });
 
+// Links 1 to 3 are lost and link 0 carries on alone. Link 1's clock returns,
+// but its board sends nothing until slot 905. There links 0 and 1 send 100
+// hits each, and link 0's clock stops 0.5 us after its SOB, inside its burst,
+// so the last live link goes down with nothing queued while link 1's burst is
+// on its way. Slot 905 must keep the stamp of link 0's SOB, and it must not
+// be held for link 0 after its timer has run out. It still waits for link 1's
+// burst, whose EOB ends at 34,970 ns, and the release bound allows 0.5 us
+// beyond that for the commit and the decision.
+const char* kLastLiveLostCase = R"(
+late_limit 200
+at 300   link 0 burst 900 hits 2
+at 420   link 1 burst 900 hits 2
+at 350   link 2 burst 900 hits 2
+at 500   link 3 burst 900 hits 2
+at 6700  link 0 burst 901 hits 2
+at 6820  link 1 burst 901 hits 2
+at 6750  link 2 burst 901 hits 2
+at 6900  link 3 burst 901 hits 2
+at 8000  link 1 down
+at 8000  link 2 down
+at 8000  link 3 down
+at 13100 link 0 burst 902 hits 2
+at 19500 link 0 burst 903 hits 2
+at 20000 link 1 up
+at 25900 link 0 burst 904 hits 2
+at 32300 link 0 burst 905 hits 100
+at 32420 link 1 burst 905 hits 100
+at 32800 link 0 down
+at 38820 link 1 burst 906 hits 2
+at 45220 link 1 burst 907 hits 2
+expect slot 900 damage 0000 from 0 1 2 3
+expect slot 901 damage 0000 from 0 1 2 3
+expect slot 902 damage 1110 from 0
+expect slot 903 damage 1110 from 0
+expect slot 904 damage 1110 from 0
+expect slot 905 damage 1101 from 1
+expect slot 906 damage 1101 from 1
+expect slot 907 damage 1101 from 1
+expect slot 905 released before 35500
+expect counter late_bursts 0
+expect order never goes back in slot
+)";
+
+// The stamp may lag the first SOB report by the stamp pipeline, and the
+// top-level testbench allows a primitive's age to fall short of the pins by
+// up to 100 timebase ticks (1 us). The same allowance is used here.
+constexpr uint32_t kStampTicks = 100;
+
+tb::Register last_live_lost("stamp_last_live_lost", "short", [](const tb::Options& options, tb::Checker& checker) {
+  MergeCase merge_case;
+  std::string error;
+  if (!parse_case("last live link lost", kLastLiveLostCase, merge_case, error)) {
+    checker.fail("%s", error.c_str());
+    return false;
+  }
+  constexpr uint32_t kSlot = 905;
+  uint64_t first_ps = UINT64_MAX;
+  auto adjust = [&](Receivers&, Plans& plans) {
+    for (const auto& plan : plans)
+      for (const auto& sob : plan.sobs)
+        if (sob.slot == kSlot) first_ps = std::min(first_ps, sob.ps);
+  };
+  run_case(options, checker, merge_case, adjust, Settings{}, [&](MergeBench& bench) {
+    if (!checker.check(first_ps != UINT64_MAX && !bench.timebase_at.empty(), "no SOB report for slot %u", kSlot))
+      return;
+    auto at = std::lower_bound(bench.timebase_at.begin(), bench.timebase_at.end(), std::make_pair(first_ps, uint32_t(0)));
+    if (!checker.check(at != bench.timebase_at.end(), "the run ended before slot %u's first SOB", kSlot)) return;
+    uint32_t sob_time = at->second & 0xFFFFFF;
+    const GroupWord* hit = nullptr;
+    for (const auto& word : bench.grouped)
+      if (fields(word.hit).slot == kSlot && !hit) hit = &word;
+    if (!checker.check(hit, "no hit of slot %u reached the grouper", kSlot)) return;
+    uint32_t lag = (hit->stamp - sob_time) & 0xFFFFFF;
+    std::printf("  slot %u: first SOB report at %.3f us (timebase %u), stamp %u, %u ticks later\n", kSlot,
+                (double(first_ps) - double(kOriginPs + kCaseOriginPs)) / double(kUs), sob_time, hit->stamp, lag);
+    checker.check(lag <= kStampTicks, "slot %u stamped %u ticks after its first SOB report, at most %u allowed", kSlot,
+                  lag, kStampTicks);
+  });
+  return true;
+});
+
 // Commit offsets in words, link 0's clock phase in steps of a fifth of its
 // period, and when the merger saw the two commits
 tb::Register race_sweep("header_race_sweep", "long", [](const tb::Options& options, tb::Checker& checker) {
