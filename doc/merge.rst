@@ -390,19 +390,23 @@ comments.
    * - Line
      - Meaning
    * - ``late_limit N``
-     - lateness limit in ``group_clk`` cycles
+     - lateness limit in ``group_clk`` cycles. The top-level testbench writes
+       a value other than the reset value (200) during the link lead-in.
    * - ``at T link I burst S hits N``
      - at T ns, link I sends a burst for slot S with N hits, one word every
        25 ns. Hit ``k`` has channel ``k`` and rising times. ``crc bad`` makes
        the CRC fail, ``sob X`` sends X as the SOB number, ``lost`` drops the
-       link framing before the EOB.
+       link framing before the EOB. ``times T...`` adds hits at the given
+       times (100 ps) on the channels after the N counted hits, and the burst
+       then carries all its hits in time order.
    * - ``at T link I down`` / ``up``
      - the link's forwarded clock stops or starts again
    * - ``at T link I silent``
      - the board sends only idle from then on
    * - ``expect slot S damage M from I...``
      - slot S is released with damage mask M (link 3 first) and holds every
-       hit of the listed links' bursts for S, in (time, link) order
+       hit of the listed links' bursts for S, in (time, link) order. A bit
+       given as ``x`` is not checked.
    * - ``expect slot S released before T``
      - the slot mark of S appears before T ns
    * - ``expect counter NAME N``

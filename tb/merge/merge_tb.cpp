@@ -174,6 +174,7 @@ struct Settings {
   std::array<double, 4> link_phase_ns{0.0, 3.1, 7.4, 10.2};
   double group_phase_ns = 1.0;
   double wander_ppm = 5.0;
+  uint16_t late_limit = kLateLimit;
 };
 
 class MergeBench {
@@ -194,7 +195,7 @@ class MergeBench {
     dut_->sys_rst = 1;
     dut_->link_rst = 0xF;
     // gearing 0 (found by the link) and an eye offset of 62 taps in the low nine bits
-    dut_->cfg = (uint64_t(15) << 48) | (uint64_t(4) << 41) | (uint64_t(kLateLimit) << 25) | (uint64_t(100) << 9) | 62;
+    dut_->cfg = (uint64_t(15) << 48) | (uint64_t(4) << 41) | (uint64_t(settings.late_limit) << 25) | (uint64_t(100) << 9) | 62;
     dut_->hit_ready = 1;
     dut_->sram_ready = 1;
     dut_->map_we = 0;
@@ -1050,6 +1051,7 @@ struct CaseBurst {
   int64_t at_ns = 0;
   uint32_t slot = 0, sob = 0, hits = 0;
   bool bad_crc = false, lost = false;
+  std::vector<uint16_t> times;   // further hits at these times
 };
 
 struct CaseEvent {
@@ -1061,7 +1063,7 @@ struct CaseEvent {
 struct CaseExpect {
   enum Kind { kSlot, kReleased, kCounter, kOrder } kind = kSlot;
   uint32_t slot = 0;
-  uint8_t damage = 0;
+  uint8_t damage = 0, damage_known = 0xF;
   std::vector<int> from;
   int64_t before_ns = 0;
   std::string counter;
@@ -1072,9 +1074,19 @@ struct CaseExpect {
 struct MergeCase {
   std::vector<CaseEvent> events[4];
   std::vector<CaseExpect> expects;
+  uint16_t late_limit = kLateLimit;
 };
 
 uint16_t case_hit_time(uint32_t k) { return uint16_t(200 + 200 * (k / 4) + k % 4); }
+
+// every hit of a case burst as (time, channel), in the order sent
+std::vector<std::pair<uint16_t, uint16_t>> case_hits(const CaseBurst& burst) {
+  std::vector<std::pair<uint16_t, uint16_t>> hits;
+  for (uint32_t k = 0; k < burst.hits; k++) hits.push_back({case_hit_time(k), uint16_t(k)});
+  for (size_t k = 0; k < burst.times.size(); k++) hits.push_back({burst.times[k], uint16_t(burst.hits + k)});
+  std::stable_sort(hits.begin(), hits.end(), [](const auto& a, const auto& b) { return a.first < b.first; });
+  return hits;
+}
 
 bool parse_case(const std::string& path, const std::string& source, MergeCase& out, std::string& error) {
   std::istringstream lines(source);
@@ -1097,7 +1109,8 @@ bool parse_case(const std::string& path, const std::string& source, MergeCase& o
     if (w.empty()) continue;
     int64_t a = 0, b = 0, c = 0;
     if (w[0] == "late_limit" && w.size() == 2 && number_of(w[1], a)) {
-      if (a != kLateLimit) return bad("lateness limit other than the reset value 200");
+      if (a < 1 || a > 0xFFFF) return bad("lateness limit out of range");
+      out.late_limit = uint16_t(a);
     } else if (w[0] == "at" && w.size() >= 4 && number_of(w[1], a) && w[2] == "link" && number_of(w[3], b) &&
                b >= 0 && b < 4) {
       CaseEvent event;
@@ -1116,8 +1129,14 @@ bool parse_case(const std::string& path, const std::string& source, MergeCase& o
           if (w[i] == "lost") event.burst.lost = true;
           else if (w[i] == "crc" && i + 1 < w.size() && w[i + 1] == "bad") event.burst.bad_crc = true, i++;
           else if (w[i] == "sob" && i + 1 < w.size() && number_of(w[i + 1], x)) event.burst.sob = uint32_t(x) & 0xFFFFFF, i++;
-          else return bad("cannot read " + w[i]);
+          else if (w[i] == "times" && i + 1 < w.size()) {
+            for (; i + 1 < w.size() && number_of(w[i + 1], x); i++) {
+              if (x < 0 || x >= int64_t(rich::kSlotTicks)) return bad("hit time beyond the slot");
+              event.burst.times.push_back(uint16_t(x));
+            }
+          } else return bad("cannot read " + w[i]);
         }
+        if (event.burst.hits + event.burst.times.size() > 254) return bad("hit count");
       } else {
         return bad("cannot read the line");
       }
@@ -1126,10 +1145,12 @@ bool parse_case(const std::string& path, const std::string& source, MergeCase& o
       CaseExpect e;
       e.line = number;
       e.slot = uint32_t(a) & 0xFFFFFF;
-      if (w[4].size() != 4 || w[4].find_first_not_of("01") != std::string::npos)
-        return bad("damage mask must be four binary digits");
-      for (int i = 0; i < 4; i++)
+      if (w[4].size() != 4 || w[4].find_first_not_of("01x") != std::string::npos)
+        return bad("damage mask must be four binary digits or x");
+      for (int i = 0; i < 4; i++) {
         if (w[4][size_t(i)] == '1') e.damage |= uint8_t(1 << (3 - i));
+        if (w[4][size_t(i)] == 'x') e.damage_known &= uint8_t(~(1 << (3 - i)));
+      }
       if (w.size() > 5 && w[5] != "from") return bad("cannot read the line");
       for (size_t i = 6; i < w.size(); i++) {
         if (!number_of(w[i], b) || b < 0 || b > 3) return bad("link out of range");
@@ -1211,20 +1232,21 @@ rich::LinkStream case_stream(const std::vector<CaseEvent>& events_in) {
     record.slot = burst.slot;
     record.sob_index = words.size();
     record.sob_ps = words.size() * rich::kWordPs;
-    record.hits_offered = record.hits_sent = uint16_t(burst.hits);
+    const auto hits = case_hits(burst);
+    record.hits_offered = record.hits_sent = uint16_t(hits.size());
     stream.bursts.push_back(record);
 
     uint16_t crc = rich::crc16_update(0xFFFF, rich::sob_word(burst.sob));
     std::vector<uint32_t> body;
-    for (uint32_t k = 0; k < burst.hits; k++) {
-      body.push_back(rich::hit_word(uint16_t(k), case_hit_time(k), 0));
+    for (const auto& [time, channel] : hits) {
+      body.push_back(rich::hit_word(channel, time, 0));
       crc = rich::crc16_update(crc, body.back());
     }
     if (burst.bad_crc) crc ^= 1;
-    size_t keep = burst.lost ? 1 + burst.hits / 2 : SIZE_MAX;
+    size_t keep = burst.lost ? 1 + hits.size() / 2 : SIZE_MAX;
     std::vector<uint32_t> all = {rich::sob_word(burst.sob)};
     all.insert(all.end(), body.begin(), body.end());
-    all.push_back(rich::eob_word(burst.hits, crc, false));
+    all.push_back(rich::eob_word(uint32_t(hits.size()), crc, false));
     for (size_t i = 0; i < all.size(); i++) {
       words.push_back(i < keep ? all[i] : rich::kIdleWord);
       in_burst.push_back(i < keep);
@@ -1266,8 +1288,10 @@ uint32_t case_counter(MergeBench& bench, const std::string& name) {
 // unit against the model, and the unit against the case's own expectations.
 bool run_case(const tb::Options& options, tb::Checker& checker, const MergeCase& merge_case,
               const std::function<void(Receivers&, Plans&)>& adjust = nullptr,
-              const Settings& settings = Settings{}, const std::function<void(MergeBench&)>& inspect = nullptr) {
+              Settings settings = Settings{}, const std::function<void(MergeBench&)>& inspect = nullptr) {
   rich::ModelConfig config = model_config();
+  settings.late_limit = merge_case.late_limit;
+  config.late_limit_ns = merge_case.late_limit * 10.0;
   rich::TimingInputs timing;
   std::array<rich::LinkStream, 4> streams;
   Receivers receivers;
@@ -1310,14 +1334,14 @@ bool run_case(const tb::Options& options, tb::Checker& checker, const MergeCase&
       if (slot.slot == e.slot) found = &slot;
     if (e.kind == CaseExpect::kSlot) {
       if (!checker.check(found, "line %d: slot %u never released", e.line, e.slot)) continue;
-      checker.check(found->damage == e.damage, "line %d: slot %u released with damage %x, expected %x", e.line, e.slot,
-                    found->damage, e.damage);
+      checker.check((found->damage & e.damage_known) == e.damage, "line %d: slot %u released with damage %x, expected %x%s",
+                    e.line, e.slot, found->damage, e.damage, e.damage_known == 0xF ? "" : " in the bits not marked x");
       std::vector<std::pair<uint32_t, std::pair<unsigned, unsigned>>> want;
       for (int link : e.from)
         for (const auto& event : merge_case.events[link])
           if (event.kind == CaseEvent::kBurst && event.burst.slot == e.slot)
-            for (uint32_t k = 0; k < event.burst.hits; k++)
-              want.push_back({uint32_t(case_hit_time(k)) << 2 | uint32_t(link), {unsigned(link), unsigned(k)}});
+            for (const auto& [time, channel] : case_hits(event.burst))
+              want.push_back({uint32_t(time) << 2 | uint32_t(link), {unsigned(link), unsigned(channel)}});
       std::stable_sort(want.begin(), want.end(), [](const auto& x, const auto& y) { return x.first < y.first; });
       std::vector<std::pair<unsigned, unsigned>> hits;
       for (const auto& w : want) hits.push_back(w.second);

@@ -2224,6 +2224,7 @@ struct CaseBurst {
   int64_t at_ns = 0;
   uint32_t slot = 0, sob = 0, hits = 0;
   bool bad_crc = false, lost = false;
+  std::vector<uint16_t> times;   // further hits at these times
 };
 
 struct CaseEvent {
@@ -2235,7 +2236,7 @@ struct CaseEvent {
 struct CaseExpect {
   enum Kind { kSlot, kReleased, kCounter, kOrder } kind = kSlot;
   uint32_t slot = 0;
-  uint8_t damage = 0;
+  uint8_t damage = 0, damage_known = 0xF;
   std::vector<int> from;
   int64_t before_ns = 0;
   std::string counter;
@@ -2246,11 +2247,22 @@ struct CaseExpect {
 struct MergeCase {
   std::vector<CaseEvent> events[4];
   std::vector<CaseExpect> expects;
+  uint16_t late_limit = 200;
 };
 
 // Hit k of a case burst: channel k, four hits within 0.3 ns and then a step
 // of 20 ns, so the same hit of every link falls into one event.
 uint16_t case_hit_time(uint32_t k) { return uint16_t(200 + 200 * (k / 4) + k % 4); }
+
+// Every hit of a case burst as (time, channel) in the order sent. The hits
+// given by their times follow the counted ones in channel number.
+std::vector<std::pair<uint16_t, uint16_t>> case_hits(const CaseBurst& burst) {
+  std::vector<std::pair<uint16_t, uint16_t>> hits;
+  for (uint32_t k = 0; k < burst.hits; k++) hits.push_back({case_hit_time(k), uint16_t(k)});
+  for (size_t k = 0; k < burst.times.size(); k++) hits.push_back({burst.times[k], uint16_t(burst.hits + k)});
+  std::stable_sort(hits.begin(), hits.end(), [](const auto& a, const auto& b) { return a.first < b.first; });
+  return hits;
+}
 
 // A case comes from a file or, for the cases that need more than the format
 // gives, from the text of a test below, named by the test.
@@ -2284,8 +2296,9 @@ bool parse_merge_text(const std::string& path, const std::string& source, MergeC
     };
     int64_t a = 0, b = 0, c = 0;
     if (w[0] == "late_limit" && w.size() == 2 && number_of(w[1], a)) {
-      // the testbench runs the board with its reset settings
-      if (a != 200) bad("lateness limit other than the reset value 200");
+      // any other value is written over the register bus in the lead-in
+      if (a < 1 || a > 0xFFFF) bad("lateness limit out of range");
+      out.late_limit = uint16_t(a);
     } else if (w[0] == "at" && w.size() >= 4 && number_of(w[1], a) && w[2] == "link" && number_of(w[3], b) && b >= 0 &&
                b < 4) {
       CaseEvent event;
@@ -2307,8 +2320,14 @@ bool parse_merge_text(const std::string& path, const std::string& source, MergeC
           if (w[i] == "lost") event.burst.lost = true;
           else if (w[i] == "crc" && i + 1 < w.size() && w[i + 1] == "bad") event.burst.bad_crc = true, i++;
           else if (w[i] == "sob" && i + 1 < w.size() && number_of(w[i + 1], x)) event.burst.sob = uint32_t(x) & 0xFFFFFF, i++;
-          else bad("cannot read " + w[i]);
+          else if (w[i] == "times" && i + 1 < w.size()) {
+            for (; i + 1 < w.size() && number_of(w[i + 1], x); i++) {
+              if (x < 0 || x >= int64_t(rich::kSlotTicks)) bad("hit time beyond the slot");
+              event.burst.times.push_back(uint16_t(x));
+            }
+          } else bad("cannot read " + w[i]);
         }
+        if (event.burst.hits + event.burst.times.size() > 254) bad("hit count");
       } else {
         bad("cannot read the line");
       }
@@ -2318,12 +2337,14 @@ bool parse_merge_text(const std::string& path, const std::string& source, MergeC
       e.kind = CaseExpect::kSlot;
       e.line = number;
       e.slot = uint32_t(a) & 0xFFFFFF;
-      if (w[4].size() != 4 || w[4].find_first_not_of("01") != std::string::npos) {
-        bad("damage mask must be four binary digits");
+      if (w[4].size() != 4 || w[4].find_first_not_of("01x") != std::string::npos) {
+        bad("damage mask must be four binary digits or x");
         break;
       }
-      for (int i = 0; i < 4; i++)
+      for (int i = 0; i < 4; i++) {
         if (w[4][size_t(i)] == '1') e.damage |= uint8_t(1 << (3 - i));
+        if (w[4][size_t(i)] == 'x') e.damage_known &= uint8_t(~(1 << (3 - i)));
+      }
       if (w.size() > 5 && w[5] != "from") {
         bad("cannot read the line");
         break;
@@ -2427,20 +2448,21 @@ rich::LinkStream case_stream(const std::vector<CaseEvent>& events_in) {
     record.slot = burst.slot;
     record.sob_index = words.size();
     record.sob_ps = words.size() * rich::kWordPs;
-    record.hits_offered = record.hits_sent = uint16_t(burst.hits);
+    const auto hits = case_hits(burst);
+    record.hits_offered = record.hits_sent = uint16_t(hits.size());
     stream.bursts.push_back(record);
 
     uint16_t crc = rich::crc16_update(0xFFFF, rich::sob_word(burst.slot));
     std::vector<uint32_t> body;
-    for (uint32_t k = 0; k < burst.hits; k++) {
-      body.push_back(rich::hit_word(uint16_t(k), case_hit_time(k), 0));
+    for (const auto& [time, channel] : hits) {
+      body.push_back(rich::hit_word(channel, time, 0));
       crc = rich::crc16_update(crc, body.back());
     }
     if (burst.bad_crc) crc ^= 1;
-    size_t keep = burst.lost ? 1 + burst.hits / 2 : SIZE_MAX;
+    size_t keep = burst.lost ? 1 + hits.size() / 2 : SIZE_MAX;
     std::vector<uint32_t> all = {rich::sob_word(burst.sob)};
     all.insert(all.end(), body.begin(), body.end());
-    all.push_back(rich::eob_word(burst.hits, crc, false));
+    all.push_back(rich::eob_word(uint32_t(hits.size()), crc, false));
     for (size_t i = 0; i < all.size(); i++) {
       words.push_back(i < keep ? all[i] : rich::kIdleWord);
       in_burst.push_back(i < keep);
@@ -2494,6 +2516,19 @@ bool run_merge_case(const Options& o, Checker& c, std::shared_ptr<MergeCase> mer
   spec.generator.start_slot = 0;
   auto pin = case_pin_ps;
 
+  // another lateness limit, written while the links search their eyes
+  if (merge_case->late_limit != 200) {
+    constexpr uint32_t kLateLimitRegister = 0x408;
+    const uint32_t limit = merge_case->late_limit;
+    spec.host = std::make_shared<tb::Host>();
+    auto& request = spec.host->add("lateness limit", 12 * kUs);
+    request.write(kLateLimitRegister, limit).read_value(kLateLimitRegister, limit);
+    request.check = [](Board& b, const tb::RegisterReply&, Checker& checker) {
+      checker.check(b.now() < kLeadPs, "lateness limit written only at %.1f us, after the first burst",
+                    double(b.now()) / double(kUs));
+    };
+  }
+
   // counters at case time -1 us, after every lead-in burst is settled
   auto base = std::make_shared<std::map<std::string, uint32_t>>();
   spec.actions.push_back({pin(-1000), [merge_case, base](Board& b) {
@@ -2508,18 +2543,18 @@ bool run_merge_case(const Options& o, Checker& c, std::shared_ptr<MergeCase> mer
         if (m.slot == e.slot) found = &m;
       if (e.kind == CaseExpect::kSlot) {
         if (!checker.check(found, "line %d: slot %u never released", e.line, e.slot)) continue;
-        checker.check(found->damage == e.damage, "line %d: slot %u released with damage %x, expected %x", e.line,
-                      e.slot, found->damage, e.damage);
+        checker.check((found->damage & e.damage_known) == e.damage, "line %d: slot %u released with damage %x, expected %x%s",
+                      e.line, e.slot, found->damage, e.damage, e.damage_known == 0xF ? "" : " in the bits not marked x");
         std::vector<std::pair<uint32_t, tb::ReadoutHit>> want;
         for (int link : e.from)
           for (auto& event : merge_case->events[link])
             if (event.kind == CaseEvent::kBurst && event.burst.slot == e.slot)
-              for (uint32_t k = 0; k < event.burst.hits; k++) {
+              for (const auto& [time, channel] : case_hits(event.burst)) {
                 tb::ReadoutHit hit;
                 hit.link = uint8_t(link);
-                hit.channel = uint16_t(k);
+                hit.channel = channel;
                 hit.slot = e.slot;
-                hit.time = case_hit_time(k);
+                hit.time = time;
                 want.push_back({uint32_t(hit.time) << 2 | uint32_t(link), hit});
               }
         std::stable_sort(want.begin(), want.end(),
@@ -2728,6 +2763,179 @@ tb::Register header_race_test("merge_murphi_header_race", "short", [](const Opti
               "commits %.0f ns apart, more than five group_clk cycles",
               (double(probe->commit_ps[1]) - double(probe->commit_ps[0])) / 1000.0);
     };
+    return true;
+  });
+});
+
+
+// An event that runs across a slot boundary must leave as one primitive at
+// its opening hit, with no other primitive inside its window, and the
+// grouper's bins of hits per event must show it with every hit that the
+// merged stream holds for it and never the part after the boundary alone.
+struct BoundaryEvent {
+  rich::EventTime open;
+  uint32_t hits = 0, tail = 0;   // of the whole event, and of its part in the next slot
+};
+
+void check_boundary_event(Spec& spec, const BoundaryEvent& event, int64_t read_ns) {
+  constexpr uint32_t kSnapshot = 0x014, kHitsPerEventBins = 0x24000;
+  constexpr uint64_t kWindowTicks = 15;   // reset value of the grouping window
+  if (!spec.host) spec.host = std::make_shared<tb::Host>();
+  spec.host->add("hits per event", case_pin_ps(read_ns))
+      .write(kSnapshot, 0)
+      .read(kHitsPerEventBins + 4 * (event.hits - 1))
+      .read(kHitsPerEventBins + 4 * (event.tail - 1));
+  auto host = spec.host;
+  spec.final_check = [host, event](Board&, const rich::Scenario&, const rich::ModelOutput&,
+                                   const std::vector<tb::ReceivedPrimitive>& received, Checker& checker) {
+    const uint64_t open = ticks(event.open, 0);
+    int inside = 0, at_open = 0;
+    for (auto& r : received) {
+      uint64_t t = ticks(r.primitive.time, 0);
+      if (t < open || t > open + kWindowTicks) continue;
+      inside++;
+      at_open += t == open;
+      std::printf("  primitive in the window of the event at %u:%u: %s\n", event.open.slot,
+                  unsigned(event.open.time), tb::describe(r.primitive).c_str());
+    }
+    checker.check(inside == 1 && at_open == 1,
+                  "%d primitives within the window of the event at %u:%u, %d of them at its opening hit, expected "
+                  "one there", inside, event.open.slot, unsigned(event.open.time), at_open);
+
+    const tb::HostRequest* r = host->find("hits per event");
+    if (!checker.check(r && r->replied && r->reply.results.size() == 3, "hits per event bins were not read")) return;
+    uint32_t whole = r->reply.results[1].data, tail = r->reply.results[2].data;
+    std::printf("  events of %u hits: %u, of %u hits: %u\n", event.hits, whole, event.tail, tail);
+    checker.check(whole == 1, "%u events of %u hits, expected the boundary event whole", whole, event.hits);
+    checker.check(tail == 0, "%u events of %u hits, the boundary event's part after the boundary", tail, event.tail);
+  };
+}
+
+// With a lateness limit of 630 cycles, link 1's burst for 1303 comes 6.45 us
+// after link 0's SOB and is late, so 1303 is released when its timer ends,
+// about 12.3 us after 1302. An event of 24 hits opens at 1302:63993 and ends
+// at 1303:5, half of it on each side of the boundary. It must leave as one
+// event of 21 hits, every hit but the three of link 1's late burst. Link 1's
+// burst for 1304 comes 1.1 us into the slot, after its late burst has ended.
+const char* kLongLimitCase = R"(
+late_limit 630
+at 300    link 0 burst 1300 hits 8
+at 420    link 1 burst 1300 hits 8
+at 350    link 2 burst 1300 hits 8
+at 500    link 3 burst 1300 hits 8
+at 6700   link 0 burst 1301 hits 8
+at 6820   link 1 burst 1301 hits 8
+at 6750   link 2 burst 1301 hits 8
+at 6900   link 3 burst 1301 hits 8
+at 13100  link 0 burst 1302 hits 8 times 63993 63996 63999
+at 13220  link 1 burst 1302 hits 8 times 63993 63996 63999
+at 13150  link 2 burst 1302 hits 8 times 63993 63996 63999
+at 13300  link 3 burst 1302 hits 8 times 63993 63996 63999
+at 19500  link 0 burst 1303 hits 8 times 1 3 5
+at 19550  link 2 burst 1303 hits 8 times 1 3 5
+at 19700  link 3 burst 1303 hits 8 times 1 3 5
+at 25950  link 1 burst 1303 hits 8 times 1 3 5
+at 25900  link 0 burst 1304 hits 8
+at 26700  link 1 burst 1304 hits 8
+at 25950  link 2 burst 1304 hits 8
+at 26100  link 3 burst 1304 hits 8
+at 32300  link 0 burst 1305 hits 8
+at 32420  link 1 burst 1305 hits 8
+at 32350  link 2 burst 1305 hits 8
+at 32500  link 3 burst 1305 hits 8
+expect slot 1300 damage 0000 from 0 1 2 3
+expect slot 1301 damage 0000 from 0 1 2 3
+expect slot 1302 damage 0000 from 0 1 2 3
+expect slot 1303 damage 0010 from 0 2 3
+expect slot 1304 damage 0000 from 0 1 2 3
+expect counter late_bursts 1
+expect counter old_headers 0
+expect order never goes back in slot
+)";
+
+tb::Register long_limit_boundary_test("boundary_event_long_limit", "short", [](const Options& o, Checker& c) {
+  return run_model_case(o, c, "boundary_event_long_limit", kLongLimitCase, [](Spec& spec, Checker&) {
+    check_boundary_event(spec, {{1302, 63993}, 21, 9}, 60000);
+    return true;
+  });
+});
+
+// Board 3 sends 3 us after the others, beyond the 2 us limit. Links 0 to 2
+// lose their clocks for 12 us, so board 3 alone starts the timers of 1102 and
+// 1103, and from 1104 on the three links are back. Board 3 may then be late
+// in every slot. In 1108 its clock stops 1 us after its SOB, and an event on
+// links 0 and 1 runs from 1108:63993 to 1109:5. Slot 1109 has a link down, so
+// it must be released at most 2 us after its first SOB (57,900 ns). The bound
+// allows 1 us more, as the bench does for an age, for the SOB report and the
+// slot mark reaching the SRAM, which take 0.52 us in 1102 and 1103. The event
+// must leave whole, with its ten hits.
+const char* kBoardBehindCase = R"(
+late_limit 200
+at 300    link 0 burst 1100 hits 4
+at 420    link 1 burst 1100 hits 4
+at 350    link 2 burst 1100 hits 4
+at 3300   link 3 burst 1100 hits 0
+at 6700   link 0 burst 1101 hits 4
+at 6820   link 1 burst 1101 hits 4
+at 6750   link 2 burst 1101 hits 4
+at 9700   link 3 burst 1101 hits 0
+at 8000   link 0 down
+at 8000   link 1 down
+at 8000   link 2 down
+at 16100  link 3 burst 1102 hits 0
+at 22500  link 3 burst 1103 hits 0
+at 20000  link 0 up
+at 20000  link 1 up
+at 20000  link 2 up
+at 25900  link 0 burst 1104 hits 4
+at 26020  link 1 burst 1104 hits 4
+at 25950  link 2 burst 1104 hits 4
+at 28900  link 3 burst 1104 hits 0
+at 32300  link 0 burst 1105 hits 4
+at 32420  link 1 burst 1105 hits 4
+at 32350  link 2 burst 1105 hits 4
+at 35300  link 3 burst 1105 hits 0
+at 38700  link 0 burst 1106 hits 4
+at 38820  link 1 burst 1106 hits 4
+at 38750  link 2 burst 1106 hits 4
+at 41700  link 3 burst 1106 hits 0
+at 45100  link 0 burst 1107 hits 4
+at 45220  link 1 burst 1107 hits 4
+at 45150  link 2 burst 1107 hits 4
+at 48100  link 3 burst 1107 hits 0
+at 51500  link 0 burst 1108 hits 4 times 63993 63996 63999
+at 51620  link 1 burst 1108 hits 4 times 63993 63996 63999
+at 51550  link 2 burst 1108 hits 4
+at 54500  link 3 burst 1108 hits 0
+at 55500  link 3 down
+at 57900  link 0 burst 1109 hits 4 times 2 5
+at 58020  link 1 burst 1109 hits 4 times 2 5
+at 57950  link 2 burst 1109 hits 4
+at 64300  link 0 burst 1110 hits 4
+at 64420  link 1 burst 1110 hits 4
+at 64350  link 2 burst 1110 hits 4
+at 70700  link 0 burst 1111 hits 4
+at 70820  link 1 burst 1111 hits 4
+at 70750  link 2 burst 1111 hits 4
+expect slot 1100 damage 1000 from 0 1 2
+expect slot 1101 damage 1000 from 0 1 2
+expect slot 1102 damage 0111 from 3
+expect slot 1103 damage 0111 from 3
+expect slot 1104 damage x000 from 0 1 2
+expect slot 1105 damage x000 from 0 1 2
+expect slot 1106 damage x000 from 0 1 2
+expect slot 1107 damage x000 from 0 1 2
+expect slot 1108 damage x000 from 0 1 2
+expect slot 1109 damage 1000 from 0 1 2
+expect slot 1110 damage 1000 from 0 1 2
+expect slot 1109 released before 60900
+expect counter old_headers 0
+expect order never goes back in slot
+)";
+
+tb::Register board_behind_boundary_test("boundary_event_board_behind", "short", [](const Options& o, Checker& c) {
+  return run_model_case(o, c, "boundary_event_board_behind", kBoardBehindCase, [](Spec& spec, Checker&) {
+    check_boundary_event(spec, {{1108, 63993}, 10, 4}, 110000);
     return true;
   });
 });
