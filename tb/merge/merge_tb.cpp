@@ -1584,9 +1584,9 @@ expect counter late_bursts 0
 expect order never goes back in slot
 )";
 
-// The stamp may lag the first SOB report by the stamp pipeline, and the
-// top-level testbench allows a primitive's age to fall short of the pins by
-// up to 100 timebase ticks (1 us). The same allowance is used here.
+// The stamp lags the first SOB report by the stamp pipeline, 5 ticks in slot
+// 904. The top-level testbench allows a primitive's age to fall short of the
+// pins by up to 100 timebase ticks (1 us), and the same allowance is used here.
 constexpr uint32_t kStampTicks = 100;
 
 tb::Register last_live_lost("stamp_last_live_lost", "short", [](const tb::Options& options, tb::Checker& checker) {
