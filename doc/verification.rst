@@ -342,6 +342,22 @@ as top-level tests in ``tb-top-short``.
        board 9,375,000 slots on, board 3's SOB 300 ns after the others'
      - the first slot after the outage from all four links with damage 0,
        no late burst and no old header
+   * - ``merge_ahead_due_band``
+     - ``tb-merge``
+     - SOBs 300, 420, 350 and 500 ns after each boundary, and from 1502 on
+       board 3 sends the burst of slot ``k + 1`` during slot ``k``, its SOB
+       4.485 us after link 0's, just past the 444 cycles after which it may
+       start the next timer
+     - no late burst, slot 1502 without link 3, every later slot from all
+       four links with damage 0
+   * - ``stamp_last_live_lost``
+     - ``tb-merge``
+     - links 1 to 3 lost, link 1's clock back but its board quiet until slot
+       905, then 100 hits each on links 0 and 1 and link 0's clock stopped
+       0.5 us after its SOB, so the last live link goes down with nothing
+       queued
+     - the stamp of 905 at most 100 ticks after its first SOB report, 905
+       released within 0.5 us of link 1's EOB, from link 1 alone
 
 Top-level testbench
 -------------------
@@ -590,6 +606,22 @@ Tests
        or one tick above, the age on the pins, which runs from the slot's first
        SOB that reaches the pins in the period after the slot
      - design review R2
+   * - ``boundary_event_long_limit``
+     - lateness limit 630 written during the lead-in, an event of 24 hits on
+       all four links from 1302:63993 to 1303:5, link 1's SOB of 1303 6.45 us
+       after link 0's
+     - 1303 without link 1, one primitive within the event's window, at its
+       opening hit, and in the grouper's bins one event of 21 hits and none of
+       9
+     - grouper pause against the gap between two slots
+   * - ``boundary_event_board_behind``
+     - board 3's SOBs 3.3 us after each boundary, links 0 to 2 without clock
+       for 12 us, board 3's clock stopped 1 us after its SOB of 1108, an event
+       of 10 hits on links 0 and 1 from 1108:63993 to 1109:5
+     - 1109 released within 3 us of its first SOB on the pins, one primitive
+       within the event's window, at its opening hit, one event of 10 hits and
+       none of 4
+     - timer chain kept by a board running behind
    * - ``arp``
      - ARP requests from the host on both ports in mid-traffic, one for an
        address that is not the board's

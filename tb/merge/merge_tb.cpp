@@ -1547,7 +1547,7 @@ tb::Register trial_loss("trial_loss", "short", [](const tb::Options& options, tb
 // so the last live link goes down with nothing queued while link 1's burst is
 // on its way. Slot 905 must keep the stamp of link 0's SOB, and it must not
 // be held for link 0 after its timer has run out. It still waits for link 1's
-// burst, whose EOB ends at 34,970 ns, and the release bound allows 0.5 us
+// burst, whose EOB ends at about 35.0 us, and the release bound allows 0.5 us
 // beyond that for the commit and the decision.
 const char* kLastLiveLostCase = R"(
 late_limit 200
