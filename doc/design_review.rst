@@ -701,7 +701,7 @@ column were added with the fixes.
        SOB since the previous start, so board 3 is late in every slot. With
        two links up both must agree, and a board behind the other one still
        keeps the chain.
-     - none yet
+     - tb-top-short ``boundary_event_board_behind``
    * - R5
      - Board 3 is one slot ahead, and its SOB comes exactly 440 cycles after
        the timer of the others' slot ``k`` started. It is due, so it starts
@@ -716,7 +716,7 @@ column were added with the fixes.
        last SOB for the previous timer's slot that came while that timer
        ran. Every healthy link's next SOB then arrives at least three cycles
        inside the limit, whatever the skew between the boards.
-     - none yet
+     - tb-merge and tb-top-short ``merge_ahead_due_band``
    * - R6
      - Boards 1 to 3 are down and board 0 is the only live link. Link 1
        comes back and its first SOB, for slot ``k``, arrives at 0 us with
@@ -733,7 +733,7 @@ column were added with the fixes.
        verdicts and stamps from the merge slot to ``timer_next`` and the SOB
        sequences of the links that are up, so ``k`` keeps its stamp and is
        released when its timer has run out.
-     - none yet
+     - tb-merge ``stamp_last_live_lost``
    * - R7
      - The lateness limit (0x408, 16 bits) is stored as written. Above 384
        cycles a slot that waits for its timer can follow the last hit of the
@@ -749,10 +749,11 @@ column were added with the fixes.
        link settings can stop the data path, and its table of unsafe values
        leaves this one out.
      - low
-     - Open. Proposed: the register file stores a lateness limit above 383
-       as 383, as it does for the clock-loss limit and the budget, and the
-       table of unsafe values lists it.
-     - none yet
+     - Fixed for valid limits: the grouper's pause is 824 cycles plus the
+       limit, 1,463 cycles at 639, so an event that spans the boundary is
+       not cut. Open from 640 cycles: the register file still stores such a
+       limit as written, and the table of unsafe values leaves it out.
+     - tb-top-short ``boundary_event_long_limit``
    * - R8
      - No fault was found in the pause rule. The cases worked were the 33 us
        ``sys_clk`` reset with an event open and its tail behind the stall, a
@@ -760,7 +761,7 @@ column were added with the fixes.
        words or the metadata FIFO below 8 places) in the 64 us episode, where
        the hits wait and no pause is needed, a ``fit_clk`` reset whose open
        event is discarded while the merger stalls, and a quiet period after
-       a stall, which closes the event 10.24 us after the stall ends. An
+       a stall, which closes the event one pause after the stall ends. An
        open event cannot be held for good, because with no hit for the
        grouper only the latency buffer's write FIFO can stall the merger,
        and it drains in a quiet period. No loop of waits runs through the

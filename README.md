@@ -104,6 +104,17 @@ runs; on 859b4ae, the RTL and tests of this commit: 53 passed, 0 failed in
 | the crossing check counted an unlisted arrival from a pin or unclocked cell without failing, and the settings rows matched every register of their units | such an arrival fails, the I/O captures of the interface budgets have rows of their own, and the settings rows take only arrivals from the held settings word (1ecbb11 to 2188f5f; doc/clocks.rst) | `make flow-selftest`, which fails on both cases with the old script |
 | out-of-context host side and merger synthesized outside `flow/synth.sh` | both go through `flow/synth.sh` (70903c4; runs/host_ooc.md, runs/merge_ooc.md) | figures in the table below |
 
+Repairs of the merger and grouper since b26b523, each with a test that fails
+on b26b523 and passes on 7a01763 (doc/spec.rst, Merge; doc/group.rst;
+runs/merge_chain_vote.md):
+
+| Fault on b26b523 | Repair | Test |
+|---|---|---|
+| a board one slot ahead whose SOB came just past the due time made a healthy link late in every slot | the chain counts from its anchor, the last SOB for the previous timer's slot that came while that timer ran (7ae433b, 2c7ee5c) | `merge_ahead_due_band` (tb-merge and tb-top-short) |
+| with a lateness limit above 383 cycles the grouper's pause cut an event that spans a slot boundary | the pause is 824 cycles plus the lateness limit, 1,024 at the default (a4d9820) | `boundary_event_long_limit` (tb-top-short) |
+| a board running behind kept the timer chain, and when it stopped the next slot had no timer | a SOB for the next timer's slot starts it once more than half of the links with a SOB sequence have sent that slot, counted from the first of those SOBs (7ae433b, f173886) | `boundary_event_board_behind` (tb-top-short) |
+| losing the last live link while a rejoining link's burst was in flight dropped the slot's stamp and timer | a forget keeps a chain that is not stale, the verdicts and stamps from the merge slot to `timer_next` and the SOB sequences of the links that are up (7ae433b, 68eb00b) | `stamp_last_live_lost` (tb-merge) |
+
 The changes to the merger, grouper and fit settings were reviewed from the
 documents alone (doc/design_review.rst, rows R1 to R8). R2, R3 and R5 are
 fixed, R4, R6 and R7 are open (Known issues).
@@ -560,10 +571,21 @@ Weaknesses found and not fixed:
   never holds 512 words, which a simulation assertion checks
   (runs/seed_area.md).
 - Design review of the changes since d372513 (doc/design_review.rst), open
-  row: R7, a lateness limit above 383 cycles is stored as written, and then
-  events that span two slots are cut by the pause. R4 to R6 are fixed (anchor
-  of the timer chain, majority start, what a forget keeps) and have no case
-  of their own in the tree yet.
+  part of row R7: a lateness limit of 640 cycles or more is stored as
+  written, although it is not valid, and then slots lose their timers and a
+  slot with a link down can wait up to about 1.3 ms. Valid limits up to 639
+  no longer cut events, because the grouper's pause grows with the limit.
+- The majority start of the timer chain needs more than half of the links
+  with a SOB sequence. With two links up, a board running behind the other
+  keeps the chain, and two of four boards behind cannot be outvoted. After a
+  forget, a board with far-off numbers whose SOB comes first once the kept
+  timer has run out takes the chain, and the others get it back only when
+  it goes stale, up to 8.4 us later.
+- The C++ model of the merge sees only the SOBs of committed bursts, so a
+  burst that never commits moves no anchor, casts no vote and stamps nothing
+  there, and it treats a link as down from the start of its clock gap where
+  the RTL waits for `link_up` to fall, about 1 us later. The bench cases in the tree pass with
+  both differences.
 - A settings write waits until the other bank owes no result. The owed counts
   assume one final result per event or sub-event, which only a simulation
   assertion checks, and a wrong count would hold every later write with no
