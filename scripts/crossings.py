@@ -198,8 +198,7 @@ class LaunchCones:
                        if re.fullmatch(r"CLK\d?", clock) and bits and isinstance(bits[0], int)]
         if kind == "DP16KD":
             # a 36-bit read port drives every DO output from CLKB
-            width = parameters.get("DATA_WIDTH_B", 18)
-            width = int(width, 2) if isinstance(width, str) and set(width) <= {"0", "1"} else int(width)
+            width = ram_width(cell, "DATA_WIDTH_B")
             read_clock = "CLKA" if port.startswith("DOA") and width != 36 else "CLKB"
             found.add((self.clock_net(cell, read_clock), False))
         elif kind in REGISTERS - {"TRELLIS_RAMW"} and clock_ports:
@@ -316,6 +315,28 @@ def input_register_fault(row, cells, net_names, clocks):
     return None
 
 
+# nextpnr reports every input pin of a DP16KD whose port A is 36 bits wide
+# against the clock of port A. The pin's port letter decides instead, and a
+# 36-bit port A also writes through the DIB pins.
+RAM_PIN = re.compile(r"(AD|CE|OCE|RST|WE|CS|DI)([AB])\d*")
+
+
+def ram_width(cell, name):
+    width = cell.get("parameters", {}).get(name, 18)
+    return int(width, 2) if isinstance(width, str) and set(width) <= {"0", "1"} else int(width)
+
+
+def capture_of(point, cells, cones, clocks):
+    cell = cells.get(point["cell"], {})
+    match = RAM_PIN.fullmatch(point["port"])
+    if cell.get("type") != "DP16KD" or not match:
+        return clock_of(point["capture"], clocks)
+    side = match.group(2)
+    if match.group(1) == "DI" and side == "B" and ram_width(cell, "DATA_WIDTH_A") == 36:
+        side = "A"
+    return clock_named(cones.clock_net(cell, "CLK" + side), clocks)
+
+
 def launches_of(entries, cones, clocks):
     """(launch clock, worst arrival) of one endpoint, from all its report entries.
 
@@ -371,7 +392,7 @@ def check(report, routed, bounds_path, doc_path, out=print, budget_path=BUDGET, 
     clock_names = {name for name, _, _ in clocks}
     unlisted, unlisted_async, into_unclocked, crossing_count = [], [], 0, 0
     for group in entries.values():
-        capture = clock_of(group[0]["capture"], clocks)
+        capture = capture_of(group[0], cells, cones, clocks)
         for launch, delay in launches_of(group, cones, clocks).items():
             if launch == capture:
                 continue
@@ -563,6 +584,24 @@ def self_test(path):
                                                                                     "delay": [1, 1]}]}]},
                   case["routed"], 1, "has no name")]
         cases += [(name, report, routed, 1, text) for name, report, routed, text in hidden_launch_cases()]
+
+        # read address of a RAM with a 36-bit write port, reported against the write clock
+        ram_routed = copy.deepcopy(case["routed"])
+        ram_routed["modules"]["rich_top"]["cells"]["snapshot"] = {
+            "type": "DP16KD", "parameters": {"DATA_WIDTH_A": "00000000000000000000000000100100"},
+            "port_directions": {"ADB3": "input", "CLKA": "input", "CLKB": "input"},
+            "connections": {"ADB3": [30], "CLKA": [2], "CLKB": [3]}}
+
+        def ram_read(clock):
+            report = copy.deepcopy(good)
+            report["detailed_net_timings"].append({
+                "net": "address", "driver": f"{clock}_address", "port": "Q", "event": f"posedge $glbnet${clock}",
+                "endpoints": [{"cell": "snapshot", "port": "ADB3", "event": "posedge $glbnet$fit_clk",
+                               "delay": [1.0, 2.0]}]})
+            return report
+        cases += [("RAM read address from its read clock passes", ram_read("sys_clk"), ram_routed, 0, "passed"),
+                  ("RAM read address from its write clock fails", ram_read("fit_clk"), ram_routed, 1,
+                   "unlisted crossing fit_clk -> sys_clk")]
         static_bounds = Path(scratch) / "static_bounds.tsv"
         static_bounds.write_text("\n".join(case["bounds"] + ["crossing\tPLL lock\tsys_clk\tlock status\t"
                                                                "lock_sync\\.meta\tstatic"]) + "\n")
