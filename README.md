@@ -76,12 +76,14 @@ Figures name the run and commit that made them. The RTL, tests and documents
 are those of the commit that carries this README. Its RTL is that of cf15a11
 with three area changes merged since, the host side (2de2bf9), the seed array
 (add1dcc) and the fit engine (dde8a5f), which change nothing seen at any
-unit's ports, and a new port A intake (e140cb4), which hands primitives two
-cycles later to the packer. The flow gained three netlist steps for placement
+unit's ports, a new port A intake (e140cb4), which hands primitives two
+cycles later to the packer, and the merger and grouper repairs merged at
+7a01763 (tables below). The flow gained three netlist steps for placement
 (33bef17, 9c0bda0; doc/floorplan.rst, section Netlist for placement).
 Together they take the whole design from 73,095 logic cells (87%) on cf15a11
 to 64,565 (77%) on dde8a5f. Place and route of these stages is in the
-sections Layouts of 33bef17 and dde8a5f and Layouts of the port A intake
+sections Layouts of 33bef17 and dde8a5f, Layouts of the port A intake and
+Layout of 7a01763
 below.
 
 Repairs since d372513, each with a test that fails on d372513 and passes on
@@ -106,7 +108,10 @@ runs; on 859b4ae, the RTL and tests of this commit: 53 passed, 0 failed in
 
 Repairs of the merger and grouper since b26b523, each with a test that fails
 on b26b523 and passes on 7a01763 (doc/spec.rst, Merge; doc/group.rst;
-runs/merge_chain_vote.md):
+runs/merge_chain_vote.md). On 7a01763 `make tb-merge` gives 30 passed and
+`make tb-top-short` 61 passed, 0 failed; `.ci/run` on a clean clone of
+aa65a65 with an empty HOME gives 53 passed, 0 failed in 20 min 52 s beside
+eight place-and-route runs:
 
 | Fault on b26b523 | Repair | Test |
 |---|---|---|
@@ -199,11 +204,10 @@ tb-top-short`, `make tb-top-worst` and out of context:
   735d80d with an empty HOME, 15 min 1 s beside seven place-and-route runs,
   and of dde8a5f, 25 min 18 s beside nine and the release simulations).
 
-The crossing list has 67 rows (flow/crossing_bounds.tsv). The rows added or
-narrowed since d372513 (I/O captures, accept line, settings words), the
-`dispatched_to_fit`, link settings and link status rows, and the group
-snapshot row of 2de2bf9 have run only on the self-test cases, because no
-layout since d372513 has finished routing on the committed seed.
+The crossing list has 67 rows (flow/crossing_bounds.tsv). On the grade 8
+seed 2 layout of 7a01763, the first layout since d372513 to reach the
+crossing check, 66 pass and the accept line fails (4.54 ns against its 3 ns
+budget, Known issues).
 
 Layouts of 33bef17 and dde8a5f (runs/pnr_routing.md, section Commits 33bef17
 and dde8a5f):
@@ -266,6 +270,28 @@ checkouts, eight seeds side by side:
   `--timing-allow-fail`) routed in 11,092 s and meets every clock with no
   hold violation: fit_clk 83.84, group_clk 122.73, sys_clk 135.45, link_clk
   123.85 or more, exp_clk 139.86, eth_a_rxc 205.76, eth_b_rxc 190.51.
+
+Layout of 7a01763 (runs/pnr_routing.md, section Commit 7a01763), from
+`make full` and `make full SPEED=7` on a clean checkout with the heap
+placer, eight seeds side by side:
+
+- Grade 8 seed 1 (the committed seed) and grade 7 seed 4 stayed in the heap
+  placer's first analytic iteration for 54 minutes and were stopped.
+- Grade 8 seed 2 routed after 10,758 s of router1 and meets every clock
+  with no hold violation: fit_clk 86.07, group_clk 109.00, sys_clk 136.00,
+  link_clk 124.97 or more, exp_clk 136.00, eth_a_rxc 209.29, eth_b_rxc
+  185.98 MHz. Its bitstream packs (`make full SEEDS=2`). Its crossing check
+  passes 66 rows and fails the accept line, whose first synchronizer stage
+  the heap placer put 44 columns and 43 rows from the pin (4.54 ns against
+  3 ns). runs/placement_7a01763_heap.png is its placement.
+- At the time of this README, grade 8 seeds 3 and 4 and grade 7 seeds 1 to
+  3 were still in router1 after about 10,700 s (grade 8 seed 3 with 4,523
+  arcs left, grade 7 seeds 2 and 3 with 25,455 and 31,766), so grade 7 has no
+  routed layout of 7a01763.
+- The release simulations pass on its RTL and netlist: line coverage 96.0%
+  (5,499 of 5,729 lines), the long runs, the sustained run, the netlist
+  smoke test (403 primitives bit-exact), the four-state run and the seed
+  array's netlist run.
 
 Release 1.0 (grade 8) is 381b41e. `make full` from a clean checkout of it
 with an empty build folder meets every clock with no hold violation on the
@@ -451,23 +477,21 @@ another netlist than the whole design's:
 
 Missed targets:
 
-- No layout of the repaired RTL is signed off on either grade. The static
-  placer's committed seed 1 has not finished on any netlist since cf15a11:
-  it stalled in router1 on 33bef17 and dde8a5f (143,570 and about 229,000
-  arcs left), hung 72 minutes in the legaliser on ae4a63d, and had more than
-  200,000 arcs left after an hour on e140cb4. Every finished static run of
-  33bef17, ae4a63d and d8e01a2 missed sys_clk on port A's intake (94.60 to
-  119.98 MHz against 125), which e140cb4 removes; grade 7 seed 1 of ae4a63d
-  also missed fit_clk (70.77) and group_clk (92.58) on cells of one unit
-  placed 40 to 50 columns apart. A diagnostic run of ae4a63d with the heap
-  placer met every clock and hold on grade 8 seed 1 (sys_clk 135.45) after
-  11,092 s of router1, while the one finished static run of e140cb4 misses
-  sys_clk (108.61) on a LUT placed 90 columns from both its ends. So the
-  flow now uses the heap placer (flow/pnr.sh), which has that one routed
-  run and no release run yet; the next layout is `make full` of this commit
-  on both grades. The repairs since d372513 therefore have no release-run
-  timing, routed crossing report or bitstream yet (runs/pnr_routing.md, sections Commits
-  33bef17 and dde8a5f, and Commits ae4a63d, d8e01a2 and e140cb4).
+- No layout of the repaired RTL is signed off on either grade. On 7a01763,
+  laid out with the heap placer (runs/pnr_routing.md, section Commit
+  7a01763), grade 8 seed 2 meets every clock and hold and its bitstream
+  packs, but the committed seed 1 did not get past the heap placer's first
+  analytic iteration in 54 minutes, and the crossing check fails the accept
+  line: 4.54 ns from the pin to the first synchronizer stage against the
+  3 ns of the interface budget, because the placer put that register 44
+  columns and 43 rows from the pin. Grade 7 has no routed layout of 7a01763 yet. The next layout
+  needs a placement constraint for that register (or the pin's input
+  register) and a committed seed that the heap placer legalises. Before the
+  heap placer, the static placer's committed seed 1 had not finished on any
+  netlist since cf15a11, and its finished runs of 33bef17 to e140cb4 missed
+  sys_clk (94.60 to 119.98 MHz) on cells of one unit placed far apart
+  (sections Commits 33bef17 and dde8a5f, and Commits ae4a63d, d8e01a2 and
+  e140cb4).
 - group_clk is missed on seed 3 of 381b41e (92.58 MHz against 100): the
   latency buffer's slot mark drives the reset of a FIFO data register across
   the die (9.04 ns of routing). The sign-off rule holds on seeds 1, 2 and 4.

@@ -822,6 +822,65 @@ runs lacked on every path above, so flow/pnr.sh now uses it. Four heap
 placements of e140cb4 (grade 8 and grade 7, seeds 1 and 2, diagnostic) were
 started late and stopped before they had routed.
 
+## Commit 7a01763: merger and grouper repairs, heap placer
+
+7a01763 is the RTL of e140cb4 with the merger's chain anchor, majority start
+and kept window (runs/merge_chain_vote.md) and the grouper's pause that grows
+with the lateness limit. Packed, it takes 65,066 TRELLIS_COMB (77%) and
+56,434 TRELLIS_FF. `make full` and `make full SPEED=7` ran from a clean checkout of
+7a01763 with the heap placer, all eight seeds side by side, together with
+the release simulations.
+
+Grade 8 seed 1 and grade 7 seed 4 printed nothing after "Running main
+analytical placer" for 54 minutes, while the other six seeds had finished
+their heap placement in about 15 to 25 minutes. They were stopped. The committed
+seed 1 therefore has no layout on grade 8, so the release steps (crossings,
+placement picture, bitstream) were run on seed 2 with `make full SEEDS=2`,
+which reuses the routed seed.
+
+| Run | Router1 | fit_clk | group_clk | sys_clk | other clocks | hold violations |
+|---|---|---|---|---|---|---|
+| grade 8 seed 2 | 10,758 s | 86.07 | 109.00 | 136.00 | met | 0 |
+
+Required are fit_clk 75, group_clk 100 and sys_clk 125 MHz. The other clocks
+of grade 8 seed 2: link_clk 124.97 to 126.57 (80), exp_clk 136.00 (40),
+eth_a_rxc 209.29 and eth_b_rxc 185.98 (125). The resource table of the run
+gives 196 of 208 DP16KD and 152 of 156 MULT18X18D.
+runs/placement_7a01763_heap.png is its placement.
+
+The crossing check of this layout first reported 272 unlisted sys_clk
+arrivals into the host's counter snapshot RAMs. Those RAMs are written in
+group_clk or fit_clk through a 36-bit port A and read in sys_clk through
+port B, and nextpnr reports every input pin of such a RAM against port A's
+clock, so the read address and enable looked like crossings. 0b0b757 takes
+the capture clock of a RAM pin from its port letter. With it the check
+gives 66 rows passed and one failed:
+
+```
+accept pin -> exp_clk 'accept line': 4.54 ns into
+  buffering.decoder.line_sync.meta_TRELLIS_FF_Q.M, bound 3 ns
+```
+
+The accept pin is at X126/Y92 and the heap placer put the first
+synchronizer stage at X82/Y49. A placement constraint for that register,
+or the pin's input register, is the next step, and it needs a new layout.
+
+The release simulations of 7a01763 pass: line coverage 96.0% (5,499 of
+5,729 lines), `tb-top-long`, `tb-top-sustained`, the netlist smoke test
+(403 primitives bit-exact), the four-state run and the seed array netlist
+run. The first coverage stage failed because the build folder held
+Verilator dependency files of another checkout path, and it passed when run
+again with those folders removed.
+
+At the time of this record grade 8 seeds 3 and 4 and grade 7 seeds 1 to 3
+were still in router1 after about 10,700 s, with 4,523, 57,934, 63,372,
+25,455 and 31,766 arcs left.
+
+Router2 on the heap placement of e140cb4 (grade 8 seed 1, three threads,
+diagnostic) went from 136,702 overused wires at iteration 1 to 43,813 at
+iteration 6 and back up to 50,523 at iteration 9, and was stopped, as on
+the static placements before (section Routing without the floorplan).
+
 ## Not finished
 
 Commit 4011039 (merger hit queue head in a register, frame buffer Gray
