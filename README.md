@@ -484,9 +484,11 @@ Missed targets:
   analytic iteration in 54 minutes, and the crossing check fails the accept
   line: 4.54 ns from the pin to the first synchronizer stage against the
   3 ns of the interface budget, because the placer put that register 44
-  columns and 43 rows from the pin. Grade 7 has no routed layout of 7a01763 yet. The next layout
-  needs a placement constraint for that register (or the pin's input
-  register) and a committed seed that the heap placer legalises. Before the
+  columns and 43 rows from the pin. Grade 7 has no routed layout of 7a01763 yet. A region next to the
+  pin for the synchronizer left the heap placer without a legal place for
+  its second stage (one placement-only run), so the next layout needs a
+  larger region or the pin's input register, and a committed seed that the
+  heap placer legalises. Before the
   heap placer, the static placer's committed seed 1 had not finished on any
   netlist since cf15a11, and its finished runs of 33bef17 to e140cb4 missed
   sys_clk (94.60 to 119.98 MHz) on cells of one unit placed far apart

@@ -862,8 +862,13 @@ accept pin -> exp_clk 'accept line': 4.54 ns into
 ```
 
 The accept pin is at X126/Y92 and the heap placer put the first
-synchronizer stage at X82/Y49. A placement constraint for that register,
-or the pin's input register, is the next step, and it needs a new layout.
+synchronizer stage at X82/Y49. A region of x 118 to 125 and y 86 to 94 for
+both synchronizer registers, set in the floorplan script, was tried in one
+placement-only run (grade 8 seed 2, not committed). The heap placer found
+no legal place for the second stage after 268,109,667 attempts, about ten
+minutes in, and stopped with an error. The region is too small or holds
+slices that the register cannot take, and the pin's input register is the
+other way to meet the budget. Either needs a new layout.
 
 The release simulations of 7a01763 pass: line coverage 96.0% (5,499 of
 5,729 lines), `tb-top-long`, `tb-top-sustained`, the netlist smoke test
