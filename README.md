@@ -111,7 +111,9 @@ on b26b523 and passes on 7a01763 (doc/spec.rst, Merge; doc/group.rst;
 runs/merge_chain_vote.md). On 7a01763 `make tb-merge` gives 30 passed and
 `make tb-top-short` 61 passed, 0 failed; `.ci/run` on a clean clone of
 aa65a65 with an empty HOME gives 53 passed, 0 failed in 20 min 52 s beside
-eight place-and-route runs:
+eight place-and-route runs, and on 5741d29, whose later changes are the
+crossing check's RAM pins and run records, 53 passed, 0 failed in 20 min
+49 s:
 
 | Fault on b26b523 | Repair | Test |
 |---|---|---|
@@ -285,8 +287,8 @@ placer, eight seeds side by side:
   the heap placer put 44 columns and 43 rows from the pin (4.54 ns against
   3 ns). runs/placement_7a01763_heap.png is its placement.
 - At the time of this README, grade 8 seeds 3 and 4 and grade 7 seeds 1 to
-  3 were still in router1 after about 10,700 s (grade 8 seed 3 with 4,523
-  arcs left, grade 7 seeds 2 and 3 with 25,455 and 31,766), so grade 7 has no
+  3 were still in router1 after about 14,000 s (grade 8 seed 3 with 734 arcs
+  left, grade 7 seeds 2 and 3 with 11,496 and 17,241), so grade 7 has no
   routed layout of 7a01763.
 - The release simulations pass on its RTL and netlist: line coverage 96.0%
   (5,499 of 5,729 lines), the long runs, the sustained run, the netlist

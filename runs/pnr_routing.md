@@ -878,8 +878,8 @@ Verilator dependency files of another checkout path, and it passed when run
 again with those folders removed.
 
 At the time of this record grade 8 seeds 3 and 4 and grade 7 seeds 1 to 3
-were still in router1 after about 10,700 s, with 4,523, 57,934, 63,372,
-25,455 and 31,766 arcs left.
+were still in router1 after about 14,000 s, with 734, 42,813, 52,139,
+11,496 and 17,241 arcs left. The stage limit is 16,200 s.
 
 Router2 on the heap placement of e140cb4 (grade 8 seed 1, three threads,
 diagnostic) went from 136,702 overused wires at iteration 1 to 43,813 at
