@@ -44,3 +44,44 @@ for row, prefixes in ROWS.items():
               % (prefix, len(cells), row, free[used - len(cells)][0], free[used - 1][0]))
 
 print("floorplan: %d of %d multipliers fixed" % (fixed, len(multipliers)))
+
+# The accept line is sampled by a fabric register (line_sync in the decoder),
+# and its pin-to-register delay is held to accept_path of flow/io_budget.tsv.
+# The placer does not see that budget, so we put the register that the pin's
+# input buffer feeds on the flip-flop site nearest the pin.
+ACCEPT_PIN = "accept_p$tr_io"
+
+def bel_xy(name):
+    loc = ctx.getBelLocation(name)
+    return loc.x, loc.y
+
+if ACCEPT_PIN not in ctx.cells:
+    raise SystemExit("floorplan: no cell %s for the accept pin" % ACCEPT_PIN)
+pin_cell = ctx.cells[ACCEPT_PIN]
+if "BEL" not in pin_cell.attrs:
+    raise SystemExit("floorplan: the accept pin cell has no site")
+pin_x, pin_y = bel_xy(pin_cell.attrs["BEL"])
+pin_net = pin_cell.ports["O"].net
+if pin_net is None:
+    raise SystemExit("floorplan: the accept pin drives no net")
+users = []
+for name, cell in ctx.cells:
+    for port, ref in cell.ports:
+        if name != ACCEPT_PIN and ref.net is not None and ref.net.name == pin_net.name:
+            users.append((name, cell.type))
+registers = [name for name, kind in users if kind == "TRELLIS_FF"]
+if len(registers) != 1 or len(users) != 1:
+    raise SystemExit("floorplan: the accept pin must feed one register, it feeds %d cells, %d registers"
+                     % (len(users), len(registers)))
+# nearest flip-flop site, and of the sites at one distance the lowest name
+best = None
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) != "TRELLIS_FF":
+        continue
+    x, y = bel_xy(bel)
+    key = (abs(x - pin_x) + abs(y - pin_y), bel)
+    if best is None or key < best:
+        best = key
+ctx.cells[registers[0]].setAttr("BEL", best[1])
+print("floorplan: accept register %s at %s, %d tiles from the pin at %s"
+      % (registers[0], best[1], best[0], pin_cell.attrs["BEL"]))
