@@ -4,7 +4,6 @@ SHELL  := /bin/bash
 BUILD  ?= build
 SPEED  ?= 8
 SEED   ?= 1
-SEEDS  ?= 1 2 3 4
 export TMPDIR ?= /tmp
 
 RTL_PKGS  := rtl/rich_pkg.sv $(sort $(wildcard rtl/*/*_pkg.sv))

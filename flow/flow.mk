@@ -120,6 +120,9 @@ flow-selftest:
 
 # full-size release run, outside CI
 
+# place-and-route seeds of the full run; the first is the committed seed
+SEEDS ?= 1 2 3 4
+
 FULL_DIR  := $(FULL_BUILD)/speed$(SPEED)
 FULL_SEED := $(firstword $(SEEDS))
 SIM_TREE  := rtl sim tb model tests/cases Makefile
