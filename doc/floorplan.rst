@@ -41,7 +41,8 @@ unit 1, to a run of consecutive multipliers of one row:
      - 7
 
 Seed unit 0 takes the 20 multipliers left at the right end of the rows, 16 of
-them. No logic is constrained. The engines settle in bands about 12 rows high
+them. Of the logic, only the accept line's first register is constrained
+(section Accept register below). The engines settle in bands about 12 rows high
 around their row. The seed units and the latency buffer end up at the upper
 right, the host side at the middle right, the grouper below the middle and the
 links and the merger at the bottom.
@@ -92,3 +93,15 @@ reads. nextpnr adds a logic cell after the last carry cell of a chain whose
 carry output has a net, even one without loads, and on 33bef17 that came to
 2,240 logic cells (73,039 against 70,799 packed). The netlists that the
 simulations read are written after this step.
+
+Accept register
+---------------
+
+The accept line comes in on a fabric path from its pin to the first register
+of ``line_sync`` in the decoder, and that path is held to ``accept_path`` of
+``flow/io_budget.tsv`` (doc/clocks.rst). The placer does not know that
+budget: on the grade 8 layout of 7a01763 it put the register 44 columns and
+43 rows from the pin, 4.54 ns against 3.0 ns. ``flow/floorplan.py`` finds
+the one register that the accept pin's input buffer feeds and fixes it on
+the flip-flop site nearest the pin, X124/Y92 for the pin at X126/Y92 (V24).
+The script stops with an error if the pin feeds any other cell.

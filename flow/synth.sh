@@ -26,7 +26,8 @@ cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
 # into one register that drives the whole domain. The SRAM data tristate
 # registers are kept apart in the same way, one for each I/O tile, and so are
 # the fit engines and seed units, whose logic fed only by the shared settings
-# would otherwise be built once and drive all of them across the die. Wide LUTs
+# would otherwise be built once and drive all of them across the die. Each XOR
+# of a Gray decode is kept too, so that a decode step stays one LUT deep. Wide LUTs
 # are left out because they gave more logic cells and tie LUT pairs to one slice.
 # nextpnr gives each slice one set/reset net. A synchronous reset or set that
 # drives fewer than 8 registers is therefore turned into logic before the
@@ -35,7 +36,7 @@ cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
 # own do not each hold a slice that the placer can fill with nothing else.
 yosys -q -l "$out/$top.log" -p "
   read_slang --keep-hierarchy -v $cells --blackboxed-module BB sim/ecp5/BB.v --blackboxed-module DP16KD sim/ecp5/DP16KD.v $sources --top $top
-  setattr -mod -set keep_hierarchy 1 reset_sync* tristate_register* fit_engine* seed_core*
+  setattr -mod -set keep_hierarchy 1 reset_sync* tristate_register* fit_engine* seed_core* gray_xor*
   synth_ecp5 -top $top -nowidelut -run begin:map_ffs
   dfflegalize -minsrst 8 -cell \$_DFF_?_ 01 -cell \$_DFF_?P?_ r -cell \$_SDFF_?P?_ r -cell \$_DFFE_??_ 01 -cell \$_DFFE_?P??_ r -cell \$_SDFFE_?P??_ r -cell \$_DLATCH_?_ x
   synth_ecp5 -top $top -nowidelut -run map_ffs: -json $out/${top}_mapped.json

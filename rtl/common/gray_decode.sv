@@ -2,10 +2,11 @@
 //
 // Bit i of the binary value is the XOR of the Gray bits from i up. Step l
 // extends, for every bit, the XOR up to the end of its block of 4^(l+1) bits,
-// with at most four inputs per bit. The steps are kept as separate nets,
-// because synthesis would otherwise share the XORs into one chain through
-// every bit. FROM_STEP and TO_STEP select a part of the steps, so that a
-// register can be placed between two parts.
+// with at most four inputs per bit. Each XOR is a module of its own, which
+// flow/synth.sh keeps, because synthesis otherwise shares the XORs into one
+// chain through the bits (8 LUT levels for 16 bits in the whole design).
+// FROM_STEP and TO_STEP select a part of the steps, so that a register can be
+// placed between two parts.
 module gray_decode #(
   parameter int WIDTH     = 8,
   parameter int FROM_STEP = 0,
@@ -32,16 +33,29 @@ module gray_decode #(
     return mask;
   endfunction
 
-  (* keep *) logic [STEPS:0][WIDTH-1:0] level;
+  logic [STEPS:0][WIDTH-1:0] level;
 
   assign level[0] = gray;
 
   for (genvar l = 0; l < STEPS; l++) begin : step
     for (genvar i = 0; i < WIDTH; i++) begin : bits
       localparam logic [WIDTH-1:0] TERMS = terms(FROM_STEP + l, i);
-      assign level[l+1][i] = ^(level[l] & TERMS);
+      gray_xor #(.WIDTH(WIDTH), .TERMS(TERMS)) xor_bit (.bits(level[l]), .parity(level[l+1][i]));
     end
   end
 
   assign binary = level[STEPS];
+endmodule
+
+// one LUT of a decode step
+module gray_xor #(
+  parameter int                WIDTH = 8,
+  parameter logic [WIDTH-1:0]  TERMS = '0
+) (
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [WIDTH-1:0] bits,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic             parity
+);
+  assign parity = ^(bits & TERMS);
 endmodule
