@@ -47,7 +47,8 @@ module gray_decode #(
   assign binary = level[STEPS];
 endmodule
 
-// one LUT of a decode step
+// one LUT of a decode step, kept beside its only user
+/* verilator lint_off DECLFILENAME */
 module gray_xor #(
   parameter int                WIDTH = 8,
   parameter logic [WIDTH-1:0]  TERMS = '0
@@ -59,3 +60,4 @@ module gray_xor #(
 );
   assign parity = ^(bits & TERMS);
 endmodule
+/* verilator lint_on DECLFILENAME */
