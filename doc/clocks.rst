@@ -749,11 +749,14 @@ word per cycle (one primitive in three ``fit_clk`` cycles, one accept in
 them nothing.
 
 Every Gray decode (``gray_decode``, used by ``dc_fifo`` and ``gray_sync``) is
-built in steps of four bits with kept intermediate nets. Left alone,
-synthesis shares the XORs of a decode into one chain through every bit (seven
-LUT levels for 13 bits), which was the slowest ``sys_clk`` path of the
-latency buffer. A 24-bit decode is now three LUT levels deep and costs about
-twice the LUTs of the chain. The latency of ``gray_sync`` is unchanged.
+built in steps of four bits, and each XOR of a step is a module of its own
+(``gray_xor``) that synthesis keeps. Left alone, synthesis shares the XORs of
+a decode into one chain through the bits. Kept nets between the steps were
+not enough in the whole design, where the 16-bit accept count decodes came
+out eight LUT levels deep and were the slowest ``sys_clk`` path of a grade 8
+layout of c4fbb8c (seed 6, 122.87 MHz). A 16-bit decode is now two LUT
+levels deep, a 24-bit decode three, and each costs about twice the LUTs of
+the chain. The latency of ``gray_sync`` is unchanged.
 
 The four 24-bit event counts of the host side (``dispatched_to_fit``,
 ``dispatched_to_sys``, ``lost_to_sys`` and ``finished_to_sys``) also register

@@ -78,13 +78,14 @@ with three area changes merged since, the host side (2de2bf9), the seed array
 (add1dcc) and the fit engine (dde8a5f), which change nothing seen at any
 unit's ports, a new port A intake (e140cb4), which hands primitives two
 cycles later to the packer, and the merger and grouper repairs merged at
-7a01763 (tables below). The flow gained three netlist steps for placement
-(33bef17, 9c0bda0; doc/floorplan.rst, section Netlist for placement).
+7a01763 (tables below), and a Gray decode built from kept XORs (20b49b0),
+which has not been laid out. The flow gained three netlist steps for
+placement (33bef17, 9c0bda0; doc/floorplan.rst, section Netlist for
+placement) and a fixed site for the accept line's first register (c4fbb8c).
 Together they take the whole design from 73,095 logic cells (87%) on cf15a11
 to 64,565 (77%) on dde8a5f. Place and route of these stages is in the
-sections Layouts of 33bef17 and dde8a5f, Layouts of the port A intake and
-Layout of 7a01763
-below.
+sections Layouts of 33bef17 and dde8a5f, Layouts of the port A intake,
+Layout of 7a01763 and Layout of c4fbb8c below.
 
 Repairs since d372513, each with a test that fails on d372513 and passes on
 cf15a11 (`make test` on cf15a11 and on 9ca5067, which only merges two tests'
@@ -295,6 +296,26 @@ placer, eight seeds side by side:
   smoke test (403 primitives bit-exact), the four-state run and the seed
   array's netlist run.
 
+Layout of c4fbb8c (runs/pnr_routing.md, section Commit c4fbb8c), the
+netlist of 7a01763 with the accept line's first register fixed next to its
+pin, from `make full-pnr` on a clean checkout, seeds 1 to 8 on grade 8 and
+1 to 10 on grade 7:
+
+- Grade 8 seed 6 routed after 12,830 s and misses sys_clk (122.87 MHz) and
+  group_clk (97.28), with fit_clk 86.45 and no hold violation. Its crossing
+  check passes all 67 rows, the accept line with 0.40 ns against 3 ns.
+- Grade 7 seed 7 routed after 13,052 s and misses sys_clk (111.89) and
+  group_clk (94.80), with fit_clk 76.23 and no hold violation. It is the
+  first routed grade 7 layout of the second release RTL with the heap
+  placer.
+- Seven seeds stalled in the heap placer's first iteration and were
+  stopped, and four reached the stage limit of 16,200 s in router1.
+- The worst paths are the Gray decode of the accept counts into sys_clk
+  (eight LUT levels, mended in 20b49b0, which has not been laid out), the
+  host side's sys_clk reset copy spread over the die, and the grouper's close
+  decision into registers placed at an engine queue.
+- The release simulations pass again on 7ecbdfa (RTL of 7a01763).
+
 Release 1.0 (grade 8) is 381b41e. `make full` from a clean checkout of it
 with an empty build folder meets every clock with no hold violation on the
 committed seed 1 and on seeds 2 and 4 (sys_clk 134.59, 132.43 and 138.95
@@ -479,23 +500,25 @@ another netlist than the whole design's:
 
 Missed targets:
 
-- No layout of the repaired RTL is signed off on either grade. On 7a01763,
-  laid out with the heap placer (runs/pnr_routing.md, section Commit
-  7a01763), grade 8 seed 2 meets every clock and hold and its bitstream
-  packs, but the committed seed 1 did not get past the heap placer's first
-  analytic iteration in 54 minutes, and the crossing check fails the accept
-  line: 4.54 ns from the pin to the first synchronizer stage against the
-  3 ns of the interface budget, because the placer put that register 44
-  columns and 43 rows from the pin. Grade 7 has no routed layout of 7a01763 yet. A region next to the
-  pin for the synchronizer left the heap placer without a legal place for
-  its second stage (one placement-only run), so the next layout needs a
-  larger region or the pin's input register, and a committed seed that the
-  heap placer legalises. Before the
-  heap placer, the static placer's committed seed 1 had not finished on any
-  netlist since cf15a11, and its finished runs of 33bef17 to e140cb4 missed
-  sys_clk (94.60 to 119.98 MHz) on cells of one unit placed far apart
-  (sections Commits 33bef17 and dde8a5f, and Commits ae4a63d, d8e01a2 and
-  e140cb4).
+- No layout of the repaired RTL is signed off on either grade. On 7a01763
+  grade 8 seed 2 met every clock but failed the accept line's crossing
+  bound (runs/pnr_routing.md, section Commit 7a01763). c4fbb8c fixes that
+  register next to its pin, and its routed grade 8 seed 6 passes every
+  crossing row but misses sys_clk (122.87 MHz) and group_clk (97.28). Its
+  grade 7 seed 7 misses sys_clk (111.89) and group_clk (94.80) and meets
+  fit_clk (76.23). The causes (section Commit c4fbb8c) are a Gray decode
+  that synthesis chained to eight LUT levels (mended in 20b49b0 and not yet
+  laid out), the host side's sys_clk reset copy driving loads across the
+  die, and the grouper's close decision into queue registers placed next to
+  their engines. The last two have no fix yet. The heap placer stalls in
+  its first iteration on seeds 1 and 4 of grade 8 and 1 to 4 and 6 of grade
+  7, so the committed seed (the first of `SEEDS` in flow/flow.mk, still 1)
+  has no layout on either grade, and router1 takes 3.5 h or more, so four
+  seeds reached the 16,200 s stage limit. Before the heap placer, the static
+  placer's committed seed 1 had not finished on any netlist since cf15a11,
+  and its finished runs of 33bef17 to e140cb4 missed sys_clk (94.60 to
+  119.98 MHz) on cells of one unit placed far apart (sections Commits
+  33bef17 and dde8a5f, and Commits ae4a63d, d8e01a2 and e140cb4).
 - group_clk is missed on seed 3 of 381b41e (92.58 MHz against 100): the
   latency buffer's slot mark drives the reset of a FIFO data register across
   the die (9.04 ns of routing). The sign-off rule holds on seeds 1, 2 and 4.

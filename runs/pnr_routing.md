@@ -886,6 +886,74 @@ diagnostic) went from 136,702 overused wires at iteration 1 to 43,813 at
 iteration 6 and back up to 50,523 at iteration 9, and was stopped, as on
 the static placements before (section Routing without the floorplan).
 
+## Commit c4fbb8c: accept register at its pin
+
+c4fbb8c lays out the netlist of 7a01763 again (synthesis reused, same
+content) with one change to the floorplan: the register that the accept
+pin's input buffer feeds is fixed on the nearest flip-flop site, X124/Y92
+next to the pin at X126/Y92. `make full-pnr` ran from a clean checkout on
+both grades with the heap placer, seeds 1 to 8 on grade 8 and 1 to 10 on
+grade 7, up to twelve side by side.
+
+The heap placer again stayed in its first analytic iteration on some seeds:
+grade 8 seeds 1 and 4 and grade 7 seeds 1, 2, 3, 4 and 6, for 30 to 50
+minutes, while the other seeds needed 77 to 531 s for that iteration.
+Grade 7 seeds 1 to 4 were started a second time with `OMP_NUM_THREADS=2`
+and `OMP_WAIT_POLICY=passive`, and stayed there again for 15 minutes, so
+the stall goes with the seed and not with the number of runs beside it. All
+of these were stopped.
+
+| Run | Router1 | fit_clk | group_clk | sys_clk | hold violations |
+|---|---|---|---|---|---|
+| grade 8 seed 6 | 12,830 s | 86.45 | 97.28 | 122.87 | 0 |
+| grade 7 seed 7 | 13,052 s | 76.23 | 94.80 | 111.89 | 0 |
+| required | | 75 | 100 | 125 | |
+
+The other clocks are met, on grade 8 seed 6 link_clk 125.09 to 134.99,
+exp_clk 138.68, eth_a_rxc 201.65 and eth_b_rxc 185.43, and on grade 7 seed
+7 link_clk 108.62 to 111.04, exp_clk 113.68, eth_a_rxc 144.28 and
+eth_b_rxc 164.61 MHz. Grade 7 seed 7 is the first routed grade 7 layout
+of the second release RTL with the heap placer. Grade 8 seeds 2, 3 and 5 and grade 7
+seed 5 reached the stage limit of 16,200 s in router1 with 37,813, 40,216,
+2,543 and 13,712 arcs left at their last router1 report. The machine was shared with the release
+simulations and a test run during that time.
+
+The crossing check of grade 8 seed 6 passes all 67 rows. The accept line
+now arrives in 0.40 ns against the 3 ns of its budget:
+
+```
+accept pin         exp_clk        accept line        1      0.40         3  pass
+```
+
+The worst paths of the two routed seeds:
+
+- sys_clk, grade 8 seed 6: the Gray decode of the CRC error count into
+  sys_clk, eight LUT levels in a chain (1.84 ns logic, 6.30 ns routing).
+  The decode is meant to be two levels deep, but synthesis shared its XORs
+  across the bits in the whole design. The 24-bit timebase decodes were
+  seven levels deep and the staged host decodes four. 20b49b0 makes each
+  XOR a kept module, and the decodes come out two and three levels deep.
+- sys_clk, grade 7 seed 7: the host side's copy of the sys_clk reset, whose
+  register was placed at (40,2) while its loads lie between (35,81) and
+  (120,47), 6.83 ns of routing on one net.
+- group_clk, both seeds: the grouper's close decision into the hit write
+  and close selects of an engine queue, whose registers were placed next to
+  that queue, for example from (55,76) through (38,51) to (42,24) on grade 8
+  seed 6 (1.48 ns logic, 8.81 ns routing).
+
+```
+grade 8 seed 6, group_clk
+   routing  3.19  3.58 Net grouping.dispatcher.best_room_LUT4_D_A[1] (17,49) -> (55,77)
+   routing  2.45  7.74 Net grouping.grouper.close_event (55,76) -> (38,51)
+   routing  2.06  9.98 Net grouping.grouper.close_event_LUT4_Z_A_LUT4_B_Z[1] (38,51) -> (42,24)
+  1.48 ns logic, 8.81 ns routing
+```
+
+The release simulations passed again on 7ecbdfa, whose RTL is that of
+7a01763: line coverage 96.0% (5,499 of 5,729 lines), `tb-top-long`,
+`tb-top-sustained` and the seed array netlist run, with the netlist smoke
+test and the four-state run reused from 7a01763 (same inputs).
+
 ## Not finished
 
 Commit 4011039 (merger hit queue head in a register, frame buffer Gray
