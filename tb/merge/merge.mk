@@ -21,12 +21,14 @@ MERGE_TB_BIN := $(UNIT_BUILD)/merge/Vmerge_unit
 
 .PHONY: tb-merge tb-merge-planted
 
+# The bench reads registers of link_queue by their flattened names, so every
+# module is inlined (--inline-mult -1), whatever its size.
 # Verilator's own make does not relink when only the model library changed,
 # so the old binary is removed first.
 $(MERGE_TB_BIN): $(MERGE_TB_RTL) $(MERGE_TB_SRC) $(wildcard tb/common/*.h) $(MODEL_LIB)
 	@mkdir -p $(UNIT_BUILD)/merge
 	@rm -f $@
-	$(VERILATOR) --cc --exe $(UNIT_VFLAGS) --top-module merge_unit \
+	$(VERILATOR) --cc --exe $(UNIT_VFLAGS) --inline-mult -1 --top-module merge_unit \
 	  --Mdir $(UNIT_BUILD)/merge -CFLAGS "$(UNIT_CFLAGS)" \
 	  $(MERGE_TB_RTL) $(abspath $(MERGE_TB_SRC)) $(abspath $(MODEL_LIB)) -o Vmerge_unit
 
@@ -55,7 +57,7 @@ tb-merge-planted: $(MERGE_TB_BIN)
 	sed "s/assign q_full *= queue_rst || full || lost;/assign q_full = full;/" rtl/merge/link_queue.sv > $(MERGE_PLANTED_DIR)/link_queue.sv
 	! cmp -s rtl/merge/link_queue.sv $(MERGE_PLANTED_DIR)/link_queue.sv
 	@rm -f $(MERGE_PLANTED_DIR)/Vmerge_unit
-	$(VERILATOR) --cc --exe $(UNIT_VFLAGS) --top-module merge_unit \
+	$(VERILATOR) --cc --exe $(UNIT_VFLAGS) --inline-mult -1 --top-module merge_unit \
 	  --Mdir $(MERGE_PLANTED_DIR) -CFLAGS "$(UNIT_CFLAGS)" \
 	  $(MERGE_PLANTED_RTL) $(abspath $(MERGE_TB_SRC)) $(abspath $(MODEL_LIB)) -o Vmerge_unit
 	$(MERGE_PLANTED_DIR)/Vmerge_unit --seed $(UNIT_SEED) header_race group_reset queue_full > $(MERGE_PLANTED_DIR)/planted.log; \
@@ -83,7 +85,7 @@ tb-merge-planted-resets: $(MERGE_TB_BIN)
 	  rtl/merge/link_queue.sv > $(MERGE_RESET_DIR)/link_queue.sv
 	! cmp -s rtl/merge/link_queue.sv $(MERGE_RESET_DIR)/link_queue.sv
 	@rm -f $(MERGE_RESET_DIR)/Vmerge_unit
-	$(VERILATOR) --cc --exe $(UNIT_VFLAGS) --top-module merge_unit \
+	$(VERILATOR) --cc --exe $(UNIT_VFLAGS) --inline-mult -1 --top-module merge_unit \
 	  --Mdir $(MERGE_RESET_DIR) -CFLAGS "$(UNIT_CFLAGS)" \
 	  $(MERGE_RESET_RTL) $(abspath $(MERGE_TB_SRC)) $(abspath $(MODEL_LIB)) -o Vmerge_unit
 	$(MERGE_RESET_DIR)/Vmerge_unit --seed $(UNIT_SEED) channel_map link_reset_commit > $(MERGE_RESET_DIR)/planted.log; \
