@@ -304,16 +304,17 @@ pin, from `make full-pnr` on a clean checkout, seeds 1 to 8 on grade 8 and
 - Grade 8 seed 6 routed after 12,830 s and misses sys_clk (122.87 MHz) and
   group_clk (97.28), with fit_clk 86.45 and no hold violation. Its crossing
   check passes all 67 rows, the accept line with 0.40 ns against 3 ns.
-- Grade 7 seed 7 routed after 13,052 s and misses sys_clk (111.89) and
-  group_clk (94.80), with fit_clk 76.23 and no hold violation. It is the
-  first routed grade 7 layout of the second release RTL with the heap
-  placer.
+- Grade 7 seeds 7 and 8 routed after 13,052 and 13,800 s and miss sys_clk
+  (111.89 and 123.40) and group_clk (94.80 and 90.79), with fit_clk 76.23
+  and 76.59 and no hold violation. They are the first routed grade 7
+  layouts of the second release RTL with the heap placer.
 - Seven seeds stalled in the heap placer's first iteration and were
   stopped, and four reached the stage limit of 16,200 s in router1.
 - The worst paths are the Gray decode of the accept counts into sys_clk
   (eight LUT levels, mended in 20b49b0, which has not been laid out), the
-  host side's sys_clk reset copy spread over the die, and the grouper's close
-  decision into registers placed at an engine queue.
+  host side's sys_clk reset copy and register protocol spread over the die,
+  and, on all three seeds, the grouper's close decision into registers
+  placed at an engine queue.
 - The release simulations pass again on 7ecbdfa (RTL of 7a01763).
 
 Release 1.0 (grade 8) is 381b41e. `make full` from a clean checkout of it
@@ -505,12 +506,13 @@ Missed targets:
   bound (runs/pnr_routing.md, section Commit 7a01763). c4fbb8c fixes that
   register next to its pin, and its routed grade 8 seed 6 passes every
   crossing row but misses sys_clk (122.87 MHz) and group_clk (97.28). Its
-  grade 7 seed 7 misses sys_clk (111.89) and group_clk (94.80) and meets
-  fit_clk (76.23). The causes (section Commit c4fbb8c) are a Gray decode
+  grade 7 seeds 7 and 8 miss sys_clk (111.89 and 123.40) and group_clk
+  (94.80 and 90.79) and meet fit_clk (76.23 and 76.59). The causes (section Commit c4fbb8c) are a Gray decode
   that synthesis chained to eight LUT levels (mended in 20b49b0 and not yet
-  laid out), the host side's sys_clk reset copy driving loads across the
-  die, and the grouper's close decision into queue registers placed next to
-  their engines. The last two have no fix yet. The heap placer stalls in
+  laid out), the host side's sys_clk reset copy and register protocol
+  with loads across the die, and, on all three seeds, the grouper's close
+  decision into queue registers placed next to their engines. The last two
+  have no fix yet. The heap placer stalls in
   its first iteration on seeds 1 and 4 of grade 8 and 1 to 4 and 6 of grade
   7, so the committed seed (the first of `SEEDS` in flow/flow.mk, still 1)
   has no layout on either grade, and router1 takes 3.5 h or more, so four
