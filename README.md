@@ -304,18 +304,22 @@ pin, from `make full-pnr` on a clean checkout, seeds 1 to 8 on grade 8 and
 - Grade 8 seed 6 routed after 12,830 s and misses sys_clk (122.87 MHz) and
   group_clk (97.28), with fit_clk 86.45 and no hold violation. Its crossing
   check passes all 67 rows, the accept line with 0.40 ns against 3 ns.
-- Grade 7 seeds 7 and 8 routed after 13,052 and 13,800 s and miss sys_clk
-  (111.89 and 123.40) and group_clk (94.80 and 90.79), with fit_clk 76.23
-  and 76.59 and no hold violation. They are the first routed grade 7
-  layouts of the second release RTL with the heap placer.
+- Grade 7 seeds 7, 8 and 10 routed after 13,052 to 13,841 s and miss
+  sys_clk (111.89, 123.40 and 112.70) and group_clk (94.80, 90.79 and
+  94.43), with no hold violation. fit_clk is met on seeds 7 and 8 (76.23
+  and 76.59) and missed on seed 10 (73.13). They are the first routed grade
+  7 layouts of the second release RTL with the heap placer.
 - Seven seeds stalled in the heap placer's first iteration and were
   stopped, and four reached the stage limit of 16,200 s in router1.
 - The worst paths are the Gray decode of the accept counts into sys_clk
   (eight LUT levels, mended in 20b49b0, which has not been laid out), the
   host side's sys_clk reset copy and register protocol spread over the die,
-  and, on all three seeds, the grouper's close decision into registers
+  and, on all four seeds, the grouper's close decision into registers
   placed at an engine queue.
 - The release simulations pass again on 7ecbdfa (RTL of 7a01763).
+- `.ci/run` on a clean clone of 0648451, with the Gray decode of 20b49b0,
+  with an empty HOME: 53 passed, 0 failed in 20 min 48 s, beside four
+  place-and-route runs.
 
 Release 1.0 (grade 8) is 381b41e. `make full` from a clean checkout of it
 with an empty build folder meets every clock with no hold violation on the
@@ -506,13 +510,14 @@ Missed targets:
   bound (runs/pnr_routing.md, section Commit 7a01763). c4fbb8c fixes that
   register next to its pin, and its routed grade 8 seed 6 passes every
   crossing row but misses sys_clk (122.87 MHz) and group_clk (97.28). Its
-  grade 7 seeds 7 and 8 miss sys_clk (111.89 and 123.40) and group_clk
-  (94.80 and 90.79) and meet fit_clk (76.23 and 76.59). The causes (section Commit c4fbb8c) are a Gray decode
+  grade 7 seeds 7, 8 and 10 miss sys_clk (111.89 to 123.40) and group_clk
+  (90.79 to 94.80), and seed 10 also fit_clk (73.13). The causes (section Commit c4fbb8c) are a Gray decode
   that synthesis chained to eight LUT levels (mended in 20b49b0 and not yet
   laid out), the host side's sys_clk reset copy and register protocol
-  with loads across the die, and, on all three seeds, the grouper's close
-  decision into queue registers placed next to their engines. The last two
-  have no fix yet. The heap placer stalls in
+  with loads across the die, an engine's result valid into the builder's
+  arbiter on grade 7 seed 10, and, on all four seeds, the grouper's close
+  decision into queue registers placed next to their engines. These have no
+  fix yet. The heap placer stalls in
   its first iteration on seeds 1 and 4 of grade 8 and 1 to 4 and 6 of grade
   7, so the committed seed (the first of `SEEDS` in flow/flow.mk, still 1)
   has no layout on either grade, and router1 takes 3.5 h or more, so four

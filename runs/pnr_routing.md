@@ -908,14 +908,16 @@ of these were stopped.
 | grade 8 seed 6 | 12,830 s | 86.45 | 97.28 | 122.87 | 0 |
 | grade 7 seed 7 | 13,052 s | 76.23 | 94.80 | 111.89 | 0 |
 | grade 7 seed 8 | 13,800 s | 76.59 | 90.79 | 123.40 | 0 |
+| grade 7 seed 10 | 13,841 s | 73.13 | 94.43 | 112.70 | 0 |
 | required | | 75 | 100 | 125 | |
 
 The other clocks are met, on grade 8 seed 6 link_clk 125.09 to 134.99,
 exp_clk 138.68, eth_a_rxc 201.65 and eth_b_rxc 185.43, and on grade 7 seed
 7 link_clk 108.62 to 111.04, exp_clk 113.68, eth_a_rxc 144.28 and
 eth_b_rxc 164.61 MHz, and on seed 8 link_clk 106.72 to 113.79, exp_clk
-141.82, eth_a_rxc 168.35 and eth_b_rxc 163.32 MHz. Grade 7 seeds 7 and 8
-are the first routed grade 7 layouts of the second release RTL with the
+141.82, eth_a_rxc 168.35 and eth_b_rxc 163.32 MHz, and on seed 10 link_clk
+102.91 to 111.07, exp_clk 121.83, eth_a_rxc 188.15 and eth_b_rxc 144.89
+MHz. Grade 7 seeds 7, 8 and 10 are the first routed grade 7 layouts of the second release RTL with the
 heap placer. Grade 8 seeds 2, 3 and 5 and grade 7
 seed 5 reached the stage limit of 16,200 s in router1 with 37,813, 40,216,
 2,543 and 13,712 arcs left at their last router1 report. The machine was shared with the release
@@ -936,13 +938,16 @@ The worst paths of the two routed seeds:
   across the bits in the whole design. The 24-bit timebase decodes were
   seven levels deep and the staged host decodes four. 20b49b0 makes each
   XOR a kept module, and the decodes come out two and three levels deep.
-- sys_clk, grade 7 seed 7: the host side's copy of the sys_clk reset, whose
-  register was placed at (40,2) while its loads lie between (35,81) and
-  (120,47), 6.83 ns of routing on one net.
+- sys_clk, grade 7 seeds 7 and 10: the host side's copy of the sys_clk
+  reset, whose register was placed at (40,2) while its loads lie between
+  (35,81) and (120,47), 6.83 ns of routing on one net (5.89 ns from (50,4)
+  on seed 10).
+- fit_clk, grade 7 seed 10: engine 1's result valid into the builder's
+  arbiter, (23,32) to (23,57) (2.96 ns logic, 10.72 ns routing).
 - sys_clk, grade 7 seed 8: the host's register protocol into the port B
   receive buffer's reader, (67,44) to (40,62) and back to (63,48) (1.29 ns
   logic, 6.81 ns routing).
-- group_clk, all three seeds: the grouper's close decision into the hit write
+- group_clk, all four seeds: the grouper's close decision into the hit write
   and close selects of an engine queue, whose registers were placed next to
   that queue, for example from (55,76) through (38,51) to (42,24) on grade 8
   seed 6 (1.48 ns logic, 8.81 ns routing).
