@@ -310,7 +310,9 @@ pin, from `make full-pnr` on a clean checkout, seeds 1 to 8 on grade 8 and
   and 76.59) and missed on seed 10 (73.13). They are the first routed grade
   7 layouts of the second release RTL with the heap placer.
 - Seven seeds stalled in the heap placer's first iteration and were
-  stopped, and four reached the stage limit of 16,200 s in router1.
+  stopped, and four reached the stage limit of 16,200 s in router1. Grade 8
+  seeds 7 and 8 and grade 7 seed 9 were still in router1 at the time of this
+  README, with 8,242 to 17,845 arcs left.
 - The worst paths are the Gray decode of the accept counts into sys_clk
   (eight LUT levels, mended in 20b49b0, which has not been laid out), the
   host side's sys_clk reset copy and register protocol spread over the die,

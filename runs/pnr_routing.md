@@ -920,7 +920,10 @@ eth_b_rxc 164.61 MHz, and on seed 8 link_clk 106.72 to 113.79, exp_clk
 MHz. Grade 7 seeds 7, 8 and 10 are the first routed grade 7 layouts of the second release RTL with the
 heap placer. Grade 8 seeds 2, 3 and 5 and grade 7
 seed 5 reached the stage limit of 16,200 s in router1 with 37,813, 40,216,
-2,543 and 13,712 arcs left at their last router1 report. The machine was shared with the release
+2,543 and 13,712 arcs left at their last router1 report. At the time of
+this record grade 8 seeds 7 and 8 had 8,917 and 8,242 arcs left after about
+15,100 s of router1, a few minutes before the same limit, and grade 7 seed
+9 had 17,845 after 14,015 s. The machine was shared with the release
 simulations and a test run during that time.
 
 The crossing check of grade 8 seed 6 passes all 67 rows. The accept line
