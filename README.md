@@ -513,15 +513,15 @@ Missed targets:
   register next to its pin, and its routed grade 8 seed 6 passes every
   crossing row but misses sys_clk (122.87 MHz) and group_clk (97.28). Its
   grade 7 seeds 7, 8 and 10 miss sys_clk (111.89 to 123.40) and group_clk
-  (90.79 to 94.80), and seed 10 also fit_clk (73.13). The causes (section Commit c4fbb8c) are a Gray decode
-  that synthesis chained to eight LUT levels (mended in 20b49b0 and not yet
-  laid out), the host side's sys_clk reset copy and register protocol
-  with loads across the die, an engine's result valid into the builder's
-  arbiter on grade 7 seed 10, and, on all four seeds, the grouper's close
-  decision into queue registers placed next to their engines. These have no
-  fix yet. The heap placer stalls in
-  its first iteration on seeds 1 and 4 of grade 8 and 1 to 4 and 6 of grade
-  7, so the committed seed (the first of `SEEDS` in flow/flow.mk, still 1)
+  (90.79 to 94.80), and seed 10 also fit_clk (73.13). The causes (section
+  Commit c4fbb8c) are a Gray decode that synthesis chained to eight LUT
+  levels (mended in 20b49b0 and not yet laid out), the host side's sys_clk
+  reset copy and register protocol with loads across the die, an engine's
+  result valid into the builder's arbiter on grade 7 seed 10, and, on all
+  four seeds, the grouper's close decision into queue registers placed next
+  to their engines. The last three have no fix yet. The heap placer stalls
+  in its first iteration on seeds 1 and 4 of grade 8 and 1 to 4 and 6 of
+  grade 7, so the committed seed (the first of `SEEDS` in flow/flow.mk, still 1)
   has no layout on either grade, and router1 takes 3.5 h or more, so four
   seeds reached the 16,200 s stage limit. Before the heap placer, the static
   placer's committed seed 1 had not finished on any netlist since cf15a11,
