@@ -696,12 +696,15 @@ column were added with the fixes.
        10.24 us.
      - medium
      - Fixed. A SOB for ``timer_next`` that is not due still starts the
-       timer once more than half of the links with a SOB sequence have
-       their latest SOB for that slot. The timer counts from the first such
-       SOB since the previous start, so board 3 is late in every slot. With
-       two links up both must agree, and a board behind the other one still
-       keeps the chain.
-     - tb-top-short ``boundary_event_board_behind``
+       timer once at least half of the links with a SOB sequence have
+       their latest SOB for that slot, and the vote is taken in every cycle
+       until a timer starts. The timer counts from the first such SOB since
+       the previous start, so board 3 is late in every slot, also when only
+       links 0 and 3 are up, and a link that goes down leaves the vote at
+       once. Boards running behind still keep the chain when they outnumber
+       the boards on time.
+     - tb-top-short ``boundary_event_board_behind`` and
+       ``boundary_event_two_links_behind``
    * - R5
      - Board 3 is one slot ahead, and its SOB comes exactly 440 cycles after
        the timer of the others' slot ``k`` started. It is due, so it starts

@@ -198,14 +198,20 @@ counter restarts at every start and at every SOB for the timer's slot that
 sets ``arrived`` while the timer runs, so it counts from the last SOB of that
 slot. Every healthy link's next SOB is then at least 3 cycles inside the
 limit, a cycle of crossing jitter included, whatever the skew between the
-boards. A SOB that is not due still starts the timer when more than half of
-the links with a SOB sequence (``seq_valid``) have their latest SOB for
-``timer_next``, this one counted. Each link's ``sob_last`` is compared with
+boards. A SOB that is not due still starts the timer when at least half of
+the links with a SOB sequence (``seq_valid``), and at least one, have their
+latest SOB for ``timer_next``. Each link's ``sob_last`` is compared with
 ``timer_next`` every cycle (``last_next``), and a SOB's own compare at the
 port stands in for it for the three cycles until ``sob_last`` has been
-compared. Such a start loads the timer with the cycles since the first
-in-sequence SOB for ``timer_next`` after the previous start (``first_count``),
-so it runs out at most ``late_limit`` after that SOB. The vote is not counted
+compared. The vote is taken in the cycle of a SOB for ``timer_next`` and in
+every later cycle while ``first_seen`` is set, so a link that goes down
+(``seq_valid`` falls) or the end of the previous timer can complete it. A
+cycle with an in-sequence SOB for another slot is left out, because the
+start takes that SOB's slot, and without such a SOB the start takes
+``timer_next``. A forget clears ``first_seen``. Such a start loads the timer
+with the cycles since the first in-sequence SOB for ``timer_next`` after the
+previous start (``first_count``), so it runs out at most ``late_limit`` after
+that SOB. The vote is not counted
 for three cycles after a start, while those compares still refer to the old
 ``timer_next``, and no start is asked for in the cycle after a start. A vote
 start loaded past the limit has its timer done two cycles later, which would

@@ -297,13 +297,13 @@ when no timer runs and one of the following holds:
 - its slot follows the slot of the previous timer (``timer_next``), and more
   than a slot period less the lateness limit plus 4 cycles has passed since
   the anchor (444 cycles at the defaults);
-- its slot is ``timer_next`` and more than half of the links with a SOB
-  sequence have their latest SOB for that slot, this one counted;
+- its slot is ``timer_next`` and at least half of the links with a SOB
+  sequence, and at least one, have their latest SOB for that slot (the vote);
 - no timer has started for a slot period plus the lateness limit.
 
 The anchor is the last SOB for the previous timer's slot that arrived while
-that timer ran, the one that started it included. A SOB that came before the
-timer started does not move it. Every healthy link sends its SOB of ``k + 1``
+that timer ran, or the start of that timer when none did. A SOB that came
+before the timer started does not move it. Every healthy link sends its SOB of ``k + 1``
 a slot period after its SOB of ``k``, give or take a cycle of crossing
 jitter, and that SOB was no later than the anchor. It therefore arrives at
 least 3 cycles inside the limit of any chained start, and a board that
@@ -316,19 +316,30 @@ The bursts of such a board are taken when the merge slot reaches their
 numbers before the timers of those slots have run out, and are dropped as
 late after that.
 
-A timer started by the vote counts from the first in-sequence SOB for its
-slot since the previous timer started. It ends at most the lateness limit
-after that SOB, and at once when that time has already passed. Every link
-whose latest SOB is for the slot counts as arrived. The vote keeps a board
-that runs behind the others from holding the chain. With board 3's SOBs
-3.3 us after each boundary, link 1's SOB at 0.42 us completes a vote of three
-of the four links, the timer counts from link 0's SOB at 0.30 us, and board 3
-is late in every slot, as the lateness rule says for a board beyond the
-limit. Because the vote needs more than half of the links, a board one slot
-ahead never wins it against healthy boards. The limit of the rule is that
-with two links up both must agree, so a board that runs behind the other one
-keeps the chain. A timer is never ended early, so the lateness limit must stay
-below a slot period.
+The vote is taken in every cycle from the first in-sequence SOB for
+``timer_next`` since the previous timer started until a timer starts, not
+only when a SOB arrives. A link that goes down leaves the vote, which can
+then pass without a new SOB, and a vote that passes while the previous timer
+still runs starts the timer when that timer ends. The loss of the last live
+link drops the pending first SOB. A timer started by the vote counts from
+that first SOB. It ends at most the lateness limit after that SOB, and at
+once when that time has already passed. Every link whose latest SOB is for
+the slot counts as arrived.
+
+The vote keeps a board that runs behind the others from holding the chain.
+With board 3's SOBs 3.3 us after each boundary, link 2's SOB at 0.35 us
+completes a vote of two of the four links, the timer counts from link 0's
+SOB at 0.30 us, and board 3 is late in every slot, as the lateness rule says
+for a board beyond the limit. With only links 0 and 3 up, link 0's SOB alone
+is half of the vote, so board 3 is late there too, and every slot is released
+at most the lateness limit after its first SOB. Only more boards running
+behind than on time keep the chain, and then link 0's SOB waits for them or
+until enough of them go down. A board one slot ahead needs at least as many
+votes as the healthy boards have, so it never wins against more healthy
+boards. Against a single healthy board it cannot be told from a board that
+runs behind, and the board whose SOB for the next slot comes first keeps the
+chain. A timer is never ended early, so the lateness limit must stay below a
+slot period.
 
 Every slot is stamped with the timebase at its first SOB from any link,
 whether that SOB starts a timer or not. A SOB counts when it is in sequence

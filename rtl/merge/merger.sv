@@ -201,15 +201,17 @@ module merger import rich_pkg::*; import merge_pkg::*; (
 
   // A timer starts for the slot after the previous timer's slot once more
   // than a slot period less the lateness limit plus DUE_MARGIN cycles has
-  // passed since the anchor, the last SOB for the previous timer's slot that
-  // came while that timer ran. Every healthy link's next SOB then comes at
-  // least DUE_MARGIN cycles inside the limit, against a cycle of crossing
+  // passed since the anchor, the previous start or the last SOB for its slot
+  // that came while that timer ran. Every healthy link's next SOB then comes
+  // at least DUE_MARGIN cycles inside the limit, against a cycle of crossing
   // jitter on each SOB. A SOB for the next slot that is not due still starts
-  // the timer once more than half of the links with a SOB sequence have their
-  // latest SOB for that slot. Such a timer counts from the first SOB for the
-  // slot since the previous start, so a board that runs behind cannot hold
-  // the chain. Any slot starts a timer once no timer has started for a slot
-  // period and the lateness limit, and none starts while another timer runs.
+  // the timer once at least half of the links with a SOB sequence have their
+  // latest SOB for that slot. The vote is taken in every cycle from that SOB
+  // on, so it can pass when a link goes down or when the previous timer ends.
+  // Such a timer counts from the first SOB for the slot since the previous
+  // start, so a board that runs behind cannot hold the chain. Any slot starts
+  // a timer once no timer has started for a slot period and the lateness
+  // limit, and none starts while another timer runs.
   //
   // The SOB compares take one cycle and their results are used in the next.
   // The sequence and timer compares are made on the SOB number at the port, a
@@ -225,7 +227,8 @@ module merger import rich_pkg::*; import merge_pkg::*; (
 
   // majority vote for timer_next
   logic [3:0]        vote_sob, for_next, for_timer, voter, match_next_q, match_next_q2, sob_q2;
-  logic              majority, vote_start_q, vote_ok, first_sob;
+  logic              majority, vote_start_q, vote_ok, first_sob, other_sob;
+  logic [2:0]        votes;
   logic              start_q, start_q2, start_q3;
 
   always_ff @(posedge clk or posedge rst)
@@ -277,9 +280,10 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       voter[i]       = seq_valid[i] || sob_q[i] || sob_in[i];
       for_next[i]    = sob_in[i] ? match_next[i] : sob_q[i] ? match_next_q[i] : sob_q2[i] ? match_next_q2[i] : last_next[i];
     end
-    majority = {3'(voter[0] && for_next[0]) + 3'(voter[1] && for_next[1]) +
-                3'(voter[2] && for_next[2]) + 3'(voter[3] && for_next[3]), 1'b0} >
-               4'(voter[0]) + 4'(voter[1]) + 4'(voter[2]) + 4'(voter[3]);
+    votes    = 3'(voter[0] && for_next[0]) + 3'(voter[1] && for_next[1]) +
+               3'(voter[2] && for_next[2]) + 3'(voter[3] && for_next[3]);
+    majority = votes != 3'd0 && {votes, 1'b0} >= 4'(voter[0]) + 4'(voter[1]) + 4'(voter[2]) + 4'(voter[3]);
+    other_sob = (in_sequence & ~match_next) != 4'b0000;
     first_sob = vote_sob != 4'b0000 && !first_seen;
 
     // The slot of a start is taken from the SOBs for timer_next first, which
@@ -308,12 +312,12 @@ module merger import rich_pkg::*; import merge_pkg::*; (
       starts_q     <= starts;
       sob_q        <= sob_in;
       sob_slot_q   <= sob_in_slot;
-      start_slot_q <= sob_in_slot[starter];
+      start_slot_q <= other_sob ? sob_in_slot[starter] : timer_next;
       match_next_q <= match_next;
       match_next_q2 <= match_next_q;
       sob_q2       <= sob_q;
       start_q3     <= start_q2;
-      vote_start_q <= vote_sob != 4'b0000 && majority && vote_ok;
+      vote_start_q <= (vote_sob != 4'b0000 || first_seen && !other_sob) && majority && vote_ok;
       start_q      <= start;
       start_q2     <= start_q;
     end
@@ -389,6 +393,7 @@ module merger import rich_pkg::*; import merge_pkg::*; (
         if (!keep_chain || !(finish_q ? timer_inside : final_inside)) final_valid <= 1'b0;
         ring_valid <= ring_valid & ring_keep;
         loose      <= 1'b1;
+        first_seen <= 1'b0;
       end
       // A finished slot is never past timer_next, so only the merge slot
       // bounds it. One that finished a cycle ago is still timer_slot.
