@@ -752,11 +752,13 @@ column were added with the fixes.
        link settings can stop the data path, and its table of unsafe values
        leaves this one out.
      - low
-     - Fixed for valid limits: the grouper's pause is 824 cycles plus the
-       limit, 1,463 cycles at 639, so an event that spans the boundary is
-       not cut. Open from 640 cycles: the register file still stores such a
-       limit as written, and the table of unsafe values leaves it out.
-     - tb-top-short ``boundary_event_long_limit``
+     - Fixed for valid limits: the grouper's pause is two slot periods,
+       the limit and 184 cycles of margin, 2,103 cycles at 639, so an event
+       that spans the boundary is not cut, also when a full burst follows a
+       light slot. Open from 640 cycles: the register file still stores such
+       a limit as written, and the table of unsafe values leaves it out.
+     - tb-top-short ``boundary_event_long_limit`` and
+       ``boundary_event_full_burst``
    * - R8
      - No fault was found in the pause rule. The cases worked were the 33 us
        ``sys_clk`` reset with an event open and its tail behind the stall, a

@@ -105,14 +105,19 @@ other event gets the next 16-bit event number (0 after ``group_rst``,
 wrapping), so event numbers come out in order and without gaps.
 
 An event closes when a hit outside its window arrives, or when no hit has
-arrived for a slot period, the lateness limit and 184 cycles of margin (1,024
-``group_clk`` cycles or 10.24 us at the default limit, 1,463 cycles at the
-largest valid limit of 639). The pause rule is needed because the last event
-before a quiet period would otherwise wait for the next hit. The merger's gap
-between two slots is at most a slot period and the lateness limit, so an
-event that spans a slot boundary is not cut by the pause in normal operation.
-A limit of 2,048 cycles or more, which is not valid, gives a pause of 4,096
-cycles.
+arrived for two slot periods, the lateness limit and 184 cycles of margin
+(1,664 ``group_clk`` cycles or 16.64 us at the default limit, 2,103 cycles at
+the largest valid limit of 639). The pause rule is needed because the last
+event before a quiet period would otherwise wait for the next hit. The pause
+must outlast the longest gap that the merger leaves between two slots in
+normal operation. A slot is released only once its last burst has committed,
+and a full burst takes a slot period on the pins. After a light slot, which
+is released soon after its SOBs, the next slot can therefore follow two slot
+periods and the lateness limit later, when one of its links sends a full
+burst with its SOB at the limit (14.8 us at the default limit). The margin
+covers the spread of the boards' delays and the commit of the last burst, so
+an event that spans a slot boundary is not cut by the pause. A limit of 2,048
+cycles or more, which is not valid, gives a pause of 4,096 cycles.
 
 The pause starts again in every cycle in which ``hit_stall`` is high, because
 a stall can hold the rest of an open event back for much longer. For example,

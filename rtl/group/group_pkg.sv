@@ -11,9 +11,9 @@ package group_pkg;
   localparam int META_ROOM  = 8;
 
   // An open event closes after this many cycles without a hit plus the
-  // lateness limit: a slot period of 640 cycles and a margin of 184, so
-  // 1,024 cycles at the default limit
-  localparam int PAUSE_CYCLES = 824;
+  // lateness limit: two slot periods of 640 cycles and a margin of 184, so
+  // 1,664 cycles at the default limit
+  localparam int PAUSE_CYCLES = 1464;
 
   typedef struct packed {
     logic [31:0] events;

@@ -233,9 +233,10 @@ module grouper
   always_ff @(posedge clk)
     window_room <= {1'b0, cfg.window} + 17'd1;
 
-  // The pause outlasts the merger's gap between two slots, a slot period and
-  // the lateness limit at most. A limit beyond any valid one gives the longest
-  // pause.
+  // The pause outlasts the merger's gap between two slots. After a light slot
+  // the next one can follow two slot periods and the lateness limit later,
+  // when one of its links sends a full burst at the limit. A limit beyond any
+  // valid one gives the longest pause.
   always_ff @(posedge clk)
     pause_last <= cfg.late_limit[15:11] != 5'd0 ? 12'hFFF : 12'(cfg.late_limit) + 12'(PAUSE_CYCLES - 1);
 

@@ -117,7 +117,7 @@ class GroupBench {
   // Runs until the input is taken and the idle close has passed.
   void run_dry(uint64_t limit_ps) {
     while (!input_.empty() && now_ < limit_ps) step();
-    run_until(std::min(limit_ps, now_ + 12 * kUs));
+    run_until(std::min(limit_ps, now_ + 20 * kUs));
   }
 
   std::vector<Accepted> accepted;
