@@ -153,10 +153,12 @@ open in the queue whose header is still to be written.
 
 The grouper addresses the queues one-hot, with a write, a reservation and a
 close select for each engine. The close request (commit or rollback) leaves
-the grouper one cycle ahead of its header word, and each queue registers it
-beside its own pointers. In the whole design the grouper is placed far from
-most of the queues, and this way every signal from the grouper reaches a queue
-register or block RAM port through a single LUT.
+the grouper one cycle ahead of its header word. Each queue registers every
+command and data word on its way in, beside its own pointers, and the close
+request once more before it moves them. In the whole design the grouper is
+placed far from most of the queues, so the route from the grouper to a queue
+runs from register to register, and no decision of the grouper has to reach
+a distant queue in the cycle in which it is made.
 
 Dispatch
 --------
@@ -167,20 +169,22 @@ closes in the same cycle. The free space of the eight queues is ranked in a
 registered tree that yields both the best queue and the runner-up, so the
 second choice is ready when the first one is excluded.
 
-The grouper takes a hit only while the best two queues both show at least 72
+The grouper takes a hit only while the best two queues both show at least 73
 free words and the metadata FIFO shows at least 8 free places, whatever the hit
 turns out to be. Otherwise the hit waits, and ``hit_ready`` falls once the
 input register and the buffer of two hits behind it are full. Taking the
 decision this way keeps the window test out of the path to the input buffer,
 at the cost of waiting a little earlier when the queues are nearly full.
 
-The free space used for the choice is up to six ``group_clk`` cycles old, and
-the read side is seen through a pointer synchronizer, so it is a lower bound.
-A queue that an event opens in had at least 71 free words six cycles before
-its first write, and at most one word per cycle can have been written or
-reserved since. The largest record takes 65 words, which leaves room, so a
-queue never fills while an event is open. The 72-word threshold is that bound
-rounded up.
+Each queue registers every command on its way in, next to its pointers,
+because the grouper can be placed far from some of the queues. The free
+space used for the choice is therefore up to seven ``group_clk`` cycles old,
+and the read side is seen through a pointer synchronizer, so it is a lower
+bound. A queue that an event opens in had at least 72 free words seven
+cycles before its first write, and at most one word per cycle can have been
+written or reserved since. The largest record takes 65 words, which leaves
+room, so a queue never fills while an event is open. The 73-word threshold
+is that bound rounded up.
 
 The choice depends on the timing of the read pointer crossing, so a testbench
 should not predict the engine of each event. What it can check is that every
@@ -339,7 +343,7 @@ next hit is kept in a register of its own, loaded by the skid buffer rules,
 and a simulation assertion checks that it always equals the next hit's.
 
 One more path was cut. The room flags of the queues (free space of at least
-72 words) are worked out beside the first merge of the ranking tree and
+73 words) are worked out beside the first merge of the ranking tree and
 carried along, so no compare follows the last merge. A new window setting now applies one cycle later, and the metadata FIFO shows a
 word one ``fit_clk`` cycle later (Clock and reset plan, section Dual-clock
 FIFO timing). No other decision moves by a cycle.

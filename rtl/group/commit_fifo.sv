@@ -60,29 +60,46 @@ module commit_fifo #(
   pointer_t wr_base, wr_base_step, wr_ptr_next, commit_next;
   logic     header_write, rollback;
 
-  // The close decision is registered here, next to the pointers, because the
-  // grouper that makes it can be placed far from the queue.
+  // Every command is registered here first, next to the pointers, because
+  // the grouper that issues it can be placed far from the queue. The close
+  // decision takes a second register, so it still leads its header by a cycle.
+  logic             write_q, reserve_q, close_q, close_commit_q;
+  logic [WIDTH-1:0] write_data_q, close_data_q;
+
   always_ff @(posedge wr_clk or posedge wr_side_rst)
     if (wr_side_rst) begin
-      header_write <= 1'b0;
-      rollback     <= 1'b0;
+      write_q        <= 1'b0;
+      reserve_q      <= 1'b0;
+      close_q        <= 1'b0;
+      close_commit_q <= 1'b0;
+      header_write   <= 1'b0;
+      rollback       <= 1'b0;
     end else begin
-      header_write <= close && close_commit;
-      rollback     <= close && !close_commit;
+      write_q        <= wr_en;
+      reserve_q      <= reserve;
+      close_q        <= close;
+      close_commit_q <= close_commit;
+      header_write   <= close_q && close_commit_q;
+      rollback       <= close_q && !close_commit_q;
     end
 
-  // wr_en and reserve never come together, and they pick the stepped pointer
-  // last, so that they pass one LUT on their way from the grouper.
+  always_ff @(posedge wr_clk) begin
+    write_data_q <= wr_data;
+    close_data_q <= close_data;
+  end
+
+  // A write and a reservation never come together, and they pick the stepped
+  // pointer last.
   assign wr_base      = rollback ? commit_ptr : wr_ptr;
   assign wr_base_step = wr_base + 1'b1;
-  assign wr_ptr_next  = (wr_en || reserve) ? wr_base_step : wr_base;
+  assign wr_ptr_next  = (write_q || reserve_q) ? wr_base_step : wr_base;
   assign commit_next  = header_write ? wr_ptr : commit_ptr;
 
   always_ff @(posedge wr_clk)
     if (header_write)
-      mem[commit_ptr[ADDR_BITS-1:0]] <= close_data;
-    else if (wr_en)
-      mem[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
+      mem[commit_ptr[ADDR_BITS-1:0]] <= close_data_q;
+    else if (write_q)
+      mem[wr_ptr[ADDR_BITS-1:0]] <= write_data_q;
 
   always_ff @(posedge wr_clk or posedge wr_side_rst)
     if (wr_side_rst) begin
@@ -157,9 +174,9 @@ module commit_fifo #(
   // write and reserve at once
   always @(posedge wr_clk)
     if (!wr_side_rst && reset_seen) begin
-      assert (!(header_write && wr_en))
+      assert (!(header_write && write_q))
         else $error("commit_fifo: header and data write in one cycle");
-      assert (!(wr_en && reserve))
+      assert (!(write_q && reserve_q))
         else $error("commit_fifo: data write and reservation in one cycle");
       assert ((wr_ptr_next - rd_ptr_in_wr) <= pointer_t'(DEPTH))
         else $error("commit_fifo: overrun");

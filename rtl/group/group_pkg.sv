@@ -5,9 +5,9 @@ package group_pkg;
   localparam int META_ADDR_BITS  = 4;
 
   // A queue takes a new event only with this much room: the header and 64
-  // hits, plus the six words that can be written while its free count is on
-  // its way through the selection pipeline.
-  localparam int EVENT_ROOM = 72;
+  // hits, plus the seven words that can be written while its free count is on
+  // its way through the queue's input register and the selection pipeline.
+  localparam int EVENT_ROOM = 73;
   localparam int META_ROOM  = 8;
 
   // An open event closes after this many cycles without a hit plus the
