@@ -154,11 +154,12 @@ open in the queue whose header is still to be written.
 The grouper addresses the queues one-hot, with a write, a reservation and a
 close select for each engine. The close request (commit or rollback) leaves
 the grouper one cycle ahead of its header word. Each queue registers every
-command and data word on its way in, beside its own pointers, and the close
-request once more before it moves them. In the whole design the grouper is
-placed far from most of the queues, so the route from the grouper to a queue
-runs from register to register, and no decision of the grouper has to reach
-a distant queue in the cycle in which it is made.
+command on its way in, beside its own pointers, and the close request once
+more before it moves them. The data and header words take one register
+shared by the eight queues, which feeds only block RAM ports. In the whole
+design the grouper is placed far from most of the queues, so the route from
+the grouper to a queue runs from register to register, and no decision of
+the grouper has to reach a distant queue in the cycle in which it is made.
 
 Dispatch
 --------

@@ -25,10 +25,17 @@ python3 scripts/pack_check.py "$out/pack.log"
 # The heap placer keeps each unit's cells together at 77% of the logic cells,
 # where the static placer's legaliser spread them over the die
 # (runs/pnr_routing.md, section The heap placer at 77%).
+#
+# The heap placer's default limit on legalisation attempts per cell is the
+# square of the cell count over 8, computed in a 32-bit int. From 122,607
+# cells to 131,072 the square wraps negative and the limit falls to 10,000,
+# which stops the placer on a cell it cannot yet place. The design has about
+# 122,700, so we ask for no limit, as the smaller designs got in effect.
 nextpnr-ecp5 $timing_option --85k --package CABGA554 --speed "$speed" \
   --json "$json" \
   --lpf constraints/rich.lpf \
   --pre-place flow/floorplan.py --placer heap --seed "$seed" \
+  --placer-heap-cell-placement-timeout 0 \
   --textcfg "$out/rich_top.config" \
   --report "$out/rich_top.report.json" --detailed-timing-report \
   --write "$out/rich_top.routed.json" \

@@ -2,8 +2,8 @@
 //
 // The writer appends words, reserves a place for a record header, and later
 // either writes the header into that place and commits, or rolls the write
-// pointer back to the last commit. The close request comes one cycle ahead of
-// its header word. Only the commit pointer crosses to the read side (in Gray
+// pointer back to the last commit. A data word comes a cycle after its write,
+// and a header word two cycles after its close request. Only the commit pointer crosses to the read side (in Gray
 // code), so a record becomes visible whole. A reset on either side flushes
 // both, with the writer seeing no free space and the reader empty.
 module commit_fifo #(
@@ -13,9 +13,9 @@ module commit_fifo #(
   input  logic                 wr_clk,
   input  logic                 wr_rst,
   input  logic                 wr_en,
-  input  logic [WIDTH-1:0]     wr_data,
+  input  logic [WIDTH-1:0]     wr_data,        // one cycle behind wr_en
   input  logic                 reserve,
-  input  logic                 close,          // one cycle ahead of close_data
+  input  logic                 close,          // two cycles ahead of close_data
   input  logic                 close_commit,
   input  logic [WIDTH-1:0]     close_data,
   output logic [ADDR_BITS:0]   wr_free,
@@ -61,10 +61,10 @@ module commit_fifo #(
   logic     header_write, rollback;
 
   // Every command is registered here first, next to the pointers, because
-  // the grouper that issues it can be placed far from the queue. The close
-  // decision takes a second register, so it still leads its header by a cycle.
-  logic             write_q, reserve_q, close_q, close_commit_q;
-  logic [WIDTH-1:0] write_data_q, close_data_q;
+  // the grouper that issues it can be placed far from the queue. The data
+  // words come a cycle later from a register shared by all queues, and the
+  // close decision takes a second register, so it meets its header word.
+  logic write_q, reserve_q, close_q, close_commit_q;
 
   always_ff @(posedge wr_clk or posedge wr_side_rst)
     if (wr_side_rst) begin
@@ -83,11 +83,6 @@ module commit_fifo #(
       rollback       <= close_q && !close_commit_q;
     end
 
-  always_ff @(posedge wr_clk) begin
-    write_data_q <= wr_data;
-    close_data_q <= close_data;
-  end
-
   // A write and a reservation never come together, and they pick the stepped
   // pointer last.
   assign wr_base      = rollback ? commit_ptr : wr_ptr;
@@ -97,9 +92,9 @@ module commit_fifo #(
 
   always_ff @(posedge wr_clk)
     if (header_write)
-      mem[commit_ptr[ADDR_BITS-1:0]] <= close_data_q;
+      mem[commit_ptr[ADDR_BITS-1:0]] <= close_data;
     else if (write_q)
-      mem[wr_ptr[ADDR_BITS-1:0]] <= write_data_q;
+      mem[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
 
   always_ff @(posedge wr_clk or posedge wr_side_rst)
     if (wr_side_rst) begin

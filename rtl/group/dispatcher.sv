@@ -67,20 +67,26 @@ module dispatcher
     return ranked;
   endfunction
 
-  // queues
+  // queues, with the data words a cycle behind their commands
   free_t [7:0] free;
   logic  [7:0] queue_flush;
+  logic [35:0] queue_data, queue_header;
+
+  always_ff @(posedge group_clk) begin
+    queue_data   <= write_data;
+    queue_header <= close_header;
+  end
 
   for (genvar e = 0; e < 8; e++) begin : queue
     commit_fifo #(.WIDTH(36), .ADDR_BITS(QUEUE_ADDR_BITS)) fifo (
       .wr_clk       (group_clk),
       .wr_rst       (group_rst),
       .wr_en        (write_select[e]),
-      .wr_data      (write_data),
+      .wr_data      (queue_data),
       .reserve      (reserve_select[e]),
       .close        (close_select[e]),
       .close_commit (close_commit),
-      .close_data   (close_header),
+      .close_data   (queue_header),
       .wr_free      (free[e]),
       .wr_flush     (queue_flush[e]),
       .rd_clk       (fit_clk),
