@@ -316,16 +316,18 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
   for (const auto& late : timing.late) forced_late.insert({late.link, late.slot});
 
   // An in-sequence SOB starts the lateness timer of its slot when no timer
-  // runs and one of three holds. Its slot follows the previous timer's slot
-  // and more than a slot period less the lateness limit plus the margin has
-  // passed since the anchor, the last SOB for the previous timer's slot that
-  // came while that timer ran. Or its slot follows and more than half of the
-  // links with a SOB sequence have their latest SOB for it, and the timer
-  // then counts from the first SOB for the slot since the previous start. Or
-  // no timer has started for a slot period and the lateness limit. Timers and
-  // first SOBs are kept per epoch, because the merger forgets them when every
-  // link has gone down, except those that it keeps from the merge slot to the
-  // slot after the last timer's while the chain is not stale.
+  // runs and its slot follows the previous timer's slot and more than a slot
+  // period less the lateness limit plus the margin has passed since the
+  // anchor, the last SOB for the previous timer's slot that came while that
+  // timer ran, or when no timer has started for a slot period and the
+  // lateness limit. From the first in-sequence SOB for the next slot after a
+  // start, a vote also starts it as soon as no timer runs and at least half of
+  // the links with a SOB sequence, and at least one, have their latest SOB for
+  // it. The vote is checked at every SOB, when a link goes down and when the
+  // running timer ends, and such a timer counts from that first SOB. Timers
+  // and first SOBs are kept per epoch, because the merger forgets them when
+  // every link has gone down, except those that it keeps from the merge slot
+  // to the slot after the last timer's while the chain is not stale.
   using EpochSlot = std::pair<int, uint32_t>;
   struct Timer {
     uint64_t origin_ps;  // counted from here
@@ -383,9 +385,60 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
       return true;
     };
 
+    auto start_timer = [&](int epoch, uint32_t slot, uint64_t origin_ps, uint64_t now) {
+      last = {origin_ps, now};
+      timer_start.insert({{epoch, slot}, last});
+      epoch_timers[epoch].push_back({now, slot});
+      started = true;
+      loose = false;
+      have_first = false;
+      last_epoch = epoch;
+      last_slot = slot;
+      anchor_ps = now;
+    };
+
+    // A vote start without a SOB of its own is anchored at the start itself.
+    auto try_vote = [&](uint64_t now) {
+      if (!have_first || (started && now < timer_end(last))) return;
+      const uint32_t next_slot = (last_slot + 1) & 0xFFFFFF;
+      int voters = 0, votes = 0;
+      for (int link = 0; link < kNumLinks; ++link)
+        if (voter(link, now)) {
+          ++voters;
+          votes += latest[link] == next_slot;
+        }
+      if (votes == 0 || 2 * votes < voters) return;
+      start_timer(last_epoch, next_slot, first_ps, now);
+    };
+
+    // links leave the vote when they go down
+    std::vector<uint64_t> leaves;
+    for (const auto& link : links)
+      for (const auto& outage : link.outages) leaves.push_back(outage.start_ps);
+    std::sort(leaves.begin(), leaves.end());
+
+    // a vote that passed while the previous timer ran starts it when that timer ends
+    uint64_t checked_ps = 0;
+    auto pass_time = [&](uint64_t now) {
+      if (started && have_first) {
+        const uint64_t end_ps = timer_end(last);
+        if (end_ps > checked_ps && end_ps <= now) try_vote(end_ps);
+      }
+      checked_ps = now;
+    };
+
+    size_t next_leave = 0;
     for (const auto& sob : timer_sobs) {
+      for (; next_leave < leaves.size() && leaves[next_leave] <= sob.sob_ps; ++next_leave) {
+        pass_time(leaves[next_leave]);
+        try_vote(leaves[next_leave]);
+      }
+      pass_time(sob.sob_ps);
+
+      // the forget drops a first SOB that no start has used
       if (started && sob.epoch != last_epoch) {
         uint64_t forget_ps = all_down[size_t(sob.epoch - 1)].first;
+        have_first = false;
         if (last.origin_ps + kSlotPs + late_ps > forget_ps) {
           carries[sob.epoch] = {forget_ps, (last_slot + 1) & 0xFFFFFF};
           loose = true;
@@ -401,36 +454,28 @@ MergeOutput merge_slots(std::array<ReceiverOutput, kNumLinks>& links, const Mode
       have_latest[sob.link] = true;
       latest[sob.link] = sob.slot;
       latest_ps[sob.link] = sob.sob_ps;
-      if (!sob.can_start) continue;
-
-      bool next = started && sob.slot == next_slot;
-      if (next && !have_first) {
-        have_first = true;
-        first_ps = sob.sob_ps;
-      }
-      if (started && sob.sob_ps < end_ps) continue;
-
-      int voters = 0, votes = 0;
-      for (int link = 0; link < kNumLinks; ++link)
-        if (voter(link, sob.sob_ps)) {
-          ++voters;
-          votes += latest[link] == next_slot;
+      if (sob.can_start) {
+        bool next = started && sob.slot == next_slot;
+        if (next && !have_first) {
+          have_first = true;
+          first_ps = sob.sob_ps;
         }
-      bool due = next && sob.sob_ps + late_ps > anchor_ps + kSlotPs + kDueMarginPs;
-      bool stale = !started || loose || sob.sob_ps >= last.origin_ps + kSlotPs + late_ps;
-      bool vote = next && 2 * votes > voters;
-      if (!due && !stale && !vote) continue;
-
-      last = {due || stale ? sob.sob_ps : first_ps, sob.sob_ps};
-      timer_start.insert({{sob.epoch, sob.slot}, last});
-      epoch_timers[sob.epoch].push_back({sob.sob_ps, sob.slot});
-      started = true;
-      loose = false;
-      have_first = false;
-      last_epoch = sob.epoch;
-      last_slot = sob.slot;
-      anchor_ps = sob.sob_ps;
+        if (!started || sob.sob_ps >= end_ps) {
+          bool due = next && sob.sob_ps + late_ps > anchor_ps + kSlotPs + kDueMarginPs;
+          bool stale = !started || loose || sob.sob_ps >= last.origin_ps + kSlotPs + late_ps;
+          if (due || stale) {
+            start_timer(sob.epoch, sob.slot, sob.sob_ps, sob.sob_ps);
+            continue;
+          }
+        }
+      }
+      try_vote(sob.sob_ps);
     }
+    for (; next_leave < leaves.size(); ++next_leave) {
+      pass_time(leaves[next_leave]);
+      try_vote(leaves[next_leave]);
+    }
+    pass_time(kNever);
   }
   auto is_late = [&](int link, const CommittedBurst& burst) {
     if (forced_late.count({link, burst.slot})) return true;

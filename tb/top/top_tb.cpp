@@ -2940,6 +2940,173 @@ tb::Register board_behind_boundary_test("boundary_event_board_behind", "short", 
   });
 });
 
+// Case text of slots on a 6.4 us grid from case time 0
+struct CaseText {
+  std::ostringstream text;
+
+  void burst(int64_t at_ns, int link, uint32_t slot, const std::string& rest) {
+    text << "at " << at_ns << " link " << link << " burst " << slot << " " << rest << "\n";
+  }
+  void line(const std::string& words) { text << words << "\n"; }
+};
+
+// Marker times of a run of slots, to show how far apart the merger released them
+void print_markers(const std::vector<MergedSlot>& merged, uint32_t first, uint32_t last) {
+  const MergedSlot* previous = nullptr;
+  for (auto& m : merged) {
+    if (m.slot < first || m.slot > last) continue;
+    std::printf("  slot %u marker at case time %.3f us", m.slot,
+                (double(m.time_ps) - double(case_pin_ps(0))) / double(kUs));
+    if (previous) std::printf(", %.3f us after slot %u", double(m.time_ps - previous->time_ps) / double(kUs),
+                              previous->slot);
+    std::printf("\n");
+    previous = &m;
+  }
+}
+
+// Slot 1502 holds only the first half of an event of 24 hits on links 0 to
+// 2, from 1502:63993 to 1503:5, and link 3 sends an empty burst. In 1503
+// link 3 sends a full burst of 254 single hits, 6.4 us on the pins, so 1503
+// is released only once that burst has committed, about 12.7 us after 1502.
+// The grouper must hold the event open across that gap and send it whole at
+// its opening hit. The other slots carry two events of 16 hits and a noise
+// hit each. In the variant with the longest valid lateness limit, link 3's
+// full burst starts 40 ns inside the limit and link 3 sends nothing after it.
+std::string full_burst_case(int late_limit, int64_t full_sob_ns, bool board_3_ends) {
+  constexpr uint32_t kFirst = 1500, kLight = 1502;
+  const int64_t delay[4] = {300, 420, 350, 500};
+  CaseText c;
+  c.line("late_limit " + std::to_string(late_limit));
+  for (uint32_t slot = kFirst; slot < kFirst + 6; slot++) {
+    const int64_t boundary = int64_t(slot - kFirst) * 6400;
+    for (int link = 0; link < 4; link++) {
+      if (link == 3 && board_3_ends && slot > kLight + 1) continue;
+      if (slot == kLight) {
+        static const char* head[4] = {"hits 0 times 63993 63995 63997 63999", "hits 0 times 63994 63996 63998 63999",
+                                      "hits 0 times 63993 63994 63996 63998", "hits 0"};
+        c.burst(boundary + delay[link], link, slot, head[link]);
+      } else if (slot == kLight + 1 && link < 3) {
+        static const char* tail[3] = {"hits 0 times 0 1 3 5", "hits 0 times 0 2 4 5", "hits 0 times 1 2 3 4"};
+        c.burst(boundary + delay[link], link, slot, tail[link]);
+      } else if (slot == kLight + 1) {
+        std::string singles = "hits 0 times";
+        for (int k = 0; k < 254; k++) singles += " " + std::to_string(100 + 251 * k);
+        c.burst(boundary + full_sob_ns, link, slot, singles);
+      } else {
+        c.burst(boundary + delay[link], link, slot, link == 0 ? "hits 8 times 30000" : "hits 8");
+      }
+    }
+  }
+  for (uint32_t slot = kFirst; slot < kFirst + 6; slot++)
+    c.line("expect slot " + std::to_string(slot) +
+           (board_3_ends && slot > kLight + 1 ? " damage x000 from 0 1 2" : " damage 0000 from 0 1 2 3"));
+  c.line("expect counter late_bursts 0");
+  c.line("expect counter old_headers 0");
+  c.line("expect order never goes back in slot");
+  return c.text.str();
+}
+
+bool run_full_burst_case(const Options& o, Checker& c, const char* name, int late_limit, int64_t full_sob_ns,
+                         bool board_3_ends) {
+  const std::string text = full_burst_case(late_limit, full_sob_ns, board_3_ends);
+  return run_model_case(o, c, name, text.c_str(), [](Spec& spec, Checker&) {
+    check_boundary_event(spec, {{1502, 63993}, 24, 12}, 70000);
+    auto expects = spec.merge_check;
+    spec.merge_check = [expects](Board& b, const std::vector<MergedSlot>& merged, Checker& checker) {
+      expects(b, merged, checker);
+      print_markers(merged, 1502, 1503);
+    };
+    return true;
+  });
+}
+
+tb::Register full_burst_boundary_test("boundary_event_full_burst", "short", [](const Options& o, Checker& c) {
+  return run_full_burst_case(o, c, "boundary_event_full_burst", 200, 500, false);
+});
+
+tb::Register full_burst_limit_boundary_test("boundary_event_full_burst_long_limit", "short",
+                                            [](const Options& o, Checker& c) {
+  return run_full_burst_case(o, c, "boundary_event_full_burst_long_limit", 639, 6650, true);
+});
+
+// Board 3 sends its SOBs 3.3 us (or 2.4 us) after each boundary, beyond the
+// 2 us limit. Links 1 and 2 lose their clocks for good at 8 us, and link 0
+// for 12 us, so board 3 alone starts the timers of 1402 and 1403. Link 0
+// rejoins at 1404 and is in sequence from 1405 on. With only links 0 and 3
+// up, link 0's SOB must win the vote alone, so from 1405 every slot is
+// released at most the limit after link 0's SOB and board 3 is late in it.
+// In 1408 board 3's clock stops 6.0 us after the boundary, before link 0's
+// SOB of 1409 at 6.7 us but less than the 1 us in which the receiver drops
+// link_up, so link 0 starts 1409 while link 3 still votes. An event of 24
+// hits on link 0 runs from 1408:63993 to 1409:5 and must leave whole.
+//
+// The release bound is the first SOB of the slot, the limit and 1 us, the
+// same allowance as boundary_event_board_behind for the SOB report and the
+// slot mark reaching the SRAM.
+std::string two_behind_case(int64_t board_3_ns) {
+  constexpr uint32_t kFirst = 1400, kBoundary = 1408;
+  CaseText c;
+  c.line("late_limit 200");
+  for (uint32_t slot = kFirst; slot < kFirst + 12; slot++) {
+    const int64_t boundary = int64_t(slot - kFirst) * 6400;
+    if (slot < kFirst + 2) {
+      c.burst(boundary + 300, 0, slot, "hits 4");
+      c.burst(boundary + 420, 1, slot, "hits 4");
+      c.burst(boundary + 350, 2, slot, "hits 4");
+    } else if (slot == kBoundary) {
+      c.burst(boundary + 300, 0, slot,
+              "hits 0 times 63993 63993 63994 63995 63995 63996 63997 63997 63998 63998 63999 63999");
+    } else if (slot == kBoundary + 1) {
+      c.burst(boundary + 300, 0, slot, "hits 12 times 0 0 1 1 2 2 3 3 4 4 5 5");
+    } else if (slot > kFirst + 3) {
+      c.burst(boundary + 300, 0, slot, "hits 4");
+    }
+    if (slot <= kBoundary) c.burst(boundary + board_3_ns, 3, slot, "hits 0");
+  }
+  c.line("at 8000 link 0 down");
+  c.line("at 8000 link 1 down");
+  c.line("at 8000 link 2 down");
+  c.line("at 20000 link 0 up");
+  c.line("at " + std::to_string(int64_t(kBoundary - kFirst) * 6400 + 6000) + " link 3 down");
+
+  c.line("expect slot 1400 damage 1000 from 0 1 2");
+  c.line("expect slot 1401 damage 1000 from 0 1 2");
+  c.line("expect slot 1402 damage 0111 from 3");
+  c.line("expect slot 1403 damage 0111 from 3");
+  c.line("expect slot 1404 damage x110 from 0");
+  for (uint32_t slot = kFirst + 5; slot < kFirst + 12; slot++)
+    c.line("expect slot " + std::to_string(slot) + " damage 1110 from 0");
+  for (uint32_t slot = kFirst + 5; slot <= kBoundary + 1; slot++)
+    c.line("expect slot " + std::to_string(slot) + " released before " +
+           std::to_string(int64_t(slot - kFirst) * 6400 + 300 + 2000 + 1000));
+  c.line("expect counter late_bursts 6");
+  c.line("expect counter old_headers 0");
+  c.line("expect order never goes back in slot");
+  return c.text.str();
+}
+
+bool run_two_behind_case(const Options& o, Checker& c, const char* name, int64_t board_3_ns) {
+  const std::string text = two_behind_case(board_3_ns);
+  return run_model_case(o, c, name, text.c_str(), [](Spec& spec, Checker&) {
+    check_boundary_event(spec, {{1408, 63993}, 24, 12}, 110000);
+    auto expects = spec.merge_check;
+    spec.merge_check = [expects](Board& b, const std::vector<MergedSlot>& merged, Checker& checker) {
+      expects(b, merged, checker);
+      print_markers(merged, 1404, 1410);
+    };
+    return true;
+  });
+}
+
+tb::Register two_behind_boundary_test("boundary_event_two_links_behind", "short", [](const Options& o, Checker& c) {
+  return run_two_behind_case(o, c, "boundary_event_two_links_behind", 3300);
+});
+
+tb::Register two_behind_near_boundary_test("boundary_event_two_links_behind_near", "short",
+                                           [](const Options& o, Checker& c) {
+  return run_two_behind_case(o, c, "boundary_event_two_links_behind_near", 2400);
+});
+
 }  // namespace
 
 int main(int argc, char** argv) {
