@@ -105,14 +105,19 @@ other event gets the next 16-bit event number (0 after ``group_rst``,
 wrapping), so event numbers come out in order and without gaps.
 
 An event closes when a hit outside its window arrives, or when no hit has
-arrived for a slot period, the lateness limit and 184 cycles of margin (1,024
-``group_clk`` cycles or 10.24 us at the default limit, 1,463 cycles at the
-largest valid limit of 639). The pause rule is needed because the last event
-before a quiet period would otherwise wait for the next hit. The merger's gap
-between two slots is at most a slot period and the lateness limit, so an
-event that spans a slot boundary is not cut by the pause in normal operation.
-A limit of 2,048 cycles or more, which is not valid, gives a pause of 4,096
-cycles.
+arrived for two slot periods, the lateness limit and 184 cycles of margin
+(1,664 ``group_clk`` cycles or 16.64 us at the default limit, 2,103 cycles at
+the largest valid limit of 639). The pause rule is needed because the last
+event before a quiet period would otherwise wait for the next hit. The pause
+must outlast the longest gap that the merger leaves between two slots in
+normal operation. A slot is released only once its last burst has committed,
+and a full burst takes a slot period on the pins. After a light slot, which
+is released soon after its SOBs, the next slot can therefore follow two slot
+periods and the lateness limit later, when one of its links sends a full
+burst with its SOB at the limit (14.8 us at the default limit). The margin
+covers the spread of the boards' delays and the commit of the last burst, so
+an event that spans a slot boundary is not cut by the pause. A limit of 2,048
+cycles or more, which is not valid, gives a pause of 4,096 cycles.
 
 The pause starts again in every cycle in which ``hit_stall`` is high, because
 a stall can hold the rest of an open event back for much longer. For example,
@@ -148,10 +153,12 @@ open in the queue whose header is still to be written.
 
 The grouper addresses the queues one-hot, with a write, a reservation and a
 close select for each engine. The close request (commit or rollback) leaves
-the grouper one cycle ahead of its header word, and each queue registers it
-beside its own pointers. In the whole design the grouper is placed far from
-most of the queues, and this way every signal from the grouper reaches a queue
-register or block RAM port through a single LUT.
+the grouper one cycle ahead of its header word. Each queue registers every
+command and data word on its way in, beside its own pointers, and the close
+request once more before it moves them. In the whole design the grouper is
+placed far from most of the queues, so the route from the grouper to a queue
+runs from register to register, and no decision of the grouper has to reach
+a distant queue in the cycle in which it is made.
 
 Dispatch
 --------
@@ -162,20 +169,22 @@ closes in the same cycle. The free space of the eight queues is ranked in a
 registered tree that yields both the best queue and the runner-up, so the
 second choice is ready when the first one is excluded.
 
-The grouper takes a hit only while the best two queues both show at least 72
+The grouper takes a hit only while the best two queues both show at least 73
 free words and the metadata FIFO shows at least 8 free places, whatever the hit
 turns out to be. Otherwise the hit waits, and ``hit_ready`` falls once the
 input register and the buffer of two hits behind it are full. Taking the
 decision this way keeps the window test out of the path to the input buffer,
 at the cost of waiting a little earlier when the queues are nearly full.
 
-The free space used for the choice is up to six ``group_clk`` cycles old, and
-the read side is seen through a pointer synchronizer, so it is a lower bound.
-A queue that an event opens in had at least 71 free words six cycles before
-its first write, and at most one word per cycle can have been written or
-reserved since. The largest record takes 65 words, which leaves room, so a
-queue never fills while an event is open. The 72-word threshold is that bound
-rounded up.
+Each queue registers every command on its way in, next to its pointers,
+because the grouper can be placed far from some of the queues. The free
+space used for the choice is therefore up to seven ``group_clk`` cycles old,
+and the read side is seen through a pointer synchronizer, so it is a lower
+bound. A queue that an event opens in had at least 72 free words seven
+cycles before its first write, and at most one word per cycle can have been
+written or reserved since. The largest record takes 65 words, which leaves
+room, so a queue never fills while an event is open. The 73-word threshold
+is that bound rounded up.
 
 The choice depends on the timing of the read pointer crossing, so a testbench
 should not predict the engine of each event. What it can check is that every
@@ -334,7 +343,7 @@ next hit is kept in a register of its own, loaded by the skid buffer rules,
 and a simulation assertion checks that it always equals the next hit's.
 
 One more path was cut. The room flags of the queues (free space of at least
-72 words) are worked out beside the first merge of the ranking tree and
+73 words) are worked out beside the first merge of the ranking tree and
 carried along, so no compare follows the last merge. A new window setting now applies one cycle later, and the metadata FIFO shows a
 word one ``fit_clk`` cycle later (Clock and reset plan, section Dual-clock
 FIFO timing). No other decision moves by a cycle.
