@@ -2969,9 +2969,11 @@ void print_markers(const std::vector<MergedSlot>& merged, uint32_t first, uint32
 // link 3 sends a full burst of 254 single hits, 6.4 us on the pins, so 1503
 // is released only once that burst has committed, about 12.7 us after 1502.
 // The grouper must hold the event open across that gap and send it whole at
-// its opening hit. The other slots carry two events of 16 hits and a noise
-// hit each. In the variant with the longest valid lateness limit, link 3's
-// full burst starts 40 ns inside the limit and link 3 sends nothing after it.
+// its opening hit. The other slots carry two events and a noise hit each,
+// with a hit more on link 0 in each event, so that no event but the two
+// halves of the boundary event can have 12 hits. In the variant with the
+// longest valid lateness limit, link 3's full burst starts 40 ns inside the
+// limit and link 3 sends nothing after it.
 std::string full_burst_case(int late_limit, int64_t full_sob_ns, bool board_3_ends) {
   constexpr uint32_t kFirst = 1500, kLight = 1502;
   const int64_t delay[4] = {300, 420, 350, 500};
@@ -2993,7 +2995,7 @@ std::string full_burst_case(int late_limit, int64_t full_sob_ns, bool board_3_en
         for (int k = 0; k < 254; k++) singles += " " + std::to_string(100 + 251 * k);
         c.burst(boundary + full_sob_ns, link, slot, singles);
       } else {
-        c.burst(boundary + delay[link], link, slot, link == 0 ? "hits 8 times 30000" : "hits 8");
+        c.burst(boundary + delay[link], link, slot, link == 0 ? "hits 8 times 201 401 30000" : "hits 8");
       }
     }
   }
@@ -3038,7 +3040,8 @@ tb::Register full_burst_limit_boundary_test("boundary_event_full_burst_long_limi
 // In 1408 board 3's clock stops 6.0 us after the boundary, before link 0's
 // SOB of 1409 at 6.7 us but less than the 1 us in which the receiver drops
 // link_up, so link 0 starts 1409 while link 3 still votes. An event of 24
-// hits on link 0 runs from 1408:63993 to 1409:5 and must leave whole.
+// hits on link 0 runs from 1408:63993 to 1409:5 and must leave whole, and
+// no other event has 12 hits.
 //
 // The release bound is the first SOB of the slot, the limit and 1 us, the
 // same allowance as boundary_event_board_behind for the SOB report and the
@@ -3050,7 +3053,7 @@ std::string two_behind_case(int64_t board_3_ns) {
   for (uint32_t slot = kFirst; slot < kFirst + 12; slot++) {
     const int64_t boundary = int64_t(slot - kFirst) * 6400;
     if (slot < kFirst + 2) {
-      c.burst(boundary + 300, 0, slot, "hits 4");
+      c.burst(boundary + 300, 0, slot, "hits 4 times 201");
       c.burst(boundary + 420, 1, slot, "hits 4");
       c.burst(boundary + 350, 2, slot, "hits 4");
     } else if (slot == kBoundary) {
@@ -3085,14 +3088,62 @@ std::string two_behind_case(int64_t board_3_ns) {
   return c.text.str();
 }
 
+// link_up changes and link 0's SOB reports, as the merger sees them
+struct LinkProbe {
+  std::vector<std::pair<int64_t, uint8_t>> up_changes;   // case time in ns, new link_up
+  std::vector<int64_t> link_0_sobs;
+};
+
 bool run_two_behind_case(const Options& o, Checker& c, const char* name, int64_t board_3_ns) {
   const std::string text = two_behind_case(board_3_ns);
   return run_model_case(o, c, name, text.c_str(), [](Spec& spec, Checker&) {
     check_boundary_event(spec, {{1408, 63993}, 24, 12}, 110000);
+
+    // A clock stop with no later up only ends the case words, and the
+    // transmitter then sends idle with its clock running. The clocks of
+    // links 1 to 3 are therefore stopped here for good, inside the probe,
+    // which holds the run from 7 to 62 us.
+    auto probe = std::make_shared<LinkProbe>();
+    spec.actions.push_back({case_pin_ps(7000), [probe](Board& b) {
+                              constexpr uint64_t kForeverPs = uint64_t(1) << 50;
+                              const std::pair<int, int64_t> stops[] = {{1, 8000}, {2, 8000}, {3, 57200}};
+                              auto& root = *b.dut().rootp;
+                              uint8_t up = root.rich_top__DOT__link_up;
+                              probe->up_changes.push_back({7000, up});
+                              for (uint64_t t = b.now() + 5000; t <= case_pin_ps(62000); t += 5000) {
+                                for (auto [link, at_ns] : stops)
+                                  if (t - 5000 < case_pin_ps(at_ns) && t >= case_pin_ps(at_ns))
+                                    b.link(link).pause_before(b.link(link).words_sent(), kForeverPs);
+                                b.run_until(t);
+                                int64_t ns = (int64_t(t) - int64_t(case_pin_ps(0))) / 1000;
+                                if (root.rich_top__DOT__link_up != up) {
+                                  up = root.rich_top__DOT__link_up;
+                                  probe->up_changes.push_back({ns, up});
+                                }
+                                if (root.rich_top__DOT__sob_valid & 1) probe->link_0_sobs.push_back(ns);
+                              }
+                            }});
+
     auto expects = spec.merge_check;
-    spec.merge_check = [expects](Board& b, const std::vector<MergedSlot>& merged, Checker& checker) {
+    spec.merge_check = [expects, probe](Board& b, const std::vector<MergedSlot>& merged, Checker& checker) {
       expects(b, merged, checker);
       print_markers(merged, 1404, 1410);
+
+      // the losses of the case: links 1 and 2 for good, link 3 only after
+      // link 0's SOB of 1409 has reached the merger
+      for (auto& [ns, up] : probe->up_changes) std::printf("  %.3f us: link_up %x\n", double(ns) / 1000.0, up);
+      uint8_t last_up = probe->up_changes.empty() ? 0xF : probe->up_changes.back().second;
+      checker.check(!(last_up & 0xE), "link_up %x at 62 us, links 1 to 3 should be down", last_up);
+      int64_t sob_1409 = 0;
+      for (int64_t ns : probe->link_0_sobs)
+        if (ns >= 57900 && !sob_1409) sob_1409 = ns;
+      uint8_t up_at_sob = 0xF;
+      for (auto& [ns, up] : probe->up_changes)
+        if (ns <= sob_1409) up_at_sob = up;
+      std::printf("  link 0's SOB of 1409 reported at %.3f us, link_up %x\n", double(sob_1409) / 1000.0, up_at_sob);
+      if (checker.check(sob_1409, "link 0's SOB of 1409 not seen"))
+        checker.check((up_at_sob & 0xE) == 0x8, "link_up %x at link 0's SOB of 1409, expected link 3 up and links 1 "
+                      "and 2 down", up_at_sob);
     };
     return true;
   });
