@@ -622,6 +622,30 @@ Tests
        within the event's window, at its opening hit, one event of 10 hits and
        none of 4
      - timer chain kept by a board running behind
+   * - ``boundary_event_full_burst``
+     - slot 1502 light, with the first half of a 24-hit event from 1502:63993
+       to 1503:5 on links 0 to 2, and link 3 sending 254 single hits in 1503
+       (6.4 us on the pins), so 1503 is released about 12.7 us after 1502
+     - one primitive at 1502:63993, one event of 24 hits and none of 12, no
+       late burst
+     - grouper pause against the gap after a light slot
+   * - ``boundary_event_full_burst_long_limit``
+     - as above with the lateness limit at 639 and link 3's full burst
+       starting 40 ns inside the limit, link 3 silent after 1503
+     - as above
+     - the same gap at the longest valid limit
+   * - ``boundary_event_two_links_behind``
+     - board 3's SOBs 3.3 us after each boundary, links 1 and 2 lost for
+       good, link 0 back in sequence from 1405, board 3's clock stopped 6.0 us
+       into 1408, before link 0's SOB of 1409, a 24-hit event on link 0 from
+       1408:63993 to 1409:5
+     - 1405 to 1409 released within the limit and 1 us of link 0's SOB, board
+       3 late in 1405 to 1408, one event of 24 hits at its opening hit
+     - vote with two links up
+   * - ``boundary_event_two_links_behind_near``
+     - as above with board 3's SOBs 2.4 us after each boundary
+     - as above
+     - vote with two links up
    * - ``arp``
      - ARP requests from the host on both ports in mid-traffic, one for an
        address that is not the board's

@@ -635,17 +635,28 @@ Weaknesses found and not fixed:
   written, although it is not valid, and then slots lose their timers and a
   slot with a link down can wait up to about 1.3 ms. Valid limits up to 639
   no longer cut events, because the grouper's pause grows with the limit.
-- The majority start of the timer chain needs more than half of the links
-  with a SOB sequence. With two links up, a board running behind the other
-  keeps the chain, and two of four boards behind cannot be outvoted. After a
+- The majority start of the timer chain needs at least half of the links
+  with a SOB sequence. More boards running behind than boards on time keep
+  the chain, and with two links up a board numbered one slot ahead whose SOB
+  comes first keeps it against the other board, which is then late in every
+  slot (doc/spec.rst, Merge). After a
   forget, a board with far-off numbers whose SOB comes first once the kept
   timer has run out takes the chain, and the others get it back only when
   it goes stale, up to 8.4 us later.
 - The C++ model of the merge sees only the SOBs of committed bursts, so a
   burst that never commits moves no anchor, casts no vote and stamps nothing
-  there, and it treats a link as down from the start of its clock gap where
-  the RTL waits for `link_up` to fall, about 1 us later. The bench cases in the tree pass with
-  both differences.
+  there, and it treats a link as down, and out of the vote, from the start
+  of its clock gap where the RTL waits for `link_up` to fall, about 1 us
+  later. It takes the vote at SOBs, link losses and timer ends, not every
+  cycle, so it can differ from the RTL by a few cycles. The bench cases in
+  the tree pass with these differences.
+- In the top-level bench's case text, a link `down` with no later `up` ends
+  the link's words, but the transmitter then sends idle with its clock
+  running, so the link stays up. `boundary_event_two_links_behind` stops
+  those clocks itself. `boundary_event_board_behind` (link 3),
+  `merge_no_rewind` (links 2 and 3) and `merge_settle` (link 3) keep such
+  links up and so do not test a lost link there; the bench is left as it is
+  because changing it would change their stimuli.
 - A settings write waits until the other bank owes no result. The owed counts
   assume one final result per event or sub-event, which only a simulation
   assertion checks, and a wrong count would hold every later write with no
@@ -656,7 +667,7 @@ Weaknesses found and not fixed:
 - A `sys_clk` reset stalls the merger for 33 us. Inside a burst at the full
   link rate that is an estimated 2,280 entries per link queue against 2,048,
   not simulated. A stall with only slot marks behind it holds the last event
-  open for one grouper pause (10.24 us at the default limit) after the stall ends.
+  open for one grouper pause (16.64 us at the default limit) after the stall ends.
 - Port A's epoch tag assumes that every `group_clk` reset comes with a
   `fit_clk` reset, which holds while the configuration reset inputs are tied
   low.

@@ -968,6 +968,34 @@ The release simulations passed again on 7ecbdfa, whose RTL is that of
 `tb-top-sustained` and the seed array netlist run, with the netlist smoke
 test and the four-state run reused from 7a01763 (same inputs).
 
+## Commit b50e77c: heap placer attempt limit
+
+b50e77c carries the merger vote and the grouper pause of 385502d and
+2905281 and registers every grouper command at its engine queue, against
+the group_clk path of the c4fbb8c layouts. `make full` and `make full-pnr`
+from a clean checkout, seeds 1 to 8 on grade 8 and 1 to 5 on grade 7, all
+stopped in the heap placer's first strict legalisation within 12 minutes:
+
+```
+Info: Running main analytical placer, max placement attempts per cell = 10000.
+ERROR: Unable to find legal placement for cell 'engine[0].fit.circle_ram[0]_TRELLIS_FF_Q_5' of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
+```
+
+The netlist of 03e658a, placed the same way on seeds 2 and 6 of grade 8,
+started with `max placement attempts per cell = 267833835` and passed the
+iteration. The placer sets the limit to the square of the cell count over
+8, multiplied in a 32-bit int, and never below 10,000. The netlist of
+03e658a has 122,587 cells and is 20 cells short of the point where the
+square wraps negative (122,607 up to 131,072). b50e77c added 88
+flip-flops (56,558 against 56,470; synthesis merges the eight copies of
+each data register into one), so its limit fell to the floor. The stalls of
+30 to 50 minutes in the first iteration on some seeds of c4fbb8c may have
+been the same search running against a large limit, but their logs are not
+kept, so that is not known. 11837df passes
+`--placer-heap-cell-placement-timeout 0` in `flow/pnr.sh`, which removes
+the limit, and moves the shared data register into the dispatcher, where
+synthesis had put it anyway. The flip-flop count is unchanged.
+
 ## Not finished
 
 Commit 4011039 (merger hit queue head in a register, frame buffer Gray
