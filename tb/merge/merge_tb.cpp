@@ -175,6 +175,7 @@ struct Settings {
   double group_phase_ns = 1.0;
   double wander_ppm = 5.0;
   uint16_t late_limit = kLateLimit;
+  std::function<void(uint64_t, const Vmerge_unit&)> watch;   // every group_clk rise out of reset
 };
 
 class MergeBench {
@@ -273,6 +274,7 @@ class MergeBench {
     }
     after_reset_ = in_reset;
     if (in_reset) return;
+    if (settings_.watch) settings_.watch(now_, *dut_);
     timebase_at.push_back({now_, dut_->timebase});
     uint64_t pointers = dut_->rootp->merge_unit__DOT__commit_ptr;
     for (int i = 0; i < 4; i++)
@@ -1619,6 +1621,255 @@ tb::Register last_live_lost("stamp_last_live_lost", "short", [](const tb::Option
     checker.check(lag <= kStampTicks, "slot %u stamped %u ticks after its first SOB report, at most %u allowed", kSlot,
                   lag, kStampTicks);
   });
+  return true;
+});
+
+// Lateness tracker registers as the merger sees them at each group_clk rise
+struct TrackerCycle {
+  uint64_t ps = 0;
+  uint8_t up = 0, sob = 0;
+  std::array<uint32_t, 4> sob_slot{};
+  bool valid = false, expired = false;
+  uint32_t slot = 0;
+  uint16_t timer = 0;
+  uint8_t arrived = 0;
+};
+
+struct TrackerTrace {
+  std::vector<TrackerCycle> cycles;
+
+  void record(uint64_t ps, const Vmerge_unit& dut) {
+    const auto& root = *dut.rootp;
+    TrackerCycle c;
+    c.ps = ps;
+    c.up = dut.link_up & 0xF;
+    c.sob = dut.sob_valid & 0xF;
+    for (int i = 0; i < 4; i++)
+      for (int k = 0; k < 24; k++) {
+        const int bit = 24 * i + k;
+        c.sob_slot[size_t(i)] |= uint32_t(dut.sob_slot[size_t(bit / 32)] >> (bit % 32) & 1) << k;
+      }
+    c.valid = root.merge_unit__DOT__merger__DOT__timer_valid;
+    c.expired = root.merge_unit__DOT__merger__DOT__timer_expired;
+    c.slot = root.merge_unit__DOT__merger__DOT__timer_slot;
+    c.timer = root.merge_unit__DOT__merger__DOT__timer;
+    c.arrived = root.merge_unit__DOT__merger__DOT__arrived & 0xF;
+    cycles.push_back(c);
+  }
+
+  long sob(int link, uint32_t slot) const {
+    for (size_t k = 0; k < cycles.size(); k++)
+      if ((cycles[k].sob >> link & 1) && cycles[k].sob_slot[size_t(link)] == slot) return long(k);
+    return -1;
+  }
+
+  long start(uint32_t slot) const {
+    for (size_t k = 0; k < cycles.size(); k++)
+      if (cycles[k].valid && cycles[k].slot == slot) return long(k);
+    return -1;
+  }
+
+  // first cycle after the start that shows the timer run out or replaced
+  long end(uint32_t slot) const {
+    long k = start(slot);
+    if (k < 0) return -1;
+    for (; size_t(k) < cycles.size(); k++)
+      if (cycles[size_t(k)].expired || cycles[size_t(k)].slot != slot) return k;
+    return -1;
+  }
+
+  long down(uint8_t links, long from) const {
+    for (size_t k = size_t(std::max(from, 0L)); k < cycles.size(); k++)
+      if ((cycles[k].up & links) == 0) return long(k);
+    return -1;
+  }
+
+  bool sob_near(long cycle, long span) const {
+    for (long k = std::max(cycle - span, 0L); k <= cycle + span && size_t(k) < cycles.size(); k++)
+      if (cycles[size_t(k)].sob) return true;
+    return false;
+  }
+
+  double case_us(long cycle) const {
+    return (double(cycles[size_t(cycle)].ps) - double(kOriginPs + kCaseOriginPs)) / double(kUs);
+  }
+};
+
+std::function<void(MergeBench&)> print_release(uint32_t slot) {
+  return [slot](MergeBench& bench) {
+    for (const auto& word : bench.sram)
+      if (word.mark && fields(word.hit).slot == slot)
+        std::printf("  slot %u released at case time %.3f us\n", slot,
+                    (double(word.ps) - double(kOriginPs + kCaseOriginPs)) / double(kUs));
+  };
+}
+
+// Links 0 and 1 are lost at 8 us, so boards 2 and 3, which send 3 us after
+// each boundary, beyond the 2 us limit, hold the chain alone. Board 0 comes
+// back on time and is in sequence from 1605 on. Its SOB of 1605 is one vote
+// of three and not due, because the anchor is the SOB of board 3 for 1604.
+// The clocks of boards 2 and 3 then stop before their SOBs of 1605, and
+// link_up falls 1 us later. The vote must pass in the cycles after they
+// leave it, with no SOB arriving, and the timer must count from board 0's
+// SOB. With the stop at 32.5 us it runs out 2 us after that SOB. With the stop
+// at 33.8 us link_up falls after that time, and at 34.5 us the clocks also
+// stop after it, so the timer runs out at once. The release bound allows 1 us
+// beyond the end, as the other cases do.
+std::string link_loss_case(int64_t stop_ns) {
+  std::ostringstream text;
+  text << "late_limit 200\n";
+  for (uint32_t slot = 1600; slot < 1605; slot++) {
+    const int64_t boundary = int64_t(slot - 1600) * 6400;
+    if (slot < 1602 || slot > 1603) text << "at " << boundary + 300 << " link 0 burst " << slot << " hits 2\n";
+    if (slot < 1602) text << "at " << boundary + 420 << " link 1 burst " << slot << " hits 2\n";
+    text << "at " << boundary + 3300 << " link 2 burst " << slot << " hits 2\n"
+         << "at " << boundary + 3350 << " link 3 burst " << slot << " hits 2\n";
+  }
+  const int64_t release_ns = std::max<int64_t>(32300 + 2000, stop_ns + 1000) + 1000;
+  text << "at 8000  link 0 down\n"
+          "at 8000  link 1 down\n"
+          "at 20000 link 0 up\n"
+          "at 32300 link 0 burst 1605 hits 2\n"
+       << "at " << stop_ns << " link 2 down\n"
+       << "at " << stop_ns << " link 3 down\n"
+       << "at 38700 link 0 burst 1606 hits 2\n"
+          "at 45100 link 0 burst 1607 hits 2\n"
+          "expect slot 1602 damage 0011 from 2 3\n"
+          "expect slot 1603 damage 0011 from 2 3\n"
+          "expect slot 1604 damage 0010 from 0 2 3\n"
+          "expect slot 1605 damage 1110 from 0\n"
+          "expect slot 1606 damage 1110 from 0\n"
+          "expect slot 1607 damage 1110 from 0\n"
+       << "expect slot 1605 released before " << release_ns << "\n"
+       << "expect counter old_headers 0\n"
+          "expect order never goes back in slot\n";
+  return text.str();
+}
+
+tb::Register vote_at_link_loss("vote_at_link_loss", "short", [](const tb::Options& options, tb::Checker& checker) {
+  constexpr long kLimit = kLateLimit;
+  for (int64_t stop_ns : {32500, 33800, 34500}) {
+    std::printf("  clocks of links 2 and 3 stopped at %.1f us\n", double(stop_ns) / 1000.0);
+    MergeCase merge_case;
+    std::string error;
+    if (!parse_case("vote at link loss", link_loss_case(stop_ns), merge_case, error)) {
+      checker.fail("%s", error.c_str());
+      return false;
+    }
+    auto trace = std::make_shared<TrackerTrace>();
+    Settings settings;
+    settings.watch = [trace](uint64_t ps, const Vmerge_unit& dut) { trace->record(ps, dut); };
+    run_case(options, checker, merge_case, nullptr, settings, print_release(1605));
+
+    const long sob = trace->sob(0, 1605), start = trace->start(1605), end = trace->end(1605);
+    const long gone = trace->down(0xC, sob);
+    if (!checker.check(sob >= 0 && gone >= 0, "board 0's SOB of 1605 or the loss of links 2 and 3 not seen") ||
+        !checker.check(start >= 0 && end >= 0, "timer of 1605 never started or never ran out"))
+      continue;
+    const TrackerCycle& started = trace->cycles[size_t(start)];
+    std::printf("  board 0's SOB of 1605 at %.3f us, links 2 and 3 down at %.3f us, timer of 1605 started at %.3f us "
+                "with %u cycles and ran out at %.3f us, arrived %x\n",
+                trace->case_us(sob), trace->case_us(gone), trace->case_us(start), started.timer,
+                trace->case_us(end), trace->cycles[size_t(end)].arrived);
+    checker.check(start > gone && start <= gone + 5, "timer of 1605 started %ld cycles after links 2 and 3 left the vote",
+                  start - gone);
+    checker.check(!trace->sob_near(start, 6), "a SOB reached the merger within 6 cycles of the start of 1605");
+    checker.check(start - sob >= long(started.timer) && start - sob <= long(started.timer) + 4,
+                  "timer of 1605 started %ld cycles after board 0's SOB with %u cycles", start - sob, started.timer);
+    checker.check(end <= std::max(sob + kLimit + 4, start + 3),
+                  "timer of 1605 ran out %ld cycles after board 0's SOB and %ld after its start", end - sob, end - start);
+    checker.check(trace->cycles[size_t(end)].arrived == 0x1, "links %x arrived for 1605, expected link 0 alone",
+                  trace->cycles[size_t(end)].arrived);
+  }
+  return true;
+});
+
+// Board A (link 0) sends at 0.3 us after each boundary. Board B (link 1)
+// sends its SOB of 1703 on time and jumps one slot ahead, so its SOB of 1704
+// comes 1 us after A's SOB of 1703, while the timer that A's SOB started runs.
+// With two links, B's SOB is half of the vote, which passes at once, and the
+// timer of 1704 starts when that of 1703 ends, counting from B's SOB. A's SOB
+// of 1704, 6.4 us after its SOB of 1703, is then late, and so is A in every
+// later slot. This is the rule as specified for two links, where a board
+// ahead cannot be told from one behind. Every slot from 1704 on must be
+// released at most the limit after B's SOB, with 1 us for the report and the
+// mark, and A's bursts are dropped as late.
+const char* kTimerEndCase = R"(
+late_limit 200
+at 300   link 0 burst 1700 hits 2
+at 420   link 1 burst 1700 hits 2
+at 6700  link 0 burst 1701 hits 2
+at 6820  link 1 burst 1701 hits 2
+at 13100 link 0 burst 1702 hits 2
+at 13220 link 1 burst 1702 hits 2
+at 19500 link 0 burst 1703 hits 2
+at 19620 link 1 burst 1703 hits 2
+at 20500 link 1 burst 1704 hits 2
+at 25900 link 0 burst 1704 hits 2
+at 26900 link 1 burst 1705 hits 2
+at 32300 link 0 burst 1705 hits 2
+at 33300 link 1 burst 1706 hits 2
+at 38700 link 0 burst 1706 hits 2
+at 39700 link 1 burst 1707 hits 2
+at 45100 link 0 burst 1707 hits 2
+expect slot 1700 damage 1100 from 0 1
+expect slot 1701 damage 1100 from 0 1
+expect slot 1702 damage 1100 from 0 1
+expect slot 1703 damage 1100 from 0 1
+expect slot 1704 damage 1101 from 1
+expect slot 1705 damage 1101 from 1
+expect slot 1706 damage 1101 from 1
+expect slot 1707 damage 1101 from 1
+expect slot 1704 released before 23500
+expect slot 1705 released before 29900
+expect slot 1706 released before 36300
+expect slot 1707 released before 42700
+expect counter late_bursts 4
+expect counter old_headers 0
+expect order never goes back in slot
+)";
+
+tb::Register vote_at_timer_end("vote_at_timer_end", "short", [](const tb::Options& options, tb::Checker& checker) {
+  constexpr long kLimit = kLateLimit;
+  MergeCase merge_case;
+  std::string error;
+  if (!parse_case("vote at timer end", kTimerEndCase, merge_case, error)) {
+    checker.fail("%s", error.c_str());
+    return false;
+  }
+  auto trace = std::make_shared<TrackerTrace>();
+  Settings settings;
+  settings.watch = [trace](uint64_t ps, const Vmerge_unit& dut) { trace->record(ps, dut); };
+  run_case(options, checker, merge_case, nullptr, settings, print_release(1704));
+
+  const long a_sob = trace->sob(0, 1703), b_sob = trace->sob(1, 1704), a_late = trace->sob(0, 1704);
+  const long first = trace->start(1703), first_end = trace->end(1703);
+  const long start = trace->start(1704), end = trace->end(1704);
+  if (!checker.check(a_sob >= 0 && b_sob >= 0 && a_late >= 0 && first >= 0 && first_end >= 0 && start >= 0 && end >= 0,
+                     "a SOB or the timers of 1703 and 1704 not seen"))
+    return false;
+  const TrackerCycle& started = trace->cycles[size_t(start)];
+  std::printf("  timer of 1703 from %.3f to %.3f us, B's SOB of 1704 at %.3f us, timer of 1704 started at %.3f us "
+              "with %u cycles and ran out at %.3f us, arrived %x, A's SOB of 1704 at %.3f us\n",
+              trace->case_us(first), trace->case_us(first_end), trace->case_us(b_sob), trace->case_us(start),
+              started.timer, trace->case_us(end), trace->cycles[size_t(end)].arrived, trace->case_us(a_late));
+
+  // A's due start of 1703, and B's SOB inside it
+  checker.check(first > a_sob && first <= a_sob + 5 && trace->cycles[size_t(first)].timer <= 2,
+                "timer of 1703 started %ld cycles after A's SOB with %u cycles", first - a_sob,
+                trace->cycles[size_t(first)].timer);
+  checker.check(b_sob > first && b_sob < first_end, "B's SOB of 1704 did not come while the timer of 1703 ran");
+
+  // the vote start at the end of 1703
+  checker.check(start >= first_end && start <= first_end + 2, "timer of 1704 started %ld cycles after 1703 ran out",
+                start - first_end);
+  checker.check(!trace->sob_near(start, 6), "a SOB reached the merger within 6 cycles of the start of 1704");
+  checker.check(start - b_sob >= long(started.timer) && start - b_sob <= long(started.timer) + 4,
+                "timer of 1704 started %ld cycles after B's SOB with %u cycles", start - b_sob, started.timer);
+  checker.check(end <= b_sob + kLimit + 4, "timer of 1704 ran out %ld cycles after B's SOB", end - b_sob);
+  checker.check(trace->cycles[size_t(end)].arrived == 0x2, "links %x arrived for 1704, expected link 1 alone",
+                trace->cycles[size_t(end)].arrived);
+  checker.check(a_late > end, "A's SOB of 1704 came before its timer ran out");
   return true;
 });
 
