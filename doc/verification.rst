@@ -358,6 +358,22 @@ as top-level tests in ``tb-top-short``.
        queued
      - the stamp of 905 at most 100 ticks after its first SOB report, 905
        released within 0.5 us of link 1's EOB, from link 1 alone
+   * - ``vote_at_link_loss``
+     - ``tb-merge``
+     - links 0 and 1 lost, boards 2 and 3 holding the chain 3.3 us behind,
+       board 0 back and in sequence from 1605, its SOB one vote of three,
+       then boards 2 and 3 losing their clocks at 32.5, 33.8 or 34.5 us
+     - the timer of 1605 starting within 5 cycles of both links leaving the
+       vote, with no SOB near, counted from board 0's SOB, only link 0
+       arrived, 1605 with damage 1110 released within the time bound
+   * - ``vote_at_timer_end``
+     - ``tb-merge``
+     - two links, board B one slot ahead from 1704 on, its SOB 1 us after
+       board A's SOB of 1703, while A's due timer of 1703 runs
+     - the timer of 1704 starting in the cycle in which that of 1703 ends,
+       counted from B's SOB, A late in 1704 to 1707 (damage 1101,
+       ``late_bursts`` 4), every slot released within the limit and 1 us of
+       its first SOB
 
 Top-level testbench
 -------------------
