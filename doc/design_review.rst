@@ -762,7 +762,7 @@ column were added with the fixes.
    * - R8
      - No fault was found in the pause rule. The cases worked were the 33 us
        ``sys_clk`` reset with an event open and its tail behind the stall, a
-       stall that the grouper causes itself (engine queues below 72 free
+       stall that the grouper causes itself (engine queues below 73 free
        words or the metadata FIFO below 8 places) in the 64 us episode, where
        the hits wait and no pause is needed, a ``fit_clk`` reset whose open
        event is discarded while the merger stalls, and a quiet period after

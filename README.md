@@ -73,19 +73,35 @@ stage is redone when the content of its inputs changes.
 ## Status
 
 Figures name the run and commit that made them. The RTL, tests and documents
-are those of the commit that carries this README. Its RTL is that of cf15a11
-with three area changes merged since, the host side (2de2bf9), the seed array
-(add1dcc) and the fit engine (dde8a5f), which change nothing seen at any
-unit's ports, a new port A intake (e140cb4), which hands primitives two
-cycles later to the packer, and the merger and grouper repairs merged at
-7a01763 (tables below), and a Gray decode built from kept XORs (20b49b0),
-which has not been laid out. The flow gained three netlist steps for
-placement (33bef17, 9c0bda0; doc/floorplan.rst, section Netlist for
-placement) and a fixed site for the accept line's first register (c4fbb8c).
-Together they take the whole design from 73,095 logic cells (87%) on cf15a11
-to 64,565 (77%) on dde8a5f. Place and route of these stages is in the
-sections Layouts of 33bef17 and dde8a5f, Layouts of the port A intake,
-Layout of 7a01763 and Layout of c4fbb8c below.
+are those of the commit that carries this README. Its RTL is that of 11837df,
+which is the RTL laid out below (section Layout of 11837df). 11837df is
+03e658a with three changes:
+
+| Fault on 03e658a | Repair | Test, failing on 03e658a |
+|---|---|---|
+| an event spanning the boundary of a light slot and a slot with a full burst left as two primitives, because the merger's gap after a light slot (two slot periods and the lateness limit) outlasted the grouper's pause of 1,024 cycles | the pause is two slot periods, the limit and 184 cycles of margin, 1,664 cycles at the default limit and 2,103 at 639 (2905281; doc/group.rst) | `boundary_event_full_burst`, `boundary_event_full_burst_long_limit` (tb-top-short) |
+| with two links up, a board running behind kept the timer chain, and when it stopped after the other link's SOB for the next slot, that slot had no timer and the boundary event was cut | the vote needs at least half of the links with a SOB sequence and is taken in every cycle until a timer starts, so a link going down or the previous timer ending completes it (385502d; doc/spec.rst, Merge) | `boundary_event_two_links_behind`, `boundary_event_two_links_behind_near` (tb-top-short), `vote_at_link_loss`, `vote_at_timer_end` (tb-merge) |
+| group_clk limited on every routed seed of c4fbb8c by the grouper's close decision into queue registers placed at the engines | every engine queue registers the grouper's commands beside its pointers, and the data words come from one shared register, with the queue room threshold at 73 words (b50e77c, 11837df; doc/group.rst) | tb-group, tb-top-short |
+
+Before these, the RTL of 03e658a is that of cf15a11 with three area changes
+merged since, the host side (2de2bf9), the seed array (add1dcc) and the fit
+engine (dde8a5f), which change nothing seen at any unit's ports, a new port A
+intake (e140cb4), which hands primitives two cycles later to the packer, the
+merger and grouper repairs merged at 7a01763 (tables below), and a Gray
+decode built from kept XORs (20b49b0). The flow gained three netlist steps
+for placement (33bef17, 9c0bda0; doc/floorplan.rst, section Netlist for
+placement), a fixed site for the accept line's first register (c4fbb8c) and
+the heap placer without its attempt limit (11837df). Together they take the
+whole design from 73,095 logic cells (87%) on cf15a11 to 65,080 (78%) on
+11837df (packed for grade 8). Place and route of the earlier stages is in the sections Layouts of
+33bef17 and dde8a5f, Layouts of the port A intake, Layout of 7a01763 and
+Layout of c4fbb8c below.
+
+`.ci/run` on a clean clone of f39cb65, whose RTL is that of 11837df and
+whose tests are those of this commit, with an empty HOME: 53 passed, 0
+failed in 27 min 49 s, beside seven place-and-route runs and the release
+simulations. On the same tests `make tb-top-short` gives 65 passed,
+`make tb-merge` 32 passed and `make tb-group` 8 passed, 0 failed.
 
 Repairs since d372513, each with a test that fails on d372513 and passes on
 cf15a11 (`make test` on cf15a11 and on 9ca5067, which only merges two tests'
@@ -273,6 +289,33 @@ checkouts, eight seeds side by side:
   `--timing-allow-fail`) routed in 11,092 s and meets every clock with no
   hold violation: fit_clk 83.84, group_clk 122.73, sys_clk 135.45, link_clk
   123.85 or more, exp_clk 139.86, eth_a_rxc 205.76, eth_b_rxc 190.51.
+
+Layout of 11837df (runs/pnr_routing.md, sections Commit b50e77c and Commit
+11837df), from `make full` on a clean checkout, seeds 1 to 12 on grade 8
+and 1 to 4 on grade 7:
+
+- No seed finished routing in this session, so 11837df has no routed timing,
+  crossing report or bitstream, and it is not signed off on either grade.
+  Grade 8 seeds 3, 6 and 10 placed. At the time of this README they had
+  spent 12,656, 12,642 and 11,491 s in router1 and had 70,320, 42,408 and
+  30,184 arcs left, against 12,830 s in all for the c4fbb8c layout of seed
+  6. Their placer estimates are fit_clk 66.13 to 69.04, group_clk 82.84 to
+  97.34 and sys_clk 84.72 to 89.42 MHz, which the routed figures of earlier
+  heap layouts beat by a third or more.
+- The heap placer stayed in its first iteration on grade 8 seeds 1, 2, 4, 5,
+  7, 8, 9, 11 and 12 and grade 7 seed 1 for 27 to 32 minutes, and they were
+  stopped. The committed seed (first of `SEEDS` in flow/flow.mk, still 1)
+  therefore has no layout.
+- The grade 7 seeds 2, 3 and 4 were stopped in router1 after about 6,000 s
+  with 82,970 to 105,516 arcs left, to leave the machine to grade 8.
+- The release simulations pass on f39cb65, whose RTL is that of 11837df:
+  line coverage 95.9% (5,509 of 5,742 lines), the long runs, the sustained
+  run, the netlist smoke test, the four-state run and the seed array's
+  netlist run (`make full-sim` in the clean checkout of the layout, brought
+  to f39cb65). They passed on 11837df before, with the same coverage.
+- b50e77c, the same RTL with the data registers in each queue, stopped in
+  the heap placer on every seed, on a 32-bit overflow of the placer's
+  attempt limit that 11837df removes.
 
 Layout of 7a01763 (runs/pnr_routing.md, section Commit 7a01763), from
 `make full` and `make full SPEED=7` on a clean checkout with the heap
@@ -507,23 +550,25 @@ another netlist than the whole design's:
 
 Missed targets:
 
-- No layout of the repaired RTL is signed off on either grade. On 7a01763
-  grade 8 seed 2 met every clock but failed the accept line's crossing
-  bound (runs/pnr_routing.md, section Commit 7a01763). c4fbb8c fixes that
-  register next to its pin, and its routed grade 8 seed 6 passes every
-  crossing row but misses sys_clk (122.87 MHz) and group_clk (97.28). Its
-  grade 7 seeds 7, 8 and 10 miss sys_clk (111.89 to 123.40) and group_clk
-  (90.79 to 94.80), and seed 10 also fit_clk (73.13). The causes (section
-  Commit c4fbb8c) are a Gray decode that synthesis chained to eight LUT
-  levels (mended in 20b49b0 and not yet laid out), the host side's sys_clk
-  reset copy and register protocol with loads across the die, an engine's
-  result valid into the builder's arbiter on grade 7 seed 10, and, on all
-  four seeds, the grouper's close decision into queue registers placed next
-  to their engines. The last three have no fix yet. The heap placer stalls
-  in its first iteration on seeds 1 and 4 of grade 8 and 1 to 4 and 6 of
-  grade 7, so the committed seed (the first of `SEEDS` in flow/flow.mk, still 1)
-  has no layout on either grade, and router1 takes 3.5 h or more, so four
-  seeds reached the 16,200 s stage limit. Before the heap placer, the static
+- No layout of the repaired RTL is signed off on either grade. The layout of
+  11837df, which carries every repair, had not finished routing when this
+  README was written (section Layout of 11837df): the heap placer stalls in
+  its first iteration on most seeds (9 of 12 on grade 8), and router1 on the
+  seeds that placed needs more than the 3.5 h that the c4fbb8c layouts took,
+  which is more than a session leaves after its first hour and close to the
+  stage limit of 16,200 s. On 7a01763 grade 8 seed 2 met every clock but
+  failed the accept line's crossing bound (runs/pnr_routing.md, section
+  Commit 7a01763). c4fbb8c fixed that register next to its pin, and its
+  routed grade 8 seed 6 passes every crossing row but misses sys_clk (122.87
+  MHz) and group_clk (97.28). Its grade 7 seeds 7, 8 and 10 miss sys_clk
+  (111.89 to 123.40) and group_clk (90.79 to 94.80), and seed 10 also
+  fit_clk (73.13). Of the causes named there, the Gray decode (20b49b0) and
+  the grouper's close decision into queue registers at the engines (b50e77c,
+  11837df) are mended but not yet routed. The host side's sys_clk reset copy
+  and register protocol with loads across the die, and an engine's result
+  valid into the builder's arbiter on grade 7 seed 10, have no fix yet. The
+  last signed-off layout is release 1.0 (381b41e), whose fit engines carry
+  the adder fault mended in 33373a3. Before the heap placer, the static
   placer's committed seed 1 had not finished on any netlist since cf15a11,
   and its finished runs of 33bef17 to e140cb4 missed sys_clk (94.60 to
   119.98 MHz) on cells of one unit placed far apart (sections Commits

@@ -991,10 +991,67 @@ flip-flops (56,558 against 56,470; synthesis merges the eight copies of
 each data register into one), so its limit fell to the floor. The stalls of
 30 to 50 minutes in the first iteration on some seeds of c4fbb8c may have
 been the same search running against a large limit, but their logs are not
-kept, so that is not known. 11837df passes
+kept, so that is not known. The heap placer's give-up after 10,001 attempts
+at 84% of the logic cells (section The heap placer at 77%) printed the same
+floor, so that netlist too was probably in the wrapped range and not beyond
+what the legaliser can place. 11837df passes
 `--placer-heap-cell-placement-timeout 0` in `flow/pnr.sh`, which removes
 the limit, and moves the shared data register into the dispatcher, where
 synthesis had put it anyway. The flip-flop count is unchanged.
+
+## Commit 11837df: pause, vote and queue registers
+
+11837df is the first layout of the grouper pause (2905281), the merger vote
+(385502d) and the queue command registers (b50e77c, 11837df), on the netlist
+of 03e658a otherwise. `make full` (grade 8, seeds 1 to 8) and `make
+full-pnr SPEED=7` (seeds 1 to 4) ran from a clean checkout with
+`OMP_NUM_THREADS=2`, and grade 8 seeds 9 to 12 were added 25 minutes later.
+
+With the attempt limit removed, the heap placer again stayed in its first
+analytic iteration on most seeds: grade 8 seeds 1, 2, 4, 5, 7 and 8 for 32
+minutes and seeds 9, 11 and 12 for 27 minutes, and grade 7 seed 1, while
+grade 8 seeds 3, 6 and 10 and grade 7 seeds 2, 3 and 4 left it within about
+8 minutes. The stalled runs were stopped. The stall is probably the
+legaliser's search for the cells at which the 10,000-attempt limit stopped
+b50e77c at once, but nextpnr prints nothing during that search.
+
+Placer estimates after placement (MHz). The heap run of ae4a63d estimated
+66.93, 88.58 and 90.52 and routed to 83.84, 122.73 and 135.45:
+
+| Run | fit_clk | group_clk | sys_clk |
+|---|---|---|---|
+| grade 8 seed 3 | 67.24 | 87.37 | 84.72 |
+| grade 8 seed 6 | 66.13 | 82.84 | 89.42 |
+| grade 8 seed 10 | 69.04 | 97.34 | 85.30 |
+| grade 7 seed 2 | 56.16 | 72.23 | 81.21 |
+| grade 7 seed 3 | 57.25 | 71.47 | 76.79 |
+| grade 7 seed 4 | 55.94 | 73.34 | 79.03 |
+
+The grade 7 runs were stopped in router1 after about 6,000 s, with 82,970,
+93,567 and 105,516 arcs left, so that the grade 8 runs had the machine's
+memory to themselves before the end of the session.
+
+Grade 8 seeds 3 and 6 started router1 at about 16:15 UTC and seed 10 at
+about 16:35, beside the grade 7 runs until 17:53 and the release
+simulations. Arcs left in router1:
+
+| Time of day (UTC) | seed 3 | seed 6 | seed 10 |
+|---|---|---|---|
+| 18:24 | 92,129 | 70,141 | 67,643 |
+| 18:44 | 87,162 | 60,921 | 56,278 |
+| 19:04 | 78,781 | 53,585 | 47,360 |
+| 19:24 | 76,224 | 46,542 | 38,506 |
+| 19:44 | 70,776 | 43,152 | 30,169 |
+
+At 19:45 the three seeds had spent 12,656, 12,642 and 11,491 s in router1
+with 70,320, 42,408 and 30,184 arcs left, falling by 300 to 900 arcs a
+minute. The c4fbb8c layout of grade 8 seed 6 needed 12,830 s in all. None of
+these runs could finish before the end of the session, and the stage limit
+of 16,200 s (placement included) would stop seeds 3 and 6 at about 20:45,
+so 11837df has no routed timing, crossing report, bitstream or placement
+picture. The cause of the slower routing is not known; the placer's wire
+length after annealing (804,503 to 831,057) is close to that of the ae4a63d
+heap run (808,838).
 
 ## Not finished
 
